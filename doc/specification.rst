@@ -1,0 +1,432 @@
+Habanera-QRD specification
+==========================
+
+Habanera-QRD is a 16-element spatial interference canceller for a gateway
+receive ASIC. For each window of 64 snapshots it builds the inverse Cholesky
+factor of the window's regularized spatial covariance by inverse QR-RLS,
+removes decoded packets from that factor by rank-one downdates, and returns
+an unnormalized weight vector with two squared norms for each detected
+packet. One block serves two uplink carriers at 1.92 Msps each on a
+134.4 MHz compute clock, so snapshots arrive every 35 cycles on average.
+
+The block has two levels. ``qrd_tile`` is a hardened partition holding a
+projection lane, a vectoring cell, a rotation cell, the chain ports and a
+schedule sequencer. It is arrayed ``NUM_TILES`` times in one row inside
+``qrd_top``, which also holds the 20 SRAMs, the window buffer and snapshot
+feeder, the factor bank controller, the signature and cancel front end, the
+register ring node and the clock, reset and test control. The ports and the
+register map are in the interface specification (``doc/interface.rst``).
+
+Algorithm
+---------
+
+We keep a lower triangular factor ``L`` with ``P = L^H L``, where ``P`` is the
+inverse of ``delta*I + sum(u u^H)`` over the window's snapshots ``u``. Row
+``r`` (1 to 16) holds ``r`` complex entries, 136 in all.
+
+Update with snapshot ``u``
+  The projection ``a = L u`` is formed first. Then 16 complex Givens
+  rotations run in row order. Rotation ``r`` annihilates ``a_r`` against the
+  conversion factor ``gamma_{r-1}`` (``gamma_0 = 1``) and is applied to the
+  pairs ``(z_k, L_rk)`` for ``k <= r``, where ``z`` is the gain vector, which
+  starts at zero. Each rotation is split in two. The phase step rotates row
+  ``r`` (``a_r`` and every ``L_rk``) by ``-arg(a_r)``, which makes ``a_r``
+  real and leaves ``P`` unchanged. The angle step is a real rotation by
+  ``atan(|a_r| / gamma_{r-1})`` applied to the real parts and to the
+  imaginary parts of each pair. It gives
+  ``gamma_r = sqrt(gamma_{r-1}^2 + |a_r|^2)``. We store each rotated row in its
+  phase-aligned form.
+
+Downdate with cancel vector ``x``
+  The same sequence with a hyperbolic angle step
+  (``gamma_r = sqrt(gamma_{r-1}^2 - |a_r|^2)``) removes ``x x^H`` from the
+  covariance. It is only defined while ``gamma_r^2`` stays positive, so a
+  projection pass checks every row against a floor before anything is
+  written.
+
+Weight request with signature ``s``
+  Two passes compute ``v = L s`` and ``w = L^H v = P s``. The result carries
+  ``w``, ``|v|^2 = s^H P s`` (the distortionless normalizer) and ``|w|^2``.
+  The receiver normalizes, so no back-substitution is needed.
+
+Each window starts from the initial factor ``delta^(-1/2) I`` with
+``delta^(-1/2) = 8`` and absorbs its 64 snapshots with no forgetting factor.
+
+Number formats
+--------------
+
+Every value is a two's complement integer with an implied binary point.
+``rne(v, s)`` divides by ``2^s`` and rounds to nearest, ties to even.
+``v >>> s`` is an arithmetic shift right, which truncates toward minus
+infinity. ``sat(v, W)`` clamps to the range of a W-bit signed number.
+
+====== ===== ======== ================================================
+format width fraction holds
+====== ===== ======== ================================================
+E      16    15       snapshot, signature and cancel elements (I and Q)
+L      24    19       factor entries (I and Q)
+Z      28    19       gain vector entries on the chain
+A      32    23       projections, conversion factor, held projections
+W      32    21       weight partial sums and weight outputs
+N      64    44       squared norms ``|v|^2`` and the downdate check
+Q      64    42       the squared weight norm ``|w|^2``
+====== ===== ======== ================================================
+
+The initial factor has ``2^22`` (the value 8) on its diagonal and zero
+elsewhere. Element ``u_k`` in format E becomes ``8 u_k`` in format A as
+``u_k << 11``.
+
+The micro-rotation counts, widths, compensation terms and the floor below
+are fixed by the accuracy study (``model/accuracy.py``, results in
+``doc/accuracy.rst``). They are collected in ``model/qrd_arith.py``, which
+generates ``rtl/qrd_arith_pkg.sv``.
+
+Micro-rotations
+~~~~~~~~~~~~~~~
+
+A circular micro-rotation with shift ``i`` and direction bit ``d`` is::
+
+    d = 1:  x' = x + (y >>> i);  y' = y - (x >>> i)
+    d = 0:  x' = x - (y >>> i);  y' = y + (x >>> i)
+
+A hyperbolic micro-rotation with shift ``s`` and sign ``g = +1`` (bit 1) or
+``-1`` (bit 0) is::
+
+    x' = x - g*(y >>> s);  y' = y - g*(x >>> s)
+
+A negative-index hyperbolic micro-rotation ``j`` (``j = 3, 2, 1, 0`` in that
+order) uses the factor ``1 - 2^-(j+2)``::
+
+    x' = x - g*(y - (y >>> (j+2)));  y' = y - g*(x - (x >>> (j+2)))
+
+Both updates of one micro-rotation use the old ``x`` and ``y``.
+
+The circular sequence is shifts 0 to 21 (22 micro-rotations, positions 0
+to 21). The hyperbolic sequence has 28 positions: the four negative-index
+steps at positions 0 to 3, then shifts
+1, 2, 3, 4, 4, 5, 6, ..., 13, 13, 14, ..., 22 at positions 4 to 27. The
+negative-index steps extend the reach of the hyperbolic angle step to ratios
+``|a_r| / gamma_{r-1}`` of ``1 - 2*10^-6``.
+
+Gain compensation
+~~~~~~~~~~~~~~~~~
+
+A CORDIC of n micro-rotations scales its outputs by a constant gain. We
+compensate with a fixed sum of shifted terms,
+``comp(v) = sum_t sign_t * shift(v, k_t)``, where ``shift`` is ``v >>> k``
+for ``k >= 0`` and ``v << -k`` for ``k < 0``. The sum is formed exactly, at
+six bits more than the datapath width, before rounding or saturation.
+
+======== ===== ==================================================================
+mode     gain  terms (sign, k)
+======== ===== ==================================================================
+circular 1.6468 (+,1) (+,3) (-,6) (-,9) (-,13) (-,14) (+,16) (-,20)
+hyperb.  0.02289 (+,-5) (+,-3) (+,-2) (-,2) (-,4) (+,12) (+,14) (+,19)
+======== ===== ==================================================================
+
+The relative errors of the two sums against the exact inverse gains are
+2.3e-7 and 1.6e-8.
+
+Vectoring cell
+~~~~~~~~~~~~~~
+
+The vectoring cell works at 35 bits with 27 fraction bits (four guard
+bits on format A).
+
+Phase step, input ``a`` (format A)::
+
+    x = a.re << 4;  y = a.im << 4
+    q = 0
+    if x < 0 and y >= 0:  (x, y) = (y, -x);  q = 1     # rotate by -90 degrees
+    if x < 0 and y < 0:   (x, y) = (-y, x);  q = 2     # rotate by +90 degrees
+    for i in 0..21:  d_i = (y >= 0);  circular micro-rotation (i, d_i)
+    mag = sat(rne(comp_circular(x), 4), 32)
+
+The phase directions are ``q`` (2 bits) and ``d_0..d_21``.
+
+Angle step, inputs ``gamma`` and ``mag`` (format A), and the mode::
+
+    x = gamma << 4;  y = mag << 4
+    circular:    for p in 0..21:  d_p = (y >= 0);  circular micro-rotation (p, d_p)
+    hyperbolic:  for p in 0..27:  g_p = (y >= 0) ? +1 : -1;  hyperbolic position p
+    gamma_next = sat(rne(comp_mode(x), 4), 32)
+
+The angle directions are 28 bits, one per position (bits 22 to 27 are zero
+in circular mode).
+
+Rotation cell
+~~~~~~~~~~~~~
+
+The phase rotator works at 31 bits with 24 fraction bits. It applies the
+phase directions to a factor entry ``L`` (format L)::
+
+    x = L.re << 5;  y = L.im << 5
+    apply q and d_0..d_21 exactly as the phase step did
+    L' = (comp_circular(x), comp_circular(y))        # 24 fraction bits, no rounding
+
+The angle rotator works at 36 bits with 24 fraction bits. It takes the pair
+``x = z << 5`` (format Z) and ``y = L'``, once for the real parts and once for
+the imaginary parts, applies the angle directions in the operation's mode,
+and rounds::
+
+    z_new = sat(rne(comp_mode(x), 5), 28)      # format Z
+    L_new = sat(rne(comp_mode(y), 5), 24)      # format L
+
+In bypass mode neither rotator acts and no compensation is applied, so
+``L_new = L`` and ``z_new = z``. Passes that only read the factor use it.
+
+Projection lane
+~~~~~~~~~~~~~~~
+
+Every product is exact. A complex multiply is
+``(p + jq)(r + js) = (pr - qs) + j(ps + qr)``.
+
+=================== =============================================================
+operation           the lane computes, for the row's entries k = 1..r in order
+=================== =============================================================
+update              ``acc += L_new_rk * u_k``; at the end
+                    ``a_r = sat(rne(acc, 11), 32)`` (format A)
+first update        as update; the row's own ``a_r`` is ``8 u0_r`` from the
+                    broadcast instead of a held projection
+last update         nothing (no projection is formed)
+downdate projection ``acc += L_rk * x_k``; ``a_r = sat(rne(acc, 11), 32)`` is
+                    held for the rotation pass, and ``norm16(a_r)`` gives the
+                    check term
+request pass 1      ``acc += L_rk * s_k``; ``v_r = sat(rne(acc, 11), 32)``;
+                    ``(m_r, e_r) = norm16(v_r)`` is held for pass 2
+request pass 2      ``w_k = sat(w_in_k + rne(conj(L_rk) * m_r, 21 - e_r), 32)``
+                    for ``k < r``, and ``w_r = sat(rne(conj(L_rr) * m_r, 21 - e_r), 32)``
+=================== =============================================================
+
+``norm16(v)`` picks the least ``e`` in 0 to 16 for which ``rne(v.re, e)`` and
+``rne(v.im, e)`` both fit in 16 signed bits, and returns
+``m = rne(v, e)`` with ``e``. The check term of a row is
+``t_r = ((m.re^2 + m.im^2) << 2e) >>> 2`` in format N.
+
+Request pass 2 also adds ``t_r`` of its held ``(m_r, e_r)`` to the running
+``|v|^2`` (format N, saturating at ``2^63 - 1``), which starts at zero in
+row 1.
+
+Downdate acceptance
+~~~~~~~~~~~~~~~~~~~
+
+The projection pass starts ``g = 1`` (``2^44`` in format N) at row 1 and
+each row subtracts its ``t_r``. The downdate is accepted only if
+``g >= FLOOR`` after every row, with ``FLOOR = 2^-10`` (``2^34``). The
+floor keeps the hyperbolic angle within the reach of the negative-index
+steps and keeps the gain vector within format Z (``|z| <= 8 / gamma``). A
+rejected downdate leaves the factor unchanged and is counted.
+
+Result transfer
+~~~~~~~~~~~~~~~
+
+The finished weight sums leave the array on the factor write port of the
+tile that holds row 16, in cycles where that pass writes nothing (see
+Schedule). The port carries ``w_k`` as ``norm20``: ``e`` is the least value
+in 0 to 12 for which both rounded parts fit in 20 bits, and the word is
+``{4'b0, e[3:0], m.im[19:0], m.re[19:0]}``. The top restores
+``w_k = m << e``. ``|v|^2`` goes as ``{e[3:0], m[43:0]}`` with the least
+``e`` in 0 to 15 for which ``rne(n, e) < 2^44``, restored as ``m << e``. The
+downdate decision goes as bit 0 (1 = accepted). The front end forms
+``|w|^2 = sum_k (w_k.re^2 + w_k.im^2)`` in format Q, saturating, from the
+restored ``w``.
+
+Operations
+----------
+
+=========================== ===== ========== ========== ================= ========================
+operation                   code  rotation   write-back chain fields      broadcast element
+=========================== ===== ========== ========== ================= ========================
+none                        0     none       no         none              none
+update                      1     circular   yes        gamma, z, u_next  ``u_next,r`` (lane 0);
+                                                                          first update also
+                                                                          ``u0_r`` (lane 1)
+downdate projection pass    2     bypass     no         g, reject, x      ``x_r`` (lane 0)
+downdate rotation pass      3     hyperbolic yes        gamma, z          none
+request pass 1              4     bypass     no         s                 ``s_r`` (lane 0)
+request pass 2              5     bypass     no         ``|v|^2``, w      none
+=========================== ===== ========== ========== ================= ========================
+
+An update of snapshot ``n`` of a window carries the same carrier's next
+snapshot ``u_{n+1}`` for its projections. The first update (``n = 0``)
+reads no factor data and uses the initial factor in its place, and takes
+``a = 8 u_0`` from the broadcast. The last update (``n = 63``) starts
+without waiting for a next snapshot and forms no projection.
+
+Schedule
+--------
+
+The array works in slots of ``C`` cycles (``SLOT_CYCLES``). At the start of
+every slot the top issues one operation on the broadcast, which may be
+``none``. Tiles hold whole rows. Every row of every operation keeps fixed
+offsets from the operation's issue cycle, so the rotation cell, the bank
+ports, the chain links and the broadcast lanes see the same reservation
+pattern whatever the slot carries. The row table and the offsets are
+generated by ``model/schedule.py`` for 5 and 6 tiles, checked there for
+conflicts on every unit, bank port, chain link and broadcast lane, and
+written to ``rtl/qrd_sched_pkg.sv`` (section Schedule tables below).
+
+At six tiles rows 1 to 6 sit in tile 0 and tile ``k`` (1 to 5) holds rows
+``6+k`` and ``17-k``. Tile 0 has 21 entries and the others 23, so ``C`` is
+24. The hand-offs run east through tiles 1 to 5 for rows 7 to 11, turn in
+tile 5 and run west for rows 12 to 16. Every hand-off leaves its tile. Those
+between two rows of an end tile come back through a loop-back that the top
+wires from the tile's outgoing to its incoming bus on that edge.
+
+A row hands its successor the conversion factor (or the running norm), the
+gain vector entries (or the weight partial sums) and the vector elements.
+The hand-off into row ``r`` has ``r`` beats. Beat ``k`` carries entry ``k``
+(zero in beat ``r``) and element ``k``. The broadcast supplies element ``r``
+of each operation to the tile of row ``r`` at a fixed offset.
+
+Updates alternate between the carriers: even slots belong to carrier 0 and
+odd slots to carrier 1. Two updates of one factor are therefore at least two
+slots apart, which covers the time a row needs from its rotation through its
+projection to its next vectoring. A slot whose carrier has no update ready
+carries the head request, if it can start, or ``none``.
+
+Factor slots and ordering
+-------------------------
+
+Each tile's two factor memories hold its band of ``FACTOR_SLOTS`` factors,
+at address ``slot * BAND + entry``. At six tiles ``BAND`` is 24 and there
+are five slots a carrier; at five tiles ``BAND`` is 28 and only four fit.
+Window ``w`` of carrier ``c`` uses slot ``c * SLOTS_PER_CARRIER +
+(w mod SLOTS_PER_CARRIER)``.
+
+======== =============================================================
+state    meaning
+======== =============================================================
+free     holds nothing
+building its window's updates are running
+waiting  the window is complete and awaits decode
+======== =============================================================
+
+Each slot keeps its full (15-bit) window number with its state. A slot
+becomes building when its window's first update is issued. If it was waiting
+at that moment, that window is lost and the overrun count rises. It becomes
+waiting when the last update's final write is done, and free when a release
+that names its window arrives.
+
+Updates within a building window rely on the two-slot spacing and the fixed
+row offsets. Every other operation on a slot (a request pass, or the first
+update that reclaims the slot) waits until the last bank access of the
+previous operation on that slot is done (``OP_SPAN_SLOTS`` slots after its
+issue). A downdate or weight request also reserves its slot from its first
+pass until its second pass is done, or until the downdate is rejected.
+
+Requests from both ports are served one at a time in arrival order. A
+request is checked when it reaches the head of the queue and its slot is
+free of earlier operations. It is accepted only if its slot is waiting with
+the window number of its header. Otherwise it is rejected and counted. A
+rejected weight request still returns a header beat.
+
+Clocks, resets and modes
+------------------------
+
+========== ========== ================================ =========================
+clock      port       frequency                        serves
+========== ========== ================================ =========================
+clk        ``clk``    134.4 MHz (7.440 ns)             tiles, feeder, banks,
+                                                       front end, SRAMs
+ring_clk   ``ring_clk`` 20 MHz, asynchronous to clk    register ring node
+========== ========== ================================ =========================
+
+``rst_n`` resets the clk domain and ``ring_rst_n`` the ring domain. Each is
+asserted asynchronously and released through a two-stage synchronizer in the
+top. The tiles take the top's synchronized clk reset. Each reset must be
+held for at least 200 ns, four ring_clk periods, so that a copy of it
+reaches the other domain. The effects of each reset alone are given in the
+interface specification.
+
+The modes are ``func`` and ``shift``. In shift mode both clocks run at
+25 MHz with ``scan_en`` and ``test_mode`` high. Every flop is a mux-D scan
+flop, clock gates are ``sg13g2_slgcp_1`` with the test enable driven from
+``scan_en`` or ``test_mode``, and chains stay within one clock domain.
+``scan_en``, ``test_mode`` and the resets are never registered and never on a
+chain. In test mode each reset synchronizer is bypassed.
+
+Schedule tables
+---------------
+
+``rtl/qrd_sched_pkg.sv`` is generated by ``model/schedule.py`` and gives, for
+the ``NUM_TILES`` in ``rtl/qrd_pkg.sv``:
+
+================== ===========================================================
+name               meaning
+================== ===========================================================
+SLOT_CYCLES        ``C``
+BAND               factor words a slot in each tile
+MAX_ROWS           the most rows any tile holds
+SLOTS_PER_CARRIER  factor slots a carrier
+ROW_TILE[r]        tile of row r
+ROW_INDEX[r]       position of row r in its tile (0 to MAX_ROWS-1)
+ROW_BASE[r]        first word of row r inside the tile's band
+BCAST_CYCLE[r]     cycles from issue to the broadcast of row r's elements
+RESULT_CYCLE       cycles from a pass 2 issue to ``w_1`` on the result port
+NORM_CYCLE         cycles from a pass 2 issue to ``|v|^2`` on the result port
+ACCEPT_CYCLE       cycles from a downdate projection issue to its decision
+OP_SPAN_SLOTS      slots from issue until an operation's last bank access is done
+BCAST_SPAN_SLOTS   slots from issue until an operation's last broadcast
+================== ===========================================================
+
+Tile ports
+----------
+
+Every tile port but ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and
+``tile_index`` is registered inside the tile. All instances are identical.
+
+========================== ===== ====== ===============================================
+port                       dir   width  use
+========================== ===== ====== ===============================================
+``clk``                    in    1      clock, middle of the north edge
+``rst_n``                  in    1      the top's synchronized clk reset
+``tile_index``             in    3      position in the row, 0 at the west end
+``scan_en``, ``test_mode`` in    1      test control
+``scan_in``                in    16     west edge
+``scan_out``               out   16     east edge, on the tracks of ``scan_in``
+``factor_rd_en``           out   1      bank read (port A)
+``factor_rd_addr``         out   8      ``slot * BAND + entry``
+``factor_rd_data``         in    48     Q in 47:24, I in 23:0, format L
+``factor_wr_en``           out   1      bank write (port B)
+``factor_wr_addr``         out   8
+``factor_wr_data``         out   48     as read data; result words when
+                                        ``factor_wr_en`` is low (Result transfer)
+``broadcast_valid``        in    1      high in the first cycle of every slot
+``broadcast_kind``         in    3      operation code, with ``broadcast_valid``
+``broadcast_slot``         in    4      factor slot, with ``broadcast_valid``
+``broadcast_first``        in    1      first update of a window
+``broadcast_last``         in    1      last update of a window
+``broadcast_elem_valid``   in    1      an element pair is on the lanes
+``broadcast_elem0``        in    32     lane 0 element (Q 31:16, I 15:0)
+``broadcast_elem1``        in    32     lane 1 element (first update's ``u0``)
+========================== ===== ====== ===============================================
+
+Each of the four chain buses (``eastward_in_``, ``eastward_out_``,
+``westward_in_``, ``westward_out_``) has these fields. The ``eastward`` bus
+enters on the west edge and leaves on the east edge on matching tracks, and
+``westward`` does the reverse.
+
+=============== ====== ===================================================
+field           width  use
+=============== ====== ===================================================
+``valid``       1      a beat (entry and element) is on the bus
+``conv_valid``  1      the conversion factor field is on the bus
+``kind``        3      operation code of the beat or conversion factor
+``slot``        4      factor slot
+``row``         5      row that receives it
+``flag``        1      downdate rejected so far (projection pass)
+``conv``        64     gamma (format A, bits 31:0) or running norm (format N)
+``entry``       64     z (format Z, I in 27:0, Q in 59:32) or w (format W, I in
+                       31:0, Q in 63:32)
+``elem``        32     vector element (format E, I in 15:0, Q in 31:16)
+=============== ====== ===================================================
+
+Bank timing. The tile's read-data register holds the word four cycles after
+its address register held the address (``BANK_READ_LATENCY = 4``): the
+wrapper registers the address, the SRAM reads it at the next edge, and the
+wrapper registers the data before the tile does. A write reaches the SRAM two
+cycles after the tile's write registers hold it (``BANK_WRITE_LATENCY = 2``).
+The broadcast is registered in the top next to the tile and again inside the
+tile. A chain beat leaves the sender's output register and is held by the
+receiver's input register one cycle later.
