@@ -1,0 +1,101 @@
+Habanera-QRD verification
+=========================
+
+The reference model (``model/``) is bit-exact with the RTL at the ports. It
+turns each scenario into two files in ``tests/cases/``: the events that the
+testbench plays into the block, and the results that it must see. The
+testbench (``tb/qrd_tb.sv``) is written from the interface specification.
+It chooses its own timing (gaps, stalls, back-pressure, reset instants)
+within the rules below and checks every output bit.
+
+Scenario files
+--------------
+
+``NAME.events.hex`` holds one 80-bit word a line, read with ``$readmemh``:
+
+====== ========= =========================================================
+code   aux       data (bits 63:0)
+(79:72) (71:64)
+====== ========= =========================================================
+0x01   bit 0     one snapshot beat: ``snap_tdata``; aux bit 0 is
+       carrier,  ``snap_tid`` and bit 1 ``snap_tlast``
+       bit 1 last
+0x02   bit 0     one signature word in bits 31:0; aux bit 0 marks the
+       last      request's last word
+0x03   bit 0     one cancel word, as 0x02
+       last
+0x04   0         one ring frame, byte 0 in bits 7:0 to byte 5 in 47:40
+0x05   0         let the block run ``data`` clk cycles with no new input
+0x06   0         drain: wait until every result expected so far has
+                 arrived, then ``data`` more clk cycles
+0x07   0         reset the clk domain (``rst_n``) alone
+0x08   0         reset the ring domain (``ring_rst_n``) alone
+0x09   0         reset both domains together
+0xFF   0         end of scenario
+====== ========= =========================================================
+
+Snapshot beats, signature words and cancel words each form an ordered
+stream, which the testbench offers on its own port as fast as the port takes
+it, with any gaps it chooses. A ring frame is sent once all earlier events of
+the scenario have been offered. Events of different streams may overlap in
+time only between two drain, wait or reset events.
+
+``NAME.expect.hex`` holds one 80-bit word a line:
+
+====== ========= =========================================================
+code   aux       data
+====== ========= =========================================================
+0x01   bit 0     a weight beat: ``weight_tdata``, with aux bit 0 as
+       last      ``weight_tlast``
+0x02   0         a ring frame leaving on ``ring_out_*``, six bytes as in
+                 the events file
+0x07   0         the scenario reset here: expected beats before this line
+                 that have not arrived may be lost
+0xFF   0         end
+====== ========= =========================================================
+
+Weight beats are compared in order. Ring frames that leave are compared in
+order against the 0x02 lines, and frames addressed past this node (hop
+count above zero) are expected with the count less one.
+
+Determinism rules
+-----------------
+
+The model absorbs every snapshot as soon as it is given. An update ``n`` of
+a carrier is done once snapshot ``n+1`` has been given, or at once for
+``n = 63``. A scenario may only send a request when its outcome cannot depend
+on timing. A request for a window is sent after a drain that follows the
+window's last snapshot, or while that window is clearly building, or long
+after it was overwritten. Status registers are read only after a drain of
+at least 500 cycles.
+
+Runs
+----
+
+========================= ================================================
+run (``+test=``)          what it covers
+========================= ================================================
+workload                  both carriers streaming three windows each,
+                          signatures and cancels queued among them;
+                          prints ``FIGURE cycles_per_update`` and
+                          ``FIGURE tiles``; gives the activity for power
+single_carrier            one carrier alone, one update every ``2C``
+boundary                  a burst ending on a window boundary, requests for
+                          that window, then resume; four windows waiting
+                          while a fifth builds, with requests to each
+overwrite                 a request meeting the overwrite of its slot, a
+                          late cancel for an overwritten window, requests
+                          for building and released windows
+downdate                  strong-packet cancels (10 and 30 dB) accepted
+                          and matched; one past the floor rejected with the
+                          factor unchanged
+backpressure              random ``weight_tready``
+reset_clk                 ``rst_n`` alone in mid-traffic, and an access in
+                          the first cycle after it ends
+reset_ring                ``ring_rst_n`` alone in mid-traffic and during
+                          ring transfers, and a frame right after it ends
+reset_both                both resets at minimum length, alone and together,
+                          at each cycle of a transfer between the clocks
+ring                      register access, CONTROL and RELEASE, a release
+                          of a reclaimed window
+========================= ================================================
