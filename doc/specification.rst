@@ -59,6 +59,9 @@ Every value is a two's complement integer with an implied binary point.
 ``rne(v, s)`` divides by ``2^s`` and rounds to nearest, ties to even.
 ``v >>> s`` is an arithmetic shift right, which truncates toward minus
 infinity. ``sat(v, W)`` clamps to the range of a W-bit signed number.
+Inside the vectoring cell and the two rotators every intermediate value is
+kept at the cell's width and wraps on overflow, as a register of that width
+does. Valid data stays far inside these widths (accuracy study).
 
 ====== ===== ======== ================================================
 format width fraction holds
@@ -200,7 +203,8 @@ request pass 2      ``w_k = sat(w_in_k + rne(conj(L_rk) * m_r, 21 - e_r), 32)``
 
 ``norm16(v)`` picks the least ``e`` in 0 to 16 for which ``rne(v.re, e)`` and
 ``rne(v.im, e)`` both fit in 16 signed bits, and returns
-``m = rne(v, e)`` with ``e``. The check term of a row is
+``m = rne(v, e)`` with ``e``. If no ``e`` fits, ``e`` is 16 and both parts
+of ``m`` saturate to 16 bits. The check term of a row is
 ``t_r = ((m.re^2 + m.im^2) << 2e) >>> 2`` in format N.
 
 Request pass 2 also adds ``t_r`` of its held ``(m_r, e_r)`` to the running
@@ -215,7 +219,9 @@ each row subtracts its ``t_r``. The downdate is accepted only if
 ``g >= FLOOR`` after every row, with ``FLOOR = 2^-10`` (``2^34``). The
 floor keeps the hyperbolic angle within the reach of the negative-index
 steps and keeps the gain vector within format Z (``|z| <= 8 / gamma``). A
-rejected downdate leaves the factor unchanged and is counted.
+rejected downdate leaves the factor unchanged and is counted. After row 16
+``g`` is ``1 - x^H P x``, so a cancel vector that is a share of the window's
+own data always passes while ``|x|^2`` stays below 16.
 
 Result transfer
 ~~~~~~~~~~~~~~~
@@ -223,10 +229,12 @@ Result transfer
 The finished weight sums leave the array on the factor write port of the
 tile that holds row 16, in cycles where that pass writes nothing (see
 Schedule). The port carries ``w_k`` as ``norm20``: ``e`` is the least value
-in 0 to 12 for which both rounded parts fit in 20 bits, and the word is
+in 0 to 12 for which both rounded parts fit in 20 bits (if none does, ``e``
+is 12 and both parts saturate to 20 bits), and the word is
 ``{4'b0, e[3:0], m.im[19:0], m.re[19:0]}``. The top restores
 ``w_k = m << e``. ``|v|^2`` goes as ``{e[3:0], m[43:0]}`` with the least
-``e`` in 0 to 15 for which ``rne(n, e) < 2^44``, restored as ``m << e``. The
+``e`` in 0 to 15 for which ``rne(n, e) < 2^44`` (or ``e = 15`` and
+``m = 2^44 - 1`` if none), restored as ``m << e``. The
 downdate decision goes as bit 0 (1 = accepted). The front end forms
 ``|w|^2 = sum_k (w_k.re^2 + w_k.im^2)`` in format Q, saturating, from the
 restored ``w``.

@@ -11,7 +11,9 @@ within the rules below and checks every output bit.
 Scenario files
 --------------
 
-``NAME.events.hex`` holds one 80-bit word a line, read with ``$readmemh``:
+``NAME.events.hex`` holds one 80-bit word a line, read with ``$readmemh``.
+Both files start with a ``//`` comment line that names their generator
+(``model/gen_vectors.py``), which ``$readmemh`` skips:
 
 ====== ========= =========================================================
 code   aux       data (bits 63:0)
@@ -40,6 +42,13 @@ it, with any gaps it chooses. A ring frame is sent once all earlier events of
 the scenario have been offered. Events of different streams may overlap in
 time only between two drain, wait or reset events.
 
+A wait, drain or reset event starts once every earlier snapshot beat,
+request word and ring frame has been taken, and no later event is offered
+before it is over. The testbench may apply a reset at any cycle after that
+point. A drain waits for the weight result of every earlier signature and
+the returning frame of every earlier ring frame, except those of events
+ahead of a reset.
+
 ``NAME.expect.hex`` holds one 80-bit word a line:
 
 ====== ========= =========================================================
@@ -49,14 +58,25 @@ code   aux       data
        last      ``weight_tlast``
 0x02   0         a ring frame leaving on ``ring_out_*``, six bytes as in
                  the events file
-0x07   0         the scenario reset here: expected beats before this line
-                 that have not arrived may be lost
+0x07   0         the scenario reset here: expected weight beats and ring
+                 frames before this line that have not arrived may be
+                 lost, and one cut short by the reset is not compared
+                 further
 0xFF   0         end
 ====== ========= =========================================================
 
 Weight beats are compared in order. Ring frames that leave are compared in
 order against the 0x02 lines, and frames addressed past this node (hop
-count above zero) are expected with the count less one.
+count above zero) are expected with the count less one. A rejected
+signature's header beat carries ``weight_tlast``.
+
+The model reads these register details, which the interface specification
+leaves open, as follows. ``REJECTS`` bits 15:0 count rejected signatures and
+rejected cancels alike. A released slot keeps its window number, so its
+``SLOT`` register reads state 0 with the last window, and after ``rst_n``
+every slot reads zero. Scenarios write only bits 1:0 of ``CONTROL`` and only
+bits 31, 16 and 14:0 of ``RELEASE``, and read them back as written (bit 31 of
+``RELEASE`` as the pending flag).
 
 Determinism rules
 -----------------
@@ -68,6 +88,31 @@ on timing. A request for a window is sent after a drain that follows the
 window's last snapshot, or while that window is clearly building, or long
 after it was overwritten. Status registers are read only after a drain of
 at least 500 cycles.
+
+``model/gen_vectors.py`` checks the following stricter rules while it builds
+each scenario. A stretch of events between two barriers (wait, drain or
+reset) is called a segment.
+
+* The window buffer can hold 64 snapshots of each carrier whose updates have
+  not run, which take up to ``128 C`` cycles, and the last update needs up to
+  ``40 C`` more. A drain of ``168 C`` cycles (4032 at six tiles, 4872 at
+  five) after the last snapshot therefore leaves no update outstanding.
+* A request is sent only in a segment that starts with no update
+  outstanding, and only for a slot whose state and window number stay the
+  same through the whole segment. A signature and a cancel for the same
+  window are never in one segment, because their order in the queue would
+  depend on timing.
+* A request taken by an idle block starts its first pass within 200 cycles.
+  The ``overwrite`` run relies on this when its reclaiming snapshots follow a
+  request after a wait of 200 cycles.
+* A ring write that changes ``CONTROL`` or ``RELEASE`` is preceded in its
+  segment by ring frames only, and is followed by a wait or drain of at
+  least 300 cycles (2 us) or by a reset before other traffic. ``RELEASE`` is
+  read only after that wait or a ring reset, and status registers only after
+  a drain of at least 500 cycles with no update outstanding.
+* A reset falls between whole snapshots and requests. A ring reset never
+  meets a release in flight that would free a slot, since the release may or
+  may not reach the clk domain first.
 
 Runs
 ----
@@ -99,3 +144,12 @@ reset_both                both resets at minimum length, alone and together,
 ring                      register access, CONTROL and RELEASE, a release
                           of a reclaimed window
 ========================= ================================================
+
+``reset_both`` repeats each kind of reset eight times, each right after a
+ring write to ``CONTROL`` or ``RELEASE``, so that the testbench can apply it
+at a different cycle of that transfer every time. ``reset_ring`` resets the
+ring domain after a ``CONTROL`` write that turns requests off, and its next
+signatures complete only if the reset value reaches the clk domain. ``ring``
+also sends frames with a hop count above zero, a frame with ``done`` set,
+reads and writes of unused addresses, a write to ``ID`` and one snapshot with
+a framing error.

@@ -7,17 +7,20 @@ package qrd_arith_pkg;
   localparam int L_WIDTH = 24;
   localparam int L_FRAC = 19;
   localparam int Z_WIDTH = 28;
+  localparam int Z_FRAC = 19;
   localparam int A_WIDTH = 32;
   localparam int A_FRAC = 23;
   localparam int W_WIDTH = 32;
   localparam int W_FRAC = 21;
   localparam int N_WIDTH = 64;
   localparam int N_FRAC = 44;
+  localparam int Q_WIDTH = 64;
   localparam int Q_FRAC = 42;
 
   // Initial factor and first update
   localparam int INITIAL_DIAGONAL = 4194304;
   localparam int FIRST_UPDATE_SHIFT = 11;
+  localparam int PROJECTION_SHIFT = 11;
 
   // Datapath widths
   localparam int VECTORING_WIDTH = 35;
@@ -43,6 +46,14 @@ package qrd_arith_pkg;
   localparam int CIRCULAR_COMP_SIGN [COMP_TERMS] = '{1, 1, -1, -1, -1, -1, 1, -1};
   localparam int HYPERBOLIC_COMP_SHIFT [COMP_TERMS] = '{-5, -3, -2, 2, 4, 12, 14, 19};
   localparam int HYPERBOLIC_COMP_SIGN [COMP_TERMS] = '{1, 1, 1, -1, -1, 1, 1, 1};
+
+  // Check term, result words and norm word
+  localparam int CHECK_MANTISSA_WIDTH = 16;
+  localparam int CHECK_MAX_EXPONENT = 16;
+  localparam int RESULT_MANTISSA_WIDTH = 20;
+  localparam int RESULT_MAX_EXPONENT = 12;
+  localparam int NORM_MANTISSA_WIDTH = 44;
+  localparam int NORM_MAX_EXPONENT = 15;
 
   // Downdate acceptance floor in format N (2^-10)
   localparam logic [63:0] DOWNDATE_FLOOR = 64'd17179869184;
