@@ -1,0 +1,71 @@
+// Single-port 256-word SRAM with registered inputs and read data
+module qrd_sram_1p_wrapper #(
+  parameter int WIDTH = 32
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             read_en,
+  input  logic             write_en,
+  input  logic [7:0]       address,
+  input  logic [WIDTH-1:0] write_data,
+  output logic [WIDTH-1:0] read_data
+);
+
+  logic             enable_q;
+  logic             write_q;
+  logic [7:0]       address_q;
+  logic [WIDTH-1:0] data_q;
+  logic [31:0]      macro_din;
+  logic [31:0]      macro_mask;
+  logic [31:0]      macro_dout;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_q <= 1'b0;
+      write_q <= 1'b0;
+    end else begin
+      enable_q <= read_en | write_en;
+      write_q <= write_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    address_q <= address;
+    data_q <= write_data;
+    read_data <= macro_dout[WIDTH-1:0];
+  end
+
+  // Unused bits are masked off and never written
+  generate
+    if (WIDTH < 32) begin : g_narrow
+      logic unused_dout;
+      assign macro_din = {{(32 - WIDTH){1'b0}}, data_q};
+      assign macro_mask = {{(32 - WIDTH){1'b0}}, {WIDTH{1'b1}}};
+      assign unused_dout = ^macro_dout[31:WIDTH];
+    end else begin : g_full
+      assign macro_din = data_q;
+      assign macro_mask = '1;
+    end
+  endgenerate
+
+  RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable_q),
+    .A_WEN       (write_q),
+    .A_REN       (~write_q),
+    .A_ADDR      (address_q),
+    .A_DIN       (macro_din),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_dout),
+    .A_BM        (macro_mask),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (32'd0),
+    .A_BIST_BM   (32'd0)
+  );
+
+endmodule
