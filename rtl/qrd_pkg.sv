@@ -2,7 +2,7 @@
 package qrd_pkg;
 
   // Sizing
-  localparam int NUM_TILES = 6;
+  localparam int NUM_TILES = 5;
   localparam int ROWS = 16;
   localparam int CARRIERS = 2;
 
@@ -21,11 +21,12 @@ package qrd_pkg;
 
   // Unit latencies in cycles, input register to output register.
   // model/schedule.py reads these lines.
-  localparam int PHASE_ROTATOR_LATENCY = 7;
-  localparam int ANGLE_ROTATOR_LATENCY = 9;
+  localparam int PHASE_ROTATOR_LATENCY = 12;
+  localparam int ANGLE_ROTATOR_LATENCY = 16;
   localparam int PROJECTION_LATENCY = 3;
-  localparam int PHASE_VECTORING_LATENCY = 7;
-  localparam int ANGLE_VECTORING_LATENCY = 9;
+  localparam int PHASE_VECTORING_LATENCY = 12;
+  localparam int ANGLE_VECTORING_LATENCY = 16;
+  localparam int NORM_LATENCY = 2;
   localparam int BANK_READ_LATENCY = 4;
   localparam int BANK_WRITE_LATENCY = 2;
 

@@ -1,0 +1,264 @@
+// Angle rotator of the rotation cell
+//
+// Applies a circular or hyperbolic real rotation, given as direction bits from
+// the vectoring cell, to one pair (x, y). The micro-rotations run
+// STEPS_PER_STAGE to a pipeline stage, then the gain compensation sums take
+// one stage and rounding with saturation another. In bypass every
+// micro-rotation and the compensation pass the pair unchanged.
+module qrd_angle_rotator
+  import qrd_pkg::*;
+  import qrd_arith_pkg::*;
+#(
+  parameter int WIDTH = ANGLE_ROTATOR_WIDTH,
+  parameter int GUARD = ROTATOR_GUARD,
+  parameter int X_WIDTH = Z_WIDTH,
+  parameter int Y_IN_WIDTH = PHASE_ROTATOR_WIDTH,
+  parameter int Y_OUT_WIDTH = L_WIDTH,
+  parameter int STEPS_PER_STAGE = 4
+) (
+  input  logic                          clk,
+  input  logic [1:0]                    mode,
+  input  logic [HYPERBOLIC_STEPS-1:0]   dirs,
+  input  logic signed [X_WIDTH-1:0]     x_in,
+  input  logic signed [Y_IN_WIDTH-1:0]  y_in,
+  output logic signed [X_WIDTH-1:0]     x_out,
+  output logic signed [Y_OUT_WIDTH-1:0] y_out
+);
+
+  localparam int POSITIONS = HYPERBOLIC_STEPS;
+  localparam int MICRO_STAGES = (POSITIONS + STEPS_PER_STAGE - 1) / STEPS_PER_STAGE;
+  localparam int LATENCY = MICRO_STAGES + 2;
+  localparam int SUM_WIDTH = WIDTH + COMP_EXTRA;
+  localparam logic signed [WIDTH-1:0] ZERO = '0;
+  localparam int ROUNDED_WIDTH = SUM_WIDTH - GUARD + 1;
+
+  // Circular micro-rotation i sits at the hyperbolic position of equal
+  // shift, and shift 0 at the last negative-index position, so both modes
+  // use the same operand wiring. Order within each mode is kept.
+  function automatic int circular_position(input int index);
+    int position;
+    int placed;
+    position = NEGATIVE_STEPS - 1;
+    placed = 0;
+    while (placed < index) begin
+      position++;
+      if (position >= POSITIONS) begin
+        return -1;
+      end
+      if (HYPERBOLIC_SHIFT[position] == placed + 1) begin
+        placed++;
+      end
+    end
+    return position;
+  endfunction
+
+  function automatic int circular_index(input int position);
+    for (int i = 0; i < CIRCULAR_STEPS; i++) begin
+      if (circular_position(i) == position) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  if (circular_position(CIRCULAR_STEPS - 1) < 0) begin : g_table_check
+    $error("circular sequence does not fit the hyperbolic positions");
+  end
+
+  // Stage registers after each group of micro-rotations
+  logic signed [WIDTH-1:0]     x_stage [MICRO_STAGES];
+  logic signed [WIDTH-1:0]     y_stage [MICRO_STAGES];
+  logic [1:0]                  mode_stage [MICRO_STAGES];
+  logic [POSITIONS-1:0]        dirs_stage [MICRO_STAGES];
+
+  // Directions in pipeline order
+  logic [POSITIONS-1:0] dirs_ordered;
+
+  for (genvar p = 0; p < POSITIONS; p++) begin : g_order
+    localparam int INDEX = circular_index(p);
+
+    if (INDEX >= 0) begin : g_shared
+      assign dirs_ordered[p] = (mode == MODE_CIRCULAR) ? dirs[INDEX] : dirs[p];
+    end else begin : g_hyperbolic_only
+      assign dirs_ordered[p] = dirs[p];
+    end
+  end
+
+  for (genvar s = 0; s < MICRO_STAGES; s++) begin : g_stage
+    logic signed [WIDTH-1:0] x_start;
+    logic signed [WIDTH-1:0] y_start;
+    logic [1:0]              stage_mode;
+    logic [POSITIONS-1:0]    stage_dirs;
+    logic                    circular;
+    logic                    hyperbolic;
+
+    if (s == 0) begin : g_entry
+      assign x_start = WIDTH'(x_in) <<< GUARD;
+      assign y_start = WIDTH'(y_in);
+      assign stage_mode = mode;
+      assign stage_dirs = dirs_ordered;
+    end else begin : g_link
+      assign x_start = x_stage[s-1];
+      assign y_start = y_stage[s-1];
+      assign stage_mode = mode_stage[s-1];
+      assign stage_dirs = dirs_stage[s-1];
+    end
+
+    assign circular = (stage_mode == MODE_CIRCULAR);
+    assign hyperbolic = (stage_mode == MODE_HYPERBOLIC);
+
+    for (genvar j = 0; j < STEPS_PER_STAGE; j++) begin : g_step
+      localparam int P = s * STEPS_PER_STAGE + j;
+
+      logic signed [WIDTH-1:0] x_before;
+      logic signed [WIDTH-1:0] y_before;
+      logic signed [WIDTH-1:0] x_after;
+      logic signed [WIDTH-1:0] y_after;
+
+      if (j == 0) begin : g_first
+        assign x_before = x_start;
+        assign y_before = y_start;
+      end else begin : g_next
+        assign x_before = g_step[j-1].x_after;
+        assign y_before = g_step[j-1].y_after;
+      end
+
+      if (P >= POSITIONS) begin : g_idle
+        assign x_after = x_before;
+        assign y_after = y_before;
+      end else begin : g_micro
+        localparam bit SHARED = (circular_index(P) >= 0);
+        localparam bit NEGATIVE = (P < NEGATIVE_STEPS);
+        localparam int SHIFT = NEGATIVE ? 0 : HYPERBOLIC_SHIFT[P];
+        localparam int MINOR_SHIFT = HYPERBOLIC_SHIFT[P];
+
+        logic signed [WIDTH-1:0] x;
+        logic signed [WIDTH-1:0] y;
+        logic                    active;
+        logic                    direction;
+        logic signed [WIDTH-1:0] x_operand;
+        logic signed [WIDTH-1:0] y_operand;
+        logic                    x_negate;
+        logic                    y_negate;
+
+        assign x = x_before;
+        assign y = y_before;
+        assign active = hyperbolic || (SHARED && circular);
+        assign direction = stage_dirs[P];
+
+        // Circular: x + d*(y >>> i), y - d*(x >>> i); hyperbolic: x - g*(y >>> s), y - g*(x >>> s)
+        assign x_operand = active ? (y >>> SHIFT) : ZERO;
+        assign y_operand = active ? (x >>> SHIFT) : ZERO;
+        assign x_negate = active && (circular ? !direction : direction);
+        assign y_negate = active && direction;
+
+        if (NEGATIVE) begin : g_negative
+          // The factor (1 - 2^-k) brings a third operand, folded in by a
+          // carry-save row so that the step stays one adder deep
+          logic signed [WIDTH-1:0] x_minor;
+          logic signed [WIDTH-1:0] y_minor;
+          logic                    minor_negate;
+
+          assign x_minor = hyperbolic ? (y >>> MINOR_SHIFT) : ZERO;
+          assign y_minor = hyperbolic ? (x >>> MINOR_SHIFT) : ZERO;
+          assign minor_negate = hyperbolic && !direction;
+
+          assign x_after = add3(x, x_operand, x_negate, x_minor, minor_negate);
+          assign y_after = add3(y, y_operand, y_negate, y_minor, minor_negate);
+        end else begin : g_positive
+          assign x_after = add2(x, x_operand, x_negate);
+          assign y_after = add2(y, y_operand, y_negate);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      x_stage[s] <= g_step[STEPS_PER_STAGE-1].x_after;
+      y_stage[s] <= g_step[STEPS_PER_STAGE-1].y_after;
+      mode_stage[s] <= stage_mode;
+      dirs_stage[s] <= stage_dirs;
+    end
+  end
+
+  // a + b or a - b with a single adder
+  function automatic logic signed [WIDTH-1:0] add2(
+    input logic signed [WIDTH-1:0] a,
+    input logic signed [WIDTH-1:0] b,
+    input logic                    negate
+  );
+    return WIDTH'(({a, 1'b1} + {b ^ {WIDTH{negate}}, negate}) >> 1);
+  endfunction
+
+  // a +/- b +/- c through one carry-save row
+  function automatic logic signed [WIDTH-1:0] add3(
+    input logic signed [WIDTH-1:0] a,
+    input logic signed [WIDTH-1:0] b,
+    input logic                    b_negate,
+    input logic signed [WIDTH-1:0] c,
+    input logic                    c_negate
+  );
+    logic [WIDTH-1:0] b_term;
+    logic [WIDTH-1:0] c_term;
+    logic [WIDTH-1:0] partial_sum;
+    logic [WIDTH-1:0] partial_carry;
+    b_term = b ^ {WIDTH{b_negate}};
+    c_term = c ^ {WIDTH{c_negate}};
+    partial_sum = a ^ b_term ^ c_term;
+    partial_carry = {(a[WIDTH-2:0] & b_term[WIDTH-2:0]) | (a[WIDTH-2:0] & c_term[WIDTH-2:0]) |
+                     (b_term[WIDTH-2:0] & c_term[WIDTH-2:0]), b_negate};
+    return WIDTH'(({partial_sum, 1'b1} + {partial_carry, c_negate}) >> 1);
+  endfunction
+
+  // Gain compensation
+  logic signed [SUM_WIDTH-1:0] x_comp;
+  logic signed [SUM_WIDTH-1:0] y_comp;
+  logic signed [SUM_WIDTH-1:0] x_sum;
+  logic signed [SUM_WIDTH-1:0] y_sum;
+
+  qrd_gain_comp #(
+    .WIDTH(WIDTH)
+  ) u_x_comp (
+    .mode (mode_stage[MICRO_STAGES-1]),
+    .value(x_stage[MICRO_STAGES-1]),
+    .sum  (x_comp)
+  );
+
+  qrd_gain_comp #(
+    .WIDTH(WIDTH)
+  ) u_y_comp (
+    .mode (mode_stage[MICRO_STAGES-1]),
+    .value(y_stage[MICRO_STAGES-1]),
+    .sum  (y_comp)
+  );
+
+  always_ff @(posedge clk) begin
+    x_sum <= x_comp;
+    y_sum <= y_comp;
+  end
+
+  // Round to nearest even, then saturate
+  logic signed [ROUNDED_WIDTH-1:0] x_rounded;
+  logic signed [ROUNDED_WIDTH-1:0] y_rounded;
+
+  assign x_rounded = ROUNDED_WIDTH'(x_sum >>> GUARD) + ROUNDED_WIDTH'(round_up(x_sum));
+  assign y_rounded = ROUNDED_WIDTH'(y_sum >>> GUARD) + ROUNDED_WIDTH'(round_up(y_sum));
+
+  function automatic logic round_up(input logic signed [SUM_WIDTH-1:0] value);
+    return value[GUARD-1] && (value[GUARD] || (value[GUARD-2:0] != '0));
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (x_rounded[ROUNDED_WIDTH-1:X_WIDTH-1] != {(ROUNDED_WIDTH - X_WIDTH + 1){x_rounded[ROUNDED_WIDTH-1]}}) begin
+      x_out <= {x_rounded[ROUNDED_WIDTH-1], {(X_WIDTH - 1){!x_rounded[ROUNDED_WIDTH-1]}}};
+    end else begin
+      x_out <= x_rounded[X_WIDTH-1:0];
+    end
+
+    if (y_rounded[ROUNDED_WIDTH-1:Y_OUT_WIDTH-1] != {(ROUNDED_WIDTH - Y_OUT_WIDTH + 1){y_rounded[ROUNDED_WIDTH-1]}}) begin
+      y_out <= {y_rounded[ROUNDED_WIDTH-1], {(Y_OUT_WIDTH - 1){!y_rounded[ROUNDED_WIDTH-1]}}};
+    end else begin
+      y_out <= y_rounded[Y_OUT_WIDTH-1:0];
+    end
+  end
+
+endmodule

@@ -1,0 +1,145 @@
+// CORDIC gain compensation as a fixed sum of shifted terms
+//
+// The sum is exact at SUM_WIDTH bits, by default COMP_EXTRA bits more than
+// the input; a narrower SUM_WIDTH gives the sum modulo 2^SUM_WIDTH. Circular
+// and hyperbolic terms share one adder tree, each term being a mux of the two
+// shifted copies. In bypass the input passes through unscaled.
+module qrd_gain_comp
+  import qrd_pkg::*;
+  import qrd_arith_pkg::*;
+#(
+  parameter int WIDTH = ANGLE_ROTATOR_WIDTH,
+  parameter int SUM_WIDTH = WIDTH + COMP_EXTRA,
+  parameter bit HYPERBOLIC = 1'b1
+) (
+  input  logic [1:0]                  mode,
+  input  logic signed [WIDTH-1:0]     value,
+  output logic signed [SUM_WIDTH-1:0] sum
+);
+
+  logic circular;
+  logic hyperbolic;
+
+  assign circular = (mode == MODE_CIRCULAR);
+  assign hyperbolic = HYPERBOLIC && (mode == MODE_HYPERBOLIC);
+
+  // Shifted terms
+  logic signed [SUM_WIDTH-1:0] extended;
+  logic signed [SUM_WIDTH-1:0] term [COMP_TERMS];
+
+  assign extended = SUM_WIDTH'(value);
+
+  for (genvar t = 0; t < COMP_TERMS; t++) begin : g_term
+    localparam int CIRCULAR_TERM_SHIFT = CIRCULAR_COMP_SHIFT[t];
+    localparam int HYPERBOLIC_TERM_SHIFT = HYPERBOLIC_COMP_SHIFT[t];
+
+    logic signed [SUM_WIDTH-1:0] circular_term;
+    logic signed [SUM_WIDTH-1:0] hyperbolic_term;
+
+    if (CIRCULAR_TERM_SHIFT >= 0) begin : g_circular_right
+      assign circular_term = extended >>> CIRCULAR_TERM_SHIFT;
+    end else begin : g_circular_left
+      assign circular_term = extended <<< (-CIRCULAR_TERM_SHIFT);
+    end
+
+    if (HYPERBOLIC_TERM_SHIFT >= 0) begin : g_hyperbolic_right
+      assign hyperbolic_term = extended >>> HYPERBOLIC_TERM_SHIFT;
+    end else begin : g_hyperbolic_left
+      assign hyperbolic_term = extended <<< (-HYPERBOLIC_TERM_SHIFT);
+    end
+
+    // Negative terms are inverted here and get their +1 from the carry count
+    always_comb begin
+      if (hyperbolic) begin
+        term[t] = (HYPERBOLIC_COMP_SIGN[t] < 0) ? ~hyperbolic_term : hyperbolic_term;
+      end else if (circular) begin
+        term[t] = (CIRCULAR_COMP_SIGN[t] < 0) ? ~circular_term : circular_term;
+      end else if (t == 0) begin
+        term[t] = extended;
+      end else begin
+        term[t] = '0;
+      end
+    end
+  end
+
+  // Carries of the inverted terms, one in the free low bit of each carry row
+  function automatic int negative_count(input int signs [COMP_TERMS]);
+    int count;
+    count = 0;
+    for (int t = 0; t < COMP_TERMS; t++) begin
+      if (signs[t] < 0) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic logic [5:0] carry_slots(input int count);
+    logic [5:0] slots;
+    slots = '0;
+    for (int i = 0; i < 6; i++) begin
+      slots[i] = (i < count);
+    end
+    return slots;
+  endfunction
+
+  if (COMP_TERMS != 8 || negative_count(CIRCULAR_COMP_SIGN) > 6 || negative_count(HYPERBOLIC_COMP_SIGN) > 6) begin : g_tree_check
+    $error("the compensation tree takes eight terms with at most six negative");
+  end
+
+  localparam logic [5:0] CIRCULAR_CARRIES = carry_slots(negative_count(CIRCULAR_COMP_SIGN));
+  localparam logic [5:0] HYPERBOLIC_CARRIES = carry_slots(negative_count(HYPERBOLIC_COMP_SIGN));
+
+  logic [5:0] carries;
+
+  always_comb begin
+    if (hyperbolic) begin
+      carries = HYPERBOLIC_CARRIES;
+    end else if (circular) begin
+      carries = CIRCULAR_CARRIES;
+    end else begin
+      carries = '0;
+    end
+  end
+
+  // Wallace tree, eight rows to two; the free low bit of every carry row
+  // takes one of the inversion carries
+  logic [SUM_WIDTH-1:0] sum_1a;
+  logic [SUM_WIDTH-1:0] carry_1a;
+  logic [SUM_WIDTH-1:0] sum_1b;
+  logic [SUM_WIDTH-1:0] carry_1b;
+  logic [SUM_WIDTH-1:0] sum_2a;
+  logic [SUM_WIDTH-1:0] carry_2a;
+  logic [SUM_WIDTH-1:0] sum_2b;
+  logic [SUM_WIDTH-1:0] carry_2b;
+  logic [SUM_WIDTH-1:0] sum_3;
+  logic [SUM_WIDTH-1:0] carry_3;
+  logic [SUM_WIDTH-1:0] sum_4;
+  logic [SUM_WIDTH-1:0] carry_4;
+
+  always_comb begin
+    {sum_1a, carry_1a} = compress(term[0], term[1], term[2], carries[0]);
+    {sum_1b, carry_1b} = compress(term[3], term[4], term[5], carries[1]);
+    {sum_2a, carry_2a} = compress(sum_1a, carry_1a, sum_1b, carries[2]);
+    {sum_2b, carry_2b} = compress(carry_1b, term[6], term[7], carries[3]);
+    {sum_3, carry_3} = compress(sum_2a, carry_2a, sum_2b, carries[4]);
+    {sum_4, carry_4} = compress(sum_3, carry_3, carry_2b, carries[5]);
+  end
+
+  assign sum = sum_4 + carry_4;
+
+  function automatic logic [2*SUM_WIDTH-1:0] compress(
+    input logic [SUM_WIDTH-1:0] a,
+    input logic [SUM_WIDTH-1:0] b,
+    input logic [SUM_WIDTH-1:0] c,
+    input logic                 carry_in
+  );
+    logic [SUM_WIDTH-1:0] partial_sum;
+    logic [SUM_WIDTH-2:0] majority;
+    partial_sum = a ^ b ^ c;
+    majority = (a[SUM_WIDTH-2:0] & b[SUM_WIDTH-2:0]) | (a[SUM_WIDTH-2:0] & c[SUM_WIDTH-2:0]) |
+               (b[SUM_WIDTH-2:0] & c[SUM_WIDTH-2:0]);
+    return {partial_sum, majority, carry_in};
+  endfunction
+
+endmodule

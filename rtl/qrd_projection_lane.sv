@@ -1,0 +1,235 @@
+// Projection lane of the tile
+//
+// Forms the inner product of a factor row with a vector (update, downdate
+// projection and request pass 1) or, in request pass 2, one weight term for
+// each entry. A single complex multiplier serves both: stage 1 multiplies,
+// stage 2 accumulates the row or adds the rounded pass 2 product to the
+// incoming partial weight, and stage 3 rounds and saturates. The rows of a
+// lane must not interleave, as the lane holds one accumulator.
+module qrd_projection_lane
+  import qrd_pkg::*;
+  import qrd_arith_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  input  logic                 in_valid,
+  input  logic [2:0]           in_kind,
+  input  logic                 in_first,
+  input  logic                 in_last,
+  input  logic [L_WIDTH-1:0]   in_l_re,
+  input  logic [L_WIDTH-1:0]   in_l_im,
+  input  logic [31:0]          in_elem,
+  input  logic [15:0]          in_m_re,
+  input  logic [15:0]          in_m_im,
+  input  logic [4:0]           in_e,
+  input  logic [W_WIDTH-1:0]   in_w_re,
+  input  logic [W_WIDTH-1:0]   in_w_im,
+
+  output logic                 out_entry_valid,
+  output logic [W_WIDTH-1:0]   out_w_re,
+  output logic [W_WIDTH-1:0]   out_w_im,
+  output logic                 out_row_valid,
+  output logic [A_WIDTH-1:0]   out_a_re,
+  output logic [A_WIDTH-1:0]   out_a_im
+);
+
+  localparam int PRODUCT_WIDTH = L_WIDTH + E_WIDTH + 1;
+  // Sixteen products at most
+  localparam int ROW_SUM_BITS = 4;
+  localparam int ACC_WIDTH = PRODUCT_WIDTH + ROW_SUM_BITS;
+  localparam int ROW_SHIFT = PROJECTION_SHIFT;
+  localparam int PASS2_SHIFT = L_FRAC + A_FRAC - W_FRAC;
+  localparam int ROW_RESULT_WIDTH = ACC_WIDTH - ROW_SHIFT + 1;
+  localparam int WEIGHT_RESULT_WIDTH = PRODUCT_WIDTH - (PASS2_SHIFT - CHECK_MAX_EXPONENT) + 1;
+  localparam int ROUNDED_WIDTH = (ROW_RESULT_WIDTH > WEIGHT_RESULT_WIDTH) ? ROW_RESULT_WIDTH : WEIGHT_RESULT_WIDTH;
+
+  // Operation decode
+  logic accumulate;
+  logic weight;
+
+  assign accumulate = (in_kind == OP_UPDATE) || (in_kind == OP_DOWNDATE_PROJECT) ||
+                      (in_kind == OP_REQUEST_PASS1);
+  assign weight = (in_kind == OP_REQUEST_PASS2);
+
+  // Stage 1: (L.re + j L.im)(b.re + j b.im), or conj(L) times b in pass 2.
+  // A negated product L * -b is formed as L * ~b + L, so that each part is
+  // one sum of two products and an addend, reduced in a single tree.
+  logic signed [L_WIDTH-1:0]       l_re;
+  logic signed [L_WIDTH-1:0]       l_im;
+  logic signed [E_WIDTH-1:0]       b_re;
+  logic signed [E_WIDTH-1:0]       b_im;
+  logic signed [E_WIDTH-1:0]       cross_re;
+  logic signed [E_WIDTH-1:0]       cross_im;
+  logic signed [L_WIDTH-1:0]       extra_re;
+  logic signed [L_WIDTH-1:0]       extra_im;
+  logic signed [PRODUCT_WIDTH-1:0] product_re;
+  logic signed [PRODUCT_WIDTH-1:0] product_im;
+
+  assign l_re = in_l_re;
+  assign l_im = in_l_im;
+  assign b_re = weight ? in_m_re : in_elem[15:0];
+  assign b_im = weight ? in_m_im : in_elem[31:16];
+  assign cross_re = weight ? b_im : ~b_im;
+  assign cross_im = weight ? ~b_re : b_re;
+  assign extra_re = weight ? '0 : l_im;
+  assign extra_im = weight ? l_im : '0;
+
+  assign product_re = l_re * b_re + l_im * cross_re + PRODUCT_WIDTH'(extra_re);
+  assign product_im = l_re * b_im + l_im * cross_im + PRODUCT_WIDTH'(extra_im);
+
+  logic                            valid_1;
+  logic                            accumulate_1;
+  logic                            weight_1;
+  logic                            first_1;
+  logic                            last_1;
+  logic signed [PRODUCT_WIDTH-1:0] product_re_1;
+  logic signed [PRODUCT_WIDTH-1:0] product_im_1;
+  logic [4:0]                      shift_1;
+  logic signed [W_WIDTH-1:0]       w_re_1;
+  logic signed [W_WIDTH-1:0]       w_im_1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_1 <= 1'b0;
+    end else begin
+      valid_1 <= in_valid && (accumulate || weight);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    accumulate_1 <= accumulate;
+    weight_1 <= weight;
+    first_1 <= in_first;
+    last_1 <= in_last;
+    product_re_1 <= product_re;
+    product_im_1 <= product_im;
+    shift_1 <= 5'(PASS2_SHIFT) - in_e;
+    w_re_1 <= in_w_re;
+    w_im_1 <= in_w_im;
+  end
+
+  // Stage 2: acc + product, or w_in + rne(product, 21 - e) with the rounding
+  // increment entering as the carry
+  logic signed [ACC_WIDTH-1:0] addend_re;
+  logic signed [ACC_WIDTH-1:0] addend_im;
+  logic signed [ACC_WIDTH-1:0] base_re;
+  logic signed [ACC_WIDTH-1:0] base_im;
+  logic                        carry_re;
+  logic                        carry_im;
+  logic signed [ACC_WIDTH-1:0] acc_re;
+  logic signed [ACC_WIDTH-1:0] acc_im;
+
+  always_comb begin
+    if (weight_1) begin
+      addend_re = ACC_WIDTH'(product_re_1 >>> shift_1);
+      addend_im = ACC_WIDTH'(product_im_1 >>> shift_1);
+      base_re = ACC_WIDTH'(w_re_1);
+      base_im = ACC_WIDTH'(w_im_1);
+      carry_re = round_up(product_re_1, shift_1);
+      carry_im = round_up(product_im_1, shift_1);
+    end else begin
+      addend_re = ACC_WIDTH'(product_re_1);
+      addend_im = ACC_WIDTH'(product_im_1);
+      base_re = first_1 ? '0 : acc_re;
+      base_im = first_1 ? '0 : acc_im;
+      carry_re = 1'b0;
+      carry_im = 1'b0;
+    end
+  end
+
+  // Round half to even for a right shift of 1 to 31
+  function automatic logic round_up(
+    input logic signed [PRODUCT_WIDTH-1:0] value,
+    input logic [4:0]                      shift
+  );
+    logic [PRODUCT_WIDTH-1:0] below;
+    logic [PRODUCT_WIDTH-1:0] half;
+    logic [PRODUCT_WIDTH-1:0] kept;
+    half = PRODUCT_WIDTH'(1) << (shift - 5'd1);
+    below = half - PRODUCT_WIDTH'(1);
+    kept = PRODUCT_WIDTH'(1) << shift;
+    return ((value & half) != '0) && (((value & below) != '0) || ((value & kept) != '0));
+  endfunction
+
+  logic valid_2;
+  logic row_2;
+  logic weight_2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_2 <= 1'b0;
+    end else begin
+      valid_2 <= valid_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid_1) begin
+      acc_re <= add_carry(base_re, addend_re, carry_re);
+      acc_im <= add_carry(base_im, addend_im, carry_im);
+    end
+    row_2 <= accumulate_1 && last_1;
+    weight_2 <= weight_1;
+  end
+
+  function automatic logic signed [ACC_WIDTH-1:0] add_carry(
+    input logic signed [ACC_WIDTH-1:0] a,
+    input logic signed [ACC_WIDTH-1:0] b,
+    input logic                        carry
+  );
+    return ACC_WIDTH'(({a, 1'b1} + {b, carry}) >> 1);
+  endfunction
+
+  // Stage 3: rne(acc, 11) for a row sum, then saturation to 32 bits
+
+  logic signed [ROUNDED_WIDTH-1:0] result_re;
+  logic signed [ROUNDED_WIDTH-1:0] result_im;
+
+  always_comb begin
+    if (weight_2) begin
+      result_re = ROUNDED_WIDTH'(acc_re);
+      result_im = ROUNDED_WIDTH'(acc_im);
+    end else begin
+      result_re = ROUNDED_WIDTH'(acc_re >>> ROW_SHIFT) + ROUNDED_WIDTH'(row_round_up(acc_re));
+      result_im = ROUNDED_WIDTH'(acc_im >>> ROW_SHIFT) + ROUNDED_WIDTH'(row_round_up(acc_im));
+    end
+  end
+
+  function automatic logic row_round_up(input logic signed [ACC_WIDTH-1:0] value);
+    return value[ROW_SHIFT-1] && (value[ROW_SHIFT] || (value[ROW_SHIFT-2:0] != '0));
+  endfunction
+
+  function automatic logic [A_WIDTH-1:0] saturate(input logic signed [ROUNDED_WIDTH-1:0] value);
+    if (value[ROUNDED_WIDTH-1:A_WIDTH-1] != {(ROUNDED_WIDTH - A_WIDTH + 1){value[ROUNDED_WIDTH-1]}}) begin
+      return {value[ROUNDED_WIDTH-1], {(A_WIDTH - 1){!value[ROUNDED_WIDTH-1]}}};
+    end
+    return value[A_WIDTH-1:0];
+  endfunction
+
+  // Row sums and weight terms never leave in the same cycle, so they share
+  // the output register
+  logic [A_WIDTH-1:0] result_re_q;
+  logic [A_WIDTH-1:0] result_im_q;
+
+  always_ff @(posedge clk) begin
+    result_re_q <= saturate(result_re);
+    result_im_q <= saturate(result_im);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_entry_valid <= 1'b0;
+      out_row_valid <= 1'b0;
+    end else begin
+      out_entry_valid <= valid_2 && weight_2;
+      out_row_valid <= valid_2 && row_2;
+    end
+  end
+
+  assign out_w_re = result_re_q;
+  assign out_w_im = result_im_q;
+  assign out_a_re = result_re_q;
+  assign out_a_im = result_im_q;
+
+endmodule

@@ -1,0 +1,156 @@
+// Unit testbench: plays vectors into qrd_rotation_cell and logs its outputs
+module tb_rotation_cell;
+  import qrd_pkg::*;
+
+  localparam int DEPTH = PHASE_ROTATOR_LATENCY;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        phase_valid;
+  logic [1:0]  phase_mode;
+  logic [23:0] phase_l_re;
+  logic [23:0] phase_l_im;
+  logic [1:0]  phase_quadrant;
+  logic [21:0] phase_dirs;
+  logic [1:0]  angle_mode;
+  logic [27:0] angle_dirs;
+  logic [27:0] angle_z_re;
+  logic [27:0] angle_z_im;
+  logic        out_valid;
+  logic [23:0] out_l_re;
+  logic [23:0] out_l_im;
+  logic [27:0] out_z_re;
+  logic [27:0] out_z_im;
+
+  qrd_rotation_cell dut (.*);
+
+  always #5 clk = !clk;
+
+  // Angle fields wait PHASE_ROTATOR_LATENCY cycles behind their phase fields
+  logic        pending_valid [DEPTH];
+  logic [1:0]  pending_mode [DEPTH];
+  logic [27:0] pending_dirs [DEPTH];
+  logic [27:0] pending_z_re [DEPTH];
+  logic [27:0] pending_z_im [DEPTH];
+
+  int in_file;
+  int out_file;
+  int fields;
+  int gap;
+  int vectors;
+  int outputs;
+  logic [1:0]  v_phase_mode;
+  logic [23:0] v_l_re;
+  logic [23:0] v_l_im;
+  logic [1:0]  v_quadrant;
+  logic [21:0] v_phase_dirs;
+  logic [1:0]  v_angle_mode;
+  logic [27:0] v_angle_dirs;
+  logic [27:0] v_z_re;
+  logic [27:0] v_z_im;
+  string in_name;
+  string out_name;
+
+  task automatic present_angle();
+    if (pending_valid[DEPTH-1]) begin
+      angle_mode = pending_mode[DEPTH-1];
+      angle_dirs = pending_dirs[DEPTH-1];
+      angle_z_re = pending_z_re[DEPTH-1];
+      angle_z_im = pending_z_im[DEPTH-1];
+    end else begin
+      angle_mode = 2'($urandom);
+      angle_dirs = 28'($urandom);
+      angle_z_re = 28'($urandom);
+      angle_z_im = 28'($urandom);
+    end
+  endtask
+
+  task automatic advance();
+    for (int i = DEPTH - 1; i > 0; i--) begin
+      pending_valid[i] = pending_valid[i-1];
+      pending_mode[i] = pending_mode[i-1];
+      pending_dirs[i] = pending_dirs[i-1];
+      pending_z_re[i] = pending_z_re[i-1];
+      pending_z_im[i] = pending_z_im[i-1];
+    end
+    pending_valid[0] = phase_valid;
+    pending_mode[0] = v_angle_mode;
+    pending_dirs[0] = v_angle_dirs;
+    pending_z_re[0] = v_z_re;
+    pending_z_im[0] = v_z_im;
+  endtask
+
+  localparam int LATENCY = PHASE_ROTATOR_LATENCY + ANGLE_ROTATOR_LATENCY;
+
+  logic [LATENCY-1:0] expected_valid = '0;
+
+  always @(posedge clk) begin
+    expected_valid <= {expected_valid[LATENCY-2:0], phase_valid};
+    if (out_valid != expected_valid[LATENCY-1]) begin
+      $fwrite(out_file, "latency\n");
+    end
+    if (out_valid) begin
+      $fwrite(out_file, "%h %h %h %h\n", out_l_re, out_l_im, out_z_re, out_z_im);
+      outputs++;
+    end
+  end
+
+  initial begin
+    if (!$value$plusargs("in=%s", in_name) || !$value$plusargs("out=%s", out_name)) begin
+      $fatal(1, "usage: +in=FILE +out=FILE");
+    end
+    in_file = $fopen(in_name, "r");
+    out_file = $fopen(out_name, "w");
+    if (in_file == 0 || out_file == 0) begin
+      $fatal(1, "cannot open the vector files");
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      pending_valid[i] = 1'b0;
+    end
+    phase_valid = 1'b0;
+    vectors = 0;
+    outputs = 0;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+
+    while (!$feof(in_file)) begin
+      fields = $fscanf(in_file, "%d %h %h %h %h %h %h %h %h %h\n", gap, v_phase_mode, v_l_re, v_l_im,
+                       v_quadrant, v_phase_dirs, v_angle_mode, v_angle_dirs, v_z_re, v_z_im);
+      if (fields != 10) begin
+        break;
+      end
+      repeat (gap) begin
+        @(negedge clk);
+        phase_valid = 1'b0;
+        phase_mode = 2'($urandom);
+        phase_l_re = 24'($urandom);
+        phase_l_im = 24'($urandom);
+        phase_quadrant = 2'($urandom);
+        phase_dirs = 22'($urandom);
+        present_angle();
+        advance();
+      end
+      @(negedge clk);
+      phase_valid = 1'b1;
+      phase_mode = v_phase_mode;
+      phase_l_re = v_l_re;
+      phase_l_im = v_l_im;
+      phase_quadrant = v_quadrant;
+      phase_dirs = v_phase_dirs;
+      present_angle();
+      advance();
+      vectors++;
+    end
+
+    repeat (PHASE_ROTATOR_LATENCY + ANGLE_ROTATOR_LATENCY + 4) begin
+      @(negedge clk);
+      phase_valid = 1'b0;
+      present_angle();
+      advance();
+    end
+    $fclose(out_file);
+    $display("tb_rotation_cell: %0d vectors in, %0d results out", vectors, outputs);
+    $finish;
+  end
+
+endmodule

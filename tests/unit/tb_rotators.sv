@@ -1,0 +1,112 @@
+// Unit testbench: the phase and angle rotators alone, at any micro-rotations a stage
+module tb_rotators #(
+  parameter int PHASE_STEPS = 4,
+  parameter int ANGLE_STEPS = 4
+);
+  import qrd_pkg::*;
+  import qrd_arith_pkg::*;
+
+  localparam int PHASE_LATENCY = (CIRCULAR_STEPS + PHASE_STEPS - 1) / PHASE_STEPS + 1;
+  localparam int ANGLE_LATENCY = (HYPERBOLIC_STEPS + ANGLE_STEPS - 1) / ANGLE_STEPS + 2;
+  localparam int LATENCY = (PHASE_LATENCY > ANGLE_LATENCY) ? PHASE_LATENCY : ANGLE_LATENCY;
+
+  logic        clk = 1'b0;
+  logic [1:0]  phase_mode;
+  logic [1:0]  quadrant;
+  logic [21:0] phase_dirs;
+  logic [23:0] l_re;
+  logic [23:0] l_im;
+  logic [30:0] rotated_re;
+  logic [30:0] rotated_im;
+  logic [1:0]  angle_mode;
+  logic [27:0] angle_dirs;
+  logic [27:0] z;
+  logic [30:0] lp;
+  logic [27:0] z_new;
+  logic [23:0] l_new;
+
+  qrd_phase_rotator #(
+    .STEPS_PER_STAGE(PHASE_STEPS)
+  ) u_phase (
+    .clk     (clk),
+    .mode    (phase_mode),
+    .quadrant(quadrant),
+    .dirs    (phase_dirs),
+    .x_in    (l_re),
+    .y_in    (l_im),
+    .x_out   (rotated_re),
+    .y_out   (rotated_im)
+  );
+
+  qrd_angle_rotator #(
+    .STEPS_PER_STAGE(ANGLE_STEPS)
+  ) u_angle (
+    .clk  (clk),
+    .mode (angle_mode),
+    .dirs (angle_dirs),
+    .x_in (z),
+    .y_in (lp),
+    .x_out(z_new),
+    .y_out(l_new)
+  );
+
+  always #5 clk = !clk;
+
+  // Result registers of vector n hold after the edge that ends cycle n + latency - 1
+  logic [PHASE_LATENCY-1:0] phase_pipe = '0;
+  logic [ANGLE_LATENCY-1:0] angle_pipe = '0;
+  logic                     feeding = 1'b0;
+
+  always @(posedge clk) begin
+    phase_pipe <= {phase_pipe[PHASE_LATENCY-2:0], feeding};
+    angle_pipe <= {angle_pipe[ANGLE_LATENCY-2:0], feeding};
+  end
+
+  int phase_file;
+  int angle_file;
+  int in_file;
+  int fields;
+  int vectors;
+  string in_name;
+  string out_name;
+
+  always @(negedge clk) begin
+    if (phase_pipe[PHASE_LATENCY-1]) begin
+      $fwrite(phase_file, "%h %h\n", rotated_re, rotated_im);
+    end
+    if (angle_pipe[ANGLE_LATENCY-1]) begin
+      $fwrite(angle_file, "%h %h\n", z_new, l_new);
+    end
+  end
+
+  initial begin
+    if (!$value$plusargs("in=%s", in_name) || !$value$plusargs("out=%s", out_name)) begin
+      $fatal(1, "usage: +in=FILE +out=PREFIX");
+    end
+    in_file = $fopen(in_name, "r");
+    phase_file = $fopen({out_name, ".phase"}, "w");
+    angle_file = $fopen({out_name, ".angle"}, "w");
+    if (in_file == 0 || phase_file == 0 || angle_file == 0) begin
+      $fatal(1, "cannot open the vector files");
+    end
+    vectors = 0;
+    @(negedge clk);
+    while (!$feof(in_file)) begin
+      fields = $fscanf(in_file, "%h %h %h %h %h %h %h %h %h\n", phase_mode, l_re, l_im, quadrant,
+                       phase_dirs, angle_mode, angle_dirs, z, lp);
+      if (fields != 9) begin
+        break;
+      end
+      feeding = 1'b1;
+      vectors++;
+      @(negedge clk);
+    end
+    feeding = 1'b0;
+    repeat (LATENCY + 2) @(negedge clk);
+    $fclose(phase_file);
+    $fclose(angle_file);
+    $display("tb_rotators: %0d vectors, %0d and %0d micro-rotations a stage", vectors, PHASE_STEPS, ANGLE_STEPS);
+    $finish;
+  end
+
+endmodule
