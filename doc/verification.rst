@@ -153,3 +153,72 @@ signatures complete only if the reset value reaches the clk domain. ``ring``
 also sends frames with a hop count above zero, a frame with ``done`` set,
 reads and writes of unused addresses, a write to ``ID`` and one snapshot with
 a framing error.
+
+Testbench
+---------
+
+``tb/qrd_tb.sv`` plays one scenario a run, named by ``+test=NAME``, from
+``tests/cases/`` below the directory it runs in.
+
+======================= ======================================================
+plusarg                 use
+======================= ======================================================
+``+test=NAME``          scenario (default ``workload``)
+``+seed=N``             gaps, back-pressure and reset instants (default 1)
+``+period_ns=P``        clk period (default 7.44)
+``+ring_period_ns=P``   ring_clk period, 50 or slower (default 50)
+``+cases=DIR``          folder of the scenario files (default ``tests/cases``)
+======================= ======================================================
+
+Each stream is offered with random gaps drawn from the seed: mostly back to
+back, a few cycles now and then, and rarely a stall of up to 230 cycles. The
+snapshot stream runs back to back in ``workload`` and ``single_carrier``.
+While a valid is low its data inputs carry random values. ``weight_tready``
+stays high except in ``backpressure``, where it is random with a duty that
+changes every few hundred cycles between 0 and 100 percent. ``ring_clk``
+starts with a phase offset taken from the seed.
+
+Every reset is held for 200 ns, or four ``ring_clk`` periods if that is
+longer. Outside ``reset_both`` the hold is up to 200 ns longer, and the reset
+falls a random 0 to 400 clk cycles after every earlier event has been taken
+(0 to 60 cycles for a ring reset alone, so that it can cut the returning
+frame or the transfer that the frame started). In ``reset_both`` the resets
+have minimum length, and the ``n``-th reset of each kind is asserted
+``(n*s + seed mod s) mod 24`` clk cycles after the node took the last byte
+of the ring frame before it, where ``s`` is 24 divided by the number of
+resets of that kind (at least 1). The 24 cycles (180 ns) cover the write's
+capture in the clk domain and the start of its acknowledge. With eight
+resets of a kind, the runs with seeds 1, 2 and 3 together put one on each
+cycle. The first event after a reset is offered in the first cycle after the
+release. During a ring reset the testbench offers two ring bytes, which must
+never come out.
+
+Weight beats and ring frames are compared bit for bit and in order. The
+first difference ends the run with the beat or frame number, the expected
+and the actual value. Every reset event needs its own 0x07 line. At a reset
+of the clk domain the weight beats before that line that have not arrived
+are dropped, and at a reset of the ring domain the ring frames. The other
+stream must arrive in full. The testbench also checks:
+
+* the AXI4-Stream rules on the weight stream: ``weight_tdata`` and
+  ``weight_tlast`` stay stable and ``weight_tvalid`` stays high until the beat
+  is taken,
+* ``snap_tready``, ``sig_ready``, ``cancel_ready`` and ``weight_tvalid`` are low
+  from 1 ns after ``rst_n`` falls until it rises, and ``ring_out_valid`` is low
+  during a ring reset,
+* no ready or valid output is unknown out of reset,
+* every ring frame that leaves is six bytes long,
+* some transfer happens at least every 40,000 clk cycles (watchdog).
+
+In ``workload`` and ``single_carrier`` the testbench measures the interval
+between snapshot acceptances (the cycles in which ``snap_tlast`` is taken).
+The steady state starts at the first stall of the snapshot stream once every
+carrier that streams has had 64 snapshots taken, and ends when the stream
+stops offering beats. Over the longest steady stretch, cut to an even number
+of intervals, ``cycles_per_update`` is the mean interval, printed with two
+decimals. ``workload`` prints it with ``FIGURE tiles`` and fails if the stretch
+has fewer than 150 intervals. ``single_carrier`` fails unless the mean is
+``2C`` within 0.25 cycles over at least 32 intervals. Starting from an empty
+buffer, the buffer of two carriers fills after about 192 snapshots, so the
+``workload`` needs one segment of at least 360 snapshots, interleaved carrier
+by carrier. ``single_carrier`` needs one segment of at least 120 snapshots.

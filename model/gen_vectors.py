@@ -284,7 +284,7 @@ def workload(s):
         lambda: s.cancel(1, 0, x1[1]),
         lambda: s.signature(0, 0),
     ]
-    s.stream_with([(0, W, 2 * W), (1, W, 2 * W)], requests, every=40)
+    s.stream_with([(0, W, 3 * W), (1, W, 3 * W)], requests, every=60)
     s.settle()
 
     s.packet_signature(1, 0, 0)
@@ -302,7 +302,7 @@ def workload(s):
 
 
 def single_carrier(s):
-    s.stream([(1, 0, W + 20)])
+    s.stream([(1, 0, 2 * W)])
     s.settle()
     s.packet_signature(1, 0, 0)
     s.packet_signature(1, 0, 1)
