@@ -25,7 +25,7 @@ package qrd_pkg;
   localparam int ANGLE_ROTATOR_LATENCY = 16;
   localparam int PROJECTION_LATENCY = 3;
   localparam int PHASE_VECTORING_LATENCY = 12;
-  localparam int ANGLE_VECTORING_LATENCY = 16;
+  localparam int ANGLE_VECTORING_LATENCY = 17;
   localparam int NORM_LATENCY = 2;
   localparam int BANK_READ_LATENCY = 4;
   localparam int BANK_WRITE_LATENCY = 2;

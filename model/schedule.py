@@ -1,0 +1,986 @@
+#!/usr/bin/env python3
+"""Row table, row offsets and reservation check of the Habanera-QRD array.
+
+Every row of every operation keeps fixed offsets from the operation's issue
+cycle, which is the cycle in which broadcast_valid is high at the tile ports.
+We search the offsets for the tile count in rtl/qrd_pkg.sv, check them
+independently of the search, and write rtl/qrd_sched_pkg.sv.
+"""
+
+import argparse
+import dataclasses
+import math
+import re
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+PACKAGE = ROOT / 'rtl' / 'qrd_pkg.sv'
+OUTPUT = ROOT / 'rtl' / 'qrd_sched_pkg.sv'
+COMMAND = 'python3 model/schedule.py --package'
+
+# Registers a tile has for the rows' own elements, and the most cycles a
+# conversion factor waits for its bus
+OWN_REGISTERS = 2
+MAX_HOLD = 8
+
+# The running sum and the conversion factor travel on either 64-bit field
+FIELDS = ('conv', 'entry')
+
+
+# Block package
+
+def read_package(path=PACKAGE):
+    values = {}
+    for match in re.finditer(r'localparam\s+int\s+(\w+)\s*=\s*(\d+)\s*;', path.read_text()):
+        values[match.group(1)] = int(match.group(2))
+    needed = ('NUM_TILES', 'ROWS', 'PHASE_ROTATOR_LATENCY', 'ANGLE_ROTATOR_LATENCY',
+              'PROJECTION_LATENCY', 'PHASE_VECTORING_LATENCY', 'ANGLE_VECTORING_LATENCY',
+              'BANK_READ_LATENCY', 'BANK_WRITE_LATENCY')
+    missing = [name for name in needed if name not in values]
+    if missing:
+        raise SystemExit(f'{path}: no value for {", ".join(missing)}')
+    return values
+
+
+@dataclass(frozen=True)
+class Timing:
+    """Unit latencies and the fixed delays of the tile that follow from them."""
+    rows: int
+    read: int
+    phase_rotator: int
+    angle_rotator: int
+    projection: int
+    phase_vectoring: int
+    angle_vectoring: int
+    bank_write: int
+    norm16: int = 2
+    result_encode: int = 2
+    loop_stages: int = 5
+    phase_passes: int = 2
+    angle_passes: int = 3
+    staggered: bool = False
+
+    @property
+    def rotation(self):
+        return self.phase_rotator + self.angle_rotator
+
+    # Rotation cell output to the write register; the row-16 weight sums need
+    # the projection lane and the result encoder in that time
+    @property
+    def write_delay(self):
+        return self.projection + self.result_encode
+
+    # Offsets from E (rotation cell phase input of entry 1) to the chain
+    # output register: z beats, elements and weight sums, and the running sum
+    @property
+    def send_z(self):
+        return self.rotation + 1
+
+    @property
+    def send_late(self):
+        return self.rotation + self.projection + 1
+
+    def send_running(self, r):
+        return self.rotation + self.projection + self.norm16 + r
+
+    def row_sum(self, r):
+        return self.rotation + self.projection + r - 1
+
+    # First cycle in which a row's direction register holds what the rotation
+    # cell needs at its first stage. With staggered directions each rotator
+    # stage takes its own two bits in the cycle it uses them, and the
+    # vectoring cell delivers two bits a cycle.
+    def phase_directions(self, v):
+        return v + 2 if self.staggered else v + self.phase_vectoring + 1
+
+    def angle_directions(self, g):
+        return g + 2 if self.staggered else g + self.angle_vectoring + 1
+
+
+# The vectoring cell is an entry stage, a loop of five stages and a
+# compensation stage: a phase step passes the loop twice, an angle step three
+# times.
+def vectoring_latency(passes, loop_stages=5):
+    return 1 + passes * loop_stages + 1
+
+
+def timing_from(values, staggered=False):
+    for name, passes in (('PHASE_VECTORING_LATENCY', 2), ('ANGLE_VECTORING_LATENCY', 3)):
+        cell = vectoring_latency(passes)
+        if values[name] != cell:
+            print(f'schedule: {name} is {values[name]} in rtl/qrd_pkg.sv, the vectoring cell takes {cell}; '
+                  f'using {cell}', file=sys.stderr)
+            values = dict(values, **{name: cell})
+    return Timing(
+        staggered=staggered,
+        norm16=values.get('NORM_LATENCY', 2),
+        rows=values['ROWS'],
+        read=values['BANK_READ_LATENCY'],
+        phase_rotator=values['PHASE_ROTATOR_LATENCY'],
+        angle_rotator=values['ANGLE_ROTATOR_LATENCY'],
+        projection=values['PROJECTION_LATENCY'],
+        phase_vectoring=values['PHASE_VECTORING_LATENCY'],
+        angle_vectoring=values['ANGLE_VECTORING_LATENCY'],
+        bank_write=values['BANK_WRITE_LATENCY'],
+    )
+
+
+# Row tables
+
+def spec_table(num_tiles, rows):
+    """Rows 1..n0 in tile 0, then one row a tile east and back west."""
+    if num_tiles != 6 or rows != 16:
+        return None
+    table = {r: 0 for r in range(1, 7)}
+    for k in range(1, 6):
+        table[6 + k] = k
+        table[17 - k] = k
+    return table
+
+
+def walks(num_tiles, rows, band):
+    """Every walk that moves one tile or loops back at an end tile."""
+    found = []
+
+    def extend(table, load):
+        r = len(table) + 1
+        if r > rows:
+            found.append(dict(table))
+            return
+        here = table[r - 1]
+        steps = [here - 1, here + 1]
+        if here in (0, num_tiles - 1):
+            steps.append(here)
+        for t in steps:
+            if 0 <= t < num_tiles and load[t] + r <= band:
+                table[r] = t
+                load[t] += r
+                extend(table, load)
+                load[t] -= r
+                del table[r]
+
+    for start in range(num_tiles):
+        load = [0] * num_tiles
+        load[start] = 1
+        extend({1: start}, load)
+    return [t for t in found if len(set(t.values())) == num_tiles]
+
+
+def tile_rows(table, tile):
+    return sorted(r for r, t in table.items() if t == tile)
+
+
+# Chain buses. A hand-off leaves on an output bus and is held by the
+# receiving tile's input bus register one cycle later.
+
+def link(table, num_tiles, r):
+    sender = table[r]
+    receiver = table[r + 1]
+    if receiver == sender + 1:
+        return ('eastward_out', 'eastward_in')
+    if receiver == sender - 1:
+        return ('westward_out', 'westward_in')
+    if receiver == sender == 0:
+        return ('westward_out', 'eastward_in')
+    if receiver == sender == num_tiles - 1:
+        return ('eastward_out', 'westward_in')
+    raise ValueError(f'rows {r} and {r + 1} are in tiles {sender} and {receiver}, which no bus links')
+
+
+@dataclass
+class Schedule:
+    num_tiles: int
+    slot: int
+    table: dict
+    e: dict = field(default_factory=dict)
+    g: dict = field(default_factory=dict)
+    v: dict = field(default_factory=dict)
+    own: dict = field(default_factory=dict)
+    delay: dict = field(default_factory=dict)
+    hold: dict = field(default_factory=dict)
+    running_field: dict = field(default_factory=dict)
+    gamma_field: dict = field(default_factory=dict)
+    first_tap: int = 0
+    result: int = 0
+
+
+# Events of one row. A use claims a resource in one cycle; a hold keeps a
+# value in a register from one cycle through another, and no other write may
+# reach that register meanwhile; a rule is a plain inequality. Times are
+# cycles from the issue. The events split into those that follow from the
+# rotation offsets E alone and those that also need G, V and the own-element
+# register.
+
+@dataclass
+class Events:
+    uses: list = field(default_factory=list)
+    holds: list = field(default_factory=list)
+    writes: list = field(default_factory=list)
+    rules: list = field(default_factory=list)
+
+    def add(self, other):
+        self.uses += other.uses
+        self.holds += other.holds
+        self.writes += other.writes
+        self.rules += other.rules
+
+
+def rotation_events(s, tm, r):
+    ev = Events()
+    tile = s.table[r]
+    e = s.e[r]
+    name = f'row {r}'
+
+    # Factor entries through the bank, the rotation cell and the lane
+    for k in range(1, r + 1):
+        ev.uses.append((('read', tile), e - tm.read + k - 1, f'{name} entry {k} read address'))
+        ev.uses.append((('rotation', tile), e + k - 1, f'{name} entry {k} rotation input'))
+        ev.uses.append((('lane', tile), e + tm.rotation + k - 1, f'{name} entry {k} lane input'))
+        ev.uses.append((('write', tile), e + tm.rotation + tm.write_delay + k - 1,
+                        f'{name} entry {k} write'))
+    ev.uses.append((('norm16', tile), e + tm.row_sum(r), f'{name} row sum'))
+
+    # Running sum of the projection passes, one register for the lane's row
+    ev.holds.append((('running', tile), e + tm.row_sum(r) + 1, e + tm.row_sum(r) + tm.norm16,
+                     f'{name} running sum'))
+    ev.writes.append((('running', tile), e + tm.row_sum(r) + 1, f'{name} running sum'))
+
+    # Hand-off to the next row: z beats and the running sum on the entry
+    # field, elements on the element field, weight sums on the conv field
+    if r < tm.rows:
+        out_bus, _ = link(s.table, s.num_tiles, r)
+        for k in range(1, r + 1):
+            t = e + tm.send_z + k - 1
+            ev.uses.append((('bus', tile, out_bus, 'entry'), t, f'{name} z beat {k}'))
+            t = e + tm.send_late + k - 1
+            ev.uses.append((('bus', tile, out_bus, 'elem'), t, f'{name} element beat {k}'))
+            ev.uses.append((('bus', tile, out_bus, 'conv'), t, f'{name} weight beat {k}'))
+        # The running sum may wait in the tile's running-out register for a
+        # free cycle of the entry field
+        t = e + tm.send_running(r) + s.delay[r]
+        ev.uses.append((('bus', tile, out_bus, FIELDS[s.running_field[r]]), t, f'{name} running sum'))
+        ev.uses.append((('running send', tile), t - 1, f'{name} running sum send'))
+        ev.writes.append((('running out', tile), e + tm.send_running(r), f'{name} running sum out'))
+        if s.delay[r] > 0:
+            ev.holds.append((('running out', tile), e + tm.send_running(r), t - 1, f'{name} running sum out'))
+
+    # Hand-off from the previous row, through the z and element delay lines
+    if r > 1:
+        p = r - 1
+        ep = s.e[p]
+        z_tap = e + tm.phase_rotator - (ep + tm.send_z + 1)
+        late_tap = e + tm.rotation - (ep + tm.send_late + 2)
+        ev.rules.append((z_tap >= 0, f'{name}: z beat 1 arrives at {ep + tm.send_z + 1}, '
+                                     f'needed at {e + tm.phase_rotator}'))
+        ev.rules.append((late_tap >= 0, f'{name}: element beat 1 arrives late by {-late_tap}'))
+        for k in range(1, r):
+            ev.uses.append((('z line', tile), ep + tm.send_z + k, f'{name} z beat {k} in'))
+            ev.uses.append((('element line', tile), ep + tm.send_late + k, f'{name} element beat {k} in'))
+        running_in = ep + tm.send_running(p) + s.delay[p] + 1
+        ev.uses.append((('running in', tile), running_in, f'{name} running sum in'))
+        ev.uses.append((('own copy', tile), running_in - 1, f'{name} own element copy'))
+        ev.rules.append((running_in < e + tm.row_sum(r),
+                         f'{name}: running sum arrives at {running_in} after the row sum'))
+    else:
+        ev.uses.append((('own copy', tile), e + tm.rotation - 2, f'{name} own element copy'))
+    return ev
+
+
+def angle_events(s, tm, r):
+    ev = Events()
+    tile = s.table[r]
+    e = s.e[r]
+    g = s.g[r]
+    name = f'row {r}'
+
+    for n in range(tm.angle_passes):
+        ev.uses.append((('vectoring entry', tile), g + 1 + n * tm.loop_stages, f'{name} angle pass {n + 1}'))
+    ev.uses.append((('vectoring exit', tile), g + tm.angle_vectoring - 1, f'{name} angle exit'))
+
+    # Directions held until the rotation cell takes them
+    ready = tm.angle_directions(g)
+    ev.holds.append((('angle directions', tile, r), ready, e + tm.phase_rotator + r - 1,
+                     f'{name} angle directions'))
+    ev.writes.append((('angle directions', tile, r), ready, f'{name} angle directions'))
+    ev.rules.append((ready <= e + tm.phase_rotator,
+                     f'{name}: angle directions at {ready}, rotation angle input at {e + tm.phase_rotator}'))
+
+    # Conversion factor to the next row, which may wait in the
+    # conversion-out register for a free conv cycle
+    if r < tm.rows:
+        out_bus, _ = link(s.table, s.num_tiles, r)
+        t = g + tm.angle_vectoring + 1 + s.hold[r]
+        ev.uses.append((('bus', tile, out_bus, FIELDS[s.gamma_field[r]]), t, f'{name} conversion factor'))
+        ev.uses.append((('gamma send', tile), t - 1, f'{name} conversion factor send'))
+        ev.writes.append((('conversion out', tile), g + tm.angle_vectoring + 1, f'{name} conversion factor out'))
+        if s.hold[r] > 0:
+            ev.holds.append((('conversion out', tile), g + tm.angle_vectoring + 1, t - 1,
+                             f'{name} conversion factor out'))
+
+    # Conversion factor from the previous row: taken from the bus register in
+    # its arrival cycle, or else from the tile's conversion-in register
+    if r > 1:
+        p = r - 1
+        arrive = s.g[p] + tm.angle_vectoring + 2 + s.hold[p]
+        ev.writes.append((('conversion in', tile), arrive + 1, f'{name} conversion factor in'))
+        if g - 1 > arrive:
+            ev.holds.append((('conversion in', tile), arrive + 1, g - 1, f'{name} conversion factor in'))
+            ev.uses.append((('gamma in', tile), arrive, f'{name} conversion factor in'))
+        ev.rules.append((g - 1 >= arrive, f'{name}: conversion factor arrives at {arrive}, '
+                                          f'angle source loads at {g - 1}'))
+    return ev
+
+
+def own_copy(s, tm, r):
+    """Cycle in which the row's own element leaves its held register."""
+    if r == 1:
+        return s.e[r] + tm.rotation - 2
+    p = r - 1
+    return s.e[p] + tm.send_running(p) + s.delay[p]
+
+
+def phase_events(s, tm, r):
+    ev = Events()
+    tile = s.table[r]
+    e = s.e[r]
+    g = s.g[r]
+    v = s.v[r]
+    name = f'row {r}'
+
+    for n in range(tm.phase_passes):
+        ev.uses.append((('vectoring entry', tile), v + 1 + n * tm.loop_stages, f'{name} phase pass {n + 1}'))
+    ev.uses.append((('vectoring exit', tile), v + tm.phase_vectoring - 1, f'{name} phase exit'))
+
+    # Broadcast element pair, two cycles ahead of the phase input
+    ev.uses.append((('broadcast',), v - 2, f'{name} elements'))
+
+    ready = tm.phase_directions(v)
+    ev.holds.append((('phase directions', tile, r), ready, e + r - 1, f'{name} phase directions'))
+    ev.writes.append((('phase directions', tile, r), ready, f'{name} phase directions'))
+    ev.rules.append((ready <= e, f'{name}: phase directions at {ready}, rotation input at {e}'))
+    ev.rules.append((g >= v + tm.phase_vectoring + 2,
+                     f'{name}: angle input at {g} before the magnitude is held (phase input {v})'))
+    held = e + tm.row_sum(r) + 1 - 2 * s.slot
+    ev.rules.append((v - 1 >= held,
+                     f'{name}: projection of the carrier\'s last update held at {held} (two slots back), '
+                     f'phase source loads at {v - 1}; short by {held - v + 1}'))
+
+    # The row's own element leaves the held register before the running sum
+    # arrives there, and waits in an own-element register for the lane
+    copy = own_copy(s, tm, r)
+    own = ('own element', tile, s.own[r])
+    ev.writes.append((own, copy + 1, f'{name} own element'))
+    ev.holds.append((own, copy + 1, e + tm.rotation + r - 1, f'{name} own element'))
+    ev.rules.append((copy >= v, f'{name}: own element copied at {copy}, held from {v}'))
+    return ev
+
+
+def row_events(s, tm, r):
+    ev = rotation_events(s, tm, r)
+    ev.add(angle_events(s, tm, r))
+    ev.add(phase_events(s, tm, r))
+    return ev
+
+
+def result_events(s, tm):
+    ev = Events()
+    last = tm.rows
+    tile = s.table[last]
+    ready = s.e[last] + tm.row_sum(last) + tm.norm16 + 1
+    ev.uses.append((('write', tile), s.result, 'norm or decision word'))
+    ev.rules.append((s.result >= ready, f'result word at {s.result}, decision ready at {ready}'))
+    if s.result > ready:
+        ev.holds.append((('decision', tile), ready, s.result - 1, 'downdate decision'))
+    ev.writes.append((('decision', tile), ready, 'downdate decision'))
+    return ev
+
+
+def all_events(s, tm):
+    ev = Events()
+    for r in range(1, tm.rows + 1):
+        ev.add(row_events(s, tm, r))
+    ev.add(result_events(s, tm))
+    return ev
+
+
+# Independent check
+
+def resource_name(resource):
+    return ' '.join(str(x) for x in resource)
+
+
+def overlaps(start, end, t, c):
+    """A write at t, or at t plus any whole number of slots, inside (start, end]."""
+    first = t + math.ceil((start + 1 - t) / c) * c
+    return first <= end
+
+
+def check(s, tm):
+    """Every conflict and broken dependency, as messages."""
+    errors = []
+    c = s.slot
+    ev = all_events(s, tm)
+
+    for ok, message in ev.rules:
+        if not ok:
+            errors.append(message)
+
+    # Reservations, modulo the slot length
+    taken = {}
+    for resource, t, label in ev.uses:
+        key = (resource, t % c)
+        if key in taken:
+            other_t, other = taken[key]
+            errors.append(f'{resource_name(resource)}: {label} at {t} and {other} at {other_t} '
+                          f'share cycle {t % c} of the slot')
+        else:
+            taken[key] = (t, label)
+
+    # Holds, against every write including the same row's in later operations
+    writes = {}
+    for resource, t, label in ev.writes:
+        writes.setdefault(resource, []).append((t, label))
+    for resource, start, end, label in ev.holds:
+        if end - start + 1 > c:
+            errors.append(f'{resource_name(resource)}: {label} held for {end - start + 1} cycles, '
+                          f'longer than a slot')
+            continue
+        for t, other in writes.get(resource, []):
+            if overlaps(start, end, t, c):
+                errors.append(f'{resource_name(resource)}: {label} held from {start} to {end}, '
+                              f'overwritten by {other}')
+    return errors
+
+
+# Search. The offsets are found with a constraint solver; check() above
+# verifies the result on its own.
+
+def search(table, tm, num_tiles, slot, max_step=5, seconds=120.0):
+    from ortools.sat.python import cp_model
+
+    model = cp_model.CpModel()
+    rows = range(1, tm.rows + 1)
+    c = slot
+    low, high = -4 * c, 16 * c
+    e = {r: model.NewIntVar(low, high, f'e{r}') for r in rows}
+    g = {r: model.NewIntVar(low, high, f'g{r}') for r in rows}
+    v = {r: model.NewIntVar(low, high, f'v{r}') for r in rows}
+    delay = {r: model.NewIntVar(0, MAX_HOLD, f'delay{r}') for r in rows}
+    hold = {r: model.NewIntVar(0, MAX_HOLD, f'hold{r}') for r in rows}
+    running_entry = {r: model.NewBoolVar(f'running_entry{r}') for r in rows}
+    gamma_entry = {r: model.NewBoolVar(f'gamma_entry{r}') for r in rows}
+    own = {r: model.NewBoolVar(f'own{r}') for r in rows}
+    result = model.NewIntVar(low, high + 4 * c, 'result')
+
+    # The solver's modulo truncates toward zero, so every argument is made
+    # positive by whole slots first
+    OFFSET = 40 * c
+    model.Add(e[1] == 0)
+    for r in (tm.rows,):
+        model.Add(delay[r] == 0)
+        model.Add(hold[r] == 0)
+
+    # Uses: cycle of the slot, and an optional size-one interval on the resource
+    uses = {}
+    count = [0]
+
+    def use(resource, time, present=True):
+        count[0] += 1
+        m = model.NewIntVar(0, c - 1, f'm{count[0]}')
+        model.AddModuloEquality(m, time + OFFSET, c)
+        if present is True:
+            interval = model.NewIntervalVar(m, 1, m + 1, f'i{count[0]}')
+        else:
+            interval = model.NewOptionalIntervalVar(m, 1, m + 1, present, f'i{count[0]}')
+        uses.setdefault(resource, []).append(interval)
+
+    # Holds: a write inside (start, end] modulo the slot is a conflict
+    writes = {}
+    holds = []
+
+    def write(resource, time, when=None):
+        writes.setdefault(resource, []).append((time, when))
+
+    def hold_range(resource, start, end, when=None):
+        holds.append((resource, start, end, when))
+
+    for r in rows:
+        tile = table[r]
+        for k in range(1, r + 1):
+            use(('read', tile), e[r] - tm.read + k - 1)
+            use(('rotation', tile), e[r] + k - 1)
+            use(('lane', tile), e[r] + tm.rotation + k - 1)
+            use(('write', tile), e[r] + tm.rotation + tm.write_delay + k - 1)
+        use(('norm16', tile), e[r] + tm.row_sum(r))
+        write(('running', tile), e[r] + tm.row_sum(r) + 1)
+        hold_range(('running', tile), e[r] + tm.row_sum(r) + 1, e[r] + tm.row_sum(r) + tm.norm16)
+
+        for n in range(tm.angle_passes):
+            use(('vectoring entry', tile), g[r] + 1 + n * tm.loop_stages)
+        use(('vectoring exit', tile), g[r] + tm.angle_vectoring - 1)
+        for n in range(tm.phase_passes):
+            use(('vectoring entry', tile), v[r] + 1 + n * tm.loop_stages)
+        use(('vectoring exit', tile), v[r] + tm.phase_vectoring - 1)
+        use(('broadcast',), v[r] - 2)
+
+        model.Add(e[r] + r - 1 - tm.phase_directions(v[r]) <= c - 1)
+        model.Add(e[r] + tm.phase_rotator + r - 1 - tm.angle_directions(g[r]) <= c - 1)
+        model.Add(g[r] >= v[r] + tm.phase_vectoring + 2)
+        model.Add(tm.phase_directions(v[r]) <= e[r])
+        model.Add(tm.angle_directions(g[r]) <= e[r] + tm.phase_rotator)
+        model.Add(v[r] - 1 >= e[r] + tm.row_sum(r) + 1 - 2 * c)
+
+        if r < tm.rows:
+            out_bus, _ = link(table, num_tiles, r)
+            for k in range(1, r + 1):
+                use(('bus', tile, out_bus, 'entry'), e[r] + tm.send_z + k - 1)
+                use(('bus', tile, out_bus, 'elem'), e[r] + tm.send_late + k - 1)
+                use(('bus', tile, out_bus, 'conv'), e[r] + tm.send_late + k - 1)
+            t = e[r] + tm.send_running(r) + delay[r]
+            use(('bus', tile, out_bus, 'entry'), t, running_entry[r])
+            use(('bus', tile, out_bus, 'conv'), t, running_entry[r].Not())
+            use(('running send', tile), t - 1)
+            write(('running out', tile), e[r] + tm.send_running(r))
+            hold_range(('running out', tile), e[r] + tm.send_running(r), t - 1)
+            t = g[r] + tm.angle_vectoring + 1 + hold[r]
+            use(('bus', tile, out_bus, 'entry'), t, gamma_entry[r])
+            use(('bus', tile, out_bus, 'conv'), t, gamma_entry[r].Not())
+            use(('gamma send', tile), t - 1)
+            write(('conversion out', tile), g[r] + tm.angle_vectoring + 1)
+            hold_range(('conversion out', tile), g[r] + tm.angle_vectoring + 1, t - 1)
+
+        if r > 1:
+            p = r - 1
+            model.Add(e[r] - e[p] >= tm.send_z + 1 - tm.phase_rotator)
+            model.Add(e[r] - e[p] <= tm.send_z + 1 - tm.phase_rotator + max_step)
+            for k in range(1, r):
+                use(('z line', tile), e[p] + tm.send_z + k)
+                use(('element line', tile), e[p] + tm.send_late + k)
+            model.Add(e[p] + tm.send_running(p) + delay[p] + 1 < e[r] + tm.row_sum(r))
+            arrive = g[p] + tm.angle_vectoring + 2 + hold[p]
+            model.Add(g[r] - 1 >= arrive)
+            use(('gamma in', tile), arrive)
+            use(('running in', tile), e[p] + tm.send_running(p) + delay[p] + 1)
+            use(('own copy', tile), e[p] + tm.send_running(p) + delay[p])
+            write(('conversion in', tile), arrive + 1)
+            hold_range(('conversion in', tile), arrive + 1, g[r] - 1)
+            copy = e[p] + tm.send_running(p) + delay[p]
+        else:
+            copy = e[r] + tm.rotation - 2
+            use(('own copy', tile), copy)
+        model.Add(copy >= v[r])
+        for bit in (0, 1):
+            when = own[r] if bit else own[r].Not()
+            write(('own element', tile, bit), copy + 1, when)
+            hold_range(('own element', tile, bit), copy + 1, e[r] + tm.rotation + r - 1, when)
+
+    last = tm.rows
+    ready = e[last] + tm.row_sum(last) + tm.norm16 + 1
+    use(('write', table[last]), result)
+    model.Add(result >= ready)
+    write(('decision', table[last]), ready)
+    hold_range(('decision', table[last]), ready, result - 1)
+
+    for intervals in uses.values():
+        model.AddNoOverlap(intervals)
+    for resource, start, end, hold_when in holds:
+        model.Add(end - start + 1 <= c)
+        for time, write_when in writes.get(resource, []):
+            count[0] += 1
+            m = model.NewIntVar(0, c - 1, f'w{count[0]}')
+            model.AddModuloEquality(m, time - start - 1 + OFFSET, c)
+            constraint = model.Add(m >= end - start)
+            for when in (hold_when, write_when):
+                if when is not None:
+                    constraint.OnlyEnforceIf(when)
+
+    # Short operations, then short holds
+    model.Minimize(100 * e[last] + sum(delay.values()) + sum(hold.values()))
+    solver = cp_model.CpSolver()
+    solver.parameters.max_time_in_seconds = seconds
+    solver.parameters.num_workers = 3
+    solver.parameters.random_seed = 1
+    status = solver.Solve(model)
+    if status not in (cp_model.OPTIMAL, cp_model.FEASIBLE):
+        return None
+    value = solver.Value
+    # Offsets count from the issue; the first decision comes once the tile holds the operation
+    shift = -min(min(value(v[r]) - 3 for r in rows), min(value(e[r]) - tm.read - 1 - SEQUENCE_LEAD for r in rows))
+    return Schedule(
+        num_tiles=num_tiles, slot=slot, table=table,
+        e={r: value(e[r]) + shift for r in rows},
+        g={r: value(g[r]) + shift for r in rows},
+        v={r: value(v[r]) + shift for r in rows},
+        own={r: value(own[r]) for r in rows},
+        delay={r: value(delay[r]) for r in rows},
+        hold={r: value(hold[r]) for r in rows},
+        running_field={r: FIELDS.index('entry') if value(running_entry[r]) else FIELDS.index('conv') for r in rows},
+        gamma_field={r: FIELDS.index('entry') if value(gamma_entry[r]) else FIELDS.index('conv') for r in rows},
+        first_tap=tm.send_z + 1 - tm.phase_rotator + tm.rotation - tm.send_late - 2,
+        result=value(result) + shift,
+    )
+
+
+# Figures and tables
+
+def figures(s, tm):
+    last = tm.rows
+    e16 = s.e[last]
+    ready = e16 + tm.row_sum(last) + tm.norm16 + 1
+    write_done = max(s.e[r] + tm.rotation + tm.write_delay + r - 1 + tm.bank_write for r in s.e)
+    held_done = max(s.e[r] + tm.row_sum(r) + tm.norm16 + 1 for r in s.e)
+    norm_word = ready + tm.result_encode
+    span = max(write_done, held_done, norm_word, s.result) + 1
+    first = min(min(s.v[r] - 2 for r in s.v), min(s.e[r] - tm.read for r in s.e))
+    bcast = max(s.v[r] - 2 for r in s.v)
+    steps = [s.e[r] - s.e[r - 1] for r in range(2, last + 1)]
+    z_taps = [s.e[r] + tm.phase_rotator - (s.e[r - 1] + tm.send_z + 1) for r in range(2, last + 1)]
+    late_taps = [s.e[r] + tm.rotation - (s.e[r - 1] + tm.send_late + 2) for r in range(2, last + 1)]
+    late_taps = [s.first_tap] + late_taps
+    return {
+        'first': first,
+        'span': span,
+        'span_slots': math.ceil(span / s.slot),
+        'bcast_slots': math.ceil((bcast + 1) / s.slot),
+        'steps': steps,
+        'z_taps': [0] + z_taps,
+        'late_taps': late_taps,
+        'result': e16 + tm.rotation + tm.write_delay,
+        'norm': s.result,
+        'accept': s.result,
+    }
+
+
+def sv_array(values):
+    return "'{" + ', '.join(str(x) for x in values) + "}"
+
+
+def tile_table(s, tm, per_row):
+    """MAX_ROWS entries a tile, padded with zeros."""
+    max_rows = max(len(tile_rows(s.table, t)) for t in range(s.num_tiles))
+    rows = []
+    for t in range(s.num_tiles):
+        values = [per_row(r) for r in tile_rows(s.table, t)]
+        rows.append(values + [0] * (max_rows - len(values)))
+    return rows
+
+
+# Tile sequencing. The tile keeps the operations of the last HISTORY_SLOTS
+# slots; the newest is available SEQUENCE_LEAD cycles after its issue. An
+# event acts in a decision cycle: the tile's logic selects in that cycle and
+# the registers it loads hold the value from the next cycle on.
+
+SEQUENCE_LEAD = 2
+
+
+def tile_events(s, tm):
+    """Decision cycles of every per-row event: name -> [(tile, cycle, row)]."""
+    events = {}
+
+    def add(name, r, cycle):
+        events.setdefault(name, []).append((s.table[r], cycle, r))
+
+    last = tm.rows
+    for r in range(1, last + 1):
+        e, g, v = s.e[r], s.g[r], s.v[r]
+        add('READ', r, e - tm.read - 1)
+        add('PHASE', r, v - 1)
+        add('ANGLE', r, g - 1)
+        add('PHASE_DONE', r, v + tm.phase_vectoring)
+        add('ANGLE_DONE', r, g + tm.angle_vectoring)
+        if r < last:
+            add('GAMMA_SEND', r, g + tm.angle_vectoring + s.hold[r])
+            add('RUNNING_SEND', r, e + tm.send_running(r) - 1 + s.delay[r])
+        if r > 1:
+            p = r - 1
+            arrive = s.g[p] + tm.angle_vectoring + 2 + s.hold[p]
+            if g - 1 > arrive:
+                add('GAMMA_IN', r, arrive)
+            add('RUNNING_IN', r, own_copy(s, tm, r) + 1)
+        add('OWN', r, own_copy(s, tm, r))
+        add('ROW_SUM', r, e + tm.row_sum(r))
+        add('NORM', r, e + tm.row_sum(r) + tm.norm16)
+    add('RESULT', last, s.result - 1)
+    return events
+
+
+def beat_events(s, tm):
+    """Cycles in which incoming beats sit in the bus input registers."""
+    z_in, late_in = [], []
+    for r in range(2, tm.rows + 1):
+        p = r - 1
+        for k in range(1, r):
+            z_in.append((s.table[r], s.e[p] + tm.send_z + k, r))
+            late_in.append((s.table[r], s.e[p] + tm.send_late + k, r))
+    return {'Z_IN': z_in, 'LATE_IN': late_in}
+
+
+def event_rom(s, entries, index_of, name):
+    """One 8-bit word a tile and slot cycle: valid, age (4 bits), row index (3 bits)."""
+    rom = [[0] * s.slot for _ in range(s.num_tiles)]
+    for tile, cycle, r in entries:
+        offset = cycle - SEQUENCE_LEAD
+        if offset < 0:
+            raise ValueError(f'{name} of row {r} at {cycle}, before the operation reaches the tile')
+        age, phase = divmod(offset, s.slot)
+        if age > 15:
+            raise ValueError(f'{name} of row {r} is {age} slots old')
+        if rom[tile][phase]:
+            raise ValueError(f'tile {tile}: two {name} events in slot cycle {phase}')
+        rom[tile][phase] = 0x80 | (age << 3) | index_of[r]
+    return rom
+
+
+def package_text(s, tm):
+    f = figures(s, tm)
+    n = s.num_tiles
+    max_rows = max(len(tile_rows(s.table, t)) for t in range(n))
+    band = max(sum(tile_rows(s.table, t)) for t in range(n))
+    factor_words = 256
+    slots_per_carrier = min(5, factor_words // band // 2)
+    base = {}
+    index = {}
+    for t in range(n):
+        offset = 0
+        for i, r in enumerate(tile_rows(s.table, t)):
+            base[r] = offset
+            index[r] = i
+            offset += r
+    rows = range(1, tm.rows + 1)
+    last = tm.rows
+
+    def per_row(name, values, comment):
+        return [f'  // {comment}', f'  localparam int {name} [ROWS+1] = {sv_array([0] + list(values))};']
+
+    def rom_lines(name, rom, comment):
+        inner = ', '.join("'{" + ', '.join(f"8'h{x:02x}" for x in row) + '}' for row in rom)
+        return [f'  // {comment}', f'  localparam logic [7:0] {name} [NUM_TILES][SLOT_CYCLES] = ' + "'{" + inner + '};']
+
+    outgoing = []
+    for r in rows:
+        outgoing.append(0 if r == last or link(s.table, n, r)[0] == 'eastward_out' else 1)
+    incoming = [0] + [0 if link(s.table, n, r - 1)[1] == 'eastward_in' else 1 for r in range(2, last + 1)]
+    gamma_entry = [int(r < last and FIELDS[s.gamma_field[r]] == 'entry') for r in rows]
+    running_entry = [int(r < last and FIELDS[s.running_field[r]] == 'entry') for r in rows]
+    ready = s.e[last] + tm.row_sum(last) + tm.norm16 + 1
+
+    lines = [
+        f'// Generated by model/schedule.py ({COMMAND}); do not edit',
+        'package qrd_sched_pkg;',
+        '',
+        '  import qrd_pkg::*;',
+        '',
+        f'  // Array of {n} tiles',
+        f'  localparam int SLOT_CYCLES = {s.slot};',
+        f'  localparam int BAND = {band};',
+        f'  localparam int MAX_ROWS = {max_rows};',
+        f'  localparam int SLOTS_PER_CARRIER = {slots_per_carrier};',
+        '',
+        '  // Rows, index 0 unused',
+    ]
+    lines += per_row('ROW_TILE', [s.table[r] for r in rows], 'Tile of each row')
+    lines += per_row('ROW_INDEX', [index[r] for r in rows], 'Position of each row in its tile')
+    lines += per_row('ROW_BASE', [base[r] for r in rows], 'First word of each row in its band')
+    lines += per_row('BCAST_CYCLE', [s.v[r] - 2 for r in rows], 'Issue to the row\'s element pair at the tile ports')
+    lines += [
+        '',
+        '  // Results on the write port of the row-16 tile, from the issue',
+        f'  localparam int RESULT_CYCLE = {f["result"]};',
+        f'  localparam int NORM_CYCLE = {f["norm"]};',
+        f'  localparam int ACCEPT_CYCLE = {f["accept"]};',
+        f'  localparam int OP_SPAN_SLOTS = {f["span_slots"]};',
+        f'  localparam int BCAST_SPAN_SLOTS = {f["bcast_slots"]};',
+        '',
+        '  // Row offsets from the issue: rotation input of entry 1 (E), angle',
+        '  // and phase vectoring inputs (G, V)',
+    ]
+    lines += per_row('ROW_ROTATE', [s.e[r] for r in rows], 'E')
+    lines += per_row('ROW_ANGLE', [s.g[r] for r in rows], 'G')
+    lines += per_row('ROW_PHASE', [s.v[r] for r in rows], 'V')
+    lines += [
+        '',
+        '  // Tile sequencing',
+        f'  localparam int SEQUENCE_LEAD = {SEQUENCE_LEAD};',
+        f'  localparam int HISTORY_SLOTS = {f["span_slots"] + 1};',
+        f'  localparam int Z_TAPS = {max(f["z_taps"]) + 1};',
+        f'  localparam int LATE_TAPS = {max(f["late_taps"]) + 1};',
+        f'  localparam int OWN_REGISTERS = {OWN_REGISTERS};',
+        f'  localparam bit RESULT_DIRECT = {int(s.result == ready)};',
+    ]
+    lines += per_row('ROW_Z_TAP', f['z_taps'], 'Stages that an incoming z beat waits')
+    lines += per_row('ROW_LATE_TAP', f['late_taps'], 'Stages that an incoming element or weight beat waits')
+    lines += per_row('ROW_OUT_WEST', outgoing, 'Hand-off to the next row leaves on the westward bus')
+    lines += per_row('ROW_IN_WEST', incoming, 'Hand-off from the previous row arrives on the westward bus')
+    lines += per_row('ROW_GAMMA_ENTRY', gamma_entry, 'Conversion factor travels on the entry field, else on conv')
+    lines += per_row('ROW_RUNNING_ENTRY', running_entry, 'Running sum travels on the entry field, else on conv')
+    lines += per_row('ROW_OWN', [s.own[r] for r in rows], 'Own-element register of each row')
+    lines += per_row('ROW_GAMMA_WAIT', [s.hold[r] for r in rows], 'Cycles a conversion factor waits to leave')
+    lines += per_row('ROW_RUNNING_WAIT', [s.delay[r] for r in rows], 'Cycles a running sum waits to leave')
+    lines += [
+        '  // Rows of each tile by position, zero where none',
+        '  localparam int TILE_ROW [NUM_TILES][MAX_ROWS] = ' + "'{" +
+        ', '.join(sv_array(row) for row in tile_table(s, tm, lambda r: r)) + '};',
+        '',
+        '  // Events by tile and slot cycle: bit 7 valid, 6:3 age in slots, 2:0 row position',
+    ]
+    events = tile_events(s, tm)
+    for name in ('READ', 'PHASE', 'ANGLE', 'GAMMA_IN', 'PHASE_DONE', 'ANGLE_DONE', 'GAMMA_SEND',
+                 'OWN', 'RUNNING_IN', 'ROW_SUM', 'NORM', 'RUNNING_SEND', 'RESULT'):
+        lines += rom_lines(f'EVENT_{name}', event_rom(s, events.get(name, []), index, name), name.lower().replace('_', ' '))
+    beats = beat_events(s, tm)
+    for name in ('Z_IN', 'LATE_IN'):
+        lines += rom_lines(f'EVENT_{name}', event_rom(s, beats[name], index, name), name.lower().replace('_', ' '))
+    lines += ['', 'endpackage']
+    return '\n'.join(lines) + '\n'
+
+
+def report(s, tm, out=sys.stdout):
+    f = figures(s, tm)
+    n = s.num_tiles
+    print(f'{n} tiles, slot C = {s.slot} cycles', file=out)
+    for t in range(n):
+        rows = tile_rows(s.table, t)
+        print(f'  tile {t}: rows {", ".join(map(str, rows))}, {sum(rows)} entries', file=out)
+    print(f'  row steps (E): {" ".join(map(str, f["steps"]))}; mean '
+          f'{sum(f["steps"]) / len(f["steps"]):.2f} cycles', file=out)
+    print(f'  operation span: {f["span"]} cycles, {f["span_slots"]} slots; '
+          f'broadcast span {f["bcast_slots"]} slots', file=out)
+    print(f'  results: w_1 at {f["result"]}, norm and decision at {f["norm"]}', file=out)
+    print(f'  z taps up to {max(f["z_taps"])}, element taps {min(f["late_taps"])} to '
+          f'{max(f["late_taps"])}', file=out)
+    for r in range(1, tm.rows + 1):
+        print(f'    row {r:2d} tile {s.table[r]}  V {s.v[r]:4d}  G {s.g[r]:4d}  E {s.e[r]:4d}', file=out)
+
+
+def round_trip(tm, r):
+    """Cycles from a row's phase input to its next phase input of the same carrier, at least."""
+    phase_to_rotation = max(tm.phase_directions(0),
+                            tm.angle_directions(tm.phase_vectoring + 2) - tm.phase_rotator)
+    return phase_to_rotation + tm.row_sum(r) + 2
+
+
+def cadence_errors(tm, slot):
+    errors = []
+    for r in range(1, tm.rows + 1):
+        need = round_trip(tm, r)
+        if need > 2 * slot:
+            errors.append(f'row {r}: vectoring, rotation and projection take {need} cycles before the '
+                          f'carrier\'s next update, two slots are {2 * slot}; short by {need - 2 * slot}')
+    return errors
+
+
+def solve(num_tiles, tm, slot=None):
+    """The schedule for a tile count, or a reason why there is none."""
+    slot = slot or (24 if num_tiles == 6 else 29)
+    errors = cadence_errors(tm, slot)
+    if errors:
+        return None, '\n'.join(errors)
+    if num_tiles == 6:
+        tables = [spec_table(num_tiles, tm.rows)]
+    else:
+        tables = walks(num_tiles, tm.rows, 28)
+        tables.sort(key=lambda t: (max(len(tile_rows(t, k)) for k in range(num_tiles)),
+                                   t[1], sum(abs(t[r + 1] - t[r]) == 0 for r in range(1, tm.rows))))
+    for max_step in (5, 6, 8):
+        for table in tables[:8]:
+            s = search(table, tm, num_tiles, slot, max_step=max_step)
+            if s is not None:
+                return s, None
+    return None, f'no offsets found for {num_tiles} tiles at C = {slot}'
+
+
+def read_schedule(path, tm, num_tiles):
+    """The schedule that a generated package holds."""
+    text = path.read_text()
+
+    def scalar(name):
+        return int(re.search(rf'localparam (?:int|bit) {name} = (\d+);', text).group(1))
+
+    def per_row(name):
+        body = re.search(rf'localparam int {name} \[ROWS\+1\] = \'\{{([^}}]*)\}};', text).group(1)
+        values = [int(x) for x in body.split(',')]
+        return {r: values[r] for r in range(1, tm.rows + 1)}
+
+    tile = per_row('ROW_TILE')
+    entry = FIELDS.index('entry')
+    conv = FIELDS.index('conv')
+    return Schedule(
+        num_tiles=num_tiles, slot=scalar('SLOT_CYCLES'), table=tile,
+        e=per_row('ROW_ROTATE'), g=per_row('ROW_ANGLE'), v=per_row('ROW_PHASE'),
+        own=per_row('ROW_OWN'), delay=per_row('ROW_RUNNING_WAIT'), hold=per_row('ROW_GAMMA_WAIT'),
+        running_field={r: entry if x else conv for r, x in per_row('ROW_RUNNING_ENTRY').items()},
+        gamma_field={r: entry if x else conv for r, x in per_row('ROW_GAMMA_ENTRY').items()},
+        first_tap=per_row('ROW_LATE_TAP')[1], result=scalar('NORM_CYCLE'),
+    )
+
+
+def demo_conflict(s, tm):
+    """Move the row-16 tile's other row one cycle later and show the check failing."""
+    rows = tile_rows(s.table, s.table[tm.rows])
+    e = dict(s.e)
+    e[rows[0]] += 1
+    return check(dataclasses.replace(s, e=e), tm)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument('--tiles', type=int, help='tile count (default: NUM_TILES of rtl/qrd_pkg.sv)')
+    parser.add_argument('--package', action='store_true', help='search and write rtl/qrd_sched_pkg.sv')
+    parser.add_argument('--check', action='store_true',
+                        help='check the tables in rtl/qrd_sched_pkg.sv, without a search')
+    parser.add_argument('--demo-conflict', action='store_true',
+                        help='check a deliberately conflicting copy of the tables and show the failure')
+    parser.add_argument('--staggered', action='store_true',
+                        help='rotation cell that takes its direction bits two a stage as it uses them')
+    parser.add_argument('--slot', type=int, help='slot length C (default: 24 at six tiles, 29 at five)')
+    parser.add_argument('--quiet', action='store_true')
+    args = parser.parse_args()
+
+    global COMMAND
+    options = (['--staggered'] if args.staggered else []) + ([f'--slot {args.slot}'] if args.slot else [])
+    COMMAND = ' '.join(['python3 model/schedule.py --package'] + options)
+
+    values = read_package()
+    tm = timing_from(values, args.staggered)
+    num_tiles = args.tiles or values['NUM_TILES']
+
+    if args.check or args.demo_conflict:
+        if not OUTPUT.exists():
+            print(f'schedule: {OUTPUT.relative_to(ROOT)} is missing; run {COMMAND}', file=sys.stderr)
+            return 1
+        s = read_schedule(OUTPUT, tm, values['NUM_TILES'])
+        header = re.match(r'// Generated by model/schedule.py \((.*)\); do not edit', OUTPUT.read_text())
+        if header:
+            COMMAND = header.group(1)
+    else:
+        s, reason = solve(num_tiles, tm, args.slot)
+        if s is None:
+            print(f'schedule: {reason}', file=sys.stderr)
+            return 1
+
+    errors = demo_conflict(s, tm) if args.demo_conflict else check(s, tm)
+    for message in errors:
+        print(f'schedule: {message}', file=sys.stderr)
+    if errors:
+        return 1
+    if not args.quiet:
+        report(s, tm)
+
+    text = package_text(s, tm)
+    if args.check and OUTPUT.read_text() != text:
+        print(f'schedule: {OUTPUT.relative_to(ROOT)} differs from its own tables; run {COMMAND}',
+              file=sys.stderr)
+        return 1
+    if args.package:
+        if num_tiles != values['NUM_TILES']:
+            print('schedule: --package writes the tables for NUM_TILES of rtl/qrd_pkg.sv only',
+                  file=sys.stderr)
+            return 1
+        OUTPUT.write_text(text)
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
