@@ -5,7 +5,7 @@ module qrd_tb;
 
   import qrd_pkg::NUM_TILES;
 
-  localparam int SLOT_CYCLES = (NUM_TILES == 6) ? 24 : 29;
+  localparam int SLOT_CYCLES = qrd_sched_pkg::SLOT_CYCLES;
   localparam int WINDOW = 64;
   localparam int MAX_LINES = 1 << 18;
   localparam longint WATCHDOG_CYCLES = 40000;

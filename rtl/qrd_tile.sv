@@ -1,0 +1,1012 @@
+// Tile of the Habanera-QRD array
+//
+// The tile holds up to MAX_ROWS rows of the factor and runs every row of
+// every operation at the fixed offsets of the schedule package. We keep the
+// operations of the last HISTORY_SLOTS slots, and for each cycle of the slot
+// the event tables name the row and the age of the operation that acts. A
+// row's entries then run in lockstep through the bank, the rotation cell,
+// the projection lane and the write port, led by a token pipeline.
+module qrd_tile
+  import qrd_pkg::*;
+  import qrd_arith_pkg::*;
+  import qrd_sched_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [2:0]  tile_index,
+  input  logic        scan_en,
+  input  logic        test_mode,
+  input  logic [15:0] scan_in,
+  output logic [15:0] scan_out,
+  output logic        factor_rd_en,
+  output logic [7:0]  factor_rd_addr,
+  input  logic [47:0] factor_rd_data,
+  output logic        factor_wr_en,
+  output logic [7:0]  factor_wr_addr,
+  output logic [47:0] factor_wr_data,
+  input  logic        broadcast_valid,
+  input  logic [2:0]  broadcast_kind,
+  input  logic [3:0]  broadcast_slot,
+  input  logic        broadcast_first,
+  input  logic        broadcast_last,
+  input  logic        broadcast_elem_valid,
+  input  logic [31:0] broadcast_elem0,
+  input  logic [31:0] broadcast_elem1,
+  input  logic        eastward_in_valid,
+  input  logic        eastward_in_conv_valid,
+  input  logic [2:0]  eastward_in_kind,
+  input  logic [3:0]  eastward_in_slot,
+  input  logic [4:0]  eastward_in_row,
+  input  logic        eastward_in_flag,
+  input  logic [63:0] eastward_in_conv,
+  input  logic [63:0] eastward_in_entry,
+  input  logic [31:0] eastward_in_elem,
+  output logic        eastward_out_valid,
+  output logic        eastward_out_conv_valid,
+  output logic [2:0]  eastward_out_kind,
+  output logic [3:0]  eastward_out_slot,
+  output logic [4:0]  eastward_out_row,
+  output logic        eastward_out_flag,
+  output logic [63:0] eastward_out_conv,
+  output logic [63:0] eastward_out_entry,
+  output logic [31:0] eastward_out_elem,
+  input  logic        westward_in_valid,
+  input  logic        westward_in_conv_valid,
+  input  logic [2:0]  westward_in_kind,
+  input  logic [3:0]  westward_in_slot,
+  input  logic [4:0]  westward_in_row,
+  input  logic        westward_in_flag,
+  input  logic [63:0] westward_in_conv,
+  input  logic [63:0] westward_in_entry,
+  input  logic [31:0] westward_in_elem,
+  output logic        westward_out_valid,
+  output logic        westward_out_conv_valid,
+  output logic [2:0]  westward_out_kind,
+  output logic [3:0]  westward_out_slot,
+  output logic [4:0]  westward_out_row,
+  output logic        westward_out_flag,
+  output logic [63:0] westward_out_conv,
+  output logic [63:0] westward_out_entry,
+  output logic [31:0] westward_out_elem
+);
+
+  localparam int PHASE_WIDTH = $clog2(SLOT_CYCLES);
+
+  // Token stages, counted from the read address register
+  localparam int ROTATE_STAGE = BANK_READ_LATENCY;
+  localparam int ANGLE_STAGE = ROTATE_STAGE + PHASE_ROTATOR_LATENCY;
+  localparam int LANE_STAGE = ANGLE_STAGE + ANGLE_ROTATOR_LATENCY;
+  localparam int SEND_STAGE = LANE_STAGE + PROJECTION_LATENCY;
+  localparam int WRITE_STAGE = SEND_STAGE + 1;
+  localparam int TOKEN_STAGES = WRITE_STAGE + 1;
+
+  localparam logic [A_WIDTH-1:0] ONE_A = A_WIDTH'(1) << A_FRAC;
+  localparam logic [N_WIDTH-1:0] ONE_N = N_WIDTH'(1) << N_FRAC;
+  localparam logic [N_WIDTH-1:0] N_MAX = {1'b0, {(N_WIDTH - 1){1'b1}}};
+
+  typedef struct packed {
+    logic       valid;
+    logic [2:0] kind;
+    logic [3:0] slot;
+    logic       first;
+    logic       last;
+    logic       parity;
+  } op_t;
+
+  typedef struct packed {
+    logic       hit;
+    op_t        op;
+    logic [2:0] pos;
+    logic [4:0] row;
+  } event_t;
+
+  typedef struct packed {
+    logic       valid;
+    op_t        op;
+    logic [2:0] pos;
+    logic [4:0] row;
+    logic [4:0] k;
+  } token_t;
+
+  // Operation classes
+  function automatic logic rotates(input logic [2:0] kind);
+    return (kind == OP_UPDATE) || (kind == OP_DOWNDATE_ROTATE);
+  endfunction
+
+  function automatic logic projects(input logic [2:0] kind);
+    return (kind == OP_DOWNDATE_PROJECT) || (kind == OP_REQUEST_PASS1);
+  endfunction
+
+  function automatic logic lane_active(input logic [2:0] kind, input logic last);
+    return ((kind == OP_UPDATE) && !last) || (kind == OP_DOWNDATE_PROJECT) ||
+           (kind == OP_REQUEST_PASS1) || (kind == OP_REQUEST_PASS2);
+  endfunction
+
+  function automatic logic [1:0] rotation_mode(input logic [2:0] kind);
+    if (kind == OP_UPDATE) begin
+      return MODE_CIRCULAR;
+    end
+    if (kind == OP_DOWNDATE_ROTATE) begin
+      return MODE_HYPERBOLIC;
+    end
+    return MODE_BYPASS;
+  endfunction
+
+  function automatic logic carrier_of(input logic [3:0] slot);
+    return int'(slot) >= SLOTS_PER_CARRIER;
+  endfunction
+
+  // Input registers
+  logic        bcast_valid_q;
+  logic [2:0]  bcast_kind_q;
+  logic [3:0]  bcast_slot_q;
+  logic        bcast_first_q;
+  logic        bcast_last_q;
+  logic [31:0] bcast_elem0_q;
+  logic [31:0] bcast_elem1_q;
+  logic [47:0] rd_data_q;
+  logic [63:0] in_entry_q [2];
+  logic [63:0] in_conv_q [2];
+  logic [31:0] in_elem_q [2];
+  logic        in_flag_q [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bcast_valid_q <= 1'b0;
+    end else begin
+      bcast_valid_q <= broadcast_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bcast_kind_q <= broadcast_kind;
+    bcast_slot_q <= broadcast_slot;
+    bcast_first_q <= broadcast_first;
+    bcast_last_q <= broadcast_last;
+    bcast_elem0_q <= broadcast_elem0;
+    bcast_elem1_q <= broadcast_elem1;
+    rd_data_q <= factor_rd_data;
+    in_entry_q[0] <= eastward_in_entry;
+    in_conv_q[0] <= eastward_in_conv;
+    in_elem_q[0] <= eastward_in_elem;
+    in_flag_q[0] <= eastward_in_flag;
+    in_entry_q[1] <= westward_in_entry;
+    in_conv_q[1] <= westward_in_conv;
+    in_elem_q[1] <= westward_in_elem;
+    in_flag_q[1] <= westward_in_flag;
+  end
+
+  // The receiving row follows its own schedule, so the beat descriptions of
+  // the incoming buses are left for observation
+  logic unused_inputs;
+
+  assign unused_inputs = ^{scan_en, test_mode, scan_in, broadcast_elem_valid,
+                           eastward_in_valid, eastward_in_conv_valid, eastward_in_kind,
+                           eastward_in_slot, eastward_in_row,
+                           westward_in_valid, westward_in_conv_valid, westward_in_kind,
+                           westward_in_slot, westward_in_row};
+
+  assign scan_out = '0;
+
+  // Operation history and slot cycle
+  op_t                   history [HISTORY_SLOTS];
+  logic [PHASE_WIDTH-1:0] phase;
+  logic                  parity;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < HISTORY_SLOTS; i++) begin
+        history[i] <= '0;
+      end
+      phase <= '0;
+      parity <= 1'b0;
+    end else if (bcast_valid_q || (phase == PHASE_WIDTH'(SLOT_CYCLES - 1))) begin
+      history[0].valid <= bcast_valid_q;
+      history[0].kind <= bcast_valid_q ? bcast_kind_q : OP_NONE;
+      history[0].slot <= bcast_slot_q;
+      history[0].first <= bcast_first_q;
+      history[0].last <= bcast_last_q;
+      history[0].parity <= !parity;
+      for (int i = 1; i < HISTORY_SLOTS; i++) begin
+        history[i] <= history[i-1];
+      end
+      phase <= '0;
+      parity <= !parity;
+    end else begin
+      phase <= phase + 1'b1;
+    end
+  end
+
+  function automatic event_t decode(input logic [7:0] word);
+    event_t result;
+    result = '0;
+    if (word[7] && (int'(word[6:3]) < HISTORY_SLOTS)) begin
+      result.op = history[word[6:3]];
+      result.hit = result.op.valid && (result.op.kind != OP_NONE);
+      result.pos = word[2:0];
+      result.row = 5'(TILE_ROW[tile_index][word[2:0]]);
+    end
+    return result;
+  endfunction
+
+  event_t ev_read;
+  event_t ev_phase;
+  event_t ev_angle;
+  event_t ev_gamma_in;
+  event_t ev_phase_done;
+  event_t ev_angle_done;
+  event_t ev_gamma_send;
+  event_t ev_running_in;
+  event_t ev_row_sum;
+  event_t ev_norm;
+  event_t ev_running_send;
+  event_t ev_result;
+  event_t ev_z_in;
+  event_t ev_late_in;
+
+  assign ev_read = decode(EVENT_READ[tile_index][phase]);
+  assign ev_phase = decode(EVENT_PHASE[tile_index][phase]);
+  assign ev_angle = decode(EVENT_ANGLE[tile_index][phase]);
+  assign ev_gamma_in = decode(EVENT_GAMMA_IN[tile_index][phase]);
+  assign ev_phase_done = decode(EVENT_PHASE_DONE[tile_index][phase]);
+  assign ev_angle_done = decode(EVENT_ANGLE_DONE[tile_index][phase]);
+  assign ev_gamma_send = decode(EVENT_GAMMA_SEND[tile_index][phase]);
+  assign ev_running_in = decode(EVENT_RUNNING_IN[tile_index][phase]);
+  assign ev_row_sum = decode(EVENT_ROW_SUM[tile_index][phase]);
+  assign ev_norm = decode(EVENT_NORM[tile_index][phase]);
+  assign ev_running_send = decode(EVENT_RUNNING_SEND[tile_index][phase]);
+  assign ev_result = decode(EVENT_RESULT[tile_index][phase]);
+  assign ev_z_in = decode(EVENT_Z_IN[tile_index][phase]);
+  assign ev_late_in = decode(EVENT_LATE_IN[tile_index][phase]);
+
+  // Incoming beats: the z line and the element and weight line. Tap 0 is
+  // the bus register itself, and the lane takes its tap one stage early.
+  localparam int Z_BITS = 2 * Z_WIDTH;
+  localparam int LATE_BITS = 32 + 64;
+
+  logic [Z_BITS-1:0]    z_line [Z_TAPS-1];
+  logic [LATE_BITS-1:0] late_line [LATE_TAPS-1];
+  logic                 z_west;
+  logic                 late_west;
+
+  assign z_west = ROW_IN_WEST[ev_z_in.row] != 0;
+  assign late_west = ROW_IN_WEST[ev_late_in.row] != 0;
+
+  always_ff @(posedge clk) begin
+    z_line[0] <= {in_entry_q[z_west][32+Z_WIDTH-1:32], in_entry_q[z_west][Z_WIDTH-1:0]};
+    for (int i = 1; i < Z_TAPS - 1; i++) begin
+      z_line[i] <= z_line[i-1];
+    end
+    late_line[0] <= {in_elem_q[late_west], in_conv_q[late_west]};
+    for (int i = 1; i < LATE_TAPS - 1; i++) begin
+      late_line[i] <= late_line[i-1];
+    end
+  end
+
+  // Entry tokens: a read event starts a burst of one token an entry
+  token_t       token [TOKEN_STAGES];
+  token_t       new_token;
+  logic         burst_active;
+  token_t       burst;
+
+  always_comb begin
+    new_token = '0;
+    if (ev_read.hit) begin
+      new_token.valid = 1'b1;
+      new_token.op = ev_read.op;
+      new_token.pos = ev_read.pos;
+      new_token.row = ev_read.row;
+      new_token.k = 5'd1;
+    end else if (burst_active) begin
+      new_token = burst;
+    end
+  end
+
+  logic   token_valid [TOKEN_STAGES];
+  token_t token_data [TOKEN_STAGES];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      burst_active <= 1'b0;
+      for (int i = 0; i < TOKEN_STAGES; i++) begin
+        token_valid[i] <= 1'b0;
+      end
+    end else begin
+      burst_active <= new_token.valid && (new_token.k != new_token.row);
+      token_valid[0] <= new_token.valid;
+      for (int i = 1; i < TOKEN_STAGES; i++) begin
+        token_valid[i] <= token_valid[i-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    burst.valid <= 1'b1;
+    burst.op <= new_token.op;
+    burst.pos <= new_token.pos;
+    burst.row <= new_token.row;
+    burst.k <= new_token.k + 5'd1;
+    token_data[0] <= new_token;
+    for (int i = 1; i < TOKEN_STAGES; i++) begin
+      token_data[i] <= token_data[i-1];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < TOKEN_STAGES; i++) begin
+      token[i] = token_data[i];
+      token[i].valid = token_valid[i];
+    end
+  end
+
+  function automatic logic [7:0] entry_address(input logic [3:0] slot, input logic [4:0] row,
+                                               input logic [4:0] k);
+    return 8'(int'(slot) * BAND + ROW_BASE[row] + int'(k) - 1);
+  endfunction
+
+  // Bank read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      factor_rd_en <= 1'b0;
+    end else begin
+      factor_rd_en <= new_token.valid && !((new_token.op.kind == OP_UPDATE) && new_token.op.first);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    factor_rd_addr <= entry_address(new_token.op.slot, new_token.row, new_token.k);
+  end
+
+  // Held values of each row
+  logic [1:0]                  phase_quadrant [MAX_ROWS];
+  logic [CIRCULAR_STEPS-1:0]   phase_dirs [MAX_ROWS];
+  logic [HYPERBOLIC_STEPS-1:0] angle_dirs [MAX_ROWS];
+  logic [A_WIDTH-1:0]          magnitude [MAX_ROWS];
+  logic [A_WIDTH-1:0]          gamma_in [MAX_ROWS];
+  logic [2*A_WIDTH-1:0]        projection [MAX_ROWS][2];
+  logic [2*A_WIDTH-1:0]        cancel_projection [MAX_ROWS];
+  logic [15:0]                 held_m_re [MAX_ROWS];
+  logic [15:0]                 held_m_im [MAX_ROWS];
+  logic [4:0]                  held_e [MAX_ROWS];
+  logic [31:0]                 element [MAX_ROWS][2];
+  logic [N_WIDTH-1:0]          running_in [MAX_ROWS];
+  logic                        running_flag_in [MAX_ROWS];
+
+  // Vectoring cell
+  logic                        vec_valid;
+  logic                        vec_angle;
+  logic                        vec_hyperbolic;
+  logic [A_WIDTH-1:0]          vec_x;
+  logic [A_WIDTH-1:0]          vec_y;
+  logic                        vec_phase_valid;
+  logic                        vec_angle_valid;
+  logic [1:0]                  vec_quadrant;
+  logic [HYPERBOLIC_STEPS-1:0] vec_dirs;
+  logic [A_WIDTH-1:0]          vec_value;
+
+  qrd_vectoring_cell u_vectoring (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .in_valid       (vec_valid),
+    .in_angle       (vec_angle),
+    .in_hyperbolic  (vec_hyperbolic),
+    .in_x           (vec_x),
+    .in_y           (vec_y),
+    .out_phase_valid(vec_phase_valid),
+    .out_angle_valid(vec_angle_valid),
+    .out_quadrant   (vec_quadrant),
+    .out_dirs       (vec_dirs),
+    .out_value      (vec_value)
+  );
+
+  // Phase source: the carrier's held projection, the first update's
+  // broadcast element or the downdate's held projection
+  logic [2*A_WIDTH-1:0] phase_source;
+  logic [A_WIDTH-1:0]   gamma_source;
+  logic                 gamma_direct;
+
+  always_comb begin
+    if (ev_phase.op.first && (ev_phase.op.kind == OP_UPDATE)) begin
+      phase_source = {A_WIDTH'(signed'(bcast_elem1_q[31:16])) << FIRST_UPDATE_SHIFT,
+                      A_WIDTH'(signed'(bcast_elem1_q[15:0])) << FIRST_UPDATE_SHIFT};
+    end else if (ev_phase.op.kind == OP_UPDATE) begin
+      phase_source = projection[ev_phase.pos][carrier_of(ev_phase.op.slot)];
+    end else begin
+      phase_source = cancel_projection[ev_phase.pos];
+    end
+  end
+
+  // Field of the incoming bus of a row
+  function automatic logic [63:0] in_field(input logic [4:0] row, input logic entry);
+    logic west;
+    west = ROW_IN_WEST[row] != 0;
+    return entry ? in_entry_q[west] : in_conv_q[west];
+  endfunction
+
+  // A conversion factor that arrives in the cycle before the angle step goes
+  // straight from the bus register into the vectoring cell
+  function automatic logic gamma_from_bus(input int row);
+    if (row < 2) begin
+      return 1'b0;
+    end
+    return ROW_ANGLE[row] - 1 == ROW_ANGLE[row-1] + ANGLE_VECTORING_LATENCY + 2 + ROW_GAMMA_WAIT[row-1];
+  endfunction
+
+  logic [63:0] gamma_field;
+  logic [63:0] gamma_in_field;
+
+  assign gamma_direct = gamma_from_bus(int'(ev_angle.row));
+  assign gamma_field = in_field(ev_angle.row, ROW_GAMMA_ENTRY[ev_angle.row-1] != 0);
+  assign gamma_in_field = in_field(ev_gamma_in.row, ROW_GAMMA_ENTRY[ev_gamma_in.row-1] != 0);
+
+  always_comb begin
+    if (ev_angle.row == 5'd1) begin
+      gamma_source = ONE_A;
+    end else if (gamma_direct) begin
+      gamma_source = gamma_field[A_WIDTH-1:0];
+    end else begin
+      gamma_source = gamma_in[ev_angle.pos];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vec_valid <= 1'b0;
+    end else begin
+      vec_valid <= (ev_phase.hit && rotates(ev_phase.op.kind)) || (ev_angle.hit && rotates(ev_angle.op.kind));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ev_angle.hit && rotates(ev_angle.op.kind)) begin
+      vec_angle <= 1'b1;
+      vec_hyperbolic <= ev_angle.op.kind == OP_DOWNDATE_ROTATE;
+      vec_x <= gamma_source;
+      vec_y <= magnitude[ev_angle.pos];
+    end else begin
+      vec_angle <= 1'b0;
+      vec_hyperbolic <= 1'b0;
+      vec_x <= phase_source[A_WIDTH-1:0];
+      vec_y <= phase_source[2*A_WIDTH-1:A_WIDTH];
+    end
+  end
+
+  // Direction bits, magnitude and conversion factor of each row
+  always_ff @(posedge clk) begin
+    if (ev_phase_done.hit && rotates(ev_phase_done.op.kind)) begin
+      phase_quadrant[ev_phase_done.pos] <= vec_quadrant;
+      phase_dirs[ev_phase_done.pos] <= vec_dirs[CIRCULAR_STEPS-1:0];
+      magnitude[ev_phase_done.pos] <= vec_value;
+    end
+    if (ev_angle_done.hit && rotates(ev_angle_done.op.kind)) begin
+      angle_dirs[ev_angle_done.pos] <= vec_dirs;
+    end
+    if (ev_gamma_in.hit && rotates(ev_gamma_in.op.kind)) begin
+      gamma_in[ev_gamma_in.pos] <= gamma_in_field[A_WIDTH-1:0];
+    end
+    if (ev_phase.hit) begin
+      element[ev_phase.pos][ev_phase.op.parity] <= bcast_elem0_q;
+    end
+  end
+
+  logic [A_WIDTH-1:0] gamma_out;
+
+  always_ff @(posedge clk) begin
+    if (ev_angle_done.hit) begin
+      gamma_out <= vec_value;
+    end
+  end
+
+  // Rotation cell
+  token_t                 rotate_token;
+  token_t                 angle_token;
+  logic [L_WIDTH-1:0]     rotate_l_re;
+  logic [L_WIDTH-1:0]     rotate_l_im;
+  logic [Z_WIDTH-1:0]     angle_z_re;
+  logic [Z_WIDTH-1:0]     angle_z_im;
+  logic [Z_BITS-1:0]      z_tap;
+  logic                   rotated_valid;
+  logic [L_WIDTH-1:0]     rotated_l_re;
+  logic [L_WIDTH-1:0]     rotated_l_im;
+  logic [Z_WIDTH-1:0]     rotated_z_re;
+  logic [Z_WIDTH-1:0]     rotated_z_im;
+  logic [63:0]            z_field;
+
+  assign rotate_token = token[ROTATE_STAGE];
+  assign angle_token = token[ANGLE_STAGE];
+  assign z_field = in_field(angle_token.row, 1'b1);
+
+  always_comb begin
+    if ((rotate_token.op.kind == OP_UPDATE) && rotate_token.op.first) begin
+      rotate_l_re = (rotate_token.k == rotate_token.row) ? L_WIDTH'(INITIAL_DIAGONAL) : '0;
+      rotate_l_im = '0;
+    end else begin
+      rotate_l_re = rd_data_q[L_WIDTH-1:0];
+      rotate_l_im = rd_data_q[24+L_WIDTH-1:24];
+    end
+  end
+
+  always_comb begin
+    if (ROW_Z_TAP[angle_token.row] == 0) begin
+      z_tap = {z_field[32+Z_WIDTH-1:32], z_field[Z_WIDTH-1:0]};
+    end else begin
+      z_tap = z_line[ROW_Z_TAP[angle_token.row] - 1];
+    end
+    if (angle_token.k == angle_token.row) begin
+      angle_z_re = '0;
+      angle_z_im = '0;
+    end else begin
+      angle_z_re = z_tap[Z_WIDTH-1:0];
+      angle_z_im = z_tap[Z_BITS-1:Z_WIDTH];
+    end
+  end
+
+  qrd_rotation_cell u_rotation (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .phase_valid   (rotate_token.valid),
+    .phase_mode    (rotates(rotate_token.op.kind) ? MODE_CIRCULAR : MODE_BYPASS),
+    .phase_l_re    (rotate_l_re),
+    .phase_l_im    (rotate_l_im),
+    .phase_quadrant(phase_quadrant[rotate_token.pos]),
+    .phase_dirs    (phase_dirs[rotate_token.pos]),
+    .angle_mode    (rotation_mode(angle_token.op.kind)),
+    .angle_dirs    (angle_dirs[angle_token.pos]),
+    .angle_z_re    (angle_z_re),
+    .angle_z_im    (angle_z_im),
+    .out_valid     (rotated_valid),
+    .out_l_re      (rotated_l_re),
+    .out_l_im      (rotated_l_im),
+    .out_z_re      (rotated_z_re),
+    .out_z_im      (rotated_z_im)
+  );
+
+  // Projection lane. Its inputs are selected one cycle ahead and registered,
+  // so that the delay-line taps stay out of the multiplier's cycle.
+  token_t               lane_token;
+  token_t               pick_token;
+  logic [LATE_BITS-1:0] pick_late;
+  logic                 lane_valid;
+  logic [2:0]           lane_kind;
+  logic                 lane_first;
+  logic                 lane_last;
+  logic [31:0]          lane_elem;
+  logic [W_WIDTH-1:0]   lane_w_re;
+  logic [W_WIDTH-1:0]   lane_w_im;
+  logic [15:0]          lane_m_re;
+  logic [15:0]          lane_m_im;
+  logic [4:0]           lane_e;
+  logic                 lane_entry_valid;
+  logic [W_WIDTH-1:0]   lane_out_w_re;
+  logic [W_WIDTH-1:0]   lane_out_w_im;
+  logic                 lane_row_valid;
+  logic [A_WIDTH-1:0]   lane_out_a_re;
+  logic [A_WIDTH-1:0]   lane_out_a_im;
+
+  assign lane_token = token[LANE_STAGE];
+  assign pick_token = token[LANE_STAGE-1];
+  assign pick_late = in_late(pick_token.row);
+
+  // The tap one stage short of the row's own, or the bus register itself
+  function automatic logic [LATE_BITS-1:0] in_late(input logic [4:0] row);
+    logic west;
+    west = ROW_IN_WEST[row] != 0;
+    if (ROW_LATE_TAP[row] == 0) begin
+      return {in_elem_q[west], in_conv_q[west]};
+    end
+    return late_line[ROW_LATE_TAP[row] - 1];
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_valid <= 1'b0;
+    end else begin
+      lane_valid <= pick_token.valid && lane_active(pick_token.op.kind, pick_token.op.last);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_kind <= pick_token.op.kind;
+    lane_first <= pick_token.k == 5'd1;
+    lane_last <= pick_token.k == pick_token.row;
+    lane_m_re <= held_m_re[pick_token.pos];
+    lane_m_im <= held_m_im[pick_token.pos];
+    lane_e <= held_e[pick_token.pos];
+    if (pick_token.k == pick_token.row) begin
+      lane_elem <= element[pick_token.pos][pick_token.op.parity];
+      lane_w_re <= '0;
+      lane_w_im <= '0;
+    end else begin
+      lane_elem <= pick_late[LATE_BITS-1:64];
+      lane_w_re <= pick_late[W_WIDTH-1:0];
+      lane_w_im <= pick_late[32+W_WIDTH-1:32];
+    end
+  end
+
+  qrd_projection_lane u_lane (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .in_valid       (lane_valid),
+    .in_kind        (lane_kind),
+    .in_first       (lane_first),
+    .in_last        (lane_last),
+    .in_l_re        (rotated_l_re),
+    .in_l_im        (rotated_l_im),
+    .in_elem        (lane_elem),
+    .in_m_re        (lane_m_re),
+    .in_m_im        (lane_m_im),
+    .in_e           (lane_e),
+    .in_w_re        (lane_w_re),
+    .in_w_im        (lane_w_im),
+    .out_entry_valid(lane_entry_valid),
+    .out_w_re       (lane_out_w_re),
+    .out_w_im       (lane_out_w_im),
+    .out_row_valid  (lane_row_valid),
+    .out_a_re       (lane_out_a_re),
+    .out_a_im       (lane_out_a_im)
+  );
+
+  // Norm16 of the row sum
+  logic               norm_valid;
+  logic [15:0]        norm_m_re;
+  logic [15:0]        norm_m_im;
+  logic [4:0]         norm_e;
+  logic [N_WIDTH-1:0] norm_term;
+
+  qrd_norm16 u_norm (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .in_valid (ev_row_sum.hit && projects(ev_row_sum.op.kind)),
+    .in_v_re  (lane_out_a_re),
+    .in_v_im  (lane_out_a_im),
+    .out_valid(norm_valid),
+    .out_m_re (norm_m_re),
+    .out_m_im (norm_m_im),
+    .out_e    (norm_e),
+    .out_term (norm_term)
+  );
+
+  // Row sums: the carrier's next projection or the downdate's projection
+  always_ff @(posedge clk) begin
+    if (ev_row_sum.hit && (ev_row_sum.op.kind == OP_UPDATE) && !ev_row_sum.op.last) begin
+      projection[ev_row_sum.pos][carrier_of(ev_row_sum.op.slot)] <= {lane_out_a_im, lane_out_a_re};
+    end
+    if (ev_row_sum.hit && (ev_row_sum.op.kind == OP_DOWNDATE_PROJECT)) begin
+      cancel_projection[ev_row_sum.pos] <= {lane_out_a_im, lane_out_a_re};
+    end
+    if (ev_norm.hit && (ev_norm.op.kind == OP_REQUEST_PASS1)) begin
+      held_m_re[ev_norm.pos] <= norm_m_re;
+      held_m_im[ev_norm.pos] <= norm_m_im;
+      held_e[ev_norm.pos] <= norm_e;
+    end
+    if (ev_running_in.hit && projects(ev_running_in.op.kind)) begin
+      running_in[ev_running_in.pos] <= in_field(ev_running_in.row,
+                                                ROW_RUNNING_ENTRY[ev_running_in.row-1] != 0);
+      running_flag_in[ev_running_in.pos] <= in_flag_q[ROW_IN_WEST[ev_running_in.row] != 0];
+    end
+  end
+
+  // Running sum: g less the check terms in a downdate, the saturating sum
+  // of the check terms in request pass 1
+  logic [N_WIDTH-1:0] running_prev;
+  logic               flag_prev;
+  logic [N_WIDTH-1:0] running_next;
+  logic               flag_next;
+  logic [N_WIDTH:0]   running_sum;
+
+  always_comb begin
+    if (ev_norm.row == 5'd1) begin
+      running_prev = (ev_norm.op.kind == OP_DOWNDATE_PROJECT) ? ONE_N : '0;
+      flag_prev = 1'b0;
+    end else begin
+      running_prev = running_in[ev_norm.pos];
+      flag_prev = running_flag_in[ev_norm.pos];
+    end
+    running_sum = {1'b0, running_prev} + {1'b0, norm_term};
+    if (ev_norm.op.kind == OP_DOWNDATE_PROJECT) begin
+      running_next = running_prev - norm_term;
+      flag_next = flag_prev || ($signed(running_next) < $signed(DOWNDATE_FLOOR));
+    end else begin
+      running_next = (running_sum > {1'b0, N_MAX}) ? N_MAX : running_sum[N_WIDTH-1:0];
+      flag_next = 1'b0;
+    end
+  end
+
+  logic [N_WIDTH-1:0] running_out;
+  logic               running_out_flag;
+  logic               accepted;
+  logic [N_WIDTH-1:0] norm_total;
+
+  always_ff @(posedge clk) begin
+    if (ev_norm.hit) begin
+      running_out <= running_next;
+      running_out_flag <= flag_next;
+    end
+    if (ev_norm.hit && (ev_norm.row == 5'(ROWS)) && (ev_norm.op.kind == OP_DOWNDATE_PROJECT)) begin
+      accepted <= !flag_next;
+    end
+    if (ev_norm.hit && (ev_norm.row == 5'(ROWS)) && (ev_norm.op.kind == OP_REQUEST_PASS1)) begin
+      norm_total <= running_next;
+    end
+  end
+
+  logic [N_WIDTH-1:0] running_send;
+  logic               running_send_flag;
+
+  assign running_send = (ROW_RUNNING_WAIT[ev_running_send.row] == 0) ? running_next : running_out;
+  assign running_send_flag = (ROW_RUNNING_WAIT[ev_running_send.row] == 0) ? flag_next : running_out_flag;
+
+  logic [A_WIDTH-1:0] gamma_send;
+
+  assign gamma_send = (ROW_GAMMA_WAIT[ev_gamma_send.row] == 0) ? vec_value : gamma_out;
+
+  // Chain outputs
+  token_t             send_token;
+  logic [31:0]        elem_delay [3];
+  logic [47:0]        factor_delay [4];
+
+  assign send_token = token[SEND_STAGE];
+
+  always_ff @(posedge clk) begin
+    elem_delay[0] <= lane_elem;
+    elem_delay[1] <= elem_delay[0];
+    elem_delay[2] <= elem_delay[1];
+    factor_delay[0] <= {rotated_l_im, rotated_l_re};
+    for (int i = 1; i < 4; i++) begin
+      factor_delay[i] <= factor_delay[i-1];
+    end
+  end
+
+  logic        out_valid [2];
+  logic        out_conv_valid [2];
+  logic [2:0]  out_kind [2];
+  logic [3:0]  out_slot [2];
+  logic [4:0]  out_row [2];
+  logic        out_flag [2];
+  logic [63:0] out_conv [2];
+  logic [63:0] out_entry [2];
+  logic [31:0] out_elem [2];
+
+  logic        z_send [2];
+  logic        late_send [2];
+  logic        running_entry_send [2];
+  logic        running_conv_send [2];
+  logic        gamma_entry_send [2];
+  logic        gamma_conv_send [2];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      z_send[b] = lane_token.valid && (int'(lane_token.row) < ROWS) &&
+                  ((ROW_OUT_WEST[lane_token.row] != 0) == (b == 1));
+      late_send[b] = send_token.valid && (int'(send_token.row) < ROWS) &&
+                     ((ROW_OUT_WEST[send_token.row] != 0) == (b == 1));
+      running_entry_send[b] = ev_running_send.hit && projects(ev_running_send.op.kind) &&
+                              ((ROW_OUT_WEST[ev_running_send.row] != 0) == (b == 1)) &&
+                              (ROW_RUNNING_ENTRY[ev_running_send.row] != 0);
+      running_conv_send[b] = ev_running_send.hit && projects(ev_running_send.op.kind) &&
+                             ((ROW_OUT_WEST[ev_running_send.row] != 0) == (b == 1)) &&
+                             (ROW_RUNNING_ENTRY[ev_running_send.row] == 0);
+      gamma_entry_send[b] = ev_gamma_send.hit && rotates(ev_gamma_send.op.kind) &&
+                            ((ROW_OUT_WEST[ev_gamma_send.row] != 0) == (b == 1)) &&
+                            (ROW_GAMMA_ENTRY[ev_gamma_send.row] != 0);
+      gamma_conv_send[b] = ev_gamma_send.hit && rotates(ev_gamma_send.op.kind) &&
+                           ((ROW_OUT_WEST[ev_gamma_send.row] != 0) == (b == 1)) &&
+                           (ROW_GAMMA_ENTRY[ev_gamma_send.row] == 0);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int b = 0; b < 2; b++) begin
+        out_valid[b] <= 1'b0;
+        out_conv_valid[b] <= 1'b0;
+      end
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        out_valid[b] <= z_send[b] || late_send[b];
+        out_conv_valid[b] <= running_conv_send[b] || gamma_conv_send[b] || gamma_entry_send[b] ||
+                             running_entry_send[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (z_send[b]) begin
+        out_entry[b] <= {32'(signed'(rotated_z_im)), 32'(signed'(rotated_z_re))};
+      end else if (running_entry_send[b]) begin
+        out_entry[b] <= running_send;
+      end else if (gamma_entry_send[b]) begin
+        out_entry[b] <= 64'(gamma_send);
+      end
+      if (late_send[b]) begin
+        out_elem[b] <= elem_delay[2];
+        out_conv[b] <= {lane_out_w_im, lane_out_w_re};
+      end else if (running_conv_send[b]) begin
+        out_conv[b] <= running_send;
+      end else if (gamma_conv_send[b]) begin
+        out_conv[b] <= 64'(gamma_send);
+      end
+      if (running_entry_send[b] || running_conv_send[b]) begin
+        out_flag[b] <= running_send_flag;
+      end
+
+      // Beat description for observation
+      if (z_send[b]) begin
+        out_kind[b] <= lane_token.op.kind;
+        out_slot[b] <= lane_token.op.slot;
+        out_row[b] <= lane_token.row + 5'd1;
+      end else if (late_send[b]) begin
+        out_kind[b] <= send_token.op.kind;
+        out_slot[b] <= send_token.op.slot;
+        out_row[b] <= send_token.row + 5'd1;
+      end else if (running_entry_send[b] || running_conv_send[b]) begin
+        out_kind[b] <= ev_running_send.op.kind;
+        out_slot[b] <= ev_running_send.op.slot;
+        out_row[b] <= ev_running_send.row + 5'd1;
+      end else if (gamma_entry_send[b] || gamma_conv_send[b]) begin
+        out_kind[b] <= ev_gamma_send.op.kind;
+        out_slot[b] <= ev_gamma_send.op.slot;
+        out_row[b] <= ev_gamma_send.row + 5'd1;
+      end
+    end
+  end
+
+  assign eastward_out_valid = out_valid[0];
+  assign eastward_out_conv_valid = out_conv_valid[0];
+  assign eastward_out_kind = out_kind[0];
+  assign eastward_out_slot = out_slot[0];
+  assign eastward_out_row = out_row[0];
+  assign eastward_out_flag = out_flag[0];
+  assign eastward_out_conv = out_conv[0];
+  assign eastward_out_entry = out_entry[0];
+  assign eastward_out_elem = out_elem[0];
+  assign westward_out_valid = out_valid[1];
+  assign westward_out_conv_valid = out_conv_valid[1];
+  assign westward_out_kind = out_kind[1];
+  assign westward_out_slot = out_slot[1];
+  assign westward_out_row = out_row[1];
+  assign westward_out_flag = out_flag[1];
+  assign westward_out_conv = out_conv[1];
+  assign westward_out_entry = out_entry[1];
+  assign westward_out_elem = out_elem[1];
+
+  // Result words: norm20 of each weight sum in two stages
+  localparam int RM = RESULT_MANTISSA_WIDTH;
+  localparam int RE = RESULT_MAX_EXPONENT;
+
+  function automatic logic [3:0] result_exponent(input logic signed [W_WIDTH-1:0] re,
+                                                 input logic signed [W_WIDTH-1:0] im);
+    logic [3:0] e;
+    e = 4'(RE);
+    for (int i = RE; i >= 0; i--) begin
+      if (fits_result(re, i) && fits_result(im, i)) begin
+        e = 4'(i);
+      end
+    end
+    return e;
+  endfunction
+
+  function automatic logic fits_result(input logic signed [W_WIDTH-1:0] v, input int e);
+    logic signed [W_WIDTH+1:0] value;
+    logic signed [W_WIDTH+1:0] upper;
+    logic signed [W_WIDTH+1:0] lower;
+    value = (W_WIDTH + 2)'(v);
+    if (e == 0) begin
+      upper = (W_WIDTH + 2)'((64'sd1 <<< (RM - 1)) - 64'sd1);
+      lower = (W_WIDTH + 2)'(-(64'sd1 <<< (RM - 1)));
+    end else begin
+      upper = (W_WIDTH + 2)'((((64'sd1 <<< RM) - 64'sd1) <<< (e - 1)) - 64'sd1);
+      lower = (W_WIDTH + 2)'(-(((64'sd1 <<< RM) + 64'sd1) <<< (e - 1)));
+    end
+    return (value <= upper) && (value >= lower);
+  endfunction
+
+  function automatic logic [RM-1:0] result_mantissa(input logic signed [W_WIDTH-1:0] v,
+                                                    input logic [3:0] e);
+    logic signed [W_WIDTH:0] rounded;
+    rounded = (W_WIDTH + 1)'(rne_signed(64'(v), int'(e)));
+    if (rounded > (W_WIDTH + 1)'((1 << (RM - 1)) - 1)) begin
+      return {1'b0, {(RM - 1){1'b1}}};
+    end
+    if (rounded < -((W_WIDTH + 1)'(1 << (RM - 1)))) begin
+      return {1'b1, {(RM - 1){1'b0}}};
+    end
+    return rounded[RM-1:0];
+  endfunction
+
+  function automatic logic signed [63:0] rne_signed(input logic signed [63:0] v, input int s);
+    logic signed [63:0] kept;
+    if (s == 0) begin
+      return v;
+    end
+    kept = (v + (64'sd1 <<< (s - 1)) - 64'sd1 + ((v >>> s) & 64'sd1)) >>> s;
+    return kept;
+  endfunction
+
+  logic [W_WIDTH-1:0] result_re;
+  logic [W_WIDTH-1:0] result_im;
+  logic [3:0]         result_e;
+
+  always_ff @(posedge clk) begin
+    result_re <= lane_out_w_re;
+    result_im <= lane_out_w_im;
+    result_e <= result_exponent(lane_out_w_re, lane_out_w_im);
+  end
+
+  // Norm word of |v|^2, formed in two stages while it waits for the second
+  // pass. rne(n, e) fits NM bits while n stays below (2^(NM+1) - 1) << (e - 1).
+  localparam int NM = NORM_MANTISSA_WIDTH;
+
+  function automatic logic norm_fits(input logic [N_WIDTH-1:0] n, input int e);
+    if (e == 0) begin
+      return n < (N_WIDTH'(1) << NM);
+    end
+    return {1'b0, n} < ((((N_WIDTH + 1)'(1) << (NM + 1)) - (N_WIDTH + 1)'(1)) << (e - 1));
+  endfunction
+
+  logic [3:0]  norm_exponent;
+  logic        norm_saturated;
+  logic [47:0] norm_result;
+
+  always_ff @(posedge clk) begin
+    norm_exponent <= 4'(NORM_MAX_EXPONENT);
+    norm_saturated <= 1'b1;
+    for (int e = NORM_MAX_EXPONENT; e >= 0; e--) begin
+      if (norm_fits(norm_total, e)) begin
+        norm_exponent <= 4'(e);
+        norm_saturated <= 1'b0;
+      end
+    end
+  end
+
+  logic [N_WIDTH-1:0] norm_rounded;
+
+  assign norm_rounded = N_WIDTH'(rne_signed(signed'(norm_total), int'(norm_exponent)));
+
+  always_ff @(posedge clk) begin
+    if (norm_saturated) begin
+      norm_result <= {4'(NORM_MAX_EXPONENT), {NM{1'b1}}};
+    end else begin
+      norm_result <= {norm_exponent, norm_rounded[NM-1:0]};
+    end
+  end
+
+  // Write port: factor entries, weight words and the norm or decision word
+  token_t write_token;
+
+  assign write_token = token[WRITE_STAGE];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      factor_wr_en <= 1'b0;
+    end else begin
+      factor_wr_en <= write_token.valid && rotates(write_token.op.kind);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    factor_wr_addr <= entry_address(write_token.op.slot, write_token.row, write_token.k);
+    if (write_token.valid && rotates(write_token.op.kind)) begin
+      factor_wr_data <= factor_delay[3];
+    end else if (write_token.valid && (write_token.op.kind == OP_REQUEST_PASS2) &&
+                 (write_token.row == 5'(ROWS))) begin
+      factor_wr_data <= {4'b0, result_e, result_mantissa(result_im, result_e),
+                         result_mantissa(result_re, result_e)};
+    end else if (ev_result.hit && (ev_result.op.kind == OP_DOWNDATE_PROJECT)) begin
+      factor_wr_data <= {47'b0, accepted};
+    end else if (ev_result.hit && (ev_result.op.kind == OP_REQUEST_PASS2)) begin
+      factor_wr_data <= norm_result;
+    end
+  end
+
+  // Fields that some events and stages leave unread
+  logic unused_fields;
+
+  assign unused_fields = ^{rotated_valid, lane_entry_valid, lane_row_valid, norm_valid,
+                           vec_phase_valid, vec_angle_valid, ev_phase, ev_phase_done, ev_angle_done,
+                           ev_gamma_send, ev_row_sum, ev_running_send, ev_result, ev_z_in, ev_late_in,
+                           gamma_field[63:32], gamma_in_field[63:32], angle_token, z_field, lane_token,
+                           send_token, write_token, norm_rounded[N_WIDTH-1:NM]};
+
+endmodule
