@@ -60,8 +60,9 @@ The window buffer holds one window of each carrier, so ``snap_tready`` is
 low while the beat's position still holds a snapshot that the array has not
 finished reading, while the carrier's updates are disabled (``CONTROL``),
 while the clk domain is in reset, and for some cycles after. At full load
-with both carriers streaming the block takes one snapshot every ``C`` cycles
-(24 at six tiles, 29 at five); one carrier alone gets one every ``2C``.
+with both carriers streaming the block takes one snapshot every ``C`` cycles,
+where ``C`` is ``SLOT_CYCLES`` of the schedule (36 in this release, against a
+target of 29 at five tiles); one carrier alone gets one every ``2C``.
 
 Requests
 --------
