@@ -1,0 +1,316 @@
+# Libraries, corners and the steps every stage shares
+# A level's setup.tcl sets design, func_sdc and macros, then sources this file.
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set stdcell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set corner_libs {
+    slow sg13g2_stdcell_slow_1p08V_125C.lib
+    fast sg13g2_stdcell_fast_1p32V_m40C.lib
+}
+set sram_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}
+
+if {![info exists build_dir]} {
+    set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
+}
+file mkdir $build_dir/reports
+
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_*}
+set tie_cells {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
+set site CoreSite
+set row_height 3.78
+set track_x 0.48
+set track_y 0.42
+
+# The kit's SRAMs are found by name, hardened blocks by the views that the
+# level's setup gives in macros, as {name {lef FILE slow FILE fast FILE}}.
+proc macro_views {name} {
+    global kit sram_corners macros
+    if {[dict exists $macros $name]} {
+        return [dict get $macros $name]
+    }
+    set views [list lef $kit/sg13g2_sram/lef/$name.lef]
+    foreach {corner suffix} $sram_corners {
+        lappend views $corner $kit/sg13g2_sram/lib/${name}_$suffix.lib
+    }
+    return $views
+}
+
+proc read_libraries {} {
+    global kit corner_libs macro_names
+    define_corners {*}[dict keys $corner_libs]
+    dict for {corner lib} $corner_libs {
+        read_liberty -corner $corner $kit/sg13g2_stdcell/lib/$lib
+        foreach name $macro_names {
+            read_liberty -corner $corner [dict get [macro_views $name] $corner]
+        }
+    }
+}
+
+proc read_physical {} {
+    global tech_lef stdcell_lef macro_names
+    read_lef $tech_lef
+    read_lef $stdcell_lef
+    foreach name $macro_names {
+        read_lef [dict get [macro_views $name] lef]
+    }
+}
+
+proc set_parasitics_model {} {
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
+
+# The committed functional SDC, with scan_en and test_mode released so that
+# the repair also sees shift paths. A name that matches nothing stops the run.
+proc read_constraints {} {
+    global func_sdc
+    tee -quiet -variable messages [list read_sdc $func_sdc]
+    puts $messages
+    if {[regexp -line {^.*(not found|matches nothing|no .* matched).*$} $messages line]} {
+        error "constraints: $line"
+    }
+    unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
+# Every endpoint must be timed. Before the chains are stitched, the open scan
+# inputs (SCD) are the only endpoints allowed to stay unconstrained.
+proc check_constraints {stage {unstitched 0}} {
+    global build_dir
+    set report $build_dir/reports/${stage}_check_setup.rpt
+    tee -quiet -file $report {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
+    set channel [open $report]
+    set problems {}
+    foreach line [split [read $channel] "\n"] {
+        if {$line eq "" || ($unstitched && [regexp {^\s+\S+/SCD$} $line])} continue
+        if {[regexp {^Warning: There are [0-9]+ unconstrained endpoints} $line] && $unstitched} continue
+        lappend problems $line
+    }
+    close $channel
+    if {[llength $problems]} {
+        puts [join [lrange $problems 0 20] "\n"]
+        error "constraints: [llength $problems] lines of unconstrained or unclocked paths, see $report"
+    }
+}
+
+proc load_stage {stage} {
+    global build_dir
+    read_libraries
+    read_db $build_dir/$stage.odb
+    read_constraints
+    set_parasitics_model
+}
+
+proc save_stage {stage} {
+    global build_dir
+    write_db $build_dir/$stage.odb
+    write_verilog $build_dir/$stage.v
+}
+
+proc report_stage {stage} {
+    global build_dir
+    set report $build_dir/reports/${stage}_timing.rpt
+    tee -quiet -file $report {report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 3 -scenes slow}
+    tee -quiet -append -file $report {report_checks -path_delay min -group_path_count 5 -digits 3 -scenes fast}
+    set figures [open $build_dir/reports/${stage}_figures.txt w]
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        puts $figures "setup_wns_${corner}_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]"
+        puts $figures "setup_tns_${corner}_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]"
+        puts $figures "hold_wns_${corner}_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]"
+    }
+    set block [ord::get_db_block]
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+    set core [$block getCoreArea]
+    puts $figures "instances [llength [$block getInsts]]"
+    puts $figures "cell_area_um2 [format %.0f [cell_area_um2]]"
+    puts $figures "core_area_um2 [format %.0f [expr {[$core dx] * [$core dy] / $units / $units}]]"
+    close $figures
+    puts [exec cat $build_dir/reports/${stage}_figures.txt]
+}
+
+# Routing tracks on the cells' grid: 0.48 um across, 0.42 um up, Metal1 to Metal5
+proc make_kit_tracks {} {
+    global track_x track_y
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        make_tracks $layer -x_offset 0 -x_pitch $track_x -y_offset 0 -y_pitch $track_y
+    }
+    make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+    make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+# Scan flops replace plain ones before the grid is built, since scan_replace
+# fails on IHP afterwards. Their enables go to scan_en now and the chains are
+# stitched after global placement.
+proc swap_scan_flops {} {
+    scan_replace
+    set block [ord::get_db_block]
+    set enable [$block findNet scan_en]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_sdf* $master]} continue
+        set pin [$inst findITerm SCE]
+        if {[$pin getNet] eq "NULL"} {
+            $pin connect $enable
+        }
+        incr swapped
+    }
+    set plain 0
+    foreach inst [$block getInsts] {
+        if {[string match sg13g2_dfrbp* [[$inst getMaster] getName]]} { incr plain }
+    }
+    puts "scan: $swapped scan flops, $plain plain flops left"
+    if {$plain > 0} {
+        error "scan: $plain flops were not replaced"
+    }
+}
+
+proc cell_area_um2 {} {
+    set block [ord::get_db_block]
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / $units / $units}]
+    }
+    return $area
+}
+
+proc snap_up {value grid} {
+    return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+# Every cell and macro supply pin must sit on VDD or VSS, and each net must
+# pass the grid's own connectivity check. Before placement only the grid's
+# shapes are checked, since unplaced cells touch no rail yet.
+proc check_supplies {stage {floorplanning 0}} {
+    global build_dir
+    set block [ord::get_db_block]
+    set open {}
+    foreach inst [$block getInsts] {
+        foreach pin [$inst getITerms] {
+            set type [[$pin getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$pin getNet]
+            set want [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+            if {$net eq "NULL" || [$net getName] ne $want} {
+                lappend open "[$inst getName]/[[$pin getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} {
+        error "supplies: [llength $open] supply pins off VDD and VSS, first [lrange $open 0 9]"
+    }
+    set option [expr {$floorplanning ? "-floorplanning" : ""}]
+    foreach net {VDD VSS} {
+        check_power_grid -net $net {*}$option -error_file $build_dir/reports/${stage}_grid_$net.rpt
+    }
+}
+
+# Macros lie inside the core, on the manufacturing grid, placed and apart.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set grid [expr {[[ord::get_db_tech] getManufacturingGrid]}]
+    set core [$block getCoreArea]
+    set boxes {}
+    set faults {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend faults "$name is not fixed" }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name lies outside the core"
+        }
+        lassign [$inst getOrigin] x y
+        if {$x % $grid || $y % $grid} { lappend faults "$name is off the manufacturing grid" }
+        foreach {other other_box} $boxes {
+            if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&
+                [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+                lappend faults "$name overlaps $other"
+            }
+        }
+        lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {[llength $faults]} {
+        error "macros: [join $faults {; }]"
+    }
+}
+
+# Stitch scan flops into one chain for each scan_in/scan_out pair, by place:
+# the flops are cut into as many bands as chains, south to north, and each
+# band is walked west to east. Each scan_out port moves to a net of its own,
+# driven from the last flop through a buffer, and a tie left without loads
+# is removed.
+proc stitch_chains {flops inputs outputs} {
+    set block [ord::get_db_block]
+    set chains [llength $inputs]
+    set placed {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        lappend placed [list $inst $x $y]
+    }
+    set placed [lsort -integer -index 2 $placed]
+    set count [llength $placed]
+    set buffer [[ord::get_db] findMaster sg13g2_buf_2]
+    set lengths {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set first [expr {$chain * $count / $chains}]
+        set last [expr {($chain + 1) * $count / $chains - 1}]
+        set band [lsort -integer -index 1 [lrange $placed $first $last]]
+        set previous [[$block findBTerm [lindex $inputs $chain]] getNet]
+        foreach entry $band {
+            set inst [lindex $entry 0]
+            [$inst findITerm SCD] connect $previous
+            set q [$inst findITerm Q]
+            if {[$q getNet] eq "NULL"} {
+                $q connect [odb::dbNet_create $block "scan_[$inst getName]_q"]
+            }
+            set previous [$q getNet]
+        }
+
+        set port [$block findBTerm [lindex $outputs $chain]]
+        set old [$port getNet]
+        $port disconnect
+        set net [odb::dbNet_create $block "scan_out_net_$chain"]
+        $port connect $net
+        set driver [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
+        $driver setLocation {*}[[lindex $band end 0] getLocation]
+        $driver setPlacementStatus PLACED
+        [$driver findITerm A] connect $previous
+        [$driver findITerm X] connect $net
+        if {[llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
+            set tie [[lindex [$old getITerms] 0] getInst]
+            if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
+                odb::dbInst_destroy $tie
+                odb::dbNet_destroy $old
+            }
+        }
+        lappend lengths [llength $band]
+    }
+    puts "scan: $chains chains of [lsort -integer -unique $lengths] flops"
+}
+
+proc scan_flops {} {
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { lappend flops $inst }
+    }
+    return $flops
+}
+
+proc scan_ports {base} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[regexp "^$base\\\[(\[0-9\]+)\\\]\$" [$bterm getName] -> bit]} {
+            lappend names [list $bit [$bterm getName]]
+        }
+    }
+    set ordered {}
+    foreach entry [lsort -integer -index 0 $names] { lappend ordered [lindex $entry 1] }
+    if {![llength $ordered]} {
+        error "scan: no ports $base\[*\]"
+    }
+    return $ordered
+}

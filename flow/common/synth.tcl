@@ -1,0 +1,106 @@
+# Synthesis with Yosys, run as: yosys -c flow/common/synth.tcl
+yosys -import
+package require json
+
+set design_json $::env(DESIGN_JSON)
+set out_dir $::env(OUT_DIR)
+set period_ps [expr {round($::env(PERIOD_NS) * 1000)}]
+set hard_blocks [expr {[info exists ::env(HARD_BLOCKS)] ? $::env(HARD_BLOCKS) : {}}]
+file mkdir $out_dir/reports
+
+set channel [open $design_json]
+set design [json::json2dict [read $channel]]
+close $channel
+set top [dict get $design top]
+
+# Libraries
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set stdcell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_*}
+set dont_use_args {}
+foreach cell $dont_use { lappend dont_use_args -dont_use $cell }
+
+read_liberty -lib $stdcell_lib
+foreach macro [dict get $design macros] {
+    if {[string match RM_IHPSG13_* $macro]} {
+        read_liberty -lib $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    }
+}
+
+# Hardened blocks come in as black boxes from their own netlists, so their
+# RTL files stay out of the read.
+set skip {}
+foreach {block netlist} $hard_blocks {
+    read_verilog -lib $netlist
+    lappend skip $block.sv
+}
+
+# RTL
+set files {}
+foreach file [dict get $design files] {
+    if {[file tail $file] ni $skip} { lappend files $file }
+}
+set include_args {}
+foreach dir [dict get $design inc] { lappend include_args -I $dir }
+read_slang --top $top --ignore-assertions {*}$include_args {*}$files
+setattr -unset init
+
+hierarchy -check -top $top
+set adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $top -flatten -run :fine -extra-map $adder_map
+synth -top $top -run fine: -extra-map $adder_map -noabc
+chformal -remove
+delete t:\$print
+yosys rename -wire
+opt -purge
+
+# Registers
+dfflibmap -liberty $stdcell_lib {*}$dont_use_args
+opt
+setundef -zero
+
+tee -q -o $out_dir/reports/synth_generic.txt stat
+
+# Logic, mapped for delay against the clock period
+set constraints [open $out_dir/abc.constr w]
+puts $constraints "set_driving_cell sg13g2_buf_4"
+puts $constraints "set_load 6.0"
+close $constraints
+abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $stdcell_lib {*}$dont_use_args \
+    -constr $out_dir/abc.constr -D $period_ps
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+insbuf -buf sg13g2_buf_1 A X
+
+tee -o $out_dir/reports/synth_check.txt check
+check -assert -mapped
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/synth.v
+
+# Figures, with and without the buffers that ABC and insbuf leave
+tee -o $out_dir/reports/synth_stat.txt stat -liberty $stdcell_lib
+tee -q -o $out_dir/reports/synth_stat_logic.txt stat -liberty $stdcell_lib t:sg13g2_* t:sg13g2_buf_* t:sg13g2_tie* %u %d
+proc count {pattern} {
+    return [llength [tee -q -s result.string select -list {*}$pattern]]
+}
+proc area {report} {
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    regexp {Chip area for (?:top )?module[^:]*:\s*([0-9.]+)} $text -> value
+    return $value
+}
+set figures [open $out_dir/reports/synth_figures.txt w]
+puts $figures "design $top"
+puts $figures "period_ns $::env(PERIOD_NS)"
+puts $figures "cells [count t:sg13g2_*]"
+puts $figures "buffers [count t:sg13g2_buf_*]"
+puts $figures "ties [count t:sg13g2_tie*]"
+puts $figures "logic_cells [count {t:sg13g2_* t:sg13g2_buf_* t:sg13g2_tie* %u %d}]"
+puts $figures "flops [count t:sg13g2_*df*]"
+puts $figures "clock_gates [count t:sg13g2_*lgcp*]"
+puts $figures "macros [count {t:* t:sg13g2_* %d}]"
+puts $figures "area_um2 [area $out_dir/reports/synth_stat.txt]"
+puts $figures "logic_area_um2 [area $out_dir/reports/synth_stat_logic.txt]"
+close $figures

@@ -1,0 +1,41 @@
+# qrd_tile floorplan: outline, pins and scan flops
+source flow/qrd_tile/setup.tcl
+
+read_physical
+read_libraries
+read_verilog $build_dir/synth.v
+link_design $design
+read_constraints
+set_parasitics_model
+
+# Netlist
+remove_buffers
+swap_scan_flops
+set_dont_use $dont_use
+
+# Outline
+# Width follows the cell area at the target utilization and aspect, but never
+# drops below the factor pair and corridor that sit under the tile.
+set cell_area [cell_area_um2]
+set core_area [expr {$cell_area / $utilization}]
+set core_width [expr {max(sqrt($core_area / $aspect), $min_width - 2 * $core_margin_x)}]
+set core_height [expr {$core_area / $core_width}]
+set die_width [snap_up [expr {$core_width + 2 * $core_margin_x}] $track_x]
+set die_height [snap_up [expr {$core_height + 2 * $core_margin_y}] $row_height]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
+make_kit_tracks
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+puts "outline: [format %.2f $die_width] x [format %.2f $die_height] um, cells [format %.0f $cell_area] um2"
+
+# Pins
+source flow/qrd_tile/pins.tcl
+
+# Ties
+foreach tie $tie_cells {
+    repair_tie_fanout -separation 2 [lindex [get_lib_pins $tie] 0]
+}
+
+check_constraints floorplan 1
+save_stage floorplan

@@ -1,0 +1,38 @@
+# qrd_tile settings, by stage
+
+set design qrd_tile
+set func_sdc constraints/qrd_tile_func.sdc
+set macros {}
+set macro_names {}
+
+# Floorplan
+# The tile is at least as wide as the factor memory pair below it in the top
+# (702.83 um) plus the 50 um routing corridor east of the pair.
+set utilization 0.62
+set aspect 2.0
+set min_width 752.88
+set core_margin_x 0.96
+set core_margin_y 3.78
+set side_pin_layer Metal3
+set side_pin_pitch 1.68
+set south_pin_layers {Metal2 Metal4}
+set south_pin_pitch 0.96
+set south_pin_end 10.0
+set clock_pin_layer Metal4
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+
+# Power grid
+set rail_width 0.44
+set strap4_width 1.8
+set strap4_pitch 48.0
+set strap5_width 2.4
+set strap5_pitch 48.0
+
+# Placement
+set place_density 0.70
+# CI may switch both off to save time; the figures come from full runs.
+set timing_driven_place [expr {[info exists ::env(PLACE_TIMING_DRIVEN)] ? $::env(PLACE_TIMING_DRIVEN) : 1}]
+set repair_setup_at_place [expr {[info exists ::env(REPAIR_SETUP_AT_PLACE)] ? $::env(REPAIR_SETUP_AT_PLACE) : 1}]
+
+source flow/common/setup.tcl

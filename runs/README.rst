@@ -1,0 +1,18 @@
+Runs
+====
+
+One row a run that decided something. Figures are at the slow corner
+(1.08 V, 125 C) with a 7.44 ns clock, 0.22 ns of setup uncertainty and 5%
+derates unless a row says otherwise. "--" means not reached.
+
+========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================
+run                        commit  stage reached  WNS (ns)  TNS (ns)   hold   overflow DRC   area                  record
+========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================
+unit synthesis             c94b0b9 synthesis      see rec.  --         --     --       --    rotation cell 87,400  2026-12-24-units-and-schedule.rst
+                                   (units alone)                                             cells (sum of units)
+rotator study              aae48c3 synthesis      see rec.  --         --     --       --    best 54,500 cells     2026-12-24-rotator-study.rst
+                                   (units alone)
+tile trial, first synth    PLACE_COMMIT placement PLACE_WNS PLACE_TNS  --     --       --    156,909 logic cells,  2026-12-24-tile-trial.rst
+                                                                                             1.83 mm2; core 3.23
+                                                                                             mm2 at 62%
+========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================
