@@ -632,7 +632,9 @@ through the routing channel and the corridor. The tile keeps 2.82 ns
 clock-to-output, the wire and its repeaters, where 0.8 ns is the skew that
 the plan allows between a top register and a tile register. The minimum is
 0 ns, since the top can repair hold on its own side of these nets.
-``tile_index`` is tied in the top and takes the same budget.
+``tile_index`` is tied in the top and never changes, so it has no input
+delay. Its paths into the schedule tables are bounded by two periods
+(14.88 ns) with no hold check.
 
 ``rst_n`` comes from the top's clk reset synchronizer and is timed as a
 synchronous input for recovery and removal at every tile register. Its
@@ -651,7 +653,7 @@ tile ports                            in min    in max    out min   out max   lo
 ``eastward_*``, ``westward_*``        -0.25     3.90      -0.25     3.90      10 fF
 ``scan_in``, ``scan_out``             -0.25     3.90      -0.25     3.90      10 fF
 ``factor_*``                          0.00      4.40      0.00      4.40      20 fF
-``broadcast_*``, ``tile_index``       0.00      4.40
+``broadcast_*``                       0.00      4.40
 ``rst_n``, ``scan_en``, ``test_mode`` 0.00      3.00
 ===================================== ========= ========= ========= ========= =========
 

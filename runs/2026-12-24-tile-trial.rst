@@ -2,7 +2,7 @@ Tile trial: first synthesis and placement at 7.44 ns
 ====================================================
 
 The tile RTL as it stood at 20:07, a state shortly before its last bench
-fixes (committed together as 18e0a15), went through ``make qrd_tile-place``: yosys synthesis (flat, Brent-Kung
+fixes (committed together as e345afa), went through ``make qrd_tile-place``: yosys synthesis (flat, Brent-Kung
 adders, ABC area script), buffer removal and scan swap at the floorplan,
 the Metal4/Metal5 grid, timing-driven global placement, chain stitching,
 repair and legalization, on 8 threads.

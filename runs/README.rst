@@ -12,7 +12,7 @@ unit synthesis             c94b0b9 synthesis      see rec.  --         --     --
                                    (units alone)                                             cells (sum of units)
 rotator study              aae48c3 synthesis      see rec.  --         --     --       --    best 54,500 cells     2026-12-24-rotator-study.rst
                                    (units alone)
-tile trial, first synth    18e0a15 placement      -6.955    -16,748     --     --       --    156,909 logic cells,  2026-12-24-tile-trial.rst
+tile trial, first synth    e345afa placement      -6.955    -16,748     --     --       --    156,909 logic cells,  2026-12-24-tile-trial.rst
                                                                                              1.83 mm2; core 3.23
                                                                                              mm2 at 62%
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================

@@ -56,8 +56,6 @@ driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "tile_index*"
-modes = ["func"]
-input_ns = [0.0, 4.4]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
@@ -118,12 +116,6 @@ input_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
-name = "tile_index*"
-modes = ["shift"]
-input_ns = [0.0, 20.0]
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
 name = "rst_n"
 modes = ["shift"]
 driver = "sg13g2_buf_4"
@@ -149,3 +141,8 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[crossing]]
+scheme = "static"
+from = ["tile_index"]
+reason = "the top ties each tile's position, so it never changes while the clock runs"

@@ -8,15 +8,50 @@ downdates, and returns unnormalized weight vectors with their squared norms.
 A tile partition (`qrd_tile`: projection lane, vectoring cell, rotation cell,
 chain ports) is arrayed in one row under the top (`qrd_top`: window buffer
 and snapshot feeder, factor bank controller, signature and cancel front end,
-register ring, 20 SRAMs).
+register ring, and the SRAMs: 8 window memories and two factor memories a tile, 18 at five tiles).
 
-LAYOUT_PICTURE
+![qrd_tile after placement (1272 x 2548 um)](runs/qrd_tile_place.png)
 
-**Status: not signed off.** STATUS_TEXT
+**Status: not signed off.** This is the trial netlist. The specification, the
+bit-exact model, the full RTL of both levels and the self-checking testbench
+are done, and the testbench passes bit-exactly on all twelve runs. The tile
+has been placed once at the full clock, with large timing misses. The tile is
+far larger than planned, so five tiles are used, and the slot is 36 cycles
+instead of 29. No clock tree, routing, GDS or whole sign-off run exists yet,
+and RTL freeze has not been declared. Open items stand in
+`signoff/pending` and `tb/pending`.
 
 ## Targets and measured results
 
-TARGET_TABLE
+Figures name the commit of their inputs and the run that gave them (records
+in `runs/`). "Not run" means that no run has measured it yet.
+
+| target | specification | measured | commit, run |
+|---|---|---|---|
+| bench, bit-exact against the model | every run passes | 12 of 12 runs pass | 4977c14, `signoff run --only lock,design,bench` |
+| mutants | 26 of 30 and 14 of 20 caught | passed, 9 survivors (listed below) | 4977c14, `signoff run --only mutants` |
+| tiles | 5 or 6, nearest 116,000 placed cells | 5 | c94b0b9, units and schedule record |
+| cycles per update, both carriers | 24 at six tiles, 29 at five | 36 (miss) | 4977c14, bench workload |
+| one carrier alone | 2C | 72 = 2C | 4977c14, bench single_carrier |
+| tile cells | 17,000 planned, 34,000 ceiling | 156,909 synthesized (miss) | e345afa, tile trial |
+| top cells of its own | 14,000 planned | about 14,700 (yosys, tiles and SRAMs as black boxes; estimate) | 1bcc1b0, unit synthesis |
+| tile outline | about 1:2 | 1272 x 2548 um (1:2.0) | e345afa, tile trial |
+| tile utilization | 62% | 62.0% at the floorplan, 81% placed with ties and repair | e345afa, tile trial |
+| tile placed WNS, slow corner | within about 5% (-0.37 ns) | -6.955 ns, TNS -16,748 ns (miss) | e345afa, tile trial |
+| hold, fast corner | 50 ps uncertainty, met | not run (no clock tree) | |
+| tile clock latency and skew | 2.0 to 2.7 ns, 0.5 ns | not run | |
+| root to flop, domain skew | 5.9 ns, 0.8 ns | not run | |
+| static IR drop | 1.5% tile, 1.5% top | not run | |
+| tile models against flat timing | within 0.22 ns | not run | |
+| top outline | about 2:1 | not run (five tiles: a listed miss by the plan's own count) | |
+| factor windows waiting a carrier | four beside the building one | three (four slots a carrier at five tiles, a listed miss) | 4977c14, bench boundary |
+
+Mutant survivors, each still to be answered by a better test: the ring
+crossing's settle count, the window buffer's beat error gate, bit 34 of the
+downdate floor compare, the tile's pass-1 lane enable, the tile's
+`token_valid` reset, the feeder's first-update flag phase, one bound of
+norm16's fit test, the crossing's resend condition, and the bank
+controller's norm capture enable.
 
 ## Using the repository
 
@@ -27,15 +62,16 @@ Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI: sources and benches of both levels, tile flow through placement, early sign-off, floorplan check |
+| `bash scripts/test.sh` | the CI checks: model and unit tests, sources, benches and mutants, tile flow through global placement, early sign-off, floorplan check |
 | `python3 -m pytest -q model/test_model.py` | model self-checks |
 | `python3 tests/unit/run_units.py` | unit tests of the rotation cell, projection lane and norm16 against the model |
 | `python3 model/gen_vectors.py` | regenerates the bench scenarios in `tests/cases/` |
 | `python3 model/schedule.py --package` | regenerates the array schedule `rtl/qrd_sched_pkg.sv` |
 | `make synth`, `make place` | synthesis and placement of both levels |
-| `make signoff` | full runs (layouts to GDS are not built yet, see below) |
+| `make signoff` | full runs (layouts to GDS are not built yet) |
 
-The test command is `bash .ci/run`.
+The test command is `bash scripts/test.sh`, which `.ci/run` calls after
+installing what it needs.
 
 ## Documents
 
