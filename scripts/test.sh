@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+# Project checks: model and unit tests, sources, benches and mutants, tile flow
+# through global placement, early sign-off of both levels, floorplan check.
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+export HOME="$PWD/build/ci/home"
+mkdir -p "$HOME"
+THREADS=8
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        echo "=== $name: FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+check_floorplan() {
+    LEVEL=$1 DATABASE=$2 taskset -c 0-$((THREADS - 1)) openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 \
+        | grep -E "^(PASS|FAIL)|passed,"
+}
+
+# The damaged copy must fail on exactly what was damaged: a pin off its track
+# and a broken chain.
+check_fails_on_damage() {
+    DATABASE=build/qrd_tile/place.odb DAMAGED=build/ci/damaged.odb \
+        taskset -c 0-$((THREADS - 1)) openroad -no_init -exit scripts/damage_floorplan.tcl > build/ci/damage.log 2>&1 || return 1
+    local report
+    report=$(check_floorplan qrd_tile build/ci/damaged.odb)
+    local status=$?
+    echo "$report"
+    [ "$status" -ne 0 ] && grep -q "^FAIL matching tracks" <<< "$report" && grep -q "^FAIL chain" <<< "$report"
+}
+
+# Model, schedule and unit tests
+step "model tests" python3 -m pytest -q model/test_model.py
+step "arithmetic package is current" python3 model/qrd_arith.py --check
+step "schedule package is current" python3 model/schedule.py --check --quiet
+step "unit tests" python3 tests/unit/run_units.py
+
+# Sources and benches
+step "qrd_tile sources" signoff run signoff/qrd_tile.toml --only lock,design,bench --out build/signoff/qrd_tile.sources
+step "qrd_top sources" signoff run signoff/qrd_top.toml --only lock,design,bench --out build/signoff/qrd_top.sources
+
+# Mutants of the RTL against the bench
+step "qrd_top mutants" signoff run signoff/qrd_top.toml --only mutants -j $THREADS --out build/signoff/qrd_top.mutants
+
+# Tile through placement; each stage stops on unconstrained endpoints,
+# constraints that match nothing, illegal macros and open supplies.
+# The top's synthesis runs beside the tile's placement, on cores of its own.
+# Timing-driven placement and setup repair are left to full runs, to keep CI short.
+step "qrd_tile flow and qrd_top synthesis" make -j2 THREADS=$THREADS YOSYS_CPUS=8-13 PLACE_TIMING_DRIVEN=0 REPAIR_SETUP_AT_PLACE=0 qrd_tile-place qrd_top-synth
+
+# Early sign-off: tile on its placed database, top on its netlist
+step "qrd_tile early" signoff run signoff/qrd_tile.toml --early build/qrd_tile/place.odb
+step "qrd_top early" signoff run signoff/qrd_top.toml --early build/qrd_top/synth.v
+
+# Floorplan and scan targets, and the same check on a damaged copy
+step "qrd_tile floorplan check" check_floorplan qrd_tile build/qrd_tile/place.odb
+step "floorplan check on a damaged copy" check_fails_on_damage
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
