@@ -670,3 +670,46 @@ copies, and their wires are bounded by one clk period with no hold check.
 Paths between clk and ring_clk all belong to toggle handshakes with held data,
 so each is bounded by one clk period (7.44 ns, 40 ns in shift mode) with no
 hold check.
+
+Sizing
+------
+
+The first synthesis of the whole tile gave 156,909 logic cells and 11,746
+flops (1.83 mm2 of logic), against the 17,000 cells planned. The rotation
+cell takes about 87,000 of them, the projection lane 19,000, the vectoring
+cell 11,000 and norm16 7,000. The top's own logic is about 14,700 cells.
+With that count five tiles give about 800,000 placed cells and six about
+960,000, so five are nearer the planned 116,000 and ``NUM_TILES`` is 5. At
+five tiles the factor bank holds four slots a carrier (three waiting beside
+the building one) and the block has 18 SRAMs. The size is a known miss; the
+rotator study in ``runs/`` gives the next reduction.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile outline follows the scan netlist's cell area at 62% utilization and
+a height of twice the width: 1272.00 x 2547.72 um for the trial, wider than
+the 752.88 um that the factor pair and its corridor need below it. The
+eastward chain bus enters on the west edge and leaves on the east edge on the
+same Metal3 tracks (1.68 um apart), and the westward bus does the reverse,
+so abutted tiles meet pin to pin. ``scan_in`` and ``scan_out`` follow the
+same rule. The factor, broadcast and control pins are on the south edge on
+Metal2 and Metal4 (0.96 um apart) and ``clk`` is at the middle of the north
+edge. Signals route on Metal2 to Metal5.
+
+The grid has Metal1 rails, Metal4 straps 1.8 um wide and Metal5 straps
+2.4 um wide, both at a 48 um pitch. The Metal5 straps are the tile's supply
+pins, where the top joins them.
+
+Top
+~~~
+
+The top is not placed yet. With five trial tiles the row is 6.36 mm wide.
+From north to south the stack is the 40 um strip, the 2548 um tile row, the
+25 um channel, the factor pair with its bank channel (137 + 60 + 137 um) and
+a logic band of about 270 um with the window memories (118.8 um) along its
+south edge, about 3.22 mm in all, so the top comes out near 2:1 (6.4 x
+3.2 mm).
