@@ -19,7 +19,7 @@ has been placed once at the full clock, with large timing misses. The tile is
 far larger than planned, so five tiles are used, and the slot is 36 cycles
 instead of 29. No clock tree, routing, GDS or whole sign-off run exists yet,
 and RTL freeze has not been declared. Open items stand in
-`signoff/pending` and `tb/pending`.
+`signoff/pending`.
 
 ## Targets and measured results
 
