@@ -120,12 +120,12 @@ compensate with a fixed sum of shifted terms,
 for ``k >= 0`` and ``v << -k`` for ``k < 0``. The sum is formed exactly, at
 six bits more than the datapath width, before rounding or saturation.
 
-======== ===== ==================================================================
-mode     gain  terms (sign, k)
-======== ===== ==================================================================
-circular 1.6468 (+,1) (+,3) (-,6) (-,9) (-,13) (-,14) (+,16) (-,20)
-hyperb.  0.02289 (+,-5) (+,-3) (+,-2) (-,2) (-,4) (+,12) (+,14) (+,19)
-======== ===== ==================================================================
+========== ======= ==========================================================
+mode       gain    terms (sign, k)
+========== ======= ==========================================================
+circular   1.6468  (+,1) (+,3) (-,6) (-,9) (-,13) (-,14) (+,16) (-,20)
+hyperbolic 0.02289 (+,-5) (+,-3) (+,-2) (-,2) (-,4) (+,12) (+,14) (+,19)
+========== ======= ==========================================================
 
 The relative errors of the two sums against the exact inverse gains are
 2.3e-7 and 1.6e-8.
@@ -447,13 +447,13 @@ rejected weight request still returns a header beat.
 Clocks, resets and modes
 ------------------------
 
-========== ========== ================================ =========================
-clock      port       frequency                        serves
-========== ========== ================================ =========================
-clk        ``clk``    134.4 MHz (7.440 ns)             tiles, feeder, banks,
+========== ============ ============================== =========================
+clock      port         frequency                      serves
+========== ============ ============================== =========================
+clk        ``clk``      134.4 MHz (7.440 ns)           tiles, feeder, banks,
                                                        front end, SRAMs
 ring_clk   ``ring_clk`` 20 MHz, asynchronous to clk    register ring node
-========== ========== ================================ =========================
+========== ============ ============================== =========================
 
 ``rst_n`` resets the clk domain and ``ring_rst_n`` the ring domain. Each is
 asserted asynchronously and released through a two-stage synchronizer in the

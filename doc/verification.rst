@@ -15,26 +15,25 @@ Scenario files
 Both files start with a ``//`` comment line that names their generator
 (``model/gen_vectors.py``), which ``$readmemh`` skips:
 
-====== ========= =========================================================
-code   aux       data (bits 63:0)
+======= ========== =========================================================
+code    aux        data (bits 63:0)
 (79:72) (71:64)
-====== ========= =========================================================
-0x01   bit 0     one snapshot beat: ``snap_tdata``; aux bit 0 is
-       carrier,  ``snap_tid`` and bit 1 ``snap_tlast``
-       bit 1 last
-0x02   bit 0     one signature word in bits 31:0; aux bit 0 marks the
-       last      request's last word
-0x03   bit 0     one cancel word, as 0x02
-       last
-0x04   0         one ring frame, byte 0 in bits 7:0 to byte 5 in 47:40
-0x05   0         let the block run ``data`` clk cycles with no new input
-0x06   0         drain: wait until every result expected so far has
-                 arrived, then ``data`` more clk cycles
-0x07   0         reset the clk domain (``rst_n``) alone
-0x08   0         reset the ring domain (``ring_rst_n``) alone
-0x09   0         reset both domains together
-0xFF   0         end of scenario
-====== ========= =========================================================
+======= ========== =========================================================
+0x01    bit 0      one snapshot beat: ``snap_tdata``; aux bit 0 is
+        carrier,   ``snap_tid`` and bit 1 ``snap_tlast``
+        bit 1 last
+0x02    bit 0 last one signature word in bits 31:0; aux bit 0 marks the
+                   request's last word
+0x03    bit 0 last one cancel word, as 0x02
+0x04    0          one ring frame, byte 0 in bits 7:0 to byte 5 in 47:40
+0x05    0          let the block run ``data`` clk cycles with no new input
+0x06    0          drain: wait until every result expected so far has
+                   arrived, then ``data`` more clk cycles
+0x07    0          reset the clk domain (``rst_n``) alone
+0x08    0          reset the ring domain (``ring_rst_n``) alone
+0x09    0          reset both domains together
+0xFF    0          end of scenario
+======= ========== =========================================================
 
 Snapshot beats, signature words and cancel words each form an ordered
 stream, which the testbench offers on its own port as fast as the port takes
@@ -124,7 +123,7 @@ workload                  both carriers streaming three windows each,
                           signatures and cancels queued among them;
                           prints ``FIGURE cycles_per_update`` and
                           ``FIGURE tiles``; gives the activity for power
-single_carrier            one carrier alone, one update every ``2C``
+``single_carrier``        one carrier alone, one update every ``2C``
 boundary                  a burst ending on a window boundary, requests for
                           that window, then resume; four windows waiting
                           while a fifth builds, with requests to each
@@ -135,11 +134,11 @@ downdate                  strong-packet cancels (10 and 30 dB) accepted
                           and matched; one past the floor rejected with the
                           factor unchanged
 backpressure              random ``weight_tready``
-reset_clk                 ``rst_n`` alone in mid-traffic, and an access in
+``reset_clk``             ``rst_n`` alone in mid-traffic, and an access in
                           the first cycle after it ends
-reset_ring                ``ring_rst_n`` alone in mid-traffic and during
+``reset_ring``            ``ring_rst_n`` alone in mid-traffic and during
                           ring transfers, and a frame right after it ends
-reset_both                both resets at minimum length, alone and together,
+``reset_both``            both resets at minimum length, alone and together,
                           at each cycle of a transfer between the clocks
 ring                      register access, CONTROL and RELEASE, a release
                           of a reclaimed window

@@ -9,15 +9,15 @@ OpenROAD repair at the slow corner (no placement, so no wire loads).
 Adder mapping (angle rotator, 36 bits, 28 positions, two a stage)
 -----------------------------------------------------------------
 
-================================================ ======= ===========
-variant                                          cells   slack (ns)
-================================================ ======= ===========
-Brent-Kung, area script (current)                35,559  +0.044
-Sklansky / Han-Carlson                           39,954 / 39,535  +0.50 / +0.03
-Kogge-Stone                                      83,775  -2.35
-speed script                                     42,380  -2.46
-area script without ``buffer -c`` and resizing   27,531  +0.001
-================================================ ======= ===========
+================================================ =============== =============
+variant                                          cells           slack (ns)
+================================================ =============== =============
+Brent-Kung, area script (current)                35,559          +0.044
+Sklansky / Han-Carlson                           39,954 / 39,535 +0.50 / +0.03
+Kogge-Stone                                      83,775          -2.35
+speed script                                     42,380          -2.46
+area script without ``buffer -c`` and resizing   27,531          +0.001
+================================================ =============== =============
 
 ABC's buffering adds about 8,100 buffers that OpenROAD's repair does not
 need, so dropping it saves 22.6% at equal slack. Placement will add some

@@ -43,6 +43,21 @@ history of issued operations and the per-row data muxes in one cycle. Timing
 repair then strung 30 ``rebuffer`` cells along it (about 3.5 ns). The
 arithmetic units themselves closed alone at two micro-rotations a stage.
 
+Second placement
+----------------
+
+With ``tile_index`` bounded by two periods instead of a 4.4 ns input delay,
+and repair not allowed to insert new buffers, the same netlist placed at
+setup WNS -3.382 ns, TNS -2,671 ns with 3,353 failing endpoints at the slow
+corner (fast corner +2.07 ns), 229,786 instances and 2.60 mm2 of cells, in
+25.8 minutes. Timing-driven placement added 21% of area, so the placed
+utilization is 0.81, above the 0.78 that the floorplan check allows. The
+worst path now runs from the tile's control muxes into the angle rotator's
+first stage (``token_data[16][7]`` to ``u_rotation.u_angle_re.y_stage[0][33]``,
+10.24 ns against 6.85 ns), followed by the projection lane's product stage
+(-1.97 ns), the vectoring cell (-1.69 ns) and the chain outputs (about
+-1.5 ns).
+
 Fix that follows
 ----------------
 

@@ -19,17 +19,17 @@ micro-rotation a stage closed (angle rotator, one a stage: -2.35 ns). With
 ``-noabc`` in the ``fine:`` step the default Brent-Kung adders stay, and one
 36-bit micro-rotation takes about 3 ns, so two fit a stage:
 
-=============================== ======== ====== ===========
-unit, micro-rotations a stage   cells    flops  worst slack
-=============================== ======== ====== ===========
-angle rotator, 4                21,586   738    -12.6 ns
-angle rotator, 2 (``-noabc``)   35,559   1,354  +0.04 ns
-angle rotator, 3 (``-noabc``)   34,666   993    -2.36 ns
-phase rotator, 2 (``-noabc``)   16,270   865    +1.71 ns
-projection lane (``-noabc``)    19,303   315    -0.27 ns
-norm16 (``-noabc``)             6,684    138    +0.17 ns
-vectoring cell (loop, 2 a stage) 11,061  --     not timed
-=============================== ======== ====== ===========
+================================== ======== ====== ===========
+unit, micro-rotations a stage      cells    flops  worst slack
+================================== ======== ====== ===========
+angle rotator, 4                   21,586   738    -12.6 ns
+angle rotator, 2 (``-noabc``)      35,559   1,354  +0.04 ns
+angle rotator, 3 (``-noabc``)      34,666   993    -2.36 ns
+phase rotator, 2 (``-noabc``)      16,270   865    +1.71 ns
+projection lane (``-noabc``)       19,303   315    -0.27 ns
+norm16 (``-noabc``)                6,684    138    +0.17 ns
+vectoring cell (loop, 2 a stage)   11,061   --     not timed
+================================== ======== ====== ===========
 
 The unit latencies became 12 (phase rotator), 16 (angle rotator), 12 and 17
 (vectoring phase and angle steps). A row then needs ``52 + r`` cycles from its

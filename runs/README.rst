@@ -15,4 +15,6 @@ rotator study              aae48c3 synthesis      see rec.  --         --     --
 tile trial, first synth    e345afa placement      -6.955    -16,748     --     --       --    156,909 logic cells,  2026-12-24-tile-trial.rst
                                                                                              1.83 mm2; core 3.23
                                                                                              mm2 at 62%
+tile trial, second place   e345afa placement      -3.382    -2,671      --     --       --    229,786 instances,    2026-12-24-tile-trial.rst
+                                                                                             2.60 mm2, placed 81%
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================

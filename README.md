@@ -37,7 +37,7 @@ in `runs/`). "Not run" means that no run has measured it yet.
 | top cells of its own | 14,000 planned | about 14,700 (yosys, tiles and SRAMs as black boxes; estimate) | 1bcc1b0, unit synthesis |
 | tile outline | about 1:2 | 1272 x 2548 um (1:2.0) | e345afa, tile trial |
 | tile utilization | 62% | 62.0% at the floorplan, 81% placed with ties and repair | e345afa, tile trial |
-| tile placed WNS, slow corner | within about 5% (-0.37 ns) | -6.955 ns, TNS -16,748 ns (miss) | e345afa, tile trial |
+| tile placed WNS, slow corner | within about 5% (-0.37 ns) | -3.382 ns, TNS -2,671 ns (miss; -6.955 ns before the tile_index budget was removed) | e345afa, tile trial |
 | hold, fast corner | 50 ps uncertainty, met | not run (no clock tree) | |
 | tile clock latency and skew | 2.0 to 2.7 ns, 0.5 ns | not run | |
 | root to flop, domain skew | 5.9 ns, 0.8 ns | not run | |
