@@ -41,6 +41,13 @@ vectoring inputs                        -1.955               +4.382
 running check sum                       -3.261               +1.827
 ======================================= ==================== ===============
 
+With the change the bench still passed (``signoff run --only lock,design,bench``,
+16 of 16 items), but the mutant check failed on control logic: 13 of 20
+caught against at least 14, with new survivors in the front end's
+``weight_tvalid`` handshake term and in the tile's lane enable, token reset
+and pass-1 select. The change is therefore not in the RTL yet. It waits for
+bench tests that catch those mutants.
+
 The cost is about 300 flops (11,746 to 12,043). Not yet run: placement with
 the new tile. The trial placement added about 3.5 ns on the old worst path,
 and the new worst paths keep 1.2 to 1.6 ns, so placement still has to show

@@ -17,4 +17,6 @@ tile trial, first synth    e345afa placement      -6.955    -16,748     --     -
                                                                                              mm2 at 62%
 tile trial, second place   e345afa placement      -3.382    -2,671      --     --       --    229,786 instances,    2026-12-24-tile-trial.rst
                                                                                              2.60 mm2, placed 81%
+tile control pipelining    e345afa synthesis      +1.249    --         --     --       --    12,043 flops; not     2026-12-24-tile-control-pipelining.rst
+                           +patch  (tile alone)   (no wire)                                  landed (mutants)
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================
