@@ -3,9 +3,10 @@
 // The tile holds up to MAX_ROWS rows of the factor and runs every row of
 // every operation at the fixed offsets of the schedule package. We keep the
 // operations of the last HISTORY_SLOTS slots, and for each cycle of the slot
-// the event tables name the row and the age of the operation that acts. A
-// row's entries then run in lockstep through the bank, the rotation cell,
-// the projection lane and the write port, led by a token pipeline.
+// the event tables name the row and the age of the operation that acts. We
+// decode these events a cycle ahead into registers. A row's entries then run
+// in lockstep through the bank, the rotation cell, the projection lane and
+// the write port, led by a token pipeline.
 module qrd_tile
   import qrd_pkg::*;
   import qrd_arith_pkg::*;
@@ -69,8 +70,6 @@ module qrd_tile
   output logic [63:0] westward_out_entry,
   output logic [31:0] westward_out_elem
 );
-
-  localparam int PHASE_WIDTH = $clog2(SLOT_CYCLES);
 
   // Token stages, counted from the read address register
   localparam int ROTATE_STAGE = BANK_READ_LATENCY;
@@ -188,45 +187,116 @@ module qrd_tile
 
   assign scan_out = '0;
 
-  // Operation history and slot cycle
-  op_t                   history [HISTORY_SLOTS];
-  logic [PHASE_WIDTH-1:0] phase;
-  logic                  parity;
+  // Tile position. The strap is static, so it is loaded on every cycle and
+  // the rows of each position are decoded from it into registers.
+  function automatic logic [4:0] tile_row(input logic [2:0] tile, input int position);
+    if ((position >= MAX_ROWS) || (int'(tile) >= NUM_TILES)) begin
+      return '0;
+    end
+    return 5'(TILE_ROW[tile][position]);
+  endfunction
+
+  logic [NUM_TILES-1:0] tile_hot;
+  logic [4:0]           position_row [8];
+  logic [7:0]           position_base [8];
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < NUM_TILES; t++) begin
+      tile_hot[t] <= int'(tile_index) == t;
+    end
+    for (int p = 0; p < 8; p++) begin
+      position_row[p] <= tile_row(tile_index, p);
+      position_base[p] <= 8'(ROW_BASE[tile_row(tile_index, p)]);
+    end
+  end
+
+  // Operation history and slot cycle. The slot cycle is kept one-hot, so
+  // that the event tables become AND-OR terms of register bits.
+  op_t                    history [HISTORY_SLOTS];
+  op_t                    history_next [HISTORY_SLOTS];
+  op_t                    new_entry;
+  logic [SLOT_CYCLES-1:0] cycle_hot;
+  logic [SLOT_CYCLES-1:0] cycle_ahead;
+  logic                   parity;
+  logic                   slot_start;
+
+  assign slot_start = bcast_valid_q || cycle_hot[SLOT_CYCLES-1];
+  assign cycle_ahead = {cycle_hot[SLOT_CYCLES-2:0], 1'b0};
+
+  always_comb begin
+    new_entry.valid = bcast_valid_q;
+    new_entry.kind = bcast_valid_q ? bcast_kind_q : OP_NONE;
+    new_entry.slot = bcast_slot_q;
+    new_entry.first = bcast_first_q;
+    new_entry.last = bcast_last_q;
+    new_entry.parity = !parity;
+    for (int i = 0; i < HISTORY_SLOTS; i++) begin
+      history_next[i] = history[i];
+    end
+    if (slot_start) begin
+      history_next[0] = new_entry;
+      for (int i = 1; i < HISTORY_SLOTS; i++) begin
+        history_next[i] = history[i-1];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < HISTORY_SLOTS; i++) begin
         history[i] <= '0;
       end
-      phase <= '0;
+      cycle_hot <= SLOT_CYCLES'(1);
       parity <= 1'b0;
-    end else if (bcast_valid_q || (phase == PHASE_WIDTH'(SLOT_CYCLES - 1))) begin
-      history[0].valid <= bcast_valid_q;
-      history[0].kind <= bcast_valid_q ? bcast_kind_q : OP_NONE;
-      history[0].slot <= bcast_slot_q;
-      history[0].first <= bcast_first_q;
-      history[0].last <= bcast_last_q;
-      history[0].parity <= !parity;
-      for (int i = 1; i < HISTORY_SLOTS; i++) begin
-        history[i] <= history[i-1];
-      end
-      phase <= '0;
-      parity <= !parity;
     end else begin
-      phase <= phase + 1'b1;
+      history <= history_next;
+      cycle_hot <= slot_start ? SLOT_CYCLES'(1) : cycle_ahead;
+      parity <= parity ^ slot_start;
     end
   end
 
-  function automatic event_t decode(input logic [7:0] word);
+  // Events of the next cycle. Both candidates are decoded, the next slot
+  // cycle of this slot against the present history and cycle 0 of a new
+  // slot against the shifted history, and the slot start picks one.
+  function automatic logic [7:0] table_word(input logic [7:0] words [NUM_TILES][SLOT_CYCLES],
+                                            input logic [SLOT_CYCLES-1:0] cycle);
+    logic [7:0] word;
+    word = '0;
+    for (int t = 0; t < NUM_TILES; t++) begin
+      for (int c = 0; c < SLOT_CYCLES; c++) begin
+        if (tile_hot[t] && cycle[c]) begin
+          word = word | words[t][c];
+        end
+      end
+    end
+    return word;
+  endfunction
+
+  function automatic event_t decode(input logic [7:0] word, input logic shifted);
     event_t result;
+    int     age;
     result = '0;
-    if (word[7] && (int'(word[6:3]) < HISTORY_SLOTS)) begin
-      result.op = history[word[6:3]];
+    age = int'(word[6:3]);
+    if (word[7] && (age < HISTORY_SLOTS)) begin
+      if (!shifted) begin
+        result.op = history[age];
+      end else if (age == 0) begin
+        result.op = new_entry;
+      end else begin
+        result.op = history[age-1];
+      end
       result.hit = result.op.valid && (result.op.kind != OP_NONE);
       result.pos = word[2:0];
-      result.row = 5'(TILE_ROW[tile_index][word[2:0]]);
+      result.row = position_row[word[2:0]];
     end
     return result;
+  endfunction
+
+  function automatic event_t next_event(input logic [7:0] words [NUM_TILES][SLOT_CYCLES]);
+    if (slot_start) begin
+      return decode(table_word(words, SLOT_CYCLES'(1)), 1'b1);
+    end
+    return decode(table_word(words, cycle_ahead), 1'b0);
   endfunction
 
   event_t ev_read;
@@ -244,20 +314,71 @@ module qrd_tile
   event_t ev_z_in;
   event_t ev_late_in;
 
-  assign ev_read = decode(EVENT_READ[tile_index][phase]);
-  assign ev_phase = decode(EVENT_PHASE[tile_index][phase]);
-  assign ev_angle = decode(EVENT_ANGLE[tile_index][phase]);
-  assign ev_gamma_in = decode(EVENT_GAMMA_IN[tile_index][phase]);
-  assign ev_phase_done = decode(EVENT_PHASE_DONE[tile_index][phase]);
-  assign ev_angle_done = decode(EVENT_ANGLE_DONE[tile_index][phase]);
-  assign ev_gamma_send = decode(EVENT_GAMMA_SEND[tile_index][phase]);
-  assign ev_running_in = decode(EVENT_RUNNING_IN[tile_index][phase]);
-  assign ev_row_sum = decode(EVENT_ROW_SUM[tile_index][phase]);
-  assign ev_norm = decode(EVENT_NORM[tile_index][phase]);
-  assign ev_running_send = decode(EVENT_RUNNING_SEND[tile_index][phase]);
-  assign ev_result = decode(EVENT_RESULT[tile_index][phase]);
-  assign ev_z_in = decode(EVENT_Z_IN[tile_index][phase]);
-  assign ev_late_in = decode(EVENT_LATE_IN[tile_index][phase]);
+  event_t ev_read_next;
+  event_t ev_phase_next;
+  event_t ev_angle_next;
+  event_t ev_gamma_in_next;
+  event_t ev_phase_done_next;
+  event_t ev_angle_done_next;
+  event_t ev_gamma_send_next;
+  event_t ev_running_in_next;
+  event_t ev_row_sum_next;
+  event_t ev_norm_next;
+  event_t ev_running_send_next;
+  event_t ev_result_next;
+  event_t ev_z_in_next;
+  event_t ev_late_in_next;
+
+  always_comb begin
+    ev_read_next = next_event(EVENT_READ);
+    ev_phase_next = next_event(EVENT_PHASE);
+    ev_angle_next = next_event(EVENT_ANGLE);
+    ev_gamma_in_next = next_event(EVENT_GAMMA_IN);
+    ev_phase_done_next = next_event(EVENT_PHASE_DONE);
+    ev_angle_done_next = next_event(EVENT_ANGLE_DONE);
+    ev_gamma_send_next = next_event(EVENT_GAMMA_SEND);
+    ev_running_in_next = next_event(EVENT_RUNNING_IN);
+    ev_row_sum_next = next_event(EVENT_ROW_SUM);
+    ev_norm_next = next_event(EVENT_NORM);
+    ev_running_send_next = next_event(EVENT_RUNNING_SEND);
+    ev_result_next = next_event(EVENT_RESULT);
+    ev_z_in_next = next_event(EVENT_Z_IN);
+    ev_late_in_next = next_event(EVENT_LATE_IN);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_read <= '0;
+      ev_phase <= '0;
+      ev_angle <= '0;
+      ev_gamma_in <= '0;
+      ev_phase_done <= '0;
+      ev_angle_done <= '0;
+      ev_gamma_send <= '0;
+      ev_running_in <= '0;
+      ev_row_sum <= '0;
+      ev_norm <= '0;
+      ev_running_send <= '0;
+      ev_result <= '0;
+      ev_z_in <= '0;
+      ev_late_in <= '0;
+    end else begin
+      ev_read <= ev_read_next;
+      ev_phase <= ev_phase_next;
+      ev_angle <= ev_angle_next;
+      ev_gamma_in <= ev_gamma_in_next;
+      ev_phase_done <= ev_phase_done_next;
+      ev_angle_done <= ev_angle_done_next;
+      ev_gamma_send <= ev_gamma_send_next;
+      ev_running_in <= ev_running_in_next;
+      ev_row_sum <= ev_row_sum_next;
+      ev_norm <= ev_norm_next;
+      ev_running_send <= ev_running_send_next;
+      ev_result <= ev_result_next;
+      ev_z_in <= ev_z_in_next;
+      ev_late_in <= ev_late_in_next;
+    end
+  end
 
   // Incoming beats: the z line and the element and weight line. Tap 0 is
   // the bus register itself, and the lane takes its tap one stage early.
@@ -269,8 +390,10 @@ module qrd_tile
   logic                 z_west;
   logic                 late_west;
 
-  assign z_west = ROW_IN_WEST[ev_z_in.row] != 0;
-  assign late_west = ROW_IN_WEST[ev_late_in.row] != 0;
+  always_ff @(posedge clk) begin
+    z_west <= ROW_IN_WEST[ev_z_in_next.row] != 0;
+    late_west <= ROW_IN_WEST[ev_late_in_next.row] != 0;
+  end
 
   always_ff @(posedge clk) begin
     z_line[0] <= {in_entry_q[z_west][32+Z_WIDTH-1:32], in_entry_q[z_west][Z_WIDTH-1:0]};
@@ -353,8 +476,26 @@ module qrd_tile
     end
   end
 
+  // The address of a burst's first entry is formed a cycle ahead, and the
+  // burst counts on from the last address
+  logic [7:0] read_start;
+  logic [7:0] burst_address;
+  logic [7:0] read_address;
+
+  always_comb begin
+    if (ev_read.hit) begin
+      read_address = read_start;
+    end else if (burst_active) begin
+      read_address = burst_address;
+    end else begin
+      read_address = entry_address('0, '0, '0);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    factor_rd_addr <= entry_address(new_token.op.slot, new_token.row, new_token.k);
+    read_start <= 8'(int'(ev_read_next.op.slot) * BAND) + position_base[ev_read_next.pos];
+    burst_address <= read_address + 8'd1;
+    factor_rd_addr <= read_address;
   end
 
   // Held values of each row
@@ -585,17 +726,28 @@ module qrd_tile
 
   assign lane_token = token[LANE_STAGE];
   assign pick_token = token[LANE_STAGE-1];
-  assign pick_late = in_late(pick_token.row);
+  // The tap one stage short of the row's own, or the bus register itself.
+  // The tap and the own-entry test are decoded one token stage ahead.
+  token_t     pre_pick_token;
+  logic [4:0] pick_tap;
+  logic       pick_west;
+  logic       pick_own;
 
-  // The tap one stage short of the row's own, or the bus register itself
-  function automatic logic [LATE_BITS-1:0] in_late(input logic [4:0] row);
-    logic west;
-    west = ROW_IN_WEST[row] != 0;
-    if (ROW_LATE_TAP[row] == 0) begin
-      return {in_elem_q[west], in_conv_q[west]};
+  assign pre_pick_token = token[LANE_STAGE-2];
+
+  always_ff @(posedge clk) begin
+    pick_tap <= 5'(ROW_LATE_TAP[pre_pick_token.row]);
+    pick_west <= ROW_IN_WEST[pre_pick_token.row] != 0;
+    pick_own <= pre_pick_token.k == pre_pick_token.row;
+  end
+
+  always_comb begin
+    if (pick_tap == 5'd0) begin
+      pick_late = {in_elem_q[pick_west], in_conv_q[pick_west]};
+    end else begin
+      pick_late = late_line[pick_tap - 5'd1];
     end
-    return late_line[ROW_LATE_TAP[row] - 1];
-  endfunction
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -608,11 +760,11 @@ module qrd_tile
   always_ff @(posedge clk) begin
     lane_kind <= pick_token.op.kind;
     lane_first <= pick_token.k == 5'd1;
-    lane_last <= pick_token.k == pick_token.row;
+    lane_last <= pick_own;
     lane_m_re <= held_m_re[pick_token.pos];
     lane_m_im <= held_m_im[pick_token.pos];
     lane_e <= held_e[pick_token.pos];
-    if (pick_token.k == pick_token.row) begin
+    if (pick_own) begin
       lane_elem <= element[pick_token.pos][pick_token.op.parity];
       lane_w_re <= '0;
       lane_w_im <= '0;
@@ -688,26 +840,54 @@ module qrd_tile
 
   // Running sum: g less the check terms in a downdate, the saturating sum
   // of the check terms in request pass 1
+  logic [N_WIDTH-1:0] prev_pick;
+  logic               flag_pick;
   logic [N_WIDTH-1:0] running_prev;
   logic               flag_prev;
+  logic [N_WIDTH-1:0] running_difference;
+  logic [N_WIDTH-1:0] margin_sum;
+  logic [N_WIDTH-1:0] margin_carry;
+  logic [N_WIDTH-1:0] margin_difference;
+  logic [N_WIDTH:0]   running_sum;
   logic [N_WIDTH-1:0] running_next;
   logic               flag_next;
-  logic [N_WIDTH:0]   running_sum;
+
+  // The incoming sum is picked in the cycle before the norm event. The held
+  // sum of the row is not written in that cycle, so the pick reads the same
+  // value.
+  always_comb begin
+    if (ev_norm_next.row == 5'd1) begin
+      prev_pick = (ev_norm_next.op.kind == OP_DOWNDATE_PROJECT) ? ONE_N : '0;
+      flag_pick = 1'b0;
+    end else begin
+      prev_pick = running_in[ev_norm_next.pos];
+      flag_pick = running_flag_in[ev_norm_next.pos];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    running_prev <= prev_pick;
+    flag_prev <= flag_pick;
+  end
+
+  // With a non-negative floor, g - t is below the floor exactly when it is
+  // negative or when g - t - floor is. The second is a carry-save sum of g,
+  // the inverted t and 1 - floor, so both subtracts run side by side.
+  localparam logic [N_WIDTH-1:0] MARGIN_CONSTANT = N_WIDTH'(1) - N_WIDTH'(DOWNDATE_FLOOR);
+
+  assign running_difference = running_prev - norm_term;
+  assign margin_sum = running_prev ^ ~norm_term ^ MARGIN_CONSTANT;
+  assign margin_carry = (running_prev & ~norm_term) | (running_prev & MARGIN_CONSTANT) |
+                        (~norm_term & MARGIN_CONSTANT);
+  assign margin_difference = margin_sum + {margin_carry[N_WIDTH-2:0], 1'b0};
+  assign running_sum = {1'b0, running_prev} + {1'b0, norm_term};
 
   always_comb begin
-    if (ev_norm.row == 5'd1) begin
-      running_prev = (ev_norm.op.kind == OP_DOWNDATE_PROJECT) ? ONE_N : '0;
-      flag_prev = 1'b0;
-    end else begin
-      running_prev = running_in[ev_norm.pos];
-      flag_prev = running_flag_in[ev_norm.pos];
-    end
-    running_sum = {1'b0, running_prev} + {1'b0, norm_term};
     if (ev_norm.op.kind == OP_DOWNDATE_PROJECT) begin
-      running_next = running_prev - norm_term;
-      flag_next = flag_prev || ($signed(running_next) < $signed(DOWNDATE_FLOOR));
+      running_next = running_difference;
+      flag_next = flag_prev || running_difference[N_WIDTH-1] || margin_difference[N_WIDTH-1];
     end else begin
-      running_next = (running_sum > {1'b0, N_MAX}) ? N_MAX : running_sum[N_WIDTH-1:0];
+      running_next = (running_sum[N_WIDTH] || running_sum[N_WIDTH-1]) ? N_MAX : running_sum[N_WIDTH-1:0];
       flag_next = 1'b0;
     end
   end
@@ -732,13 +912,20 @@ module qrd_tile
 
   logic [N_WIDTH-1:0] running_send;
   logic               running_send_flag;
+  logic               running_direct;
+  logic               gamma_direct_send;
 
-  assign running_send = (ROW_RUNNING_WAIT[ev_running_send.row] == 0) ? running_next : running_out;
-  assign running_send_flag = (ROW_RUNNING_WAIT[ev_running_send.row] == 0) ? flag_next : running_out_flag;
+  always_ff @(posedge clk) begin
+    running_direct <= ROW_RUNNING_WAIT[ev_running_send_next.row] == 0;
+    gamma_direct_send <= ROW_GAMMA_WAIT[ev_gamma_send_next.row] == 0;
+  end
+
+  assign running_send = running_direct ? running_next : running_out;
+  assign running_send_flag = running_direct ? flag_next : running_out_flag;
 
   logic [A_WIDTH-1:0] gamma_send;
 
-  assign gamma_send = (ROW_GAMMA_WAIT[ev_gamma_send.row] == 0) ? vec_value : gamma_out;
+  assign gamma_send = gamma_direct_send ? vec_value : gamma_out;
 
   // Chain outputs
   token_t             send_token;
@@ -774,24 +961,40 @@ module qrd_tile
   logic        gamma_entry_send [2];
   logic        gamma_conv_send [2];
 
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      z_send[b] = lane_token.valid && (int'(lane_token.row) < ROWS) &&
-                  ((ROW_OUT_WEST[lane_token.row] != 0) == (b == 1));
-      late_send[b] = send_token.valid && (int'(send_token.row) < ROWS) &&
-                     ((ROW_OUT_WEST[send_token.row] != 0) == (b == 1));
-      running_entry_send[b] = ev_running_send.hit && projects(ev_running_send.op.kind) &&
-                              ((ROW_OUT_WEST[ev_running_send.row] != 0) == (b == 1)) &&
-                              (ROW_RUNNING_ENTRY[ev_running_send.row] != 0);
-      running_conv_send[b] = ev_running_send.hit && projects(ev_running_send.op.kind) &&
-                             ((ROW_OUT_WEST[ev_running_send.row] != 0) == (b == 1)) &&
-                             (ROW_RUNNING_ENTRY[ev_running_send.row] == 0);
-      gamma_entry_send[b] = ev_gamma_send.hit && rotates(ev_gamma_send.op.kind) &&
-                            ((ROW_OUT_WEST[ev_gamma_send.row] != 0) == (b == 1)) &&
-                            (ROW_GAMMA_ENTRY[ev_gamma_send.row] != 0);
-      gamma_conv_send[b] = ev_gamma_send.hit && rotates(ev_gamma_send.op.kind) &&
-                           ((ROW_OUT_WEST[ev_gamma_send.row] != 0) == (b == 1)) &&
-                           (ROW_GAMMA_ENTRY[ev_gamma_send.row] == 0);
+  // Send decisions, taken one token stage or one event ahead
+  token_t before_send_token;
+
+  assign before_send_token = token[SEND_STAGE-1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int b = 0; b < 2; b++) begin
+        z_send[b] <= 1'b0;
+        late_send[b] <= 1'b0;
+        running_entry_send[b] <= 1'b0;
+        running_conv_send[b] <= 1'b0;
+        gamma_entry_send[b] <= 1'b0;
+        gamma_conv_send[b] <= 1'b0;
+      end
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        z_send[b] <= pick_token.valid && (int'(pick_token.row) < ROWS) &&
+                     ((ROW_OUT_WEST[pick_token.row] != 0) == (b == 1));
+        late_send[b] <= before_send_token.valid && (int'(before_send_token.row) < ROWS) &&
+                        ((ROW_OUT_WEST[before_send_token.row] != 0) == (b == 1));
+        running_entry_send[b] <= ev_running_send_next.hit && projects(ev_running_send_next.op.kind) &&
+                                 ((ROW_OUT_WEST[ev_running_send_next.row] != 0) == (b == 1)) &&
+                                 (ROW_RUNNING_ENTRY[ev_running_send_next.row] != 0);
+        running_conv_send[b] <= ev_running_send_next.hit && projects(ev_running_send_next.op.kind) &&
+                                ((ROW_OUT_WEST[ev_running_send_next.row] != 0) == (b == 1)) &&
+                                (ROW_RUNNING_ENTRY[ev_running_send_next.row] == 0);
+        gamma_entry_send[b] <= ev_gamma_send_next.hit && rotates(ev_gamma_send_next.op.kind) &&
+                               ((ROW_OUT_WEST[ev_gamma_send_next.row] != 0) == (b == 1)) &&
+                               (ROW_GAMMA_ENTRY[ev_gamma_send_next.row] != 0);
+        gamma_conv_send[b] <= ev_gamma_send_next.hit && rotates(ev_gamma_send_next.op.kind) &&
+                              ((ROW_OUT_WEST[ev_gamma_send_next.row] != 0) == (b == 1)) &&
+                              (ROW_GAMMA_ENTRY[ev_gamma_send_next.row] == 0);
+      end
     end
   end
 
@@ -902,26 +1105,40 @@ module qrd_tile
     return (value <= upper) && (value >= lower);
   endfunction
 
-  function automatic logic [RM-1:0] result_mantissa(input logic signed [W_WIDTH-1:0] v,
-                                                    input logic [3:0] e);
-    logic signed [W_WIDTH:0] rounded;
-    rounded = (W_WIDTH + 1)'(rne_signed(64'(v), int'(e)));
-    if (rounded > (W_WIDTH + 1)'((1 << (RM - 1)) - 1)) begin
-      return {1'b0, {(RM - 1){1'b1}}};
+  // Round to nearest even as a shift and a round-up bit, so that the
+  // saturation checks look at the shifted value beside the increment
+  function automatic logic round_up(input logic [63:0] v, input logic [63:0] shifted, input int s);
+    logic guard;
+    logic sticky;
+    guard = 1'b0;
+    sticky = 1'b0;
+    for (int i = 0; i < 64; i++) begin
+      if (i == s - 1) begin
+        guard = v[i];
+      end
+      if (i < s - 1) begin
+        sticky = sticky | v[i];
+      end
     end
-    if (rounded < -((W_WIDTH + 1)'(1 << (RM - 1)))) begin
-      return {1'b1, {(RM - 1){1'b0}}};
-    end
-    return rounded[RM-1:0];
+    return guard && (sticky || shifted[0]);
   endfunction
 
-  function automatic logic signed [63:0] rne_signed(input logic signed [63:0] v, input int s);
-    logic signed [63:0] kept;
-    if (s == 0) begin
-      return v;
+  function automatic logic [RM-1:0] result_mantissa(input logic signed [W_WIDTH-1:0] v,
+                                                    input logic [3:0] e);
+    logic signed [W_WIDTH-1:0] shifted;
+    logic                      up;
+    logic [RM-1:0]             rounded;
+    shifted = v >>> e;
+    up = round_up(64'(v), 64'(shifted), int'(e));
+    rounded = shifted[RM-1:0] + RM'(up);
+    if ((shifted > W_WIDTH'((1 << (RM - 1)) - 1)) ||
+        ((shifted == W_WIDTH'((1 << (RM - 1)) - 1)) && up)) begin
+      return {1'b0, {(RM - 1){1'b1}}};
     end
-    kept = (v + (64'sd1 <<< (s - 1)) - 64'sd1 + ((v >>> s) & 64'sd1)) >>> s;
-    return kept;
+    if (shifted < -(W_WIDTH'(1 << (RM - 1)))) begin
+      return {1'b1, {(RM - 1){1'b0}}};
+    end
+    return rounded;
   endfunction
 
   logic [W_WIDTH-1:0] result_re;
@@ -960,9 +1177,11 @@ module qrd_tile
     end
   end
 
+  logic [N_WIDTH-1:0] norm_shifted;
   logic [N_WIDTH-1:0] norm_rounded;
 
-  assign norm_rounded = N_WIDTH'(rne_signed(signed'(norm_total), int'(norm_exponent)));
+  assign norm_shifted = N_WIDTH'(signed'(norm_total) >>> norm_exponent);
+  assign norm_rounded = norm_shifted + N_WIDTH'(round_up(64'(norm_total), 64'(norm_shifted), int'(norm_exponent)));
 
   always_ff @(posedge clk) begin
     if (norm_saturated) begin
