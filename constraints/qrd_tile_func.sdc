@@ -42,10 +42,10 @@ set_output_delay {*}$outside -max 4.40 $bank_out
 set_output_delay {*}$outside -min 0.00 $bank_out
 
 # Tile position
-# tile_index is tied in the top and never changes, so it has no input delay. Its paths into the schedule tables are bounded by two periods, with no hold check.
-set_max_delay 14.88 -ignore_clock_latency -from [get_ports {tile_index[*]}]
-# See above: no hold check on the tied tile index.
-set_false_path -hold -from [get_ports {tile_index[*]}]
+# tile_index is tied in the top. It now only loads the position registers, so
+# it takes the control inputs' budget and needs no exception.
+set_input_delay {*}$outside -max 3.00 [get_ports {tile_index[*]}]
+set_input_delay {*}$outside -min 0.00 [get_ports {tile_index[*]}]
 
 # Reset and test control, south edge
 set control_in [get_ports {rst_n scan_en test_mode}]

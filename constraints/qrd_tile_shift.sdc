@@ -44,7 +44,5 @@ set_output_delay {*}$outside -max 20.0 $bank_out
 set_output_delay {*}$outside -min 0.00 $bank_out
 
 # Tile position
-# tile_index is tied in the top and never changes, so it has no input delay. Its paths are bounded by two shift periods, with no hold check.
-set_max_delay 80.0 -ignore_clock_latency -from [get_ports {tile_index[*]}]
-# See above: no hold check on the tied tile index.
-set_false_path -hold -from [get_ports {tile_index[*]}]
+set_input_delay {*}$outside -max 20.0 [get_ports {tile_index[*]}]
+set_input_delay {*}$outside -min 0.00 [get_ports {tile_index[*]}]

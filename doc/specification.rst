@@ -632,9 +632,9 @@ through the routing channel and the corridor. The tile keeps 2.82 ns
 clock-to-output, the wire and its repeaters, where 0.8 ns is the skew that
 the plan allows between a top register and a tile register. The minimum is
 0 ns, since the top can repair hold on its own side of these nets.
-``tile_index`` is tied in the top and never changes, so it has no input
-delay. Its paths into the schedule tables are bounded by two periods
-(14.88 ns) with no hold check.
+``tile_index`` is tied in the top and never changes. Inside the tile it
+only loads the position registers (the tile's one-hot code and each
+position's row and base address), so it is timed like ``rst_n``.
 
 ``rst_n`` comes from the top's clk reset synchronizer and is timed as a
 synchronous input for recovery and removal at every tile register. Its
@@ -655,6 +655,7 @@ tile ports                            in min    in max    out min   out max   lo
 ``factor_*``                          0.00      4.40      0.00      4.40      20 fF
 ``broadcast_*``                       0.00      4.40
 ``rst_n``, ``scan_en``, ``test_mode`` 0.00      3.00
+``tile_index``                        0.00      3.00
 ===================================== ========= ========= ========= ========= =========
 
 Inputs are driven by ``sg13g2_buf_4`` and ``clk`` by ``sg13g2_buf_8``.

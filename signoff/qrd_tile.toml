@@ -56,6 +56,8 @@ driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "tile_index*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
