@@ -651,11 +651,9 @@ module qrd_tile
   logic [L_WIDTH-1:0]     rotated_l_im;
   logic [Z_WIDTH-1:0]     rotated_z_re;
   logic [Z_WIDTH-1:0]     rotated_z_im;
-  logic [63:0]            z_field;
 
   assign rotate_token = token[ROTATE_STAGE];
   assign angle_token = token[ANGLE_STAGE];
-  assign z_field = in_field(angle_token.row, 1'b1);
 
   always_comb begin
     if ((rotate_token.op.kind == OP_UPDATE) && rotate_token.op.first) begin
@@ -667,13 +665,33 @@ module qrd_tile
     end
   end
 
-  always_comb begin
-    if (ROW_Z_TAP[angle_token.row] == 0) begin
-      z_tap = {z_field[32+Z_WIDTH-1:32], z_field[Z_WIDTH-1:0]};
-    end else begin
-      z_tap = z_line[ROW_Z_TAP[angle_token.row] - 1];
+  // Angle inputs
+  // The mode, the z tap and the own-entry flag are decoded from the token one
+  // stage ahead and registered, because the first angle stage holds two
+  // negative-index micro-rotations and has no time left for the decode.
+  token_t            angle_next_token;
+  logic [1:0]        angle_mode;
+  logic [Z_TAPS-1:0] z_select;
+  logic              z_select_west;
+  logic              z_own;
+
+  assign angle_next_token = token[ANGLE_STAGE-1];
+
+  always_ff @(posedge clk) begin
+    angle_mode <= rotation_mode(angle_next_token.op.kind);
+    z_own <= angle_next_token.k == angle_next_token.row;
+    z_select_west <= ROW_IN_WEST[angle_next_token.row] != 0;
+    for (int i = 0; i < Z_TAPS; i++) begin
+      z_select[i] <= ROW_Z_TAP[angle_next_token.row] == i;
     end
-    if (angle_token.k == angle_token.row) begin
+  end
+
+  always_comb begin
+    z_tap = {Z_BITS{z_select[0]}} & {in_entry_q[z_select_west][32+Z_WIDTH-1:32], in_entry_q[z_select_west][Z_WIDTH-1:0]};
+    for (int i = 1; i < Z_TAPS; i++) begin
+      z_tap = z_tap | ({Z_BITS{z_select[i]}} & z_line[i-1]);
+    end
+    if (z_own) begin
       angle_z_re = '0;
       angle_z_im = '0;
     end else begin
@@ -691,7 +709,7 @@ module qrd_tile
     .phase_l_im    (rotate_l_im),
     .phase_quadrant(phase_quadrant[rotate_token.pos]),
     .phase_dirs    (phase_dirs[rotate_token.pos]),
-    .angle_mode    (rotation_mode(angle_token.op.kind)),
+    .angle_mode    (angle_mode),
     .angle_dirs    (angle_dirs[angle_token.pos]),
     .angle_z_re    (angle_z_re),
     .angle_z_im    (angle_z_im),
@@ -1225,7 +1243,7 @@ module qrd_tile
   assign unused_fields = ^{rotated_valid, lane_entry_valid, lane_row_valid, norm_valid,
                            vec_phase_valid, vec_angle_valid, ev_phase, ev_phase_done, ev_angle_done,
                            ev_gamma_send, ev_row_sum, ev_running_send, ev_result, ev_z_in, ev_late_in,
-                           gamma_field[63:32], gamma_in_field[63:32], angle_token, z_field, lane_token,
+                           gamma_field[63:32], gamma_in_field[63:32], angle_token, lane_token,
                            send_token, write_token, norm_rounded[N_WIDTH-1:NM]};
 
 endmodule
