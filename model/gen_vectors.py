@@ -91,6 +91,7 @@ class Scenario:
         return self.windows[key]
 
     def snapshot(self, carrier, elems, last_beat=7):
+        """One snapshot; last_beat=None leaves snap_tlast low on every beat."""
         self.traffic()
         for j in range(8):
             data = qm.pack_element(elems[2 * j]) | (qm.pack_element(elems[2 * j + 1]) << 32)
@@ -482,9 +483,12 @@ def ring(s):
     s.write(qm.REG_CONTROL, 0x3)
     s.drain(TRANSFER_CYCLES)
 
-    # A framing error, then carrier 0 fills a window and carrier 1 wraps its slots
+    # Framing errors, one with snap_tlast early and one without it on beat 7,
+    # then carrier 0 fills a window and carrier 1 wraps its slots
     s.snapshot(0, s.window_data(0, 0)[0][0], last_beat=3)
-    s.stream([(0, 0, W), (1, 0, s.spc * W + 2)])
+    s.stream([(0, 0, W), (1, 0, 20)])
+    s.snapshot(1, s.window_data(1, 0)[0][20], last_beat=None)
+    s.stream([(1, 20, s.spc * W - 18)])
     s.settle()
     s.release(0, 0)
     s.drain()
