@@ -98,7 +98,7 @@
       "+test=reset_both +seed=1",
       "+test=reset_both +seed=2 +ring_period_ns=50.13",
       "+test=reset_both +seed=3 +ring_period_ns=50.29",
-      "+test=ring +seed=9"
+      "+test=ring +seed=9 +period_ns=14.3"
     ],
     "timescale": "1ns/1ps"
   },
