@@ -175,14 +175,15 @@ class Scenario:
         rows = self.model.slots[self.model.slot_index(carrier, window)].rows
         return self.request(qm.EVENT_SIGNATURE, carrier, window, self.axis_elements(rows, row, turn, size))
 
-    def top_exponent_cancel(self, carrier, window, row, tries=12):
-        """A cancel that grows the factor row until an axis signature takes
-        the row's projection to norm16's top exponent, and that signature's
-        size. Each try is a random direction scaled by bisection to the
-        largest size that still passes the floor. Elements past the row stay
-        zero, because the later rows would otherwise take most of the growth.
-        We keep the try that leaves the most weight parts unsaturated, so that
-        the exponent shows in the result."""
+    def top_exponent_cancels(self, carrier, window, row, tries=12):
+        """Two cancels on either side of the floor, and the size of an axis
+        signature. The one that passes grows the factor row until the
+        signature takes the row's projection to norm16's top exponent. Each
+        try is a random direction scaled by bisection to the edge of the
+        floor. Elements past the row stay zero, because the later rows would
+        otherwise take most of the growth. We keep the try that leaves the
+        most weight parts unsaturated, so that the exponent shows in the
+        result."""
         rows = self.model.slots[self.model.slot_index(carrier, window)].rows
         part_limit = ((1 << (qa.RESULT_MANTISSA_WIDTH - 1)) - 1) << qa.RESULT_MAX_EXPONENT
         best, best_score = None, 0
@@ -196,6 +197,7 @@ class Scenario:
                     low = middle
                 else:
                     high = middle
+            below = accuracy.quantize(direction * high)
             elems = accuracy.quantize(direction * low)
             _, grown, _ = qm.downdate(rows, elems)
             for size in (1.0, 0.8, 0.65, 0.5):
@@ -206,7 +208,7 @@ class Scenario:
                 weights, _, _ = qm.request(grown, x)
                 score = sum(abs(part) < part_limit for weight in weights for part in weight)
                 if score > best_score:
-                    best, best_score = (elems, size), score
+                    best, best_score = (below, elems, size), score
         if best_score < 3:
             raise ScenarioError(f'{self.name}: no cancel takes row {row} to the top exponent of norm16 '
                                 'with a visible result')
@@ -429,15 +431,16 @@ def downdate(s):
     if floor_rejects != [0, 0, 1] or results[2] != results[1]:
         raise ScenarioError('downdate: the packets must pass the floor and the repeat must not')
 
-    # A cancel whose check sum ends just above the floor grows row 15 of the
-    # factor, so that signatures on each axis take its projection to the top
-    # exponent of norm16
+    # Cancels whose check sums end just below and just above the floor. The
+    # second grows row 15 of the factor, so that signatures on each axis take
+    # its projection to the top exponent of norm16.
     s.wait(16)
     rejects = s.model.floor_rejects
-    elems, size = s.top_exponent_cancel(0, 0, 15)
-    s.cancel(0, 0, elems)
-    if s.model.floor_rejects != rejects:
-        raise ScenarioError('downdate: the cancel that grows row 15 must pass the floor')
+    below, above, size = s.top_exponent_cancels(0, 0, 15)
+    s.cancel(0, 0, below)
+    s.cancel(0, 0, above)
+    if s.model.floor_rejects != rejects + 1:
+        raise ScenarioError('downdate: the cancels must fall on either side of the floor')
     s.wait(16)
     for turn in range(4):
         s.axis_signature(0, 0, 15, turn, size)
