@@ -198,8 +198,8 @@ class Scenario:
                 else:
                     high = middle
             below = accuracy.quantize(direction * high)
-            elems = accuracy.quantize(direction * low)
-            _, grown, _ = qm.downdate(rows, elems)
+            above = accuracy.quantize(direction * low)
+            _, grown, _ = qm.downdate(rows, above)
             for size in (1.0, 0.8, 0.65, 0.5):
                 x = self.axis_elements(grown, row, 0, size)
                 _, exponent, _ = qa.norm16(qm.project_row(grown[row - 1], qm.elements_to_arrays(x)))
@@ -208,7 +208,7 @@ class Scenario:
                 weights, _, _ = qm.request(grown, x)
                 score = sum(abs(part) < part_limit for weight in weights for part in weight)
                 if score > best_score:
-                    best, best_score = (below, elems, size), score
+                    best, best_score = (below, above, size), score
         if best_score < 3:
             raise ScenarioError(f'{self.name}: no cancel takes row {row} to the top exponent of norm16 '
                                 'with a visible result')
