@@ -132,7 +132,9 @@ overwrite                 a request meeting the overwrite of its slot, a
                           for building and released windows
 downdate                  strong-packet cancels (10 and 30 dB) accepted
                           and matched; one past the floor rejected with the
-                          factor unchanged
+                          factor unchanged; cancels just below and just
+                          above the floor, then signatures at norm16's top
+                          exponent
 backpressure              random ``weight_tready``
 ``reset_clk``             ``rst_n`` alone in mid-traffic, and an access in
                           the first cycle after it ends
@@ -141,7 +143,8 @@ backpressure              random ``weight_tready``
 ``reset_both``            both resets at minimum length, alone and together,
                           at each cycle of a transfer between the clocks
 ring                      register access, CONTROL and RELEASE, a release
-                          of a reclaimed window
+                          of a reclaimed window, framing errors; clk at
+                          14.3 ns
 ========================= ================================================
 
 ``reset_both`` repeats each kind of reset eight times, each right after a
@@ -150,8 +153,33 @@ at a different cycle of that transfer every time. ``reset_ring`` resets the
 ring domain after a ``CONTROL`` write that turns requests off, and its next
 signatures complete only if the reset value reaches the clk domain. ``ring``
 also sends frames with a hop count above zero, a frame with ``done`` set,
-reads and writes of unused addresses, a write to ``ID`` and one snapshot with
-a framing error.
+reads and writes of unused addresses, a write to ``ID`` and two snapshots
+with framing errors. The first has ``snap_tlast`` high on beat 3. The second
+has it low on beat 7 and comes in the middle of carrier 1's stream, so that
+a dropped snapshot that still counted as written would shift every later
+update of that carrier.
+
+The ``ring`` run keeps ``ring_clk`` at 50 ns but slows ``clk`` to 14.3 ns
+(``+period_ns=14.3``). At 7.44 ns the clk half of a status handshake fits
+in one ``ring_clk`` cycle and a round trip takes five. At 14.3 ns it takes
+six, so the crossings are also seen at a second clock ratio. Its status
+reads still come after drains of at least 500 cycles.
+
+The downdate run ends with two cancels that ``model/gen_vectors.py``
+chooses to bracket the floor and to grow row 15 of the factor. It tries
+twelve random directions in elements 1 to 15 and scales each by bisection
+to the edge of the floor. For the direction it keeps, the cancel whose check
+sum ends just below the floor (about 0.96 times it) must be rejected, and
+the one just above (about 1.05 times) accepted. The accepted one grows row
+15. Four
+signatures then match row 15 with their phase turned to each axis, so that
+its projection needs norm16's top exponent (16) with the other part close
+to zero. Of the directions, the generator keeps the one that leaves the
+most weight parts of these signatures unsaturated, and it stops with an
+error if none gets to exponent 16, because the test would then lose its
+purpose. Note that element 16 is left out of the cancels. Row 16 would
+otherwise take most of the growth and saturate every weight and the norm
+word.
 
 Testbench
 ---------
@@ -221,3 +249,53 @@ has fewer than 150 intervals. ``single_carrier`` fails unless the mean is
 buffer, the buffer of two carriers fills after about 192 snapshots, so the
 ``workload`` needs one segment of at least 360 snapshots, interleaved carrier
 by carrier. ``single_carrier`` needs one segment of at least 120 snapshots.
+
+Known gaps
+----------
+
+The mutant check (``signoff run signoff/qrd_top.toml --only mutants``)
+leaves control mutants that no test at the ports can catch. We list them
+with the reason, so that the same logic is not chased again when a later
+draw lands on it. The proofs of ``signoff`` did not decide them within its
+time limit, so they count as survivors.
+
+============================================ ==================================================
+mutant                                       why no port test catches it
+============================================ ==================================================
+``qrd_tile.sv``: the lane enable also true   The lane then also accumulates during the last
+for the last update and the downdate         update. That row sum is never stored, each row
+rotation (``kind == OP_REQUEST_PASS1``       restarts the accumulator, and every reader takes
+stuck at 1, tile 2)                          the lane output in the cycle of its own token.
+                                             The rotation kinds do not accumulate at all.
+``qrd_tile.sv``: ``token_valid`` without     The tokens keep shifting during a reset, so a
+reset (tile 0)                               reset of at least 200 ns (27 clk cycles) leaves
+                                             at most the last 10 of the 37 stages. These can
+                                             only write factor entries of slots that the
+                                             reset has freed, and the first update of every
+                                             slot writes all of its entries before any read.
+``qrd_feeder.sv``: ``broadcast_first``       Equivalent. The issue registers change only at
+loaded in every phase except the header      the end of a slot, so the value loaded in phase
+phase                                        3 equals that of phase 4, and the tiles use the
+                                             flag only with ``broadcast_valid``.
+``qrd_front_end.sv``: ``weight_tvalid``      Equivalent. ``weight_tlast`` is set and cleared
+stuck at 1 in the end-of-result test         together with ``weight_tvalid``, so it is never
+                                             high alone.
+``qrd_bank_controller.sv``:                  The front end starts squaring when the sixteenth
+``capture_norm_valid`` stuck at 1            weight arrives instead of 12 cycles later with
+                                             the norm word. Squaring takes 288 cycles, the
+                                             norm word arrives long before it is sent, and
+                                             nothing replaces it while the result is held.
+                                             Every result leaves 12 cycles early with the
+                                             same beats.
+``qrd_ring_crossing.sv``: ``send_needed``    The ring side then resends ``CONTROL`` without
+set on every cycle outside a clk reset       pause. A resend carries what the clk domain
+(``!clk_copy_seen`` inverted)                already holds, and a release clears its pending
+                                             bit before the next transfer starts. A write
+                                             can wait one more round trip (about 300 ns),
+                                             well inside the 2 us of the interface.
+============================================ ==================================================
+
+The lane enable and the ``token_valid`` reset were simulated on all twelve
+runs without a difference. A check sum exactly at the floor has not been
+built. The downdate run brackets the floor at about 0.96 and 1.05 times its
+value, so a floor constant that moves by less than about 5% would pass.

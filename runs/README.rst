@@ -19,4 +19,5 @@ tile trial, second place   e345afa placement      -3.382    -2,671      --     -
                                                                                              2.60 mm2, placed 81%
 tile control pipelining    e345afa synthesis      +1.249    --         --     --       --    12,043 flops; not     2026-12-24-tile-control-pipelining.rst
                            +patch  (tile alone)   (no wire)                                  landed (mutants)
+bench mutants              93e252f RTL mutants    --        --         --     --       --    --                    2026-12-25-bench-mutants.rst
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================

@@ -28,8 +28,8 @@ in `runs/`). "Not run" means that no run has measured it yet.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| bench, bit-exact against the model | every run passes | 12 of 12 runs pass | 4977c14, `signoff run --only lock,design,bench` |
-| mutants | 26 of 30 and 14 of 20 caught | passed, 9 survivors (listed below) | 4977c14, `signoff run --only mutants` |
+| bench, bit-exact against the model | every run passes | 12 of 12 runs pass, 32.3 s together | 93e252f, `signoff run --only lock,design,bench` |
+| mutants | 26 of 30 and 14 of 20 caught | passed, 30 of 30 and 14 of 20, 6 survivors (listed below) | 93e252f, `signoff run --only mutants` |
 | tiles | 5 or 6, nearest 116,000 placed cells | 5 | c94b0b9, units and schedule record |
 | cycles per update, both carriers | 24 at six tiles, 29 at five | 36 (miss) | 4977c14, bench workload |
 | one carrier alone | 2C | 72 = 2C | 4977c14, bench single_carrier |
@@ -46,12 +46,14 @@ in `runs/`). "Not run" means that no run has measured it yet.
 | top outline | about 2:1 | not run (five tiles: a listed miss by the plan's own count) | |
 | factor windows waiting a carrier | four beside the building one | three (four slots a carrier at five tiles, a listed miss) | 4977c14, bench boundary |
 
-Mutant survivors, each still to be answered by a better test: the ring
-crossing's settle count, the window buffer's beat error gate, bit 34 of the
-downdate floor compare, the tile's pass-1 lane enable, the tile's
-`token_valid` reset, the feeder's first-update flag phase, one bound of
-norm16's fit test, the crossing's resend condition, and the bank
-controller's norm capture enable.
+Six control mutants survive, and no test at the ports can catch them (the
+verification document gives the reasons under Known gaps). Two are
+equivalent: the feeder's first-update flag phase and the front end's
+end-of-result valid term. Two change nothing at the ports: tile 2's lane
+enable and tile 0's `token_valid` reset. Two only change timing: the bank
+controller's norm capture enable and the ring crossing's resend condition.
+The control figure is exactly at its bar, so one more survivor there fails
+the check.
 
 ## Using the repository
 
