@@ -53,8 +53,9 @@ the first weight of the first such signature, and the third a ``SLOT`` read:
 Results
 -------
 
-Both at ``signoff run signoff/qrd_top.toml --only mutants -j 4``, and the
-run times from ``--only lock,design,bench``:
+Both at ``signoff run signoff/qrd_top.toml --only mutants -j 4``, with the
+coverage from ``--only coverage`` and the run times from
+``--only lock,design,bench``:
 
 ============================== ============== ===============
 figure                         42ab1a5        93e252f
@@ -62,6 +63,8 @@ figure                         42ab1a5        93e252f
 mutants, all modules           28 of 30       30 of 30
 mutants, control logic         13 of 20       14 of 20
 survivors                      9              6
+line coverage                  99.22%         99.48%
+branch coverage                98.35%         98.90%
 ``downdate`` run               148 us, 2.7 s  183 us, 3.2 s
 ``ring`` run                   198 us, 3.1 s  387 us, 3.2 s
 all twelve runs together       32.8 s         32.3 s
