@@ -267,16 +267,15 @@ for the last update and the downdate         update. That row sum is never store
 rotation (``kind == OP_REQUEST_PASS1``       restarts the accumulator, and every reader takes
 stuck at 1, tile 2)                          the lane output in the cycle of its own token.
                                              The rotation kinds do not accumulate at all.
-``qrd_tile.sv``: ``token_valid`` without     The tokens keep shifting during a reset, so a
-reset (tile 0)                               reset of at least 200 ns (27 clk cycles) leaves
-                                             at most the last 10 of the 37 stages. These can
-                                             only write factor entries of slots that the
-                                             reset has freed, and the first update of every
-                                             slot writes all of its entries before any read.
+``qrd_tile.sv``: ``token_valid`` without     The mutant takes the reset off one stage of the
+reset (tile 0)                               token pipeline. That stage loads the stage before
+                                             it on every clk edge, and the stage before is
+                                             held at zero in reset, so the first edge of any
+                                             reset of 200 ns or more clears it as well.
 ``qrd_feeder.sv``: ``broadcast_first``       Equivalent. The issue registers change only at
 loaded in every phase except the header      the end of a slot, so the value loaded in phase
-phase                                        3 equals that of phase 4, and the tiles use the
-                                             flag only with ``broadcast_valid``.
+phase (``broadcast_last`` shares the         3 equals that of phase 4, and the tiles use the
+enable)                                      flags only with ``broadcast_valid``.
 ``qrd_front_end.sv``: ``weight_tvalid``      Equivalent. ``weight_tlast`` is set and cleared
 stuck at 1 in the end-of-result test         together with ``weight_tvalid``, so it is never
                                              high alone.

@@ -80,7 +80,8 @@ Not caught
 Six control mutants still survive. Two are equivalent, the feeder's
 ``broadcast_first`` load and the front end's ``weight_tvalid`` term. Two
 change nothing at the ports, the lane enable of tile 2 and the
-``token_valid`` reset of tile 0. Two only change timing, the bank
+``token_valid`` reset of tile 0 (one stage, cleared by its neighbour on the
+first clk edge of a reset). Two only change timing, the bank
 controller's ``capture_norm_valid`` (every result leaves 12 cycles early)
 and the ring crossing's resend condition (a ``CONTROL`` write can wait one
 more round trip). The verification document gives the reasons under Known
