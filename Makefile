@@ -34,13 +34,13 @@ early: $(foreach level,$(LEVELS),$(level)-early)
 signoff: $(foreach level,$(LEVELS),$(level)-signoff)
 
 # Synthesis
-$(BUILD)/qrd_tile/synth.v: $(RTL) $(DESIGNS)/qrd_tile.json flow/common/synth.tcl
+$(BUILD)/qrd_tile/synth.v: $(RTL) $(DESIGNS)/qrd_tile.json flow/common/synth.tcl flow/common/abc.script
 	mkdir -p $(@D)
 	DESIGN_JSON=$(DESIGNS)/qrd_tile.json OUT_DIR=$(@D) PERIOD_NS=$(PERIOD_NS) \
 	    $(YOSYS) -c flow/common/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	cat $(@D)/reports/synth_figures.txt
 
-$(BUILD)/qrd_top/synth.v: $(RTL) $(DESIGNS)/qrd_top.json flow/common/synth.tcl $(BUILD)/qrd_tile/synth.v
+$(BUILD)/qrd_top/synth.v: $(RTL) $(DESIGNS)/qrd_top.json flow/common/synth.tcl flow/common/abc.script $(BUILD)/qrd_tile/synth.v
 	mkdir -p $(@D)
 	DESIGN_JSON=$(DESIGNS)/qrd_top.json OUT_DIR=$(@D) PERIOD_NS=$(PERIOD_NS) \
 	    HARD_BLOCKS="qrd_tile $(BUILD)/qrd_tile/synth.v" \

@@ -60,16 +60,17 @@ proc set_parasitics_model {} {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 }
 
-# The committed functional SDC, with scan_en and test_mode released so that
-# the repair also sees shift paths. A name that matches nothing stops the run.
-proc read_constraints {} {
+# The committed functional SDC, as signed off: scan_en and test_mode stay
+# held at 0, so setup repair spends nothing on the scan enables, which only
+# switch at the shift clock. A name that matches nothing stops the run.
+proc read_constraints {{sdc ""}} {
     global func_sdc
-    tee -quiet -variable messages [list read_sdc $func_sdc]
+    if {$sdc eq ""} { set sdc $func_sdc }
+    tee -quiet -variable messages [list read_sdc $sdc]
     puts $messages
     if {[regexp -line {^.*(not found|matches nothing|no .* matched).*$} $messages line]} {
         error "constraints: $line"
     }
-    unset_case_analysis [get_ports {scan_en test_mode}]
 }
 
 # Every endpoint must be timed. Before the chains are stitched, the open scan

@@ -4,7 +4,6 @@ package require json
 
 set design_json $::env(DESIGN_JSON)
 set out_dir $::env(OUT_DIR)
-set period_ps [expr {round($::env(PERIOD_NS) * 1000)}]
 set hard_blocks [expr {[info exists ::env(HARD_BLOCKS)] ? $::env(HARD_BLOCKS) : {}}]
 file mkdir $out_dir/reports
 
@@ -61,13 +60,15 @@ setundef -zero
 
 tee -q -o $out_dir/reports/synth_generic.txt stat
 
-# Logic, mapped for delay against the clock period
+# Logic
+# The kit flow's area script without its buffering step: the floorplan
+# removes every buffer and OpenROAD buffers against placed wires, so ABC's
+# buffers only inflated the synthesized count (163,000 of 319,000 cells).
 set constraints [open $out_dir/abc.constr w]
 puts $constraints "set_driving_cell sg13g2_buf_4"
 puts $constraints "set_load 6.0"
 close $constraints
-abc -script $::env(FLOW_HOME)/scripts/abc_area.script -liberty $stdcell_lib {*}$dont_use_args \
-    -constr $out_dir/abc.constr -D $period_ps
+abc -script flow/common/abc.script -liberty $stdcell_lib {*}$dont_use_args -constr $out_dir/abc.constr
 
 splitnets
 opt_clean -purge
