@@ -3,6 +3,7 @@
 #   make qrd_tile-place                   one level, one stage
 #   make early                            signoff --early on each level
 #   make signoff                          whole signoff runs, once layouts exist
+#   make check-reset, check-scan          own gate-level checks (doc: Habanera-QRD verification)
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -23,7 +24,7 @@ OPENROAD := taskset -c $(CPUS) openroad -no_init -exit -threads $(THREADS)
 RTL := $(wildcard rtl/*.sv)
 COMMON := flow/common/setup.tcl
 
-.PHONY: all synth floorplan place views early signoff clean $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-early $(level)-signoff)
+.PHONY: all synth floorplan place views early signoff clean check-reset check-reset-damage check-scan check-scan-damage $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-early $(level)-signoff)
 all: place
 
 synth: $(foreach level,$(LEVELS),$(level)-synth)
@@ -80,6 +81,25 @@ qrd_top-early: $(BUILD)/qrd_top/synth.v
 $(foreach level,$(LEVELS),$(eval $(level)-signoff: ; @test -f $(BUILD)/$(level)/final.odb -a -f $(BUILD)/$(level)/final.gds \
 	|| { echo "$(level): no final database or GDS yet; the flow ends at placement (make $(level)-place, make $(level)-early)"; exit 1; } ; \
 	signoff run signoff/$(level).toml))
+
+# Own checks on gate-level netlists: reset and scan shift simulations
+CHECK_CPUS ?= $(CPUS)
+LEVEL ?= qrd_tile
+NETLIST ?= $(BUILD)/$(LEVEL)/place.v
+
+check-reset: $(BUILD)/qrd_tile/synth.v $(BUILD)/qrd_top/synth.v
+	$(CHECK) scripts/check_reset.py qrd_tile $(BUILD)/qrd_tile/synth.v
+	$(CHECK) scripts/check_reset.py qrd_top $(BUILD)/qrd_top/synth.v $(BUILD)/qrd_tile/synth.v
+
+check-reset-damage: $(BUILD)/qrd_tile/synth.v $(BUILD)/qrd_top/synth.v
+	$(CHECK) scripts/check_reset.py qrd_top --damage $(BUILD)/qrd_top/synth.v $(BUILD)/qrd_tile/synth.v
+
+check-scan:
+	$(CHECK) scripts/check_scan.py $(LEVEL) $(NETLIST)
+
+check-scan-damage:
+	$(CHECK) scripts/check_scan.py $(LEVEL) $(NETLIST) --damage cut
+	$(CHECK) scripts/check_scan.py $(LEVEL) $(NETLIST) --damage swap
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
