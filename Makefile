@@ -84,6 +84,7 @@ $(foreach level,$(LEVELS),$(eval $(level)-signoff: ; @test -f $(BUILD)/$(level)/
 
 # Own checks on gate-level netlists: reset and scan shift simulations
 CHECK_CPUS ?= $(CPUS)
+CHECK := taskset -c $(CHECK_CPUS) python3
 LEVEL ?= qrd_tile
 NETLIST ?= $(BUILD)/$(LEVEL)/place.v
 

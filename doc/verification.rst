@@ -221,3 +221,89 @@ has fewer than 150 intervals. ``single_carrier`` fails unless the mean is
 buffer, the buffer of two carriers fills after about 192 snapshots, so the
 ``workload`` needs one segment of at least 360 snapshots, interleaved carrier
 by carrier. ``single_carrier`` needs one segment of at least 120 snapshots.
+
+Gate-level checks
+-----------------
+
+Two checks of our own run on gate-level netlists in Icarus Verilog, with the
+kit's standard cell and SRAM models. They are not part of sign-off. Icarus 13
+does not read our RTL (it rejects the unpacked array parameters of the
+packages), so the reset check runs on the synthesized netlist and the scan
+check on the placed one. Cell models are compiled without their specify
+blocks, which Icarus rejects, so every cell has zero delay. Both scripts
+run from the repository root and write into ``build/checks/``.
+
+Reset simulation
+~~~~~~~~~~~~~~~~
+
+``make check-reset`` runs ``scripts/check_reset.py`` on ``qrd_tile`` and on
+``qrd_top`` (with the tile's netlist), each from its own ``synth.v``. The
+simulation is four-state: every flop and every SRAM word starts unknown, as
+on silicon. The clocks run from time zero (``clk`` at 7.44 ns, ``ring_clk``
+at 50 ns). At 100 ns, with the design still unknown, ``rst_n`` and
+``ring_rst_n`` are asserted together for 200 ns, their minimum length, and
+the run goes on for 3000 clk cycles after the release. The inputs stay idle:
+valids low, data and addresses zero, ``weight_tready`` high, ``scan_en``,
+``test_mode`` and ``scan_in`` low, and ``tile_index`` zero for the tile
+alone.
+
+We count as control every output that a receiver may look at without a
+qualifier, which by name is every ready, valid, last and enable flag:
+
+============ ==========================================================
+level        control outputs
+============ ==========================================================
+``qrd_top``  ``snap_tready``, ``sig_ready``, ``cancel_ready``,
+             ``weight_tvalid``, ``weight_tlast``, ``ring_out_valid``
+``qrd_tile`` ``factor_rd_en``, ``factor_wr_en``, ``eastward_out_valid``,
+             ``eastward_out_conv_valid``, ``westward_out_valid``,
+             ``westward_out_conv_valid``
+============ ==========================================================
+
+The check passes when every control output is 0 or 1 at every falling clk
+edge from the release to the end of the run. Data buses, addresses, the
+fields that travel with a chain beat and ``scan_out`` may stay unknown. The
+script also prints when each control output first became known, which in
+practice is the first clk edge after the reset is asserted.
+
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+``make check-scan LEVEL=qrd_tile NETLIST=build/qrd_tile/place.v`` runs
+``scripts/check_scan.py`` on a placed netlist whose chains are stitched. For
+the top, ``NETLIST`` lists the top's netlist first and then the tile's, and
+the chains are followed into each tile through its ``scan_in`` and
+``scan_out`` ports.
+
+The script first walks each chain in the netlist, from ``scan_in[k]``
+through buffers, inverters, ``SCD`` pins and flop outputs, to
+``scan_out[k]``, and counts its flops. The simulation then holds
+``scan_en`` and ``test_mode`` high and the resets inactive, runs every clock
+from one 25 MHz source, and shifts all chains at once. Each chain gets zeros
+for the longest chain's length plus 16 cycles, then a single marker bit,
+then enough pseudo-random bits that at least its length plus 64 bits pass
+through it, different on each chain. Only one bit in eight is set, because
+every toggle of a flop also toggles the functional logic behind it and the
+simulation time grows with that. The delay of the marker gives each chain's
+length. A chain passes when:
+
+* its ``scan_out`` is 0 or 1 in every cycle from the marker on,
+* the marker arrives, and every bit after it leaves in order after exactly
+  that delay,
+* the length and polarity match the flop count of the netlist walk,
+* the walk ends at its own ``scan_out[k]`` with no fork or loop.
+
+Over all chains, every flop of the design must lie on exactly one chain.
+
+Failing inputs
+~~~~~~~~~~~~~~
+
+Each check is shown to fail on a damaged input. ``make check-reset-damage``
+copies the RTL into a scratch folder, removes the reset of the front end's
+``result_state``, synthesizes that copy of ``qrd_top`` and runs the reset
+check, which must fail. ``make check-scan-damage`` runs the scan check twice
+on a copy of the netlist: once with one ``SCD`` pin of chain 0 tied low (a
+cut link), and once with the ``SCD`` connections of two flops of chain 0
+swapped, which shortens the chain and closes the flops between them into a
+loop. A damaged run passes only if the check fails for a reason other than
+being unable to run.

@@ -22,7 +22,7 @@ CONTROL = re.compile(r"(valid|ready|last|_en)$")
 ASSERT_NS = 100.0
 RESET_NS = 200.0
 RUN_CYCLES = 3000
-KNOWN_FROM_CYCLE = 1
+KNOWN_FROM_CYCLE = 0
 
 # Inputs idle at 0, except an AXI4-Stream sink that is ready
 IDLE_HIGH = re.compile(r"_tready$")
@@ -135,8 +135,10 @@ def check(level, netlists, design_json, work):
         seen = known_from[port]
         if seen is None:
             status = "unknown at the end"
+        elif seen[0] < ASSERT_NS:
+            status = f"known from {seen[0]:.2f} ns, before the reset"
         elif seen[1] is None:
-            status = f"known from {seen[0]:.2f} ns, {seen[0] - ASSERT_NS:.2f} ns after the reset is asserted"
+            status = f"known from {seen[0]:.2f} ns, {seen[0] - ASSERT_NS:.2f} ns into the reset"
         else:
             status = f"known from cycle {seen[1]} after the release"
         print(f"  {port:28s} {status}")

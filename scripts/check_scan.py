@@ -337,7 +337,8 @@ def main():
     args = parser.parse_args()
 
     start = time.time()
-    work = os.path.abspath(args.work or os.path.join("build", "checks", f"scan_{args.level}"))
+    name = f"scan_{args.level}" + (f"_{args.damage}" if args.damage else "")
+    work = os.path.abspath(args.work or os.path.join("build", "checks", name))
     if os.path.exists(work):
         shutil.rmtree(work)
     os.makedirs(work)

@@ -69,6 +69,9 @@ Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in
 | `python3 model/schedule.py --package` | regenerates the array schedule `rtl/qrd_sched_pkg.sv` |
 | `make synth`, `make place` | synthesis and placement of both levels |
 | `make signoff` | full runs (layouts to GDS are not built yet) |
+| `make check-reset` | four-state reset simulation of both synthesized netlists |
+| `make check-scan LEVEL=qrd_tile NETLIST=build/qrd_tile/place.v` | scan shift simulation through every chain of a stitched netlist |
+| `make check-reset-damage`, `make check-scan-damage` | the same checks on damaged copies, which must fail |
 
 The test command is `bash scripts/test.sh`, which `.ci/run` calls after
 installing what it needs.
@@ -77,7 +80,7 @@ installing what it needs.
 
 - `doc/specification.rst`: the design, number formats, schedule, clocks, floorplan and budgets
 - `doc/interface.rst`: ports, transfers, register ring and ordering rules
-- `doc/verification.rst`: vector files, testbench runs and rules
+- `doc/verification.rst`: vector files, testbench runs and rules, gate-level reset and scan checks
 - `doc/accuracy.rst`: the fixed-point accuracy study
 - `doc/design_review.rst`: review findings, fixes and covering runs
 - `runs/`: run table and run records
