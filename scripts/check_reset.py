@@ -158,11 +158,11 @@ def damaged_top(work, tile_netlist):
     path = os.path.join(rtl, "qrd_front_end.sv")
     with open(path) as handle:
         text = handle.read()
-    pattern = re.compile(r"^\s*result_state <= RESULT_FREE;\n", re.M)
+    pattern = re.compile(r"(if \(!rst_n\) begin\n)\s*result_state <= RESULT_FREE;\n")
     if len(pattern.findall(text)) != 1:
         raise CheckError("the reset of result_state in qrd_front_end.sv was not found exactly once")
     with open(path, "w") as handle:
-        handle.write(pattern.sub("", text))
+        handle.write(pattern.sub(r"\1", text))
 
     with open(os.path.join("designs", "qrd_top.json")) as handle:
         design = json.load(handle)
@@ -189,17 +189,19 @@ def main():
     parser.add_argument("level", help="top module of the netlist (qrd_tile, qrd_top)")
     parser.add_argument("netlist", nargs="+", help="synthesized netlist of the level, then those of its hard blocks")
     parser.add_argument("--work", default=None, help="folder for the testbench and simulation")
+    parser.add_argument("--design", default=None, help="design JSON with clocks and resets (designs/LEVEL.json)")
+    parser.add_argument("--expect-fail", action="store_true", help="pass only if the check fails on this input")
     parser.add_argument("--damage", action="store_true",
                         help="resynthesize qrd_top with one reset removed, and pass only if the check fails")
     args = parser.parse_args()
 
     start = time.time()
     work = os.path.abspath(args.work or os.path.join("build", "checks", f"reset_{args.level}"
-                                                     + ("_damaged" if args.damage else "")))
+                                                     + ("_damaged" if args.damage or args.expect_fail else "")))
     if os.path.exists(work):
         shutil.rmtree(work)
     os.makedirs(work)
-    with open(os.path.join("designs", f"{args.level}.json")) as handle:
+    with open(args.design or os.path.join("designs", f"{args.level}.json")) as handle:
         design_json = json.load(handle)
 
     netlists = list(args.netlist)
@@ -216,7 +218,7 @@ def main():
         print(f"FAIL {failure}")
     runtime = time.time() - start
 
-    if args.damage:
+    if args.damage or args.expect_fail:
         if failures and not failures[0].startswith("could not run"):
             print(f"RESET DAMAGE CAUGHT in {runtime:.0f} s")
             return 0

@@ -298,7 +298,7 @@ def damage(netlists, target, level, how):
     design = Design(netlist.read(netlists), level)
     flops, _, _ = design.walk(level, design.modules[level].bits("scan_in")[-1])
     own = [flop for flop in flops if "/" not in flop]
-    if len(own) < 40:
+    if len(own) < 4:
         raise ChainError(f"chain 0 has {len(own)} flops of {level}'s own, too few to damage")
     with open(source) as handle:
         text = handle.read()
@@ -318,10 +318,11 @@ def damage(netlists, target, level, how):
         text = text[:found.start()] + ".SCD(1'b0)" + text[found.end():]
         note = f"SCD of {own[len(own) // 2]} tied low"
     else:
-        first, second = sorted([link(own[10]), link(own[30])], key=lambda found: found.start())
+        near, far = own[len(own) // 4], own[len(own) // 2]
+        first, second = sorted([link(near), link(far)], key=lambda found: found.start())
         text = (text[:first.start()] + second.group(0) + text[first.end():second.start()]
                 + first.group(0) + text[second.end():])
-        note = f"SCD links of {own[10]} and {own[30]} swapped"
+        note = f"SCD links of {near} and {far} swapped"
     with open(target, "w") as handle:
         handle.write(text)
     return note
@@ -332,6 +333,7 @@ def main():
     parser.add_argument("level", help="top module of the netlist (qrd_tile, qrd_top)")
     parser.add_argument("netlist", nargs="+", help="netlist of the level, then those of its hard blocks")
     parser.add_argument("--work", default=None, help="folder for the testbench and simulation")
+    parser.add_argument("--design", default=None, help="design JSON with clocks and resets (designs/LEVEL.json)")
     parser.add_argument("--damage", choices=["cut", "swap"],
                         help="run on a copy of the netlist with a damaged chain, and pass only if that fails")
     args = parser.parse_args()
@@ -342,7 +344,7 @@ def main():
     if os.path.exists(work):
         shutil.rmtree(work)
     os.makedirs(work)
-    with open(os.path.join("designs", f"{args.level}.json")) as handle:
+    with open(args.design or os.path.join("designs", f"{args.level}.json")) as handle:
         design_json = json.load(handle)
 
     netlists = list(args.netlist)

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Project checks: model and unit tests, sources, benches and mutants, tile flow
-# through global placement, early sign-off of both levels, floorplan check.
+# Project checks: model and unit tests, own gate-level checks on small cases,
+# sources, benches and mutants, tile flow through global placement, early
+# sign-off of both levels, floorplan check.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -42,11 +43,27 @@ check_fails_on_damage() {
     [ "$status" -ne 0 ] && grep -q "^FAIL matching tracks" <<< "$report" && grep -q "^FAIL chain" <<< "$report"
 }
 
+# The reset and scan checks on small netlists: each must pass on the good
+# case and fail on the damaged ones.
+own_checks_on_small_cases() {
+    local cases=tests/cases
+    python3 scripts/check_reset.py reset_small $cases/reset_small.v --design $cases/reset_small.json \
+        --work build/ci/reset_small || return 1
+    python3 scripts/check_reset.py reset_small $cases/reset_small_no_reset.v --design $cases/reset_small.json \
+        --work build/ci/reset_small_no_reset --expect-fail || return 1
+    local damage
+    for damage in "" cut swap; do
+        python3 scripts/check_scan.py scan_small $cases/scan_small.v --design $cases/scan_small.json \
+            --work build/ci/scan_small$damage ${damage:+--damage $damage} || return 1
+    done
+}
+
 # Model, schedule and unit tests
 step "model tests" python3 -m pytest -q model/test_model.py
 step "arithmetic package is current" python3 model/qrd_arith.py --check
 step "schedule package is current" python3 model/schedule.py --check --quiet
 step "unit tests" python3 tests/unit/run_units.py
+step "reset and scan checks on small cases" own_checks_on_small_cases
 
 # Sources and benches
 step "qrd_tile sources" signoff run signoff/qrd_tile.toml --only lock,design,bench --out build/signoff/qrd_tile.sources
