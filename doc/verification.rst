@@ -263,8 +263,8 @@ level        control outputs
 The check passes when every control output is 0 or 1 at every falling clk
 edge from the release to the end of the run. Data buses, addresses, the
 fields that travel with a chain beat and ``scan_out`` may stay unknown. The
-script also prints when each control output first became known, which in
-practice is the first clk edge after the reset is asserted.
+script also prints when each control output first became known. So far that
+has been the first falling clk edge after the reset is asserted, or earlier.
 
 Scan shift simulation
 ~~~~~~~~~~~~~~~~~~~~~
@@ -277,7 +277,8 @@ the chains are followed into each tile through its ``scan_in`` and
 
 The script first walks each chain in the netlist, from ``scan_in[k]``
 through buffers, inverters, ``SCD`` pins and flop outputs, to
-``scan_out[k]``, and counts its flops. The simulation then holds
+``scan_out[k]``, and counts its flops. Any other cell on a link, such as a
+lockup latch, reads as a broken chain. The simulation then holds
 ``scan_en`` and ``test_mode`` high and the resets inactive, runs every clock
 from one 25 MHz source, and shifts all chains at once. Each chain gets zeros
 for the longest chain's length plus 16 cycles, then a single marker bit,
@@ -307,3 +308,11 @@ cut link), and once with the ``SCD`` connections of two flops of chain 0
 swapped, which shortens the chain and closes the flops between them into a
 loop. A damaged run passes only if the check fails for a reason other than
 being unable to run.
+
+CI (``scripts/test.sh``) runs both scripts on small netlists in
+``tests/cases/`` in about a second: ``scan_small.v`` has two chains through
+two instances of a block, with buffers and inverters on the links, and must
+pass as it is and fail when cut or swapped. ``reset_small.v`` must pass, and
+``reset_small_no_reset.v``, the same netlist with the reset of its busy flag
+tied off, must fail. The full checks take minutes (see the run record of the
+gate-level checks), so CI does not run them.

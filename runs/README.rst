@@ -19,4 +19,7 @@ tile trial, second place   e345afa placement      -3.382    -2,671      --     -
                                                                                              2.60 mm2, placed 81%
 tile control pipelining    e345afa synthesis      +1.249    --         --     --       --    12,043 flops; not     2026-12-24-tile-control-pipelining.rst
                            +patch  (tile alone)   (no wire)                                  landed (mutants)
+gate-level checks          42ab1a5 synthesis      --        --         --     --       --    reset check passes;   2026-12-24-gate-level-checks.rst
+                           e345afa placement                                                 scan chains 734 to
+                                                                                             735 flops, all pass
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Four-state reset simulation of a synthesized netlist: after a reset of
-minimum length no control output may be unknown."""
+"""Four-state reset simulation of a synthesized netlist, which fails if a
+control output is unknown after a reset of minimum length."""
 
 import argparse
 import json
