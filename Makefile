@@ -3,7 +3,7 @@
 #   make qrd_tile-place                   one level, one stage
 #   make early                            signoff --early on each level
 #   make signoff                          whole signoff runs, once layouts exist
-#   make check-reset, check-scan          own gate-level checks (doc: Habanera-QRD verification)
+#   make check-reset, check-scan          own gate-level checks (Habanera-QRD verification, Gate-level checks)
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c

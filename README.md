@@ -44,6 +44,8 @@ in `runs/`). "Not run" means that no run has measured it yet.
 | static IR drop | 1.5% tile, 1.5% top | not run | |
 | tile models against flat timing | within 0.22 ns | not run | |
 | top outline | about 2:1 | not run (five tiles: a listed miss by the plan's own count) | |
+| control outputs after reset, gate level | readies and valids low in reset, never unknown | known from the first clk edge after assertion, both levels | 42ab1a5, `make check-reset` |
+| scan chains, tile | 16, every flop on one | 16 chains of 734 or 735 flops, all 11,746 flops, shift intact | e345afa trial placement, `make check-scan` |
 | factor windows waiting a carrier | four beside the building one | three (four slots a carrier at five tiles, a listed miss) | 4977c14, bench boundary |
 
 Mutant survivors, each still to be answered by a better test: the ring
