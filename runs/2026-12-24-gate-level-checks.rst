@@ -49,9 +49,9 @@ took 799 pattern bits through intact and none inverts. The run took 296 s
 damage                                         what the check reported
 ============================================== ===================================================
 ``SCD`` of a chain 0 flop tied low             chain 0 breaks after 367 flops in the netlist, and
-                                               its marker never arrives in the simulation
-``SCD`` links of two chain 0 flops swapped     chain 0 shifts correctly through 714 flops, and
-                                               the count finds 20 flops on no chain
+                                               its marker never arrives in the simulation (389 s)
+``SCD`` links of chain 0 flops 183 and 367     chain 0 shifts correctly through 550 flops, and
+swapped                                        the count finds 184 flops on no chain (347 s)
 ============================================== ===================================================
 
 The swapped links show why the flop count is part of the check. The
@@ -62,14 +62,23 @@ Not run, and limits
 -------------------
 
 * The scan check has not run on a tile of 42ab1a5 or on the top, whose
-  chains are not stitched yet. On the top it will compile five tile
-  netlists, about 1.2 million instances, and its time and memory are not
-  known.
+  chains are not stitched yet. ``make qrd_tile-place`` at 42ab1a5 stopped
+  at the floorplan's constraint check, which reports the new registers
+  loaded from ``tile_index`` (``tile_hot``, ``position_row``,
+  ``position_base``) as unconstrained endpoints::
+
+      Error: floorplan.tcl, 40 constraints: 22 lines of unconstrained or unclocked paths
+
+  The cause was not looked into here.
+* On the top the scan check will compile five tile netlists, about 1.2
+  million instances. Its time and memory there are not known.
 * The cells have zero delay in both checks, so hold on the chains is not
   simulated. Shift timing is left to static timing in shift mode.
 * A swap of links between two chains gives two valid chains of other
-  lengths. Neither check flags it, since nothing in the specification fixes
-  the chain lengths.
+  lengths. The scan check does not flag it, since nothing in the
+  specification fixes the chain lengths.
+* The small cases that CI runs take about 1 s together. The full checks
+  are not in CI.
 * The reset check drives idle inputs only. It does not show that outputs
   stay known once traffic starts after a reset, which the block testbench
   covers at RTL.
