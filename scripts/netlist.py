@@ -15,7 +15,7 @@ TOKEN = re.compile(
 # Output pins of kit cells and SRAM macros; every other pin is an input
 CELL_OUTPUTS = {"Q", "Q_N", "X", "Y", "GCLK", "L_HI", "L_LO", "A_DOUT", "B_DOUT"}
 
-KEYWORDS_SKIPPED = {"wire", "reg", "supply0", "supply1", "tri", "parameter", "localparam", "defparam"}
+NET_KINDS = {"wire", "reg", "logic", "tri"}
 
 
 class NetlistError(Exception):
@@ -52,13 +52,6 @@ class Module:
             msb, lsb = self.ranges[name]
             return abs(msb - lsb) + 1
         return 1
-
-    def port_bits(self, direction):
-        bits = []
-        for port in self.ports:
-            if self.direction.get(port) == direction:
-                bits.extend(self.bits(port))
-        return bits
 
 
 def constant_bits(text):
@@ -105,8 +98,7 @@ class Parser:
         return token
 
     def name(self):
-        token = self.take()
-        return token.rstrip() if token.startswith("\\") else token
+        return self.take()
 
     def modules(self):
         modules = {}
@@ -141,7 +133,7 @@ class Parser:
                 token = self.take()
                 if token in ("input", "output", "inout"):
                     direction = token
-                    if self.peek() in KEYWORDS_SKIPPED:
+                    if self.peek() in NET_KINDS:
                         self.take()
                     width = self.range() if self.peek() == "[" else None
                     port = self.name()
@@ -150,7 +142,7 @@ class Parser:
                         module.ranges[port] = width
                     module.ports.append(port)
                 elif token != ",":
-                    port = token.rstrip() if token.startswith("\\") else token
+                    port = token
                     module.ports.append(port)
             self.take(")")
         self.take(";")
@@ -166,10 +158,10 @@ class Parser:
             elif token in ("parameter", "localparam", "defparam"):
                 self.skip_statement()
             else:
-                self.instance(module, token.rstrip() if token.startswith("\\") else token)
+                self.instance(module, token)
 
     def declaration(self, module, kind):
-        if self.peek() in KEYWORDS_SKIPPED:
+        if self.peek() in NET_KINDS:
             self.take()
         if self.peek() == "signed":
             self.take()
@@ -283,7 +275,7 @@ def read_ports(path, top):
     while parser.peek() != ")":
         token = parser.take()
         if token != ",":
-            module.ports.append(token.rstrip() if token.startswith("\\") else token)
+            module.ports.append(token)
     parser.take(")")
     parser.take(";")
     while parser.peek() in ("input", "output", "inout", "wire", "reg"):
