@@ -228,7 +228,7 @@ Gate-level checks
 Two checks of our own run on gate-level netlists in Icarus Verilog, with the
 kit's standard cell and SRAM models. They are not part of sign-off. Icarus 13
 does not read our RTL (it rejects the unpacked array parameters of the
-packages), so the reset check runs on the synthesized netlist and the scan
+packages and the struct assignment pattern in the feeder), so the reset check runs on the synthesized netlist and the scan
 check on the placed one. Cell models are compiled without their specify
 blocks, which Icarus rejects, so every cell has zero delay. Both scripts
 run from the repository root and write into ``build/checks/``.

@@ -32,7 +32,7 @@ end, synthesized that copy of the top and failed as intended::
     weight_tlast                 unknown at the end
     FAIL weight_tvalid unknown in 2998 cycles from cycle 3 (x)
     FAIL weight_tlast unknown in 2993 cycles from cycle 8 (x)
-    RESET DAMAGE CAUGHT in 606 s
+    RESET DAMAGE CAUGHT in 573 s
 
 Scan shift
 ----------
