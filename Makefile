@@ -86,7 +86,7 @@ $(foreach level,$(LEVELS),$(eval $(level)-signoff: ; @test -f $(BUILD)/$(level)/
 CHECK_CPUS ?= $(CPUS)
 CHECK := taskset -c $(CHECK_CPUS) python3
 LEVEL ?= qrd_tile
-NETLIST ?= $(BUILD)/$(LEVEL)/place.v
+NETLIST ?= $(BUILD)/$(LEVEL)/place.v $(if $(filter qrd_top,$(LEVEL)),$(BUILD)/qrd_tile/place.v)
 
 check-reset: $(BUILD)/qrd_tile/synth.v $(BUILD)/qrd_top/synth.v
 	$(CHECK) scripts/check_reset.py qrd_tile $(BUILD)/qrd_tile/synth.v

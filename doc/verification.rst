@@ -271,9 +271,10 @@ Scan shift simulation
 
 ``make check-scan LEVEL=qrd_tile NETLIST=build/qrd_tile/place.v`` runs
 ``scripts/check_scan.py`` on a placed netlist whose chains are stitched. For
-the top, ``NETLIST`` lists the top's netlist first and then the tile's, and
-the chains are followed into each tile through its ``scan_in`` and
-``scan_out`` ports.
+the top, ``NETLIST`` lists the top's netlist first and then the tile's
+(``make check-scan LEVEL=qrd_top`` takes both from ``build/``), and the
+chains are followed into each tile through its ``scan_in`` and ``scan_out``
+ports.
 
 The script first walks each chain in the netlist, from ``scan_in[k]``
 through buffers, inverters, ``SCD`` pins and flop outputs, to
