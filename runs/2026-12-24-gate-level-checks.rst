@@ -7,7 +7,8 @@ The reset check ran on the synthesized netlists of commit 42ab1a5 (tile
 netlist of the second tile trial placement (e345afa, 229,786 instances,
 11,746 flops), because no tile of 42ab1a5 has been placed yet. Every run
 used one core shared with other jobs, so the times are wall times under
-load.
+load. The passing runs were repeated with the scripts of commit 8a49833 and
+gave the same results, and their times are the ones below.
 
 Reset
 -----
@@ -20,8 +21,8 @@ release. ``ring_out_valid`` was known from 81.84 ns, before the reset.
 ================ ============== ============================ ========
 level            netlist        result                       time
 ================ ============== ============================ ========
-``qrd_tile``     synth.v        PASS, 6 control outputs      125 s
-``qrd_top``      synth.v with   PASS, 6 control outputs      637 s
+``qrd_tile``     synth.v        PASS, 6 control outputs      145 s
+``qrd_top``      synth.v with   PASS, 6 control outputs      615 s
                  the tile's
 ================ ============== ============================ ========
 
@@ -40,8 +41,7 @@ Scan shift
 ``make check-scan NETLIST=build/scan/qrd_tile_place.v`` (a copy of that
 placement's netlist) passes. The 16 chains hold 734 flops each, except
 chains 7 and 15 with 735, which accounts for all 11,746 flops. Every chain
-took 799 pattern bits through intact and none inverts. The run took 296 s
-(2 min 25 s of CPU time).
+took 799 pattern bits through intact and none inverts. The run took 303 s.
 
 ``make check-scan-damage`` on the same netlist:
 
