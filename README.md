@@ -44,6 +44,8 @@ in `runs/`). "Not run" means that no run has measured it yet.
 | static IR drop | 1.5% tile, 1.5% top | not run | |
 | tile models against flat timing | within 0.22 ns | not run | |
 | top outline | about 2:1 | not run (five tiles: a listed miss by the plan's own count) | |
+| control outputs after reset, gate level | readies and valids low in reset, never unknown | known from the first clk edge after assertion, both levels | 42ab1a5, `make check-reset` |
+| scan chains, tile | 16, every flop on one | 16 chains of 734 or 735 flops, all 11,746 flops, shift intact | e345afa trial placement, `make check-scan` |
 | factor windows waiting a carrier | four beside the building one | three (four slots a carrier at five tiles, a listed miss) | 4977c14, bench boundary |
 
 Six control mutants survive, and no test at the ports can catch them (the
@@ -71,6 +73,9 @@ Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in
 | `python3 model/schedule.py --package` | regenerates the array schedule `rtl/qrd_sched_pkg.sv` |
 | `make synth`, `make place` | synthesis and placement of both levels |
 | `make signoff` | full runs (layouts to GDS are not built yet) |
+| `make check-reset` | four-state reset simulation of both synthesized netlists |
+| `make check-scan LEVEL=qrd_tile NETLIST=build/qrd_tile/place.v` | scan shift simulation through every chain of a stitched netlist |
+| `make check-reset-damage`, `make check-scan-damage` | the same checks on damaged copies, which must fail |
 
 The test command is `bash scripts/test.sh`, which `.ci/run` calls after
 installing what it needs.
@@ -79,7 +84,7 @@ installing what it needs.
 
 - `doc/specification.rst`: the design, number formats, schedule, clocks, floorplan and budgets
 - `doc/interface.rst`: ports, transfers, register ring and ordering rules
-- `doc/verification.rst`: vector files, testbench runs and rules
+- `doc/verification.rst`: vector files, testbench runs and rules, gate-level reset and scan checks
 - `doc/accuracy.rst`: the fixed-point accuracy study
 - `doc/design_review.rst`: review findings, fixes and covering runs
 - `runs/`: run table and run records
