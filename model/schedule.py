@@ -60,6 +60,7 @@ class Timing:
     loop_stages: int = 5
     phase_passes: int = 2
     angle_passes: int = 3
+    negative_pairs: int = 2
     staggered: bool = False
 
     @property
@@ -88,15 +89,35 @@ class Timing:
     def row_sum(self, r):
         return self.rotation + self.projection + r - 1
 
-    # First cycle in which a row's direction register holds what the rotation
-    # cell needs at its first stage. With staggered directions each rotator
-    # stage takes its own two bits in the cycle it uses them, and the
-    # vectoring cell delivers two bits a cycle.
+    # Pipeline stages of the rotators, two micro-rotations each
+    @property
+    def phase_stages(self):
+        return self.phase_rotator - 1
+
+    @property
+    def angle_stages(self):
+        return self.angle_rotator - 2
+
+    # First cycle in which a row's direction register holds the bits of the
+    # rotator's first stage. With staggered directions, rotator stage j takes
+    # its own two bits in the cycle it uses them, and the bits of stage j are
+    # held j cycles after those of stage 0. The vectoring cell shows each pair
+    # a cycle after the slots that found it, and the tile holds it a cycle
+    # later. The four negative-index steps take two vectoring slots each, so
+    # the angle step completes the rotator's pair j of positions two slot
+    # pairs after the phase step would.
     def phase_directions(self, v):
         return v + 2 if self.staggered else v + self.phase_vectoring + 1
 
     def angle_directions(self, g):
-        return g + 2 if self.staggered else g + self.angle_vectoring + 1
+        return g + 2 + self.negative_pairs if self.staggered else g + self.angle_vectoring + 1
+
+    # Per-stage spans of a direction register: (stage, write, first use, last
+    # use) for a row whose first stage uses it from `start`
+    def direction_stages(self, ready, start, r, stages):
+        if not self.staggered:
+            return [(0, ready, start, start + r - 1)]
+        return [(j, ready + j, start + j, start + j + r - 1) for j in range(stages)]
 
 
 # The vectoring cell is an entry stage, a loop of five stages and a
@@ -299,13 +320,15 @@ def angle_events(s, tm, r):
         ev.uses.append((('vectoring entry', tile), g + 1 + n * tm.loop_stages, f'{name} angle pass {n + 1}'))
     ev.uses.append((('vectoring exit', tile), g + tm.angle_vectoring - 1, f'{name} angle exit'))
 
-    # Directions held until the rotation cell takes them
+    # Directions held until the last entry of the row has used them, stage
+    # by stage when they are staggered
     ready = tm.angle_directions(g)
-    ev.holds.append((('angle directions', tile, r), ready, e + tm.phase_rotator + r - 1,
-                     f'{name} angle directions'))
-    ev.writes.append((('angle directions', tile, r), ready, f'{name} angle directions'))
-    ev.rules.append((ready <= e + tm.phase_rotator,
-                     f'{name}: angle directions at {ready}, rotation angle input at {e + tm.phase_rotator}'))
+    for j, write, first, last in tm.direction_stages(ready, e + tm.phase_rotator, r, tm.angle_stages):
+        resource = ('angle directions', tile, r, j)
+        ev.holds.append((resource, write, last, f'{name} angle directions, stage {j}'))
+        ev.writes.append((resource, write, f'{name} angle directions, stage {j}'))
+        ev.rules.append((write <= first, f'{name}: angle directions of stage {j} at {write}, '
+                                         f'used from {first}'))
 
     # Conversion factor to the next row, which may wait in the
     # conversion-out register for a free conv cycle
@@ -357,9 +380,12 @@ def phase_events(s, tm, r):
     ev.uses.append((('broadcast',), v - 2, f'{name} elements'))
 
     ready = tm.phase_directions(v)
-    ev.holds.append((('phase directions', tile, r), ready, e + r - 1, f'{name} phase directions'))
-    ev.writes.append((('phase directions', tile, r), ready, f'{name} phase directions'))
-    ev.rules.append((ready <= e, f'{name}: phase directions at {ready}, rotation input at {e}'))
+    for j, write, first, last in tm.direction_stages(ready, e, r, tm.phase_stages):
+        resource = ('phase directions', tile, r, j)
+        ev.holds.append((resource, write, last, f'{name} phase directions, stage {j}'))
+        ev.writes.append((resource, write, f'{name} phase directions, stage {j}'))
+        ev.rules.append((write <= first, f'{name}: phase directions of stage {j} at {write}, '
+                                         f'used from {first}'))
     ev.rules.append((g >= v + tm.phase_vectoring + 2,
                      f'{name}: angle input at {g} before the magnitude is held (phase input {v})'))
     held = e + tm.row_sum(r) + 1 - 2 * s.slot
@@ -457,7 +483,8 @@ def check(s, tm):
 # Search. The offsets are found with a constraint solver; check() above
 # verifies the result on its own.
 
-def search(table, tm, num_tiles, slot, max_step=5, seconds=120.0):
+def search(table, tm, num_tiles, slot, max_step=5, seconds=120.0, workers=3):
+    """The schedule for one row table, or None, and the solver's status."""
     from ortools.sat.python import cp_model
 
     model = cp_model.CpModel()
@@ -554,7 +581,10 @@ def search(table, tm, num_tiles, slot, max_step=5, seconds=120.0):
         if r > 1:
             p = r - 1
             model.Add(e[r] - e[p] >= tm.send_z + 1 - tm.phase_rotator)
-            model.Add(e[r] - e[p] <= tm.send_z + 1 - tm.phase_rotator + max_step)
+            # Two rows of one tile may need a slot more between them, so
+            # that the longer row's entries fit beside the other's
+            extra = c if table[r] == table[p] else 0
+            model.Add(e[r] - e[p] <= tm.send_z + 1 - tm.phase_rotator + max_step + extra)
             for k in range(1, r):
                 use(('z line', tile), e[p] + tm.send_z + k)
                 use(('element line', tile), e[p] + tm.send_late + k)
@@ -600,11 +630,11 @@ def search(table, tm, num_tiles, slot, max_step=5, seconds=120.0):
     model.Minimize(100 * e[last] + sum(delay.values()) + sum(hold.values()))
     solver = cp_model.CpSolver()
     solver.parameters.max_time_in_seconds = seconds
-    solver.parameters.num_workers = 3
+    solver.parameters.num_workers = workers
     solver.parameters.random_seed = 1
     status = solver.Solve(model)
     if status not in (cp_model.OPTIMAL, cp_model.FEASIBLE):
-        return None
+        return None, solver.StatusName(status)
     value = solver.Value
     # Offsets count from the issue; the first decision comes once the tile holds the operation
     shift = -min(min(value(v[r]) - 3 for r in rows), min(value(e[r]) - tm.read - 1 - SEQUENCE_LEAD for r in rows))
@@ -620,7 +650,7 @@ def search(table, tm, num_tiles, slot, max_step=5, seconds=120.0):
         gamma_field={r: FIELDS.index('entry') if value(gamma_entry[r]) else FIELDS.index('conv') for r in rows},
         first_tap=tm.send_z + 1 - tm.phase_rotator + tm.rotation - tm.send_late - 2,
         result=value(result) + shift,
-    )
+    ), solver.StatusName(status)
 
 
 # Figures and tables
@@ -871,7 +901,7 @@ def cadence_errors(tm, slot):
     return errors
 
 
-def solve(num_tiles, tm, slot=None):
+def solve(num_tiles, tm, slot=None, seconds=120.0, workers=3, tables_tried=8, log=sys.stderr):
     """The schedule for a tile count, or a reason why there is none."""
     slot = slot or (24 if num_tiles == 6 else 29)
     errors = cadence_errors(tm, slot)
@@ -883,12 +913,29 @@ def solve(num_tiles, tm, slot=None):
         tables = walks(num_tiles, tm.rows, 28)
         tables.sort(key=lambda t: (max(len(tile_rows(t, k)) for k in range(num_tiles)),
                                    t[1], sum(abs(t[r + 1] - t[r]) == 0 for r in range(1, tm.rows))))
+
+    # Every row of a tile enters loop stage 0 of the vectoring cell five times
+    # a slot. A table and its mirror image give the same problem.
+    entries = tm.phase_passes + tm.angle_passes
+    fitting = []
+    for t in tables:
+        mirror = {r: num_tiles - 1 - k for r, k in t.items()}
+        if max(len(tile_rows(t, k)) for k in range(num_tiles)) * entries <= slot and mirror not in fitting:
+            fitting.append(t)
+    if not fitting:
+        return None, f'every row table has a tile whose vectoring entries exceed C = {slot}'
+    statuses = set()
     for max_step in (5, 6, 8):
-        for table in tables[:8]:
-            s = search(table, tm, num_tiles, slot, max_step=max_step)
+        for n, table in enumerate(fitting[:tables_tried]):
+            s, status = search(table, tm, num_tiles, slot, max_step=max_step, seconds=seconds, workers=workers)
+            statuses.add(status)
+            print(f'schedule: C = {slot}, table {n}, row step up to {max_step}: {status}', file=log)
             if s is not None:
                 return s, None
-    return None, f'no offsets found for {num_tiles} tiles at C = {slot}'
+    if statuses == {'INFEASIBLE'}:
+        return None, f'no offsets exist for {num_tiles} tiles at C = {slot} (every search INFEASIBLE)'
+    return None, (f'no offsets found for {num_tiles} tiles at C = {slot} '
+                  f'(statuses {", ".join(sorted(statuses))}; UNKNOWN is a time-out)')
 
 
 def read_schedule(path, tm, num_tiles):
@@ -917,10 +964,10 @@ def read_schedule(path, tm, num_tiles):
 
 
 def demo_conflict(s, tm):
-    """Move the row-16 tile's other row one cycle later and show the check failing."""
+    """Move the row-16 tile's other row onto row 16's rotation cycles and show the check failing."""
     rows = tile_rows(s.table, s.table[tm.rows])
     e = dict(s.e)
-    e[rows[0]] += 1
+    e[rows[0]] += (e[tm.rows] - e[rows[0]]) % s.slot
     return check(dataclasses.replace(s, e=e), tm)
 
 
@@ -935,27 +982,46 @@ def main():
     parser.add_argument('--staggered', action='store_true',
                         help='rotation cell that takes its direction bits two a stage as it uses them')
     parser.add_argument('--slot', type=int, help='slot length C (default: 24 at six tiles, 29 at five)')
+    parser.add_argument('--seconds', type=float, default=120.0, help='solver time a row table')
+    parser.add_argument('--workers', type=int, default=3, help='solver threads')
+    parser.add_argument('--tables', type=int, default=8, help='row tables tried')
     parser.add_argument('--quiet', action='store_true')
     args = parser.parse_args()
 
     global COMMAND
     options = (['--staggered'] if args.staggered else []) + ([f'--slot {args.slot}'] if args.slot else [])
+    if args.seconds != 120.0:
+        options.append(f'--seconds {args.seconds:g}')
+    if args.workers != 3:
+        options.append(f'--workers {args.workers}')
+    if args.tables != 8:
+        options.append(f'--tables {args.tables}')
     COMMAND = ' '.join(['python3 model/schedule.py --package'] + options)
 
     values = read_package()
-    tm = timing_from(values, args.staggered)
     num_tiles = args.tiles or values['NUM_TILES']
+    staggered = args.staggered
 
+    # The committed tables are checked with the direction timing they were made for
     if args.check or args.demo_conflict:
         if not OUTPUT.exists():
             print(f'schedule: {OUTPUT.relative_to(ROOT)} is missing; run {COMMAND}', file=sys.stderr)
             return 1
-        s = read_schedule(OUTPUT, tm, values['NUM_TILES'])
         header = re.match(r'// Generated by model/schedule.py \((.*)\); do not edit', OUTPUT.read_text())
         if header:
             COMMAND = header.group(1)
+            staggered = staggered or '--staggered' in COMMAND.split()
+    tm = timing_from(values, staggered)
+
+    if args.package and not staggered:
+        print('schedule: the tile takes its direction bits staggered, so --package needs --staggered',
+              file=sys.stderr)
+        return 1
+
+    if args.check or args.demo_conflict:
+        s = read_schedule(OUTPUT, tm, values['NUM_TILES'])
     else:
-        s, reason = solve(num_tiles, tm, args.slot)
+        s, reason = solve(num_tiles, tm, args.slot, args.seconds, args.workers, args.tables)
         if s is None:
             print(f'schedule: {reason}', file=sys.stderr)
             return 1

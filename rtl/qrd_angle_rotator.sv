@@ -3,7 +3,9 @@
 // Applies a circular or hyperbolic real rotation, given as direction bits from
 // the vectoring cell, to one pair (x, y). The micro-rotations run
 // STEPS_PER_STAGE to a pipeline stage, then the gain compensation sums take
-// one stage and rounding with saturation another. In bypass every
+// one stage and rounding with saturation another. The direction bits are in
+// position order in both modes, and each stage reads its own bits from
+// `dirs` in the cycle in which it works on the pair. In bypass every
 // micro-rotation and the compensation pass the pair unchanged.
 module qrd_angle_rotator
   import qrd_pkg::*;
@@ -34,7 +36,8 @@ module qrd_angle_rotator
 
   // Circular micro-rotation i sits at the hyperbolic position of equal
   // shift, and shift 0 at the last negative-index position, so both modes
-  // use the same operand wiring. Order within each mode is kept.
+  // use the same operand wiring. Order within each mode is kept. The
+  // vectoring cell places the circular direction bits by the same rule.
   function automatic int circular_position(input int index);
     int position;
     int placed;
@@ -69,26 +72,11 @@ module qrd_angle_rotator
   logic signed [WIDTH-1:0]     x_stage [MICRO_STAGES];
   logic signed [WIDTH-1:0]     y_stage [MICRO_STAGES];
   logic [1:0]                  mode_stage [MICRO_STAGES];
-  logic [POSITIONS-1:0]        dirs_stage [MICRO_STAGES];
-
-  // Directions in pipeline order
-  logic [POSITIONS-1:0] dirs_ordered;
-
-  for (genvar p = 0; p < POSITIONS; p++) begin : g_order
-    localparam int INDEX = circular_index(p);
-
-    if (INDEX >= 0) begin : g_shared
-      assign dirs_ordered[p] = (mode == MODE_CIRCULAR) ? dirs[INDEX] : dirs[p];
-    end else begin : g_hyperbolic_only
-      assign dirs_ordered[p] = dirs[p];
-    end
-  end
 
   for (genvar s = 0; s < MICRO_STAGES; s++) begin : g_stage
     logic signed [WIDTH-1:0] x_start;
     logic signed [WIDTH-1:0] y_start;
     logic [1:0]              stage_mode;
-    logic [POSITIONS-1:0]    stage_dirs;
     logic                    circular;
     logic                    hyperbolic;
 
@@ -96,12 +84,10 @@ module qrd_angle_rotator
       assign x_start = WIDTH'(x_in) <<< GUARD;
       assign y_start = WIDTH'(y_in);
       assign stage_mode = mode;
-      assign stage_dirs = dirs_ordered;
     end else begin : g_link
       assign x_start = x_stage[s-1];
       assign y_start = y_stage[s-1];
       assign stage_mode = mode_stage[s-1];
-      assign stage_dirs = dirs_stage[s-1];
     end
 
     assign circular = (stage_mode == MODE_CIRCULAR);
@@ -144,7 +130,7 @@ module qrd_angle_rotator
         assign x = x_before;
         assign y = y_before;
         assign active = hyperbolic || (SHARED && circular);
-        assign direction = stage_dirs[P];
+        assign direction = dirs[P];
 
         // Circular: x + d*(y >>> i), y - d*(x >>> i); hyperbolic: x - g*(y >>> s), y - g*(x >>> s)
         assign x_operand = active ? (y >>> SHIFT) : ZERO;
@@ -176,7 +162,6 @@ module qrd_angle_rotator
       x_stage[s] <= g_step[STEPS_PER_STAGE-1].x_after;
       y_stage[s] <= g_step[STEPS_PER_STAGE-1].y_after;
       mode_stage[s] <= stage_mode;
-      dirs_stage[s] <= stage_dirs;
     end
   end
 

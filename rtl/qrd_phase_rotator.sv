@@ -4,7 +4,9 @@
 // row: the quadrant step and circular micro-rotations 0 to 21, given as
 // direction bits, followed by the circular gain compensation. The quadrant
 // step is merged into micro-rotation 0, which has no shift, so the pair runs
-// through 22 adders. In bypass the entry passes unrotated and unscaled.
+// through 22 adders. Each stage reads its own direction bits from `dirs` in
+// the cycle in which it works on the entry, and stage 0 reads `quadrant`
+// with them. In bypass the entry passes unrotated and unscaled.
 module qrd_phase_rotator
   import qrd_pkg::*;
   import qrd_arith_pkg::*;
@@ -81,24 +83,20 @@ module qrd_phase_rotator
   logic signed [WIDTH-1:0]  x_stage [MICRO_STAGES];
   logic signed [WIDTH-1:0]  y_stage [MICRO_STAGES];
   logic                     rotate_stage [MICRO_STAGES];
-  logic [POSITIONS-1:0]     dirs_stage [MICRO_STAGES];
 
   for (genvar s = 0; s < MICRO_STAGES; s++) begin : g_stage
     logic signed [WIDTH-1:0] x_start;
     logic signed [WIDTH-1:0] y_start;
     logic                    stage_rotate;
-    logic [POSITIONS-1:0]    stage_dirs;
 
     if (s == 0) begin : g_entry
       assign x_start = x_entry;
       assign y_start = y_entry;
       assign stage_rotate = rotate;
-      assign stage_dirs = dirs;
     end else begin : g_link
       assign x_start = x_stage[s-1];
       assign y_start = y_stage[s-1];
       assign stage_rotate = rotate_stage[s-1];
-      assign stage_dirs = dirs_stage[s-1];
     end
 
     for (genvar j = 0; j < STEPS_PER_STAGE; j++) begin : g_step
@@ -128,8 +126,8 @@ module qrd_phase_rotator
 
         assign x_operand = stage_rotate ? (y_before >>> P) : ZERO;
         assign y_operand = stage_rotate ? (x_before >>> P) : ZERO;
-        assign x_negate = stage_rotate && !stage_dirs[P];
-        assign y_negate = stage_rotate && stage_dirs[P];
+        assign x_negate = stage_rotate && !dirs[P];
+        assign y_negate = stage_rotate && dirs[P];
 
         assign x_after = add2(x_before, x_operand, x_negate);
         assign y_after = add2(y_before, y_operand, y_negate);
@@ -143,7 +141,6 @@ module qrd_phase_rotator
       x_stage[s] <= g_step[STEPS_PER_STAGE-1].x_after;
       y_stage[s] <= g_step[STEPS_PER_STAGE-1].y_after;
       rotate_stage[s] <= stage_rotate;
-      dirs_stage[s] <= stage_dirs;
     end
   end
 

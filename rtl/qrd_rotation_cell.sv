@@ -4,7 +4,9 @@
 // entries, one entry a cycle. The phase rotator turns the factor entry by the
 // row's phase, then two angle rotators apply the real rotation to the real
 // parts and to the imaginary parts of the pair (z, L). The angle inputs join
-// PHASE_ROTATOR_LATENCY cycles after the phase inputs.
+// PHASE_ROTATOR_LATENCY cycles after the phase inputs. Direction bits are
+// not carried down the pipeline: stage s of each rotator reads its own bits
+// s cycles after the entry's input cycle, so the caller keeps them per stage.
 module qrd_rotation_cell
   import qrd_pkg::*;
   import qrd_arith_pkg::*;

@@ -6,7 +6,9 @@
 // the event tables name the row and the age of the operation that acts. We
 // decode these events a cycle ahead into registers. A row's entries then run
 // in lockstep through the bank, the rotation cell, the projection lane and
-// the write port, led by a token pipeline.
+// the write port, led by a token pipeline. Each rotator stage takes its
+// direction bits from the held register of the row whose token is at that
+// stage, so a row's bits are written and read two at a time.
 module qrd_tile
   import qrd_pkg::*;
   import qrd_arith_pkg::*;
@@ -78,6 +80,16 @@ module qrd_tile
   localparam int SEND_STAGE = LANE_STAGE + PROJECTION_LATENCY;
   localparam int WRITE_STAGE = SEND_STAGE + 1;
   localparam int TOKEN_STAGES = WRITE_STAGE + 1;
+
+  // Rotator stages and the direction bits that each one reads
+  localparam int PHASE_STAGES = PHASE_ROTATOR_LATENCY - 1;
+  localparam int ANGLE_STAGES = ANGLE_ROTATOR_LATENCY - 2;
+  localparam int PHASE_STEPS = (CIRCULAR_STEPS + PHASE_STAGES - 1) / PHASE_STAGES;
+  localparam int ANGLE_STEPS = (HYPERBOLIC_STEPS + ANGLE_STAGES - 1) / ANGLE_STAGES;
+
+  // Direction bits leave the vectoring cell two at a time
+  localparam int PHASE_PAIRS = CIRCULAR_STEPS / 2;
+  localparam int ANGLE_PAIRS = HYPERBOLIC_STEPS / 2;
 
   localparam logic [A_WIDTH-1:0] ONE_A = A_WIDTH'(1) << A_FRAC;
   localparam logic [N_WIDTH-1:0] ONE_N = N_WIDTH'(1) << N_FRAC;
@@ -499,9 +511,6 @@ module qrd_tile
   end
 
   // Held values of each row
-  logic [1:0]                  phase_quadrant [MAX_ROWS];
-  logic [CIRCULAR_STEPS-1:0]   phase_dirs [MAX_ROWS];
-  logic [HYPERBOLIC_STEPS-1:0] angle_dirs [MAX_ROWS];
   logic [A_WIDTH-1:0]          magnitude [MAX_ROWS];
   logic [A_WIDTH-1:0]          gamma_in [MAX_ROWS];
   logic [2*A_WIDTH-1:0]        projection [MAX_ROWS][2];
@@ -517,27 +526,39 @@ module qrd_tile
   logic                        vec_valid;
   logic                        vec_angle;
   logic                        vec_hyperbolic;
+  logic [2:0]                  vec_tag;
   logic [A_WIDTH-1:0]          vec_x;
   logic [A_WIDTH-1:0]          vec_y;
   logic                        vec_phase_valid;
   logic                        vec_angle_valid;
-  logic [1:0]                  vec_quadrant;
-  logic [HYPERBOLIC_STEPS-1:0] vec_dirs;
+  logic [PHASE_PAIRS-1:0]        phase_pair_valid;
+  logic [PHASE_PAIRS-1:0][2:0]   phase_pair_tag;
+  logic [1:0]                    pair_quadrant;
+  logic [CIRCULAR_STEPS-1:0]     phase_pair_dirs;
+  logic [ANGLE_PAIRS-1:0]        angle_pair_valid;
+  logic [ANGLE_PAIRS-1:0][2:0]   angle_pair_tag;
+  logic [HYPERBOLIC_STEPS-1:0]   angle_pair_dirs;
   logic [A_WIDTH-1:0]          vec_value;
 
   qrd_vectoring_cell u_vectoring (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .in_valid       (vec_valid),
-    .in_angle       (vec_angle),
-    .in_hyperbolic  (vec_hyperbolic),
-    .in_x           (vec_x),
-    .in_y           (vec_y),
-    .out_phase_valid(vec_phase_valid),
-    .out_angle_valid(vec_angle_valid),
-    .out_quadrant   (vec_quadrant),
-    .out_dirs       (vec_dirs),
-    .out_value      (vec_value)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .in_valid        (vec_valid),
+    .in_angle        (vec_angle),
+    .in_hyperbolic   (vec_hyperbolic),
+    .in_tag          (vec_tag),
+    .in_x            (vec_x),
+    .in_y            (vec_y),
+    .phase_pair_valid(phase_pair_valid),
+    .phase_pair_tag  (phase_pair_tag),
+    .phase_quadrant  (pair_quadrant),
+    .phase_dirs      (phase_pair_dirs),
+    .angle_pair_valid(angle_pair_valid),
+    .angle_pair_tag  (angle_pair_tag),
+    .angle_dirs      (angle_pair_dirs),
+    .out_phase_valid (vec_phase_valid),
+    .out_angle_valid (vec_angle_valid),
+    .out_value       (vec_value)
   );
 
   // Phase source: the carrier's held projection, the first update's
@@ -602,25 +623,22 @@ module qrd_tile
     if (ev_angle.hit && rotates(ev_angle.op.kind)) begin
       vec_angle <= 1'b1;
       vec_hyperbolic <= ev_angle.op.kind == OP_DOWNDATE_ROTATE;
+      vec_tag <= ev_angle.pos;
       vec_x <= gamma_source;
       vec_y <= magnitude[ev_angle.pos];
     end else begin
       vec_angle <= 1'b0;
       vec_hyperbolic <= 1'b0;
+      vec_tag <= ev_phase.pos;
       vec_x <= phase_source[A_WIDTH-1:0];
       vec_y <= phase_source[2*A_WIDTH-1:A_WIDTH];
     end
   end
 
-  // Direction bits, magnitude and conversion factor of each row
+  // Magnitude and conversion factor of each row
   always_ff @(posedge clk) begin
     if (ev_phase_done.hit && rotates(ev_phase_done.op.kind)) begin
-      phase_quadrant[ev_phase_done.pos] <= vec_quadrant;
-      phase_dirs[ev_phase_done.pos] <= vec_dirs[CIRCULAR_STEPS-1:0];
       magnitude[ev_phase_done.pos] <= vec_value;
-    end
-    if (ev_angle_done.hit && rotates(ev_angle_done.op.kind)) begin
-      angle_dirs[ev_angle_done.pos] <= vec_dirs;
     end
     if (ev_gamma_in.hit && rotates(ev_gamma_in.op.kind)) begin
       gamma_in[ev_gamma_in.pos] <= gamma_in_field[A_WIDTH-1:0];
@@ -635,6 +653,61 @@ module qrd_tile
   always_ff @(posedge clk) begin
     if (ev_angle_done.hit) begin
       gamma_out <= vec_value;
+    end
+  end
+
+  // Direction bits of each row, written a pair at a time as the vectoring
+  // cell finds them. The angle bits are in the rotator's position order.
+  logic [1:0]                  phase_quadrant [MAX_ROWS];
+  logic [CIRCULAR_STEPS-1:0]   phase_dirs [MAX_ROWS];
+  logic [HYPERBOLIC_STEPS-1:0] angle_dirs [MAX_ROWS];
+  logic [1:0]                  phase_quadrant_next [MAX_ROWS];
+  logic [CIRCULAR_STEPS-1:0]   phase_dirs_next [MAX_ROWS];
+  logic [HYPERBOLIC_STEPS-1:0] angle_dirs_next [MAX_ROWS];
+
+  always_comb begin
+    for (int p = 0; p < MAX_ROWS; p++) begin
+      phase_quadrant_next[p] = phase_quadrant[p];
+      phase_dirs_next[p] = phase_dirs[p];
+      angle_dirs_next[p] = angle_dirs[p];
+      if (phase_pair_valid[0] && (int'(phase_pair_tag[0]) == p)) begin
+        phase_quadrant_next[p] = pair_quadrant;
+      end
+      for (int j = 0; j < PHASE_PAIRS; j++) begin
+        if (phase_pair_valid[j] && (int'(phase_pair_tag[j]) == p)) begin
+          phase_dirs_next[p][2*j +: 2] = phase_pair_dirs[2*j +: 2];
+        end
+      end
+      for (int j = 0; j < ANGLE_PAIRS; j++) begin
+        if (angle_pair_valid[j] && (int'(angle_pair_tag[j]) == p)) begin
+          angle_dirs_next[p][2*j +: 2] = angle_pair_dirs[2*j +: 2];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    phase_quadrant <= phase_quadrant_next;
+    phase_dirs <= phase_dirs_next;
+    angle_dirs <= angle_dirs_next;
+  end
+
+  // Bits of each rotator stage, picked in the cycle before the stage needs
+  // them by the token one stage earlier. The pick reads the held bits as
+  // they will be in the next cycle, so a pair that the vectoring cell
+  // delivers in that cycle is taken and no row-select mux sits in front of
+  // the rotator adders.
+  logic [1:0]                  quadrant_taken;
+  logic [CIRCULAR_STEPS-1:0]   phase_taken;
+  logic [HYPERBOLIC_STEPS-1:0] angle_taken;
+
+  always_ff @(posedge clk) begin
+    quadrant_taken <= phase_quadrant_next[token[ROTATE_STAGE-1].pos];
+    for (int b = 0; b < CIRCULAR_STEPS; b++) begin
+      phase_taken[b] <= phase_dirs_next[token[ROTATE_STAGE + b / PHASE_STEPS - 1].pos][b];
+    end
+    for (int b = 0; b < HYPERBOLIC_STEPS; b++) begin
+      angle_taken[b] <= angle_dirs_next[token[ANGLE_STAGE + b / ANGLE_STEPS - 1].pos][b];
     end
   end
 
@@ -689,10 +762,10 @@ module qrd_tile
     .phase_mode    (rotates(rotate_token.op.kind) ? MODE_CIRCULAR : MODE_BYPASS),
     .phase_l_re    (rotate_l_re),
     .phase_l_im    (rotate_l_im),
-    .phase_quadrant(phase_quadrant[rotate_token.pos]),
-    .phase_dirs    (phase_dirs[rotate_token.pos]),
+    .phase_quadrant(quadrant_taken),
+    .phase_dirs    (phase_taken),
     .angle_mode    (rotation_mode(angle_token.op.kind)),
-    .angle_dirs    (angle_dirs[angle_token.pos]),
+    .angle_dirs    (angle_taken),
     .angle_z_re    (angle_z_re),
     .angle_z_im    (angle_z_im),
     .out_valid     (rotated_valid),
@@ -728,24 +801,26 @@ module qrd_tile
   assign pick_token = token[LANE_STAGE-1];
   // The tap one stage short of the row's own, or the bus register itself.
   // The tap and the own-entry test are decoded one token stage ahead.
-  token_t     pre_pick_token;
-  logic [4:0] pick_tap;
-  logic       pick_west;
-  logic       pick_own;
+  localparam int TAP_BITS = $clog2(LATE_TAPS);
+
+  token_t              pre_pick_token;
+  logic [TAP_BITS-1:0] pick_tap;
+  logic                pick_west;
+  logic                pick_own;
 
   assign pre_pick_token = token[LANE_STAGE-2];
 
   always_ff @(posedge clk) begin
-    pick_tap <= 5'(ROW_LATE_TAP[pre_pick_token.row]);
+    pick_tap <= TAP_BITS'(ROW_LATE_TAP[pre_pick_token.row]);
     pick_west <= ROW_IN_WEST[pre_pick_token.row] != 0;
     pick_own <= pre_pick_token.k == pre_pick_token.row;
   end
 
   always_comb begin
-    if (pick_tap == 5'd0) begin
+    if (pick_tap == '0) begin
       pick_late = {in_elem_q[pick_west], in_conv_q[pick_west]};
     end else begin
-      pick_late = late_line[pick_tap - 5'd1];
+      pick_late = late_line[pick_tap - TAP_BITS'(1)];
     end
   end
 

@@ -7,24 +7,36 @@
 // SLOTS micro-rotation slots. A phase step passes the loop twice and an angle
 // step three times, then both leave for the compensation stage. The schedule
 // keeps two operations from meeting at loop stage 0 or at the compensation
-// stage.
+// stage. The direction bits leave two at a time, a cycle after the slots that
+// found them, with the tag that the operation brought in.
 module qrd_vectoring_cell
   import qrd_pkg::*;
   import qrd_arith_pkg::*;
-(
+#(
+  parameter int TAG_WIDTH = 3,
+  localparam int PHASE_PAIRS = CIRCULAR_STEPS / 2,
+  localparam int ANGLE_PAIRS = HYPERBOLIC_STEPS / 2
+) (
   input  logic                        clk,
   input  logic                        rst_n,
 
   input  logic                        in_valid,
   input  logic                        in_angle,
   input  logic                        in_hyperbolic,
+  input  logic [TAG_WIDTH-1:0]        in_tag,
   input  logic [A_WIDTH-1:0]          in_x,
   input  logic [A_WIDTH-1:0]          in_y,
 
+  output logic [PHASE_PAIRS-1:0]                phase_pair_valid,
+  output logic [PHASE_PAIRS-1:0][TAG_WIDTH-1:0] phase_pair_tag,
+  output logic [1:0]                            phase_quadrant,
+  output logic [CIRCULAR_STEPS-1:0]             phase_dirs,
+  output logic [ANGLE_PAIRS-1:0]                angle_pair_valid,
+  output logic [ANGLE_PAIRS-1:0][TAG_WIDTH-1:0] angle_pair_tag,
+  output logic [HYPERBOLIC_STEPS-1:0]           angle_dirs,
+
   output logic                        out_phase_valid,
   output logic                        out_angle_valid,
-  output logic [1:0]                  out_quadrant,
-  output logic [HYPERBOLIC_STEPS-1:0] out_dirs,
   output logic [A_WIDTH-1:0]          out_value
 );
 
@@ -39,12 +51,15 @@ module qrd_vectoring_cell
   localparam int ANGLE_PASSES = (ANGLE_SLOTS - SLOTS + PASS - 1) / PASS;
   localparam int SUM_WIDTH = WIDTH + COMP_EXTRA;
   localparam int ROUNDED_WIDTH = SUM_WIDTH - GUARD;
+  // Slot pairs by which the angle step's positions trail the phase step's
+  localparam int ANGLE_LAG = NEGATIVE_STEPS / SLOTS;
 
   typedef struct packed {
     logic                        valid;
     logic                        angle;
     logic                        hyperbolic;
     logic [1:0]                  pass;
+    logic [TAG_WIDTH-1:0]        tag;
     logic [1:0]                  quadrant;
     logic [HYPERBOLIC_STEPS-1:0] dirs;
     logic signed [WIDTH-1:0]     x;
@@ -64,6 +79,7 @@ module qrd_vectoring_cell
     entry.valid = in_valid;
     entry.angle = in_angle;
     entry.hyperbolic = in_angle && in_hyperbolic;
+    entry.tag = in_tag;
     entry.x = x_guarded;
     entry.y = y_guarded;
     if (!in_angle && x_guarded[WIDTH-1]) begin
@@ -247,9 +263,93 @@ module qrd_vectoring_cell
   end
 
   always_ff @(posedge clk) begin
-    out_quadrant <= done.quadrant;
-    out_dirs <= done.dirs;
     out_value <= value;
+  end
+
+  // Direction pairs. Slot pair m of an operation (slots 2m and 2m+1) ends in
+  // loop register m mod LOOP_STAGES with pass m / LOOP_STAGES, or in the exit
+  // register after the last pass, and pair j leaves from there. The angle
+  // step's pairs are in the angle rotator's position order, where positions
+  // 2j and 2j+1 are complete after slot pair j + ANGLE_LAG.
+  function automatic int circular_position(input int index);
+    int position;
+    int placed;
+    position = NEGATIVE_STEPS - 1;
+    placed = 0;
+    while (placed < index) begin
+      position++;
+      if (position >= HYPERBOLIC_STEPS) begin
+        return -1;
+      end
+      if (HYPERBOLIC_SHIFT[position] == placed + 1) begin
+        placed++;
+      end
+    end
+    return position;
+  endfunction
+
+  function automatic int circular_index(input int position);
+    for (int i = 0; i < CIRCULAR_STEPS; i++) begin
+      if (circular_position(i) == position) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  if ((SLOTS != 2) || (CIRCULAR_STEPS != SLOTS * PHASE_PAIRS) || (HYPERBOLIC_STEPS != SLOTS * ANGLE_PAIRS) ||
+      (PHASE_PAIRS - 1 != LOOP_STAGES * PHASE_PASSES) ||
+      (ANGLE_PAIRS - 1 + ANGLE_LAG != LOOP_STAGES * ANGLE_PASSES)) begin : g_pair_check
+    $error("direction pairs do not match the slots of the vectoring loop");
+  end
+
+  for (genvar j = 0; j < PHASE_PAIRS; j++) begin : g_phase_pair
+    localparam int PASS_INDEX = j / LOOP_STAGES;
+
+    if (PASS_INDEX == PHASE_PASSES) begin : g_exit
+      assign phase_pair_valid[j] = done_valid && !done.angle;
+      assign phase_pair_tag[j] = done.tag;
+      assign phase_dirs[SLOTS*j +: SLOTS] = done.dirs[SLOTS*j +: SLOTS];
+    end else begin : g_loop
+      localparam int STAGE = j % LOOP_STAGES;
+
+      assign phase_pair_valid[j] = stage[STAGE].valid && !stage[STAGE].angle &&
+                                   (stage[STAGE].pass == 2'(PASS_INDEX));
+      assign phase_pair_tag[j] = stage[STAGE].tag;
+      assign phase_dirs[SLOTS*j +: SLOTS] = stage[STAGE].dirs[SLOTS*j +: SLOTS];
+    end
+  end
+
+  assign phase_quadrant = stage[0].quadrant;
+
+  for (genvar j = 0; j < ANGLE_PAIRS; j++) begin : g_angle_pair
+    localparam int SLOT_PAIR = j + ANGLE_LAG;
+    localparam int PASS_INDEX = SLOT_PAIR / LOOP_STAGES;
+
+    state_t source;
+    logic   source_valid;
+
+    if (PASS_INDEX == ANGLE_PASSES) begin : g_exit
+      assign source = done;
+      assign source_valid = done_valid;
+    end else begin : g_loop
+      assign source = stage[SLOT_PAIR % LOOP_STAGES];
+      assign source_valid = source.valid && (source.pass == 2'(PASS_INDEX));
+    end
+
+    assign angle_pair_valid[j] = source_valid && source.angle;
+    assign angle_pair_tag[j] = source.tag;
+
+    for (genvar u = 0; u < SLOTS; u++) begin : g_position
+      localparam int POSITION = SLOTS * j + u;
+      localparam int INDEX = circular_index(POSITION);
+
+      if (INDEX >= 0) begin : g_shared
+        assign angle_dirs[POSITION] = source.hyperbolic ? source.dirs[POSITION] : source.dirs[INDEX];
+      end else begin : g_hyperbolic_only
+        assign angle_dirs[POSITION] = source.hyperbolic && source.dirs[POSITION];
+      end
+    end
   end
 
 endmodule

@@ -3,7 +3,8 @@
 
 Each unit is built with Verilator, driven with random and corner vectors one
 a cycle (with random gaps), and compared bit for bit with the reference
-functions of model/qrd_arith.py.
+functions of model/qrd_arith.py. The rotator testbenches give each stage its
+own direction bits in the cycle in which the stage holds the vector.
 """
 
 import argparse
@@ -62,6 +63,29 @@ class Vectors:
 
 # Rotation cell and rotators
 
+def circular_positions(arith):
+    """Angle rotator position of each circular micro-rotation: equal shift, shift 0 at the last negative step."""
+    positions = [arith.NEGATIVE_STEPS - 1]
+    for i in range(1, arith.CIRCULAR_STEPS):
+        p = positions[-1] + 1
+        while arith.HYPERBOLIC_SHIFT[p] != i:
+            p += 1
+        positions.append(p)
+    return positions
+
+
+def position_order(arith, gen, adirs, angle_mode):
+    """Angle directions as the rotator reads them. In circular mode the
+    positions without a circular micro-rotation get random bits, which the
+    rotator must ignore."""
+    if angle_mode != 'circular':
+        return adirs
+    word = gen.rng.getrandbits(arith.HYPERBOLIC_STEPS)
+    for i, p in enumerate(circular_positions(arith)):
+        word = (word & ~(1 << p)) | (((adirs >> i) & 1) << p)
+    return word
+
+
 def direction_sets(arith, gen):
     """Phase and angle directions, from the vectoring functions or at random."""
     rng = gen.rng
@@ -90,8 +114,9 @@ def rotation_cell_case(arith, gen, count):
         l = (gen.either(arith.L_WIDTH), gen.either(arith.L_WIDTH))
         z = (gen.either(arith.Z_WIDTH), gen.either(arith.Z_WIDTH))
         l_new, z_new = arith.rotate_entry(l, z, q, pdirs, adirs, phase_mode, angle_mode)
+        positions = position_order(arith, gen, adirs, angle_mode)
         lines.append(' '.join([str(gen.gap()), hexf(MODE_CODE[phase_mode], 2), hexf(l[0], 24), hexf(l[1], 24),
-                               hexf(q, 2), hexf(pdirs, 22), hexf(MODE_CODE[angle_mode], 2), hexf(adirs, 28),
+                               hexf(q, 2), hexf(pdirs, 22), hexf(MODE_CODE[angle_mode], 2), hexf(positions, 28),
                                hexf(z[0], 28), hexf(z[1], 28)]))
         expected.append((mask(l_new[0], 24), mask(l_new[1], 24), mask(z_new[0], 28), mask(z_new[1], 28)))
     return lines, expected
@@ -117,8 +142,9 @@ def rotators_case(arith, gen, count):
         else:
             rotated = (l[0] << arith.ROTATOR_GUARD, l[1] << arith.ROTATOR_GUARD)
         z_new, l_new = arith.angle_rotate((z, 0), (lp, 0), adirs, angle_mode)
+        positions = position_order(arith, gen, adirs, angle_mode)
         lines.append(' '.join([hexf(MODE_CODE[phase_mode], 2), hexf(l[0], 24), hexf(l[1], 24), hexf(q, 2),
-                               hexf(pdirs, 22), hexf(MODE_CODE[angle_mode], 2), hexf(adirs, 28),
+                               hexf(pdirs, 22), hexf(MODE_CODE[angle_mode], 2), hexf(positions, 28),
                                hexf(z, 28), hexf(lp, 31)]))
         phase_expected.append((mask(rotated[0], 31), mask(rotated[1], 31)))
         angle_expected.append((mask(z_new[0], 28), mask(l_new[0], 24)))

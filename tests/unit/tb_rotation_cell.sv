@@ -3,6 +3,10 @@ module tb_rotation_cell;
   import qrd_pkg::*;
 
   localparam int DEPTH = PHASE_ROTATOR_LATENCY;
+  localparam int PHASE_STAGES = PHASE_ROTATOR_LATENCY - 1;
+  localparam int ANGLE_STAGES = ANGLE_ROTATOR_LATENCY - 2;
+  localparam int PHASE_STEPS = (22 + PHASE_STAGES - 1) / PHASE_STAGES;
+  localparam int ANGLE_STEPS = (28 + ANGLE_STAGES - 1) / ANGLE_STAGES;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -22,7 +26,52 @@ module tb_rotation_cell;
   logic [27:0] out_z_re;
   logic [27:0] out_z_im;
 
-  qrd_rotation_cell dut (.*);
+  // Stage s of each rotator reads the direction bits that were at its input
+  // s cycles earlier
+  logic [21:0] phase_history [PHASE_STAGES];
+  logic [27:0] angle_history [ANGLE_STAGES];
+  logic [21:0] phase_stage_dirs;
+  logic [27:0] angle_stage_dirs;
+
+  always_comb begin
+    for (int p = 0; p < 22; p++) begin
+      phase_stage_dirs[p] = (p < PHASE_STEPS) ? phase_dirs[p] : phase_history[(p < PHASE_STEPS) ? 0 : p / PHASE_STEPS - 1][p];
+    end
+    for (int p = 0; p < 28; p++) begin
+      angle_stage_dirs[p] = (p < ANGLE_STEPS) ? angle_dirs[p] : angle_history[(p < ANGLE_STEPS) ? 0 : p / ANGLE_STEPS - 1][p];
+    end
+  end
+
+  always @(posedge clk) begin
+    phase_history[0] <= phase_dirs;
+    for (int s = 1; s < PHASE_STAGES; s++) begin
+      phase_history[s] <= phase_history[s-1];
+    end
+    angle_history[0] <= angle_dirs;
+    for (int s = 1; s < ANGLE_STAGES; s++) begin
+      angle_history[s] <= angle_history[s-1];
+    end
+  end
+
+  qrd_rotation_cell dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .phase_valid   (phase_valid),
+    .phase_mode    (phase_mode),
+    .phase_l_re    (phase_l_re),
+    .phase_l_im    (phase_l_im),
+    .phase_quadrant(phase_quadrant),
+    .phase_dirs    (phase_stage_dirs),
+    .angle_mode    (angle_mode),
+    .angle_dirs    (angle_stage_dirs),
+    .angle_z_re    (angle_z_re),
+    .angle_z_im    (angle_z_im),
+    .out_valid     (out_valid),
+    .out_l_re      (out_l_re),
+    .out_l_im      (out_l_im),
+    .out_z_re      (out_z_re),
+    .out_z_im      (out_z_im)
+  );
 
   always #5 clk = !clk;
 

@@ -9,6 +9,8 @@ module tb_rotators #(
   localparam int PHASE_LATENCY = (CIRCULAR_STEPS + PHASE_STEPS - 1) / PHASE_STEPS + 1;
   localparam int ANGLE_LATENCY = (HYPERBOLIC_STEPS + ANGLE_STEPS - 1) / ANGLE_STEPS + 2;
   localparam int LATENCY = (PHASE_LATENCY > ANGLE_LATENCY) ? PHASE_LATENCY : ANGLE_LATENCY;
+  localparam int PHASE_STAGES = PHASE_LATENCY - 1;
+  localparam int ANGLE_STAGES = ANGLE_LATENCY - 2;
 
   logic        clk = 1'b0;
   logic [1:0]  phase_mode;
@@ -25,13 +27,40 @@ module tb_rotators #(
   logic [27:0] z_new;
   logic [23:0] l_new;
 
+  // Each stage reads its own direction bits in its own cycle: stage s sees
+  // the bits of the vector that entered s cycles earlier
+  logic [21:0] phase_history [PHASE_STAGES];
+  logic [27:0] angle_history [ANGLE_STAGES];
+  logic [21:0] phase_stage_dirs;
+  logic [27:0] angle_stage_dirs;
+
+  always_comb begin
+    for (int p = 0; p < 22; p++) begin
+      phase_stage_dirs[p] = (p < PHASE_STEPS) ? phase_dirs[p] : phase_history[(p < PHASE_STEPS) ? 0 : p / PHASE_STEPS - 1][p];
+    end
+    for (int p = 0; p < 28; p++) begin
+      angle_stage_dirs[p] = (p < ANGLE_STEPS) ? angle_dirs[p] : angle_history[(p < ANGLE_STEPS) ? 0 : p / ANGLE_STEPS - 1][p];
+    end
+  end
+
+  always @(posedge clk) begin
+    phase_history[0] <= phase_dirs;
+    for (int s = 1; s < PHASE_STAGES; s++) begin
+      phase_history[s] <= phase_history[s-1];
+    end
+    angle_history[0] <= angle_dirs;
+    for (int s = 1; s < ANGLE_STAGES; s++) begin
+      angle_history[s] <= angle_history[s-1];
+    end
+  end
+
   qrd_phase_rotator #(
     .STEPS_PER_STAGE(PHASE_STEPS)
   ) u_phase (
     .clk     (clk),
     .mode    (phase_mode),
     .quadrant(quadrant),
-    .dirs    (phase_dirs),
+    .dirs    (phase_stage_dirs),
     .x_in    (l_re),
     .y_in    (l_im),
     .x_out   (rotated_re),
@@ -43,7 +72,7 @@ module tb_rotators #(
   ) u_angle (
     .clk  (clk),
     .mode (angle_mode),
-    .dirs (angle_dirs),
+    .dirs (angle_stage_dirs),
     .x_in (z),
     .y_in (lp),
     .x_out(z_new),

@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Bit-exact test of qrd_vectoring_cell against model/qrd_arith.py."""
+"""Bit-exact test of qrd_vectoring_cell against model/qrd_arith.py.
+
+Every direction pair must leave the cell in its own cycle with the tag of its
+operation: pair j of a phase step j + 1 cycles after the input, pair j of an
+angle step (positions 2j and 2j + 1 of the angle rotator) j + 3 cycles after.
+"""
 
 import argparse
 import random
@@ -15,8 +20,21 @@ BUILD = ROOT / 'build' / 'tile' / 'vectoring'
 PHASE_LATENCY = 12
 ANGLE_LATENCY = 17
 LOOP_STAGES = 5
+PHASE_PAIR_DELAY = 1
+ANGLE_PAIR_DELAY = 3
 SOURCES = ['qrd_pkg.sv', 'qrd_arith_pkg.sv', 'qrd_gain_comp.sv', 'qrd_vectoring_step.sv',
            'qrd_vectoring_group.sv', 'qrd_vectoring_cell.sv']
+
+
+def circular_positions():
+    """Angle rotator position of each circular micro-rotation: equal shift, shift 0 at the last negative step."""
+    positions = [qa.NEGATIVE_STEPS - 1]
+    for i in range(1, qa.CIRCULAR_STEPS):
+        p = positions[-1] + 1
+        while qa.HYPERBOLIC_SHIFT[p] != i:
+            p += 1
+        positions.append(p)
+    return positions
 
 
 def value(rng):
@@ -45,13 +63,23 @@ def schedule(rng, count):
     return ops, t
 
 
-def expected(op):
+def expected(t, op, tag):
+    """Log lines keyed by (kind, cycle, pair), and the result line keyed by ('v', cycle)."""
     kind, hyperbolic, x, y = op
+    lines = {}
     if kind == 'phase':
         q, dirs, mag = qa.phase_vectoring((x, y))
-        return 0, q, dirs, mag & 0xFFFFFFFF
+        for j in range(qa.CIRCULAR_STEPS // 2):
+            lines[('p', t + PHASE_PAIR_DELAY + j, j)] = (tag, (dirs >> (2 * j)) & 3, q if j == 0 else 0)
+        lines[('v', t + PHASE_LATENCY)] = (0, mag & 0xFFFFFFFF)
+        return lines
     dirs, gamma = qa.angle_vectoring(x, y, 'hyperbolic' if hyperbolic else 'circular')
-    return 1, 0, dirs, gamma & 0xFFFFFFFF
+    if not hyperbolic:
+        dirs = sum(((dirs >> i) & 1) << p for i, p in enumerate(circular_positions()))
+    for j in range(qa.HYPERBOLIC_STEPS // 2):
+        lines[('a', t + ANGLE_PAIR_DELAY + j, j)] = (tag, (dirs >> (2 * j)) & 3, 0)
+    lines[('v', t + ANGLE_LATENCY)] = (1, gamma & 0xFFFFFFFF)
+    return lines
 
 
 def main():
@@ -60,16 +88,17 @@ def main():
     args = parser.parse_args()
     rng = random.Random(7)
     ops, cycles = schedule(rng, 3000)
+    tags = {t: rng.randrange(8) for t in ops}
     BUILD.mkdir(parents=True, exist_ok=True)
     with open(BUILD / 'stimulus.hex', 'w') as f:
         for t in range(cycles):
             if t in ops:
                 kind, hyperbolic, x, y = ops[t]
-                word = (1 << 66) | (int(kind == 'angle') << 65) | (int(hyperbolic) << 64)
+                word = (1 << 69) | (int(kind == 'angle') << 68) | (int(hyperbolic) << 67) | (tags[t] << 64)
                 word |= ((x & 0xFFFFFFFF) << 32) | (y & 0xFFFFFFFF)
             else:
                 word = 0
-            f.write(f'{word:017x}\n')
+            f.write(f'{word:018x}\n')
     sources = [str(ROOT / 'rtl' / s) for s in SOURCES] + [str(Path(__file__).parent / 'tb_vectoring_cell.sv')]
     subprocess.run(['verilator', '--binary', '-j', '3', '--top-module', 'tb_vectoring_cell',
                     '-Wno-fatal', '-Wno-lint', '--Mdir', str(BUILD / 'obj')] + sources,
@@ -77,29 +106,36 @@ def main():
     subprocess.run([str(BUILD / 'obj' / 'Vtb_vectoring_cell'), f'+cycles={cycles}'], check=True, cwd=BUILD,
                    stdout=subprocess.DEVNULL)
 
+    # The log samples a register in the cycle in which it holds, counted from
+    # the input cycle
     results = {}
     for line in (BUILD / 'results.txt').read_text().split('\n'):
-        if line:
-            t, angle, q, dirs, out = line.split()
-            results[int(t)] = (int(angle), int(q), int(dirs, 16), int(out, 16))
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == 'v':
+            results[('v', int(words[1]))] = (int(words[2]), int(words[3], 16))
+        else:
+            results[(words[0], int(words[1]), int(words[2]))] = tuple(int(w) for w in words[3:])
     passed = failed = 0
     for t, op in sorted(ops.items()):
-        # The log samples outputs one cycle after the input cycle counter
-        latency = ANGLE_LATENCY if op[0] == 'angle' else PHASE_LATENCY
-        got = results.pop(t + latency, None)
-        want = expected(op)
+        want = expected(t, op, tags[t])
         if args.break_one and passed + failed == 100:
-            want = (want[0], want[1], want[2] ^ 1, want[3])
+            key = next(k for k in want if k[0] != 'v')
+            tag, bits, q = want[key]
+            want[key] = (tag, bits ^ 1, q)
+        got = {key: results.pop(key, None) for key in want}
         if got == want:
             passed += 1
         else:
             failed += 1
             if failed <= 5:
-                print(f'cycle {t} {op}: expected {want}, got {got}')
+                wrong = [(key, want[key], got[key]) for key in want if want[key] != got[key]]
+                print(f'cycle {t} {op}: {len(wrong)} lines differ, first {wrong[0]} (key, expected, got)')
     if results:
         failed += len(results)
-        print(f'{len(results)} results at unexpected cycles, first at {min(results)}')
-    print(f'{passed} passed, {failed} failed')
+        print(f'{len(results)} lines at unexpected cycles, first {min(results)}')
+    print(f'{passed} operations passed, {failed} failed')
     return 1 if failed else 0
 
 
