@@ -20,10 +20,8 @@ PACKAGE = ROOT / 'rtl' / 'qrd_pkg.sv'
 OUTPUT = ROOT / 'rtl' / 'qrd_sched_pkg.sv'
 COMMAND = 'python3 model/schedule.py --package'
 
-# Registers a tile has for the rows' own elements, and the most cycles a
-# conversion factor waits for its bus
-OWN_REGISTERS = 2
-MAX_HOLD = 8
+# The most cycles a conversion factor or running sum waits for its bus
+MAX_HOLD = 16
 
 # The running sum and the conversion factor travel on either 64-bit field
 FIELDS = ('conv', 'entry')
@@ -218,7 +216,6 @@ class Schedule:
     e: dict = field(default_factory=dict)
     g: dict = field(default_factory=dict)
     v: dict = field(default_factory=dict)
-    own: dict = field(default_factory=dict)
     delay: dict = field(default_factory=dict)
     hold: dict = field(default_factory=dict)
     running_field: dict = field(default_factory=dict)
@@ -231,8 +228,7 @@ class Schedule:
 # value in a register from one cycle through another, and no other write may
 # reach that register meanwhile; a rule is a plain inequality. Times are
 # cycles from the issue. The events split into those that follow from the
-# rotation offsets E alone and those that also need G, V and the own-element
-# register.
+# rotation offsets E alone and those that also need G and V.
 
 @dataclass
 class Events:
@@ -299,13 +295,15 @@ def rotation_events(s, tm, r):
         for k in range(1, r):
             ev.uses.append((('z line', tile), ep + tm.send_z + k, f'{name} z beat {k} in'))
             ev.uses.append((('element line', tile), ep + tm.send_late + k, f'{name} element beat {k} in'))
-        running_in = ep + tm.send_running(p) + s.delay[p] + 1
+        # The incoming running sum waits in the row's own register until the
+        # cycle before the norm event picks it
+        running_in = running_arrival(s, tm, r)
         ev.uses.append((('running in', tile), running_in, f'{name} running sum in'))
-        ev.uses.append((('own copy', tile), running_in - 1, f'{name} own element copy'))
         ev.rules.append((running_in < e + tm.row_sum(r),
                          f'{name}: running sum arrives at {running_in} after the row sum'))
-    else:
-        ev.uses.append((('own copy', tile), e + tm.rotation - 2, f'{name} own element copy'))
+        ev.writes.append((('running in', tile, r), running_in + 1, f'{name} running sum in'))
+        ev.holds.append((('running in', tile, r), running_in + 1, e + tm.row_sum(r) + tm.norm16 - 1,
+                         f'{name} running sum in'))
     return ev
 
 
@@ -347,21 +345,19 @@ def angle_events(s, tm, r):
     if r > 1:
         p = r - 1
         arrive = s.g[p] + tm.angle_vectoring + 2 + s.hold[p]
-        ev.writes.append((('conversion in', tile), arrive + 1, f'{name} conversion factor in'))
+        ev.writes.append((('conversion in', tile, r), arrive + 1, f'{name} conversion factor in'))
         if g - 1 > arrive:
-            ev.holds.append((('conversion in', tile), arrive + 1, g - 1, f'{name} conversion factor in'))
+            ev.holds.append((('conversion in', tile, r), arrive + 1, g - 1, f'{name} conversion factor in'))
             ev.uses.append((('gamma in', tile), arrive, f'{name} conversion factor in'))
         ev.rules.append((g - 1 >= arrive, f'{name}: conversion factor arrives at {arrive}, '
                                           f'angle source loads at {g - 1}'))
     return ev
 
 
-def own_copy(s, tm, r):
-    """Cycle in which the row's own element leaves its held register."""
-    if r == 1:
-        return s.e[r] + tm.rotation - 2
+def running_arrival(s, tm, r):
+    """Cycle in which the previous row's running sum is in the bus input register."""
     p = r - 1
-    return s.e[p] + tm.send_running(p) + s.delay[p]
+    return s.e[p] + tm.send_running(p) + s.delay[p] + 1
 
 
 def phase_events(s, tm, r):
@@ -393,13 +389,11 @@ def phase_events(s, tm, r):
                      f'{name}: projection of the carrier\'s last update held at {held} (two slots back), '
                      f'phase source loads at {v - 1}; short by {held - v + 1}'))
 
-    # The row's own element leaves the held register before the running sum
-    # arrives there, and waits in an own-element register for the lane
-    copy = own_copy(s, tm, r)
-    own = ('own element', tile, s.own[r])
-    ev.writes.append((own, copy + 1, f'{name} own element'))
-    ev.holds.append((own, copy + 1, e + tm.rotation + r - 1, f'{name} own element'))
-    ev.rules.append((copy >= v, f'{name}: own element copied at {copy}, held from {v}'))
+    # The row's own element is held for each carrier from V until the lane
+    # picks it a cycle before its last entry, and is written again two slots on
+    picked = e + tm.rotation + r - 2
+    ev.rules.append((picked < v + 2 * s.slot,
+                     f'{name}: own element picked at {picked}, overwritten at {v + 2 * s.slot}'))
     return ev
 
 
@@ -498,7 +492,6 @@ def search(table, tm, num_tiles, slot, max_step=5, seconds=120.0, workers=3):
     hold = {r: model.NewIntVar(0, MAX_HOLD, f'hold{r}') for r in rows}
     running_entry = {r: model.NewBoolVar(f'running_entry{r}') for r in rows}
     gamma_entry = {r: model.NewBoolVar(f'gamma_entry{r}') for r in rows}
-    own = {r: model.NewBoolVar(f'own{r}') for r in rows}
     result = model.NewIntVar(low, high + 4 * c, 'result')
 
     # The solver's modulo truncates toward zero, so every argument is made
@@ -592,19 +585,11 @@ def search(table, tm, num_tiles, slot, max_step=5, seconds=120.0, workers=3):
             arrive = g[p] + tm.angle_vectoring + 2 + hold[p]
             model.Add(g[r] - 1 >= arrive)
             use(('gamma in', tile), arrive)
-            use(('running in', tile), e[p] + tm.send_running(p) + delay[p] + 1)
-            use(('own copy', tile), e[p] + tm.send_running(p) + delay[p])
-            write(('conversion in', tile), arrive + 1)
-            hold_range(('conversion in', tile), arrive + 1, g[r] - 1)
-            copy = e[p] + tm.send_running(p) + delay[p]
-        else:
-            copy = e[r] + tm.rotation - 2
-            use(('own copy', tile), copy)
-        model.Add(copy >= v[r])
-        for bit in (0, 1):
-            when = own[r] if bit else own[r].Not()
-            write(('own element', tile, bit), copy + 1, when)
-            hold_range(('own element', tile, bit), copy + 1, e[r] + tm.rotation + r - 1, when)
+            running_in = e[p] + tm.send_running(p) + delay[p] + 1
+            use(('running in', tile), running_in)
+            model.Add(e[r] + tm.row_sum(r) + tm.norm16 - 1 - running_in <= c)
+            model.Add(g[r] - 1 - arrive <= c)
+        model.Add(e[r] + tm.rotation + r - 2 < v[r] + 2 * c)
 
     last = tm.rows
     ready = e[last] + tm.row_sum(last) + tm.norm16 + 1
@@ -626,8 +611,13 @@ def search(table, tm, num_tiles, slot, max_step=5, seconds=120.0, workers=3):
                 if when is not None:
                     constraint.OnlyEnforceIf(when)
 
-    # Short operations, then short holds
-    model.Minimize(100 * e[last] + sum(delay.values()) + sum(hold.values()))
+    # Short operations, counted from the first event, then short holds. The
+    # span sets the history a tile keeps and the age field of its events.
+    first = model.NewIntVar(low - 4 * c, high, 'first')
+    for r in rows:
+        model.Add(first <= v[r] - 3)
+        model.Add(first <= e[r] - tm.read - 1 - SEQUENCE_LEAD)
+    model.Minimize(100 * (e[last] - first) + sum(delay.values()) + sum(hold.values()))
     solver = cp_model.CpSolver()
     solver.parameters.max_time_in_seconds = seconds
     solver.parameters.num_workers = workers
@@ -643,7 +633,6 @@ def search(table, tm, num_tiles, slot, max_step=5, seconds=120.0, workers=3):
         e={r: value(e[r]) + shift for r in rows},
         g={r: value(g[r]) + shift for r in rows},
         v={r: value(v[r]) + shift for r in rows},
-        own={r: value(own[r]) for r in rows},
         delay={r: value(delay[r]) for r in rows},
         hold={r: value(hold[r]) for r in rows},
         running_field={r: FIELDS.index('entry') if value(running_entry[r]) else FIELDS.index('conv') for r in rows},
@@ -728,8 +717,7 @@ def tile_events(s, tm):
             arrive = s.g[p] + tm.angle_vectoring + 2 + s.hold[p]
             if g - 1 > arrive:
                 add('GAMMA_IN', r, arrive)
-            add('RUNNING_IN', r, own_copy(s, tm, r) + 1)
-        add('OWN', r, own_copy(s, tm, r))
+            add('RUNNING_IN', r, running_arrival(s, tm, r))
         add('ROW_SUM', r, e + tm.row_sum(r))
         add('NORM', r, e + tm.row_sum(r) + tm.norm16)
     add('RESULT', last, s.result - 1)
@@ -836,7 +824,6 @@ def package_text(s, tm):
         f'  localparam int HISTORY_SLOTS = {f["span_slots"] + 1};',
         f'  localparam int Z_TAPS = {max(f["z_taps"]) + 1};',
         f'  localparam int LATE_TAPS = {max(f["late_taps"]) + 1};',
-        f'  localparam int OWN_REGISTERS = {OWN_REGISTERS};',
         f'  localparam bit RESULT_DIRECT = {int(s.result == ready)};',
     ]
     lines += per_row('ROW_Z_TAP', f['z_taps'], 'Stages that an incoming z beat waits')
@@ -845,7 +832,6 @@ def package_text(s, tm):
     lines += per_row('ROW_IN_WEST', incoming, 'Hand-off from the previous row arrives on the westward bus')
     lines += per_row('ROW_GAMMA_ENTRY', gamma_entry, 'Conversion factor travels on the entry field, else on conv')
     lines += per_row('ROW_RUNNING_ENTRY', running_entry, 'Running sum travels on the entry field, else on conv')
-    lines += per_row('ROW_OWN', [s.own[r] for r in rows], 'Own-element register of each row')
     lines += per_row('ROW_GAMMA_WAIT', [s.hold[r] for r in rows], 'Cycles a conversion factor waits to leave')
     lines += per_row('ROW_RUNNING_WAIT', [s.delay[r] for r in rows], 'Cycles a running sum waits to leave')
     lines += [
@@ -857,7 +843,7 @@ def package_text(s, tm):
     ]
     events = tile_events(s, tm)
     for name in ('READ', 'PHASE', 'ANGLE', 'GAMMA_IN', 'PHASE_DONE', 'ANGLE_DONE', 'GAMMA_SEND',
-                 'OWN', 'RUNNING_IN', 'ROW_SUM', 'NORM', 'RUNNING_SEND', 'RESULT'):
+                 'RUNNING_IN', 'ROW_SUM', 'NORM', 'RUNNING_SEND', 'RESULT'):
         lines += rom_lines(f'EVENT_{name}', event_rom(s, events.get(name, []), index, name), name.lower().replace('_', ' '))
     beats = beat_events(s, tm)
     for name in ('Z_IN', 'LATE_IN'):
@@ -924,8 +910,10 @@ def solve(num_tiles, tm, slot=None, seconds=120.0, workers=3, tables_tried=8, lo
             fitting.append(t)
     if not fitting:
         return None, f'every row table has a tile whose vectoring entries exceed C = {slot}'
+    # Below C = 35 the rows of the east tiles cannot all follow each other
+    # within a few cycles of the shortest step, and some wait most of a slot
     statuses = set()
-    for max_step in (5, 6, 8):
+    for max_step in (5, 8, slot + 11):
         for n, table in enumerate(fitting[:tables_tried]):
             s, status = search(table, tm, num_tiles, slot, max_step=max_step, seconds=seconds, workers=workers)
             statuses.add(status)
@@ -956,7 +944,7 @@ def read_schedule(path, tm, num_tiles):
     return Schedule(
         num_tiles=num_tiles, slot=scalar('SLOT_CYCLES'), table=tile,
         e=per_row('ROW_ROTATE'), g=per_row('ROW_ANGLE'), v=per_row('ROW_PHASE'),
-        own=per_row('ROW_OWN'), delay=per_row('ROW_RUNNING_WAIT'), hold=per_row('ROW_GAMMA_WAIT'),
+        delay=per_row('ROW_RUNNING_WAIT'), hold=per_row('ROW_GAMMA_WAIT'),
         running_field={r: entry if x else conv for r, x in per_row('ROW_RUNNING_ENTRY').items()},
         gamma_field={r: entry if x else conv for r, x in per_row('ROW_GAMMA_ENTRY').items()},
         first_tap=per_row('ROW_LATE_TAP')[1], result=scalar('NORM_CYCLE'),
