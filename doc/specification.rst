@@ -280,11 +280,13 @@ Row tables
 At six tiles rows 1 to 6 sit in tile 0 and tile ``k`` (1 to 5) holds rows
 ``6+k`` and ``17-k``. At five tiles the generator searches every walk of the
 rows that moves one tile at a time or loops back at an end tile and keeps
-each band within 28 words. The table in use puts rows 1, 2, 3, 5, 7 and 9 in
-tile 0, rows 4, 6, 8 and 10 in tile 1, and rows 11 and 16, 12 and 15, 13 and
-14 in tiles 2, 3 and 4. Every hand-off leaves its tile. Those between two
-rows of an end tile come back through a loop-back that the top wires from
-the tile's outgoing to its incoming bus on that edge.
+each band within 28 words. A tile enters loop stage 0 of its vectoring cell
+five times a row in every slot, so only tables with at most five rows a tile
+can run at ``C < 30``. The table in use puts rows 2, 4, 6, 7 and 9 in tile 0,
+rows 1, 3, 5, 8 and 10 in tile 1, and rows 11 and 16, 12 and 15, 13 and 14
+in tiles 2, 3 and 4. Every hand-off leaves its tile. Those between two rows
+of an end tile come back through a loop-back that the top wires from the
+tile's outgoing to its incoming bus on that edge.
 
 Row offsets
 ~~~~~~~~~~~
@@ -354,16 +356,25 @@ pass 2.
 Held values
 ~~~~~~~~~~~
 
-Each tile keeps for each of its rows the projection of each carrier and one
-value of the current request. The held projection of a carrier also takes the
-row's broadcast element in cycle ``V`` and the phase step's magnitude until
-the angle step. The request's held value takes the element, then the
-incoming running sum, and finally the downdate projection or ``(m, e)`` of
-pass 1. An element leaves its held value for one of ``OWN_REGISTERS``
-own-element registers before the running sum arrives there. The direction
-bits of each row are held from the vectoring cell until the rotation cell
-takes them. The generator checks every such register for a write inside the
-span of any value it holds, including the same row's write one slot later.
+Each tile keeps for each of its rows the projection and the broadcast
+element of each carrier, the downdate projection or ``(m, e)`` of pass 1,
+the phase step's magnitude, the incoming conversion factor and running sum,
+and the direction bits. A row is written once a slot, so each of these values
+must be used within ``C`` cycles of its write. The element and the projection
+of a carrier are written once every two slots and must be used within
+``2C``. The incoming running sum is held from the cycle after it arrives
+until the cycle before the row's norm event, and the conversion factor until
+the angle step loads it.
+
+The direction bits are held a pair at a time. Pair ``j`` of the phase
+directions (``d_2j`` and ``d_2j+1``, and ``q`` with pair 0) is held from
+``V + 2 + j``, and phase rotator stage ``j`` reads it from ``E + j`` to
+``E + j + r - 1``. Pair ``j`` of the angle directions (positions ``2j`` and
+``2j + 1``) is held from ``G + 4 + j`` and read by angle rotator stage ``j``
+from ``E + PH + j`` to ``E + PH + j + r - 1``. Each pair is therefore held as
+long as pair 0, only ``j`` cycles later. The generator checks every held
+register for a write inside the span of any value it holds, including the same
+row's write one slot later, and checks the direction pairs stage by stage.
 
 Vectoring cell
 ~~~~~~~~~~~~~~
@@ -373,8 +384,22 @@ compensation stage, with two micro-rotation slots a stage. A phase step
 passes loop stage 0 twice and an angle step three times, and each
 occupies the compensation stage once. The phase step takes 12 cycles and the
 angle step 17, one more than ``ANGLE_VECTORING_LATENCY`` in ``rtl/qrd_pkg.sv``,
-and the generator uses the cell's figures. The tile with the most rows holds six, so its loop stage 0
-is busy 30 cycles in a slot.
+and the generator uses the cell's figures. The tiles with the most rows hold
+five, so their loop stage 0 is busy 25 cycles in a slot.
+
+The direction bits leave the cell two at a time, from the loop register that
+holds the step one cycle after the slots that found them, with the row
+position that the tile gave the step at its input. Pair ``j`` of a phase step
+leaves in cycle ``V + 1 + j``. The angle step leaves its bits in the angle
+rotator's position order, where circular bit ``i`` sits at the hyperbolic
+position of equal shift and shift 0 at position 3. The four negative-index
+steps take two slots each, so positions ``2j`` and ``2j + 1`` are complete
+two slot pairs later than phase pair ``j``, and angle pair ``j`` leaves in
+cycle ``G + 3 + j``. The tile writes each pair into the row's register in
+the next cycle. For every rotator stage it picks the pair a cycle ahead,
+using the token one stage earlier and the register's next value, so the
+stage register feeds the adders directly and a pair that arrives in the
+cycle before its first use is still taken.
 
 Round trip and slot length
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -382,28 +407,42 @@ Round trip and slot length
 Updates alternate between the carriers: even slots belong to carrier 0 and
 odd slots to carrier 1. Two updates of one factor are therefore at least two
 slots apart, and within that time each row must finish its vectoring, its
-rotation and its projection. Counted from the phase input, the row needs the
-phase step and the magnitude register (14 cycles), the angle step and its
-direction register (18), less the ``PH`` cycles by which the angle input of
-the rotation cell trails its phase input, then ``PH + AN + PR + r - 1``
-cycles to its row sum and two to the held register and the phase source:
+rotation and its projection. Counted from the phase input, the angle step
+can start once the magnitude is held (``G >= V + 14``), and angle rotator
+stage 0 can take its pair from ``G + 4``, so the rotation cell's angle input
+``E + PH`` is at least ``V + 18``. Phase rotator stage 0 needs only
+``E >= V + 2``. From ``E`` the row needs ``PH + AN + PR + r - 1`` cycles to
+its row sum and two to the held register and the phase source:
 
-``T(r) = 14 + 18 - PH + PH + AN + PR + r + 1 = 52 + r`` cycles, with
+``T(r) = 18 - PH + PH + AN + PR + r + 1 = 38 + r`` cycles, with
 ``AN = 16`` and ``PR = 3``,
 
-and the two-slot spacing needs ``2C >= T(16) = 68``, so ``C >= 34``. With the
-present latencies ``C = 29`` is short by 10 cycles at row 16 and rows 7 to
-16 do not fit; ``C = 24`` is short by 20. No table was found at
-``C = 34`` or ``C = 35`` for the five-tile walks tried, so the tables are
-generated at ``C = 36`` (``python3 model/schedule.py --package --slot 36``).
-A rotation cell that takes its direction bits two a stage in the cycle each
-stage uses them would shorten the round trip to ``36 + r`` cycles, since the
-rotation could start two cycles after each vectoring step starts; the
-generator models it with ``--staggered``.
+and the two-slot spacing needs ``2C >= T(16) = 54``, so ``C >= 27``. Before
+the rotators took their direction bits stage by stage, the angle input had
+to wait for the whole angle step and its direction register (``G + 18``),
+the round trip was ``52 + r`` and ``C`` had to be at least 34.
 
-At ``C = 36`` the row step averages 20 cycles, an operation spans 401
-cycles (12 slots), the first weight sum reaches the result port 373 cycles
-after the pass 2 issue and the norm word 400 cycles after it.
+At short slots the round trip no longer decides. Rows 13 and 14 share the
+east end tile, and a row's first entry follows the previous row's by at least
+18 cycles, the z beat's path through the rotation cell and the chain. The
+two rows keep the tile's rotation cell busy for 13 and 14 cycles of every
+slot, so ``E14 - E13`` taken modulo ``C`` must lie between 13 and
+``C - 14``. Below ``C = 32`` no step from 18 to ``C + 12`` cycles does. At
+``C = 29`` that leaves 42 to 44 cycles, and row 14 waits most of a slot.
+The same reasoning on the z and element lines of tiles 2, 3 and 4
+lengthens the steps into rows 11, 13 and 16. At ``C = 29`` every search
+with row steps of at most 26 cycles (a slot more between two rows of one
+tile) ends INFEASIBLE, so the generator allows steps of up to ``C + 29``
+cycles in its last round.
+
+The tables are generated at ``C = 29``
+(``python3 model/schedule.py --package --staggered --slot 29 --seconds 600 --workers 2``).
+At ``C = 29`` the row step averages 26.3 cycles, with steps of 35 to 42
+cycles into rows 11, 13, 14 and 16. An operation spans 456 cycles (16
+slots), the first weight sum reaches the result port 437 cycles after the
+pass 2 issue and the norm word 454 cycles after it. The long steps set the
+tile's delay lines to 24 stages for z beats and 36 for element and weight
+beats (``Z_TAPS = 25``, ``LATE_TAPS = 37``), against 5 and 17 at ``C = 36``.
 
 A slot whose carrier has no update ready carries the head request, if it can
 start, or ``none``.
@@ -499,7 +538,7 @@ Arrays over rows have ``ROWS + 1`` entries, of which entry 0 is unused.
 row-16 tile. ``w_k`` follows ``w_1`` by ``k - 1`` cycles. The tile alone uses
 the rest: the row offsets ``ROW_ROTATE``, ``ROW_ANGLE`` and ``ROW_PHASE``
 (``E``, ``G``, ``V``), the delay-line taps, the buses and fields of each
-hand-off, the waits, the own-element registers, ``TILE_ROW`` and one event
+hand-off, the waits, ``TILE_ROW`` and one event
 table a kind of tile event (``EVENT_*``), indexed by tile and by the cycle of
 the slot counted from ``SEQUENCE_LEAD`` cycles after the issue. Each event
 word holds a valid bit, the age of its operation in slots and the row's

@@ -910,7 +910,7 @@ def solve(num_tiles, tm, slot=None, seconds=120.0, workers=3, tables_tried=8, lo
             fitting.append(t)
     if not fitting:
         return None, f'every row table has a tile whose vectoring entries exceed C = {slot}'
-    # Below C = 35 the rows of the east tiles cannot all follow each other
+    # At short slots the rows of the east tiles cannot all follow each other
     # within a few cycles of the shortest step, and some wait most of a slot
     statuses = set()
     for max_step in (5, 8, slot + 11):
