@@ -724,11 +724,9 @@ module qrd_tile
   logic [L_WIDTH-1:0]     rotated_l_im;
   logic [Z_WIDTH-1:0]     rotated_z_re;
   logic [Z_WIDTH-1:0]     rotated_z_im;
-  logic [63:0]            z_field;
 
   assign rotate_token = token[ROTATE_STAGE];
   assign angle_token = token[ANGLE_STAGE];
-  assign z_field = in_field(angle_token.row, 1'b1);
 
   always_comb begin
     if ((rotate_token.op.kind == OP_UPDATE) && rotate_token.op.first) begin
@@ -740,13 +738,31 @@ module qrd_tile
     end
   end
 
+  // The z tap, the bus side and the own-entry test are decoded one token
+  // stage ahead, as for the lane. The long row steps of a short slot make
+  // the z line deep, and its mux feeds the angle rotator's first stage.
+  localparam int Z_TAP_BITS = $clog2(Z_TAPS + 1);
+
+  token_t                pre_angle_token;
+  logic [Z_TAP_BITS-1:0] angle_tap;
+  logic                  angle_west;
+  logic                  angle_own;
+
+  assign pre_angle_token = token[ANGLE_STAGE-1];
+
+  always_ff @(posedge clk) begin
+    angle_tap <= Z_TAP_BITS'(ROW_Z_TAP[pre_angle_token.row]);
+    angle_west <= ROW_IN_WEST[pre_angle_token.row] != 0;
+    angle_own <= pre_angle_token.k == pre_angle_token.row;
+  end
+
   always_comb begin
-    if (ROW_Z_TAP[angle_token.row] == 0) begin
-      z_tap = {z_field[32+Z_WIDTH-1:32], z_field[Z_WIDTH-1:0]};
+    if (angle_tap == '0) begin
+      z_tap = {in_entry_q[angle_west][32+Z_WIDTH-1:32], in_entry_q[angle_west][Z_WIDTH-1:0]};
     end else begin
-      z_tap = z_line[ROW_Z_TAP[angle_token.row] - 1];
+      z_tap = z_line[angle_tap - Z_TAP_BITS'(1)];
     end
-    if (angle_token.k == angle_token.row) begin
+    if (angle_own) begin
       angle_z_re = '0;
       angle_z_im = '0;
     end else begin
@@ -801,7 +817,7 @@ module qrd_tile
   assign pick_token = token[LANE_STAGE-1];
   // The tap one stage short of the row's own, or the bus register itself.
   // The tap and the own-entry test are decoded one token stage ahead.
-  localparam int TAP_BITS = $clog2(LATE_TAPS);
+  localparam int TAP_BITS = $clog2(LATE_TAPS + 1);
 
   token_t              pre_pick_token;
   logic [TAP_BITS-1:0] pick_tap;
@@ -1300,7 +1316,7 @@ module qrd_tile
   assign unused_fields = ^{rotated_valid, lane_entry_valid, lane_row_valid, norm_valid,
                            vec_phase_valid, vec_angle_valid, ev_phase, ev_phase_done, ev_angle_done,
                            ev_gamma_send, ev_row_sum, ev_running_send, ev_result, ev_z_in, ev_late_in,
-                           gamma_field[63:32], gamma_in_field[63:32], angle_token, z_field, lane_token,
+                           gamma_field[63:32], gamma_in_field[63:32], angle_token, pre_angle_token, lane_token,
                            send_token, write_token, norm_rounded[N_WIDTH-1:NM]};
 
 endmodule
