@@ -531,13 +531,13 @@ module qrd_tile
   logic [A_WIDTH-1:0]          vec_y;
   logic                        vec_phase_valid;
   logic                        vec_angle_valid;
-  logic [PHASE_PAIRS-1:0]        phase_pair_valid;
-  logic [PHASE_PAIRS-1:0][2:0]   phase_pair_tag;
-  logic [1:0]                    pair_quadrant;
-  logic [CIRCULAR_STEPS-1:0]     phase_pair_dirs;
-  logic [ANGLE_PAIRS-1:0]        angle_pair_valid;
-  logic [ANGLE_PAIRS-1:0][2:0]   angle_pair_tag;
-  logic [HYPERBOLIC_STEPS-1:0]   angle_pair_dirs;
+  logic [PHASE_PAIRS-1:0]      phase_pair_valid;
+  logic [PHASE_PAIRS-1:0][2:0] phase_pair_tag;
+  logic [1:0]                  pair_quadrant;
+  logic [CIRCULAR_STEPS-1:0]   phase_pair_dirs;
+  logic [ANGLE_PAIRS-1:0]      angle_pair_valid;
+  logic [ANGLE_PAIRS-1:0][2:0] angle_pair_tag;
+  logic [HYPERBOLIC_STEPS-1:0] angle_pair_dirs;
   logic [A_WIDTH-1:0]          vec_value;
 
   qrd_vectoring_cell u_vectoring (
