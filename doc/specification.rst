@@ -723,6 +723,15 @@ five tiles the factor bank holds four slots a carrier (three waiting beside
 the building one) and the block has 18 SRAMs. The size is a known miss; the
 rotator study in ``runs/`` gives the next reduction.
 
+The slot of 29 cycles costs flops in the delay lines. With the same synthesis
+script, the tile at ``C = 36`` with whole direction words (commit 42ab1a5)
+has 155,746 logic cells, 12,043 flops and 1.83 mm2 of logic, and the tile at
+``C = 29`` with staggered direction bits (commit b669d13) has 160,305 cells,
+14,262 flops and 1.99 mm2. The z and element lines alone hold 4,800 flops
+(24 stages of 56 bits and 36 of 96 bits), 2,888 more than at ``C = 36``.
+The rotators lose the direction words that they used to carry down their
+stages, and the tile keeps five rows a tile instead of six.
+
 Floorplan
 ---------
 
