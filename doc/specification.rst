@@ -359,12 +359,13 @@ Held values
 Each tile keeps for each of its rows the projection and the broadcast
 element of each carrier, the downdate projection or ``(m, e)`` of pass 1,
 the phase step's magnitude, the incoming conversion factor and running sum,
-and the direction bits. A row is written once a slot, so each of these values
-must be used within ``C`` cycles of its write. The element and the projection
-of a carrier are written once every two slots and must be used within
-``2C``. The incoming running sum is held from the cycle after it arrives
-until the cycle before the row's norm event, and the conversion factor until
-the angle step loads it.
+and the direction bits. The magnitude, the conversion factor, the running sum
+and the direction bits can be written in every slot, so each must be used
+within ``C`` cycles of its write. The incoming running sum is held from the
+cycle after it arrives until the cycle before the row's norm event, and the
+conversion factor until the angle step loads it. The element and the
+projection of a carrier are written every second slot and must be used
+within ``2C``.
 
 The direction bits are held a pair at a time. Pair ``j`` of the phase
 directions (``d_2j`` and ``d_2j+1``, and ``q`` with pair 0) is held from
