@@ -20,10 +20,8 @@ PACKAGE = ROOT / 'rtl' / 'qrd_pkg.sv'
 OUTPUT = ROOT / 'rtl' / 'qrd_sched_pkg.sv'
 COMMAND = 'python3 model/schedule.py --package'
 
-# Registers a tile has for the rows' own elements, and the most cycles a
-# conversion factor waits for its bus
-OWN_REGISTERS = 2
-MAX_HOLD = 8
+# The most cycles a conversion factor or running sum waits for its bus
+MAX_HOLD = 16
 
 # The running sum and the conversion factor travel on either 64-bit field
 FIELDS = ('conv', 'entry')
@@ -60,6 +58,7 @@ class Timing:
     loop_stages: int = 5
     phase_passes: int = 2
     angle_passes: int = 3
+    negative_pairs: int = 2
     staggered: bool = False
 
     @property
@@ -88,15 +87,35 @@ class Timing:
     def row_sum(self, r):
         return self.rotation + self.projection + r - 1
 
-    # First cycle in which a row's direction register holds what the rotation
-    # cell needs at its first stage. With staggered directions each rotator
-    # stage takes its own two bits in the cycle it uses them, and the
-    # vectoring cell delivers two bits a cycle.
+    # Pipeline stages of the rotators, two micro-rotations each
+    @property
+    def phase_stages(self):
+        return self.phase_rotator - 1
+
+    @property
+    def angle_stages(self):
+        return self.angle_rotator - 2
+
+    # First cycle in which a row's direction register holds the bits of the
+    # rotator's first stage. With staggered directions, rotator stage j takes
+    # its own two bits in the cycle it uses them, and the bits of stage j are
+    # held j cycles after those of stage 0. The vectoring cell shows each pair
+    # a cycle after the slots that found it, and the tile holds it a cycle
+    # later. The four negative-index steps take two vectoring slots each, so
+    # the angle step completes the rotator's pair j of positions two slot
+    # pairs after the phase step would.
     def phase_directions(self, v):
         return v + 2 if self.staggered else v + self.phase_vectoring + 1
 
     def angle_directions(self, g):
-        return g + 2 if self.staggered else g + self.angle_vectoring + 1
+        return g + 2 + self.negative_pairs if self.staggered else g + self.angle_vectoring + 1
+
+    # Per-stage spans of a direction register: (stage, write, first use, last
+    # use) for a row whose first stage uses it from `start`
+    def direction_stages(self, ready, start, r, stages):
+        if not self.staggered:
+            return [(0, ready, start, start + r - 1)]
+        return [(j, ready + j, start + j, start + j + r - 1) for j in range(stages)]
 
 
 # The vectoring cell is an entry stage, a loop of five stages and a
@@ -197,7 +216,6 @@ class Schedule:
     e: dict = field(default_factory=dict)
     g: dict = field(default_factory=dict)
     v: dict = field(default_factory=dict)
-    own: dict = field(default_factory=dict)
     delay: dict = field(default_factory=dict)
     hold: dict = field(default_factory=dict)
     running_field: dict = field(default_factory=dict)
@@ -210,8 +228,7 @@ class Schedule:
 # value in a register from one cycle through another, and no other write may
 # reach that register meanwhile; a rule is a plain inequality. Times are
 # cycles from the issue. The events split into those that follow from the
-# rotation offsets E alone and those that also need G, V and the own-element
-# register.
+# rotation offsets E alone and those that also need G and V.
 
 @dataclass
 class Events:
@@ -278,13 +295,15 @@ def rotation_events(s, tm, r):
         for k in range(1, r):
             ev.uses.append((('z line', tile), ep + tm.send_z + k, f'{name} z beat {k} in'))
             ev.uses.append((('element line', tile), ep + tm.send_late + k, f'{name} element beat {k} in'))
-        running_in = ep + tm.send_running(p) + s.delay[p] + 1
+        # The incoming running sum waits in the row's own register until the
+        # cycle before the norm event picks it
+        running_in = running_arrival(s, tm, r)
         ev.uses.append((('running in', tile), running_in, f'{name} running sum in'))
-        ev.uses.append((('own copy', tile), running_in - 1, f'{name} own element copy'))
         ev.rules.append((running_in < e + tm.row_sum(r),
                          f'{name}: running sum arrives at {running_in} after the row sum'))
-    else:
-        ev.uses.append((('own copy', tile), e + tm.rotation - 2, f'{name} own element copy'))
+        ev.writes.append((('running in', tile, r), running_in + 1, f'{name} running sum in'))
+        ev.holds.append((('running in', tile, r), running_in + 1, e + tm.row_sum(r) + tm.norm16 - 1,
+                         f'{name} running sum in'))
     return ev
 
 
@@ -299,13 +318,15 @@ def angle_events(s, tm, r):
         ev.uses.append((('vectoring entry', tile), g + 1 + n * tm.loop_stages, f'{name} angle pass {n + 1}'))
     ev.uses.append((('vectoring exit', tile), g + tm.angle_vectoring - 1, f'{name} angle exit'))
 
-    # Directions held until the rotation cell takes them
+    # Directions held until the last entry of the row has used them, stage
+    # by stage when they are staggered
     ready = tm.angle_directions(g)
-    ev.holds.append((('angle directions', tile, r), ready, e + tm.phase_rotator + r - 1,
-                     f'{name} angle directions'))
-    ev.writes.append((('angle directions', tile, r), ready, f'{name} angle directions'))
-    ev.rules.append((ready <= e + tm.phase_rotator,
-                     f'{name}: angle directions at {ready}, rotation angle input at {e + tm.phase_rotator}'))
+    for j, write, first, last in tm.direction_stages(ready, e + tm.phase_rotator, r, tm.angle_stages):
+        resource = ('angle directions', tile, r, j)
+        ev.holds.append((resource, write, last, f'{name} angle directions, stage {j}'))
+        ev.writes.append((resource, write, f'{name} angle directions, stage {j}'))
+        ev.rules.append((write <= first, f'{name}: angle directions of stage {j} at {write}, '
+                                         f'used from {first}'))
 
     # Conversion factor to the next row, which may wait in the
     # conversion-out register for a free conv cycle
@@ -324,21 +345,19 @@ def angle_events(s, tm, r):
     if r > 1:
         p = r - 1
         arrive = s.g[p] + tm.angle_vectoring + 2 + s.hold[p]
-        ev.writes.append((('conversion in', tile), arrive + 1, f'{name} conversion factor in'))
+        ev.writes.append((('conversion in', tile, r), arrive + 1, f'{name} conversion factor in'))
         if g - 1 > arrive:
-            ev.holds.append((('conversion in', tile), arrive + 1, g - 1, f'{name} conversion factor in'))
+            ev.holds.append((('conversion in', tile, r), arrive + 1, g - 1, f'{name} conversion factor in'))
             ev.uses.append((('gamma in', tile), arrive, f'{name} conversion factor in'))
         ev.rules.append((g - 1 >= arrive, f'{name}: conversion factor arrives at {arrive}, '
                                           f'angle source loads at {g - 1}'))
     return ev
 
 
-def own_copy(s, tm, r):
-    """Cycle in which the row's own element leaves its held register."""
-    if r == 1:
-        return s.e[r] + tm.rotation - 2
+def running_arrival(s, tm, r):
+    """Cycle in which the previous row's running sum is in the bus input register."""
     p = r - 1
-    return s.e[p] + tm.send_running(p) + s.delay[p]
+    return s.e[p] + tm.send_running(p) + s.delay[p] + 1
 
 
 def phase_events(s, tm, r):
@@ -357,9 +376,12 @@ def phase_events(s, tm, r):
     ev.uses.append((('broadcast',), v - 2, f'{name} elements'))
 
     ready = tm.phase_directions(v)
-    ev.holds.append((('phase directions', tile, r), ready, e + r - 1, f'{name} phase directions'))
-    ev.writes.append((('phase directions', tile, r), ready, f'{name} phase directions'))
-    ev.rules.append((ready <= e, f'{name}: phase directions at {ready}, rotation input at {e}'))
+    for j, write, first, last in tm.direction_stages(ready, e, r, tm.phase_stages):
+        resource = ('phase directions', tile, r, j)
+        ev.holds.append((resource, write, last, f'{name} phase directions, stage {j}'))
+        ev.writes.append((resource, write, f'{name} phase directions, stage {j}'))
+        ev.rules.append((write <= first, f'{name}: phase directions of stage {j} at {write}, '
+                                         f'used from {first}'))
     ev.rules.append((g >= v + tm.phase_vectoring + 2,
                      f'{name}: angle input at {g} before the magnitude is held (phase input {v})'))
     held = e + tm.row_sum(r) + 1 - 2 * s.slot
@@ -367,13 +389,11 @@ def phase_events(s, tm, r):
                      f'{name}: projection of the carrier\'s last update held at {held} (two slots back), '
                      f'phase source loads at {v - 1}; short by {held - v + 1}'))
 
-    # The row's own element leaves the held register before the running sum
-    # arrives there, and waits in an own-element register for the lane
-    copy = own_copy(s, tm, r)
-    own = ('own element', tile, s.own[r])
-    ev.writes.append((own, copy + 1, f'{name} own element'))
-    ev.holds.append((own, copy + 1, e + tm.rotation + r - 1, f'{name} own element'))
-    ev.rules.append((copy >= v, f'{name}: own element copied at {copy}, held from {v}'))
+    # The row's own element is held for each carrier from V until the lane
+    # picks it a cycle before its last entry, and is written again two slots on
+    picked = e + tm.rotation + r - 2
+    ev.rules.append((picked < v + 2 * s.slot,
+                     f'{name}: own element picked at {picked}, overwritten at {v + 2 * s.slot}'))
     return ev
 
 
@@ -457,7 +477,8 @@ def check(s, tm):
 # Search. The offsets are found with a constraint solver; check() above
 # verifies the result on its own.
 
-def search(table, tm, num_tiles, slot, max_step=5, seconds=120.0):
+def search(table, tm, num_tiles, slot, max_step=5, seconds=120.0, workers=3):
+    """The schedule for one row table, or None, and the solver's status."""
     from ortools.sat.python import cp_model
 
     model = cp_model.CpModel()
@@ -471,7 +492,6 @@ def search(table, tm, num_tiles, slot, max_step=5, seconds=120.0):
     hold = {r: model.NewIntVar(0, MAX_HOLD, f'hold{r}') for r in rows}
     running_entry = {r: model.NewBoolVar(f'running_entry{r}') for r in rows}
     gamma_entry = {r: model.NewBoolVar(f'gamma_entry{r}') for r in rows}
-    own = {r: model.NewBoolVar(f'own{r}') for r in rows}
     result = model.NewIntVar(low, high + 4 * c, 'result')
 
     # The solver's modulo truncates toward zero, so every argument is made
@@ -554,7 +574,10 @@ def search(table, tm, num_tiles, slot, max_step=5, seconds=120.0):
         if r > 1:
             p = r - 1
             model.Add(e[r] - e[p] >= tm.send_z + 1 - tm.phase_rotator)
-            model.Add(e[r] - e[p] <= tm.send_z + 1 - tm.phase_rotator + max_step)
+            # Two rows of one tile may need a slot more between them, so
+            # that the longer row's entries fit beside the other's
+            extra = c if table[r] == table[p] else 0
+            model.Add(e[r] - e[p] <= tm.send_z + 1 - tm.phase_rotator + max_step + extra)
             for k in range(1, r):
                 use(('z line', tile), e[p] + tm.send_z + k)
                 use(('element line', tile), e[p] + tm.send_late + k)
@@ -562,19 +585,11 @@ def search(table, tm, num_tiles, slot, max_step=5, seconds=120.0):
             arrive = g[p] + tm.angle_vectoring + 2 + hold[p]
             model.Add(g[r] - 1 >= arrive)
             use(('gamma in', tile), arrive)
-            use(('running in', tile), e[p] + tm.send_running(p) + delay[p] + 1)
-            use(('own copy', tile), e[p] + tm.send_running(p) + delay[p])
-            write(('conversion in', tile), arrive + 1)
-            hold_range(('conversion in', tile), arrive + 1, g[r] - 1)
-            copy = e[p] + tm.send_running(p) + delay[p]
-        else:
-            copy = e[r] + tm.rotation - 2
-            use(('own copy', tile), copy)
-        model.Add(copy >= v[r])
-        for bit in (0, 1):
-            when = own[r] if bit else own[r].Not()
-            write(('own element', tile, bit), copy + 1, when)
-            hold_range(('own element', tile, bit), copy + 1, e[r] + tm.rotation + r - 1, when)
+            running_in = e[p] + tm.send_running(p) + delay[p] + 1
+            use(('running in', tile), running_in)
+            model.Add(e[r] + tm.row_sum(r) + tm.norm16 - 1 - running_in <= c)
+            model.Add(g[r] - 1 - arrive <= c)
+        model.Add(e[r] + tm.rotation + r - 2 < v[r] + 2 * c)
 
     last = tm.rows
     ready = e[last] + tm.row_sum(last) + tm.norm16 + 1
@@ -596,15 +611,20 @@ def search(table, tm, num_tiles, slot, max_step=5, seconds=120.0):
                 if when is not None:
                     constraint.OnlyEnforceIf(when)
 
-    # Short operations, then short holds
-    model.Minimize(100 * e[last] + sum(delay.values()) + sum(hold.values()))
+    # Short operations, counted from the first event, then short holds. The
+    # span sets the history a tile keeps and the age field of its events.
+    first = model.NewIntVar(low - 4 * c, high, 'first')
+    for r in rows:
+        model.Add(first <= v[r] - 3)
+        model.Add(first <= e[r] - tm.read - 1 - SEQUENCE_LEAD)
+    model.Minimize(100 * (e[last] - first) + sum(delay.values()) + sum(hold.values()))
     solver = cp_model.CpSolver()
     solver.parameters.max_time_in_seconds = seconds
-    solver.parameters.num_workers = 3
+    solver.parameters.num_workers = workers
     solver.parameters.random_seed = 1
     status = solver.Solve(model)
     if status not in (cp_model.OPTIMAL, cp_model.FEASIBLE):
-        return None
+        return None, solver.StatusName(status)
     value = solver.Value
     # Offsets count from the issue; the first decision comes once the tile holds the operation
     shift = -min(min(value(v[r]) - 3 for r in rows), min(value(e[r]) - tm.read - 1 - SEQUENCE_LEAD for r in rows))
@@ -613,14 +633,13 @@ def search(table, tm, num_tiles, slot, max_step=5, seconds=120.0):
         e={r: value(e[r]) + shift for r in rows},
         g={r: value(g[r]) + shift for r in rows},
         v={r: value(v[r]) + shift for r in rows},
-        own={r: value(own[r]) for r in rows},
         delay={r: value(delay[r]) for r in rows},
         hold={r: value(hold[r]) for r in rows},
         running_field={r: FIELDS.index('entry') if value(running_entry[r]) else FIELDS.index('conv') for r in rows},
         gamma_field={r: FIELDS.index('entry') if value(gamma_entry[r]) else FIELDS.index('conv') for r in rows},
         first_tap=tm.send_z + 1 - tm.phase_rotator + tm.rotation - tm.send_late - 2,
         result=value(result) + shift,
-    )
+    ), solver.StatusName(status)
 
 
 # Figures and tables
@@ -698,8 +717,7 @@ def tile_events(s, tm):
             arrive = s.g[p] + tm.angle_vectoring + 2 + s.hold[p]
             if g - 1 > arrive:
                 add('GAMMA_IN', r, arrive)
-            add('RUNNING_IN', r, own_copy(s, tm, r) + 1)
-        add('OWN', r, own_copy(s, tm, r))
+            add('RUNNING_IN', r, running_arrival(s, tm, r))
         add('ROW_SUM', r, e + tm.row_sum(r))
         add('NORM', r, e + tm.row_sum(r) + tm.norm16)
     add('RESULT', last, s.result - 1)
@@ -806,7 +824,6 @@ def package_text(s, tm):
         f'  localparam int HISTORY_SLOTS = {f["span_slots"] + 1};',
         f'  localparam int Z_TAPS = {max(f["z_taps"]) + 1};',
         f'  localparam int LATE_TAPS = {max(f["late_taps"]) + 1};',
-        f'  localparam int OWN_REGISTERS = {OWN_REGISTERS};',
         f'  localparam bit RESULT_DIRECT = {int(s.result == ready)};',
     ]
     lines += per_row('ROW_Z_TAP', f['z_taps'], 'Stages that an incoming z beat waits')
@@ -815,7 +832,6 @@ def package_text(s, tm):
     lines += per_row('ROW_IN_WEST', incoming, 'Hand-off from the previous row arrives on the westward bus')
     lines += per_row('ROW_GAMMA_ENTRY', gamma_entry, 'Conversion factor travels on the entry field, else on conv')
     lines += per_row('ROW_RUNNING_ENTRY', running_entry, 'Running sum travels on the entry field, else on conv')
-    lines += per_row('ROW_OWN', [s.own[r] for r in rows], 'Own-element register of each row')
     lines += per_row('ROW_GAMMA_WAIT', [s.hold[r] for r in rows], 'Cycles a conversion factor waits to leave')
     lines += per_row('ROW_RUNNING_WAIT', [s.delay[r] for r in rows], 'Cycles a running sum waits to leave')
     lines += [
@@ -827,7 +843,7 @@ def package_text(s, tm):
     ]
     events = tile_events(s, tm)
     for name in ('READ', 'PHASE', 'ANGLE', 'GAMMA_IN', 'PHASE_DONE', 'ANGLE_DONE', 'GAMMA_SEND',
-                 'OWN', 'RUNNING_IN', 'ROW_SUM', 'NORM', 'RUNNING_SEND', 'RESULT'):
+                 'RUNNING_IN', 'ROW_SUM', 'NORM', 'RUNNING_SEND', 'RESULT'):
         lines += rom_lines(f'EVENT_{name}', event_rom(s, events.get(name, []), index, name), name.lower().replace('_', ' '))
     beats = beat_events(s, tm)
     for name in ('Z_IN', 'LATE_IN'):
@@ -871,7 +887,7 @@ def cadence_errors(tm, slot):
     return errors
 
 
-def solve(num_tiles, tm, slot=None):
+def solve(num_tiles, tm, slot=None, seconds=120.0, workers=3, tables_tried=8, log=sys.stderr):
     """The schedule for a tile count, or a reason why there is none."""
     slot = slot or (24 if num_tiles == 6 else 29)
     errors = cadence_errors(tm, slot)
@@ -883,12 +899,31 @@ def solve(num_tiles, tm, slot=None):
         tables = walks(num_tiles, tm.rows, 28)
         tables.sort(key=lambda t: (max(len(tile_rows(t, k)) for k in range(num_tiles)),
                                    t[1], sum(abs(t[r + 1] - t[r]) == 0 for r in range(1, tm.rows))))
-    for max_step in (5, 6, 8):
-        for table in tables[:8]:
-            s = search(table, tm, num_tiles, slot, max_step=max_step)
+
+    # Every row of a tile enters loop stage 0 of the vectoring cell five times
+    # a slot. A table and its mirror image give the same problem.
+    entries = tm.phase_passes + tm.angle_passes
+    fitting = []
+    for t in tables:
+        mirror = {r: num_tiles - 1 - k for r, k in t.items()}
+        if max(len(tile_rows(t, k)) for k in range(num_tiles)) * entries <= slot and mirror not in fitting:
+            fitting.append(t)
+    if not fitting:
+        return None, f'every row table has a tile whose vectoring entries exceed C = {slot}'
+    # At short slots the rows of the east tiles cannot all follow each other
+    # within a few cycles of the shortest step, and some wait most of a slot
+    statuses = set()
+    for max_step in (5, 8, slot + 11):
+        for n, table in enumerate(fitting[:tables_tried]):
+            s, status = search(table, tm, num_tiles, slot, max_step=max_step, seconds=seconds, workers=workers)
+            statuses.add(status)
+            print(f'schedule: C = {slot}, table {n}, row step up to {max_step}: {status}', file=log)
             if s is not None:
                 return s, None
-    return None, f'no offsets found for {num_tiles} tiles at C = {slot}'
+    if statuses == {'INFEASIBLE'}:
+        return None, f'no offsets exist for {num_tiles} tiles at C = {slot} (every search INFEASIBLE)'
+    return None, (f'no offsets found for {num_tiles} tiles at C = {slot} '
+                  f'(statuses {", ".join(sorted(statuses))}; UNKNOWN is a time-out)')
 
 
 def read_schedule(path, tm, num_tiles):
@@ -909,7 +944,7 @@ def read_schedule(path, tm, num_tiles):
     return Schedule(
         num_tiles=num_tiles, slot=scalar('SLOT_CYCLES'), table=tile,
         e=per_row('ROW_ROTATE'), g=per_row('ROW_ANGLE'), v=per_row('ROW_PHASE'),
-        own=per_row('ROW_OWN'), delay=per_row('ROW_RUNNING_WAIT'), hold=per_row('ROW_GAMMA_WAIT'),
+        delay=per_row('ROW_RUNNING_WAIT'), hold=per_row('ROW_GAMMA_WAIT'),
         running_field={r: entry if x else conv for r, x in per_row('ROW_RUNNING_ENTRY').items()},
         gamma_field={r: entry if x else conv for r, x in per_row('ROW_GAMMA_ENTRY').items()},
         first_tap=per_row('ROW_LATE_TAP')[1], result=scalar('NORM_CYCLE'),
@@ -917,10 +952,10 @@ def read_schedule(path, tm, num_tiles):
 
 
 def demo_conflict(s, tm):
-    """Move the row-16 tile's other row one cycle later and show the check failing."""
+    """Move the row-16 tile's other row onto row 16's rotation cycles and show the check failing."""
     rows = tile_rows(s.table, s.table[tm.rows])
     e = dict(s.e)
-    e[rows[0]] += 1
+    e[rows[0]] += (e[tm.rows] - e[rows[0]]) % s.slot
     return check(dataclasses.replace(s, e=e), tm)
 
 
@@ -935,27 +970,46 @@ def main():
     parser.add_argument('--staggered', action='store_true',
                         help='rotation cell that takes its direction bits two a stage as it uses them')
     parser.add_argument('--slot', type=int, help='slot length C (default: 24 at six tiles, 29 at five)')
+    parser.add_argument('--seconds', type=float, default=120.0, help='solver time a row table')
+    parser.add_argument('--workers', type=int, default=3, help='solver threads')
+    parser.add_argument('--tables', type=int, default=8, help='row tables tried')
     parser.add_argument('--quiet', action='store_true')
     args = parser.parse_args()
 
     global COMMAND
     options = (['--staggered'] if args.staggered else []) + ([f'--slot {args.slot}'] if args.slot else [])
+    if args.seconds != 120.0:
+        options.append(f'--seconds {args.seconds:g}')
+    if args.workers != 3:
+        options.append(f'--workers {args.workers}')
+    if args.tables != 8:
+        options.append(f'--tables {args.tables}')
     COMMAND = ' '.join(['python3 model/schedule.py --package'] + options)
 
     values = read_package()
-    tm = timing_from(values, args.staggered)
     num_tiles = args.tiles or values['NUM_TILES']
+    staggered = args.staggered
 
+    # The committed tables are checked with the direction timing they were made for
     if args.check or args.demo_conflict:
         if not OUTPUT.exists():
             print(f'schedule: {OUTPUT.relative_to(ROOT)} is missing; run {COMMAND}', file=sys.stderr)
             return 1
-        s = read_schedule(OUTPUT, tm, values['NUM_TILES'])
         header = re.match(r'// Generated by model/schedule.py \((.*)\); do not edit', OUTPUT.read_text())
         if header:
             COMMAND = header.group(1)
+            staggered = staggered or '--staggered' in COMMAND.split()
+    tm = timing_from(values, staggered)
+
+    if args.package and not staggered:
+        print('schedule: the tile takes its direction bits staggered, so --package needs --staggered',
+              file=sys.stderr)
+        return 1
+
+    if args.check or args.demo_conflict:
+        s = read_schedule(OUTPUT, tm, values['NUM_TILES'])
     else:
-        s, reason = solve(num_tiles, tm, args.slot)
+        s, reason = solve(num_tiles, tm, args.slot, args.seconds, args.workers, args.tables)
         if s is None:
             print(f'schedule: {reason}', file=sys.stderr)
             return 1
