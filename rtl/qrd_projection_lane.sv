@@ -19,9 +19,9 @@ module qrd_projection_lane
   input  logic                 in_last,
   input  logic [L_WIDTH-1:0]   in_l_re,
   input  logic [L_WIDTH-1:0]   in_l_im,
-  input  logic [31:0]          in_elem,
-  input  logic [15:0]          in_m_re,
-  input  logic [15:0]          in_m_im,
+  input  logic                 in_weight,
+  input  logic [15:0]          in_b_re,
+  input  logic [15:0]          in_b_im,
   input  logic [4:0]           in_e,
   input  logic [W_WIDTH-1:0]   in_w_re,
   input  logic [W_WIDTH-1:0]   in_w_im,
@@ -50,7 +50,9 @@ module qrd_projection_lane
 
   assign accumulate = (in_kind == OP_UPDATE) || (in_kind == OP_DOWNDATE_PROJECT) ||
                       (in_kind == OP_REQUEST_PASS1);
-  assign weight = (in_kind == OP_REQUEST_PASS2);
+  // The caller registers the pass 2 decode and the chosen operand, so that
+  // no decode fans out ahead of the multiplier
+  assign weight = in_weight;
 
   // Stage 1: (L.re + j L.im)(b.re + j b.im), or conj(L) times b in pass 2.
   // A negated product L * -b is formed as L * ~b + L, so that each part is
@@ -68,8 +70,8 @@ module qrd_projection_lane
 
   assign l_re = in_l_re;
   assign l_im = in_l_im;
-  assign b_re = weight ? in_m_re : in_elem[15:0];
-  assign b_im = weight ? in_m_im : in_elem[31:16];
+  assign b_re = in_b_re;
+  assign b_im = in_b_im;
   assign cross_re = weight ? b_im : ~b_im;
   assign cross_im = weight ? ~b_re : b_re;
   assign extra_re = weight ? '0 : l_im;
