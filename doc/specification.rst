@@ -438,6 +438,12 @@ cycles in its last round.
 
 The tables are generated at ``C = 29``
 (``python3 model/schedule.py --package --staggered --slot 29 --seconds 600 --workers 2``).
+The solver's two workers share their bounds as they run, so a second run can
+return another table of the same span. A repeat of this command gave the same
+``E`` offsets and figures with other ``V``, ``G`` and field choices. The
+interleaved mode of the solver, which is repeatable, reached only a longer
+table (17 slots) in the same time. ``--check`` judges the committed tables
+without a search.
 At ``C = 29`` the row step averages 26.3 cycles, with steps of 35 to 42
 cycles into rows 11, 13, 14 and 16. An operation spans 456 cycles (16
 slots), the first weight sum reaches the result port 437 cycles after the
