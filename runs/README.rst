@@ -23,4 +23,12 @@ bench mutants              93e252f RTL mutants    --        --         --     --
 gate-level checks          42ab1a5 synthesis      --        --         --     --       --    reset check passes;   2026-12-24-gate-level-checks.rst
                            e345afa placement                                                 scan chains 734 to
                                                                                              735 flops, all pass
+tile place, control fixed  6c7a7b1 placement      -2.566    -2,121      --     --       --    225,773 instances,    2026-12-25-tile-placement.rst
+                                                                                             2.56 mm2 in 3.24
+tile place, ABC &nf        6c7a7b1 placement      -3.094    -1,753      --     --       --    178,502 instances,    2026-12-25-tile-placement.rst
+                           +flow                                                             2.37 mm2 in 3.02
+tile place, no ABC buffers 4006c36 placement      -2.351    -1,586      --     --       --    220,099 instances,    2026-12-25-tile-placement.rst
+                                                                                             2.53 mm2 in 3.21
+tile place, 29-cycle slot  a5ad934 placement      -2.107    -1,542      --     --       --    229,151 instances,    2026-12-25-tile-placement.rst
+                                                                                             2.75 mm2 in 3.53
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================
