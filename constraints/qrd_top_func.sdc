@@ -14,8 +14,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test control
-# Scan shift and test mode are off in functional use. The flow lifts this after reading the file, so that shift paths are repaired too.
+# Scan shift and test mode are off in functional use, and test_mode at 0 puts ring_clk on the ring domain through its clock mux. The flow lifts this after reading the file, so that shift paths are repaired too.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+# The timer's clock network ignores case analysis and would carry clk through the ring domain's clock mux too, so its test input is cut here.
+set_disable_timing -from A1 -to X [get_cells u_ring_clock_mux.u_cell]
 
 # Electrical
 set_max_fanout 8 [current_design]

@@ -462,12 +462,27 @@ held for at least 200 ns, four ring_clk periods, so that a copy of it
 reaches the other domain. The effects of each reset alone are given in the
 interface specification.
 
-The modes are ``func`` and ``shift``. In shift mode both clocks run at
-25 MHz with ``scan_en`` and ``test_mode`` high. Every flop is a mux-D scan
-flop, clock gates are ``sg13g2_slgcp_1`` with the test enable driven from
-``scan_en`` or ``test_mode``, and chains stay within one clock domain.
-``scan_en``, ``test_mode`` and the resets are never registered and never on a
-chain. In test mode each reset synchronizer is bypassed.
+The modes are ``func`` and ``shift``. In shift mode clk runs at 25 MHz with
+``scan_en`` and ``test_mode`` high. Every flop is a mux-D scan flop, and clock
+gates are ``sg13g2_slgcp_1`` with the test enable driven from ``scan_en`` or
+``test_mode``. ``scan_en``, ``test_mode`` and the resets are never registered
+and never on a chain. In test mode each reset synchronizer is bypassed.
+
+In test mode the ring domain is clocked from clk through a clock mux
+(``qrd_test_clock_mux``, an ``sg13g2_mux2_1`` with ``test_mode`` on its
+select), so every flop of the block shifts in the clk domain and ring_clk is
+idle. This lets the top's chains take ring flops wherever they lie, with no
+lockup latch. The functional constraints hold ``test_mode`` low and also cut
+the mux's clk input, because the timer's clock network does not follow case
+analysis and would otherwise put both clocks on the ring flops.
+
+There are 16 chains. Chain ``k`` enters at ``scan_in[k]`` on the west edge,
+passes through the tiles from west to east on bit ``k`` of their scan ports,
+and then runs through the top's own flops to ``scan_out[k]``. The flow
+stitches the top's part by place after global placement: the flops are cut
+into 16 bands from south to north and each band is walked from west to east.
+No chain ends on a synchronizer stage other than the last, because in
+functional mode that flop's output would then reach a port.
 
 Schedule tables
 ---------------

@@ -48,6 +48,18 @@ module qrd_top
   // The flow stitches the scan chains
   assign scan_out = '0;
 
+  // Ring domain clock
+  // In test mode clk also clocks the ring domain, so that every scan chain
+  // shifts in one domain and the top's chains can mix both kinds of flop.
+  logic ring_domain_clk;
+
+  qrd_test_clock_mux u_ring_clock_mux (
+    .clk       (ring_clk),
+    .test_clk  (clk),
+    .test_mode (test_mode),
+    .muxed_clk (ring_domain_clk)
+  );
+
   // Resets, and a copy of each in the other domain
   logic clk_rst_n;
   logic ring_rst_sync_n;
@@ -62,14 +74,14 @@ module qrd_top
   );
 
   qrd_reset_sync u_ring_reset (
-    .clk        (ring_clk),
+    .clk        (ring_domain_clk),
     .rst_n      (ring_rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (ring_rst_sync_n)
   );
 
   qrd_reset_sync u_clk_reset_copy (
-    .clk        (ring_clk),
+    .clk        (ring_domain_clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (clk_rst_copy_n)
@@ -305,7 +317,7 @@ module qrd_top
     .release_carrier      (release_carrier),
     .release_window       (release_window),
     .status               (status),
-    .ring_clk             (ring_clk),
+    .ring_clk             (ring_domain_clk),
     .ring_rst_n           (ring_rst_sync_n),
     .clk_rst_copy_n       (clk_rst_copy_n),
     .ring_control         (ring_control),
@@ -320,7 +332,7 @@ module qrd_top
   qrd_ring_node #(
     .FACTOR_SLOTS (FACTOR_SLOTS)
   ) u_ring_node (
-    .ring_clk        (ring_clk),
+    .ring_clk        (ring_domain_clk),
     .ring_rst_n      (ring_rst_sync_n),
     .ring_in_data    (ring_in_data),
     .ring_in_valid   (ring_in_valid),
