@@ -238,12 +238,14 @@ proc check_macros {} {
     }
 }
 
-# Stitch scan flops into one chain for each scan_in/scan_out pair, by place:
+# Stitch scan flops into one chain for each start and scan_out port, by place:
 # the flops are cut into as many bands as chains, south to north, and each
-# band is walked west to east. Each scan_out port moves to a net of its own,
-# driven from the last flop through a buffer, and a tie left without loads
-# is removed.
-proc stitch_chains {flops inputs outputs} {
+# band is walked west to east. A start is an input port or a hardened block's
+# scan output (INSTANCE/PIN). No chain ends on a flop of no_end, because its Q
+# would then reach a port in functional mode too. Each scan_out port moves to
+# a net of its own, driven from the last flop through a buffer, and a tie left
+# without loads is removed.
+proc stitch_chains {flops inputs outputs {no_end {}}} {
     set block [ord::get_db_block]
     set chains [llength $inputs]
     set placed {}
@@ -259,7 +261,13 @@ proc stitch_chains {flops inputs outputs} {
         set first [expr {$chain * $count / $chains}]
         set last [expr {($chain + 1) * $count / $chains - 1}]
         set band [lsort -integer -index 1 [lrange $placed $first $last]]
-        set previous [[$block findBTerm [lindex $inputs $chain]] getNet]
+        set end [llength $band]
+        while {$end > 0 && [lsearch -exact $no_end [lindex $band $end-1 0]] >= 0} { incr end -1 }
+        if {$end == 0} {
+            error "scan: every flop of band $chain is barred from the chain's end"
+        }
+        set band [concat [lrange $band 0 $end-2] [lrange $band $end end] [lrange $band $end-1 $end-1]]
+        set previous [chain_start [lindex $inputs $chain]]
         foreach entry $band {
             set inst [lindex $entry 0]
             [$inst findITerm SCD] connect $previous
@@ -290,6 +298,23 @@ proc stitch_chains {flops inputs outputs} {
         lappend lengths [llength $band]
     }
     puts "scan: $chains chains of [lsort -integer -unique $lengths] flops"
+}
+
+proc chain_start {name} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm $name]
+    if {$port ne "NULL"} {
+        return [$port getNet]
+    }
+    set split [string last / $name]
+    set inst [$block findInst [string range $name 0 $split-1]]
+    if {$inst eq "NULL" || [set pin [$inst findITerm [string range $name $split+1 end]]] eq "NULL"} {
+        error "scan: no port or block pin $name"
+    }
+    if {[$pin getNet] eq "NULL"} {
+        $pin connect [odb::dbNet_create $block "scan_start_[llength [$block getNets]]"]
+    }
+    return [$pin getNet]
 }
 
 proc scan_flops {} {

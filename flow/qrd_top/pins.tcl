@@ -1,7 +1,8 @@
 # qrd_top pins
 # Snapshots enter on the west edge and requests and weights use the east
 # edge, both level with the logic band. Ring and clocks take the north edge,
-# clk in its middle, and test ports the gap between the middle window memories.
+# clk in its middle. scan_in faces the west tile's own scan_in pins, and the
+# other test ports use the gap between the middle window memories.
 
 proc port_names {patterns} {
     set names {}
@@ -20,13 +21,14 @@ proc port_names {patterns} {
     return $names
 }
 
+# A row longer than its band starts at the core's edge rather than below it.
 proc place_row {names edge middle} {
-    global die_width die_height pin_pitch pin_layer_horizontal pin_layer_vertical track_x track_y
+    global die_width die_height pin_pitch pin_layer_horizontal pin_layer_vertical track_x track_y core_x core_y
     set span [expr {([llength $names] - 1) * $pin_pitch}]
     if {$edge in {west east}} {
-        set position [expr {round(($middle - $span / 2) / $track_y) * $track_y}]
+        set position [expr {round(max($middle - $span / 2, $core_y) / $track_y) * $track_y}]
     } else {
-        set position [expr {round(($middle - $span / 2) / $track_x) * $track_x}]
+        set position [expr {round(max($middle - $span / 2, $core_x) / $track_x) * $track_x}]
     }
     foreach name $names {
         switch $edge {
@@ -47,7 +49,14 @@ place_row [port_names {sig_* cancel_* weight_*}] east $band_middle
 set ring [port_names {ring_in_* ring_rst_n ring_clk}]
 set clocks [port_names {clk rst_n ring_out_*}]
 place_row [concat $ring $clocks] north [expr {$die_width / 2 + ([llength $ring] - [llength $clocks] + 1) * $pin_pitch / 2}]
-place_row [port_names {scan_en test_mode scan_in* scan_out*}] south [expr {$die_width / 2}]
+place_row [port_names {scan_en test_mode scan_out*}] south [expr {$die_width / 2}]
+
+set west_tile [dict get $tiles [lindex [lsort -integer [dict keys $tiles]] 0]]
+foreach name [port_names {scan_in*}] {
+    set box [[$west_tile findITerm $name] getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    place_pin -pin_name $name -layer $pin_layer_horizontal -location [list 0.4 $y] -pin_size {0.8 0.2}
+}
 
 set unplaced {}
 foreach bterm [[ord::get_db_block] getBTerms] {

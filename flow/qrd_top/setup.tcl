@@ -17,6 +17,14 @@ set tile_index_pattern {g_tile\\?\[([0-9]+)\\?\]}
 set factor_half_pattern {u_factor_(i|q)}
 set window_index_pattern {\\?\[([0-9]+)\\?\]}
 
+# Scan
+# Every synchronizer stage but the last, which no chain may end on (regular
+# expressions on instance names)
+set synchronizer_stages {
+    {^u_(clk|ring)_reset(_copy)?\.stages\\?\[0\\?\]}
+    {^u_ring_crossing\.u_[a-z_]+_sync\.stages\\?\[[0-2]\\?\]}
+}
+
 # Floorplan, north to south
 # The ring margin holds the TopMetal power ring. The north strip (margin and
 # rows) takes the clock root and the ring port registers.
