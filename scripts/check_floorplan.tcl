@@ -104,7 +104,8 @@ proc check_layers {top_layer supply_layers} {
 }
 
 # Chains: from each scan_in bit through SCD and Q to the same bit of scan_out.
-# Repair may have put buffers on any link, so each link is followed through them.
+# Repair may have put buffers on any link, so each link is followed through
+# them, and a hardened block's scan_in bit is followed out of its scan_out bit.
 proc reach {net} {
     set flops {}
     set ports {}
@@ -124,6 +125,10 @@ proc reach {net} {
                 set out [[$inst findITerm X] getNet]
                 if {$out ne "NULL"} { lappend nets $out }
             }
+            if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $name -> bit]} {
+                set out [[$inst findITerm "scan_out\[$bit\]"] getNet]
+                if {$out ne "NULL"} { lappend nets $out }
+            }
         }
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "OUTPUT"} { lappend ports [$bterm getName] }
@@ -132,7 +137,7 @@ proc reach {net} {
     return [list $flops $ports]
 }
 
-proc check_chains {} {
+proc check_chains {{no_end {}}} {
     global block
     set flops {}
     foreach inst [$block getInsts] {
@@ -140,17 +145,20 @@ proc check_chains {} {
     }
     set lengths {}
     set broken {}
+    set barred {}
     foreach bterm [$block getBTerms] {
         if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> bit]} continue
         set net [$bterm getNet]
         set length 0
         set end ""
+        set last ""
         while {$net ne "NULL" && $length <= [dict size $flops]} {
             lassign [reach $net] next ports
             if {[llength $next] == 1} {
                 set inst [lindex $next 0]
                 dict incr flops [$inst getName]
                 incr length
+                set last [$inst getName]
                 set net [[$inst findITerm Q] getNet]
             } else {
                 if {[llength $next] > 1} { lappend broken "scan_in\[$bit\] forks" }
@@ -160,6 +168,9 @@ proc check_chains {} {
         }
         set others [lsearch -all -inline -regexp $end {^scan_out\[}]
         if {$others ne [list "scan_out\[$bit\]"]} { lappend broken "scan_in\[$bit\] ends at '[join $end ,]'" }
+        foreach pattern $no_end {
+            if {[regexp $pattern $last]} { lappend barred $last }
+        }
         lappend lengths $length
     }
     set orphans 0
@@ -171,6 +182,9 @@ proc check_chains {} {
     set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : -1}]
     verdict "chains" [expr {[llength $lengths] == 16 && ![llength $broken]}] "[llength $lengths] chains, [llength $broken] broken [lrange $broken 0 3]"
     verdict "chain coverage" [expr {[dict size $flops] > 0 && $orphans == 0 && $repeated == 0}] "[dict size $flops] scan flops, $orphans on no chain, $repeated on two"
+    if {[llength $no_end]} {
+        verdict "chain ends" [expr {![llength $barred]}] "[llength $barred] chains end on a synchronizer stage [lrange $barred 0 3]"
+    }
     verdict "chain balance" [expr {$spread >= 0 && $spread <= 1 && [tcl::mathfunc::min {*}$lengths] > 0}] "lengths [lsort -integer -unique $lengths]"
     set plain 0
     foreach inst [$block getInsts] {
@@ -280,9 +294,17 @@ if {$level eq "qrd_tile"} {
     check_side {snap_*} west
     check_side {sig_* cancel_* weight_*} east
     check_side {clk ring_clk rst_n ring_rst_n ring_in_* ring_out_*} north
-    check_side {scan_* test_mode} south
+    check_side {scan_in*} west
+    check_side {scan_en scan_out* test_mode} south
+    set west_tile [dict get $tiles [lindex [lsort -integer [dict keys $tiles]] 0]]
+    set astray {}
+    foreach name [pins_matching scan_in*] {
+        set box [[$west_tile findITerm $name] getBBox]
+        if {abs([lindex [dict get $pins $name] 3] - [um [expr {([$box yMin] + [$box yMax]) / 2}]]) > 0.001} { lappend astray $name }
+    }
+    verdict "scan_in tracks" [expr {![llength $astray]}] "[llength $astray] scan_in pins off the west tile's scan_in track [lrange $astray 0 4]"
     check_layers TopMetal2 {TopMetal1 TopMetal2}
-    check_chains
+    check_chains $synchronizer_stages
 }
 
 puts "$passed passed, $failed failed"

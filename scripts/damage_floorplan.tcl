@@ -1,22 +1,52 @@
-# A copy of a placed tile with one east chain pin moved two tracks up and one
-# scan link cut, for seeing the floorplan check fail. DATABASE in, DAMAGED out.
+# A damaged copy of a placed database, for seeing the floorplan check fail.
+# DATABASE in, DAMAGED out. In a tile, one east chain pin moves two tracks up
+# and one scan link is cut. In the top, scan_in[0] moves to the north edge and
+# a reset synchronizer's first stage is moved to the end of chain 0.
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 
-set pin [lindex [[$block findBTerm eastward_out_valid] getBPins] 0]
-set box [lindex [$pin getBoxes] 0]
-set layer [$box getTechLayer]
-set x0 [$box xMin]
-set y0 [expr {[$box yMin] + 840}]
-set x1 [$box xMax]
-set y1 [expr {[$box yMax] + 840}]
-odb::dbBox_destroy $box
-odb::dbBox_create $pin $layer $x0 $y0 $x1 $y1
+proc move_pin {name dx dy} {
+    global block
+    set pin [lindex [[$block findBTerm $name] getBPins] 0]
+    set box [lindex [$pin getBoxes] 0]
+    set layer [$box getTechLayer]
+    set x0 [expr {[$box xMin] + $dx}]
+    set y0 [expr {[$box yMin] + $dy}]
+    set x1 [expr {[$box xMax] + $dx}]
+    set y1 [expr {[$box yMax] + $dy}]
+    odb::dbBox_destroy $box
+    odb::dbBox_create $pin $layer $x0 $y0 $x1 $y1
+}
 
-foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-        [$inst findITerm SCD] disconnect
-        break
+if {[$block findBTerm eastward_out_valid] ne "NULL"} {
+    move_pin eastward_out_valid 0 840
+    foreach inst [$block getInsts] {
+        if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+            [$inst findITerm SCD] disconnect
+            break
+        }
     }
+} else {
+    set die [$block getDieArea]
+    set box [lindex [[lindex [[$block findBTerm scan_in\[0\]] getBPins] 0] getBoxes] 0]
+    move_pin scan_in\[0\] 0 [expr {[$die yMax] - [$box yMax]}]
+
+    # Take the first stage out of its chain, then hang it between the last
+    # flop of chain 0 and that chain's output buffer.
+    set stage [$block findInst {u_clk_reset.stages\[0\]$_DFF_PN0_}]
+    set before [[$stage findITerm SCD] getNet]
+    set after [[$stage findITerm Q] getNet]
+    foreach pin [$after getITerms] {
+        if {[[$pin getMTerm] getName] eq "SCD"} {
+            $pin disconnect
+            $pin connect $before
+        }
+    }
+    set buffer [$block findInst scan_out_buffer_0]
+    set tail [[$buffer findITerm A] getNet]
+    [$stage findITerm SCD] disconnect
+    [$stage findITerm SCD] connect $tail
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $after
 }
 write_db $::env(DAMAGED)
