@@ -692,7 +692,9 @@ Sizing
 The first synthesis of the whole tile gave 156,909 logic cells and 11,746
 flops (1.83 mm2 of logic), against the 17,000 cells planned. The rotation
 cell takes about 87,000 of them, the projection lane 19,000, the vectoring
-cell 11,000 and norm16 7,000. The top's own logic is about 14,700 cells.
+cell 11,000 and norm16 7,000. The top's own logic is about 14,700 cells by
+unit synthesis, and 19,852 cells with 5,137 flops in the top's first whole
+synthesis.
 With that count five tiles give about 800,000 placed cells and six about
 960,000, so five are nearer the planned 116,000 and ``NUM_TILES`` is 5. At
 five tiles the factor bank holds four slots a carrier (three waiting beside
@@ -722,9 +724,52 @@ pins, where the top joins them.
 Top
 ~~~
 
-The top is not placed yet. With five trial tiles the row is 6.36 mm wide.
-From north to south the stack is the 40 um strip, the 2548 um tile row, the
-25 um channel, the factor pair with its bank channel (137 + 60 + 137 um) and
-a logic band of about 270 um with the window memories (118.8 um) along its
-south edge, about 3.22 mm in all, so the top comes out near 2:1 (6.4 x
-3.2 mm).
+The tile row runs along the north of the top, with the five tiles abutted in
+index order from the west end of the core and a strip of 40.32 um above them
+for the clock root and the ring's port registers. Each tile's two factor
+memories sit below it, flush with its west side: the I memory (R0) under a
+25.2 um routing channel, which holds wires only, then a 60.48 um bank channel,
+then the Q memory mirrored (MX), so that both memories face their pins into
+the bank channel. The 569 um east of each pair is a corridor for the top's
+logic. Below the pairs is the logic band, and the eight window memories stand
+along the south edge of the core, mirrored so that their pins face the band.
+
+The sizes follow from the macros. The width is five tiles and two core
+margins, ``5 x 1272.00 + 2 x 20.16 = 6400.32`` um. The height is the stack
+from north to south:
+
+===================================== ==========
+part                                  um
+===================================== ==========
+north strip                           40.32
+tile row                              2547.72
+routing channel                       25.20
+factor pair and bank channel          334.42
+logic band, at least                  151.20
+window memories                       118.78
+core margin                           20.16
+===================================== ==========
+
+That is 3237.80 um, or 3239.46 um on whole rows. Half the width (3200.16 um)
+is less, so the stack sets the height and the outline is 6400.32 x 3239.46 um,
+a ratio of 1.98 to 1. Tiles of the trial's height cannot give the planned
+2:1 outline exactly. With the trial tile the logic band is 149.1 um between
+the memories, because the core's south edge snaps to 22.68 um.
+
+Snapshot ports are on the west edge and the signature, cancel and weight
+ports on the east edge, both centred on the logic band (a row longer than
+the band starts at the core's south edge). The ring ports, ``rst_n``,
+``ring_rst_n`` and both clocks are on the north edge with ``clk`` near its
+middle. Each ``scan_in`` bit faces the same bit of the west tile's
+``scan_in`` on the west edge, and ``scan_out``, ``scan_en`` and
+``test_mode`` are in the middle of the south edge. Signal pins are on Metal3
+(east and west) and Metal4 (north and south), 3.36 um apart.
+
+The grid is a TopMetal1 and TopMetal2 ring and mesh over Metal1 rails. The
+ring lines and the straps of both layers are 4.8 um wide, with straps at a
+75.6 um pitch. TopMetal2 lines wider than 5 um need 5 um of spacing where
+they run side by side for more than 50 um, so we keep every TopMetal2 line
+below that width and the ordinary 2 um spacing holds. Each tile is joined
+from its Metal5 straps to the TopMetal1 straps above it. Each SRAM gets
+Metal5 straps 2.4 um wide at a 24 um pitch across its Metal4 supply pins,
+joined to TopMetal1.

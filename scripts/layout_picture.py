@@ -1,6 +1,7 @@
 """Renders a small PNG of a placed or routed DEF with KLayout.
 
 Run as: klayout -zz -r scripts/layout_picture.py -rd def=DEF -rd png=PNG [-rd lef=LEF,LEF]
+[-rd size=WIDTHxHEIGHT], 480x960 pixels by default.
 """
 import os
 
@@ -23,4 +24,5 @@ view.max_hier()
 view.set_config('background-color', '#ffffff')
 view.set_config('grid-visible', 'false')
 view.zoom_fit()
-view.save_image(png, 480, 960)
+width, height = (int(value) for value in globals().get('size', '480x960').split('x'))
+view.save_image(png, width, height)

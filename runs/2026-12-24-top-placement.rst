@@ -1,0 +1,106 @@
+Top placement with the tile abstract
+====================================
+
+``qrd_top`` went through synthesis, floorplan, power grid and placement for
+the first time, with the RTL of b9825b9 and the flow of 50c6870, on one
+thread. The tile came in as its abstract LEF and Liberty views, written by
+``flow/qrd_tile/views.tcl`` from the trial tile's placed database (1272 x
+2548 um, the same ports as the present tile RTL), and as the trial tile
+netlist for the black box at synthesis. The stages were run one by one
+(``BUILD_DIR=build/qrd_top openroad ... flow/qrd_top/STAGE.tcl``), because
+make would have rebuilt the tile from its RTL first.
+
+.. image:: qrd_top_place.png
+   :alt: qrd_top after placement (6400 x 3239 um)
+
+Figures
+-------
+
+Timing is with ideal clocks and placement parasitics, before any tree or
+hold repair. The committed functional SDC, read alone with ``scan_en`` and
+``test_mode`` held low, gives the same slack as the flow.
+
+=========================== ==============================================
+item                        value
+=========================== ==============================================
+synthesized top             19,852 logic cells and 5,137 flops (1,757
+                            buffers and 2 ties besides), 5 tiles and
+                            18 SRAMs as macros
+outline                     6400.32 x 3239.46 um, width over height 1.98
+placed instances            35,255 (7,528 tie cells for unused resets),
+                            0.595 mm2 of cells
+placed utilization          21.6% of the core outside the macros
+setup WNS / TNS, slow       -3.062 ns / -193.5 ns, 169 endpoints after
+                            repair
+setup WNS, fast             +1.384 ns
+hold WNS, slow / fast       -0.658 / -0.267 ns (SRAM write data)
+shift mode, slow            setup +15.43 ns at 40 ns
+scan                        16 chains through the 5 tiles, then 321 or
+                            322 top flops each
+=========================== ==============================================
+
+``scripts/check_floorplan.tcl`` passes all 17 of its top checks on the
+placed database, and ``signoff run signoff/qrd_top.toml --early
+build/qrd_top/place.odb`` passes sdc, constrained and exceptions in both
+modes (SIGNOFF PARTIAL).
+
+Causes and fixes
+----------------
+
+The first floorplan stopped in the constraint check with 433 register clock
+pins on two clocks. These were the ring domain's flops behind the new test
+clock mux. OpenSTA's clock network does not follow case analysis, so clk
+reached them through the mux even with ``test_mode`` held at 0. The
+functional SDC now disables the mux's clk input arc, and the check passes.
+
+The floorplan check then found three east pins on the south edge. The 135
+signature, cancel and weight pins span 450 um at their 3.36 um pitch, and
+centred on a band of 149 um the row began below the core. A row now starts
+at the core's edge when it is longer than its band.
+
+The flow leaves ``scan_en`` and ``test_mode`` free at the functional period.
+At the top that made the worst paths ones that no sign-off mode has:
+
+::
+
+    test_mode (in) ... ring_out_valid (out)      -19.926  (reset bypass, output delay 20 ns)
+    scan_en (in) ... g_tile[4].u_tile            -3.255   (3.7 ns port against the tile's 3.0 ns pin)
+    test_mode (in) ... owned[1]/RESET_B          -0.686   (recovery through the reset bypass)
+
+Repair spent its passes on them. Placement now bounds both ports by the
+40 ns shift period and cuts the raw resets from the outputs, which the
+bypass only joins in test mode.
+
+============================= ============ ============ ===========================
+run                           WNS slow     TNS slow     worst path
+============================= ============ ============ ===========================
+first placement               -19.926      -326.5       test_mode to ring_out_valid
+test ports bounded by 40 ns   -17.490      -454.7       ring_rst_n to ring_out_valid
+raw resets cut from outputs   -3.062       -193.5       front end squaring step
+============================= ============ ============ ===========================
+
+Read with the functional SDC alone, the first placement had -2.007 ns on the
+same squaring path, so timing-driven placement moves that path by about
+1 ns from run to run.
+
+What is left
+------------
+
+Every failing setup endpoint is ``u_front_end.square``. One cycle takes the
+weight shifted by its exponent, its magnitude, a four-bit digit of it, the
+32 x 4 product and the 63-bit accumulation, about 9.9 ns at the slow corner::
+
+    u_front_end.square[60]$_DFFE_PN0P_/D    6.88    9.94   -3.06 (VIOLATED)
+
+A register on the magnitude, which is constant over the eight digit steps,
+would take the shifter and the negation out of the loop. That change is in
+``qrd_front_end`` and was not made here.
+
+Hold misses only at the factor and window SRAM data inputs, which want
+0.40 ns (fast) and 0.96 ns (slow) after the clock against a direct register
+drive. This is for hold repair after the clock tree.
+
+Not run: clock tree, routing, hold repair, IR drop and the whole sign-off.
+The tile views come from the trial tile, so the tile pins' timing is not
+that of the present tile. The chains were not simulated in shift, and the
+top's floorplan check is not in CI, which does not place the top.

@@ -15,7 +15,8 @@ register ring, and the SRAMs: 8 window memories and two factor memories a tile, 
 **Status: not signed off.** This is the trial netlist. The specification, the
 bit-exact model, the full RTL of both levels and the self-checking testbench
 are done, and the testbench passes bit-exactly on all twelve runs. The tile
-has been placed once at the full clock, with large timing misses. The tile is
+has been placed once at the full clock, with large timing misses, and the
+top has been placed once with the trial tile's abstract. The tile is
 far larger than planned, so five tiles are used, and the slot is 36 cycles
 instead of 29. No clock tree, routing, GDS or whole sign-off run exists yet,
 and RTL freeze has not been declared. Open items stand in
@@ -34,7 +35,7 @@ in `runs/`). "Not run" means that no run has measured it yet.
 | cycles per update, both carriers | 24 at six tiles, 29 at five | 36 (miss) | 4977c14, bench workload |
 | one carrier alone | 2C | 72 = 2C | 4977c14, bench single_carrier |
 | tile cells | 17,000 planned, 34,000 ceiling | 156,909 synthesized (miss) | e345afa, tile trial |
-| top cells of its own | 14,000 planned | about 14,700 (yosys, tiles and SRAMs as black boxes; estimate) | 1bcc1b0, unit synthesis |
+| top cells of its own | 14,000 planned | 19,852 logic cells, 5,137 flops (tiles and SRAMs as black boxes; over the plan, under the 28,000 ceiling) | b9825b9, top placement |
 | tile outline | about 1:2 | 1272 x 2548 um (1:2.0) | e345afa, tile trial |
 | tile utilization | 62% | 62.0% at the floorplan, 81% placed with ties and repair | e345afa, tile trial |
 | tile placed WNS, slow corner | within about 5% (-0.37 ns) | -3.382 ns, TNS -2,671 ns (miss; -6.955 ns before the tile_index budget was removed) | e345afa, tile trial |
@@ -43,7 +44,8 @@ in `runs/`). "Not run" means that no run has measured it yet.
 | root to flop, domain skew | 5.9 ns, 0.8 ns | not run | |
 | static IR drop | 1.5% tile, 1.5% top | not run | |
 | tile models against flat timing | within 0.22 ns | not run | |
-| top outline | about 2:1 | not run (five tiles: a listed miss by the plan's own count) | |
+| top outline | about 2:1 | 6400.32 x 3239.46 um (1.98:1) | 50c6870, top placement |
+| top placed WNS, slow corner | within about 5% (-0.37 ns) | -3.062 ns, TNS -193.5 ns (miss; the front end's squaring step) | 50c6870, top placement |
 | factor windows waiting a carrier | four beside the building one | three (four slots a carrier at five tiles, a listed miss) | 4977c14, bench boundary |
 
 Mutant survivors, each still to be answered by a better test: the ring
