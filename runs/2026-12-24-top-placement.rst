@@ -42,7 +42,17 @@ scan                        16 chains through the 5 tiles, then 321 or
 ``scripts/check_floorplan.tcl`` passes all 17 of its top checks on the
 placed database, and ``signoff run signoff/qrd_top.toml --early
 build/qrd_top/place.odb`` passes sdc, constrained and exceptions in both
-modes (SIGNOFF PARTIAL).
+modes (SIGNOFF PARTIAL). ``scripts/flush_chains.sh`` shifts a random stream
+through every chain of the placed netlist in Icarus, with cell models from
+the kit's Liberty and each tile passing its chains straight through::
+
+    chain 15: 322 flops
+    PASS 16 chains, 5137 flops, 321 to 322 a chain
+
+A damaged copy (``scripts/damage_floorplan.tcl``) fails both checks: the
+floorplan check on the moved ``scan_in[0]`` and on chain 0 ending on
+``u_clk_reset.stages[0]``, and the flush on the flop whose scan enable was
+cut (``FAIL chain 15: scan_out never repeats scan_in``).
 
 Causes and fixes
 ----------------
@@ -102,5 +112,6 @@ drive. This is for hold repair after the clock tree.
 
 Not run: clock tree, routing, hold repair, IR drop and the whole sign-off.
 The tile views come from the trial tile, so the tile pins' timing is not
-that of the present tile. The chains were not simulated in shift, and the
-top's floorplan check is not in CI, which does not place the top.
+that of the present tile. The flush does not pass through the tiles' own
+chains, and neither it nor the top's floorplan check is in CI, which does
+not place the top.

@@ -1,7 +1,9 @@
-# A damaged copy of a placed database, for seeing the floorplan check fail.
-# DATABASE in, DAMAGED out. In a tile, one east chain pin moves two tracks up
-# and one scan link is cut. In the top, scan_in[0] moves to the north edge and
-# a reset synchronizer's first stage is moved to the end of chain 0.
+# A damaged copy of a placed database, for seeing the floorplan check and the
+# chain flush fail. DATABASE in, DAMAGED out, and for the top its netlist
+# beside it. In a tile, one east chain pin moves two tracks up and one scan
+# link is cut. In the top, scan_in[0] moves to the north edge, a reset
+# synchronizer's first stage is moved to the end of chain 0, and one flop
+# loses its scan enable.
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 
@@ -48,5 +50,13 @@ if {[$block findBTerm eastward_out_valid] ne "NULL"} {
     [$stage findITerm SCD] connect $tail
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $after
+
+    foreach inst [$block getInsts] {
+        if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && $inst ne $stage} {
+            [$inst findITerm SCE] disconnect
+            break
+        }
+    }
+    write_verilog [file rootname $::env(DAMAGED)].v
 }
 write_db $::env(DAMAGED)

@@ -70,6 +70,7 @@ Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in
 | `python3 model/gen_vectors.py` | regenerates the bench scenarios in `tests/cases/` |
 | `python3 model/schedule.py --package` | regenerates the array schedule `rtl/qrd_sched_pkg.sv` |
 | `make synth`, `make place` | synthesis and placement of both levels |
+| `bash scripts/flush_chains.sh` | shift flush of the top's chains on its placed netlist |
 | `make signoff` | full runs (layouts to GDS are not built yet) |
 
 The test command is `bash scripts/test.sh`, which `.ci/run` calls after
