@@ -50,7 +50,8 @@ lassign [size_of $window_memory] window_width window_height
 
 # Outline
 set die_width [expr {$count * $tile_width + 2 * $core_margin}]
-set stack [expr {$north_strip + $tile_height + $routing_channel + 2 * $factor_height + $bank_channel + $min_logic_band + $window_height + $core_margin}]
+# The south margin is counted as the core gets it, snapped up to a whole row.
+set stack [expr {$north_strip + $tile_height + $routing_channel + 2 * $factor_height + $bank_channel + $min_logic_band + $window_height + [snap_up $core_margin $row_height]}]
 set die_height [snap_up [expr {max($die_width * $aspect, $stack)}] $row_height]
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

@@ -40,8 +40,8 @@ set pin_layer_vertical Metal4
 set pin_pitch 3.36
 
 # Power grid
-# TopMetal2 stays below 5 um wide, so that the 2 um spacing of TM2.bR holds
-# beside lines that run together over 50 um.
+# TopMetal2 lines stay below 5 um wide. Wider ones need 5 um of spacing where
+# they run side by side for over 50 um (TM2.bR), and the ring keeps 2 um.
 set ring_width 4.8
 set ring_spacing 2.0
 set ring_offset 2.0
