@@ -747,14 +747,14 @@ routing channel                       25.20
 factor pair and bank channel          334.42
 logic band, at least                  151.20
 window memories                       118.78
-core margin                           20.16
+core margin, on whole rows            22.68
 ===================================== ==========
 
-That is 3237.80 um, or 3239.46 um on whole rows. Half the width (3200.16 um)
-is less, so the stack sets the height and the outline is 6400.32 x 3239.46 um,
-a ratio of 1.98 to 1. Tiles of the trial's height cannot give the planned
-2:1 outline exactly. With the trial tile the logic band is 149.1 um between
-the memories, because the core's south edge snaps to 22.68 um.
+That is 3240.32 um, or 3243.24 um on whole rows. Half the width (3200.16 um)
+is less, so the stack sets the height and the outline is 6400.32 x 3243.24 um,
+a ratio of 1.97 to 1. Tiles of the trial's height cannot give the planned
+2:1 outline exactly. The rounding is shared by the north strip, which is
+41.58 um, and the logic band, which is 152.86 um between the memories.
 
 Snapshot ports are on the west edge and the signature, cancel and weight
 ports on the east edge, both centred on the logic band (a row longer than

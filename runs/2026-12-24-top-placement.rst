@@ -2,16 +2,16 @@ Top placement with the tile abstract
 ====================================
 
 ``qrd_top`` went through synthesis, floorplan, power grid and placement for
-the first time, with the RTL of b9825b9 and the flow of 50c6870, on one
-thread. The tile came in as its abstract LEF and Liberty views, written by
-``flow/qrd_tile/views.tcl`` from the trial tile's placed database (1272 x
-2548 um, the same ports as the present tile RTL), and as the trial tile
-netlist for the black box at synthesis. The stages were run one by one
-(``BUILD_DIR=build/qrd_top openroad ... flow/qrd_top/STAGE.tcl``), because
-make would have rebuilt the tile from its RTL first.
+the first time, with the RTL of b9825b9 and the flow as committed with this
+record, on one thread. The tile came in as its abstract LEF and Liberty
+views, written by ``flow/qrd_tile/views.tcl`` from the trial tile's placed
+database (1272 x 2548 um, the same ports as the present tile RTL), and as
+the trial tile netlist for the black box at synthesis. The stages were run
+one by one (``BUILD_DIR=build/qrd_top openroad ... flow/qrd_top/STAGE.tcl``),
+because make would have rebuilt the tile from its RTL first.
 
 .. image:: qrd_top_place.png
-   :alt: qrd_top after placement (6400 x 3239 um)
+   :alt: qrd_top after placement (6400 x 3243 um)
 
 Figures
 -------
@@ -26,15 +26,14 @@ item                        value
 synthesized top             19,852 logic cells and 5,137 flops (1,757
                             buffers and 2 ties besides), 5 tiles and
                             18 SRAMs as macros
-outline                     6400.32 x 3239.46 um, width over height 1.98
-placed instances            35,255 (7,528 tie cells for unused resets),
-                            0.595 mm2 of cells
-placed utilization          21.6% of the core outside the macros
-setup WNS / TNS, slow       -3.062 ns / -193.5 ns, 169 endpoints after
-                            repair
-setup WNS, fast             +1.384 ns
-hold WNS, slow / fast       -0.658 / -0.267 ns (SRAM write data)
-shift mode, slow            setup +15.43 ns at 40 ns
+outline                     6400.32 x 3243.24 um, width over height 1.97
+placed instances            35,158 (7,528 tie cells for unused resets),
+                            0.593 mm2 of cells
+placed utilization          21.3% of the core outside the macros
+setup WNS / TNS, slow       -2.676 ns / -147.1 ns, 82 endpoints
+setup WNS, fast             +1.289 ns
+hold WNS, slow / fast       -0.660 / -0.268 ns (SRAM write data)
+shift mode, slow            setup +15.58 ns at 40 ns
 scan                        16 chains through the 5 tiles, then 321 or
                             322 top flops each
 =========================== ==============================================
@@ -81,30 +80,41 @@ Repair spent its passes on them. Placement now bounds both ports by the
 40 ns shift period and cuts the raw resets from the outputs, which the
 bypass only joins in test mode.
 
+Last, the logic band came out at 149.1 um against its floor of 151.2 um,
+because the core's south edge snaps up to a whole row (22.68 um) and the
+outline did not count that. The stack now does, which made the die 3.78 um
+taller.
+
 ============================= ============ ============ ===========================
 run                           WNS slow     TNS slow     worst path
 ============================= ============ ============ ===========================
 first placement               -19.926      -326.5       test_mode to ring_out_valid
 test ports bounded by 40 ns   -17.490      -454.7       ring_rst_n to ring_out_valid
 raw resets cut from outputs   -3.062       -193.5       front end squaring step
+south margin on whole rows    -2.676       -147.1       front end squaring step
 ============================= ============ ============ ===========================
 
 Read with the functional SDC alone, the first placement had -2.007 ns on the
-same squaring path, so timing-driven placement moves that path by about
-1 ns from run to run.
+squaring path, so timing-driven placement moves that path by about 1 ns from
+run to run. Repair that may insert buffers (eight passes, on the third run's
+floorplan) gave -2.861 ns and -218.4 ns, no clear gain, and the flow keeps
+its sequence without them.
 
 What is left
 ------------
 
-Every failing setup endpoint is ``u_front_end.square``. One cycle takes the
-weight shifted by its exponent, its magnitude, a four-bit digit of it, the
-32 x 4 product and the 63-bit accumulation, about 9.9 ns at the slow corner::
+63 of the 82 failing endpoints are ``u_front_end.square``. One cycle takes
+the weight shifted by its exponent, its magnitude, a four-bit digit of it,
+the 32 x 4 product and the 63-bit accumulation::
 
-    u_front_end.square[60]$_DFFE_PN0P_/D    6.88    9.94   -3.06 (VIOLATED)
+    u_front_end.square[62]$_DFFE_PN0P_/D    6.88    9.55   -2.68 (VIOLATED)
 
 A register on the magnitude, which is constant over the eight digit steps,
-would take the shifter and the negation out of the loop. That change is in
-``qrd_front_end`` and was not made here.
+would take the shifter and the negation out of the loop. The other misses
+are the bank controller's ``reject_count`` (down to -0.90 ns), the front
+end's ``square_imaginary`` (-0.94 ns) and a few result-control registers
+within 0.16 ns. These changes are in ``qrd_front_end`` and
+``qrd_bank_controller`` and were not made here.
 
 Hold misses only at the factor and window SRAM data inputs, which want
 0.40 ns (fast) and 0.96 ns (slow) after the clock against a direct register

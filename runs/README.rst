@@ -19,7 +19,7 @@ tile trial, second place   e345afa placement      -3.382    -2,671      --     -
                                                                                              2.60 mm2, placed 81%
 tile control pipelining    e345afa synthesis      +1.249    --         --     --       --    12,043 flops; not     2026-12-24-tile-control-pipelining.rst
                            +patch  (tile alone)   (no wire)                                  landed (mutants)
-top placement              50c6870 placement      -3.062    -193.5     -0.267 --       --    35,255 instances,     2026-12-24-top-placement.rst
-                                                                       (fast)                0.59 mm2, 21.6% of
+top placement              141a32e placement      -2.676    -147.1     -0.268 --       --    35,158 instances,     2026-12-24-top-placement.rst
+                                                                       (fast)                0.59 mm2, 21.3% of
                                                                                              core outside macros
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================

@@ -44,8 +44,8 @@ in `runs/`). "Not run" means that no run has measured it yet.
 | root to flop, domain skew | 5.9 ns, 0.8 ns | not run | |
 | static IR drop | 1.5% tile, 1.5% top | not run | |
 | tile models against flat timing | within 0.22 ns | not run | |
-| top outline | about 2:1 | 6400.32 x 3239.46 um (1.98:1) | 50c6870, top placement |
-| top placed WNS, slow corner | within about 5% (-0.37 ns) | -3.062 ns, TNS -193.5 ns (miss; the front end's squaring step) | 50c6870, top placement |
+| top outline | about 2:1 | 6400.32 x 3243.24 um (1.97:1) | 141a32e, top placement |
+| top placed WNS, slow corner | within about 5% (-0.37 ns) | -2.676 ns, TNS -147.1 ns (miss; mostly the front end's squaring step) | 141a32e, top placement |
 | factor windows waiting a carrier | four beside the building one | three (four slots a carrier at five tiles, a listed miss) | 4977c14, bench boundary |
 
 Mutant survivors, each still to be answered by a better test: the ring
