@@ -763,7 +763,8 @@ the band starts at the core's south edge). The ring ports, ``rst_n``,
 middle. Each ``scan_in`` bit faces the same bit of the west tile's
 ``scan_in`` on the west edge, and ``scan_out``, ``scan_en`` and
 ``test_mode`` are in the middle of the south edge. Signal pins are on Metal3
-(east and west) and Metal4 (north and south), 3.36 um apart.
+(east and west) and Metal4 (north and south), 3.36 um apart, except
+``scan_in``, which keeps the tile's 1.68 um tracks.
 
 The grid is a TopMetal1 and TopMetal2 ring and mesh over Metal1 rails. The
 ring lines and the straps of both layers are 4.8 um wide, with straps at a
