@@ -120,6 +120,13 @@ Hold misses only at the factor and window SRAM data inputs, which want
 0.40 ns (fast) and 0.96 ns (slow) after the clock against a direct register
 drive. This is for hold repair after the clock tree.
 
+The bench still passes all 12 runs with the clock mux
+(``signoff run signoff/qrd_top.toml --only lock,design,bench``). The mutant
+run on the same RTL catches 27 of 30 and 13 of 20 control mutants, which
+fails the control bar of 14. One new survivor is the clock mux's select
+stuck at 0, because no bench run raises ``test_mode``. It needs a bench run
+in test mode, which was not written here.
+
 Not run: clock tree, routing, hold repair, IR drop and the whole sign-off.
 The tile views come from the trial tile, so the tile pins' timing is not
 that of the present tile. The flush does not pass through the tiles' own

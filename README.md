@@ -30,7 +30,7 @@ in `runs/`). "Not run" means that no run has measured it yet.
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | bench, bit-exact against the model | every run passes | 12 of 12 runs pass | 4977c14, `signoff run --only lock,design,bench` |
-| mutants | 26 of 30 and 14 of 20 caught | passed, 9 survivors (listed below) | 4977c14, `signoff run --only mutants` |
+| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 13 of 20 (miss), 10 survivors (listed below) | b9825b9, `signoff run --only mutants` |
 | tiles | 5 or 6, nearest 116,000 placed cells | 5 | c94b0b9, units and schedule record |
 | cycles per update, both carriers | 24 at six tiles, 29 at five | 36 (miss) | 4977c14, bench workload |
 | one carrier alone | 2C | 72 = 2C | 4977c14, bench single_carrier |
@@ -49,11 +49,12 @@ in `runs/`). "Not run" means that no run has measured it yet.
 | factor windows waiting a carrier | four beside the building one | three (four slots a carrier at five tiles, a listed miss) | 4977c14, bench boundary |
 
 Mutant survivors, each still to be answered by a better test: the ring
-crossing's settle count, the window buffer's beat error gate, bit 34 of the
-downdate floor compare, the tile's pass-1 lane enable, the tile's
-`token_valid` reset, the feeder's first-update flag phase, one bound of
-norm16's fit test, the crossing's resend condition, and the bank
-controller's norm capture enable.
+crossing's settle count, the window buffer's beat error gate, the ring clock
+mux's select (`test_mode` stuck at 0, since no bench run raises it), the
+tile's pass-1 lane enable, the tile's `token_valid` reset, the feeder's
+first-update flag phase, one bound of norm16's fit test, the crossing's
+resend condition, the front end's `weight_tvalid` in the result handshake,
+and the bank controller's norm capture enable.
 
 ## Using the repository
 
