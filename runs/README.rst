@@ -31,4 +31,7 @@ tile place, no ABC buffers 4006c36 placement      -2.351    -1,586      --     -
                                                                                              2.53 mm2 in 3.21
 tile place, 29-cycle slot  a5ad934 placement      -2.107    -1,542      --     --       --    229,151 instances,    2026-12-25-tile-placement.rst
                                                                                              2.75 mm2 in 3.53
+top placement              141a32e placement      -2.676    -147.1     -0.268 --       --    35,158 instances,     2026-12-24-top-placement.rst
+                                                                       (fast)                0.59 mm2, 21.3% of
+                                                                                             core outside macros
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================

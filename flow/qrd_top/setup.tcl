@@ -17,6 +17,14 @@ set tile_index_pattern {g_tile\\?\[([0-9]+)\\?\]}
 set factor_half_pattern {u_factor_(i|q)}
 set window_index_pattern {\\?\[([0-9]+)\\?\]}
 
+# Scan
+# Every synchronizer stage but the last, which no chain may end on (regular
+# expressions on instance names)
+set synchronizer_stages {
+    {^u_(clk|ring)_reset(_copy)?\.stages\\?\[0\\?\]}
+    {^u_ring_crossing\.u_[a-z_]+_sync\.stages\\?\[[0-2]\\?\]}
+}
+
 # Floorplan, north to south
 # The ring margin holds the TopMetal power ring. The north strip (margin and
 # rows) takes the clock root and the ring port registers.
@@ -32,8 +40,8 @@ set pin_layer_vertical Metal4
 set pin_pitch 3.36
 
 # Power grid
-# TopMetal2 stays below 5 um wide, so that the 2 um spacing of TM2.bR holds
-# beside lines that run together over 50 um.
+# TopMetal2 lines stay below 5 um wide. Wider ones need 5 um of spacing where
+# they run side by side for over 50 um (TM2.bR), and the ring keeps 2 um.
 set ring_width 4.8
 set ring_spacing 2.0
 set ring_offset 2.0
