@@ -1,6 +1,8 @@
 # Habanera-QRD implementation flow
 #   make synth | floorplan | place        both levels
 #   make qrd_tile-place                   one level, one stage
+#   make qrd_tile-cts | -grt | -route | -eco | -finish | -gds
+#   make views                            the tile's hand-off views
 #   make early                            signoff --early on each level
 #   make signoff                          whole signoff runs, once layouts exist
 
@@ -23,13 +25,14 @@ OPENROAD := taskset -c $(CPUS) openroad -no_init -exit -threads $(THREADS)
 RTL := $(wildcard rtl/*.sv)
 COMMON := flow/common/setup.tcl
 
-.PHONY: all synth floorplan place views early signoff clean $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-early $(level)-signoff)
+.PHONY: all synth floorplan place views early signoff clean $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-early $(level)-signoff) \
+    $(foreach stage,cts grt route eco finish gds views,qrd_tile-$(stage))
 all: place
 
 synth: $(foreach level,$(LEVELS),$(level)-synth)
 floorplan: $(foreach level,$(LEVELS),$(level)-floorplan)
 place: $(foreach level,$(LEVELS),$(level)-place)
-views: $(BUILD)/qrd_tile/views/qrd_tile.lef
+views: qrd_tile-views
 early: $(foreach level,$(LEVELS),$(level)-early)
 signoff: $(foreach level,$(LEVELS),$(level)-signoff)
 
@@ -57,18 +60,46 @@ endef
 $(eval $(call stage,qrd_tile,floorplan,$(BUILD)/qrd_tile/synth.v,constraints/qrd_tile_func.sdc flow/qrd_tile/pins.tcl))
 $(eval $(call stage,qrd_tile,pdn,$(BUILD)/qrd_tile/floorplan.odb))
 $(eval $(call stage,qrd_tile,place,$(BUILD)/qrd_tile/pdn.odb))
+$(eval $(call stage,qrd_tile,cts,$(BUILD)/qrd_tile/place.odb))
+$(eval $(call stage,qrd_tile,grt,$(BUILD)/qrd_tile/cts.odb))
+$(eval $(call stage,qrd_tile,route,$(BUILD)/qrd_tile/grt.odb))
+$(eval $(call stage,qrd_tile,eco,$(BUILD)/qrd_tile/route.odb))
+
+# Fill and the final database, netlists, DEF and SPEF
+$(BUILD)/qrd_tile/final.odb: $(BUILD)/qrd_tile/eco.odb flow/qrd_tile/finish.tcl flow/qrd_tile/setup.tcl $(COMMON)
+	BUILD_DIR=$(BUILD)/qrd_tile $(OPENROAD) flow/qrd_tile/finish.tcl > $(BUILD)/qrd_tile/finish.log 2>&1 \
+	    || { grep -E "Error|ERROR" $(BUILD)/qrd_tile/finish.log | tail -20; exit 1; }
+
+# GDS: the DEF's wiring merged with the kit's cell layouts. The technology
+# file names the LEFs relative to the DEF's folder.
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+KLAYOUT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+$(BUILD)/qrd_tile/final.gds: $(BUILD)/qrd_tile/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_PLATFORM)/sg13g2.lyt \
+	    --output $(@D)/klayout.lyt --reference-dir $(@D) --map-files $(KLAYOUT_PLATFORM)/sg13g2.map \
+	    --lef-files $(KIT_REF)/lef/sg13g2_tech.lef $(KIT_REF)/lef/sg13g2_stdcell.lef
+	taskset -c $(CPUS) klayout -zz -rd design_name=qrd_tile -rd in_def=$(@D)/final.def \
+	    -rd in_files=$(KIT_REF)/gds/sg13g2_stdcell.gds -rd seal_file= -rd out_file=$@ \
+	    -rd tech_file=$(@D)/klayout.lyt -rd layer_map=$(KLAYOUT_PLATFORM)/sg13g2.map \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { grep -E "ERROR|Error" $(@D)/gds.log | tail -20; exit 1; }
 $(eval $(call stage,qrd_top,floorplan,$(BUILD)/qrd_top/synth.v $(BUILD)/qrd_tile/views/qrd_tile.lef,constraints/qrd_top_func.sdc))
 $(eval $(call stage,qrd_top,pdn,$(BUILD)/qrd_top/floorplan.odb))
 $(eval $(call stage,qrd_top,place,$(BUILD)/qrd_top/pdn.odb))
 
-# Abstract and timing views of the tile for the top, from its latest database
-$(BUILD)/qrd_tile/views/qrd_tile.lef: $(BUILD)/qrd_tile/place.odb flow/qrd_tile/views.tcl
-	BUILD_DIR=$(BUILD)/qrd_tile $(OPENROAD) flow/qrd_tile/views.tcl > $(BUILD)/qrd_tile/views.log 2>&1 \
+# Abstract, timing and netlist views of the tile for the top. TILE_VIEWS=place
+# gives early views from the placed database.
+TILE_VIEWS ?= final
+$(BUILD)/qrd_tile/views/qrd_tile.lef: $(BUILD)/qrd_tile/$(TILE_VIEWS).odb flow/qrd_tile/views.tcl
+	BUILD_DIR=$(BUILD)/qrd_tile VIEW_STAGE=$(TILE_VIEWS) $(OPENROAD) flow/qrd_tile/views.tcl > $(BUILD)/qrd_tile/views.log 2>&1 \
 	    || { grep -E "Error|ERROR" $(BUILD)/qrd_tile/views.log | tail -20; exit 1; }
 
 $(foreach level,$(LEVELS),$(eval $(level)-synth: $(BUILD)/$(level)/synth.v))
 $(foreach level,$(LEVELS),$(eval $(level)-floorplan: $(BUILD)/$(level)/floorplan.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-place: $(BUILD)/$(level)/place.odb))
+$(foreach stage,cts grt route eco,$(eval qrd_tile-$(stage): $(BUILD)/qrd_tile/$(stage).odb))
+qrd_tile-finish: $(BUILD)/qrd_tile/final.odb
+qrd_tile-gds: $(BUILD)/qrd_tile/final.gds
+qrd_tile-views: $(BUILD)/qrd_tile/views/qrd_tile.lef
 
 # Sign-off: constraints before routing, whole runs once a level has a final layout
 qrd_tile-early: $(BUILD)/qrd_tile/place.odb
@@ -77,9 +108,13 @@ qrd_tile-early: $(BUILD)/qrd_tile/place.odb
 qrd_top-early: $(BUILD)/qrd_top/synth.v
 	signoff run signoff/qrd_top.toml --early $<
 
-$(foreach level,$(LEVELS),$(eval $(level)-signoff: ; @test -f $(BUILD)/$(level)/final.odb -a -f $(BUILD)/$(level)/final.gds \
-	|| { echo "$(level): no final database or GDS yet; the flow ends at placement (make $(level)-place, make $(level)-early)"; exit 1; } ; \
-	signoff run signoff/$(level).toml))
+qrd_tile-signoff: $(BUILD)/qrd_tile/final.gds
+	signoff run signoff/qrd_tile.toml
+
+qrd_top-signoff:
+	@test -f $(BUILD)/qrd_top/final.odb -a -f $(BUILD)/qrd_top/final.gds \
+	    || { echo "qrd_top: no final database or GDS yet; its flow ends at placement (make qrd_top-place, make qrd_top-early)"; exit 1; }
+	signoff run signoff/qrd_top.toml
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

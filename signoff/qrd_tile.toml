@@ -7,6 +7,11 @@ synth = "build/qrd_tile/synth.v"
 odb = "build/qrd_tile/final.odb"
 gds = "build/qrd_tile/final.gds"
 
+# TopMetal1 and TopMetal2 belong to the top
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "Metal5"
+
 # Port budgets, derived in the specification (Timing budgets)
 [[timing.port]]
 name = "clk"

@@ -314,3 +314,140 @@ proc scan_ports {base} {
     }
     return $ordered
 }
+
+# Register clock pins at each corner: the count and the least, mean and
+# greatest latency in ns, each midway between early and late arrival.
+proc clock_latencies {clock} {
+    set values {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+        dict for {corner time} $corners {
+            dict lappend values $corner [sta::time_sta_ui $time]
+        }
+    }
+    if {![dict size $values]} {
+        error "clock: $clock reaches no register"
+    }
+    set figures {}
+    dict for {corner times} $values {
+        set times [lsort -real $times]
+        dict set figures $corner [list [llength $times] [lindex $times 0] \
+            [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $times end]]
+    }
+    return $figures
+}
+
+proc report_clock_tree {stage} {
+    global build_dir
+    set report $build_dir/reports/${stage}_clock.rpt
+    tee -quiet -file $report {report_clock_latency -scenes slow -digits 3}
+    tee -quiet -append -file $report {report_clock_latency -scenes fast -digits 3}
+    tee -quiet -append -file $report {report_clock_skew -setup -scenes slow -digits 3}
+    tee -quiet -append -file $report {report_clock_skew -hold -scenes fast -digits 3}
+    set channel [open $report a]
+    dict for {corner figures} [clock_latencies clk] {
+        lassign $figures count low mean high
+        puts $channel [format "%s: %d registers, latency %.3f min %.3f mean %.3f max, spread %.3f ns" \
+            $corner $count $low $mean $high [expr {$high - $low}]]
+    }
+    close $channel
+    puts [exec cat $report]
+}
+
+# The tree must sit inside the plan's insertion window with its spread
+# under the skew limit at the slow corner, and no clock net may drive more
+# than 8 pins.
+proc check_clock_tree {window skew_limit} {
+    lassign [dict get [clock_latencies clk] slow] count low mean high
+    set faults {}
+    if {$low < [lindex $window 0] || $high > [lindex $window 1]} {
+        lappend faults [format "latency %.3f to %.3f ns lies outside %s" $low $high $window]
+    }
+    if {$high - $low > $skew_limit} {
+        lappend faults [format "spread %.3f ns exceeds %.3f" [expr {$high - $low}] $skew_limit]
+    }
+    set widest 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+        if {$loads > 8} {
+            lappend faults "[$net getName] drives $loads pins"
+        }
+        set widest [expr {max($widest, $loads)}]
+    }
+    puts "clock: $count registers, widest clock net drives $widest pins"
+    if {[llength $faults]} {
+        error "clock: [join [lrange $faults 0 9] {; }]"
+    }
+}
+
+# Global route must leave no overflow. Its final table ends with a Total
+# line whose last field is the overflow; a run without that line fails too.
+proc check_overflow {messages congestion} {
+    if {![regexp -line {^Total\s+.*\s(\d+)\s*$} $messages line overflow]} {
+        error "routing: no overflow total in the global route's report"
+    }
+    if {$overflow > 0} {
+        if {[file exists $congestion]} {
+            puts [exec head -60 $congestion]
+        }
+        error "routing: global route overflows by $overflow tracks, see $congestion"
+    }
+    puts "routing: global route without overflow"
+}
+
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+# The detailed router must end without violations. A failed database is kept
+# beside the stage's name for the viewer.
+proc check_router_violations {stage} {
+    global build_dir
+    set violations [drt::detailed_route_num_drvs]
+    puts "routing: $violations violations after detailed route"
+    if {$violations > 0} {
+        write_db $build_dir/${stage}_failed.odb
+        error "routing: $violations violations remain, see $build_dir/reports/${stage}_drc.rpt"
+    }
+}
+
+# Each instance's master and origin and each net's pin count, to find what a
+# repair changed
+proc routing_snapshot {} {
+    set block [ord::get_db_block]
+    set cells {}
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
+    }
+    set nets {}
+    foreach net [$block getNets] {
+        dict set nets [$net getName] [llength [$net getITerms]]
+    }
+    return [list $cells $nets]
+}
+
+proc touched_nets {before} {
+    lassign $before cells pins
+    set block [ord::get_db_block]
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
+        if {[dict exists $cells $name] && [dict get $cells $name] eq $now} continue
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net ne "NULL"} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![dict exists $pins $name] || [dict get $pins $name] != [llength [$net getITerms]]} {
+            dict set touched $name $net
+        }
+    }
+    set signal {}
+    dict for {name net} $touched {
+        if {[$net getSigType] ni {POWER GROUND}} { lappend signal $net }
+    }
+    return $signal
+}

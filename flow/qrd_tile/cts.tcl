@@ -6,9 +6,9 @@ set_dont_use $dont_use
 # Tree
 # IHP's fanout limit of 8 binds the tree too, so leaves take 8 sinks at most.
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
@@ -19,9 +19,19 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin 0.03 -max_passes 4
+report_clock_tree cts_tree
+check_clock_tree $clock_latency_window $clock_skew_limit
+
+# Repair
+# REPAIR_SETUP_AT_CTS=0 leaves setup alone, for a trial database whose
+# setup miss comes from older RTL and would only cost hours here.
+if {$repair_setup_at_cts} {
+    repair_timing -setup -setup_margin 0.0 -max_passes 4 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
+    detailed_placement
+    estimate_parasitics -placement
+}
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_connect
@@ -29,5 +39,6 @@ check_supplies cts
 
 estimate_parasitics -placement
 check_constraints cts
+report_clock_tree cts
 report_stage cts
 save_stage cts

@@ -35,4 +35,26 @@ set place_density 0.70
 set timing_driven_place [expr {[info exists ::env(PLACE_TIMING_DRIVEN)] ? $::env(PLACE_TIMING_DRIVEN) : 1}]
 set repair_setup_at_place [expr {[info exists ::env(REPAIR_SETUP_AT_PLACE)] ? $::env(REPAIR_SETUP_AT_PLACE) : 1}]
 
+# Clock tree
+# The clk pin sits at the middle of the north edge, 2.5 mm from the far rows.
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_buffer_distance 100
+set cts_cluster_diameter 60
+set clock_latency_window {2.0 2.7}
+set clock_skew_limit 0.5
+set hold_margin 0.03
+set repair_setup_at_cts [expr {[info exists ::env(REPAIR_SETUP_AT_CTS)] ? $::env(REPAIR_SETUP_AT_CTS) : 1}]
+
+# Routing
+# Global route keeps more of Metal2 and Metal3 free than the kit's flat
+# adjustment, because crowding Metal2 slows the detailed router most.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set router_iterations 64
+set repair_setup_at_eco [expr {[info exists ::env(REPAIR_SETUP_AT_ECO)] ? $::env(REPAIR_SETUP_AT_ECO) : 1}]
+
+# Finish
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 source flow/common/setup.tcl
