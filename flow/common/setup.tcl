@@ -17,6 +17,7 @@ file mkdir $build_dir/reports
 
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_*}
 set tie_cells {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO}
+set hold_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set site CoreSite
 set row_height 3.78
 set track_x 0.48
@@ -382,17 +383,50 @@ proc check_clock_tree {window skew_limit} {
 
 # Global route must leave no overflow. Its final table ends with a Total
 # line whose last field is the overflow; a run without that line fails too.
-proc check_overflow {messages congestion} {
+# On overflow the database keeps the router's congestion markers for the
+# viewer, and the log gets where they lie.
+proc check_overflow {messages stage} {
+    global build_dir
     if {![regexp -line {^Total\s+.*\s(\d+)\s*$} $messages line overflow]} {
         error "routing: no overflow total in the global route's report"
     }
     if {$overflow > 0} {
-        if {[file exists $congestion]} {
-            puts [exec head -60 $congestion]
+        if {[catch {
+            write_db $build_dir/${stage}_failed.odb
+            report_congestion $build_dir/reports/${stage}_congestion.rpt
+        } message]} {
+            puts "routing: no congestion markers ($message)"
         }
-        error "routing: global route overflows by $overflow tracks, see $congestion"
+        error "routing: global route overflows by $overflow tracks, see $build_dir/reports/${stage}_congestion.rpt"
     }
     puts "routing: global route without overflow"
+}
+
+# Congested edges by 100 um square and direction, worst first
+proc report_congestion {report} {
+    set block [ord::get_db_block]
+    set category [$block findMarkerCategory "Global route"]
+    if {$category eq "NULL"} {
+        error "no marker category 'Global route'"
+    }
+    $category writeTR $report
+    set squares {}
+    foreach group [$category getMarkerCategories] {
+        set direction [lindex [$group getName] 0]
+        foreach marker [$group getMarkers] {
+            set box [$marker getBBox]
+            set x [expr {int([$box xMin] / [$block getDbUnitsPerMicron] / 100) * 100}]
+            set y [expr {int([$box yMin] / [$block getDbUnitsPerMicron] / 100) * 100}]
+            regexp {overflow:(-?\d+)} [$marker getComment] -> excess
+            dict incr squares "$direction $x $y" $excess
+        }
+    }
+    set ranked {}
+    dict for {key excess} $squares { lappend ranked [list {*}$key $excess] }
+    puts "routing: overflow by square (direction, x and y of its corner in um, tracks)"
+    foreach entry [lrange [lsort -integer -decreasing -index 3 $ranked] 0 39] {
+        puts "  $entry"
+    }
 }
 
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules

@@ -31,7 +31,14 @@ if {$repair_setup_at_cts} {
     detailed_placement
     estimate_parasitics -placement
 }
+
+# Hold
+# The chain inputs need 0.30 ns to their registers at the fast corner. With
+# buf_1 alone that took about 2,400 buffers beside the chain pins, and global
+# route overflowed there, so hold repair may use the kit's delay cells.
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement
 global_connect

@@ -11,7 +11,9 @@ global_route -start_incremental
 if {$repair_setup_at_eco} {
     repair_timing -setup -setup_margin 0.0 -max_passes 4 -sequence "sizeup,swap,buffer"
 }
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
 detailed_placement
 
 # Reroute

@@ -10,10 +10,8 @@ dict for {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
-set congestion $build_dir/reports/grt_congestion.rpt
-file delete $congestion
-tee -variable messages {global_route -congestion_iterations 30 -congestion_report_file $congestion -allow_congestion -verbose}
-check_overflow $messages $congestion
+tee -variable messages {global_route -congestion_iterations 30 -allow_congestion -verbose}
+check_overflow $messages grt
 
 # Antennas
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 10

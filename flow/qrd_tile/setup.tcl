@@ -49,7 +49,8 @@ set repair_setup_at_cts [expr {[info exists ::env(REPAIR_SETUP_AT_CTS)] ? $::env
 # Routing
 # Global route keeps more of Metal2 and Metal3 free than the kit's flat
 # adjustment, because crowding Metal2 slows the detailed router most.
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Adjustments of 0.65 and 0.5 there overflowed at 81% placed utilization.
+set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set router_iterations 64
 set repair_setup_at_eco [expr {[info exists ::env(REPAIR_SETUP_AT_ECO)] ? $::env(REPAIR_SETUP_AT_ECO) : 1}]
