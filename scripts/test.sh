@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Project checks: model and unit tests, sources, benches and mutants, tile flow
-# through global placement, early sign-off of both levels, floorplan check.
+# through global placement, early sign-off of both levels, floorplan check,
+# flow checks on bad input.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -68,6 +69,9 @@ step "qrd_top early" signoff run signoff/qrd_top.toml --early build/qrd_top/synt
 # Floorplan and scan targets, and the same check on a damaged copy
 step "qrd_tile floorplan check" check_floorplan qrd_tile build/qrd_tile/place.odb
 step "floorplan check on a damaged copy" check_fails_on_damage
+
+# Flow checks after placement, on made-up router reports
+step "flow checks on bad input" taskset -c 0-$((THREADS - 1)) openroad -no_init -exit scripts/check_flow_faults.tcl
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -34,7 +34,7 @@ if {$repair_setup_at_cts} {
 
 # Hold
 # The chain inputs need 0.30 ns to their registers at the fast corner. With
-# buf_1 alone that took about 2,400 buffers beside the chain pins, and global
+# buf_1 alone that took about 3,400 buffers beside the chain pins, and global
 # route overflowed there, so hold repair may use the kit's delay cells.
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin

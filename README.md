@@ -38,8 +38,8 @@ in `runs/`). "Not run" means that no run has measured it yet.
 | tile outline | about 1:2 | 1272 x 2548 um (1:2.0) | e345afa, tile trial |
 | tile utilization | 62% | 62.0% at the floorplan, 81% placed with ties and repair | e345afa, tile trial |
 | tile placed WNS, slow corner | within about 5% (-0.37 ns) | -3.382 ns, TNS -2,671 ns (miss; -6.955 ns before the tile_index budget was removed) | e345afa, tile trial |
-| hold, fast corner | 50 ps uncertainty, met | not run (no clock tree) | |
-| tile clock latency and skew | 2.0 to 2.7 ns, 0.5 ns | not run | |
+| hold, fast corner | 50 ps uncertainty, met | +0.030 ns fast, +0.168 ns slow after the tree (placement estimate, trial placement) | e8b21d0, tile route trial |
+| tile clock latency and skew | 2.0 to 2.7 ns, 0.5 ns | 2.337 to 2.582 ns, spread 0.245 ns (slow, placement estimate, trial placement) | 605d0a8, tile route trial |
 | root to flop, domain skew | 5.9 ns, 0.8 ns | not run | |
 | static IR drop | 1.5% tile, 1.5% top | not run | |
 | tile models against flat timing | within 0.22 ns | not run | |
@@ -68,7 +68,10 @@ Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in
 | `python3 model/gen_vectors.py` | regenerates the bench scenarios in `tests/cases/` |
 | `python3 model/schedule.py --package` | regenerates the array schedule `rtl/qrd_sched_pkg.sv` |
 | `make synth`, `make place` | synthesis and placement of both levels |
-| `make signoff` | full runs (layouts to GDS are not built yet) |
+| `make qrd_tile-cts`, `-grt`, `-route`, `-eco` | the tile's clock tree, global route with antenna repair, detailed route, and post-route repair |
+| `make qrd_tile-finish`, `make qrd_tile-gds` | fill, the final database, netlists, DEF and SPEF, and the GDS |
+| `make views` | the tile's abstract LEF, Liberty at slow, typical and fast, netlist, SPEF and SDC (`TILE_VIEWS=place` for early ones) |
+| `make qrd_tile-signoff`, `make signoff` | full sign-off runs on the final layouts |
 
 The test command is `bash scripts/test.sh`, which `.ci/run` calls after
 installing what it needs.
