@@ -6,6 +6,7 @@ set_dont_use $dont_use
 read_spef $build_dir/route.spef
 
 # Repair
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set before [routing_snapshot]
 global_route -start_incremental
 if {$repair_setup_at_eco} {
@@ -28,8 +29,7 @@ foreach net $touched {
 }
 global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
 if {[llength $touched]} {
-    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-        -droute_end_iter $router_iterations -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+    detailed_route -droute_end_iter $router_iterations -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
     check_router_violations eco
     if {[check_antennas -report_file $build_dir/reports/eco_antenna.rpt] > 0} {
         error "routing: antenna violations after the ECO route, see $build_dir/reports/eco_antenna.rpt"

@@ -6,8 +6,7 @@ set_dont_use $dont_use
 
 # Detailed route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set router_options [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -droute_end_iter $router_iterations -output_drc $build_dir/reports/route_drc.rpt -verbose 1]
+set router_options [list -droute_end_iter $router_iterations -output_drc $build_dir/reports/route_drc.rpt -verbose 1]
 detailed_route {*}$router_options
 
 # Antennas
