@@ -96,3 +96,15 @@ Timing on the global route estimate (``reports/grt_figures.txt``) gives
 setup WNS -4.678 ns at the slow corner and +1.960 ns at the fast one, and
 hold WNS +0.119 ns slow and -0.045 ns fast. The hold miss is left to the
 post-route repair in ``eco``.
+
+Views and GDS
+-------------
+
+``views.tcl`` was run with ``VIEW_STAGE=cts`` on the first tree (3 min
+18 s). It wrote the abstract LEF, the netlist, the SDC and Liberty models at
+slow, typical and fast, each from a session with one corner loaded. The
+clock-to-output of ``eastward_out_valid`` into the smallest load reads
+3.363, 2.327 and 1.733 ns at the three corners, which includes the tree. The
+GDS recipe of the Makefile (``make qrd_tile-gds``) was run on a DEF of the
+same placed database: the merge took 7 s, and every cell found its layout
+in the kit's GDS. Neither has been run on a routed database.

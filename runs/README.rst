@@ -19,4 +19,7 @@ tile trial, second place   e345afa placement      -3.382    -2,671      --     -
                                                                                              2.60 mm2, placed 81%
 tile control pipelining    e345afa synthesis      +1.249    --         --     --       --    12,043 flops; not     2026-12-24-tile-control-pipelining.rst
                            +patch  (tile alone)   (no wire)                                  landed (mutants)
+tile route trial           ee9d415 global route   -4.678    -7,265     -0.045 0        --    233,347 instances,    2026-12-24-tile-route-trial.rst
+                           (flow)  (e345afa                            fast                  2.72 mm2 with 921
+                                   placement)                                                hold cells
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================
