@@ -74,8 +74,8 @@ cts stage, wall time        8 min 41 s          7 min 55 s
 Global route
 ------------
 
-Signals route on Metal2 to Metal5. Pin access ran first, and took about
-10 minutes of the stage.
+Signals route on Metal2 to Metal5. Pin access ran first, and took 12 min
+18 s of the stage.
 
 =============================== ========== ======== ======== ======== ========
 run                             overflow   Metal2   Metal3   Metal4   Metal5
@@ -108,3 +108,46 @@ clock-to-output of ``eastward_out_valid`` into the smallest load reads
 GDS recipe of the Makefile (``make qrd_tile-gds``) was run on a DEF of the
 same placed database: the merge took 7 s, and every cell found its layout
 in the kit's GDS. Neither has been run on a routed database.
+
+Detailed route
+--------------
+
+``route.tcl`` was started on the clean global route with 4 threads. Pin
+access ran again (12 min 33 s), since the access points found in the ``grt``
+stage are not kept in the database, and track assignment took 48 s. The
+first of up to 64 router iterations then covered about 10% of the die every
+7 minutes at 5.5 to 7.8 GB::
+
+    Completing 30% with 18025 violations.
+    elapsed time = 00:21:07, memory = 7378.19 (MB).
+    Completing 60% with 37579 violations.
+    elapsed time = 00:42:27, memory = 7761.95 (MB).
+    Completing 70% with 37579 violations.
+    elapsed time = 00:49:27, memory = 7747.53 (MB).
+
+The run was stopped at 70% of that first iteration, 66 minutes after the
+stage started, to leave time for this record. The count of the first iteration
+says little about convergence, which shows only from the second on. At
+this rate the first iteration alone takes about 70 minutes on 4 threads,
+so a full route needs a run of its own, started well ahead of its deadline.
+
+Not run or not checked
+----------------------
+
+- The detailed route did not finish (see above), so ``eco``, ``finish``,
+  the GDS of a routed tile, the final views and ``make qrd_tile-signoff``
+  were not run, and ``signoff --only drc`` and ``--only lvs`` had nothing to
+  read. There is no DRC count from the router and no post-route hold
+  figure.
+- ``eco.tcl`` starts incremental global routing in a fresh session on the
+  guides stored with the routed database. That has not been tried.
+- ``check_router_violations`` and the antenna loop of ``route.tcl`` have not
+  been seen to fail.
+- Setup was not repaired after the tree. On the global route estimate hold
+  misses by 0.045 ns at the fast corner, which the post-route repair should
+  take.
+- Pin access runs in both ``grt`` and ``route``, about 12 minutes each at
+  this size. Dropping it from ``grt`` should be tried against the global
+  route's quality.
+- The barred pattern ``sg13g2_dl*`` in the flow's list also covers the delay
+  cells. Only hold repair lifts it.

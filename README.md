@@ -17,8 +17,10 @@ bit-exact model, the full RTL of both levels and the self-checking testbench
 are done, and the testbench passes bit-exactly on all twelve runs. The tile
 has been placed once at the full clock, with large timing misses. The tile is
 far larger than planned, so five tiles are used, and the slot is 36 cycles
-instead of 29. No clock tree, routing, GDS or whole sign-off run exists yet,
-and RTL freeze has not been declared. Open items stand in
+instead of 29. The trial placement has been taken through the clock tree and
+a clean global route with the flow's later stages. No detailed route, GDS of
+a routed tile or whole sign-off run exists yet, and RTL freeze has not been
+declared. Open items stand in
 `signoff/pending`.
 
 ## Targets and measured results
