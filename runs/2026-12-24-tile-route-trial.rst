@@ -2,8 +2,8 @@ Tile route trial: clock tree and global route on the trial placement
 =====================================================================
 
 The stages after placement (``cts``, ``grt``, ``route``, ``eco``,
-``finish``, ``gds`` and ``views``) were written and run on a copy of the
-trial placement from the tile trial record (e345afa RTL, 229,786 instances,
+``finish``, ``gds`` and ``views``) were written, and run up to a clean
+global route and part of the detailed route, on a copy of the trial placement from the tile trial record (e345afa RTL, 229,786 instances,
 setup WNS -3.382 ns at the slow corner). That RTL is older than the current
 one, so setup was not repaired (``REPAIR_SETUP_AT_CTS=0``), and each stage
 was started by hand on 4 threads::
