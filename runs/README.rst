@@ -34,4 +34,7 @@ tile place, 29-cycle slot  a5ad934 placement      -2.107    -1,542      --     -
 top placement              141a32e placement      -2.676    -147.1     -0.268 --       --    35,158 instances,     2026-12-24-top-placement.rst
                                                                        (fast)                0.59 mm2, 21.3% of
                                                                                              core outside macros
+tile route trial           ee9d415 global route   -4.678    -7,265     -0.045 0        --    233,347 instances,    2026-12-24-tile-route-trial.rst
+                           (flow)  (e345afa                            fast                  2.72 mm2 with 921
+                                   placement)                                                hold cells
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================

@@ -18,8 +18,10 @@ are done, and the testbench passes bit-exactly on all twelve runs. The tile
 has been placed once at the full clock, with large timing misses, and the
 top has been placed once with the trial tile's abstract. The tile is
 far larger than planned, so five tiles are used, and the slot is 36 cycles
-instead of 29. No clock tree, routing, GDS or whole sign-off run exists yet,
-and RTL freeze has not been declared. Open items stand in
+instead of 29. The trial placement has been taken through the clock tree and
+a clean global route with the flow's later stages. No detailed route, GDS of
+a routed tile or whole sign-off run exists yet, and RTL freeze has not been
+declared. Open items stand in
 `signoff/pending`.
 
 ## Targets and measured results
@@ -39,8 +41,8 @@ in `runs/`). "Not run" means that no run has measured it yet.
 | tile outline | about 1:2 | 1272 x 2548 um (1:2.0) | e345afa, tile trial |
 | tile utilization | 62% | 62.0% at the floorplan, 81% placed with ties and repair | e345afa, tile trial |
 | tile placed WNS, slow corner | within about 5% (-0.37 ns) | -3.382 ns, TNS -2,671 ns (miss; -6.955 ns before the tile_index budget was removed) | e345afa, tile trial |
-| hold, fast corner | 50 ps uncertainty, met | not run (no clock tree) | |
-| tile clock latency and skew | 2.0 to 2.7 ns, 0.5 ns | not run | |
+| hold, fast corner | 50 ps uncertainty, met | +0.030 ns fast, +0.168 ns slow after the tree (placement estimate, trial placement) | e8b21d0, tile route trial |
+| tile clock latency and skew | 2.0 to 2.7 ns, 0.5 ns | 2.337 to 2.582 ns, spread 0.245 ns (slow, placement estimate, trial placement) | 605d0a8, tile route trial |
 | root to flop, domain skew | 5.9 ns, 0.8 ns | not run | |
 | static IR drop | 1.5% tile, 1.5% top | not run | |
 | tile models against flat timing | within 0.22 ns | not run | |
