@@ -38,6 +38,17 @@ if {$repair_setup_at_cts} {
 # route overflowed there, so hold repair may use the kit's delay cells.
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+
+# The functional SDC holds scan_en at 0, which hides the chain links, so
+# their hold is repaired once more in the shift mode. Both files set the same
+# ports, and only the shift mode's constant rst_n must be taken back after.
+read_constraints $shift_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+read_constraints
+unset_case_analysis [get_ports rst_n]
+set_propagated_clock [all_clocks]
 set_dont_use $hold_delay_cells
 detailed_placement
 check_placement

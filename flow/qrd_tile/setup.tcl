@@ -2,6 +2,7 @@
 
 set design qrd_tile
 set func_sdc constraints/qrd_tile_func.sdc
+set shift_sdc constraints/qrd_tile_shift.sdc
 set macros {}
 set macro_names {}
 
