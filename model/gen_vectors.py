@@ -41,7 +41,7 @@ class Scenario:
         self.rng = np.random.default_rng(sum(map(ord, name)))
         self.windows = {}
         self.epoch = 0
-        self.lag = False
+        self.lagging = set()
         self.release_in_flight = False
         self.ring_write_open = False
         self.release_effect = False
@@ -54,10 +54,10 @@ class Scenario:
 
     def open_segment(self, quiet):
         self.segment_start = self.slot_states()
-        self.segment_lag = self.lag
+        self.segment_lagging = set(self.lagging)
         self.segment_requests = []
         self.segment_only_ring = True
-        self.segment_quiet = quiet and not self.lag
+        self.segment_quiet = quiet and not self.lagging
 
     def close_segment(self):
         now = self.slot_states()
@@ -100,7 +100,7 @@ class Scenario:
             self.emit(qm.EVENT_SNAPSHOT, carrier | (last << 1), data)
             if last and j < 7:
                 break
-        self.lag = True
+        self.lagging.add(carrier)
 
     def stream(self, spans):
         """Interleaves the carriers' snapshots, one of each in turn.
@@ -141,8 +141,8 @@ class Scenario:
 
     def request(self, kind, carrier, window, elems):
         self.traffic()
-        if self.segment_lag:
-            raise ScenarioError(f'{self.name}: request while earlier updates may still run')
+        if carrier in self.segment_lagging:
+            raise ScenarioError(f'{self.name}: request while earlier updates of its carrier may still run')
         index = self.model.slot_index(carrier, window)
         state = self.slot_states()[index]
         self.tag += 1
@@ -213,6 +213,20 @@ class Scenario:
             raise ScenarioError(f'{self.name}: no cancel takes row {row} to the top exponent of norm16 '
                                 'with a visible result')
         return best
+
+    def margin_cancel(self, carrier, window, fraction):
+        """A cancel along a random direction, scaled to a fraction of the
+        largest size that still passes the floor."""
+        rows = self.model.slots[self.model.slot_index(carrier, window)].rows
+        direction = np.exp(2j * np.pi * self.rng.uniform(size=qm.ROWS)) * (1 - 2.0 ** -qa.E_FRAC)
+        low, high = 0.0, 1.0
+        for _ in range(30):
+            middle = (low + high) / 2
+            if qm.downdate_check(rows, accuracy.quantize(direction * middle))[0]:
+                low = middle
+            else:
+                high = middle
+        return accuracy.quantize(direction * low * fraction)
 
     def cancel(self, carrier, window, elems):
         return self.request(qm.EVENT_CANCEL, carrier, window, elems)
@@ -291,7 +305,7 @@ class Scenario:
             self.release_in_flight = False
         self.emit(code, 0, cycles)
         if code == qm.EVENT_DRAIN and cycles >= self.quiesce:
-            self.lag = False
+            self.lagging.clear()
         self.open_segment(quiet=code == qm.EVENT_DRAIN and cycles >= STATUS_CYCLES)
 
     def reset(self, code):
@@ -305,7 +319,7 @@ class Scenario:
         self.emit(code, 0, 0)
         if code != qm.EVENT_RESET_RING:
             # Numbering restarts, so the next windows get new data
-            self.lag = False
+            self.lagging.clear()
             self.epoch += 1
         # A clk reset sends a pending release again, a ring reset clears it
         self.release_in_flight = code == qm.EVENT_RESET_CLK
@@ -444,6 +458,28 @@ def downdate(s):
     s.wait(16)
     for turn in range(4):
         s.axis_signature(0, 0, 15, turn, size)
+    s.drain()
+    s.read_status()
+
+    # Cancels of carrier 0 served between the updates of carrier 1, so that
+    # hyperbolic and circular steps run in neighbouring slots
+    rejects = s.model.floor_rejects
+    s.stream([(1, 0, 12)])
+    for fraction in (0.3, 0.5, 0.7):
+        s.cancel(0, 0, s.margin_cancel(0, 0, fraction))
+    s.stream([(1, 12, 12)])
+    s.wait(16)
+    s.packet_signature(0, 0, 1)
+    s.stream([(1, 24, 12)])
+    s.wait(16)
+    for fraction in (0.4, 0.6):
+        s.cancel(0, 0, s.margin_cancel(0, 0, fraction))
+    s.stream([(1, 36, W - 36)])
+    if s.model.floor_rejects != rejects:
+        raise ScenarioError('downdate: the cancels between the updates must pass the floor')
+    s.settle()
+    s.packet_signature(0, 0, 0)
+    s.packet_signature(1, 0, 0)
     s.drain()
     s.read_status()
 

@@ -251,6 +251,17 @@ def test_scenario_rules_catch_races():
         scenario.drain()
 
 
+def test_scenario_rules_follow_each_carrier():
+    scenario = gen_vectors.Scenario('carriers', 5)
+    scenario.stream([(0, 0, qm.SNAPSHOTS_PER_WINDOW)])
+    scenario.settle()
+    scenario.stream([(1, 0, 12)])
+    scenario.wait(16)
+    scenario.signature(0, 0)
+    with pytest.raises(gen_vectors.ScenarioError):
+        scenario.signature(1, 0)
+
+
 def test_cases_are_current(tmp_path):
     name = 'downdate'
     scenario = gen_vectors.build(name, qm.read_num_tiles())
