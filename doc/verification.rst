@@ -96,11 +96,12 @@ reset) is called a segment.
   not run, which take up to ``128 C`` cycles, and the last update needs up to
   ``40 C`` more. A drain of ``168 C`` cycles (4032 at six tiles, 4872 at
   five) after the last snapshot therefore leaves no update outstanding.
-* A request is sent only in a segment that starts with no update
-  outstanding, and only for a slot whose state and window number stay the
-  same through the whole segment. A signature and a cancel for the same
-  window are never in one segment, because their order in the queue would
-  depend on timing.
+* A request is sent only in a segment that starts with no update of its
+  own carrier outstanding, and only for a slot whose state and window number
+  stay the same through the whole segment. The other carrier may stream
+  meanwhile, because its updates never touch the request's slot. A
+  signature and a cancel for the same window are never in one segment,
+  because their order in the queue would depend on timing.
 * A request taken by an idle block starts its first pass within 200 cycles.
   The ``overwrite`` run relies on this when its reclaiming snapshots follow a
   request after a wait of 200 cycles.
@@ -134,7 +135,8 @@ downdate                  strong-packet cancels (10 and 30 dB) accepted
                           and matched; one past the floor rejected with the
                           factor unchanged; cancels just below and just
                           above the floor, then signatures at norm16's top
-                          exponent
+                          exponent; cancels and a signature served between
+                          the other carrier's updates
 backpressure              random ``weight_tready``
 ``reset_clk``             ``rst_n`` alone in mid-traffic, and an access in
                           the first cycle after it ends
@@ -180,6 +182,15 @@ error if none gets to exponent 16, because the test would then lose its
 purpose. Note that element 16 is left out of the cancels. Row 16 would
 otherwise take most of the growth and saturate every weight and the norm
 word.
+
+After that, carrier 1 streams a window while five cancels and a signature
+of carrier 0 are queued. The cancels point in random directions and are
+scaled to 0.3 to 0.7 times the largest size that passes the floor, and the
+generator stops with an error if one is rejected. The block serves them in
+the slots that carrier 1 leaves free, so a downdate's projection and
+rotation run next to circular updates (four of the five rotations in the
+run with seed 5). A signature of each carrier after the settle shows both
+factors. No other run has requests while updates are outstanding.
 
 Testbench
 ---------
@@ -292,12 +303,36 @@ set on every cycle outside a clk reset       pause. A resend carries what the cl
                                              bit before the next transfer starts. A write
                                              can wait one more round trip (about 300 ns),
                                              well inside the 2 us of the interface.
+``qrd_vectoring_cell.sv``: angle pair 12     Stage 4 holds pass 2 of an angle step without its
+sent without the stage's ``valid`` (tile 2)  valid bit only after a clk reset or at power-up,
+                                             when the contents left behind keep moving. The
+                                             stray writes go to direction registers that every
+                                             operation rewrites before its rotator reads them.
+``qrd_vectoring_cell.sv``: phase pair 1      The pair is also sent in pass 1, five cycles
+sent in every pass (tile 1)                  later. The bits of pair 1 are final after pass 0,
+                                             so the register gets the same value again.
+``qrd_tile.sv``: angle pair 4 of every row   Row 2 holds its pair 4 for seven cycles, and
+also written into row 2 (tile 0)             the other rows of tile 0 send theirs 11 or more
+                                             cycles after it starts, modulo the 29-cycle
+                                             slot. The offsets follow from the schedule alone,
+                                             so no mix of operations moves them.
 ============================================ ==================================================
 
 The lane enable and the ``token_valid`` reset were simulated on all twelve
-runs without a difference. A check sum exactly at the floor has not been
-built. The downdate run brackets the floor at about 0.96 and 1.05 times its
-value, so a floor constant that moves by less than about 5% would pass.
+runs without a difference.
+
+Two more survivors in the draw over all modules are out of reach as well.
+The low saturation of the vectoring cell (bit 36 of ``rounded`` stuck at 1
+in the compare, tile 3) would need a value below ``-2^36``, but a 41-bit
+compensation sum shifted right by four never goes below ``-2^36``. Bit 21
+of the held running sum inverted (``running_out`` in tile 1) flips the
+held bit once at the write and again in every cycle that it is held. Rows
+5, 8 and 10 read it 4, 2 and 4 cycles after the write (``ROW_RUNNING_WAIT``),
+an even number of flips, so they always get the right value.
+
+A check sum exactly at the floor has not been built. The downdate run
+brackets the floor at about 0.96 and 1.05 times its value, so a floor
+constant that moves by less than about 5% would pass.
 
 Gate-level checks
 -----------------
