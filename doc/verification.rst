@@ -321,14 +321,18 @@ also written into row 2 (tile 0)             the other rows of tile 0 send their
 The lane enable and the ``token_valid`` reset were simulated on all twelve
 runs without a difference.
 
-Two more survivors in the draw over all modules are out of reach as well.
+Three more survivors in the draw over all modules are out of reach as well.
 The low saturation of the vectoring cell (bit 36 of ``rounded`` stuck at 1
 in the compare, tile 3) would need a value below ``-2^36``, but a 41-bit
 compensation sum shifted right by four never goes below ``-2^36``. Bit 21
 of the held running sum inverted (``running_out`` in tile 1) flips the
 held bit once at the write and again in every cycle that it is held. Rows
 5, 8 and 10 read it 4, 2 and 4 cycles after the write (``ROW_RUNNING_WAIT``),
-an even number of flips, so they always get the right value.
+an even number of flips, so they always get the right value. The third
+spoils ``pick_west`` for some rows of tile 0 (a bit of the ``ROW_IN_WEST``
+lookup stuck at 0). The lane takes that flag only when the row's late tap is
+zero, and ``ROW_LATE_TAP`` is 12 or more for every row, so only the empty
+row 0 of an idle token uses it.
 
 A check sum exactly at the floor has not been built. The downdate run
 brackets the floor at about 0.96 and 1.05 times its value, so a floor

@@ -20,6 +20,8 @@ tile trial, second place   e345afa placement      -3.382    -2,671      --     -
 tile control pipelining    e345afa synthesis      +1.249    --         --     --       --    12,043 flops; not     2026-12-24-tile-control-pipelining.rst
                            +patch  (tile alone)   (no wire)                                  landed (mutants)
 bench mutants              93e252f RTL mutants    --        --         --     --       --    --                    2026-12-25-bench-mutants.rst
+bench, staggered rotators  07559c6 RTL mutants    --        --         --     --       --    control 13 of 20,     2026-12-25-bench-staggered-rotators.rst
+                                                                                             check fails
 gate-level checks          42ab1a5 synthesis      --        --         --     --       --    reset check passes;   2026-12-24-gate-level-checks.rst
                            e345afa placement                                                 scan chains 734 to
                                                                                              735 flops, all pass
