@@ -10,56 +10,60 @@ chain ports) is arrayed in one row under the top (`qrd_top`: window buffer
 and snapshot feeder, factor bank controller, signature and cancel front end,
 register ring, and the SRAMs: 8 window memories and two factor memories a tile, 18 at five tiles).
 
-![qrd_tile after placement (1272 x 2548 um)](runs/qrd_tile_place.png)
+![qrd_tile after placement (1331 x 2665 um)](runs/qrd_tile_place.png)
 
-**Status: not signed off.** This is the trial netlist. The specification, the
-bit-exact model, the full RTL of both levels and the self-checking testbench
-are done, and the testbench passes bit-exactly on all twelve runs. The tile
-has been placed once at the full clock, with large timing misses, and the
-top has been placed once with the trial tile's abstract. The tile is
-far larger than planned, so five tiles are used, and the slot is 36 cycles
-instead of 29. The trial placement has been taken through the clock tree and
-a clean global route with the flow's later stages. No detailed route, GDS of
-a routed tile or whole sign-off run exists yet, and RTL freeze has not been
-declared. Open items stand in
-`signoff/pending`.
+**Status: not signed off.** The specification, the bit-exact model, the full
+RTL of both levels and the self-checking testbench are done, and the
+testbench passes bit-exactly on all twelve runs with one update every 29
+cycles at five tiles. Both levels have been placed at the full clock, the
+tile with the current RTL and the top with the views of an earlier tile
+placement. Neither meets its placed timing target. The flow's stages after
+placement (clock tree, global and detailed route, ECO, fill, GDS and views)
+exist, and an earlier tile placement has been taken through its clock tree
+and a clean global route. No detailed route, GDS of a routed layout or whole
+sign-off run exists yet, and RTL freeze has not been declared. Open items
+stand in `signoff/pending`.
 
 ## Targets and measured results
 
 Figures name the commit of their inputs and the run that gave them (records
-in `runs/`). "Not run" means that no run has measured it yet.
+in `runs/`). "Not run" means that no run has measured it yet. The trial
+placement is the tile placed from e345afa RTL, used to try the later flow
+stages.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| bench, bit-exact against the model | every run passes | 12 of 12 runs pass, 32.3 s together | 93e252f, `signoff run --only lock,design,bench` |
-| mutants | 26 of 30 and 14 of 20 caught | passed, 30 of 30 and 14 of 20, 6 survivors (listed below) | 93e252f, `signoff run --only mutants` |
+| bench, bit-exact against the model | every run passes | 12 of 12 runs pass | 81a05be, `signoff run --only lock,design,bench` (both levels) |
+| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 13 of 20 (miss, listed below) | 07559c6, `signoff run --only mutants` |
 | tiles | 5 or 6, nearest 116,000 placed cells | 5 | c94b0b9, units and schedule record |
-| cycles per update, both carriers | 24 at six tiles, 29 at five | 36 (miss) | 4977c14, bench workload |
-| one carrier alone | 2C | 72 = 2C | 4977c14, bench single_carrier |
-| tile cells | 17,000 planned, 34,000 ceiling | 156,909 synthesized (miss) | e345afa, tile trial |
+| cycles per update, both carriers | 24 at six tiles, 29 at five | 29 | 81a05be, bench workload |
+| one carrier alone | 2C | 58 = 2C | 81a05be, bench single_carrier |
+| tile cells | 17,000 planned, 34,000 ceiling | 159,148 synthesized logic cells, 14,287 flops (miss) | a5ad934, tile placement record |
 | top cells of its own | 14,000 planned | 19,852 logic cells, 5,137 flops (tiles and SRAMs as black boxes; over the plan, under the 28,000 ceiling) | b9825b9, top placement |
-| tile outline | about 1:2 | 1272 x 2548 um (1:2.0) | e345afa, tile trial |
-| tile utilization | 62% | 62.0% at the floorplan, 81% placed with ties and repair | e345afa, tile trial |
-| tile placed WNS, slow corner | within about 5% (-0.37 ns) | -3.382 ns, TNS -2,671 ns (miss; -6.955 ns before the tile_index budget was removed) | e345afa, tile trial |
+| tile outline | about 1:2 | 1330.6 x 2664.9 um (1:2.0) | a5ad934, tile placement record |
+| tile utilization | 62% | 62% at the floorplan, 78% placed with ties and repair | a5ad934, tile placement record |
+| tile placed WNS, slow corner | within about 5% (-0.37 ns) | -2.107 ns, TNS -1,542 ns (miss) | a5ad934, tile placement record |
 | hold, fast corner | 50 ps uncertainty, met | +0.030 ns fast, +0.168 ns slow after the tree (placement estimate, trial placement) | e8b21d0, tile route trial |
 | tile clock latency and skew | 2.0 to 2.7 ns, 0.5 ns | 2.337 to 2.582 ns, spread 0.245 ns (slow, placement estimate, trial placement) | 605d0a8, tile route trial |
+| tile global route | no overflow | 0 overflow, antennas repaired (trial placement) | e8b21d0, tile route trial |
 | root to flop, domain skew | 5.9 ns, 0.8 ns | not run | |
 | static IR drop | 1.5% tile, 1.5% top | not run | |
 | tile models against flat timing | within 0.22 ns | not run | |
-| top outline | about 2:1 | 6400.32 x 3243.24 um (1.97:1) | 141a32e, top placement |
-| top placed WNS, slow corner | within about 5% (-0.37 ns) | -2.676 ns, TNS -147.1 ns (miss; mostly the front end's squaring step) | 141a32e, top placement |
+| top outline | about 2:1 | 6400.32 x 3243.24 um (1.97:1) with the trial tile | 141a32e, top placement |
+| top placed WNS, slow corner | met | -2.676 ns, TNS -147.1 ns (miss; mostly the front end's squaring step) | 141a32e, top placement |
 | control outputs after reset, gate level | readies and valids low in reset, never unknown | known from the first clk edge after assertion, both levels | 42ab1a5, `make check-reset` |
-| scan chains, tile | 16, every flop on one | 16 chains of 734 or 735 flops, all 11,746 flops, shift intact | e345afa trial placement, `make check-scan` |
+| scan chains, tile | 16, every flop on one | 16 chains of 734 or 735 flops, all 11,746 flops, shift intact (trial placement) | e345afa, `make check-scan` |
+| scan chains, top | 16 through the tile row and the top's flops | 16 chains of 321 or 322 top flops, flush intact (tiles passed through) | 8647f45, top placement |
 | factor windows waiting a carrier | four beside the building one | three (four slots a carrier at five tiles, a listed miss) | 4977c14, bench boundary |
 
-Six control mutants survive, and no test at the ports can catch them (the
-verification document gives the reasons under Known gaps). Two are
-equivalent: the feeder's first-update flag phase and the front end's
-end-of-result valid term. Two change nothing at the ports: tile 2's lane
-enable and tile 0's `token_valid` reset. Two only change timing: the bank
-controller's norm capture enable and the ring crossing's resend condition.
-The control figure is exactly at its bar, so one more survivor there fails
-the check.
+The control mutants miss their bar by one. Seven control survivors change
+no output, or only timing that the interface leaves open, and no sequence at
+the ports reaches them (the verification document gives each reason under
+Known gaps): tile 0's `token_valid` reset, tile 2's pass-1 lane enable, the
+feeder's first-update flag phase, the ring crossing's resend condition, and
+three in the staggered direction path. The ring clock mux's select stuck at
+0 also survives, because no bench run raises `test_mode`; a test-mode run is
+still to be written.
 
 ## Using the repository
 
@@ -70,14 +74,17 @@ Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in
 
 | command | what it does |
 |---|---|
-| `bash scripts/test.sh` | the CI checks: model and unit tests, sources, benches and mutants, tile flow through global placement, early sign-off, floorplan check |
+| `bash scripts/test.sh` | the CI checks: model and unit tests, own checks on small cases, sources, benches and mutants, tile flow through global placement, early sign-off, floorplan check, flow checks on bad input |
 | `python3 -m pytest -q model/test_model.py` | model self-checks |
 | `python3 tests/unit/run_units.py` | unit tests of the rotation cell, projection lane and norm16 against the model |
 | `python3 model/gen_vectors.py` | regenerates the bench scenarios in `tests/cases/` |
 | `python3 model/schedule.py --package` | regenerates the array schedule `rtl/qrd_sched_pkg.sv` |
 | `make synth`, `make place` | synthesis and placement of both levels |
+| `make qrd_tile-cts`, `-grt`, `-route`, `-eco` | the tile's clock tree, global route with antenna repair, detailed route, and post-route repair |
+| `make qrd_tile-finish`, `make qrd_tile-gds` | fill, the final database, netlists, DEF and SPEF, and the GDS |
+| `make views` | the tile's abstract LEF, Liberty at slow, typical and fast, netlist, SPEF and SDC (`TILE_VIEWS=place` for early ones) |
+| `make qrd_tile-signoff`, `make signoff` | full sign-off runs on the final layouts |
 | `bash scripts/flush_chains.sh` | shift flush of the top's chains on its placed netlist |
-| `make signoff` | full runs (layouts to GDS are not built yet) |
 | `make check-reset` | four-state reset simulation of both synthesized netlists |
 | `make check-scan LEVEL=qrd_tile NETLIST=build/qrd_tile/place.v` | scan shift simulation through every chain of a stitched netlist |
 | `make check-reset-damage`, `make check-scan-damage` | the same checks on damaged copies, which must fail |
