@@ -56,7 +56,7 @@ the best complex scale factor is applied to ``w``, which is what matters once
 the receiver normalizes.
 
 ================== ========== ======= ======= =======
-factor             steered to w       w shape |v|^2
+factor             steered to w       w shape \|v\|^2
 ================== ========== ======= ======= =======
 updates            30 dB      3.3e-04 3.3e-04 6.5e-05
 updates            10 dB      6.8e-05 3.8e-05 6.2e-05
@@ -67,7 +67,7 @@ after 10 dB packet 10 dB      2.2e-03 2.1e-03 6.7e-04
 ================== ========== ======= ======= =======
 
 ================== ======== =========== ============ ================ =======
-cancel             accepted factor kept |x|^2        g (float)        g error
+cancel             accepted factor kept \|x\|^2      g (float)        g error
 ================== ======== =========== ============ ================ =======
 30 dB packet       16 of 16 -           0.96 to 8.51 0.00392 to 0.259 1.1e-02
 10 dB packet       16 of 16 -           0.04 to 1.69 0.274 to 0.965   4.2e-04
@@ -94,8 +94,8 @@ vectoring cell     14.2     128         0.111
 phase rotator      13.2     64          0.206
 angle rotator      13.1     2048        0.006
 w (W)              55.7     1024        0.054
-|v|^2 (N)          509      524288      0.001
-|w|^2 (Q)          3.25e+04 2.09715e+06 0.016
+\|v\|^2 (N)        509      524288      0.001
+\|w\|^2 (Q)        3.25e+04 2.09715e+06 0.016
 ================== ======== =========== =====
 
 Findings

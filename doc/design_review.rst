@@ -14,9 +14,9 @@ Plan review
 ===== ============================================== ======== ============================================= ==============================================
 id    failing case                                   severity fix                                           covered by
 ===== ============================================== ======== ============================================= ==============================================
-R1    A packet above 2.7 dB of an element's window   blocking Four negative-index steps ahead of the         Accuracy study (doc/accuracy.rst); bench run
-      energy exceeds the plain hyperbolic CORDIC's            hyperbolic sequence; acceptance needs every    ``downdate`` (10 and 30 dB accepted and
-      reach (ratio 0.807) in row 1, so every strong           row's ``gamma^2`` above a floor of 2^-10       matched, one past the floor rejected with the
+R1    A packet above 2.7 dB of an element's window   blocking Four negative-index steps ahead of the        Accuracy study (doc/accuracy.rst); bench run
+      energy exceeds the plain hyperbolic CORDIC's            hyperbolic sequence; acceptance needs every   ``downdate`` (10 and 30 dB accepted and
+      reach (ratio 0.807) in row 1, so every strong           row's ``gamma^2`` above a floor of 2^-10      matched, one past the floor rejected with the
       downdate was rejected.                                  (specification, Downdate acceptance).         factor unchanged).
 R2    The last update of a window waited for the     serious  The last update starts without waiting and    Bench run ``boundary``.
       next window's snapshot, and the first update            forms no projection; the first update takes
@@ -37,7 +37,7 @@ R6    Serializing whole operations let one update    serious  Updates of a build
       run every 215 cycles and overran the window             slot spacing and fixed row offsets; only      (model/schedule.py); the workload's
       buffer.                                                 requests and the reclaim wait.                ``cycles_per_update``.
 R7    Four slots a carrier keep only three waiting   serious  Five slots a carrier at six tiles (stride 24, Bench run ``boundary`` (four waiting, a fifth
-      windows.                                                240 of 256 words); at five tiles only four     building, requests to each). At five tiles it
+      windows.                                                240 of 256 words); at five tiles only four    building, requests to each). At five tiles it
                                                               fit, which is then a listed miss.             is a listed miss.
 R8    Request vectors held in the tiles for up to    serious  Vector elements travel with the hand-offs,    Schedule check; bench run ``workload`` and
       nine slots would cost up to 31% of a tile.              and the broadcast supplies each row's own     back-to-back requests in ``boundary``.

@@ -12,10 +12,10 @@ unit synthesis             c94b0b9 synthesis      see rec.  --         --     --
                                    (units alone)                                             cells (sum of units)
 rotator study              aae48c3 synthesis      see rec.  --         --     --       --    best 54,500 cells     2026-12-24-rotator-study.rst
                                    (units alone)
-tile trial, first synth    e345afa placement      -6.955    -16,748     --     --       --    156,909 logic cells,  2026-12-24-tile-trial.rst
+tile trial, first synth    e345afa placement      -6.955    -16,748    --     --       --    156,909 logic cells,  2026-12-24-tile-trial.rst
                                                                                              1.83 mm2; core 3.23
                                                                                              mm2 at 62%
-tile trial, second place   e345afa placement      -3.382    -2,671      --     --       --    229,786 instances,    2026-12-24-tile-trial.rst
+tile trial, second place   e345afa placement      -3.382    -2,671     --     --       --    229,786 instances,    2026-12-24-tile-trial.rst
                                                                                              2.60 mm2, placed 81%
 tile control pipelining    e345afa synthesis      +1.249    --         --     --       --    12,043 flops; not     2026-12-24-tile-control-pipelining.rst
                            +patch  (tile alone)   (no wire)                                  landed (mutants)
@@ -25,13 +25,13 @@ bench, staggered rotators  07559c6 RTL mutants    --        --         --     --
 gate-level checks          42ab1a5 synthesis      --        --         --     --       --    reset check passes;   2026-12-24-gate-level-checks.rst
                            e345afa placement                                                 scan chains 734 to
                                                                                              735 flops, all pass
-tile place, control fixed  6c7a7b1 placement      -2.566    -2,121      --     --       --    225,773 instances,    2026-12-25-tile-placement.rst
+tile place, control fixed  6c7a7b1 placement      -2.566    -2,121     --     --       --    225,773 instances,    2026-12-25-tile-placement.rst
                                                                                              2.56 mm2 in 3.24
-tile place, ABC &nf        6c7a7b1 placement      -3.094    -1,753      --     --       --    178,502 instances,    2026-12-25-tile-placement.rst
+tile place, ABC &nf        6c7a7b1 placement      -3.094    -1,753     --     --       --    178,502 instances,    2026-12-25-tile-placement.rst
                            +flow                                                             2.37 mm2 in 3.02
-tile place, no ABC buffers 4006c36 placement      -2.351    -1,586      --     --       --    220,099 instances,    2026-12-25-tile-placement.rst
+tile place, no ABC buffers 4006c36 placement      -2.351    -1,586     --     --       --    220,099 instances,    2026-12-25-tile-placement.rst
                                                                                              2.53 mm2 in 3.21
-tile place, 29-cycle slot  a5ad934 placement      -2.107    -1,542      --     --       --    229,151 instances,    2026-12-25-tile-placement.rst
+tile place, 29-cycle slot  a5ad934 placement      -2.107    -1,542     --     --       --    229,151 instances,    2026-12-25-tile-placement.rst
                                                                                              2.75 mm2 in 3.53
 top placement              141a32e placement      -2.676    -147.1     -0.268 --       --    35,158 instances,     2026-12-24-top-placement.rst
                                                                        (fast)                0.59 mm2, 21.3% of
