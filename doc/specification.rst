@@ -15,7 +15,7 @@ schedule sequencer. It is arrayed ``NUM_TILES`` times in one row inside
 ``qrd_top``, which also holds the 20 SRAMs, the window buffer and snapshot
 feeder, the factor bank controller, the signature and cancel front end, the
 register ring node and the clock, reset and test control. The ports and the
-register map are in the interface specification (``doc/interface.rst``).
+register map are in the interface specification.
 
 Algorithm
 ---------
@@ -80,8 +80,8 @@ elsewhere. Element ``u_k`` in format E becomes ``8 u_k`` in format A as
 ``u_k << 11``.
 
 The micro-rotation counts, widths, compensation terms and the floor below
-are fixed by the accuracy study (``model/accuracy.py``, results in
-``doc/accuracy.rst``). They are collected in ``model/qrd_arith.py``, which
+are fixed by the accuracy study (``model/accuracy.py``, results in the
+accuracy document). They are collected in ``model/qrd_arith.py``, which
 generates ``rtl/qrd_arith_pkg.sv``.
 
 Micro-rotations
