@@ -14,7 +14,7 @@ Plan review
 ===== ============================================== ======== ============================================= ==============================================
 id    failing case                                   severity fix                                           covered by
 ===== ============================================== ======== ============================================= ==============================================
-R1    A packet above 2.7 dB of an element's window   blocking Four negative-index steps ahead of the        Accuracy study; bench run               
+R1    A packet above 2.7 dB of an element's window   blocking Four negative-index steps ahead of the        Accuracy study; bench run
       energy exceeds the plain hyperbolic CORDIC's            hyperbolic sequence; acceptance needs every   ``downdate`` (10 and 30 dB accepted and
       reach (ratio 0.807) in row 1, so every strong           row's ``gamma^2`` above a floor of 2^-10      matched, one past the floor rejected with the
       downdate was rejected.                                  (specification, Downdate acceptance).         factor unchanged).
