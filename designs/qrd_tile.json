@@ -50,6 +50,7 @@
       "rtl/qrd_sram_1p_wrapper.sv",
       "rtl/qrd_sram_2p_wrapper.sv",
       "rtl/qrd_sync.sv",
+      "rtl/qrd_test_clock_mux.sv",
       "rtl/qrd_tile.sv",
       "rtl/qrd_top.sv",
       "rtl/qrd_vectoring_cell.sv",

@@ -37,10 +37,12 @@ set timing_driven_place [expr {[info exists ::env(PLACE_TIMING_DRIVEN)] ? $::env
 set repair_setup_at_place [expr {[info exists ::env(REPAIR_SETUP_AT_PLACE)] ? $::env(REPAIR_SETUP_AT_PLACE) : 1}]
 
 # Clock tree
-# The clk pin sits at the middle of the north edge, 2.5 mm from the far rows.
+# The clk pin sits at the middle of the north edge, 2.6 mm from the far rows.
+# With a repeater every 100 um the trunks took 18 to 19 buffers to a leaf and
+# the latency reached 2.94 ns, so the repeaters sit 200 um apart.
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_buffer_distance 100
+set cts_buffer_distance 200
 set cts_cluster_diameter 60
 set clock_latency_window {2.0 2.7}
 set clock_skew_limit 0.5
