@@ -132,3 +132,28 @@ The tile views come from the trial tile, so the tile pins' timing is not
 that of the present tile. The flush does not pass through the tiles' own
 chains, and neither it nor the top's floorplan check is in CI, which does
 not place the top.
+
+Second placement, with the present tile
+---------------------------------------
+
+The top was placed again at 06974a6 with views written from the fourth tile
+placement of the tile placement record (a5ad934 RTL, 1330.56 x 2664.90 um,
+``VIEW_STAGE=place``), on two threads. The wider and taller tile gives an
+outline of 6693.12 x 3360.42 um (1.99:1).
+
+============================= ===============================================
+item                          value
+============================= ===============================================
+placed instances              34,486, 0.590 mm2 of cells
+setup WNS / TNS, slow         -5.924 ns / -271.1 ns
+failing endpoints             62 in ``u_front_end.square`` (to -5.924),
+                              3 in ``weight_tdata`` (-0.363), one each in
+                              ``reject_count`` (-0.104) and ``weight_norm``
+setup WNS, fast               +1.339 ns
+hold WNS, slow / fast         -0.590 / -0.243 ns (SRAM data inputs, no tree)
+============================= ===============================================
+
+Everything but the squaring step is now within 0.4 ns. The squaring step
+got worse by 3.2 ns: its cone spreads along the 152 um logic band, and the
+worst path crosses 71 cells, 29 of them buffers that placement inserted.
+The register on the magnitude remains the fix, and it is not made yet.

@@ -39,4 +39,7 @@ top placement              141a32e placement      -2.676    -147.1     -0.268 --
 tile route trial           ee9d415 global route   -4.678    -7,265     -0.045 0        --    233,347 instances,    2026-12-24-tile-route-trial.rst
                            (flow)  (e345afa                            fast                  2.72 mm2 with 921
                                    placement)                                                hold cells
+top placement, new tile    06974a6 placement      -5.924    -271.1     -0.243 --       --    34,486 instances,     2026-12-24-top-placement.rst
+                                                                       (fast)                0.59 mm2, outline
+                                                                                             6693 x 3360 um
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================
