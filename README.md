@@ -15,9 +15,8 @@ register ring, and the SRAMs: 8 window memories and two factor memories a tile, 
 **Status: not signed off.** The specification, the bit-exact model, the full
 RTL of both levels and the self-checking testbench are done, and the
 testbench passes bit-exactly on all twelve runs with one update every 29
-cycles at five tiles. Both levels have been placed at the full clock, the
-tile with the current RTL and the top with the views of an earlier tile
-placement. Neither meets its placed timing target. The flow's stages after
+cycles at five tiles. Both levels have been placed at the full clock with
+the current RTL, the top with the tile's placed views. Neither meets its placed timing target. The flow's stages after
 placement (clock tree, global and detailed route, ECO, fill, GDS and views)
 exist, and an earlier tile placement has been taken through its clock tree
 and a clean global route. No detailed route, GDS of a routed layout or whole
@@ -49,8 +48,8 @@ stages.
 | root to flop, domain skew | 5.9 ns, 0.8 ns | not run | |
 | static IR drop | 1.5% tile, 1.5% top | not run | |
 | tile models against flat timing | within 0.22 ns | not run | |
-| top outline | about 2:1 | 6400.32 x 3243.24 um (1.97:1) with the trial tile | 141a32e, top placement |
-| top placed WNS, slow corner | met | -2.676 ns, TNS -147.1 ns (miss; mostly the front end's squaring step) | 141a32e, top placement |
+| top outline | about 2:1 | 6693.12 x 3360.42 um (1.99:1) | 06974a6, top placement (second) |
+| top placed WNS, slow corner | met | -5.924 ns, TNS -271.1 ns (miss; the front end's squaring step, all else within 0.4 ns) | 06974a6, top placement (second) |
 | control outputs after reset, gate level | readies and valids low in reset, never unknown | known from the first clk edge after assertion, both levels | 42ab1a5, `make check-reset` |
 | scan chains, tile | 16, every flop on one | 16 chains of 734 or 735 flops, all 11,746 flops, shift intact (trial placement) | e345afa, `make check-scan` |
 | scan chains, top | 16 through the tile row and the top's flops | 16 chains of 321 or 322 top flops, flush intact (tiles passed through) | 8647f45, top placement |
