@@ -755,7 +755,9 @@ has 155,746 logic cells, 12,043 flops and 1.83 mm2 of logic, and the tile at
 14,262 flops and 1.99 mm2. The z and element lines alone hold 4,800 flops
 (24 stages of 56 bits and 36 of 96 bits), 2,888 more than at ``C = 36``.
 The rotators lose the direction words that they used to carry down their
-stages, and the tile keeps five rows a tile instead of six.
+stages, and the tile keeps five rows a tile instead of six. With the registered
+decodes and without ABC's buffering step the tile synthesizes to 159,148
+logic cells and 14,287 flops (commit a5ad934).
 
 Floorplan
 ---------
@@ -764,7 +766,8 @@ Tile
 ~~~~
 
 The tile outline follows the scan netlist's cell area at 62% utilization and
-a height of twice the width: 1272.00 x 2547.72 um for the trial, wider than
+a height of twice the width: 1330.56 x 2664.90 um at the 29-cycle slot
+(1272.00 x 2547.72 um for the trial netlist), wider than
 the 752.88 um that the factor pair and its corridor need below it. The
 eastward chain bus enters on the west edge and leaves on the east edge on the
 same Metal3 tracks (1.68 um apart), and the westward bus does the reverse,
@@ -791,14 +794,14 @@ logic. Below the pairs is the logic band, and the eight window memories stand
 along the south edge of the core, mirrored so that their pins face the band.
 
 The sizes follow from the macros. The width is five tiles and two core
-margins, ``5 x 1272.00 + 2 x 20.16 = 6400.32`` um. The height is the stack
+margins, ``5 x 1330.56 + 2 x 20.16 = 6693.12`` um. The height is the stack
 from north to south:
 
 ===================================== ==========
 part                                  um
 ===================================== ==========
 north strip                           40.32
-tile row                              2547.72
+tile row                              2664.90
 routing channel                       25.20
 factor pair and bank channel          334.42
 logic band, at least                  151.20
@@ -806,11 +809,10 @@ window memories                       118.78
 core margin, on whole rows            22.68
 ===================================== ==========
 
-That is 3240.32 um, or 3243.24 um on whole rows. Half the width (3200.16 um)
-is less, so the stack sets the height and the outline is 6400.32 x 3243.24 um,
-a ratio of 1.97 to 1. Tiles of the trial's height cannot give the planned
-2:1 outline exactly. The rounding is shared by the north strip, which is
-41.58 um, and the logic band, which is 152.86 um between the memories.
+That is 3357.50 um, or 3360.42 um on whole rows. Half the width (3346.56 um)
+is less, so the stack sets the height and the outline is 6693.12 x 3360.42 um,
+a ratio of 1.99 to 1. Tiles of this height cannot give the planned 2:1
+outline exactly. The rounding goes to the north strip and the logic band.
 
 Snapshot ports are on the west edge and the signature, cancel and weight
 ports on the east edge, both centred on the logic band (a row longer than
