@@ -61,8 +61,8 @@ low while the beat's position still holds a snapshot that the array has not
 finished reading, while the carrier's updates are disabled (``CONTROL``),
 while the clk domain is in reset, and for some cycles after. At full load
 with both carriers streaming the block takes one snapshot every ``C`` cycles,
-where ``C`` is ``SLOT_CYCLES`` of the schedule (36 in this release, against a
-target of 29 at five tiles); one carrier alone gets one every ``2C``.
+where ``C`` is ``SLOT_CYCLES`` of the schedule (29 at five tiles). One
+carrier alone gets one every ``2C``.
 
 Requests
 --------
