@@ -42,4 +42,7 @@ tile route trial           ee9d415 global route   -4.678    -7,265     -0.045 0 
 top placement, new tile    06974a6 placement      -5.924    -271.1     -0.243 --       --    34,486 instances,     2026-12-24-top-placement.rst
                                                                        (fast)                0.59 mm2, outline
                                                                                              6693 x 3360 um
+tile clock tree            ab48dcd clock tree     -3.877    -1,884     +0.030 --       --    233,085 instances,    2026-12-25-tile-clock-tree.rst
+                           (flow)  (a5ad934                            (fast)                2.90 mm2 in 3.53
+                                   placement)
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================
