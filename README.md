@@ -18,8 +18,8 @@ testbench passes bit-exactly on all twelve runs with one update every 29
 cycles at five tiles. Both levels have been placed at the full clock with
 the current RTL, the top with the tile's placed views. Neither meets its placed timing target. The flow's stages after
 placement (clock tree, global and detailed route, ECO, fill, GDS and views)
-exist, and an earlier tile placement has been taken through its clock tree
-and a clean global route. No detailed route, GDS of a routed layout or whole
+exist. The present tile has its clock tree, and an earlier tile placement
+has been taken through a clean global route. No detailed route, GDS of a routed layout or whole
 sign-off run exists yet, and RTL freeze has not been declared. Open items
 stand in `signoff/pending`.
 
@@ -42,8 +42,9 @@ stages.
 | tile outline | about 1:2 | 1330.6 x 2664.9 um (1:2.0) | a5ad934, tile placement record |
 | tile utilization | 62% | 62% at the floorplan, 78% placed with ties and repair | a5ad934, tile placement record |
 | tile placed WNS, slow corner | within about 5% (-0.37 ns) | -2.107 ns, TNS -1,542 ns (miss) | a5ad934, tile placement record |
-| hold, fast corner | 50 ps uncertainty, met | +0.030 ns fast, +0.168 ns slow after the tree (placement estimate, trial placement) | e8b21d0, tile route trial |
-| tile clock latency and skew | 2.0 to 2.7 ns, 0.5 ns | 2.337 to 2.582 ns, spread 0.245 ns (slow, placement estimate, trial placement) | 605d0a8, tile route trial |
+| tile hold, fast corner | 50 ps uncertainty, met | +0.030 ns fast, +0.182 ns slow after the tree (placement estimate) | ab48dcd flow on a5ad934 placement, tile clock tree record |
+| tile clock latency and skew | 2.0 to 2.7 ns, 0.5 ns | 2.075 to 2.333 ns, spread 0.258 ns (slow, placement estimate) | ab48dcd flow on a5ad934 placement, tile clock tree record |
+| tile setup WNS after the tree, slow | within about 5% (-0.37 ns) | -3.877 ns, TNS -1,884 ns (miss) | ab48dcd flow on a5ad934 placement, tile clock tree record |
 | tile global route | no overflow | 0 overflow, antennas repaired (trial placement) | e8b21d0, tile route trial |
 | root to flop, domain skew | 5.9 ns, 0.8 ns | not run | |
 | static IR drop | 1.5% tile, 1.5% top | not run | |
