@@ -16,12 +16,13 @@ register ring, and the SRAMs: 8 window memories and two factor memories a tile, 
 RTL of both levels and the self-checking testbench are done, and the
 testbench passes bit-exactly on all twelve runs with one update every 29
 cycles at five tiles. Both levels have been placed at the full clock with
-the current RTL, the top with the tile's placed views. Neither meets its placed timing target. The flow's stages after
-placement (clock tree, global and detailed route, ECO, fill, GDS and views)
-exist. The present tile has its clock tree, and an earlier tile placement
-has been taken through a clean global route. No detailed route, GDS of a routed layout or whole
-sign-off run exists yet, and RTL freeze has not been declared. Open items
-stand in `signoff/pending`.
+the current RTL, the top with the tile's placed views, and neither meets its
+placed timing target. The flow's stages after placement (clock tree, global
+and detailed route, ECO, fill, GDS and views) exist. The present tile has its
+clock tree, and an earlier tile placement has been taken through a clean
+global route. No detailed route, GDS of a routed layout or whole sign-off run
+exists yet, and RTL freeze has not been declared. Open items stand in
+`signoff/pending`.
 
 ## Targets and measured results
 
@@ -32,7 +33,7 @@ stages.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| bench, bit-exact against the model | every run passes | 12 of 12 runs pass | 81a05be, `signoff run --only lock,design,bench` (both levels) |
+| bench, bit-exact against the model | every run passes | 12 of 12 runs pass | 81a05be (qrd_top) and ab48dcd (qrd_tile), `signoff run --only lock,design,bench` |
 | mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 13 of 20 (miss, listed below) | 07559c6, `signoff run --only mutants` |
 | tiles | 5 or 6, nearest 116,000 placed cells | 5 | c94b0b9, units and schedule record |
 | cycles per update, both carriers | 24 at six tiles, 29 at five | 29 | 81a05be, bench workload |
