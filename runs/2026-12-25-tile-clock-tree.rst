@@ -50,4 +50,9 @@ rounding stage can drop its incrementer: adding half an LSB inside the
 compensation sum and clearing the result's LSB when the dropped bits are all
 zero gives the same ties-to-even result. That change is not made yet.
 
+The scan shift simulation on the netlist after the tree
+(``make check-scan LEVEL=qrd_tile NETLIST=build/c4/qrd_tile/cts.v``) passed
+in 256 s: 16 chains of 892 or 893 flops, all 14,287 flops, 957 bits through
+each with the pattern intact.
+
 Not run: detailed route, post-route repair and sign-off of this database.

@@ -53,7 +53,7 @@ stages.
 | top outline | about 2:1 | 6693.12 x 3360.42 um (1.99:1) | 06974a6, top placement (second) |
 | top placed WNS, slow corner | met | -5.924 ns, TNS -271.1 ns (miss; the front end's squaring step, all else within 0.4 ns) | 06974a6, top placement (second) |
 | control outputs after reset, gate level | readies and valids low in reset, never unknown | known from the first clk edge after assertion, both levels | 42ab1a5, `make check-reset` |
-| scan chains, tile | 16, every flop on one | 16 chains of 734 or 735 flops, all 11,746 flops, shift intact (trial placement) | e345afa, `make check-scan` |
+| scan chains, tile | 16, every flop on one | 16 chains of 892 or 893 flops, all 14,287 flops, shift intact (netlist after the clock tree) | ab48dcd flow on a5ad934 placement, `make check-scan` |
 | scan chains, top | 16 through the tile row and the top's flops | 16 chains of 321 or 322 top flops, flush intact (tiles passed through) | 8647f45, top placement |
 | factor windows waiting a carrier | four beside the building one | three (four slots a carrier at five tiles, a listed miss) | 4977c14, bench boundary |
 
