@@ -123,6 +123,12 @@ input_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
+name = "tile_index*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
 name = "rst_n"
 modes = ["shift"]
 driver = "sg13g2_buf_4"
