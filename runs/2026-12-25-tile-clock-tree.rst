@@ -55,4 +55,19 @@ The scan shift simulation on the netlist after the tree
 in 256 s: 16 chains of 892 or 893 flops, all 14,287 flops, 957 bits through
 each with the pattern intact.
 
+Global route
+------------
+
+The global route stage (``flow/qrd_tile/grt.tcl``) on the tree's database
+routed 233,140 nets on Metal2 to Metal5 in 1 min 42 s after pin access,
+with no overflow and 10.98 m of wire::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          642933        428730           66.68%             0 /  0 /  0
+    Metal3          751777        386119           51.36%             0 /  0 /  0
+    Metal4          757269        189311           25.00%             0 /  0 /  0
+    Metal5          849486         64787            7.63%             0 /  0 /  0
+
 Not run: detailed route, post-route repair and sign-off of this database.
+The antenna repair of the global route stage was still running when this
+record was written.

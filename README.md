@@ -19,8 +19,7 @@ cycles at five tiles. Both levels have been placed at the full clock with
 the current RTL, the top with the tile's placed views, and neither meets its
 placed timing target. The flow's stages after placement (clock tree, global
 and detailed route, ECO, fill, GDS and views) exist. The present tile has its
-clock tree, and an earlier tile placement has been taken through a clean
-global route. No detailed route, GDS of a routed layout or whole sign-off run
+clock tree and a global route without overflow. No detailed route, GDS of a routed layout or whole sign-off run
 exists yet, and RTL freeze has not been declared. Open items stand in
 `signoff/pending`.
 
@@ -46,7 +45,7 @@ stages.
 | tile hold, fast corner | 50 ps uncertainty, met | +0.030 ns fast, +0.182 ns slow after the tree (placement estimate) | ab48dcd flow on a5ad934 placement, tile clock tree record |
 | tile clock latency and skew | 2.0 to 2.7 ns, 0.5 ns | 2.075 to 2.333 ns, spread 0.258 ns (slow, placement estimate) | ab48dcd flow on a5ad934 placement, tile clock tree record |
 | tile setup WNS after the tree, slow | within about 5% (-0.37 ns) | -3.877 ns, TNS -1,884 ns (miss) | ab48dcd flow on a5ad934 placement, tile clock tree record |
-| tile global route | no overflow | 0 overflow, antennas repaired (trial placement) | e8b21d0, tile route trial |
+| tile global route | no overflow | 0 overflow, Metal2 at 67% of its capacity | ab48dcd flow on a5ad934 placement, tile clock tree record |
 | root to flop, domain skew | 5.9 ns, 0.8 ns | not run | |
 | static IR drop | 1.5% tile, 1.5% top | not run | |
 | tile models against flat timing | within 0.22 ns | not run | |
