@@ -18,10 +18,10 @@ testbench passes bit-exactly on all twelve runs with one update every 29
 cycles at five tiles. Both levels have been placed at the full clock with
 the current RTL, the top with the tile's placed views, and neither meets its
 placed timing target. The flow's stages after placement (clock tree, global
-and detailed route, ECO, fill, GDS and views) exist. The present tile has its
-clock tree and a global route without overflow. No detailed route, GDS of a routed layout or whole sign-off run
-exists yet, and RTL freeze has not been declared. Open items stand in
-`signoff/pending`.
+and detailed route, ECO, fill, GDS and views) exist. The present tile has
+its clock tree and a global route without overflow. No detailed route, GDS
+of a routed layout or whole sign-off run exists yet, and RTL freeze has not
+been declared. Open items stand in `signoff/pending`.
 
 ## Targets and measured results
 
