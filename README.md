@@ -33,7 +33,7 @@ stages.
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | bench, bit-exact against the model | every run passes | 12 of 12 runs pass | 81a05be (qrd_top) and ab48dcd (qrd_tile), `signoff run --only lock,design,bench` |
-| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 13 of 20 (miss, listed below) | 07559c6, `signoff run --only mutants` |
+| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 13 of 20 (miss, listed below) | ab48dcd, `signoff run --only mutants` in CI |
 | tiles | 5 or 6, nearest 116,000 placed cells | 5 | c94b0b9, units and schedule record |
 | cycles per update, both carriers | 24 at six tiles, 29 at five | 29 | 81a05be, bench workload |
 | one carrier alone | 2C | 58 = 2C | 81a05be, bench single_carrier |
