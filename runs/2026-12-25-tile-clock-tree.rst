@@ -69,5 +69,5 @@ with no overflow and 10.98 m of wire::
     Metal5          849486         64787            7.63%             0 /  0 /  0
 
 Not run: detailed route, post-route repair and sign-off of this database.
-The antenna repair of the global route stage was still running when this
-record was written.
+The antenna repair after the global route was still in its first iteration
+after 40 minutes and was stopped, so this database has no antenna figure.
