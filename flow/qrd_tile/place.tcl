@@ -13,8 +13,12 @@ if {$timing_driven_place} {
 stitch_chains [scan_flops] [scan_ports scan_in] [scan_ports scan_out]
 
 # Electrical repair, then setup repair on the placement estimate
+# repair_design skips nets under case analysis, which left scan_en driving
+# every flop directly, so the scan enables are free while it runs.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 # Repair moves exclude new buffers: on a far-missed clock they string long
 # rebuffer chains on side paths that later repair cannot undo.
