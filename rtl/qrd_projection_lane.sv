@@ -55,30 +55,125 @@ module qrd_projection_lane
   assign weight = in_weight;
 
   // Stage 1: (L.re + j L.im)(b.re + j b.im), or conj(L) times b in pass 2.
-  // A negated product L * -b is formed as L * ~b + L, so that each part is
-  // one sum of two products and an addend, reduced in a single tree.
-  logic signed [L_WIDTH-1:0]       l_re;
-  logic signed [L_WIDTH-1:0]       l_im;
-  logic signed [E_WIDTH-1:0]       b_re;
-  logic signed [E_WIDTH-1:0]       b_im;
-  logic signed [E_WIDTH-1:0]       cross_re;
-  logic signed [E_WIDTH-1:0]       cross_im;
-  logic signed [L_WIDTH-1:0]       extra_re;
-  logic signed [L_WIDTH-1:0]       extra_im;
-  logic signed [PRODUCT_WIDTH-1:0] product_re;
-  logic signed [PRODUCT_WIDTH-1:0] product_im;
+  // Both b parts are Booth recoded in radix 4, and the pass 2 sign change
+  // of a cross product flips the sign of its digits. The sixteen rows of a
+  // part and its two rows of negation bits meet in one carry-save tree.
+  localparam int DIGITS = E_WIDTH / 2;
+  localparam int ROW_WIDTH = L_WIDTH + 1;
+  localparam int TREE_ROWS = 2 * DIGITS + 2;
+  localparam int TREE_NODES = 3 * TREE_ROWS - 4;
+
+  // Each row is kept with its sign bit inverted, which adds 2^24 at its
+  // weight. The constant takes these back out for both products of a part.
+  function automatic logic [PRODUCT_WIDTH-1:0] sign_offset();
+    logic [PRODUCT_WIDTH-1:0] total;
+    total = '0;
+    for (int k = 0; k < DIGITS; k++) begin
+      total = total - (PRODUCT_WIDTH'(2) << (ROW_WIDTH - 1 + 2 * k));
+    end
+    return total;
+  endfunction
+
+  localparam logic [PRODUCT_WIDTH-1:0] SIGN_OFFSET = sign_offset();
+
+  logic signed [L_WIDTH-1:0] l_re;
+  logic signed [L_WIDTH-1:0] l_im;
+  logic [E_WIDTH-1:0]        b_re;
+  logic [E_WIDTH-1:0]        b_im;
+  logic [DIGITS-1:0]         one_re;
+  logic [DIGITS-1:0]         two_re;
+  logic [DIGITS-1:0]         sign_re;
+  logic [DIGITS-1:0]         one_im;
+  logic [DIGITS-1:0]         two_im;
+  logic [DIGITS-1:0]         sign_im;
 
   assign l_re = in_l_re;
   assign l_im = in_l_im;
   assign b_re = in_b_re;
   assign b_im = in_b_im;
-  assign cross_re = weight ? b_im : ~b_im;
-  assign cross_im = weight ? ~b_re : b_re;
-  assign extra_re = weight ? '0 : l_im;
-  assign extra_im = weight ? l_im : '0;
 
-  assign product_re = l_re * b_re + l_im * cross_re + PRODUCT_WIDTH'(extra_re);
-  assign product_im = l_re * b_im + l_im * cross_im + PRODUCT_WIDTH'(extra_im);
+  // Booth digits
+  always_comb begin
+    for (int k = 0; k < DIGITS; k++) begin
+      logic [2:0] bits_re;
+      logic [2:0] bits_im;
+      bits_re = (k == 0) ? {b_re[1:0], 1'b0} : b_re[2*k-1 +: 3];
+      bits_im = (k == 0) ? {b_im[1:0], 1'b0} : b_im[2*k-1 +: 3];
+      one_re[k] = bits_re[1] ^ bits_re[0];
+      two_re[k] = (bits_re == 3'b100) || (bits_re == 3'b011);
+      sign_re[k] = bits_re[2];
+      one_im[k] = bits_im[1] ^ bits_im[0];
+      two_im[k] = (bits_im == 3'b100) || (bits_im == 3'b011);
+      sign_im[k] = bits_im[2];
+    end
+  end
+
+  // Partial product row with its sign bit inverted. Its negation bit goes
+  // into a row of its own.
+  function automatic logic [ROW_WIDTH-1:0] booth_row(
+    input logic signed [L_WIDTH-1:0] l,
+    input logic                      one,
+    input logic                      two,
+    input logic                      negative
+  );
+    logic [ROW_WIDTH-1:0] row;
+    row = ({ROW_WIDTH{one}} & ROW_WIDTH'(l)) | ({ROW_WIDTH{two}} & {l, 1'b0});
+    row = row ^ {ROW_WIDTH{negative}};
+    return {!row[ROW_WIDTH-1], row[ROW_WIDTH-2:0]};
+  endfunction
+
+  // Rows of each part: L.re b.re and L.im times -b.im (+b.im in pass 2),
+  // L.re b.im and L.im b.re (-b.re in pass 2)
+  logic [DIGITS-1:0]        cross_sign_re;
+  logic [DIGITS-1:0]        cross_sign_im;
+  logic [PRODUCT_WIDTH-1:0] rows [2][TREE_ROWS];
+
+  assign cross_sign_re = sign_im ^ {DIGITS{!weight}};
+  assign cross_sign_im = sign_re ^ {DIGITS{weight}};
+
+  // The negation bits stay below bit 16, clear of the constant
+  always_comb begin
+    rows[0][2*DIGITS] = SIGN_OFFSET;
+    rows[0][2*DIGITS+1] = '0;
+    rows[1][2*DIGITS] = SIGN_OFFSET;
+    rows[1][2*DIGITS+1] = '0;
+    for (int k = 0; k < DIGITS; k++) begin
+      rows[0][2*k] = PRODUCT_WIDTH'(booth_row(l_re, one_re[k], two_re[k], sign_re[k])) << (2 * k);
+      rows[0][2*k+1] = PRODUCT_WIDTH'(booth_row(l_im, one_im[k], two_im[k], cross_sign_re[k])) << (2 * k);
+      rows[0][2*DIGITS][2*k] = sign_re[k];
+      rows[0][2*DIGITS+1][2*k] = cross_sign_re[k];
+      rows[1][2*k] = PRODUCT_WIDTH'(booth_row(l_re, one_im[k], two_im[k], sign_im[k])) << (2 * k);
+      rows[1][2*k+1] = PRODUCT_WIDTH'(booth_row(l_im, one_re[k], two_re[k], cross_sign_im[k])) << (2 * k);
+      rows[1][2*DIGITS][2*k] = sign_im[k];
+      rows[1][2*DIGITS+1][2*k] = cross_sign_im[k];
+    end
+  end
+
+  // Carry-save tree. Adder j takes the three oldest nodes and appends its
+  // sum and carry, so the rows are reduced level by level (18 rows in six levels).
+  logic signed [PRODUCT_WIDTH-1:0] product_re;
+  logic signed [PRODUCT_WIDTH-1:0] product_im;
+  logic [PRODUCT_WIDTH-1:0]        tree_sum [2];
+  logic [PRODUCT_WIDTH-1:0]        tree_carry [2];
+
+  always_comb begin
+    logic [PRODUCT_WIDTH-1:0] node [TREE_NODES];
+    for (int part = 0; part < 2; part++) begin
+      for (int i = 0; i < TREE_ROWS; i++) begin
+        node[i] = rows[part][i];
+      end
+      for (int j = 0; j < TREE_ROWS - 2; j++) begin
+        node[TREE_ROWS+2*j] = node[3*j] ^ node[3*j+1] ^ node[3*j+2];
+        node[TREE_ROWS+2*j+1] = ((node[3*j] & node[3*j+1]) | (node[3*j] & node[3*j+2]) |
+                                 (node[3*j+1] & node[3*j+2])) << 1;
+      end
+      tree_sum[part] = node[TREE_NODES-2];
+      tree_carry[part] = node[TREE_NODES-1];
+    end
+  end
+
+  assign product_re = tree_sum[0] + tree_carry[0];
+  assign product_im = tree_sum[1] + tree_carry[1];
 
   logic                            valid_1;
   logic                            accumulate_1;
