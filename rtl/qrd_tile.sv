@@ -833,27 +833,46 @@ module qrd_tile
   assign lane_token = token[LANE_STAGE];
   assign pick_token = token[LANE_STAGE-1];
   // The tap one stage short of the row's own, or the bus register itself.
-  // The tap and the own-entry test are decoded one token stage ahead.
-  localparam int TAP_BITS = $clog2(LATE_TAPS + 1);
+  // The tap and the own-entry test are decoded one token stage ahead, the
+  // tap as a one-hot select, so that an AND-OR tree picks the word. Taps
+  // that no row uses are left out of the tree.
+  function automatic logic [LATE_TAPS-1:0] used_taps();
+    logic [LATE_TAPS-1:0] used;
+    used = '0;
+    for (int r = 0; r <= ROWS; r++) begin
+      used[ROW_LATE_TAP[r]] = 1'b1;
+    end
+    return used;
+  endfunction
 
-  token_t              pre_pick_token;
-  logic [TAP_BITS-1:0] pick_tap;
-  logic                pick_west;
-  logic                pick_own;
+  localparam logic [LATE_TAPS-1:0] LATE_TAP_USED = used_taps();
+
+  token_t               pre_pick_token;
+  logic [LATE_TAPS-1:0] pick_select;
+  logic                 pick_west;
+  logic                 pick_own;
+  logic [LATE_BITS-1:0] pick_bus;
 
   assign pre_pick_token = token[LANE_STAGE-2];
 
   always_ff @(posedge clk) begin
-    pick_tap <= TAP_BITS'(ROW_LATE_TAP[pre_pick_token.row]);
+    for (int i = 0; i < LATE_TAPS; i++) begin
+      pick_select[i] <= ROW_LATE_TAP[pre_pick_token.row] == i;
+    end
     pick_west <= ROW_IN_WEST[pre_pick_token.row] != 0;
     pick_own <= pre_pick_token.k == pre_pick_token.row;
   end
 
+  assign pick_bus = {in_elem_q[pick_west], in_conv_q[pick_west]};
+
   always_comb begin
-    if (pick_tap == '0) begin
-      pick_late = {in_elem_q[pick_west], in_conv_q[pick_west]};
-    end else begin
-      pick_late = late_line[pick_tap - TAP_BITS'(1)];
+    for (int b = 0; b < LATE_BITS; b++) begin
+      logic [LATE_TAPS-1:0] column;
+      column[0] = LATE_TAP_USED[0] && pick_select[0] && pick_bus[b];
+      for (int i = 1; i < LATE_TAPS; i++) begin
+        column[i] = LATE_TAP_USED[i] && pick_select[i] && late_line[i-1][b];
+      end
+      pick_late[b] = |column;
     end
   end
 
