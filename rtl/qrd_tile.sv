@@ -147,6 +147,16 @@ module qrd_tile
     return int'(slot) >= SLOTS_PER_CARRIER;
   endfunction
 
+  // Delay-line taps that some row reads
+  function automatic logic [63:0] taps_used(input int tap_of_row [ROWS+1]);
+    logic [63:0] used;
+    used = '0;
+    for (int r = 0; r <= ROWS; r++) begin
+      used[tap_of_row[r]] = 1'b1;
+    end
+    return used;
+  endfunction
+
   // Input registers
   logic        bcast_valid_q;
   logic [2:0]  bcast_kind_q;
@@ -753,39 +763,44 @@ module qrd_tile
   end
 
   // Angle inputs
-  // The mode, the z tap and the own-entry flag are decoded from the token one
-  // stage ahead and registered, because the first angle stage holds two
-  // negative-index micro-rotations and has no time left for the decode.
+  // The mode and the z tap are decoded from the token one stage ahead and
+  // registered, because the first angle stage holds two negative-index
+  // micro-rotations and has no time left for the decode. The tap select is
+  // one-hot with the own-entry test folded in, so an AND-OR tree of the taps
+  // in use forms z.
+  localparam logic [Z_TAPS-1:0] Z_TAP_USED = Z_TAPS'(taps_used(ROW_Z_TAP));
+
   token_t            angle_next_token;
   logic [1:0]        angle_mode;
   logic [Z_TAPS-1:0] z_select;
   logic              z_select_west;
-  logic              z_own;
+  logic [Z_BITS-1:0] z_bus;
 
   assign angle_next_token = token[ANGLE_STAGE-1];
 
   always_ff @(posedge clk) begin
     angle_mode <= rotation_mode(angle_next_token.op.kind);
-    z_own <= angle_next_token.k == angle_next_token.row;
     z_select_west <= ROW_IN_WEST[angle_next_token.row] != 0;
     for (int i = 0; i < Z_TAPS; i++) begin
-      z_select[i] <= ROW_Z_TAP[angle_next_token.row] == i;
+      z_select[i] <= (ROW_Z_TAP[angle_next_token.row] == i) && (angle_next_token.k != angle_next_token.row);
     end
   end
 
+  assign z_bus = {in_entry_q[z_select_west][32+Z_WIDTH-1:32], in_entry_q[z_select_west][Z_WIDTH-1:0]};
+
   always_comb begin
-    z_tap = {Z_BITS{z_select[0]}} & {in_entry_q[z_select_west][32+Z_WIDTH-1:32], in_entry_q[z_select_west][Z_WIDTH-1:0]};
-    for (int i = 1; i < Z_TAPS; i++) begin
-      z_tap = z_tap | ({Z_BITS{z_select[i]}} & z_line[i-1]);
-    end
-    if (z_own) begin
-      angle_z_re = '0;
-      angle_z_im = '0;
-    end else begin
-      angle_z_re = z_tap[Z_WIDTH-1:0];
-      angle_z_im = z_tap[Z_BITS-1:Z_WIDTH];
+    for (int b = 0; b < Z_BITS; b++) begin
+      logic [Z_TAPS-1:0] column;
+      column[0] = Z_TAP_USED[0] && z_select[0] && z_bus[b];
+      for (int i = 1; i < Z_TAPS; i++) begin
+        column[i] = Z_TAP_USED[i] && z_select[i] && z_line[i-1][b];
+      end
+      z_tap[b] = |column;
     end
   end
+
+  assign angle_z_re = z_tap[Z_WIDTH-1:0];
+  assign angle_z_im = z_tap[Z_BITS-1:Z_WIDTH];
 
   qrd_rotation_cell u_rotation (
     .clk           (clk),
@@ -834,18 +849,9 @@ module qrd_tile
   assign pick_token = token[LANE_STAGE-1];
   // The tap one stage short of the row's own, or the bus register itself.
   // The tap and the own-entry test are decoded one token stage ahead, the
-  // tap as a one-hot select, so that an AND-OR tree picks the word. Taps
-  // that no row uses are left out of the tree.
-  function automatic logic [LATE_TAPS-1:0] used_taps();
-    logic [LATE_TAPS-1:0] used;
-    used = '0;
-    for (int r = 0; r <= ROWS; r++) begin
-      used[ROW_LATE_TAP[r]] = 1'b1;
-    end
-    return used;
-  endfunction
-
-  localparam logic [LATE_TAPS-1:0] LATE_TAP_USED = used_taps();
+  // tap as a one-hot select, so that an AND-OR tree of the taps in use
+  // picks the word.
+  localparam logic [LATE_TAPS-1:0] LATE_TAP_USED = LATE_TAPS'(taps_used(ROW_LATE_TAP));
 
   token_t               pre_pick_token;
   logic [LATE_TAPS-1:0] pick_select;
