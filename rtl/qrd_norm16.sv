@@ -56,8 +56,10 @@ module qrd_norm16
     assign fits[e] = (v_re <= UPPER) && (v_re >= LOWER) && (v_im <= UPPER) && (v_im >= LOWER);
   end
 
-  // Least fitting exponent
-  logic [4:0] exponent;
+  // Least fitting exponent, binary and one-hot. A fit at e implies a fit at
+  // every larger exponent, so the least one is where fits first goes high.
+  logic [4:0]           exponent;
+  logic [EXPONENTS-1:0] exponent_select;
 
   always_comb begin
     exponent = 5'(EXPONENTS - 1);
@@ -68,6 +70,12 @@ module qrd_norm16
     end
   end
 
+  assign exponent_select[0] = fits[0];
+  for (genvar e = 1; e < EXPONENTS - 1; e++) begin : g_select
+    assign exponent_select[e] = fits[e] && !fits[e-1];
+  end
+  assign exponent_select[EXPONENTS-1] = !fits[EXPONENTS-2];
+
   // Stage 1: m = sat(rne(v, e))
   logic signed [M_WIDTH-1:0] m_re;
   logic signed [M_WIDTH-1:0] m_im;
@@ -76,29 +84,36 @@ module qrd_norm16
   logic [4:0]                e_1;
   logic                      valid_1;
 
-  assign m_re = round_saturate(in_v_re, exponent);
-  assign m_im = round_saturate(in_v_im, exponent);
+  assign m_re = round_saturate(in_v_re, exponent_select);
+  assign m_im = round_saturate(in_v_im, exponent_select);
 
+  // Every exponent's window and round bit are formed in parallel and the
+  // one-hot exponent picks one, so only a 16-bit increment follows the
+  // exponent search. The window keeps 17 bits because a tie at the lower
+  // bound leaves -2^15 - 1 before rounding.
   function automatic logic signed [M_WIDTH-1:0] round_saturate(
     input logic signed [A_WIDTH-1:0] value,
-    input logic [4:0]                shift
+    input logic [EXPONENTS-1:0]      select
   );
-    logic signed [A_WIDTH-1:0] kept;
-    logic [A_WIDTH-1:0]        half;
-    logic [A_WIDTH-1:0]        below;
-    logic [A_WIDTH-1:0]        lowest_kept;
-    logic                      round_up;
-    logic signed [A_WIDTH:0]   rounded;
-    kept = value >>> shift;
-    half = (shift == '0) ? '0 : (A_WIDTH'(1) << (shift - 5'd1));
-    below = (shift == '0) ? '0 : (half - A_WIDTH'(1));
-    lowest_kept = A_WIDTH'(1) << shift;
-    round_up = ((value & half) != '0) && (((value & below) != '0) || ((value & lowest_kept) != '0));
-    rounded = (A_WIDTH + 1)'(kept) + (A_WIDTH + 1)'(round_up);
-    if (rounded > (A_WIDTH + 1)'((1 << (M_WIDTH - 1)) - 1)) begin
+    logic signed [M_WIDTH:0] kept;
+    logic                    round_up;
+    logic                    sticky;
+    kept = '0;
+    round_up = 1'b0;
+    for (int e = 0; e < EXPONENTS; e++) begin
+      sticky = 1'b0;
+      for (int i = 0; i < e - 1; i++) begin
+        sticky |= value[i];
+      end
+      kept |= select[e] ? (M_WIDTH + 1)'(value >>> e) : '0;
+      if (e > 0) begin
+        round_up |= select[e] && value[e-1] && (value[e] || sticky);
+      end
+    end
+    if (round_up && (kept == (M_WIDTH + 1)'((1 << (M_WIDTH - 1)) - 1))) begin
       return {1'b0, {(M_WIDTH - 1){1'b1}}};
     end
-    return rounded[M_WIDTH-1:0];
+    return M_WIDTH'(kept) + M_WIDTH'(round_up);
   endfunction
 
   always_ff @(posedge clk) begin
@@ -117,16 +132,112 @@ module qrd_norm16
     end
   end
 
-  // Stage 2: check term
-  logic signed [2*M_WIDTH-1:0] square_re;
-  logic signed [2*M_WIDTH-1:0] square_im;
-  logic [2*M_WIDTH-1:0]        square_sum;
-  logic [N_WIDTH-1:0]          scaled;
+  // Stage 2: check term. Both squares go into one carry-save tree of partial
+  // product rows and a single carry-propagate adder, and the one-hot exponent
+  // places the sum.
+  localparam int SQUARE_WIDTH = 2 * M_WIDTH;
+  localparam int SQUARE_ROWS = M_WIDTH / 2 + 1;
+  localparam int TREE_ROWS = 2 * SQUARE_ROWS;
 
-  assign square_re = m_re_1 * m_re_1;
-  assign square_im = m_im_1 * m_im_1;
-  assign square_sum = square_re + square_im;
-  assign scaled = N_WIDTH'(square_sum) << {e_1, 1'b0};
+  // Rows of a signed square, mod 2^SQUARE_WIDTH. Cross products x[i]x[i+k]
+  // of neighbouring k sit on opposite bit parities and share a row. The sign
+  // products are inverted; their correction is SQUARE_CORRECTION.
+  function automatic logic [SQUARE_ROWS-1:0][SQUARE_WIDTH-1:0] square_rows(
+    input logic [M_WIDTH-1:0] x
+  );
+    logic [SQUARE_ROWS-1:0][SQUARE_WIDTH-1:0] rows;
+    rows = '0;
+    for (int k = 1; k < M_WIDTH - 1; k++) begin
+      for (int i = 0; i + k < M_WIDTH - 1; i++) begin
+        rows[(k - 1) / 2][2*i+k+1] = x[i] & x[i+k];
+      end
+    end
+    for (int i = 0; i < M_WIDTH - 1; i++) begin
+      rows[SQUARE_ROWS-2][2*i] = x[i];
+      rows[SQUARE_ROWS-1][i+M_WIDTH] = !(x[M_WIDTH-1] && x[i]);
+    end
+    rows[SQUARE_ROWS-2][SQUARE_WIDTH-2] = x[M_WIDTH-1];
+    return rows;
+  endfunction
+
+  // -(2^(2W-1) - 2^W) for each of the two squares
+  localparam logic [SQUARE_WIDTH-1:0] SQUARE_CORRECTION =
+    SQUARE_WIDTH'(64'd2 * ((64'd1 << (SQUARE_WIDTH - 1)) + (64'd1 << M_WIDTH)));
+
+  if ((SQUARE_CORRECTION & square_rows('1)[SQUARE_ROWS-2]) != '0) begin : g_correction_check
+    $error("the square correction overlaps the diagonal row");
+  end
+
+  // 3:2 reduction levels, three rows to two
+  function automatic int rows_at(input int level);
+    int count;
+    count = TREE_ROWS;
+    for (int l = 0; l < level; l++) begin
+      count -= count / 3;
+    end
+    return count;
+  endfunction
+
+  function automatic int tree_levels();
+    int level;
+    level = 0;
+    while (rows_at(level) > 2) begin
+      level++;
+    end
+    return level;
+  endfunction
+
+  localparam int LEVELS = tree_levels();
+
+  logic [SQUARE_WIDTH-1:0] tree [LEVELS + 1][TREE_ROWS];
+  logic [SQUARE_WIDTH-1:0] square_sum;
+  logic [EXPONENTS-1:0]    select_1;
+  logic [N_WIDTH-1:0]      scaled;
+
+  logic [SQUARE_ROWS-1:0][SQUARE_WIDTH-1:0] re_rows;
+  logic [SQUARE_ROWS-1:0][SQUARE_WIDTH-1:0] im_rows;
+
+  assign re_rows = square_rows(m_re_1);
+  assign im_rows = square_rows(m_im_1);
+
+  // The correction goes into bits that the diagonal row leaves free
+  for (genvar r = 0; r < SQUARE_ROWS; r++) begin : g_rows
+    assign tree[0][r] = (r == SQUARE_ROWS - 2) ? (re_rows[r] | SQUARE_CORRECTION) : re_rows[r];
+    assign tree[0][SQUARE_ROWS+r] = im_rows[r];
+  end
+
+  for (genvar l = 0; l < LEVELS; l++) begin : g_level
+    localparam int GROUPS = rows_at(l) / 3;
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_compress
+      logic [SQUARE_WIDTH-1:0] a;
+      logic [SQUARE_WIDTH-1:0] b;
+      logic [SQUARE_WIDTH-1:0] c;
+
+      assign a = tree[l][3*g];
+      assign b = tree[l][3*g+1];
+      assign c = tree[l][3*g+2];
+      assign tree[l+1][2*g] = a ^ b ^ c;
+      assign tree[l+1][2*g+1] = ((a & b) | (a & c) | (b & c)) << 1;
+    end
+
+    for (genvar r = 3 * GROUPS; r < rows_at(l); r++) begin : g_pass
+      assign tree[l+1][r-GROUPS] = tree[l][r];
+    end
+  end
+
+  assign square_sum = tree[LEVELS][0] + tree[LEVELS][1];
+
+  for (genvar e = 0; e < EXPONENTS; e++) begin : g_decode
+    assign select_1[e] = (e_1 == 5'(e));
+  end
+
+  always_comb begin
+    scaled = '0;
+    for (int e = 0; e < EXPONENTS; e++) begin
+      scaled |= select_1[e] ? (N_WIDTH'(square_sum) << (2 * e)) : '0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     out_m_re <= m_re_1;
