@@ -220,35 +220,56 @@ module qrd_vectoring_cell
     done <= last;
   end
 
-  logic [1:0]                    comp_mode;
+  // Both compensations are formed with fixed modes and the sum is picked
+  // afterwards, so the mode flag drives one mux instead of every term.
+  logic signed [SUM_WIDTH-1:0]   circular_sum;
+  logic signed [SUM_WIDTH-1:0]   hyperbolic_sum;
   logic signed [SUM_WIDTH-1:0]   comp_sum;
-  logic signed [SUM_WIDTH:0]     biased;
-  logic signed [ROUNDED_WIDTH:0] rounded;
-  logic [A_WIDTH-1:0]            value;
 
-  assign comp_mode = done.hyperbolic ? MODE_HYPERBOLIC : MODE_CIRCULAR;
+  qrd_gain_comp #(
+    .WIDTH(WIDTH),
+    .HYPERBOLIC(1'b0)
+  ) u_comp_circular (
+    .mode(MODE_CIRCULAR),
+    .value(done.x),
+    .sum(circular_sum)
+  );
 
   qrd_gain_comp #(
     .WIDTH(WIDTH),
     .HYPERBOLIC(1'b1)
-  ) u_comp (
-    .mode(comp_mode),
+  ) u_comp_hyperbolic (
+    .mode(MODE_HYPERBOLIC),
     .value(done.x),
-    .sum(comp_sum)
+    .sum(hyperbolic_sum)
   );
 
-  // rne(sum, GUARD): add half less one, plus the bit that becomes the LSB
-  assign biased = (SUM_WIDTH + 1)'(comp_sum) + (SUM_WIDTH + 1)'((1 << (GUARD - 1)) - 1) +
-                  (SUM_WIDTH + 1)'(comp_sum[GUARD]);
-  assign rounded = (ROUNDED_WIDTH + 1)'(biased >>> GUARD);
+  assign comp_sum = done.hyperbolic ? hyperbolic_sum : circular_sum;
+
+  // rne(sum, GUARD), then saturation to A_WIDTH. The range check looks at the
+  // sum before the increment, and only the largest value can overflow with it.
+  logic signed [ROUNDED_WIDTH-1:0] kept;
+  logic [GUARD-1:0]                fraction;
+  logic                            round_up;
+  logic                            above;
+  logic                            below;
+  logic [A_WIDTH-1:0]              value;
+
+  assign kept = comp_sum[SUM_WIDTH-1:GUARD];
+  assign fraction = comp_sum[GUARD-1:0];
+  assign round_up = fraction[GUARD-1] && ((fraction[GUARD-2:0] != '0) || kept[0]);
+
+  assign above = !kept[ROUNDED_WIDTH-1] &&
+                 ((kept[ROUNDED_WIDTH-2:A_WIDTH-1] != '0) || (round_up && (&kept[A_WIDTH-2:0])));
+  assign below = kept[ROUNDED_WIDTH-1] && !(&kept[ROUNDED_WIDTH-2:A_WIDTH-1]);
 
   always_comb begin
-    if (rounded > (ROUNDED_WIDTH + 1)'((64'sd1 <<< (A_WIDTH - 1)) - 64'sd1)) begin
+    if (above) begin
       value = {1'b0, {(A_WIDTH - 1){1'b1}}};
-    end else if (rounded < -((ROUNDED_WIDTH + 1)'(64'sd1 <<< (A_WIDTH - 1)))) begin
+    end else if (below) begin
       value = {1'b1, {(A_WIDTH - 1){1'b0}}};
     end else begin
-      value = A_WIDTH'(rounded);
+      value = kept[A_WIDTH-1:0] + A_WIDTH'(round_up);
     end
   end
 
