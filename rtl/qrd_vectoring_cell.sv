@@ -97,6 +97,11 @@ module qrd_vectoring_cell
     end
   end
 
+  // Slot configuration {pass, hyperbolic}, one-hot
+  function automatic logic [7:0] configuration_of(input logic [1:0] pass, input logic hyperbolic);
+    return 8'(1) << {pass, hyperbolic};
+  endfunction
+
   // Entry stage, slots 0 to 3
   state_t after_entry;
 
@@ -117,7 +122,7 @@ module qrd_vectoring_cell
     .PASS_SPAN(0),
     .SLOT_COUNT(SLOTS)
   ) u_entry (
-    .select({2'b00, entry.hyperbolic}),
+    .configuration(configuration_of(2'd0, entry.hyperbolic)),
     .x_in(entry.x),
     .y_in(entry.y),
     .dirs_in(entry.dirs),
@@ -127,8 +132,9 @@ module qrd_vectoring_cell
   );
 
   // Loop stages
-  state_t stage [LOOP_STAGES];
-  state_t after_stage [LOOP_STAGES];
+  state_t     stage [LOOP_STAGES];
+  state_t     after_stage [LOOP_STAGES];
+  logic [7:0] configuration_q [LOOP_STAGES];
 
   for (genvar s = 0; s < LOOP_STAGES; s++) begin : g_loop
     logic signed [WIDTH-1:0]     x;
@@ -141,7 +147,7 @@ module qrd_vectoring_cell
       .PASS_SPAN(PASS),
       .SLOT_COUNT(SLOTS)
     ) u_group (
-      .select({stage[s].pass, stage[s].hyperbolic}),
+      .configuration(configuration_q[s]),
       .x_in(stage[s].x),
       .y_in(stage[s].y),
       .dirs_in(stage[s].dirs),
@@ -192,15 +198,20 @@ module qrd_vectoring_cell
     end
   end
 
+  // The configuration is decoded a stage ahead, so that the operand muxes of
+  // a stage start from flops
   always_ff @(posedge clk) begin
     if (recirculate) begin
       stage_q[0] <= last;
       stage_q[0].pass <= last.pass + 2'd1;
+      configuration_q[0] <= configuration_of(last.pass + 2'd1, last.hyperbolic);
     end else begin
       stage_q[0] <= after_entry;
+      configuration_q[0] <= configuration_of(2'd0, after_entry.hyperbolic);
     end
     for (int s = 1; s < LOOP_STAGES; s++) begin
       stage_q[s] <= after_stage[s-1];
+      configuration_q[s] <= configuration_q[s-1];
     end
   end
 

@@ -1,6 +1,6 @@
 // Chained micro-rotation slots of the vectoring cell, one pipeline stage of
-// logic. Configuration c = {pass, hyperbolic} of slot u is slot
-// FIRST_SLOT + u + pass * PASS_SPAN of its sequence.
+// logic. Configuration c = {pass, hyperbolic}, given one-hot, of slot u is
+// slot FIRST_SLOT + u + pass * PASS_SPAN of its sequence.
 module qrd_vectoring_group
   import qrd_arith_pkg::*;
 #(
@@ -9,7 +9,7 @@ module qrd_vectoring_group
   parameter int PASS_SPAN = 0,
   parameter int SLOT_COUNT = 4
 ) (
-  input  logic [2:0]                  select,
+  input  logic [7:0]                  configuration,
   input  logic signed [WIDTH-1:0]     x_in,
   input  logic signed [WIDTH-1:0]     y_in,
   input  logic [HYPERBOLIC_STEPS-1:0] dirs_in,
@@ -83,7 +83,7 @@ module qrd_vectoring_group
       .POSITION('{slot_position(P0, 1'b0), slot_position(P0, 1'b1), slot_position(P1, 1'b0),
                   slot_position(P1, 1'b1), slot_position(P2, 1'b0), slot_position(P2, 1'b1), 0, 0})
     ) u_step (
-      .select(select),
+      .configuration(configuration),
       .x_in(x[u]),
       .y_in(y[u]),
       .kept_x_in(kept_x[u]),

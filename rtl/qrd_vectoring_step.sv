@@ -4,7 +4,9 @@
 // number and the hyperbolic flag: a circular or hyperbolic micro-rotation, or
 // one half of a negative-index step. The first half rotates by shift 0 and
 // keeps its input; the second half adds the kept input shifted by j+2, which
-// gives x - g*(y - (y >>> (j+2))) without a three-input adder.
+// gives x - g*(y - (y >>> (j+2))) without a three-input adder. The
+// configuration comes in one-hot from a register, so each operand bit is a
+// single AND-OR of its shifted sources.
 module qrd_vectoring_step
   import qrd_arith_pkg::*;
 #(
@@ -13,7 +15,7 @@ module qrd_vectoring_step
   parameter int SHIFT [8] = '{0, 0, 0, 0, 0, 0, 0, 0},
   parameter int POSITION [8] = '{0, 0, 0, 0, 0, 0, 0, 0}
 ) (
-  input  logic [2:0]                  select,
+  input  logic [7:0]                  configuration,
   input  logic signed [WIDTH-1:0]     x_in,
   input  logic signed [WIDTH-1:0]     y_in,
   input  logic signed [WIDTH-1:0]     kept_x_in,
@@ -34,28 +36,24 @@ module qrd_vectoring_step
   localparam int PAIR_FIRST = 3;
   localparam int PAIR_SECOND = 4;
 
+  function automatic logic [7:0] kind_mask(input int kind);
+    logic [7:0] mask;
+    for (int c = 0; c < 8; c++) begin
+      mask[c] = (KIND[c] == kind);
+    end
+    return mask;
+  endfunction
+
   // Configuration in use
-  int         kind;
-  logic [4:0] position;
+  logic circular;
+  logic hyperbolic;
+  logic pair_first;
+  logic pair_second;
 
-  always_comb begin
-    kind = KIND[select];
-    position = 5'(POSITION[select]);
-  end
-
-  // Shifted operands, one fixed shift a configuration
-  logic signed [WIDTH-1:0] x_source;
-  logic signed [WIDTH-1:0] y_source;
-  logic signed [WIDTH-1:0] x_shifted [8];
-  logic signed [WIDTH-1:0] y_shifted [8];
-
-  assign x_source = (kind == PAIR_SECOND) ? kept_x_in : x_in;
-  assign y_source = (kind == PAIR_SECOND) ? kept_y_in : y_in;
-
-  for (genvar c = 0; c < 8; c++) begin : g_shift
-    assign x_shifted[c] = x_source >>> SHIFT[c];
-    assign y_shifted[c] = y_source >>> SHIFT[c];
-  end
+  assign circular = |(configuration & kind_mask(CIRCULAR));
+  assign hyperbolic = |(configuration & kind_mask(HYPERBOLIC));
+  assign pair_first = |(configuration & kind_mask(PAIR_FIRST));
+  assign pair_second = |(configuration & kind_mask(PAIR_SECOND));
 
   // Direction from the sign of y, and the sense of each update
   logic y_positive;
@@ -63,40 +61,32 @@ module qrd_vectoring_step
   logic subtract_y;
 
   assign y_positive = !y_in[WIDTH-1];
-
-  always_comb begin
-    case (kind)
-      CIRCULAR: begin
-        subtract_x = !y_positive;
-        subtract_y = y_positive;
-      end
-      HYPERBOLIC, PAIR_FIRST: begin
-        subtract_x = y_positive;
-        subtract_y = y_positive;
-      end
-      PAIR_SECOND: begin
-        subtract_x = !kept_g_in;
-        subtract_y = !kept_g_in;
-      end
-      default: begin
-        subtract_x = 1'b0;
-        subtract_y = 1'b0;
-      end
-    endcase
-  end
+  assign subtract_x = (circular && !y_positive) || ((hyperbolic || pair_first) && y_positive) ||
+                      (pair_second && !kept_g_in);
+  assign subtract_y = ((circular || hyperbolic || pair_first) && y_positive) || (pair_second && !kept_g_in);
 
   // Both updates use the old x and y; a subtraction adds the inverted
   // operand with a carry in
+  logic signed [WIDTH-1:0] x_shifted [8];
+  logic signed [WIDTH-1:0] y_shifted [8];
   logic signed [WIDTH-1:0] x_operand;
   logic signed [WIDTH-1:0] y_operand;
 
+  for (genvar c = 0; c < 8; c++) begin : g_shift
+    localparam bit KEPT = (KIND[c] == PAIR_SECOND);
+
+    assign x_shifted[c] = (KEPT ? kept_y_in : y_in) >>> SHIFT[c];
+    assign y_shifted[c] = (KEPT ? kept_x_in : x_in) >>> SHIFT[c];
+  end
+
   always_comb begin
-    if (kind == IDLE) begin
-      x_operand = '0;
-      y_operand = '0;
-    end else begin
-      x_operand = y_shifted[select];
-      y_operand = x_shifted[select];
+    x_operand = '0;
+    y_operand = '0;
+    for (int c = 0; c < 8; c++) begin
+      if (KIND[c] != IDLE) begin
+        x_operand |= x_shifted[c] & {WIDTH{configuration[c]}};
+        y_operand |= y_shifted[c] & {WIDTH{configuration[c]}};
+      end
     end
   end
 
@@ -105,7 +95,7 @@ module qrd_vectoring_step
 
   // Kept input of a negative-index step
   always_comb begin
-    if (kind == PAIR_FIRST) begin
+    if (pair_first) begin
       kept_x_out = x_in;
       kept_y_out = y_in;
       kept_g_out = y_positive;
@@ -119,8 +109,10 @@ module qrd_vectoring_step
   // Direction bit
   always_comb begin
     dirs_out = dirs_in;
-    if (kind == CIRCULAR || kind == HYPERBOLIC || kind == PAIR_FIRST) begin
-      dirs_out[position] = y_positive;
+    for (int c = 0; c < 8; c++) begin
+      if (configuration[c] && (KIND[c] == CIRCULAR || KIND[c] == HYPERBOLIC || KIND[c] == PAIR_FIRST)) begin
+        dirs_out[POSITION[c]] = y_positive;
+      end
     end
   end
 
