@@ -189,7 +189,7 @@ module qrd_norm16
 
   localparam int LEVELS = tree_levels();
 
-  logic [SQUARE_WIDTH-1:0] tree [LEVELS + 1][TREE_ROWS];
+  logic [SQUARE_WIDTH-1:0] tree [LEVELS + 1][TREE_ROWS] /* verilator split_var */;
   logic [SQUARE_WIDTH-1:0] square_sum;
   logic [EXPONENTS-1:0]    select_1;
   logic [N_WIDTH-1:0]      scaled;
