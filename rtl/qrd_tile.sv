@@ -1308,10 +1308,13 @@ module qrd_tile
     return {1'b0, n} < ((((N_WIDTH + 1)'(1) << (NM + 1)) - (N_WIDTH + 1)'(1)) << (e - 1));
   endfunction
 
-  logic [3:0]  norm_exponent;
-  logic        norm_saturated;
-  logic [47:0] norm_result;
+  logic [3:0]                   norm_exponent;
+  logic [NORM_MAX_EXPONENT:0]   norm_select;
+  logic                         norm_saturated;
+  logic [47:0]                  norm_result;
 
+  // The exponent is also kept one-hot, so that the second stage picks its
+  // window and rounding bits with an AND-OR instead of a shifter.
   always_ff @(posedge clk) begin
     norm_exponent <= 4'(NORM_MAX_EXPONENT);
     norm_saturated <= 1'b1;
@@ -1321,19 +1324,37 @@ module qrd_tile
         norm_saturated <= 1'b0;
       end
     end
+    for (int e = 0; e <= NORM_MAX_EXPONENT; e++) begin
+      norm_select[e] <= norm_fits(norm_total, e) && (e == 0 || !norm_fits(norm_total, e - 1));
+    end
   end
 
-  logic [N_WIDTH-1:0] norm_shifted;
-  logic [N_WIDTH-1:0] norm_rounded;
+  // Round to nearest even
+  logic [NM-1:0] norm_window;
+  logic          norm_round;
+  logic [NM-1:0] norm_rounded;
 
-  assign norm_shifted = N_WIDTH'(signed'(norm_total) >>> norm_exponent);
-  assign norm_rounded = norm_shifted + N_WIDTH'(round_up(64'(norm_total), 64'(norm_shifted), int'(norm_exponent)));
+  always_comb begin
+    norm_window = '0;
+    norm_round = 1'b0;
+    for (int e = 0; e <= NORM_MAX_EXPONENT; e++) begin
+      if (norm_select[e]) begin
+        norm_window = norm_window | norm_total[e +: NM];
+        if (e > 0) begin
+          norm_round = norm_round | (norm_total[e - 1] &&
+                                     (((norm_total & ((N_WIDTH'(1) << (e - 1)) - 1)) != '0) || norm_total[e]));
+        end
+      end
+    end
+  end
+
+  assign norm_rounded = norm_window + NM'(norm_round);
 
   always_ff @(posedge clk) begin
     if (norm_saturated) begin
       norm_result <= {4'(NORM_MAX_EXPONENT), {NM{1'b1}}};
     end else begin
-      norm_result <= {norm_exponent, norm_rounded[NM-1:0]};
+      norm_result <= {norm_exponent, norm_rounded};
     end
   end
 
