@@ -32,7 +32,7 @@ module qrd_angle_rotator
   localparam int LATENCY = MICRO_STAGES + 2;
   localparam int SUM_WIDTH = WIDTH + COMP_EXTRA;
   localparam logic signed [WIDTH-1:0] ZERO = '0;
-  localparam int ROUNDED_WIDTH = SUM_WIDTH - GUARD + 1;
+  localparam int ROUNDED_WIDTH = SUM_WIDTH - GUARD;
 
   // Circular micro-rotation i sits at the hyperbolic position of equal
   // shift, and shift 0 at the last negative-index position, so both modes
@@ -194,14 +194,15 @@ module qrd_angle_rotator
     return WIDTH'(({partial_sum, 1'b1} + {partial_carry, c_negate}) >> 1);
   endfunction
 
-  // Gain compensation
+  // Gain compensation, with half an output LSB added for the rounding
   logic signed [SUM_WIDTH-1:0] x_comp;
   logic signed [SUM_WIDTH-1:0] y_comp;
   logic signed [SUM_WIDTH-1:0] x_sum;
   logic signed [SUM_WIDTH-1:0] y_sum;
 
   qrd_gain_comp #(
-    .WIDTH(WIDTH)
+    .WIDTH(WIDTH),
+    .BIAS (1 << (GUARD - 1))
   ) u_x_comp (
     .mode (mode_stage[MICRO_STAGES-1]),
     .value(x_stage[MICRO_STAGES-1]),
@@ -209,7 +210,8 @@ module qrd_angle_rotator
   );
 
   qrd_gain_comp #(
-    .WIDTH(WIDTH)
+    .WIDTH(WIDTH),
+    .BIAS (1 << (GUARD - 1))
   ) u_y_comp (
     .mode (mode_stage[MICRO_STAGES-1]),
     .value(y_stage[MICRO_STAGES-1]),
@@ -221,28 +223,31 @@ module qrd_angle_rotator
     y_sum <= y_comp;
   end
 
-  // Round to nearest even, then saturate
+  // Round to nearest even, then saturate. The sum already holds the half
+  // LSB, so truncation rounds half up, and a tie (all dropped bits of the
+  // biased sum zero) clears the LSB. A cleared LSB never changes whether the
+  // value fits, so the saturation test reads the truncated sum directly.
   logic signed [ROUNDED_WIDTH-1:0] x_rounded;
   logic signed [ROUNDED_WIDTH-1:0] y_rounded;
+  logic                            x_tie;
+  logic                            y_tie;
 
-  assign x_rounded = ROUNDED_WIDTH'(x_sum >>> GUARD) + ROUNDED_WIDTH'(round_up(x_sum));
-  assign y_rounded = ROUNDED_WIDTH'(y_sum >>> GUARD) + ROUNDED_WIDTH'(round_up(y_sum));
-
-  function automatic logic round_up(input logic signed [SUM_WIDTH-1:0] value);
-    return value[GUARD-1] && (value[GUARD] || (value[GUARD-2:0] != '0));
-  endfunction
+  assign x_rounded = ROUNDED_WIDTH'(x_sum >>> GUARD);
+  assign y_rounded = ROUNDED_WIDTH'(y_sum >>> GUARD);
+  assign x_tie = (x_sum[GUARD-1:0] == '0);
+  assign y_tie = (y_sum[GUARD-1:0] == '0);
 
   always_ff @(posedge clk) begin
     if (x_rounded[ROUNDED_WIDTH-1:X_WIDTH-1] != {(ROUNDED_WIDTH - X_WIDTH + 1){x_rounded[ROUNDED_WIDTH-1]}}) begin
       x_out <= {x_rounded[ROUNDED_WIDTH-1], {(X_WIDTH - 1){!x_rounded[ROUNDED_WIDTH-1]}}};
     end else begin
-      x_out <= x_rounded[X_WIDTH-1:0];
+      x_out <= {x_rounded[X_WIDTH-1:1], x_rounded[0] && !x_tie};
     end
 
     if (y_rounded[ROUNDED_WIDTH-1:Y_OUT_WIDTH-1] != {(ROUNDED_WIDTH - Y_OUT_WIDTH + 1){y_rounded[ROUNDED_WIDTH-1]}}) begin
       y_out <= {y_rounded[ROUNDED_WIDTH-1], {(Y_OUT_WIDTH - 1){!y_rounded[ROUNDED_WIDTH-1]}}};
     end else begin
-      y_out <= y_rounded[Y_OUT_WIDTH-1:0];
+      y_out <= {y_rounded[Y_OUT_WIDTH-1:1], y_rounded[0] && !y_tie};
     end
   end
 

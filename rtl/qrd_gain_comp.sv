@@ -3,14 +3,16 @@
 // The sum is exact at SUM_WIDTH bits, by default COMP_EXTRA bits more than
 // the input; a narrower SUM_WIDTH gives the sum modulo 2^SUM_WIDTH. Circular
 // and hyperbolic terms share one adder tree, each term being a mux of the two
-// shifted copies. In bypass the input passes through unscaled.
+// shifted copies. In bypass the input passes through unscaled. BIAS is added
+// in every mode, so a rounding offset costs no adder of its own.
 module qrd_gain_comp
   import qrd_pkg::*;
   import qrd_arith_pkg::*;
 #(
   parameter int WIDTH = ANGLE_ROTATOR_WIDTH,
   parameter int SUM_WIDTH = WIDTH + COMP_EXTRA,
-  parameter bit HYPERBOLIC = 1'b1
+  parameter bit HYPERBOLIC = 1'b1,
+  parameter int BIAS = 0
 ) (
   input  logic [1:0]                  mode,
   input  logic signed [WIDTH-1:0]     value,
@@ -48,7 +50,7 @@ module qrd_gain_comp
       assign hyperbolic_term = extended <<< (-HYPERBOLIC_TERM_SHIFT);
     end
 
-    // Negative terms are inverted here and get their +1 from the carry count
+    // Negative terms are inverted here and get their +1 from the constant row
     always_comb begin
       if (hyperbolic) begin
         term[t] = (HYPERBOLIC_COMP_SIGN[t] < 0) ? ~hyperbolic_term : hyperbolic_term;
@@ -62,7 +64,7 @@ module qrd_gain_comp
     end
   end
 
-  // Carries of the inverted terms, one in the free low bit of each carry row
+  // Constant row: the +1 of every inverted term, and the bias
   function automatic int negative_count(input int signs [COMP_TERMS]);
     int count;
     count = 0;
@@ -74,40 +76,33 @@ module qrd_gain_comp
     return count;
   endfunction
 
-  function automatic logic [5:0] carry_slots(input int count);
-    logic [5:0] slots;
-    slots = '0;
-    for (int i = 0; i < 6; i++) begin
-      slots[i] = (i < count);
-    end
-    return slots;
-  endfunction
-
-  if (COMP_TERMS != 8 || negative_count(CIRCULAR_COMP_SIGN) > 6 || negative_count(HYPERBOLIC_COMP_SIGN) > 6) begin : g_tree_check
-    $error("the compensation tree takes eight terms with at most six negative");
+  if (COMP_TERMS != 8) begin : g_tree_check
+    $error("the compensation tree takes eight terms");
   end
 
-  localparam logic [5:0] CIRCULAR_CARRIES = carry_slots(negative_count(CIRCULAR_COMP_SIGN));
-  localparam logic [5:0] HYPERBOLIC_CARRIES = carry_slots(negative_count(HYPERBOLIC_COMP_SIGN));
+  localparam logic [SUM_WIDTH-1:0] CIRCULAR_OFFSET = SUM_WIDTH'(negative_count(CIRCULAR_COMP_SIGN) + BIAS);
+  localparam logic [SUM_WIDTH-1:0] HYPERBOLIC_OFFSET = SUM_WIDTH'(negative_count(HYPERBOLIC_COMP_SIGN) + BIAS);
+  localparam logic [SUM_WIDTH-1:0] BYPASS_OFFSET = SUM_WIDTH'(BIAS);
 
-  logic [5:0] carries;
+  logic [SUM_WIDTH-1:0] offset;
 
   always_comb begin
     if (hyperbolic) begin
-      carries = HYPERBOLIC_CARRIES;
+      offset = HYPERBOLIC_OFFSET;
     end else if (circular) begin
-      carries = CIRCULAR_CARRIES;
+      offset = CIRCULAR_OFFSET;
     end else begin
-      carries = '0;
+      offset = BYPASS_OFFSET;
     end
   end
 
-  // Wallace tree, eight rows to two; the free low bit of every carry row
-  // takes one of the inversion carries
+  // Wallace tree, nine rows to two in four levels
   logic [SUM_WIDTH-1:0] sum_1a;
   logic [SUM_WIDTH-1:0] carry_1a;
   logic [SUM_WIDTH-1:0] sum_1b;
   logic [SUM_WIDTH-1:0] carry_1b;
+  logic [SUM_WIDTH-1:0] sum_1c;
+  logic [SUM_WIDTH-1:0] carry_1c;
   logic [SUM_WIDTH-1:0] sum_2a;
   logic [SUM_WIDTH-1:0] carry_2a;
   logic [SUM_WIDTH-1:0] sum_2b;
@@ -118,12 +113,13 @@ module qrd_gain_comp
   logic [SUM_WIDTH-1:0] carry_4;
 
   always_comb begin
-    {sum_1a, carry_1a} = compress(term[0], term[1], term[2], carries[0]);
-    {sum_1b, carry_1b} = compress(term[3], term[4], term[5], carries[1]);
-    {sum_2a, carry_2a} = compress(sum_1a, carry_1a, sum_1b, carries[2]);
-    {sum_2b, carry_2b} = compress(carry_1b, term[6], term[7], carries[3]);
-    {sum_3, carry_3} = compress(sum_2a, carry_2a, sum_2b, carries[4]);
-    {sum_4, carry_4} = compress(sum_3, carry_3, carry_2b, carries[5]);
+    {sum_1a, carry_1a} = compress(term[0], term[1], term[2]);
+    {sum_1b, carry_1b} = compress(term[3], term[4], term[5]);
+    {sum_1c, carry_1c} = compress(term[6], term[7], offset);
+    {sum_2a, carry_2a} = compress(sum_1a, carry_1a, sum_1b);
+    {sum_2b, carry_2b} = compress(carry_1b, sum_1c, carry_1c);
+    {sum_3, carry_3} = compress(sum_2a, carry_2a, sum_2b);
+    {sum_4, carry_4} = compress(sum_3, carry_3, carry_2b);
   end
 
   assign sum = sum_4 + carry_4;
@@ -131,15 +127,14 @@ module qrd_gain_comp
   function automatic logic [2*SUM_WIDTH-1:0] compress(
     input logic [SUM_WIDTH-1:0] a,
     input logic [SUM_WIDTH-1:0] b,
-    input logic [SUM_WIDTH-1:0] c,
-    input logic                 carry_in
+    input logic [SUM_WIDTH-1:0] c
   );
     logic [SUM_WIDTH-1:0] partial_sum;
     logic [SUM_WIDTH-2:0] majority;
     partial_sum = a ^ b ^ c;
     majority = (a[SUM_WIDTH-2:0] & b[SUM_WIDTH-2:0]) | (a[SUM_WIDTH-2:0] & c[SUM_WIDTH-2:0]) |
                (b[SUM_WIDTH-2:0] & c[SUM_WIDTH-2:0]);
-    return {partial_sum, majority, carry_in};
+    return {partial_sum, majority, 1'b0};
   endfunction
 
 endmodule
