@@ -165,6 +165,16 @@ module qrd_angle_rotator
     end
   end
 
+  // Each compensation tree gets its own mode register. The y copy is held
+  // inverted, because synthesis merges registers of equal input.
+  logic [1:0] x_comp_mode;
+  logic [1:0] y_comp_mode_n;
+
+  always_ff @(posedge clk) begin
+    x_comp_mode <= g_stage[MICRO_STAGES-1].stage_mode;
+    y_comp_mode_n <= ~g_stage[MICRO_STAGES-1].stage_mode;
+  end
+
   // a + b or a - b with a single adder
   function automatic logic signed [WIDTH-1:0] add2(
     input logic signed [WIDTH-1:0] a,
@@ -204,7 +214,7 @@ module qrd_angle_rotator
     .WIDTH(WIDTH),
     .BIAS (1 << (GUARD - 1))
   ) u_x_comp (
-    .mode (mode_stage[MICRO_STAGES-1]),
+    .mode (x_comp_mode),
     .value(x_stage[MICRO_STAGES-1]),
     .sum  (x_comp)
   );
@@ -213,7 +223,7 @@ module qrd_angle_rotator
     .WIDTH(WIDTH),
     .BIAS (1 << (GUARD - 1))
   ) u_y_comp (
-    .mode (mode_stage[MICRO_STAGES-1]),
+    .mode (~y_comp_mode_n),
     .value(y_stage[MICRO_STAGES-1]),
     .sum  (y_comp)
   );

@@ -172,19 +172,25 @@ module qrd_phase_rotator
   endfunction
 
   // Gain compensation; the scaled entry always fits WIDTH bits, so the sum
-  // is formed at that width
-  logic [1:0]              comp_mode;
+  // is formed at that width. Each tree gets its own copy of the mode
+  // register, the y copy held inverted because synthesis merges registers
+  // of equal input.
+  logic                    x_comp_rotate;
+  logic                    y_comp_hold;
   logic signed [WIDTH-1:0] x_comp;
   logic signed [WIDTH-1:0] y_comp;
 
-  assign comp_mode = rotate_stage[MICRO_STAGES-1] ? MODE_CIRCULAR : MODE_BYPASS;
+  always_ff @(posedge clk) begin
+    x_comp_rotate <= g_stage[MICRO_STAGES-1].stage_rotate;
+    y_comp_hold <= !g_stage[MICRO_STAGES-1].stage_rotate;
+  end
 
   qrd_gain_comp #(
     .WIDTH     (WIDTH),
     .SUM_WIDTH (WIDTH),
     .HYPERBOLIC(1'b0)
   ) u_x_comp (
-    .mode (comp_mode),
+    .mode (x_comp_rotate ? MODE_CIRCULAR : MODE_BYPASS),
     .value(x_stage[MICRO_STAGES-1]),
     .sum  (x_comp)
   );
@@ -194,7 +200,7 @@ module qrd_phase_rotator
     .SUM_WIDTH (WIDTH),
     .HYPERBOLIC(1'b0)
   ) u_y_comp (
-    .mode (comp_mode),
+    .mode (y_comp_hold ? MODE_BYPASS : MODE_CIRCULAR),
     .value(y_stage[MICRO_STAGES-1]),
     .sum  (y_comp)
   );
