@@ -118,42 +118,57 @@ module qrd_angle_rotator
         localparam int SHIFT = NEGATIVE ? 0 : HYPERBOLIC_SHIFT[P];
         localparam int MINOR_SHIFT = HYPERBOLIC_SHIFT[P];
 
-        logic signed [WIDTH-1:0] x;
-        logic signed [WIDTH-1:0] y;
+        // Stage 0 takes the mode from the port, which arrives late after
+        // its fan-out, so there the mode selects the result after the adder.
+        // Later stages gate the operands instead, which is smaller.
+        localparam bit SELECT_AFTER = (s == 0);
+
         logic                    active;
+        logic                    enable;
         logic                    direction;
         logic signed [WIDTH-1:0] x_operand;
         logic signed [WIDTH-1:0] y_operand;
         logic                    x_negate;
         logic                    y_negate;
+        logic signed [WIDTH-1:0] x_rotated;
+        logic signed [WIDTH-1:0] y_rotated;
 
-        assign x = x_before;
-        assign y = y_before;
         assign active = hyperbolic || (SHARED && circular);
+        assign enable = SELECT_AFTER || active;
         assign direction = dirs[P];
 
         // Circular: x + d*(y >>> i), y - d*(x >>> i); hyperbolic: x - g*(y >>> s), y - g*(x >>> s)
-        assign x_operand = active ? (y >>> SHIFT) : ZERO;
-        assign y_operand = active ? (x >>> SHIFT) : ZERO;
-        assign x_negate = active && (circular ? !direction : direction);
-        assign y_negate = active && direction;
+        assign x_operand = enable ? (y_before >>> SHIFT) : ZERO;
+        assign y_operand = enable ? (x_before >>> SHIFT) : ZERO;
+        assign x_negate = enable && (SHARED ? (direction ^ circular) : direction);
+        assign y_negate = enable && direction;
 
         if (NEGATIVE) begin : g_negative
           // The factor (1 - 2^-k) brings a third operand, folded in by a
           // carry-save row so that the step stays one adder deep
+          logic                    minor_enable;
           logic signed [WIDTH-1:0] x_minor;
           logic signed [WIDTH-1:0] y_minor;
           logic                    minor_negate;
 
-          assign x_minor = hyperbolic ? (y >>> MINOR_SHIFT) : ZERO;
-          assign y_minor = hyperbolic ? (x >>> MINOR_SHIFT) : ZERO;
-          assign minor_negate = hyperbolic && !direction;
+          assign minor_enable = hyperbolic || (SELECT_AFTER && !SHARED);
+          assign x_minor = minor_enable ? (y_before >>> MINOR_SHIFT) : ZERO;
+          assign y_minor = minor_enable ? (x_before >>> MINOR_SHIFT) : ZERO;
+          assign minor_negate = minor_enable && !direction;
 
-          assign x_after = add3(x, x_operand, x_negate, x_minor, minor_negate);
-          assign y_after = add3(y, y_operand, y_negate, y_minor, minor_negate);
+          assign x_rotated = add3(x_before, x_operand, x_negate, x_minor, minor_negate);
+          assign y_rotated = add3(y_before, y_operand, y_negate, y_minor, minor_negate);
         end else begin : g_positive
-          assign x_after = add2(x, x_operand, x_negate);
-          assign y_after = add2(y, y_operand, y_negate);
+          assign x_rotated = add2(x_before, x_operand, x_negate);
+          assign y_rotated = add2(y_before, y_operand, y_negate);
+        end
+
+        if (SELECT_AFTER) begin : g_select
+          assign x_after = active ? x_rotated : x_before;
+          assign y_after = active ? y_rotated : y_before;
+        end else begin : g_gated
+          assign x_after = x_rotated;
+          assign y_after = y_rotated;
         end
       end
     end
