@@ -2,11 +2,12 @@
 //
 // Applies a circular or hyperbolic real rotation, given as direction bits from
 // the vectoring cell, to one pair (x, y). The micro-rotations run
-// STEPS_PER_STAGE to a pipeline stage, then the gain compensation sums take
-// one stage and rounding with saturation another. The direction bits are in
-// position order in both modes, and each stage reads its own bits from
-// `dirs` in the cycle in which it works on the pair. In bypass every
-// micro-rotation and the compensation pass the pair unchanged.
+// STEPS_PER_STAGE to a pipeline stage, then the gain compensation takes one
+// stage, and the top of its final addition, rounding and saturation another.
+// The direction bits are in position order in both modes, and each stage
+// reads its own bits from `dirs` in the cycle in which it works on the pair.
+// In bypass every micro-rotation and the compensation pass the pair
+// unchanged.
 module qrd_angle_rotator
   import qrd_pkg::*;
   import qrd_arith_pkg::*;
@@ -219,48 +220,78 @@ module qrd_angle_rotator
     return WIDTH'(({partial_sum, 1'b1} + {partial_carry, c_negate}) >> 1);
   endfunction
 
-  // Gain compensation, with half an output LSB added for the rounding
-  logic signed [SUM_WIDTH-1:0] x_comp;
-  logic signed [SUM_WIDTH-1:0] y_comp;
-  logic signed [SUM_WIDTH-1:0] x_sum;
-  logic signed [SUM_WIDTH-1:0] y_sum;
+  // Gain compensation, with half an output LSB added for the rounding. The
+  // low LOW_WIDTH bits are added up here and the rest is registered as two
+  // rows and a carry, which the rounding stage adds, because that stage has
+  // no other carry chain.
+  localparam int LOW_WIDTH = 16;
+  localparam int HIGH_WIDTH = SUM_WIDTH - LOW_WIDTH;
+
+  logic [SUM_WIDTH-1:0]  x_sum_row;
+  logic [SUM_WIDTH-1:0]  x_carry_row;
+  logic [SUM_WIDTH-1:0]  y_sum_row;
+  logic [SUM_WIDTH-1:0]  y_carry_row;
+  logic [LOW_WIDTH:0]    x_low_sum;
+  logic [LOW_WIDTH:0]    y_low_sum;
 
   qrd_gain_comp #(
-    .WIDTH(WIDTH),
-    .BIAS (1 << (GUARD - 1))
+    .WIDTH     (WIDTH),
+    .BIAS      (1 << (GUARD - 1)),
+    .CARRY_SAVE(1'b1)
   ) u_x_comp (
     .mode (x_comp_mode),
     .value(x_stage[MICRO_STAGES-1]),
-    .sum  (x_comp)
+    .sum  ({x_carry_row, x_sum_row})
   );
 
   qrd_gain_comp #(
-    .WIDTH(WIDTH),
-    .BIAS (1 << (GUARD - 1))
+    .WIDTH     (WIDTH),
+    .BIAS      (1 << (GUARD - 1)),
+    .CARRY_SAVE(1'b1)
   ) u_y_comp (
     .mode (~y_comp_mode_n),
     .value(y_stage[MICRO_STAGES-1]),
-    .sum  (y_comp)
+    .sum  ({y_carry_row, y_sum_row})
   );
 
+  assign x_low_sum = x_sum_row[LOW_WIDTH-1:0] + x_carry_row[LOW_WIDTH-1:0];
+  assign y_low_sum = y_sum_row[LOW_WIDTH-1:0] + y_carry_row[LOW_WIDTH-1:0];
+
+  logic [LOW_WIDTH-1:0]  x_low;
+  logic                  x_low_carry;
+  logic [HIGH_WIDTH-1:0] x_high_sum;
+  logic [HIGH_WIDTH-1:0] x_high_carry;
+  logic [LOW_WIDTH-1:0]  y_low;
+  logic                  y_low_carry;
+  logic [HIGH_WIDTH-1:0] y_high_sum;
+  logic [HIGH_WIDTH-1:0] y_high_carry;
+
   always_ff @(posedge clk) begin
-    x_sum <= x_comp;
-    y_sum <= y_comp;
+    {x_low_carry, x_low} <= x_low_sum;
+    x_high_sum <= x_sum_row[SUM_WIDTH-1:LOW_WIDTH];
+    x_high_carry <= x_carry_row[SUM_WIDTH-1:LOW_WIDTH];
+    {y_low_carry, y_low} <= y_low_sum;
+    y_high_sum <= y_sum_row[SUM_WIDTH-1:LOW_WIDTH];
+    y_high_carry <= y_carry_row[SUM_WIDTH-1:LOW_WIDTH];
   end
 
   // Round to nearest even, then saturate. The sum already holds the half
   // LSB, so truncation rounds half up, and a tie (all dropped bits of the
   // biased sum zero) clears the LSB. A cleared LSB never changes whether the
   // value fits, so the saturation test reads the truncated sum directly.
+  logic signed [SUM_WIDTH-1:0]     x_sum;
+  logic signed [SUM_WIDTH-1:0]     y_sum;
   logic signed [ROUNDED_WIDTH-1:0] x_rounded;
   logic signed [ROUNDED_WIDTH-1:0] y_rounded;
   logic                            x_tie;
   logic                            y_tie;
 
+  assign x_sum = {HIGH_WIDTH'(({x_high_sum, 1'b1} + {x_high_carry, x_low_carry}) >> 1), x_low};
+  assign y_sum = {HIGH_WIDTH'(({y_high_sum, 1'b1} + {y_high_carry, y_low_carry}) >> 1), y_low};
   assign x_rounded = ROUNDED_WIDTH'(x_sum >>> GUARD);
   assign y_rounded = ROUNDED_WIDTH'(y_sum >>> GUARD);
-  assign x_tie = (x_sum[GUARD-1:0] == '0);
-  assign y_tie = (y_sum[GUARD-1:0] == '0);
+  assign x_tie = (x_low[GUARD-1:0] == '0);
+  assign y_tie = (y_low[GUARD-1:0] == '0);
 
   always_ff @(posedge clk) begin
     if (x_rounded[ROUNDED_WIDTH-1:X_WIDTH-1] != {(ROUNDED_WIDTH - X_WIDTH + 1){x_rounded[ROUNDED_WIDTH-1]}}) begin

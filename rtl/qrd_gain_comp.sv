@@ -4,7 +4,10 @@
 // the input; a narrower SUM_WIDTH gives the sum modulo 2^SUM_WIDTH. Circular
 // and hyperbolic terms share one adder tree, each term being a mux of the two
 // shifted copies. In bypass the input passes through unscaled. BIAS is added
-// in every mode, so a rounding offset costs no adder of its own.
+// in every mode, so a rounding offset costs no adder of its own. With
+// CARRY_SAVE set the output is the pair of rows ahead of the final adder
+// (carry row in the upper half), for a caller that finishes the addition in
+// a later cycle.
 module qrd_gain_comp
   import qrd_pkg::*;
   import qrd_arith_pkg::*;
@@ -12,11 +15,12 @@ module qrd_gain_comp
   parameter int WIDTH = ANGLE_ROTATOR_WIDTH,
   parameter int SUM_WIDTH = WIDTH + COMP_EXTRA,
   parameter bit HYPERBOLIC = 1'b1,
-  parameter int BIAS = 0
+  parameter int BIAS = 0,
+  parameter bit CARRY_SAVE = 1'b0
 ) (
-  input  logic [1:0]                  mode,
-  input  logic signed [WIDTH-1:0]     value,
-  output logic signed [SUM_WIDTH-1:0] sum
+  input  logic [1:0]                                      mode,
+  input  logic signed [WIDTH-1:0]                         value,
+  output logic signed [(CARRY_SAVE ? 2 : 1)*SUM_WIDTH-1:0] sum
 );
 
   logic circular;
@@ -122,7 +126,11 @@ module qrd_gain_comp
     {sum_4, carry_4} = compress(sum_3, carry_3, carry_2b);
   end
 
-  assign sum = sum_4 + carry_4;
+  if (CARRY_SAVE) begin : g_rows
+    assign sum = {carry_4, sum_4};
+  end else begin : g_sum
+    assign sum = sum_4 + carry_4;
+  end
 
   function automatic logic [2*SUM_WIDTH-1:0] compress(
     input logic [SUM_WIDTH-1:0] a,
