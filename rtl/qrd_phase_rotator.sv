@@ -36,9 +36,13 @@ module qrd_phase_rotator
   logic signed [WIDTH-1:0] y_entry;
   logic                    rotate;
   logic                    add_first;
+  logic                    x_x_used;
   logic                    x_x_negate;
+  logic                    x_y_used;
   logic                    x_y_negate;
+  logic                    y_x_used;
   logic                    y_x_negate;
+  logic                    y_y_used;
   logic                    y_y_negate;
 
   assign x_entry = WIDTH'(x_in) <<< GUARD;
@@ -48,7 +52,16 @@ module qrd_phase_rotator
 
   // quadrant 1: (y, -x), quadrant 2: (-y, x), then x' = x +/- y, y' = y -/+ x
   always_comb begin
-    if (quadrant == 2'd1) begin
+    x_x_used = 1'b1;
+    x_y_used = rotate;
+    y_x_used = rotate;
+    y_y_used = 1'b1;
+    if (!rotate) begin
+      x_x_negate = 1'b0;
+      x_y_negate = 1'b0;
+      y_x_negate = 1'b0;
+      y_y_negate = 1'b0;
+    end else if (quadrant == 2'd1) begin
       x_x_negate = add_first;
       x_y_negate = 1'b0;
       y_x_negate = 1'b1;
@@ -102,45 +115,22 @@ module qrd_phase_rotator
         assign y_before = g_step[j-1].y_after;
       end
 
-      // Stage 0 takes the mode from the port, which arrives late after its
-      // fan-out, so there the mode selects the result after the adder.
-      // Later stages gate the operands instead, which is smaller.
       if (P == 0) begin : g_quadrant
-        logic signed [WIDTH-1:0] x_rotated;
-        logic signed [WIDTH-1:0] y_rotated;
-
-        assign x_rotated = add_signed(x_before, x_x_negate, y_before, x_y_negate);
-        assign y_rotated = add_signed(x_before, y_x_negate, y_before, y_y_negate);
-
-        assign x_after = stage_rotate ? x_rotated : x_before;
-        assign y_after = stage_rotate ? y_rotated : y_before;
+        assign x_after = add_signed(x_before, x_x_used, x_x_negate, y_before, x_y_used, x_y_negate);
+        assign y_after = add_signed(x_before, y_x_used, y_x_negate, y_before, y_y_used, y_y_negate);
       end else if (P < POSITIONS) begin : g_micro
-        localparam bit SELECT_AFTER = (s == 0);
-
-        logic                    enable;
         logic signed [WIDTH-1:0] x_operand;
         logic signed [WIDTH-1:0] y_operand;
         logic                    x_negate;
         logic                    y_negate;
-        logic signed [WIDTH-1:0] x_rotated;
-        logic signed [WIDTH-1:0] y_rotated;
 
-        assign enable = SELECT_AFTER || stage_rotate;
-        assign x_operand = enable ? (y_before >>> P) : ZERO;
-        assign y_operand = enable ? (x_before >>> P) : ZERO;
-        assign x_negate = enable && !dirs[P];
-        assign y_negate = enable && dirs[P];
+        assign x_operand = stage_rotate ? (y_before >>> P) : ZERO;
+        assign y_operand = stage_rotate ? (x_before >>> P) : ZERO;
+        assign x_negate = stage_rotate && !dirs[P];
+        assign y_negate = stage_rotate && dirs[P];
 
-        assign x_rotated = add2(x_before, x_operand, x_negate);
-        assign y_rotated = add2(y_before, y_operand, y_negate);
-
-        if (SELECT_AFTER) begin : g_select
-          assign x_after = stage_rotate ? x_rotated : x_before;
-          assign y_after = stage_rotate ? y_rotated : y_before;
-        end else begin : g_gated
-          assign x_after = x_rotated;
-          assign y_after = y_rotated;
-        end
+        assign x_after = add2(x_before, x_operand, x_negate);
+        assign y_after = add2(y_before, y_operand, y_negate);
       end else begin : g_idle
         assign x_after = x_before;
         assign y_after = y_before;
@@ -163,18 +153,20 @@ module qrd_phase_rotator
     return WIDTH'(({a, 1'b1} + {b ^ {WIDTH{negate}}, negate}) >> 1);
   endfunction
 
-  // +/-a +/-b through a half-adder row
+  // +/-a +/-b, either term optional, through a half-adder row
   function automatic logic signed [WIDTH-1:0] add_signed(
     input logic signed [WIDTH-1:0] a,
+    input logic                    a_used,
     input logic                    a_negate,
     input logic signed [WIDTH-1:0] b,
+    input logic                    b_used,
     input logic                    b_negate
   );
     logic [WIDTH-1:0] a_term;
     logic [WIDTH-1:0] b_term;
     logic [WIDTH-1:0] partial_carry;
-    a_term = a ^ {WIDTH{a_negate}};
-    b_term = b ^ {WIDTH{b_negate}};
+    a_term = (a & {WIDTH{a_used}}) ^ {WIDTH{a_negate}};
+    b_term = (b & {WIDTH{b_used}}) ^ {WIDTH{b_negate}};
     partial_carry = {a_term[WIDTH-2:0] & b_term[WIDTH-2:0], a_negate};
     return WIDTH'(({a_term ^ b_term, 1'b1} + {partial_carry, b_negate}) >> 1);
   endfunction
