@@ -2,11 +2,12 @@
 //
 // Applies a circular or hyperbolic real rotation, given as direction bits from
 // the vectoring cell, to one pair (x, y). The micro-rotations run
-// STEPS_PER_STAGE to a pipeline stage, then the gain compensation sums take
-// one stage and rounding with saturation another. The direction bits are in
-// position order in both modes, and each stage reads its own bits from
-// `dirs` in the cycle in which it works on the pair. In bypass every
-// micro-rotation and the compensation pass the pair unchanged.
+// STEPS_PER_STAGE to a pipeline stage, then the gain compensation takes one
+// stage, and the top of its final addition, rounding and saturation another.
+// The direction bits are in position order in both modes, and each stage
+// reads its own bits from `dirs` in the cycle in which it works on the pair.
+// In bypass every micro-rotation and the compensation pass the pair
+// unchanged.
 module qrd_angle_rotator
   import qrd_pkg::*;
   import qrd_arith_pkg::*;
@@ -32,7 +33,7 @@ module qrd_angle_rotator
   localparam int LATENCY = MICRO_STAGES + 2;
   localparam int SUM_WIDTH = WIDTH + COMP_EXTRA;
   localparam logic signed [WIDTH-1:0] ZERO = '0;
-  localparam int ROUNDED_WIDTH = SUM_WIDTH - GUARD + 1;
+  localparam int ROUNDED_WIDTH = SUM_WIDTH - GUARD;
 
   // Circular micro-rotation i sits at the hyperbolic position of equal
   // shift, and shift 0 at the last negative-index position, so both modes
@@ -118,42 +119,57 @@ module qrd_angle_rotator
         localparam int SHIFT = NEGATIVE ? 0 : HYPERBOLIC_SHIFT[P];
         localparam int MINOR_SHIFT = HYPERBOLIC_SHIFT[P];
 
-        logic signed [WIDTH-1:0] x;
-        logic signed [WIDTH-1:0] y;
+        // Stage 0 takes the mode from the port, which arrives late after
+        // its fan-out, so there the mode selects the result after the adder.
+        // Later stages gate the operands instead, which is smaller.
+        localparam bit SELECT_AFTER = (s == 0);
+
         logic                    active;
+        logic                    enable;
         logic                    direction;
         logic signed [WIDTH-1:0] x_operand;
         logic signed [WIDTH-1:0] y_operand;
         logic                    x_negate;
         logic                    y_negate;
+        logic signed [WIDTH-1:0] x_rotated;
+        logic signed [WIDTH-1:0] y_rotated;
 
-        assign x = x_before;
-        assign y = y_before;
         assign active = hyperbolic || (SHARED && circular);
+        assign enable = SELECT_AFTER || active;
         assign direction = dirs[P];
 
         // Circular: x + d*(y >>> i), y - d*(x >>> i); hyperbolic: x - g*(y >>> s), y - g*(x >>> s)
-        assign x_operand = active ? (y >>> SHIFT) : ZERO;
-        assign y_operand = active ? (x >>> SHIFT) : ZERO;
-        assign x_negate = active && (circular ? !direction : direction);
-        assign y_negate = active && direction;
+        assign x_operand = enable ? (y_before >>> SHIFT) : ZERO;
+        assign y_operand = enable ? (x_before >>> SHIFT) : ZERO;
+        assign x_negate = enable && (SHARED ? (direction ^ circular) : direction);
+        assign y_negate = enable && direction;
 
         if (NEGATIVE) begin : g_negative
           // The factor (1 - 2^-k) brings a third operand, folded in by a
           // carry-save row so that the step stays one adder deep
+          logic                    minor_enable;
           logic signed [WIDTH-1:0] x_minor;
           logic signed [WIDTH-1:0] y_minor;
           logic                    minor_negate;
 
-          assign x_minor = hyperbolic ? (y >>> MINOR_SHIFT) : ZERO;
-          assign y_minor = hyperbolic ? (x >>> MINOR_SHIFT) : ZERO;
-          assign minor_negate = hyperbolic && !direction;
+          assign minor_enable = hyperbolic || (SELECT_AFTER && !SHARED);
+          assign x_minor = minor_enable ? (y_before >>> MINOR_SHIFT) : ZERO;
+          assign y_minor = minor_enable ? (x_before >>> MINOR_SHIFT) : ZERO;
+          assign minor_negate = minor_enable && !direction;
 
-          assign x_after = add3(x, x_operand, x_negate, x_minor, minor_negate);
-          assign y_after = add3(y, y_operand, y_negate, y_minor, minor_negate);
+          assign x_rotated = add3(x_before, x_operand, x_negate, x_minor, minor_negate);
+          assign y_rotated = add3(y_before, y_operand, y_negate, y_minor, minor_negate);
         end else begin : g_positive
-          assign x_after = add2(x, x_operand, x_negate);
-          assign y_after = add2(y, y_operand, y_negate);
+          assign x_rotated = add2(x_before, x_operand, x_negate);
+          assign y_rotated = add2(y_before, y_operand, y_negate);
+        end
+
+        if (SELECT_AFTER) begin : g_select
+          assign x_after = active ? x_rotated : x_before;
+          assign y_after = active ? y_rotated : y_before;
+        end else begin : g_gated
+          assign x_after = x_rotated;
+          assign y_after = y_rotated;
         end
       end
     end
@@ -163,6 +179,16 @@ module qrd_angle_rotator
       y_stage[s] <= g_step[STEPS_PER_STAGE-1].y_after;
       mode_stage[s] <= stage_mode;
     end
+  end
+
+  // Each compensation tree gets its own mode register. The y copy is held
+  // inverted, because synthesis merges registers of equal input.
+  logic [1:0] x_comp_mode;
+  logic [1:0] y_comp_mode_n;
+
+  always_ff @(posedge clk) begin
+    x_comp_mode <= g_stage[MICRO_STAGES-1].stage_mode;
+    y_comp_mode_n <= ~g_stage[MICRO_STAGES-1].stage_mode;
   end
 
   // a + b or a - b with a single adder
@@ -194,55 +220,90 @@ module qrd_angle_rotator
     return WIDTH'(({partial_sum, 1'b1} + {partial_carry, c_negate}) >> 1);
   endfunction
 
-  // Gain compensation
-  logic signed [SUM_WIDTH-1:0] x_comp;
-  logic signed [SUM_WIDTH-1:0] y_comp;
-  logic signed [SUM_WIDTH-1:0] x_sum;
-  logic signed [SUM_WIDTH-1:0] y_sum;
+  // Gain compensation, with half an output LSB added for the rounding. The
+  // low LOW_WIDTH bits are added up here and the rest is registered as two
+  // rows and a carry, which the rounding stage adds, because that stage has
+  // no other carry chain.
+  localparam int LOW_WIDTH = 16;
+  localparam int HIGH_WIDTH = SUM_WIDTH - LOW_WIDTH;
+
+  logic [SUM_WIDTH-1:0]  x_sum_row;
+  logic [SUM_WIDTH-1:0]  x_carry_row;
+  logic [SUM_WIDTH-1:0]  y_sum_row;
+  logic [SUM_WIDTH-1:0]  y_carry_row;
+  logic [LOW_WIDTH:0]    x_low_sum;
+  logic [LOW_WIDTH:0]    y_low_sum;
 
   qrd_gain_comp #(
-    .WIDTH(WIDTH)
+    .WIDTH     (WIDTH),
+    .BIAS      (1 << (GUARD - 1)),
+    .CARRY_SAVE(1'b1)
   ) u_x_comp (
-    .mode (mode_stage[MICRO_STAGES-1]),
+    .mode (x_comp_mode),
     .value(x_stage[MICRO_STAGES-1]),
-    .sum  (x_comp)
+    .sum  ({x_carry_row, x_sum_row})
   );
 
   qrd_gain_comp #(
-    .WIDTH(WIDTH)
+    .WIDTH     (WIDTH),
+    .BIAS      (1 << (GUARD - 1)),
+    .CARRY_SAVE(1'b1)
   ) u_y_comp (
-    .mode (mode_stage[MICRO_STAGES-1]),
+    .mode (~y_comp_mode_n),
     .value(y_stage[MICRO_STAGES-1]),
-    .sum  (y_comp)
+    .sum  ({y_carry_row, y_sum_row})
   );
+
+  assign x_low_sum = x_sum_row[LOW_WIDTH-1:0] + x_carry_row[LOW_WIDTH-1:0];
+  assign y_low_sum = y_sum_row[LOW_WIDTH-1:0] + y_carry_row[LOW_WIDTH-1:0];
+
+  logic [LOW_WIDTH-1:0]  x_low;
+  logic                  x_low_carry;
+  logic [HIGH_WIDTH-1:0] x_high_sum;
+  logic [HIGH_WIDTH-1:0] x_high_carry;
+  logic [LOW_WIDTH-1:0]  y_low;
+  logic                  y_low_carry;
+  logic [HIGH_WIDTH-1:0] y_high_sum;
+  logic [HIGH_WIDTH-1:0] y_high_carry;
 
   always_ff @(posedge clk) begin
-    x_sum <= x_comp;
-    y_sum <= y_comp;
+    {x_low_carry, x_low} <= x_low_sum;
+    x_high_sum <= x_sum_row[SUM_WIDTH-1:LOW_WIDTH];
+    x_high_carry <= x_carry_row[SUM_WIDTH-1:LOW_WIDTH];
+    {y_low_carry, y_low} <= y_low_sum;
+    y_high_sum <= y_sum_row[SUM_WIDTH-1:LOW_WIDTH];
+    y_high_carry <= y_carry_row[SUM_WIDTH-1:LOW_WIDTH];
   end
 
-  // Round to nearest even, then saturate
+  // Round to nearest even, then saturate. The sum already holds the half
+  // LSB, so truncation rounds half up, and a tie (all dropped bits of the
+  // biased sum zero) clears the LSB. A cleared LSB never changes whether the
+  // value fits, so the saturation test reads the truncated sum directly.
+  logic signed [SUM_WIDTH-1:0]     x_sum;
+  logic signed [SUM_WIDTH-1:0]     y_sum;
   logic signed [ROUNDED_WIDTH-1:0] x_rounded;
   logic signed [ROUNDED_WIDTH-1:0] y_rounded;
+  logic                            x_tie;
+  logic                            y_tie;
 
-  assign x_rounded = ROUNDED_WIDTH'(x_sum >>> GUARD) + ROUNDED_WIDTH'(round_up(x_sum));
-  assign y_rounded = ROUNDED_WIDTH'(y_sum >>> GUARD) + ROUNDED_WIDTH'(round_up(y_sum));
-
-  function automatic logic round_up(input logic signed [SUM_WIDTH-1:0] value);
-    return value[GUARD-1] && (value[GUARD] || (value[GUARD-2:0] != '0));
-  endfunction
+  assign x_sum = {HIGH_WIDTH'(({x_high_sum, 1'b1} + {x_high_carry, x_low_carry}) >> 1), x_low};
+  assign y_sum = {HIGH_WIDTH'(({y_high_sum, 1'b1} + {y_high_carry, y_low_carry}) >> 1), y_low};
+  assign x_rounded = ROUNDED_WIDTH'(x_sum >>> GUARD);
+  assign y_rounded = ROUNDED_WIDTH'(y_sum >>> GUARD);
+  assign x_tie = (x_low[GUARD-1:0] == '0);
+  assign y_tie = (y_low[GUARD-1:0] == '0);
 
   always_ff @(posedge clk) begin
     if (x_rounded[ROUNDED_WIDTH-1:X_WIDTH-1] != {(ROUNDED_WIDTH - X_WIDTH + 1){x_rounded[ROUNDED_WIDTH-1]}}) begin
       x_out <= {x_rounded[ROUNDED_WIDTH-1], {(X_WIDTH - 1){!x_rounded[ROUNDED_WIDTH-1]}}};
     end else begin
-      x_out <= x_rounded[X_WIDTH-1:0];
+      x_out <= {x_rounded[X_WIDTH-1:1], x_rounded[0] && !x_tie};
     end
 
     if (y_rounded[ROUNDED_WIDTH-1:Y_OUT_WIDTH-1] != {(ROUNDED_WIDTH - Y_OUT_WIDTH + 1){y_rounded[ROUNDED_WIDTH-1]}}) begin
       y_out <= {y_rounded[ROUNDED_WIDTH-1], {(Y_OUT_WIDTH - 1){!y_rounded[ROUNDED_WIDTH-1]}}};
     end else begin
-      y_out <= y_rounded[Y_OUT_WIDTH-1:0];
+      y_out <= {y_rounded[Y_OUT_WIDTH-1:1], y_rounded[0] && !y_tie};
     end
   end
 
