@@ -1393,6 +1393,6 @@ module qrd_tile
                            vec_phase_valid, vec_angle_valid, ev_phase, ev_phase_done, ev_angle_done,
                            ev_gamma_send, ev_row_sum, ev_running_send, ev_result, ev_z_in, ev_late_in,
                            gamma_field[63:32], gamma_in_field[63:32], angle_token, lane_token,
-                           send_token, write_token, norm_rounded[N_WIDTH-1:NM]};
+                           send_token, write_token};
 
 endmodule

@@ -68,7 +68,8 @@ set constraints [open $out_dir/abc.constr w]
 puts $constraints "set_driving_cell sg13g2_buf_4"
 puts $constraints "set_load 6.0"
 close $constraints
-abc -script flow/common/abc.script -liberty $stdcell_lib {*}$dont_use_args -constr $out_dir/abc.constr
+set abc_script [expr {[info exists ::env(ABC_SCRIPT)] ? $::env(ABC_SCRIPT) : "flow/common/abc.script"}]
+abc -script $abc_script -liberty $stdcell_lib {*}$dont_use_args -constr $out_dir/abc.constr
 
 splitnets
 opt_clean -purge
