@@ -390,7 +390,6 @@ module qrd_front_end (
   // Squared weight norm, one part at a time: eight multiply-accumulate steps
   // on four-bit digits of |x| (most significant first), then one step that
   // adds x^2 to the saturating sum
-  logic [31:0] part;
   logic [31:0] magnitude;
   logic [3:0]  digit;
   logic [35:0] partial;
@@ -398,8 +397,32 @@ module qrd_front_end (
   logic [62:0] weight_norm;
   logic [63:0] norm_sum;
 
-  assign part = square_imaginary ? weight_im : weight_re;
-  assign magnitude = part[31] ? (32'd0 - part) : part;
+  // |x| is registered a cycle ahead, from the word that will be at the head
+  // and the part that will be selected, to keep the restore shift and the
+  // negation out of the accumulation loop. Shifts for sending are left out
+  // because the late weight_tready would reach this path, and no square is
+  // taken while sending.
+  logic [43:0] next_head;
+  logic        next_imaginary;
+  logic [31:0] next_part;
+
+  assign next_head = (capture_weight_valid || rotate) ? weights[1] : weights[0];
+
+  always_comb begin
+    next_imaginary = square_imaginary;
+    if (result_start) begin
+      next_imaginary = 1'b0;
+    end else if (result_state == RESULT_SQUARE && square_step == 4'd8) begin
+      next_imaginary = ~square_imaginary;
+    end
+  end
+
+  assign next_part = 32'(signed'(next_imaginary ? next_head[39:20] : next_head[19:0])) << next_head[43:40];
+
+  always_ff @(posedge clk) begin
+    magnitude <= next_part[31] ? (32'd0 - next_part) : next_part;
+  end
+
   assign digit = magnitude[4*(7 - 3'(square_step)) +: 4];
   assign partial = magnitude * digit;
   assign norm_sum = {1'b0, weight_norm} + {1'b0, square};
