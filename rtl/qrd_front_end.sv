@@ -392,8 +392,8 @@ module qrd_front_end (
   // adds x^2 to the saturating sum
   logic [31:0] magnitude;
   logic [3:0]  digit;
-  logic [35:0] partial;
-  logic [62:0] square;
+  logic [63:0] square_sum;
+  logic [63:0] square_carry;
   logic [62:0] weight_norm;
   logic [63:0] norm_sum;
 
@@ -401,21 +401,15 @@ module qrd_front_end (
   // and the part that will be selected, to keep the restore shift and the
   // negation out of the accumulation loop. Shifts for sending are left out
   // because the late weight_tready would reach this path, and no square is
-  // taken while sending.
+  // taken while sending. result_start is left out too, since it comes late
+  // from the bank controller and is only given while result_free is high,
+  // when square_imaginary is already 0.
   logic [43:0] next_head;
   logic        next_imaginary;
   logic [31:0] next_part;
 
   assign next_head = (capture_weight_valid || rotate) ? weights[1] : weights[0];
-
-  always_comb begin
-    next_imaginary = square_imaginary;
-    if (result_start) begin
-      next_imaginary = 1'b0;
-    end else if (result_state == RESULT_SQUARE && square_step == 4'd8) begin
-      next_imaginary = ~square_imaginary;
-    end
-  end
+  assign next_imaginary = square_imaginary ^ (result_state == RESULT_SQUARE && square_step == 4'd8);
 
   assign next_part = 32'(signed'(next_imaginary ? next_head[39:20] : next_head[19:0])) << next_head[43:40];
 
@@ -424,33 +418,77 @@ module qrd_front_end (
   end
 
   assign digit = magnitude[4*(7 - 3'(square_step)) +: 4];
-  assign partial = magnitude * digit;
-  assign norm_sum = {1'b0, weight_norm} + {1'b0, square};
+
+  // Carry-save accumulation
+  // The square is kept as a sum and carry pair, so a step is four full adders
+  // deep. The last digit step also adds the running sum, which leaves one
+  // carry-propagate add for the step after it. Every row is non-negative and
+  // the total stays below 2^64, so no carry is lost at the top.
+  logic [63:0] addend [7];
+  logic [63:0] sum_1a;
+  logic [63:0] carry_1a;
+  logic [63:0] sum_1b;
+  logic [63:0] carry_1b;
+  logic [63:0] sum_2;
+  logic [63:0] carry_2;
+  logic [63:0] sum_3;
+  logic [63:0] carry_3;
+  logic [63:0] next_sum;
+  logic [63:0] next_carry;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      addend[k] = digit[k] ? (64'(magnitude) << k) : '0;
+    end
+    addend[4] = square_sum << 4;
+    addend[5] = square_carry << 4;
+    addend[6] = (square_step == 4'd7) ? {1'b0, weight_norm} : '0;
+
+    {sum_1a, carry_1a} = compress(addend[0], addend[1], addend[2]);
+    {sum_1b, carry_1b} = compress(addend[3], addend[4], addend[5]);
+    {sum_2, carry_2} = compress(sum_1a, carry_1a, sum_1b);
+    {sum_3, carry_3} = compress(sum_2, carry_2, carry_1b);
+    {next_sum, next_carry} = compress(sum_3, carry_3, addend[6]);
+  end
+
+  function automatic logic [127:0] compress(
+    input logic [63:0] a,
+    input logic [63:0] b,
+    input logic [63:0] c
+  );
+    return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
+  endfunction
+
+  assign norm_sum = square_sum + square_carry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       square_word <= '0;
       square_imaginary <= 1'b0;
       square_step <= '0;
-      square <= '0;
+      square_sum <= '0;
+      square_carry <= '0;
       weight_norm <= '0;
     end else if (result_start) begin
       square_word <= '0;
       square_imaginary <= 1'b0;
       square_step <= '0;
-      square <= '0;
+      square_sum <= '0;
+      square_carry <= '0;
       weight_norm <= '0;
     end else if (result_state == RESULT_SQUARE) begin
       if (square_step == 4'd8) begin
         weight_norm <= norm_sum[63] ? '1 : norm_sum[62:0];
-        square <= '0;
+        square_sum <= '0;
+        square_carry <= '0;
         square_step <= '0;
         square_imaginary <= ~square_imaginary;
         if (square_imaginary) begin
           square_word <= square_word + 4'd1;
         end
       end else begin
-        square <= {square[58:0], 4'd0} + 63'(partial);
+        square_sum <= next_sum;
+        square_carry <= next_carry;
         square_step <= square_step + 4'd1;
       end
     end
