@@ -291,6 +291,7 @@ module qrd_front_end (
   logic          rotate;
   logic          beat_load;
   logic [4:0]    beat_total;
+  logic          beats_left;
   logic [3:0]    square_word;
   logic          square_imaginary;
   logic [3:0]    square_step;
@@ -298,7 +299,10 @@ module qrd_front_end (
 
   assign result_free = (result_state == RESULT_FREE);
   assign beat_total = result_status ? 5'd1 : 5'(BEATS);
-  assign beat_load = (result_state == RESULT_SEND) && (!weight_tvalid || weight_tready) && (beat != beat_total);
+  // beats_left is kept as its own register, equal to a send with beats still
+  // to load, so that the late weight_tready meets one gate before the load
+  // enables.
+  assign beat_load = beats_left && (!weight_tvalid || weight_tready);
   assign rotate = (result_state == RESULT_SQUARE) && square_imaginary && (square_step == 4'd8);
   assign square_done = rotate && (square_word == 4'd15);
   assign weight_shift = capture_weight_valid || rotate || (beat_load && beat >= 5'd1 && beat <= 5'd16);
@@ -313,6 +317,7 @@ module qrd_front_end (
       weights_captured <= '0;
       norm_captured <= 1'b0;
       beat <= '0;
+      beats_left <= 1'b0;
     end else begin
       case (result_state)
         RESULT_FREE: begin
@@ -325,6 +330,7 @@ module qrd_front_end (
             weights_captured <= '0;
             norm_captured <= 1'b0;
             beat <= '0;
+            beats_left <= result_rejected;
           end
         end
         RESULT_FILL: begin
@@ -341,11 +347,15 @@ module qrd_front_end (
         RESULT_SQUARE: begin
           if (square_done) begin
             result_state <= RESULT_SEND;
+            beats_left <= 1'b1;
           end
         end
         default: begin
           if (beat_load) begin
             beat <= beat + 5'd1;
+            if (beat == beat_total - 5'd1) begin
+              beats_left <= 1'b0;
+            end
           end
           if (weight_tvalid && weight_tready && weight_tlast) begin
             result_state <= RESULT_FREE;
