@@ -267,7 +267,17 @@ module qrd_front_end (
   assign head_header = entry_word[queue_first][0];
   assign head_carrier = head_header[31];
   assign head_window = head_header[30:16];
-  assign request_data = entry_word[queue_first][5'(request_element) + 5'd1];
+  // The element is chosen in each entry before the entry, which keeps
+  // queue_first, the select of the head search, at a small load.
+  logic [31:0] element_word [2];
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      element_word[e] = entry_word[e][5'(request_element) + 5'd1];
+    end
+  end
+
+  assign request_data = element_word[queue_first];
 
   // Result state
   typedef enum logic [1:0] {
