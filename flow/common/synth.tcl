@@ -61,9 +61,10 @@ setundef -zero
 tee -q -o $out_dir/reports/synth_generic.txt stat
 
 # Logic
-# The kit flow's area script without its buffering step: the floorplan
-# removes every buffer and OpenROAD buffers against placed wires, so ABC's
-# buffers only inflated the synthesized count (163,000 of 319,000 cells).
+# The kit's area script, buffering included. Its sizing steps time the
+# netlist with the library's wire loads, and without ABC's buffers the
+# unbuffered fan-outs read as microseconds, which left every other cone to
+# area recovery. The floorplan removes these buffers again.
 set constraints [open $out_dir/abc.constr w]
 puts $constraints "set_driving_cell sg13g2_buf_4"
 puts $constraints "set_load 6.0"
