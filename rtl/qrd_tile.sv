@@ -417,8 +417,12 @@ module qrd_tile
     late_west <= ROW_IN_WEST[ev_late_in_next.row] != 0;
   end
 
+  logic [Z_BITS-1:0]    z_line_next;
+
+  assign z_line_next = {in_entry_q[z_west][32+Z_WIDTH-1:32], in_entry_q[z_west][Z_WIDTH-1:0]};
+
   always_ff @(posedge clk) begin
-    z_line[0] <= {in_entry_q[z_west][32+Z_WIDTH-1:32], in_entry_q[z_west][Z_WIDTH-1:0]};
+    z_line[0] <= z_line_next;
     for (int i = 1; i < Z_TAPS - 1; i++) begin
       z_line[i] <= z_line[i-1];
     end
@@ -765,39 +769,50 @@ module qrd_tile
   // Angle inputs
   // The mode and the z tap are decoded from the token one stage ahead and
   // registered, because the first angle stage holds two negative-index
-  // micro-rotations and has no time left for the decode. The tap select is
-  // one-hot with the own-entry test folded in, so an AND-OR tree of the taps
-  // in use forms z.
+  // micro-rotations and has no time left for the decode. The line shifts
+  // every cycle, so a tap past the bus register is picked a cycle early from
+  // the place behind it and registered. Only the bus tap is still picked in
+  // the cycle itself.
   localparam logic [Z_TAPS-1:0] Z_TAP_USED = Z_TAPS'(taps_used(ROW_Z_TAP));
 
   token_t            angle_next_token;
+  token_t            angle_early_token;
   logic [1:0]        angle_mode;
-  logic [Z_TAPS-1:0] z_select;
-  logic              z_select_west;
-  logic [Z_BITS-1:0] z_bus;
+  logic [1:0]        z_bus_take;
+  logic [Z_TAPS-1:0] z_select_early;
+  logic [Z_BITS-1:0] z_line_early;
 
   assign angle_next_token = token[ANGLE_STAGE-1];
+  assign angle_early_token = token[ANGLE_STAGE-2];
 
   always_ff @(posedge clk) begin
     angle_mode <= rotation_mode(angle_next_token.op.kind);
-    z_select_west <= ROW_IN_WEST[angle_next_token.row] != 0;
+    for (int side = 0; side < 2; side++) begin
+      z_bus_take[side] <= Z_TAP_USED[0] && (ROW_Z_TAP[angle_next_token.row] == 0) &&
+                          (angle_next_token.k != angle_next_token.row) &&
+                          ((ROW_IN_WEST[angle_next_token.row] != 0) == (side == 1));
+    end
     for (int i = 0; i < Z_TAPS; i++) begin
-      z_select[i] <= (ROW_Z_TAP[angle_next_token.row] == i) && (angle_next_token.k != angle_next_token.row);
+      z_select_early[i] <= (i > 0) && Z_TAP_USED[i] && (ROW_Z_TAP[angle_early_token.row] == i) &&
+                           (angle_early_token.k != angle_early_token.row);
     end
   end
 
-  assign z_bus = {in_entry_q[z_select_west][32+Z_WIDTH-1:32], in_entry_q[z_select_west][Z_WIDTH-1:0]};
-
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int b = 0; b < Z_BITS; b++) begin
       logic [Z_TAPS-1:0] column;
-      column[0] = Z_TAP_USED[0] && z_select[0] && z_bus[b];
-      for (int i = 1; i < Z_TAPS; i++) begin
-        column[i] = Z_TAP_USED[i] && z_select[i] && z_line[i-1][b];
+      column[0] = 1'b0;
+      column[1] = z_select_early[1] && z_line_next[b];
+      for (int i = 2; i < Z_TAPS; i++) begin
+        column[i] = z_select_early[i] && z_line[i-2][b];
       end
-      z_tap[b] = |column;
+      z_line_early[b] <= |column;
     end
   end
+
+  assign z_tap = z_line_early |
+                 ({Z_BITS{z_bus_take[0]}} & {in_entry_q[0][32+Z_WIDTH-1:32], in_entry_q[0][Z_WIDTH-1:0]}) |
+                 ({Z_BITS{z_bus_take[1]}} & {in_entry_q[1][32+Z_WIDTH-1:32], in_entry_q[1][Z_WIDTH-1:0]});
 
   assign angle_z_re = z_tap[Z_WIDTH-1:0];
   assign angle_z_im = z_tap[Z_BITS-1:Z_WIDTH];
