@@ -45,6 +45,7 @@ class Scenario:
         self.release_in_flight = False
         self.ring_write_open = False
         self.release_effect = False
+        self.testing = False
         self.open_segment(quiet=True)
 
     # Segments between barriers
@@ -77,6 +78,8 @@ class Scenario:
         self.model.event(code, aux, data)
 
     def traffic(self):
+        if self.testing:
+            raise ScenarioError(f'{self.name}: snapshots or requests in test mode')
         if self.ring_write_open:
             raise ScenarioError(f'{self.name}: traffic before a ring write has reached the clk domain')
         self.segment_only_ring = False
@@ -248,6 +251,9 @@ class Scenario:
     def ring(self, write, address, value=0, hops=0, done=0):
         frame = qm.ring_frame(write, done, hops, address, value)
         acting = not done and hops == 0
+        if self.testing and acting and ((write and address == qm.REG_RELEASE)
+                                        or (not write and address in qm.STATUS_REGISTERS)):
+            raise ScenarioError(f'{self.name}: test mode reaches only ID, CONTROL and unused addresses')
         if acting and write:
             unchanged = address == qm.REG_CONTROL and (value & 3) == self.model.control
             if address in (qm.REG_CONTROL, qm.REG_RELEASE) and not unchanged:
@@ -323,6 +329,16 @@ class Scenario:
             self.epoch += 1
         # A clk reset sends a pending release again, a ring reset clears it
         self.release_in_flight = code == qm.EVENT_RESET_CLK
+        self.open_segment(quiet=False)
+
+    def test_mode(self, level):
+        """Test mode on or off. The testbench switches it with both clocks
+        low and holds ring_clk low meanwhile, so the block keeps its state."""
+        self.close_segment()
+        if self.lagging or self.ring_write_open:
+            raise ScenarioError(f'{self.name}: test mode switched with updates or a ring write outstanding')
+        self.testing = level
+        self.emit(qm.EVENT_TEST_MODE, 0, int(level))
         self.open_segment(quiet=False)
 
     def finish(self):
@@ -544,6 +560,24 @@ def reset_ring(s):
     s.drain()
     s.read_status()
     s.read(qm.REG_CONTROL)
+    test_mode(s)
+
+
+def test_mode(s):
+    """Ring frames on clk with ring_clk held low, and a reset of each kind."""
+    s.test_mode(True)
+    s.read(qm.REG_ID)
+    s.read(qm.REG_ID, hops=1)
+    for value, code in ((0x2, qm.EVENT_RESET_RING), (0x1, qm.EVENT_RESET_BOTH), (0x2, qm.EVENT_RESET_CLK)):
+        s.write(qm.REG_CONTROL, value)
+        s.read(qm.REG_CONTROL)
+        s.reset(code)
+        s.read(qm.REG_CONTROL)
+    s.write(0x40, 0x12345678, hops=2)
+    s.test_mode(False)
+    s.reset(qm.EVENT_RESET_BOTH)
+    s.read(qm.REG_CONTROL)
+    s.read(qm.REG_ID)
 
 
 def reset_both(s):

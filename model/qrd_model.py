@@ -148,6 +148,7 @@ EVENT_DRAIN = 0x06
 EVENT_RESET_CLK = 0x07
 EVENT_RESET_RING = 0x08
 EVENT_RESET_BOTH = 0x09
+EVENT_TEST_MODE = 0x0A
 EVENT_END = 0xFF
 
 EXPECT_WEIGHT = 0x01
@@ -424,7 +425,7 @@ class QrdModel:
             self.request_word(code, data, aux & 1)
         elif code == EVENT_RING:
             self.ring(data)
-        elif code in (EVENT_WAIT, EVENT_DRAIN):
+        elif code in (EVENT_WAIT, EVENT_DRAIN, EVENT_TEST_MODE):
             pass
         elif code in (EVENT_RESET_CLK, EVENT_RESET_RING, EVENT_RESET_BOTH):
             if code != EVENT_RESET_RING:

@@ -262,6 +262,18 @@ def test_scenario_rules_follow_each_carrier():
         scenario.signature(1, 0)
 
 
+def test_scenario_rules_in_test_mode():
+    scenario = gen_vectors.Scenario('test_mode', 5)
+    scenario.test_mode(True)
+    scenario.read(qm.REG_ID)
+    with pytest.raises(gen_vectors.ScenarioError):
+        scenario.read(qm.REG_UPDATES0)
+    with pytest.raises(gen_vectors.ScenarioError):
+        scenario.stream([(0, 0, 1)])
+    with pytest.raises(gen_vectors.ScenarioError):
+        scenario.release(0, 0)
+
+
 def test_cases_are_current(tmp_path):
     name = 'downdate'
     scenario = gen_vectors.build(name, qm.read_num_tiles())

@@ -22,6 +22,7 @@ module qrd_tb;
   localparam logic [7:0] EVENT_RESET_CLK = 8'h07;
   localparam logic [7:0] EVENT_RESET_RING = 8'h08;
   localparam logic [7:0] EVENT_RESET_BOTH = 8'h09;
+  localparam logic [7:0] EVENT_TEST_MODE = 8'h0A;
   localparam logic [7:0] EVENT_END = 8'hFF;
   localparam logic [7:0] EXPECT_WEIGHT = 8'h01;
   localparam logic [7:0] EXPECT_RING = 8'h02;
@@ -294,7 +295,13 @@ module qrd_tb;
     end
   end
 
-  // Register ring driver
+  // Register ring driver. In test mode clk clocks the ring domain and ring_clk
+  // is held low.
+  logic ring_side_clk;
+  bit ring_clk_idle;
+
+  assign ring_side_clk = test_mode ? clk : ring_clk;
+
   int ring_queue [$];
   int ring_byte;
   int ring_gap;
@@ -304,7 +311,7 @@ module qrd_tb;
   longint ring_frame_end;
   event ring_frame_done;
 
-  always @(posedge ring_clk) begin
+  always @(posedge ring_side_clk) begin
     int index;
     ring_in_data <= 8'(next_random(ring_random));
     if (!ring_rst_n) begin
@@ -400,7 +407,7 @@ module qrd_tb;
   int ring_out_count;
   logic [47:0] ring_out_frame;
 
-  always @(posedge ring_clk) begin
+  always @(posedge ring_side_clk) begin
     if (!ring_rst_n) begin
       if (started && ring_out_valid)
         fail("ring_out_valid high during the ring reset");
@@ -435,7 +442,7 @@ module qrd_tb;
       fail("unknown weight beat");
   end
 
-  always @(posedge ring_clk) begin
+  always @(posedge ring_side_clk) begin
     if (started && ring_rst_n && $isunknown(ring_out_valid))
       fail("unknown ring_out_valid out of ring reset");
     if (started && ring_rst_n && ring_out_valid && $isunknown(ring_out_data))
@@ -550,7 +557,7 @@ module qrd_tb;
         reset_events++;
         sweep_total[int'(code) - int'(EVENT_RESET_CLK)]++;
       end
-      else if (code == 8'h00 || code > EVENT_RESET_BOTH) begin
+      else if (code == 8'h00 || code > EVENT_TEST_MODE) begin
         fail($sformatf("%s word %0d: unknown code %h", events_path, i, code));
         return;
       end
@@ -718,6 +725,22 @@ module qrd_tb;
     last_progress = cycle;
   endtask
 
+  // Test mode
+  task automatic set_test_mode(input bit level);
+    wait_returned();
+    if (level) begin
+      ring_clk_idle = 1'b1;
+      wait (!ring_clk);
+      @(negedge clk);
+      test_mode = 1'b1;
+    end else begin
+      @(negedge clk);
+      test_mode = 1'b0;
+      ring_clk_idle = 1'b0;
+    end
+    last_progress = cycle;
+  endtask
+
   // Scenario player
   task automatic play();
     logic [79:0] line;
@@ -742,6 +765,7 @@ module qrd_tb;
           apply_reset(line[79:72], resets);
           resets++;
         end
+        EVENT_TEST_MODE: set_test_mode(line[0]);
         default: break;
       endcase
     end
@@ -759,7 +783,7 @@ module qrd_tb;
       fail($sformatf("ring frame %0d and %0d more never arrived", ring_ptr, ring_expected.size() - ring_ptr - 1));
     run_cycles(200);
     repeat (4)
-      @(posedge ring_clk);
+      @(posedge ring_side_clk);
 
     $display("qrd_tb %s: %0d weight beats, %0d results and %0d ring frames matched, %0d resets",
              test_name, weight_ptr, results_received, ring_ptr, reset_events);
@@ -850,6 +874,7 @@ module qrd_tb;
     sweep_total[1] = 0;
     sweep_total[2] = 0;
     late_resets = 0;
+    ring_clk_idle = 1'b0;
 
     // Inputs
     clk = 1'b0;
@@ -909,7 +934,11 @@ module qrd_tb;
       forever #(period_ns / 2.0) clk = ~clk;
       begin
         #(ring_phase);
-        forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+        forever begin
+          #(ring_period_ns / 2.0);
+          if (ring_clk || !ring_clk_idle)
+            ring_clk = ~ring_clk;
+        end
       end
     join_none
 
