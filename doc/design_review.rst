@@ -27,8 +27,10 @@ R3    A request checked the slot state only, so an   serious  Slots keep their f
                                                               operation's last access.
 R4    Registered ``scan_en``, ``test_mode`` and      serious  They are buffered nets, never registered or   Shift flush of the top's 16 chains on its
       resets break scan shift.                                on a chain; test mode bypasses the reset      placed netlist, with the tiles passed through
-                                                              synchronizers and clocks the ring domain      (``scripts/flush_chains.sh``). To come: the
-                                                              from clk.                                     tile's chains and signoff crossings in shift.
+                                                              synchronizers and clocks the ring domain      (``scripts/flush_chains.sh``); the ring
+                                                              from clk.                                     domain on clk in bench run ``reset_ring``
+                                                                                                            (test mode). To come: the tile's chains and
+                                                                                                            signoff crossings in shift.
 R5    A reset of one domain alone fired or replayed  serious  The receiver ignores its synchronizer after   Bench runs ``reset_clk``, ``reset_ring`` and
       the toggle handshake.                                   its own reset and while the sender's reset    ``reset_both``.
                                                               copy is asserted; releases are register bits

@@ -32,6 +32,7 @@ code    aux        data (bits 63:0)
 0x07    0          reset the clk domain (``rst_n``) alone
 0x08    0          reset the ring domain (``ring_rst_n``) alone
 0x09    0          reset both domains together
+0x0A    0          test mode: ``test_mode`` takes the value of data bit 0
 0xFF    0          end of scenario
 ======= ========== =========================================================
 
@@ -113,6 +114,12 @@ reset) is called a segment.
 * A reset falls between whole snapshots and requests. A ring reset never
   meets a release in flight that would free a slot, since the release may or
   may not reach the clk domain first.
+* Test mode is switched only with no update outstanding and no ring write
+  on its way to the clk domain. In test mode a scenario sends ring frames to
+  ``ID``, ``CONTROL`` and unused addresses, and resets. It sends no
+  snapshot, request, release or status read, because test mode also opens
+  every clock gate and the specification defines the clk domain's function
+  only with ``test_mode`` low.
 
 Runs
 ----
@@ -141,7 +148,9 @@ backpressure              random ``weight_tready``
 ``reset_clk``             ``rst_n`` alone in mid-traffic, and an access in
                           the first cycle after it ends
 ``reset_ring``            ``ring_rst_n`` alone in mid-traffic and during
-                          ring transfers, and a frame right after it ends
+                          ring transfers, and a frame right after it ends;
+                          then test mode, with ring frames on clk and a
+                          reset of each kind
 ``reset_both``            both resets at minimum length, alone and together,
                           at each cycle of a transfer between the clocks
 ring                      register access, CONTROL and RELEASE, a release
@@ -166,6 +175,20 @@ The ``ring`` run keeps ``ring_clk`` at 50 ns but slows ``clk`` to 14.3 ns
 in one ``ring_clk`` cycle and a round trip takes five. At 14.3 ns it takes
 six, so the crossings are also seen at a second clock ratio. Its status
 reads still come after drains of at least 500 cycles.
+
+``reset_ring`` ends in test mode. The testbench first holds ``ring_clk`` low
+and then raises ``test_mode`` at a falling edge of clk, so the ring domain's
+clock mux changes over between two low inputs and the block keeps its
+state. The ring driver and monitor then run on clk. The run reads ``ID``,
+passes a frame on to the next node, and writes and reads back ``CONTROL``
+before each of three resets in test mode: the ring domain, both domains,
+then the clk domain. ``CONTROL`` must then read as its reset value (0x3)
+after the first two and as written after the third. As in functional mode, the two bytes offered during a ring reset
+must not come out, and the readies must be low during a clk reset.
+``test_mode`` then falls at a falling clk edge, ``ring_clk`` starts again
+from low, and a reset of both domains and two reads end the run. A ring
+domain that did not take clk in test mode would return no frame, and the
+run would stop at the watchdog.
 
 The downdate run ends with two cancels that ``model/gen_vectors.py``
 chooses to bracket the floor and to grow row 15 of the factor. It tries
@@ -333,6 +356,16 @@ spoils ``pick_west`` for some rows of tile 0 (a bit of the ``ROW_IN_WEST``
 lookup stuck at 0). The lane takes that flag only when the row's late tap is
 zero, and ``ROW_LATE_TAP`` is 12 or more for every row, so only the empty
 row 0 of an idle token uses it.
+
+Test mode also bypasses the reset synchronizers. At the ports the bypass
+only makes the block ready two clk cycles sooner after a reset (at 3ea4d25,
+12 cycles from the release of ``rst_n`` to ``snap_tready`` in test mode, and
+14 with the bypass taken out of a scratch copy of the RTL), and the
+interface gives no figure for that delay, so no run checks it. The ring
+ports do not show it either. The node's input register has no reset, so
+that a frame arriving in the last cycles of a ring reset is still framed,
+and the first frame after the release is acted on with or without the
+synchronizer.
 
 A check sum exactly at the floor has not been built. The downdate run
 brackets the floor at about 0.96 and 1.05 times its value, so a floor
