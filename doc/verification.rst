@@ -284,6 +284,29 @@ buffer, the buffer of two carriers fills after about 192 snapshots, so the
 ``workload`` needs one segment of at least 360 snapshots, interleaved carrier
 by carrier. ``single_carrier`` needs one segment of at least 120 snapshots.
 
+Coverage
+--------
+
+Over the twelve runs, ``signoff run signoff/qrd_top.toml --only coverage``
+at b3e3e3e reaches 1555 of 1563 lines (99.5%) and 543 of 548 branches
+(99.1%), against 90% for each. Five branches, in four places, are never
+taken:
+
+============================================ ==================================================
+branch                                       reason
+============================================ ==================================================
+``qrd_angle_rotator.sv``: saturation of      Not reached. The rotated x part stays in range on
+``x_out``                                    every run.
+``qrd_vectoring_cell.sv``: high and low      The low one is out of reach (see below), and no
+saturation of ``rounded``                    run reaches the high one.
+``qrd_ring_node.sv``: ``input_position``     It needs eight or more valid bytes back to back,
+held at 7                                    which the ring framing forbids, and the interface
+                                             gives no outcome for them.
+``qrd_window_buffer.sv``: a pool entry made  Beat 7 of a snapshot must be written while beat 6
+complete by the hand-over                    waits on a blocked pair, which needs reads and the
+                                             stream to meet in one cycle. No run has done so.
+============================================ ==================================================
+
 Known gaps
 ----------
 
