@@ -4,8 +4,10 @@
 #   make qrd_tile-cts | -grt | -route | -eco | -finish | -gds
 #   make views                            the tile's hand-off views
 #   make early                            signoff --early on each level
-#   make signoff                          whole signoff runs, once layouts exist
+#   make signoff                          every level rebuilt to GDS, whole signoff runs, own checks
 #   make check-reset, check-scan          own gate-level checks (Habanera-QRD verification, Gate-level checks)
+#   make check-flat-timing, check-tile-models, check-clock-plan, check-utilization
+#                                         own checks of what signoff leaves out
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -26,7 +28,8 @@ OPENROAD := taskset -c $(CPUS) openroad -no_init -exit -threads $(THREADS)
 RTL := $(wildcard rtl/*.sv)
 COMMON := flow/common/setup.tcl
 
-.PHONY: all synth floorplan place views early signoff clean check-reset check-reset-damage check-scan check-scan-damage $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-early $(level)-signoff) \
+.PHONY: all synth floorplan place views early signoff clean check-reset check-reset-damage check-scan check-scan-damage \
+    check-flat-timing check-tile-models check-clock-plan check-utilization check-small-cases $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-early $(level)-signoff) \
     $(foreach stage,cts grt route eco finish gds views,qrd_tile-$(stage))
 all: place
 
@@ -35,7 +38,6 @@ floorplan: $(foreach level,$(LEVELS),$(level)-floorplan)
 place: $(foreach level,$(LEVELS),$(level)-place)
 views: qrd_tile-views
 early: $(foreach level,$(LEVELS),$(level)-early)
-signoff: $(foreach level,$(LEVELS),$(level)-signoff)
 
 # Synthesis
 $(BUILD)/qrd_tile/synth.v: $(RTL) $(DESIGNS)/qrd_tile.json flow/common/synth.tcl flow/common/abc.script
@@ -112,10 +114,20 @@ qrd_top-early: $(BUILD)/qrd_top/synth.v
 qrd_tile-signoff: $(BUILD)/qrd_tile/final.gds
 	signoff run signoff/qrd_tile.toml
 
-qrd_top-signoff:
-	@test -f $(BUILD)/qrd_top/final.odb -a -f $(BUILD)/qrd_top/final.gds \
-	    || { echo "qrd_top: no final database or GDS yet; its flow ends at placement (make qrd_top-place, make qrd_top-early)"; exit 1; }
+# The top's sign-off counts the tile's whole run, so the tile goes first.
+qrd_top-signoff: qrd_top-gds qrd_tile-signoff
 	signoff run signoff/qrd_top.toml
+
+# Everything from the sources: both levels to GDS, a whole run on each, then
+# the own checks. Every step runs even after a failure, and any failure
+# fails the target.
+OWN_CHECKS := check-utilization check-flat-timing check-tile-models check-clock-plan
+signoff: qrd_tile-gds qrd_tile-views qrd_top-gds
+	status=0; \
+	signoff run signoff/qrd_tile.toml || status=1; \
+	signoff run signoff/qrd_top.toml || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
 
 # Own checks on gate-level netlists: reset and scan shift simulations
 CHECK_CPUS ?= $(CPUS)
@@ -136,6 +148,42 @@ check-scan:
 check-scan-damage:
 	$(CHECK) scripts/check_scan.py $(LEVEL) $(NETLIST) --damage cut
 	$(CHECK) scripts/check_scan.py $(LEVEL) $(NETLIST) --damage swap
+
+# Own checks across the hierarchy: flat timing of the top with every tile,
+# the tile's Liberty models against it, and the clock plan. They read the
+# final netlists and SPEF. ESTIMATED=1 estimates parasitics from the placed
+# databases instead, for work before extraction.
+ESTIMATED ?= 0
+TOP_ODB ?= $(BUILD)/qrd_top/place.odb
+TILE_ODB ?= $(BUILD)/qrd_tile/cts.odb
+TOP_NETLIST ?= $(if $(filter 1,$(ESTIMATED)),$(TOP_ODB:.odb=.v),$(BUILD)/qrd_top/final.v)
+TILE_NETLIST ?= $(if $(filter 1,$(ESTIMATED)),$(TILE_ODB:.odb=.v),$(BUILD)/qrd_tile/final.v)
+TOP_SPEF ?= $(BUILD)/qrd_top/final.spef
+TILE_SPEF ?= $(BUILD)/qrd_tile/final.spef
+TILE_LIB ?= $(BUILD)/qrd_tile/views/qrd_tile_{corner}.lib
+PARASITICS = $(if $(filter 1,$(ESTIMATED)),--estimated-parasitics --top-odb $(TOP_ODB) --tile-odb $(TILE_ODB),--top-spef $(TOP_SPEF) --tile-spef $(TILE_SPEF))
+HIERARCHY = $(CHECK) scripts/check_hierarchy.py
+HIERARCHY_ARGS = --top-netlist $(TOP_NETLIST) --tile-netlist $(TILE_NETLIST) --tile-lib '$(TILE_LIB)' $(PARASITICS) \
+    --mode func=constraints/qrd_top_func.sdc --mode shift=constraints/qrd_top_shift.sdc \
+    --work $(BUILD)/checks/hierarchy$(if $(filter 1,$(ESTIMATED)),_estimated)
+
+check-flat-timing:
+	$(HIERARCHY) timing $(HIERARCHY_ARGS)
+
+check-tile-models:
+	$(HIERARCHY) models $(HIERARCHY_ARGS)
+
+check-clock-plan:
+	$(HIERARCHY) clocks $(HIERARCHY_ARGS)
+
+# Tile utilization: standard-cell area over the core, at the floorplan
+check-utilization:
+	FLOORPLAN=$(BUILD)/qrd_tile/floorplan.odb PLACED=$(BUILD)/qrd_tile/place.odb TARGET_PCT=62 \
+	    taskset -c $(CHECK_CPUS) openroad -no_init -exit scripts/check_utilization.tcl
+
+# The same checks on small cases, good and damaged
+check-small-cases:
+	taskset -c $(CHECK_CPUS) bash tests/cases/hierarchy_small.sh $(BUILD)/checks/small_cases
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Project checks: model and unit tests, own gate-level checks on small cases,
+# Project checks: model and unit tests, own gate-level, hierarchy and
+# utilization checks on small cases,
 # sources, benches and mutants, tile flow through global placement, early
 # sign-off of both levels, floorplan check, flow checks on bad input.
 set -u -o pipefail
@@ -64,6 +65,7 @@ step "arithmetic package is current" python3 model/qrd_arith.py --check
 step "schedule package is current" python3 model/schedule.py --check --quiet
 step "unit tests" python3 tests/unit/run_units.py
 step "reset and scan checks on small cases" own_checks_on_small_cases
+step "hierarchy and utilization checks on small cases" bash tests/cases/hierarchy_small.sh build/ci/hierarchy_small
 
 # Sources and benches
 step "qrd_tile sources" signoff run signoff/qrd_tile.toml --only lock,design,bench --out build/signoff/qrd_tile.sources

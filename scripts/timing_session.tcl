@@ -1,0 +1,175 @@
+# One corner and mode of the top with its tiles, flat or by the tiles' models (SESSION_* from scripts/check_hierarchy.py)
+
+proc setting {name {default ""}} {
+    if {[info exists ::env(SESSION_$name)]} { return $::env(SESSION_$name) }
+    if {$default ne ""} { return $default }
+    error "session: SESSION_$name is not set"
+}
+
+set corner [setting CORNER]
+set out [setting OUT]
+set top [setting TOP]
+set tile [setting TILE]
+set view [setting VIEW]
+set clock [setting CLOCK clk]
+set memories [setting MEMORIES " "]
+file mkdir $out
+
+# Libraries of the corner
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set suffixes {
+    slow {stdcell slow_1p08V_125C sram slow_1p08V_125C}
+    typical {stdcell typ_1p20V_25C sram typ_1p20V_25C}
+    fast {stdcell fast_1p32V_m40C sram fast_1p32V_m55C}
+}
+if {![dict exists $suffixes $corner]} {
+    error "session: no corner $corner"
+}
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $suffixes $corner stdcell].lib
+foreach memory $memories {
+    read_liberty $kit/sg13g2_sram/lib/${memory}_[dict get $suffixes $corner sram].lib
+}
+if {$view eq "model"} {
+    read_liberty [setting TILE_LIB]
+}
+
+# Netlists
+read_verilog [setting TOP_NETLIST]
+if {$view eq "flat"} {
+    read_verilog [setting TILE_NETLIST]
+}
+link_design $top
+
+set tiles {}
+foreach inst [get_cells *] {
+    if {[get_property $inst ref_name] eq $tile} { lappend tiles $inst }
+}
+if {![llength $tiles]} {
+    error "session: $top has no instance of $tile"
+}
+
+# Parasitics, then the constraints as the sign-off reads them, with clocks
+# propagated through the built trees
+read_spef [setting TOP_SPEF]
+if {$view eq "flat"} {
+    foreach inst $tiles {
+        read_spef -path [get_full_name $inst] [setting TILE_SPEF]
+    }
+}
+set ::clock_tree_built 1
+sta::redirect_string_begin
+read_sdc [setting SDC]
+set messages [sta::redirect_string_end]
+puts $messages
+if {[regexp -line {^.*(not found|matches nothing|no .* matched).*$} $messages line]} {
+    error "session: constraints: $line"
+}
+set_propagated_clock [all_clocks]
+
+# Port budgets count from the mean arrival at the top's own registers, and
+# the timer would take that mean over the tiles' registers here. Port paths
+# are left to the top's own run, so only paths between registers and
+# memories count in this session.
+set_false_path -from [all_inputs -no_clocks]
+set_false_path -to [all_outputs]
+
+# Parasitics must cover every driver
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+set summary [open $out/summary.txt w]
+foreach {kind pattern} {unannotated {Found (\d+) unannotated drivers} partial {Found (\d+) partially unannotated drivers}} {
+    if {![regexp $pattern $annotation -> count]} {
+        error "session: no '$kind' line in the parasitic annotation report"
+    }
+    puts $summary "${kind}_drivers $count"
+}
+
+# Worst and total negative slack
+foreach {side name} {max setup min hold} {
+    puts $summary [format "%s_wns_ns %.4f" $name [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
+    puts $summary [format "%s_tns_ns %.4f" $name [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
+}
+puts $summary "tiles [llength $tiles]"
+puts $summary "view $view"
+puts $summary "corner $corner"
+flush $summary
+report_checks -path_delay max -group_path_count 5 -digits 3 > $out/setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $out/hold.rpt
+
+# Worst slack through each tile pin, taken on the far side of the pin: an
+# input at its loads in the tile (the model's own pin), an output at its
+# loads outside the tile
+proc far_loads {pin inside} {
+    set nets [get_nets -quiet -of_objects $pin]
+    if {![llength $nets]} { return {} }
+    set loads {}
+    set prefix "[get_full_name [$pin instance]]/"
+    set iterator [[lindex $nets 0] connected_pin_iterator]
+    while {[$iterator has_next]} {
+        set other [$iterator next]
+        if {[$other is_hierarchical] || [$other is_top_level_port]} continue
+        if {[get_property $other direction] ne "input"} continue
+        set within [string equal -length [string length $prefix] $prefix [get_full_name $other]]
+        if {$within == $inside} { lappend loads $other }
+    }
+    $iterator finish
+    return $loads
+}
+
+proc worst {pins property} {
+    set values {}
+    foreach pin $pins {
+        set value [get_property $pin $property]
+        if {[string is double -strict $value]} { lappend values $value }
+    }
+    return [expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : "INF"}]
+}
+
+set channel [open $out/ports.tsv w]
+puts $channel "pin\tdirection\tloads\tsetup_slack_ns\thold_slack_ns"
+foreach inst $tiles {
+    foreach pin [get_pins -of_objects $inst] {
+        set direction [get_property $pin direction]
+        if {$direction eq "input" && $view eq "model"} {
+            set loads [list $pin]
+        } else {
+            set loads [far_loads $pin [expr {$direction eq "input"}]]
+        }
+        puts $channel [join [list [get_full_name $pin] $direction [llength $loads] [worst $loads slack_max] [worst $loads slack_min]] "\t"]
+    }
+}
+close $channel
+
+# Clock arrival, midway between early and late, at each register of the
+# clock and at each tile's clock pin (its first loads inside the tile)
+if {$view eq "flat"} {
+    set channel [open $out/clock.tsv w]
+    puts $channel "kind\tpin\tearly_ns\tlate_ns"
+    set clock_object [get_clocks $clock]
+    foreach pin [all_registers -clock_pins -clock $clock] {
+        if {[get_property [$pin instance] ref_name] in $memories} continue
+        puts $channel [join [list register [get_full_name $pin] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]] "\t"]
+    }
+    foreach inst $tiles {
+        set pin [sta::find_pin "[get_full_name $inst]/$clock"]
+        if {$pin eq "NULL" || $pin eq ""} {
+            error "session: [get_full_name $inst] has no pin $clock"
+        }
+        set loads [far_loads $pin 1]
+        if {![llength $loads]} {
+            error "session: [get_full_name $pin] reaches nothing inside the tile"
+        }
+        set early {}
+        set late {}
+        foreach load $loads {
+            lappend early [get_property $load arrival_min_rise]
+            lappend late [get_property $load arrival_max_rise]
+        }
+        puts $channel [join [list tile_pin [get_full_name $pin] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::min {*}$late]] "\t"]
+    }
+    close $channel
+}
+
+puts $summary "end"
+close $summary

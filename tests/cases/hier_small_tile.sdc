@@ -1,0 +1,10 @@
+# hier_small_tile, the block's constraints for its models
+create_clock -name clk -period 7.44 [get_ports clk]
+set_propagated_clock [all_clocks]
+set_clock_uncertainty -setup 0.22 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_input_delay -clock clk -max 3.9 [get_ports {data_in rst_n}]
+set_input_delay -clock clk -min -0.25 [get_ports {data_in rst_n}]
+set_output_delay -clock clk -max 3.9 [get_ports data_out]
+set_output_delay -clock clk -min -0.25 [get_ports data_out]
+set_load 0.010 [all_outputs]
