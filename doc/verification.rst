@@ -433,3 +433,73 @@ pass as it is and fail when cut or swapped. ``reset_small.v`` must pass, and
 ``reset_small_no_reset.v``, the same netlist with the reset of its busy flag
 tied off, must fail. The full checks take minutes (see the run record of the
 gate-level checks), so CI does not run them.
+
+Checks after layout
+-------------------
+
+Sign-off times each level on its own, with the tile as its Liberty models at
+the top, and counts only the top's own registers in its clock figures. It
+does not judge flat timing, the models against the layout they came from,
+or the tile's utilization at the floorplan. Four checks of our own cover
+those targets of the specification. They read the final netlists and SPEF
+of both levels and the committed constraints of the top, and ``make
+signoff`` runs them after the whole sign-off runs.
+
+============================ ================================ ==================================
+command                      what is measured                 passes when
+============================ ================================ ==================================
+``make check-flat-timing``   setup and hold of the top with   no negative slack in functional
+                             every tile flat, slow and fast   and shift mode, every driver
+                                                              annotated
+``make check-tile-models``   worst slack through each tile    within 0.22 ns of each other at
+                             pin, top with the tile models    slow, typical and fast
+                             against flat
+``make check-clock-plan``    clk arrival at every register,   root to register at most 5.9 ns,
+                             flat, slow corner                domain skew 0.8 ns, tile clk pins
+                                                              within 0.3 ns, tile insertion 2.0
+                                                              to 2.7 ns with 0.5 ns of spread
+``make check-utilization``   standard-cell area over the      within one point of 62% at the
+                             core, tile floorplan and placed  floorplan; placed is reported
+============================ ================================ ==================================
+
+The timing checks run ``scripts/check_hierarchy.py``, which starts one
+OpenSTA session for each mode and corner. A session reads the corner's
+Liberty files, links the top's netlist with the tile's, reads the top's SPEF
+and the tile's SPEF once for each instance (``read_spef -path``), and then
+the top's SDC with clocks propagated. Port budgets count from the mean
+arrival at a level's own registers, and a flat session would take that mean
+over the tiles' registers as well. Paths from and to the top's ports are
+therefore left out of flat timing, which leaves every path between
+registers and memories, and they stay with the top's own sign-off run.
+
+The model check compares two sessions of the functional mode at each corner:
+the top with the tile's Liberty model, and the flat one. For each tile pin
+it takes the worst setup and hold slack on the far side of the pin. That is
+at the model's input pin against the tile's first loads, and at the loads
+outside the tile for an output. A pin that is timed in one session and not
+in the other counts as a difference. The clock pin is left out.
+
+Clock latency is taken midway between the early and the late arrival of the
+rising edge, as in the flow's clock tree reports. Tile insertion counts from
+each tile's clk pin (its first load inside the tile) to that tile's
+registers. Memories' clock pins are not registers here.
+
+Utilization counts every standard cell but fill, tie cells included, over
+the core less its macros. The tile's floorplan sizes the core from the cell
+area before the tie cells are added, so the floorplan database reads higher
+than the setting.
+
+With ``ESTIMATED=1`` the timing checks estimate parasitics from placed
+databases (``TOP_ODB``, ``TILE_ODB``, with the netlists beside them) and print
+a note that they did. That is for work before extraction. Without SPEF, and
+without that option, they stop.
+
+Each check exits 0 when every item passes, 1 when one fails, and 2 when it
+could not run: a missing file or tool, an unread report line, a crash or a
+session over its time-out. ``tests/cases/hierarchy_small.sh`` (``make
+check-small-cases``, and in CI) runs them on ``hier_small.v``, two instances
+of a small block under a small top, with made-up parasitics
+(``hier_small_spef.py``) and models written from them
+(``hier_small_models.tcl``). Every check must pass on it and fail with exit 1
+when the block's clock net carries 2 pF. ``utilization_small.tcl`` makes
+floorplans at 62% and 50%, and only the first may pass.
