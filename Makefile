@@ -121,7 +121,8 @@ qrd_top-signoff: qrd_top-gds qrd_tile-signoff
 # Everything from the sources: both levels to GDS, a whole run on each, then
 # the own checks. Every step runs even after a failure, and any failure
 # fails the target.
-OWN_CHECKS := check-utilization check-flat-timing check-tile-models check-clock-plan
+# The model check goes first: its flat sessions also serve the others.
+OWN_CHECKS := check-utilization check-tile-models check-flat-timing check-clock-plan
 signoff: qrd_tile-gds qrd_tile-views qrd_top-gds
 	status=0; \
 	signoff run signoff/qrd_tile.toml || status=1; \

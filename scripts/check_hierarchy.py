@@ -33,14 +33,15 @@ def stamp(paths, extra):
 
 # A session's folder is reused while the stamp of its inputs is unchanged,
 # since a flat session of the whole top takes many minutes.
-def run_tool(command, folder, log_name, environment, timeout, done):
+def run_tool(command, folder, log_name, environment, timeout, done, outputs):
     folder.mkdir(parents=True, exist_ok=True)
     key = environment.pop("_stamp")
     stamp_file = folder / "stamp"
     if stamp_file.is_file() and stamp_file.read_text() == key and done():
         print(f"  reused {folder}")
         return
-    stamp_file.unlink(missing_ok=True)
+    for path in [stamp_file, *outputs]:
+        path.unlink(missing_ok=True)
     log = folder / log_name
     print(f"  running {folder}")
     try:
@@ -83,7 +84,7 @@ def estimated_spef(arguments, level, odb, libs):
     environment = {"_stamp": stamp([odb, *libs], {"script": script.read_text()})}
     command = cpu_prefix(arguments) + ["openroad", "-no_init", "-exit", "-threads", str(arguments.threads), str(script)]
     run_tool(command, folder, "estimate.log", environment, arguments.timeout,
-             lambda: spef.is_file() and "estimate done" in (folder / "estimate.log").read_text(errors="replace"))
+             lambda: spef.is_file() and "estimate done" in (folder / "estimate.log").read_text(errors="replace"), [spef])
     return spef
 
 
@@ -108,8 +109,8 @@ def tile_lib(arguments, corner):
     return Path(arguments.tile_lib.replace("{corner}", corner))
 
 
-def session(arguments, view, mode, corner):
-    """One sta session; returns its summary, tile pin table and clock table."""
+def session(arguments, view, mode, corner, ports=False):
+    """One sta session; returns its summary, tile pin table (with ports) and clock table."""
     name, sdc = mode
     folder = Path(arguments.work) / view / f"{name}_{corner}"
     top_spef, tile_spef = parasitics(arguments)
@@ -126,14 +127,19 @@ def session(arguments, view, mode, corner):
     else:
         environment["SESSION_TILE_LIB"] = str(tile_lib(arguments, corner))
         inputs.append(environment["SESSION_TILE_LIB"])
+    # A session with the tile pin table also serves one without it.
     environment["_stamp"] = stamp(inputs, environment)
+    environment["SESSION_PORTS"] = "1" if ports else "0"
     command = cpu_prefix(arguments) + ["sta", "-no_init", "-exit", str(SESSION_SCRIPT)]
     summary_file = folder / "summary.txt"
+    ports_file = folder / "ports.tsv"
 
     def done():
-        return summary_file.is_file() and summary_file.read_text().rstrip().endswith("end")
+        finished = summary_file.is_file() and summary_file.read_text().rstrip().endswith("end")
+        return finished and (ports_file.is_file() or not ports)
 
-    run_tool(command, folder, "session.log", environment, arguments.timeout, done)
+    run_tool(command, folder, "session.log", environment, arguments.timeout, done,
+             [summary_file, ports_file, folder / "clock.tsv"])
     summary = {}
     for line in summary_file.read_text().splitlines():
         fields = line.split()
@@ -144,7 +150,8 @@ def session(arguments, view, mode, corner):
     for key in ("setup_wns_ns", "setup_tns_ns", "hold_wns_ns", "hold_tns_ns", "unannotated_drivers", "partial_drivers"):
         if key not in summary:
             raise CannotRun(f"{summary_file}: no {key}")
-    return summary, read_table(folder / "ports.tsv", 5), read_table(folder / "clock.tsv", 4) if view == "flat" else []
+    pins = read_table(ports_file, 5) if ports else []
+    return summary, pins, read_table(folder / "clock.tsv", 4) if view == "flat" else []
 
 
 def read_table(path, columns):
@@ -209,8 +216,8 @@ def flat_timing(arguments, verdict):
 def tile_models(arguments, verdict):
     mode = arguments.mode[0]
     for corner in arguments.corners:
-        flat_summary, flat_pins, _ = session(arguments, "flat", mode, corner)
-        model_summary, model_pins, _ = session(arguments, "model", mode, corner)
+        flat_summary, flat_pins, _ = session(arguments, "flat", mode, corner, ports=True)
+        model_summary, model_pins, _ = session(arguments, "model", mode, corner, ports=True)
         label = f"{mode[0]}/{corner}"
         check_parasitics(verdict, flat_summary, f"flat {label}")
         check_parasitics(verdict, model_summary, f"model {label}")

@@ -48,15 +48,29 @@ if {![llength $tiles]} {
     error "session: $top has no instance of $tile"
 }
 
-# Parasitics, then the constraints as the sign-off reads them, with clocks
-# propagated through the built trees
+set start [clock seconds]
+proc progress {step} {
+    puts "session: $step after [expr {[clock seconds] - $::start}] s"
+}
+progress linked
+
+# Parasitics
 read_spef [setting TOP_SPEF]
 if {$view eq "flat"} {
     foreach inst $tiles {
         read_spef -path [get_full_name $inst] [setting TILE_SPEF]
     }
 }
-set ::clock_tree_built 1
+progress "parasitics read"
+
+# Constraints, with clocks propagated through the built trees
+# Port budgets count from the mean arrival at the top's own registers, and
+# the timer would take that mean over the tiles' registers here. Port paths
+# are left to the top's own run, so only paths between registers and
+# memories count in this session. The SDC is read as before the tree, which
+# gives port delays the bare clock and skips measuring the mean (two passes
+# over every register of the flat design).
+set ::clock_tree_built 0
 sta::redirect_string_begin
 read_sdc [setting SDC]
 set messages [sta::redirect_string_end]
@@ -65,18 +79,17 @@ if {[regexp -line {^.*(not found|matches nothing|no .* matched).*$} $messages li
     error "session: constraints: $line"
 }
 set_propagated_clock [all_clocks]
-
-# Port budgets count from the mean arrival at the top's own registers, and
-# the timer would take that mean over the tiles' registers here. Port paths
-# are left to the top's own run, so only paths between registers and
-# memories count in this session.
 set_false_path -from [all_inputs -no_clocks]
 set_false_path -to [all_outputs]
+progress "constraints read"
 
 # Parasitics must cover every driver
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
+set channel [open $out/annotation.rpt w]
+puts $channel $annotation
+close $channel
 set summary [open $out/summary.txt w]
 foreach {kind pattern} {unannotated {Found (\d+) unannotated drivers} partial {Found (\d+) partially unannotated drivers}} {
     if {![regexp $pattern $annotation -> count]} {
@@ -90,6 +103,7 @@ foreach {side name} {max setup min hold} {
     puts $summary [format "%s_wns_ns %.4f" $name [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
     puts $summary [format "%s_tns_ns %.4f" $name [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
 }
+progress "slack found"
 puts $summary "tiles [llength $tiles]"
 puts $summary "view $view"
 puts $summary "corner $corner"
@@ -126,20 +140,27 @@ proc worst {pins property} {
     return [expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : "INF"}]
 }
 
-set channel [open $out/ports.tsv w]
-puts $channel "pin\tdirection\tloads\tsetup_slack_ns\thold_slack_ns"
-foreach inst $tiles {
-    foreach pin [get_pins -of_objects $inst] {
-        set direction [get_property $pin direction]
-        if {$direction eq "input" && $view eq "model"} {
-            set loads [list $pin]
-        } else {
-            set loads [far_loads $pin [expr {$direction eq "input"}]]
+progress "paths reported"
+
+# Slack inside the design needs a second pass over all of it, as long as the
+# first at full size, so the tile pin table is written only when asked for.
+if {[setting PORTS 0]} {
+    set channel [open $out/ports.tsv w]
+    puts $channel "pin\tdirection\tloads\tsetup_slack_ns\thold_slack_ns"
+    foreach inst $tiles {
+        foreach pin [get_pins -of_objects $inst] {
+            set direction [get_property $pin direction]
+            if {$direction eq "input" && $view eq "model"} {
+                set loads [list $pin]
+            } else {
+                set loads [far_loads $pin [expr {$direction eq "input"}]]
+            }
+            puts $channel [join [list [get_full_name $pin] $direction [llength $loads] [worst $loads slack_max] [worst $loads slack_min]] "\t"]
         }
-        puts $channel [join [list [get_full_name $pin] $direction [llength $loads] [worst $loads slack_max] [worst $loads slack_min]] "\t"]
     }
+    close $channel
+    progress "tile pins reported"
 }
-close $channel
 
 # Clock arrival, midway between early and late, at each register of the
 # clock and at each tile's clock pin (its first loads inside the tile)
@@ -171,5 +192,6 @@ if {$view eq "flat"} {
     close $channel
 }
 
+progress done
 puts $summary "end"
 close $summary
