@@ -489,6 +489,15 @@ the core less its macros. The tile's floorplan sizes the core from the cell
 area before the tie cells are added, so the floorplan database reads higher
 than the setting.
 
+The other budgets of the specification need no check of our own, because
+sign-off judges them. Its ``ir`` check holds each level's static drop to
+1.5% (the limits of both levels), so the two together stay within 3%. Its
+``drc`` check runs the kit's deck, whose recommended rules (on unless
+switched off) include the TopMetal2 spacing beside wide lines (TM2.bR), and
+its ``electrical`` check holds every slew to the constraints' limits, in
+every mode and at every corner, a clock-path limit included should one be
+set.
+
 With ``ESTIMATED=1`` the timing checks estimate parasitics from placed
 databases (``TOP_ODB``, ``TILE_ODB``, with the netlists beside them) and print
 a note that they did. That is for work before extraction. Without SPEF, and
