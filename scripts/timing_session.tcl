@@ -90,24 +90,28 @@ set annotation [sta::redirect_string_end]
 set channel [open $out/annotation.rpt w]
 puts $channel $annotation
 close $channel
-set summary [open $out/summary.txt w]
+file delete $out/summary.txt
+proc record {line} {
+    set channel [open $::out/summary.txt a]
+    puts $channel $line
+    close $channel
+}
 foreach {kind pattern} {unannotated {Found (\d+) unannotated drivers} partial {Found (\d+) partially unannotated drivers}} {
     if {![regexp $pattern $annotation -> count]} {
         error "session: no '$kind' line in the parasitic annotation report"
     }
-    puts $summary "${kind}_drivers $count"
+    record "${kind}_drivers $count"
 }
 
 # Worst and total negative slack
 foreach {side name} {max setup min hold} {
-    puts $summary [format "%s_wns_ns %.4f" $name [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
-    puts $summary [format "%s_tns_ns %.4f" $name [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
+    record [format "%s_wns_ns %.4f" $name [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
+    record [format "%s_tns_ns %.4f" $name [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
 }
 progress "slack found"
-puts $summary "tiles [llength $tiles]"
-puts $summary "view $view"
-puts $summary "corner $corner"
-flush $summary
+record "tiles [llength $tiles]"
+record "view $view"
+record "corner $corner"
 report_checks -path_delay max -group_path_count 5 -digits 3 > $out/setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $out/hold.rpt
 
@@ -193,5 +197,4 @@ if {$view eq "flat"} {
 }
 
 progress done
-puts $summary "end"
-close $summary
+record "end"
