@@ -477,7 +477,10 @@ the top with the tile's Liberty model, and the flat one. For each tile pin
 it takes the worst setup and hold slack on the far side of the pin. That is
 at the model's input pin against the tile's first loads, and at the loads
 outside the tile for an output. A pin that is timed in one session and not
-in the other counts as a difference. The clock pin is left out.
+in the other counts as a difference. The clock and supply pins are left
+out. An input's loads are those of the net that bears the port's name inside
+the tile, because at the east end of the row the chain's output net enters
+the same tile again.
 
 Clock latency is taken midway between the early and the late arrival of the
 rising edge, as in the flow's clock tree reports. Tile insertion counts from

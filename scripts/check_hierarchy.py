@@ -227,7 +227,7 @@ def tile_models(arguments, verdict):
         compared = 0
         worst = (0.0, "")
         for pin in sorted(set(flat) | set(model)):
-            if pin.rsplit("/", 1)[-1] == arguments.clock:
+            if pin.rsplit("/", 1)[-1] in [arguments.clock, *arguments.supplies]:
                 continue
             if pin not in flat or pin not in model:
                 differences.append(f"{pin} only in the {'model' if pin in model else 'flat'} run")
@@ -312,6 +312,7 @@ def main():
     parser.add_argument("--mode", type=mode_argument, action="append", required=True, help="NAME=SDC; the first is the main mode")
     parser.add_argument("--corners", nargs="+", choices=CORNERS)
     parser.add_argument("--clock", default="clk")
+    parser.add_argument("--supplies", nargs="*", default=["VDD", "VSS"], help="models: supply pins, which only the model has")
     parser.add_argument("--limit", type=float, default=0.22, help="models: largest slack difference in ns")
     parser.add_argument("--root-limit", type=float, default=5.9)
     parser.add_argument("--skew-limit", type=float, default=0.8)

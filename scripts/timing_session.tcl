@@ -117,13 +117,21 @@ report_checks -path_delay min -group_path_count 5 -digits 3 > $out/hold.rpt
 
 # Worst slack through each tile pin, taken on the far side of the pin: an
 # input at its loads in the tile (the model's own pin), an output at its
-# loads outside the tile
+# loads outside the tile. An input's loads come from the net that bears the
+# port's name inside the tile, since the flat net can enter the same tile
+# again through an output (the chain's loop at the east end of the row).
 proc far_loads {pin inside} {
-    set nets [get_nets -quiet -of_objects $pin]
-    if {![llength $nets]} { return {} }
-    set loads {}
+    if {$inside} {
+        set net [sta::find_net [get_full_name $pin]]
+        if {$net eq "NULL" || $net eq ""} { return {} }
+        set iterator [$net pin_iterator]
+    } else {
+        set nets [get_nets -quiet -of_objects $pin]
+        if {![llength $nets]} { return {} }
+        set iterator [[lindex $nets 0] connected_pin_iterator]
+    }
     set prefix "[get_full_name [$pin instance]]/"
-    set iterator [[lindex $nets 0] connected_pin_iterator]
+    set loads {}
     while {[$iterator has_next]} {
         set other [$iterator next]
         if {[$other is_hierarchical] || [$other is_top_level_port]} continue
