@@ -449,8 +449,8 @@ signoff`` runs them after the whole sign-off runs.
 command                      what is measured                 passes when
 ============================ ================================ ==================================
 ``make check-flat-timing``   setup and hold of the top with   no negative slack in functional
-                             every tile flat, slow and fast   and shift mode, every driver
-                                                              annotated
+                             every tile flat, slow and fast   and shift mode, every loaded
+                                                              driver annotated
 ``make check-tile-models``   worst slack through each tile    within 0.22 ns of each other at
                              pin, top with the tile models    slow, typical and fast
                              against flat
@@ -471,6 +471,9 @@ arrival at a level's own registers, and a flat session would take that mean
 over the tiles' registers as well. Paths from and to the top's ports are
 therefore left out of flat timing, which leaves every path between
 registers and memories, and they stay with the top's own sign-off run.
+Every driver with a load must have parasitics. Open outputs, such as the
+clock tree's dummy loads and unread memory outputs, have no wires and are
+only counted.
 
 The model check compares two sessions of the functional mode at each corner:
 the top with the tile's Liberty model, and the flat one. For each tile pin

@@ -194,7 +194,8 @@ class Verdicts:
 def check_parasitics(verdict, summary, label):
     missing = int(summary["unannotated_drivers"]) + int(summary["partial_drivers"])
     verdict(f"parasitics {label}", missing == 0,
-            f"{summary['unannotated_drivers']} drivers without parasitics, {summary['partial_drivers']} partly annotated")
+            f"{summary['unannotated_drivers']} loaded drivers without parasitics, {summary['partial_drivers']} partly annotated"
+            f" ({summary.get('unannotated_open_drivers', '?')} open outputs aside)")
 
 
 def flat_timing(arguments, verdict):

@@ -83,7 +83,9 @@ set_false_path -from [all_inputs -no_clocks]
 set_false_path -to [all_outputs]
 progress "constraints read"
 
-# Parasitics must cover every driver
+# Parasitics must cover every driver that has a load. Outputs left open,
+# such as the clock tree's dummy loads and unread memory outputs, have no
+# wires to extract.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -96,11 +98,46 @@ proc record {line} {
     puts $channel $line
     close $channel
 }
-foreach {kind pattern} {unannotated {Found (\d+) unannotated drivers} partial {Found (\d+) partially unannotated drivers}} {
-    if {![regexp $pattern $annotation -> count]} {
+
+proc loaded {driver} {
+    set nets [get_nets -quiet -of_objects $driver]
+    if {![llength $nets]} { return 0 }
+    set iterator [[lindex $nets 0] connected_pin_iterator]
+    set found 0
+    while {[$iterator has_next]} {
+        set other [$iterator next]
+        if {$other eq $driver || [$other is_hierarchical]} continue
+        set direction [get_property $other direction]
+        if {[$other is_top_level_port] ? $direction eq "output" : $direction eq "input"} { set found 1; break }
+    }
+    $iterator finish
+    return $found
+}
+
+set kind ""
+foreach line [split $annotation "\n"] {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count heading]} {
+        set kind [expr {$heading eq "unannotated" ? "unannotated" : "partial"}]
+        set counts($kind) 0
+        set counts(${kind}_open) 0
+        set listed($kind) $count
+    } elseif {[string trim $line] ne ""} {
+        if {$kind eq ""} { error "session: unparsed annotation line '$line'" }
+        set name [string map {\\\[ \[ \\\] \]} [string trim $line]]
+        set driver [sta::find_pin $name]
+        if {$driver eq "NULL" || $driver eq ""} { error "session: no pin $name from the annotation report" }
+        incr counts([expr {[loaded $driver] ? $kind : "${kind}_open"}])
+    }
+}
+foreach kind {unannotated partial} {
+    if {![info exists counts($kind)]} {
         error "session: no '$kind' line in the parasitic annotation report"
     }
-    record "${kind}_drivers $count"
+    if {$counts($kind) + $counts(${kind}_open) != $listed($kind)} {
+        error "session: the annotation report lists [expr {$counts($kind) + $counts(${kind}_open)}] $kind drivers of $listed($kind)"
+    }
+    record "${kind}_drivers $counts($kind)"
+    record "${kind}_open_drivers $counts(${kind}_open)"
 }
 
 # Worst and total negative slack

@@ -4,9 +4,10 @@ module hier_small_tile (clk, rst_n, data_in, data_out);
   input rst_n;
   input data_in;
   output data_out;
-  wire clk_tree, data_buffered, first, first_n, second;
+  wire clk_tree, data_buffered, first, first_n, second, clock_load_open;
 
   sg13g2_buf_4 clock_buffer (.A(clk), .X(clk_tree));
+  sg13g2_inv_1 clock_load (.A(clk_tree), .Y(clock_load_open));
   sg13g2_buf_1 input_buffer (.A(data_in), .X(data_buffered));
   sg13g2_dfrbpq_1 first_reg (.Q(first), .CLK(clk_tree), .D(data_buffered), .RESET_B(rst_n));
   sg13g2_inv_1 stage_inverter (.A(first), .Y(first_n));

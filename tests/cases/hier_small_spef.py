@@ -24,7 +24,7 @@ TILE = {
     "clk": ("clk", ["clock_buffer:A"]),
     "rst_n": ("rst_n", ["first_reg:RESET_B", "second_reg:RESET_B"]),
     "data_in": ("data_in", ["input_buffer:A"]),
-    "clk_tree": ("clock_buffer:X", ["first_reg:CLK", "second_reg:CLK"]),
+    "clk_tree": ("clock_buffer:X", ["first_reg:CLK", "second_reg:CLK", "clock_load:A"]),
     "data_buffered": ("input_buffer:X", ["first_reg:D"]),
     "first": ("first_reg:Q", ["stage_inverter:A"]),
     "first_n": ("stage_inverter:Y", ["second_reg:D"]),
@@ -52,12 +52,15 @@ TOP_PORTS = {"clk": "I", "rst_n": "I", "data_in": "I", "data_out": "O"}
 
 
 # Each net is a star of 20 ohm branches around one capacitance. The heavy
-# case puts 2 pF on the block's clock tree net.
-def write(path, design, nets, ports, heavy=()):
+# case puts 2 pF on the block's clock tree net. The open output of the
+# block's dummy clock load has no net here, as in an extraction.
+def write(path, design, nets, ports, heavy=(), dropped=()):
     text = [HEADER.format(design=design), "*PORTS\n"]
     text += [f"{name} {direction}\n" for name, direction in ports.items()]
     text.append("\n")
     for name, (driver, loads) in nets.items():
+        if name in dropped:
+            continue
         capacitance = 2.0 if name in heavy else 0.005
         pins = [driver] + loads
         text.append(f"*D_NET {name} {capacitance + 0.001 * len(pins):.4f}\n*CONN\n")
@@ -79,6 +82,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("tile_spef")
 parser.add_argument("top_spef")
 parser.add_argument("--heavy", action="store_true")
+parser.add_argument("--drop", action="store_true", help="leave the block's net 'first' out")
 arguments = parser.parse_args()
-write(arguments.tile_spef, "hier_small_tile", TILE, TILE_PORTS, ("clk_tree",) if arguments.heavy else ())
+write(arguments.tile_spef, "hier_small_tile", TILE, TILE_PORTS, ("clk_tree",) if arguments.heavy else (),
+      ("first",) if arguments.drop else ())
 write(arguments.top_spef, "hier_small", TOP, TOP_PORTS)

@@ -23,6 +23,7 @@ expect() {
 # Parasitics, and the block's models written from the good ones
 python3 $cases/hier_small_spef.py "$work/tile.spef" "$work/top.spef" || exit 1
 python3 $cases/hier_small_spef.py "$work/tile_heavy.spef" "$work/top_heavy.spef" --heavy || exit 1
+python3 $cases/hier_small_spef.py "$work/tile_dropped.spef" "$work/top_dropped.spef" --drop || exit 1
 for corner in slow typical fast; do
     CORNER=$corner SPEF=$work/tile.spef LIB=$work/hier_small_tile_$corner.lib \
         sta -no_init -exit $cases/hier_small_models.tcl > "$work/model_$corner.log" 2>&1 || { echo "model $corner failed"; exit 1; }
@@ -38,6 +39,8 @@ for check in timing models clocks; do
     expect 1 "$check-heavy" python3 scripts/check_hierarchy.py $check "${common[@]}" \
         --tile-spef "$work/tile_heavy.spef" --work "$work/heavy" || failed=1
 done
+expect 1 "timing-net-missing" python3 scripts/check_hierarchy.py timing "${common[@]}" \
+    --tile-spef "$work/tile_dropped.spef" --work "$work/dropped" || failed=1
 expect 2 "timing-no-spef" python3 scripts/check_hierarchy.py timing "${common[@]}" --work "$work/none" || failed=1
 
 OUT=$work openroad -no_init -exit $cases/utilization_small.tcl > "$work/utilization_small.log" 2>&1 || { echo "utilization case failed"; exit 1; }
