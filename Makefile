@@ -159,6 +159,8 @@ TOP_ODB ?= $(BUILD)/qrd_top/place.odb
 TILE_ODB ?= $(BUILD)/qrd_tile/cts.odb
 TOP_NETLIST ?= $(if $(filter 1,$(ESTIMATED)),$(TOP_ODB:.odb=.v),$(BUILD)/qrd_top/final.v)
 TILE_NETLIST ?= $(if $(filter 1,$(ESTIMATED)),$(TILE_ODB:.odb=.v),$(BUILD)/qrd_tile/final.v)
+# {corner} in a SPEF path stands for slow, typical or fast, for parasitics
+# extracted at each corner's RC.
 TOP_SPEF ?= $(BUILD)/qrd_top/final.spef
 TILE_SPEF ?= $(BUILD)/qrd_tile/final.spef
 TILE_LIB ?= $(BUILD)/qrd_tile/views/qrd_tile_{corner}.lib

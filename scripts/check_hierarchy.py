@@ -113,7 +113,7 @@ def session(arguments, view, mode, corner, ports=False):
     """One sta session; returns its summary, tile pin table (with ports) and clock table."""
     name, sdc = mode
     folder = Path(arguments.work) / view / f"{name}_{corner}"
-    top_spef, tile_spef = parasitics(arguments)
+    top_spef, tile_spef = (path.replace("{corner}", corner) for path in parasitics(arguments))
     environment = {
         "SESSION_CORNER": corner, "SESSION_OUT": str(folder), "SESSION_TOP": arguments.top,
         "SESSION_TILE": arguments.tile, "SESSION_VIEW": view, "SESSION_CLOCK": arguments.clock,
@@ -302,8 +302,8 @@ def main():
     parser.add_argument("--tile", default="qrd_tile")
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--tile-netlist", required=True)
-    parser.add_argument("--top-spef", help="extracted parasitics of the top")
-    parser.add_argument("--tile-spef", help="extracted parasitics of the tile, read for every instance")
+    parser.add_argument("--top-spef", help="extracted parasitics of the top, {corner} standing for the corner")
+    parser.add_argument("--tile-spef", help="extracted parasitics of the tile, read for every instance; {corner} as above")
     parser.add_argument("--tile-lib", help="the tile's Liberty model, {corner} standing for the corner")
     parser.add_argument("--estimated-parasitics", action="store_true",
                         help="estimate parasitics from --top-odb and --tile-odb instead of reading SPEF")
