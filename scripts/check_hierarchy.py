@@ -5,6 +5,7 @@ import hashlib
 import json
 import math
 import os
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -130,7 +131,11 @@ def session(arguments, view, mode, corner, ports=False):
     # A session with the tile pin table also serves one without it.
     environment["_stamp"] = stamp(inputs, environment)
     environment["SESSION_PORTS"] = "1" if ports else "0"
-    command = cpu_prefix(arguments) + ["sta", "-no_init", "-exit", str(SESSION_SCRIPT)]
+    # sta reads its script as it goes, so each session runs a copy of its own.
+    folder.mkdir(parents=True, exist_ok=True)
+    script = folder / SESSION_SCRIPT.name
+    shutil.copyfile(SESSION_SCRIPT, script)
+    command = cpu_prefix(arguments) + ["sta", "-no_init", "-exit", str(script)]
     summary_file = folder / "summary.txt"
     ports_file = folder / "ports.tsv"
 

@@ -100,9 +100,9 @@ proc record {line} {
 }
 
 proc loaded {driver} {
-    set nets [get_nets -quiet -of_objects $driver]
-    if {![llength $nets]} { return 0 }
-    set iterator [[lindex $nets 0] connected_pin_iterator]
+    set net [$driver net]
+    if {$net eq "NULL" || $net eq ""} { return 0 }
+    set iterator [$net connected_pin_iterator]
     set found 0
     while {[$iterator has_next]} {
         set other [$iterator next]
@@ -163,9 +163,9 @@ proc far_loads {pin inside} {
         if {$net eq "NULL" || $net eq ""} { return {} }
         set iterator [$net pin_iterator]
     } else {
-        set nets [get_nets -quiet -of_objects $pin]
-        if {![llength $nets]} { return {} }
-        set iterator [[lindex $nets 0] connected_pin_iterator]
+        set net [$pin net]
+        if {$net eq "NULL" || $net eq ""} { return {} }
+        set iterator [$net connected_pin_iterator]
     }
     set prefix "[get_full_name [$pin instance]]/"
     set loads {}

@@ -8,6 +8,7 @@ module hier_small_tile (clk, rst_n, data_in, data_out);
 
   sg13g2_buf_4 clock_buffer (.A(clk), .X(clk_tree));
   sg13g2_inv_1 clock_load (.A(clk_tree), .Y(clock_load_open));
+  sg13g2_inv_1 spare_inverter (.A(first), .Y());
   sg13g2_buf_1 input_buffer (.A(data_in), .X(data_buffered));
   sg13g2_dfrbpq_1 first_reg (.Q(first), .CLK(clk_tree), .D(data_buffered), .RESET_B(rst_n));
   sg13g2_inv_1 stage_inverter (.A(first), .Y(first_n));

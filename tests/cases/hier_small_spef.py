@@ -26,7 +26,7 @@ TILE = {
     "data_in": ("data_in", ["input_buffer:A"]),
     "clk_tree": ("clock_buffer:X", ["first_reg:CLK", "second_reg:CLK", "clock_load:A"]),
     "data_buffered": ("input_buffer:X", ["first_reg:D"]),
-    "first": ("first_reg:Q", ["stage_inverter:A"]),
+    "first": ("first_reg:Q", ["stage_inverter:A", "spare_inverter:A"]),
     "first_n": ("stage_inverter:Y", ["second_reg:D"]),
     "second": ("second_reg:Q", ["output_buffer:A"]),
     "data_out": ("output_buffer:X", ["data_out"]),
