@@ -167,6 +167,27 @@ proc swap_scan_flops {} {
     }
 }
 
+# No signal net may drive more than limit pins. Register clock nets are left
+# to the clock tree's own check.
+proc check_fanout {limit} {
+    set clock_nets {}
+    foreach net [get_nets -of_objects [all_registers -clock_pins]] {
+        dict set clock_nets [get_full_name $net] 1
+    }
+    set wide {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [dict exists $clock_nets [string map {\\ {}} [$net getName]]]} continue
+        set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+        if {$loads > $limit} {
+            lappend wide "[$net getName] ($loads)"
+        }
+    }
+    if {[llength $wide]} {
+        error "fanout: [llength $wide] nets drive more than $limit pins, first [join [lrange $wide 0 9] {, }]"
+    }
+    puts "fanout: no signal net drives more than $limit pins"
+}
+
 proc cell_area_um2 {} {
     set block [ord::get_db_block]
     set units [expr {double([$block getDbUnitsPerMicron])}]

@@ -47,10 +47,19 @@ foreach inst [scan_flops] {
 puts "scan: [llength $no_end] synchronizer stages kept off the chain ends"
 stitch_chains [scan_flops] $starts [scan_ports scan_out] $no_end
 
-# Electrical repair, then setup repair on the placement estimate
+# Port buffers and electrical repair
+# Both commands skip nets under case analysis, which would leave scan_en
+# driving all 5,204 scan flops straight from its port. The test controls are
+# freed for them and held again after.
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
+check_fanout 8
+
+# Setup repair on the placement estimate
 # Repair moves exclude new buffers: on a far-missed clock they string long
 # rebuffer chains on side paths that later repair cannot undo.
 if {$repair_setup_at_place} {

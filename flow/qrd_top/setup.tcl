@@ -5,11 +5,110 @@ set func_sdc constraints/qrd_top_func.sdc
 if {![info exists build_dir]} {
     set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
 }
-set tile_views [file join [file dirname $build_dir] qrd_tile views]
+
+# Tile views and layout
+# TILE_BUILD names the tile's build folder, whose views/ and final.gds the top
+# takes. The flow reads a run-time copy of each Liberty view. The copy gives
+# every pin a fanout load of 1, which write_timing_model leaves out, so that
+# repair counts tile pins against the fanout limit as sign-off does. A view
+# written from a placed tile has an ideal clock inside, and its copy also gets
+# the insertion of the tile's tree folded into its clk arcs: they move by the
+# mean latency and the clock tree paths take the least and greatest. The
+# figures are those of the tile's clock tree at a5ad934 (tile clock tree
+# record), least, mean and greatest. Its clk pin also carries the whole
+# tree's load there (42 pF), and gets that of the tile's root buffer instead.
+set tile_build [expr {[info exists ::env(TILE_BUILD)] ? $::env(TILE_BUILD) : [file join [file dirname $build_dir] qrd_tile]}]
+set tile_views $tile_build/views
+set tile_insertion_estimate {slow {2.075 2.230 2.333} fast {1.160 1.254 1.366}}
+set tile_clock_pin_capacitance 0.0159
 set factor_memory RM_IHPSG13_2P_256x32_c2_bm_bist
 set window_memory RM_IHPSG13_1P_256x32_c2_bm_bist
 set macro_names [list $factor_memory $window_memory qrd_tile]
-set macros [list qrd_tile [list lef $tile_views/qrd_tile.lef slow $tile_views/qrd_tile_slow.lib fast $tile_views/qrd_tile_fast.lib]]
+
+proc tile_view {corner} {
+    global tile_views tile_insertion_estimate tile_clock_pin_capacitance build_dir
+    set source $tile_views/qrd_tile_$corner.lib
+    set channel [open $source]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set insertion 0.0
+    foreach line $lines {
+        if {[regexp {timing_type : max_clock_tree_path} $line]} { set tree 1 }
+        if {[info exists tree] && [regexp {values\("([-0-9.]+)"\)} $line -> insertion]} break
+    }
+    set ideal [expr {$insertion == 0}]
+
+    lassign [dict get $tile_insertion_estimate $corner] low shift high
+    set signs {rising_edge 1 setup_rising -1 hold_rising 1 min_clock_tree_path 0 max_clock_tree_path 0}
+    set tree_paths [dict create min_clock_tree_path $low max_clock_tree_path $high]
+    set type ""
+    set table ""
+    set clock_pin 0
+    set output {}
+    foreach line $lines {
+        if {[regexp {timing_type : (\w+);} $line -> type] && $ideal && ![dict exists $signs $type]} {
+            error "tile view: no rule for $type arcs in $source"
+        }
+        regexp {^\s*(\w+)\([^)]*\) \{} $line -> table
+        if {[regexp {^\s*(?:pin|bus)\("?([^")]*)"?\)} $line -> pin_name]} {
+            set clock_pin [expr {$pin_name eq "clk"}]
+        }
+        if {[regexp {^library \(} $line] && ![regexp {default_fanout_load} $lines]} {
+            append line "\n  default_fanout_load : 1;"
+        }
+        if {!$ideal} {
+            lappend output $line
+            continue
+        }
+        if {$clock_pin && [regexp {^(\s*capacitance : )[0-9.]+;$} $line -> head]} {
+            set line "$head$tile_clock_pin_capacitance;"
+        }
+        if {[regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head numbers tail] && $table in {cell_rise cell_fall rise_constraint fall_constraint}} {
+            set sign [dict get $signs $type]
+            set moved {}
+            foreach value [split $numbers ,] {
+                if {$sign == 0} {
+                    lappend moved [format %.5f [dict get $tree_paths $type]]
+                } else {
+                    lappend moved [format %.5f [expr {$value + $sign * $shift}]]
+                }
+            }
+            set line "$head[join $moved ,]$tail"
+        } elseif {[regexp {values\(} $line]} {
+            if {$table in {cell_rise cell_fall rise_constraint fall_constraint}} {
+                error "tile view: unread table line in $source: $line"
+            }
+        }
+        lappend output $line
+    }
+    file mkdir $build_dir/tile_views
+    set copy $build_dir/tile_views/qrd_tile_$corner.lib
+    set channel [open $copy w]
+    puts -nonewline $channel [join $output "\n"]
+    close $channel
+    if {$ideal} {
+        puts "tile view: $corner view has an ideal clock, $shift ns of insertion folded in ($copy)"
+    }
+    return $copy
+}
+
+# Least and greatest clk pin to register insertion of the tile's view
+proc tile_tree_paths {corner} {
+    global macros
+    set channel [open [dict get $macros qrd_tile $corner]]
+    set text [read $channel]
+    close $channel
+    set paths {}
+    foreach side {min max} {
+        if {![regexp "timing_type : ${side}_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[-0-9.\]+)\"\\)" $text -> value]} {
+            error "tile view: no $side clock tree path at the $corner corner"
+        }
+        lappend paths $value
+    }
+    return $paths
+}
+
+set macros [list qrd_tile [list lef $tile_views/qrd_tile.lef slow [tile_view slow] fast [tile_view fast]]]
 
 # Instances, found by master and by these parts of their names (OpenROAD
 # keeps the escapes of bracketed hierarchy names)
@@ -57,3 +156,79 @@ set timing_driven_place [expr {[info exists ::env(PLACE_TIMING_DRIVEN)] ? $::env
 set repair_setup_at_place [expr {[info exists ::env(REPAIR_SETUP_AT_PLACE)] ? $::env(REPAIR_SETUP_AT_PLACE) : 1}]
 
 source flow/common/setup.tcl
+
+# Clock figures of the clk domain at each corner, in ns: the top's registers
+# (low, mean, high), the SRAM clock pins, the tile clk pins, and the tile's
+# registers as the pins plus the view's insertion. The domain's latency is
+# the latest of them and its spread the latest less the earliest.
+proc clk_domain_figures {} {
+    global factor_memory window_memory
+    set figures {}
+    set pin_times {}
+    dict for {corner registers} [clock_latencies clk] {
+        dict set figures $corner registers $registers
+    }
+    foreach {kind masters pins} [list memories [list $factor_memory $window_memory] {A_CLK B_CLK} tiles qrd_tile clk] {
+        foreach cell [concat {*}[lmap master $masters { get_cells -filter "ref_name == $master" * }]] {
+            foreach name $pins {
+                set pin [sta::find_pin "[get_full_name $cell]/$name"]
+                if {$pin eq "NULL" || $pin eq ""} continue
+                set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+                if {![dict exists $arrivals clk]} continue
+                dict for {corner time} [dict get $arrivals clk] {
+                    dict lappend pin_times "$corner $kind" [sta::time_sta_ui $time]
+                }
+            }
+        }
+    }
+    set summary {}
+    dict for {corner values} $figures {
+        lassign [dict get $values registers] count low mean high
+        set memories [lsort -real [dict get $pin_times "$corner memories"]]
+        set tiles [lsort -real [dict get $pin_times "$corner tiles"]]
+        lassign [tile_tree_paths $corner] inside_low inside_high
+        set tile_low [expr {[lindex $tiles 0] + $inside_low}]
+        set tile_high [expr {[lindex $tiles end] + $inside_high}]
+        set earliest [tcl::mathfunc::min $low [lindex $memories 0] $tile_low]
+        set latest [tcl::mathfunc::max $high [lindex $memories end] $tile_high]
+        dict set summary $corner [dict create \
+            registers [list $low $mean $high] memories [list [lindex $memories 0] [lindex $memories end]] \
+            tile_pins [list [lindex $tiles 0] [lindex $tiles end]] tile_registers [list $tile_low $tile_high] \
+            latency $latest spread [expr {$latest - $earliest}]]
+    }
+    return $summary
+}
+
+proc report_clk_domain {stage} {
+    global build_dir
+    set channel [open $build_dir/reports/${stage}_clk_domain.txt w]
+    dict for {corner values} [clk_domain_figures] {
+        dict for {key numbers} $values {
+            set text [join [lmap number $numbers { format %.3f $number }] " "]
+            puts $channel "$corner $key $text"
+        }
+    }
+    close $channel
+    puts [exec cat $build_dir/reports/${stage}_clk_domain.txt]
+}
+
+# Clock tree
+# The clk pin is on the north edge and every sink but the tiles lies south of
+# the tile row, which only TopMetal1 crosses. A root buffer at the pin feeds
+# two trunks: matched branches along the north strip to the tile clk pins,
+# and a delay chain to one TopMetal1 crossing over the middle tile, which
+# ends in the corridor east of its factor pair and feeds the tree of the
+# top's own registers, SRAMs and clock gates. The chain puts those at the
+# tiles' register arrival.
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_buffer_distance 200
+set cts_cluster_diameter 60
+set cts_macro_cluster_diameter 100
+set chain_buffer sg13g2_buf_4
+set crossing_offset 60.0
+set clock_latency_limit 5.9
+set clock_skew_limit 0.8
+set tile_pin_skew_limit 0.3
+set hold_margin 0.03
+set repair_setup_at_cts [expr {[info exists ::env(REPAIR_SETUP_AT_CTS)] ? $::env(REPAIR_SETUP_AT_CTS) : 1}]
