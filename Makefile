@@ -2,7 +2,8 @@
 #   make synth | floorplan | place        both levels
 #   make qrd_tile-place                   one level, one stage
 #   make qrd_tile-cts | -grt | -route | -eco | -finish | -gds
-#   make views                            the tile's hand-off views
+#   make qrd_top-cts | -grt | -route | -eco | -finish | -gds
+#   make views, qrd_top-views             the tile's and the top's hand-off views
 #   make early                            signoff --early on each level
 #   make signoff                          whole signoff runs, once layouts exist
 #   make check-reset, check-scan          own gate-level checks (Habanera-QRD verification, Gate-level checks)
@@ -27,7 +28,7 @@ RTL := $(wildcard rtl/*.sv)
 COMMON := flow/common/setup.tcl
 
 .PHONY: all synth floorplan place views early signoff clean check-reset check-reset-damage check-scan check-scan-damage $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-early $(level)-signoff) \
-    $(foreach stage,cts grt route eco finish gds views,qrd_tile-$(stage))
+    $(foreach stage,cts grt route eco finish gds views,qrd_tile-$(stage) qrd_top-$(stage))
 all: place
 
 synth: $(foreach level,$(LEVELS),$(level)-synth)
@@ -51,10 +52,13 @@ $(BUILD)/qrd_top/synth.v: $(RTL) $(DESIGNS)/qrd_top.json flow/common/synth.tcl f
 	    $(YOSYS) -c flow/common/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	cat $(@D)/reports/synth_figures.txt
 
-# Physical stages, one OpenROAD session each
+# Physical stages, one OpenROAD session each. The top takes the tile's views
+# and layout from TILE_BUILD.
+TILE_BUILD ?= $(BUILD)/qrd_tile
+TILE_LIBS := $(foreach corner,slow fast,$(TILE_BUILD)/views/qrd_tile_$(corner).lib)
 define stage
 $(BUILD)/$(1)/$(2).odb: $(3) flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(COMMON) $(4)
-	BUILD_DIR=$(BUILD)/$(1) $(OPENROAD) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
+	BUILD_DIR=$(BUILD)/$(1) TILE_BUILD=$(TILE_BUILD) $(OPENROAD) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
 	    || { grep -E "Error|ERROR" $(BUILD)/$(1)/$(2).log | tail -20; exit 1; }
 endef
 
@@ -67,25 +71,52 @@ $(eval $(call stage,qrd_tile,route,$(BUILD)/qrd_tile/grt.odb))
 $(eval $(call stage,qrd_tile,eco,$(BUILD)/qrd_tile/route.odb))
 
 # Fill and the final database, netlists, DEF and SPEF
-$(BUILD)/qrd_tile/final.odb: $(BUILD)/qrd_tile/eco.odb flow/qrd_tile/finish.tcl flow/qrd_tile/setup.tcl $(COMMON)
-	BUILD_DIR=$(BUILD)/qrd_tile $(OPENROAD) flow/qrd_tile/finish.tcl > $(BUILD)/qrd_tile/finish.log 2>&1 \
-	    || { grep -E "Error|ERROR" $(BUILD)/qrd_tile/finish.log | tail -20; exit 1; }
+define finish
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/eco.odb flow/$(1)/finish.tcl flow/$(1)/setup.tcl $(COMMON)
+	BUILD_DIR=$(BUILD)/$(1) TILE_BUILD=$(TILE_BUILD) $(OPENROAD) flow/$(1)/finish.tcl > $(BUILD)/$(1)/finish.log 2>&1 \
+	    || { grep -E "Error|ERROR" $(BUILD)/$(1)/finish.log | tail -20; exit 1; }
+endef
 
-# GDS: the DEF's wiring merged with the kit's cell layouts. The technology
-# file names the LEFs relative to the DEF's folder.
+# GDS: the DEF's wiring merged with the cell and macro layouts named in $(3),
+# whose LEFs are $(2). The technology file names the LEFs relative to the
+# DEF's folder. Cells that match $(4) may stay empty.
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+SRAM_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 KLAYOUT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
-$(BUILD)/qrd_tile/final.gds: $(BUILD)/qrd_tile/final.odb
+define gds
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(3)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_PLATFORM)/sg13g2.lyt \
-	    --output $(@D)/klayout.lyt --reference-dir $(@D) --map-files $(KLAYOUT_PLATFORM)/sg13g2.map \
-	    --lef-files $(KIT_REF)/lef/sg13g2_tech.lef $(KIT_REF)/lef/sg13g2_stdcell.lef
-	taskset -c $(CPUS) klayout -zz -rd design_name=qrd_tile -rd in_def=$(@D)/final.def \
-	    -rd in_files=$(KIT_REF)/gds/sg13g2_stdcell.gds -rd seal_file= -rd out_file=$@ \
-	    -rd tech_file=$(@D)/klayout.lyt -rd layer_map=$(KLAYOUT_PLATFORM)/sg13g2.map \
-	    -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { grep -E "ERROR|Error" $(@D)/gds.log | tail -20; exit 1; }
+	    --output $$(@D)/klayout.lyt --reference-dir $$(@D) --map-files $(KLAYOUT_PLATFORM)/sg13g2.map \
+	    --lef-files $(KIT_REF)/lef/sg13g2_tech.lef $(KIT_REF)/lef/sg13g2_stdcell.lef $(2)
+	GDS_ALLOW_EMPTY="$(4)" taskset -c $(CPUS) klayout -zz -rd design_name=$(1) -rd in_def=$$(@D)/final.def \
+	    -rd in_files="$(KIT_REF)/gds/sg13g2_stdcell.gds $(3)" -rd seal_file= -rd out_file=$$@ \
+	    -rd tech_file=$$(@D)/klayout.lyt -rd layer_map=$(KLAYOUT_PLATFORM)/sg13g2.map \
+	    -r $(FLOW_HOME)/util/def2stream.py > $$(@D)/gds.log 2>&1 || { grep -E "ERROR|Error" $$(@D)/gds.log | tail -20; exit 1; }
+endef
+
+$(eval $(call finish,qrd_tile))
+$(eval $(call gds,qrd_tile))
 $(eval $(call stage,qrd_top,floorplan,$(BUILD)/qrd_top/synth.v $(BUILD)/qrd_tile/views/qrd_tile.lef,constraints/qrd_top_func.sdc))
 $(eval $(call stage,qrd_top,pdn,$(BUILD)/qrd_top/floorplan.odb))
 $(eval $(call stage,qrd_top,place,$(BUILD)/qrd_top/pdn.odb))
+$(eval $(call stage,qrd_top,cts,$(BUILD)/qrd_top/place.odb,$(TILE_LIBS)))
+$(eval $(call stage,qrd_top,grt,$(BUILD)/qrd_top/cts.odb))
+$(eval $(call stage,qrd_top,route,$(BUILD)/qrd_top/grt.odb))
+$(eval $(call stage,qrd_top,eco,$(BUILD)/qrd_top/route.odb))
+$(eval $(call finish,qrd_top))
+
+# The top's GDS takes the tile's layout once the tile has one. Until then the
+# tile stays an empty cell, and the GDS is incomplete.
+TOP_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+TILE_GDS := $(wildcard $(TILE_BUILD)/final.gds)
+$(eval $(call gds,qrd_top,$(foreach macro,$(TOP_MACROS),$(SRAM_REF)/lef/$(macro).lef) $(TILE_BUILD)/views/qrd_tile.lef,\
+    $(foreach macro,$(TOP_MACROS),$(SRAM_REF)/gds/$(macro).gds) $(TILE_GDS),$(if $(TILE_GDS),,qrd_tile)))
+
+# The top's hand-off views
+$(BUILD)/qrd_top/views/qrd_top.lef: $(BUILD)/qrd_top/final.gds flow/qrd_top/views.tcl
+	BUILD_DIR=$(BUILD)/qrd_top TILE_BUILD=$(TILE_BUILD) $(OPENROAD) flow/qrd_top/views.tcl > $(BUILD)/qrd_top/views.log 2>&1 \
+	    || { grep -E "Error|ERROR" $(BUILD)/qrd_top/views.log | tail -20; exit 1; }
+	$(if $(TILE_GDS),,@echo "qrd_top: no tile GDS in $(TILE_BUILD), so the top's GDS holds the tile as an empty cell")
 
 # Abstract, timing and netlist views of the tile for the top. TILE_VIEWS=place
 # gives early views from the placed database.
@@ -97,10 +128,11 @@ $(BUILD)/qrd_tile/views/qrd_tile.lef: $(BUILD)/qrd_tile/$(TILE_VIEWS).odb flow/q
 $(foreach level,$(LEVELS),$(eval $(level)-synth: $(BUILD)/$(level)/synth.v))
 $(foreach level,$(LEVELS),$(eval $(level)-floorplan: $(BUILD)/$(level)/floorplan.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-place: $(BUILD)/$(level)/place.odb))
-$(foreach stage,cts grt route eco,$(eval qrd_tile-$(stage): $(BUILD)/qrd_tile/$(stage).odb))
-qrd_tile-finish: $(BUILD)/qrd_tile/final.odb
-qrd_tile-gds: $(BUILD)/qrd_tile/final.gds
+$(foreach level,$(LEVELS),$(foreach stage,cts grt route eco,$(eval $(level)-$(stage): $(BUILD)/$(level)/$(stage).odb)))
+$(foreach level,$(LEVELS),$(eval $(level)-finish: $(BUILD)/$(level)/final.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-gds: $(BUILD)/$(level)/final.gds))
 qrd_tile-views: $(BUILD)/qrd_tile/views/qrd_tile.lef
+qrd_top-views: $(BUILD)/qrd_top/views/qrd_top.lef
 
 # Sign-off: constraints before routing, whole runs once a level has a final layout
 qrd_tile-early: $(BUILD)/qrd_tile/place.odb
@@ -112,9 +144,7 @@ qrd_top-early: $(BUILD)/qrd_top/synth.v
 qrd_tile-signoff: $(BUILD)/qrd_tile/final.gds
 	signoff run signoff/qrd_tile.toml
 
-qrd_top-signoff:
-	@test -f $(BUILD)/qrd_top/final.odb -a -f $(BUILD)/qrd_top/final.gds \
-	    || { echo "qrd_top: no final database or GDS yet; its flow ends at placement (make qrd_top-place, make qrd_top-early)"; exit 1; }
+qrd_top-signoff: $(BUILD)/qrd_top/final.gds
 	signoff run signoff/qrd_top.toml
 
 # Own checks on gate-level netlists: reset and scan shift simulations

@@ -167,8 +167,8 @@ proc swap_scan_flops {} {
     }
 }
 
-# No signal net may drive more than limit pins. Register clock nets are left
-# to the clock tree's own check.
+# No signal net may drive more than limit pins, antenna diodes aside.
+# Register clock nets are left to the clock tree's own check.
 proc check_fanout {limit} {
     set clock_nets {}
     foreach net [get_nets -of_objects [all_registers -clock_pins]] {
@@ -177,7 +177,10 @@ proc check_fanout {limit} {
     set wide {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] in {POWER GROUND} || [dict exists $clock_nets [string map {\\ {}} [$net getName]]]} continue
-        set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+        set loads [expr {[llength [$net getBTerms]] - 1}]
+        foreach pin [$net getITerms] {
+            if {[[[$pin getInst] getMaster] getType] ne "CORE_ANTENNACELL"} { incr loads }
+        }
         if {$loads > $limit} {
             lappend wide "[$net getName] ($loads)"
         }
@@ -413,19 +416,40 @@ proc check_clock_tree {window skew_limit} {
     if {$high - $low > $skew_limit} {
         lappend faults [format "spread %.3f ns exceeds %.3f" [expr {$high - $low}] $skew_limit]
     }
+    lassign [wide_clock_nets] widest wide
+    puts "clock: $count registers, widest clock net drives $widest pins"
+    set faults [concat $faults $wide]
+    if {[llength $faults]} {
+        error "clock: [join [lrange $faults 0 9] {; }]"
+    }
+}
+
+# The most pins any clock net drives, and each net over 8
+proc wide_clock_nets {} {
     set widest 0
+    set wide {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
         if {$loads > 8} {
-            lappend faults "[$net getName] drives $loads pins"
+            lappend wide "[$net getName] drives $loads pins"
         }
         set widest [expr {max($widest, $loads)}]
     }
-    puts "clock: $count registers, widest clock net drives $widest pins"
-    if {[llength $faults]} {
-        error "clock: [join [lrange $faults 0 9] {; }]"
+    return [list $widest $wide]
+}
+
+# Global route on the level's layers and adjustments, which must leave no
+# overflow
+proc global_route_stage {stage} {
+    global min_routing_layer max_routing_layer layer_adjustments
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer
+    dict for {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
     }
+    pin_access
+    tee -variable messages {global_route -congestion_iterations 30 -allow_congestion -verbose}
+    check_overflow $messages $stage
 }
 
 # Global route must leave no overflow. Its final table ends with a Total
@@ -531,4 +555,101 @@ proc touched_nets {before} {
         if {[$net getSigType] ni {POWER GROUND}} { lappend signal $net }
     }
     return $signal
+}
+
+# Parasitics of a routed stage, written as its SPEF and read back. The
+# database must be written first, since extraction drops the router's patches.
+proc extract_stage {stage} {
+    global build_dir rcx_rules
+    define_process_corner -ext_model_index 0 $rcx_rules
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $build_dir/$stage.spef
+    read_spef $build_dir/$stage.spef
+}
+
+# Detailed route and antenna repair. Each repair round reroutes the diodes'
+# nets, so the check runs again.
+proc route_stage {} {
+    global build_dir min_routing_layer max_routing_layer router_iterations antenna_diode
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer
+    set router_options [list -droute_end_iter $router_iterations -output_drc $build_dir/reports/route_drc.rpt -verbose 1]
+    detailed_route {*}$router_options
+
+    set round 0
+    while {[check_antennas -report_file $build_dir/reports/route_antenna_$round.rpt] > 0} {
+        if {[incr round] > 3} {
+            error "routing: antenna violations remain after three repair rounds"
+        }
+        repair_antennas $antenna_diode -iterations 5
+        detailed_route {*}$router_options
+    }
+
+    check_router_violations route
+    check_placement
+    global_connect
+    check_supplies route
+    save_stage route
+    extract_stage route
+}
+
+# Post-route repair against the extracted parasitics. Nets on a new, resized
+# or moved cell lose their wires, since the old ones no longer meet its pins,
+# and nothing is rerouted when repair changed nothing.
+proc eco_stage {} {
+    global build_dir min_routing_layer max_routing_layer router_iterations repair_setup_at_eco hold_delay_cells hold_margin
+    read_spef $build_dir/route.spef
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer
+    set before [routing_snapshot]
+    global_route -start_incremental
+    if {$repair_setup_at_eco} {
+        repair_timing -setup -setup_margin 0.0 -max_passes 4 -sequence "sizeup,swap,buffer"
+    }
+    unset_dont_use $hold_delay_cells
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $hold_delay_cells
+    detailed_placement
+
+    set touched [touched_nets $before]
+    puts "eco: [llength $touched] nets to reroute"
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+    if {[llength $touched]} {
+        detailed_route -droute_end_iter $router_iterations -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+        check_router_violations eco
+        if {[check_antennas -report_file $build_dir/reports/eco_antenna.rpt] > 0} {
+            error "routing: antenna violations after the ECO route, see $build_dir/reports/eco_antenna.rpt"
+        }
+    }
+    check_placement
+    global_connect
+    check_supplies eco
+    save_stage eco
+    extract_stage eco
+}
+
+# Fill, final checks, and the final database, netlists, DEF and SPEF. Plain
+# fill only: the kit's decap cells break M1.b when placed after routing.
+proc finish_stage {} {
+    global build_dir filler_cells
+    filler_placement $filler_cells
+    check_placement
+    global_connect
+    check_supplies final
+
+    if {![design_is_routed]} {
+        error "routing: the final database has unrouted nets"
+    }
+    if {[check_antennas -report_file $build_dir/reports/final_antenna.rpt] > 0} {
+        error "routing: antenna violations in the final database"
+    }
+
+    write_db $build_dir/final.odb
+    write_verilog $build_dir/final.v
+    write_verilog -include_pwr_gnd $build_dir/final_pg.v
+    write_def $build_dir/final.def
+    extract_stage final
 }

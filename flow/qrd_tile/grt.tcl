@@ -5,13 +5,7 @@ load_stage cts
 set_dont_use $dont_use
 
 # Global route
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-dict for {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-pin_access
-tee -variable messages {global_route -congestion_iterations 30 -allow_congestion -verbose}
-check_overflow $messages grt
+global_route_stage grt
 
 # Antennas
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 10

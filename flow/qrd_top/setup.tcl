@@ -2,6 +2,7 @@
 
 set design qrd_top
 set func_sdc constraints/qrd_top_func.sdc
+set shift_sdc constraints/qrd_top_shift.sdc
 if {![info exists build_dir]} {
     set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
 }
@@ -215,20 +216,71 @@ proc report_clk_domain {stage} {
 # Clock tree
 # The clk pin is on the north edge and every sink but the tiles lies south of
 # the tile row, which only TopMetal1 crosses. A root buffer at the pin feeds
-# two trunks: matched branches along the north strip to the tile clk pins,
-# and a delay chain to one TopMetal1 crossing over the middle tile, which
-# ends in the corridor east of its factor pair and feeds the tree of the
-# top's own registers, SRAMs and clock gates. The chain puts those at the
-# tiles' register arrival.
+# two trunks: branches along the north strip to the tile clk pins, and one
+# TopMetal1 crossing over the middle tile, which ends in the corridor east of
+# its factor pair and feeds the tree of the top's own registers, SRAMs and
+# clock gates.
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_buffer_distance 200
 set cts_cluster_diameter 60
 set cts_macro_cluster_diameter 100
 set chain_buffer sg13g2_buf_4
+set chain_step 0.13
 set crossing_offset 60.0
 set clock_latency_limit 5.9
 set clock_skew_limit 0.8
 set tile_pin_skew_limit 0.3
 set hold_margin 0.03
 set repair_setup_at_cts [expr {[info exists ::env(REPAIR_SETUP_AT_CTS)] ? $::env(REPAIR_SETUP_AT_CTS) : 1}]
+
+# Routing
+# Signals may use every layer from Metal2 up. Over the tiles only TopMetal1
+# (north to south) and TopMetal2 (east to west) are free, so nets that cross
+# the tile row, the ring's and the clock's, go there.
+set min_routing_layer Metal2
+set max_routing_layer TopMetal2
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
+set antenna_diode sg13g2_antennanp
+set router_iterations 64
+set repair_setup_at_eco [expr {[info exists ::env(REPAIR_SETUP_AT_ECO)] ? $::env(REPAIR_SETUP_AT_ECO) : 1}]
+
+# Finish
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# The clk domain at the slow corner: its latest register within the latency
+# limit, all within the skew limit, the tile pins within their own, and no
+# clock net over 8 pins
+proc check_clk_domain {} {
+    global clock_latency_limit clock_skew_limit tile_pin_skew_limit
+    set slow [dict get [clk_domain_figures] slow]
+    lassign [dict get $slow tile_pins] first last
+    set faults {}
+    if {[dict get $slow latency] > $clock_latency_limit} {
+        lappend faults [format "latency %.3f ns exceeds %.1f" [dict get $slow latency] $clock_latency_limit]
+    }
+    if {[dict get $slow spread] > $clock_skew_limit} {
+        lappend faults [format "spread %.3f ns exceeds %.1f" [dict get $slow spread] $clock_skew_limit]
+    }
+    if {$last - $first > $tile_pin_skew_limit} {
+        lappend faults [format "tile pins %.3f ns apart, over %.1f" [expr {$last - $first}] $tile_pin_skew_limit]
+    }
+    lassign [wide_clock_nets] widest wide
+    puts "clock: widest clock net drives $widest pins"
+    set faults [concat $faults $wide]
+    if {[llength $faults]} {
+        error "clock: [join [lrange $faults 0 9] {; }]"
+    }
+}
+
+# Nets between abutted tiles meet pin to pin and have no wire of the top's.
+proc abutted {net} {
+    set pins [$net getITerms]
+    if {[llength $pins] != 2 || [llength [$net getBTerms]]} {
+        return 0
+    }
+    set first [[lindex $pins 0] getBBox]
+    set second [[lindex $pins 1] getBBox]
+    return [expr {[$first xMin] <= [$second xMax] && [$second xMin] <= [$first xMax] &&
+                  [$first yMin] <= [$second yMax] && [$second yMin] <= [$first yMax]}]
+}

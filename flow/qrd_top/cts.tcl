@@ -1,0 +1,236 @@
+# qrd_top clock trees, chain balance to the tiles, then timing repair
+source flow/qrd_top/setup.tcl
+load_stage place
+set_dont_use $dont_use
+
+# The kit's clock wire estimate is a Metal2-like average. The top's clock
+# nets are long and run on Metal5 and TopMetal1, so they are estimated as
+# Metal5 here; TopMetal1 is faster still, which global route shows.
+set_wire_rc -clock -layer Metal5
+
+set block [ord::get_db_block]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+
+proc add_buffer {name master x y input output} {
+    global units
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    if {[set net [$block findNet $output]] eq "NULL"} {
+        set net [odb::dbNet_create $block $output]
+    }
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    return $net
+}
+
+proc move_pins {pins net} {
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+    }
+}
+
+proc pin_centre {pin} {
+    global units
+    set box [$pin getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+}
+
+# Sinks
+set tiles {}
+set tile_pins {}
+set other_pins {}
+set test_clock_pin ""
+set clock [$block findNet clk]
+foreach pin [$clock getITerms] {
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "qrd_tile"} {
+        regexp $tile_index_pattern [$inst getName] -> index
+        dict set tiles $index $inst
+        lappend tile_pins $pin
+    } elseif {[$inst getName] eq "u_ring_clock_mux.u_cell"} {
+        set test_clock_pin $pin
+    } else {
+        lappend other_pins $pin
+    }
+}
+if {[dict size $tiles] == 0 || $test_clock_pin eq ""} {
+    error "clock: [dict size $tiles] tile clk pins and no test clock mux on clk"
+}
+
+# Places
+# The trunk buffers sit one row above the tile row, and the crossing ends one
+# row below the routing channel, east of the middle tile's factor pair.
+set middle [dict get $tiles [lindex [lsort -integer [dict keys $tiles]] [expr {[dict size $tiles] / 2}]]]
+set tile_box [$middle getBBox]
+set tile_top [expr {[$tile_box yMax] / $units}]
+set strip_y [expr {$tile_top + $row_height}]
+set crossing_x [expr {([$tile_box xMin] + [[[ord::get_db] findMaster $factor_memory] getWidth]) / $units + $crossing_offset}]
+set core_y [expr {[$tile_box yMin] / $units - $routing_channel - $row_height}]
+lassign [pin_centre [$block findBTerm clk]] port_x
+lassign [pin_centre [$middle findITerm clk]] tile_pin_x
+
+# Trunks
+set root [add_buffer clk_root_buffer $cts_root_buffer $port_x $strip_y $clock clk_root]
+set tile_net [add_buffer clk_tile_buffer $cts_root_buffer $tile_pin_x $strip_y $root clk_tiles]
+set crossing [add_buffer clk_crossing_buffer $cts_root_buffer $crossing_x $strip_y $root clk_crossing]
+set core_net [add_buffer clk_core_buffer $cts_root_buffer $crossing_x $core_y $crossing clk_core]
+move_pins $tile_pins $tile_net
+move_pins $other_pins $core_net
+$test_clock_pin disconnect
+
+# ring_clk gets a buffer at its pin, like every other port.
+set ring_pin [lindex [[$block findNet ring_clk] getITerms] 0]
+lassign [pin_centre [$block findBTerm ring_clk]] ring_x
+move_pins $ring_pin [add_buffer ring_clk_root_buffer sg13g2_buf_8 $ring_x $strip_y [$block findNet ring_clk] ring_clk_root]
+
+# Trees
+# The test clock mux stays off clk while the trees are built, because the
+# builder would follow clk through it into the ring domain, where the
+# functional constraints disable that arc. The builder balances every branch
+# of clk, the tile pins with the insertion that the tile's view gives.
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $cts_cluster_diameter \
+    -macro_clustering_size 4 -macro_clustering_max_diameter $cts_macro_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance
+$test_clock_pin connect $core_net
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clk_domain cts_built
+
+# Tile branches
+# The builder's branches to the tile pins came out up to 0.3 ns apart. An
+# early pin gets buffers in front of it, which set it within half a buffer's
+# delay of the latest.
+proc tile_pin_arrivals {} {
+    global tiles
+    sta::worst_slack_cmd max
+    set arrivals {}
+    dict for {index tile} $tiles {
+        set pin [sta::find_pin "[string map {\\ {}} [$tile getName]]/clk"]
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        dict set arrivals $index [sta::time_sta_ui [dict get $times clk slow]]
+    }
+    return $arrivals
+}
+
+proc delay_pin {pin count name x y} {
+    global chain_buffer
+    set net [$pin getNet]
+    for {set stage 0} {$stage < $count} {incr stage} {
+        set net [add_buffer ${name}_$stage $chain_buffer [expr {$x + 2.0 * $stage}] $y $net ${name}_$stage]
+    }
+    move_pins [list $pin] $net
+}
+
+for {set round 0} {$round < 3} {incr round} {
+    set arrivals [tile_pin_arrivals]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    puts "clock: tile pins at [dict values [dict map {index time} $arrivals { format %.3f $time }]] ns"
+    set changed 0
+    dict for {index time} $arrivals {
+        set count [expr {round(($latest - $time) / $chain_step)}]
+        if {$count == 0} continue
+        set pin [[dict get $tiles $index] findITerm clk]
+        lassign [pin_centre $pin] x
+        delay_pin $pin $count clk_tile_delay_${index}_$round $x $strip_y
+        incr changed
+    }
+    if {!$changed} break
+    estimate_parasitics -placement
+}
+
+# Balance to the tiles
+# The tile branches now arrive later than the builder planned, so the
+# crossing gets buffers in front of it until the middle of the top's own
+# arrivals (registers and SRAMs) meets the middle of the tiles' registers.
+# Should the tiles be the later ones, their common buffer gets them.
+proc arrival_middles {} {
+    set slow [dict get [clk_domain_figures] slow]
+    lassign [dict get $slow registers] low mean high
+    lassign [dict get $slow memories] first last
+    lassign [dict get $slow tile_registers] tile_low tile_high
+    set top [expr {(min($low, $first) + max($high, $last)) / 2.0}]
+    return [list $top [expr {($tile_low + $tile_high) / 2.0}]]
+}
+
+for {set round 0} {$round < 3} {incr round} {
+    lassign [arrival_middles] top tile
+    puts [format "clock: middle of the top's arrivals %.3f ns, of the tiles' registers %.3f ns" $top $tile]
+    set count [expr {round(abs($tile - $top) / $chain_step)}]
+    if {$count == 0} break
+    if {$tile > $top} {
+        delay_pin [[$block findInst clk_crossing_buffer] findITerm A] $count clk_core_delay_$round $port_x $strip_y
+    } else {
+        delay_pin [[$block findInst clk_tile_buffer] findITerm A] $count clk_tile_delay_$round $port_x $strip_y
+    }
+    estimate_parasitics -placement
+}
+detailed_placement
+
+# Constraints against the tree
+# The port budgets follow the tree: read the constraints again now that
+# at_mean_arrival can name a reference register.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clk_domain cts_tree
+check_clk_domain
+
+# Repair
+# REPAIR_SETUP_AT_CTS=0 leaves setup alone, for a trial whose setup miss
+# comes from RTL that is being changed.
+if {$repair_setup_at_cts} {
+    repair_timing -setup -setup_margin 0.0 -max_passes 4 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# Hold
+# The top cannot buffer a net between abutted tiles, whose hold the tiles
+# close themselves, so repair leaves those nets alone.
+set abutted_nets 0
+foreach net [$block getNets] {
+    if {[abutted $net]} {
+        $net setDoNotTouch 1
+        incr abutted_nets
+    }
+}
+puts "hold: $abutted_nets nets between abutted tiles left to the tiles"
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin
+
+# The functional SDC holds scan_en and test_mode at 0, which hides the chain
+# links and the ring flops' test clock, so hold is repaired once more in the
+# shift mode. The shift SDC cannot be read in this session: it times the ring
+# ports against clk, and OpenSTA cannot move a delay that has a reference pin
+# to another clock. The shift mode is set on the functional constraints
+# instead, which gives the same hold checks between registers, and the
+# functional settings are restored after.
+set test_mux [get_cells u_ring_clock_mux.u_cell]
+set_case_analysis 1 [get_ports {scan_en test_mode rst_n ring_rst_n}]
+unset_disable_timing -from A1 -to X $test_mux
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+unset_case_analysis [get_ports {rst_n ring_rst_n}]
+set_disable_timing -from A1 -to X $test_mux
+set_dont_use $hold_delay_cells
+detailed_placement
+check_placement
+global_connect
+check_supplies cts
+
+estimate_parasitics -placement
+check_constraints cts
+check_fanout 8
+report_clk_domain cts
+check_clk_domain
+report_stage cts
+save_stage cts

@@ -1,0 +1,9 @@
+# qrd_top fill, final checks and the final database, netlists and DEF
+source flow/qrd_top/setup.tcl
+set ::clock_tree_built 1
+load_stage eco
+
+finish_stage
+report_clk_domain final
+check_clk_domain
+report_stage final

@@ -1,0 +1,83 @@
+# qrd_top tile-edge diodes, global route and antenna repair
+source flow/qrd_top/setup.tcl
+set ::clock_tree_built 1
+load_stage cts
+set_dont_use $dont_use
+
+# Diodes at the tile edges
+# The tile's abstract has no antenna values, so check_antennas sees neither
+# the gates behind a tile input nor the diffusion behind a tile output, and
+# nets across the tile's edge can break the rule in the GDS while the check
+# passes. Every tile input and every gate that a tile drives gets a diode
+# beside it. A tile pin's diode goes to the nearest rows, in the north strip
+# or below the routing channel. The tile clk pins are left out, since each
+# is driven from a buffer a row away.
+set block [ord::get_db_block]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set diode [[ord::get_db] findMaster $antenna_diode]
+set core [$block getCoreArea]
+set diodes 0
+
+proc add_diode {net x y} {
+    global block diode diodes units
+    set inst [odb::dbInst_create $block $diode tile_edge_diode_$diodes]
+    $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    incr diodes
+}
+
+set tile_loads {}
+foreach tile [$block getInsts] {
+    if {[[$tile getMaster] getName] ne "qrd_tile"} continue
+    set box [$tile getBBox]
+    set above [expr {[$box yMax] / $units + $row_height}]
+    set below [expr {[$box yMin] / $units - $routing_channel - $row_height}]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    foreach pin [$tile getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[$pin isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] ne "qrd_tile"} {
+                    dict set tile_loads [$load getInst] [$load getMTerm] 1
+                }
+            }
+            continue
+        }
+        set pin_box [$pin getBBox]
+        if {[abutted $net]} continue
+        set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2.0, [$core xMin]), [$core xMax] - [$diode getWidth]) / $units}]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $units > $middle ? $above : $below}]
+        add_diode $net $x $y
+    }
+}
+dict for {inst terms} $tile_loads {
+    lassign [$inst getLocation] x y
+    foreach term [dict keys $terms] {
+        add_diode [[$inst getITerm $term] getNet] [expr {$x / $units}] [expr {$y / $units}]
+    }
+}
+puts "antennas: $diodes diodes at the tile edges"
+detailed_placement
+check_placement
+global_connect
+
+# Global route
+global_route_stage grt
+
+# Clock on routed wires
+estimate_parasitics -global_routing
+report_clk_domain grt_routed
+check_clk_domain
+
+# Antennas
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 10
+check_antennas -report_file $build_dir/reports/grt_antenna.rpt
+check_placement
+global_connect
+check_supplies grt
+
+estimate_parasitics -global_routing
+report_stage grt
+save_stage grt

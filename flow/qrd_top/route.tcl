@@ -1,0 +1,10 @@
+# qrd_top detailed route, antenna check and extracted timing
+source flow/qrd_top/setup.tcl
+set ::clock_tree_built 1
+load_stage grt
+set_dont_use $dont_use
+
+route_stage
+report_parasitic_annotation
+report_clk_domain route
+report_stage route
