@@ -784,8 +784,12 @@ Top
 ~~~
 
 The tile row runs along the north of the top, with the five tiles abutted in
-index order from the west end of the core and a strip of 40.32 um above them
-for the clock root and the ring's port registers. Each tile's two factor
+index order and a strip of 40.32 um above them for the clock root and the
+ring's port registers. A channel of 100.8 um is left at each end of the row.
+There the chain buses loop back from pin to pin of the end tile (175 nets a
+bus, each about 300 um long), on Metal2 and Metal4 beside the tile, because
+over the tile only the TopMetal layers are free and they cannot take that
+many nets. Each tile's two factor
 memories sit below it, flush with its west side: the I memory (R0) under a
 25.2 um routing channel, which holds wires only, then a 60.48 um bank channel,
 then the Q memory mirrored (MX), so that both memories face their pins into
@@ -793,9 +797,9 @@ the bank channel. The 569 um east of each pair is a corridor for the top's
 logic. Below the pairs is the logic band, and the eight window memories stand
 along the south edge of the core, mirrored so that their pins face the band.
 
-The sizes follow from the macros. The width is five tiles and two core
-margins, ``5 x 1330.56 + 2 x 20.16 = 6693.12`` um. The height is the stack
-from north to south:
+The sizes follow from the macros. The width is five tiles, the two end
+channels and two core margins, ``5 x 1330.56 + 2 x 100.8 + 2 x 20.16 =
+6894.72`` um. The height is the stack from north to south:
 
 ===================================== ==========
 part                                  um
@@ -809,10 +813,9 @@ window memories                       118.78
 core margin, on whole rows            22.68
 ===================================== ==========
 
-That is 3357.50 um, or 3360.42 um on whole rows. Half the width (3346.56 um)
-is less, so the stack sets the height and the outline is 6693.12 x 3360.42 um,
-a ratio of 1.99 to 1. Tiles of this height cannot give the planned 2:1
-outline exactly. The rounding goes to the north strip and the logic band.
+That is 3357.50 um, or 3360.42 um on whole rows. Half the width (3447.36 um,
+a whole number of rows) is more, so the outline is 6894.72 x 3447.36 um, a
+ratio of 2 to 1, and the extra 86.94 um of height goes to the logic band.
 
 Snapshot ports are on the west edge and the signature, cancel and weight
 ports on the east edge, both centred on the logic band (a row longer than

@@ -241,7 +241,7 @@ if {$level eq "qrd_tile"} {
     verdict "aspect" [expr {abs($ratio - 2.0) <= 0.3}] "width over height [format %.2f $ratio], plan 2.0"
     verdict "placed utilization" [expr {$placed <= 0.75}] "[format %.3f $placed] of the core outside macros"
 
-    # Macros: tile row abutted from the west end, factor pairs under each tile
+    # Macros: tile row abutted after the west end channel, factor pairs under each tile
     set tiles {}
     set memories {}
     foreach inst [$block getInsts] {
@@ -261,7 +261,7 @@ if {$level eq "qrd_tile"} {
         set box [$tile getBBox]
         set tile_width [um [$box getDX]]
         if {[$tile getOrient] ne "R0"} { lappend faults "tile $index is [$tile getOrient]" }
-        if {abs([um [$box xMin]] - [um [$core xMin]] - $index * $tile_width) > 0.001} { lappend faults "tile $index not abutted in order" }
+        if {abs([um [$box xMin]] - [um [$core xMin]] - $row_end_channel - $index * $tile_width) > 0.001} { lappend faults "tile $index not abutted in order" }
         if {abs([um [$box yMax]] - ($die_height - $north_strip)) > $row_height} { lappend faults "tile $index not below the north strip" }
         set i [dict get $memories $index i]
         set q [dict get $memories $index q]

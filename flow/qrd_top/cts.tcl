@@ -203,6 +203,18 @@ foreach net [$block getNets] {
     }
 }
 puts "hold: $abutted_nets nets between abutted tiles left to the tiles"
+
+# Repair would otherwise turn a port's buffer into a delay cell. The buffers
+# stay, and hold delay goes in behind them.
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach pin [$net getITerms] {
+        if {[string match sg13g2_buf_* [[[$pin getInst] getMaster] getName]]} {
+            [$pin getInst] setDoNotTouch 1
+        }
+    }
+}
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 

@@ -49,7 +49,7 @@ lassign [size_of $factor_memory] factor_width factor_height
 lassign [size_of $window_memory] window_width window_height
 
 # Outline
-set die_width [expr {$count * $tile_width + 2 * $core_margin}]
+set die_width [expr {$count * $tile_width + 2 * $row_end_channel + 2 * $core_margin}]
 # The south margin is counted as the core gets it, snapped up to a whole row.
 set stack [expr {$north_strip + $tile_height + $routing_channel + 2 * $factor_height + $bank_channel + $min_logic_band + $window_height + [snap_up $core_margin $row_height]}]
 set die_height [snap_up [expr {max($die_width * $aspect, $stack)}] $row_height]
@@ -68,7 +68,7 @@ set tile_y [expr {floor(($die_height - $north_strip - $tile_height) / $row_heigh
 set bank_top [expr {$tile_y - $routing_channel}]
 set memory_x {}
 dict for {index tile} $tiles {
-    set x [expr {$core_x + $index * $tile_width}]
+    set x [expr {$core_x + $row_end_channel + $index * $tile_width}]
     place_macro -macro_name [$tile getName] -location [list $x $tile_y] -orientation R0 -exact
     set i_y [expr {$bank_top - $factor_height}]
     set q_y [expr {$i_y - $bank_channel - $factor_height}]

@@ -9,13 +9,13 @@ set_dont_use $dont_use
 # the gates behind a tile input nor the diffusion behind a tile output, and
 # nets across the tile's edge can break the rule in the GDS while the check
 # passes. Every tile input and every gate that a tile drives gets a diode
-# beside it. A tile pin's diode goes to the nearest rows, in the north strip
-# or below the routing channel. The tile clk pins are left out, since each
-# is driven from a buffer a row away.
+# beside it. A diode for a pin on the west or east edge goes into the end
+# channel level with it, and one for a pin on the north or south edge into
+# the north strip or below the routing channel. The tile clk pins are left
+# out, since each is driven from a buffer a row away.
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 set diode [[ord::get_db] findMaster $antenna_diode]
-set core [$block getCoreArea]
 set diodes 0
 
 proc add_diode {net x y} {
@@ -45,11 +45,16 @@ foreach tile [$block getInsts] {
             }
             continue
         }
-        set pin_box [$pin getBBox]
         if {[abutted $net]} continue
-        set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2.0, [$core xMin]), [$core xMax] - [$diode getWidth]) / $units}]
-        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $units > $middle ? $above : $below}]
-        add_diode $net $x $y
+        set pin_box [$pin getBBox]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $units}]
+        if {[$pin_box xMax] <= [$box xMin] + $units} {
+            add_diode $net [expr {[$box xMin] / $units - $row_end_channel / 2}] $y
+        } elseif {[$pin_box xMin] >= [$box xMax] - $units} {
+            add_diode $net [expr {[$box xMax] / $units + $row_end_channel / 2}] $y
+        } else {
+            add_diode $net [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $units}] [expr {$y > $middle ? $above : $below}]
+        }
     }
 }
 dict for {inst terms} $tile_loads {

@@ -130,6 +130,12 @@ set synchronizer_stages {
 # rows) takes the clock root and the ring port registers.
 set core_margin 20.16
 set north_strip 40.32
+# The chain buses loop back at both ends of the tile row, 175 nets a bus
+# from pin to pin of the end tile, each running about 300 um along its edge.
+# A channel of rows at each end carries them on Metal2 and Metal4 and holds
+# their diodes. Without it the loop-backs climbed over the tiles and global
+# route overflowed by 16,537 tracks there.
+set row_end_channel 100.8
 set routing_channel 25.2
 set bank_channel 60.48
 set aspect 0.5
