@@ -42,6 +42,7 @@ proc pin_centre {pin} {
 # Sinks
 set tiles {}
 set tile_pins {}
+set memory_pins {}
 set other_pins {}
 set test_clock_pin ""
 set clock [$block findNet clk]
@@ -54,6 +55,8 @@ foreach pin [$clock getITerms] {
         lappend tile_pins $pin
     } elseif {[$inst getName] eq "u_ring_clock_mux.u_cell"} {
         set test_clock_pin $pin
+    } elseif {$master in [list $factor_memory $window_memory]} {
+        lappend memory_pins $pin
     } else {
         lappend other_pins $pin
     }
@@ -82,6 +85,9 @@ set core_net [add_buffer clk_core_buffer $cts_root_buffer $crossing_x $core_y $c
 move_pins $tile_pins $tile_net
 move_pins $other_pins $core_net
 $test_clock_pin disconnect
+foreach pin $memory_pins {
+    $pin disconnect
+}
 
 # ring_clk gets a buffer at its pin, like every other port.
 set ring_pin [lindex [[$block findNet ring_clk] getITerms] 0]
@@ -91,14 +97,56 @@ move_pins $ring_pin [add_buffer ring_clk_root_buffer sg13g2_buf_8 $ring_x $strip
 # Trees
 # The test clock mux stays off clk while the trees are built, because the
 # builder would follow clk through it into the ring domain, where the
-# functional constraints disable that arc. The builder balances every branch
-# of clk, the tile pins with the insertion that the tile's view gives.
+# functional constraints disable that arc. The SRAMs stay off too: the
+# builder gives macros a tree of their own, which spread the SRAM clock pins
+# over 0.72 ns, and they are hung on the registers' leaves after. The builder
+# balances every other branch of clk, the tile pins with the insertion that
+# the tile's view gives.
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $cts_cluster_diameter \
     -macro_clustering_size 4 -macro_clustering_max_diameter $cts_macro_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance
 $test_clock_pin connect $core_net
+
+# Each SRAM clock pin joins the nearest leaf of the ungated register tree that
+# has room for one more pin.
+proc ungated_leaf {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set inst [$driver getInst]
+        if {[$inst getName] eq "clk_core_buffer"} { return 1 }
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return 0 }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+set leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+    set registers 0
+    foreach pin [$net getITerms] {
+        if {[string match sg13g2_sdf* [[[$pin getInst] getMaster] getName]]} { incr registers }
+    }
+    if {$registers == 0 || [llength [$net getITerms]] > 8 || ![ungated_leaf $net]} continue
+    lassign [[$driver getInst] getLocation] x y
+    dict set leaves $net [list $x $y]
+}
+foreach pin $memory_pins {
+    lassign [pin_centre $pin] pin_x pin_y
+    set nearest ""
+    dict for {net place} $leaves {
+        if {[llength [$net getITerms]] > 8} continue
+        set distance [expr {abs([lindex $place 0] / $units - $pin_x) + abs([lindex $place 1] / $units - $pin_y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $net
+            set best $distance
+        }
+    }
+    $pin connect $nearest
+}
+puts "clock: [llength $memory_pins] SRAM clock pins on register leaves"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clk_domain cts_built
@@ -159,6 +207,31 @@ proc arrival_middles {} {
     return [list $top [expr {($tile_low + $tile_high) / 2.0}]]
 }
 
+# An SRAM pin that arrives after the latest register moves one level up
+# the tree, where its leaf's driver takes its clock.
+proc memory_pin_arrival {pin} {
+    set name "[string map {\\ {}} [[$pin getInst] getName]]/[[$pin getMTerm] getName]"
+    set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise]
+    return [sta::time_sta_ui [dict get $times clk slow]]
+}
+
+for {set round 0} {$round < 2} {incr round} {
+    set latest [lindex [dict get [clk_domain_figures] slow registers] 2]
+    set moved 0
+    foreach pin $memory_pins {
+        if {[memory_pin_arrival $pin] <= $latest} continue
+        set parent [[[[$pin getNet] getFirstOutput] getInst] findITerm A]
+        set net [$parent getNet]
+        if {[llength [$net getITerms]] > 8 || ![ungated_leaf $net]} continue
+        $pin disconnect
+        $pin connect $net
+        incr moved
+    }
+    puts "clock: $moved SRAM clock pins moved up the tree"
+    if {!$moved} break
+    estimate_parasitics -placement
+}
+
 for {set round 0} {$round < 3} {incr round} {
     lassign [arrival_middles] top tile
     puts [format "clock: middle of the top's arrivals %.3f ns, of the tiles' registers %.3f ns" $top $tile]
@@ -203,18 +276,6 @@ foreach net [$block getNets] {
     }
 }
 puts "hold: $abutted_nets nets between abutted tiles left to the tiles"
-
-# Repair would otherwise turn a port's buffer into a delay cell. The buffers
-# stay, and hold delay goes in behind them.
-foreach port [$block getBTerms] {
-    set net [$port getNet]
-    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
-    foreach pin [$net getITerms] {
-        if {[string match sg13g2_buf_* [[[$pin getInst] getMaster] getName]]} {
-            [$pin getInst] setDoNotTouch 1
-        }
-    }
-}
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 
