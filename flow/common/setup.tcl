@@ -442,8 +442,11 @@ proc wide_clock_nets {} {
 # Global route on the level's layers and adjustments, which must leave no
 # overflow
 proc global_route_stage {stage} {
-    global min_routing_layer max_routing_layer layer_adjustments
+    global min_routing_layer max_routing_layer layer_adjustments clock_routing_layers
     set_routing_layers -signal $min_routing_layer-$max_routing_layer
+    if {[info exists clock_routing_layers]} {
+        set_routing_layers -clock $clock_routing_layers
+    }
     dict for {layer adjustment} $layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }

@@ -76,6 +76,19 @@ estimate_parasitics -global_routing
 report_clk_domain grt_routed
 check_clk_domain
 
+# Repair on routed wires
+# Some nets into the SRAMs detour through the crowded bank channels, and one
+# address net reached its pins 2.5 ns late at the fast corner with the
+# placement's small driver. Slew and hold are repaired against the routes.
+global_route -start_incremental
+repair_design
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/grt_incremental_congestion.rpt
+estimate_parasitics -global_routing
+
 # Antennas
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 10
 check_antennas -report_file $build_dir/reports/grt_antenna.rpt

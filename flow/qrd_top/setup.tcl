@@ -246,7 +246,13 @@ set repair_setup_at_cts [expr {[info exists ::env(REPAIR_SETUP_AT_CTS)] ? $::env
 # the tile row, the ring's and the clock's, go there.
 set min_routing_layer Metal2
 set max_routing_layer TopMetal2
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
+# The top is sparse outside the bank channels, where the tile's adjustments
+# (0.65 on Metal2, 0.5 on Metal3) sent nets into the SRAMs on long detours.
+set layer_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
+# Clock nets keep to Metal4 and above, as the tree was balanced for. On the
+# router's own choice, Metal2 and Metal3 legs spread the registers' arrivals
+# from 0.60 to 0.88 ns and the tile pins' from 0.06 to 0.38 ns.
+set clock_routing_layers Metal4-TopMetal2
 set antenna_diode sg13g2_antennanp
 set router_iterations 64
 set repair_setup_at_eco [expr {[info exists ::env(REPAIR_SETUP_AT_ECO)] ? $::env(REPAIR_SETUP_AT_ECO) : 1}]
