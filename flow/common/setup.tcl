@@ -595,10 +595,11 @@ proc route_stage {} {
     extract_stage route
 }
 
-# Post-route repair against the extracted parasitics. Nets on a new, resized
-# or moved cell lose their wires, since the old ones no longer meet its pins,
-# and nothing is rerouted when repair changed nothing.
-proc eco_stage {} {
+# Post-route repair against the extracted parasitics, with a level's own
+# repair script after hold repair. Nets on a new, resized or moved cell lose
+# their wires, since the old ones no longer meet its pins, and nothing is
+# rerouted when repair changed nothing.
+proc eco_stage {{repair {}}} {
     global build_dir min_routing_layer max_routing_layer router_iterations repair_setup_at_eco hold_delay_cells hold_margin
     read_spef $build_dir/route.spef
     set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -609,6 +610,7 @@ proc eco_stage {} {
     }
     unset_dont_use $hold_delay_cells
     repair_timing -hold -hold_margin $hold_margin
+    uplevel #0 $repair
     set_dont_use $hold_delay_cells
     detailed_placement
 

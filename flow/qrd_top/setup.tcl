@@ -238,6 +238,7 @@ set clock_latency_limit 5.9
 set clock_skew_limit 0.8
 set tile_pin_skew_limit 0.3
 set hold_margin 0.03
+set tile_input_delay_cell sg13g2_dlygate4sd3_1
 set repair_setup_at_cts [expr {[info exists ::env(REPAIR_SETUP_AT_CTS)] ? $::env(REPAIR_SETUP_AT_CTS) : 1}]
 
 # Routing
@@ -295,4 +296,35 @@ proc abutted {net} {
     set second [[lindex $pins 1] getBBox]
     return [expr {[$first xMin] <= [$second xMax] && [$second xMin] <= [$first xMax] &&
                   [$first yMin] <= [$second yMax] && [$second yMin] <= [$first yMax]}]
+}
+
+# Hold repair leaves some tile input pins a little short (RSZ-0064), though
+# their paths have ns of setup slack. Each such pin gets a delay cell of its
+# own in front of it.
+proc delay_tile_inputs {margin} {
+    global tile_input_delay_cell
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $tile_input_delay_cell]
+    set count 0
+    set pins {}
+    foreach corner {slow fast} {
+        foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+            set pin [sta::sta_to_db_pin [$path_end pin]]
+            if {[[[$pin getInst] getMaster] getName] eq "qrd_tile"} { dict set pins $pin 1 }
+        }
+    }
+    foreach pin [dict keys $pins] {
+        set net [$pin getNet]
+        set delay [odb::dbInst_create $block $master tile_input_delay_$count]
+        $delay setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
+        $delay setPlacementStatus PLACED
+        [$delay findITerm A] connect $net
+        set delayed [odb::dbNet_create $block tile_input_delay_net_$count]
+        [$delay findITerm X] connect $delayed
+        $pin disconnect
+        $pin connect $delayed
+        incr count
+    }
+    puts "hold: $count tile input pins got a delay cell"
+    return $count
 }
