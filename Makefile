@@ -106,11 +106,12 @@ $(eval $(call stage,qrd_top,eco,$(BUILD)/qrd_top/route.odb))
 $(eval $(call finish,qrd_top))
 
 # The top's GDS takes the tile's layout once the tile has one. Until then the
-# tile stays an empty cell, and the GDS is incomplete.
+# tile stays an empty cell, and the GDS is incomplete. The kit's SRAM layouts
+# leave their bit-cell kit's edge and corner cells empty.
 TOP_MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 TILE_GDS := $(wildcard $(TILE_BUILD)/final.gds)
 $(eval $(call gds,qrd_top,$(foreach macro,$(TOP_MACROS),$(SRAM_REF)/lef/$(macro).lef) $(TILE_BUILD)/views/qrd_tile.lef,\
-    $(foreach macro,$(TOP_MACROS),$(SRAM_REF)/gds/$(macro).gds) $(TILE_GDS),$(if $(TILE_GDS),,qrd_tile)))
+    $(foreach macro,$(TOP_MACROS),$(SRAM_REF)/gds/$(macro).gds) $(TILE_GDS),RM_IHPSG13_.P_BITKIT_16x2_.*$(if $(TILE_GDS),,|qrd_tile)))
 
 # The top's hand-off views
 $(BUILD)/qrd_top/views/qrd_top.lef: $(BUILD)/qrd_top/final.gds flow/qrd_top/views.tcl

@@ -571,7 +571,9 @@ proc extract_stage {stage} {
 }
 
 # Detailed route and antenna repair. Each repair round reroutes the diodes'
-# nets, so the check runs again.
+# nets, so the check runs again. The margin also gives a diode to nets just
+# under the limit, since a diode that legalization moves away may not cover
+# its net. A database that still breaks the rule is kept for the viewer.
 proc route_stage {} {
     global build_dir min_routing_layer max_routing_layer router_iterations antenna_diode
     set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -580,10 +582,11 @@ proc route_stage {} {
 
     set round 0
     while {[check_antennas -report_file $build_dir/reports/route_antenna_$round.rpt] > 0} {
-        if {[incr round] > 3} {
-            error "routing: antenna violations remain after three repair rounds"
+        if {[incr round] > 5} {
+            write_db $build_dir/route_failed.odb
+            error "routing: antenna violations remain after five repair rounds"
         }
-        repair_antennas $antenna_diode -iterations 5
+        repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
         detailed_route {*}$router_options
     }
 
