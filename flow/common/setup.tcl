@@ -104,8 +104,26 @@ proc load_stage {stage} {
 
 proc save_stage {stage} {
     global build_dir
+    check_names
     write_db $build_dir/$stage.odb
     write_verilog $build_dir/$stage.v
+}
+
+# A net may not share an instance's name, or the netlist declares the name
+# twice and no simulator or checker reads it.
+proc check_names {} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach inst [$block getInsts] {
+        dict set names [$inst getName] 1
+    }
+    set shared {}
+    foreach net [$block getNets] {
+        if {[dict exists $names [$net getName]]} { lappend shared [$net getName] }
+    }
+    if {[llength $shared]} {
+        error "names: [llength $shared] nets share an instance's name, first [lrange $shared 0 4]"
+    }
 }
 
 proc report_stage {stage} {

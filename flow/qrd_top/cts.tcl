@@ -171,7 +171,7 @@ proc delay_pin {pin count name x y} {
     global chain_buffer
     set net [$pin getNet]
     for {set stage 0} {$stage < $count} {incr stage} {
-        set net [add_buffer ${name}_$stage $chain_buffer [expr {$x + 2.0 * $stage}] $y $net ${name}_$stage]
+        set net [add_buffer ${name}_$stage $chain_buffer [expr {$x + 2.0 * $stage}] $y $net ${name}_net_$stage]
     }
     move_pins [list $pin] $net
 }
