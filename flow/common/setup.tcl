@@ -588,25 +588,31 @@ proc extract_stage {stage} {
     read_spef $build_dir/$stage.spef
 }
 
-# Detailed route and antenna repair. Each repair round reroutes the diodes'
-# nets, so the check runs again. The margin also gives a diode to nets just
-# under the limit, since a diode that legalization moves away may not cover
-# its net. A database that still breaks the rule is kept for the viewer.
-proc route_stage {} {
-    global build_dir min_routing_layer max_routing_layer router_iterations antenna_diode
-    set_routing_layers -signal $min_routing_layer-$max_routing_layer
-    set router_options [list -droute_end_iter $router_iterations -output_drc $build_dir/reports/route_drc.rpt -verbose 1]
-    detailed_route {*}$router_options
-
+# Antenna repair after detailed route. Each round reroutes the diodes' nets,
+# so the check runs again. The margin also gives a diode to nets just under
+# the limit, since a diode that legalization moves away may not cover its
+# net. A database that still breaks the rule is kept for the viewer.
+proc repair_antenna_rounds {stage router_options} {
+    global build_dir antenna_diode
     set round 0
-    while {[check_antennas -report_file $build_dir/reports/route_antenna_$round.rpt] > 0} {
+    while {[check_antennas -report_file $build_dir/reports/${stage}_antenna_$round.rpt] > 0} {
         if {[incr round] > 5} {
-            write_db $build_dir/route_failed.odb
+            write_db $build_dir/${stage}_failed.odb
             error "routing: antenna violations remain after five repair rounds"
         }
         repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
         detailed_route {*}$router_options
     }
+}
+
+# Detailed route and antenna repair
+proc route_stage {} {
+    global build_dir min_routing_layer max_routing_layer router_iterations
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer
+    set router_options [list -droute_end_iter $router_iterations -output_drc $build_dir/reports/route_drc.rpt -verbose 1]
+    detailed_route {*}$router_options
+
+    repair_antenna_rounds route $router_options
 
     check_router_violations route
     check_placement
@@ -644,11 +650,10 @@ proc eco_stage {{repair {}}} {
     }
     global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
     if {[llength $touched]} {
-        detailed_route -droute_end_iter $router_iterations -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+        set router_options [list -droute_end_iter $router_iterations -output_drc $build_dir/reports/eco_drc.rpt -verbose 1]
+        detailed_route {*}$router_options
+        repair_antenna_rounds eco $router_options
         check_router_violations eco
-        if {[check_antennas -report_file $build_dir/reports/eco_antenna.rpt] > 0} {
-            error "routing: antenna violations after the ECO route, see $build_dir/reports/eco_antenna.rpt"
-        }
     }
     check_placement
     global_connect

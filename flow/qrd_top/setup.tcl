@@ -310,7 +310,7 @@ proc delay_tile_inputs {margin} {
     foreach corner {slow fast} {
         foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
             set pin [sta::sta_to_db_pin [$path_end pin]]
-            if {[[[$pin getInst] getMaster] getName] eq "qrd_tile"} { dict set pins $pin 1 }
+            if {[[[$pin getInst] getMaster] getName] eq "qrd_tile" && ![[$pin getNet] isDoNotTouch]} { dict set pins $pin 1 }
         }
     }
     foreach pin [dict keys $pins] {
