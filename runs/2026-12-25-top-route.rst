@@ -2,15 +2,14 @@ Top level from placement to GDS
 ===============================
 
 ``qrd_top`` was taken from placement through the clock tree, global and
-detailed route and fill to a GDS (the ECO stopped, see below), with the
-stages written for it in
+detailed route, ECO and fill to a GDS, with the stages written for it in
 ``flow/qrd_top`` (``cts``, ``grt``, ``route``, ``eco``, ``finish``,
 ``views``). The RTL is that of 06974a6. The tile came in as the views that
 ``flow/qrd_tile/views.tcl`` wrote from the present tile's placed database
 (a5ad934 RTL, 1330.56 x 2664.90 um). Each stage was started by hand on 4
 threads, because make would have rebuilt the tile from synthesis first. The
 flow was that of 40d0edb for the clock tree, 743c780 for global route,
-21f1889 for detailed route and 712db0f for finish::
+21f1889 for detailed route and efcf7a5 for the ECO and finish::
 
     BUILD_DIR=build/qrd_top REPAIR_SETUP_AT_CTS=0 taskset -c 6-9 \
         openroad -no_init -exit -threads 4 flow/qrd_top/cts.tcl
@@ -101,15 +100,15 @@ registers are the pin plus the view's insertion (2.075 to 2.333 ns slow,
 figure (slow corner, ns)     tree      global    routed,   final     plan
                              estimate  route     extracted
 ============================ ========= ========= ========= ========= =========
-top registers                3.52-4.12 3.42-4.09 3.43-3.91 3.47-3.95
-SRAM clock pins              3.68-4.20 3.60-4.17 3.54-3.98 3.59-4.03
+top registers                3.52-4.12 3.42-4.09 3.43-3.91 3.46-3.95
+SRAM clock pins              3.68-4.20 3.60-4.17 3.54-3.98 3.58-4.02
 tile clk pins                1.62-1.68 1.59-1.71 1.37-1.71 1.37-1.72 0.3 apart
 tiles' registers             3.70-4.01 3.67-4.04 3.44-4.05 3.44-4.05
-latest register (latency)    4.202     4.170     4.045     4.051     5.9
+latest register (latency)    4.202     4.170     4.045     4.049     5.9
 spread of the clk domain     0.683     0.750     0.617     0.608     0.8
 ============================ ========= ========= ========= ========= =========
 
-At the fast corner the spread was 0.497, 0.613, 0.556 and 0.541 ns. The
+At the fast corner the spread was 0.497, 0.613, 0.556 and 0.548 ns. The
 tree has no clock net over 8 pins. The tile pins, which the tree balanced
 to 0.06 ns on the placement estimate, came out 0.344 ns apart once extracted, over the
 plan's 0.3 ns (0.350 ns in the final database, which stops the finish
@@ -147,7 +146,8 @@ At the fast corner the tiles' registers come about 0.3 ns after the top's,
 because the tile's insertion scales from slow to fast by 0.56 and the top's
 tree by 0.46. Each such pin now gets a delay cell (``delay_tile_inputs``).
 The database routed here was made before that step was added at global
-route, so it came in at the ECO.
+route. In the ECO hold repair added 50 buffers and left no tile input pin
+to it.
 
 Global route and antennas
 -------------------------
@@ -187,36 +187,36 @@ of the tile row) and 6.7 mm on TopMetal2.
 Results
 -------
 
-The finish stage ran on the routed database, since the ECO stopped (below).
-Slack is on the extracted parasitics of the route stage, which fill does
-not change.
+The ECO rerouted 446 nets, and one round of antenna repair left none. Slack
+is on the extracted parasitics of the ECO stage, which fill does not
+change.
 
 ============================== =================== =====================
 figure                         placement (06974a6  final (this run)
                                database)
 ============================== =================== =====================
 outline                        6693.12 x 3360.42   6894.72 x 3447.36 um
-instances                      34,486              39,469 and 249,191
+instances                      34,486              39,590 and 249,191
                                                    fillers
-cell area                      0.590 mm2           0.683 mm2 in 23.3 mm2
+cell area                      0.590 mm2           0.685 mm2 in 23.3 mm2
 ``scan_en`` pins on one net    5,210               at most 8 (944 buffers,
                                                    11 levels)
 global route overflow          16,537 (first try)  0
-setup WNS / TNS, slow          -5.924 / -271.1 ns  -5.064 / -261.7 ns
-setup WNS, fast                +1.339 ns           +1.872 ns
-hold WNS, slow / fast          -0.590 / -0.243 ns  -0.118 / -0.060 ns
-clock latency, slow            ideal               4.051 ns (plan 5.9)
+setup WNS / TNS, slow          -5.924 / -271.1 ns  -5.058 / -262.0 ns
+setup WNS, fast                +1.339 ns           +1.871 ns
+hold WNS, slow / fast          -0.590 / -0.243 ns  -0.026 / -0.045 ns
+clock latency, slow            ideal               4.049 ns (plan 5.9)
 clk domain spread, slow        ideal               0.608 ns (plan 0.8)
 tile clk pins apart, slow      ideal               0.350 ns (plan 0.3)
 router violations              --                  0
-antenna violations             --                  0 (three repair rounds)
+antenna violations             --                  0
 ============================== =================== =====================
 
-The setup misses are the front end's squaring step as before. Hold at the
-slow corner misses at an SRAM data input (-0.118 ns, found after
-extraction), and at the fast corner on the chain pins between abutted tiles
-(-0.043 to -0.060 ns), which the top cannot buffer and which depend on the
-tile's views.
+The setup misses are the front end's squaring step as before. Before the
+ECO, hold missed by -0.118 ns slow at an SRAM data input and by -0.060 ns
+fast. What is left (-0.045 ns fast) is on the chain pins between abutted
+tiles (``g_tile[3].u_tile``), which the top cannot buffer and which depend
+on the tile's views.
 
 The GDS (``make qrd_top-gds`` recipe, run by hand) merges the kit's cells
 and both SRAMs. The tile has no GDS yet, so it stays an empty cell and the
@@ -229,13 +229,11 @@ SPEF serves every corner.
 What failed or was not checked
 ------------------------------
 
-- The ECO stage stopped. Hold repair added 50 buffers and the reroute of
-  446 nets ended clean, but left 4 nets over the antenna ratio (up to 445
-  against 200), and the stage had no repair rounds after its route. It now
-  has them, as the route stage does, but that was not run. The finish stage
-  therefore read the routed database, copied as ``eco.odb``.
+- The first ECO stopped: its reroute left 4 nets over the antenna ratio (up
+  to 445 against 200), and the stage had no repair rounds after its route.
+  It now has them, and the second run needed one.
 - The chain buffers' nets in this database shared their instances' names,
-  so its netlists declare 9 names twice and the shift flush of the netlist
+  so its netlists up to the route stage declare 9 names twice and the shift flush of the netlist
   after the tree did not compile. Those nets were renamed by hand in the
   routed database before the ECO, and their parasitics were then not read
   from ``route.spef``. The tree now names them apart, and every stage stops
@@ -244,9 +242,7 @@ What failed or was not checked
 - The tile clk pins are 0.350 ns apart after extraction, over 0.3 ns.
 - 35 input ports lead first into a ``dlygate4sd3_1`` that hold repair put
   there. Whether sign-off counts it as a port buffer was not checked.
-- Hold: -0.118 ns slow and -0.060 ns fast remain (see Results). The delay
-  cells for tile input pins came in after global route of this database, so
-  only the ECO used them, and it found none to add.
+- Hold: -0.026 ns slow and -0.045 ns fast remain (see Results).
 - The tile views are those of the placed tile with its tree's insertion
   folded in. The tile's internal skew, its I/O timing and its routed clock
   will differ.
@@ -255,4 +251,4 @@ What failed or was not checked
   signoff/qrd_top.toml --early build/qrd_top/place.odb`` passed sdc,
   constrained and exceptions (SIGNOFF PARTIAL).
 - Run times on 4 threads: clock tree 7 minutes, global route 5 (pin access
-  reused), detailed route with antenna repair 49, finish 2.
+  reused), detailed route with antenna repair 49, ECO 18, finish 2.
