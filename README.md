@@ -15,55 +15,67 @@ register ring, and the SRAMs: 8 window memories and two factor memories a tile, 
 **Status: not signed off.** The specification, the bit-exact model, the full
 RTL of both levels and the self-checking testbench are done, and the
 testbench passes bit-exactly on all twelve runs with one update every 29
-cycles at five tiles. Both levels have been placed at the full clock with
-the current RTL, the top with the tile's placed views, and neither meets its
-placed timing target. The flow's stages after placement (clock tree, global
-and detailed route, ECO, fill, GDS and views) exist. The present tile has
-its clock tree and a global route without overflow. No detailed route, GDS
-of a routed layout or whole sign-off run exists yet, and RTL freeze has not
-been declared. Open items stand in `signoff/pending`.
+cycles at five tiles. A first full pass of 57edff0 RTL reached GDS at both
+levels: the tile routed with no router or antenna violation, and the top
+routed around the placed tile's views. Whole sign-off runs of that pass
+were started (results below where they finished). The tile's datapath has
+since been restructured at equal latency, which brought its placed setup
+WNS from -2.107 ns to -1.154 ns, still outside the target of about
+-0.37 ns. RTL freeze is not declared, because the tile's timing still needs
+RTL work. Open items stand in `signoff/pending`.
 
 ## Targets and measured results
 
 Figures name the commit of their inputs and the run that gave them (records
-in `runs/`). "Not run" means that no run has measured it yet. The trial
-placement is the tile placed from e345afa RTL, used to try the later flow
-stages.
+in `runs/`). "Not run" means that no run has measured it yet. The first
+full pass is the tile of 57edff0 RTL from the tile route record and the top
+of the same RTL from the top route record.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| bench, bit-exact against the model | every run passes | 12 of 12 runs pass | 81a05be (qrd_top) and ab48dcd (qrd_tile), `signoff run --only lock,design,bench` |
-| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 13 of 20 (miss, listed below) | ab48dcd, `signoff run --only mutants` in CI |
+| bench, bit-exact against the model | every run passes | 12 of 12 runs pass | a88fdef, `signoff run --only lock,design,bench`, CI |
+| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 12 of 20 (miss, listed below) | a88fdef, `signoff run --only mutants` in CI |
+| line and branch coverage | 90% each, from freeze | 99.49% of lines, 99.09% of branches | b3e3e3e, `signoff run --only coverage` |
 | tiles | 5 or 6, nearest 116,000 placed cells | 5 | c94b0b9, units and schedule record |
-| cycles per update, both carriers | 24 at six tiles, 29 at five | 29 | 81a05be, bench workload |
-| one carrier alone | 2C | 58 = 2C | 81a05be, bench single_carrier |
-| tile cells | 17,000 planned, 34,000 ceiling | 159,148 synthesized logic cells, 14,287 flops (miss) | a5ad934, tile placement record |
+| cycles per update, both carriers | 24 at six tiles, 29 at five | 29 | a88fdef, bench workload |
+| one carrier alone | 2C | 58 = 2C | a88fdef, bench single_carrier |
+| tile cells | 17,000 planned, 34,000 ceiling | 162,319 synthesized logic cells, 14,430 flops (miss) | a88fdef, RTL timing record |
 | top cells of its own | 14,000 planned | 19,852 logic cells, 5,137 flops (tiles and SRAMs as black boxes; over the plan, under the 28,000 ceiling) | b9825b9, top placement |
 | tile outline | about 1:2 | 1330.6 x 2664.9 um (1:2.0) | a5ad934, tile placement record |
-| tile utilization | 62% | 62% at the floorplan, 78% placed with ties and repair | a5ad934, tile placement record |
-| tile placed WNS, slow corner | within about 5% (-0.37 ns) | -2.107 ns, TNS -1,542 ns (miss) | a5ad934, tile placement record |
-| tile hold, fast corner | 50 ps uncertainty, met | +0.030 ns fast, +0.182 ns slow after the tree (placement estimate) | ab48dcd flow on a5ad934 placement, tile clock tree record |
-| tile clock latency and skew | 2.0 to 2.7 ns, 0.5 ns | 2.075 to 2.333 ns, spread 0.258 ns (slow, placement estimate) | ab48dcd flow on a5ad934 placement, tile clock tree record |
-| tile setup WNS after the tree, slow | within about 5% (-0.37 ns) | -3.877 ns, TNS -1,884 ns (miss) | ab48dcd flow on a5ad934 placement, tile clock tree record |
-| tile global route | no overflow | 0 overflow, Metal2 at 67% of its capacity | ab48dcd flow on a5ad934 placement, tile clock tree record |
-| root to flop, domain skew | 5.9 ns, 0.8 ns | not run | |
-| static IR drop | 1.5% tile, 1.5% top | not run | |
-| tile models against flat timing | within 0.22 ns | not run | |
-| top outline | about 2:1 | 6693.12 x 3360.42 um (1.99:1) | 06974a6, top placement (second) |
-| top placed WNS, slow corner | met | -5.924 ns, TNS -271.1 ns (miss; the front end's squaring step, all else within 0.4 ns) | 06974a6, top placement (second) |
+| tile utilization | 62% | 64.9% at the floorplan with the tie cells (miss), 74.5% placed | a5ad934 floorplan, `make check-utilization`; a88fdef placement |
+| tile placed WNS, slow corner | within about 5% (-0.37 ns) | -1.154 ns, TNS -143.6 ns (miss) | a88fdef, RTL timing record |
+| tile setup after the tree, slow | within about 5% (-0.37 ns) | -1.821 ns, TNS -414.5 ns (miss) | 08a92b3 RTL with the kit's mapping script, RTL timing record |
+| tile hold, fast corner | 50 ps uncertainty, met | +0.031 ns after the tree; -0.030 ns after detailed route on the chain outputs (first full pass, no ECO) | RTL timing record; tile route record |
+| tile clock latency and skew | 2.0 to 2.7 ns, 0.5 ns | 2.121 to 2.433 ns, spread 0.312 ns (placement estimate); 1.784 to 2.028 ns, spread 0.245 ns on extracted wires (first full pass, under the window) | RTL timing record; tile route record |
+| tile global route | no overflow | 0 overflow (first full pass); 913 tracks of overflow in the north-east corner (08a92b3 RTL, miss) | tile route record; RTL timing record |
+| tile detailed route | no violation | 0 router and 0 antenna violations, 95 diodes | first full pass, tile route record |
+| tile setup after route, slow | met | -7.747 ns, TNS -2,191 ns (57edff0 RTL; the old rounding increment) | first full pass, tile route record |
+| root to flop, domain skew | 5.9 ns, 0.8 ns | 4.049 ns, 0.608 ns; tile clock pins 0.350 ns apart against 0.3 (miss) | first full pass, top route record |
+| static IR drop | 1.5% tile, 1.5% top | see the sign-off rows below | |
+| tile models against flat timing | within 0.22 ns | not run on routed views (the check exists: `make check-tile-models`) | |
+| top outline | about 2:1 | 6894.72 x 3447.36 um (2:1, with chain loop-back channels at both ends of the row) | 9599b47 flow, top route record |
+| top setup WNS, slow corner | met | -5.058 ns, TNS -262.0 ns after the ECO (miss; the front end's squaring step of 57edff0 RTL, changed since in c4753bd and not yet placed at the top) | first full pass, top route record |
+| top hold | met | -0.026 ns slow, -0.045 ns fast on the abutted chain pins (miss) | first full pass, top route record |
+| top detailed route | no violation | 0 router and 0 antenna violations | first full pass, top route record |
 | control outputs after reset, gate level | readies and valids low in reset, never unknown | known from the first clk edge after assertion, both levels | 42ab1a5, `make check-reset` |
 | scan chains, tile | 16, every flop on one | 16 chains of 892 or 893 flops, all 14,287 flops, shift intact (netlist after the clock tree) | ab48dcd flow on a5ad934 placement, `make check-scan` |
 | scan chains, top | 16 through the tile row and the top's flops | 16 chains of 321 or 322 top flops, flush intact (tiles passed through) | 8647f45, top placement |
 | factor windows waiting a carrier | four beside the building one | three (four slots a carrier at five tiles, a listed miss) | 4977c14, bench boundary |
 
-The control mutants miss their bar by one. Seven control survivors change
-no output, or only timing that the interface leaves open, and no sequence at
-the ports reaches them (the verification document gives each reason under
-Known gaps): tile 0's `token_valid` reset, tile 2's pass-1 lane enable, the
-feeder's first-update flag phase, the ring crossing's resend condition, and
-three in the staggered direction path. The ring clock mux's select stuck at
-0 also survives, because no bench run raises `test_mode`; a test-mode run is
-still to be written.
+The control mutants miss their bar by two. The eight control survivors and
+three others are listed in `signoff/pending`. The tool's proofs of
+equivalence on the survivors were stopped by the out-of-memory killer in
+the CI run, so none of them was proved equivalent there. The ring clock
+mux's select, a survivor before, is now caught by the test-mode segment of
+the `reset_ring` run.
+
+Known weaknesses: the unit testbench of the top (`tests/unit/top/run.sh`)
+is stale and does not build (its file list lacks the test clock mux, and
+with it added the resets phase fails), and it is not in CI.
+`circular_position()` is written twice (angle rotator and vectoring cell).
+The schedule search is not repeatable bit for bit, so the committed tables
+are judged by `--check`. The reset check runs on netlists with zero delay,
+because Icarus cannot read the RTL.
 
 ## Using the repository
 
@@ -83,7 +95,10 @@ Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in
 | `make qrd_tile-cts`, `-grt`, `-route`, `-eco` | the tile's clock tree, global route with antenna repair, detailed route, and post-route repair |
 | `make qrd_tile-finish`, `make qrd_tile-gds` | fill, the final database, netlists, DEF and SPEF, and the GDS |
 | `make views` | the tile's abstract LEF, Liberty at slow, typical and fast, netlist, SPEF and SDC (`TILE_VIEWS=place` for early ones) |
-| `make qrd_tile-signoff`, `make signoff` | full sign-off runs on the final layouts |
+| `make qrd_top-cts`, `-grt`, `-route`, `-eco`, `-finish`, `-gds`, `-views` | the same stages for the top, with the tile's views and GDS from `TILE_BUILD` |
+| `make qrd_tile-signoff`, `make qrd_top-signoff` | whole sign-off runs on the final layouts |
+| `make signoff` | both levels from the sources to GDS, a whole sign-off run on each, then the own checks below |
+| `make check-flat-timing`, `check-tile-models`, `check-clock-plan`, `check-utilization` | own checks after layout: flat timing of the top with its tiles, the tile's Liberty views against flat timing, the clock plan through the tiles, tile utilization |
 | `bash scripts/flush_chains.sh` | shift flush of the top's chains on its placed netlist |
 | `make check-reset` | four-state reset simulation of both synthesized netlists |
 | `make check-scan LEVEL=qrd_tile NETLIST=build/qrd_tile/place.v` | scan shift simulation through every chain of a stitched netlist |
