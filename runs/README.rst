@@ -45,4 +45,20 @@ top placement, new tile    06974a6 placement      -5.924    -271.1     -0.243 --
 tile clock tree            ab48dcd clock tree     -3.877    -1,884     +0.030 --       --    233,085 instances,    2026-12-25-tile-clock-tree.rst
                            (flow)  (a5ad934                            (fast)                2.90 mm2 in 3.53
                                    placement)
+tile place, mapping        08a92b3 placement      -1.751    -881       -0.201 --       --    224,532 instances,    2026-12-25-rtl-timing.rst
+without ABC buffers                                                    (fast)                2.69 mm2 in 3.47
+tile place, kit's mapping  08a92b3 placement      -1.837    -322       -0.201 --       --    218,572 instances,    2026-12-25-rtl-timing.rst
+script                                                                 (fast)                2.63 mm2 in 3.47
+tile clock tree, kit's     08a92b3 clock tree,    -1.821    -414.5     +0.031 913      --    222,638 instances,    2026-12-25-rtl-timing.rst
+mapping script                     global route                        (fast)                2.78 mm2 in 3.47
+                                   (overflow)
+tile place, present RTL    a88fdef placement      -1.154    -143.6     -0.201 --       --    217,620 instances,    2026-12-25-rtl-timing.rst
+                                                                       (fast)                2.62 mm2 in 3.52
+tile first full pass       6abf17e detailed       -7.747    -2,191     -0.030 0        0     235,996 instances,    2026-12-25-tile-route.rst
+                           flow on route, fill,                        (fast)                2.92 mm2 in 3.53
+                           a5ad934 GDS (no ECO)
+top route                  06974a6 route, ECO,    -5.058    -262.0     -0.045 0        0     39,590 instances,     2026-12-25-top-route.rst
+                           (flow)  fill; GDS                           (fast)                0.685 mm2 in 23.3;
+                                   w/o tile                                                  tile pins 0.35 apart
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================
+
