@@ -66,3 +66,55 @@ recovery check misses by 0.546 ns on ``cycle_hot``, and hold misses by up
 to 0.030 ns on the westward chain outputs. With extracted wires the tree's
 least latency (1.784 ns) lies under the plan's 2.0 ns, where the placement
 estimate had read 2.075 ns.
+
+Fill, GDS and views
+-------------------
+
+The ECO stage was started on the routed database and stopped after
+25 minutes in its incremental global route, to leave time for the rest, so
+fill and the final database were made straight from the detailed route
+(``finish.tcl`` with the routed database as its input) and the hold miss
+above stays in them. Fill took 3 minutes, the GDS 17 seconds::
+
+    make BUILD=build/p1f CPUS=6-9 THREADS=4 build/p1f/qrd_tile/final.gds -o build/p1f/qrd_tile/final.odb
+
+The GDS merge reported every LEF cell matched and no orphan cell. The
+views stage wrote the abstract, netlist, SPEF and the slow model. The disk
+of the machine filled up during the typical and fast models (a runaway
+command output of 87 GB outside the project), which stopped that stage,
+the clock tree of the present placement and the CI run of that moment. The
+typical and fast models were written again afterwards, one session each.
+
+Sign-off
+--------
+
+A whole run on this layout was started from a checkout of 6abf17e (the
+same RTL and constraints)::
+
+    signoff run signoff/qrd_tile.toml
+
+At the time of this record the run had finished these checks::
+
+    PASS  design       14 of 14 items passed
+    OPEN  size         1 of 2 items passed
+    FAIL  structure    5 of 6 items passed
+            fail unread_input: 30 unread inputs not listed under [[allow]] what = "unread_input":
+            broadcast_elem_valid, eastward_in_conv_valid, eastward_in_kind[0], ... and 25 more
+    PASS  placement    3 of 3 items passed
+    PASS  bench        4 of 4 items passed
+    PASS  antenna      1 of 1 items passed
+
+Gate-level simulation, timing in both modes, DRC, LVS, power and IR drop
+were still running, so their figures are not in this record. The unread
+inputs are interface fields that the tile receives and does not use. The
+hold miss on the chain outputs and the reset's recovery miss will show in
+the timing checks, since no ECO ran.
+
+Not run
+-------
+
+- The ECO stage on the routed tile (stopped, see above), so the hold and
+  recovery misses stand.
+- The top's whole sign-off run with this tile's layout and views.
+- The own checks after layout (flat timing, tile models against flat
+  timing, clock plan) on the routed databases of both levels.

@@ -17,8 +17,13 @@ RTL of both levels and the self-checking testbench are done, and the
 testbench passes bit-exactly on all twelve runs with one update every 29
 cycles at five tiles. A first full pass of 57edff0 RTL reached GDS at both
 levels: the tile routed with no router or antenna violation, and the top
-routed around the placed tile's views. Whole sign-off runs of that pass
-were started (results below where they finished). The tile's datapath has
+routed around the placed tile's views. A whole sign-off run on the first
+pass tile was started and had not finished at this commit: design, bench,
+placement and antenna passed, size is open, and structure failed on 30
+unread tile inputs; the rest (timing in both modes, gate-level simulation,
+DRC, LVS, IR drop) were still running. The top's whole run has not been
+made yet, because it needs the tile's views at all three corners, and
+`make signoff` has not been run end to end. The tile's datapath has
 since been restructured at equal latency, which brought its placed setup
 WNS from -2.107 ns to -1.154 ns, still outside the target of about
 -0.37 ns. RTL freeze is not declared, because the tile's timing still needs
@@ -51,7 +56,7 @@ of the same RTL from the top route record.
 | tile detailed route | no violation | 0 router and 0 antenna violations, 95 diodes | first full pass, tile route record |
 | tile setup after route, slow | met | -7.747 ns, TNS -2,191 ns (57edff0 RTL; the old rounding increment) | first full pass, tile route record |
 | root to flop, domain skew | 5.9 ns, 0.8 ns | 4.049 ns, 0.608 ns; tile clock pins 0.350 ns apart against 0.3 (miss) | first full pass, top route record |
-| static IR drop | 1.5% tile, 1.5% top | see the sign-off rows below | |
+| static IR drop | 1.5% tile, 1.5% top | not measured yet (the whole runs had not reached it) | |
 | tile models against flat timing | within 0.22 ns | not run on routed views (the check exists: `make check-tile-models`) | |
 | top outline | about 2:1 | 6894.72 x 3447.36 um (2:1, with chain loop-back channels at both ends of the row) | 9599b47 flow, top route record |
 | top setup WNS, slow corner | met | -5.058 ns, TNS -262.0 ns after the ECO (miss; the front end's squaring step of 57edff0 RTL, changed since in c4753bd and not yet placed at the top) | first full pass, top route record |
