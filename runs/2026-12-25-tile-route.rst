@@ -116,5 +116,10 @@ Not run
 - The ECO stage on the routed tile (stopped, see above), so the hold and
   recovery misses stand.
 - The top's whole sign-off run with this tile's layout and views.
-- The own checks after layout (flat timing, tile models against flat
-  timing, clock plan) on the routed databases of both levels.
+- Flat timing and the tile models against flat timing on the routed
+  databases of both levels. The clock plan check was started on them
+  (``make BUILD=<first pass> check-clock-plan``) and stopped, as it must,
+  on a report it could not read: its parser counted 3,044 partially
+  annotated drivers where the report's header gives 1,352, so the check
+  has not yet run on real data. The report also lists 2,620 drivers
+  without parasitics, mostly the tile tree's dummy clock loads.

@@ -57,7 +57,7 @@ of the same RTL from the top route record.
 | tile setup after route, slow | met | -7.747 ns, TNS -2,191 ns (57edff0 RTL; the old rounding increment) | first full pass, tile route record |
 | root to flop, domain skew | 5.9 ns, 0.8 ns | 4.049 ns, 0.608 ns; tile clock pins 0.350 ns apart against 0.3 (miss) | first full pass, top route record |
 | static IR drop | 1.5% tile, 1.5% top | not measured yet (the whole runs had not reached it) | |
-| tile models against flat timing | within 0.22 ns | not run on routed views (the check exists: `make check-tile-models`) | |
+| tile models against flat timing | within 0.22 ns | not run on routed views (the check exists: `make check-tile-models`; the clock plan check stopped on the first-pass databases at its annotation-report parser) | tile route record |
 | top outline | about 2:1 | 6894.72 x 3447.36 um (2:1, with chain loop-back channels at both ends of the row) | 9599b47 flow, top route record |
 | top setup WNS, slow corner | met | -5.058 ns, TNS -262.0 ns after the ECO (miss; the front end's squaring step of 57edff0 RTL, changed since in c4753bd and not yet placed at the top) | first full pass, top route record |
 | top hold | met | -0.026 ns slow, -0.045 ns fast on the abutted chain pins (miss) | first full pass, top route record |
