@@ -770,27 +770,32 @@ module qrd_tile
   // The mode and the z tap are decoded from the token one stage ahead and
   // registered, because the first angle stage holds two negative-index
   // micro-rotations and has no time left for the decode. The line shifts
-  // every cycle, so a tap past the bus register is picked a cycle early from
-  // the place behind it and registered. Only the bus tap is still picked in
-  // the cycle itself.
+  // every cycle, so every tap is picked a cycle early from the place behind
+  // it and registered: a tap past the bus register from the line, and the
+  // bus register's own tap from the chain input that the bus register takes
+  // in that cycle. The rotator's z operand then comes straight from a
+  // register.
   localparam logic [Z_TAPS-1:0] Z_TAP_USED = Z_TAPS'(taps_used(ROW_Z_TAP));
 
   token_t            angle_next_token;
   token_t            angle_early_token;
   logic [1:0]        angle_mode;
-  logic [1:0]        z_bus_take;
+  logic [1:0]        z_bus_early;
   logic [Z_TAPS-1:0] z_select_early;
   logic [Z_BITS-1:0] z_line_early;
+  logic [Z_BITS-1:0] z_bus_in [2];
 
   assign angle_next_token = token[ANGLE_STAGE-1];
   assign angle_early_token = token[ANGLE_STAGE-2];
+  assign z_bus_in[0] = {eastward_in_entry[32+Z_WIDTH-1:32], eastward_in_entry[Z_WIDTH-1:0]};
+  assign z_bus_in[1] = {westward_in_entry[32+Z_WIDTH-1:32], westward_in_entry[Z_WIDTH-1:0]};
 
   always_ff @(posedge clk) begin
     angle_mode <= rotation_mode(angle_next_token.op.kind);
     for (int side = 0; side < 2; side++) begin
-      z_bus_take[side] <= Z_TAP_USED[0] && (ROW_Z_TAP[angle_next_token.row] == 0) &&
-                          (angle_next_token.k != angle_next_token.row) &&
-                          ((ROW_IN_WEST[angle_next_token.row] != 0) == (side == 1));
+      z_bus_early[side] <= Z_TAP_USED[0] && (ROW_Z_TAP[angle_early_token.row] == 0) &&
+                           (angle_early_token.k != angle_early_token.row) &&
+                           ((ROW_IN_WEST[angle_early_token.row] != 0) == (side == 1));
     end
     for (int i = 0; i < Z_TAPS; i++) begin
       z_select_early[i] <= (i > 0) && Z_TAP_USED[i] && (ROW_Z_TAP[angle_early_token.row] == i) &&
@@ -800,19 +805,19 @@ module qrd_tile
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < Z_BITS; b++) begin
-      logic [Z_TAPS-1:0] column;
-      column[0] = 1'b0;
-      column[1] = z_select_early[1] && z_line_next[b];
+      logic [Z_TAPS+1:0] column;
+      column[0] = z_bus_early[0] && z_bus_in[0][b];
+      column[1] = z_bus_early[1] && z_bus_in[1][b];
+      column[2] = 1'b0;
+      column[3] = z_select_early[1] && z_line_next[b];
       for (int i = 2; i < Z_TAPS; i++) begin
-        column[i] = z_select_early[i] && z_line[i-2][b];
+        column[i+2] = z_select_early[i] && z_line[i-2][b];
       end
       z_line_early[b] <= |column;
     end
   end
 
-  assign z_tap = z_line_early |
-                 ({Z_BITS{z_bus_take[0]}} & {in_entry_q[0][32+Z_WIDTH-1:32], in_entry_q[0][Z_WIDTH-1:0]}) |
-                 ({Z_BITS{z_bus_take[1]}} & {in_entry_q[1][32+Z_WIDTH-1:32], in_entry_q[1][Z_WIDTH-1:0]});
+  assign z_tap = z_line_early;
 
   assign angle_z_re = z_tap[Z_WIDTH-1:0];
   assign angle_z_im = z_tap[Z_BITS-1:Z_WIDTH];
