@@ -200,7 +200,8 @@ def check_parasitics(verdict, summary, label):
     missing = int(summary["unannotated_drivers"]) + int(summary["partial_drivers"])
     verdict(f"parasitics {label}", missing == 0,
             f"{summary['unannotated_drivers']} loaded drivers without parasitics, {summary['partial_drivers']} partly annotated"
-            f" ({summary.get('unannotated_open_drivers', '?')} open outputs aside)")
+            f" ({summary.get('unannotated_open_drivers', '?')} open outputs and"
+            f" {summary.get('abutted_drivers', '?')} chain pins abutted between tiles aside)")
 
 
 def flat_timing(arguments, verdict):

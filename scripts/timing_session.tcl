@@ -114,31 +114,75 @@ proc loaded {driver} {
     return $found
 }
 
+# The report lists each driver on a line indented by one space; in the
+# partial section, each driver's unannotated loads follow, indented by two.
+# A partial driver whose missing loads all sit in another tile is a chain
+# pin abutted to its neighbour's: the top has no wire there to extract, so
+# it is counted apart as abutted. Any other missing load counts as partial.
+proc tile_of {name} {
+    if {[regexp {^(g_tile\\?\[\d+\\?\])\.} $name -> tile]} { return [string map {\\ {}} $tile] }
+    return ""
+}
+proc close_driver {} {
+    global kind driver_name driver_loads counts
+    if {$driver_name eq ""} return
+    set driver [sta::find_pin $driver_name]
+    if {$driver eq "NULL" || $driver eq ""} { error "session: no pin $driver_name from the annotation report" }
+    set class $kind
+    if {$kind eq "partial"} {
+        if {![llength $driver_loads]} { error "session: partial driver $driver_name lists no load" }
+        set home [tile_of $driver_name]
+        set across [expr {$home ne ""}]
+        foreach load $driver_loads {
+            set there [tile_of $load]
+            if {$there eq "" || $there eq $home} { set across 0 }
+        }
+        if {$across} { set class abutted }
+    }
+    if {$class ne "abutted" && ![loaded $driver]} { set class ${kind}_open }
+    incr counts($class)
+    set driver_name ""
+    set driver_loads {}
+}
 set kind ""
+set driver_name ""
+set driver_loads {}
+set counts(abutted) 0
 foreach line [split $annotation "\n"] {
     if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count heading]} {
+        close_driver
         set kind [expr {$heading eq "unannotated" ? "unannotated" : "partial"}]
         set counts($kind) 0
         set counts(${kind}_open) 0
         set listed($kind) $count
+        set drivers($kind) 0
     } elseif {[string trim $line] ne ""} {
         if {$kind eq ""} { error "session: unparsed annotation line '$line'" }
         set name [string map {\\\[ \[ \\\] \]} [string trim $line]]
-        set driver [sta::find_pin $name]
-        if {$driver eq "NULL" || $driver eq ""} { error "session: no pin $name from the annotation report" }
-        incr counts([expr {[loaded $driver] ? $kind : "${kind}_open"}])
+        if {[regexp {^ [^ ]} $line]} {
+            close_driver
+            set driver_name $name
+            incr drivers($kind)
+        } elseif {$kind eq "partial" && [regexp {^  [^ ]} $line]} {
+            if {$driver_name eq ""} { error "session: load before any driver: '$line'" }
+            lappend driver_loads $name
+        } else {
+            error "session: unparsed annotation line '$line'"
+        }
     }
 }
+close_driver
 foreach kind {unannotated partial} {
     if {![info exists counts($kind)]} {
         error "session: no '$kind' line in the parasitic annotation report"
     }
-    if {$counts($kind) + $counts(${kind}_open) != $listed($kind)} {
-        error "session: the annotation report lists [expr {$counts($kind) + $counts(${kind}_open)}] $kind drivers of $listed($kind)"
+    if {$drivers($kind) != $listed($kind)} {
+        error "session: the annotation report lists $drivers($kind) $kind drivers of $listed($kind)"
     }
     record "${kind}_drivers $counts($kind)"
     record "${kind}_open_drivers $counts(${kind}_open)"
 }
+record "abutted_drivers $counts(abutted)"
 
 # Worst and total negative slack
 foreach {side name} {max setup min hold} {

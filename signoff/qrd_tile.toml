@@ -159,3 +159,15 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 scheme = "static"
 from = ["tile_index"]
 reason = "the top ties each tile's position, so it never changes while the clock runs"
+
+# The receiving tile follows its own copy of the schedule, so the fields that
+# describe a chain beat (valid, kind, slot, row, conversion valid) and the
+# broadcast's element-valid flag are carried for observation and read by no
+# logic (specification, Hand-offs). The ports stay, so that every tile has
+# the plan's interface and abutted tiles chain pin to pin.
+[[allow]]
+what = "unread_input"
+names = ["broadcast_elem_valid",
+         "eastward_in_valid", "eastward_in_conv_valid", "eastward_in_kind", "eastward_in_slot", "eastward_in_row",
+         "westward_in_valid", "westward_in_conv_valid", "westward_in_kind", "westward_in_slot", "westward_in_row"]
+reason = "beat descriptions for observation; the receiving tile follows its own schedule (specification, Hand-offs)"

@@ -83,7 +83,10 @@ parser.add_argument("tile_spef")
 parser.add_argument("top_spef")
 parser.add_argument("--heavy", action="store_true")
 parser.add_argument("--drop", action="store_true", help="leave the block's net 'first' out")
+parser.add_argument("--drop-top", action="append", default=[], metavar="NET",
+                    help="leave a net of the top out: 'link' joins the two blocks' pins as abutted pins do,"
+                         " 'launch' leaves a top register's load in a block partly annotated")
 arguments = parser.parse_args()
 write(arguments.tile_spef, "hier_small_tile", TILE, TILE_PORTS, ("clk_tree",) if arguments.heavy else (),
       ("first",) if arguments.drop else ())
-write(arguments.top_spef, "hier_small", TOP, TOP_PORTS)
+write(arguments.top_spef, "hier_small", TOP, TOP_PORTS, dropped=tuple(arguments.drop_top))

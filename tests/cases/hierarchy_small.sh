@@ -24,6 +24,8 @@ expect() {
 python3 $cases/hier_small_spef.py "$work/tile.spef" "$work/top.spef" || exit 1
 python3 $cases/hier_small_spef.py "$work/tile_heavy.spef" "$work/top_heavy.spef" --heavy || exit 1
 python3 $cases/hier_small_spef.py "$work/tile_dropped.spef" "$work/top_dropped.spef" --drop || exit 1
+python3 $cases/hier_small_spef.py "$work/tile_abutted.spef" "$work/top_abutted.spef" --drop-top link || exit 1
+python3 $cases/hier_small_spef.py "$work/tile_partial.spef" "$work/top_partial.spef" --drop-top launch || exit 1
 for corner in slow typical fast; do
     CORNER=$corner SPEF=$work/tile.spef LIB=$work/hier_small_tile_$corner.lib \
         sta -no_init -exit $cases/hier_small_models.tcl > "$work/model_$corner.log" 2>&1 || { echo "model $corner failed"; exit 1; }
@@ -41,6 +43,12 @@ for check in timing models clocks; do
 done
 expect 1 "timing-net-missing" python3 scripts/check_hierarchy.py timing "${common[@]}" \
     --tile-spef "$work/tile_dropped.spef" --work "$work/dropped" || failed=1
+# A block-to-block net without a top wire is an abutted pin and passes; a top
+# register's net that reaches into a block unextracted is partly annotated.
+expect 0 "timing-abutted" python3 scripts/check_hierarchy.py timing "${common[@]/$work\/top.spef/$work/top_abutted.spef}" \
+    --tile-spef "$work/tile.spef" --work "$work/abutted" || failed=1
+expect 1 "timing-partial" python3 scripts/check_hierarchy.py timing "${common[@]/$work\/top.spef/$work/top_partial.spef}" \
+    --tile-spef "$work/tile.spef" --work "$work/partial" || failed=1
 expect 2 "timing-no-spef" python3 scripts/check_hierarchy.py timing "${common[@]}" --work "$work/none" || failed=1
 
 OUT=$work openroad -no_init -exit $cases/utilization_small.tcl > "$work/utilization_small.log" 2>&1 || { echo "utilization case failed"; exit 1; }
