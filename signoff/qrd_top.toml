@@ -97,23 +97,17 @@ stage = "layout"
 reason = "scan flops replace plain ones at the floorplan and the chains are stitched after global placement"
 
 # Resets
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_n", "ring_rst_n"]
-to = ["u_clk_reset_copy.*", "u_ring_reset_copy.*"]
-reason = "each reset is copied into the other domain through a two-stage synchronizer"
-
+# Each reset is asserted asynchronously and released through its own
+# two-stage synchronizer; the copy of each reset into the other domain goes
+# through a synchronizer of the same kind, so the reset entry covers both.
+# Shift mode is not searched for crossings (only the chains shift), and test
+# mode's reset bypass is held off in func mode by case analysis, so no test
+# mode entry is needed.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through its own two-stage synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test mode hands both raw resets to every flop, and the tester holds them released while it shifts"
+reason = "each reset is asserted asynchronously and released through its own two-stage synchronizer, in its own domain and as its copy in the other"
 
 # Ring handshakes
 [[crossing]]

@@ -97,7 +97,10 @@ foreach inst [$block getInsts] {
     create_blockage -region [list [expr {[$box xMin] / $units - $sram_halo}] [expr {[$box yMin] / $units - $sram_halo}] \
         [expr {[$box xMax] / $units + $sram_halo}] [expr {[$box yMax] / $units + $sram_halo}]]
 }
-cut_rows -halo_width_x 0 -halo_width_y 0
+# Rows are cut a row height clear of every macro in y: a row that ends on a
+# tile's edge puts its Metal1 rail half over the tile's obstruction, which
+# the first full pass showed as ten supply shorts at the tiles' edges.
+cut_rows -halo_width_x 0 -halo_width_y $row_height
 set_routing_layers -signal Metal2-TopMetal2
 
 # Pins
