@@ -4,10 +4,11 @@
 // the vectoring cell, to one pair (x, y). The micro-rotations run
 // STEPS_PER_STAGE to a pipeline stage, then the gain compensation takes one
 // stage, and the top of its final addition, rounding and saturation another.
-// The direction bits are in position order in both modes, and each stage
-// reads its own bits from `dirs` in the cycle in which it works on the pair.
-// In bypass every micro-rotation and the compensation pass the pair
-// unchanged.
+// The direction bits are in position order in both modes. Each stage takes
+// its bits and the pair's mode a cycle early, from `dirs_next` and
+// `mode_next`, and registers its operand controls already decoded, so that
+// the adders start from registers. In bypass every micro-rotation and the
+// compensation pass the pair unchanged.
 module qrd_angle_rotator
   import qrd_pkg::*;
   import qrd_arith_pkg::*;
@@ -17,11 +18,12 @@ module qrd_angle_rotator
   parameter int X_WIDTH = Z_WIDTH,
   parameter int Y_IN_WIDTH = PHASE_ROTATOR_WIDTH,
   parameter int Y_OUT_WIDTH = L_WIDTH,
-  parameter int STEPS_PER_STAGE = 4
+  parameter int STEPS_PER_STAGE = 4,
+  parameter bit INVERTED_CONTROLS = 1'b0
 ) (
   input  logic                          clk,
-  input  logic [1:0]                    mode,
-  input  logic [HYPERBOLIC_STEPS-1:0]   dirs,
+  input  logic [1:0]                    mode_next,
+  input  logic [HYPERBOLIC_STEPS-1:0]   dirs_next,
   input  logic signed [X_WIDTH-1:0]     x_in,
   input  logic signed [Y_IN_WIDTH-1:0]  y_in,
   output logic signed [X_WIDTH-1:0]     x_out,
@@ -73,26 +75,40 @@ module qrd_angle_rotator
   logic signed [WIDTH-1:0]     x_stage [MICRO_STAGES];
   logic signed [WIDTH-1:0]     y_stage [MICRO_STAGES];
   logic [1:0]                  mode_stage [MICRO_STAGES];
+  logic [1:0]                  entry_mode;
+
+  always_ff @(posedge clk) begin
+    entry_mode <= mode_next;
+  end
+
+  // The controls of both rotators of a cell would be merged by synthesis,
+  // which doubles the fan-out of each control register. The second rotator
+  // therefore holds every control inverted.
+  localparam bit FLIP = INVERTED_CONTROLS;
 
   for (genvar s = 0; s < MICRO_STAGES; s++) begin : g_stage
     logic signed [WIDTH-1:0] x_start;
     logic signed [WIDTH-1:0] y_start;
     logic [1:0]              stage_mode;
-    logic                    circular;
-    logic                    hyperbolic;
+    logic [1:0]              arriving_mode;
+    logic                    arriving_circular;
+    logic                    arriving_hyperbolic;
 
     if (s == 0) begin : g_entry
       assign x_start = WIDTH'(x_in) <<< GUARD;
       assign y_start = WIDTH'(y_in);
-      assign stage_mode = mode;
+      assign stage_mode = entry_mode;
+      assign arriving_mode = mode_next;
     end else begin : g_link
       assign x_start = x_stage[s-1];
       assign y_start = y_stage[s-1];
       assign stage_mode = mode_stage[s-1];
+      assign arriving_mode = g_stage[s-1].stage_mode;
     end
 
-    assign circular = (stage_mode == MODE_CIRCULAR);
-    assign hyperbolic = (stage_mode == MODE_HYPERBOLIC);
+    // Mode of the pair that enters this stage in the next cycle
+    assign arriving_circular = (arriving_mode == MODE_CIRCULAR);
+    assign arriving_hyperbolic = (arriving_mode == MODE_HYPERBOLIC);
 
     for (genvar j = 0; j < STEPS_PER_STAGE; j++) begin : g_step
       localparam int P = s * STEPS_PER_STAGE + j;
@@ -119,49 +135,77 @@ module qrd_angle_rotator
         localparam int SHIFT = NEGATIVE ? 0 : HYPERBOLIC_SHIFT[P];
         localparam int MINOR_SHIFT = HYPERBOLIC_SHIFT[P];
 
-        // Stage 0 takes the mode from the port, which arrives late after
-        // its fan-out, so there the mode selects the result after the adder.
-        // Later stages gate the operands instead, which is smaller.
+        // Stage 0 selects the result after the adder, so that its operands
+        // need no gating. Later stages gate the operands, which is smaller.
         localparam bit SELECT_AFTER = (s == 0);
+
+        // Controls for the next cycle, decoded now
+        logic next_active;
+        logic next_enable;
+        logic next_x_negate;
+        logic next_y_negate;
+        logic next_minor_enable;
+        logic next_minor_negate;
+
+        assign next_active = arriving_hyperbolic || (SHARED && arriving_circular);
+        assign next_enable = SELECT_AFTER || next_active;
+        assign next_x_negate = next_enable && (SHARED ? (dirs_next[P] ^ arriving_circular) : dirs_next[P]);
+        assign next_y_negate = next_enable && dirs_next[P];
+        assign next_minor_enable = arriving_hyperbolic || (SELECT_AFTER && !SHARED);
+        assign next_minor_negate = next_minor_enable && !dirs_next[P];
+
+        logic active_held;
+        logic enable_held;
+        logic x_negate_held;
+        logic y_negate_held;
+        logic minor_enable_held;
+        logic minor_negate_held;
+
+        always_ff @(posedge clk) begin
+          active_held <= next_active ^ FLIP;
+          enable_held <= next_enable ^ FLIP;
+          x_negate_held <= next_x_negate ^ FLIP;
+          y_negate_held <= next_y_negate ^ FLIP;
+          minor_enable_held <= next_minor_enable ^ FLIP;
+          minor_negate_held <= next_minor_negate ^ FLIP;
+        end
 
         logic                    active;
         logic                    enable;
-        logic                    direction;
+        logic                    x_operand_negate;
+        logic                    y_operand_negate;
         logic signed [WIDTH-1:0] x_operand;
         logic signed [WIDTH-1:0] y_operand;
-        logic                    x_negate;
-        logic                    y_negate;
         logic signed [WIDTH-1:0] x_rotated;
         logic signed [WIDTH-1:0] y_rotated;
 
-        assign active = hyperbolic || (SHARED && circular);
-        assign enable = SELECT_AFTER || active;
-        assign direction = dirs[P];
+        assign active = active_held ^ FLIP;
+        assign enable = enable_held ^ FLIP;
+        assign x_operand_negate = x_negate_held ^ FLIP;
+        assign y_operand_negate = y_negate_held ^ FLIP;
 
         // Circular: x + d*(y >>> i), y - d*(x >>> i); hyperbolic: x - g*(y >>> s), y - g*(x >>> s)
         assign x_operand = enable ? (y_before >>> SHIFT) : ZERO;
         assign y_operand = enable ? (x_before >>> SHIFT) : ZERO;
-        assign x_negate = enable && (SHARED ? (direction ^ circular) : direction);
-        assign y_negate = enable && direction;
 
         if (NEGATIVE) begin : g_negative
           // The factor (1 - 2^-k) brings a third operand, folded in by a
           // carry-save row so that the step stays one adder deep
           logic                    minor_enable;
+          logic                    minor_negate;
           logic signed [WIDTH-1:0] x_minor;
           logic signed [WIDTH-1:0] y_minor;
-          logic                    minor_negate;
 
-          assign minor_enable = hyperbolic || (SELECT_AFTER && !SHARED);
+          assign minor_enable = minor_enable_held ^ FLIP;
+          assign minor_negate = minor_negate_held ^ FLIP;
           assign x_minor = minor_enable ? (y_before >>> MINOR_SHIFT) : ZERO;
           assign y_minor = minor_enable ? (x_before >>> MINOR_SHIFT) : ZERO;
-          assign minor_negate = minor_enable && !direction;
 
-          assign x_rotated = add3(x_before, x_operand, x_negate, x_minor, minor_negate);
-          assign y_rotated = add3(y_before, y_operand, y_negate, y_minor, minor_negate);
+          assign x_rotated = add3(x_before, x_operand, x_operand_negate, x_minor, minor_negate);
+          assign y_rotated = add3(y_before, y_operand, y_operand_negate, y_minor, minor_negate);
         end else begin : g_positive
-          assign x_rotated = add2(x_before, x_operand, x_negate);
-          assign y_rotated = add2(y_before, y_operand, y_negate);
+          assign x_rotated = add2(x_before, x_operand, x_operand_negate);
+          assign y_rotated = add2(y_before, y_operand, y_operand_negate);
         end
 
         if (SELECT_AFTER) begin : g_select

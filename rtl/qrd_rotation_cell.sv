@@ -7,6 +7,7 @@
 // PHASE_ROTATOR_LATENCY cycles after the phase inputs. Direction bits are
 // not carried down the pipeline: stage s of each rotator reads its own bits
 // s cycles after the entry's input cycle, so the caller keeps them per stage.
+// The angle rotators take their bits and mode one cycle ahead of that.
 module qrd_rotation_cell
   import qrd_pkg::*;
   import qrd_arith_pkg::*;
@@ -21,8 +22,8 @@ module qrd_rotation_cell
   input  logic [1:0]                  phase_quadrant,
   input  logic [CIRCULAR_STEPS-1:0]   phase_dirs,
 
-  input  logic [1:0]                  angle_mode,
-  input  logic [HYPERBOLIC_STEPS-1:0] angle_dirs,
+  input  logic [1:0]                  angle_mode_next,
+  input  logic [HYPERBOLIC_STEPS-1:0] angle_dirs_next,
   input  logic [Z_WIDTH-1:0]          angle_z_re,
   input  logic [Z_WIDTH-1:0]          angle_z_im,
 
@@ -67,25 +68,26 @@ module qrd_rotation_cell
   qrd_angle_rotator #(
     .STEPS_PER_STAGE(ANGLE_STEPS)
   ) u_angle_re (
-    .clk  (clk),
-    .mode (angle_mode),
-    .dirs (angle_dirs),
-    .x_in (angle_z_re),
-    .y_in (rotated_re),
-    .x_out(out_z_re),
-    .y_out(out_l_re)
+    .clk      (clk),
+    .mode_next(angle_mode_next),
+    .dirs_next(angle_dirs_next),
+    .x_in     (angle_z_re),
+    .y_in     (rotated_re),
+    .x_out    (out_z_re),
+    .y_out    (out_l_re)
   );
 
   qrd_angle_rotator #(
-    .STEPS_PER_STAGE(ANGLE_STEPS)
+    .STEPS_PER_STAGE  (ANGLE_STEPS),
+    .INVERTED_CONTROLS(1'b1)
   ) u_angle_im (
-    .clk  (clk),
-    .mode (angle_mode),
-    .dirs (angle_dirs),
-    .x_in (angle_z_im),
-    .y_in (rotated_im),
-    .x_out(out_z_im),
-    .y_out(out_l_im)
+    .clk      (clk),
+    .mode_next(angle_mode_next),
+    .dirs_next(angle_dirs_next),
+    .x_in     (angle_z_im),
+    .y_in     (rotated_im),
+    .x_out    (out_z_im),
+    .y_out    (out_l_im)
   );
 
   // Valid pipeline

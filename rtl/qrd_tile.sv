@@ -711,17 +711,22 @@ module qrd_tile
   // they will be in the next cycle, so a pair that the vectoring cell
   // delivers in that cycle is taken and no row-select mux sits in front of
   // the rotator adders.
+  // The angle rotators register their bits themselves, decoded with the
+  // mode, so they take the pick before its register.
   logic [1:0]                  quadrant_taken;
   logic [CIRCULAR_STEPS-1:0]   phase_taken;
-  logic [HYPERBOLIC_STEPS-1:0] angle_taken;
+  logic [HYPERBOLIC_STEPS-1:0] angle_taken_next;
+
+  always_comb begin
+    for (int b = 0; b < HYPERBOLIC_STEPS; b++) begin
+      angle_taken_next[b] = angle_dirs_next[token[ANGLE_STAGE + b / ANGLE_STEPS - 1].pos][b];
+    end
+  end
 
   always_ff @(posedge clk) begin
     quadrant_taken <= phase_quadrant_next[token[ROTATE_STAGE-1].pos];
     for (int b = 0; b < CIRCULAR_STEPS; b++) begin
       phase_taken[b] <= phase_dirs_next[token[ROTATE_STAGE + b / PHASE_STEPS - 1].pos][b];
-    end
-    for (int b = 0; b < HYPERBOLIC_STEPS; b++) begin
-      angle_taken[b] <= angle_dirs_next[token[ANGLE_STAGE + b / ANGLE_STEPS - 1].pos][b];
     end
   end
 
@@ -767,9 +772,10 @@ module qrd_tile
   end
 
   // Angle inputs
-  // The mode and the z tap are decoded from the token one stage ahead and
-  // registered, because the first angle stage holds two negative-index
-  // micro-rotations and has no time left for the decode. The line shifts
+  // The z tap is decoded from the token one stage ahead and registered, and
+  // the rotators take the mode a stage ahead too, because the first angle
+  // stage holds two negative-index micro-rotations and has no time left for
+  // a decode. The line shifts
   // every cycle, so every tap is picked a cycle early from the place behind
   // it and registered: a tap past the bus register from the line, and the
   // bus register's own tap from the chain input that the bus register takes
@@ -779,19 +785,19 @@ module qrd_tile
 
   token_t            angle_next_token;
   token_t            angle_early_token;
-  logic [1:0]        angle_mode;
+  logic [1:0]        angle_mode_next;
   logic [1:0]        z_bus_early;
   logic [Z_TAPS-1:0] z_select_early;
   logic [Z_BITS-1:0] z_line_early;
   logic [Z_BITS-1:0] z_bus_in [2];
 
   assign angle_next_token = token[ANGLE_STAGE-1];
+  assign angle_mode_next = rotation_mode(angle_next_token.op.kind);
   assign angle_early_token = token[ANGLE_STAGE-2];
   assign z_bus_in[0] = {eastward_in_entry[32+Z_WIDTH-1:32], eastward_in_entry[Z_WIDTH-1:0]};
   assign z_bus_in[1] = {westward_in_entry[32+Z_WIDTH-1:32], westward_in_entry[Z_WIDTH-1:0]};
 
   always_ff @(posedge clk) begin
-    angle_mode <= rotation_mode(angle_next_token.op.kind);
     for (int side = 0; side < 2; side++) begin
       z_bus_early[side] <= Z_TAP_USED[0] && (ROW_Z_TAP[angle_early_token.row] == 0) &&
                            (angle_early_token.k != angle_early_token.row) &&
@@ -823,23 +829,23 @@ module qrd_tile
   assign angle_z_im = z_tap[Z_BITS-1:Z_WIDTH];
 
   qrd_rotation_cell u_rotation (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .phase_valid   (rotate_token.valid),
-    .phase_mode    (phase_mode),
-    .phase_l_re    (rotate_l_re),
-    .phase_l_im    (rotate_l_im),
-    .phase_quadrant(quadrant_taken),
-    .phase_dirs    (phase_taken),
-    .angle_mode    (angle_mode),
-    .angle_dirs    (angle_taken),
-    .angle_z_re    (angle_z_re),
-    .angle_z_im    (angle_z_im),
-    .out_valid     (rotated_valid),
-    .out_l_re      (rotated_l_re),
-    .out_l_im      (rotated_l_im),
-    .out_z_re      (rotated_z_re),
-    .out_z_im      (rotated_z_im)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .phase_valid    (rotate_token.valid),
+    .phase_mode     (phase_mode),
+    .phase_l_re     (rotate_l_re),
+    .phase_l_im     (rotate_l_im),
+    .phase_quadrant (quadrant_taken),
+    .phase_dirs     (phase_taken),
+    .angle_mode_next(angle_mode_next),
+    .angle_dirs_next(angle_taken_next),
+    .angle_z_re     (angle_z_re),
+    .angle_z_im     (angle_z_im),
+    .out_valid      (rotated_valid),
+    .out_l_re       (rotated_l_re),
+    .out_l_im       (rotated_l_im),
+    .out_z_re       (rotated_z_re),
+    .out_z_im       (rotated_z_im)
   );
 
   // Projection lane. Its inputs are selected one cycle ahead and registered,

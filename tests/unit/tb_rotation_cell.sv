@@ -16,7 +16,8 @@ module tb_rotation_cell;
   logic [23:0] phase_l_im;
   logic [1:0]  phase_quadrant;
   logic [21:0] phase_dirs;
-  logic [1:0]  angle_mode;
+  logic [1:0]  angle_mode_next;
+  logic [27:0] angle_dirs_next;
   logic [27:0] angle_dirs;
   logic [27:0] angle_z_re;
   logic [27:0] angle_z_im;
@@ -27,18 +28,25 @@ module tb_rotation_cell;
   logic [27:0] out_z_im;
 
   // Stage s of each rotator reads the direction bits that were at its input
-  // s cycles earlier
+  // s cycles earlier. The angle rotators take them, and the mode, one cycle
+  // ahead: angle_stage_dirs_next holds what stage s reads in the next cycle.
   logic [21:0] phase_history [PHASE_STAGES];
   logic [27:0] angle_history [ANGLE_STAGES];
   logic [21:0] phase_stage_dirs;
-  logic [27:0] angle_stage_dirs;
+  logic [27:0] angle_stage_dirs_next;
 
   always_comb begin
     for (int p = 0; p < 22; p++) begin
       phase_stage_dirs[p] = (p < PHASE_STEPS) ? phase_dirs[p] : phase_history[(p < PHASE_STEPS) ? 0 : p / PHASE_STEPS - 1][p];
     end
     for (int p = 0; p < 28; p++) begin
-      angle_stage_dirs[p] = (p < ANGLE_STEPS) ? angle_dirs[p] : angle_history[(p < ANGLE_STEPS) ? 0 : p / ANGLE_STEPS - 1][p];
+      if (p < ANGLE_STEPS) begin
+        angle_stage_dirs_next[p] = angle_dirs_next[p];
+      end else if (p < 2 * ANGLE_STEPS) begin
+        angle_stage_dirs_next[p] = angle_dirs[p];
+      end else begin
+        angle_stage_dirs_next[p] = angle_history[(p < 2 * ANGLE_STEPS) ? 0 : p / ANGLE_STEPS - 2][p];
+      end
     end
   end
 
@@ -47,6 +55,7 @@ module tb_rotation_cell;
     for (int s = 1; s < PHASE_STAGES; s++) begin
       phase_history[s] <= phase_history[s-1];
     end
+    angle_dirs <= angle_dirs_next;
     angle_history[0] <= angle_dirs;
     for (int s = 1; s < ANGLE_STAGES; s++) begin
       angle_history[s] <= angle_history[s-1];
@@ -54,23 +63,23 @@ module tb_rotation_cell;
   end
 
   qrd_rotation_cell dut (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .phase_valid   (phase_valid),
-    .phase_mode    (phase_mode),
-    .phase_l_re    (phase_l_re),
-    .phase_l_im    (phase_l_im),
-    .phase_quadrant(phase_quadrant),
-    .phase_dirs    (phase_stage_dirs),
-    .angle_mode    (angle_mode),
-    .angle_dirs    (angle_stage_dirs),
-    .angle_z_re    (angle_z_re),
-    .angle_z_im    (angle_z_im),
-    .out_valid     (out_valid),
-    .out_l_re      (out_l_re),
-    .out_l_im      (out_l_im),
-    .out_z_re      (out_z_re),
-    .out_z_im      (out_z_im)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .phase_valid    (phase_valid),
+    .phase_mode     (phase_mode),
+    .phase_l_re     (phase_l_re),
+    .phase_l_im     (phase_l_im),
+    .phase_quadrant (phase_quadrant),
+    .phase_dirs     (phase_stage_dirs),
+    .angle_mode_next(angle_mode_next),
+    .angle_dirs_next(angle_stage_dirs_next),
+    .angle_z_re     (angle_z_re),
+    .angle_z_im     (angle_z_im),
+    .out_valid      (out_valid),
+    .out_l_re       (out_l_re),
+    .out_l_im       (out_l_im),
+    .out_z_re       (out_z_re),
+    .out_z_im       (out_z_im)
   );
 
   always #5 clk = !clk;
@@ -100,15 +109,19 @@ module tb_rotation_cell;
   string in_name;
   string out_name;
 
+  // The mode and bits go one place ahead of the z inputs
   task automatic present_angle();
+    if (pending_valid[DEPTH-2]) begin
+      angle_mode_next = pending_mode[DEPTH-2];
+      angle_dirs_next = pending_dirs[DEPTH-2];
+    end else begin
+      angle_mode_next = 2'($urandom);
+      angle_dirs_next = 28'($urandom);
+    end
     if (pending_valid[DEPTH-1]) begin
-      angle_mode = pending_mode[DEPTH-1];
-      angle_dirs = pending_dirs[DEPTH-1];
       angle_z_re = pending_z_re[DEPTH-1];
       angle_z_im = pending_z_im[DEPTH-1];
     end else begin
-      angle_mode = 2'($urandom);
-      angle_dirs = 28'($urandom);
       angle_z_re = 28'($urandom);
       angle_z_im = 28'($urandom);
     end

@@ -24,22 +24,34 @@ module tb_rotators #(
   logic [27:0] angle_dirs;
   logic [27:0] z;
   logic [30:0] lp;
+  logic [27:0] angle_dirs_now;
+  logic [27:0] z_now;
+  logic [30:0] lp_now;
   logic [27:0] z_new;
   logic [23:0] l_new;
 
   // Each stage reads its own direction bits in its own cycle: stage s sees
-  // the bits of the vector that entered s cycles earlier
+  // the bits of the vector that entered s cycles earlier. The angle rotator
+  // takes its bits and mode a cycle ahead, so its data enter a cycle after
+  // the vector is read, and angle_stage_dirs_next holds what stage s reads
+  // in the next cycle.
   logic [21:0] phase_history [PHASE_STAGES];
   logic [27:0] angle_history [ANGLE_STAGES];
   logic [21:0] phase_stage_dirs;
-  logic [27:0] angle_stage_dirs;
+  logic [27:0] angle_stage_dirs_next;
 
   always_comb begin
     for (int p = 0; p < 22; p++) begin
       phase_stage_dirs[p] = (p < PHASE_STEPS) ? phase_dirs[p] : phase_history[(p < PHASE_STEPS) ? 0 : p / PHASE_STEPS - 1][p];
     end
     for (int p = 0; p < 28; p++) begin
-      angle_stage_dirs[p] = (p < ANGLE_STEPS) ? angle_dirs[p] : angle_history[(p < ANGLE_STEPS) ? 0 : p / ANGLE_STEPS - 1][p];
+      if (p < ANGLE_STEPS) begin
+        angle_stage_dirs_next[p] = angle_dirs[p];
+      end else if (p < 2 * ANGLE_STEPS) begin
+        angle_stage_dirs_next[p] = angle_dirs_now[p];
+      end else begin
+        angle_stage_dirs_next[p] = angle_history[(p < 2 * ANGLE_STEPS) ? 0 : p / ANGLE_STEPS - 2][p];
+      end
     end
   end
 
@@ -48,7 +60,10 @@ module tb_rotators #(
     for (int s = 1; s < PHASE_STAGES; s++) begin
       phase_history[s] <= phase_history[s-1];
     end
-    angle_history[0] <= angle_dirs;
+    angle_dirs_now <= angle_dirs;
+    z_now <= z;
+    lp_now <= lp;
+    angle_history[0] <= angle_dirs_now;
     for (int s = 1; s < ANGLE_STAGES; s++) begin
       angle_history[s] <= angle_history[s-1];
     end
@@ -70,25 +85,25 @@ module tb_rotators #(
   qrd_angle_rotator #(
     .STEPS_PER_STAGE(ANGLE_STEPS)
   ) u_angle (
-    .clk  (clk),
-    .mode (angle_mode),
-    .dirs (angle_stage_dirs),
-    .x_in (z),
-    .y_in (lp),
-    .x_out(z_new),
-    .y_out(l_new)
+    .clk      (clk),
+    .mode_next(angle_mode),
+    .dirs_next(angle_stage_dirs_next),
+    .x_in     (z_now),
+    .y_in     (lp_now),
+    .x_out    (z_new),
+    .y_out    (l_new)
   );
 
   always #5 clk = !clk;
 
   // Result registers of vector n hold after the edge that ends cycle n + latency - 1
   logic [PHASE_LATENCY-1:0] phase_pipe = '0;
-  logic [ANGLE_LATENCY-1:0] angle_pipe = '0;
+  logic [ANGLE_LATENCY:0]   angle_pipe = '0;
   logic                     feeding = 1'b0;
 
   always @(posedge clk) begin
     phase_pipe <= {phase_pipe[PHASE_LATENCY-2:0], feeding};
-    angle_pipe <= {angle_pipe[ANGLE_LATENCY-2:0], feeding};
+    angle_pipe <= {angle_pipe[ANGLE_LATENCY-1:0], feeding};
   end
 
   int phase_file;
@@ -103,7 +118,7 @@ module tb_rotators #(
     if (phase_pipe[PHASE_LATENCY-1]) begin
       $fwrite(phase_file, "%h %h\n", rotated_re, rotated_im);
     end
-    if (angle_pipe[ANGLE_LATENCY-1]) begin
+    if (angle_pipe[ANGLE_LATENCY]) begin
       $fwrite(angle_file, "%h %h\n", z_new, l_new);
     end
   end
@@ -131,7 +146,7 @@ module tb_rotators #(
       @(negedge clk);
     end
     feeding = 1'b0;
-    repeat (LATENCY + 2) @(negedge clk);
+    repeat (LATENCY + 3) @(negedge clk);
     $fclose(phase_file);
     $fclose(angle_file);
     $display("tb_rotators: %0d vectors, %0d and %0d micro-rotations a stage", vectors, PHASE_STEPS, ANGLE_STEPS);
