@@ -18,8 +18,7 @@ module qrd_angle_rotator
   parameter int X_WIDTH = Z_WIDTH,
   parameter int Y_IN_WIDTH = PHASE_ROTATOR_WIDTH,
   parameter int Y_OUT_WIDTH = L_WIDTH,
-  parameter int STEPS_PER_STAGE = 4,
-  parameter bit INVERTED_CONTROLS = 1'b0
+  parameter int STEPS_PER_STAGE = 4
 ) (
   input  logic                          clk,
   input  logic [1:0]                    mode_next,
@@ -80,11 +79,6 @@ module qrd_angle_rotator
   always_ff @(posedge clk) begin
     entry_mode <= mode_next;
   end
-
-  // The controls of both rotators of a cell would be merged by synthesis,
-  // which doubles the fan-out of each control register. The second rotator
-  // therefore holds every control inverted.
-  localparam bit FLIP = INVERTED_CONTROLS;
 
   for (genvar s = 0; s < MICRO_STAGES; s++) begin : g_stage
     logic signed [WIDTH-1:0] x_start;
@@ -154,63 +148,81 @@ module qrd_angle_rotator
         assign next_minor_enable = arriving_hyperbolic || (SELECT_AFTER && !SHARED);
         assign next_minor_negate = next_minor_enable && !dirs_next[P];
 
-        logic active_held;
-        logic enable_held;
-        logic x_negate_held;
-        logic y_negate_held;
-        logic minor_enable_held;
-        logic minor_negate_held;
-
-        always_ff @(posedge clk) begin
-          active_held <= next_active ^ FLIP;
-          enable_held <= next_enable ^ FLIP;
-          x_negate_held <= next_x_negate ^ FLIP;
-          y_negate_held <= next_y_negate ^ FLIP;
-          minor_enable_held <= next_minor_enable ^ FLIP;
-          minor_negate_held <= next_minor_negate ^ FLIP;
-        end
-
-        logic                    active;
-        logic                    enable;
+        // Each control word gets registers of its own for the x and the y
+        // side. Synthesis would merge registers of equal input across both
+        // sides and both rotators of the cell, and with them their fan-out,
+        // so each register is kept.
+        logic                    x_active;
+        logic                    y_active;
+        logic                    x_enable;
+        logic                    y_enable;
         logic                    x_operand_negate;
         logic                    y_operand_negate;
+        logic                    x_minor_enable;
+        logic                    y_minor_enable;
+        logic                    x_minor_negate;
+        logic                    y_minor_negate;
+
+        (* keep *) always_ff @(posedge clk) x_operand_negate <= next_x_negate;
+        (* keep *) always_ff @(posedge clk) y_operand_negate <= next_y_negate;
+
+        if (SELECT_AFTER) begin : g_active
+          (* keep *) always_ff @(posedge clk) x_active <= next_active;
+          (* keep *) always_ff @(posedge clk) y_active <= next_active;
+          assign x_enable = 1'b1;
+          assign y_enable = 1'b1;
+        end else begin : g_enable
+          (* keep *) always_ff @(posedge clk) x_enable <= next_enable;
+          (* keep *) always_ff @(posedge clk) y_enable <= next_enable;
+          assign x_active = x_enable;
+          assign y_active = y_enable;
+        end
+
+        if (NEGATIVE) begin : g_minor_controls
+          if (SELECT_AFTER && !SHARED) begin : g_minor_always
+            assign x_minor_enable = 1'b1;
+            assign y_minor_enable = 1'b1;
+          end else begin : g_minor_mode
+            (* keep *) always_ff @(posedge clk) x_minor_enable <= next_minor_enable;
+            (* keep *) always_ff @(posedge clk) y_minor_enable <= next_minor_enable;
+          end
+          (* keep *) always_ff @(posedge clk) x_minor_negate <= next_minor_negate;
+          (* keep *) always_ff @(posedge clk) y_minor_negate <= next_minor_negate;
+        end else begin : g_no_minor
+          assign x_minor_enable = 1'b0;
+          assign y_minor_enable = 1'b0;
+          assign x_minor_negate = 1'b0;
+          assign y_minor_negate = 1'b0;
+        end
+
         logic signed [WIDTH-1:0] x_operand;
         logic signed [WIDTH-1:0] y_operand;
         logic signed [WIDTH-1:0] x_rotated;
         logic signed [WIDTH-1:0] y_rotated;
 
-        assign active = active_held ^ FLIP;
-        assign enable = enable_held ^ FLIP;
-        assign x_operand_negate = x_negate_held ^ FLIP;
-        assign y_operand_negate = y_negate_held ^ FLIP;
-
         // Circular: x + d*(y >>> i), y - d*(x >>> i); hyperbolic: x - g*(y >>> s), y - g*(x >>> s)
-        assign x_operand = enable ? (y_before >>> SHIFT) : ZERO;
-        assign y_operand = enable ? (x_before >>> SHIFT) : ZERO;
+        assign x_operand = x_enable ? (y_before >>> SHIFT) : ZERO;
+        assign y_operand = y_enable ? (x_before >>> SHIFT) : ZERO;
 
         if (NEGATIVE) begin : g_negative
           // The factor (1 - 2^-k) brings a third operand, folded in by a
           // carry-save row so that the step stays one adder deep
-          logic                    minor_enable;
-          logic                    minor_negate;
           logic signed [WIDTH-1:0] x_minor;
           logic signed [WIDTH-1:0] y_minor;
 
-          assign minor_enable = minor_enable_held ^ FLIP;
-          assign minor_negate = minor_negate_held ^ FLIP;
-          assign x_minor = minor_enable ? (y_before >>> MINOR_SHIFT) : ZERO;
-          assign y_minor = minor_enable ? (x_before >>> MINOR_SHIFT) : ZERO;
+          assign x_minor = x_minor_enable ? (y_before >>> MINOR_SHIFT) : ZERO;
+          assign y_minor = y_minor_enable ? (x_before >>> MINOR_SHIFT) : ZERO;
 
-          assign x_rotated = add3(x_before, x_operand, x_operand_negate, x_minor, minor_negate);
-          assign y_rotated = add3(y_before, y_operand, y_operand_negate, y_minor, minor_negate);
+          assign x_rotated = add3(x_before, x_operand, x_operand_negate, x_minor, x_minor_negate);
+          assign y_rotated = add3(y_before, y_operand, y_operand_negate, y_minor, y_minor_negate);
         end else begin : g_positive
           assign x_rotated = add2(x_before, x_operand, x_operand_negate);
           assign y_rotated = add2(y_before, y_operand, y_operand_negate);
         end
 
         if (SELECT_AFTER) begin : g_select
-          assign x_after = active ? x_rotated : x_before;
-          assign y_after = active ? y_rotated : y_before;
+          assign x_after = x_active ? x_rotated : x_before;
+          assign y_after = y_active ? y_rotated : y_before;
         end else begin : g_gated
           assign x_after = x_rotated;
           assign y_after = y_rotated;

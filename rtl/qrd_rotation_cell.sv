@@ -78,8 +78,7 @@ module qrd_rotation_cell
   );
 
   qrd_angle_rotator #(
-    .STEPS_PER_STAGE  (ANGLE_STEPS),
-    .INVERTED_CONTROLS(1'b1)
+    .STEPS_PER_STAGE(ANGLE_STEPS)
   ) u_angle_im (
     .clk      (clk),
     .mode_next(angle_mode_next),
