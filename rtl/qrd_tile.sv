@@ -537,12 +537,12 @@ module qrd_tile
   logic                        running_flag_in [MAX_ROWS];
 
   // Vectoring cell
-  logic                        vec_valid;
-  logic                        vec_angle;
-  logic                        vec_hyperbolic;
-  logic [2:0]                  vec_tag;
-  logic [A_WIDTH-1:0]          vec_x;
-  logic [A_WIDTH-1:0]          vec_y;
+  logic                        vec_valid_next;
+  logic                        vec_angle_next;
+  logic                        vec_hyperbolic_next;
+  logic [2:0]                  vec_tag_next;
+  logic [A_WIDTH-1:0]          vec_x_next;
+  logic [A_WIDTH-1:0]          vec_y_next;
   logic                        vec_phase_valid;
   logic                        vec_angle_valid;
   logic [PHASE_PAIRS-1:0]      phase_pair_valid;
@@ -557,12 +557,12 @@ module qrd_tile
   qrd_vectoring_cell u_vectoring (
     .clk             (clk),
     .rst_n           (rst_n),
-    .in_valid        (vec_valid),
-    .in_angle        (vec_angle),
-    .in_hyperbolic   (vec_hyperbolic),
-    .in_tag          (vec_tag),
-    .in_x            (vec_x),
-    .in_y            (vec_y),
+    .in_valid_next     (vec_valid_next),
+    .in_angle_next     (vec_angle_next),
+    .in_hyperbolic_next(vec_hyperbolic_next),
+    .in_tag_next       (vec_tag_next),
+    .in_x_next         (vec_x_next),
+    .in_y_next         (vec_y_next),
     .phase_pair_valid(phase_pair_valid),
     .phase_pair_tag  (phase_pair_tag),
     .phase_quadrant  (pair_quadrant),
@@ -625,27 +625,23 @@ module qrd_tile
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      vec_valid <= 1'b0;
-    end else begin
-      vec_valid <= (ev_phase.hit && rotates(ev_phase.op.kind)) || (ev_angle.hit && rotates(ev_angle.op.kind));
-    end
-  end
+  // The vectoring cell registers the step itself, with the controls of its
+  // entry slot decoded, so it takes the step before that register
+  assign vec_valid_next = (ev_phase.hit && rotates(ev_phase.op.kind)) || (ev_angle.hit && rotates(ev_angle.op.kind));
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (ev_angle.hit && rotates(ev_angle.op.kind)) begin
-      vec_angle <= 1'b1;
-      vec_hyperbolic <= ev_angle.op.kind == OP_DOWNDATE_ROTATE;
-      vec_tag <= ev_angle.pos;
-      vec_x <= gamma_source;
-      vec_y <= magnitude[ev_angle.pos];
+      vec_angle_next = 1'b1;
+      vec_hyperbolic_next = ev_angle.op.kind == OP_DOWNDATE_ROTATE;
+      vec_tag_next = ev_angle.pos;
+      vec_x_next = gamma_source;
+      vec_y_next = magnitude[ev_angle.pos];
     end else begin
-      vec_angle <= 1'b0;
-      vec_hyperbolic <= 1'b0;
-      vec_tag <= ev_phase.pos;
-      vec_x <= phase_source[A_WIDTH-1:0];
-      vec_y <= phase_source[2*A_WIDTH-1:A_WIDTH];
+      vec_angle_next = 1'b0;
+      vec_hyperbolic_next = 1'b0;
+      vec_tag_next = ev_phase.pos;
+      vec_x_next = phase_source[A_WIDTH-1:0];
+      vec_y_next = phase_source[2*A_WIDTH-1:A_WIDTH];
     end
   end
 

@@ -8,7 +8,9 @@
 // step three times, then both leave for the compensation stage. The schedule
 // keeps two operations from meeting at loop stage 0 or at the compensation
 // stage. The direction bits leave two at a time, a cycle after the slots that
-// found them, with the tag that the operation brought in.
+// found them, with the tag that the operation brought in. The operation
+// comes in a cycle ahead of its entry stage and is held in the entry
+// register.
 module qrd_vectoring_cell
   import qrd_pkg::*;
   import qrd_arith_pkg::*;
@@ -20,12 +22,12 @@ module qrd_vectoring_cell
   input  logic                        clk,
   input  logic                        rst_n,
 
-  input  logic                        in_valid,
-  input  logic                        in_angle,
-  input  logic                        in_hyperbolic,
-  input  logic [TAG_WIDTH-1:0]        in_tag,
-  input  logic [A_WIDTH-1:0]          in_x,
-  input  logic [A_WIDTH-1:0]          in_y,
+  input  logic                        in_valid_next,
+  input  logic                        in_angle_next,
+  input  logic                        in_hyperbolic_next,
+  input  logic [TAG_WIDTH-1:0]        in_tag_next,
+  input  logic [A_WIDTH-1:0]          in_x_next,
+  input  logic [A_WIDTH-1:0]          in_y_next,
 
   output logic [PHASE_PAIRS-1:0]                phase_pair_valid,
   output logic [PHASE_PAIRS-1:0][TAG_WIDTH-1:0] phase_pair_tag,
@@ -66,35 +68,46 @@ module qrd_vectoring_cell
     logic signed [WIDTH-1:0]     y;
   } state_t;
 
-  // Entry: guard bits and the quadrant of the phase step
-  logic signed [WIDTH-1:0] x_guarded;
-  logic signed [WIDTH-1:0] y_guarded;
+  // Entry register, with guard bits and the quadrant of the phase step
+  logic signed [WIDTH-1:0] x_next;
+  logic signed [WIDTH-1:0] y_next;
+  logic                    turned_next;
+  state_t                  entry_next;
+  state_t                  entry_q;
+  logic                    entry_valid_q;
   state_t                  entry;
 
-  assign x_guarded = WIDTH'(signed'(in_x)) <<< GUARD;
-  assign y_guarded = WIDTH'(signed'(in_y)) <<< GUARD;
+  assign x_next = WIDTH'(signed'(in_x_next)) <<< GUARD;
+  assign y_next = WIDTH'(signed'(in_y_next)) <<< GUARD;
+  assign turned_next = !in_angle_next && x_next[WIDTH-1];
 
   always_comb begin
-    entry = '0;
-    entry.valid = in_valid;
-    entry.angle = in_angle;
-    entry.hyperbolic = in_angle && in_hyperbolic;
-    entry.tag = in_tag;
-    entry.x = x_guarded;
-    entry.y = y_guarded;
-    if (!in_angle && x_guarded[WIDTH-1]) begin
-      if (!y_guarded[WIDTH-1]) begin
-        // Rotate by -90 degrees
-        entry.quadrant = 2'd1;
-        entry.x = y_guarded;
-        entry.y = -x_guarded;
-      end else begin
-        // Rotate by +90 degrees
-        entry.quadrant = 2'd2;
-        entry.x = -y_guarded;
-        entry.y = x_guarded;
-      end
+    entry_next = '0;
+    entry_next.angle = in_angle_next;
+    entry_next.hyperbolic = in_angle_next && in_hyperbolic_next;
+    entry_next.tag = in_tag_next;
+    entry_next.x = x_next;
+    entry_next.y = y_next;
+    if (turned_next) begin
+      entry_next.quadrant = y_next[WIDTH-1] ? 2'd2 : 2'd1;
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid_q <= 1'b0;
+    end else begin
+      entry_valid_q <= in_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_q <= entry_next;
+  end
+
+  always_comb begin
+    entry = entry_q;
+    entry.valid = entry_valid_q;
   end
 
   // Slot configuration {pass, hyperbolic}, one-hot
@@ -102,7 +115,95 @@ module qrd_vectoring_cell
     return 8'(1) << {pass, hyperbolic};
   endfunction
 
-  // Entry stage, slots 0 to 3
+  // Entry slot 0
+  // The quadrant turn, (y, -x) or (-y, x), is folded into the first
+  // micro-rotation, whose shift is 0 in both modes, so that no negation
+  // runs ahead of its adders. Each result is then a sum of x and y, either
+  // of them inverted, with up to two carries in. A half-adder row takes the
+  // second carry, so the sum is still one adder deep.
+  logic zero_next;
+  logic one_next;
+  logic two_next;
+  logic subtract_x_next;
+  logic subtract_y_next;
+
+  assign zero_next = !turned_next;
+  assign one_next = turned_next && !y_next[WIDTH-1];
+  assign two_next = turned_next && y_next[WIDTH-1];
+  assign subtract_x_next = y_next[WIDTH-1] ^ entry_next.hyperbolic;
+  assign subtract_y_next = !y_next[WIDTH-1];
+
+  // Operand selects of x1 = x0 + d*y0 and y1 = y0 - d*x0 as a + b plus two
+  // carries, decoded before the entry register. The y side is held
+  // inverted, because its a selects equal the x side's and would be merged.
+  logic [2:0] x_a_select;
+  logic [2:0] x_b_select;
+  logic [2:0] y_a_select_inverted;
+  logic [1:0] y_b_select_inverted;
+  logic       x_carry_a;
+  logic       x_carry_b;
+  logic       y_carry_a;
+  logic       one_held;
+  logic       two_held;
+  logic       subtract_y_held;
+  logic       low_zero;
+
+  always_ff @(posedge clk) begin
+    x_a_select <= {two_next, one_next, zero_next};
+    x_b_select <= {turned_next, zero_next && subtract_x_next, zero_next && !subtract_x_next};
+    y_a_select_inverted <= ~{two_next, one_next, zero_next};
+    y_b_select_inverted <= ~{zero_next && subtract_y_next, zero_next && !subtract_y_next};
+    x_carry_a <= two_next;
+    x_carry_b <= turned_next || subtract_x_next;
+    y_carry_a <= one_next;
+    one_held <= one_next;
+    two_held <= two_next;
+    subtract_y_held <= zero_next && subtract_y_next;
+    low_zero <= (x_next[WIDTH-2:0] == '0);
+  end
+
+  // For x = -2^34 in the first turned quadrant, -x is negative, which
+  // reverses the direction. x - y and y - x then equal x + y and y + x, so
+  // only y1 changes, and the zero test of the lower bits is registered
+  // alone to keep it off the input path.
+  logic                    first_minimum;
+  logic                    first_positive;
+  logic [3:0]              y_b_select;
+  logic                    y_carry_b;
+
+  assign first_minimum = one_held && low_zero;
+  assign first_positive = subtract_y_held || (one_held && !low_zero);
+  assign y_b_select = {(one_held && !low_zero) || two_held, first_minimum, ~y_b_select_inverted};
+  assign y_carry_b = two_held || first_positive;
+
+  logic signed [WIDTH-1:0] x_first_a;
+  logic signed [WIDTH-1:0] x_first_b;
+  logic signed [WIDTH-1:0] y_first_a;
+  logic signed [WIDTH-1:0] y_first_b;
+
+  // x: x, y or ~y plus y, ~y or ~x
+  assign x_first_a = ({WIDTH{x_a_select[0]}} & entry.x) | ({WIDTH{x_a_select[1]}} & entry.y) |
+                     ({WIDTH{x_a_select[2]}} & ~entry.y);
+  assign x_first_b = ({WIDTH{x_b_select[0]}} & entry.y) | ({WIDTH{x_b_select[1]}} & ~entry.y) |
+                     ({WIDTH{x_b_select[2]}} & ~entry.x);
+
+  // y: y, ~x or x plus x, ~x, y or ~y
+  assign y_first_a = ({WIDTH{!y_a_select_inverted[0]}} & entry.y) |
+                     ({WIDTH{!y_a_select_inverted[1]}} & ~entry.x) |
+                     ({WIDTH{!y_a_select_inverted[2]}} & entry.x);
+  assign y_first_b = ({WIDTH{y_b_select[0]}} & entry.x) | ({WIDTH{y_b_select[1]}} & ~entry.x) |
+                     ({WIDTH{y_b_select[2]}} & entry.y) | ({WIDTH{y_b_select[3]}} & ~entry.y);
+
+  logic signed [WIDTH-1:0] x_first;
+  logic signed [WIDTH-1:0] y_first;
+
+  assign x_first = (x_first_a ^ x_first_b) + {x_first_a[WIDTH-2:0] & x_first_b[WIDTH-2:0], x_carry_a} +
+                   WIDTH'(x_carry_b);
+  assign y_first = (y_first_a ^ y_first_b) + {y_first_a[WIDTH-2:0] & y_first_b[WIDTH-2:0], y_carry_a} +
+                   WIDTH'(y_carry_b);
+
+  // Entry slot 1. A second half takes the pair that entered slot 0, which
+  // an angle step never turns.
   state_t after_entry;
 
   logic signed [WIDTH-1:0]     after_entry_x;
@@ -118,14 +219,20 @@ module qrd_vectoring_cell
 
   qrd_vectoring_group #(
     .WIDTH(WIDTH),
-    .FIRST_SLOT(0),
+    .FIRST_SLOT(1),
     .PASS_SPAN(0),
-    .SLOT_COUNT(SLOTS)
+    .SLOT_COUNT(SLOTS - 1)
   ) u_entry (
     .configuration(configuration_of(2'd0, entry.hyperbolic)),
-    .x_in(entry.x),
-    .y_in(entry.y),
-    .dirs_in(entry.dirs),
+    .first_x_select(configuration_of(2'd0, entry.hyperbolic)),
+    .first_y_select(configuration_of(2'd0, entry.hyperbolic)),
+    .hyperbolic(entry.hyperbolic),
+    .x_in(x_first),
+    .y_in(y_first),
+    .kept_x_in(entry.x),
+    .kept_y_in(entry.y),
+    .kept_g_in(!entry.y[WIDTH-1]),
+    .dirs_in(HYPERBOLIC_STEPS'(first_positive)),
     .x_out(after_entry_x),
     .y_out(after_entry_y),
     .dirs_out(after_entry_dirs)
@@ -134,7 +241,8 @@ module qrd_vectoring_cell
   // Loop stages
   state_t     stage [LOOP_STAGES];
   state_t     after_stage [LOOP_STAGES];
-  logic [7:0] configuration_q [LOOP_STAGES];
+  logic [7:0] x_select_q [LOOP_STAGES];
+  logic [7:0] y_select_inverted_q [LOOP_STAGES];
 
   for (genvar s = 0; s < LOOP_STAGES; s++) begin : g_loop
     logic signed [WIDTH-1:0]     x;
@@ -147,9 +255,15 @@ module qrd_vectoring_cell
       .PASS_SPAN(PASS),
       .SLOT_COUNT(SLOTS)
     ) u_group (
-      .configuration(configuration_q[s]),
+      .configuration(configuration_of(stage[s].pass, stage[s].hyperbolic)),
+      .first_x_select(x_select_q[s]),
+      .first_y_select(~y_select_inverted_q[s]),
+      .hyperbolic(stage[s].hyperbolic),
       .x_in(stage[s].x),
       .y_in(stage[s].y),
+      .kept_x_in('0),
+      .kept_y_in('0),
+      .kept_g_in(1'b0),
       .dirs_in(stage[s].dirs),
       .x_out(x),
       .y_out(y),
@@ -198,20 +312,30 @@ module qrd_vectoring_cell
     end
   end
 
-  // The configuration is decoded a stage ahead, so that the operand muxes of
-  // a stage start from flops
+  // The operand selects of each stage's first slot are decoded a stage
+  // ahead and held in registers, so that its adders start from flops. The
+  // y selects are held inverted, because synthesis would merge them with
+  // the x selects and double the load of each register. The later slots
+  // decode the pass and mode fields in the cycle, because their operands
+  // wait for the first slot's adders anyway.
+  logic [7:0] select_next;
+
+  assign select_next = recirculate ? configuration_of(last.pass + 2'd1, last.hyperbolic) :
+                                     configuration_of(2'd0, after_entry.hyperbolic);
+
   always_ff @(posedge clk) begin
     if (recirculate) begin
       stage_q[0] <= last;
       stage_q[0].pass <= last.pass + 2'd1;
-      configuration_q[0] <= configuration_of(last.pass + 2'd1, last.hyperbolic);
     end else begin
       stage_q[0] <= after_entry;
-      configuration_q[0] <= configuration_of(2'd0, after_entry.hyperbolic);
     end
+    x_select_q[0] <= select_next;
+    y_select_inverted_q[0] <= ~select_next;
     for (int s = 1; s < LOOP_STAGES; s++) begin
       stage_q[s] <= after_stage[s-1];
-      configuration_q[s] <= configuration_q[s-1];
+      x_select_q[s] <= x_select_q[s-1];
+      y_select_inverted_q[s] <= y_select_inverted_q[s-1];
     end
   end
 

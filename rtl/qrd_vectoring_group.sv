@@ -1,6 +1,9 @@
 // Chained micro-rotation slots of the vectoring cell, one pipeline stage of
 // logic. Configuration c = {pass, hyperbolic}, given one-hot, of slot u is
-// slot FIRST_SLOT + u + pass * PASS_SPAN of its sequence.
+// slot FIRST_SLOT + u + pass * PASS_SPAN of its sequence. The first slot
+// takes its operand selects on ports of their own, the other slots take
+// them from the configuration. A group that starts with the second half of
+// a negative-index step takes the kept pair from its ports.
 module qrd_vectoring_group
   import qrd_arith_pkg::*;
 #(
@@ -10,8 +13,14 @@ module qrd_vectoring_group
   parameter int SLOT_COUNT = 4
 ) (
   input  logic [7:0]                  configuration,
+  input  logic [7:0]                  first_x_select,
+  input  logic [7:0]                  first_y_select,
+  input  logic                        hyperbolic,
   input  logic signed [WIDTH-1:0]     x_in,
   input  logic signed [WIDTH-1:0]     y_in,
+  input  logic signed [WIDTH-1:0]     kept_x_in,
+  input  logic signed [WIDTH-1:0]     kept_y_in,
+  input  logic                        kept_g_in,
   input  logic [HYPERBOLIC_STEPS-1:0] dirs_in,
   output logic signed [WIDTH-1:0]     x_out,
   output logic signed [WIDTH-1:0]     y_out,
@@ -64,15 +73,21 @@ module qrd_vectoring_group
 
   assign x[0] = x_in;
   assign y[0] = y_in;
-  assign kept_x[0] = '0;
-  assign kept_y[0] = '0;
-  assign kept_g[0] = 1'b0;
+  assign kept_x[0] = kept_x_in;
+  assign kept_y[0] = kept_y_in;
+  assign kept_g[0] = kept_g_in;
   assign dirs[0] = dirs_in;
 
   for (genvar u = 0; u < SLOT_COUNT; u++) begin : g_slot
     localparam int P0 = FIRST_SLOT + u;
     localparam int P1 = FIRST_SLOT + u + PASS_SPAN;
     localparam int P2 = FIRST_SLOT + u + 2 * PASS_SPAN;
+
+    logic [7:0] x_select;
+    logic [7:0] y_select;
+
+    assign x_select = (u == 0) ? first_x_select : configuration;
+    assign y_select = (u == 0) ? first_y_select : configuration;
 
     qrd_vectoring_step #(
       .WIDTH(WIDTH),
@@ -84,6 +99,9 @@ module qrd_vectoring_group
                   slot_position(P1, 1'b1), slot_position(P2, 1'b0), slot_position(P2, 1'b1), 0, 0})
     ) u_step (
       .configuration(configuration),
+      .x_select(x_select),
+      .y_select(y_select),
+      .hyperbolic(hyperbolic),
       .x_in(x[u]),
       .y_in(y[u]),
       .kept_x_in(kept_x[u]),

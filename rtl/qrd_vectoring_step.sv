@@ -4,9 +4,10 @@
 // number and the hyperbolic flag: a circular or hyperbolic micro-rotation, or
 // one half of a negative-index step. The first half rotates by shift 0 and
 // keeps its input; the second half adds the kept input shifted by j+2, which
-// gives x - g*(y - (y >>> (j+2))) without a three-input adder. The
-// configuration comes in one-hot from a register, so each operand bit is a
-// single AND-OR of its shifted sources.
+// gives x - g*(y - (y >>> (j+2))) without a three-input adder. The operand
+// muxes take their one-hot selects on ports of their own, so that the cell
+// can feed the first slot of a stage from registers, and each operand bit is
+// a single AND-OR of its shifted sources.
 module qrd_vectoring_step
   import qrd_arith_pkg::*;
 #(
@@ -16,6 +17,9 @@ module qrd_vectoring_step
   parameter int POSITION [8] = '{0, 0, 0, 0, 0, 0, 0, 0}
 ) (
   input  logic [7:0]                  configuration,
+  input  logic [7:0]                  x_select,
+  input  logic [7:0]                  y_select,
+  input  logic                        hyperbolic,
   input  logic signed [WIDTH-1:0]     x_in,
   input  logic signed [WIDTH-1:0]     y_in,
   input  logic signed [WIDTH-1:0]     kept_x_in,
@@ -45,25 +49,21 @@ module qrd_vectoring_step
   endfunction
 
   // Configuration in use
-  logic circular;
-  logic hyperbolic;
-  logic pair_first;
   logic pair_second;
 
-  assign circular = |(configuration & kind_mask(CIRCULAR));
-  assign hyperbolic = |(configuration & kind_mask(HYPERBOLIC));
-  assign pair_first = |(configuration & kind_mask(PAIR_FIRST));
   assign pair_second = |(configuration & kind_mask(PAIR_SECOND));
 
-  // Direction from the sign of y, and the sense of each update
+  // Direction from the sign of y, and the sense of each update. An idle
+  // configuration adds a zero operand, which leaves x and y unchanged in
+  // either sense, so the sense follows the mode flag alone and the slot's
+  // first update needs no decode of the configuration.
   logic y_positive;
   logic subtract_x;
   logic subtract_y;
 
   assign y_positive = !y_in[WIDTH-1];
-  assign subtract_x = (circular && !y_positive) || ((hyperbolic || pair_first) && y_positive) ||
-                      (pair_second && !kept_g_in);
-  assign subtract_y = ((circular || hyperbolic || pair_first) && y_positive) || (pair_second && !kept_g_in);
+  assign subtract_x = pair_second ? !kept_g_in : (y_positive ^ !hyperbolic);
+  assign subtract_y = pair_second ? !kept_g_in : y_positive;
 
   // Both updates use the old x and y; a subtraction adds the inverted
   // operand with a carry in
@@ -84,8 +84,8 @@ module qrd_vectoring_step
     y_operand = '0;
     for (int c = 0; c < 8; c++) begin
       if (KIND[c] != IDLE) begin
-        x_operand |= x_shifted[c] & {WIDTH{configuration[c]}};
-        y_operand |= y_shifted[c] & {WIDTH{configuration[c]}};
+        x_operand |= x_shifted[c] & {WIDTH{x_select[c]}};
+        y_operand |= y_shifted[c] & {WIDTH{y_select[c]}};
       end
     end
   end
@@ -93,17 +93,19 @@ module qrd_vectoring_step
   assign x_out = x_in + (x_operand ^ {WIDTH{subtract_x}}) + WIDTH'(subtract_x);
   assign y_out = y_in + (y_operand ^ {WIDTH{subtract_y}}) + WIDTH'(subtract_y);
 
-  // Kept input of a negative-index step
-  always_comb begin
-    if (pair_first) begin
-      kept_x_out = x_in;
-      kept_y_out = y_in;
-      kept_g_out = y_positive;
-    end else begin
-      kept_x_out = kept_x_in;
-      kept_y_out = kept_y_in;
-      kept_g_out = kept_g_in;
-    end
+  // Kept input of a negative-index step. A second half always follows its
+  // first half in the next slot, so a slot that can be a first half keeps
+  // its input in every configuration.
+  localparam bit KEEPS = (kind_mask(PAIR_FIRST) != '0);
+
+  if (KEEPS) begin : g_keep
+    assign kept_x_out = x_in;
+    assign kept_y_out = y_in;
+    assign kept_g_out = y_positive;
+  end else begin : g_pass
+    assign kept_x_out = kept_x_in;
+    assign kept_y_out = kept_y_in;
+    assign kept_g_out = kept_g_in;
   end
 
   // Direction bit

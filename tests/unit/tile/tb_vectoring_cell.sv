@@ -16,12 +16,12 @@ module tb_vectoring_cell;
   int          cycles;
   int          log_file;
 
-  logic                                in_valid;
-  logic                                in_angle;
-  logic                                in_hyperbolic;
-  logic [2:0]                          in_tag;
-  logic [A_WIDTH-1:0]                  in_x;
-  logic [A_WIDTH-1:0]                  in_y;
+  logic                                in_valid_next;
+  logic                                in_angle_next;
+  logic                                in_hyperbolic_next;
+  logic [2:0]                          in_tag_next;
+  logic [A_WIDTH-1:0]                  in_x_next;
+  logic [A_WIDTH-1:0]                  in_y_next;
   logic [PHASE_PAIRS-1:0]              phase_pair_valid;
   logic [PHASE_PAIRS-1:0][2:0]         phase_pair_tag;
   logic [1:0]                          phase_quadrant;
@@ -43,15 +43,19 @@ module tb_vectoring_cell;
     end
     $readmemh("stimulus.hex", stimulus);
     log_file = $fopen("results.txt", "w");
-    {in_valid, in_angle, in_hyperbolic, in_tag, in_x, in_y} = '0;
-    repeat (3) @(posedge clk);
+    {in_valid_next, in_angle_next, in_hyperbolic_next, in_tag_next, in_x_next, in_y_next} = '0;
+    repeat (2) @(posedge clk);
     rst_n = 1'b1;
+
+    // The cell takes each operation a cycle ahead of its input cycle t
+    @(negedge clk);
+    {in_valid_next, in_angle_next, in_hyperbolic_next, in_tag_next, in_x_next, in_y_next} = stimulus[0];
     for (int t = 0; t < cycles + 40; t++) begin
       @(negedge clk);
-      if (t < cycles) begin
-        {in_valid, in_angle, in_hyperbolic, in_tag, in_x, in_y} = stimulus[t];
+      if (t + 1 < cycles) begin
+        {in_valid_next, in_angle_next, in_hyperbolic_next, in_tag_next, in_x_next, in_y_next} = stimulus[t+1];
       end else begin
-        in_valid = 1'b0;
+        in_valid_next = 1'b0;
       end
       for (int j = 0; j < PHASE_PAIRS; j++) begin
         if (phase_pair_valid[j]) begin
