@@ -388,6 +388,15 @@ angle step 17, one more than ``ANGLE_VECTORING_LATENCY`` in ``rtl/qrd_pkg.sv``,
 and the generator uses the cell's figures. The tiles with the most rows hold
 five, so their loop stage 0 is busy 25 cycles in a slot.
 
+The tile hands each step to the cell a cycle before its entry stage, and the
+cell holds it in its own entry register together with the operand selects of
+the first slot, decoded from the signs and the mode. That slot folds the
+quadrant turn of the phase step into its micro-rotation of shift 0, so
+every result is a sum of ``x`` and ``y``, either of them inverted, with up to
+two carries in, and no negation precedes its adders. The first slot of each
+loop stage likewise takes its operand selects from registers loaded a stage
+ahead.
+
 The direction bits leave the cell two at a time, from the loop register that
 holds the step one cycle after the slots that found them, with the row
 position that the tile gave the step at its input. Pair ``j`` of a phase step
