@@ -242,7 +242,7 @@ module qrd_vectoring_cell
   state_t     stage [LOOP_STAGES];
   state_t     after_stage [LOOP_STAGES];
   logic [7:0] x_select_q [LOOP_STAGES];
-  logic [7:0] y_select_inverted_q [LOOP_STAGES];
+  logic [7:0] y_select_q [LOOP_STAGES];
 
   for (genvar s = 0; s < LOOP_STAGES; s++) begin : g_loop
     logic signed [WIDTH-1:0]     x;
@@ -257,7 +257,7 @@ module qrd_vectoring_cell
     ) u_group (
       .configuration(configuration_of(stage[s].pass, stage[s].hyperbolic)),
       .first_x_select(x_select_q[s]),
-      .first_y_select(~y_select_inverted_q[s]),
+      .first_y_select(y_select_q[s]),
       .hyperbolic(stage[s].hyperbolic),
       .x_in(stage[s].x),
       .y_in(stage[s].y),
@@ -313,29 +313,32 @@ module qrd_vectoring_cell
   end
 
   // The operand selects of each stage's first slot are decoded a stage
-  // ahead and held in registers, so that its adders start from flops. The
-  // y selects are held inverted, because synthesis would merge them with
-  // the x selects and double the load of each register. The later slots
-  // decode the pass and mode fields in the cycle, because their operands
-  // wait for the first slot's adders anyway.
-  logic [7:0] select_next;
+  // ahead and held in registers, so that its adders start from flops. The x
+  // selects shift along with the step, and the y selects are decoded anew
+  // from the pass and mode fields, so that synthesis does not merge the two
+  // copies and double the load of each register. The later slots decode the
+  // fields in the cycle, because their operands wait for the first slot's
+  // adders anyway.
+  logic [1:0] pass_next;
+  logic       hyperbolic_next;
 
-  assign select_next = recirculate ? configuration_of(last.pass + 2'd1, last.hyperbolic) :
-                                     configuration_of(2'd0, after_entry.hyperbolic);
+  assign pass_next = recirculate ? last.pass + 2'd1 : 2'd0;
+  assign hyperbolic_next = recirculate ? last.hyperbolic : after_entry.hyperbolic;
 
   always_ff @(posedge clk) begin
     if (recirculate) begin
       stage_q[0] <= last;
       stage_q[0].pass <= last.pass + 2'd1;
+      x_select_q[0] <= configuration_of(last.pass + 2'd1, last.hyperbolic);
     end else begin
       stage_q[0] <= after_entry;
+      x_select_q[0] <= configuration_of(2'd0, after_entry.hyperbolic);
     end
-    x_select_q[0] <= select_next;
-    y_select_inverted_q[0] <= ~select_next;
+    y_select_q[0] <= configuration_of(pass_next, hyperbolic_next);
     for (int s = 1; s < LOOP_STAGES; s++) begin
       stage_q[s] <= after_stage[s-1];
       x_select_q[s] <= x_select_q[s-1];
-      y_select_inverted_q[s] <= y_select_inverted_q[s-1];
+      y_select_q[s] <= configuration_of(stage[s-1].pass, stage[s-1].hyperbolic);
     end
   end
 
