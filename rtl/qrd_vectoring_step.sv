@@ -19,7 +19,6 @@ module qrd_vectoring_step
   input  logic [7:0]                  configuration,
   input  logic [7:0]                  x_select,
   input  logic [7:0]                  y_select,
-  input  logic                        hyperbolic,
   input  logic signed [WIDTH-1:0]     x_in,
   input  logic signed [WIDTH-1:0]     y_in,
   input  logic signed [WIDTH-1:0]     kept_x_in,
@@ -50,20 +49,21 @@ module qrd_vectoring_step
 
   // Configuration in use
   logic pair_second;
+  logic circular;
 
   assign pair_second = |(configuration & kind_mask(PAIR_SECOND));
+  assign circular = |(x_select & kind_mask(CIRCULAR));
 
-  // Direction from the sign of y, and the sense of each update. An idle
-  // configuration adds a zero operand, which leaves x and y unchanged in
-  // either sense, so the sense follows the mode flag alone and the slot's
-  // first update needs no decode of the configuration.
+  // Direction from the sign of y, and the sense of both updates. A
+  // circular x update takes the other sense, which is folded into its
+  // operand sources, so that the late sign meets the operand in one gate.
+  // An idle configuration adds a zero operand, which leaves x and y
+  // unchanged in either sense.
   logic y_positive;
-  logic subtract_x;
-  logic subtract_y;
+  logic subtract;
 
   assign y_positive = !y_in[WIDTH-1];
-  assign subtract_x = pair_second ? !kept_g_in : (y_positive ^ !hyperbolic);
-  assign subtract_y = pair_second ? !kept_g_in : y_positive;
+  assign subtract = pair_second ? !kept_g_in : y_positive;
 
   // Both updates use the old x and y; a subtraction adds the inverted
   // operand with a carry in
@@ -74,8 +74,12 @@ module qrd_vectoring_step
 
   for (genvar c = 0; c < 8; c++) begin : g_shift
     localparam bit KEPT = (KIND[c] == PAIR_SECOND);
+    localparam bit FLIP = (KIND[c] == CIRCULAR);
 
-    assign x_shifted[c] = (KEPT ? kept_y_in : y_in) >>> SHIFT[c];
+    logic signed [WIDTH-1:0] x_source;
+
+    assign x_source = (KEPT ? kept_y_in : y_in) >>> SHIFT[c];
+    assign x_shifted[c] = FLIP ? ~x_source : x_source;
     assign y_shifted[c] = (KEPT ? kept_x_in : x_in) >>> SHIFT[c];
   end
 
@@ -90,8 +94,8 @@ module qrd_vectoring_step
     end
   end
 
-  assign x_out = x_in + (x_operand ^ {WIDTH{subtract_x}}) + WIDTH'(subtract_x);
-  assign y_out = y_in + (y_operand ^ {WIDTH{subtract_y}}) + WIDTH'(subtract_y);
+  assign x_out = x_in + (x_operand ^ {WIDTH{subtract}}) + WIDTH'(subtract ^ circular);
+  assign y_out = y_in + (y_operand ^ {WIDTH{subtract}}) + WIDTH'(subtract);
 
   // Kept input of a negative-index step. A second half always follows its
   // first half in the next slot, so a slot that can be a first half keeps
