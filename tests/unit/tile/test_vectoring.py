@@ -39,6 +39,8 @@ def circular_positions():
 
 def value(rng):
     """A format-A value over a wide range of magnitudes."""
+    if rng.random() < 0.1:
+        return rng.choice([-(1 << 30), (1 << 30) - 1, -(1 << 30) + 1, 0, -1, 1])
     return rng.choice([-1, 1]) * rng.randrange(0, 1 << rng.randrange(1, 30))
 
 
