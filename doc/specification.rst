@@ -398,9 +398,10 @@ steps take two slots each, so positions ``2j`` and ``2j + 1`` are complete
 two slot pairs later than phase pair ``j``, and angle pair ``j`` leaves in
 cycle ``G + 3 + j``. The tile writes each pair into the row's register in
 the next cycle. For every rotator stage it picks the pair a cycle ahead,
-using the token one stage earlier and the register's next value, so the
-stage register feeds the adders directly and a pair that arrives in the
-cycle before its first use is still taken.
+using the token one stage earlier and the register's next value, so a pair
+that arrives in the cycle before its first use is still taken. Each rotator
+stage registers its operand controls decoded from the pick and the mode (and
+phase stage 0 from the quadrant), so its adders start from registers.
 
 Round trip and slot length
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

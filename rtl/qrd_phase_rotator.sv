@@ -4,9 +4,11 @@
 // row: the quadrant step and circular micro-rotations 0 to 21, given as
 // direction bits, followed by the circular gain compensation. The quadrant
 // step is merged into micro-rotation 0, which has no shift, so the pair runs
-// through 22 adders. Each stage reads its own direction bits from `dirs` in
-// the cycle in which it works on the entry, and stage 0 reads `quadrant`
-// with them. In bypass the entry passes unrotated and unscaled.
+// through 22 adders. Each stage takes its bits a cycle early from
+// `dirs_next`, stage 0 the quadrant and the mode with them, and registers
+// every operand's add and subtract controls already decoded, so that the
+// adders start from registers. In bypass the entry passes unrotated and
+// unscaled.
 module qrd_phase_rotator
   import qrd_pkg::*;
   import qrd_arith_pkg::*;
@@ -16,57 +18,48 @@ module qrd_phase_rotator
   parameter int IN_WIDTH = L_WIDTH,
   parameter int STEPS_PER_STAGE = 4
 ) (
-  input  logic                      clk,
-  input  logic [1:0]                mode,
-  input  logic [1:0]                quadrant,
-  input  logic [CIRCULAR_STEPS-1:0] dirs,
+  input  logic                       clk,
+  input  logic [1:0]                 mode_next,
+  input  logic [1:0]                 quadrant_next,
+  input  logic [CIRCULAR_STEPS-1:0]  dirs_next,
   input  logic signed [IN_WIDTH-1:0] x_in,
   input  logic signed [IN_WIDTH-1:0] y_in,
-  output logic signed [WIDTH-1:0]   x_out,
-  output logic signed [WIDTH-1:0]   y_out
+  output logic signed [WIDTH-1:0]    x_out,
+  output logic signed [WIDTH-1:0]    y_out
 );
 
   localparam int POSITIONS = CIRCULAR_STEPS;
   localparam int MICRO_STAGES = (POSITIONS + STEPS_PER_STAGE - 1) / STEPS_PER_STAGE;
   localparam int LATENCY = MICRO_STAGES + 1;
-  localparam logic signed [WIDTH-1:0] ZERO = '0;
 
-  // Quadrant step and micro-rotation 0 as signed sums of x and y
-  logic signed [WIDTH-1:0] x_entry;
-  logic signed [WIDTH-1:0] y_entry;
-  logic                    rotate;
-  logic                    add_first;
-  logic                    x_x_used;
-  logic                    x_x_negate;
-  logic                    x_y_used;
-  logic                    x_y_negate;
-  logic                    y_x_used;
-  logic                    y_x_negate;
-  logic                    y_y_used;
-  logic                    y_y_negate;
+  // Quadrant step and micro-rotation 0, decoded for the next cycle
+  logic entry_rotate_next;
+  logic add_first;
+  logic x_x_negate;
+  logic x_y_used;
+  logic x_y_negate;
+  logic y_x_used;
+  logic y_x_negate;
+  logic y_y_negate;
 
-  assign x_entry = WIDTH'(x_in) <<< GUARD;
-  assign y_entry = WIDTH'(y_in) <<< GUARD;
-  assign rotate = (mode == MODE_CIRCULAR);
-  assign add_first = dirs[0];
+  assign entry_rotate_next = (mode_next == MODE_CIRCULAR);
+  assign add_first = dirs_next[0];
 
   // quadrant 1: (y, -x), quadrant 2: (-y, x), then x' = x +/- y, y' = y -/+ x
   always_comb begin
-    x_x_used = 1'b1;
-    x_y_used = rotate;
-    y_x_used = rotate;
-    y_y_used = 1'b1;
-    if (!rotate) begin
+    x_y_used = entry_rotate_next;
+    y_x_used = entry_rotate_next;
+    if (!entry_rotate_next) begin
       x_x_negate = 1'b0;
       x_y_negate = 1'b0;
       y_x_negate = 1'b0;
       y_y_negate = 1'b0;
-    end else if (quadrant == 2'd1) begin
+    end else if (quadrant_next == 2'd1) begin
       x_x_negate = add_first;
       x_y_negate = 1'b0;
       y_x_negate = 1'b1;
       y_y_negate = add_first;
-    end else if (quadrant == 2'd2) begin
+    end else if (quadrant_next == 2'd2) begin
       x_x_negate = !add_first;
       x_y_negate = 1'b1;
       y_x_negate = 1'b0;
@@ -79,24 +72,55 @@ module qrd_phase_rotator
     end
   end
 
+  // Every operand is added, subtracted or left out by two registered
+  // controls, and an operand that is always used by its subtract control
+  // alone. The x and y sums need the same controls in swapped roles, and
+  // synthesis would merge those registers, so the y controls are held
+  // inverted.
+  logic entry_rotate;
+  logic x_x_subtract;
+  logic x_y_add;
+  logic x_y_subtract;
+  logic y_x_add_n;
+  logic y_x_subtract_n;
+  logic y_y_subtract_n;
+
+  always_ff @(posedge clk) begin
+    entry_rotate <= entry_rotate_next;
+    x_x_subtract <= x_x_negate;
+    x_y_add <= x_y_used && !x_y_negate;
+    x_y_subtract <= x_y_negate;
+    y_x_add_n <= !(y_x_used && !y_x_negate);
+    y_x_subtract_n <= !y_x_negate;
+    y_y_subtract_n <= !y_y_negate;
+  end
+
   // Stage registers after each group of micro-rotations
+  logic signed [WIDTH-1:0]  x_entry;
+  logic signed [WIDTH-1:0]  y_entry;
   logic signed [WIDTH-1:0]  x_stage [MICRO_STAGES];
   logic signed [WIDTH-1:0]  y_stage [MICRO_STAGES];
   logic                     rotate_stage [MICRO_STAGES];
+
+  assign x_entry = WIDTH'(x_in) <<< GUARD;
+  assign y_entry = WIDTH'(y_in) <<< GUARD;
 
   for (genvar s = 0; s < MICRO_STAGES; s++) begin : g_stage
     logic signed [WIDTH-1:0] x_start;
     logic signed [WIDTH-1:0] y_start;
     logic                    stage_rotate;
+    logic                    arriving_rotate;
 
     if (s == 0) begin : g_entry
       assign x_start = x_entry;
       assign y_start = y_entry;
-      assign stage_rotate = rotate;
+      assign stage_rotate = entry_rotate;
+      assign arriving_rotate = entry_rotate_next;
     end else begin : g_link
       assign x_start = x_stage[s-1];
       assign y_start = y_stage[s-1];
       assign stage_rotate = rotate_stage[s-1];
+      assign arriving_rotate = g_stage[s-1].stage_rotate;
     end
 
     for (genvar j = 0; j < STEPS_PER_STAGE; j++) begin : g_step
@@ -116,21 +140,30 @@ module qrd_phase_rotator
       end
 
       if (P == 0) begin : g_quadrant
-        assign x_after = add_signed(x_before, x_x_used, x_x_negate, y_before, x_y_used, x_y_negate);
-        assign y_after = add_signed(x_before, y_x_used, y_x_negate, y_before, y_y_used, y_y_negate);
+        assign x_after = add_terms(x_before, !x_x_subtract, x_x_subtract, y_before, x_y_add, x_y_subtract);
+        assign y_after = add_terms(x_before, !y_x_add_n, !y_x_subtract_n, y_before, y_y_subtract_n, !y_y_subtract_n);
       end else if (P < POSITIONS) begin : g_micro
-        logic signed [WIDTH-1:0] x_operand;
-        logic signed [WIDTH-1:0] y_operand;
-        logic                    x_negate;
-        logic                    y_negate;
+        // x + d*(y >>> P), y - d*(x >>> P)
+        logic next_plus;
+        logic next_minus;
 
-        assign x_operand = stage_rotate ? (y_before >>> P) : ZERO;
-        assign y_operand = stage_rotate ? (x_before >>> P) : ZERO;
-        assign x_negate = stage_rotate && !dirs[P];
-        assign y_negate = stage_rotate && dirs[P];
+        assign next_plus = arriving_rotate && dirs_next[P];
+        assign next_minus = arriving_rotate && !dirs_next[P];
 
-        assign x_after = add2(x_before, x_operand, x_negate);
-        assign y_after = add2(y_before, y_operand, y_negate);
+        logic x_add;
+        logic x_subtract;
+        logic y_add_n;
+        logic y_subtract_n;
+
+        always_ff @(posedge clk) begin
+          x_add <= next_plus;
+          x_subtract <= next_minus;
+          y_add_n <= !next_minus;
+          y_subtract_n <= !next_plus;
+        end
+
+        assign x_after = add_term(x_before, y_before >>> P, x_add, x_subtract);
+        assign y_after = add_term(y_before, x_before >>> P, !y_add_n, !y_subtract_n);
       end else begin : g_idle
         assign x_after = x_before;
         assign y_after = y_before;
@@ -144,31 +177,41 @@ module qrd_phase_rotator
     end
   end
 
-  // a + b or a - b with a single adder
-  function automatic logic signed [WIDTH-1:0] add2(
+  // Operand v, ~v or zero. A subtraction takes its carry in at the adder.
+  function automatic logic [WIDTH-1:0] operand(
+    input logic [WIDTH-1:0] v,
+    input logic             add,
+    input logic             subtract
+  );
+    return (v & {WIDTH{add}}) | (~v & {WIDTH{subtract}});
+  endfunction
+
+  // a + b, a - b or a with a single adder
+  function automatic logic signed [WIDTH-1:0] add_term(
     input logic signed [WIDTH-1:0] a,
     input logic signed [WIDTH-1:0] b,
-    input logic                    negate
+    input logic                    add,
+    input logic                    subtract
   );
-    return WIDTH'(({a, 1'b1} + {b ^ {WIDTH{negate}}, negate}) >> 1);
+    return WIDTH'(({a, 1'b1} + {operand(b, add, subtract), subtract}) >> 1);
   endfunction
 
   // +/-a +/-b, either term optional, through a half-adder row
-  function automatic logic signed [WIDTH-1:0] add_signed(
+  function automatic logic signed [WIDTH-1:0] add_terms(
     input logic signed [WIDTH-1:0] a,
-    input logic                    a_used,
-    input logic                    a_negate,
+    input logic                    a_add,
+    input logic                    a_subtract,
     input logic signed [WIDTH-1:0] b,
-    input logic                    b_used,
-    input logic                    b_negate
+    input logic                    b_add,
+    input logic                    b_subtract
   );
     logic [WIDTH-1:0] a_term;
     logic [WIDTH-1:0] b_term;
     logic [WIDTH-1:0] partial_carry;
-    a_term = (a & {WIDTH{a_used}}) ^ {WIDTH{a_negate}};
-    b_term = (b & {WIDTH{b_used}}) ^ {WIDTH{b_negate}};
-    partial_carry = {a_term[WIDTH-2:0] & b_term[WIDTH-2:0], a_negate};
-    return WIDTH'(({a_term ^ b_term, 1'b1} + {partial_carry, b_negate}) >> 1);
+    a_term = operand(a, a_add, a_subtract);
+    b_term = operand(b, b_add, b_subtract);
+    partial_carry = {a_term[WIDTH-2:0] & b_term[WIDTH-2:0], a_subtract};
+    return WIDTH'(({a_term ^ b_term, 1'b1} + {partial_carry, b_subtract}) >> 1);
   endfunction
 
   // Gain compensation; the scaled entry always fits WIDTH bits, so the sum

@@ -7,7 +7,8 @@
 // PHASE_ROTATOR_LATENCY cycles after the phase inputs. Direction bits are
 // not carried down the pipeline: stage s of each rotator reads its own bits
 // s cycles after the entry's input cycle, so the caller keeps them per stage.
-// The angle rotators take their bits and mode one cycle ahead of that.
+// Both rotators take their bits and mode one cycle ahead of that, and the
+// phase rotator its quadrant too.
 module qrd_rotation_cell
   import qrd_pkg::*;
   import qrd_arith_pkg::*;
@@ -16,11 +17,11 @@ module qrd_rotation_cell
   input  logic                        rst_n,
 
   input  logic                        phase_valid,
-  input  logic [1:0]                  phase_mode,
+  input  logic [1:0]                  phase_mode_next,
   input  logic [L_WIDTH-1:0]          phase_l_re,
   input  logic [L_WIDTH-1:0]          phase_l_im,
-  input  logic [1:0]                  phase_quadrant,
-  input  logic [CIRCULAR_STEPS-1:0]   phase_dirs,
+  input  logic [1:0]                  phase_quadrant_next,
+  input  logic [CIRCULAR_STEPS-1:0]   phase_dirs_next,
 
   input  logic [1:0]                  angle_mode_next,
   input  logic [HYPERBOLIC_STEPS-1:0] angle_dirs_next,
@@ -54,14 +55,14 @@ module qrd_rotation_cell
   qrd_phase_rotator #(
     .STEPS_PER_STAGE(PHASE_STEPS)
   ) u_phase (
-    .clk     (clk),
-    .mode    (phase_mode),
-    .quadrant(phase_quadrant),
-    .dirs    (phase_dirs),
-    .x_in    (phase_l_re),
-    .y_in    (phase_l_im),
-    .x_out   (rotated_re),
-    .y_out   (rotated_im)
+    .clk          (clk),
+    .mode_next    (phase_mode_next),
+    .quadrant_next(phase_quadrant_next),
+    .dirs_next    (phase_dirs_next),
+    .x_in         (phase_l_re),
+    .y_in         (phase_l_im),
+    .x_out        (rotated_re),
+    .y_out        (rotated_im)
   );
 
   // Angle step, real and imaginary parts

@@ -711,22 +711,19 @@ module qrd_tile
   // they will be in the next cycle, so a pair that the vectoring cell
   // delivers in that cycle is taken and no row-select mux sits in front of
   // the rotator adders.
-  // The angle rotators register their bits themselves, decoded with the
-  // mode, so they take the pick before its register.
-  logic [1:0]                  quadrant_taken;
-  logic [CIRCULAR_STEPS-1:0]   phase_taken;
+  // The rotators register their bits themselves, decoded with the mode, so
+  // they take the pick before its register.
+  logic [1:0]                  quadrant_taken_next;
+  logic [CIRCULAR_STEPS-1:0]   phase_taken_next;
   logic [HYPERBOLIC_STEPS-1:0] angle_taken_next;
 
   always_comb begin
+    quadrant_taken_next = phase_quadrant_next[token[ROTATE_STAGE-1].pos];
+    for (int b = 0; b < CIRCULAR_STEPS; b++) begin
+      phase_taken_next[b] = phase_dirs_next[token[ROTATE_STAGE + b / PHASE_STEPS - 1].pos][b];
+    end
     for (int b = 0; b < HYPERBOLIC_STEPS; b++) begin
       angle_taken_next[b] = angle_dirs_next[token[ANGLE_STAGE + b / ANGLE_STEPS - 1].pos][b];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    quadrant_taken <= phase_quadrant_next[token[ROTATE_STAGE-1].pos];
-    for (int b = 0; b < CIRCULAR_STEPS; b++) begin
-      phase_taken[b] <= phase_dirs_next[token[ROTATE_STAGE + b / PHASE_STEPS - 1].pos][b];
     end
   end
 
@@ -747,16 +744,17 @@ module qrd_tile
   assign rotate_token = token[ROTATE_STAGE];
   assign angle_token = token[ANGLE_STAGE];
 
-  // Phase inputs, decoded a stage ahead like the angle inputs below
+  // Phase inputs, decoded a stage ahead like the angle inputs below. The
+  // rotator takes the mode a stage ahead and registers it itself.
   token_t     rotate_next_token;
-  logic [1:0] phase_mode;
+  logic [1:0] phase_mode_next;
   logic       rotate_initial;
   logic       rotate_diagonal;
 
   assign rotate_next_token = token[ROTATE_STAGE-1];
+  assign phase_mode_next = rotates(rotate_next_token.op.kind) ? MODE_CIRCULAR : MODE_BYPASS;
 
   always_ff @(posedge clk) begin
-    phase_mode <= rotates(rotate_next_token.op.kind) ? MODE_CIRCULAR : MODE_BYPASS;
     rotate_initial <= (rotate_next_token.op.kind == OP_UPDATE) && rotate_next_token.op.first;
     rotate_diagonal <= rotate_next_token.k == rotate_next_token.row;
   end
@@ -829,23 +827,23 @@ module qrd_tile
   assign angle_z_im = z_tap[Z_BITS-1:Z_WIDTH];
 
   qrd_rotation_cell u_rotation (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .phase_valid    (rotate_token.valid),
-    .phase_mode     (phase_mode),
-    .phase_l_re     (rotate_l_re),
-    .phase_l_im     (rotate_l_im),
-    .phase_quadrant (quadrant_taken),
-    .phase_dirs     (phase_taken),
-    .angle_mode_next(angle_mode_next),
-    .angle_dirs_next(angle_taken_next),
-    .angle_z_re     (angle_z_re),
-    .angle_z_im     (angle_z_im),
-    .out_valid      (rotated_valid),
-    .out_l_re       (rotated_l_re),
-    .out_l_im       (rotated_l_im),
-    .out_z_re       (rotated_z_re),
-    .out_z_im       (rotated_z_im)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .phase_valid        (rotate_token.valid),
+    .phase_mode_next    (phase_mode_next),
+    .phase_l_re         (rotate_l_re),
+    .phase_l_im         (rotate_l_im),
+    .phase_quadrant_next(quadrant_taken_next),
+    .phase_dirs_next    (phase_taken_next),
+    .angle_mode_next    (angle_mode_next),
+    .angle_dirs_next    (angle_taken_next),
+    .angle_z_re         (angle_z_re),
+    .angle_z_im         (angle_z_im),
+    .out_valid          (rotated_valid),
+    .out_l_re           (rotated_l_re),
+    .out_l_im           (rotated_l_im),
+    .out_z_re           (rotated_z_re),
+    .out_z_im           (rotated_z_im)
   );
 
   // Projection lane. Its inputs are selected one cycle ahead and registered,

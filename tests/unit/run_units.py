@@ -4,7 +4,7 @@
 Each unit is built with Verilator, driven with random and corner vectors one
 a cycle (with random gaps), and compared bit for bit with the reference
 functions of model/qrd_arith.py. The rotator testbenches give each stage its
-own direction bits in the cycle in which the stage holds the vector.
+own direction bits one cycle before the stage holds the vector.
 """
 
 import argparse

@@ -10,11 +10,15 @@ module tb_rotation_cell;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
-  logic        phase_valid;
-  logic [1:0]  phase_mode;
+  logic        valid_next = 1'b0;
+  logic [23:0] l_re_next;
+  logic [23:0] l_im_next;
+  logic        phase_valid = 1'b0;
   logic [23:0] phase_l_re;
   logic [23:0] phase_l_im;
-  logic [1:0]  phase_quadrant;
+  logic [1:0]  phase_mode_next;
+  logic [1:0]  phase_quadrant_next;
+  logic [21:0] phase_dirs_next;
   logic [21:0] phase_dirs;
   logic [1:0]  angle_mode_next;
   logic [27:0] angle_dirs_next;
@@ -28,16 +32,24 @@ module tb_rotation_cell;
   logic [27:0] out_z_im;
 
   // Stage s of each rotator reads the direction bits that were at its input
-  // s cycles earlier. The angle rotators take them, and the mode, one cycle
-  // ahead: angle_stage_dirs_next holds what stage s reads in the next cycle.
+  // s cycles earlier. The rotators take them, and the mode, one cycle ahead:
+  // the *_stage_dirs_next words hold what stage s reads in the next cycle.
+  // The phase fields are presented a cycle ahead and the entry and its
+  // valid follow from registers.
   logic [21:0] phase_history [PHASE_STAGES];
   logic [27:0] angle_history [ANGLE_STAGES];
-  logic [21:0] phase_stage_dirs;
+  logic [21:0] phase_stage_dirs_next;
   logic [27:0] angle_stage_dirs_next;
 
   always_comb begin
     for (int p = 0; p < 22; p++) begin
-      phase_stage_dirs[p] = (p < PHASE_STEPS) ? phase_dirs[p] : phase_history[(p < PHASE_STEPS) ? 0 : p / PHASE_STEPS - 1][p];
+      if (p < PHASE_STEPS) begin
+        phase_stage_dirs_next[p] = phase_dirs_next[p];
+      end else if (p < 2 * PHASE_STEPS) begin
+        phase_stage_dirs_next[p] = phase_dirs[p];
+      end else begin
+        phase_stage_dirs_next[p] = phase_history[(p < 2 * PHASE_STEPS) ? 0 : p / PHASE_STEPS - 2][p];
+      end
     end
     for (int p = 0; p < 28; p++) begin
       if (p < ANGLE_STEPS) begin
@@ -51,6 +63,10 @@ module tb_rotation_cell;
   end
 
   always @(posedge clk) begin
+    phase_valid <= valid_next;
+    phase_l_re <= l_re_next;
+    phase_l_im <= l_im_next;
+    phase_dirs <= phase_dirs_next;
     phase_history[0] <= phase_dirs;
     for (int s = 1; s < PHASE_STAGES; s++) begin
       phase_history[s] <= phase_history[s-1];
@@ -63,33 +79,34 @@ module tb_rotation_cell;
   end
 
   qrd_rotation_cell dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .phase_valid    (phase_valid),
-    .phase_mode     (phase_mode),
-    .phase_l_re     (phase_l_re),
-    .phase_l_im     (phase_l_im),
-    .phase_quadrant (phase_quadrant),
-    .phase_dirs     (phase_stage_dirs),
-    .angle_mode_next(angle_mode_next),
-    .angle_dirs_next(angle_stage_dirs_next),
-    .angle_z_re     (angle_z_re),
-    .angle_z_im     (angle_z_im),
-    .out_valid      (out_valid),
-    .out_l_re       (out_l_re),
-    .out_l_im       (out_l_im),
-    .out_z_re       (out_z_re),
-    .out_z_im       (out_z_im)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .phase_valid        (phase_valid),
+    .phase_mode_next    (phase_mode_next),
+    .phase_l_re         (phase_l_re),
+    .phase_l_im         (phase_l_im),
+    .phase_quadrant_next(phase_quadrant_next),
+    .phase_dirs_next    (phase_stage_dirs_next),
+    .angle_mode_next    (angle_mode_next),
+    .angle_dirs_next    (angle_stage_dirs_next),
+    .angle_z_re         (angle_z_re),
+    .angle_z_im         (angle_z_im),
+    .out_valid          (out_valid),
+    .out_l_re           (out_l_re),
+    .out_l_im           (out_l_im),
+    .out_z_re           (out_z_re),
+    .out_z_im           (out_z_im)
   );
 
   always #5 clk = !clk;
 
-  // Angle fields wait PHASE_ROTATOR_LATENCY cycles behind their phase fields
-  logic        pending_valid [DEPTH];
-  logic [1:0]  pending_mode [DEPTH];
-  logic [27:0] pending_dirs [DEPTH];
-  logic [27:0] pending_z_re [DEPTH];
-  logic [27:0] pending_z_im [DEPTH];
+  // Angle fields wait PHASE_ROTATOR_LATENCY cycles behind the phase entry,
+  // which itself follows its presented fields by one
+  logic        pending_valid [DEPTH+1];
+  logic [1:0]  pending_mode [DEPTH+1];
+  logic [27:0] pending_dirs [DEPTH+1];
+  logic [27:0] pending_z_re [DEPTH+1];
+  logic [27:0] pending_z_im [DEPTH+1];
 
   int in_file;
   int out_file;
@@ -111,16 +128,16 @@ module tb_rotation_cell;
 
   // The mode and bits go one place ahead of the z inputs
   task automatic present_angle();
-    if (pending_valid[DEPTH-2]) begin
-      angle_mode_next = pending_mode[DEPTH-2];
-      angle_dirs_next = pending_dirs[DEPTH-2];
+    if (pending_valid[DEPTH-1]) begin
+      angle_mode_next = pending_mode[DEPTH-1];
+      angle_dirs_next = pending_dirs[DEPTH-1];
     end else begin
       angle_mode_next = 2'($urandom);
       angle_dirs_next = 28'($urandom);
     end
-    if (pending_valid[DEPTH-1]) begin
-      angle_z_re = pending_z_re[DEPTH-1];
-      angle_z_im = pending_z_im[DEPTH-1];
+    if (pending_valid[DEPTH]) begin
+      angle_z_re = pending_z_re[DEPTH];
+      angle_z_im = pending_z_im[DEPTH];
     end else begin
       angle_z_re = 28'($urandom);
       angle_z_im = 28'($urandom);
@@ -128,14 +145,14 @@ module tb_rotation_cell;
   endtask
 
   task automatic advance();
-    for (int i = DEPTH - 1; i > 0; i--) begin
+    for (int i = DEPTH; i > 0; i--) begin
       pending_valid[i] = pending_valid[i-1];
       pending_mode[i] = pending_mode[i-1];
       pending_dirs[i] = pending_dirs[i-1];
       pending_z_re[i] = pending_z_re[i-1];
       pending_z_im[i] = pending_z_im[i-1];
     end
-    pending_valid[0] = phase_valid;
+    pending_valid[0] = valid_next;
     pending_mode[0] = v_angle_mode;
     pending_dirs[0] = v_angle_dirs;
     pending_z_re[0] = v_z_re;
@@ -166,10 +183,9 @@ module tb_rotation_cell;
     if (in_file == 0 || out_file == 0) begin
       $fatal(1, "cannot open the vector files");
     end
-    for (int i = 0; i < DEPTH; i++) begin
+    for (int i = 0; i <= DEPTH; i++) begin
       pending_valid[i] = 1'b0;
     end
-    phase_valid = 1'b0;
     vectors = 0;
     outputs = 0;
     repeat (3) @(negedge clk);
@@ -183,30 +199,30 @@ module tb_rotation_cell;
       end
       repeat (gap) begin
         @(negedge clk);
-        phase_valid = 1'b0;
-        phase_mode = 2'($urandom);
-        phase_l_re = 24'($urandom);
-        phase_l_im = 24'($urandom);
-        phase_quadrant = 2'($urandom);
-        phase_dirs = 22'($urandom);
+        valid_next = 1'b0;
+        phase_mode_next = 2'($urandom);
+        l_re_next = 24'($urandom);
+        l_im_next = 24'($urandom);
+        phase_quadrant_next = 2'($urandom);
+        phase_dirs_next = 22'($urandom);
         present_angle();
         advance();
       end
       @(negedge clk);
-      phase_valid = 1'b1;
-      phase_mode = v_phase_mode;
-      phase_l_re = v_l_re;
-      phase_l_im = v_l_im;
-      phase_quadrant = v_quadrant;
-      phase_dirs = v_phase_dirs;
+      valid_next = 1'b1;
+      phase_mode_next = v_phase_mode;
+      l_re_next = v_l_re;
+      l_im_next = v_l_im;
+      phase_quadrant_next = v_quadrant;
+      phase_dirs_next = v_phase_dirs;
       present_angle();
       advance();
       vectors++;
     end
 
-    repeat (PHASE_ROTATOR_LATENCY + ANGLE_ROTATOR_LATENCY + 4) begin
+    repeat (PHASE_ROTATOR_LATENCY + ANGLE_ROTATOR_LATENCY + 5) begin
       @(negedge clk);
-      phase_valid = 1'b0;
+      valid_next = 1'b0;
       present_angle();
       advance();
     end

@@ -18,6 +18,9 @@ module tb_rotators #(
   logic [21:0] phase_dirs;
   logic [23:0] l_re;
   logic [23:0] l_im;
+  logic [21:0] phase_dirs_now;
+  logic [23:0] l_re_now;
+  logic [23:0] l_im_now;
   logic [30:0] rotated_re;
   logic [30:0] rotated_im;
   logic [1:0]  angle_mode;
@@ -31,18 +34,24 @@ module tb_rotators #(
   logic [23:0] l_new;
 
   // Each stage reads its own direction bits in its own cycle: stage s sees
-  // the bits of the vector that entered s cycles earlier. The angle rotator
-  // takes its bits and mode a cycle ahead, so its data enter a cycle after
-  // the vector is read, and angle_stage_dirs_next holds what stage s reads
+  // the bits of the vector that entered s cycles earlier. Both rotators take
+  // their bits and mode a cycle ahead, so their data enter a cycle after the
+  // vector is read, and the *_stage_dirs_next words hold what stage s reads
   // in the next cycle.
   logic [21:0] phase_history [PHASE_STAGES];
   logic [27:0] angle_history [ANGLE_STAGES];
-  logic [21:0] phase_stage_dirs;
+  logic [21:0] phase_stage_dirs_next;
   logic [27:0] angle_stage_dirs_next;
 
   always_comb begin
     for (int p = 0; p < 22; p++) begin
-      phase_stage_dirs[p] = (p < PHASE_STEPS) ? phase_dirs[p] : phase_history[(p < PHASE_STEPS) ? 0 : p / PHASE_STEPS - 1][p];
+      if (p < PHASE_STEPS) begin
+        phase_stage_dirs_next[p] = phase_dirs[p];
+      end else if (p < 2 * PHASE_STEPS) begin
+        phase_stage_dirs_next[p] = phase_dirs_now[p];
+      end else begin
+        phase_stage_dirs_next[p] = phase_history[(p < 2 * PHASE_STEPS) ? 0 : p / PHASE_STEPS - 2][p];
+      end
     end
     for (int p = 0; p < 28; p++) begin
       if (p < ANGLE_STEPS) begin
@@ -56,7 +65,10 @@ module tb_rotators #(
   end
 
   always @(posedge clk) begin
-    phase_history[0] <= phase_dirs;
+    phase_dirs_now <= phase_dirs;
+    l_re_now <= l_re;
+    l_im_now <= l_im;
+    phase_history[0] <= phase_dirs_now;
     for (int s = 1; s < PHASE_STAGES; s++) begin
       phase_history[s] <= phase_history[s-1];
     end
@@ -72,14 +84,14 @@ module tb_rotators #(
   qrd_phase_rotator #(
     .STEPS_PER_STAGE(PHASE_STEPS)
   ) u_phase (
-    .clk     (clk),
-    .mode    (phase_mode),
-    .quadrant(quadrant),
-    .dirs    (phase_stage_dirs),
-    .x_in    (l_re),
-    .y_in    (l_im),
-    .x_out   (rotated_re),
-    .y_out   (rotated_im)
+    .clk          (clk),
+    .mode_next    (phase_mode),
+    .quadrant_next(quadrant),
+    .dirs_next    (phase_stage_dirs_next),
+    .x_in         (l_re_now),
+    .y_in         (l_im_now),
+    .x_out        (rotated_re),
+    .y_out        (rotated_im)
   );
 
   qrd_angle_rotator #(
@@ -97,12 +109,12 @@ module tb_rotators #(
   always #5 clk = !clk;
 
   // Result registers of vector n hold after the edge that ends cycle n + latency - 1
-  logic [PHASE_LATENCY-1:0] phase_pipe = '0;
+  logic [PHASE_LATENCY:0]   phase_pipe = '0;
   logic [ANGLE_LATENCY:0]   angle_pipe = '0;
   logic                     feeding = 1'b0;
 
   always @(posedge clk) begin
-    phase_pipe <= {phase_pipe[PHASE_LATENCY-2:0], feeding};
+    phase_pipe <= {phase_pipe[PHASE_LATENCY-1:0], feeding};
     angle_pipe <= {angle_pipe[ANGLE_LATENCY-1:0], feeding};
   end
 
@@ -115,7 +127,7 @@ module tb_rotators #(
   string out_name;
 
   always @(negedge clk) begin
-    if (phase_pipe[PHASE_LATENCY-1]) begin
+    if (phase_pipe[PHASE_LATENCY]) begin
       $fwrite(phase_file, "%h %h\n", rotated_re, rotated_im);
     end
     if (angle_pipe[ANGLE_LATENCY]) begin
