@@ -99,26 +99,34 @@ proc record {line} {
     close $channel
 }
 
-proc loaded {driver} {
+proc driver_loads {driver} {
     set net [$driver net]
-    if {$net eq "NULL" || $net eq ""} { return 0 }
+    if {$net eq "NULL" || $net eq ""} { return {} }
     set iterator [$net connected_pin_iterator]
-    set found 0
+    set loads {}
     while {[$iterator has_next]} {
         set other [$iterator next]
         if {$other eq $driver || [$other is_hierarchical]} continue
         set direction [get_property $other direction]
-        if {[$other is_top_level_port] ? $direction eq "output" : $direction eq "input"} { set found 1; break }
+        if {[$other is_top_level_port] ? $direction eq "output" : $direction eq "input"} {
+            lappend loads [expr {[$other is_top_level_port] ? "" : [get_full_name $other]}]
+        }
     }
     $iterator finish
-    return $found
+    return $loads
+}
+
+proc loaded {driver} {
+    return [expr {[llength [driver_loads $driver]] > 0}]
 }
 
 # The report lists each driver on a line indented by one space; in the
 # partial section, each driver's unannotated loads follow, indented by two.
-# A partial driver whose missing loads all sit in another tile is a chain
+# A driver in one tile whose missing loads all sit in other tiles is a chain
 # pin abutted to its neighbour's: the top has no wire there to extract, so
-# it is counted apart as abutted. Any other missing load counts as partial.
+# it is counted apart as abutted. With the tiles as models such a net has no
+# parasitics at all and is listed as unannotated. Any other missing load
+# counts as unannotated or partial.
 proc tile_of {name} {
     if {[regexp {^(g_tile\\?\[\d+\\?\])\.} $name -> tile]} { return [string map {\\ {}} $tile] }
     return ""
@@ -129,8 +137,9 @@ proc close_driver {} {
     set driver [sta::find_pin $driver_name]
     if {$driver eq "NULL" || $driver eq ""} { error "session: no pin $driver_name from the annotation report" }
     set class $kind
-    if {$kind eq "partial"} {
-        if {![llength $driver_loads]} { error "session: partial driver $driver_name lists no load" }
+    if {$kind eq "unannotated"} { set driver_loads [driver_loads $driver] }
+    if {$kind eq "partial" && ![llength $driver_loads]} { error "session: partial driver $driver_name lists no load" }
+    if {[llength $driver_loads]} {
         set home [tile_of $driver_name]
         set across [expr {$home ne ""}]
         foreach load $driver_loads {

@@ -47,6 +47,8 @@ expect 1 "timing-net-missing" python3 scripts/check_hierarchy.py timing "${commo
 # register's net that reaches into a block unextracted is partly annotated.
 expect 0 "timing-abutted" python3 scripts/check_hierarchy.py timing "${common[@]/$work\/top.spef/$work/top_abutted.spef}" \
     --tile-spef "$work/tile.spef" --work "$work/abutted" || failed=1
+expect 0 "models-abutted" python3 scripts/check_hierarchy.py models "${common[@]/$work\/top.spef/$work/top_abutted.spef}" \
+    --tile-spef "$work/tile.spef" --work "$work/abutted_models" || failed=1
 expect 1 "timing-partial" python3 scripts/check_hierarchy.py timing "${common[@]/$work\/top.spef/$work/top_partial.spef}" \
     --tile-spef "$work/tile.spef" --work "$work/partial" || failed=1
 expect 2 "timing-no-spef" python3 scripts/check_hierarchy.py timing "${common[@]}" --work "$work/none" || failed=1
