@@ -19,9 +19,9 @@ module qrd_projection_lane
   input  logic                 in_last,
   input  logic [L_WIDTH-1:0]   in_l_re,
   input  logic [L_WIDTH-1:0]   in_l_im,
-  input  logic                 in_weight,
-  input  logic [15:0]          in_b_re,
-  input  logic [15:0]          in_b_im,
+  input  logic                 in_weight_next,
+  input  logic [15:0]          in_b_re_next,
+  input  logic [15:0]          in_b_im_next,
   input  logic [4:0]           in_e,
   input  logic [W_WIDTH-1:0]   in_w_re,
   input  logic [W_WIDTH-1:0]   in_w_im,
@@ -50,9 +50,10 @@ module qrd_projection_lane
 
   assign accumulate = (in_kind == OP_UPDATE) || (in_kind == OP_DOWNDATE_PROJECT) ||
                       (in_kind == OP_REQUEST_PASS1);
-  // The caller registers the pass 2 decode and the chosen operand, so that
-  // no decode fans out ahead of the multiplier
-  assign weight = in_weight;
+
+  always_ff @(posedge clk) begin
+    weight <= in_weight_next;
+  end
 
   // Stage 1: (L.re + j L.im)(b.re + j b.im), or conj(L) times b in pass 2.
   // Both b parts are Booth recoded in radix 4, and the pass 2 sign change
@@ -60,6 +61,7 @@ module qrd_projection_lane
   // part and its two rows of negation bits meet in one carry-save tree.
   localparam int DIGITS = E_WIDTH / 2;
   localparam int ROW_WIDTH = L_WIDTH + 1;
+  localparam int LOW_BITS = ROW_WIDTH / 2;
   localparam int TREE_ROWS = 2 * DIGITS + 2;
   localparam int TREE_NODES = 3 * TREE_ROWS - 4;
 
@@ -76,35 +78,54 @@ module qrd_projection_lane
 
   localparam logic [PRODUCT_WIDTH-1:0] SIGN_OFFSET = sign_offset();
 
-  logic signed [L_WIDTH-1:0] l_re;
-  logic signed [L_WIDTH-1:0] l_im;
-  logic [E_WIDTH-1:0]        b_re;
-  logic [E_WIDTH-1:0]        b_im;
-  logic [DIGITS-1:0]         one_re;
-  logic [DIGITS-1:0]         two_re;
-  logic [DIGITS-1:0]         sign_re;
-  logic [DIGITS-1:0]         one_im;
-  logic [DIGITS-1:0]         two_im;
-  logic [DIGITS-1:0]         sign_im;
+  // Booth digits of the next operand, b.re then b.im
+  logic [E_WIDTH-1:0] b_next [2];
+  logic [DIGITS-1:0]  one_next [2];
+  logic [DIGITS-1:0]  two_next [2];
+  logic [DIGITS-1:0]  sign_next [2];
 
-  assign l_re = in_l_re;
-  assign l_im = in_l_im;
-  assign b_re = in_b_re;
-  assign b_im = in_b_im;
+  assign b_next[0] = in_b_re_next;
+  assign b_next[1] = in_b_im_next;
 
-  // Booth digits
   always_comb begin
-    for (int k = 0; k < DIGITS; k++) begin
-      logic [2:0] bits_re;
-      logic [2:0] bits_im;
-      bits_re = (k == 0) ? {b_re[1:0], 1'b0} : b_re[2*k-1 +: 3];
-      bits_im = (k == 0) ? {b_im[1:0], 1'b0} : b_im[2*k-1 +: 3];
-      one_re[k] = bits_re[1] ^ bits_re[0];
-      two_re[k] = (bits_re == 3'b100) || (bits_re == 3'b011);
-      sign_re[k] = bits_re[2];
-      one_im[k] = bits_im[1] ^ bits_im[0];
-      two_im[k] = (bits_im == 3'b100) || (bits_im == 3'b011);
-      sign_im[k] = bits_im[2];
+    for (int operand = 0; operand < 2; operand++) begin
+      for (int k = 0; k < DIGITS; k++) begin
+        logic [2:0] bits;
+        bits = (k == 0) ? {b_next[operand][1:0], 1'b0} : b_next[operand][2*k-1 +: 3];
+        one_next[operand][k] = bits[1] ^ bits[0];
+        two_next[operand][k] = (bits == 3'b100) || (bits == 3'b011);
+        sign_next[operand][k] = bits[2];
+      end
+    end
+  end
+
+  // Row controls of part p: row 0 is L.re times digits of b.re (p = 0) or
+  // b.im (p = 1), row 1 is L.im times the other operand. The cross row's
+  // sign takes -b.im in part 0 and -b.re in pass 2 of part 1.
+  logic [DIGITS-1:0] negate_next [2][2];
+
+  assign negate_next[0][0] = sign_next[0];
+  assign negate_next[0][1] = sign_next[1] ^ {DIGITS{!in_weight_next}};
+  assign negate_next[1][0] = sign_next[1];
+  assign negate_next[1][1] = sign_next[0] ^ {DIGITS{in_weight_next}};
+
+  // The controls are registered already decoded, so that the rows start
+  // from registers. Both parts use the same digits, which synthesis would
+  // merge into one register of twice the fan-out, so part 1 holds its
+  // digit controls inverted. Each negate control has an inverted second
+  // copy for the upper half of its row.
+  logic [DIGITS-1:0] one_held [2][2];
+  logic [DIGITS-1:0] two_held [2][2];
+  logic [DIGITS-1:0] negate_held [2][2][2];
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 2; part++) begin
+      for (int row = 0; row < 2; row++) begin
+        one_held[part][row] <= one_next[part ^ row] ^ {DIGITS{part == 1}};
+        two_held[part][row] <= two_next[part ^ row] ^ {DIGITS{part == 1}};
+        negate_held[part][row][0] <= negate_next[part][row];
+        negate_held[part][row][1] <= ~negate_next[part][row];
+      end
     end
   end
 
@@ -114,38 +135,40 @@ module qrd_projection_lane
     input logic signed [L_WIDTH-1:0] l,
     input logic                      one,
     input logic                      two,
-    input logic                      negative
+    input logic                      negative_low,
+    input logic                      negative_high
   );
     logic [ROW_WIDTH-1:0] row;
     row = ({ROW_WIDTH{one}} & ROW_WIDTH'(l)) | ({ROW_WIDTH{two}} & {l, 1'b0});
-    row = row ^ {ROW_WIDTH{negative}};
+    row = row ^ {{(ROW_WIDTH - LOW_BITS){negative_high}}, {LOW_BITS{negative_low}}};
     return {!row[ROW_WIDTH-1], row[ROW_WIDTH-2:0]};
   endfunction
 
-  // Rows of each part: L.re b.re and L.im times -b.im (+b.im in pass 2),
-  // L.re b.im and L.im b.re (-b.re in pass 2)
-  logic [DIGITS-1:0]        cross_sign_re;
-  logic [DIGITS-1:0]        cross_sign_im;
-  logic [PRODUCT_WIDTH-1:0] rows [2][TREE_ROWS];
+  logic signed [L_WIDTH-1:0] l_row [2];
+  logic [PRODUCT_WIDTH-1:0]  rows [2][TREE_ROWS];
 
-  assign cross_sign_re = sign_im ^ {DIGITS{!weight}};
-  assign cross_sign_im = sign_re ^ {DIGITS{weight}};
+  assign l_row[0] = in_l_re;
+  assign l_row[1] = in_l_im;
 
   // The negation bits stay below bit 16, clear of the constant
   always_comb begin
-    rows[0][2*DIGITS] = SIGN_OFFSET;
-    rows[0][2*DIGITS+1] = '0;
-    rows[1][2*DIGITS] = SIGN_OFFSET;
-    rows[1][2*DIGITS+1] = '0;
-    for (int k = 0; k < DIGITS; k++) begin
-      rows[0][2*k] = PRODUCT_WIDTH'(booth_row(l_re, one_re[k], two_re[k], sign_re[k])) << (2 * k);
-      rows[0][2*k+1] = PRODUCT_WIDTH'(booth_row(l_im, one_im[k], two_im[k], cross_sign_re[k])) << (2 * k);
-      rows[0][2*DIGITS][2*k] = sign_re[k];
-      rows[0][2*DIGITS+1][2*k] = cross_sign_re[k];
-      rows[1][2*k] = PRODUCT_WIDTH'(booth_row(l_re, one_im[k], two_im[k], sign_im[k])) << (2 * k);
-      rows[1][2*k+1] = PRODUCT_WIDTH'(booth_row(l_im, one_re[k], two_re[k], cross_sign_im[k])) << (2 * k);
-      rows[1][2*DIGITS][2*k] = sign_im[k];
-      rows[1][2*DIGITS+1][2*k] = cross_sign_im[k];
+    for (int part = 0; part < 2; part++) begin
+      rows[part][2*DIGITS] = SIGN_OFFSET;
+      rows[part][2*DIGITS+1] = '0;
+      for (int row = 0; row < 2; row++) begin
+        for (int k = 0; k < DIGITS; k++) begin
+          logic one;
+          logic two;
+          logic negative_low;
+          logic negative_high;
+          one = one_held[part][row][k] ^ (part == 1);
+          two = two_held[part][row][k] ^ (part == 1);
+          negative_low = negate_held[part][row][0][k];
+          negative_high = !negate_held[part][row][1][k];
+          rows[part][2*k+row] = PRODUCT_WIDTH'(booth_row(l_row[row], one, two, negative_low, negative_high)) << (2 * k);
+          rows[part][2*DIGITS+row][2*k] = negative_low;
+        end
+      end
     end
   end
 

@@ -860,9 +860,9 @@ module qrd_tile
   logic [31:0]          lane_elem;
   logic [W_WIDTH-1:0]   lane_w_re;
   logic [W_WIDTH-1:0]   lane_w_im;
-  logic                 lane_weight;
-  logic [15:0]          lane_b_re;
-  logic [15:0]          lane_b_im;
+  logic                 lane_weight_next;
+  logic [15:0]          lane_b_re_next;
+  logic [15:0]          lane_b_im_next;
   logic [4:0]           lane_e;
   logic                 lane_entry_valid;
   logic [W_WIDTH-1:0]   lane_out_w_re;
@@ -932,18 +932,19 @@ module qrd_tile
     end
   end
 
-  // Multiplier operand: the held mantissa in pass 2, else the element
-  always_ff @(posedge clk) begin
-    lane_weight <= pick_token.op.kind == OP_REQUEST_PASS2;
-    if (pick_token.op.kind == OP_REQUEST_PASS2) begin
-      lane_b_re <= held_m_re[pick_token.pos];
-      lane_b_im <= held_m_im[pick_token.pos];
+  // Multiplier operand: the held mantissa in pass 2, else the element. The
+  // lane recodes it ahead of its own register, so it is passed unregistered.
+  always_comb begin
+    lane_weight_next = pick_token.op.kind == OP_REQUEST_PASS2;
+    if (lane_weight_next) begin
+      lane_b_re_next = held_m_re[pick_token.pos];
+      lane_b_im_next = held_m_im[pick_token.pos];
     end else if (pick_own) begin
-      lane_b_re <= element[pick_token.pos][pick_token.op.parity][15:0];
-      lane_b_im <= element[pick_token.pos][pick_token.op.parity][31:16];
+      lane_b_re_next = element[pick_token.pos][pick_token.op.parity][15:0];
+      lane_b_im_next = element[pick_token.pos][pick_token.op.parity][31:16];
     end else begin
-      lane_b_re <= pick_late[64+15:64];
-      lane_b_im <= pick_late[64+31:80];
+      lane_b_re_next = pick_late[64+15:64];
+      lane_b_im_next = pick_late[64+31:80];
     end
   end
 
@@ -956,9 +957,9 @@ module qrd_tile
     .in_last        (lane_last),
     .in_l_re        (rotated_l_re),
     .in_l_im        (rotated_l_im),
-    .in_weight      (lane_weight),
-    .in_b_re        (lane_b_re),
-    .in_b_im        (lane_b_im),
+    .in_weight_next (lane_weight_next),
+    .in_b_re_next   (lane_b_re_next),
+    .in_b_im_next   (lane_b_im_next),
     .in_e           (lane_e),
     .in_w_re        (lane_w_re),
     .in_w_im        (lane_w_im),

@@ -10,9 +10,9 @@ module tb_projection_lane;
   logic        in_last;
   logic [23:0] in_l_re;
   logic [23:0] in_l_im;
-  logic        in_weight;
-  logic [15:0] in_b_re;
-  logic [15:0] in_b_im;
+  logic        in_weight_next;
+  logic [15:0] in_b_re_next;
+  logic [15:0] in_b_im_next;
   logic [4:0]  in_e;
   logic [31:0] in_w_re;
   logic [31:0] in_w_im;
@@ -70,18 +70,55 @@ module tb_projection_lane;
     end
   end
 
-  task automatic scramble();
-    in_kind = 3'($urandom);
-    in_first = 1'($urandom);
-    in_last = 1'($urandom);
-    in_l_re = 24'($urandom);
-    in_l_im = 24'($urandom);
-    in_weight = 1'($urandom);
-    in_b_re = 16'($urandom);
-    in_b_im = 16'($urandom);
-    in_e = 5'($urandom);
-    in_w_re = $urandom;
-    in_w_im = $urandom;
+  // The multiplier operand and the pass 2 flag go one cycle ahead of the
+  // entry's other inputs, so each entry is staged for one cycle
+  logic        staged_valid;
+  logic [2:0]  staged_kind;
+  logic        staged_first;
+  logic        staged_last;
+  logic [23:0] staged_l_re;
+  logic [23:0] staged_l_im;
+  logic [4:0]  staged_e;
+  logic [31:0] staged_w_re;
+  logic [31:0] staged_w_im;
+
+  task automatic present(input logic valid);
+    in_valid = staged_valid;
+    in_kind = staged_kind;
+    in_first = staged_first;
+    in_last = staged_last;
+    in_l_re = staged_l_re;
+    in_l_im = staged_l_im;
+    in_e = staged_e;
+    in_w_re = staged_w_re;
+    in_w_im = staged_w_im;
+    staged_valid = valid;
+    if (valid) begin
+      staged_kind = v_kind;
+      staged_first = v_first;
+      staged_last = v_last;
+      staged_l_re = v_l_re;
+      staged_l_im = v_l_im;
+      staged_e = v_e;
+      staged_w_re = v_w_re;
+      staged_w_im = v_w_im;
+      // The tile decodes pass 2 and picks the operand ahead of the lane
+      in_weight_next = v_kind == OP_REQUEST_PASS2;
+      in_b_re_next = in_weight_next ? v_m_re : v_elem[15:0];
+      in_b_im_next = in_weight_next ? v_m_im : v_elem[31:16];
+    end else begin
+      staged_kind = 3'($urandom);
+      staged_first = 1'($urandom);
+      staged_last = 1'($urandom);
+      staged_l_re = 24'($urandom);
+      staged_l_im = 24'($urandom);
+      staged_e = 5'($urandom);
+      staged_w_re = $urandom;
+      staged_w_im = $urandom;
+      in_weight_next = 1'($urandom);
+      in_b_re_next = 16'($urandom);
+      in_b_im_next = 16'($urandom);
+    end
   endtask
 
   initial begin
@@ -93,8 +130,8 @@ module tb_projection_lane;
     if (in_file == 0 || out_file == 0) begin
       $fatal(1, "cannot open the vector files");
     end
-    in_valid = 1'b0;
-    scramble();
+    present(1'b0);
+    present(1'b0);
     vectors = 0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
@@ -107,30 +144,16 @@ module tb_projection_lane;
       end
       repeat (gap) begin
         @(negedge clk);
-        in_valid = 1'b0;
-        scramble();
+        present(1'b0);
       end
       @(negedge clk);
-      in_valid = 1'b1;
-      in_kind = v_kind;
-      in_first = v_first;
-      in_last = v_last;
-      in_l_re = v_l_re;
-      in_l_im = v_l_im;
-      // The tile registers the pass 2 decode and the operand ahead of the lane
-      in_weight = v_kind == OP_REQUEST_PASS2;
-      in_b_re = in_weight ? v_m_re : v_elem[15:0];
-      in_b_im = in_weight ? v_m_im : v_elem[31:16];
-      in_e = v_e;
-      in_w_re = v_w_re;
-      in_w_im = v_w_im;
+      present(1'b1);
       vectors++;
     end
 
-    repeat (PROJECTION_LATENCY + 4) begin
+    repeat (PROJECTION_LATENCY + 5) begin
       @(negedge clk);
-      in_valid = 1'b0;
-      scramble();
+      present(1'b0);
     end
     $fclose(out_file);
     $display("tb_projection_lane: %0d entries in", vectors);
