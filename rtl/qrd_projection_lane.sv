@@ -205,7 +205,8 @@ module qrd_projection_lane
   logic                            last_1;
   logic signed [PRODUCT_WIDTH-1:0] product_re_1;
   logic signed [PRODUCT_WIDTH-1:0] product_im_1;
-  logic [4:0]                      shift_1;
+  logic [4:0]                      shift_1 [2];
+  logic [4:0]                      half_1 [2];
   logic signed [W_WIDTH-1:0]       w_re_1;
   logic signed [W_WIDTH-1:0]       w_im_1;
 
@@ -224,13 +225,28 @@ module qrd_projection_lane
     last_1 <= in_last;
     product_re_1 <= product_re;
     product_im_1 <= product_im;
-    shift_1 <= 5'(PASS2_SHIFT) - in_e;
+    for (int part = 0; part < 2; part++) begin
+      shift_1[part] <= (5'(PASS2_SHIFT) - in_e) ^ {5{part == 1}};
+      half_1[part] <= (5'(PASS2_SHIFT - 1) - in_e) ^ {5{part == 1}};
+    end
     w_re_1 <= in_w_re;
     w_im_1 <= in_w_im;
   end
 
   // Stage 2: acc + product, or w_in + rne(product, 21 - e) with the rounding
-  // increment entering as the carry
+  // increment entering as the carry. The shift and the position of its
+  // rounding bit are held once a part, part 1 inverted so that synthesis
+  // keeps the copies, because each fans out to a whole shifter.
+  logic [4:0] shift_re;
+  logic [4:0] shift_im;
+  logic [4:0] half_re;
+  logic [4:0] half_im;
+
+  assign shift_re = shift_1[0];
+  assign shift_im = ~shift_1[1];
+  assign half_re = half_1[0];
+  assign half_im = ~half_1[1];
+
   logic signed [ACC_WIDTH-1:0] addend_re;
   logic signed [ACC_WIDTH-1:0] addend_im;
   logic signed [ACC_WIDTH-1:0] base_re;
@@ -242,12 +258,12 @@ module qrd_projection_lane
 
   always_comb begin
     if (weight_1) begin
-      addend_re = ACC_WIDTH'(product_re_1 >>> shift_1);
-      addend_im = ACC_WIDTH'(product_im_1 >>> shift_1);
+      addend_re = ACC_WIDTH'(product_re_1 >>> shift_re);
+      addend_im = ACC_WIDTH'(product_im_1 >>> shift_im);
       base_re = ACC_WIDTH'(w_re_1);
       base_im = ACC_WIDTH'(w_im_1);
-      carry_re = round_up(product_re_1, shift_1);
-      carry_im = round_up(product_im_1, shift_1);
+      carry_re = round_up(product_re_1, shift_re, half_re);
+      carry_im = round_up(product_im_1, shift_im, half_im);
     end else begin
       addend_re = ACC_WIDTH'(product_re_1);
       addend_im = ACC_WIDTH'(product_im_1);
@@ -258,15 +274,17 @@ module qrd_projection_lane
     end
   end
 
-  // Round half to even for a right shift of 1 to 31
+  // Round half to even for a right shift of 1 to 31. The rounding bit sits
+  // at half_position, which the caller holds as shift - 1.
   function automatic logic round_up(
     input logic signed [PRODUCT_WIDTH-1:0] value,
-    input logic [4:0]                      shift
+    input logic [4:0]                      shift,
+    input logic [4:0]                      half_position
   );
     logic [PRODUCT_WIDTH-1:0] below;
     logic [PRODUCT_WIDTH-1:0] half;
     logic [PRODUCT_WIDTH-1:0] kept;
-    half = PRODUCT_WIDTH'(1) << (shift - 5'd1);
+    half = PRODUCT_WIDTH'(1) << half_position;
     below = half - PRODUCT_WIDTH'(1);
     kept = PRODUCT_WIDTH'(1) << shift;
     return ((value & half) != '0) && (((value & below) != '0) || ((value & kept) != '0));
