@@ -4,8 +4,10 @@
 // projection and request pass 1) or, in request pass 2, one weight term for
 // each entry. A single complex multiplier serves both: stage 1 multiplies,
 // stage 2 accumulates the row or adds the rounded pass 2 product to the
-// incoming partial weight, and stage 3 rounds and saturates. The rows of a
-// lane must not interleave, as the lane holds one accumulator.
+// incoming partial weight, and stage 3 rounds and saturates. The multiplier
+// operand and the pass 2 flag come a cycle ahead of the rest of the entry,
+// because the lane registers their Booth digits. The rows of a lane must not
+// interleave, as the lane holds one accumulator.
 module qrd_projection_lane
   import qrd_pkg::*;
   import qrd_arith_pkg::*;
@@ -100,8 +102,9 @@ module qrd_projection_lane
   end
 
   // Row controls of part p: row 0 is L.re times digits of b.re (p = 0) or
-  // b.im (p = 1), row 1 is L.im times the other operand. The cross row's
-  // sign takes -b.im in part 0 and -b.re in pass 2 of part 1.
+  // b.im (p = 1), row 1 is L.im times the other operand. The cross row of
+  // part 0 takes -b.im (+b.im in pass 2), that of part 1 takes b.re (-b.re
+  // in pass 2).
   logic [DIGITS-1:0] negate_next [2][2];
 
   assign negate_next[0][0] = sign_next[0];
