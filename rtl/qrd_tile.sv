@@ -934,18 +934,33 @@ module qrd_tile
 
   // Multiplier operand: the held mantissa in pass 2, else the element. The
   // lane recodes it ahead of its own register, so it is passed unregistered.
-  always_comb begin
-    lane_weight_next = pick_token.op.kind == OP_REQUEST_PASS2;
-    if (lane_weight_next) begin
-      lane_b_re_next = held_m_re[pick_token.pos];
-      lane_b_im_next = held_m_im[pick_token.pos];
-    end else if (pick_own) begin
-      lane_b_re_next = element[pick_token.pos][pick_token.op.parity][15:0];
-      lane_b_im_next = element[pick_token.pos][pick_token.op.parity][31:16];
-    end else begin
-      lane_b_re_next = pick_late[64+15:64];
-      lane_b_im_next = pick_late[64+31:80];
+  // The choice of source and the held mantissa's position are one-hot
+  // selects decoded a token stage ahead, so that only the element read
+  // shared with lane_elem sits in front of the recoding.
+  logic [MAX_ROWS-1:0] operand_held_select;
+  logic                operand_own_select;
+  logic                operand_late_select;
+
+  always_ff @(posedge clk) begin
+    lane_weight_next <= pre_pick_token.op.kind == OP_REQUEST_PASS2;
+    for (int p = 0; p < MAX_ROWS; p++) begin
+      operand_held_select[p] <= (pre_pick_token.op.kind == OP_REQUEST_PASS2) && (pre_pick_token.pos == 3'(p));
     end
+    operand_own_select <= (pre_pick_token.op.kind != OP_REQUEST_PASS2) &&
+                          (pre_pick_token.k == pre_pick_token.row);
+    operand_late_select <= (pre_pick_token.op.kind != OP_REQUEST_PASS2) &&
+                           (pre_pick_token.k != pre_pick_token.row);
+  end
+
+  always_comb begin
+    logic [31:0] operand;
+    operand = ({32{operand_late_select}} & pick_late[LATE_BITS-1:64]) |
+              ({32{operand_own_select}} & element[pick_token.pos][pick_token.op.parity]);
+    for (int p = 0; p < MAX_ROWS; p++) begin
+      operand |= {32{operand_held_select[p]}} & {held_m_im[p], held_m_re[p]};
+    end
+    lane_b_re_next = operand[15:0];
+    lane_b_im_next = operand[31:16];
   end
 
   qrd_projection_lane u_lane (
