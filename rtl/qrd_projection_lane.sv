@@ -4,8 +4,10 @@
 // projection and request pass 1) or, in request pass 2, one weight term for
 // each entry. A single complex multiplier serves both: stage 1 multiplies,
 // stage 2 accumulates the row or adds the rounded pass 2 product to the
-// incoming partial weight, and stage 3 rounds and saturates. The rows of a
-// lane must not interleave, as the lane holds one accumulator.
+// incoming partial weight, and stage 3 rounds and saturates. The multiplier
+// operand and the pass 2 flag come a cycle ahead of the rest of the entry,
+// because the lane registers their Booth digits. The rows of a lane must not
+// interleave, as the lane holds one accumulator.
 module qrd_projection_lane
   import qrd_pkg::*;
   import qrd_arith_pkg::*;
@@ -19,9 +21,9 @@ module qrd_projection_lane
   input  logic                 in_last,
   input  logic [L_WIDTH-1:0]   in_l_re,
   input  logic [L_WIDTH-1:0]   in_l_im,
-  input  logic                 in_weight,
-  input  logic [15:0]          in_b_re,
-  input  logic [15:0]          in_b_im,
+  input  logic                 in_weight_next,
+  input  logic [15:0]          in_b_re_next,
+  input  logic [15:0]          in_b_im_next,
   input  logic [4:0]           in_e,
   input  logic [W_WIDTH-1:0]   in_w_re,
   input  logic [W_WIDTH-1:0]   in_w_im,
@@ -50,9 +52,10 @@ module qrd_projection_lane
 
   assign accumulate = (in_kind == OP_UPDATE) || (in_kind == OP_DOWNDATE_PROJECT) ||
                       (in_kind == OP_REQUEST_PASS1);
-  // The caller registers the pass 2 decode and the chosen operand, so that
-  // no decode fans out ahead of the multiplier
-  assign weight = in_weight;
+
+  always_ff @(posedge clk) begin
+    weight <= in_weight_next;
+  end
 
   // Stage 1: (L.re + j L.im)(b.re + j b.im), or conj(L) times b in pass 2.
   // Both b parts are Booth recoded in radix 4, and the pass 2 sign change
@@ -60,6 +63,7 @@ module qrd_projection_lane
   // part and its two rows of negation bits meet in one carry-save tree.
   localparam int DIGITS = E_WIDTH / 2;
   localparam int ROW_WIDTH = L_WIDTH + 1;
+  localparam int LOW_BITS = ROW_WIDTH / 2;
   localparam int TREE_ROWS = 2 * DIGITS + 2;
   localparam int TREE_NODES = 3 * TREE_ROWS - 4;
 
@@ -76,35 +80,55 @@ module qrd_projection_lane
 
   localparam logic [PRODUCT_WIDTH-1:0] SIGN_OFFSET = sign_offset();
 
-  logic signed [L_WIDTH-1:0] l_re;
-  logic signed [L_WIDTH-1:0] l_im;
-  logic [E_WIDTH-1:0]        b_re;
-  logic [E_WIDTH-1:0]        b_im;
-  logic [DIGITS-1:0]         one_re;
-  logic [DIGITS-1:0]         two_re;
-  logic [DIGITS-1:0]         sign_re;
-  logic [DIGITS-1:0]         one_im;
-  logic [DIGITS-1:0]         two_im;
-  logic [DIGITS-1:0]         sign_im;
+  // Booth digits of the next operand, b.re then b.im
+  logic [E_WIDTH-1:0] b_next [2];
+  logic [DIGITS-1:0]  one_next [2];
+  logic [DIGITS-1:0]  two_next [2];
+  logic [DIGITS-1:0]  sign_next [2];
 
-  assign l_re = in_l_re;
-  assign l_im = in_l_im;
-  assign b_re = in_b_re;
-  assign b_im = in_b_im;
+  assign b_next[0] = in_b_re_next;
+  assign b_next[1] = in_b_im_next;
 
-  // Booth digits
   always_comb begin
-    for (int k = 0; k < DIGITS; k++) begin
-      logic [2:0] bits_re;
-      logic [2:0] bits_im;
-      bits_re = (k == 0) ? {b_re[1:0], 1'b0} : b_re[2*k-1 +: 3];
-      bits_im = (k == 0) ? {b_im[1:0], 1'b0} : b_im[2*k-1 +: 3];
-      one_re[k] = bits_re[1] ^ bits_re[0];
-      two_re[k] = (bits_re == 3'b100) || (bits_re == 3'b011);
-      sign_re[k] = bits_re[2];
-      one_im[k] = bits_im[1] ^ bits_im[0];
-      two_im[k] = (bits_im == 3'b100) || (bits_im == 3'b011);
-      sign_im[k] = bits_im[2];
+    for (int operand = 0; operand < 2; operand++) begin
+      for (int k = 0; k < DIGITS; k++) begin
+        logic [2:0] bits;
+        bits = (k == 0) ? {b_next[operand][1:0], 1'b0} : b_next[operand][2*k-1 +: 3];
+        one_next[operand][k] = bits[1] ^ bits[0];
+        two_next[operand][k] = (bits == 3'b100) || (bits == 3'b011);
+        sign_next[operand][k] = bits[2];
+      end
+    end
+  end
+
+  // Row controls of part p: row 0 is L.re times digits of b.re (p = 0) or
+  // b.im (p = 1), row 1 is L.im times the other operand. The cross row of
+  // part 0 takes -b.im (+b.im in pass 2), that of part 1 takes b.re (-b.re
+  // in pass 2).
+  logic [DIGITS-1:0] negate_next [2][2];
+
+  assign negate_next[0][0] = sign_next[0];
+  assign negate_next[0][1] = sign_next[1] ^ {DIGITS{!in_weight_next}};
+  assign negate_next[1][0] = sign_next[1];
+  assign negate_next[1][1] = sign_next[0] ^ {DIGITS{in_weight_next}};
+
+  // The controls are registered already decoded, so that the rows start
+  // from registers. Both parts use the same digits, which synthesis would
+  // merge into one register of twice the fan-out, so part 1 holds its
+  // digit controls inverted. Each negate control has an inverted second
+  // copy for the upper half of its row.
+  logic [DIGITS-1:0] one_held [2][2];
+  logic [DIGITS-1:0] two_held [2][2];
+  logic [DIGITS-1:0] negate_held [2][2][2];
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 2; part++) begin
+      for (int row = 0; row < 2; row++) begin
+        one_held[part][row] <= one_next[part ^ row] ^ {DIGITS{part == 1}};
+        two_held[part][row] <= two_next[part ^ row] ^ {DIGITS{part == 1}};
+        negate_held[part][row][0] <= negate_next[part][row];
+        negate_held[part][row][1] <= ~negate_next[part][row];
+      end
     end
   end
 
@@ -114,38 +138,40 @@ module qrd_projection_lane
     input logic signed [L_WIDTH-1:0] l,
     input logic                      one,
     input logic                      two,
-    input logic                      negative
+    input logic                      negative_low,
+    input logic                      negative_high
   );
     logic [ROW_WIDTH-1:0] row;
     row = ({ROW_WIDTH{one}} & ROW_WIDTH'(l)) | ({ROW_WIDTH{two}} & {l, 1'b0});
-    row = row ^ {ROW_WIDTH{negative}};
+    row = row ^ {{(ROW_WIDTH - LOW_BITS){negative_high}}, {LOW_BITS{negative_low}}};
     return {!row[ROW_WIDTH-1], row[ROW_WIDTH-2:0]};
   endfunction
 
-  // Rows of each part: L.re b.re and L.im times -b.im (+b.im in pass 2),
-  // L.re b.im and L.im b.re (-b.re in pass 2)
-  logic [DIGITS-1:0]        cross_sign_re;
-  logic [DIGITS-1:0]        cross_sign_im;
-  logic [PRODUCT_WIDTH-1:0] rows [2][TREE_ROWS];
+  logic signed [L_WIDTH-1:0] l_row [2];
+  logic [PRODUCT_WIDTH-1:0]  rows [2][TREE_ROWS];
 
-  assign cross_sign_re = sign_im ^ {DIGITS{!weight}};
-  assign cross_sign_im = sign_re ^ {DIGITS{weight}};
+  assign l_row[0] = in_l_re;
+  assign l_row[1] = in_l_im;
 
   // The negation bits stay below bit 16, clear of the constant
   always_comb begin
-    rows[0][2*DIGITS] = SIGN_OFFSET;
-    rows[0][2*DIGITS+1] = '0;
-    rows[1][2*DIGITS] = SIGN_OFFSET;
-    rows[1][2*DIGITS+1] = '0;
-    for (int k = 0; k < DIGITS; k++) begin
-      rows[0][2*k] = PRODUCT_WIDTH'(booth_row(l_re, one_re[k], two_re[k], sign_re[k])) << (2 * k);
-      rows[0][2*k+1] = PRODUCT_WIDTH'(booth_row(l_im, one_im[k], two_im[k], cross_sign_re[k])) << (2 * k);
-      rows[0][2*DIGITS][2*k] = sign_re[k];
-      rows[0][2*DIGITS+1][2*k] = cross_sign_re[k];
-      rows[1][2*k] = PRODUCT_WIDTH'(booth_row(l_re, one_im[k], two_im[k], sign_im[k])) << (2 * k);
-      rows[1][2*k+1] = PRODUCT_WIDTH'(booth_row(l_im, one_re[k], two_re[k], cross_sign_im[k])) << (2 * k);
-      rows[1][2*DIGITS][2*k] = sign_im[k];
-      rows[1][2*DIGITS+1][2*k] = cross_sign_im[k];
+    for (int part = 0; part < 2; part++) begin
+      rows[part][2*DIGITS] = SIGN_OFFSET;
+      rows[part][2*DIGITS+1] = '0;
+      for (int row = 0; row < 2; row++) begin
+        for (int k = 0; k < DIGITS; k++) begin
+          logic one;
+          logic two;
+          logic negative_low;
+          logic negative_high;
+          one = one_held[part][row][k] ^ (part == 1);
+          two = two_held[part][row][k] ^ (part == 1);
+          negative_low = negate_held[part][row][0][k];
+          negative_high = !negate_held[part][row][1][k];
+          rows[part][2*k+row] = PRODUCT_WIDTH'(booth_row(l_row[row], one, two, negative_low, negative_high)) << (2 * k);
+          rows[part][2*DIGITS+row][2*k] = negative_low;
+        end
+      end
     end
   end
 
@@ -182,7 +208,8 @@ module qrd_projection_lane
   logic                            last_1;
   logic signed [PRODUCT_WIDTH-1:0] product_re_1;
   logic signed [PRODUCT_WIDTH-1:0] product_im_1;
-  logic [4:0]                      shift_1;
+  logic [4:0]                      shift_1 [2];
+  logic [4:0]                      half_1 [2];
   logic signed [W_WIDTH-1:0]       w_re_1;
   logic signed [W_WIDTH-1:0]       w_im_1;
 
@@ -201,13 +228,28 @@ module qrd_projection_lane
     last_1 <= in_last;
     product_re_1 <= product_re;
     product_im_1 <= product_im;
-    shift_1 <= 5'(PASS2_SHIFT) - in_e;
+    for (int part = 0; part < 2; part++) begin
+      shift_1[part] <= (5'(PASS2_SHIFT) - in_e) ^ {5{part == 1}};
+      half_1[part] <= (5'(PASS2_SHIFT - 1) - in_e) ^ {5{part == 1}};
+    end
     w_re_1 <= in_w_re;
     w_im_1 <= in_w_im;
   end
 
   // Stage 2: acc + product, or w_in + rne(product, 21 - e) with the rounding
-  // increment entering as the carry
+  // increment entering as the carry. The shift and the position of its
+  // rounding bit are held once a part, part 1 inverted so that synthesis
+  // keeps the copies, because each fans out to a whole shifter.
+  logic [4:0] shift_re;
+  logic [4:0] shift_im;
+  logic [4:0] half_re;
+  logic [4:0] half_im;
+
+  assign shift_re = shift_1[0];
+  assign shift_im = ~shift_1[1];
+  assign half_re = half_1[0];
+  assign half_im = ~half_1[1];
+
   logic signed [ACC_WIDTH-1:0] addend_re;
   logic signed [ACC_WIDTH-1:0] addend_im;
   logic signed [ACC_WIDTH-1:0] base_re;
@@ -219,12 +261,12 @@ module qrd_projection_lane
 
   always_comb begin
     if (weight_1) begin
-      addend_re = ACC_WIDTH'(product_re_1 >>> shift_1);
-      addend_im = ACC_WIDTH'(product_im_1 >>> shift_1);
+      addend_re = ACC_WIDTH'(product_re_1 >>> shift_re);
+      addend_im = ACC_WIDTH'(product_im_1 >>> shift_im);
       base_re = ACC_WIDTH'(w_re_1);
       base_im = ACC_WIDTH'(w_im_1);
-      carry_re = round_up(product_re_1, shift_1);
-      carry_im = round_up(product_im_1, shift_1);
+      carry_re = round_up(product_re_1, shift_re, half_re);
+      carry_im = round_up(product_im_1, shift_im, half_im);
     end else begin
       addend_re = ACC_WIDTH'(product_re_1);
       addend_im = ACC_WIDTH'(product_im_1);
@@ -235,15 +277,17 @@ module qrd_projection_lane
     end
   end
 
-  // Round half to even for a right shift of 1 to 31
+  // Round half to even for a right shift of 1 to 31. The rounding bit sits
+  // at half_position, which the caller holds as shift - 1.
   function automatic logic round_up(
     input logic signed [PRODUCT_WIDTH-1:0] value,
-    input logic [4:0]                      shift
+    input logic [4:0]                      shift,
+    input logic [4:0]                      half_position
   );
     logic [PRODUCT_WIDTH-1:0] below;
     logic [PRODUCT_WIDTH-1:0] half;
     logic [PRODUCT_WIDTH-1:0] kept;
-    half = PRODUCT_WIDTH'(1) << (shift - 5'd1);
+    half = PRODUCT_WIDTH'(1) << half_position;
     below = half - PRODUCT_WIDTH'(1);
     kept = PRODUCT_WIDTH'(1) << shift;
     return ((value & half) != '0) && (((value & below) != '0) || ((value & kept) != '0));

@@ -854,9 +854,9 @@ module qrd_tile
   logic [31:0]          lane_elem;
   logic [W_WIDTH-1:0]   lane_w_re;
   logic [W_WIDTH-1:0]   lane_w_im;
-  logic                 lane_weight;
-  logic [15:0]          lane_b_re;
-  logic [15:0]          lane_b_im;
+  logic                 lane_weight_next;
+  logic [15:0]          lane_b_re_next;
+  logic [15:0]          lane_b_im_next;
   logic [4:0]           lane_e;
   logic                 lane_entry_valid;
   logic [W_WIDTH-1:0]   lane_out_w_re;
@@ -926,19 +926,35 @@ module qrd_tile
     end
   end
 
-  // Multiplier operand: the held mantissa in pass 2, else the element
+  // Multiplier operand: the held mantissa in pass 2, else the element. The
+  // lane recodes it ahead of its own register, so it is passed unregistered.
+  // The choice of source and the held mantissa's position are one-hot
+  // selects decoded a token stage ahead, so that only the element read
+  // shared with lane_elem sits in front of the recoding.
+  logic [MAX_ROWS-1:0] operand_held_select;
+  logic                operand_own_select;
+  logic                operand_late_select;
+
   always_ff @(posedge clk) begin
-    lane_weight <= pick_token.op.kind == OP_REQUEST_PASS2;
-    if (pick_token.op.kind == OP_REQUEST_PASS2) begin
-      lane_b_re <= held_m_re[pick_token.pos];
-      lane_b_im <= held_m_im[pick_token.pos];
-    end else if (pick_own) begin
-      lane_b_re <= element[pick_token.pos][pick_token.op.parity][15:0];
-      lane_b_im <= element[pick_token.pos][pick_token.op.parity][31:16];
-    end else begin
-      lane_b_re <= pick_late[64+15:64];
-      lane_b_im <= pick_late[64+31:80];
+    lane_weight_next <= pre_pick_token.op.kind == OP_REQUEST_PASS2;
+    for (int p = 0; p < MAX_ROWS; p++) begin
+      operand_held_select[p] <= (pre_pick_token.op.kind == OP_REQUEST_PASS2) && (pre_pick_token.pos == 3'(p));
     end
+    operand_own_select <= (pre_pick_token.op.kind != OP_REQUEST_PASS2) &&
+                          (pre_pick_token.k == pre_pick_token.row);
+    operand_late_select <= (pre_pick_token.op.kind != OP_REQUEST_PASS2) &&
+                           (pre_pick_token.k != pre_pick_token.row);
+  end
+
+  always_comb begin
+    logic [31:0] operand;
+    operand = ({32{operand_late_select}} & pick_late[LATE_BITS-1:64]) |
+              ({32{operand_own_select}} & element[pick_token.pos][pick_token.op.parity]);
+    for (int p = 0; p < MAX_ROWS; p++) begin
+      operand |= {32{operand_held_select[p]}} & {held_m_im[p], held_m_re[p]};
+    end
+    lane_b_re_next = operand[15:0];
+    lane_b_im_next = operand[31:16];
   end
 
   qrd_projection_lane u_lane (
@@ -950,9 +966,9 @@ module qrd_tile
     .in_last        (lane_last),
     .in_l_re        (rotated_l_re),
     .in_l_im        (rotated_l_im),
-    .in_weight      (lane_weight),
-    .in_b_re        (lane_b_re),
-    .in_b_im        (lane_b_im),
+    .in_weight_next (lane_weight_next),
+    .in_b_re_next   (lane_b_re_next),
+    .in_b_im_next   (lane_b_im_next),
     .in_e           (lane_e),
     .in_w_re        (lane_w_re),
     .in_w_im        (lane_w_im),
