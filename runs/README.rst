@@ -60,5 +60,14 @@ tile first full pass       6abf17e detailed       -7.747    -2,191     -0.030 0 
 top route                  06974a6 route, ECO,    -5.058    -262.0     -0.045 0        0     39,590 instances,     2026-12-25-top-route.rst
                            (flow)  fill; GDS                           (fast)                0.685 mm2 in 23.3;
                                    w/o tile                                                  tile pins 0.35 apart
+tile clock tree, present   a88fdef clock tree     -1.262    -186.1     +0.031 --       --    221,638 instances,    2026-12-25-tile-control-registers.rst
+RTL                                                                    (fast)                2.77 mm2 in 3.52
+tile place, bus z tap      c428afe placement      -0.940    -131.9     -0.201 --       --    219,425 instances,    2026-12-25-tile-control-registers.rst
+early                                                                  (fast)                2.64 mm2 in 3.57
+tile place, rotator        94b255e placement      -1.070    -104.1     -0.202 --       --    211,635 instances,    2026-12-25-tile-control-registers.rst
+controls a cycle early     +d61e42b                                    (fast)                2.59 mm2 in 3.76
+tile place, kept rotator   4c4d968 placement      -0.914    -100.0     -0.201 --       --    204,247 instances,    2026-12-25-tile-control-registers.rst
+control registers                                                      (fast)                2.54 mm2 in 3.74
+tile place, phase and      074765b placement      -0.567    -21.8      -0.201 --       --    203,601 instances,    2026-12-25-tile-control-registers.rst
+vectoring controls                                                     (fast)                2.55 mm2 in 3.81
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================
-
