@@ -70,4 +70,6 @@ tile place, kept rotator   4c4d968 placement      -0.914    -100.0     -0.201 --
 control registers                                                      (fast)                2.54 mm2 in 3.74
 tile place, phase and      074765b placement      -0.567    -21.8      -0.201 --       --    203,601 instances,    2026-12-25-tile-control-registers.rst
 vectoring controls                                                     (fast)                2.55 mm2 in 3.81
+tile place, lane Booth     46ff98d placement      -0.897    -211.0     -0.201 --       --    209,150 instances,    2026-12-25-tile-control-registers.rst
+digits registered                                                      (fast)                2.59 mm2 in 3.73
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================
