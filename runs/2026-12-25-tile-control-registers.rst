@@ -79,16 +79,16 @@ group                           p4       p6       p7       p8
 =============================== ======== ======== ======== ========
 angle rotators, stage registers -0.940   -0.627   -0.420   -0.871
 vectoring ``stage_q``           -0.482   -0.914   -0.567   -0.859
-vectoring ``out_value``         -0.206   -0.087   > 0      -0.897
+vectoring ``out_value``         -0.206   -0.087   -0.036   -0.897
 lane ``product_re_1 / _im_1``   -0.496   -0.627   -0.428   -0.680
 phase rotator, stage registers  -0.381   -0.531   -0.324   -0.806
-norm16 ``out_term``             --       -0.309   -0.299   > -0.4
+norm16 ``out_term``             -0.050   -0.309   -0.299   -0.385
 =============================== ======== ======== ======== ========
 
 The last change, the lane's registered Booth digits (p8), took the lane's
 products from -0.428 to -0.680 ns, and every other group lost 0.3 to 0.9 ns
 with it although their RTL did not change. The vectoring cell's
-``out_value`` path, for instance, went from met at p7 to -0.897 ns at p8:
+``out_value`` path, for instance, went from -0.036 ns at p7 to -0.897 ns at p8:
 it is the same rounding and saturation logic, mapped by ABC as a chain of
 ``nand4`` and ``nor3`` gates 7.2 ns deep. Each change re-maps the whole
 flattened tile, and the area-oriented mapping script rebuilds adders and
