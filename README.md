@@ -16,18 +16,17 @@ register ring, and the SRAMs: 8 window memories and two factor memories a tile, 
 RTL of both levels and the self-checking testbench are done, and the
 testbench passes bit-exactly on all twelve runs with one update every 29
 cycles at five tiles. A first full pass of 57edff0 RTL reached GDS at both
-levels: the tile routed with no router or antenna violation, and the top
-routed around the placed tile's views. A whole sign-off run on the first
-pass tile was started and had not finished at this commit: design, bench,
-placement and antenna passed, size is open, and structure failed on 30
-unread tile inputs; the rest (timing in both modes, gate-level simulation,
-DRC, LVS, IR drop) were still running. The top's whole run has not been
-made yet, because it needs the tile's views at all three corners, and
-`make signoff` has not been run end to end. The tile's datapath has
-since been restructured at equal latency, which brought its placed setup
-WNS from -2.107 ns to -1.154 ns, still outside the target of about
--0.37 ns. RTL freeze is not declared, because the tile's timing still needs
-RTL work. Open items stand in `signoff/pending`.
+levels, and a whole sign-off run, which covers both modes, has judged the
+top: SIGNOFF FAIL with 19 checks passed, and the failures listed in
+`signoff/pending` (first-pass sign-off record). The tile's whole run on the
+same pass had not finished at this commit. The own checks after layout ran
+on the first-pass netlists and SPEF: scan shift and the clock root meet
+their targets, while flat timing, the tile models and the tile clock
+latency miss. Since the first pass the tile's control registers have been
+moved a cycle ahead in the rotators, the vectoring cell and the lane, which
+brought the tile's placed setup WNS from -1.154 ns to -0.567 ns at best
+(074765b) and -0.897 ns with the present RTL (46ff98d), still outside the
+target of about -0.37 ns. RTL freeze is therefore not declared.
 
 ## Targets and measured results
 
@@ -38,46 +37,57 @@ of the same RTL from the top route record.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| bench, bit-exact against the model | every run passes | 12 of 12 runs pass | a88fdef, `signoff run --only lock,design,bench`, CI |
-| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 12 of 20 (miss, listed below) | a88fdef, `signoff run --only mutants` in CI |
+| bench, bit-exact against the model | every run passes | 12 of 12 runs pass | 46ff98d, `signoff run --only design,bench` |
+| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 13 of 20, 3 more control mutants proved equivalent (miss) | 57edff0, whole top run on the first full pass |
 | line and branch coverage | 90% each, from freeze | 99.49% of lines, 99.09% of branches | b3e3e3e, `signoff run --only coverage` |
 | tiles | 5 or 6, nearest 116,000 placed cells | 5 | c94b0b9, units and schedule record |
 | cycles per update, both carriers | 24 at six tiles, 29 at five | 29 | a88fdef, bench workload |
 | one carrier alone | 2C | 58 = 2C | a88fdef, bench single_carrier |
-| tile cells | 17,000 planned, 34,000 ceiling | 162,319 synthesized logic cells, 14,430 flops (miss) | a88fdef, RTL timing record |
+| tile cells | 17,000 planned, 34,000 ceiling | 161,500 synthesized logic cells, 14,873 flops (miss) | 46ff98d, tile control registers record |
 | top cells of its own | 14,000 planned | 19,852 logic cells, 5,137 flops (tiles and SRAMs as black boxes; over the plan, under the 28,000 ceiling) | b9825b9, top placement |
-| tile outline | about 1:2 | 1330.6 x 2664.9 um (1:2.0) | a5ad934, tile placement record |
-| tile utilization | 62% | 64.9% at the floorplan with the tie cells (miss), 74.5% placed | a5ad934 floorplan, `make check-utilization`; a88fdef placement |
-| tile placed WNS, slow corner | within about 5% (-0.37 ns) | -1.154 ns, TNS -143.6 ns (miss) | a88fdef, RTL timing record |
-| tile setup after the tree, slow | within about 5% (-0.37 ns) | -1.821 ns, TNS -414.5 ns (miss) | 08a92b3 RTL with the kit's mapping script, RTL timing record |
-| tile hold, fast corner | 50 ps uncertainty, met | +0.031 ns after the tree; -0.030 ns after detailed route on the chain outputs (first full pass, no ECO) | RTL timing record; tile route record |
-| tile clock latency and skew | 2.0 to 2.7 ns, 0.5 ns | 2.121 to 2.433 ns, spread 0.312 ns (placement estimate); 1.784 to 2.028 ns, spread 0.245 ns on extracted wires (first full pass, under the window) | RTL timing record; tile route record |
+| tile outline | about 1:2 | 1381.44 x 2766.96 um (1:2.0), with the tie cells counted into the core | 46ff98d, tile control registers record |
+| tile utilization | 62% | 62.0% at the floorplan, 69.4% placed | 46ff98d, `make check-utilization` on the p8 placement |
+| tile placed WNS, slow corner | within about 5% (-0.37 ns) | -0.897 ns, TNS -211.0 ns (miss); best of the series -0.567 ns, TNS -21.8 ns at 074765b | 46ff98d, tile control registers record |
+| tile setup after the tree, slow | within about 5% (-0.37 ns) | -1.262 ns, TNS -186.1 ns (miss) | a88fdef, tile control registers record |
+| tile hold, fast corner | 50 ps uncertainty, met | +0.031 ns after the tree (a88fdef); -0.030 ns after detailed route on the chain outputs (first full pass, no ECO) | tile control registers record; tile route record |
+| tile clock latency and skew | 2.0 to 2.7 ns, 0.5 ns | 2.078 to 2.454 ns, spread 0.376 ns (a88fdef tree, placement estimate); 1.606 to 1.889 ns behind the tile pin on extracted wires in every tile (first full pass, under the window, miss) | tile control registers record; `make check-clock-plan`, first-pass sign-off record |
 | tile global route | no overflow | 0 overflow (first full pass); 913 tracks of overflow in the north-east corner (08a92b3 RTL, miss) | tile route record; RTL timing record |
 | tile detailed route | no violation | 0 router and 0 antenna violations, 95 diodes | first full pass, tile route record |
 | tile setup after route, slow | met | -7.747 ns, TNS -2,191 ns (57edff0 RTL; the old rounding increment) | first full pass, tile route record |
-| root to flop, domain skew | 5.9 ns, 0.8 ns | 4.049 ns, 0.608 ns; tile clock pins 0.350 ns apart against 0.3 (miss) | first full pass, top route record |
-| static IR drop | 1.5% tile, 1.5% top | not measured yet (the whole runs had not reached it) | |
-| tile models against flat timing | within 0.22 ns | not run on routed views (the check exists: `make check-tile-models`; the clock plan check stopped on the first-pass databases at its annotation-report parser) | tile route record |
+| root to flop, domain skew | 5.9 ns, 0.8 ns | 3.949 ns, 0.687 ns; tile clock pins 0.382 ns apart against 0.3 (miss) | first full pass, `make check-clock-plan`, first-pass sign-off record |
+| static IR drop | 1.5% tile, 1.5% top | top 14.6% of VDD at the tiles' clock root buffer (miss); tile not measured yet | first full pass, whole top run |
+| tile models against flat timing | within 0.22 ns | 3,465, 1,721 and 452 of 7,963 pin slacks off by more, at slow, typical and fast; largest 1.932 ns (miss) | first full pass, `make check-tile-models`, first-pass sign-off record |
+| flat timing across the hierarchy | met, slow and fast, both modes | func setup -7.747 ns slow, +1.157 ns fast; hold -0.157 ns slow, -0.088 ns fast; shift hold -0.156 and -0.120 ns (miss) | first full pass, `make check-flat-timing`, first-pass sign-off record |
+| whole sign-off, qrd_top | SIGNOFF PASS | SIGNOFF FAIL: 19 checks passed; crossings, routing, parasitics, electrical, IR, DRC (run lost to memory), LVS, levels and record fail, slack and mutants open | first full pass, `signoff run signoff/qrd_top.toml`, first-pass sign-off record |
+| whole sign-off, qrd_tile | SIGNOFF PASS | not finished at this commit (design, bench, placement, crossings pass; size open; structure failed on unread inputs, since listed) | first full pass, first-pass sign-off record |
 | top outline | about 2:1 | 6894.72 x 3447.36 um (2:1, with chain loop-back channels at both ends of the row) | 9599b47 flow, top route record |
 | top setup WNS, slow corner | met | -5.058 ns, TNS -262.0 ns after the ECO (miss; the front end's squaring step of 57edff0 RTL, changed since in c4753bd and not yet placed at the top) | first full pass, top route record |
 | top hold | met | -0.026 ns slow, -0.045 ns fast on the abutted chain pins (miss) | first full pass, top route record |
 | top detailed route | no violation | 0 router and 0 antenna violations | first full pass, top route record |
 | control outputs after reset, gate level | readies and valids low in reset, never unknown | known from the first clk edge after assertion, both levels | 42ab1a5, `make check-reset` |
-| scan chains, tile | 16, every flop on one | 16 chains of 892 or 893 flops, all 14,287 flops, shift intact (netlist after the clock tree) | ab48dcd flow on a5ad934 placement, `make check-scan` |
+| scan chains, tile | 16, every flop on one | 16 chains of 892 or 893 flops, all 14,287 flops, shift intact (routed netlist) | first full pass, `make check-scan` |
 | scan chains, top | 16 through the tile row and the top's flops | 16 chains of 321 or 322 top flops, flush intact (tiles passed through) | 8647f45, top placement |
 | factor windows waiting a carrier | four beside the building one | three (four slots a carrier at five tiles, a listed miss) | 4977c14, bench boundary |
 
-The control mutants miss their bar by two. The eight control survivors and
-three others are listed in `signoff/pending`. The tool's proofs of
-equivalence on the survivors were stopped by the out-of-memory killer in
-the CI run, so none of them was proved equivalent there. The ring clock
-mux's select, a survivor before, is now caught by the test-mode segment of
-the `reset_ring` run.
+The control mutants miss their bar by one in the whole top run on the
+first full pass, where the tool's equivalence proofs ran to the end and
+proved three survivors equivalent; the survivors are listed in
+`signoff/pending`. In the CI runs of the previous session those proofs were
+stopped by the out-of-memory killer.
 
 Known weaknesses: the unit testbench of the top (`tests/unit/top/run.sh`)
 is stale and does not build (its file list lacks the test clock mux, and
 with it added the resets phase fails), and it is not in CI.
 `circular_position()` is written twice (angle rotator and vectoring cell).
+The phase rotator, the lane and the vectoring cell keep copies of their
+control registers apart by holding them inverted or decoded differently,
+and nothing checks that synthesis keeps them apart (the angle rotators' own
+copies merged that way, and now carry a keep attribute). The tile's placed
+figures move by several tenths of a nanosecond between runs of nearly equal
+netlists, because the whole flattened tile is re-mapped each time. The
+hierarchy checks count a chain net between two tiles as abutted from the
+netlist alone, without reading the top's routing. With the machine loaded
+the bench's twelve runs took 46 s against the 40 s they are meant to fit.
 The schedule search is not repeatable bit for bit, so the committed tables
 are judged by `--check`. The reset check runs on netlists with zero delay,
 because Icarus cannot read the RTL.
