@@ -11,34 +11,6 @@ set_wire_rc -clock -layer Metal5
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 
-proc add_buffer {name master x y input output} {
-    global units
-    set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input
-    if {[set net [$block findNet $output]] eq "NULL"} {
-        set net [odb::dbNet_create $block $output]
-    }
-    $net setSigType CLOCK
-    [$inst findITerm X] connect $net
-    return $net
-}
-
-proc move_pins {pins net} {
-    foreach pin $pins {
-        $pin disconnect
-        $pin connect $net
-    }
-}
-
-proc pin_centre {pin} {
-    global units
-    set box [$pin getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
-}
-
 # Sinks
 set tiles {}
 set tile_pins {}
@@ -133,20 +105,42 @@ foreach net [$block getNets] {
     lassign [[$driver getInst] getLocation] x y
     dict set leaves $net [list $x $y]
 }
+
+# Each SRAM's clock pins get a buffer of their own beside them, and the
+# buffer joins the leaf. On a leaf's wire alone, up to 1.4 mm long after the
+# moves below, one pin's slew reached 0.50 ns at the fast corner against the
+# SRAM's limit of 0.38 ns.
+set memory_clock_pins {}
 foreach pin $memory_pins {
-    lassign [pin_centre $pin] pin_x pin_y
+    dict lappend memory_clock_pins [$pin getInst] $pin
+}
+set memory_taps {}
+set tap_index 0
+dict for {memory pins} $memory_clock_pins {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        lassign [pin_centre $pin] pin_x pin_y
+        lappend xs $pin_x
+        lappend ys $pin_y
+    }
+    set tap_x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+    set tap_y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
     set nearest ""
     dict for {net place} $leaves {
         if {[llength [$net getITerms]] > 8} continue
-        set distance [expr {abs([lindex $place 0] / $units - $pin_x) + abs([lindex $place 1] / $units - $pin_y)}]
+        set distance [expr {abs([lindex $place 0] / $units - $tap_x) + abs([lindex $place 1] / $units - $tap_y)}]
         if {$nearest eq "" || $distance < $best} {
             set nearest $net
             set best $distance
         }
     }
-    $pin connect $nearest
+    set tap [add_buffer clk_memory_buffer_$tap_index $chain_buffer $tap_x $tap_y $nearest clk_memory_net_$tap_index]
+    move_pins $pins $tap
+    lappend memory_taps [[$block findInst clk_memory_buffer_$tap_index] findITerm A] [lindex $pins 0]
+    incr tap_index
 }
-puts "clock: [llength $memory_pins] SRAM clock pins on register leaves"
+puts "clock: [llength $memory_pins] SRAM clock pins behind $tap_index buffers on register leaves"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clk_domain cts_built
@@ -155,41 +149,8 @@ report_clk_domain cts_built
 # The builder's branches to the tile pins came out up to 0.3 ns apart. An
 # early pin gets buffers in front of it, which set it within half a buffer's
 # delay of the latest.
-proc tile_pin_arrivals {} {
-    global tiles
-    sta::worst_slack_cmd max
-    set arrivals {}
-    dict for {index tile} $tiles {
-        set pin [sta::find_pin "[string map {\\ {}} [$tile getName]]/clk"]
-        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-        dict set arrivals $index [sta::time_sta_ui [dict get $times clk slow]]
-    }
-    return $arrivals
-}
-
-proc delay_pin {pin count name x y} {
-    global chain_buffer
-    set net [$pin getNet]
-    for {set stage 0} {$stage < $count} {incr stage} {
-        set net [add_buffer ${name}_$stage $chain_buffer [expr {$x + 2.0 * $stage}] $y $net ${name}_net_$stage]
-    }
-    move_pins [list $pin] $net
-}
-
 for {set round 0} {$round < 3} {incr round} {
-    set arrivals [tile_pin_arrivals]
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-    puts "clock: tile pins at [dict values [dict map {index time} $arrivals { format %.3f $time }]] ns"
-    set changed 0
-    dict for {index time} $arrivals {
-        set count [expr {round(($latest - $time) / $chain_step)}]
-        if {$count == 0} continue
-        set pin [[dict get $tiles $index] findITerm clk]
-        lassign [pin_centre $pin] x
-        delay_pin $pin $count clk_tile_delay_${index}_$round $x $strip_y
-        incr changed
-    }
-    if {!$changed} break
+    if {![trim_tile_pins $tiles clk_tile_delay_$round]} break
     estimate_parasitics -placement
 }
 
@@ -207,8 +168,8 @@ proc arrival_middles {} {
     return [list $top [expr {($tile_low + $tile_high) / 2.0}]]
 }
 
-# An SRAM pin that arrives after the latest register moves one level up
-# the tree, where its leaf's driver takes its clock.
+# An SRAM that clocks after the latest register has its buffer moved one
+# level up the tree, where its leaf's driver takes its clock.
 proc memory_pin_arrival {pin} {
     set name "[string map {\\ {}} [[$pin getInst] getName]]/[[$pin getMTerm] getName]"
     set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise]
@@ -218,16 +179,15 @@ proc memory_pin_arrival {pin} {
 for {set round 0} {$round < 2} {incr round} {
     set latest [lindex [dict get [clk_domain_figures] slow registers] 2]
     set moved 0
-    foreach pin $memory_pins {
+    foreach {tap pin} $memory_taps {
         if {[memory_pin_arrival $pin] <= $latest} continue
-        set parent [[[[$pin getNet] getFirstOutput] getInst] findITerm A]
+        set parent [[[[$tap getNet] getFirstOutput] getInst] findITerm A]
         set net [$parent getNet]
         if {[llength [$net getITerms]] > 8 || ![ungated_leaf $net]} continue
-        $pin disconnect
-        $pin connect $net
+        move_pins [list $tap] $net
         incr moved
     }
-    puts "clock: $moved SRAM clock pins moved up the tree"
+    puts "clock: $moved SRAM clock buffers moved up the tree"
     if {!$moved} break
     estimate_parasitics -placement
 }

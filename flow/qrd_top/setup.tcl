@@ -241,6 +241,88 @@ set hold_margin 0.03
 set tile_input_delay_cell sg13g2_dlygate4sd3_1
 set repair_setup_at_cts [expr {[info exists ::env(REPAIR_SETUP_AT_CTS)] ? $::env(REPAIR_SETUP_AT_CTS) : 1}]
 
+proc add_buffer {name master x y input output} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    if {[set net [$block findNet $output]] eq "NULL"} {
+        set net [odb::dbNet_create $block $output]
+    }
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    return $net
+}
+
+proc move_pins {pins net} {
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+    }
+}
+
+proc pin_centre {pin} {
+    set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set box [$pin getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+}
+
+# Tile instances by their index in the row
+proc tile_instances {} {
+    global tile_index_pattern
+    set tiles {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "qrd_tile"} continue
+        regexp $tile_index_pattern [$inst getName] -> index
+        dict set tiles $index $inst
+    }
+    return $tiles
+}
+
+proc tile_pin_arrivals {tiles} {
+    sta::worst_slack_cmd max
+    set arrivals {}
+    dict for {index tile} $tiles {
+        set pin [sta::find_pin "[string map {\\ {}} [$tile getName]]/clk"]
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        dict set arrivals $index [sta::time_sta_ui [dict get $times clk slow]]
+    }
+    return $arrivals
+}
+
+proc delay_pin {pin count name x y} {
+    global chain_buffer
+    set net [$pin getNet]
+    for {set stage 0} {$stage < $count} {incr stage} {
+        set net [add_buffer ${name}_$stage $chain_buffer [expr {$x + 2.0 * $stage}] $y $net ${name}_net_$stage]
+    }
+    move_pins [list $pin] $net
+}
+
+# An early tile clk pin gets buffers in front of it, in the north strip one
+# row above the tile, which set it within half a buffer's delay of the
+# latest. Returns the number of pins changed.
+proc trim_tile_pins {tiles name} {
+    global chain_step row_height
+    set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set arrivals [tile_pin_arrivals $tiles]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    puts "clock: tile pins at [dict values [dict map {index time} $arrivals { format %.3f $time }]] ns"
+    set changed 0
+    dict for {index time} $arrivals {
+        set count [expr {round(($latest - $time) / $chain_step)}]
+        if {$count == 0} continue
+        set tile [dict get $tiles $index]
+        set pin [$tile findITerm clk]
+        lassign [pin_centre $pin] x
+        delay_pin $pin $count ${name}_$index $x [expr {[[$tile getBBox] yMax] / $units + $row_height}]
+        incr changed
+    }
+    return $changed
+}
+
 # Routing
 # Signals may use every layer from Metal2 up. Over the tiles only TopMetal1
 # (north to south) and TopMetal2 (east to west) are free, so nets that cross
