@@ -238,22 +238,7 @@ foreach net [$block getNets] {
 puts "hold: $abutted_nets nets between abutted tiles left to the tiles"
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
-
-# The functional SDC holds scan_en and test_mode at 0, which hides the chain
-# links and the ring flops' test clock, so hold is repaired once more in the
-# shift mode. The shift SDC cannot be read in this session: it times the ring
-# ports against clk, and OpenSTA cannot move a delay that has a reference pin
-# to another clock. The shift mode is set on the functional constraints
-# instead, which gives the same hold checks between registers, and the
-# functional settings are restored after.
-set test_mux [get_cells u_ring_clock_mux.u_cell]
-set_case_analysis 1 [get_ports {scan_en test_mode rst_n ring_rst_n}]
-unset_disable_timing -from A1 -to X $test_mux
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-unset_case_analysis [get_ports {rst_n ring_rst_n}]
-set_disable_timing -from A1 -to X $test_mux
+repair_shift_hold
 set_dont_use $hold_delay_cells
 detailed_placement
 check_placement

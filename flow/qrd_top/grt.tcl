@@ -84,6 +84,7 @@ global_route -start_incremental
 repair_design
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold
 delay_tile_inputs $hold_margin
 set_dont_use $hold_delay_cells
 detailed_placement

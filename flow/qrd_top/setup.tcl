@@ -380,6 +380,25 @@ proc abutted {net} {
                   [$first yMin] <= [$second yMax] && [$second yMin] <= [$first yMax]}]
 }
 
+# The functional SDC holds scan_en and test_mode at 0, which hides the chain
+# links and the ring flops' test clock, so every hold repair runs once more
+# in the shift mode. The shift SDC cannot be read in the same session: it
+# times the ring ports against clk, and OpenSTA cannot move a delay that has
+# a reference pin to another clock. The shift mode is set on the functional
+# constraints instead, which gives the same hold checks between registers,
+# and the functional settings are restored after. The hold delay cells must
+# be usable when this runs.
+proc repair_shift_hold {} {
+    global hold_margin
+    set test_mux [get_cells u_ring_clock_mux.u_cell]
+    set_case_analysis 1 [get_ports {scan_en test_mode rst_n ring_rst_n}]
+    unset_disable_timing -from A1 -to X $test_mux
+    repair_timing -hold -hold_margin $hold_margin
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    unset_case_analysis [get_ports {rst_n ring_rst_n}]
+    set_disable_timing -from A1 -to X $test_mux
+}
+
 # Hold repair leaves some tile input pins a little short (RSZ-0064), though
 # their paths have ns of setup slack. Each such pin gets a delay cell of its
 # own in front of it.
