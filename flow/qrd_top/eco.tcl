@@ -4,6 +4,16 @@ set ::clock_tree_built 1
 load_stage route
 set_dont_use $dont_use
 
-eco_stage {repair_shift_hold; delay_tile_inputs $hold_margin}
+set repair {repair_shift_hold; delay_tile_inputs $hold_margin}
+eco_stage $repair
+
+# Repair estimates the new wires of its buffers, and some came out a third
+# longer once routed, over their capacitance limit. A second round repairs
+# those on the extracted wires.
+if {[catch {check_electrical eco} message]} {
+    puts "eco: second round ($message)"
+    eco_stage $repair eco
+}
+check_electrical eco
 report_clk_domain eco
 report_stage eco

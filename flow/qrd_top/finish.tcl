@@ -5,5 +5,6 @@ load_stage eco
 
 finish_stage
 report_clk_domain final
-check_clk_domain
 report_stage final
+check_electrical final
+check_clk_domain

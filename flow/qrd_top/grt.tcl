@@ -79,9 +79,10 @@ check_clk_domain
 # Repair on routed wires
 # Some nets into the SRAMs detour through the crowded bank channels, and one
 # address net reached its pins 2.5 ns late at the fast corner with the
-# placement's small driver. Slew and hold are repaired against the routes.
+# placement's small driver. Slew and hold are repaired against the routes,
+# with the ECO's margins, since the detailed route and the diodes add load.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin [dict get $eco_design_margins slew] -cap_margin [dict get $eco_design_margins cap]
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 repair_shift_hold

@@ -338,6 +338,10 @@ set layer_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.15 Metal5 0.15 TopMetal1 
 set clock_routing_layers Metal4-TopMetal2
 set antenna_diode sg13g2_antennanp
 set router_iterations 64
+# Slew and capacitance are repaired again on the routed and extracted wires,
+# diodes included. Sign-off scales the extracted capacitance by 1.12 at the
+# slow corner, so repair keeps 15% clear of the limits, and 20% of slew.
+set eco_design_margins {slew 20 cap 15}
 set repair_setup_at_eco [expr {[info exists ::env(REPAIR_SETUP_AT_ECO)] ? $::env(REPAIR_SETUP_AT_ECO) : 1}]
 
 # Finish
@@ -378,6 +382,31 @@ proc abutted {net} {
     set second [[lindex $pins 1] getBBox]
     return [expr {[$first xMin] <= [$second xMax] && [$second xMin] <= [$first xMax] &&
                   [$first yMin] <= [$second yMax] && [$second yMin] <= [$first yMax]}]
+}
+
+# No pin over its slew or capacitance limit at either corner. Fanout is left
+# to check_fanout, which does not count antenna diodes.
+proc check_electrical {stage} {
+    global build_dir
+    set report $build_dir/reports/${stage}_electrical.rpt
+    set over {}
+    foreach corner {slow fast} {
+        tee -quiet -variable text [list report_check_types -max_slew -max_capacitance -violators -digits 3 -scenes $corner]
+        set channel [open $report [expr {$corner eq "slow" ? "w" : "a"}]]
+        puts $channel "$corner corner\n$text"
+        close $channel
+        foreach line [split $text "\n"] {
+            if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \(VIOLATED\)$} $line -> pin slack]} {
+                lappend over "$pin $slack ($corner)"
+            } elseif {[regexp {VIOLATED} $line]} {
+                error "electrical: unread line in $report: $line"
+            }
+        }
+    }
+    if {[llength $over]} {
+        error "electrical: [llength $over] pins over their slew or capacitance limit, first [join [lrange $over 0 4] {, }]"
+    }
+    puts "electrical: no pin over its slew or capacitance limit"
 }
 
 # The functional SDC holds scan_en and test_mode at 0, which hides the chain
