@@ -384,6 +384,44 @@ proc abutted {net} {
                   [$first yMin] <= [$second yMax] && [$second yMin] <= [$first yMax]}]
 }
 
+# Each net between abutted tiles gets a wire on its pin layer that covers
+# both pin shapes and no more. The pins touch, so the router leaves these
+# nets alone, and without a wire the extraction writes nothing for them.
+proc join_abutted_pins {} {
+    set joined 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![abutted $net]} continue
+        lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [$net getITerms]] west east
+        set west_box [$west getBBox]
+        set east_box [$east getBBox]
+        set layers [lsort -unique [lmap pin [list $west $east] {
+            [[lindex [[lindex [[$pin getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName
+        }]]
+        if {[llength $layers] != 1 || [$west_box yMin] != [$east_box yMin] || [$west_box yMax] != [$east_box yMax] ||
+            [$west_box xMax] != [$east_box xMin]} {
+            error "abutted pins: [$net getName] does not meet edge to edge on one layer"
+        }
+        set layer [[ord::get_db_tech] findLayer [lindex $layers 0]]
+        set width [$west_box dy]
+        if {$width != [$layer getWidth]} {
+            error "abutted pins: [$net getName] pins are not the default width of [$layer getName]"
+        }
+        set y [expr {([$west_box yMin] + [$west_box yMax]) / 2}]
+        set wire [odb::dbWire_create $net]
+        set encoder [odb::dbWireEncoder]
+        $encoder begin $wire
+        $encoder newPath $layer ROUTED
+        $encoder addPoint [expr {[$west_box xMin] + $width / 2}] $y
+        $encoder addITerm $west
+        $encoder addPoint [expr {[$east_box xMax] - $width / 2}] $y
+        $encoder addITerm $east
+        $encoder end
+        incr joined
+    }
+    puts "routing: $joined nets between abutted tiles joined on their pin layer"
+    return $joined
+}
+
 # No pin over its slew or capacitance limit at either corner. Fanout is left
 # to check_fanout, which does not count antenna diodes.
 proc check_electrical {stage} {
@@ -407,6 +445,41 @@ proc check_electrical {stage} {
         error "electrical: [llength $over] pins over their slew or capacitance limit, first [join [lrange $over 0 4] {, }]"
     }
     puts "electrical: no pin over its slew or capacitance limit"
+}
+
+# Every driver with a load must have full parasitics from the extraction.
+# Drivers left out are allowed only when nothing hangs on their net (spare
+# SRAM outputs, clock tree dummy loads).
+proc check_annotation {stage} {
+    global build_dir
+    set report $build_dir/reports/${stage}_annotation.rpt
+    tee -quiet -file $report {report_parasitic_annotation -report_unannotated}
+    set channel [open $report]
+    set lines [split [string trim [read $channel]] "\n"]
+    close $channel
+    set counts {}
+    set open {}
+    foreach line $lines {
+        if {[regexp {^Found ([0-9]+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+            dict set counts $kind $count
+        } elseif {[regexp {^\s+(\S+)$} $line -> name] && [dict exists $counts unannotated] && ![dict exists $counts "partially unannotated"]} {
+            set pin [sta::find_pin [string map {\\ {}} $name]]
+            if {$pin eq "NULL" || $pin eq ""} { error "annotation: unknown driver $name in $report" }
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} { lappend open $name }
+        } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
+            lappend open $name
+        } else {
+            error "annotation: unread line in $report: $line"
+        }
+    }
+    if {[dict size $counts] != 2} {
+        error "annotation: no driver counts in $report"
+    }
+    if {[llength $open]} {
+        error "annotation: [llength $open] loaded drivers without full parasitics, first [lrange $open 0 4]"
+    }
+    puts "annotation: every loaded driver has parasitics ([dict get $counts unannotated] unloaded left out)"
 }
 
 # The functional SDC holds scan_en and test_mode at 0, which hides the chain
