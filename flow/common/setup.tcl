@@ -623,17 +623,22 @@ proc route_stage {} {
 }
 
 # Post-route repair against the extracted parasitics, with a level's own
-# repair script after hold repair. A level that sets eco_design_margins gets
-# slew and capacitance repair first, with those margins in percent. A second
-# round starts from the first one's database and parasitics (from eco). Nets
-# on a new, resized or moved cell lose their wires, since the old ones no
-# longer meet its pins, and nothing is rerouted when repair changed nothing.
-proc eco_stage {{repair {}} {from route}} {
+# repair script after hold repair and its clock changes before any repair.
+# A level that sets eco_design_margins gets slew and capacitance repair
+# first, with those margins in percent. A second round starts from the
+# first one's database and parasitics (from eco). Nets on a new, resized or
+# moved cell lose their wires, since the old ones no longer meet its pins,
+# and nothing is rerouted when repair changed nothing.
+proc eco_stage {{repair {}} {clock {}} {from route}} {
     global build_dir min_routing_layer max_routing_layer router_iterations repair_setup_at_eco hold_delay_cells hold_margin
     read_spef $build_dir/$from.spef
     set_routing_layers -signal $min_routing_layer-$max_routing_layer
+    if {[info exists ::clock_routing_layers]} {
+        set_routing_layers -clock $::clock_routing_layers
+    }
     set before [routing_snapshot]
     global_route -start_incremental
+    uplevel #0 $clock
     if {[info exists ::eco_design_margins]} {
         repair_design -slew_margin [dict get $::eco_design_margins slew] -cap_margin [dict get $::eco_design_margins cap]
     }
