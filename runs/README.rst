@@ -60,5 +60,9 @@ tile first full pass       6abf17e detailed       -7.747    -2,191     -0.030 0 
 top route                  06974a6 route, ECO,    -5.058    -262.0     -0.045 0        0     39,590 instances,     2026-12-25-top-route.rst
                            (flow)  fill; GDS                           (fast)                0.685 mm2 in 23.3;
                                    w/o tile                                                  tile pins 0.35 apart
+top second pass            fb21811 synthesis to   -0.439    -4.69      -0.016 0        0     37,626 instances,     2026-12-25-top-second-pass.rst
+                           RTL,    GDS, partial   (sign-off            shift,                0.667 mm2 at route;
+                           8324eed sign-off       slow)                slow                  electrical 12 + 1
+                           flow                                                              pins over at slow
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================
 

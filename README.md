@@ -21,9 +21,13 @@ routed around the placed tile's views. A whole sign-off run on the first
 pass tile was started and had not finished at this commit: design, bench,
 placement and antenna passed, size is open, and structure failed on 30
 unread tile inputs; the rest (timing in both modes, gate-level simulation,
-DRC, LVS, IR drop) were still running. The top's whole run has not been
-made yet, because it needs the tile's views at all three corners, and
-`make signoff` has not been run end to end. The tile's datapath has
+DRC, LVS, IR drop) were still running. A second pass of the top (fb21811
+RTL, with the first pass's routed tile views) reached GDS and views. Its
+partial sign-off run passes parasitics, routing, clocks, structure and
+crossings, fails electrical on 12 pins at slow and 3 at typical, and
+misses setup by 0.439 ns and shift-mode hold by 0.016 ns at slow. A whole
+run of the top has not been made, and `make signoff` has not been run end
+to end. The tile's datapath has
 since been restructured at equal latency, which brought its placed setup
 WNS from -2.107 ns to -1.154 ns, still outside the target of about
 -0.37 ns. RTL freeze is not declared, because the tile's timing still needs
@@ -45,7 +49,7 @@ of the same RTL from the top route record.
 | cycles per update, both carriers | 24 at six tiles, 29 at five | 29 | a88fdef, bench workload |
 | one carrier alone | 2C | 58 = 2C | a88fdef, bench single_carrier |
 | tile cells | 17,000 planned, 34,000 ceiling | 162,319 synthesized logic cells, 14,430 flops (miss) | a88fdef, RTL timing record |
-| top cells of its own | 14,000 planned | 19,852 logic cells, 5,137 flops (tiles and SRAMs as black boxes; over the plan, under the 28,000 ceiling) | b9825b9, top placement |
+| top cells of its own | 14,000 planned | 19,911 logic cells, 5,301 flops (tiles and SRAMs as black boxes; over the plan, under the 28,000 ceiling) | fb21811, top second pass record |
 | tile outline | about 1:2 | 1330.6 x 2664.9 um (1:2.0) | a5ad934, tile placement record |
 | tile utilization | 62% | 64.9% at the floorplan with the tie cells (miss), 74.5% placed | a5ad934 floorplan, `make check-utilization`; a88fdef placement |
 | tile placed WNS, slow corner | within about 5% (-0.37 ns) | -1.154 ns, TNS -143.6 ns (miss) | a88fdef, RTL timing record |
@@ -55,13 +59,15 @@ of the same RTL from the top route record.
 | tile global route | no overflow | 0 overflow (first full pass); 913 tracks of overflow in the north-east corner (08a92b3 RTL, miss) | tile route record; RTL timing record |
 | tile detailed route | no violation | 0 router and 0 antenna violations, 95 diodes | first full pass, tile route record |
 | tile setup after route, slow | met | -7.747 ns, TNS -2,191 ns (57edff0 RTL; the old rounding increment) | first full pass, tile route record |
-| root to flop, domain skew | 5.9 ns, 0.8 ns | 4.049 ns, 0.608 ns; tile clock pins 0.350 ns apart against 0.3 (miss) | first full pass, top route record |
+| root to flop, domain skew | 5.9 ns, 0.8 ns | 4.316 ns, 0.660 ns; tile clock pins 0.118 ns apart against 0.3 | 8324eed flow on fb21811 RTL, top second pass record |
 | static IR drop | 1.5% tile, 1.5% top | not measured yet (the whole runs had not reached it) | |
 | tile models against flat timing | within 0.22 ns | not run on routed views (the check exists: `make check-tile-models`; the clock plan check stopped on the first-pass databases at its annotation-report parser) | tile route record |
 | top outline | about 2:1 | 6894.72 x 3447.36 um (2:1, with chain loop-back channels at both ends of the row) | 9599b47 flow, top route record |
-| top setup WNS, slow corner | met | -5.058 ns, TNS -262.0 ns after the ECO (miss; the front end's squaring step of 57edff0 RTL, changed since in c4753bd and not yet placed at the top) | first full pass, top route record |
-| top hold | met | -0.026 ns slow, -0.045 ns fast on the abutted chain pins (miss) | first full pass, top route record |
-| top detailed route | no violation | 0 router and 0 antenna violations | first full pass, top route record |
+| top setup WNS, slow corner | met | -0.439 ns, TNS -4.69 ns at sign-off (miss; `snap_tid` to the window buffer's accept flags), -0.255 ns on the flow's final database | 8324eed flow on fb21811 RTL, top second pass record |
+| top hold | met | functional met at every corner; shift mode -0.016 ns at slow on one chain link (miss) | 8324eed flow on fb21811 RTL, top second pass record |
+| top detailed route | no violation | 0 router and 0 antenna violations, no shorts at sign-off | 8324eed flow on fb21811 RTL, top second pass record |
+| top electrical limits | within the Liberty limits | 12 capacitance and 1 slew pins over at slow, 3 capacitance at typical, none at fast (miss) | 8324eed flow on fb21811 RTL, top second pass record |
+| top parasitics | every loaded net extracted | every loaded net, the 1,464 chain nets between abutted tiles included | 8324eed flow on fb21811 RTL, top second pass record |
 | control outputs after reset, gate level | readies and valids low in reset, never unknown | known from the first clk edge after assertion, both levels | 42ab1a5, `make check-reset` |
 | scan chains, tile | 16, every flop on one | 16 chains of 892 or 893 flops, all 14,287 flops, shift intact (netlist after the clock tree) | ab48dcd flow on a5ad934 placement, `make check-scan` |
 | scan chains, top | 16 through the tile row and the top's flops | 16 chains of 321 or 322 top flops, flush intact (tiles passed through) | 8647f45, top placement |
