@@ -60,6 +60,10 @@ tile first full pass       6abf17e detailed       -7.747    -2,191     -0.030 0 
 top route                  06974a6 route, ECO,    -5.058    -262.0     -0.045 0        0     39,590 instances,     2026-12-25-top-route.rst
                            (flow)  fill; GDS                           (fast)                0.685 mm2 in 23.3;
                                    w/o tile                                                  tile pins 0.35 apart
+top second pass            fb21811 synthesis to   -0.439    -4.69      -0.016 0        0     37,626 instances,     2026-12-25-top-second-pass.rst
+                           RTL,    GDS, partial   (sign-off            shift,                0.667 mm2 at route;
+                           8324eed sign-off       slow)                slow                  electrical 12 + 1
+                           flow                                                              pins over at slow
 tile clock tree, present   a88fdef clock tree     -1.262    -186.1     +0.031 --       --    221,638 instances,    2026-12-25-tile-control-registers.rst
 RTL                                                                    (fast)                2.77 mm2 in 3.52
 tile place, bus z tap      c428afe placement      -0.940    -131.9     -0.201 --       --    219,425 instances,    2026-12-25-tile-control-registers.rst
@@ -72,4 +76,8 @@ tile place, phase and      074765b placement      -0.567    -21.8      -0.201 --
 vectoring controls                                                     (fast)                2.55 mm2 in 3.81
 tile place, lane Booth     46ff98d placement      -0.897    -211.0     -0.201 --       --    209,150 instances,    2026-12-25-tile-control-registers.rst
 digits registered                                                      (fast)                2.59 mm2 in 3.73
+first pass, whole runs     6abf17e sign-off,      -5.404    --         -0.212 --       err.  top SIGNOFF FAIL,     2026-12-25-first-pass-signoff.rst
+and own checks             57edff0 both modes     (top)                (slow,                19 checks passed;
+                           RTL                                         top)                  flat, models, clock
+                                                                                             checks run
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================

@@ -241,6 +241,88 @@ set hold_margin 0.03
 set tile_input_delay_cell sg13g2_dlygate4sd3_1
 set repair_setup_at_cts [expr {[info exists ::env(REPAIR_SETUP_AT_CTS)] ? $::env(REPAIR_SETUP_AT_CTS) : 1}]
 
+proc add_buffer {name master x y input output} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    if {[set net [$block findNet $output]] eq "NULL"} {
+        set net [odb::dbNet_create $block $output]
+    }
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    return $net
+}
+
+proc move_pins {pins net} {
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+    }
+}
+
+proc pin_centre {pin} {
+    set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set box [$pin getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+}
+
+# Tile instances by their index in the row
+proc tile_instances {} {
+    global tile_index_pattern
+    set tiles {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "qrd_tile"} continue
+        regexp $tile_index_pattern [$inst getName] -> index
+        dict set tiles $index $inst
+    }
+    return $tiles
+}
+
+proc tile_pin_arrivals {tiles} {
+    sta::worst_slack_cmd max
+    set arrivals {}
+    dict for {index tile} $tiles {
+        set pin [sta::find_pin "[string map {\\ {}} [$tile getName]]/clk"]
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        dict set arrivals $index [sta::time_sta_ui [dict get $times clk slow]]
+    }
+    return $arrivals
+}
+
+proc delay_pin {pin count name x y} {
+    global chain_buffer
+    set net [$pin getNet]
+    for {set stage 0} {$stage < $count} {incr stage} {
+        set net [add_buffer ${name}_$stage $chain_buffer [expr {$x + 2.0 * $stage}] $y $net ${name}_net_$stage]
+    }
+    move_pins [list $pin] $net
+}
+
+# An early tile clk pin gets buffers in front of it, in the north strip one
+# row above the tile, which set it within half a buffer's delay of the
+# latest. Returns the number of pins changed.
+proc trim_tile_pins {tiles name} {
+    global chain_step row_height
+    set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set arrivals [tile_pin_arrivals $tiles]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    puts "clock: tile pins at [dict values [dict map {index time} $arrivals { format %.3f $time }]] ns"
+    set changed 0
+    dict for {index time} $arrivals {
+        set count [expr {round(($latest - $time) / $chain_step)}]
+        if {$count == 0} continue
+        set tile [dict get $tiles $index]
+        set pin [$tile findITerm clk]
+        lassign [pin_centre $pin] x
+        delay_pin $pin $count ${name}_$index $x [expr {[[$tile getBBox] yMax] / $units + $row_height}]
+        incr changed
+    }
+    return $changed
+}
+
 # Routing
 # Signals may use every layer from Metal2 up. Over the tiles only TopMetal1
 # (north to south) and TopMetal2 (east to west) are free, so nets that cross
@@ -256,6 +338,10 @@ set layer_adjustments {Metal2 0.3 Metal3 0.25 Metal4 0.15 Metal5 0.15 TopMetal1 
 set clock_routing_layers Metal4-TopMetal2
 set antenna_diode sg13g2_antennanp
 set router_iterations 64
+# Slew and capacitance are repaired again on the routed and extracted wires,
+# diodes included. Sign-off scales the extracted capacitance by 1.12 at the
+# slow corner, so repair keeps 15% clear of the limits, and 20% of slew.
+set eco_design_margins {slew 20 cap 15}
 set repair_setup_at_eco [expr {[info exists ::env(REPAIR_SETUP_AT_ECO)] ? $::env(REPAIR_SETUP_AT_ECO) : 1}]
 
 # Finish
@@ -296,6 +382,123 @@ proc abutted {net} {
     set second [[lindex $pins 1] getBBox]
     return [expr {[$first xMin] <= [$second xMax] && [$second xMin] <= [$first xMax] &&
                   [$first yMin] <= [$second yMax] && [$second yMin] <= [$first yMax]}]
+}
+
+# Each net between abutted tiles gets a wire on its pin layer that covers
+# both pin shapes and no more. The pins touch, so the router leaves these
+# nets alone, and without a wire the extraction writes nothing for them.
+proc join_abutted_pins {} {
+    set joined 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![abutted $net]} continue
+        lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [$net getITerms]] west east
+        set west_box [$west getBBox]
+        set east_box [$east getBBox]
+        set layers [lsort -unique [lmap pin [list $west $east] {
+            [[lindex [[lindex [[$pin getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName
+        }]]
+        if {[llength $layers] != 1 || [$west_box yMin] != [$east_box yMin] || [$west_box yMax] != [$east_box yMax] ||
+            [$west_box xMax] != [$east_box xMin]} {
+            error "abutted pins: [$net getName] does not meet edge to edge on one layer"
+        }
+        set layer [[ord::get_db_tech] findLayer [lindex $layers 0]]
+        set width [$west_box dy]
+        if {$width != [$layer getWidth]} {
+            error "abutted pins: [$net getName] pins are not the default width of [$layer getName]"
+        }
+        set y [expr {([$west_box yMin] + [$west_box yMax]) / 2}]
+        set wire [odb::dbWire_create $net]
+        set encoder [odb::dbWireEncoder]
+        $encoder begin $wire
+        $encoder newPath $layer ROUTED
+        $encoder addPoint [expr {[$west_box xMin] + $width / 2}] $y
+        $encoder addITerm $west
+        $encoder addPoint [expr {[$east_box xMax] - $width / 2}] $y
+        $encoder addITerm $east
+        $encoder end
+        incr joined
+    }
+    puts "routing: $joined nets between abutted tiles joined on their pin layer"
+    return $joined
+}
+
+# No pin over its slew or capacitance limit at either corner. Fanout is left
+# to check_fanout, which does not count antenna diodes.
+proc check_electrical {stage} {
+    global build_dir
+    set report $build_dir/reports/${stage}_electrical.rpt
+    set over {}
+    foreach corner {slow fast} {
+        tee -quiet -variable text [list report_check_types -max_slew -max_capacitance -violators -digits 3 -scenes $corner]
+        set channel [open $report [expr {$corner eq "slow" ? "w" : "a"}]]
+        puts $channel "$corner corner\n$text"
+        close $channel
+        foreach line [split $text "\n"] {
+            if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \(VIOLATED\)$} $line -> pin slack]} {
+                lappend over "$pin $slack ($corner)"
+            } elseif {[regexp {VIOLATED} $line]} {
+                error "electrical: unread line in $report: $line"
+            }
+        }
+    }
+    if {[llength $over]} {
+        error "electrical: [llength $over] pins over their slew or capacitance limit, first [join [lrange $over 0 4] {, }]"
+    }
+    puts "electrical: no pin over its slew or capacitance limit"
+}
+
+# Every driver with a load must have full parasitics from the extraction.
+# Drivers left out are allowed only when nothing hangs on their net (spare
+# SRAM outputs, clock tree dummy loads).
+proc check_annotation {stage} {
+    global build_dir
+    set report $build_dir/reports/${stage}_annotation.rpt
+    tee -quiet -file $report {report_parasitic_annotation -report_unannotated}
+    set channel [open $report]
+    set lines [split [string trim [read $channel]] "\n"]
+    close $channel
+    set counts {}
+    set open {}
+    foreach line $lines {
+        if {[regexp {^Found ([0-9]+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+            dict set counts $kind $count
+        } elseif {[regexp {^\s+(\S+)$} $line -> name] && [dict exists $counts unannotated] && ![dict exists $counts "partially unannotated"]} {
+            set pin [sta::find_pin [string map {\\ {}} $name]]
+            if {$pin eq "NULL" || $pin eq ""} { error "annotation: unknown driver $name in $report" }
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} { lappend open $name }
+        } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
+            lappend open $name
+        } else {
+            error "annotation: unread line in $report: $line"
+        }
+    }
+    if {[dict size $counts] != 2} {
+        error "annotation: no driver counts in $report"
+    }
+    if {[llength $open]} {
+        error "annotation: [llength $open] loaded drivers without full parasitics, first [lrange $open 0 4]"
+    }
+    puts "annotation: every loaded driver has parasitics ([dict get $counts unannotated] unloaded left out)"
+}
+
+# The functional SDC holds scan_en and test_mode at 0, which hides the chain
+# links and the ring flops' test clock, so every hold repair runs once more
+# in the shift mode. The shift SDC cannot be read in the same session: it
+# times the ring ports against clk, and OpenSTA cannot move a delay that has
+# a reference pin to another clock. The shift mode is set on the functional
+# constraints instead, which gives the same hold checks between registers,
+# and the functional settings are restored after. The hold delay cells must
+# be usable when this runs.
+proc repair_shift_hold {} {
+    global hold_margin
+    set test_mux [get_cells u_ring_clock_mux.u_cell]
+    set_case_analysis 1 [get_ports {scan_en test_mode rst_n ring_rst_n}]
+    unset_disable_timing -from A1 -to X $test_mux
+    repair_timing -hold -hold_margin $hold_margin
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    unset_case_analysis [get_ports {rst_n ring_rst_n}]
+    set_disable_timing -from A1 -to X $test_mux
 }
 
 # Hold repair leaves some tile input pins a little short (RSZ-0064), though

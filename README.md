@@ -26,7 +26,12 @@ latency miss. Since the first pass the tile's control registers have been
 moved a cycle ahead in the rotators, the vectoring cell and the lane, which
 brought the tile's placed setup WNS from -1.154 ns to -0.567 ns at best
 (074765b) and -0.897 ns with the present RTL (46ff98d), still outside the
-target of about -0.37 ns. RTL freeze is therefore not declared.
+target of about -0.37 ns. RTL freeze is therefore not declared. A second
+pass of the top (fb21811 RTL, with the first pass's routed tile views)
+reached GDS and views. Its partial sign-off run passes parasitics, routing,
+clocks, structure and crossings, fails electrical on 12 pins at slow and 3
+at typical, and misses setup by 0.439 ns and shift-mode hold by 0.016 ns at
+slow (top second pass record). `make signoff` has not been run end to end.
 
 ## Targets and measured results
 
@@ -44,7 +49,7 @@ of the same RTL from the top route record.
 | cycles per update, both carriers | 24 at six tiles, 29 at five | 29 | a88fdef, bench workload |
 | one carrier alone | 2C | 58 = 2C | a88fdef, bench single_carrier |
 | tile cells | 17,000 planned, 34,000 ceiling | 161,500 synthesized logic cells, 14,873 flops (miss) | 46ff98d, tile control registers record |
-| top cells of its own | 14,000 planned | 19,852 logic cells, 5,137 flops (tiles and SRAMs as black boxes; over the plan, under the 28,000 ceiling) | b9825b9, top placement |
+| top cells of its own | 14,000 planned | 19,911 logic cells, 5,301 flops (tiles and SRAMs as black boxes; over the plan, under the 28,000 ceiling) | fb21811, top second pass record |
 | tile outline | about 1:2 | 1381.44 x 2766.96 um (1:2.0), with the tie cells counted into the core | 46ff98d, tile control registers record |
 | tile utilization | 62% | 62.0% at the floorplan, 69.4% placed | 46ff98d, `make check-utilization` on the p8 placement |
 | tile placed WNS, slow corner | within about 5% (-0.37 ns) | -0.897 ns, TNS -211.0 ns (miss); best of the series -0.567 ns, TNS -21.8 ns at 074765b | 46ff98d, tile control registers record |
@@ -54,16 +59,18 @@ of the same RTL from the top route record.
 | tile global route | no overflow | 0 overflow (first full pass); 913 tracks of overflow in the north-east corner (08a92b3 RTL, miss) | tile route record; RTL timing record |
 | tile detailed route | no violation | 0 router and 0 antenna violations, 95 diodes | first full pass, tile route record |
 | tile setup after route, slow | met | -7.747 ns, TNS -2,191 ns (57edff0 RTL; the old rounding increment) | first full pass, tile route record |
-| root to flop, domain skew | 5.9 ns, 0.8 ns | 3.949 ns, 0.687 ns; tile clock pins 0.382 ns apart against 0.3 (miss) | first full pass, `make check-clock-plan`, first-pass sign-off record |
+| root to flop, domain skew | 5.9 ns, 0.8 ns | 4.316 ns, 0.660 ns, tile clock pins 0.118 ns apart (second pass, flow figures); 3.949 ns, 0.687 ns and tile pins 0.382 ns apart against 0.3 on the first pass (miss) | 8324eed flow on fb21811 RTL, top second pass record; first full pass, `make check-clock-plan`, first-pass sign-off record |
 | static IR drop | 1.5% tile, 1.5% top | top 14.6% of VDD at the tiles' clock root buffer (miss); tile not measured yet | first full pass, whole top run |
 | tile models against flat timing | within 0.22 ns | 3,465, 1,721 and 452 of 7,963 pin slacks off by more, at slow, typical and fast; largest 1.932 ns (miss) | first full pass, `make check-tile-models`, first-pass sign-off record |
 | flat timing across the hierarchy | met, slow and fast, both modes | func setup -7.747 ns slow, +1.157 ns fast; hold -0.157 ns slow, -0.088 ns fast; shift hold -0.156 and -0.120 ns (miss) | first full pass, `make check-flat-timing`, first-pass sign-off record |
 | whole sign-off, qrd_top | SIGNOFF PASS | SIGNOFF FAIL: 19 checks passed; crossings, routing, parasitics, electrical, IR, DRC (run lost to memory), LVS, levels and record fail, slack and mutants open | first full pass, `signoff run signoff/qrd_top.toml`, first-pass sign-off record |
 | whole sign-off, qrd_tile | SIGNOFF PASS | not finished at this commit (design, bench, placement, crossings pass; size open; structure failed on unread inputs, since listed) | first full pass, first-pass sign-off record |
 | top outline | about 2:1 | 6894.72 x 3447.36 um (2:1, with chain loop-back channels at both ends of the row) | 9599b47 flow, top route record |
-| top setup WNS, slow corner | met | -5.058 ns, TNS -262.0 ns after the ECO (miss; the front end's squaring step of 57edff0 RTL, changed since in c4753bd and not yet placed at the top) | first full pass, top route record |
-| top hold | met | -0.026 ns slow, -0.045 ns fast on the abutted chain pins (miss) | first full pass, top route record |
-| top detailed route | no violation | 0 router and 0 antenna violations | first full pass, top route record |
+| top setup WNS, slow corner | met | -0.439 ns, TNS -4.69 ns at sign-off (miss; `snap_tid` to the window buffer's accept flags), -0.255 ns on the flow's final database | 8324eed flow on fb21811 RTL, top second pass record |
+| top hold | met | functional met at every corner; shift mode -0.016 ns at slow on one chain link (miss) | 8324eed flow on fb21811 RTL, top second pass record |
+| top detailed route | no violation | 0 router and 0 antenna violations, no shorts at sign-off | 8324eed flow on fb21811 RTL, top second pass record |
+| top electrical limits | within the Liberty limits | 12 capacitance and 1 slew pins over at slow, 3 capacitance at typical, none at fast (miss) | 8324eed flow on fb21811 RTL, top second pass record |
+| top parasitics | every loaded net extracted | every loaded net, the 1,464 chain nets between abutted tiles included | 8324eed flow on fb21811 RTL, top second pass record |
 | control outputs after reset, gate level | readies and valids low in reset, never unknown | known from the first clk edge after assertion, both levels | 42ab1a5, `make check-reset` |
 | scan chains, tile | 16, every flop on one | 16 chains of 892 or 893 flops, all 14,287 flops, shift intact (routed netlist) | first full pass, `make check-scan` |
 | scan chains, top | 16 through the tile row and the top's flops | 16 chains of 321 or 322 top flops, flush intact (tiles passed through) | 8647f45, top placement |
