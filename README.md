@@ -60,7 +60,7 @@ of the same RTL from the top route record.
 | tile detailed route | no violation | 0 router and 0 antenna violations, 95 diodes | first full pass, tile route record |
 | tile setup after route, slow | met | -7.747 ns, TNS -2,191 ns (57edff0 RTL; the old rounding increment) | first full pass, tile route record |
 | root to flop, domain skew | 5.9 ns, 0.8 ns | 4.316 ns, 0.660 ns, tile clock pins 0.118 ns apart (second pass, flow figures); 3.949 ns, 0.687 ns and tile pins 0.382 ns apart against 0.3 on the first pass (miss) | 8324eed flow on fb21811 RTL, top second pass record; first full pass, `make check-clock-plan`, first-pass sign-off record |
-| static IR drop | 1.5% tile, 1.5% top | top 14.6% of VDD at the tiles' clock root buffer (miss); tile not measured yet | first full pass, whole top run |
+| static IR drop | 1.5% tile, 1.5% top | top 0.085% of VDD and 0.126% of VSS (estimate: the tiles' power is only what their Liberty states, supplies ideal at the top's pin shapes); 14.6% of VDD on the first pass, at the tiles' clock root buffer over the shorted rails; tile not measured yet | second pass of the top (fb21811 RTL, 8324eed flow), `signoff run --only ir`; first full pass, whole top run |
 | tile models against flat timing | within 0.22 ns | 3,465, 1,721 and 452 of 7,963 pin slacks off by more, at slow, typical and fast; largest 1.932 ns (miss) | first full pass, `make check-tile-models`, first-pass sign-off record |
 | flat timing across the hierarchy | met, slow and fast, both modes | func setup -7.747 ns slow, +1.157 ns fast; hold -0.157 ns slow, -0.088 ns fast; shift hold -0.156 and -0.120 ns (miss) | first full pass, `make check-flat-timing`, first-pass sign-off record |
 | whole sign-off, qrd_top | SIGNOFF PASS | SIGNOFF FAIL: 19 checks passed; crossings, routing, parasitics, electrical, IR, DRC (run lost to memory), LVS, levels and record fail, slack and mutants open | first full pass, `signoff run signoff/qrd_top.toml`, first-pass sign-off record |
