@@ -104,6 +104,8 @@ tile models, slow           3,465 of 7,963 pin slacks off by more than   FAIL
 tile models, typical / fast 1,721 and 452 of 7,963, largest 1.337 and    FAIL
                             0.997 ns
 scan shift, tile            16 chains of 892 or 893 flops, all 14,287    PASS
+scan shift, top             stopped by its 40-minute time-out on the     FAIL
+                            routed netlists of the top and five tiles
 =========================== ============================================ ========
 
 The model differences are mostly on the broadcast and chain inputs, where

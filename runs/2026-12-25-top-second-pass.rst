@@ -187,3 +187,9 @@ What failed or was not checked
 - Run times on 4 threads: placement 6 minutes, clock tree 4, global route
   11, detailed route with three antenna rounds 61, ECO 30 and 20 in two
   rounds, finish 3.
+
+A later ``signoff run signoff/qrd_top.toml --only ir`` on this database
+passed: static drop 0.085% of VDD (1.02 mV) and 0.126% of VSS (1.51 mV),
+both at the register tree's clock buffers in the logic band. The tiles'
+power in it is only what their Liberty views state, so the figure is an
+estimate.
