@@ -776,8 +776,12 @@ Tile
 ~~~~
 
 The tile outline follows the scan netlist's cell area at 62% utilization and
-a height of twice the width: 1330.56 x 2664.90 um at the 29-cycle slot
-(1272.00 x 2547.72 um for the trial netlist), wider than
+a height of twice the width. The area counts the tie cells that the tie
+repair adds after the core is sized, one for every tied reset pin of a flop
+without a reset (about 104,000 um2). That gives 1381.44 x 2766.96 um at
+46ff98d. The first full pass, which counted no ties, had 1330.56 x
+2664.90 um at the 29-cycle slot (1272.00 x 2547.72 um for the trial
+netlist). Either is wider than
 the 752.88 um that the factor pair and its corridor need below it. The
 eastward chain bus enters on the west edge and leaves on the east edge on the
 same Metal3 tracks (1.68 um apart), and the westward bus does the reverse,
@@ -809,7 +813,8 @@ along the south edge of the core, mirrored so that their pins face the band.
 
 The sizes follow from the macros. The width is five tiles, the two end
 channels and two core margins, ``5 x 1330.56 + 2 x 100.8 + 2 x 20.16 =
-6894.72`` um. The height is the stack from north to south:
+6894.72`` um with the first pass's tile. The height is the stack from north
+to south:
 
 ===================================== ==========
 part                                  um
@@ -826,6 +831,9 @@ core margin, on whole rows            22.68
 That is 3357.50 um, or 3360.42 um on whole rows. Half the width (3447.36 um,
 a whole number of rows) is more, so the outline is 6894.72 x 3447.36 um, a
 ratio of 2 to 1, and the extra 86.94 um of height goes to the logic band.
+With the tile of 46ff98d the same rules give 7149.12 x 3575.88 um (a tile
+row of 2766.96 um in a stack of 3462.48 um on whole rows, and half the width
+rounded up to whole rows).
 
 Snapshot ports are on the west edge and the signature, cancel and weight
 ports on the east edge, both centred on the logic band (a row longer than
