@@ -638,6 +638,9 @@ module qrd_tb;
   int sweep_index [3];
   int sweep_total [3];
   int late_resets;
+  int clk_resets;
+  int held_resets;
+  bit clk_held;
 
   task automatic apply_reset(input logic [7:0] code, input int number);
     bit clk_part;
@@ -687,6 +690,15 @@ module qrd_tb;
         @(negedge clk);
     end
 
+    // Hold clk low through every other unswept clk reset, from the first.
+    // rst_n is asserted asynchronously, so the block must reach its reset
+    // state with no clock edge that could flush the operations in flight.
+    if (clk_part && !sweep_resets && !test_mode) begin
+      clk_held = clk_resets % 2 == 0;
+      held_resets += int'(clk_held);
+      clk_resets++;
+    end
+
     if (clk_part) begin
       rst_n = 1'b0;
       snap_queue.delete();
@@ -722,6 +734,10 @@ module qrd_tb;
       rst_n = 1'b1;
     if (ring_part)
       ring_rst_n = 1'b1;
+    if (clk_held) begin
+      #(period_ns);
+      clk_held = 1'b0;
+    end
     last_progress = cycle;
   endtask
 
@@ -789,6 +805,8 @@ module qrd_tb;
              test_name, weight_ptr, results_received, ring_ptr, reset_events);
     if (framing_errors != 0)
       $display("qrd_tb %s: %0d snapshot framing errors offered", test_name, framing_errors);
+    if (held_resets != 0)
+      $display("qrd_tb %s: clk held low through %0d of %0d clk resets", test_name, held_resets, clk_resets);
     if (sweep_resets)
       $display("qrd_tb %s: %0d resets swept, %0d came later than their offset", test_name,
                sweep_index[0] + sweep_index[1] + sweep_index[2], late_resets);
@@ -874,6 +892,9 @@ module qrd_tb;
     sweep_total[1] = 0;
     sweep_total[2] = 0;
     late_resets = 0;
+    clk_resets = 0;
+    held_resets = 0;
+    clk_held = 1'b0;
     ring_clk_idle = 1'b0;
 
     // Inputs
@@ -931,7 +952,11 @@ module qrd_tb;
       $finish;
 
     fork
-      forever #(period_ns / 2.0) clk = ~clk;
+      forever begin
+        #(period_ns / 2.0);
+        if (clk || !clk_held)
+          clk = ~clk;
+      end
       begin
         #(ring_phase);
         forever begin
