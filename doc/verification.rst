@@ -145,8 +145,9 @@ downdate                  strong-packet cancels (10 and 30 dB) accepted
                           exponent; cancels and a signature served between
                           the other carrier's updates
 backpressure              random ``weight_tready``
-``reset_clk``             ``rst_n`` alone in mid-traffic, and an access in
-                          the first cycle after it ends
+``reset_clk``             ``rst_n`` alone in mid-traffic with ``clk`` held
+                          low through it, and an access in the first cycle
+                          after it ends
 ``reset_ring``            ``ring_rst_n`` alone in mid-traffic and during
                           ring transfers, and a frame right after it ends;
                           then test mode, with ring frames on clk and a
@@ -254,6 +255,15 @@ cycle. The first event after a reset is offered in the first cycle after the
 release. During a ring reset the testbench offers two ring bytes, which must
 never come out.
 
+Because ``rst_n`` is asserted asynchronously, the block must reach its reset
+state without a clock edge. Outside ``reset_both`` and test mode, every other
+reset of the clk domain, starting with the first, is therefore applied with
+``clk`` stopped low at the falling edge where the reset starts, and ``clk``
+runs again one period after the release. This is the reset of ``reset_clk``
+and the last one of ``reset_ring``. An update in flight then meets the reset
+with tokens at every stage of the tile's pipeline, which a running clock
+would partly flush during the reset.
+
 Weight beats and ring frames are compared bit for bit and in order. The
 first difference ends the run with the beat or frame number, the expected
 and the actual value. Every reset event needs its own 0x07 line. At a reset
@@ -324,11 +334,17 @@ for the last update and the downdate         update. That row sum is never store
 rotation (``kind == OP_REQUEST_PASS1``       restarts the accumulator, and every reader takes
 stuck at 1, tile 2)                          the lane output in the cycle of its own token.
                                              The rotation kinds do not accumulate at all.
-``qrd_tile.sv``: ``token_valid`` without     The mutant takes the reset off one stage of the
-reset (tile 0)                               token pipeline. That stage loads the stage before
-                                             it on every clk edge, and the stage before is
-                                             held at zero in reset, so the first edge of any
-                                             reset of 200 ns or more clears it as well.
+``qrd_tile.sv``: ``token_valid`` without     Tokens in flight at a clk reset survive it, all of
+reset (tile 0)                               them with ``clk`` held, and the youngest with
+                                             ``clk`` running (a 200 ns reset moves them about
+                                             29 of the 37 stages along). They finish within 37
+                                             cycles of the release. They only write factor
+                                             entries of slots that the reset has freed, and the
+                                             first update of a window writes its whole band
+                                             without reading it. The first new token arrives
+                                             long after (214 cycles in ``reset_clk``), because
+                                             the ``CONTROL`` copy, a snapshot and a slot
+                                             boundary come first.
 ``qrd_feeder.sv``: ``broadcast_first``       Equivalent. The issue registers change only at
 loaded in every phase except the header      the end of a slot, so the value loaded in phase
 phase (``broadcast_last`` shares the         3 equals that of phase 4, and the tiles use the
@@ -364,8 +380,10 @@ also written into row 2 (tile 0)             the other rows of tile 0 send their
                                              so no mix of operations moves them.
 ============================================ ==================================================
 
-The lane enable and the ``token_valid`` reset were simulated on all twelve
-runs without a difference.
+At 9070359 the lane enable (in every tile), the ``token_valid`` reset (tile
+0), the resend condition of the ring crossing and the angle pair 12 valid (in
+every tile) were each put into a scratch copy of the RTL and passed all
+twelve runs, the held-clock resets included.
 
 Three more survivors in the draw over all modules are out of reach as well.
 The low saturation of the vectoring cell (bit 36 of ``rounded`` stuck at 1
