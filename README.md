@@ -43,7 +43,7 @@ of the same RTL from the top route record.
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | bench, bit-exact against the model | every run passes | 12 of 12 runs pass | 46ff98d, `signoff run --only design,bench` |
-| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 13 of 20, 3 more control mutants proved equivalent (miss) | 57edff0, whole top run on the first full pass |
+| mutants | 26 of 30 and 14 of 20 caught | 12 of 20 control (miss; proofs stopped by the out-of-memory killer); 27 of 30 and 13 of 20 with 3 more proved equivalent on the first full pass | 46ff98d, CI `signoff run --only mutants`; 57edff0, whole top run |
 | line and branch coverage | 90% each, from freeze | 99.49% of lines, 99.09% of branches | b3e3e3e, `signoff run --only coverage` |
 | tiles | 5 or 6, nearest 116,000 placed cells | 5 | c94b0b9, units and schedule record |
 | cycles per update, both carriers | 24 at six tiles, 29 at five | 29 | a88fdef, bench workload |
@@ -78,9 +78,12 @@ of the same RTL from the top route record.
 
 The control mutants miss their bar by one in the whole top run on the
 first full pass, where the tool's equivalence proofs ran to the end and
-proved three survivors equivalent; the survivors are listed in
-`signoff/pending`. In the CI runs of the previous session those proofs were
-stopped by the out-of-memory killer.
+proved three survivors equivalent, and by two in CI, where the proofs were
+stopped by the out-of-memory killer. Each control survivor was applied by
+hand to a copy of the RTL and run against the bench, or argued from the RTL,
+and none reaches the ports (`signoff/pending`). The bench now also stops clk
+across some clk resets, as the interface's asynchronous assertion allows,
+which catches none of them.
 
 Known weaknesses: the unit testbench of the top (`tests/unit/top/run.sh`)
 is stale and does not build (its file list lacks the test clock mux, and
