@@ -60,9 +60,10 @@ Causes, as far as they are known:
 Tile
 ----
 
-The tile's whole run was stopped twice (by the out-of-memory killer beside
-the top's DRC, and at the end of the last session) and started a third
-time. Its results are in the first-pass rows of ``signoff/pending`` and the
+The tile's whole run was stopped three times, once by a stop of the
+machine and twice by the out-of-memory killer, which took its own Python
+process (12 to 14 GB) while the top's DRC or the mutant proofs shared the
+machine. A fourth run was started with two jobs. Its results are in the first-pass rows of ``signoff/pending`` and the
 README. Structure failed on 30 unread inputs the first time; 29 of them are
 chain beat fields and ``broadcast_elem_valid``, which the receiving tile
 does not need (specification, Hand-offs), and the last is ``test_mode``,
