@@ -70,6 +70,7 @@ p5       94b255e  -1.070     -104.1     211,635      2.592 in 3.763             
 p6       4c4d968  -0.914     -100.0     204,247      2.544 in 3.743              vectoring ``stage_q``
 p7       074765b  -0.567     -21.8      203,601      2.553 in 3.807              vectoring ``stage_q``
 p8       46ff98d  -0.897     -211.0     209,150      2.593 in 3.735              vectoring ``out_value``
+p8 tree  46ff98d  -1.106     -207.4     213,061      2.740 in 3.735              (clock tree)
 ======== ======== ========== ========== ============ =========================== ======================================
 
 Worst slack by register group (ns):
@@ -108,6 +109,12 @@ adders and incrementers themselves, a micro-rotation pair or a rounding
 step in one cycle, and their depth depends on how ABC maps them. Not
 tried here: a delay-oriented mapping of the arithmetic only, and prefix
 adders written out in RTL so that the mapping keeps their depth.
+
+The clock tree of p8 (``flow/qrd_tile/cts.tcl`` on its placement, two
+threads) put the registers 2.102 to 2.405 ns behind the clock pin at the
+slow corner (spread 0.303 ns, inside the window of 2.0 to 2.7 ns and 0.5 ns)
+and 1.185 to 1.439 ns at the fast corner. Setup read -1.106 ns, TNS
+-207.4 ns, and hold +0.030 ns at the fast corner after the tree's repair.
 
 Not checked: the inverted and differently decoded copies of the phase
 rotator, lane and vectoring cell were not inspected in the synthesized

@@ -80,4 +80,8 @@ first pass, whole runs     6abf17e sign-off,      -5.404    --         -0.212 --
 and own checks             57edff0 both modes     (top)                (slow,                19 checks passed;
                            RTL                                         top)                  flat, models, clock
                                                                                              checks run
+tile clock tree, present   46ff98d clock tree     -1.106    -207.4     +0.030 --       --    213,061 instances,    2026-12-25-tile-control-registers.rst
+RTL                                                                    (fast)                2.74 mm2 in 3.73;
+                                                                                             latency 2.102 to
+                                                                                             2.405 ns
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================

@@ -53,9 +53,9 @@ of the same RTL from the top route record.
 | tile outline | about 1:2 | 1381.44 x 2766.96 um (1:2.0), with the tie cells counted into the core | 46ff98d, tile control registers record |
 | tile utilization | 62% | 62.0% at the floorplan, 69.4% placed | 46ff98d, `make check-utilization` on the p8 placement |
 | tile placed WNS, slow corner | within about 5% (-0.37 ns) | -0.897 ns, TNS -211.0 ns (miss); best of the series -0.567 ns, TNS -21.8 ns at 074765b | 46ff98d, tile control registers record |
-| tile setup after the tree, slow | within about 5% (-0.37 ns) | -1.262 ns, TNS -186.1 ns (miss) | a88fdef, tile control registers record |
-| tile hold, fast corner | 50 ps uncertainty, met | +0.031 ns after the tree (a88fdef); -0.030 ns after detailed route on the chain outputs (first full pass, no ECO) | tile control registers record; tile route record |
-| tile clock latency and skew | 2.0 to 2.7 ns, 0.5 ns | 2.078 to 2.454 ns, spread 0.376 ns (a88fdef tree, placement estimate); 1.606 to 1.889 ns behind the tile pin on extracted wires in every tile (first full pass, under the window, miss) | tile control registers record; `make check-clock-plan`, first-pass sign-off record |
+| tile setup after the tree, slow | within about 5% (-0.37 ns) | -1.106 ns, TNS -207.4 ns (miss) | 46ff98d, tile control registers record |
+| tile hold, fast corner | 50 ps uncertainty, met | +0.030 ns after the tree (46ff98d); -0.030 ns after detailed route on the chain outputs (first full pass, no ECO) | tile control registers record; tile route record |
+| tile clock latency and skew | 2.0 to 2.7 ns, 0.5 ns | 2.102 to 2.405 ns, spread 0.303 ns (46ff98d tree, placement estimate); 1.606 to 1.889 ns behind the tile pin on extracted wires in every tile (first full pass, under the window, miss) | tile control registers record; `make check-clock-plan`, first-pass sign-off record |
 | tile global route | no overflow | 0 overflow (first full pass); 913 tracks of overflow in the north-east corner (08a92b3 RTL, miss) | tile route record; RTL timing record |
 | tile detailed route | no violation | 0 router and 0 antenna violations, 95 diodes | first full pass, tile route record |
 | tile setup after route, slow | met | -7.747 ns, TNS -2,191 ns (57edff0 RTL; the old rounding increment) | first full pass, tile route record |
