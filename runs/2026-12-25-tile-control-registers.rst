@@ -116,6 +116,24 @@ slow corner (spread 0.303 ns, inside the window of 2.0 to 2.7 ns and 0.5 ns)
 and 1.185 to 1.439 ns at the fast corner. Setup read -1.106 ns, TNS
 -207.4 ns, and hold +0.030 ns at the fast corner after the tree's repair.
 
+Its global route (``flow/qrd_tile/grt.tcl``, five threads) ended with no
+overflow, where the clock tree of 08a92b3 overflowed by 913 tracks in the
+north-east corner of the smaller core. Metal2 is 71.6% used, Metal3 41.0%,
+Metal4 38.0% and Metal5 4.6%. Antenna repair inserted 570 diodes. Setup on
+the global-route parasitics read -1.974 ns, TNS -1,875 ns, and hold
+-0.065 ns at the fast corner, before any repair at this stage. Detailed
+routing of this database was not started: at the first pass it took 3 h 46
+min on six threads.
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          679002        486302           71.62%             0 /  0 /  0
+    Metal3          798471        327484           41.01%             0 /  0 /  0
+    Metal4          799395        303848           38.01%             0 /  0 /  0
+    Metal5          902475         41195            4.56%             0 /  0 /  0
+    Total          3179343       1158829           36.45%             0 /  0 /  0
+
 Not checked: the inverted and differently decoded copies of the phase
 rotator, lane and vectoring cell were not inspected in the synthesized
 netlist for merging, and the clock tree was not built on any of p4 to p8.

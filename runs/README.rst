@@ -84,4 +84,7 @@ tile clock tree, present   46ff98d clock tree     -1.106    -207.4     +0.030 --
 RTL                                                                    (fast)                2.74 mm2 in 3.73;
                                                                                              latency 2.102 to
                                                                                              2.405 ns
+tile global route,         46ff98d global route,  -1.974    -1,875     -0.065 0        --    213,671 instances;    2026-12-25-tile-control-registers.rst
+present RTL                        antenna                             (fast)                570 diodes; Metal2
+                                   repair                                                    71.6% used
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================

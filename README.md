@@ -56,7 +56,7 @@ of the same RTL from the top route record.
 | tile setup after the tree, slow | within about 5% (-0.37 ns) | -1.106 ns, TNS -207.4 ns (miss) | 46ff98d, tile control registers record |
 | tile hold, fast corner | 50 ps uncertainty, met | +0.030 ns after the tree (46ff98d); -0.030 ns after detailed route on the chain outputs (first full pass, no ECO) | tile control registers record; tile route record |
 | tile clock latency and skew | 2.0 to 2.7 ns, 0.5 ns | 2.102 to 2.405 ns, spread 0.303 ns (46ff98d tree, placement estimate); 1.606 to 1.889 ns behind the tile pin on extracted wires in every tile (first full pass, under the window, miss) | tile control registers record; `make check-clock-plan`, first-pass sign-off record |
-| tile global route | no overflow | 0 overflow (first full pass); 913 tracks of overflow in the north-east corner (08a92b3 RTL, miss) | tile route record; RTL timing record |
+| tile global route | no overflow | 0 overflow, 570 antenna diodes, setup -1.974 ns on global-route parasitics (46ff98d); 0 overflow on the first full pass | tile control registers record; tile route record |
 | tile detailed route | no violation | 0 router and 0 antenna violations, 95 diodes | first full pass, tile route record |
 | tile setup after route, slow | met | -7.747 ns, TNS -2,191 ns (57edff0 RTL; the old rounding increment) | first full pass, tile route record |
 | root to flop, domain skew | 5.9 ns, 0.8 ns | 4.316 ns, 0.660 ns, tile clock pins 0.118 ns apart (second pass, flow figures); 3.949 ns, 0.687 ns and tile pins 0.382 ns apart against 0.3 on the first pass (miss) | 8324eed flow on fb21811 RTL, top second pass record; first full pass, `make check-clock-plan`, first-pass sign-off record |
