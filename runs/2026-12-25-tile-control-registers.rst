@@ -116,7 +116,9 @@ slow corner (spread 0.303 ns, inside the window of 2.0 to 2.7 ns and 0.5 ns)
 and 1.185 to 1.439 ns at the fast corner. Setup read -1.106 ns, TNS
 -207.4 ns, and hold +0.030 ns at the fast corner after the tree's repair.
 
-Its global route (``flow/qrd_tile/grt.tcl``, five threads) ended with no
+The layout picture ``qrd_tile_cts.png`` shows this database, made with
+``scripts/layout_picture.py`` from its DEF. Its global route
+(``flow/qrd_tile/grt.tcl``, five threads) ended with no
 overflow, where the clock tree of 08a92b3 overflowed by 913 tracks in the
 north-east corner of the smaller core. Metal2 is 71.6% used, Metal3 41.0%,
 Metal4 38.0% and Metal5 4.6%. Antenna repair inserted 570 diodes. Setup on

@@ -10,7 +10,7 @@ chain ports) is arrayed in one row under the top (`qrd_top`: window buffer
 and snapshot feeder, factor bank controller, signature and cancel front end,
 register ring, and the SRAMs: 8 window memories and two factor memories a tile, 18 at five tiles).
 
-![qrd_tile after placement (1331 x 2665 um)](runs/qrd_tile_place.png)
+![qrd_tile after its clock tree at 46ff98d (1381 x 2767 um)](runs/qrd_tile_cts.png)
 
 **Status: not signed off.** The specification, the bit-exact model, the full
 RTL of both levels and the self-checking testbench are done, and the
