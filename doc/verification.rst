@@ -547,7 +547,13 @@ therefore left out of flat timing, which leaves every path between
 registers and memories, and they stay with the top's own sign-off run.
 Every driver with a load must have parasitics. Open outputs, such as the
 clock tree's dummy loads and unread memory outputs, have no wires and are
-only counted.
+only counted. So are the chain pins between abutted tiles, found as a
+driver in one tile whose missing loads all sit in other tiles. Flat, such a
+net is annotated inside both tiles and has nothing at the top, and with the
+tiles as models it has no parasitics at all. The rule reads the netlist
+only and does not confirm from the top's routing that the net has no wire.
+The top's finish stage now draws a short wire over each pair of touching
+pins, so its SPEF covers these nets and the rule no longer matters there.
 
 The model check compares two sessions of the functional mode at each corner:
 the top with the tile's Liberty model, and the flat one. For each tile pin
