@@ -136,6 +136,9 @@ min on six threads.
     Metal5          902475         41195            4.56%             0 /  0 /  0
     Total          3179343       1158829           36.45%             0 /  0 /  0
 
-Not checked: the inverted and differently decoded copies of the phase
-rotator, lane and vectoring cell were not inspected in the synthesized
-netlist for merging, and the clock tree was not built on any of p4 to p8.
+The copies were counted in the synthesized netlist of p8 afterwards: the
+lane keeps all 32 ``one_held``, 32 ``two_held`` and 64 ``negate_held``
+registers, and the phase rotator its four control registers in each of 21
+micro-rotations, so none of those merged. The vectoring cell's copies were
+not counted in the tile; in its unit synthesis one pair (the turned
+quadrant's select) merges. The clock tree was built on p3 and p8 only.

@@ -92,8 +92,10 @@ with it added the resets phase fails), and it is not in CI.
 `circular_position()` is written twice (angle rotator and vectoring cell).
 The phase rotator, the lane and the vectoring cell keep copies of their
 control registers apart by holding them inverted or decoded differently,
-and nothing checks that synthesis keeps them apart (the angle rotators' own
-copies merged that way, and now carry a keep attribute). The tile's placed
+and no check in the flow confirms that synthesis keeps them apart (the
+angle rotators' own copies merged that way, and now carry a keep
+attribute; the lane's and phase rotator's copies were counted intact at
+46ff98d). The tile's placed
 figures move by several tenths of a nanosecond between runs of nearly equal
 netlists, because the whole flattened tile is re-mapped each time. The
 hierarchy checks count a chain net between two tiles as abutted from the
