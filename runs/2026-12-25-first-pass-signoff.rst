@@ -65,8 +65,9 @@ machine and twice by the out-of-memory killer, which took its own Python
 process (12 to 14 GB) while the top's DRC or the mutant proofs shared the
 machine. A fourth run was started with two jobs. By the time of this
 record it had passed design, structure (with the unread inputs listed),
-placement, equiv, bench, antenna and LVS (9 of 9 items), with size open,
-and DRC, gate-level simulation, timing and IR were still running::
+placement, equiv, bench, antenna, LVS (9 of 9 items), grid and crossings,
+with size open, and DRC, gate-level simulation, timing and IR were still
+running (the kit's main DRC deck alone had taken over an hour)::
 
     PASS  design       14 of 14 items passed, 3 s
     OPEN  size         1 of 2 items passed, 61 s
@@ -75,7 +76,9 @@ and DRC, gate-level simulation, timing and IR were still running::
     PASS  equiv        5 of 5 items passed, 602 s
     PASS  bench        4 of 4 items passed, 710 s
     PASS  antenna      1 of 1 items passed, 836 s
-    PASS  lvs          9 of 9 items passed, 2718 s Its results are in the first-pass rows of ``signoff/pending`` and the
+    PASS  lvs          9 of 9 items passed, 2718 s
+    PASS  grid         7 of 7 items passed, 5453 s
+    PASS  crossings    3 of 3 items passed, 5483 s Its results are in the first-pass rows of ``signoff/pending`` and the
 README. Structure failed on 30 unread inputs the first time; 29 of them are
 chain beat fields and ``broadcast_elem_valid``, which the receiving tile
 does not need (specification, Hand-offs), and the last is ``test_mode``,
