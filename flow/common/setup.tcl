@@ -711,7 +711,8 @@ proc eco_stage {{repair {}} {clock {}} {from route}} {
         repair_design -slew_margin [dict get $::eco_design_margins slew] -cap_margin [dict get $::eco_design_margins cap]
     }
     if {$repair_setup_at_eco} {
-        repair_timing -setup -setup_margin 0.0 -max_passes 4 -sequence "sizeup,swap,buffer"
+        set sequence [expr {[info exists ::eco_setup_sequence] ? $::eco_setup_sequence : "sizeup,swap,buffer"}]
+        repair_timing -setup -setup_margin 0.0 -max_passes 4 -sequence $sequence
     }
     unset_dont_use $hold_delay_cells
     repair_timing -hold -hold_margin $hold_margin

@@ -56,6 +56,11 @@ set repair_setup_at_cts [expr {[info exists ::env(REPAIR_SETUP_AT_CTS)] ? $::env
 set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set router_iterations 64
+# The ECO's setup repair only resizes and swaps pins. Its buffer move builds
+# each net's tree from the global routes, and the diodes that antenna repair
+# adds after detailed routing have none: on p11 the first move stopped with
+# RSZ-0074 (route found to 1 of 3 pins).
+set eco_setup_sequence "sizeup,swap"
 set repair_setup_at_eco [expr {[info exists ::env(REPAIR_SETUP_AT_ECO)] ? $::env(REPAIR_SETUP_AT_ECO) : 1}]
 
 # Finish

@@ -220,9 +220,7 @@ check_clk_domain
 # REPAIR_SETUP_AT_CTS=0 leaves setup alone, for a trial whose setup miss
 # comes from RTL that is being changed.
 if {$repair_setup_at_cts} {
-    repair_timing -setup -setup_margin 0.0 -max_passes 4 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
-    detailed_placement
-    estimate_parasitics -placement
+    repair_setup_rounds 2
 }
 
 # Hold

@@ -59,13 +59,12 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_fanout 8
 
-# Setup repair on the placement estimate
-# Repair moves exclude new buffers: on a far-missed clock they string long
-# rebuffer chains on side paths that later repair cannot undo.
+# Setup repair on the placement estimate, in the two legalized rounds of the
+# common setup (repair_setup_rounds): new buffers capped at 3% and runs of
+# rebuffer cells taken out after each round. Without buffers, the second
+# pass left the 3 mm snap_tid nets to the window buffer 0.439 ns short.
 if {$repair_setup_at_place} {
-    estimate_parasitics -placement
-    repair_timing -setup -setup_margin 0.0 -max_passes 4 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
-    detailed_placement
+    repair_setup_rounds 2
 }
 check_placement
 check_macros

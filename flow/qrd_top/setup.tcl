@@ -340,8 +340,11 @@ set antenna_diode sg13g2_antennanp
 set router_iterations 64
 # Slew and capacitance are repaired again on the routed and extracted wires,
 # diodes included. Sign-off scales the extracted capacitance by 1.12 at the
-# slow corner, so repair keeps 15% clear of the limits, and 20% of slew.
-set eco_design_margins {slew 20 cap 15}
+# slow corner, and the ECO's own buffers came out up to a third longer
+# once routed than estimated, so repair keeps 25% clear of the capacitance
+# limits (15% left 12 pins over at sign-off on the second pass), and 20% of
+# slew.
+set eco_design_margins {slew 20 cap 25}
 set repair_setup_at_eco [expr {[info exists ::env(REPAIR_SETUP_AT_ECO)] ? $::env(REPAIR_SETUP_AT_ECO) : 1}]
 
 # Finish
