@@ -510,18 +510,31 @@ proc check_clock_tree {window skew_limit} {
     }
 }
 
-# The most pins any clock net drives, and each net over 8
+# The most pins any clock net drives, and each net over 8. Antenna diodes
+# are not counted as loads, as in check_fanout: antenna repair put 20 and 18
+# diodes on two ring-clock leaves of the top (t6), which drive 5 and 7
+# registers and buffers.
 proc wide_clock_nets {} {
     set widest 0
     set wide {}
+    set diodes 0
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
-        set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+        set pins 0
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq $::antenna_diode} {
+                incr diodes
+            } else {
+                incr pins
+            }
+        }
+        set loads [expr {$pins + [llength [$net getBTerms]] - 1}]
         if {$loads > 8} {
             lappend wide "[$net getName] drives $loads pins"
         }
         set widest [expr {max($widest, $loads)}]
     }
+    puts "clock: $diodes antenna diodes on clock nets, not counted as loads"
     return [list $widest $wide]
 }
 
@@ -739,6 +752,31 @@ proc eco_stage {{repair {}} {clock {}} {from route}} {
     check_supplies eco
     save_stage eco
     extract_stage eco
+}
+
+# No pin over its slew or capacitance limit at either corner. Fanout is left
+# to check_fanout, which does not count antenna diodes.
+proc check_electrical {stage} {
+    global build_dir
+    set report $build_dir/reports/${stage}_electrical.rpt
+    set over {}
+    foreach corner {slow fast} {
+        tee -quiet -variable text [list report_check_types -max_slew -max_capacitance -violators -digits 3 -scenes $corner]
+        set channel [open $report [expr {$corner eq "slow" ? "w" : "a"}]]
+        puts $channel "$corner corner\n$text"
+        close $channel
+        foreach line [split $text "\n"] {
+            if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \(VIOLATED\)$} $line -> pin slack]} {
+                lappend over "$pin $slack ($corner)"
+            } elseif {[regexp {VIOLATED} $line]} {
+                error "electrical: unread line in $report: $line"
+            }
+        }
+    }
+    if {[llength $over]} {
+        error "electrical: [llength $over] pins over their slew or capacitance limit, first [join [lrange $over 0 4] {, }]"
+    }
+    puts "electrical: no pin over its slew or capacitance limit"
 }
 
 # Fill, final checks, and the final database, netlists, DEF and SPEF. Plain

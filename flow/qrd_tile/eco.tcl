@@ -12,4 +12,5 @@ set_dont_use $dont_use
 # it touches.
 eco_stage
 eco_stage {} {} eco
+check_electrical eco
 report_stage eco

@@ -56,6 +56,12 @@ set repair_setup_at_cts [expr {[info exists ::env(REPAIR_SETUP_AT_CTS)] ? $::env
 set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set router_iterations 64
+# Slew and capacitance are repaired again in the ECO, on the extracted wires.
+# The p11 tile reached sign-off with 5 pins over the slew limit at slow (a
+# nor4_1 on a 436 um net) and one over capacitance (a port buffer_1 driving
+# 1 mm to its register, 335 fF against 300 with sign-off's 1.12 scaling),
+# since nothing repaired them after placement. Margins as at the top.
+set eco_design_margins {slew 20 cap 25}
 # The ECO's setup repair only resizes and swaps pins. Its buffer move builds
 # each net's tree from the global routes, and the diodes that antenna repair
 # adds after detailed routing have none: on p11 the first move stopped with

@@ -425,31 +425,6 @@ proc join_abutted_pins {} {
     return $joined
 }
 
-# No pin over its slew or capacitance limit at either corner. Fanout is left
-# to check_fanout, which does not count antenna diodes.
-proc check_electrical {stage} {
-    global build_dir
-    set report $build_dir/reports/${stage}_electrical.rpt
-    set over {}
-    foreach corner {slow fast} {
-        tee -quiet -variable text [list report_check_types -max_slew -max_capacitance -violators -digits 3 -scenes $corner]
-        set channel [open $report [expr {$corner eq "slow" ? "w" : "a"}]]
-        puts $channel "$corner corner\n$text"
-        close $channel
-        foreach line [split $text "\n"] {
-            if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \(VIOLATED\)$} $line -> pin slack]} {
-                lappend over "$pin $slack ($corner)"
-            } elseif {[regexp {VIOLATED} $line]} {
-                error "electrical: unread line in $report: $line"
-            }
-        }
-    }
-    if {[llength $over]} {
-        error "electrical: [llength $over] pins over their slew or capacitance limit, first [join [lrange $over 0 4] {, }]"
-    }
-    puts "electrical: no pin over its slew or capacitance limit"
-}
-
 # Every driver with a load must have full parasitics from the extraction.
 # Drivers left out are allowed only when nothing hangs on their net (spare
 # SRAM outputs, clock tree dummy loads).
