@@ -69,7 +69,8 @@ RTL                                                                    (fast)   
 tile place, bus z tap      c428afe placement      -0.940    -131.9     -0.201 --       --    219,425 instances,    2026-12-25-tile-control-registers.rst
 early                                                                  (fast)                2.64 mm2 in 3.57
 tile place, rotator        94b255e placement      -1.070    -104.1     -0.202 --       --    211,635 instances,    2026-12-25-tile-control-registers.rst
-controls a cycle early     +d61e42b                                    (fast)                2.59 mm2 in 3.76
+controls a cycle early     and                                         (fast)                2.59 mm2 in 3.76
+                           d61e42b
 tile place, kept rotator   4c4d968 placement      -0.914    -100.0     -0.201 --       --    204,247 instances,    2026-12-25-tile-control-registers.rst
 control registers                                                      (fast)                2.54 mm2 in 3.74
 tile place, phase and      074765b placement      -0.567    -21.8      -0.201 --       --    203,601 instances,    2026-12-25-tile-control-registers.rst
@@ -115,4 +116,12 @@ tile detailed route, p11   063a013 detailed       -0.474    -47.7      -0.143 0 
                            flow,   route, antenna                      (fast)                2.654 mm2; 67 min
                            46ff98d repair                                                    on 14 threads
                            RTL
+tile ECO and finish, p11   66f1701 two ECO rounds -0.501    -11.5      +0.039 0        0     204,374 instances,    2026-12-26-frozen-pass.rst
+                                   fill, GDS,                          (fast)                2.656 mm2; 378,405
+                                   views                                                     with fill
+tile whole run, p11        66f1701 sign-off       -0.560    -13.88     +0.017 --       0     22 passed; SIGNOFF    2026-12-26-frozen-pass.rst
+                                                  (signoff)            (fast)                FAIL (rtl, record on
+                                                                                             stale rows)
+top to GDS (t6)            ba92c98 synthesis to   -0.332    -3.108     -0.004 0        0     38,383 instances,     2026-12-26-frozen-pass.rst
+                                   GDS, views     (flow)               (fast)                0.675 mm2 in 24.6
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================

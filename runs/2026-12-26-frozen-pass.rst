@@ -1,0 +1,137 @@
+Both levels on the frozen RTL: ECO, GDS, views and whole runs
+=============================================================
+
+The tile of 46ff98d RTL (the freeze), routed in p11 with the 063a013 flow
+(tile mapping record), was taken through its ECO, fill, GDS and hand-off
+views. The top was synthesized afresh on the same RTL (t6) and taken from
+the floorplan to GDS on those views. Stages were started by hand from the
+saved databases, not by make, because make would have rebuilt the tile
+from synthesis after the shared setup changed; each command is the one that
+make gives for the stage::
+
+    BUILD_DIR=build/p11/qrd_tile taskset -c 0-9 openroad -no_init -exit -threads 10 flow/qrd_tile/eco.tcl
+    BUILD_DIR=build/t6/qrd_top TILE_BUILD=build/p11/qrd_tile taskset -c 10-14 \
+        openroad -no_init -exit -threads 5 flow/qrd_top/eco.tcl
+
+Tile ECO
+--------
+
+The first attempt stopped in its first setup move::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_246908_/Y'
+    and net '_020742_' at grid (932400, 2379600): found route to 1 pins, expected 3
+
+The buffer move rebuilds a net's tree from its global routes, and the
+diodes that antenna repair adds after detailed routing have none. The
+tile's ECO now only resizes and swaps pins (``eco_setup_sequence`` in the
+tile setup, 68c2a42). The second pass showed the other limit of an ECO on
+this tile: the first round's 364 resized cells and 403 pin swaps touched
+2,393 nets, and their reroute undid part of the gain. The worst path then
+ended in one ``o21ai_1`` driving 78 fF with a slew of 1.19 ns. A second
+round on the first round's own extracted wires (66f1701) touched 402 nets.
+It was run from the first round's saved database, with the tail of
+``flow/qrd_tile/eco.tcl``; the committed script runs both rounds in one
+session, which has not been run.
+
+Slow corner setup, fast corner hold, flow's timer on extracted parasitics
+(ns):
+
+======================== ========= ========= ========= ========== ======== ======
+point                    setup WNS setup TNS hold fast cells      nets     diodes
+                                                       resized    rerouted added
+======================== ========= ========= ========= ========== ======== ======
+routed, before the ECO   -0.474    -47.7     -0.143    --         --       --
+round 1, before reroute  -0.322    -1.3      +0.032    364, and   --       --
+                                                       20 hold
+round 1, rerouted        -0.562    -17.7     -0.020    --         2,393    55
+round 2, before reroute  -0.412    -0.8      +0.039    81, and    --       --
+                                                       1 hold
+round 2, rerouted        -0.501    -11.5     +0.039    --         402      1
+final (fill)             -0.501    -11.5     +0.039    --         --       --
+======================== ========= ========= ========= ========== ======== ======
+
+The worst endpoint throughout is ``u_rotation.u_angle_re.y_stage[0][30]``,
+the sum of the rotator's first micro-rotation stage, 36 gates from the
+``x_minor_negate`` register. The next endpoints read -0.20 ns and less,
+in the vectoring cell's stage and angle-pair registers.
+
+The final tile's clock tree on extracted wires (flow's check at
+``finish``): 14,873 registers, latency 1.777 to 2.024 ns at slow (spread
+0.247 ns) and 0.880 to 1.028 ns at fast. The tree estimate after CTS was
+2.108 to 2.461 ns, so the plan's window of 2.0 to 2.7 ns is missed at its
+lower edge on the extracted wires.
+
+.. image:: qrd_tile_final.png
+   :alt: qrd_tile final layout (1368 x 2741 um)
+
+Tile views
+----------
+
+``make qrd_tile-views`` wrote the abstract LEF, netlist, SPEF, SDC and the
+three Liberty models, each corner in a session of its own, from the SDC
+without its driving cells. The models' input setup and hold constraints
+are scalar (``rise_constraint(scalar)``): they do not depend on the slew
+at the tile pin, while flat timing sees the slew of the top's long
+broadcast wires there. That fits the tile-model mismatch of the first
+pass, in which the inputs read better setup slack in the models; it has
+not been tested by writing models at another input slew.
+
+Top (t6)
+--------
+
+The top of 46ff98d RTL was synthesized afresh with the tile's synthesized
+netlist as its black box (21,106 cells: 19,803 logic cells, 5,301 flops,
+1,301 buffers; 394,853 um2). Floorplan, power grid, placement, clock tree,
+global and detailed route ran on run-time tile views written from the
+routed tile before its ECO (``VIEW_STAGE=route``, in a folder of their own);
+the ECO and everything after it ran on the final tile views. The outline
+follows the tile: 7079.52 x 3541.86 um. The rows are cut 4.8 um clear of
+every macro in x (e7419e6), the first run with that floorplan.
+
+Placement and the tree now repair setup in the shared legalized rounds with
+buffers (68c2a42), as the tile does. The second pass had repaired the top
+without new buffers, and its ``snap_tid`` paths, with 3 mm of wire from
+the west edge to the window buffer, missed by 0.439 ns at sign-off. Here
+they no longer lead the list after the tree.
+
+Flow's timer; slow corner setup, hold at the corner named (ns):
+
+============== ========= ========= ============ ============ ========= =====================
+stage          setup WNS setup TNS hold slow    hold fast    instances note
+============== ========= ========= ============ ============ ========= =====================
+placement      +0.003    0         -0.566       -0.441       33,641    before the tree
+clock tree     -0.312    -2.028    +0.048       +0.030       36,017    latency 4.325 ns,
+                                                                       spread 0.560 ns
+global route   -0.558    -34.771   +0.002       -0.050       38,088    0 overflow
+detailed route -0.676    -16.808   -0.274       -0.091       38,202    0 violations, 114
+                                                                       diodes; 32 min on 5
+                                                                       threads
+ECO            -0.332    -3.108    +0.020       -0.004       38,383    one round, 807 nets
+                                                                       rerouted, 18 diodes
+final (fill)   -0.332    -3.108    +0.020       -0.004       302,616   flow's electrical
+                                                                       check: no pin over
+============== ========= ========= ============ ============ ========= =====================
+
+Detailed route's slow hold miss was at the factor memories' ``B_DIN`` pins
+(-0.27 ns); the ECO's hold repair took 84 + 10 cells. Its setup repair
+resized 42 cells and swapped 14 pins, and read -0.118 ns before the
+reroute; the worst endpoints after it are ``u_bank_controller.issue_slot``
+and the window memories' read registers ``u_window_buffer.g_bank[*].u_sram.data_q``.
+
+Clock at the final database, slow corner (flow's check): registers 3.703
+to 4.170 ns, memories 3.856 to 4.131 ns, tile clock pins 2.281 to 2.377 ns
+(0.096 ns apart), registers inside the tiles 3.933 to 4.320 ns; latency
+4.320 ns and spread 0.617 ns against 5.9 and 0.8.
+
+The first finish stopped on its own clock check::
+
+    clock: clknet_5_10__leaf_ring_domain_clk_regs drives 26 pins;
+    clknet_5_24__leaf_ring_domain_clk_regs drives 24 pins
+
+Antenna repair had put 20 and 18 diodes on those two ring-clock leaves,
+which drive 5 and 7 registers and buffers. The check counted diodes as
+loads; it now leaves them out, as the fanout check does, and prints their
+number (38 on clock nets). The finish was then run again.
+
+.. image:: qrd_top_final.png
+   :alt: qrd_top final layout (7080 x 3542 um)

@@ -77,17 +77,17 @@ of the same RTL from the top route record.
 | tile utilization | 62% | 61.9% at the floorplan, 67.2% placed | 33c7f09 flow on 46ff98d RTL, `scripts/check_utilization.tcl` on the p10 placement |
 | tile placed WNS, slow corner | within about 5% (-0.37 ns) | -0.301 ns, TNS -0.332 ns (met; 063a013 flow, rebuffer chains taken out); -0.356 ns, TNS -2.071 ns with register arrays mapped first (p10); -0.208 ns, TNS -0.737 ns before that change (p9); -0.897 ns, TNS -211.0 ns with the former sizing and repair | 063a013 flow on 46ff98d RTL (p11), 33c7f09 flow (p10), d0f6b3c flow (p9), tile mapping record; 46ff98d (p8), tile control registers record |
 | tile setup after the tree, slow | within about 5% (-0.37 ns) | -0.448 ns, TNS -1.591 ns (miss by 0.08 ns); -1.106 ns, TNS -207.4 ns with the former sizing and repair | 063a013 flow on 46ff98d RTL (p11), tile mapping record; 46ff98d (p8), tile control registers record |
-| tile hold, fast corner | 50 ps uncertainty, met | +0.018 ns after the tree (p11, 063a013 flow); +0.030 ns (46ff98d tree); -0.029 ns at sign-off on the chain outputs (first full pass, no ECO) | tile mapping record; tile control registers record; whole tile run, first-pass sign-off record |
-| tile clock latency and skew | 2.0 to 2.7 ns, 0.5 ns | 2.108 to 2.461 ns, spread 0.354 ns (p11 tree, 063a013 flow, placement estimate); 2.102 to 2.405 ns, spread 0.303 ns (46ff98d tree); 1.606 to 1.889 ns behind the tile pin on extracted wires in every tile (first full pass, under the window, miss) | tile control registers record; `make check-clock-plan`, first-pass sign-off record |
+| tile hold, fast corner | 50 ps uncertainty, met | met at every corner in both modes at sign-off, least +0.017 ns at fast; +0.039 ns on the flow's final database; -0.029 ns on the first full pass | 66f1701 ECO on p11, whole tile run, frozen-pass record; first-pass sign-off record |
+| tile clock latency and skew | 2.0 to 2.7 ns, 0.5 ns | 1.777 to 2.024 ns, spread 0.247 ns on the final tile's extracted wires at slow (flow's check; under the window at its lower edge, miss); sign-off reads latency 2.003 ns and skew 0.259 ns; the tree's estimate was 2.108 to 2.461 ns | p11 final, frozen-pass record; whole tile run; tile mapping record |
 | tile global route | no overflow | 0 overflow, 156 antenna diodes, Metal2 63.9% used, setup -0.998 ns and hold -0.273 ns fast on global-route parasitics (p11, 063a013 flow); 0 overflow, 570 diodes, setup -1.974 ns (46ff98d); 0 overflow on the first full pass | tile mapping record; tile control registers record; tile route record |
-| tile detailed route | no violation | 0 router and 0 antenna violations, 69 more diodes, 67 min on 14 threads (p11, 063a013 flow); 0 and 0 with 95 diodes on the first full pass | tile mapping record; tile route record |
-| tile setup after route, slow | met | -0.474 ns, TNS -47.7 ns, hold -0.143 ns fast, on extracted parasitics before the ECO (p11, 063a013 flow on 46ff98d RTL); -7.747 ns on the first full pass (57edff0 RTL) | tile mapping record; tile route record |
+| tile detailed route | no violation | 0 router and 0 antenna violations after the ECO's two rounds, 69 + 56 diodes; DRC and LVS pass at sign-off (p11, 66f1701 ECO); 0 and 0 with 95 diodes on the first full pass | frozen-pass record; tile mapping record; tile route record |
+| tile setup after route, slow | met | -0.560 ns at sign-off, 175 of 29,729 endpoints, TNS -13.88 ns (miss; one rotator path, the rest -0.20 ns and less); the flow's timer read -0.474 ns before the ECO, -0.562 ns after its first round's reroute and -0.501 ns after the second; -8.493 ns at sign-off on the first full pass | 66f1701 ECO on p11 (46ff98d RTL), whole tile run, frozen-pass record; first-pass sign-off record |
 | root to flop, domain skew | 5.9 ns, 0.8 ns | 4.316 ns, 0.660 ns, tile clock pins 0.118 ns apart (second pass, flow figures); 3.949 ns, 0.687 ns and tile pins 0.382 ns apart against 0.3 on the first pass (miss) | 8324eed flow on fb21811 RTL, top second pass record; first full pass, `make check-clock-plan`, first-pass sign-off record |
 | static IR drop | 1.5% tile, 1.5% top | tile 0.199% of VDD and 0.110% of VSS (first full pass); top 0.359% of VDD and 0.352% of VSS, sum with the tile 0.56% (estimate: supplies ideal at the top's TopMetal2 pin shapes, each tile at its own run's 219.8 mW) | whole tile run, first-pass sign-off record; whole top run on the second pass, top second pass record |
 | tile models against flat timing | within 0.22 ns | 3,465, 1,721 and 452 of 7,963 pin slacks off by more, at slow, typical and fast; largest 1.932 ns (miss) | first full pass, `make check-tile-models`, first-pass sign-off record |
 | flat timing across the hierarchy | met, slow and fast, both modes | func setup -7.747 ns slow, +1.157 ns fast; hold -0.157 ns slow, -0.088 ns fast; shift hold -0.156 and -0.120 ns (miss) | first full pass, `make check-flat-timing`, first-pass sign-off record |
 | whole sign-off, qrd_top | SIGNOFF PASS | second pass: SIGNOFF FAIL with 24 checks passed (LVS, rtl, gate-level simulation 24 of 24, IR, power 1,189 mW typical among them); DRC (M1.b at the window memories' sides, NBL.c, NBL.d and NW.b1 along the tile row's outer sides), electrical, levels and record fail, slack and mutants open; the first pass had 19 passed | second pass (fb21811 RTL, 8324eed flow, first-pass tile), `signoff run signoff/qrd_top.toml -j 3`, 1 h 17 min, top second pass record; first full pass, first-pass sign-off record |
-| whole sign-off, qrd_tile | SIGNOFF PASS | SIGNOFF FAIL: 21 checks passed (DRC, LVS, antenna, routing, IR 0.199% VDD and 0.110% VSS, power 219.8 mW typical, gate-level simulation, equiv among them); mutants (control 13 of 20), rtl (registers not paired by name), electrical (104 ports without a buffer) and record fail; size and slack open (setup -8.493 ns slow) | first full pass (57edff0 RTL), `signoff run signoff/qrd_tile.toml`, 1 h 31 min on 4 cores, first-pass sign-off record |
+| whole sign-off, qrd_tile | SIGNOFF PASS | SIGNOFF FAIL with 22 checks passed, DRC, LVS, equiv, gate-level simulation, IR (0.123%, 1.479 mV), power (216.0 mW typical), routing, clocks and crossings among them. Open: size, slack (-0.560 ns), electrical (5 slew and 1 capacitance pins at slow) and mutants (all 25 of 30 against 85%; control passes). Failed: rtl and record, each only on a pending row with nothing under it any more (the rtl check itself passed; the rows are removed) | frozen RTL 46ff98d, p11 with the 66f1701 ECO, `signoff run signoff/qrd_tile.toml -j 4 --record`, 5,010 s, frozen-pass record |
 | top outline | about 2:1 | 6894.72 x 3447.36 um (2:1, with chain loop-back channels at both ends of the row) | 9599b47 flow, top route record |
 | top setup WNS, slow corner | met | -0.439 ns, TNS -4.69 ns at sign-off (miss; `snap_tid` to the window buffer's accept flags), -0.255 ns on the flow's final database | 8324eed flow on fb21811 RTL, top second pass record |
 | top hold | met | functional met at every corner; shift mode -0.016 ns at slow on one chain link (miss) | 8324eed flow on fb21811 RTL, top second pass record |
