@@ -61,6 +61,26 @@ The final tile's clock tree on extracted wires (flow's check at
 2.108 to 2.461 ns, so the plan's window of 2.0 to 2.7 ns is missed at its
 lower edge on the extracted wires.
 
+Tile electrical repair (trial)
+------------------------------
+
+The whole tile run (below) found 5 pins over the slew limit at slow, all
+on one ``nor4_1`` driving a 436 um net to four loads, and one over
+capacitance, the port buffer ``input84732`` (``buf_1``) driving 1 mm from
+the west edge to ``in_conv_q[0][59]``. The flow's own timer read the same
+net at 2.536 ns against 2.507. Nothing repaired slew or capacitance after
+placement. The tile's ECO now repairs them with the top's margins (slew
+20%, capacitance 25%) and checks every pin at both corners (ba92c98).
+
+That repair was tried once as a third round on a copy of the final ECO
+database, with ``repair_design`` ahead of the round's sizing: it found 7
+slew, 7 fanout and 5 capacitance violations at those margins, resized 7
+cells and put 15 buffers on 13 nets. Sizing then read -0.405 ns before the
+reroute of 361 nets. The out-of-memory killer ended the trial (raised to be
+the first it takes) in the third antenna round, while the top's sign-off
+shared the machine, so its routed result and its electrical check were
+never seen. The judged tile is the two-round ECO without this repair.
+
 .. image:: qrd_tile_final.png
    :alt: qrd_tile final layout (1368 x 2741 um)
 
@@ -135,3 +155,76 @@ number (38 on clock nets). The finish was then run again.
 
 .. image:: qrd_top_final.png
    :alt: qrd_top final layout (7080 x 3542 um)
+
+Whole tile run
+--------------
+
+``signoff run signoff/qrd_tile.toml -j 4 --record`` on p11 (5,010 s). A
+first attempt at ``-j 8`` was ended by the out-of-memory killer at 583 s,
+which took sign-off's own process (16 GB) while the top's ECO and the
+tile's ECO trial shared the machine; its orphaned tools were stopped and
+the run was started again at ``-j 4``.
+
+============ ======= ===============================================================
+check        verdict figure
+============ ======= ===============================================================
+drc, lvs     PASS    0 violations; 9 of 9 LVS items
+equiv, rtl   PASS    equivalence 5 of 5; rtl's own items 6 of 6 (1 of 45,397 compare
+                     points on 20,000 random cycles, norm_total[63])
+gatesim      PASS    2 of 2
+ir, power    PASS    0.123% (1.479 mV); 216.0 mW typical, 80.7 mW of it clock
+slack        OPEN    setup -0.560 ns at slow, 175 of 29,729 endpoints, TNS -13.88 ns;
+                     hold least +0.017 ns (fast), both modes
+electrical   OPEN    5 slew pins (2.744 ns against 2.507) and 1 capacitance pin (335.3
+                     fF against 300) at slow, both modes
+mutants      OPEN    all 25 of 30 (83.3%, at least 85%); control 75%, over its bar;
+                     the proof of the survivors was ended by the out-of-memory killer
+size         OPEN    161,328 logic cells against 51,000
+clocks       PASS    latency 2.003 ns, skew 0.259 ns, slew 70 ps
+rtl, record  FAIL    only the pending rows qrd_tile:rtl and qrd_tile:record, with
+                     nothing left under them; both rows are removed since
+============ ======= ===============================================================
+
+Verdict: ``SIGNOFF FAIL qrd_tile (not signed off): 22 passed; failed: rtl,
+record; open: mutants, size, slack, electrical``. The register pairing that
+failed rtl on the first pass is answered by 33c7f09: every register pairs
+now. The run wrote its figures to ``runs/signoff.csv``.
+
+Own checks
+----------
+
+``make check-tile-models``, ``check-flat-timing``, ``check-clock-plan`` and
+``check-utilization`` on the final netlists and SPEF of both levels, run
+beside the top's whole run. The first model run's typical session was
+ended by the out-of-memory killer (its processes were raised to be the
+first taken) while the top's mutant proof held 19 GB; it was run again.
+
+=========================== ============================================== =======
+check                       figure                                         verdict
+=========================== ============================================== =======
+parasitics, flat            0 loaded drivers without, 0 partial            PASS
+root to register, slow      4.300 ns (at most 5.9)                         PASS
+domain skew, slow           0.597 ns (at most 0.8)                         PASS
+tile clock pins, slow       2.361 to 2.462 ns, 0.101 ns apart (at most     PASS
+                            0.3)
+tile insertion, slow        1.591 to 1.838 ns behind the pin in every      FAIL
+                            tile (window 2.0 to 2.7)
+flat setup, func slow       -0.501 ns, TNS -59.967 ns (the tile's rotator  FAIL
+                            path, five times)
+flat hold, func slow / fast +0.020 / -0.004 ns                             FAIL
+flat setup, func fast       +3.942 ns                                      PASS
+flat shift, slow / fast     setup +31.783 / +36.429 ns; hold +0.020 /      FAIL
+                            -0.004 ns
+tile models, slow           2,872 of 7,968 off by more than 0.22 ns,       FAIL
+                            largest 0.621 ns
+tile models, typical / fast 670 and 121 of 7,968, largest 0.434 and 0.311  FAIL
+                            ns
+tile utilization            61.9% at the floorplan (target 62); 67.2%      PASS
+                            placed
+=========================== ============================================== =======
+
+Flat timing here reads the flow's nominal extraction of each level, so its
+slow setup (-0.501 ns) is the tile's own worst path without sign-off's
+1.12 scaling of capacitance (-0.560 ns there). The scan shift simulation of
+the top through the routed netlists was not run again; its 40-minute
+time-out stopped it on the first pass.

@@ -10,36 +10,27 @@ chain ports) is arrayed in one row under the top (`qrd_top`: window buffer
 and snapshot feeder, factor bank controller, signature and cancel front end,
 register ring, and the SRAMs: 8 window memories and two factor memories a tile, 18 at five tiles).
 
-![qrd_tile after its clock tree, 46ff98d RTL and 063a013 flow (1368 x 2741 um)](runs/qrd_tile_cts.png)
+![qrd_tile final layout, 46ff98d RTL, p11 with the 66f1701 ECO (1368 x 2741 um)](runs/qrd_tile_final.png)
 
 **Status: not signed off. RTL freeze: declared at 46ff98d** (below).
 The specification, the bit-exact model, the full RTL of both levels and
 the self-checking testbench are done, and the testbench passes bit-exactly
-on all twelve runs with one update every 29 cycles at five tiles. A first
-full pass of 57edff0 RTL reached GDS at both levels, and whole sign-off
-runs, which cover both modes, have judged both levels: the top SIGNOFF FAIL
-with 19 checks passed and the tile SIGNOFF FAIL with 21, with the failures
-in `signoff/pending` (first-pass sign-off record). The own checks after
-layout ran on the first-pass netlists and SPEF: scan shift and the clock
-root meet their targets, while flat timing, the tile models and the tile
-clock latency miss. Since the first pass the tile's control registers have
-moved a cycle ahead (tile control registers record), and synthesis now
-sizes gates without the library's wire-load model and placement repairs
-setup in two legalized rounds, which brought the tile's placed setup WNS at
-the slow corner to -0.208 ns, TNS -0.737 ns, and -0.356 ns, TNS -2.071 ns
-once synthesis maps register arrays first, and -0.301 ns, TNS -0.332 ns
-once repair takes out the rebuffer chains that it strings, within the
-target of about -0.37 ns (d0f6b3c, 33c7f09 and 063a013 flows on 46ff98d RTL,
-tile mapping record).
-Its clock tree reads -0.448 ns, TNS -1.591 ns, and it routed with no
-violation, reading -0.474 ns at slow and -0.143 ns of hold at fast on
-extracted parasitics before the ECO, which has not been run. A second pass of the top (fb21811 RTL, with the
-first pass's routed tile views) reached GDS and views, and its whole run
-ended in SIGNOFF FAIL with 24 checks passed, LVS among them; DRC fails on
-rows that run up to the macros' sides (now cut clear, not yet run), and
-setup misses by 0.439 ns, shift-mode hold by 0.016 ns and electrical on
-12 + 1 pins at slow (top second pass record).
-`make signoff` has not been run end to end.
+on all twelve runs with one update every 29 cycles at five tiles. On the
+frozen RTL, both levels have now reached GDS and hand-off views, and each
+has had a whole sign-off run, which covers both modes (frozen-pass
+record):
+
+- Tile (p11, ECO of 66f1701): SIGNOFF FAIL with 22 checks passed, DRC,
+  LVS, equivalence, gate-level simulation, IR and power among them. Open:
+  size, slack (setup -0.560 ns at slow on one rotator path, hold met),
+  electrical (5 slew and 1 capacitance pins at slow) and mutants (all
+  mutants 25 of 30 against 85%). The rtl and record checks failed only on
+  pending rows with nothing left under them, which are now removed.
+- Top (t6, on that tile): TOP_RESULT
+
+The first full pass (57edff0 RTL) and the top's second pass are in their
+own records. `make signoff` has not been run end to end: each stage was
+run by hand from the saved databases (frozen-pass record).
 
 ### RTL freeze
 
@@ -72,7 +63,7 @@ of the same RTL from the top route record.
 | cycles per update, both carriers | 24 at six tiles, 29 at five | 29 | a88fdef, bench workload |
 | one carrier alone | 2C | 58 = 2C | a88fdef, bench single_carrier |
 | tile cells | 17,000 planned, 34,000 ceiling | 161,328 synthesized logic cells, 14,873 flops (miss) | 33c7f09 flow on 46ff98d RTL, tile mapping record |
-| top cells of its own | 14,000 planned | 19,911 logic cells, 5,301 flops (tiles and SRAMs as black boxes; over the plan, under the 28,000 ceiling) | fb21811, top second pass record |
+| top cells of its own | 14,000 planned | 19,803 logic cells, 5,301 flops (tiles and SRAMs as black boxes; over the plan, under the 28,000 ceiling) | 46ff98d RTL, t6 synthesis, frozen-pass record |
 | tile outline | about 1:2 | 1367.52 x 2740.50 um (1:2.0), with the tie cells counted into the core | 33c7f09 flow on 46ff98d RTL, p10 and p11 of the tile mapping record |
 | tile utilization | 62% | 61.9% at the floorplan, 67.2% placed | 33c7f09 flow on 46ff98d RTL, `scripts/check_utilization.tcl` on the p10 placement |
 | tile placed WNS, slow corner | within about 5% (-0.37 ns) | -0.301 ns, TNS -0.332 ns (met; 063a013 flow, rebuffer chains taken out); -0.356 ns, TNS -2.071 ns with register arrays mapped first (p10); -0.208 ns, TNS -0.737 ns before that change (p9); -0.897 ns, TNS -211.0 ns with the former sizing and repair | 063a013 flow on 46ff98d RTL (p11), 33c7f09 flow (p10), d0f6b3c flow (p9), tile mapping record; 46ff98d (p8), tile control registers record |
@@ -82,17 +73,17 @@ of the same RTL from the top route record.
 | tile global route | no overflow | 0 overflow, 156 antenna diodes, Metal2 63.9% used, setup -0.998 ns and hold -0.273 ns fast on global-route parasitics (p11, 063a013 flow); 0 overflow, 570 diodes, setup -1.974 ns (46ff98d); 0 overflow on the first full pass | tile mapping record; tile control registers record; tile route record |
 | tile detailed route | no violation | 0 router and 0 antenna violations after the ECO's two rounds, 69 + 56 diodes; DRC and LVS pass at sign-off (p11, 66f1701 ECO); 0 and 0 with 95 diodes on the first full pass | frozen-pass record; tile mapping record; tile route record |
 | tile setup after route, slow | met | -0.560 ns at sign-off, 175 of 29,729 endpoints, TNS -13.88 ns (miss; one rotator path, the rest -0.20 ns and less); the flow's timer read -0.474 ns before the ECO, -0.562 ns after its first round's reroute and -0.501 ns after the second; -8.493 ns at sign-off on the first full pass | 66f1701 ECO on p11 (46ff98d RTL), whole tile run, frozen-pass record; first-pass sign-off record |
-| root to flop, domain skew | 5.9 ns, 0.8 ns | 4.316 ns, 0.660 ns, tile clock pins 0.118 ns apart (second pass, flow figures); 3.949 ns, 0.687 ns and tile pins 0.382 ns apart against 0.3 on the first pass (miss) | 8324eed flow on fb21811 RTL, top second pass record; first full pass, `make check-clock-plan`, first-pass sign-off record |
+| root to flop, domain skew | 5.9 ns, 0.8 ns | 4.300 ns, 0.597 ns, tile clock pins 2.361 to 2.462 ns (0.101 ns apart) on extracted wires; every tile's registers 1.591 to 1.838 ns behind its pin (under the 2.0 to 2.7 ns window, miss) | frozen pass (t6 top, p11 tile), `make check-clock-plan`, frozen-pass record |
 | static IR drop | 1.5% tile, 1.5% top | tile 0.199% of VDD and 0.110% of VSS (first full pass); top 0.359% of VDD and 0.352% of VSS, sum with the tile 0.56% (estimate: supplies ideal at the top's TopMetal2 pin shapes, each tile at its own run's 219.8 mW) | whole tile run, first-pass sign-off record; whole top run on the second pass, top second pass record |
-| tile models against flat timing | within 0.22 ns | 3,465, 1,721 and 452 of 7,963 pin slacks off by more, at slow, typical and fast; largest 1.932 ns (miss) | first full pass, `make check-tile-models`, first-pass sign-off record |
-| flat timing across the hierarchy | met, slow and fast, both modes | func setup -7.747 ns slow, +1.157 ns fast; hold -0.157 ns slow, -0.088 ns fast; shift hold -0.156 and -0.120 ns (miss) | first full pass, `make check-flat-timing`, first-pass sign-off record |
+| tile models against flat timing | within 0.22 ns | 2,872, 670 and 121 of 7,968 pin slacks off by more, at slow, typical and fast; largest 0.621 ns (miss; 3,465, 1,721 and 452 with 1.932 ns on the first pass) | frozen pass, `make check-tile-models`, frozen-pass record |
+| flat timing across the hierarchy | met, slow and fast, both modes | func setup -0.501 ns slow (the tile's rotator path), +3.942 ns fast; hold +0.020 ns slow, -0.004 ns fast; shift hold +0.020 and -0.004 ns (miss; -7.747 ns setup on the first pass) | frozen pass, `make check-flat-timing`, frozen-pass record |
 | whole sign-off, qrd_top | SIGNOFF PASS | second pass: SIGNOFF FAIL with 24 checks passed (LVS, rtl, gate-level simulation 24 of 24, IR, power 1,189 mW typical among them); DRC (M1.b at the window memories' sides, NBL.c, NBL.d and NW.b1 along the tile row's outer sides), electrical, levels and record fail, slack and mutants open; the first pass had 19 passed | second pass (fb21811 RTL, 8324eed flow, first-pass tile), `signoff run signoff/qrd_top.toml -j 3`, 1 h 17 min, top second pass record; first full pass, first-pass sign-off record |
 | whole sign-off, qrd_tile | SIGNOFF PASS | SIGNOFF FAIL with 22 checks passed, DRC, LVS, equiv, gate-level simulation, IR (0.123%, 1.479 mV), power (216.0 mW typical), routing, clocks and crossings among them. Open: size, slack (-0.560 ns), electrical (5 slew and 1 capacitance pins at slow) and mutants (all 25 of 30 against 85%; control passes). Failed: rtl and record, each only on a pending row with nothing under it any more (the rtl check itself passed; the rows are removed) | frozen RTL 46ff98d, p11 with the 66f1701 ECO, `signoff run signoff/qrd_tile.toml -j 4 --record`, 5,010 s, frozen-pass record |
-| top outline | about 2:1 | 6894.72 x 3447.36 um (2:1, with chain loop-back channels at both ends of the row) | 9599b47 flow, top route record |
-| top setup WNS, slow corner | met | -0.439 ns, TNS -4.69 ns at sign-off (miss; `snap_tid` to the window buffer's accept flags), -0.255 ns on the flow's final database | 8324eed flow on fb21811 RTL, top second pass record |
-| top hold | met | functional met at every corner; shift mode -0.016 ns at slow on one chain link (miss) | 8324eed flow on fb21811 RTL, top second pass record |
-| top detailed route | no violation | 0 router and 0 antenna violations, no shorts at sign-off | 8324eed flow on fb21811 RTL, top second pass record |
-| top electrical limits | within the Liberty limits | 12 capacitance and 1 slew pins over at slow, 3 capacitance at typical, none at fast (miss) | 8324eed flow on fb21811 RTL, top second pass record |
+| top outline | about 2:1 | 7079.52 x 3541.86 um (2:1, with chain loop-back channels at both ends of the row) | t6, frozen-pass record |
+| top setup WNS, slow corner | met | -0.672 ns, TNS -13.95 ns, 87 endpoints at sign-off (miss; window buffer read registers to the feeder's request word); -0.332 ns on the flow's nominal extraction; the second pass's `snap_tid` paths no longer lead | t6 (ba92c98 flow, 46ff98d RTL), whole top run, frozen-pass record |
+| top hold | met | functional -0.023 ns at fast on 2 factor memory inputs; shift mode -0.223 ns at slow from `ring_in_data[1]` (3 endpoints) (miss) | t6, whole top run, frozen-pass record |
+| top detailed route | no violation | 0 router and 0 antenna violations, 114 + 18 diodes; routing check passes at sign-off | t6, frozen-pass record |
+| top electrical limits | within the Liberty limits | 1 slew pin (a window memory A_DIN) and 3 capacitance pins at slow (miss; 12 + 1 on the second pass); clock slew 277 ps against 150 on 6 ring-clock pins at typical (clocks check) | t6, whole top run, frozen-pass record |
 | top parasitics | every loaded net extracted | every loaded net, the 1,464 chain nets between abutted tiles included | 8324eed flow on fb21811 RTL, top second pass record |
 | control outputs after reset, gate level | readies and valids low in reset, never unknown | known from the first clk edge after assertion, both levels | 42ab1a5, `make check-reset` |
 | scan chains, tile | 16, every flop on one | 16 chains of 892 or 893 flops, all 14,287 flops, shift intact (routed netlist) | first full pass, `make check-scan` |
