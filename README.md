@@ -41,11 +41,11 @@ floorplan and 67.2% placed (p11 placement of the 063a013 flow, tile mapping
 record); the tile outline goal can be set from it. From the freeze on, CI
 runs line and branch coverage (`signoff run --only coverage` on the top,
 which counts every RTL file of both levels), and an RTL change needs its
-reason from a report, a review or a failing test. The top's remaining
-setup miss (the `snap_tid` port paths, 3 mm of wire from the west edge into
-registers clocked 0.5 ns early) is to be taken up in the top's floorplan
-and clock tree first; an input register on `snap_tid` would be an RTL
-change after freeze and would need that reason.
+reason from a report, a review or a failing test. The second pass's
+setup miss on the `snap_tid` port paths was answered in the top's flow
+(setup repair with buffers at placement and after the tree, 68c2a42), with
+no RTL change: no `snap_tid` path is among the 87 endpoints that miss in
+the frozen pass's whole top run.
 
 ## Targets and measured results
 
@@ -57,7 +57,7 @@ of the same RTL from the top route record.
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | bench, bit-exact against the model | every run passes | 12 of 12 runs pass | 46ff98d, `signoff run --only design,bench` |
-| mutants | 26 of 30 and 14 of 20 caught | top: 12 of 20 control (miss; proofs stopped by the out-of-memory killer) in CI and in the second pass's whole run; 27 of 30 and 13 of 20 with 3 more proved equivalent on the first full pass. Tile: 13 of 20 control on the first pass's draw, of whose survivors two are now caught and five argued unobservable | e7419e6, CI `signoff run --only mutants`; whole top runs; whole tile run and the verification document's Known gaps |
+| mutants | 26 of 30 and 14 of 20 caught | top: 12 of 20 control (miss; the tool's proofs stopped by the out-of-memory killer) in the whole top run on the frozen RTL, in CI and on the second pass; 27 of 30 and 13 of 20 with 3 more proved equivalent on the first full pass. Tile, whole run on the frozen RTL: all 25 of 30 (83.3% against 85%, miss), control 75% (met); its five control survivors include three argued unobservable in the verification document's Known gaps | t6 and p11 whole runs, frozen-pass record; e7419e6, CI `signoff run --only mutants`; first-pass sign-off record |
 | line and branch coverage | 90% each, from freeze | 99.53% of lines, 99.08% of branches (in CI from the freeze) | 46ff98d RTL, `signoff run signoff/qrd_top.toml --only coverage` |
 | tiles | 5 or 6, nearest 116,000 placed cells | 5 | c94b0b9, units and schedule record |
 | cycles per update, both carriers | 24 at six tiles, 29 at five | 29 | a88fdef, bench workload |
