@@ -228,3 +228,55 @@ slow setup (-0.501 ns) is the tile's own worst path without sign-off's
 1.12 scaling of capacitance (-0.560 ns there). The scan shift simulation of
 the top through the routed netlists was not run again; its 40-minute
 time-out stopped it on the first pass.
+
+Whole top run
+-------------
+
+``signoff run signoff/qrd_top.toml -j 4 --record`` on t6, started once
+the tile's run had ended, so that the top counts it.
+
+============ ======= ===============================================================
+check        verdict figure
+============ ======= ===============================================================
+lvs, routing PASS    12 of 12 LVS items; 4 of 4 routing items
+equiv, rtl   PASS    6 of 6 each
+gatesim      PASS    24 of 24
+bench,       PASS    16 of 16; coverage 3 of 3
+coverage
+ir, power    PASS    2 of 2; 4 of 4 (each tile counts with its own run's 216 mW)
+macros       PASS    15 of 15
+slack        OPEN    setup -0.672 ns at slow, 87 of 13,701 endpoints, TNS -13.95 ns;
+                     hold -0.023 ns at fast (2 factor memory B_DIN pins); shift hold
+                     -0.223 ns at slow and -0.070 ns at typical from ring_in_data[1]
+electrical   OPEN    1 slew pin (window memory A_DIN[27], 0.641 ns against 0.595) and
+                     3 capacitance pins (315 fF against 300; window memory A_DOUT at
+                     66.5 fF against 64) at slow
+clocks       FAIL    clock slew 277 ps against 150 at typical on 6 of 5,301 pins, the
+                     ring-clock registers u_ring_node.input_data[*]
+mutants      OPEN    control 12 of 20 (60%, at least 70); the proof of the survivors
+                     was ended by the out-of-memory killer
+============ ======= ===============================================================
+
+The endpoints that miss setup, grouped by start and end (slow corner):
+
+=== ===================================================================================
+ 20 ``u_window_buffer.read0_bank_delay`` to ``u_feeder.request_word``
+ 15 ``u_window_buffer.pool`` to the window memories' ``data_q``
+ 13 window memory ``A_DOUT`` to ``read_data``
+  9 factor memory ``A_DOUT`` to ``read_data`` (Q factor memories)
+ 19 ``u_front_end.queue_first`` to the bank controller's ``timer``, ``busy``,
+    ``issue_slot`` and others
+ 11 others, each with a handful of endpoints
+=== ===================================================================================
+
+The worst path runs from a ``sdfrbpq_1`` driving 75 fF through a
+``nand2_1`` on 45 fF and a run of ``buf_1`` fan-out buffers, so it is a
+cone that repair left at small sizes; the flow's timer read it at -0.332 ns
+on nominal extraction, where sign-off scales capacitance by 1.12 at slow.
+No ``snap_tid`` path misses any more.
+
+Of the ring-clock registers over the clock slew limit, ``input_data[1]``,
+``[4]`` and ``[5]`` hang on the two leaves with 20 and 18 antenna diodes,
+but the worst, ``input_data[3]``, hangs on a leaf without one, so the
+diodes do not explain it alone; the cause has not been found. The flow
+checks clock-net fanout at the finish, not clock-pin slew.
