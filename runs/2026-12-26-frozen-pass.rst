@@ -280,3 +280,27 @@ Of the ring-clock registers over the clock slew limit, ``input_data[1]``,
 but the worst, ``input_data[3]``, hangs on a leaf without one, so the
 diodes do not explain it alone; the cause has not been found. The flow
 checks clock-net fanout at the finish, not clock-pin slew.
+
+The run ended (4,863 s)::
+
+    SIGNOFF FAIL qrd_top (not signed off): 24 passed; failed: drc, clocks;
+    open: mutants, slack, electrical, levels
+
+- drc failed only on its pending row: all of its own items passed, and
+  the row is removed. Sign-off notes that it leaves the tiles and the
+  kit's memories as black boxes (the tile's own run passed DRC) and that
+  density was not checked. The decks' raw reports under the run's folder
+  still hold 1,448 NW.b1 markers, 362 at each boundary between abutted
+  tiles, where the PWell strip between the NWells of neighbouring tiles is
+  1.44 um wide against 1.8 um for NWells of different nets, and 54 M3.d,
+  M4.d and M5.d markers within a few um of those boundaries. Whether the
+  NW.b1 markers are real, with the same VDD on both sides, has not been
+  settled; they are listed in the README's weaknesses.
+- clocks: 6 ring-clock pins over the clock slew limit (above).
+- levels: open, because the tile's run failed (only on its two stale rows
+  among its failures).
+- record: the run's 16 figures were written to ``runs/signoff.csv``.
+- IR 0.341% (4.092 mV) with ideal supplies at the 48 TopMetal2 pin shapes
+  of each rail; power 1,169 mW typical with each tile at its run's 216 mW.
+- Clock (sign-off's figures): latency 4.017 ns, skew 0.751 ns, port skew
+  0.504 ns.

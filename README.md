@@ -26,7 +26,16 @@ record):
   electrical (5 slew and 1 capacitance pins at slow) and mutants (all
   mutants 25 of 30 against 85%). The rtl and record checks failed only on
   pending rows with nothing left under them, which are now removed.
-- Top (t6, on that tile): TOP_RESULT
+- Top (t6, on that tile): SIGNOFF FAIL with 24 checks passed, LVS,
+  equivalence, rtl, gate-level simulation 24 of 24, IR (0.341%), power
+  (1,169 mW), routing and macros among them. Failed: clocks (clock slew
+  277 ps against 150 on 6 ring-clock pins) and drc, whose own items all
+  passed (the M1.b and NBL markers of the second pass are gone) and which
+  failed only on its stale pending row, now removed. Open: slack (setup
+  -0.672 ns at slow in the window buffer and feeder, hold -0.023 ns at
+  fast, shift hold -0.223 ns from `ring_in_data[1]`), electrical (1 slew
+  and 3 capacitance pins at slow), mutants (control 12 of 20) and levels
+  (the tile's run failed).
 
 The first full pass (57edff0 RTL) and the top's second pass are in their
 own records. `make signoff` has not been run end to end: each stage was
@@ -74,10 +83,10 @@ of the same RTL from the top route record.
 | tile detailed route | no violation | 0 router and 0 antenna violations after the ECO's two rounds, 69 + 56 diodes; DRC and LVS pass at sign-off (p11, 66f1701 ECO); 0 and 0 with 95 diodes on the first full pass | frozen-pass record; tile mapping record; tile route record |
 | tile setup after route, slow | met | -0.560 ns at sign-off, 175 of 29,729 endpoints, TNS -13.88 ns (miss; one rotator path, the rest -0.20 ns and less); the flow's timer read -0.474 ns before the ECO, -0.562 ns after its first round's reroute and -0.501 ns after the second; -8.493 ns at sign-off on the first full pass | 66f1701 ECO on p11 (46ff98d RTL), whole tile run, frozen-pass record; first-pass sign-off record |
 | root to flop, domain skew | 5.9 ns, 0.8 ns | 4.300 ns, 0.597 ns, tile clock pins 2.361 to 2.462 ns (0.101 ns apart) on extracted wires; every tile's registers 1.591 to 1.838 ns behind its pin (under the 2.0 to 2.7 ns window, miss) | frozen pass (t6 top, p11 tile), `make check-clock-plan`, frozen-pass record |
-| static IR drop | 1.5% tile, 1.5% top | tile 0.199% of VDD and 0.110% of VSS (first full pass); top 0.359% of VDD and 0.352% of VSS, sum with the tile 0.56% (estimate: supplies ideal at the top's TopMetal2 pin shapes, each tile at its own run's 219.8 mW) | whole tile run, first-pass sign-off record; whole top run on the second pass, top second pass record |
+| static IR drop | 1.5% tile, 1.5% top | tile 0.123% (1.479 mV, supplies ideal at its 57 Metal5 pin shapes); top 0.341% (4.092 mV, supplies ideal at its 48 TopMetal2 pin shapes, the tiles as their views give them: an estimate); sum 0.46% | p11 and t6 whole runs, frozen-pass record |
 | tile models against flat timing | within 0.22 ns | 2,872, 670 and 121 of 7,968 pin slacks off by more, at slow, typical and fast; largest 0.621 ns (miss; 3,465, 1,721 and 452 with 1.932 ns on the first pass) | frozen pass, `make check-tile-models`, frozen-pass record |
 | flat timing across the hierarchy | met, slow and fast, both modes | func setup -0.501 ns slow (the tile's rotator path), +3.942 ns fast; hold +0.020 ns slow, -0.004 ns fast; shift hold +0.020 and -0.004 ns (miss; -7.747 ns setup on the first pass) | frozen pass, `make check-flat-timing`, frozen-pass record |
-| whole sign-off, qrd_top | SIGNOFF PASS | second pass: SIGNOFF FAIL with 24 checks passed (LVS, rtl, gate-level simulation 24 of 24, IR, power 1,189 mW typical among them); DRC (M1.b at the window memories' sides, NBL.c, NBL.d and NW.b1 along the tile row's outer sides), electrical, levels and record fail, slack and mutants open; the first pass had 19 passed | second pass (fb21811 RTL, 8324eed flow, first-pass tile), `signoff run signoff/qrd_top.toml -j 3`, 1 h 17 min, top second pass record; first full pass, first-pass sign-off record |
+| whole sign-off, qrd_top | SIGNOFF PASS | SIGNOFF FAIL with 24 checks passed (LVS, equiv, rtl, gate-level simulation 24 of 24, IR 0.341%, power 1,169 mW typical, routing, macros, coverage among them). Failed: clocks (clock slew at 6 ring-clock pins) and drc, on its stale pending row only (its items passed). Open: slack, electrical, mutants, levels | frozen RTL 46ff98d, t6 on the p11 tile, `signoff run signoff/qrd_top.toml -j 4 --record`, 4,863 s, frozen-pass record |
 | whole sign-off, qrd_tile | SIGNOFF PASS | SIGNOFF FAIL with 22 checks passed, DRC, LVS, equiv, gate-level simulation, IR (0.123%, 1.479 mV), power (216.0 mW typical), routing, clocks and crossings among them. Open: size, slack (-0.560 ns), electrical (5 slew and 1 capacitance pins at slow) and mutants (all 25 of 30 against 85%; control passes). Failed: rtl and record, each only on a pending row with nothing under it any more (the rtl check itself passed; the rows are removed) | frozen RTL 46ff98d, p11 with the 66f1701 ECO, `signoff run signoff/qrd_tile.toml -j 4 --record`, 5,010 s, frozen-pass record |
 | top outline | about 2:1 | 7079.52 x 3541.86 um (2:1, with chain loop-back channels at both ends of the row) | t6, frozen-pass record |
 | top setup WNS, slow corner | met | -0.672 ns, TNS -13.95 ns, 87 endpoints at sign-off (miss; window buffer read registers to the feeder's request word); -0.332 ns on the flow's nominal extraction; the second pass's `snap_tid` paths no longer lead | t6 (ba92c98 flow, 46ff98d RTL), whole top run, frozen-pass record |
@@ -118,7 +127,21 @@ description (valid, kind, slot, row), which no logic reads. The
 hierarchy checks count a chain net between two tiles as abutted from the
 netlist alone, without reading the top's routing. With the machine loaded
 the bench's twelve runs took 46 s against the 40 s they are meant to fit.
-The schedule search is not repeatable bit for bit, so the committed tables
+The flow times the slow corner on nominal extraction, while sign-off
+scales capacitance by 1.12 there: the top's final database read -0.332 ns
+in the flow and -0.672 ns at sign-off, and the flow's electrical check can
+pass pins that sign-off fails. Each ECO round reroutes every net it
+touches, and on the tile the first round's reroute took back more than
+half of its gain (-0.322 ns before, -0.562 ns after). The frozen pass's
+tile ECO ran its second round from the first round's saved database, and
+its slew and capacitance repair (ba92c98) has not yet been seen to work:
+its only trial was ended by the out-of-memory killer. The top up to
+detailed route was built on run-time views of the routed tile before its
+ECO, and only the ECO and later stages on the final views. Antenna repair
+put 38 diodes on the top's clock nets. The raw DRC reports of the top's
+whole run hold 1,448 NW.b1 markers along the boundaries between abutted
+tiles, which sign-off leaves inside the tiles' black boxes; whether they
+are real has not been settled. The schedule search is not repeatable bit for bit, so the committed tables
 are judged by `--check`. The reset check runs on netlists with zero delay,
 because Icarus cannot read the RTL.
 
