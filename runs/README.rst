@@ -124,4 +124,7 @@ tile whole run, p11        66f1701 sign-off       -0.560    -13.88     +0.017 --
                                                                                              stale rows)
 top to GDS (t6)            ba92c98 synthesis to   -0.332    -3.108     -0.004 0        0     38,383 instances,     2026-12-26-frozen-pass.rst
                                    GDS, views     (flow)               (fast)                0.675 mm2 in 24.6
+top whole run (t6)         ba92c98 sign-off, both -0.672    -13.95     -0.223 0        0     24 passed; SIGNOFF    2026-12-26-frozen-pass.rst
+                                   modes          (signoff)            shift,                FAIL (clocks; drc on
+                                                                       slow                  a stale row)
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================

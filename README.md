@@ -184,4 +184,4 @@ fit; the top's mutants took 17 min of that.
 - `doc/verification.rst`: vector files, testbench runs and rules, gate-level reset and scan checks
 - `doc/accuracy.rst`: the fixed-point accuracy study
 - `doc/design_review.rst`: review findings, fixes and covering runs
-- `runs/`: run table and run records
+- `runs/`: run table and run records; `runs/signoff.csv` is generated: the `signoff` command writes it on a whole run with `--record` (the frozen pass's runs of both levels), and its record check compares later runs with it
