@@ -93,7 +93,7 @@ of the same RTL from the top route record.
 | top hold | met | functional -0.023 ns at fast on 2 factor memory inputs; shift mode -0.223 ns at slow from `ring_in_data[1]` (3 endpoints) (miss) | t6, whole top run, frozen-pass record |
 | top detailed route | no violation | 0 router and 0 antenna violations, 114 + 18 diodes; routing check passes at sign-off | t6, frozen-pass record |
 | top electrical limits | within the Liberty limits | 1 slew pin (a window memory A_DIN) and 3 capacitance pins at slow (miss; 12 + 1 on the second pass); clock slew 277 ps against 150 on 6 ring-clock pins at typical (clocks check) | t6, whole top run, frozen-pass record |
-| top parasitics | every loaded net extracted | every loaded net, the 1,464 chain nets between abutted tiles included | 8324eed flow on fb21811 RTL, top second pass record |
+| top parasitics | every loaded net extracted | every loaded net, the chain nets between abutted tiles included (parasitics check passes at sign-off) | t6, whole top run, frozen-pass record; 8324eed flow, top second pass record |
 | control outputs after reset, gate level | readies and valids low in reset, never unknown | known from the first clk edge after assertion, both levels | 42ab1a5, `make check-reset` |
 | scan chains, tile | 16, every flop on one | 16 chains of 892 or 893 flops, all 14,287 flops, shift intact (routed netlist) | first full pass, `make check-scan` |
 | scan chains, top | 16 through the tile row and the top's flops | 16 chains of 321 or 322 top flops, flush intact (tiles passed through) | 8647f45, top placement |
@@ -173,9 +173,9 @@ Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in
 | `make check-reset-damage`, `make check-scan-damage` | the same checks on damaged copies, which must fail |
 
 The test command is `bash scripts/test.sh`, which `.ci/run` calls after
-installing what it needs. On a clean clone of e7419e6 with an empty HOME it
-passed 15 of 15 steps in 31 min 25 s, over the 20 minutes it is meant to
-fit; the top's mutants took 17 min of that.
+installing what it needs. On a clean clone of e3e71f8 with an empty HOME it
+passed 15 of 15 steps in 32 min 4 s, over the 20 minutes it is meant to
+fit; the top's mutants took 1,066 s of that.
 
 ## Documents
 
