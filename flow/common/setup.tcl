@@ -4,6 +4,10 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 set stdcell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# Cell timing comes from the flow's copy of the kit's Liberty, which
+# sign-off reads. The kit's newer release gives input capacitance as a range
+# and timed the p11 tile's worst path 0.2 ns slower.
+set stdcell_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set corner_libs {
     slow sg13g2_stdcell_slow_1p08V_125C.lib
     fast sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -38,10 +42,10 @@ proc macro_views {name} {
 }
 
 proc read_libraries {} {
-    global kit corner_libs macro_names
+    global stdcell_lib_dir corner_libs macro_names
     define_corners {*}[dict keys $corner_libs]
     dict for {corner lib} $corner_libs {
-        read_liberty -corner $corner $kit/sg13g2_stdcell/lib/$lib
+        read_liberty -corner $corner $stdcell_lib_dir/$lib
         foreach name $macro_names {
             read_liberty -corner $corner [dict get [macro_views $name] $corner]
         }
@@ -57,8 +61,31 @@ proc read_physical {} {
     }
 }
 
+# Sign-off extracts once and scales the capacitance by 1.12 at the slow
+# corner and 0.88 at the fast one, with vias as the technology LEF gives them
+# (20 ohm a Via1 cut). The estimates take the same scales, and the kit's via
+# figures, which are ten times lower, give way to the LEF's.
+set capacitance_scale {slow 1.12 fast 0.88}
+
 proc set_parasitics_model {} {
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    global capacitance_scale
+    set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    source $rc_file
+    set channel [open $rc_file]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set tech [ord::get_db_tech]
+    dict for {corner scale} $capacitance_scale {
+        foreach line $lines {
+            if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+                set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+            } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind resistance capacitance]} {
+                set_wire_rc -$kind -corner $corner -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+            } elseif {[regexp {^set_layer_rc -via (\S+) } $line -> via]} {
+                set_layer_rc -corner $corner -via $via -resistance [expr {[[$tech findLayer $via] getResistance] / 1000.0}]
+            }
+        }
+    }
 }
 
 # The committed functional SDC, as signed off: scan_en and test_mode stay
@@ -453,11 +480,24 @@ proc scan_ports {base} {
 }
 
 # Register clock pins at each corner: the count and the least, mean and
-# greatest latency in ns, each midway between early and late arrival.
-proc clock_latencies {clock} {
+# greatest latency in ns, each midway between early and late arrival. With
+# behind_pin set, the clock port's own arrival (its driving cell) is taken
+# off, as the top sees a tile: from the tile's clock pin to its registers.
+proc clock_latencies {clock {behind_pin 0}} {
+    set offsets {}
+    if {$behind_pin} {
+        set port [sta::find_pin $clock]
+        if {$port eq "NULL" || $port eq ""} {
+            error "clock: no port $clock"
+        }
+        set offsets [dict get [::clock_arrival::at_vertex [lindex [$port vertices] 0] rise] $clock]
+    }
     set values {}
     dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
         dict for {corner time} $corners {
+            if {[dict exists $offsets $corner]} {
+                set time [expr {$time - [dict get $offsets $corner]}]
+            }
             dict lappend values $corner [sta::time_sta_ui $time]
         }
     }
@@ -481,10 +521,12 @@ proc report_clock_tree {stage} {
     tee -quiet -append -file $report {report_clock_skew -setup -scenes slow -digits 3}
     tee -quiet -append -file $report {report_clock_skew -hold -scenes fast -digits 3}
     set channel [open $report a]
-    dict for {corner figures} [clock_latencies clk] {
-        lassign $figures count low mean high
-        puts $channel [format "%s: %d registers, latency %.3f min %.3f mean %.3f max, spread %.3f ns" \
-            $corner $count $low $mean $high [expr {$high - $low}]]
+    foreach {behind_pin from} {0 "from the source" 1 "behind the clock pin"} {
+        dict for {corner figures} [clock_latencies clk $behind_pin] {
+            lassign $figures count low mean high
+            puts $channel [format "%s: %d registers, latency %s %.3f min %.3f mean %.3f max, spread %.3f ns" \
+                $corner $count $from $low $mean $high [expr {$high - $low}]]
+        }
     }
     close $channel
     puts [exec cat $report]
@@ -493,8 +535,9 @@ proc report_clock_tree {stage} {
 # The tree must sit inside the plan's insertion window with its spread
 # under the skew limit at the slow corner, and no clock net may drive more
 # than 8 pins.
+# The window counts from the clock pin, where the top delivers the clock.
 proc check_clock_tree {window skew_limit} {
-    lassign [dict get [clock_latencies clk] slow] count low mean high
+    lassign [dict get [clock_latencies clk 1] slow] count low mean high
     set faults {}
     if {$low < [lindex $window 0] || $high > [lindex $window 1]} {
         lappend faults [format "latency %.3f to %.3f ns lies outside %s" $low $high $window]
@@ -666,7 +709,24 @@ proc extract_stage {stage} {
     define_process_corner -ext_model_index 0 $rcx_rules
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $build_dir/$stage.spef
-    read_spef $build_dir/$stage.spef
+    read_stage_parasitics $stage
+}
+
+# A stage's SPEF at each corner, scaled as sign-off scales it, by the unit
+# of capacitance in the header. stage.typical.spef is the nominal file.
+proc read_stage_parasitics {stage} {
+    global build_dir capacitance_scale
+    set nominal $build_dir/$stage.spef
+    file delete $build_dir/$stage.typical.spef
+    file link -symbolic $build_dir/$stage.typical.spef [file tail $nominal]
+    dict for {corner scale} $capacitance_scale {
+        set scaled $build_dir/$stage.$corner.spef
+        exec sed -e "1,20s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $nominal > $scaled
+        if {[exec head -20 $scaled | grep -c "^\\*C_UNIT $scale PF\$"] != 1} {
+            error "parasitics: no unit of capacitance to scale in $nominal"
+        }
+        read_spef -corner $corner $scaled
+    }
 }
 
 # Antenna repair after detailed route. Each round reroutes the diodes' nets,
@@ -712,7 +772,7 @@ proc route_stage {} {
 # and nothing is rerouted when repair changed nothing.
 proc eco_stage {{repair {}} {clock {}} {from route}} {
     global build_dir min_routing_layer max_routing_layer router_iterations repair_setup_at_eco hold_delay_cells hold_margin
-    read_spef $build_dir/$from.spef
+    read_stage_parasitics $from
     set_routing_layers -signal $min_routing_layer-$max_routing_layer
     if {[info exists ::clock_routing_layers]} {
         set_routing_layers -clock $::clock_routing_layers

@@ -14,7 +14,8 @@ set top [dict get $design top]
 
 # Libraries
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set stdcell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# The Liberty that the layout flow and sign-off time with
+set stdcell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_*}
 set dont_use_args {}
 foreach cell $dont_use { lappend dont_use_args -dont_use $cell }

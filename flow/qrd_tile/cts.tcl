@@ -3,20 +3,48 @@ source flow/qrd_tile/setup.tcl
 load_stage place
 set_dont_use $dont_use
 
+# The kit's clock wire estimate is a Metal2-like average, which read the p11
+# tree 0.35 ns longer than its extracted wires. Metal4 came within 0.05 ns.
+foreach corner [dict keys $capacitance_scale] {
+    set_wire_rc -clock -corner $corner -layer Metal4
+}
+
 # Tree
 # IHP's fanout limit of 8 binds the tree too, so leaves take 8 sinks at most.
+# Gated branches are kept at the levels of the free ones.
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $cts_cluster_diameter \
-    -distance_between_buffers $cts_buffer_distance
+    -distance_between_buffers $cts_buffer_distance -balance_levels
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 
+# Insertion delay
+# The top places the tile's registers 2.0 to 2.7 ns behind its clock pin.
+# The tree alone reaches about 1.8 ns, so a chain of buffers at the pin
+# brings the mean to the middle of the window.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set delay_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $units}]
+set delay_y [expr {[[$block getCoreArea] yMax] / $units - 2 * $row_height}]
+for {set stage 1} {$stage <= $clock_delay_stages_max} {incr stage} {
+    estimate_parasitics -placement
+    lassign [dict get [clock_latencies clk 1] slow] count low mean high
+    puts [format "clock: mean %.3f ns behind the pin with %d delay stages" $mean [expr {$stage - 1}]]
+    if {$mean >= $clock_latency_target - 0.05} break
+    insert_buffer -buffer_cell $clock_delay_buffer -net clk -location [list $delay_x $delay_y] \
+        -buffer_name clk_delay_$stage -net_name clk_delay_$stage
+    detailed_placement
+}
+
 # The port budgets follow the tree: read the constraints again now that
 # at_mean_arrival can name a reference register.
-set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
