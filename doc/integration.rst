@@ -1,0 +1,425 @@
+Habanera-QRD integration notes
+==============================
+
+Habanera-QRD reaches the receive ASIC as one hard block, ``qrd_top``, of
+7079.52 x 3541.86 um. Five copies of the hardened tile ``qrd_tile``
+(1367.52 x 2740.50 um) are abutted in one row along its north edge, and
+below them sit the 18 SRAMs and the top's own logic: the window buffer and
+feeder, the factor bank controller, the signature and cancel front end and
+the register ring node. The ASIC carries four of these blocks, and each is
+placed whole. The ports, transfers and registers are specified in the
+interface specification, and the design itself in the specification.
+
+Every figure below comes from the frozen pass on RTL 46ff98d. The tile was
+routed as p11 with the ECO of 66f1701, the top as t6 (flow ba92c98) on that
+tile, and each level had its whole sign-off run on 2026-12-26 (frozen-pass
+record). Where another run gave a figure, it is named. The block is not
+signed off, and what is still open is listed at the end.
+
+Ports
+-----
+
+Every signal pin is a 0.8 x 0.2 um shape at the die edge, on Metal3 on the
+west and east edges and on Metal4 on the north and south edges, with pins
+3.36 um apart. ``scan_in`` is the exception. It keeps the tile's 1.68 um
+tracks, because each bit faces the same bit of the west tile's ``scan_in``.
+The positions are those of the block's LEF, in um from its lower left
+corner.
+
+A port delay counts from the mean clock arrival at the top's own registers,
+not from the clock pin. For an input with a budget of 3.7 ns the data must
+reach the pin at most 3.7 ns after that mean edge, and for an output with
+3.7 ns the chip has 3.7 ns from the pin to its own register before the next
+mean edge. The minimum is 0 ns everywhere. An input may change no earlier
+than the mean edge, and the chip's path from an output pin must not need
+any hold time after it.
+
+====== ======================================= ===== ========== ============ ============ =======================
+edge   ports                                   dir   clock      input (ns)   output (ns)  position (um)
+====== ======================================= ===== ========== ============ ============ =======================
+west   ``snap_tdata[63:0]``, ``snap_tvalid``,  in    clk        0.0 to 3.0                y 158.34 to 383.46
+       ``snap_tlast``, ``snap_tid``
+west   ``snap_tready``                         out   clk                     0.0 to 3.0   in the same row
+west   ``scan_in[15:0]``                       in    clk        0.0 to 3.7                y 1823.64 to 1848.84
+east   ``sig_data[31:0]``, ``sig_valid``       in    clk        0.0 to 3.7                y 45.78 to 156.66
+east   ``sig_ready``                           out   clk                     0.0 to 3.7   in the same row
+east   ``cancel_data[31:0]``,                  in    clk        0.0 to 3.7                y 160.02 to 270.90
+       ``cancel_valid``
+east   ``cancel_ready``                        out   clk                     0.0 to 3.7   in the same row
+east   ``weight_tdata[63:0]``,                 out   clk                     0.0 to 3.7   y 274.26 to 496.02
+       ``weight_tvalid``, ``weight_tlast``
+east   ``weight_tready``                       in    clk        0.0 to 3.7                in the same row
+north  ``ring_in_data[7:0]``,                  in    ring_clk   0.0 to 20.0               x 3506.40 to 3533.28
+       ``ring_in_valid``
+north  ``ring_rst_n``, ``ring_clk``,           in    none                                 x 3536.64 to 3546.72
+       ``clk``, ``rst_n``
+north  ``ring_out_data[7:0]``,                 out   ring_clk                0.0 to 20.0  x 3550.08 to 3576.96
+       ``ring_out_valid``
+south  ``scan_en``, ``test_mode``              in    clk        0.0 to 3.7                x 3511.20, 3514.56
+south  ``scan_out[15:0]``                      out   clk                     0.0 to 3.7   x 3517.92 to 3568.32
+====== ======================================= ===== ========== ============ ============ =======================
+
+``clk`` is at x 3543.36 and ``ring_clk`` at x 3540.00. The budgets of the
+stream, request, weight and ring ports are the specification's. Those of the
+scan and test ports are the block's own, the same as the request ports. In
+shift mode every port is timed against clk with 0 to 20 ns each way, half
+of the 40 ns period, the ring ports included.
+
+What the chip must deliver
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets hold for the drivers and loads that sign-off assumed. The slews
+and loads at the pins are read from the path reports of the top's whole
+run, which list only the ports on its worst paths.
+
+==================================== ============================================ =================================
+item                                 what sign-off assumed                        at the pins in the top's run
+==================================== ============================================ =================================
+drive of every input but the clocks  ``sg13g2_buf_2`` or stronger                 51 to 73 ps at slow (13 to 18 fF),
+                                                                                  23 to 48 ps at typical (6 to 19 fF)
+drive of ``clk``                     ``sg13g2_buf_8`` or stronger                 36 ps at slow, 23 ps at typical,
+                                                                                  16 ps at fast (21 to 23 fF)
+drive of ``ring_clk``                ``sg13g2_buf_8`` or stronger                 30 ps at slow, 19 ps at typical,
+                                                                                  13 ps at fast (12 fF)
+load on every output                 at most 20 fF                                an output buffer at every port
+clk, pin to the mean register edge   the budgets count from it                    3.980 ns slow, 2.550 ns typical,
+                                                                                  1.774 ns fast
+ring_clk, pin to the mean edge       the budgets count from it                    3.306 ns slow, 2.002 ns typical,
+                                                                                  1.257 ns fast
+==================================== ============================================ =================================
+
+The chip's clock tree therefore sees the ``clk`` pin as one sink with about
+4.0 ns behind it at the slow corner. To give the block its budgets, the
+chip's registers that talk to the block should see the same edge as the
+block's mean register, so the ``clk`` pin is reached about 3.98 ns (slow)
+ahead of them. Any difference between the two edges comes out of the 3.0
+and 3.7 ns budgets. The port registers themselves lie within 0.272 ns of
+the mean at slow (sign-off allows 0.5 ns). Flat, the latest register,
+the tiles' included, is 4.300 ns behind the pin at slow, with 0.597 ns of
+skew across the domain (``make check-clock-plan`` on the frozen pass).
+
+Clocks and resets
+-----------------
+
+========== ============================ ======== ==================================================
+clock      frequency                    period   notes
+========== ============================ ======== ==================================================
+clk        134.4 MHz                    7.44 ns  tiles, feeder, banks, front end and SRAMs
+ring_clk   20 MHz, asynchronous to clk  50 ns    register ring node only, idle in shift mode
+clk, shift 25 MHz                       40 ns    every flop, the ring domain's included
+========== ============================ ======== ==================================================
+
+Both clocks were timed with 0.22 ns of setup and 0.05 ns of hold
+uncertainty and 5% derates on cells and nets. Only the register ring
+crosses between the domains, by toggle handshakes with held data, so no
+phase relation between clk and ring_clk is needed.
+
+``rst_n`` resets the clk domain and ``ring_rst_n`` the ring domain. Both are
+active low and asserted asynchronously, and each is released through a
+two-stage synchronizer inside the block, so the chip may release them at any
+time. Each must be held low for at least 200 ns, four ring_clk periods, so
+that its copy reaches the other domain. Inside the block their paths are
+bounded by one clk period from the pin, with no hold check.
+
+=============== ===================================================================
+reset alone     what the block does
+=============== ===================================================================
+``rst_n``       Every clk-domain register returns to its reset state. Slots become
+                free, window and snapshot numbering restart at zero, the request
+                queue and result buffer empty and every array operation in flight
+                is dropped. ``snap_tready``, ``sig_ready``, ``cancel_ready`` and
+                ``weight_tvalid`` are low from the assertion until some cycles
+                after the release. The ring registers keep their values, and
+                after the release the ring sends ``CONTROL`` and any pending
+                ``RELEASE`` again.
+``ring_rst_n``  The ring registers return to their reset values (``CONTROL``
+                0x3, ``RELEASE`` 0) and any frame in flight is dropped. The clk
+                domain keeps running and takes no transfer from the ring while
+                the reset lasts, and afterwards the ring sends ``CONTROL`` once.
+=============== ===================================================================
+
+Neither reset alone creates or repeats a transfer between the domains, and
+the first access after either reset is served normally. The interface
+specification gives the details. In shift mode the chip must hold both
+resets high. Test mode bypasses the synchronizers, so a reset asserted in
+test mode acts straight from its pin.
+
+Scan and test
+-------------
+
+In functional use ``scan_en``, ``test_mode`` and ``scan_in`` are held low,
+and sign-off times the functional mode with ``scan_en`` and ``test_mode`` at
+0. For a shift the chip sets both to 1, holds ``rst_n`` and ``ring_rst_n``
+high and runs ``clk`` at 25 MHz. ``ring_clk`` may stay idle, because test
+mode clocks the ring domain from clk through a clock mux
+(``qrd_test_clock_mux``). Every flop of the block then shifts on clk, and
+no chain needs a lockup latch. ``scan_en``, ``test_mode`` and the resets are
+buffered nets and are never on a chain.
+
+There are 16 chains. Chain ``k`` enters at ``scan_in[k]`` on the west edge,
+passes through tiles 0 to 4 on bit ``k`` of their scan ports, then through
+the top's own flops, and leaves at ``scan_out[k]`` on the south edge. No
+chain is inverted.
+
+=================== =============== =================== ================
+chains              flops a chain   in each tile        of the top's own
+=================== =============== =================== ================
+0, 2, 4, 11, 13     4,976           929                 331
+6, 9                4,977           929                 332
+1, 5, 7, 8, 10, 14  4,981           930                 331
+3, 12, 15           4,982           930                 332
+=================== =============== =================== ================
+
+That covers all 79,666 flops, 5,301 of the top and 14,873 in each tile, so
+a full load takes 4,982 shift cycles, 199.3 us at 25 MHz. The tile's part
+was measured by ``scripts/check_scan.py`` (the script of ``make
+check-scan``) on the final p11 netlist, where all 16 chains shift intact. The top's chains were counted by the
+netlist walk of ``scripts/check_scan.py`` on the final netlists of t6 and
+p11, without its shift simulation, which has not been run on the routed top
+(its 40 minute time-out stopped it on the first full pass).
+
+Only the functional and shift modes are timed. A capture with
+``test_mode`` high and ``scan_en`` low has not been timed, and the SRAMs are
+on no chain.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, at 1.20 V typical (1.08 V
+slow, 1.32 V fast). Its pins are the top's TopMetal1 and TopMetal2 ring and
+straps, and sign-off fed each net at its 48 TopMetal2 pin shapes. The LEF
+blocks every layer up to TopMetal2 over the whole outline, so no chip wiring
+can cross the block. The block keeps every TopMetal2 line narrower than 5 um.
+A chip strap wider than that which runs beside the block's TopMetal2 ring for
+more than 50 um must keep 5 um from it (the kit's TM2.bR).
+
+======= ========================================== ========== ========= ======================
+level   grid                                       width      pitch     joined to
+======= ========================================== ========== ========= ======================
+top     TopMetal1 and TopMetal2 ring, 2 um apart   4.8 um     ring      the chip
+top     TopMetal1 straps (north to south)          4.8 um     75.6 um   the ring, the tiles
+top     TopMetal2 straps (east to west)            4.8 um     75.6 um   the ring, TopMetal1
+top     Metal5 straps over each SRAM               2.4 um     24 um     SRAM Metal4 pins,
+                                                                        TopMetal1
+top     Metal1 rails                               0.44 um    one row   TopMetal1
+tile    Metal5 straps (east to west), the pins     2.4 um     48 um     the top's TopMetal1
+tile    Metal4 straps                              1.8 um     48 um     Metal5, Metal1
+tile    Metal1 rails                               0.44 um    one row   Metal4
+======= ========================================== ========== ========= ======================
+
+The static drop of each level was measured by its whole run with ideal
+supplies at its own pins. The top's figure takes the tiles as their views
+give them, so it is an estimate. The specification allows 3% a rail, shared
+as 1.5% for each level. The two levels add up to 0.445% on VDD and 0.429% on
+VSS (0.46% adding the worse rail of each).
+
+=============== ======================== ======================== ==========================
+level           VDD                      VSS                      fed at
+=============== ======================== ======================== ==========================
+tile (p11)      0.104% (1.24 mV)         0.123% (1.48 mV)         57 Metal5 pin shapes a net
+top (t6)        0.341% (4.09 mV)         0.306% (3.67 mV)         48 TopMetal2 pin shapes a
+                                                                  net (estimate)
+sum             0.445%                   0.429%                   against 3% a rail
+=============== ======================== ======================== ==========================
+
+The chip's own grid up to the block's pins is not part of these figures.
+
+The power at typical (1.20 V, 25 C) comes from the workload run of the
+testbench on the final netlists (``+test=workload``, 272,687 ns), with the
+activity of every pin annotated at both levels. The power record before
+clock gating says how the figure is made. The split below is summed from the
+top run's instance list.
+
+=============================== ============
+part                            mW
+=============================== ============
+top's own cells                 53.9
+10 factor memories              32.3
+8 window memories               3.1
+5 tiles at 216.0 mW each        1,080.0
+block                           1,169.3
+=============================== ============
+
+That is about 0.97 A at 1.20 V. Sign-off counts every tile at the 216.0 mW
+of the tile's own run, although tiles 0 and 1 hold five rows each and tiles
+2 to 4 two each. A figure for each position has not been made.
+
+Memories
+--------
+
+==================================== =============================== ===== ==================================
+instances                            macro                           count use
+==================================== =============================== ===== ==================================
+``u_window_buffer.g_bank[b].u_sram`` RM_IHPSG13_1P_256x32_c2_bm_bist 8     snapshot windows, 32-bit words
+``g_tile[t].u_factor_i``,            RM_IHPSG13_2P_256x32_c2_bm_bist 10    factor bank of tile ``t``, 24 bits
+``g_tile[t].u_factor_q``                                                   of each word, read on port A and
+                                                                           written on port B
+==================================== =============================== ===== ==================================
+
+Each instance above is a wrapper, and the macro is its ``u_macro``.
+
+The wrappers (``qrd_sram_1p_wrapper``, ``qrd_sram_2p_wrapper``) register
+the address, write data and read data, and tie every other macro pin:
+
+============================================= ============ ==================================================
+pins                                          tied to      because
+============================================= ============ ==================================================
+``A_BIST_EN``, ``B_BIST_EN``                  0            the functional ports are always selected
+``*_BIST_CLK``, ``*_BIST_MEN``,               0            unused while BIST is off
+``*_BIST_WEN``, ``*_BIST_REN``,
+``*_BIST_ADDR``, ``*_BIST_DIN``,
+``*_BIST_BM``
+``A_DLY``, ``B_DLY``                          1            as the datasheet requires
+``B_BM`` bits 31:24 (factor memories)         0            the upper byte is never written
+factor memory port A: ``A_WEN``, ``A_REN``,   0, 1, 0, 0   read only
+``A_BM``, ``A_DIN``
+factor memory port B: ``B_WEN``, ``B_REN``    1, 0         write only, and ``B_DOUT`` is left open
+============================================= ============ ==================================================
+
+The BIST pins are tied inside the block and are not ports, and the SRAMs
+sit on no scan chain. A chip memory test has no access to them, and giving
+it one would need new wrappers and a new layout.
+
+The tile
+--------
+
+The tile matters to the chip only through the top's netlist, which
+instantiates ``qrd_tile`` five times. Chip timing needs either the tile's
+netlist and SPEF or its Liberty models.
+
+The tiles abut in index order from west to east with no channel between
+them, and the top ties each ``tile_index``. Abutment relies on these rules
+of the tile layout:
+
+* The eastward chain bus enters on the west edge and leaves on the east edge
+  on the same Metal3 tracks, 1.68 um apart (y 1090.74 to 1383.06), and the
+  westward bus does the reverse (y 1384.74 to 1677.06). Each bus has 175
+  pins on each edge. ``scan_in`` and ``scan_out`` follow the same rule
+  (y 1063.86 to 1089.06).
+* The touching pins meet edge to edge, and the top's finish stage draws a
+  short wire over each pair, so extraction sees those nets.
+* Hold across the boundary closes inside the tiles. Each side keeps -0.25 ns
+  of minimum budget, so the top puts no buffer between tiles.
+* The tile routes on Metal1 to Metal5. TopMetal1 and TopMetal2 over it
+  belong to the top's straps and to the ring and clock wires that cross the
+  row.
+* The factor, broadcast and control pins are on the south edge on Metal2 and
+  Metal4, 0.96 um apart (x 1171.20 to 1357.44), and ``clk`` is on Metal4 in
+  the middle of the north edge (x 683.52).
+* The tile's Metal5 straps are its supply pins, and the top joins them to
+  its TopMetal1 straps.
+
+The DRC decks of the top's whole run report 1,448 NW.b1 markers, 362 along
+each boundary between abutted tiles, where the PWell strip between the
+NWells of neighbouring tiles is 1.44 um wide against 1.8 um. Sign-off leaves
+the tiles as black boxes there, and whether the markers are real, with VDD
+on both sides, has not been settled (README, Known weaknesses).
+
+The Liberty models are written by ``write_timing_model`` from the final
+tile database and its SPEF, one session a corner, with the functional
+constraints without their driving cells and with ``scan_en`` and
+``test_mode`` left free. The tile's clock tree is built, so the models carry
+its insertion in the clk arcs. Their input setup and hold constraints are
+scalar, with no dependence on the slew at the pin. ``make check-tile-models``
+compares the top timed with the models against the top timed flat, at
+every tile pin:
+
+========= ============================================ ===========
+corner    pin slacks more than 0.22 ns from flat       largest
+========= ============================================ ===========
+slow      2,872 of 7,968                               0.621 ns
+typical   670 of 7,968                                 0.434 ns
+fast      121 of 7,968                                 0.311 ns
+========= ============================================ ===========
+
+The largest difference is at ``g_tile[4]`` ``broadcast_elem1[28]`` (setup)
+at every corner. At slow the broadcast inputs read about 0.4 to 0.6 ns more
+setup slack and about 0.3 ns less hold slack with the models than flat, so
+chip timing on the models is optimistic for setup at those pins. Flat timing
+of the frozen pass (``make check-flat-timing``) reads -0.501 ns of setup at
+slow, the tile's own rotator path in every tile.
+
+Hand-off views
+--------------
+
+``make views`` builds only the tile's views, in ``build/qrd_tile/views/``.
+The top's views come from ``make qrd_top-views`` in
+``build/qrd_top/views/``, and the GDS of each level from ``make
+qrd_tile-gds`` and ``make qrd_top-gds``. The top takes the tile's views and
+GDS from ``TILE_BUILD`` (``build/qrd_tile`` unless set).
+
+=============================== ======================================= ============================= ========= =========
+view                            file in ``build/``                      made by                       corner    mode
+=============================== ======================================= ============================= ========= =========
+GDS, tile                       ``qrd_tile/final.gds``                  ``make qrd_tile-gds``         all       all
+                                                                        (KLayout ``def2stream.py``)
+GDS, top with tiles and         ``qrd_top/final.gds``, copied to        ``make qrd_top-gds``,         all       all
+memories                        ``qrd_top/views/qrd_top.gds``           ``make qrd_top-views``
+LEF, tile                       ``qrd_tile/views/qrd_tile.lef``         ``make views``                all       all
+                                                                        (``flow/qrd_tile/views.tcl``)
+LEF, top                        ``qrd_top/views/qrd_top.lef``           ``make qrd_top-views``        all       all
+                                                                        (``flow/qrd_top/views.tcl``)
+netlist, tile                   ``qrd_tile/views/qrd_tile.v``           ``make views``                all       all
+netlist, tile, with supplies    ``qrd_tile/final_pg.v``                 ``make qrd_tile-finish``      all       all
+netlist, top                    ``qrd_top/views/qrd_top.v``             ``make qrd_top-views``        all       all
+netlist, top, with supplies     ``qrd_top/views/qrd_top_pg.v``          ``make qrd_top-views``        all       all
+SPEF, tile                      ``qrd_tile/views/qrd_tile.spef``        ``make views``                nominal   all
+SPEF, top                       ``qrd_top/views/qrd_top.spef``          ``make qrd_top-views``        nominal   all
+SDC, tile                       ``qrd_tile/views/qrd_tile.sdc``         ``make views``                all       func
+SDC, top                        ``qrd_top/views/qrd_top_func.sdc``,     ``make qrd_top-views``        all       func,
+                                ``qrd_top/views/qrd_top_shift.sdc``                                             shift
+Liberty, tile                   ``qrd_tile/views/qrd_tile_slow.lib``    ``make views``                slow      func,
+                                                                                                      1.08 V,   shift
+                                                                                                      125 C
+Liberty, tile                   ``qrd_tile/views/qrd_tile_typical.lib`` ``make views``                typical   func,
+                                                                                                      1.20 V,   shift
+                                                                                                      25 C
+Liberty, tile                   ``qrd_tile/views/qrd_tile_fast.lib``    ``make views``                fast      func,
+                                                                                                      1.32 V,   shift
+                                                                                                      -40 C
+=============================== ======================================= ============================= ========= =========
+
+Both netlists of each level hold the fill cells, antenna diodes and tie
+cells of the final layout. The ``_pg`` netlist adds the supply connections.
+The tile's shift constraints stay in ``constraints/qrd_tile_shift.sdc`` and
+are not copied into the views. The Liberty models are written with
+``scan_en`` and ``test_mode`` free, so they hold the arcs of both modes.
+
+The flow extracts each level once, with the kit's one extraction model, so
+the SPEF is nominal and every Liberty corner is written from it. Sign-off
+extracts afresh at its own RC corners and does not read these SPEF files.
+
+The top's GDS merges the standard cells, the kit's SRAM layouts and the
+tile's GDS. When ``TILE_BUILD`` has no ``final.gds``, the tile stays an empty
+cell and make says so. The SRAM layouts leave their bit-cell kit's edge and
+corner cells empty, as the kit ships them.
+
+Open items
+----------
+
+Each item stands in ``signoff/pending`` with its figure, and the README's
+table of targets gives the rest.
+
+* Top setup at slow: -0.672 ns on 87 endpoints, window buffer to feeder
+  (``qrd_top:slack``).
+* Top hold: -0.023 ns at fast on two factor memory inputs, and -0.223 ns at
+  slow in shift mode from ``ring_in_data[1]`` (``qrd_top:slack``).
+* Top electrical: 1 slew and 3 capacitance pins over at slow
+  (``qrd_top:electrical``).
+* Top clock slew: 277 ps against 150 on 6 ring-clock pins
+  (``qrd_top:clocks``).
+* Top control mutants: 12 of 20 caught against 14 (``qrd_top:mutants``).
+* Top levels: the tile's whole run did not pass (``qrd_top:levels``).
+* Tile setup at slow: -0.560 ns on one rotator path (``qrd_tile:slack``).
+* Tile electrical: 5 slew pins and 1 capacitance pin over at slow
+  (``qrd_tile:electrical``).
+* Tile mutants: 25 of 30 caught against 85% (``qrd_tile:mutants``).
+* Tile size: 161,328 logic cells against the former ceiling
+  (``qrd_tile:size``). The ceiling has since been raised to 334,000 cells,
+  and no run has judged it again.
+* Flat timing: -0.501 ns of setup at slow and -0.004 ns of hold at fast
+  (``check-flat-timing``).
+* Tile models against flat timing: see above (``check-tile-models``).
+* Tile insertion: 1.591 to 1.838 ns, under the window of 2.0 to 2.7 ns
+  (``check-clock-plan``).
+* Scan shift of the routed top: not simulated (``check-scan``).

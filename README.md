@@ -183,5 +183,6 @@ fit; the top's mutants took 1,066 s of that.
 - `doc/interface.rst`: ports, transfers, register ring and ordering rules
 - `doc/verification.rst`: vector files, testbench runs and rules, gate-level reset and scan checks
 - `doc/accuracy.rst`: the fixed-point accuracy study
+- `doc/integration.rst`: placing the block in the chip: ports and budgets, clocks and resets, scan, power, memories, the tile's abutment and models, hand-off views
 - `doc/design_review.rst`: review findings, fixes and covering runs
 - `runs/`: run table and run records; `runs/signoff.csv` is generated: the `signoff` command writes it on a whole run with `--record` (the frozen pass's runs of both levels), and its record check compares later runs with it
