@@ -127,4 +127,8 @@ top to GDS (t6)            ba92c98 synthesis to   -0.332    -3.108     -0.004 0 
 top whole run (t6)         ba92c98 sign-off, both -0.672    -13.95     -0.223 0        0     24 passed; SIGNOFF    2026-12-26-frozen-pass.rst
                                    modes          (signoff)            shift,                FAIL (clocks; drc on
                                                                        slow                  a stale row)
+power before clock         66f1701 sign-off power --        --         --     --       --    tile 216.0 mW, top    2026-12-26-power-before-gating.rst
+gating (whole runs)        ba92c98 (typical)                                                 1,169 mW typical;
+                                                                                             activity on 100% of
+                                                                                             pins, both levels
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================
