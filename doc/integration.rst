@@ -170,8 +170,9 @@ chains              flops a chain   in each tile        of the top's own
 3, 12, 15           4,982           930                 332
 =================== =============== =================== ================
 
-That covers all 79,666 flops, 5,301 of the top and 14,873 in each tile, so
-a full load takes 4,982 shift cycles, 199.3 us at 25 MHz. The tile's part
+Every one of the 79,666 flops, 5,301 of the top and 14,873 in each tile,
+lies on exactly one chain. A full load takes 4,982 shift cycles, 199.3 us at
+25 MHz. The tile's part
 was measured by ``scripts/check_scan.py`` (the script of ``make
 check-scan``) on the final p11 netlist, where all 16 chains shift intact. The top's chains were counted by the
 netlist walk of ``scripts/check_scan.py`` on the final netlists of t6 and
