@@ -3,15 +3,29 @@
 # utilization checks on small cases,
 # sources, benches and mutants, tile flow through global placement, early
 # sign-off of both levels, floorplan check, flow checks on bad input.
+# The mutants run on cores of their own beside the rest, each lane in order.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
 export HOME="$PWD/build/ci/home"
 mkdir -p "$HOME"
-THREADS=8
-passed=0
-failed=0
+CORES=$(nproc)
+if [ "$CORES" -ge 12 ]; then
+    MUTANT_CPUS=0-$((CORES / 2 - 2))
+    MUTANT_JOBS=$((CORES / 2 - 1))
+    FIRST=$((CORES / 2 - 1))
+else
+    MUTANT_CPUS=0-$((CORES - 1))
+    MUTANT_JOBS=$CORES
+    FIRST=0
+fi
+THREADS=$((CORES - FIRST > 8 ? 8 : CORES - FIRST))
+FLOW_CPUS=$FIRST-$((FIRST + THREADS - 1))
+CHECK_CPUS=$FIRST-$((CORES - 1))
+SYNTH_CPUS=$((FIRST + THREADS < CORES ? FIRST + THREADS : CORES - 1))
+results=build/ci/results
+rm -f $results
 
 step() {
     local name=$1
@@ -19,16 +33,16 @@ step() {
     echo "=== $name"
     local start=$SECONDS
     if "$@"; then
-        passed=$((passed + 1))
+        echo "passed $name" >> $results
         echo "=== $name: passed in $((SECONDS - start)) s"
     else
-        failed=$((failed + 1))
+        echo "FAILED $name" >> $results
         echo "=== $name: FAILED in $((SECONDS - start)) s"
     fi
 }
 
 check_floorplan() {
-    LEVEL=$1 DATABASE=$2 taskset -c 0-$((THREADS - 1)) openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 \
+    LEVEL=$1 DATABASE=$2 taskset -c $FLOW_CPUS openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 \
         | grep -E "^(PASS|FAIL)|passed,"
 }
 
@@ -36,7 +50,7 @@ check_floorplan() {
 # and a broken chain.
 check_fails_on_damage() {
     DATABASE=build/qrd_tile/place.odb DAMAGED=build/ci/damaged.odb \
-        taskset -c 0-$((THREADS - 1)) openroad -no_init -exit scripts/damage_floorplan.tcl > build/ci/damage.log 2>&1 || return 1
+        taskset -c $FLOW_CPUS openroad -no_init -exit scripts/damage_floorplan.tcl > build/ci/damage.log 2>&1 || return 1
     local report
     report=$(check_floorplan qrd_tile build/ci/damaged.odb)
     local status=$?
@@ -59,39 +73,54 @@ own_checks_on_small_cases() {
     done
 }
 
-# Model, schedule and unit tests
-step "model tests" python3 -m pytest -q model/test_model.py
-step "arithmetic package is current" python3 model/qrd_arith.py --check
-step "schedule package is current" python3 model/schedule.py --check --quiet
-step "unit tests" python3 tests/unit/run_units.py
-step "reset and scan checks on small cases" own_checks_on_small_cases
-step "hierarchy and utilization checks on small cases" bash tests/cases/hierarchy_small.sh build/ci/hierarchy_small
+mutant_lane() {
+    # Mutants of the RTL against the bench
+    step "qrd_top mutants" taskset -c $MUTANT_CPUS signoff run signoff/qrd_top.toml --only mutants -j $MUTANT_JOBS \
+        --out build/signoff/qrd_top.mutants
+}
 
-# Sources and benches
-step "qrd_tile sources" signoff run signoff/qrd_tile.toml --only lock,design,bench --out build/signoff/qrd_tile.sources
-# Line and branch coverage of the bench, from RTL freeze on. The top's run
-# counts every RTL file of both levels, the tile's included.
-step "qrd_top sources and coverage" signoff run signoff/qrd_top.toml --only lock,design,bench,coverage --out build/signoff/qrd_top.sources
+check_lane() {
+    # Model, schedule and unit tests
+    step "model tests" python3 -m pytest -q model/test_model.py
+    step "arithmetic package is current" python3 model/qrd_arith.py --check
+    step "schedule package is current" python3 model/schedule.py --check --quiet
+    step "unit tests" python3 tests/unit/run_units.py
+    step "reset and scan checks on small cases" own_checks_on_small_cases
+    step "hierarchy and utilization checks on small cases" bash tests/cases/hierarchy_small.sh build/ci/hierarchy_small
 
-# Mutants of the RTL against the bench
-step "qrd_top mutants" signoff run signoff/qrd_top.toml --only mutants -j $THREADS --out build/signoff/qrd_top.mutants
+    # Sources and benches
+    step "qrd_tile sources" signoff run signoff/qrd_tile.toml --only lock,design,bench --out build/signoff/qrd_tile.sources
+    # Line and branch coverage of the bench, from RTL freeze on. The top's run
+    # counts every RTL file of both levels, the tile's included.
+    step "qrd_top sources and coverage" signoff run signoff/qrd_top.toml --only lock,design,bench,coverage --out build/signoff/qrd_top.sources
 
-# Tile through placement; each stage stops on unconstrained endpoints,
-# constraints that match nothing, illegal macros and open supplies.
-# The top's synthesis runs beside the tile's placement, on cores of its own.
-# Timing-driven placement and setup repair are left to full runs, to keep CI short.
-step "qrd_tile flow and qrd_top synthesis" make -j2 THREADS=$THREADS YOSYS_CPUS=8-13 PLACE_TIMING_DRIVEN=0 REPAIR_SETUP_AT_PLACE=0 qrd_tile-place qrd_top-synth
 
-# Early sign-off: tile on its placed database, top on its netlist
-step "qrd_tile early" signoff run signoff/qrd_tile.toml --early build/qrd_tile/place.odb
-step "qrd_top early" signoff run signoff/qrd_top.toml --early build/qrd_top/synth.v
+    # Tile through placement; each stage stops on unconstrained endpoints,
+    # constraints that match nothing, illegal macros and open supplies.
+    # The top's synthesis runs beside the tile's placement, on cores of its own.
+    # Timing-driven placement and setup repair are left to full runs, to keep CI short.
+    step "qrd_tile flow and qrd_top synthesis" make -j2 THREADS=$THREADS CPUS=$FLOW_CPUS YOSYS_CPUS=$SYNTH_CPUS PLACE_TIMING_DRIVEN=0 REPAIR_SETUP_AT_PLACE=0 qrd_tile-place qrd_top-synth
 
-# Floorplan and scan targets, and the same check on a damaged copy
-step "qrd_tile floorplan check" check_floorplan qrd_tile build/qrd_tile/place.odb
-step "floorplan check on a damaged copy" check_fails_on_damage
+    # Early sign-off: tile on its placed database, top on its netlist
+    step "qrd_tile early" signoff run signoff/qrd_tile.toml --early build/qrd_tile/place.odb
+    step "qrd_top early" signoff run signoff/qrd_top.toml --early build/qrd_top/synth.v
 
-# Flow checks after placement, on made-up router reports
-step "flow checks on bad input" taskset -c 0-$((THREADS - 1)) openroad -no_init -exit scripts/check_flow_faults.tcl
+    # Floorplan and scan targets, and the same check on a damaged copy
+    step "qrd_tile floorplan check" check_floorplan qrd_tile build/qrd_tile/place.odb
+    step "floorplan check on a damaged copy" check_fails_on_damage
 
+    # Flow checks after placement, on made-up router reports
+    step "flow checks on bad input" taskset -c $FLOW_CPUS openroad -no_init -exit scripts/check_flow_faults.tcl
+}
+
+mutant_lane > build/ci/mutants.log 2>&1 &
+mutants=$!
+taskset -pc $CHECK_CPUS $$ > /dev/null
+check_lane
+wait $mutants
+cat build/ci/mutants.log
+
+passed=$(grep -c "^passed" $results)
+failed=$(grep -c "^FAILED" $results)
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
