@@ -16,6 +16,8 @@ module qrd_bank_controller
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
+  input  logic                      test_mode,
 
   // Slot timing and the operation of the current slot
   output logic [PHASE_WIDTH-1:0]    phase,
@@ -212,7 +214,17 @@ module qrd_bank_controller
   assign result_rejected = reject_head;
 
   // Operation of the slot
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic issue_clk;
+
+  qrd_clock_gate u_issue_gate (
+    .clk       (clk),
+    .enable    (slot_end),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .gated_clk (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_kind <= OP_NONE;
       issue_slot <= '0;
@@ -220,7 +232,7 @@ module qrd_bank_controller
       issue_position <= '0;
       issue_first <= 1'b0;
       issue_last <= 1'b0;
-    end else if (slot_end) begin
+    end else begin
       issue_carrier <= next_carrier;
       issue_position <= update_position;
       issue_first <= 1'b0;
@@ -243,14 +255,24 @@ module qrd_bank_controller
   end
 
   // Carrier counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic update_clk;
+
+  qrd_clock_gate u_update_gate (
+    .clk       (clk),
+    .enable    (issue_update),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .gated_clk (update_clk)
+  );
+
+  always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < 2; c++) begin
         update_index[c] <= '0;
         window_slot[c] <= '0;
         update_count[c] <= '0;
       end
-    end else if (issue_update) begin
+    end else begin
       update_index[next_carrier] <= update_index[next_carrier] + 1'b1;
       update_count[next_carrier] <= update_count[next_carrier] + 1'b1;
       if (update_position == 6'd63) begin
@@ -264,15 +286,54 @@ module qrd_bank_controller
   end
 
   // Factor slots
+  // Slot state moves at a slot's end, on a release, at a downdate decision
+  // and when a last update's writes are done, so those four open its gate.
   logic reclaim_waiting;
+  logic window_start;
+  logic writes_done;
+  logic state_clk;
+  logic window_clk;
 
   assign reclaim_waiting = issue_update && (update_position == 6'd0) && (slot_state[update_slot] == SLOT_WAITING);
+  assign window_start = issue_update && (update_position == 6'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    writes_done = 1'b0;
+    for (int i = 0; i < FACTOR_SLOTS; i++) begin
+      writes_done = writes_done | (last_pending[i] && busy[i] == '0);
+    end
+  end
+
+  qrd_clock_gate u_state_gate (
+    .clk       (clk),
+    .enable    (slot_end | release_valid | decision_now | writes_done),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .gated_clk (state_clk)
+  );
+
+  qrd_clock_gate u_window_gate (
+    .clk       (clk),
+    .enable    (window_start),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .gated_clk (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < FACTOR_SLOTS; i++) begin
+        slot_window[i] <= '0;
+      end
+    end else begin
+      slot_window[update_slot] <= update_index[next_carrier][20:6];
+    end
+  end
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < FACTOR_SLOTS; i++) begin
         slot_state[i] <= SLOT_FREE;
-        slot_window[i] <= '0;
         busy[i] <= '0;
         reserved[i] <= 1'b0;
         last_pending[i] <= 1'b0;
@@ -304,7 +365,6 @@ module qrd_bank_controller
         busy[update_slot] <= BUSY_WIDTH'(OP_SPAN_SLOTS - 1);
         if (update_position == 6'd0) begin
           slot_state[update_slot] <= SLOT_BUILDING;
-          slot_window[update_slot] <= update_index[next_carrier][20:6];
         end
         if (update_position == 6'd63) begin
           last_pending[update_slot] <= 1'b1;
@@ -396,14 +456,34 @@ module qrd_bank_controller
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (weight_now || norm_now) begin
-      capture_word <= result_port;
-    end
+  logic capture_clk;
+
+  qrd_clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (weight_now | norm_now),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    capture_word <= result_port;
   end
 
   // Counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Every count event falls on a slot's end, a downdate decision or a
+  // framing error, so the gate opens on those alone.
+  logic count_clk;
+
+  qrd_clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (slot_end | decision_now | framing_error),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       reject_count <= '0;
       floor_count <= '0;

@@ -11,6 +11,8 @@ module qrd_feeder
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic                   test_mode,
 
   // Operation of the current slot
   input  logic [PHASE_WIDTH-1:0] phase,
@@ -101,12 +103,22 @@ module qrd_feeder
     last: issue_last
   };
 
+  logic history_clk;
+
+  qrd_clock_gate u_history_gate (
+    .clk       (clk),
+    .enable    (slot_end),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .gated_clk (history_clk)
+  );
+
   generate
     for (genvar a = 1; a < DEPTH; a++) begin : g_history
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge history_clk or negedge rst_n) begin
         if (!rst_n) begin
           history[a] <= '0;
-        end else if (slot_end) begin
+        end else begin
           history[a] <= history[a-1];
         end
       end
@@ -162,7 +174,18 @@ module qrd_feeder
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Fetch fields
+  logic fetch_clk;
+
+  qrd_clock_gate u_fetch_gate (
+    .clk       (clk),
+    .enable    (snapshot_fetch | request_fetch),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .gated_clk (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
     read0_carrier <= operation.carrier;
     read0_position <= operation.position + 6'd1;
     read0_element <= element;
@@ -171,6 +194,22 @@ module qrd_feeder
     release_carrier <= operation.carrier;
     release_two <= operation.first;
     request_index <= element;
+  end
+
+  // Request element path
+  // The stages shift together whenever any of them holds a request element.
+  // A stage that is overwritten then was read in that same cycle or was empty.
+  logic request_clk;
+
+  qrd_clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (|from_request_delay[2:0]),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     request_index_delay[0] <= request_index;
     request_index_delay[1] <= request_index_delay[0];
     request_word <= request_data;
@@ -179,31 +218,57 @@ module qrd_feeder
   assign request_element = request_index_delay[1];
 
   // Central broadcast register
+  logic header_now;
+
+  assign header_now = (phase == PHASE_WIDTH'(HEADER_PHASE));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       broadcast_valid <= 1'b0;
-      broadcast_kind <= OP_NONE;
-      broadcast_slot <= '0;
-      broadcast_first <= 1'b0;
-      broadcast_last <= 1'b0;
       broadcast_elem_valid <= 1'b0;
     end else begin
-      broadcast_valid <= (phase == PHASE_WIDTH'(HEADER_PHASE));
-      if (phase == PHASE_WIDTH'(HEADER_PHASE)) begin
-        broadcast_kind <= issue_kind;
-        broadcast_slot <= issue_slot;
-        broadcast_first <= issue_first;
-        broadcast_last <= issue_last;
-      end
+      broadcast_valid <= header_now;
       broadcast_elem_valid <= element_valid_delay[3];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (element_valid_delay[3]) begin
-      broadcast_elem0 <= from_request_delay[3] ? request_word : read0_data;
-      broadcast_elem1 <= read1_data;
+  logic header_clk;
+
+  qrd_clock_gate u_header_gate (
+    .clk       (clk),
+    .enable    (header_now),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .gated_clk (header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      broadcast_kind <= OP_NONE;
+      broadcast_slot <= '0;
+      broadcast_first <= 1'b0;
+      broadcast_last <= 1'b0;
+    end else begin
+      broadcast_kind <= issue_kind;
+      broadcast_slot <= issue_slot;
+      broadcast_first <= issue_first;
+      broadcast_last <= issue_last;
     end
+  end
+
+  logic element_clk;
+
+  qrd_clock_gate u_element_gate (
+    .clk       (clk),
+    .enable    (element_valid_delay[3]),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .gated_clk (element_clk)
+  );
+
+  always_ff @(posedge element_clk) begin
+    broadcast_elem0 <= from_request_delay[3] ? request_word : read0_data;
+    broadcast_elem1 <= read1_data;
   end
 
 endmodule

@@ -164,15 +164,34 @@ module qrd_front_end (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
-      if (take[p]) begin
-        word_data[p] <= port_data[p];
-        word_index[p] <= word_count[p];
-        word_entry[p] <= port_entry[p];
+  // Words taken, one gate a port
+  generate
+    for (genvar p = 0; p < 2; p++) begin : g_port
+      logic word_clk;
+
+      qrd_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (take[p]),
+        .scan_en   (scan_en),
+        .test_mode (test_mode),
+        .gated_clk (word_clk)
+      );
+
+      logic [31:0] data;
+      logic [4:0]  index;
+      logic        entry;
+
+      always_ff @(posedge word_clk) begin
+        data <= port_data[p];
+        index <= word_count[p];
+        entry <= port_entry[p];
       end
+
+      assign word_data[p] = data;
+      assign word_index[p] = index;
+      assign word_entry[p] = entry;
     end
-  end
+  endgenerate
 
   // Entry state and queue order
   logic done [2];
@@ -317,7 +336,20 @@ module qrd_front_end (
   assign square_done = rotate && (square_word == 4'd15);
   assign weight_shift = capture_weight_valid || rotate || (beat_load && beat >= 5'd1 && beat <= 5'd16);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Result sequence
+  // While the buffer is free only result_start moves it, and that comes only
+  // with a request at the queue head.
+  logic result_clk;
+
+  qrd_clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (!result_free || head_valid),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_state <= RESULT_FREE;
       result_tag <= '0;
@@ -394,10 +426,18 @@ module qrd_front_end (
     weights[15] <= rotate ? weights[0] : capture_word[43:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (capture_norm_valid) begin
-      norm_word <= capture_word;
-    end
+  logic norm_clk;
+
+  qrd_clock_gate u_norm_gate (
+    .clk       (clk),
+    .enable    (capture_norm_valid),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .gated_clk (norm_clk)
+  );
+
+  always_ff @(posedge norm_clk) begin
+    norm_word <= capture_word;
   end
 
   // Restored weight at the head of the shift register
@@ -433,7 +473,19 @@ module qrd_front_end (
 
   assign next_part = 32'(signed'(next_imaginary ? next_head[39:20] : next_head[19:0])) << next_head[43:40];
 
-  always_ff @(posedge clk) begin
+  // The squares read |x| only while squaring, and its first value comes from
+  // the last cycle of filling.
+  logic magnitude_clk;
+
+  qrd_clock_gate u_magnitude_gate (
+    .clk       (clk),
+    .enable    (result_state == RESULT_FILL || result_state == RESULT_SQUARE),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .gated_clk (magnitude_clk)
+  );
+
+  always_ff @(posedge magnitude_clk) begin
     magnitude <= next_part[31] ? (32'd0 - next_part) : next_part;
   end
 
@@ -481,7 +533,19 @@ module qrd_front_end (
 
   assign norm_sum = square_sum + square_carry;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The clear on result_start is covered by a free buffer with a request at
+  // the queue head, which keeps the late result_start off the enable.
+  logic square_clk;
+
+  qrd_clock_gate u_square_gate (
+    .clk       (clk),
+    .enable    ((result_free && head_valid) || result_state == RESULT_SQUARE),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .gated_clk (square_clk)
+  );
+
+  always_ff @(posedge square_clk or negedge rst_n) begin
     if (!rst_n) begin
       square_word <= '0;
       square_imaginary <= 1'b0;
@@ -545,10 +609,18 @@ module qrd_front_end (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_load) begin
-      weight_tdata <= beat_data;
-    end
+  logic beat_clk;
+
+  qrd_clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (beat_load),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    weight_tdata <= beat_data;
   end
 
 endmodule

@@ -80,21 +80,36 @@ module qrd_ring_crossing #(
   always_ff @(posedge clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       control_ack <= 1'b0;
-      control_valid <= 1'b0;
-      control <= 2'b00;
       release_valid <= 1'b0;
-      release_carrier <= 1'b0;
-      release_window <= '0;
     end else begin
       control_ack <= control_toggle_sync;
-      release_valid <= 1'b0;
-      if (control_event) begin
-        control_valid <= 1'b1;
-        control <= control_hold[1:0];
-        release_valid <= control_hold[2];
-        release_carrier <= control_hold[3];
-        release_window <= control_hold[18:4];
-      end
+      release_valid <= control_event & control_hold[2];
+    end
+  end
+
+  // The transfers keep their load conditions behind the gates, because the
+  // ring also works in test mode, where every gate is open.
+  logic control_clk;
+
+  qrd_clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (control_event),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .gated_clk (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      control_valid <= 1'b0;
+      control <= 2'b00;
+      release_carrier <= 1'b0;
+      release_window <= '0;
+    end else if (control_event) begin
+      control_valid <= 1'b1;
+      control <= control_hold[1:0];
+      release_carrier <= control_hold[3];
+      release_window <= control_hold[18:4];
     end
   end
 
@@ -232,7 +247,17 @@ module qrd_ring_crossing #(
     end
   end
 
-  always_ff @(posedge ring_clk) begin
+  logic control_hold_clk;
+
+  qrd_clock_gate u_control_hold_gate (
+    .clk       (ring_clk),
+    .enable    (control_start),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .gated_clk (control_hold_clk)
+  );
+
+  always_ff @(posedge control_hold_clk) begin
     if (control_start) begin
       control_hold <= {ring_release_window, ring_release_carrier, ring_release_pending, ring_control};
     end

@@ -10,6 +10,8 @@ module qrd_ring_node
 ) (
   input  logic                       ring_clk,
   input  logic                       ring_rst_n,
+  input  logic                       scan_en,
+  input  logic                       test_mode,
 
   // Ring bytes
   input  logic [7:0]                 ring_in_data,
@@ -90,15 +92,55 @@ module qrd_ring_node
   assign for_node = !header_done && (header_hops == '0);
   assign read_frame = for_node && !header_write;
 
-  always_ff @(posedge ring_clk) begin
+  // Header, address and write bytes
+  // Each load keeps its own condition as well. The ring also works in test
+  // mode, where every gate is open.
+  logic header_clk;
+  logic address_clk;
+  logic write_clk;
+
+  qrd_clock_gate u_header_gate (
+    .clk       (ring_clk),
+    .enable    (input_valid && input_position == 3'd0),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .gated_clk (header_clk)
+  );
+
+  qrd_clock_gate u_address_gate (
+    .clk       (ring_clk),
+    .enable    (input_valid && input_position == 3'd1),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .gated_clk (address_clk)
+  );
+
+  qrd_clock_gate u_write_gate (
+    .clk       (ring_clk),
+    .enable    (input_valid && input_position >= 3'd2 && input_position <= 3'd4),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    if (input_valid && input_position == 3'd0) begin
+      header_write <= input_data[7];
+      header_done <= input_data[6];
+      header_hops <= input_data[5:0];
+    end
+  end
+
+  always_ff @(posedge address_clk) begin
+    if (input_valid && input_position == 3'd1) begin
+      header_address <= input_data;
+      read_hold <= read_value;
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
     if (input_valid) begin
       case (input_position)
-        3'd0: begin
-          header_write <= input_data[7];
-          header_done <= input_data[6];
-          header_hops <= input_data[5:0];
-        end
-        3'd1: read_hold <= read_value;
         3'd2: write_hold[7:0] <= input_data;
         3'd3: write_hold[15:8] <= input_data;
         3'd4: write_hold[23:16] <= input_data;
@@ -161,21 +203,35 @@ module qrd_ring_node
   // Register write on the sixth byte of an intact frame
   logic        write_now;
   logic [31:0] write_data;
-  always_ff @(posedge ring_clk) begin
-    if (input_valid && input_position == 3'd1) begin
-      header_address <= input_data;
-    end
-  end
+  logic        release_write;
+  logic        release_clk;
 
   assign write_data = {input_data, write_hold};
   assign write_now = input_valid && input_position == 3'd5 && for_node && header_write &&
                      ring_rst_n && !frame_broken && !byte_dropped;
 
+  assign release_write = write_now && header_address == ADDRESS_RELEASE && !release_pending;
+
+  qrd_clock_gate u_release_gate (
+    .clk       (ring_clk),
+    .enable    (release_write),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .gated_clk (release_clk)
+  );
+
+  always_ff @(posedge release_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      release_value <= '0;
+    end else if (release_write) begin
+      release_value <= write_data[30:0];
+    end
+  end
+
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       control <= 2'b11;
       release_pending <= 1'b0;
-      release_value <= '0;
       send_request <= 1'b0;
     end else begin
       send_request <= 1'b0;
@@ -186,8 +242,7 @@ module qrd_ring_node
         control <= write_data[1:0];
         send_request <= 1'b1;
       end
-      if (write_now && header_address == ADDRESS_RELEASE && !release_pending) begin
-        release_value <= write_data[30:0];
+      if (release_write) begin
         release_pending <= write_data[31];
         send_request <= write_data[31];
       end

@@ -4,6 +4,8 @@ module qrd_sram_1p_wrapper #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             test_mode,
   input  logic             read_en,
   input  logic             write_en,
   input  logic [7:0]       address,
@@ -13,6 +15,7 @@ module qrd_sram_1p_wrapper #(
 
   logic             enable_q;
   logic             write_q;
+  logic             read_delayed;
   logic [7:0]       address_q;
   logic [WIDTH-1:0] data_q;
   logic [31:0]      macro_din;
@@ -23,15 +26,42 @@ module qrd_sram_1p_wrapper #(
     if (!rst_n) begin
       enable_q <= 1'b0;
       write_q <= 1'b0;
+      read_delayed <= 1'b0;
     end else begin
       enable_q <= read_en | write_en;
       write_q <= write_en;
+      read_delayed <= enable_q & ~write_q;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Address and write data
+  logic access_clk;
+
+  qrd_clock_gate u_access_gate (
+    .clk       (clk),
+    .enable    (read_en | write_en),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .gated_clk (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     address_q <= address;
     data_q <= write_data;
+  end
+
+  // Read data, taken in the cycle after the macro's read
+  logic output_clk;
+
+  qrd_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (read_delayed),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     read_data <= macro_dout[WIDTH-1:0];
   end
 

@@ -5,6 +5,8 @@ module qrd_sram_2p_wrapper #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             test_mode,
   input  logic             read_en,
   input  logic [7:0]       read_address,
   output logic [WIDTH-1:0] read_data,
@@ -15,6 +17,7 @@ module qrd_sram_2p_wrapper #(
 
   logic             read_q;
   logic             write_q;
+  logic             read_delayed;
   logic [7:0]       read_address_q;
   logic [7:0]       write_address_q;
   logic [WIDTH-1:0] data_q;
@@ -27,16 +30,43 @@ module qrd_sram_2p_wrapper #(
     if (!rst_n) begin
       read_q <= 1'b0;
       write_q <= 1'b0;
+      read_delayed <= 1'b0;
     end else begin
       read_q <= read_en;
       write_q <= write_en;
+      read_delayed <= read_q;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Addresses and write data
+  logic access_clk;
+
+  qrd_clock_gate u_access_gate (
+    .clk       (clk),
+    .enable    (read_en | write_en),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .gated_clk (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     read_address_q <= read_address;
     write_address_q <= write_address;
     data_q <= write_data;
+  end
+
+  // Read data, taken in the cycle after the macro's read
+  logic output_clk;
+
+  qrd_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (read_delayed),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     read_data <= macro_dout[WIDTH-1:0];
   end
 

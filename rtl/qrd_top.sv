@@ -123,6 +123,8 @@ module qrd_top
   ) u_window_buffer (
     .clk              (clk),
     .rst_n            (clk_rst_n),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
     .snap_tdata       (snap_tdata),
     .snap_tvalid      (snap_tvalid),
     .snap_tready      (snap_tready),
@@ -179,6 +181,8 @@ module qrd_top
   ) u_bank_controller (
     .clk                  (clk),
     .rst_n                (clk_rst_n),
+    .scan_en              (scan_en),
+    .test_mode            (test_mode),
     .phase                (phase),
     .issue_kind           (issue_kind),
     .issue_slot           (issue_slot),
@@ -228,6 +232,8 @@ module qrd_top
   ) u_feeder (
     .clk                  (clk),
     .rst_n                (clk_rst_n),
+    .scan_en              (scan_en),
+    .test_mode            (test_mode),
     .phase                (phase),
     .issue_kind           (issue_kind),
     .issue_slot           (issue_slot),
@@ -334,6 +340,8 @@ module qrd_top
   ) u_ring_node (
     .ring_clk        (ring_domain_clk),
     .ring_rst_n      (ring_rst_sync_n),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
     .ring_in_data    (ring_in_data),
     .ring_in_valid   (ring_in_valid),
     .ring_out_data   (ring_out_data),
@@ -406,11 +414,41 @@ module qrd_top
         end
       end
 
-      always_ff @(posedge clk) begin
-        stage_kind <= broadcast_kind;
-        stage_slot <= broadcast_slot;
-        stage_first <= broadcast_first;
-        stage_last <= broadcast_last;
+      // Gated by the central register's valids, which mark its only loads
+      logic header_clk;
+      logic element_clk;
+
+      qrd_clock_gate u_header_gate (
+        .clk       (clk),
+        .enable    (broadcast_valid),
+        .scan_en   (scan_en),
+        .test_mode (test_mode),
+        .gated_clk (header_clk)
+      );
+
+      qrd_clock_gate u_element_gate (
+        .clk       (clk),
+        .enable    (broadcast_elem_valid),
+        .scan_en   (scan_en),
+        .test_mode (test_mode),
+        .gated_clk (element_clk)
+      );
+
+      always_ff @(posedge header_clk or negedge clk_rst_n) begin
+        if (!clk_rst_n) begin
+          stage_kind <= OP_NONE;
+          stage_slot <= '0;
+          stage_first <= 1'b0;
+          stage_last <= 1'b0;
+        end else begin
+          stage_kind <= broadcast_kind;
+          stage_slot <= broadcast_slot;
+          stage_first <= broadcast_first;
+          stage_last <= broadcast_last;
+        end
+      end
+
+      always_ff @(posedge element_clk) begin
         stage_elem0 <= broadcast_elem0;
         stage_elem1 <= broadcast_elem1;
       end
@@ -481,6 +519,8 @@ module qrd_top
       ) u_factor_i (
         .clk           (clk),
         .rst_n         (clk_rst_n),
+        .scan_en       (scan_en),
+        .test_mode     (test_mode),
         .read_en       (factor_rd_en),
         .read_address  (factor_rd_addr),
         .read_data     (factor_rd_data[23:0]),
@@ -494,6 +534,8 @@ module qrd_top
       ) u_factor_q (
         .clk           (clk),
         .rst_n         (clk_rst_n),
+        .scan_en       (scan_en),
+        .test_mode     (test_mode),
         .read_en       (factor_rd_en),
         .read_address  (factor_rd_addr),
         .read_data     (factor_rd_data[47:24]),

@@ -11,6 +11,8 @@ module qrd_window_buffer #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic                   test_mode,
 
   // Snapshot stream
   input  logic [63:0]            snap_tdata,
@@ -77,18 +79,35 @@ module qrd_window_buffer #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      framing_error <= 1'b0;
+    end else begin
+      framing_error <= take & beat_error;
+    end
+  end
+
+  // Beat position and snapshot counts
+  logic take_clk;
+
+  qrd_clock_gate u_take_gate (
+    .clk       (clk),
+    .enable    (take),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .gated_clk (take_clk)
+  );
+
+  always_ff @(posedge take_clk or negedge rst_n) begin
+    if (!rst_n) begin
       beat <= '0;
       carrier_q <= 1'b0;
       accepted[0] <= '0;
       accepted[1] <= '0;
-      framing_error <= 1'b0;
     end else begin
       beat <= beat_next;
-      framing_error <= take & beat_error;
-      if (take && beat == 3'd0) begin
+      if (beat == 3'd0) begin
         carrier_q <= snap_tid;
       end
-      if (take && !beat_error && beat == 3'd7) begin
+      if (!beat_error && beat == 3'd7) begin
         accepted[beat_carrier] <= accepted[beat_carrier] + 1'b1;
       end
     end
@@ -166,8 +185,21 @@ module qrd_window_buffer #(
     end
   end
 
+  // The pool and the write counts are clocked while a beat is offered or held.
+  // This covers every push and write, and keeps the position compare off the
+  // gate's enable.
+  logic pool_clk;
+
+  qrd_clock_gate u_pool_gate (
+    .clk       (clk),
+    .enable    (snap_tvalid | (pool_count != 2'd0)),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .gated_clk (pool_clk)
+  );
+
   // Compaction: the entries left keep their order and the new beat goes last
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pool_clk) begin
     beat_t kept [POOL];
     int    count;
     count = 0;
@@ -188,16 +220,31 @@ module qrd_window_buffer #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Read and written counts
+  logic release_clk;
+
+  qrd_clock_gate u_release_gate (
+    .clk       (clk),
+    .enable    (release_valid),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .gated_clk (release_clk)
+  );
+
+  always_ff @(posedge release_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_done[0] <= '0;
       read_done[1] <= '0;
+    end else begin
+      read_done[release_carrier] <= read_done[release_carrier] + (release_two ? COUNT_WIDTH'(2) : COUNT_WIDTH'(1));
+    end
+  end
+
+  always_ff @(posedge pool_clk or negedge rst_n) begin
+    if (!rst_n) begin
       written[0] <= '0;
       written[1] <= '0;
     end else begin
-      if (release_valid) begin
-        read_done[release_carrier] <= read_done[release_carrier] + (release_two ? COUNT_WIDTH'(2) : COUNT_WIDTH'(1));
-      end
       for (int c = 0; c < 2; c++) begin
         logic [1:0] done;
         done = '0;
@@ -257,6 +304,8 @@ module qrd_window_buffer #(
       ) u_sram (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .test_mode  (test_mode),
         .read_en    (read0_hit | read1_hit),
         .write_en   (old_hit | young_hit),
         .address    (address),
