@@ -540,6 +540,78 @@ into 16 bands from south to north and each band is walked from west to east.
 No chain ends on a synchronizer stage other than the last, because in
 functional mode that flop's output would then reach a port.
 
+Clock gating of the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every register group of the top that holds its value while idle is clocked
+through ``qrd_clock_gate``, an ``sg13g2_slgcp_1`` whose test enable is
+``scan_en`` or ``test_mode``. The enable is the group's own load condition,
+taken from registers or a few gates after them, so it is settled well before
+the clock edge. Where the enable is exactly the load, the register has no hold
+mux. A few groups take a wider enable that is cheaper to time. The window
+buffer's beat pool is clocked while a beat is offered or held, which keeps the
+position compare off the enable. The front end's square accumulator is clocked
+while the result buffer is free with a request at the queue head, which covers
+the late ``result_start`` clear. The bank controller's slot state is clocked at
+every slot end and on a release, a downdate decision or the end of a last
+update's writes, and its event counters at every slot end, downdate decision
+and framing error. Each
+SRAM wrapper gates its addresses and write data with the request, and its read
+data register in the cycle after a read.
+
+Ring-domain registers keep their load conditions behind their gates, because
+the ring also works in test mode, where every gate is open. Every ring-domain
+gate takes its enable from the ring domain, and the clk-side transfer
+registers are gated by the synchronized toggle event.
+
+We counted the gated flops on a synthesis of the top with the flow's
+synthesis script and the tile as a black box, at commit 2ae6edb. It has
+5,687 flops, and 5,497 of them (96.7%) sit behind 110 gates. Before the gating
+the same synthesis had 2,320 of 5,301 flops behind 37 gates. The count of
+flops rose because synthesis merges equal registers only while they share a
+clock, and the five broadcast stages and the address registers of each factor
+pair now have gates of their own.
+
+The ungated groups are listed below, with their flops in that netlist.
+
+=========================== ===== ==============================================
+registers                   flops reason
+=========================== ===== ==============================================
+reset synchronizers         8     synchronizer stages, including the copies of
+                                  each reset in the other domain
+toggle synchronizers        16    synchronizer stages of the ring crossing
+crossing handshake          9     acknowledges, toggles, ``in_flight``,
+                                  ``send_needed``, ``carrying_release``,
+                                  ``clk_copy_seen`` and the ``release_valid``
+                                  pulse, single bits that follow the
+                                  synchronizers
+settle counters             6     count down after each reset
+feeder valids               13    valid pipeline of reads, releases, elements
+                                  and the broadcast
+broadcast stage valids      2     valid pipeline
+SRAM wrapper enables        35    macro enables, and the delayed read that
+                                  enables each read data gate
+slot counter                6     ``phase`` and ``slot_parity`` count every
+                                  cycle
+``update_ready``            2     recomputed every cycle
+result timer                11    counts every cycle of a result
+request sequencer           9     small, with another load condition for each
+                                  register
+capture valids              2     valid pipeline
+read bank selects           12    delay line of the window buffer's reads
+window buffer handshake     4     ``framing_error``, ``pool_count`` and
+                                  ``snap_tready`` change with the stream
+request port state          18    ``owned``, ``port_entry``, ``word_count``,
+                                  ``port_ready`` and ``word_valid`` follow the
+                                  handshake of each port
+request queue order         9     ``filling``, ``entry_cancel``, the queue
+                                  pointers and ``prefer_cancel``, small groups
+weight handshake            2     ``weight_tvalid`` and ``weight_tlast``
+ring byte pipeline          22    takes a byte in every ring_clk cycle
+ring control registers      4     ``control``, ``release_pending`` and
+                                  ``send_request``, under eight flops
+=========================== ===== ==============================================
+
 Schedule tables
 ---------------
 
