@@ -7,14 +7,14 @@ SCHED=${SCHED:-$ROOT/rtl/qrd_sched_pkg.sv}
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 HERE=$ROOT/tests/unit/top
-RTL=$ROOT/rtl
+RTL=${RTL:-$ROOT/rtl}
 if [ ! -f "$SCHED" ]; then
   echo "LINT FAIL: no schedule package at $SCHED"
   exit 1
 fi
 verilator --lint-only -Wall --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-SPECIFYIGN "$HERE/lint.vlt" \
   "$RTL/qrd_pkg.sv" "$SCHED" "$HERE/unit_top_pkg.sv" \
-  "$RTL/qrd_sync.sv" "$RTL/qrd_reset_sync.sv" "$RTL/qrd_clock_gate.sv" \
+  "$RTL/qrd_sync.sv" "$RTL/qrd_reset_sync.sv" "$RTL/qrd_test_clock_mux.sv" "$RTL/qrd_clock_gate.sv" \
   "$RTL/qrd_sram_1p_wrapper.sv" "$RTL/qrd_sram_2p_wrapper.sv" "$RTL/qrd_window_buffer.sv" \
   "$RTL/qrd_feeder.sv" "$RTL/qrd_bank_controller.sv" "$RTL/qrd_front_end.sv" \
   "$RTL/qrd_ring_node.sv" "$RTL/qrd_ring_crossing.sv" "$HERE/qrd_tile.sv" "$RTL/qrd_top.sv" \

@@ -107,6 +107,8 @@ module qrd_tile
   // cycle (old word) and in the next (new word). Each read must land in the
   // read data register exactly BANK_READ_LATENCY cycles after its address.
   // The row-16 tile leaves its bank alone while result words are due.
+  // A clk reset drops the writes still in the wrapper, so their words are
+  // no longer known.
   int          cycle;
   int          slot_count;
   int          pass2_issue;
@@ -121,6 +123,8 @@ module qrd_tile
   logic [7:0]  second_address;
   logic [47:0] second_word;
   bit          results_due;
+  logic [7:0]  recent_address [BANK_WRITE_LATENCY];
+  bit          recent_write [BANK_WRITE_LATENCY];
 
   assign results_due = (int'(tile_index) == ROW_TILE[ROWS]) &&
                        (cycle <= pass2_issue + NORM_CYCLE + 1 || cycle <= project_issue + ACCEPT_CYCLE + 1);
@@ -144,6 +148,12 @@ module qrd_tile
       read_expected.delete();
       read_due.delete();
       read_check.delete();
+      for (int i = 0; i < BANK_WRITE_LATENCY; i++) begin
+        if (recent_write[i]) begin
+          word_known[recent_address[i]] <= 1'b0;
+        end
+        recent_write[i] <= 1'b0;
+      end
     end else begin
       logic [7:0]  address;
       logic [47:0] word;
@@ -161,6 +171,12 @@ module qrd_tile
       end
       if (broadcast_valid) begin
         slot_count <= slot_count + 1;
+      end
+      recent_write[0] <= broadcast_valid && !results_due;
+      recent_address[0] <= address;
+      for (int i = 1; i < BANK_WRITE_LATENCY; i++) begin
+        recent_write[i] <= recent_write[i-1];
+        recent_address[i] <= recent_address[i-1];
       end
       if (broadcast_valid && !results_due) begin
         factor_wr_en <= 1'b1;

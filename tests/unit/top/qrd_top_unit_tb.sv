@@ -1,7 +1,8 @@
 // Directed checks of the top's own logic, with the stand-in tile. Every
 // broadcast is checked against the snapshots and requests sent, the snapshot
 // stream must not stall while a position is free, and results, the register
-// ring and resets are checked phase by phase.
+// ring and resets are checked phase by phase. The data gates must stay
+// closed while the block is idle.
 `timescale 1ns / 1ps
 
 module qrd_top_unit_tb;
@@ -442,6 +443,16 @@ module qrd_top_unit_tb;
     if (dut.u_ring_crossing.control_event) control_events++;
   end
 
+  // Data gates: closed while the block is idle, open once data moves
+  int gate_edges = 0;
+
+  always @(posedge dut.u_window_buffer.pool_clk) gate_edges++;
+  always @(posedge dut.u_window_buffer.g_bank[0].u_sram.access_clk) gate_edges++;
+  always @(posedge dut.u_feeder.element_clk) gate_edges++;
+  always @(posedge dut.g_tile[0].element_clk) gate_edges++;
+  always @(posedge dut.u_bank_controller.window_clk) gate_edges++;
+  always @(posedge dut.u_front_end.square_clk) gate_edges++;
+
   // Phases
   task automatic phase_ring();
     logic [47:0] frame;
@@ -621,9 +632,12 @@ module qrd_top_unit_tb;
     ring_rst_n = 1'b1;
     repeat (10) @(negedge ring_clk);
 
+    gate_edges = 0;
     phase_ring();
+    if (gate_edges != 0) error($sformatf("%0d data gate edges while idle", gate_edges));
     $display("phase ring done, %0d errors", errors + tile_errors);
     phase_stream();
+    if (gate_edges == 0) error("no data gate opened while streaming");
     $display("phase stream done, %0d errors", errors + tile_errors);
     phase_requests();
     $display("phase requests done, %0d errors", errors + tile_errors);

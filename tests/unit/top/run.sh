@@ -18,7 +18,7 @@ mkdir -p "$BUILD"
 verilator --binary -j 3 --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
   -DFUNCTIONAL --Mdir "$BUILD/obj" --top-module qrd_top_unit_tb -o unit \
   "$RTL/qrd_pkg.sv" "$SCHED" "$HERE/unit_top_pkg.sv" \
-  "$RTL/qrd_sync.sv" "$RTL/qrd_reset_sync.sv" "$RTL/qrd_clock_gate.sv" \
+  "$RTL/qrd_sync.sv" "$RTL/qrd_reset_sync.sv" "$RTL/qrd_test_clock_mux.sv" "$RTL/qrd_clock_gate.sv" \
   "$RTL/qrd_sram_1p_wrapper.sv" "$RTL/qrd_sram_2p_wrapper.sv" "$RTL/qrd_window_buffer.sv" \
   "$RTL/qrd_feeder.sv" "$RTL/qrd_bank_controller.sv" "$RTL/qrd_front_end.sv" \
   "$RTL/qrd_ring_node.sv" "$RTL/qrd_ring_crossing.sv" "$HERE/qrd_tile.sv" "$RTL/qrd_top.sv" \
@@ -30,5 +30,5 @@ verilator --binary -j 3 --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
   echo "UNIT FAIL: build"
   exit 1
 }
-cd "$ROOT" && "$BUILD/obj/unit" "$@" | tee "$BUILD/run.log"
+cd "$ROOT" && timeout 120 "$BUILD/obj/unit" "$@" | tee "$BUILD/run.log"
 grep -q "^UNIT PASS" "$BUILD/run.log"
