@@ -9,6 +9,7 @@ independently of the search, and write rtl/qrd_sched_pkg.sv.
 
 import argparse
 import dataclasses
+import json
 import math
 import re
 import sys
@@ -472,6 +473,311 @@ def check(s, tm):
                 errors.append(f'{resource_name(resource)}: {label} held from {start} to {end}, '
                               f'overwritten by {other}')
     return errors
+
+
+# Packed factor bank. Four 24-bit entries share three 32-bit words, and the
+# bank controller finds an entry's word and bit position in its own copy of
+# the row table. Accesses are counted in SRAM port cycles from the issue: the
+# cycle in which the macro's inputs hold an access that its next edge takes.
+# Unpacked, entry k of a row is read in port cycle E - 3 + k - 1 and written
+# in port cycle E + PH + AN + PR + 3 + k - 1.
+
+ENTRY_BITS = 24
+WORD_BITS = 32
+BANK_WORDS = 256
+WAITING_WINDOWS = 4
+FULL_WORD = (1 << WORD_BITS) - 1
+
+
+@dataclass(frozen=True)
+class Bank:
+    """Bank controller: registers that align read words into entries and pack
+    entries into words, masked writes, and how far a word read may move ahead
+    or a word write move back to find a free port cycle."""
+    read_stages: int = 1
+    write_stages: int = 1
+    masked: bool = True
+    prefetch: int = 1
+    postpone: int = 1
+
+
+def load_bank(path):
+    values = json.loads(Path(path).read_text())
+    unknown = sorted(set(values) - {f.name for f in dataclasses.fields(Bank)})
+    if unknown:
+        raise SystemExit(f'{path}: unknown bank field(s) {", ".join(unknown)}')
+    return Bank(**values)
+
+
+@dataclass(frozen=True)
+class Access:
+    tile: int
+    row: int
+    word: int
+    cycle: int
+    bits: int
+    entries: tuple
+    copy: int = None
+
+
+def band_bases(s):
+    base = {}
+    for t in range(s.num_tiles):
+        offset = 0
+        for r in tile_rows(s.table, t):
+            base[r] = offset
+            offset += r
+    return base
+
+
+def slot_words(s):
+    band = max(sum(tile_rows(s.table, t)) for t in range(s.num_tiles))
+    return math.ceil(band * ENTRY_BITS / WORD_BITS)
+
+
+def entry_mask(base, r, k, word):
+    """Bits of entry k of row r that lie in one word of the factor slot."""
+    first = (base[r] + k - 1) * ENTRY_BITS - word * WORD_BITS
+    low, high = max(first, 0), min(first + ENTRY_BITS - 1, WORD_BITS - 1)
+    return ((1 << (high - low + 1)) - 1) << low if low <= high else 0
+
+
+def row_words(base, r):
+    first = base[r] * ENTRY_BITS // WORD_BITS
+    last = ((base[r] + r) * ENTRY_BITS - 1) // WORD_BITS
+    return range(first, last + 1)
+
+
+def word_entries(base, r, word):
+    return tuple(k for k in range(1, r + 1) if entry_mask(base, r, k, word))
+
+
+def row_mask(base, r, word):
+    mask = 0
+    for k in word_entries(base, r, word):
+        mask |= entry_mask(base, r, k, word)
+    return mask
+
+
+def bit_range(mask):
+    return f'{(mask & -mask).bit_length() - 1}..{mask.bit_length() - 1}'
+
+
+def packed_reads(s, tm, bank, base):
+    """Each word of a row is read once, in the port cycle that the aligner
+    needs it for the row's first entry in it. An entry that needs two new
+    words reads the lower one a cycle earlier."""
+    reads = []
+    for r in range(1, tm.rows + 1):
+        fetched = set()
+        for k in range(1, r + 1):
+            need = s.e[r] - tm.read + k - bank.read_stages
+            new = [w for w in row_words(base, r) if entry_mask(base, r, k, w) and w not in fetched]
+            for n, w in enumerate(reversed(new)):
+                reads.append(Access(s.table[r], r, w, need - n, row_mask(base, r, w), word_entries(base, r, w)))
+                fetched.add(w)
+    if bank.prefetch:
+        reads = moved(s, reads, bank.prefetch, -1)
+    return reads
+
+
+def packed_writes(s, tm, bank, base, reads):
+    """A word is written once the row's last entry in it is packed. A row
+    whose last entry completes one word and starts another writes the second
+    a cycle late."""
+    writes = []
+    read_at = {(a.row, a.word): a.cycle for a in reads}
+    for r in range(1, tm.rows + 1):
+        previous = None
+        for w in row_words(base, r):
+            entries = word_entries(base, r, w)
+            ready = s.e[r] + tm.rotation + tm.write_delay + max(entries) + bank.write_stages
+            cycle = ready if previous is None else max(ready, previous + 1)
+            bits = row_mask(base, r, w)
+            copy = None
+            if not bank.masked and bits != FULL_WORD:
+                bits, copy = FULL_WORD, read_at[(r, w)]
+            writes.append(Access(s.table[r], r, w, cycle, bits, entries, copy))
+            previous = cycle
+    if bank.postpone:
+        writes = moved(s, writes, bank.postpone, 1)
+    return writes
+
+
+def moved(s, accesses, limit, step):
+    """Accesses moved by up to `limit` cycles (earlier for step -1, later for
+    +1) so that no two of a tile share a cycle of the slot, by augmenting
+    paths that try the nearest cycles first. An access that finds no cycle
+    keeps its own, and the check reports it."""
+    c = s.slot
+    result = []
+    for tile in range(s.num_tiles):
+        own = sorted((a for a in accesses if a.tile == tile), key=lambda a: step * a.cycle)
+        owner = {}
+
+        def place(i, seen):
+            for cycle in range(own[i].cycle, own[i].cycle + step * (limit + 1), step):
+                phase = cycle % c
+                if phase in seen:
+                    continue
+                seen.add(phase)
+                if phase not in owner or place(owner[phase][0], seen):
+                    owner[phase] = (i, cycle)
+                    return True
+            return False
+
+        for i in range(len(own)):
+            place(i, set())
+        placed = {i: cycle for i, cycle in owner.values()}
+        result += [dataclasses.replace(a, cycle=placed.get(i, a.cycle)) for i, a in enumerate(own)]
+    return result
+
+
+def most_at_once(s, spans):
+    """The most (tile, first, last) spans that cover one cycle of the slot in a tile."""
+    count = [[0] * s.slot for _ in range(s.num_tiles)]
+    for tile, first, last in spans:
+        for t in range(first, last + 1):
+            count[tile][t % s.slot] += 1
+    return max(max(row) for row in count)
+
+
+def packed_check(s, tm, bank=Bank()):
+    """Errors and figures of the packed bank at the SRAM ports."""
+    errors = []
+    c = s.slot
+    base = band_bases(s)
+    reads = packed_reads(s, tm, bank, base)
+    writes = packed_writes(s, tm, bank, base, reads)
+    span_slots = figures(s, tm)['span_slots']
+
+    # Room for four waiting windows and the building one a carrier
+    words = slot_words(s)
+    slots = 2 * (WAITING_WINDOWS + 1)
+    if slots * words > BANK_WORDS:
+        errors.append(f'{slots} factor slots of {words} words need {slots * words} of {BANK_WORDS} words')
+
+    # One read on port A and one write on port B a cycle
+    for port, accesses in (('port A', reads), ('port B', writes)):
+        taken = {}
+        for a in sorted(accesses, key=lambda a: (a.tile, a.cycle)):
+            key = (a.tile, a.cycle % c)
+            if key in taken:
+                b = taken[key]
+                errors.append(f'tile {a.tile} {port}: row {b.row} word {b.word} at {b.cycle} and row {a.row} '
+                              f'word {a.word} at {a.cycle} share cycle {a.cycle % c} of the slot')
+            else:
+                taken[key] = a
+
+    # Each row writes its own bits once an operation, and no other row's
+    sharers = {}
+    for r in range(1, tm.rows + 1):
+        for w in row_words(base, r):
+            sharers.setdefault((s.table[r], w), []).append(r)
+    count = {}
+    for a in writes:
+        count[(a.row, a.word)] = count.get((a.row, a.word), 0) + 1
+        for other in sharers[(a.tile, a.word)]:
+            foreign = a.bits & row_mask(base, other, a.word)
+            if other == a.row or not foreign:
+                continue
+            message = (f'tile {a.tile} word {a.word}: row {a.row} writes bits {bit_range(foreign)} of row '
+                       f'{other} at {a.cycle}, merged from its read at {a.copy}')
+            between = [b.cycle + 2 * m * c for b in writes if b.row == other and b.word == a.word
+                       for m in range(-span_slots, span_slots + 1) if a.copy < b.cycle + 2 * m * c < a.cycle]
+            if between:
+                message += f', after row {other} wrote them at {min(between)}, so the old entry returns'
+            errors.append(message)
+    for r in range(1, tm.rows + 1):
+        for w in row_words(base, r):
+            if count.get((r, w), 0) != 1:
+                errors.append(f'row {r} word {w}: written {count.get((r, w), 0)} times an operation')
+
+    # Read and write of one word in one cycle, in one operation or between
+    # updates of one factor, which are whole pairs of slots apart
+    written = {}
+    for b in writes:
+        written.setdefault((b.tile, b.word), []).append(b)
+    closest = None
+    for a in reads:
+        for b in written.get((a.tile, a.word), []):
+            apart = (a.cycle - b.cycle) % (2 * c)
+            apart = min(apart, 2 * c - apart)
+            if apart == 0:
+                slots_apart = abs(a.cycle - b.cycle) // c
+                when = f'{slots_apart} slots apart' if slots_apart else 'in one operation'
+                errors.append(f'tile {a.tile} word {a.word}: row {a.row} reads at {a.cycle} and row {b.row} '
+                              f'writes at {b.cycle}, the same port cycle {when}')
+            if a.row != b.row and (closest is None or apart < closest[0]):
+                closest = (apart, a, b)
+
+    # Row loop at the ports: the update two slots on reads each word of a row
+    # after this update has written the row's bits in it
+    loop = 0
+    for b in writes:
+        for a in reads:
+            if (a.row, a.word) == (b.row, b.word):
+                loop = max(loop, b.cycle - a.cycle + 1)
+                if a.cycle + 2 * c <= b.cycle:
+                    errors.append(f'row {a.row} word {a.word}: read at {a.cycle} and written at {b.cycle}, '
+                                  f'so the update two slots on reads it at {a.cycle + 2 * c}, before the write')
+
+    # The next operation on a waiting slot is issued OP_SPAN_SLOTS later
+    first_read = min(a.cycle for a in reads)
+    last_write = max(a.cycle for a in writes)
+    if last_write >= span_slots * c + first_read:
+        errors.append(f'last write at {last_write}, and the next operation on the slot reads from '
+                      f'{span_slots * c + first_read}')
+
+    # Words held between the port and the aligner, and entries waiting to be
+    # written, over every operation in flight
+    held = most_at_once(s, [(a.tile, a.cycle + 2, s.e[a.row] - tm.read + max(a.entries) - bank.read_stages + 2)
+                            for a in reads])
+    pending = most_at_once(s, [(a.tile, s.e[a.row] + tm.rotation + tm.write_delay + min(a.entries), a.cycle - 1)
+                               for a in writes])
+
+    return errors, {
+        'slot_words': words,
+        'slots': slots,
+        'reads': [sum(a.tile == t for a in reads) for t in range(s.num_tiles)],
+        'writes': [sum(a.tile == t for a in writes) for t in range(s.num_tiles)],
+        'straddles': sum(1 for r in range(1, tm.rows + 1)
+                         if sum(1 for w in row_words(base, r) if entry_mask(base, r, 1, w)) > 1),
+        'loop': loop,
+        'unpacked_loop': tm.read + tm.rotation + tm.write_delay + 1,
+        'row_loop': max(round_trip(tm, r) for r in range(1, tm.rows + 1)),
+        'closest': closest,
+        'last_write': last_write,
+        'next_read': span_slots * c + first_read,
+        'held': held,
+        'pending': pending,
+        'read_list': reads,
+        'write_list': writes,
+    }
+
+
+def packed_report(s, bank, errors, p, out=sys.stdout):
+    c = s.slot
+    print(f'packed bank: {p["slot_words"]} words a factor slot, {p["slots"]} slots in '
+          f'{p["slots"] * p["slot_words"]} of {BANK_WORDS} words', file=out)
+    print(f'  {bank.read_stages} read and {bank.write_stages} write alignment stage(s), '
+          f'{"masked" if bank.masked else "merged"} writes, reads up to {bank.prefetch} cycle(s) early, '
+          f'writes up to {bank.postpone} late', file=out)
+    print(f'  word reads a slot by tile: {" ".join(map(str, p["reads"]))}; '
+          f'word writes: {" ".join(map(str, p["writes"]))}; of {c} cycles', file=out)
+    print(f'  rows whose first entry straddles two words: {p["straddles"]}', file=out)
+    print(f'  row loop through the bank, read to write of a word: {p["loop"]} cycles '
+          f'(unpacked {p["unpacked_loop"]}), two slots {2 * c}', file=out)
+    print(f'  row loop through the vectoring cell, rotation cell and lane: {p["row_loop"]} cycles, '
+          f'two slots {2 * c}', file=out)
+    if p['closest']:
+        apart, a, b = p['closest']
+        print(f'  nearest read and write of a shared word: {apart} cycle(s) apart (tile {a.tile} word {a.word}, '
+              f'row {a.row} read at {a.cycle}, row {b.row} write at {b.cycle})', file=out)
+    print(f'  last write at {p["last_write"]}, next operation on the slot reads from {p["next_read"]}', file=out)
+    print(f'  read words held at once: up to {p["held"]}; words being packed at once: up to {p["pending"]}',
+          file=out)
+    print(f'  {len(errors)} conflict(s)', file=out)
 
 
 # Search. The offsets are found with a constraint solver; check() above
@@ -973,6 +1279,9 @@ def main():
     parser.add_argument('--seconds', type=float, default=120.0, help='solver time a row table')
     parser.add_argument('--workers', type=int, default=3, help='solver threads')
     parser.add_argument('--tables', type=int, default=8, help='row tables tried')
+    parser.add_argument('--packed', action='store_true',
+                        help='also check a bank that packs four entries into three words, at the SRAM ports')
+    parser.add_argument('--bank', type=Path, help='bank controller for --packed (JSON with the fields of Bank)')
     parser.add_argument('--quiet', action='store_true')
     args = parser.parse_args()
 
@@ -1021,6 +1330,16 @@ def main():
         return 1
     if not args.quiet:
         report(s, tm)
+
+    if args.packed or args.bank:
+        bank = load_bank(args.bank) if args.bank else Bank()
+        errors, packed = packed_check(s, tm, bank)
+        for message in errors:
+            print(f'schedule: packed bank: {message}', file=sys.stderr)
+        if not args.quiet:
+            packed_report(s, bank, errors, packed)
+        if errors:
+            return 1
 
     text = package_text(s, tm)
     if args.check and OUTPUT.read_text() != text:

@@ -1,5 +1,6 @@
 """Checks of the reference model (run with pytest from the repository root)."""
 
+import subprocess
 import sys
 from pathlib import Path
 
@@ -12,6 +13,7 @@ import accuracy  # noqa: E402
 import gen_vectors  # noqa: E402
 import qrd_arith as qa  # noqa: E402
 import qrd_model as qm  # noqa: E402
+import schedule  # noqa: E402
 
 # Largest relative errors allowed against float64 (accuracy study, updates only)
 W_BOUND = 1e-3
@@ -284,3 +286,77 @@ def test_cases_are_current(tmp_path):
         assert generated == committed
     replayed = qm.QrdModel().run_file(gen_vectors.CASES / f'{name}.events.hex')
     assert replayed == (gen_vectors.CASES / f'{name}.expect.hex').read_text().splitlines()[1:]
+
+
+# Packed factor bank
+
+def committed_schedule():
+    values = schedule.read_package()
+    tm = schedule.timing_from(values, staggered=True)
+    return schedule.read_schedule(schedule.OUTPUT, tm, values['NUM_TILES']), tm
+
+
+def replay_bank(s, tm, bank, updates=12):
+    """Runs consecutive updates of one factor through the packed words and
+    returns the reads that did not see the previous update's entries."""
+    errors, packed = schedule.packed_check(s, tm, bank)
+    base = schedule.band_bases(s)
+    events = []
+    for n in range(updates):
+        issue = 2 * n * s.slot
+        for a in packed['read_list']:
+            if n > 0:
+                events.append((issue + a.cycle, 0, n, a))
+        for a in packed['write_list']:
+            events.append((issue + a.cycle, 1, n, a))
+    # Writes go first within a cycle, so that a read meets a write of its word
+    events.sort(key=lambda x: (x[0], -x[1]))
+
+    memory = {}
+    copies = {}
+    written_at = {}
+    faults = []
+    for cycle, kind, n, a in events:
+        key = (a.tile, a.word)
+        word = memory.setdefault(key, [None] * schedule.WORD_BITS)
+        if kind == 0:
+            if written_at.get(key) == cycle:
+                faults.append((n, a, 'read and write in one cycle'))
+            copies[(n, a.row, a.word)] = list(word)
+            for k in a.entries:
+                mask = schedule.entry_mask(base, a.row, k, a.word)
+                if any(word[i] != (n - 1, a.row, k) for i in range(schedule.WORD_BITS) if mask >> i & 1):
+                    faults.append((n, a, f'entry {k} is not the previous update\'s'))
+        else:
+            written_at[key] = cycle
+            own = {i: k for k in a.entries for i in range(schedule.WORD_BITS)
+                   if schedule.entry_mask(base, a.row, k, a.word) >> i & 1}
+            copy = copies.get((n, a.row, a.word), [None] * schedule.WORD_BITS)
+            for i in range(schedule.WORD_BITS):
+                if a.bits >> i & 1:
+                    word[i] = (n, a.row, own[i]) if i in own else copy[i]
+    return errors, packed, faults
+
+
+def test_packed_bank_fits_two_slots():
+    s, tm = committed_schedule()
+    errors, packed, faults = replay_bank(s, tm, schedule.Bank())
+    assert errors == []
+    assert faults == []
+    assert packed['slots'] * packed['slot_words'] <= schedule.BANK_WORDS
+    assert packed['loop'] <= 2 * s.slot
+    assert packed['row_loop'] <= 2 * s.slot
+
+
+@pytest.mark.parametrize('case, message', [
+    ('packed_merged_write', 'so the old entry returns'),
+    ('packed_same_cycle', 'the same port cycle'),
+])
+def test_packed_bank_rejects(case, message):
+    path = gen_vectors.CASES / f'{case}.json'
+    s, tm = committed_schedule()
+    errors, _, faults = replay_bank(s, tm, schedule.load_bank(path))
+    assert any(message in e for e in errors)
+    assert faults
+    command = [sys.executable, str(Path(schedule.__file__)), '--check', '--quiet', '--bank', str(path)]
+    assert subprocess.run(command, capture_output=True).returncode == 1
