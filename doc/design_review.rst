@@ -92,3 +92,53 @@ S5    The sender's reset and its toggle pass through serious  The toggle's synch
       separate synchronizers, so the toggle can be            longer than the reset copy's, both            the toggle); RTL simulation cannot show the
       seen one cycle before the reset.                        directions, with a longer ignore period.      metastable case.
 ===== ============================================== ======== ============================================= ==============================================
+
+Revision after the first full pass
+----------------------------------
+
+The revision (sizes, clock gating and the packed factor bank at five
+tiles) was reviewed in the same way. Its packed bank stores four 24-bit
+entries in three 32-bit words, 21 words a factor slot and ten slots in 210
+words, which gives each carrier one building and four waiting windows.
+
+===== ============================================== ======== ============================================= ==============================================
+id    failing case                                   severity fix                                           covered by
+===== ============================================== ======== ============================================= ==============================================
+V1    A packed word holds the ends of two rows that  serious  The bank controller writes only the bits      ``python3 model/schedule.py --check --packed``
+      are written in different cycles (tile 0 word            that a row owns, with the macro's bit mask,   checks that every write covers its own row's
+      1 holds rows 2 and 4). Rewriting the whole              and never merges from read data.              bits once an operation and no other row's.
+      word from the copy read for one row puts back                                                         Case ``packed_merged_write`` is rejected: 16
+      the other row's bits from before the update.                                                          merged writes, 13 of which return an old
+                                                                                                            entry. A model test replays twelve updates
+                                                                                                            through the packed words. To come: the
+                                                                                                            bench's ``workload`` and ``downdate`` runs
+                                                                                                            bit-exact on a packed bank.
+V2    Ten slots of 28 entries need 280 addresses, so serious  The bank controller maps slot and entry to a  Open. No bench run reaches carrier 1's highest
+      ``slot * 28 + entry`` on the tile's 8-bit               word and bit position from its own copy of    slot: ``boundary`` and ``overwrite`` use
+      address wraps slot 9 onto slot 0.                       the row table and ignores the tile's          carrier 0, and ``single_carrier`` slots 4 and
+                                                              address.                                      5. With four slots a carrier the highest
+                                                                                                            address is 223, so nothing wraps today. The
+                                                                                                            boundary and overwrite runs on slot 9 are due
+                                                                                                            with the packed bank.
+V3    A row that starts inside a word needs two      serious  The schedule check models every SRAM word     ``--check --packed`` on the tables at
+      reads before the tile's read cycle, and a row           at the ports, with each port's reservations,  ``C = 29``: no conflict, a word's read to its
+      that ends inside a word writes it a cycle               each word's reads and writes in one cycle     write 42 cycles (38 unpacked) against the 58
+      late, so the round trip at the SRAM ports               and the row loop through the bank. The        of two slots, and the row loop through the
+      grows and the port reservations change. A               controller may move a word read one cycle     vectoring cell 54. With every access at its
+      check of the row loop alone misses it.                  earlier and a word write one cycle later.     fixed cycle it finds 4 conflicts on port A
+                                                                                                            and 2 on port B. Case ``packed_same_cycle``
+                                                                                                            is rejected.
+V4    A weight output register clocked at the tile   not a    Port budgets are judged against the domain's  Top port budgets at sign-off. The whole top
+      arrival (2.5 to 3.2 ns) misses the 3.7 ns      fault    mean clock arrival. The top's port registers  run on the frozen RTL passed ``sdc``; its
+      output budget.                                          can take an early branch if closure needs     slack check is open at -0.672 ns on 87
+                                                              it.                                           endpoints, whose named groups are all inside
+                                                                                                            the top, with 11 not itemized (frozen-pass
+                                                                                                            record). Port paths are not yet shown to
+                                                                                                            meet their budgets.
+V5    62% of the fixed outline is exactly the        minor    Utilization is counted at the floorplan from  Open. The frozen tile RTL puts no register
+      synthesized area of the ungated tile, so the            synthesized cells, and the outline leaves     group behind a clock gate, so no gated tile
+      gated, placed and repaired tile sits above              about 1.4% for the clock gates. If the gated  netlist exists. On the ungated netlist ``make
+      62%.                                                    netlist needs more, the outline is derived    check-utilization`` gives 61.9% at the
+                                                              again from it.                                floorplan and 67.2% placed (frozen-pass
+                                                                                                            record).
+===== ============================================== ======== ============================================= ==============================================

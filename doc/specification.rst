@@ -473,6 +473,17 @@ are five slots a carrier; at five tiles ``BAND`` is 28 and only four fit.
 Window ``w`` of carrier ``c`` uses slot ``c * SLOTS_PER_CARRIER +
 (w mod SLOTS_PER_CARRIER)``.
 
+At five tiles the bank is to pack four entries into three 32-bit words, 21
+words a slot and ten slots in 210 words, so that each carrier keeps four
+waiting windows beside the building one. The bank controller then addresses
+words from its own copy of the row table, writes only each row's own bits
+with the macro's bit mask, and may move a word read one cycle earlier or a
+word write one cycle later. With that, ``python3 model/schedule.py --check
+--packed`` finds no port conflict and no word read and written in one cycle
+at ``C = 29``, and a word's read to its write takes at most 42 cycles (38
+unpacked) against the 58 of two slots, but until the controller is built
+the bank keeps four slots a carrier.
+
 ======== =============================================================
 state    meaning
 ======== =============================================================
