@@ -85,6 +85,10 @@ check_lane() {
     step "arithmetic package is current" python3 model/qrd_arith.py --check
     step "schedule package is current" python3 model/schedule.py --check --quiet
     step "unit tests" python3 tests/unit/run_units.py
+    step "top lint" bash tests/unit/top/lint.sh
+    step "top unit testbench" bash tests/unit/top/run.sh
+    step "top lint and unit checks on damaged copies" bash tests/unit/top/run_damaged.sh
+    step "packed bank check" python3 model/schedule.py --check --packed --quiet
     step "reset and scan checks on small cases" own_checks_on_small_cases
     step "hierarchy and utilization checks on small cases" bash tests/cases/hierarchy_small.sh build/ci/hierarchy_small
 
