@@ -5,6 +5,7 @@
     "rtl/qrd_arith_pkg.sv",
     "rtl/qrd_sched_pkg.sv",
     "rtl/qrd_angle_rotator.sv",
+    "rtl/qrd_clock_gate.sv",
     "rtl/qrd_gain_comp.sv",
     "rtl/qrd_norm16.sv",
     "rtl/qrd_phase_rotator.sv",

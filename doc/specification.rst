@@ -540,6 +540,66 @@ into 16 bands from south to north and each band is walked from west to east.
 No chain ends on a synchronizer stage other than the last, because in
 functional mode that flop's output would then reach a port.
 
+Clock gating
+~~~~~~~~~~~~
+
+Every register group of the tile that holds its value while idle sits behind
+a ``qrd_clock_gate``, with one gate for each pipeline stage and register
+bank. The gate opens in the cycle in which the group must take a new value.
+Its enable is a registered valid or a few gates of decode on registers,
+because the gate's latch needs the enable before the rising edge. Shift and
+test mode open every gate through its test enable (``scan_en`` or
+``test_mode``, both ports of the tile). No register behind a gate has a
+synchronous reset, and a group whose load condition is the gate's enable has
+no hold mux of its own.
+
+Each stage of the rotators, the vectoring loop, the projection lane, norm16
+and the token pipeline opens on the valid of the entry that enters it. A
+rotator stage's operand controls are decoded a cycle ahead, so they load
+with the stage in front of them, and the first controls of each rotator load
+on a valid that arrives a cycle before its data (``phase_valid_next`` for the
+phase rotator, and the rotation cell's valid 11 cycles after ``phase_valid``
+for the angle rotators). For
+example, stage 3 of the phase rotator loads its vector in the cycle that its
+valid marks and the controls of stage 4 in the same cycle. The z and late
+delay lines carry a valid bit beside them, which starts from the z-in and
+late-in beat events, so a stage of a line loads only when a scheduled beat
+reaches it. The held values of each row (magnitude, conversion factor,
+elements, row sums, held mantissas, incoming running sums and direction
+bits) have one gate a row and bank, opened by the event or direction pair
+that writes them. The chain output fields, the result and norm words and the
+write data open only when they are written.
+
+The groups below stay on the free-running clock. The bits are those of the
+RTL as Yosys reads it, before synthesis merges or removes any.
+
+============================================ ===== ============================================
+group                                        bits  reason
+============================================ ===== ============================================
+chain and broadcast input registers          396   sample their ports in every cycle, because
+(``in_*_q``, ``bcast_*_q``)                        a beat's cycle is known only from the
+                                                   event decode, a cycle too late for an enable
+event registers (``ev_*``)                   131   decoded schedule events, loaded in every
+                                                   cycle, and the valids of other groups
+slot cycle (``cycle_hot``, ``parity``)       30    advance in every cycle
+tile position (``tile_hot``,                 109   decoded from the static ``tile_index`` strap
+``position_row``, ``position_base``)               in every cycle, with no load condition
+valid pipelines (``token_valid``, the line   184   valids with asynchronous reset, which open
+valids, the valid pipes of the rotation            the gates
+cell, rotators, vectoring cell, lane,
+norm16 and norm word)
+send and port controls (``*_send``,          19    one-bit controls loaded in every cycle
+``factor_rd_en``, ``factor_wr_en``,
+``burst_active``, ``z_west``, ``late_west``)
+bank addresses (``read_start``,              32    loaded in every cycle, 8 bits each, about
+``burst_address``, ``factor_rd_addr``,             the smallest group worth a gate
+``factor_wr_addr``)
+running sum pick (``running_prev``,          65    picked in every cycle for the next norm
+``flag_prev``)                                     event, whose decode is too late in the cycle
+                                                   for an enable
+``out_flag``, ``accepted``                   3     too small for a gate of their own
+============================================ ===== ============================================
+
 Schedule tables
 ---------------
 

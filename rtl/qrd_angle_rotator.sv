@@ -8,7 +8,9 @@
 // its bits and the pair's mode a cycle early, from `dirs_next` and
 // `mode_next`, and registers its operand controls already decoded, so that
 // the adders start from registers. In bypass every micro-rotation and the
-// compensation pass the pair unchanged.
+// compensation pass the pair unchanged. Each stage's registers sit behind a
+// clock gate that opens only when the stage takes a pair, and the controls
+// of a stage load with the stage ahead of it.
 module qrd_angle_rotator
   import qrd_pkg::*;
   import qrd_arith_pkg::*;
@@ -21,6 +23,10 @@ module qrd_angle_rotator
   parameter int STEPS_PER_STAGE = 4
 ) (
   input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+  input  logic                          test_mode,
+  input  logic                          valid_next,
   input  logic [1:0]                    mode_next,
   input  logic [HYPERBOLIC_STEPS-1:0]   dirs_next,
   input  logic signed [X_WIDTH-1:0]     x_in,
@@ -35,6 +41,34 @@ module qrd_angle_rotator
   localparam int SUM_WIDTH = WIDTH + COMP_EXTRA;
   localparam logic signed [WIDTH-1:0] ZERO = '0;
   localparam int ROUNDED_WIDTH = SUM_WIDTH - GUARD;
+
+  // Valid of each stage and the clock of each load. Load 0 takes the
+  // pair's mode and the first controls a cycle ahead, load s + 1 stage s's
+  // registers with the controls of stage s + 1, then come the compensation
+  // and the output.
+  logic [LATENCY-1:0] valid;
+  logic [LATENCY:0]   load;
+  logic               load_clk [LATENCY+1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid <= '0;
+    end else begin
+      valid <= {valid[LATENCY-2:0], valid_next};
+    end
+  end
+
+  assign load = {valid, valid_next};
+
+  for (genvar k = 0; k <= LATENCY; k++) begin : g_load
+    qrd_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (load[k]),
+      .scan_en  (scan_en),
+      .test_mode(test_mode),
+      .gated_clk(load_clk[k])
+    );
+  end
 
   // Circular micro-rotation i sits at the hyperbolic position of equal
   // shift, and shift 0 at the last negative-index position, so both modes
@@ -76,7 +110,7 @@ module qrd_angle_rotator
   logic [1:0]                  mode_stage [MICRO_STAGES];
   logic [1:0]                  entry_mode;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge load_clk[0]) begin
     entry_mode <= mode_next;
   end
 
@@ -163,17 +197,17 @@ module qrd_angle_rotator
         logic                    x_minor_negate;
         logic                    y_minor_negate;
 
-        (* keep *) always_ff @(posedge clk) x_operand_negate <= next_x_negate;
-        (* keep *) always_ff @(posedge clk) y_operand_negate <= next_y_negate;
+        (* keep *) always_ff @(posedge load_clk[s]) x_operand_negate <= next_x_negate;
+        (* keep *) always_ff @(posedge load_clk[s]) y_operand_negate <= next_y_negate;
 
         if (SELECT_AFTER) begin : g_active
-          (* keep *) always_ff @(posedge clk) x_active <= next_active;
-          (* keep *) always_ff @(posedge clk) y_active <= next_active;
+          (* keep *) always_ff @(posedge load_clk[s]) x_active <= next_active;
+          (* keep *) always_ff @(posedge load_clk[s]) y_active <= next_active;
           assign x_enable = 1'b1;
           assign y_enable = 1'b1;
         end else begin : g_enable
-          (* keep *) always_ff @(posedge clk) x_enable <= next_enable;
-          (* keep *) always_ff @(posedge clk) y_enable <= next_enable;
+          (* keep *) always_ff @(posedge load_clk[s]) x_enable <= next_enable;
+          (* keep *) always_ff @(posedge load_clk[s]) y_enable <= next_enable;
           assign x_active = x_enable;
           assign y_active = y_enable;
         end
@@ -183,11 +217,11 @@ module qrd_angle_rotator
             assign x_minor_enable = 1'b1;
             assign y_minor_enable = 1'b1;
           end else begin : g_minor_mode
-            (* keep *) always_ff @(posedge clk) x_minor_enable <= next_minor_enable;
-            (* keep *) always_ff @(posedge clk) y_minor_enable <= next_minor_enable;
+            (* keep *) always_ff @(posedge load_clk[s]) x_minor_enable <= next_minor_enable;
+            (* keep *) always_ff @(posedge load_clk[s]) y_minor_enable <= next_minor_enable;
           end
-          (* keep *) always_ff @(posedge clk) x_minor_negate <= next_minor_negate;
-          (* keep *) always_ff @(posedge clk) y_minor_negate <= next_minor_negate;
+          (* keep *) always_ff @(posedge load_clk[s]) x_minor_negate <= next_minor_negate;
+          (* keep *) always_ff @(posedge load_clk[s]) y_minor_negate <= next_minor_negate;
         end else begin : g_no_minor
           assign x_minor_enable = 1'b0;
           assign y_minor_enable = 1'b0;
@@ -230,11 +264,21 @@ module qrd_angle_rotator
       end
     end
 
-    always_ff @(posedge clk) begin
-      x_stage[s] <= g_step[STEPS_PER_STAGE-1].x_after;
-      y_stage[s] <= g_step[STEPS_PER_STAGE-1].y_after;
-      mode_stage[s] <= stage_mode;
+    // Each stage is clocked on its own, so its registers are kept apart from
+    // the arrays, which synthesis would otherwise collect into one memory
+    logic signed [WIDTH-1:0] x_value;
+    logic signed [WIDTH-1:0] y_value;
+    logic [1:0]              mode_value;
+
+    always_ff @(posedge load_clk[s+1]) begin
+      x_value <= g_step[STEPS_PER_STAGE-1].x_after;
+      y_value <= g_step[STEPS_PER_STAGE-1].y_after;
+      mode_value <= stage_mode;
     end
+
+    assign x_stage[s] = x_value;
+    assign y_stage[s] = y_value;
+    assign mode_stage[s] = mode_value;
   end
 
   // Each compensation tree gets its own mode register. The y copy is held
@@ -242,7 +286,7 @@ module qrd_angle_rotator
   logic [1:0] x_comp_mode;
   logic [1:0] y_comp_mode_n;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge load_clk[MICRO_STAGES]) begin
     x_comp_mode <= g_stage[MICRO_STAGES-1].stage_mode;
     y_comp_mode_n <= ~g_stage[MICRO_STAGES-1].stage_mode;
   end
@@ -322,7 +366,7 @@ module qrd_angle_rotator
   logic [HIGH_WIDTH-1:0] y_high_sum;
   logic [HIGH_WIDTH-1:0] y_high_carry;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge load_clk[MICRO_STAGES+1]) begin
     {x_low_carry, x_low} <= x_low_sum;
     x_high_sum <= x_sum_row[SUM_WIDTH-1:LOW_WIDTH];
     x_high_carry <= x_carry_row[SUM_WIDTH-1:LOW_WIDTH];
@@ -349,7 +393,7 @@ module qrd_angle_rotator
   assign x_tie = (x_low[GUARD-1:0] == '0);
   assign y_tie = (y_low[GUARD-1:0] == '0);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge load_clk[LATENCY]) begin
     if (x_rounded[ROUNDED_WIDTH-1:X_WIDTH-1] != {(ROUNDED_WIDTH - X_WIDTH + 1){x_rounded[ROUNDED_WIDTH-1]}}) begin
       x_out <= {x_rounded[ROUNDED_WIDTH-1], {(X_WIDTH - 1){!x_rounded[ROUNDED_WIDTH-1]}}};
     end else begin

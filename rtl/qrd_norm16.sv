@@ -10,6 +10,8 @@ module qrd_norm16
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
+  input  logic                              test_mode,
 
   input  logic                              in_valid,
   input  logic [A_WIDTH-1:0]                in_v_re,
@@ -116,7 +118,17 @@ module qrd_norm16
     return M_WIDTH'(kept) + M_WIDTH'(round_up);
   endfunction
 
-  always_ff @(posedge clk) begin
+  logic stage_1_clk;
+
+  qrd_clock_gate u_stage_1_gate (
+    .clk      (clk),
+    .enable   (in_valid),
+    .scan_en  (scan_en),
+    .test_mode(test_mode),
+    .gated_clk(stage_1_clk)
+  );
+
+  always_ff @(posedge stage_1_clk) begin
     m_re_1 <= m_re;
     m_im_1 <= m_im;
     e_1 <= exponent;
@@ -239,7 +251,17 @@ module qrd_norm16
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic stage_2_clk;
+
+  qrd_clock_gate u_stage_2_gate (
+    .clk      (clk),
+    .enable   (valid_1),
+    .scan_en  (scan_en),
+    .test_mode(test_mode),
+    .gated_clk(stage_2_clk)
+  );
+
+  always_ff @(posedge stage_2_clk) begin
     out_m_re <= m_re_1;
     out_m_im <= m_im_1;
     out_e <= e_1;

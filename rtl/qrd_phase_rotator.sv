@@ -8,7 +8,9 @@
 // `dirs_next`, stage 0 the quadrant and the mode with them, and registers
 // every operand's add and subtract controls already decoded, so that the
 // adders start from registers. In bypass the entry passes unrotated and
-// unscaled.
+// unscaled. Each stage's registers sit behind a clock gate that opens only
+// when the stage takes an entry, and the controls of a stage load with the
+// stage ahead of it.
 module qrd_phase_rotator
   import qrd_pkg::*;
   import qrd_arith_pkg::*;
@@ -19,6 +21,10 @@ module qrd_phase_rotator
   parameter int STEPS_PER_STAGE = 4
 ) (
   input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+  input  logic                       test_mode,
+  input  logic                       valid_next,
   input  logic [1:0]                 mode_next,
   input  logic [1:0]                 quadrant_next,
   input  logic [CIRCULAR_STEPS-1:0]  dirs_next,
@@ -31,6 +37,33 @@ module qrd_phase_rotator
   localparam int POSITIONS = CIRCULAR_STEPS;
   localparam int MICRO_STAGES = (POSITIONS + STEPS_PER_STAGE - 1) / STEPS_PER_STAGE;
   localparam int LATENCY = MICRO_STAGES + 1;
+
+  // Valid of each stage and the clock of each load. Load 0 takes the
+  // entry's controls a cycle ahead, load s + 1 stage s's registers with the
+  // controls of stage s + 1, and the last load the output.
+  logic [LATENCY-1:0] valid;
+  logic [LATENCY:0]   load;
+  logic               load_clk [LATENCY+1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid <= '0;
+    end else begin
+      valid <= {valid[LATENCY-2:0], valid_next};
+    end
+  end
+
+  assign load = {valid, valid_next};
+
+  for (genvar k = 0; k <= LATENCY; k++) begin : g_load
+    qrd_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (load[k]),
+      .scan_en  (scan_en),
+      .test_mode(test_mode),
+      .gated_clk(load_clk[k])
+    );
+  end
 
   // Quadrant step and micro-rotation 0, decoded for the next cycle
   logic entry_rotate_next;
@@ -85,7 +118,7 @@ module qrd_phase_rotator
   logic y_x_subtract_n;
   logic y_y_subtract_n;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge load_clk[0]) begin
     entry_rotate <= entry_rotate_next;
     x_x_subtract <= x_x_negate;
     x_y_add <= x_y_used && !x_y_negate;
@@ -155,7 +188,7 @@ module qrd_phase_rotator
         logic y_add_n;
         logic y_subtract_n;
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge load_clk[s]) begin
           x_add <= next_plus;
           x_subtract <= next_minus;
           y_add_n <= !next_minus;
@@ -170,11 +203,21 @@ module qrd_phase_rotator
       end
     end
 
-    always_ff @(posedge clk) begin
-      x_stage[s] <= g_step[STEPS_PER_STAGE-1].x_after;
-      y_stage[s] <= g_step[STEPS_PER_STAGE-1].y_after;
-      rotate_stage[s] <= stage_rotate;
+    // Each stage is clocked on its own, so its registers are kept apart from
+    // the arrays, which synthesis would otherwise collect into one memory
+    logic signed [WIDTH-1:0] x_value;
+    logic signed [WIDTH-1:0] y_value;
+    logic                    rotate_value;
+
+    always_ff @(posedge load_clk[s+1]) begin
+      x_value <= g_step[STEPS_PER_STAGE-1].x_after;
+      y_value <= g_step[STEPS_PER_STAGE-1].y_after;
+      rotate_value <= stage_rotate;
     end
+
+    assign x_stage[s] = x_value;
+    assign y_stage[s] = y_value;
+    assign rotate_stage[s] = rotate_value;
   end
 
   // Operand v, ~v or zero. A subtraction takes its carry in at the adder.
@@ -223,7 +266,7 @@ module qrd_phase_rotator
   logic signed [WIDTH-1:0] x_comp;
   logic signed [WIDTH-1:0] y_comp;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge load_clk[MICRO_STAGES]) begin
     x_comp_rotate <= g_stage[MICRO_STAGES-1].stage_rotate;
     y_comp_hold <= !g_stage[MICRO_STAGES-1].stage_rotate;
   end
@@ -248,7 +291,7 @@ module qrd_phase_rotator
     .sum  (y_comp)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge load_clk[LATENCY]) begin
     x_out <= x_comp;
     y_out <= y_comp;
   end

@@ -6,15 +6,18 @@
 // stage 2 accumulates the row or adds the rounded pass 2 product to the
 // incoming partial weight, and stage 3 rounds and saturates. The multiplier
 // operand and the pass 2 flag come a cycle ahead of the rest of the entry,
-// because the lane registers their Booth digits. The rows of a lane must not
-// interleave, as the lane holds one accumulator.
+// with a valid of their own, because the lane registers their Booth digits.
+// The rows of a lane must not interleave, as the lane holds one accumulator.
 module qrd_projection_lane
   import qrd_pkg::*;
   import qrd_arith_pkg::*;
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic                 test_mode,
 
+  input  logic                 in_valid_next,
   input  logic                 in_valid,
   input  logic [2:0]           in_kind,
   input  logic                 in_first,
@@ -53,7 +56,17 @@ module qrd_projection_lane
   assign accumulate = (in_kind == OP_UPDATE) || (in_kind == OP_DOWNDATE_PROJECT) ||
                       (in_kind == OP_REQUEST_PASS1);
 
-  always_ff @(posedge clk) begin
+  logic booth_clk;
+
+  qrd_clock_gate u_booth_gate (
+    .clk      (clk),
+    .enable   (in_valid_next),
+    .scan_en  (scan_en),
+    .test_mode(test_mode),
+    .gated_clk(booth_clk)
+  );
+
+  always_ff @(posedge booth_clk) begin
     weight <= in_weight_next;
   end
 
@@ -121,7 +134,7 @@ module qrd_projection_lane
   logic [DIGITS-1:0] two_held [2][2];
   logic [DIGITS-1:0] negate_held [2][2][2];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge booth_clk) begin
     for (int part = 0; part < 2; part++) begin
       for (int row = 0; row < 2; row++) begin
         one_held[part][row] <= one_next[part ^ row] ^ {DIGITS{part == 1}};
@@ -221,7 +234,17 @@ module qrd_projection_lane
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic stage_1_clk;
+
+  qrd_clock_gate u_stage_1_gate (
+    .clk      (clk),
+    .enable   (in_valid),
+    .scan_en  (scan_en),
+    .test_mode(test_mode),
+    .gated_clk(stage_1_clk)
+  );
+
+  always_ff @(posedge stage_1_clk) begin
     accumulate_1 <= accumulate;
     weight_1 <= weight;
     first_1 <= in_first;
@@ -305,11 +328,19 @@ module qrd_projection_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_1) begin
-      acc_re <= add_carry(base_re, addend_re, carry_re);
-      acc_im <= add_carry(base_im, addend_im, carry_im);
-    end
+  logic stage_2_clk;
+
+  qrd_clock_gate u_stage_2_gate (
+    .clk      (clk),
+    .enable   (valid_1),
+    .scan_en  (scan_en),
+    .test_mode(test_mode),
+    .gated_clk(stage_2_clk)
+  );
+
+  always_ff @(posedge stage_2_clk) begin
+    acc_re <= add_carry(base_re, addend_re, carry_re);
+    acc_im <= add_carry(base_im, addend_im, carry_im);
     row_2 <= accumulate_1 && last_1;
     weight_2 <= weight_1;
   end
@@ -353,7 +384,17 @@ module qrd_projection_lane
   logic [A_WIDTH-1:0] result_re_q;
   logic [A_WIDTH-1:0] result_im_q;
 
-  always_ff @(posedge clk) begin
+  logic stage_3_clk;
+
+  qrd_clock_gate u_stage_3_gate (
+    .clk      (clk),
+    .enable   (valid_2),
+    .scan_en  (scan_en),
+    .test_mode(test_mode),
+    .gated_clk(stage_3_clk)
+  );
+
+  always_ff @(posedge stage_3_clk) begin
     result_re_q <= saturate(result_re);
     result_im_q <= saturate(result_im);
   end

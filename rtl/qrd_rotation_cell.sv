@@ -8,14 +8,18 @@
 // not carried down the pipeline: stage s of each rotator reads its own bits
 // s cycles after the entry's input cycle, so the caller keeps them per stage.
 // Both rotators take their bits and mode one cycle ahead of that, and the
-// phase rotator its quadrant too.
+// phase rotator its quadrant too. The valid comes a cycle ahead as well, so
+// that the rotators can open the clock gate of their first controls.
 module qrd_rotation_cell
   import qrd_pkg::*;
   import qrd_arith_pkg::*;
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
+  input  logic                        test_mode,
 
+  input  logic                        phase_valid_next,
   input  logic                        phase_valid,
   input  logic [1:0]                  phase_mode_next,
   input  logic [L_WIDTH-1:0]          phase_l_re,
@@ -56,6 +60,10 @@ module qrd_rotation_cell
     .STEPS_PER_STAGE(PHASE_STEPS)
   ) u_phase (
     .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .valid_next   (phase_valid_next),
     .mode_next    (phase_mode_next),
     .quadrant_next(phase_quadrant_next),
     .dirs_next    (phase_dirs_next),
@@ -65,32 +73,7 @@ module qrd_rotation_cell
     .y_out        (rotated_im)
   );
 
-  // Angle step, real and imaginary parts
-  qrd_angle_rotator #(
-    .STEPS_PER_STAGE(ANGLE_STEPS)
-  ) u_angle_re (
-    .clk      (clk),
-    .mode_next(angle_mode_next),
-    .dirs_next(angle_dirs_next),
-    .x_in     (angle_z_re),
-    .y_in     (rotated_re),
-    .x_out    (out_z_re),
-    .y_out    (out_l_re)
-  );
-
-  qrd_angle_rotator #(
-    .STEPS_PER_STAGE(ANGLE_STEPS)
-  ) u_angle_im (
-    .clk      (clk),
-    .mode_next(angle_mode_next),
-    .dirs_next(angle_dirs_next),
-    .x_in     (angle_z_im),
-    .y_in     (rotated_im),
-    .x_out    (out_z_im),
-    .y_out    (out_l_im)
-  );
-
-  // Valid pipeline
+  // Valid pipeline, from the phase entry to the output
   logic [LATENCY-1:0] valid_pipe;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -102,5 +85,44 @@ module qrd_rotation_cell
   end
 
   assign out_valid = valid_pipe[LATENCY-1];
+
+  // The angle step's pair arrives PHASE_ROTATOR_LATENCY cycles after the
+  // phase entry
+  logic angle_valid_next;
+
+  assign angle_valid_next = valid_pipe[PHASE_ROTATOR_LATENCY-2];
+
+  // Angle step, real and imaginary parts
+  qrd_angle_rotator #(
+    .STEPS_PER_STAGE(ANGLE_STEPS)
+  ) u_angle_re (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .valid_next(angle_valid_next),
+    .mode_next (angle_mode_next),
+    .dirs_next (angle_dirs_next),
+    .x_in      (angle_z_re),
+    .y_in      (rotated_re),
+    .x_out     (out_z_re),
+    .y_out     (out_l_re)
+  );
+
+  qrd_angle_rotator #(
+    .STEPS_PER_STAGE(ANGLE_STEPS)
+  ) u_angle_im (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .valid_next(angle_valid_next),
+    .mode_next (angle_mode_next),
+    .dirs_next (angle_dirs_next),
+    .x_in      (angle_z_im),
+    .y_in      (rotated_im),
+    .x_out     (out_z_im),
+    .y_out     (out_l_im)
+  );
 
 endmodule

@@ -8,7 +8,9 @@
 // in lockstep through the bank, the rotation cell, the projection lane and
 // the write port, led by a token pipeline. Each rotator stage takes its
 // direction bits from the held register of the row whose token is at that
-// stage, so a row's bits are written and read two at a time.
+// stage, so a row's bits are written and read two at a time. Every
+// register group that holds while idle sits behind a clock gate, opened by
+// the valid of its token stage or by the event that loads it.
 module qrd_tile
   import qrd_pkg::*;
   import qrd_arith_pkg::*;
@@ -165,7 +167,6 @@ module qrd_tile
   logic        bcast_last_q;
   logic [31:0] bcast_elem0_q;
   logic [31:0] bcast_elem1_q;
-  logic [47:0] rd_data_q;
   logic [63:0] in_entry_q [2];
   logic [63:0] in_conv_q [2];
   logic [31:0] in_elem_q [2];
@@ -186,7 +187,6 @@ module qrd_tile
     bcast_last_q <= broadcast_last;
     bcast_elem0_q <= broadcast_elem0;
     bcast_elem1_q <= broadcast_elem1;
-    rd_data_q <= factor_rd_data;
     in_entry_q[0] <= eastward_in_entry;
     in_conv_q[0] <= eastward_in_conv;
     in_elem_q[0] <= eastward_in_elem;
@@ -201,7 +201,7 @@ module qrd_tile
   // the incoming buses are left for observation
   logic unused_inputs;
 
-  assign unused_inputs = ^{scan_en, test_mode, scan_in, broadcast_elem_valid,
+  assign unused_inputs = ^{scan_in, broadcast_elem_valid,
                            eastward_in_valid, eastward_in_conv_valid, eastward_in_kind,
                            eastward_in_slot, eastward_in_row,
                            westward_in_valid, westward_in_conv_valid, westward_in_kind,
@@ -252,26 +252,37 @@ module qrd_tile
     new_entry.first = bcast_first_q;
     new_entry.last = bcast_last_q;
     new_entry.parity = !parity;
-    for (int i = 0; i < HISTORY_SLOTS; i++) begin
-      history_next[i] = history[i];
+    history_next[0] = new_entry;
+    for (int i = 1; i < HISTORY_SLOTS; i++) begin
+      history_next[i] = history[i-1];
     end
-    if (slot_start) begin
-      history_next[0] = new_entry;
-      for (int i = 1; i < HISTORY_SLOTS; i++) begin
-        history_next[i] = history[i-1];
+  end
+
+  logic history_clk;
+
+  qrd_clock_gate u_history_gate (
+    .clk      (clk),
+    .enable   (slot_start),
+    .scan_en  (scan_en),
+    .test_mode(test_mode),
+    .gated_clk(history_clk)
+  );
+
+  always_ff @(posedge history_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < HISTORY_SLOTS; i++) begin
+        history[i] <= '0;
       end
+    end else begin
+      history <= history_next;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < HISTORY_SLOTS; i++) begin
-        history[i] <= '0;
-      end
       cycle_hot <= SLOT_CYCLES'(1);
       parity <= 1'b0;
     end else begin
-      history <= history_next;
       cycle_hot <= slot_start ? SLOT_CYCLES'(1) : cycle_ahead;
       parity <= parity ^ slot_start;
     end
@@ -421,15 +432,77 @@ module qrd_tile
 
   assign z_line_next = {in_entry_q[z_west][32+Z_WIDTH-1:32], in_entry_q[z_west][Z_WIDTH-1:0]};
 
-  always_ff @(posedge clk) begin
-    z_line[0] <= z_line_next;
-    for (int i = 1; i < Z_TAPS - 1; i++) begin
-      z_line[i] <= z_line[i-1];
+  // Each line stage loads only when a scheduled beat reaches it. The beat
+  // events mark the cycles in which a beat sits in the bus register, and a
+  // valid bit runs beside the line. The stages are clocked apart, so each
+  // keeps its word in a register of its own, which synthesis would
+  // otherwise collect with the others into one memory.
+  logic [Z_TAPS-2:0]    z_load;
+  logic [LATE_TAPS-2:0] late_load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      z_load[Z_TAPS-2:1] <= '0;
+      late_load[LATE_TAPS-2:1] <= '0;
+    end else begin
+      z_load[Z_TAPS-2:1] <= z_load[Z_TAPS-3:0];
+      late_load[LATE_TAPS-2:1] <= late_load[LATE_TAPS-3:0];
     end
-    late_line[0] <= {in_elem_q[late_west], in_conv_q[late_west]};
-    for (int i = 1; i < LATE_TAPS - 1; i++) begin
-      late_line[i] <= late_line[i-1];
+  end
+
+  assign z_load[0] = ev_z_in.hit;
+  assign late_load[0] = ev_late_in.hit;
+
+  for (genvar i = 0; i < Z_TAPS - 1; i++) begin : g_z_line
+    logic stage_clk;
+
+    qrd_clock_gate u_stage_gate (
+      .clk      (clk),
+      .enable   (z_load[i]),
+      .scan_en  (scan_en),
+      .test_mode(test_mode),
+      .gated_clk(stage_clk)
+    );
+
+    logic [Z_BITS-1:0] word;
+
+    if (i == 0) begin : g_input
+      always_ff @(posedge stage_clk) begin
+        word <= z_line_next;
+      end
+    end else begin : g_shift
+      always_ff @(posedge stage_clk) begin
+        word <= z_line[i-1];
+      end
     end
+
+    assign z_line[i] = word;
+  end
+
+  for (genvar i = 0; i < LATE_TAPS - 1; i++) begin : g_late_line
+    logic stage_clk;
+
+    qrd_clock_gate u_stage_gate (
+      .clk      (clk),
+      .enable   (late_load[i]),
+      .scan_en  (scan_en),
+      .test_mode(test_mode),
+      .gated_clk(stage_clk)
+    );
+
+    logic [LATE_BITS-1:0] word;
+
+    if (i == 0) begin : g_input
+      always_ff @(posedge stage_clk) begin
+        word <= {in_elem_q[late_west], in_conv_q[late_west]};
+      end
+    end else begin : g_shift
+      always_ff @(posedge stage_clk) begin
+        word <= late_line[i-1];
+      end
+    end
+
+    assign late_line[i] = word;
   end
 
   // Entry tokens: a read event starts a burst of one token an entry
@@ -469,16 +542,44 @@ module qrd_tile
     end
   end
 
-  always_ff @(posedge clk) begin
-    burst.valid <= 1'b1;
-    burst.op <= new_token.op;
-    burst.pos <= new_token.pos;
-    burst.row <= new_token.row;
-    burst.k <= new_token.k + 5'd1;
-    token_data[0] <= new_token;
-    for (int i = 1; i < TOKEN_STAGES; i++) begin
-      token_data[i] <= token_data[i-1];
+  // A token stage loads only behind a valid token
+  logic [TOKEN_STAGES-1:0] token_load;
+
+  assign token_load[0] = new_token.valid;
+
+  for (genvar i = 0; i < TOKEN_STAGES; i++) begin : g_token
+    if (i > 0) begin : g_link
+      assign token_load[i] = token_valid[i-1];
     end
+
+    logic stage_clk;
+
+    qrd_clock_gate u_stage_gate (
+      .clk      (clk),
+      .enable   (token_load[i]),
+      .scan_en  (scan_en),
+      .test_mode(test_mode),
+      .gated_clk(stage_clk)
+    );
+
+    token_t data;
+
+    if (i == 0) begin : g_entry
+      always_ff @(posedge stage_clk) begin
+        burst.valid <= 1'b1;
+        burst.op <= new_token.op;
+        burst.pos <= new_token.pos;
+        burst.row <= new_token.row;
+        burst.k <= new_token.k + 5'd1;
+        data <= new_token;
+      end
+    end else begin : g_shift
+      always_ff @(posedge stage_clk) begin
+        data <= token_data[i-1];
+      end
+    end
+
+    assign token_data[i] = data;
   end
 
   always_comb begin
@@ -557,6 +658,8 @@ module qrd_tile
   qrd_vectoring_cell u_vectoring (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
     .in_valid_next     (vec_valid_next),
     .in_angle_next     (vec_angle_next),
     .in_hyperbolic_next(vec_hyperbolic_next),
@@ -645,25 +748,81 @@ module qrd_tile
     end
   end
 
-  // Magnitude and conversion factor of each row
-  always_ff @(posedge clk) begin
-    if (ev_phase_done.hit && rotates(ev_phase_done.op.kind)) begin
-      magnitude[ev_phase_done.pos] <= vec_value;
+  // Magnitude, conversion factor and elements of each row. Every row is
+  // clocked on its own, so its registers are kept apart from the arrays,
+  // which synthesis would otherwise collect into one memory.
+  for (genvar p = 0; p < MAX_ROWS; p++) begin : g_vectoring_row
+    logic magnitude_clk;
+
+    qrd_clock_gate u_magnitude_gate (
+      .clk      (clk),
+      .enable   (ev_phase_done.hit && rotates(ev_phase_done.op.kind) && (ev_phase_done.pos == 3'(p))),
+      .scan_en  (scan_en),
+      .test_mode(test_mode),
+      .gated_clk(magnitude_clk)
+    );
+
+    logic [A_WIDTH-1:0] magnitude_value;
+
+    always_ff @(posedge magnitude_clk) begin
+      magnitude_value <= vec_value;
     end
-    if (ev_gamma_in.hit && rotates(ev_gamma_in.op.kind)) begin
-      gamma_in[ev_gamma_in.pos] <= gamma_in_field[A_WIDTH-1:0];
+
+    assign magnitude[p] = magnitude_value;
+
+    logic gamma_clk;
+
+    qrd_clock_gate u_gamma_gate (
+      .clk      (clk),
+      .enable   (ev_gamma_in.hit && rotates(ev_gamma_in.op.kind) && (ev_gamma_in.pos == 3'(p))),
+      .scan_en  (scan_en),
+      .test_mode(test_mode),
+      .gated_clk(gamma_clk)
+    );
+
+    logic [A_WIDTH-1:0] gamma_value;
+
+    always_ff @(posedge gamma_clk) begin
+      gamma_value <= gamma_in_field[A_WIDTH-1:0];
     end
-    if (ev_phase.hit) begin
-      element[ev_phase.pos][ev_phase.op.parity] <= bcast_elem0_q;
+
+    assign gamma_in[p] = gamma_value;
+
+    for (genvar c = 0; c < 2; c++) begin : g_parity
+      logic element_clk;
+
+      qrd_clock_gate u_element_gate (
+        .clk      (clk),
+        .enable   (ev_phase.hit && (ev_phase.pos == 3'(p)) && (ev_phase.op.parity == 1'(c))),
+        .scan_en  (scan_en),
+        .test_mode(test_mode),
+        .gated_clk(element_clk)
+      );
+
+      logic [31:0] element_value;
+
+      always_ff @(posedge element_clk) begin
+        element_value <= bcast_elem0_q;
+      end
+
+      assign element[p][c] = element_value;
     end
   end
 
   logic [A_WIDTH-1:0] gamma_out;
 
-  always_ff @(posedge clk) begin
-    if (ev_angle_done.hit) begin
-      gamma_out <= vec_value;
-    end
+  logic gamma_out_clk;
+
+  qrd_clock_gate u_gamma_out_gate (
+    .clk      (clk),
+    .enable   (ev_angle_done.hit),
+    .scan_en  (scan_en),
+    .test_mode(test_mode),
+    .gated_clk(gamma_out_clk)
+  );
+
+  always_ff @(posedge gamma_out_clk) begin
+    gamma_out <= vec_value;
   end
 
   // Direction bits of each row, written a pair at a time as the vectoring
@@ -696,10 +855,60 @@ module qrd_tile
     end
   end
 
-  always_ff @(posedge clk) begin
-    phase_quadrant <= phase_quadrant_next;
-    phase_dirs <= phase_dirs_next;
-    angle_dirs <= angle_dirs_next;
+  // A row's bits load when a pair of its own arrives
+  for (genvar p = 0; p < MAX_ROWS; p++) begin : g_direction_row
+    logic phase_load;
+    logic angle_load;
+
+    always_comb begin
+      phase_load = 1'b0;
+      angle_load = 1'b0;
+      for (int j = 0; j < PHASE_PAIRS; j++) begin
+        phase_load |= phase_pair_valid[j] && (phase_pair_tag[j] == 3'(p));
+      end
+      for (int j = 0; j < ANGLE_PAIRS; j++) begin
+        angle_load |= angle_pair_valid[j] && (angle_pair_tag[j] == 3'(p));
+      end
+    end
+
+    logic phase_clk;
+
+    qrd_clock_gate u_phase_gate (
+      .clk      (clk),
+      .enable   (phase_load),
+      .scan_en  (scan_en),
+      .test_mode(test_mode),
+      .gated_clk(phase_clk)
+    );
+
+    logic [1:0]                quadrant_value;
+    logic [CIRCULAR_STEPS-1:0] phase_value;
+
+    always_ff @(posedge phase_clk) begin
+      quadrant_value <= phase_quadrant_next[p];
+      phase_value <= phase_dirs_next[p];
+    end
+
+    assign phase_quadrant[p] = quadrant_value;
+    assign phase_dirs[p] = phase_value;
+
+    logic angle_clk;
+
+    qrd_clock_gate u_angle_gate (
+      .clk      (clk),
+      .enable   (angle_load),
+      .scan_en  (scan_en),
+      .test_mode(test_mode),
+      .gated_clk(angle_clk)
+    );
+
+    logic [HYPERBOLIC_STEPS-1:0] angle_value;
+
+    always_ff @(posedge angle_clk) begin
+      angle_value <= angle_dirs_next[p];
+    end
+
+    assign angle_dirs[p] = angle_value;
   end
 
   // Bits of each rotator stage, picked in the cycle before the stage needs
@@ -750,7 +959,20 @@ module qrd_tile
   assign rotate_next_token = token[ROTATE_STAGE-1];
   assign phase_mode_next = rotates(rotate_next_token.op.kind) ? MODE_CIRCULAR : MODE_BYPASS;
 
-  always_ff @(posedge clk) begin
+  logic [47:0] rd_data_q;
+
+  logic rotate_input_clk;
+
+  qrd_clock_gate u_rotate_input_gate (
+    .clk      (clk),
+    .enable   (rotate_next_token.valid),
+    .scan_en  (scan_en),
+    .test_mode(test_mode),
+    .gated_clk(rotate_input_clk)
+  );
+
+  always_ff @(posedge rotate_input_clk) begin
+    rd_data_q <= factor_rd_data;
     rotate_initial <= (rotate_next_token.op.kind == OP_UPDATE) && rotate_next_token.op.first;
     rotate_diagonal <= rotate_next_token.k == rotate_next_token.row;
   end
@@ -791,7 +1013,26 @@ module qrd_tile
   assign z_bus_in[0] = {eastward_in_entry[32+Z_WIDTH-1:32], eastward_in_entry[Z_WIDTH-1:0]};
   assign z_bus_in[1] = {westward_in_entry[32+Z_WIDTH-1:32], westward_in_entry[Z_WIDTH-1:0]};
 
-  always_ff @(posedge clk) begin
+  logic z_select_clk;
+  logic z_tap_clk;
+
+  qrd_clock_gate u_z_select_gate (
+    .clk      (clk),
+    .enable   (angle_early_token.valid),
+    .scan_en  (scan_en),
+    .test_mode(test_mode),
+    .gated_clk(z_select_clk)
+  );
+
+  qrd_clock_gate u_z_tap_gate (
+    .clk      (clk),
+    .enable   (angle_next_token.valid),
+    .scan_en  (scan_en),
+    .test_mode(test_mode),
+    .gated_clk(z_tap_clk)
+  );
+
+  always_ff @(posedge z_select_clk) begin
     for (int side = 0; side < 2; side++) begin
       z_bus_early[side] <= Z_TAP_USED[0] && (ROW_Z_TAP[angle_early_token.row] == 0) &&
                            (angle_early_token.k != angle_early_token.row) &&
@@ -803,7 +1044,7 @@ module qrd_tile
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge z_tap_clk) begin
     for (int b = 0; b < Z_BITS; b++) begin
       logic [Z_TAPS+1:0] column;
       column[0] = z_bus_early[0] && z_bus_in[0][b];
@@ -825,6 +1066,9 @@ module qrd_tile
   qrd_rotation_cell u_rotation (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .phase_valid_next   (rotate_next_token.valid),
     .phase_valid        (rotate_token.valid),
     .phase_mode_next    (phase_mode_next),
     .phase_l_re         (rotate_l_re),
@@ -881,7 +1125,17 @@ module qrd_tile
 
   assign pre_pick_token = token[LANE_STAGE-2];
 
-  always_ff @(posedge clk) begin
+  logic pick_clk;
+
+  qrd_clock_gate u_pick_gate (
+    .clk      (clk),
+    .enable   (pre_pick_token.valid),
+    .scan_en  (scan_en),
+    .test_mode(test_mode),
+    .gated_clk(pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
     for (int i = 0; i < LATE_TAPS; i++) begin
       pick_select[i] <= ROW_LATE_TAP[pre_pick_token.row] == i;
     end
@@ -902,15 +1156,31 @@ module qrd_tile
     end
   end
 
+  logic lane_valid_next;
+
+  assign lane_valid_next = pick_token.valid && lane_active(pick_token.op.kind, pick_token.op.last);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_valid <= 1'b0;
     end else begin
-      lane_valid <= pick_token.valid && lane_active(pick_token.op.kind, pick_token.op.last);
+      lane_valid <= lane_valid_next;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Every valid token takes its element here, since the chain sends the
+  // elements of entries that the lane skips
+  logic lane_input_clk;
+
+  qrd_clock_gate u_lane_input_gate (
+    .clk      (clk),
+    .enable   (pick_token.valid),
+    .scan_en  (scan_en),
+    .test_mode(test_mode),
+    .gated_clk(lane_input_clk)
+  );
+
+  always_ff @(posedge lane_input_clk) begin
     lane_kind <= pick_token.op.kind;
     lane_first <= pick_token.k == 5'd1;
     lane_last <= pick_own;
@@ -935,7 +1205,7 @@ module qrd_tile
   logic                operand_own_select;
   logic                operand_late_select;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pick_clk) begin
     lane_weight_next <= pre_pick_token.op.kind == OP_REQUEST_PASS2;
     for (int p = 0; p < MAX_ROWS; p++) begin
       operand_held_select[p] <= (pre_pick_token.op.kind == OP_REQUEST_PASS2) && (pre_pick_token.pos == 3'(p));
@@ -960,6 +1230,9 @@ module qrd_tile
   qrd_projection_lane u_lane (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .in_valid_next  (lane_valid_next),
     .in_valid       (lane_valid),
     .in_kind        (lane_kind),
     .in_first       (lane_first),
@@ -990,6 +1263,8 @@ module qrd_tile
   qrd_norm16 u_norm (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .test_mode(test_mode),
     .in_valid (ev_row_sum.hit && projects(ev_row_sum.op.kind)),
     .in_v_re  (lane_out_a_re),
     .in_v_im  (lane_out_a_im),
@@ -1000,24 +1275,92 @@ module qrd_tile
     .out_term (norm_term)
   );
 
-  // Row sums: the carrier's next projection or the downdate's projection
-  always_ff @(posedge clk) begin
-    if (ev_row_sum.hit && (ev_row_sum.op.kind == OP_UPDATE) && !ev_row_sum.op.last) begin
-      projection[ev_row_sum.pos][carrier_of(ev_row_sum.op.slot)] <= {lane_out_a_im, lane_out_a_re};
+  // Row sums (the carrier's next projection or the downdate's projection),
+  // held mantissas and incoming running sums of each row
+  for (genvar p = 0; p < MAX_ROWS; p++) begin : g_sum_row
+    for (genvar c = 0; c < 2; c++) begin : g_carrier
+      logic projection_clk;
+
+      qrd_clock_gate u_projection_gate (
+        .clk      (clk),
+        .enable   (ev_row_sum.hit && (ev_row_sum.op.kind == OP_UPDATE) && !ev_row_sum.op.last &&
+                   (ev_row_sum.pos == 3'(p)) && (carrier_of(ev_row_sum.op.slot) == 1'(c))),
+        .scan_en  (scan_en),
+        .test_mode(test_mode),
+        .gated_clk(projection_clk)
+      );
+
+      logic [2*A_WIDTH-1:0] projection_value;
+
+      always_ff @(posedge projection_clk) begin
+        projection_value <= {lane_out_a_im, lane_out_a_re};
+      end
+
+      assign projection[p][c] = projection_value;
     end
-    if (ev_row_sum.hit && (ev_row_sum.op.kind == OP_DOWNDATE_PROJECT)) begin
-      cancel_projection[ev_row_sum.pos] <= {lane_out_a_im, lane_out_a_re};
+
+    logic cancel_clk;
+
+    qrd_clock_gate u_cancel_gate (
+      .clk      (clk),
+      .enable   (ev_row_sum.hit && (ev_row_sum.op.kind == OP_DOWNDATE_PROJECT) && (ev_row_sum.pos == 3'(p))),
+      .scan_en  (scan_en),
+      .test_mode(test_mode),
+      .gated_clk(cancel_clk)
+    );
+
+    logic [2*A_WIDTH-1:0] cancel_value;
+
+    always_ff @(posedge cancel_clk) begin
+      cancel_value <= {lane_out_a_im, lane_out_a_re};
     end
-    if (ev_norm.hit && (ev_norm.op.kind == OP_REQUEST_PASS1)) begin
-      held_m_re[ev_norm.pos] <= norm_m_re;
-      held_m_im[ev_norm.pos] <= norm_m_im;
-      held_e[ev_norm.pos] <= norm_e;
+
+    assign cancel_projection[p] = cancel_value;
+
+    logic held_clk;
+
+    qrd_clock_gate u_held_gate (
+      .clk      (clk),
+      .enable   (ev_norm.hit && (ev_norm.op.kind == OP_REQUEST_PASS1) && (ev_norm.pos == 3'(p))),
+      .scan_en  (scan_en),
+      .test_mode(test_mode),
+      .gated_clk(held_clk)
+    );
+
+    logic [15:0] m_re_value;
+    logic [15:0] m_im_value;
+    logic [4:0]  e_value;
+
+    always_ff @(posedge held_clk) begin
+      m_re_value <= norm_m_re;
+      m_im_value <= norm_m_im;
+      e_value <= norm_e;
     end
-    if (ev_running_in.hit && projects(ev_running_in.op.kind)) begin
-      running_in[ev_running_in.pos] <= in_field(ev_running_in.row,
-                                                ROW_RUNNING_ENTRY[ev_running_in.row-1] != 0);
-      running_flag_in[ev_running_in.pos] <= in_flag_q[ROW_IN_WEST[ev_running_in.row] != 0];
+
+    assign held_m_re[p] = m_re_value;
+    assign held_m_im[p] = m_im_value;
+    assign held_e[p] = e_value;
+
+    logic running_clk;
+
+    qrd_clock_gate u_running_gate (
+      .clk      (clk),
+      .enable   (ev_running_in.hit && projects(ev_running_in.op.kind) && (ev_running_in.pos == 3'(p))),
+      .scan_en  (scan_en),
+      .test_mode(test_mode),
+      .gated_clk(running_clk)
+    );
+
+    logic [N_WIDTH-1:0] running_value;
+    logic               flag_value;
+
+    always_ff @(posedge running_clk) begin
+      running_value <= in_field(ev_running_in.row, ROW_RUNNING_ENTRY[ev_running_in.row-1] != 0);
+      flag_value <= in_flag_q[ROW_IN_WEST[ev_running_in.row] != 0];
     end
+
+    assign running_in[p] = running_value;
+    assign running_flag_in[p] = flag_value;
   end
 
   // Running sum: g less the check terms in a downdate, the saturating sum
@@ -1079,17 +1422,43 @@ module qrd_tile
   logic               accepted;
   logic [N_WIDTH-1:0] norm_total;
 
+  logic norm_load;
+
+  assign norm_load = ev_norm.hit && (ev_norm.row == 5'(ROWS)) && (ev_norm.op.kind == OP_REQUEST_PASS1);
+
+  logic running_out_clk;
+
+  qrd_clock_gate u_running_out_gate (
+    .clk      (clk),
+    .enable   (ev_norm.hit),
+    .scan_en  (scan_en),
+    .test_mode(test_mode),
+    .gated_clk(running_out_clk)
+  );
+
+  always_ff @(posedge running_out_clk) begin
+    running_out <= running_next;
+    running_out_flag <= flag_next;
+  end
+
   always_ff @(posedge clk) begin
-    if (ev_norm.hit) begin
-      running_out <= running_next;
-      running_out_flag <= flag_next;
-    end
     if (ev_norm.hit && (ev_norm.row == 5'(ROWS)) && (ev_norm.op.kind == OP_DOWNDATE_PROJECT)) begin
       accepted <= !flag_next;
     end
-    if (ev_norm.hit && (ev_norm.row == 5'(ROWS)) && (ev_norm.op.kind == OP_REQUEST_PASS1)) begin
-      norm_total <= running_next;
-    end
+  end
+
+  logic norm_total_clk;
+
+  qrd_clock_gate u_norm_total_gate (
+    .clk      (clk),
+    .enable   (norm_load),
+    .scan_en  (scan_en),
+    .test_mode(test_mode),
+    .gated_clk(norm_total_clk)
+  );
+
+  always_ff @(posedge norm_total_clk) begin
+    norm_total <= running_next;
   end
 
   logic [N_WIDTH-1:0] running_send;
@@ -1116,14 +1485,45 @@ module qrd_tile
 
   assign send_token = token[SEND_STAGE];
 
-  always_ff @(posedge clk) begin
-    elem_delay[0] <= lane_elem;
-    elem_delay[1] <= elem_delay[0];
-    elem_delay[2] <= elem_delay[1];
-    factor_delay[0] <= {rotated_l_im, rotated_l_re};
-    for (int i = 1; i < 4; i++) begin
-      factor_delay[i] <= factor_delay[i-1];
+  // Stage i of both delays holds the entry of token stage LANE_STAGE + i
+  for (genvar i = 0; i < 4; i++) begin : g_delay
+    logic stage_clk;
+
+    qrd_clock_gate u_stage_gate (
+      .clk      (clk),
+      .enable   (token_valid[LANE_STAGE+i]),
+      .scan_en  (scan_en),
+      .test_mode(test_mode),
+      .gated_clk(stage_clk)
+    );
+
+    logic [47:0] factor_value;
+
+    if (i == 0) begin : g_input
+      logic [31:0] elem_value;
+
+      always_ff @(posedge stage_clk) begin
+        elem_value <= lane_elem;
+        factor_value <= {rotated_l_im, rotated_l_re};
+      end
+
+      assign elem_delay[i] = elem_value;
+    end else if (i < 3) begin : g_both
+      logic [31:0] elem_value;
+
+      always_ff @(posedge stage_clk) begin
+        elem_value <= elem_delay[i-1];
+        factor_value <= factor_delay[i-1];
+      end
+
+      assign elem_delay[i] = elem_value;
+    end else begin : g_factor
+      always_ff @(posedge stage_clk) begin
+        factor_value <= factor_delay[i-1];
+      end
     end
+
+    assign factor_delay[i] = factor_value;
   end
 
   logic        out_valid [2];
@@ -1195,46 +1595,127 @@ module qrd_tile
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
+  // Each field of a side loads only when that side sends on it, and keeps
+  // its own register so that the fields stay out of a memory
+  for (genvar b = 0; b < 2; b++) begin : g_side
+    logic entry_send;
+    logic conv_send;
+    logic any_send;
+
+    assign entry_send = z_send[b] || running_entry_send[b] || gamma_entry_send[b];
+    assign conv_send = late_send[b] || running_conv_send[b] || gamma_conv_send[b];
+    assign any_send = entry_send || conv_send;
+
+    logic entry_clk;
+
+    qrd_clock_gate u_entry_gate (
+      .clk      (clk),
+      .enable   (entry_send),
+      .scan_en  (scan_en),
+      .test_mode(test_mode),
+      .gated_clk(entry_clk)
+    );
+
+    logic [63:0] entry_value;
+
+    always_ff @(posedge entry_clk) begin
       if (z_send[b]) begin
-        out_entry[b] <= {32'(signed'(rotated_z_im)), 32'(signed'(rotated_z_re))};
+        entry_value <= {32'(signed'(rotated_z_im)), 32'(signed'(rotated_z_re))};
       end else if (running_entry_send[b]) begin
-        out_entry[b] <= running_send;
-      end else if (gamma_entry_send[b]) begin
-        out_entry[b] <= 64'(gamma_send);
+        entry_value <= running_send;
+      end else begin
+        entry_value <= 64'(gamma_send);
       end
+    end
+
+    assign out_entry[b] = entry_value;
+
+    logic conv_clk;
+
+    qrd_clock_gate u_conv_gate (
+      .clk      (clk),
+      .enable   (conv_send),
+      .scan_en  (scan_en),
+      .test_mode(test_mode),
+      .gated_clk(conv_clk)
+    );
+
+    logic [63:0] conv_value;
+
+    always_ff @(posedge conv_clk) begin
       if (late_send[b]) begin
-        out_elem[b] <= elem_delay[2];
-        out_conv[b] <= {lane_out_w_im, lane_out_w_re};
+        conv_value <= {lane_out_w_im, lane_out_w_re};
       end else if (running_conv_send[b]) begin
-        out_conv[b] <= running_send;
-      end else if (gamma_conv_send[b]) begin
-        out_conv[b] <= 64'(gamma_send);
+        conv_value <= running_send;
+      end else begin
+        conv_value <= 64'(gamma_send);
       end
+    end
+
+    assign out_conv[b] = conv_value;
+
+    logic elem_clk;
+
+    qrd_clock_gate u_elem_gate (
+      .clk      (clk),
+      .enable   (late_send[b]),
+      .scan_en  (scan_en),
+      .test_mode(test_mode),
+      .gated_clk(elem_clk)
+    );
+
+    logic [31:0] elem_value;
+
+    always_ff @(posedge elem_clk) begin
+      elem_value <= elem_delay[2];
+    end
+
+    assign out_elem[b] = elem_value;
+
+    always_ff @(posedge clk) begin
       if (running_entry_send[b] || running_conv_send[b]) begin
         out_flag[b] <= running_send_flag;
       end
+    end
 
-      // Beat description for observation
+    // Beat description for observation
+    logic description_clk;
+
+    qrd_clock_gate u_description_gate (
+      .clk      (clk),
+      .enable   (any_send),
+      .scan_en  (scan_en),
+      .test_mode(test_mode),
+      .gated_clk(description_clk)
+    );
+
+    logic [2:0] kind_value;
+    logic [3:0] slot_value;
+    logic [4:0] row_value;
+
+    always_ff @(posedge description_clk) begin
       if (z_send[b]) begin
-        out_kind[b] <= lane_token.op.kind;
-        out_slot[b] <= lane_token.op.slot;
-        out_row[b] <= lane_token.row + 5'd1;
+        kind_value <= lane_token.op.kind;
+        slot_value <= lane_token.op.slot;
+        row_value <= lane_token.row + 5'd1;
       end else if (late_send[b]) begin
-        out_kind[b] <= send_token.op.kind;
-        out_slot[b] <= send_token.op.slot;
-        out_row[b] <= send_token.row + 5'd1;
+        kind_value <= send_token.op.kind;
+        slot_value <= send_token.op.slot;
+        row_value <= send_token.row + 5'd1;
       end else if (running_entry_send[b] || running_conv_send[b]) begin
-        out_kind[b] <= ev_running_send.op.kind;
-        out_slot[b] <= ev_running_send.op.slot;
-        out_row[b] <= ev_running_send.row + 5'd1;
-      end else if (gamma_entry_send[b] || gamma_conv_send[b]) begin
-        out_kind[b] <= ev_gamma_send.op.kind;
-        out_slot[b] <= ev_gamma_send.op.slot;
-        out_row[b] <= ev_gamma_send.row + 5'd1;
+        kind_value <= ev_running_send.op.kind;
+        slot_value <= ev_running_send.op.slot;
+        row_value <= ev_running_send.row + 5'd1;
+      end else begin
+        kind_value <= ev_gamma_send.op.kind;
+        slot_value <= ev_gamma_send.op.slot;
+        row_value <= ev_gamma_send.row + 5'd1;
       end
     end
+
+    assign out_kind[b] = kind_value;
+    assign out_slot[b] = slot_value;
+    assign out_row[b] = row_value;
   end
 
   assign eastward_out_valid = out_valid[0];
@@ -1327,7 +1808,17 @@ module qrd_tile
   logic [W_WIDTH-1:0] result_im;
   logic [3:0]         result_e;
 
-  always_ff @(posedge clk) begin
+  logic result_clk;
+
+  qrd_clock_gate u_result_gate (
+    .clk      (clk),
+    .enable   (token_valid[SEND_STAGE]),
+    .scan_en  (scan_en),
+    .test_mode(test_mode),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     result_re <= lane_out_w_re;
     result_im <= lane_out_w_im;
     result_e <= result_exponent(lane_out_w_re, lane_out_w_im);
@@ -1349,9 +1840,33 @@ module qrd_tile
   logic                         norm_saturated;
   logic [47:0]                  norm_result;
 
+  // The two stages follow a new total by one and two cycles
+  logic norm_formed;
+  logic norm_rounded_load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      norm_formed <= 1'b0;
+      norm_rounded_load <= 1'b0;
+    end else begin
+      norm_formed <= norm_load;
+      norm_rounded_load <= norm_formed;
+    end
+  end
+
   // The exponent is also kept one-hot, so that the second stage picks its
   // window and rounding bits with an AND-OR instead of a shifter.
-  always_ff @(posedge clk) begin
+  logic norm_exponent_clk;
+
+  qrd_clock_gate u_norm_exponent_gate (
+    .clk      (clk),
+    .enable   (norm_formed),
+    .scan_en  (scan_en),
+    .test_mode(test_mode),
+    .gated_clk(norm_exponent_clk)
+  );
+
+  always_ff @(posedge norm_exponent_clk) begin
     norm_exponent <= 4'(NORM_MAX_EXPONENT);
     norm_saturated <= 1'b1;
     for (int e = NORM_MAX_EXPONENT; e >= 0; e--) begin
@@ -1386,7 +1901,17 @@ module qrd_tile
 
   assign norm_rounded = norm_window + NM'(norm_round);
 
-  always_ff @(posedge clk) begin
+  logic norm_result_clk;
+
+  qrd_clock_gate u_norm_result_gate (
+    .clk      (clk),
+    .enable   (norm_rounded_load),
+    .scan_en  (scan_en),
+    .test_mode(test_mode),
+    .gated_clk(norm_result_clk)
+  );
+
+  always_ff @(posedge norm_result_clk) begin
     if (norm_saturated) begin
       norm_result <= {4'(NORM_MAX_EXPONENT), {NM{1'b1}}};
     end else begin
@@ -1409,15 +1934,38 @@ module qrd_tile
 
   always_ff @(posedge clk) begin
     factor_wr_addr <= entry_address(write_token.op.slot, write_token.row, write_token.k);
-    if (write_token.valid && rotates(write_token.op.kind)) begin
+  end
+
+  logic write_factor;
+  logic write_weight;
+  logic write_decision;
+  logic write_norm;
+
+  assign write_factor = write_token.valid && rotates(write_token.op.kind);
+  assign write_weight = write_token.valid && (write_token.op.kind == OP_REQUEST_PASS2) &&
+                        (write_token.row == 5'(ROWS));
+  assign write_decision = ev_result.hit && (ev_result.op.kind == OP_DOWNDATE_PROJECT);
+  assign write_norm = ev_result.hit && (ev_result.op.kind == OP_REQUEST_PASS2);
+
+  logic write_data_clk;
+
+  qrd_clock_gate u_write_data_gate (
+    .clk      (clk),
+    .enable   (write_factor || write_weight || write_decision || write_norm),
+    .scan_en  (scan_en),
+    .test_mode(test_mode),
+    .gated_clk(write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
+    if (write_factor) begin
       factor_wr_data <= factor_delay[3];
-    end else if (write_token.valid && (write_token.op.kind == OP_REQUEST_PASS2) &&
-                 (write_token.row == 5'(ROWS))) begin
+    end else if (write_weight) begin
       factor_wr_data <= {4'b0, result_e, result_mantissa(result_im, result_e),
                          result_mantissa(result_re, result_e)};
-    end else if (ev_result.hit && (ev_result.op.kind == OP_DOWNDATE_PROJECT)) begin
+    end else if (write_decision) begin
       factor_wr_data <= {47'b0, accepted};
-    end else if (ev_result.hit && (ev_result.op.kind == OP_REQUEST_PASS2)) begin
+    end else begin
       factor_wr_data <= norm_result;
     end
   end

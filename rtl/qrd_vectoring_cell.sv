@@ -10,7 +10,8 @@
 // stage. The direction bits leave two at a time, a cycle after the slots that
 // found them, with the tag that the operation brought in. The operation
 // comes in a cycle ahead of its entry stage and is held in the entry
-// register.
+// register. Every stage register loads only when an operation enters it,
+// behind a clock gate of its own.
 module qrd_vectoring_cell
   import qrd_pkg::*;
   import qrd_arith_pkg::*;
@@ -21,6 +22,8 @@ module qrd_vectoring_cell
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
+  input  logic                        test_mode,
 
   input  logic                        in_valid_next,
   input  logic                        in_angle_next,
@@ -101,7 +104,17 @@ module qrd_vectoring_cell
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic entry_clk;
+
+  qrd_clock_gate u_entry_gate (
+    .clk      (clk),
+    .enable   (in_valid_next),
+    .scan_en  (scan_en),
+    .test_mode(test_mode),
+    .gated_clk(entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     entry_q <= entry_next;
   end
 
@@ -148,7 +161,7 @@ module qrd_vectoring_cell
   logic       subtract_y_held;
   logic       low_zero;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge entry_clk) begin
     x_a_select <= {two_next, one_next, zero_next};
     x_b_select <= {turned_next, zero_next && subtract_x_next, zero_next && !subtract_x_next};
     y_a_select_inverted <= ~{two_next, one_next, zero_next};
@@ -323,21 +336,55 @@ module qrd_vectoring_cell
   assign pass_next = recirculate ? last.pass + 2'd1 : 2'd0;
   assign hyperbolic_next = recirculate ? last.hyperbolic : after_entry.hyperbolic;
 
-  always_ff @(posedge clk) begin
-    if (recirculate) begin
-      stage_q[0] <= last;
-      stage_q[0].pass <= last.pass + 2'd1;
-      x_select_q[0] <= configuration_of(last.pass + 2'd1, last.hyperbolic);
-    end else begin
-      stage_q[0] <= after_entry;
-      x_select_q[0] <= configuration_of(2'd0, after_entry.hyperbolic);
+  logic loop_load [LOOP_STAGES];
+  logic loop_clk [LOOP_STAGES];
+
+  assign loop_load[0] = recirculate || after_entry.valid;
+
+  for (genvar s = 0; s < LOOP_STAGES; s++) begin : g_loop_gate
+    if (s > 0) begin : g_link
+      assign loop_load[s] = valid_q[s-1];
     end
-    y_select_q[0] <= configuration_of(pass_next, hyperbolic_next);
-    for (int s = 1; s < LOOP_STAGES; s++) begin
-      stage_q[s] <= after_stage[s-1];
-      x_select_q[s] <= x_select_q[s-1];
-      y_select_q[s] <= configuration_of(stage[s-1].pass, stage[s-1].hyperbolic);
+
+    qrd_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (loop_load[s]),
+      .scan_en  (scan_en),
+      .test_mode(test_mode),
+      .gated_clk(loop_clk[s])
+    );
+  end
+
+  // Each stage is clocked on its own, so its registers are kept apart from
+  // the arrays, which synthesis would otherwise collect into one memory
+  for (genvar s = 0; s < LOOP_STAGES; s++) begin : g_loop_load
+    state_t     state_value;
+    logic [7:0] x_select_value;
+    logic [7:0] y_select_value;
+
+    if (s == 0) begin : g_entry
+      always_ff @(posedge loop_clk[s]) begin
+        if (recirculate) begin
+          state_value <= last;
+          state_value.pass <= last.pass + 2'd1;
+          x_select_value <= configuration_of(last.pass + 2'd1, last.hyperbolic);
+        end else begin
+          state_value <= after_entry;
+          x_select_value <= configuration_of(2'd0, after_entry.hyperbolic);
+        end
+        y_select_value <= configuration_of(pass_next, hyperbolic_next);
+      end
+    end else begin : g_link
+      always_ff @(posedge loop_clk[s]) begin
+        state_value <= after_stage[s-1];
+        x_select_value <= x_select_q[s-1];
+        y_select_value <= configuration_of(stage[s-1].pass, stage[s-1].hyperbolic);
+      end
     end
+
+    assign stage_q[s] = state_value;
+    assign x_select_q[s] = x_select_value;
+    assign y_select_q[s] = y_select_value;
   end
 
   // Exit register, then compensation, rounding and saturation
@@ -352,7 +399,17 @@ module qrd_vectoring_cell
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic exit_clk;
+
+  qrd_clock_gate u_exit_gate (
+    .clk      (clk),
+    .enable   (last.valid && finished),
+    .scan_en  (scan_en),
+    .test_mode(test_mode),
+    .gated_clk(exit_clk)
+  );
+
+  always_ff @(posedge exit_clk) begin
     done <= last;
   end
 
@@ -419,7 +476,17 @@ module qrd_vectoring_cell
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic value_clk;
+
+  qrd_clock_gate u_value_gate (
+    .clk      (clk),
+    .enable   (done_valid),
+    .scan_en  (scan_en),
+    .test_mode(test_mode),
+    .gated_clk(value_clk)
+  );
+
+  always_ff @(posedge value_clk) begin
     out_value <= value;
   end
 

@@ -171,11 +171,3 @@ names = ["broadcast_elem_valid",
          "eastward_in_valid", "eastward_in_conv_valid", "eastward_in_kind", "eastward_in_slot", "eastward_in_row",
          "westward_in_valid", "westward_in_conv_valid", "westward_in_kind", "westward_in_slot", "westward_in_row"]
 reason = "beat descriptions for observation; the receiving tile follows its own schedule (specification, Hand-offs)"
-
-# The tile holds no clock gate, reset synchronizer or clock mux, so test mode
-# has nothing to act on inside it. The port stays with the scan interface
-# that every tile carries (specification, Clocks, resets and modes).
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "no clock gate, synchronizer or clock mux in the tile for test mode to act on; kept with the tile's scan interface"

@@ -8,6 +8,7 @@ own direction bits one cycle before the stage holds the vector.
 """
 
 import argparse
+import os
 import random
 import subprocess
 import sys
@@ -19,7 +20,7 @@ HERE = Path(__file__).resolve().parent
 OP_NONE, OP_UPDATE, OP_DOWNDATE_PROJECT, OP_DOWNDATE_ROTATE, OP_REQUEST_PASS1, OP_REQUEST_PASS2 = range(6)
 MODE_CODE = {'bypass': 0, 'circular': 1, 'hyperbolic': 2}
 
-RTL = ['qrd_pkg.sv', 'qrd_arith_pkg.sv', 'qrd_gain_comp.sv', 'qrd_phase_rotator.sv',
+RTL = ['qrd_pkg.sv', 'qrd_arith_pkg.sv', 'qrd_clock_gate.sv', 'qrd_gain_comp.sv', 'qrd_phase_rotator.sv',
        'qrd_angle_rotator.sv', 'qrd_rotation_cell.sv', 'qrd_projection_lane.sv', 'qrd_norm16.sv']
 
 
@@ -143,7 +144,7 @@ def rotators_case(arith, gen, count):
             rotated = (l[0] << arith.ROTATOR_GUARD, l[1] << arith.ROTATOR_GUARD)
         z_new, l_new = arith.angle_rotate((z, 0), (lp, 0), adirs, angle_mode)
         positions = position_order(arith, gen, adirs, angle_mode)
-        lines.append(' '.join([hexf(MODE_CODE[phase_mode], 2), hexf(l[0], 24), hexf(l[1], 24), hexf(q, 2),
+        lines.append(' '.join([str(gen.gap()), hexf(MODE_CODE[phase_mode], 2), hexf(l[0], 24), hexf(l[1], 24), hexf(q, 2),
                                hexf(pdirs, 22), hexf(MODE_CODE[angle_mode], 2), hexf(positions, 28),
                                hexf(z, 28), hexf(lp, 31)]))
         phase_expected.append((mask(rotated[0], 31), mask(rotated[1], 31)))
@@ -239,12 +240,23 @@ def norm16_case(arith, gen, count):
 
 # Build, run, compare
 
+def cell_models():
+    """The kit's functional cell models, for the clock gate cell of qrd_clock_gate."""
+    folder = Path(os.environ.get('PDK_ROOT', '')) / 'ihp-sg13g2' / 'libs.ref' / 'sg13g2_stdcell' / 'verilog'
+    files = [folder / 'sg13g2_stdcell.v', folder / 'sg13g2_udp.v']
+    for f in files:
+        if not f.is_file():
+            raise FileNotFoundError(f'no cell model at {f} (is PDK_ROOT set?)')
+    return [str(f) for f in files]
+
+
 def build(tb, params, build_dir, jobs):
     name = tb + ''.join(f'_{k}{v}' for k, v in params.items())
     obj = build_dir / name
-    files = [str(ROOT / 'rtl' / f) for f in RTL] + [str(HERE / f'{tb}.sv')]
+    files = [str(ROOT / 'rtl' / f) for f in RTL] + cell_models() + [str(HERE / f'{tb}.sv')]
     command = ['verilator', '--binary', '--timing', '-j', str(jobs), '--build-jobs', str(jobs),
-               '-Wno-fatal', '-Wno-lint', '-Wno-style', '--top-module', tb, '--Mdir', str(obj), '-o', name]
+               '--timescale', '1ns/1ps', '-DFUNCTIONAL', '-Wno-fatal', '-Wno-lint', '-Wno-style',
+               '-Wno-SPECIFYIGN', '--top-module', tb, '--Mdir', str(obj), '-o', name]
     command += [f'-G{k}={v}' for k, v in params.items()]
     subprocess.run(command + files, check=True, stdout=subprocess.DEVNULL)
     return obj / name

@@ -5,6 +5,8 @@ module tb_norm16;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
   logic        in_valid;
   logic [31:0] in_v_re;
   logic [31:0] in_v_im;

@@ -4,6 +4,9 @@ module tb_projection_lane;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        in_valid_next;
   logic        in_valid;
   logic [2:0]  in_kind;
   logic        in_first;
@@ -93,6 +96,7 @@ module tb_projection_lane;
     in_w_re = staged_w_re;
     in_w_im = staged_w_im;
     staged_valid = valid;
+    in_valid_next = valid;
     if (valid) begin
       staged_kind = v_kind;
       staged_first = v_first;

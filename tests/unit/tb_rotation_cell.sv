@@ -81,6 +81,9 @@ module tb_rotation_cell;
   qrd_rotation_cell dut (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (1'b0),
+    .test_mode          (1'b0),
+    .phase_valid_next   (valid_next),
     .phase_valid        (phase_valid),
     .phase_mode_next    (phase_mode_next),
     .phase_l_re         (phase_l_re),

@@ -13,6 +13,8 @@ module tb_rotators #(
   localparam int ANGLE_STAGES = ANGLE_LATENCY - 2;
 
   logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        feeding = 1'b0;
   logic [1:0]  phase_mode;
   logic [1:0]  quadrant;
   logic [21:0] phase_dirs;
@@ -85,6 +87,10 @@ module tb_rotators #(
     .STEPS_PER_STAGE(PHASE_STEPS)
   ) u_phase (
     .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
+    .valid_next   (feeding),
     .mode_next    (phase_mode),
     .quadrant_next(quadrant),
     .dirs_next    (phase_stage_dirs_next),
@@ -97,13 +103,17 @@ module tb_rotators #(
   qrd_angle_rotator #(
     .STEPS_PER_STAGE(ANGLE_STEPS)
   ) u_angle (
-    .clk      (clk),
-    .mode_next(angle_mode),
-    .dirs_next(angle_stage_dirs_next),
-    .x_in     (z_now),
-    .y_in     (lp_now),
-    .x_out    (z_new),
-    .y_out    (l_new)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (1'b0),
+    .test_mode (1'b0),
+    .valid_next(feeding),
+    .mode_next (angle_mode),
+    .dirs_next (angle_stage_dirs_next),
+    .x_in      (z_now),
+    .y_in      (lp_now),
+    .x_out     (z_new),
+    .y_out     (l_new)
   );
 
   always #5 clk = !clk;
@@ -111,7 +121,6 @@ module tb_rotators #(
   // Result registers of vector n hold after the edge that ends cycle n + latency - 1
   logic [PHASE_LATENCY:0]   phase_pipe = '0;
   logic [ANGLE_LATENCY:0]   angle_pipe = '0;
-  logic                     feeding = 1'b0;
 
   always @(posedge clk) begin
     phase_pipe <= {phase_pipe[PHASE_LATENCY-1:0], feeding};
@@ -122,7 +131,17 @@ module tb_rotators #(
   int angle_file;
   int in_file;
   int fields;
+  int gap;
   int vectors;
+  logic [1:0]  v_phase_mode;
+  logic [23:0] v_l_re;
+  logic [23:0] v_l_im;
+  logic [1:0]  v_quadrant;
+  logic [21:0] v_phase_dirs;
+  logic [1:0]  v_angle_mode;
+  logic [27:0] v_angle_dirs;
+  logic [27:0] v_z;
+  logic [30:0] v_lp;
   string in_name;
   string out_name;
 
@@ -146,14 +165,39 @@ module tb_rotators #(
       $fatal(1, "cannot open the vector files");
     end
     vectors = 0;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
     @(negedge clk);
     while (!$feof(in_file)) begin
-      fields = $fscanf(in_file, "%h %h %h %h %h %h %h %h %h\n", phase_mode, l_re, l_im, quadrant,
-                       phase_dirs, angle_mode, angle_dirs, z, lp);
-      if (fields != 9) begin
+      fields = $fscanf(in_file, "%d %h %h %h %h %h %h %h %h %h\n", gap, v_phase_mode, v_l_re, v_l_im, v_quadrant,
+                       v_phase_dirs, v_angle_mode, v_angle_dirs, v_z, v_lp);
+      if (fields != 10) begin
         break;
       end
+      // Idle cycles carry random fields, which the gated stages must not take
+      repeat (gap) begin
+        feeding = 1'b0;
+        phase_mode = 2'($urandom);
+        l_re = 24'($urandom);
+        l_im = 24'($urandom);
+        quadrant = 2'($urandom);
+        phase_dirs = 22'($urandom);
+        angle_mode = 2'($urandom);
+        angle_dirs = 28'($urandom);
+        z = 28'($urandom);
+        lp = 31'($urandom);
+        @(negedge clk);
+      end
       feeding = 1'b1;
+      phase_mode = v_phase_mode;
+      l_re = v_l_re;
+      l_im = v_l_im;
+      quadrant = v_quadrant;
+      phase_dirs = v_phase_dirs;
+      angle_mode = v_angle_mode;
+      angle_dirs = v_angle_dirs;
+      z = v_z;
+      lp = v_lp;
       vectors++;
       @(negedge clk);
     end

@@ -10,6 +10,8 @@ module tb_vectoring_cell;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
 
   // Stimulus word: valid, angle, hyperbolic, tag, x, y
   logic [69:0] stimulus [DEPTH];

@@ -7,6 +7,7 @@ angle step (positions 2j and 2j + 1 of the angle rotator) j + 3 cycles after.
 """
 
 import argparse
+import os
 import random
 import subprocess
 import sys
@@ -22,7 +23,7 @@ ANGLE_LATENCY = 17
 LOOP_STAGES = 5
 PHASE_PAIR_DELAY = 1
 ANGLE_PAIR_DELAY = 3
-SOURCES = ['qrd_pkg.sv', 'qrd_arith_pkg.sv', 'qrd_gain_comp.sv', 'qrd_vectoring_step.sv',
+SOURCES = ['qrd_pkg.sv', 'qrd_arith_pkg.sv', 'qrd_clock_gate.sv', 'qrd_gain_comp.sv', 'qrd_vectoring_step.sv',
            'qrd_vectoring_group.sv', 'qrd_vectoring_cell.sv']
 
 
@@ -99,11 +100,15 @@ def main():
                 word = (1 << 69) | (int(kind == 'angle') << 68) | (int(hyperbolic) << 67) | (tags[t] << 64)
                 word |= ((x & 0xFFFFFFFF) << 32) | (y & 0xFFFFFFFF)
             else:
-                word = 0
+                # An idle cycle carries random fields, which no gated stage may take
+                word = rng.getrandbits(69)
             f.write(f'{word:018x}\n')
-    sources = [str(ROOT / 'rtl' / s) for s in SOURCES] + [str(Path(__file__).parent / 'tb_vectoring_cell.sv')]
-    subprocess.run(['verilator', '--binary', '-j', '3', '--top-module', 'tb_vectoring_cell',
-                    '-Wno-fatal', '-Wno-lint', '--Mdir', str(BUILD / 'obj')] + sources,
+    cells = Path(os.environ['PDK_ROOT']) / 'ihp-sg13g2' / 'libs.ref' / 'sg13g2_stdcell' / 'verilog'
+    sources = [str(ROOT / 'rtl' / s) for s in SOURCES] + [str(cells / 'sg13g2_stdcell.v'), str(cells / 'sg13g2_udp.v'),
+                                                          str(Path(__file__).parent / 'tb_vectoring_cell.sv')]
+    subprocess.run(['verilator', '--binary', '--timing', '-j', '3', '--top-module', 'tb_vectoring_cell',
+                    '--timescale', '1ns/1ps', '-DFUNCTIONAL', '-Wno-fatal', '-Wno-lint', '-Wno-SPECIFYIGN',
+                    '--Mdir', str(BUILD / 'obj')] + sources,
                    check=True, cwd=BUILD, stdout=subprocess.DEVNULL)
     subprocess.run([str(BUILD / 'obj' / 'Vtb_vectoring_cell'), f'+cycles={cycles}'], check=True, cwd=BUILD,
                    stdout=subprocess.DEVNULL)
