@@ -570,8 +570,14 @@ bits) have one gate a row and bank, opened by the event or direction pair
 that writes them. The chain output fields, the result and norm words and the
 write data open only when they are written.
 
+In the tile's synthesis of the RTL of commit 2b818ac with the flow of
+9e7f935, 14,155 of the 14,971 flops (94.5%) sit behind 237 gates, and the
+logic cells fall from 161,328 to 160,393 against the same flow on the
+ungated RTL. The gates take 7,310 um2.
+
 The groups below stay on the free-running clock. The bits are those of the
-RTL as Yosys reads it, before synthesis merges or removes any.
+RTL as Yosys reads it, before synthesis merges or removes any, so they add up
+to 969 against the 816 ungated flops of the netlist.
 
 ============================================ ===== ============================================
 group                                        bits  reason
