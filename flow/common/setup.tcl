@@ -481,19 +481,23 @@ proc scan_ports {base} {
 
 # Register clock pins at each corner: the count and the least, mean and
 # greatest latency in ns, each midway between early and late arrival. With
-# behind_pin set, the clock port's own arrival (its driving cell) is taken
-# off, as the top sees a tile: from the tile's clock pin to its registers.
+# behind_pin set, the arrival at the port's one load is taken off, which
+# holds the driving cell that sign-off puts at the port: from there on, the
+# tile's registers see what the top gives them behind the pin.
 proc clock_latencies {clock {behind_pin 0}} {
+    set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
     set offsets {}
     if {$behind_pin} {
-        set port [sta::find_pin $clock]
-        if {$port eq "NULL" || $port eq ""} {
-            error "clock: no port $clock"
+        set net [[ord::get_db_block] findNet $clock]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+            error "clock: the port $clock must drive exactly one pin"
         }
-        set offsets [dict get [::clock_arrival::at_vertex [lindex [$port vertices] 0] rise] $clock]
+        set load [lindex [$net getITerms] 0]
+        set name "[string map {\\ {}} [[$load getInst] getName]]/[[$load getMTerm] getName]"
+        set offsets [dict get [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise] $clock]
     }
     set values {}
-    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    dict for {pin corners} $latencies {
         dict for {corner time} $corners {
             if {[dict exists $offsets $corner]} {
                 set time [expr {$time - [dict get $offsets $corner]}]

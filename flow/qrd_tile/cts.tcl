@@ -23,8 +23,10 @@ detailed_placement
 
 # Insertion delay
 # The top places the tile's registers 2.0 to 2.7 ns behind its clock pin.
-# The tree alone reaches about 1.8 ns, so a chain of buffers at the pin
-# brings the mean to the middle of the window.
+# The tree alone reaches about 1.9 ns, so a chain of buffers at the pin
+# brings the mean to the middle of the window. The first buffer also takes
+# the wire from the pin to the tree's root behind it, which the measure
+# leaves out before. Later ones add about clock_delay_step each.
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -33,13 +35,18 @@ set units [expr {double([$block getDbUnitsPerMicron])}]
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set delay_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $units}]
 set delay_y [expr {[[$block getCoreArea] yMax] / $units - 2 * $row_height}]
-for {set stage 1} {$stage <= $clock_delay_stages_max} {incr stage} {
+set delay_stages 0
+for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
     lassign [dict get [clock_latencies clk 1] slow] count low mean high
-    puts [format "clock: mean %.3f ns behind the pin with %d delay stages" $mean [expr {$stage - 1}]]
+    puts [format "clock: mean %.3f ns behind the pin with %d delay stages" $mean $delay_stages]
     if {$mean >= $clock_latency_target - 0.05} break
-    insert_buffer -buffer_cell $clock_delay_buffer -net clk -location [list $delay_x $delay_y] \
-        -buffer_name clk_delay_$stage -net_name clk_delay_$stage
+    set added [expr {$delay_stages == 0 ? 1 : max(1, round(($clock_latency_target - $mean) / $clock_delay_step))}]
+    for {set stage 0} {$stage < $added} {incr stage} {
+        incr delay_stages
+        insert_buffer -buffer_cell $clock_delay_buffer -net clk -location [list $delay_x $delay_y] \
+            -buffer_name clk_delay_$delay_stages -net_name clk_delay_$delay_stages
+    }
     detailed_placement
 }
 

@@ -47,7 +47,7 @@ set cts_cluster_diameter 60
 set clock_latency_window {2.0 2.7}
 set clock_latency_target 2.35
 set clock_delay_buffer sg13g2_buf_8
-set clock_delay_stages_max 12
+set clock_delay_step 0.09
 set clock_skew_limit 0.5
 set hold_margin 0.03
 set repair_setup_at_cts [expr {[info exists ::env(REPAIR_SETUP_AT_CTS)] ? $::env(REPAIR_SETUP_AT_CTS) : 1}]

@@ -145,6 +145,42 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clk_domain cts_built
 
+# Far sinks
+# The ring domain's 433 registers lie spread over the top's logic, and the
+# builder's leaves took sinks up to 1.4 mm from their buffer: on t6 six
+# ring-clock pins reached 277 ps of slew at typical, against 150. Registers
+# more than far_sink_distance from their leaf's buffer get a buffer of their
+# own beside them, fed from that leaf, one for each square of that size.
+set far_branches 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set groups {}
+    foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {[$pin isOutputSignal] || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        if {(abs($x - $driver_x) + abs($y - $driver_y)) / $units <= $far_sink_distance} continue
+        set square [list [expr {int($x / $units / $far_sink_distance)}] [expr {int($y / $units / $far_sink_distance)}]]
+        dict lappend groups $square $pin
+    }
+    dict for {square pins} $groups {
+        set xs {}
+        set ys {}
+        foreach pin $pins {
+            lassign [pin_centre $pin] pin_x pin_y
+            lappend xs $pin_x
+            lappend ys $pin_y
+        }
+        set branch [add_buffer clk_far_buffer_$far_branches $chain_buffer \
+            [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] \
+            $net clk_far_net_$far_branches]
+        move_pins $pins $branch
+        incr far_branches
+    }
+}
+puts "clock: $far_branches far groups of registers got a buffer of their own"
+
 # Tile branches
 # The builder's branches to the tile pins came out up to 0.3 ns apart. An
 # early pin gets buffers in front of it, which set it within half a buffer's
@@ -237,6 +273,7 @@ puts "hold: $abutted_nets nets between abutted tiles left to the tiles"
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 repair_shift_hold
+delay_ring_inputs
 set_dont_use $hold_delay_cells
 detailed_placement
 check_placement

@@ -230,6 +230,9 @@ set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_buffer_distance 200
 set cts_cluster_diameter 60
+# A register further than this from its leaf buffer gets its own branch (um)
+set far_sink_distance 200
+set ring_input_delay_cell sg13g2_dlygate4sd3_1
 set cts_macro_cluster_diameter 100
 set chain_buffer sg13g2_buf_4
 set chain_step 0.13
@@ -477,6 +480,30 @@ proc repair_shift_hold {} {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     unset_case_analysis [get_ports {rst_n ring_rst_n}]
     set_disable_timing -from A1 -to X $test_mux
+}
+
+# The shift mode times the ring inputs against clk's mean arrival, and the
+# ring flops that take them are clocked through the test clock mux, later
+# than that mean. The case analysis above cannot see these paths, since the
+# ports' delays count from ring_clk in the session, and t6 kept -0.223 ns of
+# shift hold at slow from ring_in_data[1]. Each ring input therefore gets a
+# delay cell behind its port buffer. Its paths have 20 ns of the ring
+# clock's 50 ns in the functional mode, so the delay costs nothing there.
+proc delay_ring_inputs {} {
+    global ring_input_delay_cell
+    set count 0
+    foreach port [get_ports {ring_in_data[*] ring_in_valid}] {
+        set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+        set buffer [[lindex [$net getITerms] 0] getInst]
+        if {[llength [$net getITerms]] != 1 || ![regexp {^sg13g2_(buf|dlygate)} [[$buffer getMaster] getName]]} {
+            error "hold: [get_full_name $port] has no port buffer of its own"
+        }
+        set buffered [[$buffer findITerm X] getNet]
+        insert_buffer -buffer_cell $ring_input_delay_cell -net [$buffered getName] \
+            -buffer_name ring_input_delay_$count -net_name ring_input_delay_net_$count
+        incr count
+    }
+    puts "hold: $count ring inputs got a delay cell"
 }
 
 # Hold repair leaves some tile input pins a little short (RSZ-0064), though
