@@ -38,7 +38,7 @@ set die_width [snap_up [expr {$core_width + 2 * $core_margin_x}] $track_x]
 set die_height [snap_up [expr {$core_height + 2 * $core_margin_y}] $row_height]
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
+    -core_area [list $row_end_margin $core_margin_y [expr {$die_width - $row_end_margin}] [expr {$die_height - $core_margin_y}]]
 make_kit_tracks
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 puts "outline: [format %.2f $die_width] x [format %.2f $die_height] um, cells [format %.0f $cell_area] um2 with [format %.0f $tie_area] um2 of ties to come"
