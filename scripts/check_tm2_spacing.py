@@ -73,10 +73,10 @@ for pair in pairs.each():
     violations.append((pair.bbox().to_dtype(dbu), pair.distance() * dbu, along))
 violations.sort(key=lambda item: (item[0].left, item[0].bottom))
 print(f"{top.name}: {metal.count()} TopMetal2 polygons, {wide_lines.count()} wide parts, "
-      f"{len(violations)} violations of {space} um beside lines over {wide} um for over {parallel_run} um, "
+      f"violations {len(violations)} (under {space} um beside lines over {wide} um for over {parallel_run} um), "
       f"{time.time() - start:.1f} s")
 for box, distance, along in violations[:args.list]:
     print(f"  {box}  space {distance:.3f} um, run {along:.2f} um")
 if violations:
-    fail(f"{len(violations)} violations")
+    fail(f"violations {len(violations)}")
 print("TM2 SPACING PASS")
