@@ -131,4 +131,8 @@ power before clock         66f1701 sign-off power --        --         --     --
 gating (whole runs)        ba92c98 (typical)                                                 1,169 mW typical;
                                                                                              activity on 100% of
                                                                                              pins, both levels
+flow timing vs sign-off    4244fb4 p11 and t6     -0.560    -13.884    -0.023 --       --    flow equals sign-off  2026-12-26-flow-parasitics.rst
+                                   final (timing) tile,     tile       top                   on both databases
+                                                  -0.672               fast
+                                                  top
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================
