@@ -192,10 +192,10 @@ TOP_ODB ?= $(BUILD)/qrd_top/place.odb
 TILE_ODB ?= $(BUILD)/qrd_tile/cts.odb
 TOP_NETLIST ?= $(if $(filter 1,$(ESTIMATED)),$(TOP_ODB:.odb=.v),$(BUILD)/qrd_top/final.v)
 TILE_NETLIST ?= $(if $(filter 1,$(ESTIMATED)),$(TILE_ODB:.odb=.v),$(BUILD)/qrd_tile/final.v)
-# {corner} in a SPEF path stands for slow, typical or fast, for parasitics
-# extracted at each corner's RC.
-TOP_SPEF ?= $(BUILD)/qrd_top/final.spef
-TILE_SPEF ?= $(BUILD)/qrd_tile/final.spef
+# {corner} in a SPEF path stands for slow, typical or fast. The flow writes
+# each corner's copy of the extracted SPEF with sign-off's scaling.
+TOP_SPEF ?= $(BUILD)/qrd_top/final.{corner}.spef
+TILE_SPEF ?= $(BUILD)/qrd_tile/final.{corner}.spef
 TILE_LIB ?= $(BUILD)/qrd_tile/views/qrd_tile_{corner}.lib
 PARASITICS = $(if $(filter 1,$(ESTIMATED)),--estimated-parasitics --top-odb $(TOP_ODB) --tile-odb $(TILE_ODB),--top-spef $(TOP_SPEF) --tile-spef $(TILE_SPEF))
 HIERARCHY = $(CHECK) scripts/check_hierarchy.py
