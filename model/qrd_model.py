@@ -181,7 +181,7 @@ def read_num_tiles(path=REPO / 'rtl' / 'qrd_pkg.sv'):
 
 
 def slots_per_carrier(num_tiles):
-    return {6: 5, 5: 4}[num_tiles]
+    return {6: 5, 5: 5}[num_tiles]
 
 
 def to_signed(v, width):

@@ -780,6 +780,154 @@ def packed_report(s, bank, errors, p, out=sys.stdout):
     print(f'  {len(errors)} conflict(s)', file=out)
 
 
+# Bank controller tables. The controller looks each table up by its own
+# cycle of the slot, a cycle ahead of use, and the age of an entry picks the
+# operation from the controller's history of issues. The issue register
+# holds an operation from cycle 0 of its slot, BROADCAST_LEAD cycles before
+# the tiles see its broadcast, so a controller cycle is a tile cycle plus
+# BROADCAST_LEAD. Port cycles follow packed_check(): a word read in port
+# cycle P is in the wrapper's read data register in P + 2, and a word that
+# the wrapper writes in port cycle P leaves the controller in P - 1.
+
+BROADCAST_LEAD = 6
+READ_BUFFERS = 3
+WRITE_WORDS = 3
+HISTORY_LIMIT = 16
+ARRIVING = 3
+
+
+def allocate(arcs, registers, c):
+    """A register for each (first, last) span of cycles, such that no two
+    spans of one register share a cycle of the slot, or None."""
+    phases = [{t % c for t in range(first, last + 1)} for first, last in arcs]
+    order = sorted(range(len(arcs)), key=lambda i: (-len(phases[i]), arcs[i]))
+    chosen = {}
+
+    def place(n):
+        if n == len(order):
+            return True
+        i = order[n]
+        for register in range(registers):
+            if all(chosen[j] != register or not phases[i] & phases[j] for j in chosen):
+                chosen[i] = register
+                if place(n + 1):
+                    return True
+                del chosen[i]
+        return False
+
+    return chosen if place(0) else None
+
+
+def byte_mask(bits):
+    mask = 0
+    for byte in range(WORD_BITS // 8):
+        part = (bits >> (8 * byte)) & 0xFF
+        if part not in (0, 0xFF):
+            raise ValueError(f'bit mask {bits:#010x} does not cover whole bytes')
+        mask |= (part == 0xFF) << byte
+    return mask
+
+
+def bank_tables(s, tm, bank=Bank()):
+    """Tables of the bank controller for the packed bank, and the problems
+    that stop them."""
+    errors, p = packed_check(s, tm, bank)
+    if errors:
+        return None, errors
+    c = s.slot
+    n = s.num_tiles
+    base = band_bases(s)
+    tables = {name: [[0] * c for _ in range(n)] for name in ('read', 'align', 'pack', 'write')}
+    problems = []
+    ages = [0]
+
+    def put(name, tile, cycle, value, aged):
+        t = cycle + BROADCAST_LEAD
+        age, phase = divmod(t, c)
+        if t < 1:
+            problems.append(f'{name} of tile {tile} at controller cycle {t}, before the issue register holds it')
+        if aged:
+            ages[0] = max(ages[0], age)
+            if age >= HISTORY_LIMIT:
+                problems.append(f'{name} of tile {tile} at controller cycle {t} is {age} slots old')
+        if tables[name][tile][phase]:
+            problems.append(f'tile {tile}: two {name} entries in controller cycle {phase}')
+        tables[name][tile][phase] = value
+
+    def words_of(r, k):
+        return [w for w in row_words(base, r) if entry_mask(base, r, k, w)]
+
+    def offset_code(r, k):
+        return (base[r] + k - 1) * ENTRY_BITS % WORD_BITS // 8
+
+    read_at = {(a.row, a.word): a for a in p['read_list']}
+    write_at = {(b.row, b.word): b for b in p['write_list']}
+
+    for tile in range(n):
+        rows = tile_rows(s.table, tile)
+
+        # Read words wait in a buffer from their arrival to their last use
+        # unless they are used only as they arrive
+        last_use = {}
+        for r in rows:
+            for k in range(1, r + 1):
+                need = s.e[r] + k - 3
+                for w in words_of(r, k):
+                    arrive = read_at[(r, w)].cycle + 2
+                    if arrive > need:
+                        problems.append(f'row {r} word {w} arrives at {arrive}, entry {k} needs it at {need}')
+                    elif arrive < need:
+                        last_use[(r, w)] = max(last_use.get((r, w), need), need)
+        kept = sorted(last_use)
+        arcs = [(read_at[key].cycle + 2, last_use[key] - 1) for key in kept]
+        buffers = allocate(arcs, READ_BUFFERS, c)
+        if buffers is None:
+            problems.append(f'tile {tile}: read words need more than {READ_BUFFERS} buffers')
+            continue
+        buffer_of = {key: buffers[i] for i, key in enumerate(kept)}
+
+        # Write words are packed from the first entry's write cycle until
+        # the cycle before the port takes them
+        packed_words = sorted((r, w) for r in rows for w in row_words(base, r))
+        arcs = []
+        for r, w in packed_words:
+            b = write_at[(r, w)]
+            loads = [s.e[r] + tm.rotation + tm.write_delay + k - 1 for k in b.entries]
+            if b.cycle - 1 <= max(loads):
+                problems.append(f'row {r} word {w} leaves at {b.cycle - 1}, its last entry is held at '
+                                f'{max(loads) + 1}')
+            arcs.append((min(loads), b.cycle - 2))
+        pending = allocate(arcs, WRITE_WORDS, c)
+        if pending is None:
+            problems.append(f'tile {tile}: write words need more than {WRITE_WORDS} registers')
+            continue
+        pending_of = {key: pending[i] for i, key in enumerate(packed_words)}
+
+        for r in rows:
+            for w in row_words(base, r):
+                a = read_at[(r, w)]
+                keep = buffer_of.get((r, w), ARRIVING)
+                t = a.cycle - 2
+                age = (t + BROADCAST_LEAD) // c
+                put('read', tile, t, 1 << 11 | (age & 15) << 7 | w << 2 | keep, True)
+                b = write_at[(r, w)]
+                t = b.cycle - 2
+                age = (t + BROADCAST_LEAD) // c
+                put('write', tile, t, 1 << 15 | (age & 15) << 11 | w << 6 | byte_mask(b.bits) << 2 |
+                    pending_of[(r, w)], True)
+            for k in range(1, r + 1):
+                words = words_of(r, k)
+                need = s.e[r] + k - 3
+                sources = [ARRIVING if read_at[(r, w)].cycle + 2 == need else buffer_of[(r, w)] for w in words]
+                put('align', tile, need, 1 << 6 | offset_code(r, k) << 4 | sources[-1] << 2 | sources[0], False)
+                targets = [pending_of[(r, w)] for w in words]
+                held = s.e[r] + tm.rotation + tm.write_delay + k - 1
+                put('pack', tile, held, 1 << 6 | offset_code(r, k) << 4 | targets[-1] << 2 | targets[0], False)
+    if problems:
+        return None, problems
+    return dict(tables, history=ages[0] + 1, slot_words=p['slot_words']), []
+
+
 # Search. The offsets are found with a constraint solver; check() above
 # verifies the result on its own.
 
@@ -1062,8 +1210,10 @@ def package_text(s, tm):
     n = s.num_tiles
     max_rows = max(len(tile_rows(s.table, t)) for t in range(n))
     band = max(sum(tile_rows(s.table, t)) for t in range(n))
-    factor_words = 256
-    slots_per_carrier = min(5, factor_words // band // 2)
+    bank, problems = bank_tables(s, tm)
+    if problems:
+        raise ValueError('packed bank: ' + '; '.join(problems))
+    slots_per_carrier = min(WAITING_WINDOWS + 1, BANK_WORDS // bank['slot_words'] // 2)
     base = {}
     index = {}
     for t in range(n):
@@ -1101,6 +1251,7 @@ def package_text(s, tm):
         f'  localparam int BAND = {band};',
         f'  localparam int MAX_ROWS = {max_rows};',
         f'  localparam int SLOTS_PER_CARRIER = {slots_per_carrier};',
+        f'  localparam int SLOT_WORDS = {bank["slot_words"]};',
         '',
         '  // Rows, index 0 unused',
     ]
@@ -1154,6 +1305,29 @@ def package_text(s, tm):
     beats = beat_events(s, tm)
     for name in ('Z_IN', 'LATE_IN'):
         lines += rom_lines(f'EVENT_{name}', event_rom(s, beats[name], index, name), name.lower().replace('_', ' '))
+
+    def bank_lines(name, width, comment):
+        inner = ', '.join("'{" + ', '.join(f"{width}'h{x:0{(width + 3) // 4}x}" for x in row) + '}'
+                          for row in bank[name])
+        return [f'  // {comment}',
+                f'  localparam logic [{width - 1}:0] BANK_{name.upper()} [NUM_TILES][SLOT_CYCLES] = ' + "'{" + inner + '};']
+
+    lines += [
+        '',
+        '  // Packed factor bank, four entries in three words. The bank controller',
+        '  // holds an issue BROADCAST_LEAD cycles before the tiles see it, keeps',
+        '  // BANK_HISTORY issues, and looks these tables up by its own slot cycle.',
+        f'  localparam int BROADCAST_LEAD = {BROADCAST_LEAD};',
+        f'  localparam int BANK_HISTORY = {bank["history"]};',
+        f'  localparam int READ_BUFFERS = {READ_BUFFERS};',
+        f'  localparam int WRITE_WORDS = {WRITE_WORDS};',
+    ]
+    lines += bank_lines('read', 12, 'Word read: bit 11 valid, 10:7 age, 6:2 word, 1:0 buffer that keeps it (3 none)')
+    lines += bank_lines('align', 7, 'Entry to the tile: bit 6 valid, 5:4 byte offset, 3:2 high and 1:0 low word '
+                                    '(buffer, 3 arriving)')
+    lines += bank_lines('pack', 7, 'Entry from the tile: bit 6 valid, 5:4 byte offset, 3:2 high and 1:0 low '
+                                   'write word')
+    lines += bank_lines('write', 16, 'Word write: bit 15 valid, 14:11 age, 10:6 word, 5:2 byte mask, 1:0 write word')
     lines += ['', 'endpackage']
     return '\n'.join(lines) + '\n'
 
@@ -1271,6 +1445,8 @@ def main():
     parser.add_argument('--package', action='store_true', help='search and write rtl/qrd_sched_pkg.sv')
     parser.add_argument('--check', action='store_true',
                         help='check the tables in rtl/qrd_sched_pkg.sv, without a search')
+    parser.add_argument('--rewrite', action='store_true',
+                        help='write rtl/qrd_sched_pkg.sv again from its own offsets, without a search')
     parser.add_argument('--demo-conflict', action='store_true',
                         help='check a deliberately conflicting copy of the tables and show the failure')
     parser.add_argument('--staggered', action='store_true',
@@ -1280,7 +1456,7 @@ def main():
     parser.add_argument('--workers', type=int, default=3, help='solver threads')
     parser.add_argument('--tables', type=int, default=8, help='row tables tried')
     parser.add_argument('--packed', action='store_true',
-                        help='also check a bank that packs four entries into three words, at the SRAM ports')
+                        help='report the packed bank (four entries in three words) at the SRAM ports')
     parser.add_argument('--bank', type=Path, help='bank controller for --packed (JSON with the fields of Bank)')
     parser.add_argument('--quiet', action='store_true')
     args = parser.parse_args()
@@ -1300,7 +1476,8 @@ def main():
     staggered = args.staggered
 
     # The committed tables are checked with the direction timing they were made for
-    if args.check or args.demo_conflict:
+    committed = args.check or args.demo_conflict or args.rewrite
+    if committed:
         if not OUTPUT.exists():
             print(f'schedule: {OUTPUT.relative_to(ROOT)} is missing; run {COMMAND}', file=sys.stderr)
             return 1
@@ -1315,7 +1492,7 @@ def main():
               file=sys.stderr)
         return 1
 
-    if args.check or args.demo_conflict:
+    if committed:
         s = read_schedule(OUTPUT, tm, values['NUM_TILES'])
     else:
         s, reason = solve(num_tiles, tm, args.slot, args.seconds, args.workers, args.tables)
@@ -1340,17 +1517,30 @@ def main():
             packed_report(s, bank, errors, packed)
         if errors:
             return 1
+        tables, problems = bank_tables(s, tm, bank)
+        for message in problems:
+            print(f'schedule: packed bank: {message}', file=sys.stderr)
+        if problems:
+            return 1
+        if not args.quiet:
+            print(f'  bank controller: {READ_BUFFERS} read buffers and {WRITE_WORDS} write words a tile, '
+                  f'a history of {tables["history"]} issues')
 
-    text = package_text(s, tm)
+    try:
+        text = package_text(s, tm)
+    except ValueError as error:
+        print(f'schedule: {error}', file=sys.stderr)
+        return 1
     if args.check and OUTPUT.read_text() != text:
-        print(f'schedule: {OUTPUT.relative_to(ROOT)} differs from its own tables; run {COMMAND}',
-              file=sys.stderr)
+        print(f'schedule: {OUTPUT.relative_to(ROOT)} differs from its own tables; run {COMMAND}, '
+              'or python3 model/schedule.py --rewrite to keep its offsets', file=sys.stderr)
         return 1
     if args.package:
         if num_tiles != values['NUM_TILES']:
             print('schedule: --package writes the tables for NUM_TILES of rtl/qrd_pkg.sv only',
                   file=sys.stderr)
             return 1
+    if args.package or args.rewrite:
         OUTPUT.write_text(text)
     return 0
 

@@ -1,5 +1,6 @@
 """Checks of the reference model (run with pytest from the repository root)."""
 
+import json
 import subprocess
 import sys
 from pathlib import Path
@@ -360,3 +361,100 @@ def test_packed_bank_rejects(case, message):
     assert faults
     command = [sys.executable, str(Path(schedule.__file__)), '--check', '--quiet', '--bank', str(path)]
     assert subprocess.run(command, capture_output=True).returncode == 1
+
+
+
+# Bank controller tables
+
+def replay_tables(s, tm, tables, updates=12):
+    """Runs updates of two factor slots in turn through the tables of the
+    generated package, register by register as the bank controller and the
+    SRAM wrappers hold them, and returns the entries that reach a tile wrong.
+    Times are controller cycles; an action listed at t happens at the edge
+    that ends cycle t."""
+    c = s.slot
+    lead = schedule.BROADCAST_LEAD
+    slots = (0, 2 * schedule.WAITING_WINDOWS + 1)
+    words = tables['slot_words']
+    faults = []
+
+    def value(n, r, k):
+        return (n * 4099 + r * 131 + k * 7 + 1) & 0xFFFFFF
+
+    for tile in range(s.num_tiles):
+        rows = schedule.tile_rows(s.table, tile)
+        aligns, packs = {}, {}
+        for n in range(2 * updates):
+            for r in rows:
+                for k in range(1, r + 1):
+                    aligns[n * c + lead + s.e[r] + k - 3] = (n, r, k)
+                    packs[n * c + lead + s.e[r] + tm.rotation + tm.write_delay + k - 1] = (n, r, k)
+        port_reads, port_writes, captures, sources = {}, {}, {}, {}
+        memory, macro_out, wrapper, data = {}, 0, 0, 0
+        buffers = [0] * schedule.READ_BUFFERS
+        pending = [0] * schedule.WRITE_WORDS
+        for t in range(2 * updates * c + 20 * c):
+            phase, age_zero = t % c, t // c
+            entry = tables['read'][tile][phase]
+            n = age_zero - (entry >> 7 & 15)
+            if entry >> 11 and 0 <= n < 2 * updates:
+                port_reads[t + 2] = slots[n % 2] * words + (entry >> 2 & 31)
+                captures[t + 4] = entry & 3
+            entry = tables['write'][tile][phase]
+            n = age_zero - (entry >> 11 & 15)
+            if entry >> 15 and 0 <= n < 2 * updates:
+                sources[t + 1] = entry & 3
+                port_writes[t + 2] = (slots[n % 2] * words + (entry >> 6 & 31), entry >> 2 & 15)
+
+            # Edge at the end of cycle t, from the values held during t
+            if t in aligns:
+                n, r, k = aligns.pop(t)
+                align = tables['align'][tile][phase]
+                low = wrapper if (align & 3) == 3 else buffers[align & 3]
+                high = wrapper if (align >> 2 & 3) == 3 else buffers[align >> 2 & 3]
+                got = ((high << 32 | low) >> (8 * (align >> 4 & 3))) & 0xFFFFFF
+                if not align >> 6 or (n >= 2 and got != value(n - 2, r, k)):
+                    faults.append((tile, n, r, k))
+            keep = captures.pop(t, 3)
+            if keep != 3:
+                buffers[keep] = wrapper
+            if t - 1 in port_reads:
+                wrapper = macro_out
+                del port_reads[t - 1]
+            if t in port_reads:
+                if t in port_writes and port_writes[t][0] == port_reads[t]:
+                    faults.append((tile, 'read and write of one word', t))
+                macro_out = memory.get(port_reads[t], 0)
+            if t in port_writes:
+                address, mask = port_writes.pop(t)
+                bits = sum(0xFF << (8 * b) for b in range(4) if mask >> b & 1)
+                memory[address] = (memory.get(address, 0) & ~bits) | (data & bits)
+            if t in sources:
+                data = pending[sources.pop(t)]
+            if t in packs:
+                n, r, k = packs.pop(t)
+                pack = tables['pack'][tile][phase]
+                if not pack >> 6:
+                    faults.append((tile, n, r, k))
+                shift = 8 * (pack >> 4 & 3)
+                shifted = value(n, r, k) << shift
+                lanes = 0xFFFFFF << shift
+                for target, part, bits in ((pack & 3, shifted, lanes), (pack >> 2 & 3, shifted >> 32, lanes >> 32)):
+                    bits &= 0xFFFFFFFF
+                    pending[target] = (pending[target] & ~bits) | (part & bits)
+    return faults
+
+
+def test_bank_tables_deliver_entries():
+    s, tm = committed_schedule()
+    tables, problems = schedule.bank_tables(s, tm)
+    assert problems == []
+    assert replay_tables(s, tm, tables) == []
+
+
+def test_bank_tables_replay_rejects_damaged_table():
+    s, tm = committed_schedule()
+    tables, _ = schedule.bank_tables(s, tm)
+    damage = json.loads((gen_vectors.CASES / 'bank_tables_damaged.json').read_text())
+    tables[damage['table']][damage['tile']][damage['cycle']] ^= damage['xor']
+    assert replay_tables(s, tm, tables)
