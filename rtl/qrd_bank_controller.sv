@@ -5,11 +5,16 @@
 // bank accesses in flight or are reserved by a request between its passes.
 // It also takes the downdate decision and the weight result words from the
 // write port of the tile that holds row 16 at their fixed offsets.
+//
+// The factor memories hold four 24-bit entries in three 32-bit words, so we
+// drive them ourselves from the generated bank tables and a history of the
+// last issues, and ignore the tiles' addresses. Each tile's entries are cut
+// out of the words it reads and packed into the words it writes, and a word
+// write changes only the bytes of its own row.
 module qrd_bank_controller
   import qrd_pkg::*;
   import qrd_sched_pkg::*;
 #(
-  parameter int BROADCAST_LEAD = 6,
   parameter int COUNT_WIDTH = 8,
   parameter int FACTOR_SLOTS = 2 * SLOTS_PER_CARRIER,
   parameter int PHASE_WIDTH = $clog2(SLOT_CYCLES)
@@ -59,7 +64,22 @@ module qrd_bank_controller
   output logic [31:0]               updates1,
   output logic [31:0]               rejects_word,
   output logic [31:0]               errors_word,
-  output logic [17*FACTOR_SLOTS-1:0] slot_status
+  output logic [17*FACTOR_SLOTS-1:0] slot_status,
+
+  // Bank ports of the tiles, entries as {Q, I}
+  input  logic [NUM_TILES-1:0]       tile_read_en,
+  output logic [NUM_TILES-1:0][47:0] tile_read_data,
+  input  logic [NUM_TILES-1:0]       tile_write_en,
+  input  logic [NUM_TILES-1:0][47:0] tile_write_data,
+
+  // Factor memories of each tile, words as {Q, I}
+  output logic [NUM_TILES-1:0]       bank_read_en,
+  output logic [NUM_TILES-1:0][7:0]  bank_read_address,
+  input  logic [NUM_TILES-1:0][63:0] bank_read_data,
+  output logic [NUM_TILES-1:0]       bank_write_en,
+  output logic [NUM_TILES-1:0][7:0]  bank_write_address,
+  output logic [NUM_TILES-1:0][31:0] bank_write_mask,
+  output logic [NUM_TILES-1:0][63:0] bank_write_data
 );
 
   localparam int SPC = SLOTS_PER_CARRIER;
@@ -515,5 +535,290 @@ module qrd_bank_controller
       slot_status[17*i +: 17] = {slot_state[i], slot_window[i]};
     end
   end
+
+  // Packed factor bank
+
+  // Issues of the last BANK_HISTORY slots, the newest in the issue register
+  typedef struct packed {
+    logic [3:0] slot;
+    logic       reads;
+    logic       writes;
+  } access_t;
+
+  access_t                issued [BANK_HISTORY];
+  logic [PHASE_WIDTH-1:0] next_phase;
+  logic                   history_clk;
+
+  assign next_phase = slot_end ? '0 : phase + 1'b1;
+
+  assign issued[0] = '{
+    slot: issue_slot,
+    reads: (issue_kind != OP_NONE) && !((issue_kind == OP_UPDATE) && issue_first),
+    writes: (issue_kind == OP_UPDATE) || (issue_kind == OP_DOWNDATE_ROTATE)
+  };
+
+  qrd_clock_gate u_history_gate (
+    .clk       (clk),
+    .enable    (slot_end),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .gated_clk (history_clk)
+  );
+
+  generate
+    for (genvar a = 1; a < BANK_HISTORY; a++) begin : g_issued
+      always_ff @(posedge history_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          issued[a] <= '0;
+        end else begin
+          issued[a] <= issued[a-1];
+        end
+      end
+    end
+  endgenerate
+
+  function automatic logic [7:0] word_address(input logic [3:0] slot, input logic [4:0] word);
+    return 8'(int'(slot) * SLOT_WORDS) + 8'(word);
+  endfunction
+
+  // Bytes of the low and high word that an entry at a byte offset covers
+  function automatic logic [3:0] low_bytes(input logic [1:0] offset);
+    return 4'(4'b0111 << offset);
+  endfunction
+
+  function automatic logic [3:0] high_bytes(input logic [1:0] offset);
+    return 4'(4'b0111 >> (3'd4 - 3'(offset)));
+  endfunction
+
+  function automatic logic [31:0] bit_mask(input logic [3:0] bytes);
+    return {{8{bytes[3]}}, {8{bytes[2]}}, {8{bytes[1]}}, {8{bytes[0]}}};
+  endfunction
+
+  generate
+    for (genvar t = 0; t < NUM_TILES; t++) begin : g_bank
+      // Table entries, looked up a cycle ahead
+      logic [11:0] read_entry;
+      logic [6:0]  align_entry;
+      logic [6:0]  pack_entry;
+      logic [15:0] write_entry;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          read_entry <= '0;
+          align_entry <= '0;
+          pack_entry <= '0;
+          write_entry <= '0;
+        end else begin
+          read_entry <= BANK_READ[t][next_phase];
+          align_entry <= BANK_ALIGN[t][next_phase];
+          pack_entry <= BANK_PACK[t][next_phase];
+          write_entry <= BANK_WRITE[t][next_phase];
+        end
+      end
+
+      // Word reads
+      logic [3:0] read_slot;
+      logic       read_go;
+      logic       read_clk;
+
+      assign read_slot = issued[read_entry[10:7]].slot;
+      assign read_go = read_entry[11] && issued[read_entry[10:7]].reads;
+
+      qrd_clock_gate u_read_gate (
+        .clk       (clk),
+        .enable    (read_go),
+        .scan_en   (scan_en),
+        .test_mode (test_mode),
+        .gated_clk (read_clk)
+      );
+
+      logic [7:0] read_address;
+      logic       read_enable;
+
+      always_ff @(posedge read_clk) begin
+        read_address <= word_address(read_slot, read_entry[6:2]);
+      end
+
+      // Buffer that keeps each word as it reaches the wrapper's read data
+      // register, three for none
+      logic [1:0] keep [4];
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          read_enable <= 1'b0;
+          for (int i = 0; i < 4; i++) begin
+            keep[i] <= 2'd3;
+          end
+        end else begin
+          read_enable <= read_go;
+          keep[0] <= read_go ? read_entry[1:0] : 2'd3;
+          keep[1] <= keep[0];
+          keep[2] <= keep[1];
+          keep[3] <= keep[2];
+        end
+      end
+
+      assign bank_read_en[t] = read_enable;
+      assign bank_read_address[t] = read_address;
+
+      // Read buffers
+      logic [63:0] buffer [READ_BUFFERS];
+
+      for (genvar b = 0; b < READ_BUFFERS; b++) begin : g_buffer
+        logic buffer_clk;
+
+        qrd_clock_gate u_buffer_gate (
+          .clk       (clk),
+          .enable    (keep[3] == 2'(b)),
+          .scan_en   (scan_en),
+          .test_mode (test_mode),
+          .gated_clk (buffer_clk)
+        );
+
+        logic [63:0] word;
+
+        always_ff @(posedge buffer_clk) begin
+          word <= bank_read_data[t];
+        end
+
+        assign buffer[b] = word;
+      end
+
+      // Entry to the tile, two cycles after the tile's read enable
+      logic [1:0]  read_en_delay;
+      logic [63:0] low_word;
+      logic [63:0] high_word;
+      logic        align_clk;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          read_en_delay <= '0;
+        end else begin
+          read_en_delay <= {read_en_delay[0], tile_read_en[t]};
+        end
+      end
+
+      assign low_word = (align_entry[1:0] == 2'd3) ? bank_read_data[t] : buffer[align_entry[1:0]];
+      assign high_word = (align_entry[3:2] == 2'd3) ? bank_read_data[t] : buffer[align_entry[3:2]];
+
+      qrd_clock_gate u_align_gate (
+        .clk       (clk),
+        .enable    (read_en_delay[1] && align_entry[6]),
+        .scan_en   (scan_en),
+        .test_mode (test_mode),
+        .gated_clk (align_clk)
+      );
+
+      logic [47:0] entry;
+
+      always_ff @(posedge align_clk) begin
+        for (int h = 0; h < 2; h++) begin
+          logic [63:0] pair;
+          pair = {high_word[32*h +: 32], low_word[32*h +: 32]};
+          entry[24*h +: 24] <= pair[8*align_entry[5:4] +: 24];
+        end
+      end
+
+      assign tile_read_data[t] = entry;
+
+      // Write words, filled byte by byte as the tile's entries arrive
+      logic [63:0] pending [WRITE_WORDS];
+      logic [63:0] placed [2];
+      logic [3:0]  pack_bytes [2];
+      logic        pack_go;
+
+      assign pack_go = tile_write_en[t] && pack_entry[6];
+      assign pack_bytes[0] = low_bytes(pack_entry[5:4]);
+      assign pack_bytes[1] = high_bytes(pack_entry[5:4]);
+
+      always_comb begin
+        for (int h = 0; h < 2; h++) begin
+          logic [63:0] shifted;
+          shifted = 64'(tile_write_data[t][24*h +: 24]) << (8 * pack_entry[5:4]);
+          placed[0][32*h +: 32] = shifted[31:0];
+          placed[1][32*h +: 32] = shifted[63:32];
+        end
+      end
+
+      for (genvar w = 0; w < WRITE_WORDS; w++) begin : g_pending
+        logic [3:0] bytes;
+        logic       part;
+        logic       pending_clk;
+
+        always_comb begin
+          bytes = '0;
+          part = 1'b0;
+          if (pack_entry[1:0] == 2'(w)) begin
+            bytes = pack_bytes[0];
+          end else if (pack_entry[3:2] == 2'(w)) begin
+            bytes = pack_bytes[1];
+            part = 1'b1;
+          end
+        end
+
+        qrd_clock_gate u_pending_gate (
+          .clk       (clk),
+          .enable    (pack_go && (bytes != '0)),
+          .scan_en   (scan_en),
+          .test_mode (test_mode),
+          .gated_clk (pending_clk)
+        );
+
+        logic [63:0] word;
+
+        always_ff @(posedge pending_clk) begin
+          for (int h = 0; h < 2; h++) begin
+            for (int y = 0; y < 4; y++) begin
+              if (bytes[y]) begin
+                word[32*h + 8*y +: 8] <= placed[part][32*h + 8*y +: 8];
+              end
+            end
+          end
+        end
+
+        assign pending[w] = word;
+      end
+
+      // Word writes, with the bytes of their own row
+      logic [3:0] write_slot;
+      logic       write_go;
+      logic       write_clk;
+      logic [3:0] write_bytes;
+      logic [1:0] write_word;
+
+      assign write_slot = issued[write_entry[14:11]].slot;
+      assign write_go = write_entry[15] && issued[write_entry[14:11]].writes;
+
+      qrd_clock_gate u_write_gate (
+        .clk       (clk),
+        .enable    (write_go),
+        .scan_en   (scan_en),
+        .test_mode (test_mode),
+        .gated_clk (write_clk)
+      );
+
+      logic       write_enable;
+      logic [7:0] write_address;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          write_enable <= 1'b0;
+        end else begin
+          write_enable <= write_go;
+        end
+      end
+
+      always_ff @(posedge write_clk) begin
+        write_address <= word_address(write_slot, write_entry[10:6]);
+        write_bytes <= write_entry[5:2];
+        write_word <= write_entry[1:0];
+      end
+
+      assign bank_write_en[t] = write_enable;
+      assign bank_write_address[t] = write_address;
+      assign bank_write_mask[t] = bit_mask(write_bytes);
+      assign bank_write_data[t] = pending[write_word];
+    end
+  endgenerate
 
 endmodule

@@ -1,5 +1,5 @@
-// Two-port 256-word SRAM, reads on port A and writes on port B, with
-// registered inputs and read data
+// Two-port 256-word SRAM, reads on port A and bit-masked writes on port B,
+// with registered inputs and read data
 module qrd_sram_2p_wrapper #(
   parameter int WIDTH = 32
 ) (
@@ -12,7 +12,8 @@ module qrd_sram_2p_wrapper #(
   output logic [WIDTH-1:0] read_data,
   input  logic             write_en,
   input  logic [7:0]       write_address,
-  input  logic [WIDTH-1:0] write_data
+  input  logic [WIDTH-1:0] write_data,
+  input  logic [WIDTH-1:0] write_mask
 );
 
   logic             read_q;
@@ -21,6 +22,7 @@ module qrd_sram_2p_wrapper #(
   logic [7:0]       read_address_q;
   logic [7:0]       write_address_q;
   logic [WIDTH-1:0] data_q;
+  logic [WIDTH-1:0] mask_q;
   logic [31:0]      macro_din;
   logic [31:0]      macro_mask;
   logic [31:0]      macro_dout;
@@ -53,6 +55,7 @@ module qrd_sram_2p_wrapper #(
     read_address_q <= read_address;
     write_address_q <= write_address;
     data_q <= write_data;
+    mask_q <= write_mask;
   end
 
   // Read data, taken in the cycle after the macro's read
@@ -74,11 +77,11 @@ module qrd_sram_2p_wrapper #(
     if (WIDTH < 32) begin : g_narrow
       logic unused_dout;
       assign macro_din = {{(32 - WIDTH){1'b0}}, data_q};
-      assign macro_mask = {{(32 - WIDTH){1'b0}}, {WIDTH{1'b1}}};
+      assign macro_mask = {{(32 - WIDTH){1'b0}}, mask_q};
       assign unused_dout = ^macro_dout[31:WIDTH];
     end else begin : g_full
       assign macro_din = data_q;
-      assign macro_mask = '1;
+      assign macro_mask = mask_q;
     end
   endgenerate
 

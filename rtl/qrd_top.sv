@@ -173,6 +173,17 @@ module qrd_top
   logic [31:0]               rejects_word;
   logic [31:0]               errors_word;
   logic [17*FACTOR_SLOTS-1:0] slot_status;
+  logic [NUM_TILES-1:0]       tile_read_en;
+  logic [NUM_TILES-1:0][47:0] tile_read_data;
+  logic [NUM_TILES-1:0]       tile_write_en;
+  logic [NUM_TILES-1:0][47:0] tile_write_data;
+  logic [NUM_TILES-1:0]       bank_read_en;
+  logic [NUM_TILES-1:0][7:0]  bank_read_address;
+  logic [NUM_TILES-1:0][63:0] bank_read_data;
+  logic [NUM_TILES-1:0]       bank_write_en;
+  logic [NUM_TILES-1:0][7:0]  bank_write_address;
+  logic [NUM_TILES-1:0][31:0] bank_write_mask;
+  logic [NUM_TILES-1:0][63:0] bank_write_data;
 
   qrd_bank_controller #(
     .COUNT_WIDTH  (COUNT_WIDTH),
@@ -212,7 +223,18 @@ module qrd_top
     .updates1             (updates1),
     .rejects_word         (rejects_word),
     .errors_word          (errors_word),
-    .slot_status          (slot_status)
+    .slot_status          (slot_status),
+    .tile_read_en         (tile_read_en),
+    .tile_read_data       (tile_read_data),
+    .tile_write_en        (tile_write_en),
+    .tile_write_data      (tile_write_data),
+    .bank_read_en         (bank_read_en),
+    .bank_read_address    (bank_read_address),
+    .bank_read_data       (bank_read_data),
+    .bank_write_en        (bank_write_en),
+    .bank_write_address   (bank_write_address),
+    .bank_write_mask      (bank_write_mask),
+    .bank_write_data      (bank_write_data)
   );
 
   // Feeder
@@ -384,10 +406,7 @@ module qrd_top
     for (genvar t = 0; t < NUM_TILES; t++) begin : g_tile
       chain_t      eastward_in;
       chain_t      westward_in;
-      logic        factor_rd_en;
       logic [7:0]  factor_rd_addr;
-      logic [47:0] factor_rd_data;
-      logic        factor_wr_en;
       logic [7:0]  factor_wr_addr;
 
       // Chain neighbours, with a loop-back at each end of the row
@@ -461,10 +480,10 @@ module qrd_top
         .test_mode               (test_mode),
         .scan_in                 (scan_chain[t]),
         .scan_out                (scan_chain[t+1]),
-        .factor_rd_en            (factor_rd_en),
+        .factor_rd_en            (tile_read_en[t]),
         .factor_rd_addr          (factor_rd_addr),
-        .factor_rd_data          (factor_rd_data),
-        .factor_wr_en            (factor_wr_en),
+        .factor_rd_data          (tile_read_data[t]),
+        .factor_wr_en            (tile_write_en[t]),
         .factor_wr_addr          (factor_wr_addr),
         .factor_wr_data          (factor_wr_data[t]),
         .broadcast_valid         (stage_valid),
@@ -513,35 +532,44 @@ module qrd_top
         .westward_out_elem       (westward[t].elem)
       );
 
-      // Factor memories, I in the low half of the words and Q in the high half
+      // The bank controller addresses the factor memories from its own row
+      // table, so the tile's addresses are left unread
+      logic unused_address;
+
+      assign tile_write_data[t] = factor_wr_data[t];
+      assign unused_address = ^{factor_rd_addr, factor_wr_addr};
+
+      // Factor memories, I words in one and Q words in the other
       qrd_sram_2p_wrapper #(
-        .WIDTH (24)
+        .WIDTH (32)
       ) u_factor_i (
         .clk           (clk),
         .rst_n         (clk_rst_n),
         .scan_en       (scan_en),
         .test_mode     (test_mode),
-        .read_en       (factor_rd_en),
-        .read_address  (factor_rd_addr),
-        .read_data     (factor_rd_data[23:0]),
-        .write_en      (factor_wr_en),
-        .write_address (factor_wr_addr),
-        .write_data    (factor_wr_data[t][23:0])
+        .read_en       (bank_read_en[t]),
+        .read_address  (bank_read_address[t]),
+        .read_data     (bank_read_data[t][31:0]),
+        .write_en      (bank_write_en[t]),
+        .write_address (bank_write_address[t]),
+        .write_data    (bank_write_data[t][31:0]),
+        .write_mask    (bank_write_mask[t])
       );
 
       qrd_sram_2p_wrapper #(
-        .WIDTH (24)
+        .WIDTH (32)
       ) u_factor_q (
         .clk           (clk),
         .rst_n         (clk_rst_n),
         .scan_en       (scan_en),
         .test_mode     (test_mode),
-        .read_en       (factor_rd_en),
-        .read_address  (factor_rd_addr),
-        .read_data     (factor_rd_data[47:24]),
-        .write_en      (factor_wr_en),
-        .write_address (factor_wr_addr),
-        .write_data    (factor_wr_data[t][47:24])
+        .read_en       (bank_read_en[t]),
+        .read_address  (bank_read_address[t]),
+        .read_data     (bank_read_data[t][63:32]),
+        .write_en      (bank_write_en[t]),
+        .write_address (bank_write_address[t]),
+        .write_data    (bank_write_data[t][63:32]),
+        .write_mask    (bank_write_mask[t])
       );
     end
   endgenerate

@@ -11,5 +11,3 @@ lint_off -file "*/tests/unit/top/unit_top_pkg.sv"
 // the crossing waits on the clk reset copy, so both are also read as data
 lint_off -rule SYNCASYNCNET -file "*/rtl/qrd_top.sv" -match "*ring_rst_sync_n*"
 lint_off -rule SYNCASYNCNET -file "*/rtl/qrd_top.sv" -match "*clk_rst_copy_n*"
-// Slot numbers keep four bits, and at five tiles the slot arrays hold eight
-lint_off -rule WIDTHTRUNC -file "*/rtl/qrd_bank_controller.sv" -match "*requires 3 bit index, not 4 bits*"

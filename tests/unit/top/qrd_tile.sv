@@ -103,31 +103,29 @@ module qrd_tile
     end
   end
 
-  // Bank: when a slot starts, write a word and read its address in the same
-  // cycle (old word) and in the next (new word). Each read must land in the
-  // read data register exactly BANK_READ_LATENCY cycles after its address.
-  // The row-16 tile leaves its bank alone while result words are due.
-  // A clk reset drops the writes still in the wrapper, so their words are
-  // no longer known.
+  // Bank: the stand-in reads and writes every entry of its rows at the
+  // schedule's offsets, as the tile does, and each read must return the
+  // entry last written to that slot, row and entry. The bank controller
+  // packs the entries into words on its own. A clk reset drops the words
+  // still being packed, so every entry is then unknown.
+  localparam int WRITE_OFFSET = PHASE_ROTATOR_LATENCY + ANGLE_ROTATOR_LATENCY + PROJECTION_LATENCY + 2;
+  localparam int IN_FLIGHT = 32;
+
   int          cycle;
-  int          slot_count;
   int          pass2_issue;
   int          project_issue;
-  logic [47:0] word_written [256];
-  bit          word_known [256];
+  int          issue_cycle [IN_FLIGHT];
+  logic [2:0]  issue_kind [IN_FLIGHT];
+  logic [3:0]  issue_slot [IN_FLIGHT];
+  bit          issue_first [IN_FLIGHT];
+  int          issue_count;
+  logic [47:0] entry_written [16][ROWS+1][ROWS+1];
+  bit          entry_known [16][ROWS+1][ROWS+1];
   logic [47:0] read_expected [$];
   int          read_due [$];
   bit          read_check [$];
   logic [47:0] read_data_q;
-  bit          second_read;
-  logic [7:0]  second_address;
-  logic [47:0] second_word;
-  bit          results_due;
-  logic [7:0]  recent_address [BANK_WRITE_LATENCY];
-  bit          recent_write [BANK_WRITE_LATENCY];
-
-  assign results_due = (int'(tile_index) == ROW_TILE[ROWS]) &&
-                       (cycle <= pass2_issue + NORM_CYCLE + 1 || cycle <= project_issue + ACCEPT_CYCLE + 1);
+  int          write_count;
 
   always @(posedge clk) begin
     read_data_q <= factor_rd_data;
@@ -136,10 +134,9 @@ module qrd_tile
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle <= 0;
-      slot_count <= 0;
       pass2_issue <= -100000;
       project_issue <= -100000;
-      second_read <= 1'b0;
+      issue_count <= 0;
       factor_rd_en <= 1'b0;
       factor_wr_en <= 1'b0;
       factor_rd_addr <= '0;
@@ -148,21 +145,17 @@ module qrd_tile
       read_expected.delete();
       read_due.delete();
       read_check.delete();
-      for (int i = 0; i < BANK_WRITE_LATENCY; i++) begin
-        if (recent_write[i]) begin
-          word_known[recent_address[i]] <= 1'b0;
+      for (int s = 0; s < 16; s++) begin
+        for (int r = 0; r <= ROWS; r++) begin
+          for (int k = 0; k <= ROWS; k++) begin
+            entry_known[s][r][k] <= 1'b0;
+          end
         end
-        recent_write[i] <= 1'b0;
       end
     end else begin
-      logic [7:0]  address;
-      logic [47:0] word;
       cycle <= cycle + 1;
       factor_rd_en <= 1'b0;
       factor_wr_en <= 1'b0;
-      second_read <= 1'b0;
-      address = 8'(slot_count % 200 + 16);
-      word = {16'(slot_count), 16'(tile_index), 16'(cycle)};
       if (broadcast_valid && broadcast_kind == OP_REQUEST_PASS2) begin
         pass2_issue <= cycle;
       end
@@ -170,37 +163,48 @@ module qrd_tile
         project_issue <= cycle;
       end
       if (broadcast_valid) begin
-        slot_count <= slot_count + 1;
+        issue_cycle[issue_count % IN_FLIGHT] <= cycle;
+        issue_kind[issue_count % IN_FLIGHT] <= broadcast_kind;
+        issue_slot[issue_count % IN_FLIGHT] <= broadcast_slot;
+        issue_first[issue_count % IN_FLIGHT] <= broadcast_first;
+        issue_count <= issue_count + 1;
       end
-      recent_write[0] <= broadcast_valid && !results_due;
-      recent_address[0] <= address;
-      for (int i = 1; i < BANK_WRITE_LATENCY; i++) begin
-        recent_write[i] <= recent_write[i-1];
-        recent_address[i] <= recent_address[i-1];
-      end
-      if (broadcast_valid && !results_due) begin
-        factor_wr_en <= 1'b1;
-        factor_wr_addr <= address;
-        factor_wr_data <= word;
-        factor_rd_en <= 1'b1;
-        factor_rd_addr <= address;
-        read_expected.push_back(word_written[address]);
-        read_check.push_back(word_known[address]);
-        read_due.push_back(cycle + 1 + BANK_READ_LATENCY);
-        word_written[address] <= word;
-        word_known[address] <= 1'b1;
-        second_read <= 1'b1;
-        second_address <= address;
-        second_word <= word;
-      end
-      if (second_read) begin
-        factor_rd_en <= 1'b1;
-        factor_rd_addr <= second_address;
-        read_expected.push_back(second_word);
-        read_check.push_back(1'b1);
-        read_due.push_back(cycle + 1 + BANK_READ_LATENCY);
+
+      // Entries of the operations in flight, held in the next cycle
+      for (int n = 0; n < IN_FLIGHT && n < issue_count; n++) begin
+        int          age;
+        int          op;
+        logic [47:0] word;
+        op = (issue_count - 1 - n) % IN_FLIGHT;
+        age = cycle + 1 - issue_cycle[op];
+        for (int p = 0; p < MAX_ROWS; p++) begin
+          int r;
+          r = TILE_ROW[tile_index][p];
+          if (r == 0) continue;
+          for (int k = 1; k <= r; k++) begin
+            if (age == ROW_ROTATE[r] + k - 5 && issue_kind[op] != OP_NONE &&
+                !(issue_kind[op] == OP_UPDATE && issue_first[op])) begin
+              factor_rd_en <= 1'b1;
+              read_expected.push_back(entry_written[issue_slot[op]][r][k]);
+              read_check.push_back(entry_known[issue_slot[op]][r][k]);
+              read_due.push_back(issue_cycle[op] + ROW_ROTATE[r] + k - 1);
+            end
+            if (age == ROW_ROTATE[r] + WRITE_OFFSET + k - 1 &&
+                (issue_kind[op] == OP_UPDATE || issue_kind[op] == OP_DOWNDATE_ROTATE)) begin
+              word = {8'(tile_index), issue_slot[op], 5'(r), 5'(k), 26'(write_count)};
+              write_count <= write_count + 1;
+              factor_wr_en <= 1'b1;
+              factor_wr_data <= word;
+              entry_written[issue_slot[op]][r][k] <= word;
+              entry_known[issue_slot[op]][r][k] <= 1'b1;
+            end
+          end
+        end
       end
       if (read_due.size() != 0 && read_due[0] == cycle) begin
+        if (read_check[0]) begin
+          reads_compared++;
+        end
         if (read_check[0] && read_data_q !== read_expected[0]) begin
           $display("stand-in tile %0d: bank read %h at cycle %0d, expected %h", tile_index, read_data_q,
                    cycle, read_expected[0]);

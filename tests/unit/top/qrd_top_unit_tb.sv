@@ -452,6 +452,11 @@ module qrd_top_unit_tb;
   always @(posedge dut.g_tile[0].element_clk) gate_edges++;
   always @(posedge dut.u_bank_controller.window_clk) gate_edges++;
   always @(posedge dut.u_front_end.square_clk) gate_edges++;
+  always @(posedge dut.u_bank_controller.g_bank[0].read_clk) gate_edges++;
+  always @(posedge dut.u_bank_controller.g_bank[0].g_buffer[0].buffer_clk) gate_edges++;
+  always @(posedge dut.u_bank_controller.g_bank[0].align_clk) gate_edges++;
+  always @(posedge dut.u_bank_controller.g_bank[0].g_pending[0].pending_clk) gate_edges++;
+  always @(posedge dut.u_bank_controller.g_bank[0].write_clk) gate_edges++;
 
   // Phases
   task automatic phase_ring();
@@ -627,6 +632,7 @@ module qrd_top_unit_tb;
     norm_word = '0;
     reject_downdates = 1'b0;
     tile_errors = 0;
+    reads_compared = 0;
     #300;
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
@@ -645,6 +651,8 @@ module qrd_top_unit_tb;
     $display("phase release done, %0d errors", errors + tile_errors);
     phase_resets();
     $display("phase resets done, %0d errors", errors + tile_errors);
+    $display("stand-in tiles compared %0d bank reads", reads_compared);
+    if (reads_compared == 0) error("no bank read was compared");
 
     if (errors + tile_errors == 0) $display("UNIT PASS");
     else $display("UNIT FAIL: %0d errors", errors + tile_errors);

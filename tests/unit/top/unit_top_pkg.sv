@@ -9,7 +9,8 @@ package unit_top_pkg;
   // Downdate decisions are rejects while this is set
   bit          reject_downdates;
 
-  // Errors found inside the stand-in
+  // Errors found inside the stand-in, and the bank reads it compared
   int          tile_errors;
+  int          reads_compared;
 
 endpackage
