@@ -625,6 +625,59 @@ module qrd_top_unit_tb;
     end
   endtask
 
+  // Carrier 1 through all its slots twice, after a clk reset, so that its
+  // highest slot is built, requested and overwritten while slot 0 keeps a
+  // window of carrier 0. The stand-in tiles check every entry they read.
+  task automatic phase_slots();
+    request_t signature;
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    snapshots_sent = '{0, 0};
+    updates_seen = '{0, 0};
+    read_done = '{0, 0};
+    rst_n = 1'b1;
+    repeat (20) @(negedge ring_clk);
+    for (int i = 0; i < 64; i++) begin
+      send_snapshot(0, 1'b0);
+      send_snapshot(1, 1'b0);
+    end
+    for (int i = 64; i < 5 * 64; i++) begin
+      send_snapshot(1, 1'b0);
+    end
+    wait_updates(64, 5 * 64);
+    ring_read(8'h20, 32'h0002_0000, "SLOT 0 beside carrier 1");
+    ring_read(8'h20 + 8'(4 * (2 * SPC - 1)), 32'h0002_0000 + 32'(SPC - 1), "highest SLOT");
+
+    set_weights(1'b0);
+    signature = make_request(1'b0, 1, SPC - 1, 16'h0707);
+    array_requests.push_back(signature);
+    send_request(signature);
+    expect_result(signature, 1'b1);
+    signature = make_request(1'b0, 0, 0, 16'h0808);
+    array_requests.push_back(signature);
+    send_request(signature);
+    expect_result(signature, 1'b1);
+
+    for (int i = 5 * 64; i < 10 * 64; i++) begin
+      send_snapshot(1, 1'b0);
+    end
+    wait_updates(64, 10 * 64);
+    ring_read(8'h20 + 8'(4 * (2 * SPC - 1)), 32'h0002_0000 + 32'(2 * SPC - 1), "highest SLOT overwritten");
+    ring_read(8'h1C, 32'(SPC), "ERRORS after the overwrites");
+    signature = make_request(1'b0, 1, SPC - 1, 16'h0909);
+    send_request(signature);
+    expect_result(signature, 1'b0);
+    signature = make_request(1'b0, 1, 2 * SPC - 1, 16'h0a0a);
+    array_requests.push_back(signature);
+    send_request(signature);
+    expect_result(signature, 1'b1);
+    signature = make_request(1'b0, 0, 0, 16'h0b0b);
+    array_requests.push_back(signature);
+    send_request(signature);
+    expect_result(signature, 1'b1);
+    if (array_requests.size() != 0) error("requests expected in the array were not served");
+  endtask
+
   initial begin
     string only;
     if (!$value$plusargs("phase=%s", only)) only = "";
@@ -651,6 +704,8 @@ module qrd_top_unit_tb;
     $display("phase release done, %0d errors", errors + tile_errors);
     phase_resets();
     $display("phase resets done, %0d errors", errors + tile_errors);
+    phase_slots();
+    $display("phase slots done, %0d errors", errors + tile_errors);
     $display("stand-in tiles compared %0d bank reads", reads_compared);
     if (reads_compared == 0) error("no bank read was compared");
 
