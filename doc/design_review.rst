@@ -38,9 +38,14 @@ R5    A reset of one domain alone fired or replayed  serious  The receiver ignor
 R6    Serializing whole operations let one update    serious  Updates of a building window rely on the two- Schedule reservation and dependency check
       run every 215 cycles and overran the window             slot spacing and fixed row offsets; only      (model/schedule.py); the workload's
       buffer.                                                 requests and the reclaim wait.                ``cycles_per_update``.
-R7    Four slots a carrier keep only three waiting   serious  Five slots a carrier at six tiles (stride 24, Bench run ``boundary`` (four waiting, a fifth
-      windows.                                                240 of 256 words); at five tiles only four    building, requests to each). At five tiles it
-                                                              fit, which is then a listed miss.             is a listed miss.
+R7    Four slots a carrier keep only three waiting   serious  Five slots a carrier. At five tiles the bank  Bench run ``boundary`` (carrier 0: four
+      windows.                                                packs four entries into three words (21 words windows waiting, a fifth building, requests to
+                                                              a slot, 210 for ten), so five fit there too.  each). Carrier 1 holds four waiting windows
+                                                                                                            (slots 6 to 9) beside a building one in run
+                                                                                                            ``ring``, which requests only two of them. The
+                                                                                                            top unit testbench builds, requests and
+                                                                                                            overwrites carrier 1's five slots (phase
+                                                                                                            ``slots``).
 R8    Request vectors held in the tiles for up to    serious  Vector elements travel with the hand-offs,    Schedule check; bench run ``workload`` and
       nine slots would cost up to 31% of a tile.              and the broadcast supplies each row's own     back-to-back requests in ``boundary``.
                                                               element at a fixed offset.
@@ -104,30 +109,36 @@ words, which gives each carrier one building and four waiting windows.
 ===== ============================================== ======== ============================================= ==============================================
 id    failing case                                   severity fix                                           covered by
 ===== ============================================== ======== ============================================= ==============================================
-V1    A packed word holds the ends of two rows that  serious  The bank controller writes only the bits      ``python3 model/schedule.py --check --packed``
-      are written in different cycles (tile 0 word            that a row owns, with the macro's bit mask,   checks that every write covers its own row's
-      1 holds rows 2 and 4). Rewriting the whole              and never merges from read data.              bits once an operation and no other row's.
-      word from the copy read for one row puts back                                                         Case ``packed_merged_write`` is rejected: 16
-      the other row's bits from before the update.                                                          merged writes, 13 of which return an old
-                                                                                                            entry. A model test replays twelve updates
-                                                                                                            through the packed words. To come: the
-                                                                                                            bench's ``workload`` and ``downdate`` runs
-                                                                                                            bit-exact on a packed bank.
-V2    Ten slots of 28 entries need 280 addresses, so serious  The bank controller maps slot and entry to a  Open. No bench run reaches carrier 1's highest
-      ``slot * 28 + entry`` on the tile's 8-bit               word and bit position from its own copy of    slot: ``boundary`` and ``overwrite`` use
-      address wraps slot 9 onto slot 0.                       the row table and ignores the tile's          carrier 0, and ``single_carrier`` slots 4 and
-                                                              address.                                      5. With four slots a carrier the highest
-                                                                                                            address is 223, so nothing wraps today. The
-                                                                                                            boundary and overwrite runs on slot 9 are due
-                                                                                                            with the packed bank.
-V3    A row that starts inside a word needs two      serious  The schedule check models every SRAM word     ``--check --packed`` on the tables at
-      reads before the tile's read cycle, and a row           at the ports, with each port's reservations,  ``C = 29``: no conflict, a word's read to its
-      that ends inside a word writes it a cycle               each word's reads and writes in one cycle     write 42 cycles (38 unpacked) against the 58
-      late, so the round trip at the SRAM ports               and the row loop through the bank. The        of two slots, and the row loop through the
-      grows and the port reservations change. A               controller may move a word read one cycle     vectoring cell 54. With every access at its
-      check of the row loop alone misses it.                  earlier and a word write one cycle later.     fixed cycle it finds 4 conflicts on port A
-                                                                                                            and 2 on port B. Case ``packed_same_cycle``
-                                                                                                            is rejected.
+V1    A packed word holds the ends of two rows that  serious  The bank controller writes only the bytes     Bench runs ``workload`` and ``downdate`` (and
+      are written in different cycles (tile 0 word 1          that a row owns, with the macro's bit mask,   the other ten) pass bit-exactly on the packed
+      holds rows 2 and 4). Rewriting the whole word           and never merges from read data.              bank. ``python3 model/schedule.py --check
+      from the copy read for one row puts back the                                                          --packed`` checks that every write covers its
+      other row's bits from before the update.                                                              own row's bits once an operation and no other
+                                                                                                            row's; case ``packed_merged_write`` is
+                                                                                                            rejected (16 merged writes, 13 of which return
+                                                                                                            an old entry). Model tests replay twelve
+                                                                                                            updates through the packed words and through
+                                                                                                            the generated bank tables, and a damaged table
+                                                                                                            (``bank_tables_damaged``) fails the replay.
+V2    Ten slots of 28 entries need 280 addresses, so serious  The bank controller addresses ``slot * 21 +   Top unit testbench, phase ``slots``: carrier 1
+      ``slot * 28 + entry`` on the tile's 8-bit               word`` from its own tables and ignores the    fills slots 5 to 9 beside carrier 0's window
+      address wraps slot 9 onto slot 0.                       tile's address.                               in slot 0, both are requested, carrier 1 then
+                                                                                                            overwrites all five, and the stand-in tiles
+                                                                                                            compare every entry read with the last one
+                                                                                                            written. A copy with the stride of 28
+                                                                                                            (``top_unit_slot_stride``) fails it. No bench
+                                                                                                            run requests carrier 1's highest slot: the
+                                                                                                            bench cannot choose a slot, and its twelve
+                                                                                                            runs are the most that sign-off takes.
+V3    A row that starts inside a word needs two      serious  The schedule check models every SRAM word at  ``--check --packed`` on the tables at ``C =
+      reads before the tile's read cycle, and a row           the ports, with each port's reservations,     29``: no conflict, a word's read to its write
+      that ends inside a word writes it a cycle               each word's reads and writes in one cycle and 42 cycles (38 unpacked) against the 58 of two
+      late, so the round trip at the SRAM ports               the row loop through the bank. The controller slots, and the row loop through the vectoring
+      grows and the port reservations change. A               may move a word read one cycle earlier and a  cell 54. With every access at its fixed cycle
+      check of the row loop alone misses it.                  word write one cycle later.                   it finds 4 conflicts on port A and 2 on port
+                                                                                                            B. Case ``packed_same_cycle`` is rejected. The
+                                                                                                            generated controller follows these cycles, and
+                                                                                                            the bench runs pass on it.
 V4    A weight output register clocked at the tile   not a    Port budgets are judged against the domain's  Top port budgets at sign-off. The whole top
       arrival (2.5 to 3.2 ns) misses the 3.7 ns      fault    mean clock arrival. The top's port registers  run on the frozen RTL passed ``sdc``; its
       output budget.                                          can take an early branch if closure needs     slack check is open at -0.672 ns on 87

@@ -252,9 +252,9 @@ Memories
 instances                            macro                           count use
 ==================================== =============================== ===== ==================================
 ``u_window_buffer.g_bank[b].u_sram`` RM_IHPSG13_1P_256x32_c2_bm_bist 8     snapshot windows, 32-bit words
-``g_tile[t].u_factor_i``,            RM_IHPSG13_2P_256x32_c2_bm_bist 10    factor bank of tile ``t``, 24 bits
-``g_tile[t].u_factor_q``                                                   of each word, read on port A and
-                                                                           written on port B
+``g_tile[t].u_factor_i``,            RM_IHPSG13_2P_256x32_c2_bm_bist 10    factor bank of tile ``t``, packed
+``g_tile[t].u_factor_q``                                                   32-bit words, read on port A and
+                                                                           written with a bit mask on port B
 ==================================== =============================== ===== ==================================
 
 Each instance above is a wrapper, and the macro is its ``u_macro``.

@@ -467,22 +467,74 @@ start, or ``none``.
 Factor slots and ordering
 -------------------------
 
-Each tile's two factor memories hold its band of ``FACTOR_SLOTS`` factors,
-at address ``slot * BAND + entry``. At six tiles ``BAND`` is 24 and there
-are five slots a carrier; at five tiles ``BAND`` is 28 and only four fit.
-Window ``w`` of carrier ``c`` uses slot ``c * SLOTS_PER_CARRIER +
-(w mod SLOTS_PER_CARRIER)``.
+Each tile's two factor memories hold its band of entries for ten factor
+slots, five a carrier. Window ``w`` of carrier ``c`` uses slot ``c *
+SLOTS_PER_CARRIER + (w mod SLOTS_PER_CARRIER)``, so each carrier keeps four
+waiting windows beside the building one. The I memory holds the I parts of
+the entries and the Q memory the Q parts, in the same places.
 
-At five tiles the bank is to pack four entries into three 32-bit words, 21
-words a slot and ten slots in 210 words, so that each carrier keeps four
-waiting windows beside the building one. The bank controller then addresses
-words from its own copy of the row table, writes only each row's own bits
-with the macro's bit mask, and may move a word read one cycle earlier or a
-word write one cycle later. With that, ``python3 model/schedule.py --check
---packed`` finds no port conflict and no word read and written in one cycle
-at ``C = 29``, and a word's read to its write takes at most 42 cycles (38
-unpacked) against the 58 of two slots, but until the controller is built
-the bank keeps four slots a carrier.
+A band of 28 entries would take 280 words for ten slots, so the bank packs
+four 24-bit entries into three 32-bit words. Entry ``n`` of a slot's band
+(``n = ROW_BASE[r] + k - 1`` for entry ``k`` of row ``r``) starts at bit
+``24 n`` of the slot's bit string, so it lies in word ``24 n div 32`` from
+byte ``(24 n mod 32) / 8`` and may run into the next word. For example, entry
+1 fills bits 31:24 of word 0 and bits 15:0 of word 1. A slot takes
+``SLOT_WORDS`` (21) words, and
+
+``address = slot * SLOT_WORDS + word``
+
+gives words 0 to 209. The tiles still drive ``slot * BAND + entry`` on
+``factor_rd_addr`` and ``factor_wr_addr``, but the top leaves those ports
+unread, since slot 9 would wrap past word 255.
+
+The bank controller drives both memories of every tile from four tables of
+the schedule package, each indexed by tile and by the controller's own
+cycle of the slot and looked up a cycle ahead. Its issue register holds an
+operation ``BROADCAST_LEAD`` (6) cycles before the tiles see the broadcast,
+and it keeps the slot of the last ``BANK_HISTORY`` (16) issues with two
+flags, whether the operation reads (any operation but none and the first
+update of a window) and whether it writes (an update or a downdate's
+rotation pass). An entry's age picks its operation from that history.
+
+============== ===================================================================
+table          entry
+============== ===================================================================
+``BANK_READ``  valid, age, word, and the read buffer that keeps the word (3 none)
+``BANK_ALIGN`` byte offset of the tile's next entry, and where its low and high
+               words are (a buffer, or 3 for the word arriving from the memory)
+``BANK_PACK``  byte offset of the entry that the tile writes, and the write words
+               that take its low and high bytes
+``BANK_WRITE`` valid, age, word, byte mask, and the write word that goes out
+============== ===================================================================
+
+A word read leaves the controller's register a cycle after its table entry
+is used, and reaches the wrapper's read data register three cycles after
+that. The controller keeps it in one of ``READ_BUFFERS`` (3) buffers if a
+later entry needs it. Two cycles after the tile's ``factor_rd_en``, the
+controller cuts the entry out of the arriving word or its buffers into the
+register that drives ``factor_rd_data``, so the tile sees the entry at the
+usual offset. In the other direction, each entry that the tile writes with
+``factor_wr_en`` goes into the bytes it owns of one or two of
+``WRITE_WORDS`` (3) write words, and a word write sends such a word to the
+wrapper with its byte mask. The wrapper registers the mask with the address
+and passes it to the macro's bit mask, so a word that holds the ends of two
+rows changes only the bytes of the row being written. A word is never merged
+from read data.
+
+Packing moves the accesses. The entry register costs a cycle, so a word is
+read one cycle ahead of the unpacked read of the first entry that needs it,
+and an entry that runs into a second new word reads the lower one a cycle
+earlier still. A word is written once the row's last entry in it is packed.
+A word may also be read one more cycle early, or written one cycle late, to
+find a free port cycle.
+``python3 model/schedule.py --check --packed`` gives the figures at ``C =
+29``: no port conflict and no word read and written in one cycle, a word's
+read to its write at most 42 cycles (38 unpacked) against the 58 of two
+slots, and the last write of an operation at 455 cycles, before the next
+operation on the slot reads from 469. The generator writes the tables, and
+its check fails if three buffers or three write words are not enough, or if
+an age exceeds the history. A model test runs twelve updates of two slots
+through the tables register by register.
 
 ======== =============================================================
 state    meaning
@@ -567,8 +619,19 @@ the late ``result_start`` clear. The bank controller's slot state is clocked at
 every slot end and on a release, a downdate decision or the end of a last
 update's writes, and its event counters at every slot end, downdate decision
 and framing error. Each
-SRAM wrapper gates its addresses and write data with the request, and its read
-data register in the cycle after a read.
+SRAM wrapper gates its addresses, write data and bit mask with the request,
+and its read data register in the cycle after a read.
+
+The packed bank adds these groups to the bank controller. The history of
+issues is clocked at every slot end. For each tile, the read address is
+clocked with its read and the write address, byte mask and word select with
+their write, each read buffer in the cycle its word arrives, the entry
+register two cycles after the tile's read enable, and each write word when an
+entry of the tile lands in it. The table entries (42 flops a tile) are
+looked up in every cycle, and the read and write enables, the buffer choice
+that follows each read and the delayed read enable of the tile (12 flops a
+tile) are valid pipelines, so these stay ungated. They came after the
+synthesis above and are not in its counts.
 
 Ring-domain registers keep their load conditions behind their gates, because
 the ring also works in test mode, where every gate is open. Every ring-domain
@@ -636,6 +699,7 @@ SLOT_CYCLES        ``C``
 BAND               factor words a slot in each tile
 MAX_ROWS           the most rows any tile holds
 SLOTS_PER_CARRIER  factor slots a carrier
+SLOT_WORDS         words of a factor slot in each memory (packed)
 ROW_TILE[r]        tile of row r
 ROW_INDEX[r]       position of row r in its tile (0 to MAX_ROWS-1)
 ROW_BASE[r]        first word of row r inside the tile's band
@@ -657,7 +721,9 @@ hand-off, the waits, ``TILE_ROW`` and one event
 table a kind of tile event (``EVENT_*``), indexed by tile and by the cycle of
 the slot counted from ``SEQUENCE_LEAD`` cycles after the issue. Each event
 word holds a valid bit, the age of its operation in slots and the row's
-position in the tile.
+position in the tile. The bank controller alone uses ``BROADCAST_LEAD``,
+``BANK_HISTORY``, ``READ_BUFFERS``, ``WRITE_WORDS`` and the ``BANK_*``
+tables (Factor slots and ordering).
 
 ``python3 model/schedule.py --check`` checks the committed tables without a
 search: every reservation, every held value and every dependency. The search
@@ -679,10 +745,10 @@ port                       dir   width  use
 ``scan_in``                in    16     west edge
 ``scan_out``               out   16     east edge, on the tracks of ``scan_in``
 ``factor_rd_en``           out   1      bank read (port A)
-``factor_rd_addr``         out   8      ``slot * BAND + entry``
+``factor_rd_addr``         out   8      ``slot * BAND + entry``, unread by the top
 ``factor_rd_data``         in    48     Q in 47:24, I in 23:0, format L
 ``factor_wr_en``           out   1      bank write (port B)
-``factor_wr_addr``         out   8
+``factor_wr_addr``         out   8      as ``factor_rd_addr``
 ``factor_wr_data``         out   48     as read data; result words when
                                         ``factor_wr_en`` is low (Result transfer)
 ``broadcast_valid``        in    1      high in the first cycle of every slot
@@ -837,8 +903,9 @@ unit synthesis, and 19,852 cells with 5,137 flops in the top's first whole
 synthesis.
 With that count five tiles give about 800,000 placed cells and six about
 960,000, so five are nearer the planned 116,000 and ``NUM_TILES`` is 5. At
-five tiles the factor bank holds four slots a carrier (three waiting beside
-the building one) and the block has 18 SRAMs. The size is a known miss; the
+five tiles the factor bank then held four slots a carrier (three waiting
+beside the building one; five since the bank is packed) and the block has 18
+SRAMs. The size is a known miss; the
 rotator study in ``runs/`` gives the next reduction.
 
 The slot of 29 cycles costs flops in the delay lines. With the same synthesis

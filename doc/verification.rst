@@ -218,6 +218,24 @@ rotation run next to circular updates (four of the five rotations in the
 run with seed 5). A signature of each carrier after the settle shows both
 factors. No other run has requests while updates are outstanding.
 
+With five slots a carrier, ``boundary`` holds carrier 0's windows 0 to 3
+waiting while window 4 builds in slot 4, and requests each of them (the
+building one is rejected). In ``ring``, carrier 1 overwrites its window 0
+and then holds windows 1 to 4 waiting in slots 6 to 9 while window 5
+builds, but requests only windows 1, 2 and 5. So no bench run reads back
+carrier 1's highest slot. The bench cannot choose a slot, because a slot
+follows from the carrier and the window count since reset, and it already
+has the twelve runs that sign-off takes. The top's unit testbench covers that
+slot instead (phase ``slots`` of ``tests/unit/top/qrd_top_unit_tb.sv``).
+After a clk reset carrier 1 fills all five of its slots beside carrier 0's
+window 0, each of slots 9 and 0 is requested, carrier 1 then overwrites all
+five, and slots 9 and 0 are requested again. Its stand-in tiles read and
+write every entry at the schedule's offsets and compare each read with the
+last entry written to that slot, row and entry (119,136 reads in the whole
+unit run). A copy of the RTL that strides slots by 28 words
+(``tests/cases/top_unit_slot_stride.patch``) fails only in this phase, with
+444 errors.
+
 Testbench
 ---------
 

@@ -97,7 +97,7 @@ of the same RTL from the top route record.
 | control outputs after reset, gate level | readies and valids low in reset, never unknown | known from the first clk edge after assertion, both levels | 42ab1a5, `make check-reset` |
 | scan chains, tile | 16, every flop on one | 16 chains of 929 or 930 flops, all 14,873 flops, shift intact (final netlist; 892 or 893 of 14,287 on the first full pass) | p11 final netlist of the frozen pass, `python3 scripts/check_scan.py qrd_tile build/p11/qrd_tile/final.v` (as `make check-scan` runs it), 193 s; first full pass |
 | scan chains, top | 16 through the tile row and the top's flops | 16 chains of 4,976 to 4,982 flops, 331 or 332 of them the top's, all 79,666 flops on a chain by the netlist walk of `scripts/check_scan.py` (shift not simulated); 321 or 322 top flops with flush intact at placement (tiles passed through) | frozen pass, final netlists of t6 and p11, walk only; 8647f45, top placement |
-| factor windows waiting a carrier | four beside the building one | three (four slots a carrier at five tiles, a listed miss) | 4977c14, bench boundary |
+| factor windows waiting a carrier | four beside the building one | four (five slots a carrier, packed bank); carrier 0 requested in each by bench boundary, carrier 1's highest slot only by the top unit testbench | a6df2b0, bench boundary, `bash tests/unit/top/run.sh` phase slots |
 
 The control mutants miss their bar by one in the whole top run on the
 first full pass, where the tool's equivalence proofs ran to the end and
