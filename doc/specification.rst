@@ -976,8 +976,8 @@ that take one complex rotation a cycle at the model's widths need about
 87,000 cells in the rotation cell alone. The tile's size target is
 therefore its measured count: the frozen tile synthesized to 167,052 cells
 (161,328 of logic and 14,873 flops), and its ceiling is twice that,
-334,000. The clock-gated tile synthesizes to 165,300 cells with 14,971
-flops (892962f). The rotator study in ``runs/`` gives the next reduction.
+334,000. The clock-gated tile with the packed bank's slot count synthesizes
+to 164,140 cells with 14,975 flops (892962f). The rotator study in ``runs/`` gives the next reduction.
 
 The slot of 29 cycles costs flops in the delay lines. With the same synthesis
 script, the tile at ``C = 36`` with whole direction words (commit 42ab1a5)

@@ -71,7 +71,7 @@ of the same RTL from the top route record.
 | tiles | 5 or 6, nearest 116,000 placed cells | 5 | c94b0b9, units and schedule record |
 | cycles per update, both carriers | 24 at six tiles, 29 at five | 29 | a88fdef, bench workload |
 | one carrier alone | 2C | 58 = 2C | a88fdef, bench single_carrier |
-| tile cells | 334,000 ceiling, twice the frozen tile's 167,052 synthesized cells (the planned 17,000 did not hold for rotators that take one complex rotation a cycle) | 165,300 cells, 160,439 of logic, 14,971 flops, 237 clock gates (met) | 892962f RTL and flow, p13 synthesis |
+| tile cells | 334,000 ceiling, twice the frozen tile's 167,052 synthesized cells (the planned 17,000 did not hold for rotators that take one complex rotation a cycle) | 164,140 cells, 159,362 of logic, 14,975 flops, 237 clock gates (met) | 892962f RTL and flow, p13 synthesis |
 | top cells of its own | 14,000 planned | 19,803 logic cells, 5,301 flops (tiles and SRAMs as black boxes; over the plan, under the 28,000 ceiling) | 46ff98d RTL, t6 synthesis, frozen-pass record |
 | tile outline | about 1:2 | 1367.52 x 2740.50 um (1:2.0), with the tie cells counted into the core | 33c7f09 flow on 46ff98d RTL, p10 and p11 of the tile mapping record |
 | tile utilization | 62% | 61.9% at the floorplan, 67.2% placed | 33c7f09 flow on 46ff98d RTL, `scripts/check_utilization.tcl` on the p10 placement |
