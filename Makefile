@@ -30,7 +30,7 @@ RTL := $(wildcard rtl/*.sv)
 COMMON := flow/common/setup.tcl
 
 .PHONY: all synth floorplan place views early signoff clean check-reset check-reset-damage check-scan check-scan-damage \
-    check-flat-timing check-tile-models check-clock-plan check-utilization check-small-cases $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-early $(level)-signoff) \
+    check-flat-timing check-tile-models check-clock-plan check-utilization check-small-cases check-tm2-spacing check-tm2-spacing-case check-abutment check-abutment-case $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-early $(level)-signoff) \
     $(foreach stage,cts grt route eco finish gds views,qrd_tile-$(stage) qrd_top-$(stage))
 all: place
 
@@ -155,7 +155,7 @@ qrd_top-signoff: $(BUILD)/qrd_top/final.gds qrd_tile-signoff
 # the own checks. Every step runs even after a failure, and any failure
 # fails the target.
 # The model check goes first: its flat sessions also serve the others.
-OWN_CHECKS := check-utilization check-tile-models check-flat-timing check-clock-plan
+OWN_CHECKS := check-utilization check-tile-models check-flat-timing check-clock-plan check-tm2-spacing check-abutment
 signoff: qrd_tile-gds qrd_tile-views qrd_top-gds
 	status=0; \
 	signoff run signoff/qrd_tile.toml || status=1; \
@@ -216,6 +216,30 @@ check-clock-plan:
 check-utilization:
 	FLOORPLAN=$(BUILD)/qrd_tile/floorplan.odb PLACED=$(BUILD)/qrd_tile/place.odb TARGET_PCT=62 \
 	    taskset -c $(CHECK_CPUS) openroad -no_init -exit scripts/check_utilization.tcl
+
+# TopMetal2 spacing beside wide lines (TM2.bR) on the final top, and on its bad case
+check-tm2-spacing: $(BUILD)/qrd_top/final.gds
+	$(CHECK) scripts/check_tm2_spacing.py $(BUILD)/qrd_top/final.gds
+
+check-tm2-spacing-case:
+	mkdir -p $(BUILD)/checks/tm2_spacing
+	python3 tests/cases/tm2_spacing_case.py $(BUILD)/checks/tm2_spacing/case.gds
+	if $(CHECK) scripts/check_tm2_spacing.py $(BUILD)/checks/tm2_spacing/case.gds > $(BUILD)/checks/tm2_spacing/case.txt; then exit 1; fi
+	grep -q "^TM2 SPACING FAIL: violations 1$$" $(BUILD)/checks/tm2_spacing/case.txt
+	python3 tests/cases/tm2_spacing_case.py --clean $(BUILD)/checks/tm2_spacing/clean.gds
+	$(CHECK) scripts/check_tm2_spacing.py $(BUILD)/checks/tm2_spacing/clean.gds
+
+# Two tiles abutted: the kit's deck on the seam and NW.b1 against a neighbour on another net
+check-abutment: $(BUILD)/qrd_tile/final.gds
+	$(CHECK) scripts/check_abutment.py $(BUILD)/qrd_tile/final.gds --out $(BUILD)/checks/abutment --threads 2
+
+check-abutment-case:
+	mkdir -p $(BUILD)/checks/abutment_case
+	python3 tests/cases/abutment_tile.py $(BUILD)/checks/abutment_case/old.gds --row-end-margin 0.96
+	if $(CHECK) scripts/check_abutment.py $(BUILD)/checks/abutment_case/old.gds --out $(BUILD)/checks/abutment_case/old > $(BUILD)/checks/abutment_case/old.txt; then exit 1; fi
+	grep -q "^ABUTMENT FAIL: 10 deck markers at the seam, 10 NWell strips" $(BUILD)/checks/abutment_case/old.txt
+	python3 tests/cases/abutment_tile.py $(BUILD)/checks/abutment_case/new.gds --row-end-margin 1.44
+	$(CHECK) scripts/check_abutment.py $(BUILD)/checks/abutment_case/new.gds --out $(BUILD)/checks/abutment_case/new
 
 # The same checks on small cases, good and damaged
 check-small-cases:

@@ -91,6 +91,7 @@ check_lane() {
     step "packed bank check" python3 model/schedule.py --check --packed --quiet
     step "reset and scan checks on small cases" own_checks_on_small_cases
     step "hierarchy and utilization checks on small cases" bash tests/cases/hierarchy_small.sh build/ci/hierarchy_small
+    step "TopMetal2 spacing and abutment checks on small cases" make --no-print-directory BUILD=build/ci CPUS=$FLOW_CPUS check-tm2-spacing-case check-abutment-case
 
     # Sources and benches
     step "qrd_tile sources" signoff run signoff/qrd_tile.toml --only lock,design,bench --out build/signoff/qrd_tile.sources
