@@ -70,10 +70,7 @@ wells = db.Region(block.begin_shapes_rec(well_layer)).merged()
 west_gap = (wells.bbox().left - outline.left) * dbu
 east_gap = (outline.right - wells.bbox().right) * dbu
 print(f"NWell to the west edge {west_gap:.3f} um, to the east edge {east_gap:.3f} um, seam strip {west_gap + east_gap:.3f} um")
-reach = int(args.window / dbu)
-west_copy = wells & db.Region(db.Box(seam - reach, outline.bottom, seam, outline.top))
-east_copy = wells.moved(width, 0) & db.Region(db.Box(seam, outline.bottom, seam + reach, outline.top))
-strips = west_copy.separation_check(east_copy, int(round(well_space / dbu)))
+strips = wells.separation_check(wells.moved(width, 0), int(round(well_space / dbu)))
 well_markers = [pair.bbox().to_dtype(dbu) for pair in strips.each()]
 print(f"NW.b1 with the neighbour's wells on another net ({well_space} um): {len(well_markers)} markers")
 for box in well_markers[:5]:
@@ -83,6 +80,7 @@ for box in well_markers[:5]:
 pair = layout.create_cell(f"{block.name}_seam")
 pair.insert(db.CellInstArray(block.cell_index(), db.Trans(0, 0)))
 pair.insert(db.CellInstArray(block.cell_index(), db.Trans(width, 0)))
+reach = int(args.window / dbu)
 window = db.Box(seam - reach, outline.bottom, seam + reach, outline.top)
 clip = layout.cell(layout.clip(pair.cell_index(), window))
 clip.flatten(-1, True)
