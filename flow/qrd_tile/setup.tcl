@@ -15,11 +15,11 @@ set min_width 752.88
 set core_margin_x 0.96
 set core_margin_y 3.78
 # Rows stop 1.44 um inside the west and east edges, three sites rather than
-# the two the outline is sized with. Every cell's NWell reaches 0.24 um past
-# its side, so abutted tiles keep 2.4 um of PWell between their wells, over
-# the 1.8 um that NW.b1 wants between wells of different nets. With rows at
-# 0.96 um the strip was 1.44 um, which is legal only while the top's grid
-# joins both tiles' VDD.
+# the two the outline is sized with. The kit's cells carry their NWell 0.24
+# to 0.3 um past their sides, so abutted tiles keep at least 2.28 um of PWell
+# between their wells, over the 1.8 um that NW.b1 wants between wells of
+# different nets. With rows at 0.96 um the strip was 1.44 um, legal only
+# while the top's grid joins both tiles' VDD.
 set row_end_margin 1.44
 set side_pin_layer Metal3
 set side_pin_pitch 1.68
