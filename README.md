@@ -139,9 +139,14 @@ its only trial was ended by the out-of-memory killer. The top up to
 detailed route was built on run-time views of the routed tile before its
 ECO, and only the ECO and later stages on the final views. Antenna repair
 put 38 diodes on the top's clock nets. The raw DRC reports of the top's
-whole run hold 1,448 NW.b1 markers along the boundaries between abutted
-tiles, which sign-off leaves inside the tiles' black boxes; whether they
-are real has not been settled. The schedule search is not repeatable bit for bit, so the committed tables
+whole run held 1,448 NW.b1 markers along the boundaries between abutted
+tiles. They are not real in t6: the kit's deck finds no NW.b1 on the whole
+merged top or on full-height seam clips, because both sides of each seam
+are one VDD net through the top's grid. The deck cannot tell the tiles'
+supplies apart, so from 80a7789 on the tile's rows stop 1.44 um inside its
+side edges, which leaves 2.28 to 2.4 um of PWell at a seam whatever the
+nets, and `make check-abutment` holds two abutted tiles to NW.b1 with the
+neighbour's wells on another net (tile seam wells record). The schedule search is not repeatable bit for bit, so the committed tables
 are judged by `--check`. The reset check runs on netlists with zero delay,
 because Icarus cannot read the RTL.
 
