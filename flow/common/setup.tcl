@@ -767,6 +767,27 @@ proc route_stage {} {
     extract_stage route
 }
 
+# A buffer move builds each net's tree from its global route, and the
+# diodes that antenna repair adds after detailed routing have none, so the
+# move stopped on them with RSZ-0074 (route found to 1 of 3 pins). Nets with
+# a diode are left to sizing: they are held untouched while setup is
+# repaired, and the list is returned for release.
+proc protect_diode_nets {} {
+    set protected {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isDoNotTouch]} continue
+        foreach pin [$net getITerms] {
+            if {[[[$pin getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+                $net setDoNotTouch 1
+                lappend protected $net
+                break
+            }
+        }
+    }
+    puts "eco: [llength $protected] nets with antenna diodes held for setup repair"
+    return $protected
+}
+
 # Post-route repair against the extracted parasitics, with a level's own
 # repair script after hold repair and its clock changes before any repair.
 # A level that sets eco_design_margins gets slew and capacitance repair
@@ -789,7 +810,9 @@ proc eco_stage {{repair {}} {clock {}} {from route}} {
     }
     if {$repair_setup_at_eco} {
         set sequence [expr {[info exists ::eco_setup_sequence] ? $::eco_setup_sequence : "sizeup,swap,buffer"}]
+        set protected [protect_diode_nets]
         repair_timing -setup -setup_margin 0.0 -max_passes 4 -sequence $sequence
+        foreach net $protected { $net setDoNotTouch 0 }
     }
     unset_dont_use $hold_delay_cells
     repair_timing -hold -hold_margin $hold_margin

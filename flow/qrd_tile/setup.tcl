@@ -72,11 +72,10 @@ set router_iterations 64
 # 1 mm to its register, 335 fF against 300 with sign-off's 1.12 scaling),
 # since nothing repaired them after placement. Margins as at the top.
 set eco_design_margins {slew 20 cap 25}
-# The ECO's setup repair only resizes and swaps pins. Its buffer move builds
-# each net's tree from the global routes, and the diodes that antenna repair
-# adds after detailed routing have none: on p11 the first move stopped with
-# RSZ-0074 (route found to 1 of 3 pins).
-set eco_setup_sequence "sizeup,swap"
+# The ECO's setup repair may add buffers on nets without antenna diodes
+# (see protect_diode_nets). With sizing and pin swaps alone, the p11 tile's
+# worst path kept an o21ai_1, the kit's only size, on 78 fF of rerouted wire.
+set eco_setup_sequence "sizeup,swap,buffer"
 set repair_setup_at_eco [expr {[info exists ::env(REPAIR_SETUP_AT_ECO)] ? $::env(REPAIR_SETUP_AT_ECO) : 1}]
 
 # Finish
