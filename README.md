@@ -72,7 +72,7 @@ of the same RTL from the top route record.
 | cycles per update, both carriers | 24 at six tiles, 29 at five | 29 | a88fdef, bench workload |
 | one carrier alone | 2C | 58 = 2C | a88fdef, bench single_carrier |
 | tile cells | 334,000 ceiling, twice the frozen tile's 167,052 synthesized cells (the planned 17,000 did not hold for rotators that take one complex rotation a cycle) | 164,140 cells, 159,362 of logic, 14,975 flops, 237 clock gates (met) | 892962f RTL and flow, p13 synthesis |
-| top cells of its own | 14,000 planned | 19,803 logic cells, 5,301 flops (tiles and SRAMs as black boxes; over the plan, under the 28,000 ceiling) | 46ff98d RTL, t6 synthesis, frozen-pass record |
+| top cells of its own | 14,000 planned, 28,000 ceiling | 32,596 cells, 30,383 of logic, 7,885 flops, 146 clock gates (miss: the packed factor bank adds about 12,000 cells; 20,521 cells gated without it) | 892962f RTL, t7 synthesis (tiles and SRAMs as black boxes) |
 | tile outline | about 1:2 | 1367.52 x 2740.50 um (1:2.0), with the tie cells counted into the core | 33c7f09 flow on 46ff98d RTL, p10 and p11 of the tile mapping record |
 | tile utilization | 62% | 61.9% at the floorplan, 67.2% placed | 33c7f09 flow on 46ff98d RTL, `scripts/check_utilization.tcl` on the p10 placement |
 | tile placed WNS, slow corner | within about 5% (-0.37 ns) | -0.301 ns, TNS -0.332 ns (met; 063a013 flow, rebuffer chains taken out); -0.356 ns, TNS -2.071 ns with register arrays mapped first (p10); -0.208 ns, TNS -0.737 ns before that change (p9); -0.897 ns, TNS -211.0 ns with the former sizing and repair | 063a013 flow on 46ff98d RTL (p11), 33c7f09 flow (p10), d0f6b3c flow (p9), tile mapping record; 46ff98d (p8), tile control registers record |
