@@ -135,4 +135,8 @@ flow timing vs sign-off    4244fb4 p11 and t6     -0.560    -13.884    -0.023 --
                                    final (timing) tile,     tile       top                   on both databases
                                                   -0.672               fast
                                                   top
+ECO electrical trial       4244fb4 two ECO rounds -0.571    -10.249    +0.030 0        0     0 pins over slew or   2026-12-26-eco-electrical.rst
+(copy of p11 route)        flow,   (frozen RTL)   (flow)               (fast)                capacitance; 19
+                           46ff98d                                                           buffers, 8 resized
+                           RTL
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================
