@@ -34,8 +34,8 @@ electrical check then passed at both corners::
 point (flow's timer, sign-off's   setup, slow    TNS, slow      hold, fast
 scaling)
 ================================ ============== ============== ============
-routed, before the ECO           -0.544 ns      -232.5 ns      -0.063 ns
-round 1, before its reroute      -0.464 ns
+routed, before the ECO           -0.544 ns      -232.5 ns
+round 1, before its reroute      -0.464 ns                     -0.063 ns
 round 2, on round 1's wires      -0.595 ns      -210.4 ns
 final                            -0.571 ns      -10.249 ns     +0.030 ns
 ================================ ============== ============== ============
