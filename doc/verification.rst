@@ -148,20 +148,24 @@ downdate                  strong-packet cancels (10 and 30 dB) accepted
                           the other carrier's updates
 backpressure              random ``weight_tready``
 ``reset_clk``             ``rst_n`` alone in mid-traffic with ``clk`` held
-                          low through it, and an access in the first cycle
+                          low through it, cutting a snapshot and two
+                          requests on their ports, and a snapshot, a
+                          signature and a cancel offered in the first cycle
                           after it ends
 ``reset_ring``            ``ring_rst_n`` alone in mid-traffic and during
                           ring transfers, and a frame right after it ends;
                           then test mode, with ring frames on clk and a
                           reset of each kind
 ``reset_both``            both resets at minimum length, alone and together,
-                          at each cycle of a transfer between the clocks
+                          at each cycle of a transfer between the clocks,
+                          and a power-on reset at minimum length from the
+                          random start state
 ring                      register access, CONTROL and RELEASE, a release
                           of a reclaimed window, framing errors; clk at
                           14.3 ns
 ========================= ================================================
 
-``reset_both`` repeats each kind of reset eight times, each right after a
+``reset_both`` repeats each kind of reset 14 times, each right after a
 ring write to ``CONTROL`` or ``RELEASE``, so that the testbench can apply it
 at a different cycle of that transfer every time. ``reset_ring`` resets the
 ring domain after a ``CONTROL`` write that turns requests off, and its next
@@ -246,16 +250,37 @@ Every reset is held for 200 ns, or four ``ring_clk`` periods if that is
 longer. Outside ``reset_both`` the hold is up to 200 ns longer, and the reset
 falls a random 0 to 400 clk cycles after every earlier event has been taken
 (0 to 60 cycles for a ring reset alone, so that it can cut the returning
-frame or the transfer that the frame started). In ``reset_both`` the resets
-have minimum length, and the ``n``-th reset of each kind is asserted
-``(n*s + seed mod s) mod 24`` clk cycles after the node took the last byte
-of the ring frame before it, where ``s`` is 24 divided by the number of
-resets of that kind (at least 1). The 24 cycles (180 ns) cover the write's
-capture in the clk domain and the start of its acknowledge. With eight
-resets of a kind, the runs with seeds 1, 2 and 3 together put one on each
-cycle. The first event after a reset is offered in the first cycle after the
-release. During a ring reset the testbench offers two ring bytes, which must
-never come out.
+frame or the transfer that the frame started). Before such a clk reset
+outside test mode, the testbench starts a snapshot of 1 to 7 beats and a
+signature and a cancel of 1 to 16 words each with random contents, and none
+of them is finished, so the reset meets transfers that have begun on every
+clk port.
+
+In ``reset_both`` the resets have minimum length, and the ``n``-th reset of
+each kind (from 0) is asserted ``(3n + seed) mod 40`` clk cycles after the
+node took the last byte of the ring frame before it. A control transfer
+starts 7 cycles after that byte, is taken by the clk domain 4 to 5 cycles
+later, and its acknowledge reaches the ring domain 36 to 37 cycles after the
+byte (at 7.44 ns and 50 ns, measured on a copy of the testbench that printed
+the crossing's internal signals). The 40 cycles (298 ns) therefore cover the
+whole transfer, and with 14 resets of each kind the runs with seeds 1, 2
+and 3 together put one on every cycle. The status transfers run all the
+time, so the same resets land at many points of those too.
+
+The power-on reset of ``reset_both`` also has minimum length and starts
+from the random start state that Verilator gives every flop and memory
+word. With seed 1 both resets are asserted together, with seed 2 ``rst_n``
+comes first and ``ring_rst_n`` ten clk cycles after its release, and with
+seed 3 the other way round. Each domain is judged from its own first reset.
+The other runs hold both power-on resets together for 50 ns more.
+
+The first event after a reset is offered in the first cycle after the
+release. While a domain is in reset the testbench offers random transfers
+on its input ports: each clk-side valid is high in a random half of the
+cycles, and ``ring_in_valid`` carries random bytes in runs of at most six.
+The ring bytes stop more than one ``ring_clk`` cycle before the release
+(two in test mode, see Known gaps), so that the first frame after the
+release stands apart.
 
 Because ``rst_n`` is asserted asynchronously, the block must reach its reset
 state without a clock edge. Outside ``reset_both`` and test mode, every other
@@ -276,9 +301,17 @@ stream must arrive in full. The testbench also checks:
 * the AXI4-Stream rules on the weight stream: ``weight_tdata`` and
   ``weight_tlast`` stay stable and ``weight_tvalid`` stays high until the beat
   is taken,
-* ``snap_tready``, ``sig_ready``, ``cancel_ready`` and ``weight_tvalid`` are low
-  from 1 ns after ``rst_n`` falls until it rises, and ``ring_out_valid`` is low
-  during a ring reset,
+* no port takes a transfer while the logic behind it is in reset:
+  ``snap_tready``, ``sig_ready``, ``cancel_ready`` and ``weight_tvalid`` are
+  low 1 ns after ``rst_n`` falls, at every rising clk edge while it is low,
+  when it rises, and at the first two rising edges after that, while the
+  synchronized reset is still asserted (except in test mode, which bypasses
+  the synchronizer). ``ring_out_valid`` is low 1 ns after ``ring_rst_n``
+  falls, at every ring clock edge while it is low, and when it rises. The
+  bytes offered to ``ring_in`` during a ring reset must never come out or
+  act, and the clk-side beats and words offered during a clk reset must
+  never be taken. These checks hold in every run, the power-on reset
+  included,
 * no ready or valid output is unknown out of reset,
 * every ring frame that leaves is six bytes long,
 * some transfer happens at least every 40,000 clk cycles (watchdog).
@@ -295,6 +328,47 @@ has fewer than 150 intervals. ``single_carrier`` fails unless the mean is
 buffer, the buffer of two carriers fills after about 192 snapshots, so the
 ``workload`` needs one segment of at least 360 snapshots, interleaved carrier
 by carrier. ``single_carrier`` needs one segment of at least 120 snapshots.
+
+Reset cases
+-----------
+
+Each reset case of the requirements is shown by these runs:
+
+============================================= ==================================================
+case                                          run and what it does
+============================================= ==================================================
+``rst_n`` alone in mid-traffic                ``reset_clk``: updates of both carriers in flight,
+                                              ``clk`` held low, and a snapshot, signature and
+                                              cancel cut on their ports
+``ring_rst_n`` alone in mid-traffic           ``reset_ring``: after a ``CONTROL`` write with 80
+                                              snapshots' updates in flight, and 0 to 60 cycles
+                                              after a frame, cutting its return or its transfer
+access in the first cycle after ``rst_n``     ``reset_clk``: a snapshot, a signature and a
+                                              cancel offered in that cycle and served
+access in the first cycle after               ``reset_ring`` and ``reset_both``: a frame starts
+``ring_rst_n``                                in the first ``ring_clk`` cycle and is acted on
+each reset at minimum length, alone           ``reset_both`` (seeds 1 to 3): 14 of each kind a
+                                              run; power-on with one domain after the other
+                                              (seeds 2 and 3)
+both resets at minimum length, together       ``reset_both``: 14 a run, and power-on (seed 1)
+minimum length from a random start state      ``reset_both`` power-on, from Verilator's random
+                                              start state (seeds 1 to 3); sign-off's gate runs
+                                              repeat every run from three random starts
+each reset in each cycle of a transfer        ``reset_both`` seeds 1 to 3 together: every one of
+between the clocks                            the 40 clk cycles from the frame's last byte to
+                                              the acknowledge's return, for each kind
+no port takes a transfer while the logic      every run: the port checks of the testbench, with
+behind it is in reset                         random transfers offered on the input ports
+                                              during every reset
+============================================= ==================================================
+
+The bench's own port checks are seen to fail on damaged copies of the RTL.
+``tests/cases/bench_damage.sh`` applies each patch in
+``tests/cases/bench_damage/`` to a copy of ``rtl/``, builds the bench and
+plays the runs named in the patch, and at least one of them must fail.
+``ready_in_reset.patch`` gives ``snap_tready`` a reset value of 1, and
+``ring_bytes_in_reset.patch`` lets the node pass on bytes during a ring
+reset. The script takes about two minutes a patch and is not part of CI.
 
 Coverage
 --------
@@ -464,11 +538,21 @@ Test mode also bypasses the reset synchronizers. At the ports the bypass
 only makes the block ready two clk cycles sooner after a reset (at 3ea4d25,
 12 cycles from the release of ``rst_n`` to ``snap_tready`` in test mode, and
 14 with the bypass taken out of a scratch copy of the RTL), and the
-interface gives no figure for that delay, so no run checks it. The ring
-ports do not show it either. The node's input register has no reset, so
-that a frame arriving in the last cycles of a ring reset is still framed,
-and the first frame after the release is acted on with or without the
-synchronizer.
+interface gives no figure for that delay, so no run checks it.
+
+The ring port does show the bypass. The node's input register has no reset,
+so in test mode, where the node leaves reset as soon as ``ring_rst_n``
+rises, a byte that the register took in the last cycle before the release
+is passed on as a byte of its own. The interface says that bytes arriving
+during a ring reset are dropped, so this is a departure from it, in test
+mode only. ``reset_ring`` found it on the RTL of 9e7f935
+once the testbench offered bytes until 1.5 cycles before the
+release: frame 18 came out one byte long after the first test-mode ring
+reset. In functional mode the synchronizer holds the node in reset for two
+more cycles, by which time the register holds a cycle with
+``ring_in_valid`` low. The testbench therefore stops its bytes 2.5 cycles
+before the release in test mode, and the departure stays open until the
+interface or the node changes.
 
 A check sum exactly at the floor has not been built. The downdate run
 brackets the floor at about 0.96 and 1.05 times its value, so a floor

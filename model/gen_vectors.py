@@ -535,7 +535,12 @@ def reset_clk(s):
     s.packet_signature(0, 0, 0)
     s.stream([(0, W, 20), (1, 10, 20)])
     s.reset(qm.EVENT_RESET_CLK)
+
+    # Every clk port is offered a transfer in the first cycle after the
+    # release. Carrier 1 has no window yet, so both requests are rejected.
     s.stream([(0, 0, W)])
+    s.signature(1, 0)
+    s.cancel(1, 1, s.window_data(1, 1)[0][0])
     s.settle()
     s.packet_signature(0, 0, 1)
     s.signature(1, 0)
@@ -591,7 +596,9 @@ def test_mode(s):
 
 
 def reset_both(s):
-    for _ in range(8):
+    # 14 resets of each kind, so that three runs cover the 40 cycles of the
+    # testbench's sweep
+    for _ in range(14):
         s.write(qm.REG_CONTROL, 0x1)
         s.reset(qm.EVENT_RESET_CLK)
         s.read(qm.REG_CONTROL)

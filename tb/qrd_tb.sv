@@ -9,7 +9,9 @@ module qrd_tb;
   localparam int WINDOW = 64;
   localparam int MAX_LINES = 1 << 18;
   localparam longint WATCHDOG_CYCLES = 40000;
-  localparam int SWEEP_CYCLES = 24;
+  localparam int SWEEP_CYCLES = 40;
+  localparam int SWEEP_RUNS = 3;
+  localparam int RELEASE_EDGES = 2;
   localparam real RESET_MIN_NS = 200.0;
 
   // Scenario codes
@@ -117,6 +119,8 @@ module qrd_tb;
   longint clk_falls;
   longint last_progress;
   bit started;
+  bit clk_started;
+  bit ring_started;
   bit finished;
   bit failed;
 
@@ -197,7 +201,10 @@ module qrd_tb;
   always @(posedge clk) begin
     int index;
     if (!rst_n) begin
-      snap_tvalid <= 1'b0;
+      snap_tvalid <= clk_started && next_random(snap_random) % 2 == 1;
+      snap_tdata <= {next_random(snap_random), next_random(snap_random)};
+      snap_tlast <= next_random(snap_random) % 2 == 1;
+      snap_tid <= next_random(snap_random) % 2 == 1;
       snap_busy = 1'b0;
       snap_gap = 0;
       snap_beat = 0;
@@ -210,6 +217,7 @@ module qrd_tb;
         snap_gap = snapshot_gaps ? random_gap(snap_random) : 0;
       end
       if (!snap_busy) begin
+        snap_tvalid <= 1'b0;
         snap_tdata <= {next_random(snap_random), next_random(snap_random)};
         snap_tlast <= next_random(snap_random) % 2 == 1;
         if (snap_beat == 0)
@@ -218,9 +226,13 @@ module qrd_tb;
           snap_gap--;
         end else if (snap_queue.size() != 0) begin
           index = snap_queue.pop_front();
-          snap_tdata <= events[index][63:0];
-          snap_tid <= events[index][64];
-          snap_tlast <= events[index][65];
+          if (index < 0) begin
+            snap_tlast <= 1'b0;
+          end else begin
+            snap_tdata <= events[index][63:0];
+            snap_tid <= events[index][64];
+            snap_tlast <= events[index][65];
+          end
           snap_tvalid <= 1'b1;
           snap_busy = 1'b1;
         end
@@ -241,7 +253,8 @@ module qrd_tb;
   always @(posedge clk) begin
     int index;
     if (!rst_n) begin
-      sig_valid <= 1'b0;
+      sig_valid <= clk_started && next_random(sig_random) % 2 == 1;
+      sig_data <= next_random(sig_random);
       sig_busy = 1'b0;
       sig_gap = 0;
     end else begin
@@ -254,13 +267,15 @@ module qrd_tb;
         sig_gap = random_gap(sig_random);
       end
       if (!sig_busy) begin
+        sig_valid <= 1'b0;
         sig_data <= next_random(sig_random);
         if (sig_gap > 0) begin
           sig_gap--;
         end else if (sig_queue.size() != 0) begin
           index = sig_queue.pop_front();
-          sig_data <= events[index][31:0];
-          sig_busy_last = events[index][64];
+          if (index >= 0)
+            sig_data <= events[index][31:0];
+          sig_busy_last = index >= 0 && events[index][64];
           sig_valid <= 1'b1;
           sig_busy = 1'b1;
         end
@@ -271,7 +286,8 @@ module qrd_tb;
   always @(posedge clk) begin
     int index;
     if (!rst_n) begin
-      cancel_valid <= 1'b0;
+      cancel_valid <= clk_started && next_random(cancel_random) % 2 == 1;
+      cancel_data <= next_random(cancel_random);
       cancel_busy = 1'b0;
       cancel_gap = 0;
     end else begin
@@ -282,12 +298,14 @@ module qrd_tb;
         cancel_gap = random_gap(cancel_random);
       end
       if (!cancel_busy) begin
+        cancel_valid <= 1'b0;
         cancel_data <= next_random(cancel_random);
         if (cancel_gap > 0) begin
           cancel_gap--;
         end else if (cancel_queue.size() != 0) begin
           index = cancel_queue.pop_front();
-          cancel_data <= events[index][31:0];
+          if (index >= 0)
+            cancel_data <= events[index][31:0];
           cancel_valid <= 1'b1;
           cancel_busy = 1'b1;
         end
@@ -302,10 +320,15 @@ module qrd_tb;
 
   assign ring_side_clk = test_mode ? clk : ring_clk;
 
+  function automatic real ring_side_period();
+    return test_mode ? period_ns : ring_period_ns;
+  endfunction
+
   int ring_queue [$];
   int ring_byte;
   int ring_gap;
   int ring_junk;
+  real ring_release_at;
   logic [47:0] ring_frame;
   int ring_frames_sent;
   longint ring_frame_end;
@@ -319,10 +342,19 @@ module qrd_tb;
       ring_gap = 0;
       ring_in_valid <= 1'b0;
 
-      // Bytes offered during the reset must be dropped
-      if (ring_junk > 0) begin
+      // Bytes offered during the reset must be dropped. They stop over a
+      // cycle before the release, so that the first frame after it stands
+      // apart. In test mode the node leaves reset at once and its input
+      // register, which has no reset, still holds the byte taken in the last
+      // cycle, so there they stop a cycle earlier (verification document,
+      // Known gaps).
+      if (ring_started && ring_junk < 6
+          && $realtime + (test_mode ? 2.5 : 1.5) * ring_side_period() < ring_release_at
+          && next_random(ring_random) % 4 != 0) begin
         ring_in_valid <= 1'b1;
-        ring_junk--;
+        ring_junk++;
+      end else begin
+        ring_junk = 0;
       end
     end else if (ring_byte == 6) begin
       ring_in_valid <= 1'b0;
@@ -357,7 +389,7 @@ module qrd_tb;
 
   always @(posedge clk) begin
     logic [64:0] beat;
-    if (rst_n && started) begin
+    if (rst_n && clk_started) begin
       beat = {weight_tlast, weight_tdata};
       if (weight_hold && !(weight_tvalid && beat == weight_held))
         fail($sformatf("weight stream: beat %0d changed or dropped before it was taken (held %h, now valid %b data %h)",
@@ -409,8 +441,10 @@ module qrd_tb;
 
   always @(posedge ring_side_clk) begin
     if (!ring_rst_n) begin
-      if (started && ring_out_valid)
+      if (ring_started && ring_out_valid)
         fail("ring_out_valid high during the ring reset");
+      ring_out_count = 0;
+    end else if (!ring_started) begin
       ring_out_count = 0;
     end else if (ring_out_valid) begin
       if (ring_out_count == 6)
@@ -431,23 +465,82 @@ module qrd_tb;
     end
   end
 
-  // Ready low in reset, and no unknown control output out of reset
+  // No port takes a transfer while the logic behind it is in reset. The clk
+  // domain leaves reset through a two-stage synchronizer, so its readies and
+  // weight_tvalid must also stay low at the first two rising edges after
+  // rst_n rises (test mode bypasses the synchronizer).
+  int release_edges;
+
+  function automatic bit clk_port_open();
+    return snap_tready || sig_ready || cancel_ready || weight_tvalid;
+  endfunction
+
+  function automatic string clk_port_state();
+    return $sformatf("snap_tready %b sig_ready %b cancel_ready %b weight_tvalid %b",
+                     snap_tready, sig_ready, cancel_ready, weight_tvalid);
+  endfunction
+
   always @(posedge clk) begin
-    if (started && !rst_n && (snap_tready || sig_ready || cancel_ready || weight_tvalid))
-      fail($sformatf("in clk reset: snap_tready %b sig_ready %b cancel_ready %b weight_tvalid %b",
-                     snap_tready, sig_ready, cancel_ready, weight_tvalid));
-    if (started && rst_n && $isunknown({snap_tready, sig_ready, cancel_ready, weight_tvalid}))
+    if (clk_started && !rst_n && clk_port_open())
+      fail({"in clk reset: ", clk_port_state()});
+    if (clk_started && rst_n && !test_mode && release_edges < RELEASE_EDGES && clk_port_open())
+      fail($sformatf("at rising edge %0d after the release of rst_n: %s", release_edges + 1, clk_port_state()));
+    if (release_edges < RELEASE_EDGES)
+      release_edges++;
+    if (clk_started && rst_n && $isunknown({snap_tready, sig_ready, cancel_ready, weight_tvalid}))
       fail("unknown ready or valid out of clk reset");
-    if (started && rst_n && weight_tvalid && $isunknown({weight_tlast, weight_tdata}))
+    if (clk_started && rst_n && weight_tvalid && $isunknown({weight_tlast, weight_tdata}))
       fail("unknown weight beat");
   end
 
   always @(posedge ring_side_clk) begin
-    if (started && ring_rst_n && $isunknown(ring_out_valid))
+    if (ring_started && ring_rst_n && $isunknown(ring_out_valid))
       fail("unknown ring_out_valid out of ring reset");
-    if (started && ring_rst_n && ring_out_valid && $isunknown(ring_out_data))
+    if (ring_started && ring_rst_n && ring_out_valid && $isunknown(ring_out_data))
       fail("unknown ring_out_data");
   end
+
+  // Assertion and release of the resets, with the port checks at both ends
+  task automatic assert_resets(input bit clk_part, input bit ring_part, input real hold);
+    if (clk_part) begin
+      rst_n = 1'b0;
+      clk_started = 1'b1;
+
+      // A transfer cut by the reset is over, also with clk held
+      snap_busy = 1'b0;
+      snap_gap = 0;
+      snap_beat = 0;
+      sig_busy = 1'b0;
+      sig_gap = 0;
+      cancel_busy = 1'b0;
+      cancel_gap = 0;
+    end
+    if (ring_part) begin
+      ring_rst_n = 1'b0;
+      ring_started = 1'b1;
+      ring_release_at = $realtime + hold;
+      ring_junk = 0;
+    end
+    started = 1'b1;
+    #1;
+    if (clk_part && clk_port_open())
+      fail({"1 ns after rst_n fell: ", clk_port_state()});
+    if (ring_part && ring_out_valid)
+      fail("ring_out_valid still high 1 ns after ring_rst_n fell");
+  endtask
+
+  task automatic release_resets(input bit clk_part, input bit ring_part);
+    if (clk_part && clk_port_open())
+      fail({"at the release of rst_n: ", clk_port_state()});
+    if (ring_part && ring_out_valid)
+      fail("ring_out_valid high at the release of ring_rst_n");
+    if (clk_part) begin
+      rst_n = 1'b1;
+      release_edges = 0;
+    end
+    if (ring_part)
+      ring_rst_n = 1'b1;
+  endtask
 
   // Throughput: the steady state starts when the snapshot stream stalls with
   // every carrier's window buffer filled, and lasts while beats are offered
@@ -647,7 +740,6 @@ module qrd_tb;
     bit ring_part;
     real hold;
     int kind;
-    int step;
     int phase;
     longint offset;
     int delay;
@@ -660,27 +752,40 @@ module qrd_tb;
     while (snap_busy || sig_busy || cancel_busy)
       @(posedge clk);
 
-    // Sweep: the resets of a kind fall at evenly spread clk cycles after the
-    // node has taken the ring frame before them, so that together they step
-    // through the transfer that the frame starts between the clocks.
+    // Sweep: the resets of a kind fall at clk cycles spread over the transfer
+    // that the ring frame before them starts between the clocks. The runs
+    // with seeds 1 to SWEEP_RUNS interleave, so that together they take
+    // every cycle from the node's last byte to the acknowledge's return.
     if (sweep_resets) begin
       if (ring_byte >= 0)
         @(ring_frame_done);
       reference = ring_frame_end;
       kind = int'(code) - int'(EVENT_RESET_CLK);
-      step = SWEEP_CYCLES / sweep_total[kind];
-      if (step < 1)
-        step = 1;
-      phase = (sweep_index[kind] * step + seed % step) % SWEEP_CYCLES;
+      phase = (sweep_index[kind] * SWEEP_RUNS + seed) % SWEEP_CYCLES;
       offset = longint'(phase);
       sweep_index[kind]++;
       do
         @(negedge clk);
       while (clk_falls < reference + offset);
-      if (clk_falls > reference + offset)
+      if (clk_falls > reference + offset) begin
         late_resets++;
+        $display("qrd_tb %s: reset %0d (kind %0d, offset %0d) came %0d cycles late", test_name, number, kind,
+                 offset, clk_falls - reference - offset);
+      end
     end else begin
       wait_taken();
+
+      // Cut transfers: a clk reset meets a snapshot and two requests that
+      // have started on their ports and never finish
+      if (clk_part && !test_mode) begin
+        repeat (1 + int'(next_random(reset_random) % 7))
+          snap_queue.push_back(-1);
+        repeat (1 + int'(next_random(reset_random) % 16))
+          sig_queue.push_back(-1);
+        repeat (1 + int'(next_random(reset_random) % 16))
+          cancel_queue.push_back(-1);
+      end
+
       if (clk_part)
         delay = int'(next_random(reset_random) % 400);
       else
@@ -699,8 +804,8 @@ module qrd_tb;
       clk_resets++;
     end
 
+    assert_resets(clk_part, ring_part, hold);
     if (clk_part) begin
-      rst_n = 1'b0;
       snap_queue.delete();
       sig_queue.delete();
       cancel_queue.delete();
@@ -713,27 +818,16 @@ module qrd_tb;
       measure_close();
     end
     if (ring_part) begin
-      ring_rst_n = 1'b0;
       ring_queue.delete();
       ring_ptr = ring_marker[number];
       ring_frames_seen = ring_frames_sent;
       ring_out_count = 0;
-      ring_junk = 2;
     end
     weight_limit = (number + 1 < reset_events) ? weight_marker[number + 1] : weight_expected.size();
     ring_limit = (number + 1 < reset_events) ? ring_marker[number + 1] : ring_expected.size();
 
-    #1;
-    if (clk_part && (snap_tready || sig_ready || cancel_ready || weight_tvalid))
-      fail("ready or weight_tvalid still high 1 ns after rst_n fell");
-    if (ring_part && ring_out_valid)
-      fail("ring_out_valid still high 1 ns after ring_rst_n fell");
     #(hold - 1.0);
-
-    if (clk_part)
-      rst_n = 1'b1;
-    if (ring_part)
-      ring_rst_n = 1'b1;
+    release_resets(clk_part, ring_part);
     if (clk_held) begin
       #(period_ns);
       clk_held = 1'b0;
@@ -837,12 +931,18 @@ module qrd_tb;
 
   initial begin
     real ring_phase;
+    real power_on_hold;
+    int power_on_order;
 
     // Bench state, set explicitly because gate runs randomize it
     cycle = 0;
     clk_falls = 0;
     last_progress = 0;
     started = 1'b0;
+    clk_started = 1'b0;
+    ring_started = 1'b0;
+    release_edges = RELEASE_EDGES;
+    ring_release_at = 0.0;
     finished = 1'b0;
     failed = 1'b0;
     event_index = 0;
@@ -967,15 +1067,26 @@ module qrd_tb;
       end
     join_none
 
-    // Power-on reset of both domains. The falling edges start the resets, since
-    // the start state of the block is random.
+    // Power-on reset. The falling edges start the resets, since the start
+    // state of the block is random. The reset runs hold each reset for its
+    // minimum length, both together or one domain after the other.
     #1;
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-    started = 1'b1;
-    #(reset_hold_ns + 50.0);
-    rst_n = 1'b1;
-    ring_rst_n = 1'b1;
+    power_on_hold = sweep_resets ? reset_hold_ns : reset_hold_ns + 50.0;
+    power_on_order = sweep_resets ? seed % 3 : 1;
+    if (power_on_order == 1) begin
+      assert_resets(1'b1, 1'b1, power_on_hold);
+      #(power_on_hold - 1.0);
+      release_resets(1'b1, 1'b1);
+    end else begin
+      assert_resets(power_on_order == 2, power_on_order == 0, power_on_hold);
+      #(power_on_hold - 1.0);
+      release_resets(power_on_order == 2, power_on_order == 0);
+      repeat (10)
+        @(negedge clk);
+      assert_resets(power_on_order == 0, power_on_order == 2, power_on_hold);
+      #(power_on_hold - 1.0);
+      release_resets(power_on_order == 0, power_on_order == 2);
+    end
     last_progress = cycle;
 
     play();
