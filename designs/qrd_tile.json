@@ -65,7 +65,18 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=single_carrier",
+      "+test=boundary +seed=3",
+      "+test=overwrite +seed=4",
+      "+test=downdate +seed=5",
+      "+test=backpressure +seed=6",
+      "+test=reset_clk +seed=7",
+      "+test=reset_ring +seed=8 +ring_period_ns=50.37",
+      "+test=reset_both +seed=1",
+      "+test=reset_both +seed=2 +ring_period_ns=50.13",
+      "+test=reset_both +seed=3 +ring_period_ns=50.29",
+      "+test=ring +seed=9 +period_ns=14.3"
     ],
     "timescale": "1ns/1ps"
   },

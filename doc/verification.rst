@@ -401,10 +401,10 @@ The mutant checks of both levels (``signoff run signoff/qrd_top.toml
 test at the ports can catch. We list them with the reason, so that the same
 logic is not chased again when a later draw lands on it. The proofs of
 ``signoff`` did not decide them within its time limit, so they count as
-survivors. The tile is judged through the top's bench, but its design file
-names the ``workload`` run alone, so a tile mutant counts as caught only
-when ``workload`` catches it. A tile mutant that changes only the tile's
-chain outputs can still be unobservable at the top's ports.
+survivors. The tile is judged through the top's bench and plays the same
+twelve runs as the top, so a tile mutant that any run catches counts as
+caught. A tile mutant that changes only the tile's chain outputs can still
+be unobservable at the top's ports.
 
 ============================================ ==================================================
 mutant                                       why no port test catches it

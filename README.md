@@ -121,8 +121,7 @@ attribute; the lane's and phase rotator's copies were counted intact at
 figures move by several tenths of a nanosecond between runs of nearly equal
 netlists, because the whole flattened tile is re-mapped each time (p9 and
 p10 of the tile mapping record: -0.208 and -0.356 ns). The tile's own
-sign-off plays the `workload` run alone, so a tile mutant that only another
-run catches counts as a survivor there, and no test checks the chain beat
+sign-off plays the top's twelve runs, but no test checks the chain beat
 description (valid, kind, slot, row), which no logic reads. The
 hierarchy checks count a chain net between two tiles as abutted from the
 netlist alone, without reading the top's routing. With the machine loaded
