@@ -366,9 +366,11 @@ The bench's own port checks are seen to fail on damaged copies of the RTL.
 ``tests/cases/bench_damage.sh`` applies each patch in
 ``tests/cases/bench_damage/`` to a copy of ``rtl/``, builds the bench and
 plays the runs named in the patch, and at least one of them must fail.
-``ready_in_reset.patch`` gives ``snap_tready`` a reset value of 1, and
-``ring_bytes_in_reset.patch`` lets the node pass on bytes during a ring
-reset. The script takes about two minutes a patch and is not part of CI.
+``ready_in_reset.patch`` gives ``snap_tready`` a reset value of 1,
+``ready_before_release.patch`` puts the front end on the unsynchronized
+``rst_n`` with its readies high (caught at the second rising edge after the
+release), and ``ring_bytes_in_reset.patch`` lets the node pass on bytes
+during a ring reset. The script takes about two minutes a patch and is not part of CI.
 
 Coverage
 --------

@@ -646,10 +646,8 @@ module qrd_tb;
       code = events[i][79:72];
       if (code == EVENT_END)
         break;
-      if (code == EVENT_RESET_CLK || code == EVENT_RESET_RING || code == EVENT_RESET_BOTH) begin
+      if (code == EVENT_RESET_CLK || code == EVENT_RESET_RING || code == EVENT_RESET_BOTH)
         reset_events++;
-        sweep_total[int'(code) - int'(EVENT_RESET_CLK)]++;
-      end
       else if (code == 8'h00 || code > EVENT_TEST_MODE) begin
         fail($sformatf("%s word %0d: unknown code %h", events_path, i, code));
         return;
@@ -729,7 +727,6 @@ module qrd_tb;
 
   // Resets
   int sweep_index [3];
-  int sweep_total [3];
   int late_resets;
   int clk_resets;
   int held_resets;
@@ -988,9 +985,6 @@ module qrd_tb;
     sweep_index[0] = 0;
     sweep_index[1] = 0;
     sweep_index[2] = 0;
-    sweep_total[0] = 0;
-    sweep_total[1] = 0;
-    sweep_total[2] = 0;
     late_resets = 0;
     clk_resets = 0;
     held_resets = 0;
