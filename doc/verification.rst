@@ -133,7 +133,9 @@ workload                  both carriers streaming three windows each,
                           rejected at the floor; prints ``FIGURE
                           cycles_per_update`` and ``FIGURE tiles``; gives
                           the activity for power
-``single_carrier``        one carrier alone, one update every ``2C``
+``single_carrier``        one carrier alone, one update every ``2C``;
+                          two signatures picked for the rounding of
+                          weights at exponents 7 and 9
 boundary                  a burst ending on a window boundary, requests for
                           that window, then resume; four windows waiting
                           while a fifth builds, with requests to each
@@ -522,6 +524,95 @@ beat description mutants. The other two reach the ports:
   12 to 16. From 46ff98d on, the one-hot select also takes the window above
   a false fit bit, and ``workload`` catches it at every exponent from 0 to
   15. At 16 it is equivalent (table above).
+
+The present survivors were put into scratch copies of the RTL at 3b4ac88
+(RTL of 9e7f935), with the reset runs of that bench, and played on all
+twelve runs (``tests/cases/bench_damage.sh`` with the patch in a scratch
+folder). Where the sign-off names only a module and a signal, the trial
+changed every instance.
+
+============================================ ==================================================
+change put into the copy                     result on the twelve runs
+============================================ ==================================================
+``token_valid`` of tile 0 without reset      every run passes
+``lane_active``: pass 1 test stuck at 1      every run passes
+``broadcast_first`` loaded in every phase    every run passes
+but the header phase
+``send_needed`` with ``clk_copy_seen``       every run passes
+inverted
+angle pair 12 without its stage's valid      every run passes
+phase pair 1 in every pass                   every run passes
+angle pair 4 also written into position 2    caught by every run
+of tile 0 (row 6)
+angle pair 4 also written into position 0    every run passes
+of tile 0 (row 2)
+``ev_result`` hit or kind bits inverted      caught by ``workload`` and at least one other run
+(bits 19, 17, 16, 15), and the hit read as   each
+0 in the decision word's choice
+``norm_round`` mask with bit 61 set          every run passes
+``ev_running_send.row`` bit 1 stuck at 0     every run passes
+``tile_row``'s range test stuck at 0         every run passes
+``round_up``'s ``s - 1`` with bit 0          caught by every run; one bit position at a
+inverted in both uses (every copy)           time, see below
+``source_valid`` stuck at 1 for every angle  every run passes
+pair
+``ROW_GAMMA_ENTRY`` test stuck at 1 in       every run passes
+``gamma_entry_send``
+``z_send`` without reset                     every run passes
+``norm_total`` at every row's norm event     every run passes
+============================================ ==================================================
+
+The reasons for those that pass are in the table above, and these four are
+new:
+
+* ``ev_result`` reaches only the write data choice of the decision and norm
+  words, through its ``hit`` and ``kind`` fields, and the trials show that
+  every run with a request sees those. Its other fields (``op.valid``,
+  ``slot``, ``first``, ``last``, ``parity``, ``pos`` and ``row``) are read by
+  nothing but the unused-field reduction, so an ``ev_result`` survivor can
+  only be one of them and is equivalent.
+* The mask in ``norm_round`` is used only for the exponent whose select bit
+  is set, and that bit is set only where ``norm_fits`` holds, which keeps
+  ``norm_total`` below ``2^(44+15)``. Bits 59 to 63 are then zero, so a
+  mask bit at 61 (with any exponent) changes nothing. Equivalent.
+* ``ev_running_send`` feeds only the beat description (``out_kind``,
+  ``out_slot``, ``out_row``), which no logic reads, like the westward beat
+  description in the table above.
+* ``tile_row`` is called for the positions 0 to 7 of ``position_base``, but
+  the schedule's read events only name positions below ``MAX_ROWS`` (5),
+  and the top ties
+  ``tile_index`` to 0 to 4, so the range test never decides a value that is
+  read.
+
+``round_up`` sits in a loop over 64 bit positions, so each position has its
+own copy of ``s - 1`` once Yosys unrolls it, and the survivor is one copy.
+A copy at position ``i`` only matters for an exponent that brings ``s - 1``
+or its inverted form to ``i``, and exponents stop at 12, so the copies of
+the guard test from position 12 up and of the sticky test from position 11
+up are equivalent. In the sticky test only even positions matter. A scratch
+copy with the position chosen by a plusarg showed which reachable copies
+the twelve runs missed: the guard test at positions 8 and 9 and the sticky
+test at positions 6, 8 and 10, because they need a weight at exponent 7 to
+12 with a particular pattern of low bits. ``workload`` alone also missed
+positions 10 and 11 of the guard test, which ``downdate`` catches.
+
+``single_carrier`` now ends with two more signatures that
+``model/gen_vectors.py`` picks for their rounding: random full-scale
+phases are tried until the weights hold a part at exponent 9 with its
+guard bit set, the bit above it clear and a sticky bit set, and an exact
+tie at exponent 7 that rounds down to even. The run then catches the guard
+test at positions 8 and 9 and the sticky test at position 6
+(``round_guard_position8.patch`` and ``round_sticky_position6.patch`` in
+``tests/cases/bench_damage/``). The sticky test at positions 8 and 10 is
+still missed. It needs an exact or near tie at exponent 9 to 12, which
+one weight part in 1,000 to 2,000 at those exponents shows, and random
+signatures put only about one weight in 80 at exponent 9 or more (400
+tries on the windows of ``single_carrier``), so a test would have to build
+such a weight rather than search for it.
+
+Every westward beat description mutant, the ``ev_running_send`` one
+included, needs a bench at the tile's own ports: the top's bench cannot see
+them, and no such bench exists. They stay listed here.
 
 Three more survivors in the draw over all modules are out of reach as well.
 The low saturation of the vectoring cell (bit 36 of ``rounded`` stuck at 1

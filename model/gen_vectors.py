@@ -161,6 +161,40 @@ class Scenario:
         return self.request(qm.EVENT_SIGNATURE, carrier, window,
                             accuracy.quantize(accuracy.SIGNATURE_AMPLITUDE * accuracy.steering(theta)))
 
+    def rounding_signatures(self, carrier, windows, tries=400):
+        """Signatures whose weights need the rounding of norm20 at its higher
+        exponents: a part at exponent 9 with its guard bit set, the bit above
+        clear and a sticky bit, and an exact tie at exponent 7 that rounds
+        down to even. Random full-scale phases are tried until both appear."""
+        def guard_at_9(v, e):
+            return e == 9 and (v >> 8) & 3 == 1 and v & 0xFF != 0
+
+        def tie_at_7(v, e):
+            return e == 7 and v & 0xFF == 0x40
+
+        wanted = {'guard': guard_at_9, 'tie': tie_at_7}
+        chosen = []
+        for attempt in range(tries):
+            window = windows[attempt % len(windows)]
+            rows = self.model.slots[self.model.slot_index(carrier, window)].rows
+            phases = np.exp(2j * np.pi * self.rng.uniform(size=qm.ROWS))
+            elems = accuracy.quantize(0.999 * self.rng.uniform(0.3, 1.0) * phases)
+            sums, _ = qm.weight_sums(rows, elems)
+            found = set()
+            for w in sums:
+                _, e = qa.norm20(w)
+                found |= {name for name, test in wanted.items() if any(test(v, e) for v in w)}
+            if found:
+                chosen.append((window, elems))
+                for name in found:
+                    del wanted[name]
+            if not wanted:
+                break
+        if wanted:
+            raise ScenarioError(f'{self.name}: no signature in {tries} tries gives the rounding cases {sorted(wanted)}')
+        for window, elems in chosen:
+            self.request(qm.EVENT_SIGNATURE, carrier, window, elems)
+
     def packet_signature(self, carrier, window, packet):
         theta = self.window_data(carrier, window)[1][packet][1]
         return self.signature(carrier, window, theta)
@@ -402,6 +436,7 @@ def single_carrier(s):
     s.packet_signature(1, 0, 1)
     s.signature(1, 1)
     s.signature(0, 0)
+    s.rounding_signatures(1, [0, 1])
     s.drain()
     s.read_status()
     s.read_slots([s.spc, s.spc + 1])

@@ -99,8 +99,8 @@ def downdate(rows, x, trace=None):
     return True, new_rows, g
 
 
-def request(rows, s):
-    """Both passes of a weight request; returns the words the top restores."""
+def weight_sums(rows, s):
+    """Both passes of a weight request up to the weight sums, before norm20."""
     elems = elements_to_arrays(s)
     held = []
     for r in range(ROWS):
@@ -119,10 +119,15 @@ def request(rows, s):
         w_re[:n] = qa.sat(w_re[:n] + qa.rne(product_re, shift), qa.W_WIDTH)
         w_im[:n] = qa.sat(w_im[:n] + qa.rne(product_im, shift), qa.W_WIDTH)
         v_norm = qa.sat_unsigned_add(v_norm, term)
+    return [(int(w_re[k]), int(w_im[k])) for k in range(ROWS)], v_norm
 
+
+def request(rows, s):
+    """Both passes of a weight request; returns the words the top restores."""
+    sums, v_norm = weight_sums(rows, s)
     weights = []
-    for k in range(ROWS):
-        (m_re, m_im), e = qa.norm20((int(w_re[k]), int(w_im[k])))
+    for w in sums:
+        (m_re, m_im), e = qa.norm20(w)
         weights.append((m_re << e, m_im << e))
     m, e = qa.norm44(v_norm)
     v_restored = m << e

@@ -106,9 +106,19 @@ stopped by the out-of-memory killer. Each control survivor was applied by
 hand to a copy of the RTL and run against the bench, or argued from the RTL,
 and none reaches the ports (`signoff/pending`). The bench now also stops clk
 across some clk resets, as the interface's asynchronous assertion allows,
-which catches none of them.
+which catches none of them. On the present RTL the top's eight control
+survivors and the tile's ten were applied again by hand against the twelve
+runs with the reset runs of 67dbbfb. Changed at every bit position,
+`round_up`'s `s - 1` fails every run, so its survivor is one position of
+the unrolled loop; the runs missed five reachable positions, and
+`single_carrier` now catches three of them. The other survivors pass every
+run and keep their reasons (verification document, Known gaps). The full
+mutant run was not repeated.
 
-Known weaknesses: the unit testbench of the top (`tests/unit/top/run.sh`)
+Known weaknesses: in test mode a ring byte taken in the last cycle of a
+ring reset comes out after the release, against the interface (verification
+document, Known gaps), and the bench stops its bytes a cycle earlier there.
+The unit testbench of the top (`tests/unit/top/run.sh`)
 is stale and does not build (its file list lacks the test clock mux, and
 with it added the resets phase fails), and it is not in CI.
 `circular_position()` is written twice (angle rotator and vectoring cell).
