@@ -146,8 +146,10 @@ downdate                  strong-packet cancels (10 and 30 dB) accepted
                           and matched; one past the floor rejected with the
                           factor unchanged; cancels just below and just
                           above the floor, then signatures at norm16's top
-                          exponent; cancels and a signature served between
-                          the other carrier's updates
+                          exponent and two picked for ties in the rounding
+                          of weights at exponents 9 to 12; cancels and a
+                          signature served between the other carrier's
+                          updates
 backpressure              random ``weight_tready``
 ``reset_clk``             ``rst_n`` alone in mid-traffic with ``clk`` held
                           low through it, cutting a snapshot and two
@@ -263,11 +265,14 @@ each kind (from 0) is asserted ``(3n + seed) mod 40`` clk cycles after the
 node took the last byte of the ring frame before it. A control transfer
 starts 7 cycles after that byte, is taken by the clk domain 4 to 5 cycles
 later, and its acknowledge reaches the ring domain 36 to 37 cycles after the
-byte (at 7.44 ns and 50 ns, measured on a copy of the testbench that printed
-the crossing's internal signals). The 40 cycles (298 ns) therefore cover the
-whole transfer, and with 14 resets of each kind the runs with seeds 1, 2
-and 3 together put one on every cycle. The status transfers run all the
-time, so the same resets land at many points of those too.
+byte (at 7.44 ns and 50 ns, measured in ``reset_both`` with seed 1 on a
+copy of the testbench that printed the crossing's internal signals). The 40
+cycles (298 ns) therefore cover the whole transfer, and with 14 resets of
+each kind the runs with seeds 1, 2 and 3 together put one on every cycle.
+The status transfers run all the time, so the same resets land at many
+points of those too. The run's last reset of both domains follows a
+snapshot stream instead of a frame, so it comes later than its offset,
+and the testbench prints that.
 
 The power-on reset of ``reset_both`` also has minimum length and starts
 from the random start state that Verilator gives every flop and memory
@@ -278,8 +283,8 @@ The other runs hold both power-on resets together for 50 ns more.
 
 The first event after a reset is offered in the first cycle after the
 release. While a domain is in reset the testbench offers random transfers
-on its input ports: each clk-side valid is high in a random half of the
-cycles, and ``ring_in_valid`` carries random bytes in runs of at most six.
+on its input ports: while clk runs, each clk-side valid is high in a
+random half of the cycles, and ``ring_in_valid`` carries random bytes in runs of at most six.
 The ring bytes stop more than one ``ring_clk`` cycle before the release
 (two in test mode, see Known gaps), so that the first frame after the
 release stands apart.
@@ -596,19 +601,21 @@ test at positions 6, 8 and 10, because they need a weight at exponent 7 to
 12 with a particular pattern of low bits. ``workload`` alone also missed
 positions 10 and 11 of the guard test, which ``downdate`` catches.
 
-``single_carrier`` now ends with two more signatures that
-``model/gen_vectors.py`` picks for their rounding: random full-scale
-phases are tried until the weights hold a part at exponent 9 with its
-guard bit set, the bit above it clear and a sticky bit set, and an exact
-tie at exponent 7 that rounds down to even. The run then catches the guard
-test at positions 8 and 9 and the sticky test at position 6
-(``round_guard_position8.patch`` and ``round_sticky_position6.patch`` in
-``tests/cases/bench_damage/``). The sticky test at positions 8 and 10 is
-still missed. It needs an exact or near tie at exponent 9 to 12, which
-one weight part in 1,000 to 2,000 at those exponents shows, and random
-signatures put only about one weight in 80 at exponent 9 or more (400
-tries on the windows of ``single_carrier``), so a test would have to build
-such a weight rather than search for it.
+Two runs now end with signatures that ``model/gen_vectors.py`` picks for
+their rounding, trying random candidates until the weights hold each case
+away from saturation. ``single_carrier`` gets two from full-scale random
+phases: a part at exponent 9 with its guard bit set, the bit above it clear
+and a sticky bit set, and an exact tie at exponent 7 that rounds down to
+even. The windows of that run give no weight above exponent 9 (one weight
+in 80 reaches it). ``downdate`` gets two more on the factor whose row 15
+the earlier cancels grew: the axis signature of row 15 with random phases
+added, at sizes down to 1/32, until an exact tie at exponent 9 or a near
+tie at 10 (guard and the bit below it set, rounding up), and one at 11 or
+12, appear. About one weight part in 1,000 to 2,000 holds such a tie, and
+the search takes a few thousand candidates. Together the two runs catch
+all five positions (``round_guard_position8.patch`` and the three
+``round_sticky_position*.patch`` in ``tests/cases/bench_damage/``; position
+9 of the guard test was seen on the scratch copy only).
 
 Every westward beat description mutant, the ``ev_running_send`` one
 included, needs a bench at the tile's own ports: the top's bench cannot see

@@ -161,24 +161,16 @@ class Scenario:
         return self.request(qm.EVENT_SIGNATURE, carrier, window,
                             accuracy.quantize(accuracy.SIGNATURE_AMPLITUDE * accuracy.steering(theta)))
 
-    def rounding_signatures(self, carrier, windows, tries=400):
-        """Signatures whose weights need the rounding of norm20 at its higher
-        exponents: a part at exponent 9 with its guard bit set, the bit above
-        clear and a sticky bit, and an exact tie at exponent 7 that rounds
-        down to even. Random full-scale phases are tried until both appear."""
-        def guard_at_9(v, e):
-            return e == 9 and (v >> 8) & 3 == 1 and v & 0xFF != 0
-
-        def tie_at_7(v, e):
-            return e == 7 and v & 0xFF == 0x40
-
-        wanted = {'guard': guard_at_9, 'tie': tie_at_7}
+    def rounding_signatures(self, carrier, windows, wanted, candidate, tries):
+        """Signatures whose weights hold the rounding cases of norm20 in
+        wanted, each a test of a weight part and its exponent. Candidates
+        are drawn until every case has appeared."""
+        wanted = dict(wanted)
         chosen = []
         for attempt in range(tries):
             window = windows[attempt % len(windows)]
             rows = self.model.slots[self.model.slot_index(carrier, window)].rows
-            phases = np.exp(2j * np.pi * self.rng.uniform(size=qm.ROWS))
-            elems = accuracy.quantize(0.999 * self.rng.uniform(0.3, 1.0) * phases)
+            elems = candidate(rows, attempt)
             sums, _ = qm.weight_sums(rows, elems)
             found = set()
             for w in sums:
@@ -388,6 +380,27 @@ class Scenario:
 W = qm.SNAPSHOTS_PER_WINDOW
 
 
+# Rounding cases of norm20 for a weight part v at exponent e, away from
+# saturation: a tie that rounds down to even, a near tie (guard and the bit
+# below it set) that rounds up, and a guard bit set under a clear bit with a
+# sticky bit below it
+def unsaturated(v, e):
+    return abs(v >> e) < (1 << (qa.RESULT_MANTISSA_WIDTH - 1)) - 1
+
+
+def tie(e):
+    return lambda v, k: k == e and v & ((2 << e) - 1) == 1 << (e - 1) and unsaturated(v, k)
+
+
+def near_tie(e):
+    return lambda v, k: k == e and v & ((2 << e) - 1) == 3 << (e - 2) and unsaturated(v, k)
+
+
+def guard_under_clear(e):
+    return lambda v, k: (k == e and (v >> (e - 1)) & 3 == 1 and v & ((1 << (e - 1)) - 1) != 0
+                         and unsaturated(v, k))
+
+
 def workload(s):
     s.read(qm.REG_ID)
     s.stream([(0, 0, W), (1, 0, W)])
@@ -436,7 +449,14 @@ def single_carrier(s):
     s.packet_signature(1, 0, 1)
     s.signature(1, 1)
     s.signature(0, 0)
-    s.rounding_signatures(1, [0, 1])
+
+    # Rounding at exponents 7 and 9, from full-scale random phases
+    def full_scale(rows, attempt):
+        phases = np.exp(2j * np.pi * s.rng.uniform(size=qm.ROWS))
+        return accuracy.quantize(0.999 * s.rng.uniform(0.3, 1.0) * phases)
+
+    s.rounding_signatures(1, [0, 1], {'guard at 9': guard_under_clear(9), 'tie at 7': tie(7)},
+                          full_scale, 400)
     s.drain()
     s.read_status()
     s.read_slots([s.spc, s.spc + 1])
@@ -519,6 +539,23 @@ def downdate(s):
     s.wait(16)
     for turn in range(4):
         s.axis_signature(0, 0, 15, turn, size)
+
+    # Ties at exponents 9 to 12 on the grown factor: the axis signature with
+    # random phases added, at sizes down to 1/32. They have their own
+    # generator, so that the cancels below do not change.
+    rng = np.random.default_rng(sum(map(ord, 'rounding')))
+
+    def near_axis(rows, attempt):
+        re, im = rows[14]
+        x = np.zeros(qm.ROWS, dtype=complex)
+        x[:15] = np.exp(-1j * np.angle(re + 1j * im)) * 1j ** (attempt % 4)
+        x = x + 0.3 * np.exp(2j * np.pi * rng.uniform(size=qm.ROWS)) * rng.uniform(size=qm.ROWS)
+        x = x / max(1.0, np.max(np.abs(x.real)), np.max(np.abs(x.imag)))
+        return accuracy.quantize(0.999 * 2.0 ** -rng.uniform(0, 5) * x)
+
+    cases = {'ties at 9 or 10': lambda v, e: tie(9)(v, e) or near_tie(10)(v, e),
+             'ties at 11 or 12': lambda v, e: tie(11)(v, e) or near_tie(12)(v, e)}
+    s.rounding_signatures(0, [0], cases, near_axis, 20000)
     s.drain()
     s.read_status()
 

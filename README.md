@@ -110,8 +110,9 @@ which catches none of them. On the present RTL the top's eight control
 survivors and the tile's ten were applied again by hand against the twelve
 runs with the reset runs of 67dbbfb. Changed at every bit position,
 `round_up`'s `s - 1` fails every run, so its survivor is one position of
-the unrolled loop; the runs missed five reachable positions, and
-`single_carrier` now catches three of them. The other survivors pass every
+the unrolled loop; the runs missed five reachable positions, which
+signatures picked for their rounding in `single_carrier` and `downdate` now
+catch. The other survivors pass every
 run and keep their reasons (verification document, Known gaps). The full
 mutant run was not repeated.
 
@@ -135,7 +136,7 @@ sign-off plays the top's twelve runs, but no test checks the chain beat
 description (valid, kind, slot, row), which no logic reads. The
 hierarchy checks count a chain net between two tiles as abutted from the
 netlist alone, without reading the top's routing. With the machine loaded
-the bench's twelve runs took 46 s against the 40 s they are meant to fit.
+the bench's twelve runs took 46 s against the 40 s they are meant to fit. With the reset runs and rounding signatures of this pass they simulate 2,303 us (2,212 before) in 37.4 s of CPU time (`signoff run signoff/qrd_top.toml --only lock,design,bench`, sign-off's rtl_simulation_s).
 The flow times the slow corner on nominal extraction, while sign-off
 scales capacitance by 1.12 there: the top's final database read -0.332 ns
 in the flow and -0.672 ns at sign-off, and the flow's electrical check can
