@@ -383,8 +383,9 @@ Coverage
 --------
 
 Over the twelve runs, ``signoff run signoff/qrd_top.toml --only coverage``
-at b3e3e3e reaches 1555 of 1563 lines (99.5%) and 543 of 548 branches
-(99.1%), against 90% for each. Five branches, in four places, are never
+at dea7332 reaches 1694 of 1702 lines (99.5%) and 540 of 545 branches
+(99.1%), against 90% for each (at b3e3e3e, 1555 of 1563 and 543 of 548).
+The same five branches, in four places, are never
 taken:
 
 ============================================ ==================================================
