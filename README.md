@@ -106,9 +106,20 @@ stopped by the out-of-memory killer. Each control survivor was applied by
 hand to a copy of the RTL and run against the bench, or argued from the RTL,
 and none reaches the ports (`signoff/pending`). The bench now also stops clk
 across some clk resets, as the interface's asynchronous assertion allows,
-which catches none of them.
+which catches none of them. On the present RTL the top's eight control
+survivors and the tile's ten were applied again by hand against the twelve
+runs with the reset runs of 67dbbfb. Changed at every bit position,
+`round_up`'s `s - 1` fails every run, so its survivor is one position of
+the unrolled loop; the runs missed five reachable positions, which
+signatures picked for their rounding in `single_carrier` and `downdate` now
+catch. The other survivors pass every
+run and keep their reasons (verification document, Known gaps). The full
+mutant run was not repeated.
 
-Known weaknesses: the unit testbench of the top (`tests/unit/top/run.sh`)
+Known weaknesses: in test mode a ring byte taken in the last cycle of a
+ring reset comes out after the release, against the interface (verification
+document, Known gaps), and the bench stops its bytes a cycle earlier there.
+The unit testbench of the top (`tests/unit/top/run.sh`)
 is stale and does not build (its file list lacks the test clock mux, and
 with it added the resets phase fails), and it is not in CI.
 `circular_position()` is written twice (angle rotator and vectoring cell).
@@ -121,12 +132,11 @@ attribute; the lane's and phase rotator's copies were counted intact at
 figures move by several tenths of a nanosecond between runs of nearly equal
 netlists, because the whole flattened tile is re-mapped each time (p9 and
 p10 of the tile mapping record: -0.208 and -0.356 ns). The tile's own
-sign-off plays the `workload` run alone, so a tile mutant that only another
-run catches counts as a survivor there, and no test checks the chain beat
+sign-off plays the top's twelve runs, but no test checks the chain beat
 description (valid, kind, slot, row), which no logic reads. The
 hierarchy checks count a chain net between two tiles as abutted from the
 netlist alone, without reading the top's routing. With the machine loaded
-the bench's twelve runs took 46 s against the 40 s they are meant to fit.
+the bench's twelve runs took 46 s against the 40 s they are meant to fit. With the reset runs and rounding signatures of this pass they simulate 2,303 us (2,212 before) in 37.4 s of CPU time (`signoff run signoff/qrd_top.toml --only lock,design,bench`, sign-off's rtl_simulation_s).
 The flow times the slow corner on nominal extraction, while sign-off
 scales capacitance by 1.12 there: the top's final database read -0.332 ns
 in the flow and -0.672 ns at sign-off, and the flow's electrical check can
