@@ -53,6 +53,12 @@ expect 1 "timing-partial" python3 scripts/check_hierarchy.py timing "${common[@]
     --tile-spef "$work/tile.spef" --work "$work/partial" || failed=1
 expect 2 "timing-no-spef" python3 scripts/check_hierarchy.py timing "${common[@]}" --work "$work/none" || failed=1
 
+# Setup and hold tables joined into a model; a margin missing at one slew stops the join
+expect 0 "liberty-tables" python3 scripts/tile_liberty.py "$work/hier_small_tile_slow.lib" $cases/hier_small_margins.tsv \
+    $cases/hier_small_budgets.tsv "$work/hier_small_tables.lib" || failed=1
+expect 1 "liberty-tables-gap" python3 scripts/tile_liberty.py "$work/hier_small_tile_slow.lib" $cases/hier_small_margins_gap.tsv \
+    $cases/hier_small_budgets.tsv "$work/hier_small_gap.lib" || failed=1
+
 OUT=$work openroad -no_init -exit $cases/utilization_small.tcl > "$work/utilization_small.log" 2>&1 || { echo "utilization case failed"; exit 1; }
 for percent in 62 50; do
     expect $([ $percent = 62 ] && echo 0 || echo 1) "utilization-$percent" env FLOORPLAN=$work/utilization_small_$percent.odb \
