@@ -20,8 +20,21 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_max_fanout 8 [current_design]
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
-set_load 0.010 [get_ports {eastward_out_* westward_out_* scan_out[*]}]
-set_load 0.020 [get_ports {factor_rd_en factor_rd_addr[*] factor_wr_*}]
+# Loads as the top presents them at the slow corner (the top with the p11
+# models, t6): a neighbour's chain or scan input takes up to 110 fF on 95% of
+# the bits, and the top's wires and buffers on the bank side up to 180 fF.
+set_load 0.110 [get_ports {eastward_out_* westward_out_* scan_out[*]}]
+set_load 0.180 [get_ports {factor_rd_en factor_rd_addr[*] factor_wr_*}]
+
+# Slew at the pins, at most, as the top must deliver it at the slow corner
+# The driving cells above override these in every session that reads the
+# whole file, the flow's and sign-off's. The Liberty models are written
+# without the driving cells, so there the clock's slew sets the tile's own
+# insertion, and each input's slew becomes its max_transition, which the
+# top's repair and sign-off then hold at the tile pin. The setup and hold
+# values take the slew at each pin from tables.
+set_input_transition 0.35 [get_ports clk]
+set_input_transition 1.00 [get_ports {broadcast_* factor_rd_data[*] rst_n scan_en test_mode}]
 
 set outside [at_mean_arrival clk]
 

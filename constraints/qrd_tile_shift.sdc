@@ -22,8 +22,9 @@ set_case_analysis 1 [get_ports rst_n]
 set_max_fanout 8 [current_design]
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
-set_load 0.010 [get_ports {eastward_out_* westward_out_* scan_out[*]}]
-set_load 0.020 [get_ports {factor_rd_en factor_rd_addr[*] factor_wr_*}]
+# Loads as in functional mode
+set_load 0.110 [get_ports {eastward_out_* westward_out_* scan_out[*]}]
+set_load 0.180 [get_ports {factor_rd_en factor_rd_addr[*] factor_wr_*}]
 
 set outside [at_mean_arrival clk]
 

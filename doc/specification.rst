@@ -718,18 +718,41 @@ so that their trees and the shift paths are built and repaired.
 In shift mode the clock runs at 40 ns and every port gets half the period
 (20 ns) on each side, with the same minimums as in functional mode.
 
-===================================== ========= ========= ========= ========= =========
-tile ports                            in min    in max    out min   out max   load
-===================================== ========= ========= ========= ========= =========
-``eastward_*``, ``westward_*``        -0.25     3.90      -0.25     3.90      10 fF
-``scan_in``, ``scan_out``             -0.25     3.90      -0.25     3.90      10 fF
-``factor_*``                          0.00      4.40      0.00      4.40      20 fF
-``broadcast_*``                       0.00      4.40
-``rst_n``, ``scan_en``, ``test_mode`` 0.00      3.00
+===================================== ========= ========= ========= ========= ========= =========
+tile ports                            in min    in max    out min   out max   load      slew
+===================================== ========= ========= ========= ========= ========= =========
+``eastward_*``, ``westward_*``        -0.25     3.90      -0.25     3.90      110 fF
+``scan_in``, ``scan_out``             -0.25     3.90      -0.25     3.90      110 fF
+``factor_*``                          0.00      4.40      0.00      4.40      180 fF    1.00 ns
+``broadcast_*``                       0.00      4.40                                    1.00 ns
+``rst_n``, ``scan_en``, ``test_mode`` 0.00      3.00                                    1.00 ns
 ``tile_index``                        0.00      3.00
-===================================== ========= ========= ========= ========= =========
+``clk``                                                                                 0.35 ns
+===================================== ========= ========= ========= ========= ========= =========
 
-Inputs are driven by ``sg13g2_buf_4`` and ``clk`` by ``sg13g2_buf_8``.
+Inputs are driven by ``sg13g2_buf_4`` and ``clk`` by ``sg13g2_buf_8`` in the
+tile's own timing. The loads are those that the top presented at the slow
+corner in the frozen pass. A chain output drives its neighbour's input pin,
+which took up to 110 fF on 95% of the bits there. The rest, up to 358 fF,
+are inputs whose port buffer was placed far from its pin, and the tile's
+flow has to keep those buffers at the pin. The bank outputs took up to
+180 fF of the top's wires and buffers.
+
+The slew column is the most that the top may deliver at a tile pin at the
+slow corner, and the top's flow must buffer its nets to meet it. The
+broadcast and bank inputs come over millimetres of wire across the memory
+strips (1.82 ns at ``broadcast_elem_valid`` of tile 4 in the frozen pass,
+which the top's repair left, since it was under the kit's 2.5 ns less the
+repair's 20% margin). A slew at the pin slows
+the tile's first gate, so it moves the setup and hold that a path needs
+inside the tile. Its own timing sees only the driving cell's slew (about
+60 ps), since the driving cell overrides the transition there. The Liberty
+models are written from the SDC without the driving cells. They carry setup
+and hold as tables over the slew at the pin, and the budget as each input's
+``max_transition``, so the top's timing takes the slew it delivers and its
+sign-off holds it to the budget. The chain inputs have no budget, because
+the tiles drive them from pin to pin. The clock slew sets the tile's
+insertion in the models (the top's tree gave 0.31 ns at slow).
 
 Top ports
 ~~~~~~~~~

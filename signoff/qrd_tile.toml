@@ -23,7 +23,7 @@ modes = ["func"]
 input_ns = [-0.25, 3.9]
 output_ns = [-0.25, 3.9]
 driver = "sg13g2_buf_4"
-load_ff = 10
+load_ff = 110
 
 [[timing.port]]
 name = "westward_*"
@@ -31,7 +31,7 @@ modes = ["func"]
 input_ns = [-0.25, 3.9]
 output_ns = [-0.25, 3.9]
 driver = "sg13g2_buf_4"
-load_ff = 10
+load_ff = 110
 
 [[timing.port]]
 name = "scan_in*"
@@ -43,7 +43,7 @@ driver = "sg13g2_buf_4"
 name = "scan_out*"
 modes = ["func"]
 output_ns = [-0.25, 3.9]
-load_ff = 10
+load_ff = 110
 
 [[timing.port]]
 name = "factor_*"
@@ -51,7 +51,7 @@ modes = ["func"]
 input_ns = [0.0, 4.4]
 output_ns = [0.0, 4.4]
 driver = "sg13g2_buf_4"
-load_ff = 20
+load_ff = 180
 
 [[timing.port]]
 name = "broadcast_*"
@@ -86,7 +86,7 @@ modes = ["shift"]
 input_ns = [-0.25, 20.0]
 output_ns = [-0.25, 20.0]
 driver = "sg13g2_buf_4"
-load_ff = 10
+load_ff = 110
 
 [[timing.port]]
 name = "westward_*"
@@ -94,7 +94,7 @@ modes = ["shift"]
 input_ns = [-0.25, 20.0]
 output_ns = [-0.25, 20.0]
 driver = "sg13g2_buf_4"
-load_ff = 10
+load_ff = 110
 
 [[timing.port]]
 name = "scan_in*"
@@ -106,7 +106,7 @@ driver = "sg13g2_buf_4"
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [-0.25, 20.0]
-load_ff = 10
+load_ff = 110
 
 [[timing.port]]
 name = "factor_*"
@@ -114,7 +114,7 @@ modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
-load_ff = 20
+load_ff = 180
 
 [[timing.port]]
 name = "broadcast_*"
