@@ -1,15 +1,26 @@
-# qrd_top hand-off views: abstract LEF, netlists with and without supplies,
-# parasitics and constraints of the final layout
+# qrd_top hand-off views
 source flow/qrd_top/setup.tcl
 set views $build_dir/views
 file mkdir $views
 
+# Layout and constraints
+file copy -force $build_dir/final.gds $views/qrd_top.gds
+file copy -force $func_sdc $views/qrd_top_func.sdc
+file copy -force $shift_sdc $views/qrd_top_shift.sdc
+
+# Abstract, with the TopMetal1 and TopMetal2 supply pins
 read_db $build_dir/final.odb
 write_abstract_lef -bloat_occupied_layers $views/qrd_top.lef
 
-# The kit's extraction rules have one model, so one SPEF serves every corner.
-foreach {from to} [list final.v qrd_top.v final_pg.v qrd_top_pg.v final.spef qrd_top.spef final.gds qrd_top.gds] {
-    file copy -force $build_dir/$from $views/$to
+# Netlists
+write_verilog -remove_cells [concat $filler_cells $antenna_diode] $views/qrd_top.v
+write_verilog -include_pwr_gnd $views/qrd_top_pg.v
+
+# Parasitics at each extraction corner, scaled as the tile's
+set extraction_factors {typical 1.0 slow 1.12 fast 0.88}
+define_process_corner -ext_model_index 0 $rcx_rules
+extract_parasitics -ext_model_file $rcx_rules
+dict for {corner factor} $extraction_factors {
+    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+    write_spef $views/qrd_top_$corner.spef
 }
-file copy -force $func_sdc $views/qrd_top_func.sdc
-file copy -force $shift_sdc $views/qrd_top_shift.sdc
