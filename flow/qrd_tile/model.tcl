@@ -14,20 +14,21 @@ read_liberty $kit/sg13g2_stdcell/lib/[dict get $model_libs $corner]
 read_db $build_dir/$stage.odb
 set_parasitics_model
 read_constraints $views/qrd_tile_models.sdc
+# Both modes' paths, since the top sets the scan enables
 unset_case_analysis [get_ports {scan_en test_mode}]
-if {[file exists $views/qrd_tile_$corner.spef]} {
-    read_spef $views/qrd_tile_$corner.spef
-} elseif {$stage in {place cts}} {
+if {$stage in {place cts}} {
     estimate_parasitics -placement
+} elseif {[file exists $views/qrd_tile_$corner.spef]} {
+    read_spef $views/qrd_tile_$corner.spef
 } else {
     error "model: $stage has no extracted parasitics at $corner"
 }
 
 # Clock and output arcs
 # write_timing_model sets the SDC's port delays, loads and derates aside, so
-# its arcs carry neither. The top derates the clock-to-output arcs as cells,
-# but a setup or hold value is a check and takes no derate there. Its output
-# arcs are tables over the load, and its checks single values at the
+# its arcs carry none of them. The top derates the clock-to-output arcs as
+# cells, but a setup or hold value is a check and takes no derate there. Its
+# output arcs are tables over the load, and its checks single values at the
 # constraints' input slew.
 write_timing_model -library_name qrd_tile_$corner -cell_name qrd_tile $views/qrd_tile_${corner}_arcs.lib
 
