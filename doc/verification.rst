@@ -627,6 +627,15 @@ out. An input's loads are those of the net that bears the port's name inside
 the tile, because at the east end of the row the chain's output net enters
 the same tile again.
 
+The models take their setup and hold values from tables over the slew at
+the pin, measured in the tile with its derates, and the top's derates apply
+to their clock-to-output arcs (the specification, Timing budgets). A model
+covers the paths of both modes, since the tile's scan enables are free when
+it is written. The check reads the flow's nominal SPEF of both
+levels by default. With ``TOP_SPEF`` and ``TILE_SPEF`` set to the views'
+SPEF (``{corner}`` in the name), it reads each corner's scaled extraction,
+from which the models were written.
+
 Clock latency is taken midway between the early and the late arrival of the
 rising edge, as in the flow's clock tree reports. Tile insertion counts from
 each tile's clk pin (its first load inside the tile) to that tile's

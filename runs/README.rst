@@ -127,4 +127,8 @@ top to GDS (t6)            ba92c98 synthesis to   -0.332    -3.108     -0.004 0 
 top whole run (t6)         ba92c98 sign-off, both -0.672    -13.95     -0.223 0        0     24 passed; SIGNOFF    2026-12-26-frozen-pass.rst
                                    modes          (signoff)            shift,                FAIL (clocks; drc on
                                                                        slow                  a stale row)
+tile models, p11 and t6    5cd5e29 views, model   --        --         --     --       --    149, 4 and 0 of       2026-12-26-tile-models.rst
+                           flow    check                                                     7,968 pin slacks off
+                                                                                             flat (2,872, 670 and
+                                                                                             121 before)
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================

@@ -84,7 +84,7 @@ of the same RTL from the top route record.
 | tile setup after route, slow | met | -0.560 ns at sign-off, 175 of 29,729 endpoints, TNS -13.88 ns (miss; one rotator path, the rest -0.20 ns and less); the flow's timer read -0.474 ns before the ECO, -0.562 ns after its first round's reroute and -0.501 ns after the second; -8.493 ns at sign-off on the first full pass | 66f1701 ECO on p11 (46ff98d RTL), whole tile run, frozen-pass record; first-pass sign-off record |
 | root to flop, domain skew | 5.9 ns, 0.8 ns | 4.300 ns, 0.597 ns, tile clock pins 2.361 to 2.462 ns (0.101 ns apart) on extracted wires; every tile's registers 1.591 to 1.838 ns behind its pin (under the 2.0 to 2.7 ns window, miss) | frozen pass (t6 top, p11 tile), `make check-clock-plan`, frozen-pass record |
 | static IR drop | 1.5% tile, 1.5% top | tile 0.123% (1.479 mV, supplies ideal at its 57 Metal5 pin shapes); top 0.341% (4.092 mV, supplies ideal at its 48 TopMetal2 pin shapes, the tiles as their views give them: an estimate); sum 0.46% | p11 and t6 whole runs, frozen-pass record |
-| tile models against flat timing | within 0.22 ns | 2,872, 670 and 121 of 7,968 pin slacks off by more, at slow, typical and fast; largest 0.621 ns (miss; 3,465, 1,721 and 452 with 1.932 ns on the first pass) | frozen pass, `make check-tile-models`, frozen-pass record |
+| tile models against flat timing | within 0.22 ns | 149, 4 and 0 of 7,968 pin slacks off by more at slow, typical and fast, every one pessimistic, largest 0.410 ns (miss; models with setup and hold tables over the pin's slew and the tile's derates, on the views' SPEF of each corner); 2,872, 670 and 121, largest 0.621 ns, with the frozen pass's models | p11 and t6 views of the tile models record, `make check-tile-models` |
 | flat timing across the hierarchy | met, slow and fast, both modes | func setup -0.501 ns slow (the tile's rotator path), +3.942 ns fast; hold +0.020 ns slow, -0.004 ns fast; shift hold +0.020 and -0.004 ns (miss; -7.747 ns setup on the first pass) | frozen pass, `make check-flat-timing`, frozen-pass record |
 | whole sign-off, qrd_top | SIGNOFF PASS | SIGNOFF FAIL with 24 checks passed (LVS, equiv, rtl, gate-level simulation 24 of 24, IR 0.341%, power 1,169 mW typical, routing, macros, coverage among them). Failed: clocks (clock slew at 6 ring-clock pins) and drc, on its stale pending row only (its items passed). Open: slack, electrical, mutants, levels | frozen RTL 46ff98d, t6 on the p11 tile, `signoff run signoff/qrd_top.toml -j 4 --record`, 4,863 s, frozen-pass record |
 | whole sign-off, qrd_tile | SIGNOFF PASS | SIGNOFF FAIL with 22 checks passed, DRC, LVS, equiv, gate-level simulation, IR (0.123%, 1.479 mV), power (216.0 mW typical), routing, clocks and crossings among them. Open: size, slack (-0.560 ns), electrical (5 slew and 1 capacitance pins at slow) and mutants (all 25 of 30 against 85%; control passes). Failed: rtl and record, each only on a pending row with nothing under it any more (the rtl check itself passed; the rows are removed) | frozen RTL 46ff98d, p11 with the 66f1701 ECO, `signoff run signoff/qrd_tile.toml -j 4 --record`, 5,010 s, frozen-pass record |
@@ -143,7 +143,14 @@ whole run hold 1,448 NW.b1 markers along the boundaries between abutted
 tiles, which sign-off leaves inside the tiles' black boxes; whether they
 are real has not been settled. The schedule search is not repeatable bit for bit, so the committed tables
 are judged by `--check`. The reset check runs on netlists with zero delay,
-because Icarus cannot read the RTL.
+because Icarus cannot read the RTL. The tile's driving cells override its
+slew budgets in its own timing, so only its models and the top see the
+slew at a tile pin. A model's input is one lumped capacitance (up to 358 fF
+on p11 chain inputs whose port buffer sits far from the pin), and it cannot
+see the clock tree behind its clock pin on a path that leaves and re-enters
+one tile, so chain pins read up to 0.37 ns pessimistic at slow. t6 delivers
+more than 1.0 ns to 184 of the tile's 630 budgeted inputs at slow. The
+views' slow and fast SPEF scale one nominal extraction by 12%.
 
 ## Using the repository
 
@@ -162,7 +169,7 @@ Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in
 | `make synth`, `make place` | synthesis and placement of both levels |
 | `make qrd_tile-cts`, `-grt`, `-route`, `-eco` | the tile's clock tree, global route with antenna repair, detailed route, and post-route repair |
 | `make qrd_tile-finish`, `make qrd_tile-gds` | fill, the final database, netlists, DEF and SPEF, and the GDS |
-| `make views` | the tile's abstract LEF, Liberty at slow, typical and fast, netlist, SPEF and SDC (`TILE_VIEWS=place` for early ones) |
+| `make views` | both levels' GDS, abstract LEF, netlists without and with physical cells and supplies, SPEF at each extraction corner, SDC of both modes, and the tile's Liberty at slow, typical and fast with the SDC it was written from (`TILE_VIEWS=place` for early tile views) |
 | `make qrd_top-cts`, `-grt`, `-route`, `-eco`, `-finish`, `-gds`, `-views` | the same stages for the top, with the tile's views and GDS from `TILE_BUILD` |
 | `make qrd_tile-signoff`, `make qrd_top-signoff` | whole sign-off runs on the final layouts |
 | `make signoff` | both levels from the sources to GDS, a whole sign-off run on each, then the own checks below |
