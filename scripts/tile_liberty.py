@@ -79,9 +79,9 @@ def join(arcs_path, slews, margins, budgets):
             output += [f"  lu_table_template({TEMPLATE}) {{", "    variable_1 : constrained_pin_transition;",
                        f'    index_1("{index}");', "  }"]
             template_written = True
-        match = re.match(r'^\s*pin\("(.+)"\) \{$', line)
+        match = re.match(r'^\s*(pin|bus)\("(.+)"\) \{$', line)
         if match:
-            pin = match.group(1)
+            pin = match.group(2) if match.group(1) == "pin" else None
             check = None
         match = re.match(r"^\s*timing_type : (\w+);$", line)
         if match:
