@@ -21,7 +21,7 @@ set_max_fanout 8 [current_design]
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 # Loads as the top presents them at the slow corner (the top with the p11
-# models, t6): a neighbour's chain or scan input takes up to 110 fF on 95% of
+# models, t6): a neighbour's chain or scan input takes up to 110 fF on 92% of
 # the bits, and the top's wires and buffers on the bank side up to 180 fF.
 set_load 0.110 [get_ports {eastward_out_* westward_out_* scan_out[*]}]
 set_load 0.180 [get_ports {factor_rd_en factor_rd_addr[*] factor_wr_*}]

@@ -733,10 +733,10 @@ tile ports                            in min    in max    out min   out max   lo
 Inputs are driven by ``sg13g2_buf_4`` and ``clk`` by ``sg13g2_buf_8`` in the
 tile's own timing. The loads are those that the top presented at the slow
 corner in the frozen pass. A chain output drives its neighbour's input pin,
-which took up to 110 fF on 95% of the bits there. The rest, up to 358 fF,
-are inputs whose port buffer was placed far from its pin, and the tile's
-flow has to keep those buffers at the pin. The bank outputs took up to
-180 fF of the top's wires and buffers.
+which took up to 110 fF on 92% of the bits there. The largest, 358 fF at
+``eastward_in_entry[37]``, is an input whose port buffer was placed far
+from its pin, and the tile's flow has to keep such buffers at the pin. The
+bank outputs took up to 180 fF of the top's wires and buffers.
 
 The slew column is the most that the top may deliver at a tile pin at the
 slow corner, and the top's flow must buffer its nets to meet it. The
