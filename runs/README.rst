@@ -139,4 +139,8 @@ ECO electrical trial       4244fb4 two ECO rounds -0.571    -10.249    +0.030 0 
 (copy of p11 route)        flow,   (frozen RTL)   (flow)               (fast)                capacitance; 19
                            46ff98d                                                           buffers, 8 resized
                            RTL
+tile models, p11 and t6    5cd5e29 views, model   --        --         --     --       --    149, 4 and 0 of       2026-12-26-tile-models.rst
+                           flow    check                                                     7,968 pin slacks off
+                                                                                             flat (2,872, 670 and
+                                                                                             121 before)
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================
