@@ -30,14 +30,14 @@ RTL := $(wildcard rtl/*.sv)
 COMMON := flow/common/setup.tcl
 
 .PHONY: all synth floorplan place views early signoff clean check-reset check-reset-damage check-scan check-scan-damage \
-    check-flat-timing check-tile-models check-clock-plan check-utilization check-small-cases check-tm2-spacing check-tm2-spacing-case check-abutment check-abutment-case $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-early $(level)-signoff) \
+    check-flat-timing check-tile-models check-clock-plan check-utilization check-small-cases check-tm2-spacing check-tm2-spacing-case check-abutment check-abutment-case check-bench-damage $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-early $(level)-signoff) \
     $(foreach stage,cts grt route eco finish gds views,qrd_tile-$(stage) qrd_top-$(stage))
 all: place
 
 synth: $(foreach level,$(LEVELS),$(level)-synth)
 floorplan: $(foreach level,$(LEVELS),$(level)-floorplan)
 place: $(foreach level,$(LEVELS),$(level)-place)
-views: qrd_tile-views
+views: qrd_tile-gds qrd_top-gds qrd_tile-views qrd_top-views
 early: $(foreach level,$(LEVELS),$(level)-early)
 
 # Synthesis
@@ -116,7 +116,8 @@ $(eval $(call gds,qrd_top,$(foreach macro,$(TOP_MACROS),$(SRAM_REF)/lef/$(macro)
     $(foreach macro,$(TOP_MACROS),$(SRAM_REF)/gds/$(macro).gds) $(TILE_GDS),RM_IHPSG13_.P_BITKIT_16x2_.*$(if $(TILE_GDS),,|qrd_tile)))
 
 # The top's hand-off views
-$(BUILD)/qrd_top/views/qrd_top.lef: $(BUILD)/qrd_top/final.gds flow/qrd_top/views.tcl
+$(BUILD)/qrd_top/views/qrd_top.lef: $(BUILD)/qrd_top/final.gds flow/qrd_top/views.tcl constraints/qrd_top_func.sdc \
+    constraints/qrd_top_shift.sdc | qrd_tile-views
 	BUILD_DIR=$(BUILD)/qrd_top TILE_BUILD=$(TILE_BUILD) $(OPENROAD) flow/qrd_top/views.tcl > $(BUILD)/qrd_top/views.log 2>&1 \
 	    || { grep -E "Error|ERROR" $(BUILD)/qrd_top/views.log | tail -20; exit 1; }
 	$(if $(TILE_GDS),,@echo "qrd_top: no tile GDS in $(TILE_BUILD), so the top's GDS holds the tile as an empty cell")
@@ -124,7 +125,8 @@ $(BUILD)/qrd_top/views/qrd_top.lef: $(BUILD)/qrd_top/final.gds flow/qrd_top/view
 # Abstract, timing and netlist views of the tile for the top. TILE_VIEWS=place
 # gives early views from the placed database.
 TILE_VIEWS ?= final
-$(BUILD)/qrd_tile/views/qrd_tile.lef: $(BUILD)/qrd_tile/$(TILE_VIEWS).odb flow/qrd_tile/views.tcl
+$(BUILD)/qrd_tile/views/qrd_tile.lef: $(BUILD)/qrd_tile/$(TILE_VIEWS).odb flow/qrd_tile/views.tcl flow/qrd_tile/model.tcl \
+    scripts/tile_liberty.py constraints/qrd_tile_func.sdc constraints/qrd_tile_shift.sdc
 	BUILD_DIR=$(BUILD)/qrd_tile VIEW_STAGE=$(TILE_VIEWS) $(OPENROAD) flow/qrd_tile/views.tcl > $(BUILD)/qrd_tile/views.log 2>&1 \
 	    || { grep -E "Error|ERROR" $(BUILD)/qrd_tile/views.log | tail -20; exit 1; }
 
@@ -240,6 +242,10 @@ check-abutment-case:
 	grep -q "^ABUTMENT FAIL: 10 deck markers at the seam, 10 NWell strips" $(BUILD)/checks/abutment_case/old.txt
 	python3 tests/cases/abutment_tile.py $(BUILD)/checks/abutment_case/new.gds --row-end-margin 1.44
 	$(CHECK) scripts/check_abutment.py $(BUILD)/checks/abutment_case/new.gds --out $(BUILD)/checks/abutment_case/new
+
+# The bench's checks on damaged copies of the RTL
+check-bench-damage:
+	taskset -c $(CHECK_CPUS) bash tests/cases/bench_damage.sh $(BUILD)/checks/bench_damage
 
 # The same checks on small cases, good and damaged
 check-small-cases:
