@@ -20,6 +20,7 @@ SCAN_FLOP = re.compile(r"^sg13g2_sdf\w+$")
 FLOP = re.compile(r"^sg13g2_s?df\w+$")
 SHIFT_PERIOD_NS = 40
 ONES = 0.125
+RANDOM_SEED = 7
 
 
 class ChainError(Exception):
@@ -192,14 +193,21 @@ endmodule
 """)
 
 
-def simulate(work, top, netlists, ports, design_json, cycles, stream):
+def simulate(work, top, netlists, ports, design_json, cycles, stream, simulator, blocks):
     stream_file = os.path.join(work, "stream.hex")
     trace_file = os.path.join(work, "trace.txt")
     with open(stream_file, "w") as handle:
         handle.write("".join(f"{word:x}\n" for word in stream))
     testbench = os.path.join(work, "scan_shift_tb.sv")
     make_testbench(testbench, top, ports, design_json, cycles, stream_file, trace_file)
-    gate_sim.run(work, "scan_shift_tb", [testbench] + netlists + gate_sim.models(design_json), "SHIFT DONE")
+    if simulator == "icarus":
+        gate_sim.run(work, "scan_shift_tb", [testbench] + netlists + gate_sim.models(design_json), "SHIFT DONE")
+    else:
+        # Every flop starts at a random value, so that the zeros of the flush
+        # must reach it through its chain.
+        gate_sim.run_verilator(work, "scan_shift_tb", testbench, netlists, design_json, "SHIFT DONE",
+                               plusargs=["+verilator+rand+reset+2", f"+verilator+seed+{RANDOM_SEED}"],
+                               separate=blocks)
     with open(trace_file) as handle:
         trace = [line.strip() for line in handle if line.strip()]
     if len(trace) != cycles or any(len(line) != ports.width("scan_in") for line in trace):
@@ -207,7 +215,7 @@ def simulate(work, top, netlists, ports, design_json, cycles, stream):
     return trace
 
 
-def check(level, netlists, design_json, work):
+def check(level, netlists, design_json, work, simulator):
     failures = []
     modules = netlist.read(netlists)
     if level not in modules:
@@ -254,7 +262,14 @@ def check(level, netlists, design_json, work):
                     + [0] * (cycles - flush - pattern))
     stream = [sum(bits[chain][cycle] << chain for chain in range(chains)) for cycle in range(cycles)]
 
-    trace = simulate(work, level, netlists, top, design_json, cycles, stream)
+    started = time.time()
+    uses = {}
+    for module in modules.values():
+        for instance in module.instances:
+            uses[instance.cell] = uses.get(instance.cell, 0) + 1
+    blocks = sorted(name for name in modules if name != level and uses.get(name, 0) > 1)
+    trace = simulate(work, level, netlists, top, design_json, cycles, stream, simulator, blocks)
+    print(f"{simulator}: {cycles} shift cycles in {time.time() - started:.0f} s, compilation included")
     lengths = []
     for chain in range(chains):
         column = [line[chains - 1 - chain] for line in trace]
@@ -292,9 +307,20 @@ def check(level, netlists, design_json, work):
 
 
 def damage(netlists, target, level, how):
-    """Copy a netlist with a link of chain 0 cut, or two of its links swapped so
-    that the flops between them close into a loop."""
+    """Copy a netlist with a link of chain 0 cut, two of its links swapped so
+    that the flops between them close into a loop, or the test enable of every
+    clock gate tied low."""
     source = netlists[0]
+    if how == "gate":
+        with open(source) as handle:
+            text = handle.read()
+        gate = re.compile(r"(sg13g2_slgcp_\d+\s+\S+\s*\([^;]*?\.SCE\()(\\\S+ |[^()]*)(\))")
+        text, count = gate.subn(r"\g<1>1'b0\g<3>", text)
+        if count == 0:
+            raise ChainError(f"{source} has no clock gate")
+        with open(target, "w") as handle:
+            handle.write(text)
+        return f"SCE of {count} clock gates tied low"
     design = Design(netlist.read(netlists), level)
     flops, _, _ = design.walk(level, design.modules[level].bits("scan_in")[-1])
     own = [flop for flop in flops if "/" not in flop]
@@ -334,7 +360,9 @@ def main():
     parser.add_argument("netlist", nargs="+", help="netlist of the level, then those of its hard blocks")
     parser.add_argument("--work", default=None, help="folder for the testbench and simulation")
     parser.add_argument("--design", default=None, help="design JSON with clocks and resets (designs/LEVEL.json)")
-    parser.add_argument("--damage", choices=["cut", "swap"],
+    parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator",
+                        help="verilator (two-state, random initial flops) or icarus (four-state, for small netlists)")
+    parser.add_argument("--damage", choices=["cut", "swap", "gate"],
                         help="run on a copy of the netlist with a damaged chain, and pass only if that fails")
     args = parser.parse_args()
 
@@ -353,7 +381,7 @@ def main():
             damaged = os.path.join(work, "damaged.v")
             print(f"damaged copy: {damage(netlists, damaged, args.level, args.damage)}")
             netlists[0] = damaged
-        failures, lengths, total = check(args.level, netlists, design_json, work)
+        failures, lengths, total = check(args.level, netlists, design_json, work, args.simulator)
     except (ChainError, gate_sim.SimulationError, netlist.NetlistError, OSError) as error:
         failures, lengths, total = [f"could not run: {error}"], [], 0
     for failure in failures:
