@@ -477,13 +477,17 @@ constant that moves by less than about 5% would pass.
 Gate-level checks
 -----------------
 
-Two checks of our own run on gate-level netlists in Icarus Verilog, with the
-kit's standard cell and SRAM models. They are not part of sign-off. Icarus 13
-does not read our RTL (it rejects the unpacked array parameters of the
-packages and the struct assignment pattern in the feeder), so the reset check runs on the synthesized netlist and the scan
-check on the placed one. Cell models are compiled without their specify
-blocks, which Icarus rejects, so every cell has zero delay. Both scripts
-run from the repository root and write into ``build/checks/``.
+Three checks of our own read gate-level netlists. They are not part of
+sign-off. The reset check runs in Icarus Verilog with the kit's standard
+cell and SRAM models, and the scan check runs in Verilator with cell models
+that Yosys writes from the kit's typical Liberty. The clock gating check
+only reads the netlist. Icarus 13 does not read our RTL (it rejects the
+unpacked array parameters of the packages and the struct assignment pattern
+in the feeder), so the reset check runs on the synthesized netlist and the
+scan check on a placed or routed one. In both simulators every cell has zero
+delay: Icarus is given the cell models without their specify blocks, which
+it rejects, and the Liberty models have no delays. The scripts run from the
+repository root and write into ``build/checks/``.
 
 Reset simulation
 ~~~~~~~~~~~~~~~~
@@ -526,7 +530,7 @@ Scan shift simulation
 the top, ``NETLIST`` lists the top's netlist first and then the tile's
 (``make check-scan LEVEL=qrd_top`` takes both from ``build/``), and the
 chains are followed into each tile through its ``scan_in`` and ``scan_out``
-ports.
+ports. Every tile instance uses the one tile netlist.
 
 The script first walks each chain in the netlist, from ``scan_in[k]``
 through buffers, inverters, ``SCD`` pins and flop outputs, to
@@ -536,10 +540,9 @@ lockup latch, reads as a broken chain. The simulation then holds
 from one 25 MHz source, and shifts all chains at once. Each chain gets zeros
 for the longest chain's length plus 16 cycles, then a single marker bit,
 then enough pseudo-random bits that at least its length plus 64 bits pass
-through it, different on each chain. Only one bit in eight is set, because
-every toggle of a flop also toggles the functional logic behind it and the
-simulation time grows with that. The delay of the marker gives each chain's
-length. A chain passes when:
+through it, different on each chain. Only one bit in eight is set, which
+kept the toggling of the functional logic, and so the Icarus time, down. The
+delay of the marker gives each chain's length. A chain passes when:
 
 * its ``scan_out`` is 0 or 1 in every cycle from the marker on,
 * the marker arrives, and every bit after it leaves in order after exactly
@@ -548,6 +551,43 @@ length. A chain passes when:
 * the walk ends at its own ``scan_out[k]`` with no fork or loop.
 
 Over all chains, every flop of the design must lie on exactly one chain.
+
+The simulation runs in Verilator. Each module that the netlist instantiates
+more than once (the tile, at the top) is verilated once as a hierarchical
+block, and its instances share that model. Fill, decap and antenna cells are
+dropped from a copy of each netlist first, since they have no function. The
+clock gates ``sg13g2_slgcp_1`` and ``sg13g2_lgcp_1`` have no function in the
+Liberty, so their models are ours (``tb/clock_gate_cells.v``): a latch that
+is open while ``CLK`` is low and passes ``GATE | SCE``, and an AND gate. In
+shift, ``SCE`` is ``scan_en | test_mode``, which holds every gate open.
+
+Verilator has no unknown value. Every flop instead starts at a random value
+(fixed seed), so a flop that the flush does not reach gives random bits at
+``scan_out``. The first condition above always holds in Verilator. The
+SRAMs use the kit's behavioural models. ``--simulator icarus``
+runs the same bench four-state in Icarus, which is only practical on small
+netlists. With zero-delay models, Icarus can also lose bits behind a clock
+tree, where a flop's output changes in the same time step as a later flop's
+clock. The small case, with two clock buffers, did not show it.
+
+Clock gating
+~~~~~~~~~~~~
+
+``scripts/check_clock_gating.py LEVEL NETLIST`` reads a synthesized netlist
+(``build/LEVEL/synth.v``) and counts the flops whose clock comes from the
+``GCLK`` output of a clock gate, through buffers, inverters and module ports.
+A gate whose ``GATE`` is tied high counts as no gate. At the top, the tile
+instances and the SRAMs are left closed, so the count is the top's own
+flops. At least 90% of the flops of each level must be gated.
+
+Every ungated flop is put in a group by its register name, with the bit
+index dropped and every other index shown as ``[*]`` (for example
+``u_window_buffer.g_bank[*].u_sram.data_q``). Each group is printed with its
+size, what its clock comes from, and its reason from
+``doc/ungated_registers.csv``, where a row gives the level, a pattern of
+group names (``*`` matches any text) and the reason. The check fails when
+fewer than 90% of the flops are gated, and when any ungated group has no
+reason. A row that matches no group is reported as a note.
 
 Failing inputs
 ~~~~~~~~~~~~~~
@@ -559,16 +599,29 @@ check, which must fail. ``make check-scan-damage`` runs the scan check twice
 on a copy of the netlist: once with one ``SCD`` pin of chain 0 tied low (a
 cut link), and once with the ``SCD`` connections of two flops of chain 0
 swapped, which shortens the chain and closes the flops between them into a
-loop. A damaged run passes only if the check fails for a reason other than
-being unable to run.
+loop. ``--damage gate`` ties ``SCE`` of every clock gate low, so that gated
+flops stop shifting. A damaged run passes only if the check fails for a
+reason other than being unable to run.
 
-CI (``scripts/test.sh``) runs both scripts on small netlists in
-``tests/cases/`` in about a second: ``scan_small.v`` has two chains through
-two instances of a block, with buffers and inverters on the links, and must
-pass as it is and fail when cut or swapped. ``reset_small.v`` must pass, and
-``reset_small_no_reset.v``, the same netlist with the reset of its busy flag
-tied off, must fail. The full checks take minutes (see the run record of the
-gate-level checks), so CI does not run them.
+CI (``scripts/test.sh``) runs the reset and scan scripts on small netlists in
+``tests/cases/``. ``scan_small.v`` has two chains through two instances of
+a block, with buffers and inverters on the links, the block's clock behind
+two buffers and two of its flops behind a clock gate that only the test
+enable opens. It must pass as it is and fail when cut or swapped. Each of
+these runs compiles its own Verilator model, which took 10 to 30 s.
+``reset_small.v`` must pass, and ``reset_small_no_reset.v``, the same
+netlist with the reset of its busy flag tied off, must fail. The full checks
+take minutes (see the run records of the gate-level checks), so CI does not
+run them.
+
+The clock gating check has three small cases of its own, with their design
+file and reason tables beside them. ``clock_gating_small.v`` has 18 of its
+20 flops gated, one through a clock buffer, and a two-flop synchronizer with
+a listed reason, and it must pass. ``clock_gating_small_ungated.v`` clocks
+one register straight from ``clk`` and ties one gate's enable high, and it
+must fail. ``clock_gating_small.v`` must also fail against
+``clock_gating_small_no_reasons.csv``, a table with no rows. They are not a
+CI step yet.
 
 Checks after layout
 -------------------

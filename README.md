@@ -96,7 +96,8 @@ of the same RTL from the top route record.
 | top parasitics | every loaded net extracted | every loaded net, the chain nets between abutted tiles included (parasitics check passes at sign-off) | t6, whole top run, frozen-pass record; 8324eed flow, top second pass record |
 | control outputs after reset, gate level | readies and valids low in reset, never unknown | known from the first clk edge after assertion, both levels | 42ab1a5, `make check-reset` |
 | scan chains, tile | 16, every flop on one | 16 chains of 892 or 893 flops, all 14,287 flops, shift intact (routed netlist) | first full pass, `make check-scan` |
-| scan chains, top | 16 through the tile row and the top's flops | 16 chains of 321 or 322 top flops, flush intact (tiles passed through) | 8647f45, top placement |
+| scan chains, top | 16 through the tile row and the top's flops | 16 chains of 4,976 to 4,982 flops, all 79,666 flops of the top and its five tiles, shift intact (routed netlists, Verilator) | 5092804, t6 top on the p11 tile, `make check-scan LEVEL=qrd_top`, 734 s on 3 cores, scan and clock gating record |
+| flops behind a clock gate | at least 90% at each level | tile 0.0%, top 43.8% (37 gates), on the frozen RTL before its gating (miss) | c644638, p11 and t6 synthesized netlists, `scripts/check_clock_gating.py`, scan and clock gating record |
 | factor windows waiting a carrier | four beside the building one | three (four slots a carrier at five tiles, a listed miss) | 4977c14, bench boundary |
 
 The control mutants miss their bar by one in the whole top run on the
@@ -169,7 +170,8 @@ Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in
 | `make check-flat-timing`, `check-tile-models`, `check-clock-plan`, `check-utilization` | own checks after layout: flat timing of the top with its tiles, the tile's Liberty views against flat timing, the clock plan through the tiles, tile utilization |
 | `bash scripts/flush_chains.sh` | shift flush of the top's chains on its placed netlist |
 | `make check-reset` | four-state reset simulation of both synthesized netlists |
-| `make check-scan LEVEL=qrd_tile NETLIST=build/qrd_tile/place.v` | scan shift simulation through every chain of a stitched netlist |
+| `make check-scan LEVEL=qrd_tile NETLIST=build/qrd_tile/place.v` | scan shift simulation through every chain of a stitched netlist (Verilator); `LEVEL=qrd_top NETLIST="build/qrd_top/final.v build/qrd_tile/final.v"` for the routed top with its tiles |
+| `python3 scripts/check_clock_gating.py LEVEL build/LEVEL/synth.v` | share of flops behind a clock gate, and every ungated register group with its reason from `doc/ungated_registers.csv` |
 | `make check-reset-damage`, `make check-scan-damage` | the same checks on damaged copies, which must fail |
 
 The test command is `bash scripts/test.sh`, which `.ci/run` calls after
