@@ -95,8 +95,8 @@ def run_verilator(work, top, testbench, netlists, design_json, done, plusargs=()
     in `separate` are verilated on their own, once for all their instances."""
     jobs = str(max(1, len(os.sched_getaffinity(0))))
     sources = [testbench] + without_physical_cells(work, netlists) + liberty_cells(work) + sram_models(design_json)
-    # Flat, the routed top with five tiles had not finished its conversion
-    # after 30 minutes; with the tile as a hierarchical block it took 4.
+    # Flat, the routed top with five tiles took 29 minutes to convert. With
+    # the tile as a hierarchical block it took 200 s.
     config = os.path.join(work, "blocks.vlt")
     with open(config, "w") as handle:
         handle.write("`verilator_config\n")
@@ -110,8 +110,10 @@ def run_verilator(work, top, testbench, netlists, design_json, done, plusargs=()
     steps = [["verilator", "--cc", "--exe", "--main", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
               "--x-assign", "unique", "--x-initial", "unique", "--top-module", top, "-Mdir", objects, "-j", "1"]
              + (["--hierarchical"] if separate else []) + [config] + sources]
+    # Blocks are compiled without optimization. The routed tile took 73 s so,
+    # against 493 s at Verilator's default -Os, and its shift ran 23 s longer.
     steps += [["make", "-C", os.path.join(objects, f"V{module}"), "-f", f"V{module}.mk", f"VM_PREFIX=V{module}",
-               "-j", jobs] for module in separate]
+               "OPT_FAST=-O0", "OPT_SLOW=-O0", "-j", jobs] for module in separate]
     steps += [["make", "-C", objects, "-f", f"V{top}.mk", "-j", jobs]]
     with open(os.path.join(work, "compile.log"), "w") as log:
         for command in steps:
