@@ -554,7 +554,9 @@ Over all chains, every flop of the design must lie on exactly one chain.
 
 The simulation runs in Verilator. Each module that the netlist instantiates
 more than once (the tile, at the top) is verilated once as a hierarchical
-block, and its instances share that model. Fill, decap and antenna cells are
+block, and its instances share that model. The block is compiled without
+optimization, which made the routed top's whole run shorter (see the run
+record of the scan and clock gating checks). Fill, decap and antenna cells are
 dropped from a copy of each netlist first, since they have no function. The
 clock gates ``sg13g2_slgcp_1`` and ``sg13g2_lgcp_1`` have no function in the
 Liberty, so their models are ours (``tb/clock_gate_cells.v``): a latch that

@@ -21,26 +21,48 @@ The command, on three cores::
 It passes. Every chain shifted its 5,046 pattern bits intact after exactly
 the flop count of the netlist walk, and none inverts::
 
-    verilator: 15042 shift cycles in 725 s, compilation included
+    verilator: 15042 shift cycles in 331 s, compilation included
     chain  0: 4976 flops, 5046 bits shifted, pattern intact
     chain  3: 4982 flops, 5046 bits shifted, pattern intact
     16 chains, 4976 to 4982 flops, 79666 of 79666 flops
-    SCAN PASS qrd_top in 734 s
+    SCAN PASS qrd_top in 340 s
 
 The 79,666 flops are the top's 5,301 and five times the tile's 14,873. The
 chains hold 4,976, 4,977, 4,981 or 4,982 flops each. Peak memory was about
-3 GB.
+3 GB. The run before it, with the tile's model compiled at -Os, gave the
+same chains and took 734 s.
 
-============================================ ==========
-step                                         wall time
-============================================ ==========
-read both netlists, walk the 16 chains       9 s
-verilate the tile (145 s) and the top (27 s) 198 s
-compile the tile model (3 make jobs, -Os)    493 s
-compile and link the top                     12 s
-simulate 15,042 shift cycles                 21 s
-total                                        734 s
-============================================ ==========
+============================================ ========= =========
+step                                         tile -O0  tile -Os
+============================================ ========= =========
+read both netlists, walk the 16 chains       9 s       9 s
+verilate the tile and the top                195 s     198 s
+compile the tile model (3 make jobs)         73 s      493 s
+compile and link the top                     18 s      12 s
+simulate 15,042 shift cycles                 45 s      21 s
+total                                        340 s     734 s
+============================================ ========= =========
+
+Damaged copies of the routed top
+--------------------------------
+
+The same command with ``--damage`` must fail on what was damaged. With the
+cut, the walk and the simulation both fail on chain 0 and only there::
+
+    damaged copy: SCD of \u_front_end.g_entry[0].g_word[15].word[5]$_DFF_P_ tied low
+    FAIL chain 0: qrd_top: chain from scan_in[0] after 4810 flops ends at no scan flop or scan_out
+    FAIL 4976 of 79666 flops are on no chain
+    FAIL chain 0: the marker never arrived in 10044 cycles
+    SCAN DAMAGE CAUGHT (cut) in 383 s
+
+With ``SCE`` of the top's 37 clock gates tied low, the chains are still
+whole in the netlist, and only the simulation sees the 2,320 gated flops
+stop. They lie on every chain, so every chain fails::
+
+    damaged copy: SCE of 37 clock gates tied low
+    FAIL chain 0: the marker never arrived in 10044 cycles
+    FAIL chain 15: the marker never arrived in 10044 cycles
+    SCAN DAMAGE CAUGHT (gate) in 321 s
 
 How the time came down
 ----------------------
@@ -56,8 +78,9 @@ stopped by hand after about 25 minutes.
 
 With the tile as a hierarchical block, Verilator converts it once, and its
 five instances share the model. The block's ports are not constant, so its
-whole logic is compiled and evaluated, which makes the compile the longest
-step and the simulation take 21 s.
+whole logic is compiled and evaluated. At Verilator's default -Os that
+compile was the longest step, so blocks are now compiled at -O0, which
+costs 24 s of simulation.
 
 The first hierarchical run failed in the compile::
 
@@ -76,7 +99,8 @@ first pass                        Icarus, flat     time-out     40 min
 flat, fill cells in (200 cycles)  Verilator        converted    32 min
 flat, no fill, tile not inlined   Verilator        stopped      25 min+
 hierarchical, Verilator's build   Verilator        bus error    16 min
-hierarchical, make after          Verilator        PASS         12 min
+hierarchical, make after, -Os     Verilator        PASS         12 min
+hierarchical, make after, -O0     Verilator        PASS         5.7 min
 ================================= ================ ============ ========
 
 Clock gating on the synthesized netlists
@@ -112,8 +136,8 @@ as their clock source.
 Not run, and limits
 -------------------
 
-* The damaged copies (cut, swap, gate) were run on ``scan_small`` only, not
-  on the routed top, and the tile was not run by itself this time.
+* The swapped-link copy was run on ``scan_small`` only, not on the routed
+  top, and the tile was not run by itself this time.
 * Verilator has two states, so the scan check no longer sees an unknown at
   ``scan_out``. Random initial flops stand in for it. ``--simulator icarus``
   keeps the four-state run for small netlists.

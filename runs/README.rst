@@ -127,7 +127,7 @@ top to GDS (t6)            ba92c98 synthesis to   -0.332    -3.108     -0.004 0 
 top whole run (t6)         ba92c98 sign-off, both -0.672    -13.95     -0.223 0        0     24 passed; SIGNOFF    2026-12-26-frozen-pass.rst
                                    modes          (signoff)            shift,                FAIL (clocks; drc on
                                                                        slow                  a stale row)
-scan shift and clock       5092804 gate level     --        --         --     --       --    16 chains of 4,976 to 2026-12-26-scan-and-clock-gating.rst
+scan shift and clock       8a24c84 gate level     --        --         --     --       --    16 chains of 4,976 to 2026-12-26-scan-and-clock-gating.rst
 gating, t6 on p11          c644638 (routed and                                               4,982 flops, pass;
                                    synthesized)                                              gated 0.0% and 43.8%
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================

@@ -96,7 +96,7 @@ of the same RTL from the top route record.
 | top parasitics | every loaded net extracted | every loaded net, the chain nets between abutted tiles included (parasitics check passes at sign-off) | t6, whole top run, frozen-pass record; 8324eed flow, top second pass record |
 | control outputs after reset, gate level | readies and valids low in reset, never unknown | known from the first clk edge after assertion, both levels | 42ab1a5, `make check-reset` |
 | scan chains, tile | 16, every flop on one | 16 chains of 892 or 893 flops, all 14,287 flops, shift intact (routed netlist) | first full pass, `make check-scan` |
-| scan chains, top | 16 through the tile row and the top's flops | 16 chains of 4,976 to 4,982 flops, all 79,666 flops of the top and its five tiles, shift intact (routed netlists, Verilator) | 5092804, t6 top on the p11 tile, `make check-scan LEVEL=qrd_top`, 734 s on 3 cores, scan and clock gating record |
+| scan chains, top | 16 through the tile row and the top's flops | 16 chains of 4,976 to 4,982 flops, all 79,666 flops of the top and its five tiles, shift intact (routed netlists, Verilator) | 8a24c84, t6 top on the p11 tile, `make check-scan LEVEL=qrd_top`, 340 s on 3 cores, scan and clock gating record |
 | flops behind a clock gate | at least 90% at each level | tile 0.0%, top 43.8% (37 gates), on the frozen RTL before its gating (miss) | c644638, p11 and t6 synthesized netlists, `scripts/check_clock_gating.py`, scan and clock gating record |
 | factor windows waiting a carrier | four beside the building one | three (four slots a carrier at five tiles, a listed miss) | 4977c14, bench boundary |
 
