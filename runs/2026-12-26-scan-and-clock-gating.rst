@@ -13,10 +13,12 @@ gates no function.
 Scan shift of the routed top
 ----------------------------
 
-The command, on three cores::
+The command was the one that ``make check-scan LEVEL=qrd_top CHECK_CPUS=12-14
+NETLIST="..."`` gives, run by hand on three cores::
 
-    make check-scan LEVEL=qrd_top CHECK_CPUS=12-14 \
-        NETLIST="/var/cache/qrd-build/t6/qrd_top/final.v /var/cache/qrd-build/p11/qrd_tile/final.v"
+    taskset -c 12-14 python3 scripts/check_scan.py qrd_top \
+        /var/cache/qrd-build/t6/qrd_top/final.v /var/cache/qrd-build/p11/qrd_tile/final.v \
+        --work build/checks/scan_qrd_top_o0
 
 It passes. Every chain shifted its 5,046 pattern bits intact after exactly
 the flop count of the netlist walk, and none inverts::
