@@ -143,4 +143,7 @@ tile models, p11 and t6    5cd5e29 views, model   --        --         --     --
                            flow    check                                                     7,968 pin slacks off
                                                                                              flat (2,872, 670 and
                                                                                              121 before)
+scan shift and clock       8a24c84 gate level     --        --         --     --       --    16 chains of 4,976 to 2026-12-26-scan-and-clock-gating.rst
+gating, t6 on p11          c644638 (routed and                                               4,982 flops, pass;
+                                   synthesized)                                              gated 0.0% and 43.8%
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================
