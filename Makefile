@@ -30,7 +30,7 @@ RTL := $(wildcard rtl/*.sv)
 COMMON := flow/common/setup.tcl
 
 .PHONY: all synth floorplan place views early signoff clean check-reset check-reset-damage check-scan check-scan-damage \
-    check-flat-timing check-tile-models check-clock-plan check-utilization check-small-cases check-tm2-spacing check-tm2-spacing-case check-abutment check-abutment-case check-bench-damage $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-early $(level)-signoff) \
+    check-flat-timing check-tile-models check-clock-plan check-utilization check-small-cases check-tm2-spacing check-tm2-spacing-case check-abutment check-abutment-case check-bench-damage check-clock-gating $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-early $(level)-signoff) \
     $(foreach stage,cts grt route eco finish gds views,qrd_tile-$(stage) qrd_top-$(stage))
 all: place
 
@@ -242,6 +242,13 @@ check-abutment-case:
 	grep -q "^ABUTMENT FAIL: 10 deck markers at the seam, 10 NWell strips" $(BUILD)/checks/abutment_case/old.txt
 	python3 tests/cases/abutment_tile.py $(BUILD)/checks/abutment_case/new.gds --row-end-margin 1.44
 	$(CHECK) scripts/check_abutment.py $(BUILD)/checks/abutment_case/new.gds --out $(BUILD)/checks/abutment_case/new
+
+# Share of flops behind a clock gate at each synthesized level
+check-clock-gating: $(BUILD)/qrd_tile/synth.v $(BUILD)/qrd_top/synth.v
+	status=0; \
+	$(CHECK) scripts/check_clock_gating.py qrd_tile $(BUILD)/qrd_tile/synth.v || status=1; \
+	$(CHECK) scripts/check_clock_gating.py qrd_top $(BUILD)/qrd_top/synth.v || status=1; \
+	exit $$status
 
 # The bench's checks on damaged copies of the RTL
 check-bench-damage:

@@ -66,8 +66,15 @@ own_checks_on_small_cases() {
         --work build/ci/reset_small || return 1
     python3 scripts/check_reset.py reset_small $cases/reset_small_no_reset.v --design $cases/reset_small.json \
         --work build/ci/reset_small_no_reset --expect-fail || return 1
+    python3 scripts/check_clock_gating.py clock_gating_small $cases/clock_gating_small.v \
+        --design $cases/clock_gating_small.json --reasons $cases/clock_gating_small.csv || return 1
+    python3 scripts/check_clock_gating.py clock_gating_small $cases/clock_gating_small_ungated.v \
+        --design $cases/clock_gating_small.json --reasons $cases/clock_gating_small.csv --expect-fail || return 1
+    python3 scripts/check_clock_gating.py clock_gating_small $cases/clock_gating_small.v \
+        --design $cases/clock_gating_small.json --reasons $cases/clock_gating_small_no_reasons.csv \
+        --expect-fail || return 1
     local damage
-    for damage in "" cut swap; do
+    for damage in "" cut swap gate; do
         python3 scripts/check_scan.py scan_small $cases/scan_small.v --design $cases/scan_small.json \
             --work build/ci/scan_small$damage ${damage:+--damage $damage} || return 1
     done
@@ -89,7 +96,7 @@ check_lane() {
     step "top unit testbench" bash tests/unit/top/run.sh
     step "top lint and unit checks on damaged copies" bash tests/unit/top/run_damaged.sh
     step "packed bank check" python3 model/schedule.py --check --packed --quiet
-    step "reset and scan checks on small cases" own_checks_on_small_cases
+    step "reset, scan and clock gating checks on small cases" own_checks_on_small_cases
     step "hierarchy and utilization checks on small cases" bash tests/cases/hierarchy_small.sh build/ci/hierarchy_small
     step "TopMetal2 spacing and abutment checks on small cases" make --no-print-directory BUILD=build/ci CPUS=$FLOW_CPUS check-tm2-spacing-case check-abutment-case
 
