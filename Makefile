@@ -153,15 +153,19 @@ qrd_tile-signoff: $(BUILD)/qrd_tile/final.gds
 qrd_top-signoff: $(BUILD)/qrd_top/final.gds qrd_tile-signoff
 	signoff run signoff/qrd_top.toml
 
-# Everything from the sources: both levels to GDS, a whole run on each, then
-# the own checks. Every step runs even after a failure, and any failure
-# fails the target.
-# The model check goes first: its flat sessions also serve the others.
-OWN_CHECKS := check-utilization check-tile-models check-flat-timing check-clock-plan check-tm2-spacing check-abutment
-signoff: qrd_tile-gds qrd_tile-views qrd_top-gds
+# Everything from the sources: both levels to GDS with their ECOs, the
+# hand-off views, a whole run on each level, then every own check. Every
+# step runs even after a failure, and any failure fails the target. The
+# tile's whole run goes first, since the top's counts it. The model check
+# goes before the other hierarchy checks: its flat sessions also serve them.
+OWN_CHECKS := check-reset check-clock-gating check-utilization check-tile-models check-flat-timing check-clock-plan \
+    check-tm2-spacing check-abutment
+signoff: views
 	status=0; \
-	signoff run signoff/qrd_tile.toml || status=1; \
-	signoff run signoff/qrd_top.toml || status=1; \
+	signoff run signoff/qrd_tile.toml -j $(THREADS) --record || status=1; \
+	signoff run signoff/qrd_top.toml -j $(THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory check-scan LEVEL=qrd_top NETLIST="$(BUILD)/qrd_top/final.v $(BUILD)/qrd_tile/final.v" \
+	    || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
