@@ -10,20 +10,26 @@ mkdir -p build/ci
 
 export HOME="$PWD/build/ci/home"
 mkdir -p "$HOME"
+# Cores: the range this script may use (all by default), split in two lanes
+ALLOWED=$(awk '/^Cpus_allowed_list/ {print $2}' /proc/self/status)
+if [[ "$ALLOWED" =~ ^([0-9]+)-([0-9]+)$ ]]; then
+    BASE=${BASH_REMATCH[1]}
+else
+    BASE=0
+fi
 CORES=$(nproc)
 if [ "$CORES" -ge 12 ]; then
-    MUTANT_CPUS=0-$((CORES / 2 - 2))
     MUTANT_JOBS=$((CORES / 2 - 1))
-    FIRST=$((CORES / 2 - 1))
 else
-    MUTANT_CPUS=0-$((CORES - 1))
     MUTANT_JOBS=$CORES
-    FIRST=0
 fi
-THREADS=$((CORES - FIRST > 8 ? 8 : CORES - FIRST))
+MUTANT_CPUS=$BASE-$((BASE + MUTANT_JOBS - 1))
+FIRST=$((CORES >= 12 ? BASE + MUTANT_JOBS : BASE))
+LAST=$((BASE + CORES - 1))
+THREADS=$((LAST - FIRST + 1 > 8 ? 8 : LAST - FIRST + 1))
 FLOW_CPUS=$FIRST-$((FIRST + THREADS - 1))
-CHECK_CPUS=$FIRST-$((CORES - 1))
-SYNTH_CPUS=$((FIRST + THREADS < CORES ? FIRST + THREADS : CORES - 1))
+CHECK_CPUS=$FIRST-$LAST
+SYNTH_CPUS=$((FIRST + THREADS <= LAST ? FIRST + THREADS : LAST))
 results=build/ci/results
 rm -f $results
 
