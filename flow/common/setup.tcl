@@ -585,6 +585,65 @@ proc wide_clock_nets {} {
     return [list $widest $wide]
 }
 
+# The tree builder leaves the root net of a small gated branch unclustered:
+# on the gated tile such nets drove 16 and 32 registers against the kit's
+# fanout limit of 8. Each clock net over the limit gets its loads cut into
+# groups of neighbours, by halving the longer side, and a buffer at the
+# middle of each group.
+proc split_wide_clock_nets {limit buffer} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer]
+    set added 0
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} { lappend nets $net }
+    }
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set loads {}
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal] || [[[$pin getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+            lassign [[$pin getInst] getLocation] x y
+            lappend loads [list $pin $x $y]
+        }
+        if {[llength $loads] + [llength [$net getBTerms]] - 1 <= $limit} continue
+        foreach group [neighbour_groups $loads $limit] {
+            set xs [lmap load $group { lindex $load 1 }]
+            set ys [lmap load $group { lindex $load 2 }]
+            set inst [odb::dbInst_create $block $master clk_split_buffer_$added]
+            $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            $inst setPlacementStatus PLACED
+            set branch [odb::dbNet_create $block clk_split_net_$added]
+            $branch setSigType CLOCK
+            [$inst findITerm A] connect $net
+            [$inst findITerm X] connect $branch
+            foreach load $group {
+                set pin [lindex $load 0]
+                $pin disconnect
+                $pin connect $branch
+            }
+            incr added
+        }
+        lappend nets $net
+    }
+    puts "clock: $added buffers split clock nets over $limit loads"
+    return $added
+}
+
+proc neighbour_groups {loads limit} {
+    if {[llength $loads] <= $limit} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [neighbour_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [neighbour_groups [lrange $sorted $half end] $limit]]
+}
+
 # Global route on the level's layers and adjustments, which must leave no
 # overflow
 proc global_route_stage {stage} {

@@ -19,6 +19,7 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
+split_wide_clock_nets 8 $cts_split_buffer
 detailed_placement
 
 # Insertion delay

@@ -50,6 +50,7 @@ set repair_setup_at_place [expr {[info exists ::env(REPAIR_SETUP_AT_PLACE)] ? $:
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_buffer_distance 200
+set cts_split_buffer sg13g2_buf_8
 set cts_cluster_diameter 60
 set clock_latency_window {2.0 2.7}
 set clock_latency_target 2.35

@@ -141,6 +141,7 @@ dict for {memory pins} $memory_clock_pins {
     incr tap_index
 }
 puts "clock: [llength $memory_pins] SRAM clock pins behind $tap_index buffers on register leaves"
+split_wide_clock_nets 8 $cts_split_buffer
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clk_domain cts_built

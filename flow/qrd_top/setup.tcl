@@ -229,6 +229,7 @@ proc report_clk_domain {stage} {
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_buffer_distance 200
+set cts_split_buffer sg13g2_buf_8
 set cts_cluster_diameter 60
 # A register further than this from its leaf buffer gets its own branch (um)
 set far_sink_distance 200
