@@ -630,8 +630,7 @@ register two cycles after the tile's read enable, and each write word when an
 entry of the tile lands in it. The table entries (42 flops a tile) are
 looked up in every cycle, and the read and write enables, the buffer choice
 that follows each read and the delayed read enable of the tile (12 flops a
-tile) are valid pipelines, so these stay ungated. They came after the
-synthesis above and are not in its counts.
+tile) are valid pipelines, so these stay ungated.
 
 Ring-domain registers keep their load conditions behind their gates, because
 the ring also works in test mode, where every gate is open. Every ring-domain
@@ -639,14 +638,16 @@ gate takes its enable from the ring domain, and the clk-side transfer
 registers are gated by the synchronized toggle event.
 
 We counted the gated flops on a synthesis of the top with the flow's
-synthesis script and the tile as a black box, at commit 2ae6edb. It has
-5,687 flops, and 5,497 of them (96.7%) sit behind 110 gates. Before the gating
-the same synthesis had 2,320 of 5,301 flops behind 37 gates. The count of
+synthesis script and the tiles and SRAMs as black boxes, on the RTL of commit
+892962f with the flow of 613c34d. It has 7,885 flops, and 7,487 of them
+(95.0%) sit behind 146 gates. When the gates were added at commit 2ae6edb,
+before the packed bank, the same synthesis had 5,497 of 5,687 flops behind 110
+gates, against 2,320 of 5,301 flops behind 37 gates without them. The count of
 flops rose because synthesis merges equal registers only while they share a
 clock, and the five broadcast stages and the address registers of each factor
 pair now have gates of their own.
 
-The ungated groups are listed below, with their flops in that netlist.
+The ungated groups are listed below, with their flops in the 892962f netlist.
 
 =========================== ===== ==============================================
 registers                   flops reason
@@ -669,9 +670,12 @@ slot counter                6     ``phase`` and ``slot_parity`` count every
                                   cycle
 ``update_ready``            2     recomputed every cycle
 result timer                11    counts every cycle of a result
-request sequencer           9     small, with another load condition for each
+request sequencer           10    small, with another load condition for each
                                   register
 capture valids              2     valid pipeline
+bank table entries          163   looked up in every cycle
+bank valids                 44    read and write enables, buffer choices and the
+                                  tiles' delayed read enables, valid pipelines
 read bank selects           12    delay line of the window buffer's reads
 window buffer handshake     4     ``framing_error``, ``pool_count`` and
                                   ``snap_tready`` change with the stream
