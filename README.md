@@ -98,7 +98,7 @@ of the same RTL from the top route record.
 | scan chains, tile | 16, every flop on one | 16 chains of 929 or 930 flops, all 14,873 flops, shift intact (final netlist; 892 or 893 of 14,287 on the first full pass) | p11 final netlist of the frozen pass, `python3 scripts/check_scan.py qrd_tile build/p11/qrd_tile/final.v` (as `make check-scan` runs it), 193 s; first full pass |
 | factor windows waiting a carrier | four beside the building one | four (five slots a carrier, packed bank); carrier 0 requested in each by bench boundary, carrier 1's highest slot only by the top unit testbench | a6df2b0, bench boundary, `bash tests/unit/top/run.sh` phase slots |
 | scan chains, top | 16 through the tile row and the top's flops | 16 chains of 4,976 to 4,982 flops, all 79,666 flops of the top and its five tiles, shift intact (routed netlists, Verilator) | 8a24c84, t6 top on the p11 tile, `make check-scan LEVEL=qrd_top`, 340 s on 3 cores, scan and clock gating record |
-| flops behind a clock gate | at least 90% at each level | tile 0.0%, top 43.8% (37 gates), on the frozen RTL before its gating (miss) | c644638, p11 and t6 synthesized netlists, `scripts/check_clock_gating.py`, scan and clock gating record |
+| flops behind a clock gate | at least 90% at each level | tile 94.5% (14,155 of 14,975 flops, 237 gates), top 95.0% (7,487 of 7,885 flops, 146 gates), CLOCK GATING PASS at both levels, with a listed reason for each of the tile's 68 ungated groups (820 flops) and the top's 83 (398 flops) (met); tile 0.0% and top 43.8% (37 gates) on the frozen RTL before its gating | 892962f RTL, p13 and t7 synthesis, `make check-clock-gating`; c644638, p11 and t6 synthesized netlists, scan and clock gating record |
 | factor windows waiting a carrier | four beside the building one | three (four slots a carrier at five tiles, a listed miss) | 4977c14, bench boundary |
 
 The control mutants miss their bar by one in the whole top run on the
