@@ -78,7 +78,7 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $cts_cluster_diameter \
     -macro_clustering_size 4 -macro_clustering_max_diameter $cts_macro_cluster_diameter \
-    -distance_between_buffers $cts_buffer_distance
+    -distance_between_buffers $cts_buffer_distance -balance_levels
 $test_clock_pin connect $core_net
 
 # Each SRAM clock pin joins the nearest leaf of the ungated register tree that
