@@ -43,18 +43,32 @@ run by hand from the saved databases (frozen-pass record).
 
 ### RTL freeze
 
-The RTL is frozen at 46ff98d: `rtl/` has not changed since, and the tile
-meets its placed timing target with it. The tile's placed cell area there
-is 2,506,664 um2 (2.507 mm2) in a core of 3,732,103 um2, 61.9% at the
-floorplan and 67.2% placed (p11 placement of the 063a013 flow, tile mapping
-record); the tile outline goal can be set from it. From the freeze on, CI
-runs line and branch coverage (`signoff run --only coverage` on the top,
-which counts every RTL file of both levels), and an RTL change needs its
-reason from a report, a review or a failing test. The second pass's
-setup miss on the `snap_tid` port paths was answered in the top's flow
-(setup repair with buffers at placement and after the tree, 68c2a42), with
-no RTL change: no `snap_tid` path is among the 87 endpoints that miss in
-the frozen pass's whole top run.
+The RTL is frozen again at 892962f, after two changes that a review of the
+first frozen state (46ff98d) gave reasons for:
+
+- Clock gating throughout. The requirements ask for full scan and clock
+  gating throughout, but only the front end and the ring crossing had clock
+  gates, and the tile none. Every register group that holds its value
+  while idle now sits behind `qrd_clock_gate` with its own load condition
+  as enable and `scan_en` or `test_mode` as test enable: 94.5% of the
+  tile's 14,975 flops behind 237 gates and 95.0% of the top's 7,885 flops
+  behind 146 gates, with every ungated group listed with its reason
+  (`make check-clock-gating`, specification, Clock gating).
+- The packed factor bank (design review R7). At five tiles the bank held
+  three waiting windows a carrier, against the four that the requirements
+  ask. Entries are now packed four to three 32-bit words with masked
+  writes, the bank controller maps slot and entry to word and byte from
+  its own tables, and the schedule checker (`schedule.py --check
+  --packed`) counts the round trip at the SRAM ports and every word's
+  same-cycle read and write. It fits the row loop at C = 29 with no port
+  conflict. It costs the top about 12,000 cells, over its ceiling
+  (pending).
+
+Since the freeze, CI runs line and branch coverage on every RTL file of
+both levels, and an RTL change needs its reason from a report, a review or
+a failing test. The bench, coverage (1,694 of 1,702 lines, 540 of 545
+branches) and the unit testbenches pass on 892962f; mutants and
+equivalence have not been run on it yet.
 
 ## Targets and measured results
 
