@@ -66,8 +66,9 @@ first frozen state (46ff98d) gave reasons for:
 
 Since the freeze, CI runs line and branch coverage on every RTL file of
 both levels, and an RTL change needs its reason from a report, a review or
-a failing test. The bench, coverage (1,694 of 1,702 lines, 540 of 545
-branches) and the unit testbenches pass on 892962f; mutants and
+a failing test. The bench (12 runs, bit-exact), coverage (1,845 of 1,853 lines,
+99.57%, and 542 of 547 branches, `signoff run --only coverage` on 892962f)
+and the unit testbenches pass on this RTL; mutants and
 equivalence have not been run on it yet.
 
 ## Targets and measured results
