@@ -81,7 +81,7 @@ of the same RTL from the top route record.
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | bench, bit-exact against the model | every run passes | 12 of 12 runs pass | 46ff98d, `signoff run --only design,bench` |
-| mutants | 26 of 30 and 14 of 20 caught | top: 12 of 20 control (miss; the tool's proofs stopped by the out-of-memory killer) in the whole top run on the frozen RTL, in CI and on the second pass; 27 of 30 and 13 of 20 with 3 more proved equivalent on the first full pass. Tile, whole run on the frozen RTL: all 25 of 30 (83.3% against 85%, miss), control 75% (met); its five control survivors include three argued unobservable in the verification document's Known gaps | t6 and p11 whole runs, frozen-pass record; e7419e6, CI `signoff run --only mutants`; first-pass sign-off record |
+| mutants | 26 of 30 and 14 of 20 caught | top: all 27 of 30 (90%) and control 15 of 20 (75%), with 3 more proved equivalent in each (met); tile, whole run on the former frozen RTL: all 25 of 30 (miss), not yet run on 892962f | 892962f RTL with the dea7332 bench, clean-clone CI run of 2026-12-26 (`signoff run --only mutants -j 7`, 1,287 s); p11 whole run, frozen-pass record |
 | line and branch coverage | 90% each, from freeze | 99.53% of lines, 99.08% of branches (in CI from the freeze) | 46ff98d RTL, `signoff run signoff/qrd_top.toml --only coverage` |
 | tiles | 5 or 6, nearest 116,000 placed cells | 5 | c94b0b9, units and schedule record |
 | cycles per update, both carriers | 24 at six tiles, 29 at five | 29 | a88fdef, bench workload |
