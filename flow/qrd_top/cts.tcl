@@ -248,7 +248,8 @@ detailed_placement
 # 7 mm row, and the builder left the top's registers 0.90 ns apart at slow
 # on t7 (3.85 to 4.76 ns), over the 0.8 ns limit. A leaf whose registers
 # all arrive more than early_leaf_margin before the latest register gets
-# buffers in front of its driver, a chain step each.
+# buffers in front of its driver, a buffer or a clock gate, a chain step
+# each.
 set latest [lindex [dict get [clk_domain_figures] slow registers] 2]
 set arrivals {}
 dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
@@ -262,9 +263,11 @@ set delayed 0
 dict for {net time} $arrivals {
     set count [expr {int(($latest - $early_leaf_margin - $time) / $chain_step)}]
     set driver [$net getFirstOutput]
-    if {$count <= 0 || $driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-    lassign [[$driver getInst] getLocation] x y
-    delay_pin [[$driver getInst] findITerm A] $count clk_leaf_delay_$delayed [expr {$x / $units}] [expr {$y / $units}]
+    if {$count <= 0 || $driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set input [dict get {sg13g2_buf_4 A sg13g2_buf_8 A sg13g2_buf_16 A sg13g2_slgcp_1 CLK} [[$inst getMaster] getName]]
+    lassign [$inst getLocation] x y
+    delay_pin [$inst findITerm $input] $count clk_leaf_delay_$delayed [expr {$x / $units}] [expr {$y / $units}]
     incr delayed
 }
 puts "clock: $delayed early leaves delayed toward [format %.3f [expr {$latest - $early_leaf_margin}]] ns"

@@ -116,22 +116,17 @@ of the same RTL from the top route record.
 | flops behind a clock gate | at least 90% at each level | tile 94.5% (14,155 of 14,975 flops, 237 gates), top 95.0% (7,487 of 7,885 flops, 146 gates), CLOCK GATING PASS at both levels, with a listed reason for each of the tile's 68 ungated groups (820 flops) and the top's 83 (398 flops) (met); tile 0.0% and top 43.8% (37 gates) on the frozen RTL before its gating | 892962f RTL, p13 and t7 synthesis, `make check-clock-gating`; c644638, p11 and t6 synthesized netlists, scan and clock gating record |
 | factor windows waiting a carrier | four beside the building one | three (four slots a carrier at five tiles, a listed miss) | 4977c14, bench boundary |
 
-The control mutants miss their bar by one in the whole top run on the
-first full pass, where the tool's equivalence proofs ran to the end and
-proved three survivors equivalent, and by two in CI, where the proofs were
-stopped by the out-of-memory killer. Each control survivor was applied by
-hand to a copy of the RTL and run against the bench, or argued from the RTL,
-and none reaches the ports (`signoff/pending`). The bench now also stops clk
-across some clk resets, as the interface's asynchronous assertion allows,
-which catches none of them. On the present RTL the top's eight control
-survivors and the tile's ten were applied again by hand against the twelve
-runs with the reset runs of 67dbbfb. Changed at every bit position,
-`round_up`'s `s - 1` fails every run, so its survivor is one position of
-the unrolled loop; the runs missed five reachable positions, which
-signatures picked for their rounding in `single_carrier` and `downdate` now
-catch. The other survivors pass every
-run and keep their reasons (verification document, Known gaps). The full
-mutant run was not repeated.
+On the frozen RTL (892962f) with the bench of dea7332, the top's mutants
+meet both bars in the clean-clone CI run: all 27 of 30 and control 15 of
+20, with three more proved equivalent in each. One of the tool's yosys
+proofs was ended by the out-of-memory killer at 47 GB while a layout run
+shared the machine, and the verdict stood without it. The bench's new
+signatures for `round_up`'s rounding positions and its reset runs came
+from hand-applied survivors (verification document, Known gaps). The five
+control survivors left are the ones argued there: tile 0's `token_valid`
+without reset, the angle and phase pair valids of the staggered direction
+path, the angle pair tag and the ring crossing's `send_needed`. The tile's
+own mutant run has not been repeated on this RTL.
 
 Known weaknesses: in test mode a ring byte taken in the last cycle of a
 ring reset comes out after the release, against the interface (verification
