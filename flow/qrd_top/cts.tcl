@@ -152,9 +152,12 @@ report_clk_domain cts_built
 # ring-clock pins reached 277 ps of slew at typical, against 150. Registers
 # more than far_sink_distance from their leaf's buffer get a buffer of their
 # own beside them, fed from that leaf, one for each square of that size.
+# Only the ring domain's leaves take them: in clk, whose spread is held to
+# 0.8 ns, such buffers made the latest registers later still (t7).
 set far_branches 0
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+    if {[$net getSigType] ne "CLOCK" || ![string match $far_sink_nets [$net getName]]} continue
+    if {[set driver [$net getFirstOutput]] eq "NULL"} continue
     lassign [[$driver getInst] getLocation] driver_x driver_y
     set groups {}
     foreach pin [$net getITerms] {

@@ -233,6 +233,7 @@ set cts_split_buffer sg13g2_buf_8
 set cts_cluster_diameter 60
 # A register further than this from its leaf buffer gets its own branch (um)
 set far_sink_distance 200
+set far_sink_nets *ring_domain_clk*
 set ring_input_delay_cell sg13g2_dlygate4sd3_1
 set cts_macro_cluster_diameter 100
 set chain_buffer sg13g2_buf_4
