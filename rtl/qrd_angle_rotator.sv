@@ -2,8 +2,8 @@
 //
 // Applies a circular or hyperbolic real rotation, given as direction bits from
 // the vectoring cell, to one pair (x, y). The micro-rotations run
-// STEPS_PER_STAGE to a pipeline stage, then the gain compensation takes one
-// stage, and the top of its final addition, rounding and saturation another.
+// STEPS_PER_STAGE to a pipeline stage, then the gain compensation with most
+// of its final addition takes one stage, and rounding and saturation another.
 // The direction bits are in position order in both modes. Each stage takes
 // its bits and the pair's mode a cycle early, from `dirs_next` and
 // `mode_next`, and registers its operand controls already decoded, so that
@@ -40,7 +40,6 @@ module qrd_angle_rotator
   localparam int LATENCY = MICRO_STAGES + 2;
   localparam int SUM_WIDTH = WIDTH + COMP_EXTRA;
   localparam logic signed [WIDTH-1:0] ZERO = '0;
-  localparam int ROUNDED_WIDTH = SUM_WIDTH - GUARD;
 
   // Valid of each stage and the clock of each load. Load 0 takes the
   // pair's mode and the first controls a cycle ahead, load s + 1 stage s's
@@ -320,19 +319,15 @@ module qrd_angle_rotator
     return WIDTH'(({partial_sum, 1'b1} + {partial_carry, c_negate}) >> 1);
   endfunction
 
-  // Gain compensation, with half an output LSB added for the rounding. The
-  // low LOW_WIDTH bits are added up here and the rest is registered as two
-  // rows and a carry, which the rounding stage adds, because that stage has
-  // no other carry chain.
-  localparam int LOW_WIDTH = 16;
-  localparam int HIGH_WIDTH = SUM_WIDTH - LOW_WIDTH;
-
-  logic [SUM_WIDTH-1:0]  x_sum_row;
-  logic [SUM_WIDTH-1:0]  x_carry_row;
-  logic [SUM_WIDTH-1:0]  y_sum_row;
-  logic [SUM_WIDTH-1:0]  y_carry_row;
-  logic [LOW_WIDTH:0]    x_low_sum;
-  logic [LOW_WIDTH:0]    y_low_sum;
+  // Gain compensation, with half an output LSB added for the rounding. This
+  // stage also adds up every bit below the saturation field, so the rounding
+  // stage reads its output bits from registers. Above that, the stage keeps
+  // only whether the field fits and its sign, each for both values of the
+  // carry into the field, and the registered carry picks one.
+  logic [SUM_WIDTH-1:0] x_sum_row;
+  logic [SUM_WIDTH-1:0] x_carry_row;
+  logic [SUM_WIDTH-1:0] y_sum_row;
+  logic [SUM_WIDTH-1:0] y_carry_row;
 
   qrd_gain_comp #(
     .WIDTH     (WIDTH),
@@ -354,56 +349,106 @@ module qrd_angle_rotator
     .sum  ({y_carry_row, y_sum_row})
   );
 
-  assign x_low_sum = x_sum_row[LOW_WIDTH-1:0] + x_carry_row[LOW_WIDTH-1:0];
-  assign y_low_sum = y_sum_row[LOW_WIDTH-1:0] + y_carry_row[LOW_WIDTH-1:0];
+  // Saturation fields: the top bits of the sum that must all equal its sign
+  localparam int X_FIELD = X_WIDTH - 1 + GUARD;
+  localparam int Y_FIELD = Y_OUT_WIDTH - 1 + GUARD;
+  localparam int X_FIELD_WIDTH = SUM_WIDTH - X_FIELD;
+  localparam int Y_FIELD_WIDTH = SUM_WIDTH - Y_FIELD;
 
-  logic [LOW_WIDTH-1:0]  x_low;
-  logic                  x_low_carry;
-  logic [HIGH_WIDTH-1:0] x_high_sum;
-  logic [HIGH_WIDTH-1:0] x_high_carry;
-  logic [LOW_WIDTH-1:0]  y_low;
-  logic                  y_low_carry;
-  logic [HIGH_WIDTH-1:0] y_high_sum;
-  logic [HIGH_WIDTH-1:0] y_high_carry;
+  logic [X_FIELD:0]           x_low_sum;
+  logic [Y_FIELD:0]           y_low_sum;
+  logic [X_FIELD_WIDTH-1:0]   x_field_sum;
+  logic [X_FIELD_WIDTH-1:0]   x_field_carry;
+  logic [Y_FIELD_WIDTH-1:0]   y_field_sum;
+  logic [Y_FIELD_WIDTH-1:0]   y_field_carry;
+
+  assign x_low_sum = x_sum_row[X_FIELD-1:0] + x_carry_row[X_FIELD-1:0];
+  assign y_low_sum = y_sum_row[Y_FIELD-1:0] + y_carry_row[Y_FIELD-1:0];
+  assign x_field_sum = x_sum_row[SUM_WIDTH-1:X_FIELD];
+  assign x_field_carry = x_carry_row[SUM_WIDTH-1:X_FIELD];
+  assign y_field_sum = y_sum_row[SUM_WIDTH-1:Y_FIELD];
+  assign y_field_carry = y_carry_row[SUM_WIDTH-1:Y_FIELD];
+
+  logic [X_FIELD-1:0] x_low;
+  logic               x_low_carry;
+  logic [1:0]         x_fits;
+  logic [1:0]         x_sign;
+  logic [Y_FIELD-1:0] y_low;
+  logic               y_low_carry;
+  logic [1:0]         y_fits;
+  logic [1:0]         y_sign;
 
   always_ff @(posedge load_clk[MICRO_STAGES+1]) begin
     {x_low_carry, x_low} <= x_low_sum;
-    x_high_sum <= x_sum_row[SUM_WIDTH-1:LOW_WIDTH];
-    x_high_carry <= x_carry_row[SUM_WIDTH-1:LOW_WIDTH];
     {y_low_carry, y_low} <= y_low_sum;
-    y_high_sum <= y_sum_row[SUM_WIDTH-1:LOW_WIDTH];
-    y_high_carry <= y_carry_row[SUM_WIDTH-1:LOW_WIDTH];
+    for (int carry = 0; carry < 2; carry++) begin
+      x_fits[carry] <= field_fits(X_FIELD_WIDTH, x_field_sum, x_field_carry, 1'(carry));
+      x_sign[carry] <= field_sign(X_FIELD_WIDTH, x_field_sum, x_field_carry, 1'(carry));
+      y_fits[carry] <= field_fits(Y_FIELD_WIDTH, y_field_sum, y_field_carry, 1'(carry));
+      y_sign[carry] <= field_sign(Y_FIELD_WIDTH, y_field_sum, y_field_carry, 1'(carry));
+    end
   end
+
+  // Whether a + b + carry, over the low `width` bits, is all zeros or all
+  // ones. Each bit is tested against the carry that it would take if the
+  // sum had that value, which needs no carry chain.
+  function automatic logic field_fits(
+    input int                     width,
+    input logic [SUM_WIDTH-1:0]   a,
+    input logic [SUM_WIDTH-1:0]   b,
+    input logic                   carry
+  );
+    logic zeros;
+    logic ones;
+    zeros = ((a[0] ^ b[0]) == carry);
+    ones = ((a[0] ^ b[0]) != carry);
+    for (int i = 1; i < width; i++) begin
+      zeros &= ((a[i] ^ b[i]) == (a[i-1] | b[i-1]));
+      ones &= ((a[i] ^ b[i]) != (a[i-1] & b[i-1]));
+    end
+    return zeros || ones;
+  endfunction
+
+  function automatic logic field_sign(
+    input int                     width,
+    input logic [SUM_WIDTH-1:0]   a,
+    input logic [SUM_WIDTH-1:0]   b,
+    input logic                   carry
+  );
+    logic [SUM_WIDTH-1:0] total;
+    total = a + b + SUM_WIDTH'(carry);
+    return total[width-1];
+  endfunction
 
   // Round to nearest even, then saturate. The sum already holds the half
   // LSB, so truncation rounds half up, and a tie (all dropped bits of the
   // biased sum zero) clears the LSB. A cleared LSB never changes whether the
-  // value fits, so the saturation test reads the truncated sum directly.
-  logic signed [SUM_WIDTH-1:0]     x_sum;
-  logic signed [SUM_WIDTH-1:0]     y_sum;
-  logic signed [ROUNDED_WIDTH-1:0] x_rounded;
-  logic signed [ROUNDED_WIDTH-1:0] y_rounded;
-  logic                            x_tie;
-  logic                            y_tie;
+  // value fits. The top output bit is the sign in both cases.
+  logic x_fit;
+  logic y_fit;
+  logic x_negative;
+  logic y_negative;
+  logic x_tie;
+  logic y_tie;
 
-  assign x_sum = {HIGH_WIDTH'(({x_high_sum, 1'b1} + {x_high_carry, x_low_carry}) >> 1), x_low};
-  assign y_sum = {HIGH_WIDTH'(({y_high_sum, 1'b1} + {y_high_carry, y_low_carry}) >> 1), y_low};
-  assign x_rounded = ROUNDED_WIDTH'(x_sum >>> GUARD);
-  assign y_rounded = ROUNDED_WIDTH'(y_sum >>> GUARD);
+  assign x_fit = x_fits[x_low_carry];
+  assign y_fit = y_fits[y_low_carry];
+  assign x_negative = x_sign[x_low_carry];
+  assign y_negative = y_sign[y_low_carry];
   assign x_tie = (x_low[GUARD-1:0] == '0);
   assign y_tie = (y_low[GUARD-1:0] == '0);
 
   always_ff @(posedge load_clk[LATENCY]) begin
-    if (x_rounded[ROUNDED_WIDTH-1:X_WIDTH-1] != {(ROUNDED_WIDTH - X_WIDTH + 1){x_rounded[ROUNDED_WIDTH-1]}}) begin
-      x_out <= {x_rounded[ROUNDED_WIDTH-1], {(X_WIDTH - 1){!x_rounded[ROUNDED_WIDTH-1]}}};
+    if (x_fit) begin
+      x_out <= {x_negative, x_low[X_FIELD-1:GUARD+1], x_low[GUARD] && !x_tie};
     end else begin
-      x_out <= {x_rounded[X_WIDTH-1:1], x_rounded[0] && !x_tie};
+      x_out <= {x_negative, {(X_WIDTH - 1){!x_negative}}};
     end
 
-    if (y_rounded[ROUNDED_WIDTH-1:Y_OUT_WIDTH-1] != {(ROUNDED_WIDTH - Y_OUT_WIDTH + 1){y_rounded[ROUNDED_WIDTH-1]}}) begin
-      y_out <= {y_rounded[ROUNDED_WIDTH-1], {(Y_OUT_WIDTH - 1){!y_rounded[ROUNDED_WIDTH-1]}}};
+    if (y_fit) begin
+      y_out <= {y_negative, y_low[Y_FIELD-1:GUARD+1], y_low[GUARD] && !y_tie};
     end else begin
-      y_out <= {y_rounded[Y_OUT_WIDTH-1:1], y_rounded[0] && !y_tie};
+      y_out <= {y_negative, {(Y_OUT_WIDTH - 1){!y_negative}}};
     end
   end
 
