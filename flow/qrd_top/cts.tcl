@@ -246,37 +246,6 @@ for {set round 0} {$round < 3} {incr round} {
 }
 detailed_placement
 
-# Early leaves
-# The packed bank's registers sit beside every tile's memories across the
-# 7 mm row, and the builder left the top's registers 0.90 ns apart at slow
-# on t7 (3.85 to 4.76 ns), over the 0.8 ns limit. A leaf whose registers
-# all arrive more than early_leaf_margin before the latest register gets
-# buffers in front of its driver, a buffer or a clock gate, a chain step
-# each.
-set latest [lindex [dict get [clk_domain_figures] slow registers] 2]
-set arrivals {}
-dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    set time [sta::time_sta_ui [dict get $corners slow]]
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {![dict exists $arrivals $net] || $time > [dict get $arrivals $net]} {
-        dict set arrivals $net $time
-    }
-}
-set delayed 0
-dict for {net time} $arrivals {
-    set count [expr {int(($latest - $early_leaf_margin - $time) / $chain_step)}]
-    set driver [$net getFirstOutput]
-    if {$count <= 0 || $driver eq "NULL"} continue
-    set inst [$driver getInst]
-    set input [dict get {sg13g2_buf_4 A sg13g2_buf_8 A sg13g2_buf_16 A sg13g2_slgcp_1 CLK} [[$inst getMaster] getName]]
-    lassign [$inst getLocation] x y
-    delay_pin [$inst findITerm $input] $count clk_leaf_delay_$delayed [expr {$x / $units}] [expr {$y / $units}]
-    incr delayed
-}
-puts "clock: $delayed early leaves delayed toward [format %.3f [expr {$latest - $early_leaf_margin}]] ns"
-estimate_parasitics -placement
-detailed_placement
-
 # Constraints against the tree
 # The port budgets follow the tree: read the constraints again now that
 # at_mean_arrival can name a reference register.

@@ -238,7 +238,6 @@ set ring_input_delay_cell sg13g2_dlygate4sd3_1
 set cts_macro_cluster_diameter 100
 set chain_buffer sg13g2_buf_4
 set chain_step 0.13
-set early_leaf_margin 0.55
 set crossing_offset 60.0
 set clock_latency_limit 5.9
 set clock_skew_limit 0.8
