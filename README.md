@@ -43,8 +43,9 @@ run by hand from the saved databases (frozen-pass record).
 
 ### RTL freeze
 
-The RTL is frozen again at 892962f, after two changes that a review of the
-first frozen state (46ff98d) gave reasons for:
+The RTL is frozen again at 27cc508, after three changes. A review of the
+first frozen state (46ff98d) gave reasons for the first two, and the
+clock-gated tile's own placement (p13) for the third:
 
 - Clock gating throughout. The requirements ask for full scan and clock
   gating throughout, but only the front end and the ring crossing had clock
@@ -63,13 +64,24 @@ first frozen state (46ff98d) gave reasons for:
   same-cycle read and write. It fits the row loop at C = 29 with no port
   conflict. It costs the top about 12,000 cells, over its ceiling
   (pending).
+- Two tile paths shortened without a change of latency or schedule. p13,
+  on 892962f, read -0.855 ns at placement and -0.977 ns after its tree's
+  first repair round, at the angle rotators' last stage, where a
+  28-gate carry chain and the saturation test ended in the select of
+  every output bit. That stage now only picks from registers: the
+  compensation stage finishes the add below the saturation field and
+  registers whether the field fits for either carry in (6 gates, from 28,
+  on the synthesized tile). The chain inputs, which passed a tap mux
+  before the z line's first register (-0.585 ns), now go straight to their
+  bus registers. The tile drops to 159,806 cells and 14,841 flops.
 
 Since the freeze, CI runs line and branch coverage on every RTL file of
 both levels, and an RTL change needs its reason from a report, a review or
-a failing test. The bench (12 runs, bit-exact), coverage (1,845 of 1,853 lines,
-99.57%, and 542 of 547 branches, `signoff run --only coverage` on 892962f)
-and the unit testbenches pass on this RTL; mutants and
-equivalence have not been run on it yet.
+a failing test. The bench (12 runs, bit-exact) and the unit testbenches pass on this
+RTL, and coverage was 1,845 of 1,853 lines (99.57%) and 542 of 547
+branches on 892962f (`signoff run --only coverage`); the mutant
+figures below are from 892962f, and equivalence has not been run on
+either.
 
 ## Targets and measured results
 
