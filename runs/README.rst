@@ -146,4 +146,11 @@ tile models, p11 and t6    5cd5e29 views, model   --        --         --     --
 scan shift and clock       8a24c84 gate level     --        --         --     --       --    16 chains of 4,976 to 2026-12-26-scan-and-clock-gating.rst
 gating, t6 on p11          c644638 (routed and                                               4,982 flops, pass;
                                    synthesized)                                              gated 0.0% and 43.8%
+gated tile to its tree     892962f clock tree,    -0.977    -235.2     --     --       --    195,759 instances,    2026-12-26-gated-tile-and-top-trials.rst
+(p13)                              first repair                                              62.0% at floorplan,
+                                   round                                                     67.0% placed; 2.434
+                                                                                             ns behind the pin
+gated top to its trees     892962f clock tree     -0.477    -1.275     --     --       --    47,881 instances;     2026-12-26-gated-tile-and-top-trials.rst
+(t7, p11 tile views)               (placement     (placed)                                   spread 0.635 ns
+                                   figures)
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================
