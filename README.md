@@ -138,7 +138,7 @@ from hand-applied survivors (verification document, Known gaps). The five
 control survivors left are the ones argued there: tile 0's `token_valid`
 without reset, the angle and phase pair valids of the staggered direction
 path, the angle pair tag and the ring crossing's `send_needed`. The tile's
-tile's run on 27cc508 catches 25 of 30, one short of its bar; its five
+own run on 27cc508 catches 25 of 30, one short of its bar; its five
 survivors are listed in `signoff/pending` and have no test yet.
 
 Known weaknesses: in test mode a ring byte taken in the last cycle of a
