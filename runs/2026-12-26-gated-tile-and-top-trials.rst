@@ -88,6 +88,11 @@ A buffer chain before early leaves was tried in between (118 leaves) and
 left the spread at 0.900 ns, since the late registers set it; it is not
 kept.
 
+After the tree and its repair, t7 read -0.871 ns at slow (hold +0.026 ns at
+fast), all on the bank controller's ``reject_count`` bits, whose increment
+waits on the front end's ``queue_first`` through about 30 gates. The
+counter's event is the next thing to register in the top's RTL.
+
 Not checked
 -----------
 
