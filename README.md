@@ -12,34 +12,25 @@ register ring, and the SRAMs: 8 window memories and two factor memories a tile, 
 
 ![qrd_tile final layout, 46ff98d RTL, p11 with the 66f1701 ECO (1368 x 2741 um)](runs/qrd_tile_final.png)
 
-**Status: not signed off. RTL freeze: declared at 46ff98d** (below).
+**Status: not signed off. RTL freeze: declared at 27cc508** (below).
 The specification, the bit-exact model, the full RTL of both levels and
 the self-checking testbench are done, and the testbench passes bit-exactly
-on all twelve runs with one update every 29 cycles at five tiles. On the
-frozen RTL, both levels have now reached GDS and hand-off views, and each
-has had a whole sign-off run, which covers both modes (frozen-pass
-record):
+on all twelve runs with one update every 29 cycles at five tiles. Clock
+gating now covers both levels (94.5% of the tile's flops, 95.0% of the
+top's) and the packed factor bank holds the fourth waiting window. The
+flow now times as sign-off does: the same Liberty and sign-off's
+capacitance scaling at every stage, so that on the former frozen databases
+the flow read exactly sign-off's -0.560 ns (tile) and -0.672 ns (top).
 
-- Tile (p11, ECO of 66f1701): SIGNOFF FAIL with 22 checks passed, DRC,
-  LVS, equivalence, gate-level simulation, IR and power among them. Open:
-  size, slack (setup -0.560 ns at slow on one rotator path, hold met),
-  electrical (5 slew and 1 capacitance pins at slow) and mutants (all
-  mutants 25 of 30 against 85%). The rtl and record checks failed only on
-  pending rows with nothing left under them, which are now removed.
-- Top (t6, on that tile): SIGNOFF FAIL with 24 checks passed, LVS,
-  equivalence, rtl, gate-level simulation 24 of 24, IR (0.341%), power
-  (1,169 mW), routing and macros among them. Failed: clocks (clock slew
-  277 ps against 150 on 6 ring-clock pins) and drc, whose own items all
-  passed (the M1.b and NBL markers of the second pass are gone) and which
-  failed only on its stale pending row, now removed. Open: slack (setup
-  -0.672 ns at slow in the window buffer and feeder, hold -0.023 ns at
-  fast, shift hold -0.223 ns from `ring_in_data[1]`), electrical (1 slew
-  and 3 capacitance pins at slow), mutants (control 12 of 20) and levels
-  (the tile's run failed).
-
-The first full pass (57edff0 RTL) and the top's second pass are in their
-own records. `make signoff` has not been run end to end: each stage was
-run by hand from the saved databases (frozen-pass record).
+The layout of the present RTL has not reached GDS. The clock-gated tile
+was taken through placement and its tree (p13, 892962f RTL), where its
+rotators' last stage set the miss; that was changed in the RTL, and the
+tile of 27cc508 is in layout as p14. The top of 892962f went through
+placement and its trees on the former tile's views (t7). The last whole
+sign-off runs are those of the former frozen RTL (46ff98d, frozen-pass
+record): SIGNOFF FAIL at both levels, with their open items now answered
+in the flow as listed in `signoff/pending` and below, but not yet shown
+by a whole run. `make signoff` has not been run end to end.
 
 ### RTL freeze
 
