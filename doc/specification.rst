@@ -563,6 +563,12 @@ free of earlier operations. It is accepted only if its slot is waiting with
 the window number of its header. Otherwise it is rejected and counted. A
 rejected weight request still returns a header beat.
 
+The reject count rises one clk cycle after the check. The check searches
+every slot for the head's window late in the cycle, so the reject is
+registered first and the counter adds it in the next cycle. ``REJECTS`` is
+copied to the ring domain up to 2 us late in any case, so a ring read cannot
+tell the extra cycle apart from the copy's own delay.
+
 Clocks, resets and modes
 ------------------------
 
@@ -617,8 +623,8 @@ position compare off the enable. The front end's square accumulator is clocked
 while the result buffer is free with a request at the queue head, which covers
 the late ``result_start`` clear. The bank controller's slot state is clocked at
 every slot end and on a release, a downdate decision or the end of a last
-update's writes, and its event counters at every slot end, downdate decision
-and framing error. Each
+update's writes, and its event counters at every slot end and downdate decision,
+on a framing error and in the cycle after a reject. Each
 SRAM wrapper gates its addresses, write data and bit mask with the request,
 and its read data register in the cycle after a read.
 

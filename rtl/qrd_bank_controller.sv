@@ -492,12 +492,17 @@ module qrd_bank_controller
 
   // Counters
   // Every count event falls on a slot's end, a downdate decision or a
-  // framing error, so the gate opens on those alone.
+  // framing error, and a reject is counted in the cycle after its slot's end,
+  // so the gate opens on those alone.
+  // A reject is registered and counted a cycle later, because the head search
+  // behind reject_head leaves no time for the counter's carry. REJECTS is
+  // copied to the ring domain up to 2 us late anyway.
   logic count_clk;
+  logic reject_seen;
 
   qrd_clock_gate u_count_gate (
     .clk       (clk),
-    .enable    (slot_end | decision_now | framing_error),
+    .enable    (slot_end | decision_now | framing_error | reject_seen),
     .scan_en   (scan_en),
     .test_mode (test_mode),
     .gated_clk (count_clk)
@@ -505,12 +510,14 @@ module qrd_bank_controller
 
   always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
+      reject_seen <= 1'b0;
       reject_count <= '0;
       floor_count <= '0;
       overrun_count <= '0;
       framing_count <= '0;
     end else begin
-      if (reject_head) begin
+      reject_seen <= reject_head;
+      if (reject_seen) begin
         reject_count <= reject_count + 1'b1;
       end
       if (floor_reject) begin
