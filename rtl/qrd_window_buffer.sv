@@ -107,8 +107,10 @@ module qrd_window_buffer #(
       if (beat == 3'd0) begin
         carrier_q <= snap_tid;
       end
+      // Beat 7 takes its carrier from carrier_q, which keeps the late
+      // snap_tid (read at beat 0 only) off the count's adder.
       if (!beat_error && beat == 3'd7) begin
-        accepted[beat_carrier] <= accepted[beat_carrier] + 1'b1;
+        accepted[carrier_q] <= accepted[carrier_q] + 1'b1;
       end
     end
   end
