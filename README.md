@@ -12,7 +12,7 @@ register ring, and the SRAMs: 8 window memories and two factor memories a tile, 
 
 ![qrd_tile final layout, 46ff98d RTL, p11 with the 66f1701 ECO (1368 x 2741 um)](runs/qrd_tile_final.png)
 
-**Status: not signed off. RTL freeze: declared at 27cc508** (below).
+**Status: not signed off. RTL freeze: declared at a5548e1** (below).
 The specification, the bit-exact model, the full RTL of both levels and
 the self-checking testbench are done, and the testbench passes bit-exactly
 on all twelve runs with one update every 29 cycles at five tiles. Clock
@@ -34,9 +34,9 @@ by a whole run. `make signoff` has not been run end to end.
 
 ### RTL freeze
 
-The RTL is frozen again at 27cc508, after three changes. A review of the
+The RTL is frozen again at a5548e1, after four changes. A review of the
 first frozen state (46ff98d) gave reasons for the first two, and the
-clock-gated tile's own placement (p13) for the third:
+placements of the clock-gated tile (p13) and top (t7) for the others:
 
 - Clock gating throughout. The requirements ask for full scan and clock
   gating throughout, but only the front end and the ring crossing had clock
@@ -65,6 +65,15 @@ clock-gated tile's own placement (p13) for the third:
   on the synthesized tile). The chain inputs, which passed a tap mux
   before the z line's first register (-0.585 ns), now go straight to their
   bus registers. The tile drops to 159,806 cells and 14,841 flops.
+- Two top paths shortened. t7 read -0.871 ns after its tree on the bank
+  controller's reject counter, whose increment waited on the front end's
+  head search through about 30 gates, and -0.556 ns on the window
+  buffer's snapshot counters from `snap_tid`. The reject is now registered
+  and counted a clk cycle later (the ring sees status copies up to 2 us
+  old, so the lag cannot be told apart), and the snapshot count reads the
+  registered carrier, which is equal at the counting beat (proved by Yosys).
+  The front end's `queue_first` loop (-0.539 ns after the tree) is not
+  changed yet.
 
 Since the freeze, CI runs line and branch coverage on every RTL file of
 both levels, and an RTL change needs its reason from a report, a review or
