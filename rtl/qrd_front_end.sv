@@ -202,6 +202,36 @@ module qrd_front_end (
     end
   end
 
+  // Queue order after both outcomes of head_pop
+  // head_pop is decided by the bank controller's head search, which starts at
+  // queue_first, so we work out the next order for a pop and for no pop from
+  // registers and let head_pop pick between them as the last step.
+  logic [1:0] count_after [2];
+  logic       first_after [2];
+  logic       second_after [2];
+
+  always_comb begin
+    for (int pop = 0; pop < 2; pop++) begin
+      count_after[pop] = queue_count;
+      first_after[pop] = queue_first;
+      second_after[pop] = queue_second;
+      if (pop == 1) begin
+        first_after[pop] = queue_second;
+        count_after[pop] = queue_count - 2'd1;
+      end
+      for (int p = 1; p >= 0; p--) begin
+        if (done[p]) begin
+          if (count_after[pop] == 2'd0) begin
+            first_after[pop] = word_entry[p];
+          end else begin
+            second_after[pop] = word_entry[p];
+          end
+          count_after[pop] = count_after[pop] + 2'd1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       filling[0] <= 1'b0;
@@ -212,9 +242,6 @@ module qrd_front_end (
       queue_first <= 1'b0;
       queue_second <= 1'b0;
     end else begin
-      logic [1:0] count;
-      logic       first;
-      logic       second;
       for (int p = 1; p >= 0; p--) begin
         if (grant[p]) begin
           filling[grant_entry[p]] <= 1'b1;
@@ -224,26 +251,9 @@ module qrd_front_end (
           filling[word_entry[p]] <= 1'b0;
         end
       end
-      count = queue_count;
-      first = queue_first;
-      second = queue_second;
-      if (head_pop) begin
-        first = second;
-        count = count - 2'd1;
-      end
-      for (int p = 1; p >= 0; p--) begin
-        if (done[p]) begin
-          if (count == 2'd0) begin
-            first = word_entry[p];
-          end else begin
-            second = word_entry[p];
-          end
-          count = count + 2'd1;
-        end
-      end
-      queue_count <= count;
-      queue_first <= first;
-      queue_second <= second;
+      queue_count <= count_after[head_pop];
+      queue_first <= first_after[head_pop];
+      queue_second <= second_after[head_pop];
     end
   end
 
