@@ -72,8 +72,11 @@ placements of the clock-gated tile (p13) and top (t7) for the others:
   and counted a clk cycle later (the ring sees status copies up to 2 us
   old, so the lag cannot be told apart), and the snapshot count reads the
   registered carrier, which is equal at the counting beat (proved by Yosys).
-  The front end's `queue_first` loop (-0.539 ns after the tree) is not
-  changed yet.
+  The front end's `queue_first` loop (-0.539 ns after the tree) ran from
+  the head search through the queue's count logic. The queue now works out
+  its next order for both values of `head_pop`, which only picks at the
+  end (proved equivalent by Yosys). On the synthesized top at slow without
+  wires the loop went from 3.636 to 3.067 ns. No layout has timed it yet.
 
 Since the freeze, CI runs line and branch coverage on every RTL file of
 both levels, and an RTL change needs its reason from a report, a review or
