@@ -12,7 +12,7 @@ register ring, and the SRAMs: 8 window memories and two factor memories a tile, 
 
 ![qrd_tile final layout, 46ff98d RTL, p11 with the 66f1701 ECO (1368 x 2741 um)](runs/qrd_tile_final.png)
 
-**Status: not signed off. RTL freeze: declared at a5548e1** (below).
+**Status: not signed off. RTL freeze: declared at 9d2b6a7** (below).
 The specification, the bit-exact model, the full RTL of both levels and
 the self-checking testbench are done, and the testbench passes bit-exactly
 on all twelve runs with one update every 29 cycles at five tiles. Clock
@@ -34,7 +34,7 @@ by a whole run. `make signoff` has not been run end to end.
 
 ### RTL freeze
 
-The RTL is frozen again at a5548e1, after four changes. A review of the
+The RTL is frozen again at 9d2b6a7, after four changes. A review of the
 first frozen state (46ff98d) gave reasons for the first two, and the
 placements of the clock-gated tile (p13) and top (t7) for the others:
 
@@ -65,7 +65,7 @@ placements of the clock-gated tile (p13) and top (t7) for the others:
   on the synthesized tile). The chain inputs, which passed a tap mux
   before the z line's first register (-0.585 ns), now go straight to their
   bus registers. The tile drops to 159,806 cells and 14,841 flops.
-- Two top paths shortened. t7 read -0.871 ns after its tree on the bank
+- Three top paths shortened. t7 read -0.871 ns after its tree on the bank
   controller's reject counter, whose increment waited on the front end's
   head search through about 30 gates, and -0.556 ns on the window
   buffer's snapshot counters from `snap_tid`. The reject is now registered
