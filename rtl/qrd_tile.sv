@@ -991,13 +991,12 @@ module qrd_tile
   // The z tap is decoded from the token one stage ahead and registered, and
   // the rotators take the mode a stage ahead too, because the first angle
   // stage holds two negative-index micro-rotations and has no time left for
-  // a decode. The line shifts every cycle, so every tap past the bus
-  // register is picked a cycle early from the place behind it and
-  // registered. The bus register's own tap is not picked from the chain
-  // input, which would put the pick and a wire across the tile into the
-  // port's budget. The bus registers are ORed in after the pick instead,
-  // each behind its registered select, so the rotator's z operand is one
-  // AND-OR gate from registers.
+  // a decode. The line shifts
+  // every cycle, so every tap is picked a cycle early from the place behind
+  // it and registered: a tap past the bus register from the line, and the
+  // bus register's own tap from the chain input that the bus register takes
+  // in that cycle. The rotator's z operand then comes straight from a
+  // register.
   localparam logic [Z_TAPS-1:0] Z_TAP_USED = Z_TAPS'(taps_used(ROW_Z_TAP));
 
   token_t            angle_next_token;
@@ -1006,14 +1005,13 @@ module qrd_tile
   logic [1:0]        z_bus_early;
   logic [Z_TAPS-1:0] z_select_early;
   logic [Z_BITS-1:0] z_line_early;
-  logic [1:0]        z_bus_select;
-  logic [Z_BITS-1:0] z_bus_word [2];
+  logic [Z_BITS-1:0] z_bus_in [2];
 
   assign angle_next_token = token[ANGLE_STAGE-1];
   assign angle_mode_next = rotation_mode(angle_next_token.op.kind);
   assign angle_early_token = token[ANGLE_STAGE-2];
-  assign z_bus_word[0] = {in_entry_q[0][32+Z_WIDTH-1:32], in_entry_q[0][Z_WIDTH-1:0]};
-  assign z_bus_word[1] = {in_entry_q[1][32+Z_WIDTH-1:32], in_entry_q[1][Z_WIDTH-1:0]};
+  assign z_bus_in[0] = {eastward_in_entry[32+Z_WIDTH-1:32], eastward_in_entry[Z_WIDTH-1:0]};
+  assign z_bus_in[1] = {westward_in_entry[32+Z_WIDTH-1:32], westward_in_entry[Z_WIDTH-1:0]};
 
   logic z_select_clk;
   logic z_tap_clk;
@@ -1047,20 +1045,20 @@ module qrd_tile
   end
 
   always_ff @(posedge z_tap_clk) begin
-    z_bus_select <= z_bus_early;
     for (int b = 0; b < Z_BITS; b++) begin
-      logic [Z_TAPS-1:0] column;
-      column[0] = 1'b0;
-      column[1] = z_select_early[1] && z_line_next[b];
+      logic [Z_TAPS+1:0] column;
+      column[0] = z_bus_early[0] && z_bus_in[0][b];
+      column[1] = z_bus_early[1] && z_bus_in[1][b];
+      column[2] = 1'b0;
+      column[3] = z_select_early[1] && z_line_next[b];
       for (int i = 2; i < Z_TAPS; i++) begin
-        column[i] = z_select_early[i] && z_line[i-2][b];
+        column[i+2] = z_select_early[i] && z_line[i-2][b];
       end
       z_line_early[b] <= |column;
     end
   end
 
-  assign z_tap = z_line_early | ({Z_BITS{z_bus_select[0]}} & z_bus_word[0]) |
-                 ({Z_BITS{z_bus_select[1]}} & z_bus_word[1]);
+  assign z_tap = z_line_early;
 
   assign angle_z_re = z_tap[Z_WIDTH-1:0];
   assign angle_z_im = z_tap[Z_BITS-1:Z_WIDTH];
