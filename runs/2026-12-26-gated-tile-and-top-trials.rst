@@ -48,7 +48,17 @@ stage and changed the RTL at the cause (27cc508): the compensation stage
 now finishes the add below the saturation field and registers whether the
 field fits for either carry in, so the last stage picks from registers (6
 gates, from 28, on the synthesized tile), and the chain inputs go straight
-to their bus registers. p14 carries that RTL through the flow.
+to their bus registers.
+
+p14 took that RTL (27cc508, 159,806 cells, 14,841 flops) into placement.
+It read -1.880 ns before its first repair round and -0.653 ns after it,
+with TNS -362.7 ns on 1,421 endpoints, all at the rotators' stage 0. The
+second change had ORed the bus registers, which sit at the tile's east and
+west edges, into the rotators' z operand, so a wire across the tile now
+ended in rotator stage 0, where p13 had the picked tap in one register
+beside the rotators. We took that change back (b935ed8) and stopped p14 in
+its second round; the chain input path into ``z_line_early`` (-0.585 ns
+at p13's placement) stays open. p15 carries b935ed8.
 
 Top, t7
 -------

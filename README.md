@@ -12,7 +12,7 @@ register ring, and the SRAMs: 8 window memories and two factor memories a tile, 
 
 ![qrd_tile final layout, 46ff98d RTL, p11 with the 66f1701 ECO (1368 x 2741 um)](runs/qrd_tile_final.png)
 
-**Status: not signed off. RTL freeze: declared at 9d2b6a7** (below).
+**Status: not signed off. RTL freeze: declared at b935ed8** (below).
 The specification, the bit-exact model, the full RTL of both levels and
 the self-checking testbench are done, and the testbench passes bit-exactly
 on all twelve runs with one update every 29 cycles at five tiles. Clock
@@ -24,8 +24,9 @@ the flow read exactly sign-off's -0.560 ns (tile) and -0.672 ns (top).
 
 The layout of the present RTL has not reached GDS. The clock-gated tile
 was taken through placement and its tree (p13, 892962f RTL), where its
-rotators' last stage set the miss; that was changed in the RTL, and the
-tile of 27cc508 is in layout as p14. The top of 892962f went through
+rotators' last stage set the miss; that was changed in the RTL (p14, whose
+second change was taken back), and the tile of b935ed8 is in layout as
+p15. The top of 892962f went through
 placement and its trees on the former tile's views (t7). The last whole
 sign-off runs are those of the former frozen RTL (46ff98d, frozen-pass
 record): SIGNOFF FAIL at both levels, with their open items now answered
@@ -34,7 +35,7 @@ by a whole run. `make signoff` has not been run end to end.
 
 ### RTL freeze
 
-The RTL is frozen again at 9d2b6a7, after four changes. A review of the
+The RTL is frozen again at b935ed8, after four changes. A review of the
 first frozen state (46ff98d) gave reasons for the first two, and the
 placements of the clock-gated tile (p13) and top (t7) for the others:
 
@@ -55,16 +56,18 @@ placements of the clock-gated tile (p13) and top (t7) for the others:
   same-cycle read and write. It fits the row loop at C = 29 with no port
   conflict. It costs the top about 12,000 cells, over its ceiling
   (pending).
-- Two tile paths shortened without a change of latency or schedule. p13,
-  on 892962f, read -0.855 ns at placement and -0.977 ns after its tree's
-  first repair round, at the angle rotators' last stage, where a
-  28-gate carry chain and the saturation test ended in the select of
-  every output bit. That stage now only picks from registers: the
-  compensation stage finishes the add below the saturation field and
-  registers whether the field fits for either carry in (6 gates, from 28,
-  on the synthesized tile). The chain inputs, which passed a tap mux
-  before the z line's first register (-0.585 ns), now go straight to their
-  bus registers. The tile drops to 159,806 cells and 14,841 flops.
+- The tile's rotators' last stage shortened without a change of latency
+  or schedule. p13, on 892962f, read -0.855 ns at placement and -0.977 ns
+  after its tree's first repair round there, where a 28-gate carry chain
+  and the saturation test ended in the select of every output bit. That
+  stage now only picks from registers: the compensation stage finishes
+  the add below the saturation field and registers whether the field fits
+  for either carry in (6 gates, from 28, on the synthesized tile). A
+  second change, the chain inputs straight to their bus registers with
+  the bus registers ORed into the rotators' z operand, was taken back: it
+  put a wire from the tile's edges into rotator stage 0 (p14 read -0.653
+  ns on 1,421 endpoints after its first placement repair, gated tile
+  trials record).
 - Three top paths shortened. t7 read -0.871 ns after its tree on the bank
   controller's reject counter, whose increment waited on the front end's
   head search through about 30 gates, and -0.556 ns on the window
