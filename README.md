@@ -104,7 +104,7 @@ of the same RTL from the top route record.
 | tiles | 5 or 6, nearest 116,000 placed cells | 5 | c94b0b9, units and schedule record |
 | cycles per update, both carriers | 24 at six tiles, 29 at five | 29 | a88fdef, bench workload |
 | one carrier alone | 2C | 58 = 2C | a88fdef, bench single_carrier |
-| tile cells | 334,000 ceiling, twice the frozen tile's 167,052 synthesized cells (the planned 17,000 did not hold for rotators that take one complex rotation a cycle) | 159,806 cells, 154,992 of logic, 14,841 flops, 237 clock gates (met; 164,140 cells on 892962f before the rotator change) | 27cc508 RTL, p14 synthesis; 892962f, p13 |
+| tile cells | 334,000 ceiling, twice the frozen tile's 167,052 synthesized cells (the planned 17,000 did not hold for rotators that take one complex rotation a cycle) | 161,888 cells, 157,043 of logic, 14,839 flops, 237 clock gates (met; 164,140 cells on 892962f before the rotator change) | b935ed8 RTL, p15 synthesis; 892962f, p13 |
 | top cells of its own | 14,000 planned, 28,000 ceiling | 32,596 cells, 30,383 of logic, 7,885 flops, 146 clock gates (miss: the packed factor bank adds about 12,000 cells; 20,521 cells gated without it) | 892962f RTL, t7 synthesis (tiles and SRAMs as black boxes) |
 | tile outline | about 1:2; die area at most 3,800,000 um2 | 1365.60 x 2736.72 um, 3,737,246 um2 (met), rows 1.44 um inside the side edges so that abutted tiles keep 2.4 um between their wells; 1367.52 x 2740.50 um on 46ff98d | 892962f RTL, p13 floorplan; 33c7f09 flow on 46ff98d, tile mapping record |
 | tile utilization | 62% | 62.0% at the floorplan, 67.0% placed (195,759 instances); 61.9% and 67.2% on 46ff98d | 892962f RTL, p13, `make check-utilization`; 33c7f09 flow on 46ff98d (p10) |
@@ -133,7 +133,7 @@ of the same RTL from the top route record.
 | scan chains, tile | 16, every flop on one | 16 chains of 929 or 930 flops, all 14,873 flops, shift intact (final netlist; 892 or 893 of 14,287 on the first full pass) | p11 final netlist of the frozen pass, `python3 scripts/check_scan.py qrd_tile build/p11/qrd_tile/final.v` (as `make check-scan` runs it), 193 s; first full pass |
 | factor windows waiting a carrier | four beside the building one | four (five slots a carrier, packed bank); carrier 0 requested in each by bench boundary, carrier 1's highest slot only by the top unit testbench | a6df2b0, bench boundary, `bash tests/unit/top/run.sh` phase slots |
 | scan chains, top | 16 through the tile row and the top's flops | 16 chains of 4,976 to 4,982 flops, all 79,666 flops of the top and its five tiles, shift intact (routed netlists, Verilator) | 8a24c84, t6 top on the p11 tile, `make check-scan LEVEL=qrd_top`, 340 s on 3 cores, scan and clock gating record |
-| flops behind a clock gate | at least 90% at each level | tile 94.5% (14,021 of 14,841 flops, 237 gates, 27cc508; 14,155 of 14,975 on 892962f), top 95.0% (7,487 of 7,885 flops, 146 gates), CLOCK GATING PASS at both levels, with a listed reason for each of the tile's 68 ungated groups (820 flops) and the top's 83 (398 flops) (met); tile 0.0% and top 43.8% (37 gates) on the frozen RTL before its gating | 892962f RTL, p13 and t7 synthesis, `make check-clock-gating`; c644638, p11 and t6 synthesized netlists, scan and clock gating record |
+| flops behind a clock gate | at least 90% at each level | tile 94.5% (14,019 of 14,839 flops, 237 gates, b935ed8 in p15; 14,155 of 14,975 on 892962f), top 95.0% (7,487 of 7,885 flops, 146 gates), CLOCK GATING PASS at both levels, with a listed reason for each of the tile's 68 ungated groups (820 flops) and the top's 83 (398 flops) (met); tile 0.0% and top 43.8% (37 gates) on the frozen RTL before its gating | 892962f RTL, p13 and t7 synthesis, `make check-clock-gating`; c644638, p11 and t6 synthesized netlists, scan and clock gating record |
 | factor windows waiting a carrier | four beside the building one | three (four slots a carrier at five tiles, a listed miss) | 4977c14, bench boundary |
 
 On the frozen RTL (892962f) with the bench of dea7332, the top's mutants
