@@ -130,7 +130,8 @@ run (``+test=``)          what it covers
 workload                  both carriers streaming three windows each,
                           signatures and cancels queued among them; a
                           packet cancel accepted, then repeated and
-                          rejected at the floor; prints ``FIGURE
+                          rejected at the floor, then the next packet's
+                          cancel accepted; prints ``FIGURE
                           cycles_per_update`` and ``FIGURE tiles``; gives
                           the activity for power
 ``single_carrier``        one carrier alone, one update every ``2C``;
@@ -200,6 +201,17 @@ must not come out, and the readies must be low during a clk reset.
 from low, and a reset of both domains and two reads end the run. A ring
 domain that did not take clk in test mode would return no frame, and the
 run would stop at the watchdog.
+
+The three cancels at the end of ``workload`` test the downdate flag on
+the chain. The flag travels with each row's running sum, and a row that
+receives it set rejects the downdate whatever its own sum. Tile 1 sends
+only row 10's sum east, so its eastward flag register still holds the flag
+of the last projection pass when the next one starts. The repeated cancel
+must fall below the floor by row 10, which ``model/gen_vectors.py`` checks
+(it falls at row 10), and the next cancel follows it with no weight request
+in between. A tile that sent that stale register on its westward bus would
+then reject the last cancel, and the signature after it would differ
+(``tests/cases/bench_damage/westward_flag_from_east.patch``).
 
 The downdate run ends with two cancels that ``model/gen_vectors.py``
 chooses to bracket the floor and to grow row 15 of the factor. It tries

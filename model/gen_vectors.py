@@ -380,6 +380,19 @@ class Scenario:
 W = qm.SNAPSHOTS_PER_WINDOW
 
 
+def floor_row(rows, x):
+    """First row after which a downdate's check sum is below the floor, or
+    None if it never is."""
+    elems = qm.elements_to_arrays(x)
+    g = qm.ONE_N
+    for r in range(qm.ROWS):
+        _, _, term = qa.norm16(qm.project_row(rows[r], elems))
+        g -= term
+        if g < qa.DOWNDATE_FLOOR:
+            return r + 1
+    return None
+
+
 # Rounding cases of norm20 for a weight part v at exponent e, away from
 # saturation: a tie that rounds down to even, a near tie (guard and the bit
 # below it set) that rounds up, and a guard bit set under a clear bit with a
@@ -423,18 +436,27 @@ def workload(s):
     for window in (1, 2):
         s.packet_signature(0, window, 0)
         s.packet_signature(1, window, 1)
-    # A packet's cancel and then the same cancel again, which fails the
-    # floor. The signature after them shows that the repeat left the factor
-    # alone, and REJECTS counts it.
+    # A packet's cancel, the same cancel again, which fails the floor, and
+    # the next packet's cancel, which passes. The repeat must fall below the
+    # floor by row 10, the last row of tile 1, so that the flag that tile 1
+    # sends east with row 10's sum is set when the next cancel starts. The
+    # signature after them shows that the repeat left the factor alone and
+    # that the last cancel took effect, and REJECTS counts the repeat.
     s.wait(16)
-    x0 = s.packet_cancels(0, 2)[0]
+    x0, x1 = s.packet_cancels(0, 2)[:2]
     before = s.model.floor_rejects
     floor_rejects = []
-    for _ in range(2):
-        s.cancel(0, 2, x0)
+    for i, x in enumerate((x0, x0, x1)):
+        if i == 1:
+            rows = s.model.slots[s.model.slot_index(0, 2)].rows
+            row = floor_row(rows, x)
+            if row is None or row > 10:
+                raise ScenarioError(f'workload: the repeated cancel falls below the floor at row {row}, '
+                                    'after tile 1')
+        s.cancel(0, 2, x)
         floor_rejects.append(s.model.floor_rejects - before)
-    if floor_rejects != [0, 1]:
-        raise ScenarioError('workload: the packet cancel must pass the floor and its repeat must not')
+    if floor_rejects != [0, 1, 1]:
+        raise ScenarioError('workload: the packet cancels must pass the floor and the repeat must not')
     s.wait(16)
     s.packet_signature(0, 2, 0)
     s.drain()
