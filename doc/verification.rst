@@ -665,6 +665,75 @@ lookup stuck at 0). The lane takes that flag only when the row's late tap is
 zero, and ``ROW_LATE_TAP`` is 12 or more for every row, so only the empty
 row 0 of an idle token uses it.
 
+The tile's whole run on 27cc508 (``signoff run signoff/qrd_tile.toml
+--only mutants``) left five survivors in the draw over all modules and four
+in control logic. The tile's bench plays all five tile instances, so each
+survivor was put by hand into every tile of a scratch copy of the RTL and
+played on the twelve runs:
+
+============================================ ==================================================
+change put into the copy                     result on the twelve runs
+============================================ ==================================================
+``westward_out_flag`` driven from            survived the 27cc508 run; ``workload`` now fails
+``out_flag[0]``                              at weight beat 172, after its last cancel (see
+                                             Runs)
+vectoring loop stage 4 gate enable           every run passes
+(``loop_load[4]``) stuck at 1
+angle pair 5 without its stage's valid       every run passes
+and pass test (``source_valid`` stuck at 1)
+``position_base`` with the tile range test   every run passes
+of ``tile_row`` inverted, at every position
+``lane_valid_next`` for every valid token    every run passes
+============================================ ==================================================
+
+The mask bit 61 of ``norm_round`` is equivalent (above). The other three of
+the draw over all modules cannot be seen at the ports either:
+
+* Every reader of loop stage 4 (the recirculation, the exit register, phase
+  pairs 4 and 9 and angle pairs 2, 7 and 12) takes it only in a cycle where
+  the stage's own valid is set. That valid rises only after an edge at which
+  the real enable (the valid of stage 3) was high, and at that edge both
+  copies load the same value. The extra loads change the stage only while
+  nothing reads it. Equivalent.
+* Without its valid and pass test, angle pair 5 is also written when loop
+  stage 2 holds an angle step in passes 0 and 2, and while it keeps a
+  finished one. Pass 2 and a kept step write the bits that pass 1 wrote.
+  Pass 0 writes unfinished bits, held from ``G + 4``, five cycles before
+  pass 1. The row's own rotator reads the pair from ``E + PH + 5``, which is
+  ``G + 9`` or later, after pass 1. The row's previous operation, one slot
+  earlier, reads it until ``E + PH + 4 + r``, at most 26 cycles after its
+  own ``G`` (row 13, with ``E - G + r = 10``), so the last read comes 7
+  cycles before the early write of the next operation. After a clk reset a
+  kept step may write the row of its tag, but every operation passes stage
+  2 before its rotator reads.
+* ``position_base`` feeds only the tile's read address on
+  ``factor_rd_addr``, which the top leaves unread, since the bank
+  controller addresses the memories from its own tables. No port of
+  ``qrd_top`` depends on it. A bench at the tile's own ports could compare
+  ``factor_rd_addr`` with ``slot * BAND + entry``, but the sign-off bench
+  does not reach inside the top. Even there the copies for position 0
+  (``ROW_BASE`` is 0 for the first row of every tile) and positions 5 to 7
+  (never read) would be equivalent.
+
+Of the control survivors, the conversion factor on the entry field
+(``ROW_GAMMA_ENTRY`` test stuck at 1), ``z_send`` without reset and
+``out_valid[1]`` stuck at 1 are in the first table of this section with
+their reasons.
+The lane enable for every valid token (``lane_valid_next``) takes the
+trial of the pass 1 test above further, to the last update and the downdate
+rotation. In the last update the lane forms row sums that no register
+keeps, because the projection registers load only for an update that is not
+the window's last. A downdate rotation neither accumulates nor forms
+weights, so it loads only the lane's first stage, which the next token
+loads again. The sums that leave on the ``conv`` field in those cycles reach
+the next tile's lane, which adds an incoming sum only in pass 2.
+
+With the added cancel the tile's run (``signoff run signoff/qrd_tile.toml
+--only mutants -j 2`` on the bench of f2b34f0) catches 26 of 30 over all
+modules and 16 of 20 in control logic, and its survivors are the eight
+above. The copies with the loop stage 4 enable and angle pair 5 were played
+on the twelve runs of the earlier ``workload`` and again on the new one.
+
 Test mode also bypasses the reset synchronizers. At the ports the bypass
 only makes the block ready two clk cycles sooner after a reset (at 3ea4d25,
 12 cycles from the release of ``rst_n`` to ``snap_tready`` in test mode, and
