@@ -155,9 +155,12 @@ scratch copy of the RTL and passed all twelve runs.
 Known weaknesses: in test mode a ring byte taken in the last cycle of a
 ring reset comes out after the release, against the interface (verification
 document, Known gaps), and the bench stops its bytes a cycle earlier there.
-The unit testbench of the top (`tests/unit/top/run.sh`)
-is stale and does not build (its file list lacks the test clock mux, and
-with it added the resets phase fails), and it is not in CI.
+The bench cannot pick a factor slot, so carrier 1's highest slot is
+exercised only by the top's unit testbench (phase `slots`), whose stand-in
+tiles do not compute. With clock gating, the enable cones are open in
+scan capture (the gates' test enable is `scan_en` or `test_mode`), so scan
+cannot test them, and registers that lost their hold mux load every cycle
+in test mode until the next reset.
 `circular_position()` is written twice (angle rotator and vectoring cell).
 The phase rotator, the lane and the vectoring cell keep copies of their
 control registers apart by holding them inverted or decoded differently,
@@ -173,15 +176,9 @@ description (valid, kind, slot, row), which no logic reads. The
 hierarchy checks count a chain net between two tiles as abutted from the
 netlist alone, without reading the top's routing. With the machine loaded
 the bench's twelve runs took 46 s against the 40 s they are meant to fit. With the reset runs and rounding signatures of this pass they simulate 2,303 us (2,212 before) in 37.4 s of CPU time (`signoff run signoff/qrd_top.toml --only lock,design,bench`, sign-off's rtl_simulation_s).
-The flow times the slow corner on nominal extraction, while sign-off
-scales capacitance by 1.12 there: the top's final database read -0.332 ns
-in the flow and -0.672 ns at sign-off, and the flow's electrical check can
-pass pins that sign-off fails. Each ECO round reroutes every net it
+Each ECO round reroutes every net it
 touches, and on the tile the first round's reroute took back more than
-half of its gain (-0.322 ns before, -0.562 ns after). The frozen pass's
-tile ECO ran its second round from the first round's saved database, and
-its slew and capacitance repair (ba92c98) has not yet been seen to work:
-its only trial was ended by the out-of-memory killer. The top up to
+half of its gain (-0.322 ns before, -0.562 ns after). The top up to
 detailed route was built on run-time views of the routed tile before its
 ECO, and only the ECO and later stages on the final views. Antenna repair
 put 38 diodes on the top's clock nets. The raw DRC reports of the top's
