@@ -220,18 +220,21 @@ Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in
 | `make views` | both levels' GDS, abstract LEF, netlists without and with physical cells and supplies, SPEF at each extraction corner, SDC of both modes, and the tile's Liberty at slow, typical and fast with the SDC it was written from (`TILE_VIEWS=place` for early tile views) |
 | `make qrd_top-cts`, `-grt`, `-route`, `-eco`, `-finish`, `-gds`, `-views` | the same stages for the top, with the tile's views and GDS from `TILE_BUILD` |
 | `make qrd_tile-signoff`, `make qrd_top-signoff` | whole sign-off runs on the final layouts |
-| `make signoff` | both levels from the sources to GDS, a whole sign-off run on each, then the own checks below |
+| `make signoff` | both levels from the sources to GDS with their ECOs and views, a whole sign-off run on each with `--record`, the scan shift through the routed top with its tiles, then every own check below |
 | `make check-flat-timing`, `check-tile-models`, `check-clock-plan`, `check-utilization` | own checks after layout: flat timing of the top with its tiles, the tile's Liberty views against flat timing, the clock plan through the tiles, tile utilization |
 | `bash scripts/flush_chains.sh` | shift flush of the top's chains on its placed netlist |
 | `make check-reset` | four-state reset simulation of both synthesized netlists |
 | `make check-scan LEVEL=qrd_tile NETLIST=build/qrd_tile/place.v` | scan shift simulation through every chain of a stitched netlist (Verilator); `LEVEL=qrd_top NETLIST="build/qrd_top/final.v build/qrd_tile/final.v"` for the routed top with its tiles |
-| `python3 scripts/check_clock_gating.py LEVEL build/LEVEL/synth.v` | share of flops behind a clock gate, and every ungated register group with its reason from `doc/ungated_registers.csv` |
+| `make check-clock-gating` | share of flops behind a clock gate at both synthesized levels (at least 90%), and every ungated register group with its reason from `doc/ungated_registers.csv` |
+| `make check-tm2-spacing`, `make check-abutment` | TopMetal2 spacing beside wide lines (TM2.bR) on the final top's GDS; two tiles abutted, the kit's deck on the seam and NW.b1 against a neighbour on another net (`-case` targets: their bad and good small cases) |
+| `make check-bench-damage` | the bench on damaged copies of the RTL, each of which must fail |
 | `make check-reset-damage`, `make check-scan-damage` | the same checks on damaged copies, which must fail |
 
 The test command is `bash scripts/test.sh`, which `.ci/run` calls after
-installing what it needs. On a clean clone of e3e71f8 with an empty HOME it
-passed 15 of 15 steps in 32 min 4 s, over the 20 minutes it is meant to
-fit; the top's mutants took 1,066 s of that.
+installing what it needs. It runs the top's mutants on cores of their own
+beside the other steps. On a clean clone of 06d9206 with an empty HOME,
+pinned to 7 of the machine's 15 cores beside a layout run, it passed 20 of
+20 steps in 1,527 s, of which the mutant lane took 1,526 s.
 
 ## Documents
 
