@@ -101,7 +101,14 @@ kept.
 After the tree and its repair, t7 read -0.871 ns at slow (hold +0.026 ns at
 fast), all on the bank controller's ``reject_count`` bits, whose increment
 waits on the front end's ``queue_first`` through about 30 gates. The
-counter's event is the next thing to register in the top's RTL.
+counter's event was registered next in the top's RTL (a5548e1), with the
+window buffer's snapshot count and the front end's queue loop (9d2b6a7).
+
+Global route of t7 (still 892962f) ended without overflow, with 31 diodes
+from antenna repair and 54,685 instances. It read -0.902 ns (TNS -62.7 ns)
+at slow and -0.059 ns of hold at fast; besides the paths above, the clk
+reset synchronizer's output now misses recovery by up to 0.462 ns at the
+front end's square accumulators, across the top's width.
 
 Not checked
 -----------
