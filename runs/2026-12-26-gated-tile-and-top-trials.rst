@@ -58,7 +58,13 @@ west edges, into the rotators' z operand, so a wire across the tile now
 ended in rotator stage 0, where p13 had the picked tap in one register
 beside the rotators. We took that change back (b935ed8) and stopped p14 in
 its second round; the chain input path into ``z_line_early`` (-0.585 ns
-at p13's placement) stays open. p15 carries b935ed8.
+at p13's placement) stays open.
+
+p15 carries b935ed8 (161,888 cells, 14,839 flops, outline 1357.92 x
+2721.60 um). Its placement read -0.595 ns, TNS -2.473 ns at slow on 14
+endpoints (62.0% at the floorplan, 67.2% placed, 194,146 instances). The
+rotators' last stage no longer appears; the worst path is the chain input
+into ``z_line_early`` that the second change had aimed at.
 
 Top, t7
 -------

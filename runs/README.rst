@@ -153,4 +153,7 @@ gated tile to its tree     892962f clock tree,    -0.977    -235.2     --     --
 gated top to its trees     892962f clock tree     -0.477    -1.275     --     --       --    47,881 instances;     2026-12-26-gated-tile-and-top-trials.rst
 (t7, p11 tile views)               (placement     (placed)                                   spread 0.635 ns
                                    figures)
+gated tile placement       b935ed8 placement      -0.595    -2.473     -0.163 --       --    194,146 instances,    2026-12-26-gated-tile-and-top-trials.rst
+(p15)                                                                  (fast)                62.0% at floorplan,
+                                                                                             67.2% placed
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================
