@@ -84,10 +84,10 @@ placements of the clock-gated tile (p13) and top (t7) for the others:
 Since the freeze, CI runs line and branch coverage on every RTL file of
 both levels, and an RTL change needs its reason from a report, a review or
 a failing test. The bench (12 runs, bit-exact) and the unit testbenches pass on this
-RTL, and coverage was 1,845 of 1,853 lines (99.57%) and 542 of 547
-branches on 892962f (`signoff run --only coverage`); the mutant
-figures below are from 892962f, and equivalence has not been run on
-either.
+RTL, coverage is 1,860 of 1,868 lines (99.57%) and 542 of 547
+branches, and both levels' mutants meet their bars (clean-clone CI run of
+1bd5672 and the tile's own run, below); equivalence has not been run on
+it.
 
 ## Targets and measured results
 
@@ -99,7 +99,7 @@ of the same RTL from the top route record.
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | bench, bit-exact against the model | every run passes | 12 of 12 runs pass | 46ff98d, `signoff run --only design,bench` |
-| mutants | 26 of 30 and 14 of 20 caught | top: all 27 of 30 (90%) and control 15 of 20 (75%), with 3 more proved equivalent in each (met); tile: all 26 of 30 (86.7%) with 1 more proved equivalent and control 16 of 20 (80%) with 2 more proved equivalent (met), with the bench playing all twelve runs (25 of 30 on 27cc508 before the `workload` cancel) | top: 892962f RTL with the dea7332 bench, clean-clone CI run of 2026-12-26 (`signoff run --only mutants -j 7`, 1,287 s); tile: b935ed8 RTL with the f2b34f0 bench (1bd5672), `signoff run signoff/qrd_tile.toml --only mutants -j 4`, 636 s, PASS; the same figures on the 27cc508 tile files (962 s) |
+| mutants | 26 of 30 and 14 of 20 caught | top: all 27 of 30 (90%) and control 15 of 20 (75%), with 3 more proved equivalent in each (met); tile: all 26 of 30 (86.7%) with 1 more proved equivalent and control 16 of 20 (80%) with 2 more proved equivalent (met), with the bench playing all twelve runs (25 of 30 on 27cc508 before the `workload` cancel) | top: b935ed8 RTL with the f2b34f0 bench, clean-clone CI run of 1bd5672 (`signoff run --only mutants -j 7`, 1,366 s; the same figures on 892962f); tile: b935ed8 RTL with the f2b34f0 bench (1bd5672), `signoff run signoff/qrd_tile.toml --only mutants -j 4`, 636 s, PASS; the same figures on the 27cc508 tile files (962 s) |
 | line and branch coverage | 90% each, from freeze | 99.53% of lines, 99.08% of branches (in CI from the freeze) | 46ff98d RTL, `signoff run signoff/qrd_top.toml --only coverage` |
 | tiles | 5 or 6, nearest 116,000 placed cells | 5 | c94b0b9, units and schedule record |
 | cycles per update, both carriers | 24 at six tiles, 29 at five | 29 | a88fdef, bench workload |
@@ -136,8 +136,8 @@ of the same RTL from the top route record.
 | flops behind a clock gate | at least 90% at each level | tile 94.5% (14,019 of 14,839 flops, 237 gates, b935ed8 in p15; 14,155 of 14,975 on 892962f), top 95.0% (7,487 of 7,885 flops, 146 gates), CLOCK GATING PASS at both levels, with a listed reason for each of the tile's 68 ungated groups (820 flops) and the top's 83 (398 flops) (met); tile 0.0% and top 43.8% (37 gates) on the frozen RTL before its gating | 892962f RTL, p13 and t7 synthesis, `make check-clock-gating`; c644638, p11 and t6 synthesized netlists, scan and clock gating record |
 | factor windows waiting a carrier | four beside the building one | three (four slots a carrier at five tiles, a listed miss) | 4977c14, bench boundary |
 
-On the frozen RTL (892962f) with the bench of dea7332, the top's mutants
-meet both bars in the clean-clone CI run: all 27 of 30 and control 15 of
+On the frozen RTL with the present bench, the top's mutants meet both bars
+in the clean-clone CI run (as they did on 892962f): all 27 of 30 and control 15 of
 20, with three more proved equivalent in each. One of the tool's yosys
 proofs was ended by the out-of-memory killer at 47 GB while a layout run
 shared the machine, and the verdict stood without it. The bench's new
@@ -232,9 +232,10 @@ Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in
 
 The test command is `bash scripts/test.sh`, which `.ci/run` calls after
 installing what it needs. It runs the top's mutants on cores of their own
-beside the other steps. On a clean clone of 06d9206 with an empty HOME,
+beside the other steps. On a clean clone of 1bd5672 (the last commit
+with code; later ones change records and documents) with an empty HOME,
 pinned to 7 of the machine's 15 cores beside a layout run, it passed 20 of
-20 steps in 1,527 s, of which the mutant lane took 1,526 s.
+20 steps in 1,415 s, of which the mutant lane took 1,369 s.
 
 ## Documents
 
