@@ -98,7 +98,7 @@ of the same RTL from the top route record.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| bench, bit-exact against the model | every run passes | 12 of 12 runs pass | 46ff98d, `signoff run --only design,bench` |
+| bench, bit-exact against the model | every run passes | 12 of 12 runs pass at both levels' benches (the tile's plays all twelve), with the packed bank and clock gating | b935ed8 RTL, clean-clone CI run of 1bd5672 (`signoff run --only design,bench`) |
 | mutants | 26 of 30 and 14 of 20 caught | top: all 27 of 30 (90%) and control 15 of 20 (75%), with 3 more proved equivalent in each (met); tile: all 26 of 30 (86.7%) with 1 more proved equivalent and control 16 of 20 (80%) with 2 more proved equivalent (met), with the bench playing all twelve runs (25 of 30 on 27cc508 before the `workload` cancel) | top: b935ed8 RTL with the f2b34f0 bench, clean-clone CI run of 1bd5672 (`signoff run --only mutants -j 7`, 1,366 s; the same figures on 892962f); tile: b935ed8 RTL with the f2b34f0 bench (1bd5672), `signoff run signoff/qrd_tile.toml --only mutants -j 4`, 636 s, PASS; the same figures on the 27cc508 tile files (962 s) |
 | line and branch coverage | 90% each, from freeze | 99.57% of lines (1,860 of 1,868), 99.09% of branches (542 of 547), in CI from the freeze | b935ed8 RTL, clean-clone CI run of 1bd5672 (`signoff run signoff/qrd_top.toml --only coverage`) |
 | tiles | 5 or 6, nearest 116,000 placed cells | 5 | c94b0b9, units and schedule record |
