@@ -26,7 +26,10 @@ The layout of the present RTL has not reached GDS. The clock-gated tile
 was taken through placement and its tree (p13, 892962f RTL), where its
 rotators' last stage set the miss; that was changed in the RTL (p14, whose
 second change was taken back), and the tile of b935ed8 is in layout as
-p15. The top of 892962f went through
+p15: -0.595 ns at placement, then its tree puts the registers 2.195 to
+2.662 ns behind the clock pin, and setup after the tree's first repair
+round reads -0.900 ns, on the chain inputs into `z_line_early`, whose port
+budget now counts from the tree's mean arrival. The top of 892962f went through
 placement and its trees on the former tile's views (t7). The last whole
 sign-off runs are those of the former frozen RTL (46ff98d, frozen-pass
 record): SIGNOFF FAIL at both levels, with their open items now answered
