@@ -114,7 +114,7 @@ of the same RTL from the top route record.
 | tile placed WNS, slow corner | within about 5% (-0.37 ns) | -0.595 ns, TNS -2.473 ns at sign-off's scaling on the clock-gated tile (miss; chain inputs into `z_line_early`); -0.855 ns on 892962f (p13) before the rotator change. Former frozen RTL, nominal extraction: -0.301 ns, TNS -0.332 ns (met; 063a013 flow, rebuffer chains taken out); -0.356 ns, TNS -2.071 ns with register arrays mapped first (p10); -0.208 ns, TNS -0.737 ns before that change (p9); -0.897 ns, TNS -211.0 ns with the former sizing and repair | 063a013 flow on 46ff98d RTL (p11), 33c7f09 flow (p10), d0f6b3c flow (p9), tile mapping record; 46ff98d (p8), tile control registers record; b935ed8 RTL, p15 placement; p13, gated tile trials record |
 | tile setup after the tree, slow | within about 5% (-0.37 ns) | -0.448 ns, TNS -1.591 ns (miss by 0.08 ns); -1.106 ns, TNS -207.4 ns with the former sizing and repair | 063a013 flow on 46ff98d RTL (p11), tile mapping record; 46ff98d (p8), tile control registers record |
 | tile hold, fast corner | 50 ps uncertainty, met | met at every corner in both modes at sign-off, least +0.017 ns at fast; +0.039 ns on the flow's final database; -0.029 ns on the first full pass | 66f1701 ECO on p11, whole tile run, frozen-pass record; first-pass sign-off record |
-| tile clock latency and skew | 2.0 to 2.7 ns, 0.5 ns | 2.193 to 2.581 ns behind the clock pin, mean 2.434 ns, spread 0.389 ns at slow on the tree's Metal4 wire estimate, clock gates included (met at the estimate; the Metal4 estimate read the p11 tree within 0.05 ns of its extracted wires). Former frozen tile: 1.777 to 2.024 ns, spread 0.247 ns on the final tile's extracted wires at slow (flow's check; under the window at its lower edge, miss); sign-off reads latency 2.003 ns and skew 0.259 ns; the tree's estimate was 2.108 to 2.461 ns | p11 final, frozen-pass record; whole tile run; tile mapping record; 892962f RTL, p13 tree, gated tile trials record |
+| tile clock latency and skew | 2.0 to 2.7 ns, 0.5 ns | 2.195 to 2.662 ns behind the clock pin, mean 2.427 ns, spread 0.467 ns at slow on the tree's Metal4 wire estimate, clock gates included (b935ed8, p15; 2.193 to 2.581 ns on p13; met at the estimate; the Metal4 estimate read the p11 tree within 0.05 ns of its extracted wires). Former frozen tile: 1.777 to 2.024 ns, spread 0.247 ns on the final tile's extracted wires at slow (flow's check; under the window at its lower edge, miss); sign-off reads latency 2.003 ns and skew 0.259 ns; the tree's estimate was 2.108 to 2.461 ns | p11 final, frozen-pass record; whole tile run; tile mapping record; 892962f RTL, p13 tree, gated tile trials record |
 | tile global route | no overflow | 0 overflow, 156 antenna diodes, Metal2 63.9% used, setup -0.998 ns and hold -0.273 ns fast on global-route parasitics (p11, 063a013 flow); 0 overflow, 570 diodes, setup -1.974 ns (46ff98d); 0 overflow on the first full pass | tile mapping record; tile control registers record; tile route record |
 | tile detailed route | no violation | 0 router and 0 antenna violations after the ECO's two rounds, 69 + 56 diodes; DRC and LVS pass at sign-off (p11, 66f1701 ECO); 0 and 0 with 95 diodes on the first full pass | frozen-pass record; tile mapping record; tile route record |
 | tile setup after route, slow | met | -0.560 ns at sign-off, 175 of 29,729 endpoints, TNS -13.88 ns (miss; one rotator path, the rest -0.20 ns and less); the flow's timer read -0.474 ns before the ECO, -0.562 ns after its first round's reroute and -0.501 ns after the second; -8.493 ns at sign-off on the first full pass | 66f1701 ECO on p11 (46ff98d RTL), whole tile run, frozen-pass record; first-pass sign-off record |
