@@ -124,6 +124,13 @@ at slow and -0.059 ns of hold at fast; besides the paths above, the clk
 reset synchronizer's output now misses recovery by up to 0.462 ns at the
 front end's square accumulators, across the top's width.
 
+t8 took the top of the frozen RTL (1bd5672: the registered reject count,
+the snapshot count on the registered carrier and the queue's next order
+picked last) into placement on the same p11 views: 32,596 cells, 30,366
+of logic, 7,886 flops. Its placement met setup at slow (WNS 0.000 ns, TNS
+0, against -0.477 ns on t7); the closest paths now run from
+``queue_first`` to the bank controller's ``issue_slot``.
+
 Not checked
 -----------
 

@@ -156,4 +156,6 @@ gated top to its trees     892962f clock tree     -0.477    -1.275     --     --
 gated tile placement       b935ed8 placement      -0.595    -2.473     -0.163 --       --    194,146 instances,    2026-12-26-gated-tile-and-top-trials.rst
 (p15)                                                                  (fast)                62.0% at floorplan,
                                                                                              67.2% placed
+top placement, frozen RTL  1bd5672 placement      0.000     0          -0.362 --       --    47,696 instances;     2026-12-26-gated-tile-and-top-trials.rst
+(t8, p11 tile views)                              (met)                fast                  hold not yet repaired
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================
