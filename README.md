@@ -127,7 +127,7 @@ of the same RTL from the top route record.
 | whole sign-off, qrd_top | SIGNOFF PASS | SIGNOFF FAIL with 24 checks passed (LVS, equiv, rtl, gate-level simulation 24 of 24, IR 0.341%, power 1,169 mW typical, routing, macros, coverage among them). Failed: clocks (clock slew at 6 ring-clock pins) and drc, on its stale pending row only (its items passed). Open: slack, electrical, mutants, levels | frozen RTL 46ff98d, t6 on the p11 tile, `signoff run signoff/qrd_top.toml -j 4 --record`, 4,863 s, frozen-pass record |
 | whole sign-off, qrd_tile | SIGNOFF PASS | SIGNOFF FAIL with 22 checks passed, DRC, LVS, equiv, gate-level simulation, IR (0.123%, 1.479 mV), power (216.0 mW typical), routing, clocks and crossings among them. Open: size, slack (-0.560 ns), electrical (5 slew and 1 capacitance pins at slow) and mutants (all 25 of 30 against 85%; control passes). Failed: rtl and record, each only on a pending row with nothing under it any more (the rtl check itself passed; the rows are removed) | frozen RTL 46ff98d, p11 with the 66f1701 ECO, `signoff run signoff/qrd_tile.toml -j 4 --record`, 5,010 s, frozen-pass record |
 | top outline | about 2:1 | 7079.52 x 3541.86 um (2:1, with chain loop-back channels at both ends of the row) | t6, frozen-pass record |
-| top setup WNS, slow corner | met | -0.672 ns, TNS -13.95 ns, 87 endpoints at sign-off (miss; window buffer read registers to the feeder's request word); -0.332 ns on the flow's nominal extraction; the second pass's `snap_tid` paths no longer lead | t6 (ba92c98 flow, 46ff98d RTL), whole top run, frozen-pass record |
+| top setup WNS, slow corner | met | met at placement on the frozen RTL (t8: 0.000 ns, TNS 0, on the p11 tile views; t7 of 892962f read -0.477 ns placed, -0.871 ns after its tree and -0.902 ns at global route). Former frozen RTL at sign-off: -0.672 ns, TNS -13.95 ns, 87 endpoints at sign-off (miss; window buffer read registers to the feeder's request word); -0.332 ns on the flow's nominal extraction; the second pass's `snap_tid` paths no longer lead | t6 (ba92c98 flow, 46ff98d RTL), whole top run, frozen-pass record; 1bd5672, t8 placement, gated tile trials record |
 | top hold | met | functional -0.023 ns at fast on 2 factor memory inputs; shift mode -0.223 ns at slow from `ring_in_data[1]` (3 endpoints) (miss) | t6, whole top run, frozen-pass record |
 | top detailed route | no violation | 0 router and 0 antenna violations, 114 + 18 diodes; routing check passes at sign-off | t6, frozen-pass record |
 | top electrical limits | within the Liberty limits | 1 slew pin (a window memory A_DIN) and 3 capacitance pins at slow (miss; 12 + 1 on the second pass); clock slew 277 ps against 150 on 6 ring-clock pins at typical (clocks check) | t6, whole top run, frozen-pass record |
