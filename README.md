@@ -30,7 +30,8 @@ p15: -0.595 ns at placement, then its tree puts the registers 2.195 to
 2.662 ns behind the clock pin, and setup after the tree's first repair
 round reads -0.900 ns, on the chain inputs into `z_line_early`, whose port
 budget now counts from the tree's mean arrival. The top of 892962f went through
-placement and its trees on the former tile's views (t7). The last whole
+placement, its trees and global route on the former tile's views (t7),
+and the top of the frozen RTL meets setup at placement (t8). The last whole
 sign-off runs are those of the former frozen RTL (46ff98d, frozen-pass
 record): SIGNOFF FAIL at both levels, with their open items now answered
 in the flow as listed in `signoff/pending` and below, but not yet shown
