@@ -39,8 +39,8 @@ v2   ``buffer -N 8; upsize -D 5000;                161,500     1.992        5.22
      dnsize -D 5000``, no wire loads
 v3   as v2, with ``map -r`` (no area recovery)     336,966     3.250        4.98 ns
 v4   as v2, with the five units mapped each        182,433     2.146        2.88 to 4.93 ns
-     on their own (hierarchy kept to the          (14,905                  by unit
-     rotators, the vectoring cell, the lane       flops)
+     on their own (hierarchy kept to the           (14,905                  by unit
+     rotators, the vectoring cell, the lane        flops)
      and norm16, flattened after ABC)
 ==== ============================================= =========== ============ ===============
 

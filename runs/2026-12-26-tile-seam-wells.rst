@@ -1,5 +1,5 @@
 NWell strips between abutted tiles and the TopMetal2 spacing check
-=================================================================
+==================================================================
 
 The raw DRC reports of the top's whole run on the frozen pass held 1,448
 NW.b1 markers, 362 at each of the four boundaries between abutted tiles.
