@@ -131,6 +131,16 @@ of logic, 7,886 flops. Its placement met setup at slow (WNS 0.000 ns, TNS
 0, against -0.477 ns on t7); the closest paths now run from
 ``queue_first`` to the bank controller's ``issue_slot``.
 
+Its tree stage stopped on the domain's spread, though, with the far-sink
+step already limited to the ring domain::
+
+    Error: cts.tcl, 257 clock: spread 1.244 ns exceeds 0.8
+
+Top registers came out at 3.729 to 4.973 ns and SRAM clock pins at 4.038
+to 4.946 ns, against 3.979 to 4.613 ns and 4.250 to 4.583 ns on t7, so the
+builder's balance across the 7 mm row moves by several tenths between
+nearly equal netlists. That is not yet diagnosed.
+
 Not checked
 -----------
 

@@ -121,7 +121,7 @@ of the same RTL from the top route record.
 | tile setup after route, slow | met | -0.560 ns at sign-off, 175 of 29,729 endpoints, TNS -13.88 ns (miss; one rotator path, the rest -0.20 ns and less); the flow's timer read -0.474 ns before the ECO, -0.562 ns after its first round's reroute and -0.501 ns after the second; -8.493 ns at sign-off on the first full pass | 66f1701 ECO on p11 (46ff98d RTL), whole tile run, frozen-pass record; first-pass sign-off record |
 | root to flop, domain skew | 5.9 ns, 0.8 ns | 4.300 ns, 0.597 ns, tile clock pins 2.361 to 2.462 ns (0.101 ns apart) on extracted wires; every tile's registers 1.591 to 1.838 ns behind its pin (under the 2.0 to 2.7 ns window, miss) | frozen pass (t6 top, p11 tile), `make check-clock-plan`, frozen-pass record |
 | flow timer against sign-off | the same figures on one database | p11 tile -0.560 ns, TNS -13.884 ns, 5 slew and 1 capacitance pins, as sign-off; t6 top -0.672 ns setup, -0.023 ns hold at fast, as sign-off (met; the flow read -0.501 and -0.332 ns before) | 4244fb4 flow, flow timing record |
-| top clock tree, before routing | spread 0.8 ns, root to flop 5.9 ns | spread 0.635 ns, latest register 4.613 ns at slow on placement wires, every clock net at 8 loads or fewer (met at the estimate, on the former tile's views) | 892962f RTL, t7 tree, gated tile trials record |
+| top clock tree, before routing | spread 0.8 ns, root to flop 5.9 ns | t7 (892962f): spread 0.635 ns, latest register 4.613 ns at slow on placement wires, every clock net at 8 loads or fewer (met at the estimate); t8 (frozen RTL): spread 1.244 ns, registers 3.729 to 4.973 ns (miss, not yet diagnosed); both on the former tile's views | 892962f, t7 tree; 1bd5672, t8 tree; gated tile trials record |
 | static IR drop | 1.5% tile, 1.5% top | tile 0.123% (1.479 mV, supplies ideal at its 57 Metal5 pin shapes); top 0.341% (4.092 mV, supplies ideal at its 48 TopMetal2 pin shapes, the tiles as their views give them: an estimate); sum 0.46% | p11 and t6 whole runs, frozen-pass record |
 | tile models against flat timing | within 0.22 ns | 149, 4 and 0 of 7,968 pin slacks off by more at slow, typical and fast, every one pessimistic, largest 0.410 ns (miss; models with setup and hold tables over the pin's slew and the tile's derates, on the views' SPEF of each corner); 2,872, 670 and 121, largest 0.621 ns, with the frozen pass's models | p11 and t6 views of the tile models record, `make check-tile-models` |
 | flat timing across the hierarchy | met, slow and fast, both modes | func setup -0.501 ns slow (the tile's rotator path), +3.942 ns fast; hold +0.020 ns slow, -0.004 ns fast; shift hold +0.020 and -0.004 ns (miss; -7.747 ns setup on the first pass) | frozen pass, `make check-flat-timing`, frozen-pass record |
