@@ -66,7 +66,9 @@ endpoints (62.0% at the floorplan, 67.2% placed, 194,146 instances). The
 rotators' last stage no longer appears; the worst path is the chain input
 into ``z_line_early`` that the second change had aimed at.
 
-Its tree split 86 gated roots and needed no delay chain: registers 2.195 to
+Its placement is pictured in ``qrd_tile_p15_place.png`` (cells under the
+power grid; made by ``scripts/layout_picture.py`` from a DEF of
+``place.odb``). Its tree split 86 gated roots and needed no delay chain: registers 2.195 to
 2.662 ns behind the clock pin at slow (mean 2.427 ns, spread 0.467 ns).
 After the tree the port budgets count from the mean arrival, and the
 first repair round read -0.900 ns (591 endpoints), again on the chain
