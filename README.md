@@ -10,7 +10,7 @@ chain ports) is arrayed in one row under the top (`qrd_top`: window buffer
 and snapshot feeder, factor bank controller, signature and cancel front end,
 register ring, and the SRAMs: 8 window memories and two factor memories a tile, 18 at five tiles).
 
-![qrd_tile final layout, 46ff98d RTL, p11 with the 66f1701 ECO (1368 x 2741 um)](runs/qrd_tile_final.png)
+![qrd_top final layout with its five tiles and 18 SRAMs, 46ff98d RTL, t6 on the p11 tile (7080 x 3542 um); the last layout to reach GDS](runs/qrd_top_final.png)
 
 **Status: not signed off. RTL freeze: declared at b935ed8** (below).
 The specification, the bit-exact model, the full RTL of both levels and
