@@ -75,6 +75,9 @@ first repair round read -0.900 ns (591 endpoints), again on the chain
 inputs into ``z_line_early``: that path, not the rotators, now sets the
 tile's miss, and it needs the tap pick moved out of the port's budget
 without the wire that the taken-back change put into rotator stage 0.
+The stage ended at -0.916 ns, TNS -11.835 ns at slow (65 endpoints before
+its last round), with hold +0.019 ns at fast after 355 hold buffers and
+200,079 instances; its database is the start of the next stage.
 
 Top, t7
 -------

@@ -158,4 +158,6 @@ gated tile placement       b935ed8 placement      -0.595    -2.473     -0.163 --
                                                                                              67.2% placed
 top placement, frozen RTL  1bd5672 placement      0.000     0          -0.362 --       --    47,696 instances;     2026-12-26-gated-tile-and-top-trials.rst
 (t8, p11 tile views)                              (met)                fast                  hold not yet repaired
+gated tile tree (p15)      b935ed8 clock tree     -0.916    -11.835    +0.019 --       --    200,079 instances;    2026-12-26-gated-tile-and-top-trials.rst
+                                                                       (fast)                2.427 ns behind pin
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================

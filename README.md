@@ -27,9 +27,10 @@ was taken through placement and its tree (p13, 892962f RTL), where its
 rotators' last stage set the miss; that was changed in the RTL (p14, whose
 second change was taken back), and the tile of b935ed8 is in layout as
 p15: -0.595 ns at placement, then its tree puts the registers 2.195 to
-2.662 ns behind the clock pin, and setup after the tree's first repair
-round reads -0.900 ns, on the chain inputs into `z_line_early`, whose port
-budget now counts from the tree's mean arrival. The top of 892962f went through
+2.662 ns behind the clock pin, and the tree stage ends at -0.916 ns (TNS
+-11.835 ns, hold +0.019 ns at fast), on the chain inputs into
+`z_line_early`, whose port budget now counts from the tree's mean
+arrival. The top of 892962f went through
 placement, its trees and global route on the former tile's views (t7),
 and the top of the frozen RTL meets setup at placement (t8). The last whole
 sign-off runs are those of the former frozen RTL (46ff98d, frozen-pass
@@ -113,7 +114,7 @@ of the same RTL from the top route record.
 | tile outline | about 1:2; die area at most 3,800,000 um2 | 1357.92 x 2721.60 um, 3,695,683 um2 (met), rows 1.44 um inside the side edges so that abutted tiles keep 2.4 um between their wells; 1365.60 x 2736.72 um on 892962f (p13), 1367.52 x 2740.50 um on 46ff98d | b935ed8 RTL, p15 floorplan; p13; 33c7f09 flow on 46ff98d, tile mapping record |
 | tile utilization | 62% | 62.0% at the floorplan, 67.2% placed (194,146 instances); 62.0% and 67.0% on 892962f (p13); 61.9% and 67.2% on 46ff98d | b935ed8 RTL, p15, `make check-utilization`; p13; 33c7f09 flow on 46ff98d (p10) |
 | tile placed WNS, slow corner | within about 5% (-0.37 ns) | -0.595 ns, TNS -2.473 ns at sign-off's scaling on the clock-gated tile (miss; chain inputs into `z_line_early`); -0.855 ns on 892962f (p13) before the rotator change. Former frozen RTL, nominal extraction: -0.301 ns, TNS -0.332 ns (met; 063a013 flow, rebuffer chains taken out); -0.356 ns, TNS -2.071 ns with register arrays mapped first (p10); -0.208 ns, TNS -0.737 ns before that change (p9); -0.897 ns, TNS -211.0 ns with the former sizing and repair | 063a013 flow on 46ff98d RTL (p11), 33c7f09 flow (p10), d0f6b3c flow (p9), tile mapping record; 46ff98d (p8), tile control registers record; b935ed8 RTL, p15 placement; p13, gated tile trials record |
-| tile setup after the tree, slow | within about 5% (-0.37 ns) | -0.448 ns, TNS -1.591 ns (miss by 0.08 ns); -1.106 ns, TNS -207.4 ns with the former sizing and repair | 063a013 flow on 46ff98d RTL (p11), tile mapping record; 46ff98d (p8), tile control registers record |
+| tile setup after the tree, slow | within about 5% (-0.37 ns) | -0.916 ns, TNS -11.835 ns at sign-off's scaling on the clock-gated tile (miss; chain inputs into `z_line_early`; b935ed8, p15). Former frozen RTL, nominal extraction: -0.448 ns, TNS -1.591 ns (miss by 0.08 ns); -1.106 ns, TNS -207.4 ns with the former sizing and repair | 063a013 flow on 46ff98d RTL (p11), tile mapping record; 46ff98d (p8), tile control registers record; p15 tree, gated tile trials record |
 | tile hold, fast corner | 50 ps uncertainty, met | met at every corner in both modes at sign-off, least +0.017 ns at fast; +0.039 ns on the flow's final database; -0.029 ns on the first full pass | 66f1701 ECO on p11, whole tile run, frozen-pass record; first-pass sign-off record |
 | tile clock latency and skew | 2.0 to 2.7 ns, 0.5 ns | 2.195 to 2.662 ns behind the clock pin, mean 2.427 ns, spread 0.467 ns at slow on the tree's Metal4 wire estimate, clock gates included (b935ed8, p15; 2.193 to 2.581 ns on p13; met at the estimate; the Metal4 estimate read the p11 tree within 0.05 ns of its extracted wires). Former frozen tile: 1.777 to 2.024 ns, spread 0.247 ns on the final tile's extracted wires at slow (flow's check; under the window at its lower edge, miss); sign-off reads latency 2.003 ns and skew 0.259 ns; the tree's estimate was 2.108 to 2.461 ns | p11 final, frozen-pass record; whole tile run; tile mapping record; 892962f RTL, p13 tree, gated tile trials record |
 | tile global route | no overflow | 0 overflow, 156 antenna diodes, Metal2 63.9% used, setup -0.998 ns and hold -0.273 ns fast on global-route parasitics (p11, 063a013 flow); 0 overflow, 570 diodes, setup -1.974 ns (46ff98d); 0 overflow on the first full pass | tile mapping record; tile control registers record; tile route record |
