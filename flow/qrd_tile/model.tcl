@@ -10,7 +10,11 @@ set model_libs {
     typical sg13g2_stdcell_typ_1p20V_25C.lib
     fast sg13g2_stdcell_fast_1p32V_m40C.lib
 }
-read_liberty $kit/sg13g2_stdcell/lib/[dict get $model_libs $corner]
+# One named corner, so that the placement estimate takes this corner's
+# capacitance scale (sign-off's 1.12 slow, 1.0 typical, 0.88 fast).
+define_corners $corner
+read_liberty -corner $corner $kit/sg13g2_stdcell/lib/[dict get $model_libs $corner]
+set capacitance_scale [dict create $corner [dict get {slow 1.12 typical 1.0 fast 0.88} $corner]]
 read_db $build_dir/$stage.odb
 set_parasitics_model
 read_constraints $views/qrd_tile_models.sdc
