@@ -1044,17 +1044,30 @@ module qrd_tile
     end
   end
 
+  // The chain inputs arrive from the tile's side edges, well over a
+  // millimetre from the rotators, so they join the tap pick in its last
+  // gate. The line's own taps are picked into z_line_local first, a net kept
+  // whole so that synthesis cannot fold the chain inputs in ahead of it: in
+  // the layout of b935ed8 (p15), eastward_in_entry passed three gates
+  // spread along the wire and missed its port budget by 0.916 ns at slow.
+  (* keep *) logic [Z_BITS-1:0] z_line_local;
+
+  always_comb begin
+    for (int b = 0; b < Z_BITS; b++) begin
+      logic [Z_TAPS-1:0] column;
+      column[0] = 1'b0;
+      column[1] = z_select_early[1] && z_line_next[b];
+      for (int i = 2; i < Z_TAPS; i++) begin
+        column[i] = z_select_early[i] && z_line[i-2][b];
+      end
+      z_line_local[b] = |column;
+    end
+  end
+
   always_ff @(posedge z_tap_clk) begin
     for (int b = 0; b < Z_BITS; b++) begin
-      logic [Z_TAPS+1:0] column;
-      column[0] = z_bus_early[0] && z_bus_in[0][b];
-      column[1] = z_bus_early[1] && z_bus_in[1][b];
-      column[2] = 1'b0;
-      column[3] = z_select_early[1] && z_line_next[b];
-      for (int i = 2; i < Z_TAPS; i++) begin
-        column[i+2] = z_select_early[i] && z_line[i-2][b];
-      end
-      z_line_early[b] <= |column;
+      z_line_early[b] <= z_line_local[b] || (z_bus_early[0] && z_bus_in[0][b]) ||
+                         (z_bus_early[1] && z_bus_in[1][b]);
     end
   end
 
