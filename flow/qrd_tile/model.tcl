@@ -21,6 +21,8 @@ read_constraints $views/qrd_tile_models.sdc
 # Both modes' paths, since the top sets the scan enables
 unset_case_analysis [get_ports {scan_en test_mode}]
 if {$stage in {place cts}} {
+    # The tree stage's clock wire estimate (cts.tcl)
+    set_wire_rc -clock -corner $corner -layer Metal4
     estimate_parasitics -placement
 } elseif {[file exists $views/qrd_tile_$corner.spef]} {
     read_spef $views/qrd_tile_$corner.spef
