@@ -27,6 +27,10 @@ expect "overflow, none" passes {check_overflow $clean trial}
 expect "overflow, 17 tracks" fails {check_overflow $over trial} "*overflows by 17*"
 expect "overflow, no table" fails {check_overflow "\[INFO GRT-0018\] Total wirelength: 1 um" trial} "*no overflow total*"
 
+# Held tile outline
+expect "held outline, 61%" passes {check_outline_utilization 610.0 1000.0 0.64}
+expect "held outline, 66%" fails {check_outline_utilization 660.0 1000.0 0.64} "*over 64%*"
+
 # Clock tree window and skew
 if {[info exists ::env(DATABASE)]} {
     set ::clock_tree_built 1

@@ -484,6 +484,14 @@ proc scan_ports {base} {
 # behind_pin set, the arrival at the port's one load is taken off, which
 # holds the driving cell that sign-off puts at the port: from there on, the
 # tile's registers see what the top gives them behind the pin.
+proc check_outline_utilization {cell_area core_area limit} {
+    set share [expr {$cell_area / $core_area}]
+    if {$share > $limit} {
+        error [format "floorplan: cells take %.1f%% of the held outline, over %.0f%%" [expr {100 * $share}] [expr {100 * $limit}]]
+    }
+    return [format "floorplan: held outline, cells take %.1f%% of its core" [expr {100 * $share}]]
+}
+
 proc clock_latencies {clock {behind_pin 0}} {
     set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
     set offsets {}

@@ -36,6 +36,11 @@ set core_width [expr {max(sqrt($core_area / $aspect), $min_width - 2 * $core_mar
 set core_height [expr {$core_area / $core_width}]
 set die_width [snap_up [expr {$core_width + 2 * $core_margin_x}] $track_x]
 set die_height [snap_up [expr {$core_height + 2 * $core_margin_y}] $row_height]
+if {[llength $die_outline]} {
+    lassign $die_outline die_width die_height
+    set fixed_core [expr {($die_width - 2 * $row_end_margin) * ($die_height - 2 * $core_margin_y)}]
+    puts [check_outline_utilization $cell_area $fixed_core $max_utilization]
+}
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $row_end_margin $core_margin_y [expr {$die_width - $row_end_margin}] [expr {$die_height - $core_margin_y}]]

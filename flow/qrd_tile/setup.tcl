@@ -10,6 +10,12 @@ set macro_names {}
 # The tile is at least as wide as the factor memory pair below it in the top
 # (702.83 um) plus the 50 um routing corridor east of the pair.
 set utilization 0.62
+# The outline is held at that of b935ed8 (p15, 62% of its cells), so that the
+# top's floorplan and the tile's pins stay where they are while the tile's
+# RTL changes. A netlist whose cells need more than max_utilization of it
+# stops the floorplan. An empty die_outline sizes the tile from its cells.
+set die_outline {1357.92 2721.60}
+set max_utilization 0.64
 set aspect 2.0
 set min_width 752.88
 set core_margin_x 0.96
