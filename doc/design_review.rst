@@ -146,10 +146,9 @@ V4    A weight output register clocked at the tile   not a    Port budgets are j
                                                                                                             the top, with 11 not itemized (frozen-pass
                                                                                                             record). Port paths are not yet shown to
                                                                                                             meet their budgets.
-V5    62% of the fixed outline is exactly the        minor    Utilization is counted at the floorplan from  Open. The frozen tile RTL puts no register
-      synthesized area of the ungated tile, so the            synthesized cells, and the outline leaves     group behind a clock gate, so no gated tile
-      gated, placed and repaired tile sits above              about 1.4% for the clock gates. If the gated  netlist exists. On the ungated netlist ``make
-      62%.                                                    netlist needs more, the outline is derived    check-utilization`` gives 61.9% at the
-                                                              again from it.                                floorplan and 67.2% placed (frozen-pass
-                                                                                                            record).
+V5    62% of the fixed outline is exactly the        minor    Utilization is counted at the floorplan from  Met on the gated tile: b935ed8 took 62.0% at
+      synthesized area of the ungated tile, so the            synthesized cells, and the outline leaves     the floorplan and 67.2% placed (p15). The
+      gated, placed and repaired tile sits above              about 1.4% for the clock gates. If the gated  outline is now held at p15's, and a netlist
+      62%.                                                    netlist needs more, the outline is derived    over 64% of its core stops the floorplan
+                                                              again from it.                                (c1d30ce: 61.2%).
 ===== ============================================== ======== ============================================= ==============================================

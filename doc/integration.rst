@@ -3,7 +3,7 @@ Habanera-QRD integration notes
 
 Habanera-QRD reaches the receive ASIC as one hard block, ``qrd_top``, of
 7079.52 x 3541.86 um. Five copies of the hardened tile ``qrd_tile``
-(1367.52 x 2740.50 um) are abutted in one row along its north edge, and
+(1357.92 x 2721.60 um) are abutted in one row along its north edge, and
 below them sit the 18 SRAMs and the top's own logic: the window buffer and
 feeder, the factor bank controller, the signature and cancel front end and
 the register ring node. The ASIC carries four of these blocks, and each is

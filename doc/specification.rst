@@ -1029,14 +1029,17 @@ Floorplan
 Tile
 ~~~~
 
-The tile outline follows the scan netlist's cell area at 62% utilization and
-a height of twice the width. The area counts the tie cells that the tie
-repair adds after the core is sized, one for every tied reset pin of a flop
-without a reset (about 104,000 um2). That gives 1381.44 x 2766.96 um at
-46ff98d, and 1367.52 x 2740.50 um for the same RTL with the synthesis of
-33c7f09. The first full pass, which counted no ties, had 1330.56 x
-2664.90 um at the 29-cycle slot (1272.00 x 2547.72 um for the trial
-netlist). Either is wider than
+The tile outline is held at 1357.92 x 2721.60 um, the outline that the
+clock-gated netlist of b935ed8 gave at 62% utilization with a height of
+twice the width. Holding it keeps the top's floorplan and the tile's pins in
+place while the tile's RTL changes, and the floorplan stops if a netlist
+needs more than 64% of the core (c1d30ce needs 61.2%). The area counts the
+tie cells that the tie repair adds after the core is sized, one for every
+tied reset pin of a flop without a reset (about 104,000 um2). Before it was
+held, the outline followed each netlist: 1381.44 x 2766.96 um at 46ff98d,
+1367.52 x 2740.50 um for the same RTL with the synthesis of 33c7f09, and
+1330.56 x 2664.90 um on the first full pass, which counted no ties. It is
+wider than
 the 752.88 um that the factor pair and its corridor need below it. The
 eastward chain bus enters on the west edge and leaves on the east edge on the
 same Metal3 tracks (1.68 um apart), and the westward bus does the reverse,
