@@ -12,7 +12,7 @@ register ring, and the SRAMs: 8 window memories and two factor memories a tile, 
 
 ![qrd_top final layout with its five tiles and 18 SRAMs, 46ff98d RTL, t6 on the p11 tile (7080 x 3542 um); the last layout to reach GDS](runs/qrd_top_final.png)
 
-**Status: not signed off. RTL freeze: declared at b935ed8** (below).
+**Status: not signed off. RTL freeze: declared at c1d30ce** (below).
 The specification, the bit-exact model, the full RTL of both levels and
 the self-checking testbench are done, and the testbench passes bit-exactly
 on all twelve runs with one update every 29 cycles at five tiles. Clock
@@ -40,9 +40,11 @@ by a whole run. `make signoff` has not been run end to end.
 
 ### RTL freeze
 
-The RTL is frozen again at b935ed8, after four changes. A review of the
+The RTL is frozen again at c1d30ce, after five changes. A review of the
 first frozen state (46ff98d) gave reasons for the first two, and the
-placements of the clock-gated tile (p13) and top (t7) for the others:
+layouts of the clock-gated tile (p13, p15) and top (t7) for the others.
+The first four were frozen at b935ed8, and c1d30ce differs from it only in
+the fifth, which is proved equivalent to it:
 
 - Clock gating throughout. The requirements ask for full scan and clock
   gating throughout, but only the front end and the ring crossing had clock
@@ -85,14 +87,27 @@ placements of the clock-gated tile (p13) and top (t7) for the others:
   its next order for both values of `head_pop`, which only picks at the
   end (proved equivalent by Yosys). On the synthesized top at slow without
   wires the loop went from 3.636 to 3.067 ns. No layout has timed it yet.
+- The tile's chain inputs join the z tap pick in its last gate (c1d30ce).
+  p15, the tile of b935ed8, ended its tree stage at -0.916 ns (TNS
+  -11.835 ns) on paths from `eastward_in_entry` on the west edge into
+  `z_line_early` near the rotators, through three single-strength gates
+  of the tap pick spread over 2.4 mm. The line's own taps are now ORed into
+  a kept net first, so the chain terms meet it at the register's input,
+  with the same registers and cycles. `scripts/check_rtl_equivalence.sh`
+  proves b935ed8 and c1d30ce equivalent (104,756 of 104,756 paired cones)
+  and fails on a damaged copy (`tests/cases/equivalence_bad.sh`); the
+  bench passes (chain input tap record). p16 of c1d30ce read -0.355 ns
+  after its first placement repair round, on the vectoring cell, against
+  p15's -0.720 ns on the chain inputs.
 
 Since the freeze, CI runs line and branch coverage on every RTL file of
 both levels, and an RTL change needs its reason from a report, a review or
-a failing test. The bench (12 runs, bit-exact) and the unit testbenches pass on this
-RTL, coverage is 1,860 of 1,868 lines (99.57%) and 542 of 547
-branches, and both levels' mutants meet their bars (clean-clone CI run of
-1bd5672 and the tile's own run, below); equivalence has not been run on
-it.
+a failing test. The bench (12 runs, bit-exact) and the unit testbenches pass on b935ed8
+and c1d30ce, coverage was 1,860 of 1,868 lines (99.57%) and 542 of 547
+branches on b935ed8, and both levels' mutants met their bars there
+(clean-clone CI run of 1bd5672 and the tile's own run, below). The tile's
+mutants have not been run on c1d30ce. Netlist-to-RTL equivalence is
+sign-off's `equiv` check, which runs in the whole runs.
 
 ## Targets and measured results
 
