@@ -81,8 +81,7 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -distance_between_buffers $cts_buffer_distance -balance_levels
 $test_clock_pin connect $core_net
 
-# Each SRAM clock pin joins the nearest leaf of the ungated register tree that
-# has room for one more pin.
+# Nets of the ungated tree, which reach clk_core_buffer through buffers alone
 proc ungated_leaf {net} {
     while {1} {
         set driver [$net getFirstOutput]
@@ -94,6 +93,66 @@ proc ungated_leaf {net} {
     }
 }
 
+# Clock arrival at a buffer's output, slow corner
+proc output_arrival {inst} {
+    set pin [sta::find_pin "[string map {\\ {}} [$inst getName]]/X"]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] end] rise]
+    return [sta::time_sta_ui [dict get $times clk slow]]
+}
+
+# Branch ends
+# The builder hangs some leaf buffers on a branch end over 1 mm away while
+# another end that the clock reaches at the same time lies a few hundred um
+# from them. On t9 one such wire took 0.43 ns, and its slew cost the leaf
+# buffer behind it 0.23 ns more, which set the latest registers and SRAMs.
+# Each load of a branch end of the ungated tree moves to the nearest end that
+# has room and whose clock arrives within clock_end_tolerance of its own,
+# farthest loads first.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set ends {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL" || ![ungated_leaf $net]} continue
+    set names [lmap pin [$net getITerms] { expr {[$pin isOutputSignal] ? "" : [[$pin getInst] getName]} }]
+    if {![llength [lsearch -all -inline $names clkbuf_leaf_*]]} continue
+    set inst [$driver getInst]
+    dict set ends $net [list {*}[$inst getLocation] [output_arrival $inst] [expr {[llength [$net getITerms]] - 1}]]
+}
+set loads {}
+dict for {net end} $ends {
+    lassign $end x y
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal] || [string match clkload* [[$pin getInst] getName]]} continue
+        lassign [[$pin getInst] getLocation] load_x load_y
+        lappend loads [list $pin $net [expr {(abs($load_x - $x) + abs($load_y - $y)) / $units}]]
+    }
+}
+set moved 0
+foreach load [lsort -real -decreasing -index 2 $loads] {
+    lassign $load pin net distance
+    lassign [[$pin getInst] getLocation] load_x load_y
+    set arrival [lindex [dict get $ends $net] 2]
+    set nearest ""
+    dict for {other end} $ends {
+        lassign $end x y time count
+        if {$count >= 8 || abs($time - $arrival) > $clock_end_tolerance} continue
+        set length [expr {(abs($load_x - $x) + abs($load_y - $y)) / $units}]
+        if {$length < $distance} {
+            set nearest $other
+            set distance $length
+        }
+    }
+    if {$nearest eq ""} continue
+    move_pins [list $pin] $nearest
+    dict set ends $net [lreplace [dict get $ends $net] 3 3 [expr {[lindex [dict get $ends $net] 3] - 1}]]
+    dict set ends $nearest [lreplace [dict get $ends $nearest] 3 3 [expr {[lindex [dict get $ends $nearest] 3] + 1}]]
+    incr moved
+}
+puts "clock: $moved loads moved to a nearer branch end of [dict size $ends]"
+
+# Each SRAM clock pin joins the nearest leaf of the ungated register tree that
+# has room for one more pin.
 set leaves {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} continue
@@ -106,16 +165,29 @@ foreach net [$block getNets] {
     dict set leaves $net [list $x $y]
 }
 
+# Branch ends above the leaves
+set register_ends {}
+dict for {net place} $leaves {
+    set parent [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    if {[dict exists $ends $parent]} { dict set register_ends $parent 1 }
+}
+
 # Each SRAM's clock pins get a buffer of their own beside them, and the
 # buffer joins the leaf. On a leaf's wire alone, up to 1.4 mm long after the
 # moves below, one pin's slew reached 0.50 ns at the fast corner against the
 # SRAM's limit of 0.38 ns.
+# An SRAM further than memory_feed_distance from every leaf with room gets
+# its buffer fed from the nearest branch end above the leaves instead,
+# through a buffer halfway. On t9 tile 0's factor pair and window bank 0 lie
+# 0.8 mm west of the last leaf, and hung on that leaf they clocked at
+# 4.89 ns, 0.37 ns after the latest register.
 set memory_clock_pins {}
 foreach pin $memory_pins {
     dict lappend memory_clock_pins [$pin getInst] $pin
 }
 set memory_taps {}
 set tap_index 0
+set feeds 0
 dict for {memory pins} $memory_clock_pins {
     set xs {}
     set ys {}
@@ -135,12 +207,34 @@ dict for {memory pins} $memory_clock_pins {
             set best $distance
         }
     }
-    set tap [add_buffer clk_memory_buffer_$tap_index $chain_buffer $tap_x $tap_y $nearest clk_memory_net_$tap_index]
+    set feed $nearest
+    set head clk_memory_buffer_$tap_index
+    if {$best > $memory_feed_distance} {
+        set source ""
+        dict for {net end} $ends {
+            lassign $end x y time count
+            if {$count >= 8 || ![dict exists $register_ends $net]} continue
+            set distance [expr {abs($x / $units - $tap_x) + abs($y / $units - $tap_y)}]
+            if {$source eq "" || $distance < $shortest} {
+                set source $net
+                set shortest $distance
+            }
+        }
+        if {$source ne ""} {
+            lassign [dict get $ends $source] x y time count
+            dict set ends $source [list $x $y $time [incr count]]
+            set feed [add_buffer clk_memory_feed_$tap_index $cts_split_buffer \
+                [expr {($x / $units + $tap_x) / 2.0}] [expr {($y / $units + $tap_y) / 2.0}] $source clk_memory_feed_net_$tap_index]
+            set head clk_memory_feed_$tap_index
+            incr feeds
+        }
+    }
+    set tap [add_buffer clk_memory_buffer_$tap_index $chain_buffer $tap_x $tap_y $feed clk_memory_net_$tap_index]
     move_pins $pins $tap
-    lappend memory_taps [[$block findInst clk_memory_buffer_$tap_index] findITerm A] [lindex $pins 0]
+    lappend memory_taps [[$block findInst $head] findITerm A] [lindex $pins 0]
     incr tap_index
 }
-puts "clock: [llength $memory_pins] SRAM clock pins behind $tap_index buffers on register leaves"
+puts "clock: [llength $memory_pins] SRAM clock pins behind $tap_index buffers, $feeds of them fed from a branch end"
 split_wide_clock_nets 8 $cts_split_buffer
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -184,6 +278,48 @@ foreach net [$block getNets] {
     }
 }
 puts "clock: $far_branches far groups of registers got a buffer of their own"
+
+# Early gates
+# The builder balances the gated branches to each other only within about
+# 0.3 ns. On t9 the feeder's element gate clocked its 64 registers from
+# 3.89 ns, 0.38 ns ahead of the mean. A gate whose earliest register leads
+# the mean by more than early_gate_lead gets buffers in front of its clock
+# pin, one for each chain_step of the excess, rounded up.
+proc clock_gate_of {pin} {
+    while {1} {
+        set driver [[$pin getNet] getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set inst [$driver getInst]
+        if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} { return $inst }
+        set pin [$inst findITerm A]
+        if {$pin eq "NULL"} { return "" }
+    }
+}
+
+estimate_parasitics -placement
+lassign [dict get [clock_latencies clk] slow] count low mean high
+set gate_earliest {}
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set gate [clock_gate_of [sta::sta_to_db_pin $pin]]
+    if {$gate eq ""} continue
+    set time [sta::time_sta_ui [dict get $corners slow]]
+    if {![dict exists $gate_earliest $gate] || $time < [dict get $gate_earliest $gate]} {
+        dict set gate_earliest $gate $time
+    }
+}
+set delayed_gates 0
+dict for {gate time} $gate_earliest {
+    set excess [expr {$mean - $early_gate_lead - $time}]
+    if {$excess <= 0} continue
+    set pin [$gate findITerm CLK]
+    lassign [pin_centre $pin] x y
+    delay_pin $pin [expr {int(ceil($excess / $chain_step))}] clk_gate_delay_$delayed_gates $x $y
+    puts [format "clock: %s registers from %.3f ns, %.3f ns ahead of the mean" [$gate getName] $time [expr {$mean - $time}]]
+    incr delayed_gates
+}
+if {$delayed_gates} {
+    estimate_parasitics -placement
+}
 
 # Tile branches
 # The builder's branches to the tile pins came out up to 0.3 ns apart. An

@@ -231,13 +231,19 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_buffer_distance 200
 set cts_split_buffer sg13g2_buf_8
 set cts_cluster_diameter 60
+# Branch ends whose clock arrives this close may take each other's loads (ns)
+set clock_end_tolerance 0.1
 # A register further than this from its leaf buffer gets its own branch (um)
 set far_sink_distance 200
 set far_sink_nets *ring_domain_clk*
 set ring_input_delay_cell sg13g2_dlygate4sd3_1
 set cts_macro_cluster_diameter 100
+# An SRAM further than this from every leaf is fed from a branch end (um)
+set memory_feed_distance 400
 set chain_buffer sg13g2_buf_4
 set chain_step 0.13
+# How far a clock gate's earliest register may lead the domain's mean (ns)
+set early_gate_lead 0.3
 set crossing_offset 60.0
 set clock_latency_limit 5.9
 set clock_skew_limit 0.8
