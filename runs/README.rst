@@ -160,4 +160,10 @@ top placement, frozen RTL  1bd5672 placement      0.000     0          -0.362 --
 (t8, p11 tile views)                              (met)                fast                  hold not yet repaired
 gated tile tree (p15)      b935ed8 clock tree     -0.916    -11.835    +0.019 --       --    200,079 instances;    2026-12-26-gated-tile-and-top-trials.rst
                                                                        (fast)                2.427 ns behind pin
+top tree, frozen RTL       afba759 clock tree     -0.421    -3.190     +0.027 --       --    52,700 instances;     2026-12-26-top-clock-spread.rst
+(t9, p15 tile views)                                                   (fast)                spread 0.615 ns (0.8
+                                                                                             limit)
+top global route (t9)      afba759 global route,  -0.806    -96.50     +0.020 0        --    54,960 instances;     2026-12-26-top-clock-spread.rst
+                                   antenna                             (fast)                1,876 diodes; spread
+                                   repair                                                    0.658 ns
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================
