@@ -63,6 +63,8 @@ set clock_latency_target 2.35
 set clock_delay_buffer sg13g2_buf_8
 set clock_delay_step 0.09
 set clock_skew_limit 0.5
+# A leaf whose earliest register leads the latest by more than this is delayed (ns)
+set early_leaf_spread 0.45
 set hold_margin 0.03
 set repair_setup_at_cts [expr {[info exists ::env(REPAIR_SETUP_AT_CTS)] ? $::env(REPAIR_SETUP_AT_CTS) : 1}]
 
