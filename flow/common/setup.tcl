@@ -894,7 +894,10 @@ proc eco_stage {{repair {}} {clock {}} {from route}} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+    # On p15 the incremental route of 6,363 touched nets stopped on GRT-0232
+    # (congestion too high) with the tile routed around them. The detailed
+    # router settles such local overflow, and its violations stop the stage.
+    global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/eco_congestion.rpt
     if {[llength $touched]} {
         set router_options [list -droute_end_iter $router_iterations -output_drc $build_dir/reports/eco_drc.rpt -verbose 1]
         detailed_route {*}$router_options
