@@ -166,4 +166,15 @@ top tree, frozen RTL       afba759 clock tree     -0.421    -3.190     +0.027 --
 top global route (t9)      afba759 global route,  -0.806    -96.50     +0.020 0        --    54,960 instances;     2026-12-26-top-clock-spread.rst
                                    antenna                             (fast)                1,876 diodes; spread
                                    repair                                                    0.658 ns
+tile p15 detailed route    b935ed8 detailed route -0.920    -89.82     -0.099 0        0     200,447 instances     2026-12-26-gated-pass.rst
+(RTL of b935ed8)                   extracted                           (fast)
+top t9 ECO                 afba759 ECO, two       -0.554    -6.176     +0.029 0        0     55,541 instances;     2026-12-26-gated-pass.rst
+                                   rounds                              (fast)                spread 0.818 ns stops
+                                                                                             the finish stage
+chain input tap            c1d30ce RTL, proof     --        --         --     --       --    104,756 cones proved  2026-12-26-chain-input-tap.rst
+                                                                                             equivalent
+tile p16 tree              c1d30ce clock tree     -0.544    -23.46     +0.018 --       --    198,624 instances;    2026-12-26-tile-p16.rst
+                                                                       (fast)                spread 0.454 ns
+tile p16 global route      c1d30ce global route   -1.363    -1,643     -0.177 0        --    199,042 instances     2026-12-26-tile-p16.rst
+                                                                       (fast)
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================

@@ -22,21 +22,23 @@ flow now times as sign-off does: the same Liberty and sign-off's
 capacitance scaling at every stage, so that on the former frozen databases
 the flow read exactly sign-off's -0.560 ns (tile) and -0.672 ns (top).
 
-The layout of the present RTL has not reached GDS. The clock-gated tile
-was taken through placement and its tree (p13, 892962f RTL), where its
-rotators' last stage set the miss; that was changed in the RTL (p14, whose
-second change was taken back), and the tile of b935ed8 is in layout as
-p15: -0.595 ns at placement, then its tree puts the registers 2.195 to
-2.662 ns behind the clock pin, and the tree stage ends at -0.916 ns (TNS
--11.835 ns, hold +0.019 ns at fast), on the chain inputs into
-`z_line_early`, whose port budget now counts from the tree's mean
-arrival. The top of 892962f went through
-placement, its trees and global route on the former tile's views (t7),
-and the top of the frozen RTL meets setup at placement (t8). The last whole
-sign-off runs are those of the former frozen RTL (46ff98d, frozen-pass
-record): SIGNOFF FAIL at both levels, with their open items now answered
-in the flow as listed in `signoff/pending` and below, but not yet shown
-by a whole run. `make signoff` has not been run end to end.
+The clock-gated RTL has been routed at both levels, but no whole sign-off
+run has been made of it yet. p15, the tile of b935ed8, went through
+routing and its ECO (TILE_STATUS_ECO), and t9, the top of the same RTL on
+p15's tree-stage views, through routing and its ECO (-0.554 ns, TNS
+-6.176 ns at slow, hold met at both corners, no electrical pin over its
+limit, clk spread 0.818 ns on extracted wires against 0.8); both on the
+flow's timer at sign-off's scaling (gated pass record). The tile's worst
+paths there were the chain inputs into `z_line_early`, which c1d30ce
+changes: p16, the tile of c1d30ce, reads -0.544 ns after its tree, on the
+vectoring cell's loop, against p15's -0.916 ns on the chain inputs (p16
+record). The top's tree now holds its spread by moving far branch loads,
+feeding far SRAMs from a branch end and delaying early gates (top clock
+spread record), and the tile's tree delays early leaves. The tile outline
+is now held at 1357.92 x 2721.60 um, so t9's floorplan stands for p16.
+The last whole sign-off runs are those of the former frozen RTL (46ff98d,
+frozen-pass record): SIGNOFF FAIL at both levels. `make signoff` has not
+been run end to end.
 
 ### RTL freeze
 
@@ -137,17 +139,17 @@ of the same RTL from the top route record.
 | tile setup after route, slow | met | -0.560 ns at sign-off, 175 of 29,729 endpoints, TNS -13.88 ns (miss; one rotator path, the rest -0.20 ns and less); the flow's timer read -0.474 ns before the ECO, -0.562 ns after its first round's reroute and -0.501 ns after the second; -8.493 ns at sign-off on the first full pass | 66f1701 ECO on p11 (46ff98d RTL), whole tile run, frozen-pass record; first-pass sign-off record |
 | root to flop, domain skew | 5.9 ns, 0.8 ns | 4.300 ns, 0.597 ns, tile clock pins 2.361 to 2.462 ns (0.101 ns apart) on extracted wires; every tile's registers 1.591 to 1.838 ns behind its pin (under the 2.0 to 2.7 ns window, miss) | frozen pass (t6 top, p11 tile), `make check-clock-plan`, frozen-pass record |
 | flow timer against sign-off | the same figures on one database | p11 tile -0.560 ns, TNS -13.884 ns, 5 slew and 1 capacitance pins, as sign-off; t6 top -0.672 ns setup, -0.023 ns hold at fast, as sign-off (met; the flow read -0.501 and -0.332 ns before) | 4244fb4 flow, flow timing record |
-| top clock tree, before routing | spread 0.8 ns, root to flop 5.9 ns | t7 (892962f): spread 0.635 ns, latest register 4.613 ns at slow on placement wires, every clock net at 8 loads or fewer (met at the estimate); t8 (frozen RTL): spread 1.244 ns, registers 3.729 to 4.973 ns (miss, not yet diagnosed); both on the former tile's views | 892962f, t7 tree; 1bd5672, t8 tree; gated tile trials record |
+| top clock tree, before routing | spread 0.8 ns, root to flop 5.9 ns | t9 (b935ed8 RTL on p15's tree-stage views): spread 0.615 ns after the tree and 0.658 ns at global route, latency 4.805 ns (met at the estimates); 0.818 ns on the ECO's extracted wires, which stops the finish stage (miss by 18 ps). t8 on the former views: 1.244 ns before the tree's new steps; t7 (892962f): 0.635 ns | afba759 flow, t9, top clock spread record and gated pass record; 1bd5672, t8; 892962f, t7 |
 | static IR drop | 1.5% tile, 1.5% top | tile 0.123% (1.479 mV, supplies ideal at its 57 Metal5 pin shapes); top 0.341% (4.092 mV, supplies ideal at its 48 TopMetal2 pin shapes, the tiles as their views give them: an estimate); sum 0.46% | p11 and t6 whole runs, frozen-pass record |
 | tile models against flat timing | within 0.22 ns | 149, 4 and 0 of 7,968 pin slacks off by more at slow, typical and fast, every one pessimistic, largest 0.410 ns (miss; models with setup and hold tables over the pin's slew and the tile's derates, on the views' SPEF of each corner); 2,872, 670 and 121, largest 0.621 ns, with the frozen pass's models | p11 and t6 views of the tile models record, `make check-tile-models` |
 | flat timing across the hierarchy | met, slow and fast, both modes | func setup -0.501 ns slow (the tile's rotator path), +3.942 ns fast; hold +0.020 ns slow, -0.004 ns fast; shift hold +0.020 and -0.004 ns (miss; -7.747 ns setup on the first pass) | frozen pass, `make check-flat-timing`, frozen-pass record |
 | whole sign-off, qrd_top | SIGNOFF PASS | SIGNOFF FAIL with 24 checks passed (LVS, equiv, rtl, gate-level simulation 24 of 24, IR 0.341%, power 1,169 mW typical, routing, macros, coverage among them). Failed: clocks (clock slew at 6 ring-clock pins) and drc, on its stale pending row only (its items passed). Open: slack, electrical, mutants, levels | frozen RTL 46ff98d, t6 on the p11 tile, `signoff run signoff/qrd_top.toml -j 4 --record`, 4,863 s, frozen-pass record |
 | whole sign-off, qrd_tile | SIGNOFF PASS | SIGNOFF FAIL with 22 checks passed, DRC, LVS, equiv, gate-level simulation, IR (0.123%, 1.479 mV), power (216.0 mW typical), routing, clocks and crossings among them. Open: size, slack (-0.560 ns), electrical (5 slew and 1 capacitance pins at slow) and mutants (all 25 of 30 against 85%; control passes). Failed: rtl and record, each only on a pending row with nothing under it any more (the rtl check itself passed; the rows are removed) | frozen RTL 46ff98d, p11 with the 66f1701 ECO, `signoff run signoff/qrd_tile.toml -j 4 --record`, 5,010 s, frozen-pass record |
 | top outline | about 2:1 | 7079.52 x 3541.86 um (2:1, with chain loop-back channels at both ends of the row) | t6, frozen-pass record |
-| top setup WNS, slow corner | met | met at placement on the frozen RTL (t8: 0.000 ns, TNS 0, on the p11 tile views; t7 of 892962f read -0.477 ns placed, -0.871 ns after its tree and -0.902 ns at global route). Former frozen RTL at sign-off: -0.672 ns, TNS -13.95 ns, 87 endpoints at sign-off (miss; window buffer read registers to the feeder's request word); -0.332 ns on the flow's nominal extraction; the second pass's `snap_tid` paths no longer lead | t6 (ba92c98 flow, 46ff98d RTL), whole top run, frozen-pass record; 1bd5672, t8 placement, gated tile trials record |
-| top hold | met | functional -0.023 ns at fast on 2 factor memory inputs; shift mode -0.223 ns at slow from `ring_in_data[1]` (3 endpoints) (miss) | t6, whole top run, frozen-pass record |
-| top detailed route | no violation | 0 router and 0 antenna violations, 114 + 18 diodes; routing check passes at sign-off | t6, frozen-pass record |
-| top electrical limits | within the Liberty limits | 1 slew pin (a window memory A_DIN) and 3 capacitance pins at slow (miss; 12 + 1 on the second pass); clock slew 277 ps against 150 on 6 ring-clock pins at typical (clocks check) | t6, whole top run, frozen-pass record |
+| top setup WNS, slow corner | met | t9 after its ECO: -0.554 ns, TNS -6.176 ns on the flow's timer at sign-off's scaling (miss; window buffer `read0_bank_delay` to the feeder's `broadcast_elem0`, as in the frozen pass); -0.837 ns after detailed route, -0.806 ns at global route, -0.421 ns after the tree. Former frozen RTL at sign-off: -0.672 ns, TNS -13.95 ns, 87 endpoints (t6) | t9 (this pass), gated pass record; t6 (ba92c98 flow, 46ff98d RTL), whole top run, frozen-pass record |
+| top hold | met | t9 after its ECO: +0.070 ns at slow, +0.029 ns at fast in func on the flow's timer (met there; the flow repairs shift-mode hold under case analysis, and the ring inputs carry their delay cells, but sign-off has not timed shift mode on t9). Frozen pass at sign-off: functional -0.023 ns at fast on 2 factor memory inputs; shift mode -0.223 ns at slow from `ring_in_data[1]` (miss) | t9, gated pass record; t6, whole top run, frozen-pass record |
+| top detailed route | no violation | t9: 0 router and 0 antenna violations after detailed route and the ECO's two reroutes. t6: 0 and 0, 114 + 18 diodes; routing check passes at sign-off | t9, gated pass record; t6, frozen-pass record |
+| top electrical limits | within the Liberty limits | t9 after its ECO's second round: no pin over its slew or capacitance limit on the flow's check at sign-off's scaling (the first round left a window memory `A_MEN` 0.086 ns over). t6 at sign-off: 1 slew pin and 3 capacitance pins at slow; clock slew 277 ps against 150 on 6 ring-clock pins at typical (miss) | t9, gated pass record; t6, whole top run, frozen-pass record |
 | top parasitics | every loaded net extracted | every loaded net, the chain nets between abutted tiles included (parasitics check passes at sign-off) | t6, whole top run, frozen-pass record; 8324eed flow, top second pass record |
 | control outputs after reset, gate level | readies and valids low in reset, never unknown | known from the first clk edge after assertion, both levels | 42ab1a5, `make check-reset` |
 | scan chains, tile | 16, every flop on one | 16 chains of 929 or 930 flops, all 14,873 flops, shift intact (final netlist; 892 or 893 of 14,287 on the first full pass) | p11 final netlist of the frozen pass, `python3 scripts/check_scan.py qrd_tile build/p11/qrd_tile/final.v` (as `make check-scan` runs it), 193 s; first full pass |
@@ -245,6 +247,7 @@ Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in
 | `bash scripts/flush_chains.sh` | shift flush of the top's chains on its placed netlist |
 | `make check-reset` | four-state reset simulation of both synthesized netlists |
 | `make check-scan LEVEL=qrd_tile NETLIST=build/qrd_tile/place.v` | scan shift simulation through every chain of a stitched netlist (Verilator); `LEVEL=qrd_top NETLIST="build/qrd_top/final.v build/qrd_tile/final.v"` for the routed top with its tiles |
+| `scripts/check_rtl_equivalence.sh LEVEL GOLD_DIR GATE_DIR WORK_DIR` | equivalence of two RTL trees of one level (each with `rtl/` and `designs/`), registers paired by name, by Yosys; `tests/cases/equivalence_bad.sh WORK_DIR` shows it failing on a damaged tile |
 | `make check-clock-gating` | share of flops behind a clock gate at both synthesized levels (at least 90%), and every ungated register group with its reason from `doc/ungated_registers.csv` |
 | `make check-tm2-spacing`, `make check-abutment` | TopMetal2 spacing beside wide lines (TM2.bR) on the final top's GDS; two tiles abutted, the kit's deck on the seam and NW.b1 against a neighbour on another net (`-case` targets: their bad and good small cases) |
 | `make check-bench-damage` | the bench on damaged copies of the RTL, each of which must fail |
