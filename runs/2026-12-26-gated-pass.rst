@@ -2,9 +2,12 @@ First routed pass of the clock-gated tile and top (p15, t9)
 ===========================================================
 
 p15 is the tile of b935ed8 and t9 the top of the same RTL on p15's views
-written from its tree stage. Both were taken through routing and the ECO
-in this session with the flow of this commit, on 8 threads (tile) and 4
-threads (top). The figures are the flow's own, which time with sign-off's
+written from its tree stage. Both were routed in this session, on 8
+threads (tile) and 4 threads (top), and the top went through its ECO; the
+tile's ECO stopped (below). Each stage ran the flow as committed when it
+started: the tile's global and detailed route that of 1974f06, its
+ECO 2f6c6b8's, and the top's stages afba759's. The figures are
+the flow's own, which time with sign-off's
 Liberty and capacitance scaling on the extracted wires of each stage. No
 whole sign-off run was made of either, so none of these figures is
 sign-off's.
@@ -18,8 +21,27 @@ stage                      setup slow     TNS slow      hold slow     hold fast
 tree                       -0.916         -11.835       +0.122        +0.019
 global route               -1.215         -1,602.5      -0.074        -0.171
 detailed route, extracted  -0.920         -89.823       +0.065        -0.099
-ECO                        TILE_ECO_SETUP TILE_ECO_TNS  TILE_ECO_HS   TILE_ECO_HF
 ========================== ============== ============= ============= ============
+
+The ECO did not finish. Its first round sized 524 cells up, swapped pins on
+654, added 39 buffers for slew and capacitance and 319 for hold (the
+repair read -0.734 ns, TNS -243.5 ns and hold +0.030 ns before rerouting),
+and so touched 6,363 nets. The incremental global route then stopped::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+p11's ECO, on the ungated tile, had routed. With the incremental route
+allowed to leave congestion to the detailed router (2f6c6b8), the detailed
+route of the touched nets reached 0 violations, but the first antenna
+round's reroute (114 pins) refused the congested guides::
+
+    [ERROR DRT-0352] Input route guides are congested.
+
+So p15 has no ECO database, final database, GDS or views, and the top's
+ECO used p15's tree-stage views. Setup repair on 768 endpoints made most
+of the touched nets (524 resized cells and 654 pin swaps against 358 new
+buffers). Either the ECO touches fewer nets of a routed tile or the tile
+leaves more routing room; which one is open.
 
 Detailed routing and extraction took 3 hours 17 minutes on 8 threads. The
 router needed 44 iterations, the last 27 of them on two stubborn

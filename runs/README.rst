@@ -177,4 +177,7 @@ tile p16 tree              c1d30ce clock tree     -0.544    -23.46     +0.018 --
                                                                        (fast)                spread 0.454 ns
 tile p16 global route      c1d30ce global route   -1.363    -1,643     -0.177 0        --    199,042 instances     2026-12-26-tile-p16.rst
                                                                        (fast)
+tile p15 ECO               2f6c6b8 ECO reroute    -0.734    -243.5     +0.030 --       --    6,363 touched nets;   2026-12-26-gated-pass.rst
+                                   (stopped)      (repair              (fast)                GRT-0232, then
+                                                  estimate)                                  DRT-0352
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================

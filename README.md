@@ -24,11 +24,12 @@ the flow read exactly sign-off's -0.560 ns (tile) and -0.672 ns (top).
 
 The clock-gated RTL has been routed at both levels, but no whole sign-off
 run has been made of it yet. p15, the tile of b935ed8, went through
-routing and its ECO (TILE_STATUS_ECO), and t9, the top of the same RTL on
+routing (-0.920 ns, TNS -89.823 ns at slow on its extracted wires; its ECO stopped in the reroute of the 6,363 nets it touched, on congestion), and t9, the top of the same RTL on
 p15's tree-stage views, through routing and its ECO (-0.554 ns, TNS
 -6.176 ns at slow, hold met at both corners, no electrical pin over its
-limit, clk spread 0.818 ns on extracted wires against 0.8); both on the
-flow's timer at sign-off's scaling (gated pass record). The tile's worst
+limit, clk spread 0.818 ns on extracted wires against 0.8, which stops
+its finish stage); both on the flow's timer at sign-off's scaling (gated
+pass record). So neither level of the clock-gated RTL has reached GDS. The tile's worst
 paths there were the chain inputs into `z_line_early`, which c1d30ce
 changes: p16, the tile of c1d30ce, reads -0.544 ns after its tree, on the
 vectoring cell's loop, against p15's -0.916 ns on the chain inputs (p16
@@ -130,13 +131,13 @@ of the same RTL from the top route record.
 | top cells of its own | 14,000 planned, 28,000 ceiling | 32,596 cells, 30,383 of logic, 7,885 flops, 146 clock gates (miss: the packed factor bank adds about 12,000 cells; 20,521 cells gated without it) | 892962f RTL, t7 synthesis (tiles and SRAMs as black boxes) |
 | tile outline | about 1:2; die area at most 3,800,000 um2 | 1357.92 x 2721.60 um, 3,695,683 um2 (met), rows 1.44 um inside the side edges so that abutted tiles keep 2.4 um between their wells; 1365.60 x 2736.72 um on 892962f (p13), 1367.52 x 2740.50 um on 46ff98d | b935ed8 RTL, p15 floorplan; p13; 33c7f09 flow on 46ff98d, tile mapping record |
 | tile utilization | 62% | 62.0% at the floorplan, 67.2% placed (194,146 instances); 62.0% and 67.0% on 892962f (p13); 61.9% and 67.2% on 46ff98d | b935ed8 RTL, p15, `make check-utilization`; p13; 33c7f09 flow on 46ff98d (p10) |
-| tile placed WNS, slow corner | within about 5% (-0.37 ns) | -0.595 ns, TNS -2.473 ns at sign-off's scaling on the clock-gated tile (miss; chain inputs into `z_line_early`); -0.855 ns on 892962f (p13) before the rotator change. Former frozen RTL, nominal extraction: -0.301 ns, TNS -0.332 ns (met; 063a013 flow, rebuffer chains taken out); -0.356 ns, TNS -2.071 ns with register arrays mapped first (p10); -0.208 ns, TNS -0.737 ns before that change (p9); -0.897 ns, TNS -211.0 ns with the former sizing and repair | 063a013 flow on 46ff98d RTL (p11), 33c7f09 flow (p10), d0f6b3c flow (p9), tile mapping record; 46ff98d (p8), tile control registers record; b935ed8 RTL, p15 placement; p13, gated tile trials record |
-| tile setup after the tree, slow | within about 5% (-0.37 ns) | -0.916 ns, TNS -11.835 ns at sign-off's scaling on the clock-gated tile (miss; chain inputs into `z_line_early`; b935ed8, p15). Former frozen RTL, nominal extraction: -0.448 ns, TNS -1.591 ns (miss by 0.08 ns); -1.106 ns, TNS -207.4 ns with the former sizing and repair | 063a013 flow on 46ff98d RTL (p11), tile mapping record; 46ff98d (p8), tile control registers record; p15 tree, gated tile trials record |
+| tile placed WNS, slow corner | within about 5% (-0.37 ns) | -0.485 ns, TNS -8.726 ns on c1d30ce (p16, held outline, 61.2% of its core; miss). -0.595 ns, TNS -2.473 ns at sign-off's scaling on the clock-gated tile (miss; chain inputs into `z_line_early`); -0.855 ns on 892962f (p13) before the rotator change. Former frozen RTL, nominal extraction: -0.301 ns, TNS -0.332 ns (met; 063a013 flow, rebuffer chains taken out); -0.356 ns, TNS -2.071 ns with register arrays mapped first (p10); -0.208 ns, TNS -0.737 ns before that change (p9); -0.897 ns, TNS -211.0 ns with the former sizing and repair | c1d30ce RTL, p16 record; 063a013 flow on 46ff98d RTL (p11), 33c7f09 flow (p10), d0f6b3c flow (p9), tile mapping record; 46ff98d (p8), tile control registers record; b935ed8 RTL, p15 placement; p13, gated tile trials record |
+| tile setup after the tree, slow | within about 5% (-0.37 ns) | -0.544 ns, TNS -23.457 ns on c1d30ce (p16; vectoring cell's loop, no chain input among the worst; miss). -0.916 ns, TNS -11.835 ns at sign-off's scaling on the clock-gated tile (miss; chain inputs into `z_line_early`; b935ed8, p15). Former frozen RTL, nominal extraction: -0.448 ns, TNS -1.591 ns (miss by 0.08 ns); -1.106 ns, TNS -207.4 ns with the former sizing and repair | c1d30ce RTL, p16 record; 063a013 flow on 46ff98d RTL (p11), tile mapping record; 46ff98d (p8), tile control registers record; p15 tree, gated tile trials record |
 | tile hold, fast corner | 50 ps uncertainty, met | met at every corner in both modes at sign-off, least +0.017 ns at fast; +0.039 ns on the flow's final database; -0.029 ns on the first full pass | 66f1701 ECO on p11, whole tile run, frozen-pass record; first-pass sign-off record |
-| tile clock latency and skew | 2.0 to 2.7 ns, 0.5 ns | 2.195 to 2.662 ns behind the clock pin, mean 2.427 ns, spread 0.467 ns at slow on the tree's Metal4 wire estimate, clock gates included (b935ed8, p15; 2.193 to 2.581 ns on p13; met at the estimate; the Metal4 estimate read the p11 tree within 0.05 ns of its extracted wires). Former frozen tile: 1.777 to 2.024 ns, spread 0.247 ns on the final tile's extracted wires at slow (flow's check; under the window at its lower edge, miss); sign-off reads latency 2.003 ns and skew 0.259 ns; the tree's estimate was 2.108 to 2.461 ns | p11 final, frozen-pass record; whole tile run; tile mapping record; 892962f RTL, p13 tree, gated tile trials record |
+| tile clock latency and skew | 2.0 to 2.7 ns, 0.5 ns | 2.238 to 2.692 ns behind the clock pin, spread 0.454 ns at slow on the Metal4 estimate, after 18 early leaves were delayed (c1d30ce, p16; 0.509 ns before that step). 2.195 to 2.662 ns behind the clock pin, mean 2.427 ns, spread 0.467 ns at slow on the tree's Metal4 wire estimate, clock gates included (b935ed8, p15; 2.193 to 2.581 ns on p13; met at the estimate; the Metal4 estimate read the p11 tree within 0.05 ns of its extracted wires). Former frozen tile: 1.777 to 2.024 ns, spread 0.247 ns on the final tile's extracted wires at slow (flow's check; under the window at its lower edge, miss); sign-off reads latency 2.003 ns and skew 0.259 ns; the tree's estimate was 2.108 to 2.461 ns | p16 record; p11 final, frozen-pass record; whole tile run; tile mapping record; 892962f RTL, p13 tree, gated tile trials record |
 | tile global route | no overflow | 0 overflow, 156 antenna diodes, Metal2 63.9% used, setup -0.998 ns and hold -0.273 ns fast on global-route parasitics (p11, 063a013 flow); 0 overflow, 570 diodes, setup -1.974 ns (46ff98d); 0 overflow on the first full pass | tile mapping record; tile control registers record; tile route record |
-| tile detailed route | no violation | 0 router and 0 antenna violations after the ECO's two rounds, 69 + 56 diodes; DRC and LVS pass at sign-off (p11, 66f1701 ECO); 0 and 0 with 95 diodes on the first full pass | frozen-pass record; tile mapping record; tile route record |
-| tile setup after route, slow | met | -0.560 ns at sign-off, 175 of 29,729 endpoints, TNS -13.88 ns (miss; one rotator path, the rest -0.20 ns and less); the flow's timer read -0.474 ns before the ECO, -0.562 ns after its first round's reroute and -0.501 ns after the second; -8.493 ns at sign-off on the first full pass | 66f1701 ECO on p11 (46ff98d RTL), whole tile run, frozen-pass record; first-pass sign-off record |
+| tile detailed route | no violation | p15: 0 router and 0 antenna violations after 44 router iterations and three antenna rounds; its ECO's reroute stopped (GRT-0232, then DRT-0352). 0 router and 0 antenna violations after the ECO's two rounds, 69 + 56 diodes; DRC and LVS pass at sign-off (p11, 66f1701 ECO); 0 and 0 with 95 diodes on the first full pass | p15, gated pass record; frozen-pass record; tile mapping record; tile route record |
+| tile setup after route, slow | met | p15 (b935ed8, clock-gated) on its routed and extracted wires: -0.920 ns, TNS -89.823 ns on the flow's timer at sign-off's scaling (chain inputs into `z_line_early`, which c1d30ce changes; its ECO stopped on congestion). -0.560 ns at sign-off, 175 of 29,729 endpoints, TNS -13.88 ns (miss; one rotator path, the rest -0.20 ns and less); the flow's timer read -0.474 ns before the ECO, -0.562 ns after its first round's reroute and -0.501 ns after the second; -8.493 ns at sign-off on the first full pass | p15, gated pass record; 66f1701 ECO on p11 (46ff98d RTL), whole tile run, frozen-pass record; first-pass sign-off record |
 | root to flop, domain skew | 5.9 ns, 0.8 ns | 4.300 ns, 0.597 ns, tile clock pins 2.361 to 2.462 ns (0.101 ns apart) on extracted wires; every tile's registers 1.591 to 1.838 ns behind its pin (under the 2.0 to 2.7 ns window, miss) | frozen pass (t6 top, p11 tile), `make check-clock-plan`, frozen-pass record |
 | flow timer against sign-off | the same figures on one database | p11 tile -0.560 ns, TNS -13.884 ns, 5 slew and 1 capacitance pins, as sign-off; t6 top -0.672 ns setup, -0.023 ns hold at fast, as sign-off (met; the flow read -0.501 and -0.332 ns before) | 4244fb4 flow, flow timing record |
 | top clock tree, before routing | spread 0.8 ns, root to flop 5.9 ns | t9 (b935ed8 RTL on p15's tree-stage views): spread 0.615 ns after the tree and 0.658 ns at global route, latency 4.805 ns (met at the estimates); 0.818 ns on the ECO's extracted wires, which stops the finish stage (miss by 18 ps). t8 on the former views: 1.244 ns before the tree's new steps; t7 (892962f): 0.635 ns | afba759 flow, t9, top clock spread record and gated pass record; 1bd5672, t8; 892962f, t7 |
