@@ -734,6 +734,17 @@ modules and 16 of 20 in control logic, and its survivors are the eight
 above. The copies with the loop stage 4 enable and angle pair 5 were played
 on the twelve runs of the earlier ``workload`` and again on the new one.
 
+On c1d30ce the draw changed with the RTL, and the tile's run (``signoff
+run signoff/qrd_tile.toml --only mutants -j 8``) caught 25 of 30 over all
+modules, one short of the bar, and 16 of 20 in control logic. Four of the
+five survivors over all modules are the ones argued above (the mask bit of
+``norm_round``, ``position_base``, angle pair 5 and the loop stage 4
+enable). The fifth takes the reset off ``valid_1`` in the norm unit. That
+register feeds only the unit's ``out_valid``, and the tile reads
+``norm_valid`` nowhere but in its unused-field reduction, so no port can
+see it. No test was added for it, and the tile's mutant bar is a listed
+miss on this draw.
+
 Test mode also bypasses the reset synchronizers. At the ports the bypass
 only makes the block ready two clk cycles sooner after a reset (at 3ea4d25,
 12 cycles from the release of ``rst_n`` to ``snap_tready`` in test mode, and

@@ -108,8 +108,10 @@ both levels, and an RTL change needs its reason from a report, a review or
 a failing test. The bench (12 runs, bit-exact) and the unit testbenches pass on b935ed8
 and c1d30ce, coverage was 1,860 of 1,868 lines (99.57%) and 542 of 547
 branches on b935ed8, and both levels' mutants met their bars there
-(clean-clone CI run of 1bd5672 and the tile's own run, below). The tile's
-mutants have not been run on c1d30ce. Netlist-to-RTL equivalence is
+(clean-clone CI run of 1bd5672 and the tile's own run, below). On
+c1d30ce the draw changed, and the tile's run caught 25 of 30 over all
+modules, one short of its bar (a listed miss), and 16 of 20 in control
+logic; the new survivor removes a reset whose register no port can see. Netlist-to-RTL equivalence is
 sign-off's `equiv` check, which runs in the whole runs.
 
 ## Targets and measured results
@@ -122,7 +124,7 @@ of the same RTL from the top route record.
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | bench, bit-exact against the model | every run passes | 12 of 12 runs pass at both levels' benches (the tile's plays all twelve), with the packed bank and clock gating | b935ed8 RTL, clean-clone CI run of 1bd5672 (`signoff run --only design,bench`) |
-| mutants | 26 of 30 and 14 of 20 caught | top: all 27 of 30 (90%) and control 15 of 20 (75%), with 3 more proved equivalent in each (met); tile: all 26 of 30 (86.7%) with 1 more proved equivalent and control 16 of 20 (80%) with 2 more proved equivalent (met), with the bench playing all twelve runs (25 of 30 on 27cc508 before the `workload` cancel) | top: b935ed8 RTL with the f2b34f0 bench, clean-clone CI run of 1bd5672 (`signoff run --only mutants -j 7`, 1,366 s; the same figures on 892962f); tile: b935ed8 RTL with the f2b34f0 bench (1bd5672), `signoff run signoff/qrd_tile.toml --only mutants -j 4`, 636 s, PASS; the same figures on the 27cc508 tile files (962 s) |
+| mutants | 26 of 30 and 14 of 20 caught | tile on c1d30ce: all 25 of 30 (83.3%, miss by one) with 1 more proved equivalent, control 16 of 20 (met); the fifth survivor over all modules removes the reset of the norm unit's `valid_1`, which feeds only an unread valid (verification document, Known gaps). top: all 27 of 30 (90%) and control 15 of 20 (75%), with 3 more proved equivalent in each (met); tile: all 26 of 30 (86.7%) with 1 more proved equivalent and control 16 of 20 (80%) with 2 more proved equivalent (met), with the bench playing all twelve runs (25 of 30 on 27cc508 before the `workload` cancel) | tile: c1d30ce RTL with the f2b34f0 bench, `signoff run signoff/qrd_tile.toml --only mutants -j 8`, 332 s, FAIL; top: b935ed8 RTL with the f2b34f0 bench, clean-clone CI run of 1bd5672 (`signoff run --only mutants -j 7`, 1,366 s; the same figures on 892962f); tile: b935ed8 RTL with the f2b34f0 bench (1bd5672), `signoff run signoff/qrd_tile.toml --only mutants -j 4`, 636 s, PASS; the same figures on the 27cc508 tile files (962 s) |
 | line and branch coverage | 90% each, from freeze | 99.57% of lines (1,860 of 1,868), 99.09% of branches (542 of 547), in CI from the freeze | b935ed8 RTL, clean-clone CI run of 1bd5672 (`signoff run signoff/qrd_top.toml --only coverage`) |
 | tiles | 5 or 6, nearest 116,000 placed cells | 5 | c94b0b9, units and schedule record |
 | cycles per update, both carriers | 24 at six tiles, 29 at five | 29 | a88fdef, bench workload |
@@ -222,6 +224,12 @@ see the clock tree behind its clock pin on a path that leaves and re-enters
 one tile, so chain pins read up to 0.37 ns pessimistic at slow. t6 delivers
 more than 1.0 ns to 184 of the tile's 630 budgeted inputs at slow. The
 views' slow and fast SPEF scale one nominal extraction by 12%.
+The top's new tree steps use distances and tolerances (400 um, 0.1 ns,
+0.3 ns) set on t9 alone, its tile pin trimming did not settle in its
+three rounds there, and the tile's registers alone take 0.51 ns of the
+top's 0.8 ns spread. The tile's early-leaf step is judged on p16's
+estimate only. The tile's ECO reroutes every net its repairs touch, and on
+the routed clock-gated tile that was more than the routing room left (p15).
 
 ## Using the repository
 
