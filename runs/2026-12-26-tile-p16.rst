@@ -20,7 +20,8 @@ cells over the core             62.0%                61.2%
 =============================== ==================== ====================
 
 Keeping ``z_line_local`` whole also gave synthesis a smaller tap pick, 3,609
-fewer cells in all.
+fewer cells in all. ``scripts/check_clock_gating.py`` on p16's netlist:
+14,019 of 14,839 flops gated (94.5%), as on p15, CLOCK GATING PASS.
 
 Timing at slow
 --------------
