@@ -525,6 +525,119 @@ proc clock_latencies {clock {behind_pin 0}} {
     return $figures
 }
 
+# Leaves of a clock whose earliest register leads the latest arrival by more
+# than spread (ns, slow corner) get buffers in front of them, each adding
+# about step, as long as the leaf's own latest register stays behind the
+# latest. The latest is the clock's latest register unless given. The new
+# buffers sit on the leaf and wait for legalization. Returns the number of
+# leaves delayed and the latest arrival used.
+proc delay_early_leaves {clock latest spread buffer step prefix} {
+    set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set times_of_leaf {}
+    set registers_latest 0.0
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+        set time [sta::time_sta_ui [dict get $corners slow]]
+        set registers_latest [expr {max($registers_latest, $time)}]
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+        dict lappend times_of_leaf [$driver getInst] $time
+    }
+    if {$latest eq ""} {
+        set latest $registers_latest
+    }
+    set delayed 0
+    dict for {leaf times} $times_of_leaf {
+        set earliest [tcl::mathfunc::min {*}$times]
+        set count [expr {int(ceil(($latest - $earliest - $spread) / $step))}]
+        while {$count > 0 && [tcl::mathfunc::max {*}$times] + $count * $step > $latest} {
+            incr count -1
+        }
+        if {$count <= 0} continue
+        lassign [$leaf getLocation] x y
+        for {set stage 0} {$stage < $count} {incr stage} {
+            insert_buffer -buffer_cell $buffer -load_pins [get_pins "[$leaf getName]/A"] \
+                -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+                -buffer_name ${prefix}_${delayed}_$stage -net_name ${prefix}_${delayed}_$stage
+        }
+        incr delayed
+    }
+    return [list $delayed $latest]
+}
+
+# Useful skew at a routed stage: a clock leaf whose registers capture a
+# failing setup path gets buffers in front of it, when the paths that those
+# registers launch have the slack to give. The delay covers the worst
+# capture's shortfall plus margin, but leaves margin on every launch and
+# keeps the leaf's registers at most latest_limit behind the clock pin
+# (slow corner). Only leaves that drive register clock pins alone count.
+# Hold is repaired afterwards. Returns the number of leaves delayed.
+proc delay_capture_leaves {clock latest_limit buffer step prefix {margin 0.05}} {
+    set block [ord::get_db_block]
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+    sta::worst_slack_cmd max
+    set port_load [lindex [[$block findNet $clock] getITerms] 0]
+    set port_pin [sta::find_pin "[string map {\\ {}} [[$port_load getInst] getName]]/[[$port_load getMTerm] getName]"]
+    set offset [dict get [::clock_arrival::at_vertex [lindex [$port_pin vertices] 0] rise] $clock slow]
+    set leaves {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_buf_* $master]} continue
+        set output [$inst findITerm X]
+        set net [$output getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set registers {}
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} continue
+            set pin [sta::find_pin "[string map {\\ {}} [[$load getInst] getName]]/[[$load getMTerm] getName]"]
+            if {$pin eq "" || $pin eq "NULL" || ![get_property $pin is_register_clock]} {
+                set registers {}
+                break
+            }
+            lappend registers [list [$load getInst] $pin]
+        }
+        if {![llength $registers]} continue
+        set capture 1e9
+        set launch 1e9
+        set latest 0.0
+        foreach entry $registers {
+            lassign $entry register clock_pin
+            set arrival [dict get [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise] $clock slow]
+            set latest [expr {max($latest, [sta::time_sta_ui [expr {$arrival - $offset}]])}]
+            foreach term [$register getITerms] {
+                if {[[$term getMTerm] getSigType] in {POWER GROUND CLOCK} || [[$term getMTerm] getName] eq [get_property $clock_pin lib_pin_name]} continue
+                set pin [sta::find_pin "[string map {\\ {}} [$register getName]]/[[$term getMTerm] getName]"]
+                if {$pin eq "" || $pin eq "NULL"} continue
+                set slack [get_property $pin slack_max]
+                if {$slack eq "" || $slack eq "INF"} continue
+                if {[$term isOutputSignal]} {
+                    set launch [expr {min($launch, $slack)}]
+                } else {
+                    set capture [expr {min($capture, $slack)}]
+                }
+            }
+        }
+        if {$capture >= 0} continue
+        set delay [expr {min(-$capture + $margin, $launch - $margin, $latest_limit - $latest)}]
+        set count [expr {int(floor($delay / $step))}]
+        if {$count <= 0} continue
+        dict set leaves $inst [list $count $capture $launch $latest]
+    }
+    set delayed 0
+    dict for {leaf figures} $leaves {
+        lassign $figures count capture launch latest
+        puts [format "clock: %s: capture %.3f, launch %.3f, latest %.3f ns behind the pin, %d buffers" \
+            [$leaf getName] $capture $launch $latest $count]
+        lassign [$leaf getLocation] x y
+        for {set stage 0} {$stage < $count} {incr stage} {
+            insert_buffer -buffer_cell $buffer -load_pins [get_pins "[string map {\\ {}} [$leaf getName]]/A"] \
+                -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+                -buffer_name ${prefix}_${delayed}_$stage -net_name ${prefix}_${delayed}_$stage
+        }
+        incr delayed
+    }
+    return $delayed
+}
+
 proc report_clock_tree {stage} {
     global build_dir
     set report $build_dir/reports/${stage}_clock.rpt
@@ -813,8 +926,37 @@ proc repair_antenna_rounds {stage router_options} {
             error "routing: antenna violations remain after five repair rounds"
         }
         repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
+        if {$stage eq "eco"} {
+            clear_guide_congestion
+        }
         detailed_route {*}$router_options
     }
+}
+
+# The ECO's incremental global route allows congestion, and antenna repair
+# then marks the guides of congested cells, which the detailed router
+# refuses (DRT-0352): on p15 and t11 the ECO stopped so in its first antenna
+# round, after the detailed route of the same guides had passed. The marks
+# are taken off, and the router's own violations still stop the stage
+# (check_router_violations).
+proc clear_guide_congestion {} {
+    set marked {}
+    foreach net [[ord::get_db_block] getNets] {
+        foreach guide [$net getGuides] {
+            if {[$guide isCongested]} {
+                lappend marked [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+                    [$guide isConnectedToTerm] [$guide isJumper] $guide]
+            }
+        }
+    }
+    foreach entry $marked {
+        lassign $entry net layer via_layer box to_term jumper guide
+        odb::dbGuide_destroy $guide
+        set new [odb::dbGuide_create $net $layer $via_layer $box 0]
+        $new setIsConnectedToTerm $to_term
+        $new setIsJumper $jumper
+    }
+    puts "routing: congestion marks taken off [llength $marked] guides"
 }
 
 # Detailed route and antenna repair
@@ -855,6 +997,29 @@ proc protect_diode_nets {} {
     return $protected
 }
 
+# Legalize after an ECO's repair with every cell that the repair left alone
+# locked, so that only new and resized cells move. On p15 a plain
+# legalization moved cells all over the tile (18,502 um in all, up to
+# 61.6 um), and with their nets the reroute grew to 6,363 nets, which
+# congested it.
+proc legalize_changed_cells {before} {
+    set cells [lindex $before 0]
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getOrigin]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    puts "eco: [llength $locked] unchanged cells held in place"
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # Post-route repair against the extracted parasitics, with a level's own
 # repair script after hold repair and its clock changes before any repair.
 # A level that sets eco_design_margins gets slew and capacitance repair
@@ -873,7 +1038,17 @@ proc eco_stage {{repair {}} {clock {}} {from route}} {
     global_route -start_incremental
     uplevel #0 $clock
     if {[info exists ::eco_design_margins]} {
+        # A level may repair slew against a tighter limit of its own here
+        # (eco_max_transition, ns), which is then handed back to the
+        # Liberty's own limits: the design's limit counts only where it is
+        # the tighter one.
+        if {[info exists ::eco_max_transition]} {
+            set_max_transition $::eco_max_transition [current_design]
+        }
         repair_design -slew_margin [dict get $::eco_design_margins slew] -cap_margin [dict get $::eco_design_margins cap]
+        if {[info exists ::eco_max_transition]} {
+            set_max_transition 100 [current_design]
+        }
     }
     if {$repair_setup_at_eco} {
         set sequence [expr {[info exists ::eco_setup_sequence] ? $::eco_setup_sequence : "sizeup,swap,buffer"}]
@@ -885,7 +1060,7 @@ proc eco_stage {{repair {}} {clock {}} {from route}} {
     repair_timing -hold -hold_margin $hold_margin
     uplevel #0 $repair
     set_dont_use $hold_delay_cells
-    detailed_placement
+    legalize_changed_cells $before
 
     set touched [touched_nets $before]
     puts "eco: [llength $touched] nets to reroute"

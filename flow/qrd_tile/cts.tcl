@@ -59,31 +59,7 @@ for {set round 0} {$round < 4} {incr round} {
 # whose earliest register leads the latest by more than early_leaf_spread
 # gets buffers in front of it, as long as its own latest stays behind.
 estimate_parasitics -placement
-set latest 0.0
-set leaf_times {}
-dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    set time [sta::time_sta_ui [dict get $corners slow]]
-    set latest [expr {max($latest, $time)}]
-    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-    dict lappend leaf_times [$driver getInst] $time
-}
-set delayed_leaves 0
-dict for {leaf times} $leaf_times {
-    set earliest [tcl::mathfunc::min {*}$times]
-    set count [expr {int(ceil(($latest - $earliest - $early_leaf_spread) / $clock_delay_step))}]
-    while {$count > 0 && [tcl::mathfunc::max {*}$times] + $count * $clock_delay_step > $latest} {
-        incr count -1
-    }
-    if {$count <= 0} continue
-    lassign [$leaf getLocation] x y
-    for {set stage 0} {$stage < $count} {incr stage} {
-        insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins "[$leaf getName]/A"] \
-            -location [list [expr {$x / $units}] [expr {$y / $units}]] \
-            -buffer_name clk_leaf_delay_${delayed_leaves}_$stage -net_name clk_leaf_delay_${delayed_leaves}_$stage
-    }
-    incr delayed_leaves
-}
+lassign [delay_early_leaves clk {} $early_leaf_spread $clock_delay_buffer $clock_delay_step clk_leaf_delay] delayed_leaves latest
 puts "clock: $delayed_leaves early leaves delayed, latest register at [format %.3f $latest] ns"
 if {$delayed_leaves} {
     detailed_placement

@@ -10,7 +10,17 @@ set_dont_use $dont_use
 # o21ai_1 now driving 78 fF, with hold -0.020 ns at fast. The second round
 # repairs on the first round's own extracted wires and reroutes only what
 # it touches.
-eco_stage
+# Before the first round, leaves that clock a failing capture get buffers
+# where the paths their registers launch have slack to give, within the
+# clock window (delay_capture_leaves). On the routed p15 tile that found 76
+# leaves, captures of -0.39 to -0.05 ns, most in the rotators' load gates,
+# the side registers and the norm unit; the worst endpoints' leaves sit
+# near the window's end and get nothing.
+set clock {
+    set leaves [delay_capture_leaves clk [expr {[lindex $clock_latency_window 1] - 0.03}] $clock_delay_buffer $clock_delay_step clk_skew]
+    puts "clock: $leaves capture leaves delayed"
+}
+eco_stage {} $clock
 eco_stage {} {} eco
 check_electrical eco
 report_stage eco

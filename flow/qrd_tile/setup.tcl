@@ -81,6 +81,11 @@ set router_iterations 64
 # 1 mm to its register, 335 fF against 300 with sign-off's 1.12 scaling),
 # since nothing repaired them after placement. Margins as at the top.
 set eco_design_margins {slew 20 cap 25}
+# The Liberty allows 2.5 ns of slew at slow. On the routed p15 tile 1,554
+# pins read over 1.0 ns and 293 over 1.5 ns, and five of its ten worst
+# paths carried slews of 1.1 to 1.36 ns. The ECO repairs slew to 1.0 ns, as
+# the top's does (flow/qrd_top/setup.tcl).
+set eco_max_transition 1.0
 # The ECO's setup repair may add buffers on nets without antenna diodes
 # (see protect_diode_nets). With sizing and pin swaps alone, the p11 tile's
 # worst path kept an o21ai_1, the kit's only size, on 78 fF of rerouted wire.

@@ -244,6 +244,9 @@ set chain_buffer sg13g2_buf_4
 set chain_step 0.13
 # How far a clock gate's earliest register may lead the domain's mean (ns)
 set early_gate_lead 0.3
+# How far the ECO lets a leaf's earliest register lead the domain's latest,
+# 0.15 ns inside the skew limit for the rerouted leaf nets (ns)
+set eco_clock_spread 0.65
 set crossing_offset 60.0
 set clock_latency_limit 5.9
 set clock_skew_limit 0.8
@@ -356,6 +359,14 @@ set router_iterations 64
 # limits (15% left 12 pins over at sign-off on the second pass), and 20% of
 # slew.
 set eco_design_margins {slew 20 cap 25}
+# The Liberty allows 2.5 ns of slew at slow, and setup repair leaves the
+# 1,391 nets with antenna diodes to sizing (protect_diode_nets). On t10's
+# ECO the worst path (-0.447 ns, window buffer to feeder) ran through a
+# buf_1 on 208 fF (1.311 ns of slew) and an a221oi_1, the kit's only size,
+# on 98 fF (1.956 ns, 1.633 ns of delay). 1,934 pins read over 1.0 ns there
+# and 184 over 1.5 ns. The ECO therefore repairs slew to 1.0 ns, which
+# buffers such nets, diodes or not.
+set eco_max_transition 1.0
 set repair_setup_at_eco [expr {[info exists ::env(REPAIR_SETUP_AT_ECO)] ? $::env(REPAIR_SETUP_AT_ECO) : 1}]
 
 # Finish
