@@ -1086,6 +1086,37 @@ proc eco_stage {{repair {}} {clock {}} {from route}} {
     extract_stage eco
 }
 
+# Drivers of the pins that are still over their slew or capacitance limit,
+# where they are buffers or inverters, go one size up. repair_design judges
+# a net by its own wire estimate, so it left an SRAM data pin of t12 at
+# 0.668 ns against 0.595 ns in three rounds, behind a buf_1 whose 200 um
+# wire had been extracted at 75 fF. Returns the number of cells resized.
+proc upsize_over_limit_drivers {} {
+    set resized {}
+    foreach corner {slow fast} {
+        tee -quiet -variable text [list report_check_types -max_slew -max_capacitance -violators -digits 3 -scenes $corner]
+        foreach line [split $text "\n"] {
+            if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} continue
+            set pin [get_pins -quiet $name]
+            if {![llength $pin]} continue
+            set net [get_nets -quiet -of_objects $pin]
+            if {![llength $net]} continue
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                set cell [get_cells -of_objects $driver]
+                set cell_name [get_full_name $cell]
+                if {$cell_name in $resized} continue
+                if {![regexp {^sg13g2_(buf|inv)_(\d+)$} [get_property $cell ref_name] -> kind size]} continue
+                set larger [lsearch -inline -integer -sorted -bisect {1 2 4 8 16} [expr {$size * 2}]]
+                if {$larger eq "" || $larger <= $size} continue
+                replace_cell $cell_name sg13g2_${kind}_$larger
+                lappend resized $cell_name
+            }
+        }
+    }
+    puts "eco: [llength $resized] drivers one size up for slew or capacitance"
+    return [llength $resized]
+}
+
 # No pin over its slew or capacitance limit at either corner. Fanout is left
 # to check_fanout, which does not count antenna diodes.
 proc check_electrical {stage} {

@@ -22,5 +22,11 @@ set clock {
 }
 eco_stage {} $clock
 eco_stage {} {} eco
+
+# A third round where the second left a pin over its limit (as on t12)
+if {[catch {check_electrical eco} message]} {
+    puts "eco: third round ($message)"
+    eco_stage upsize_over_limit_drivers {} eco
+}
 check_electrical eco
 report_stage eco

@@ -89,7 +89,9 @@ set eco_max_transition 1.0
 # The ECO's setup repair may add buffers on nets without antenna diodes
 # (see protect_diode_nets). With sizing and pin swaps alone, the p11 tile's
 # worst path kept an o21ai_1, the kit's only size, on 78 fF of rerouted wire.
-set eco_setup_sequence "sizeup,swap,buffer"
+# Pin swaps are left out: on p16, after the ECO's slew repair, a swap tried
+# to connect a pin to a held diode net and stopped the run (ODB-0373).
+set eco_setup_sequence "sizeup,buffer"
 set repair_setup_at_eco [expr {[info exists ::env(REPAIR_SETUP_AT_ECO)] ? $::env(REPAIR_SETUP_AT_ECO) : 1}]
 
 # Finish

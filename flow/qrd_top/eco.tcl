@@ -24,12 +24,21 @@ set repair {repair_shift_hold; delay_tile_inputs $hold_margin}
 eco_stage $repair $clock
 
 # Repair estimates the new wires of its buffers, and some came out a third
-# longer once routed, over their capacitance limit. A second round repairs
-# those on the extracted wires.
-if {[catch {check_electrical eco} message]} {
-    puts "eco: second round ($message)"
-    eco_stage $repair {} eco
+# longer once routed, over their capacitance limit. Later rounds repair
+# those on the extracted wires. On t12 the second round left one SRAM data
+# pin at 0.668 ns against its 0.595 ns, behind a buf_1 that the first round
+# had put on 200 um of wire, and so did a third. Rounds go on until no pin
+# is over, three at most, and the third also takes the drivers of what is
+# left one size up.
+for {set round 2} {$round <= 4} {incr round} {
+    if {![catch {check_electrical eco} message]} break
+    if {$round == 4} { error $message }
+    puts "eco: round $round ($message)"
+    if {$round == 3} {
+        eco_stage "$repair; upsize_over_limit_drivers" {} eco
+    } else {
+        eco_stage $repair {} eco
+    }
 }
-check_electrical eco
 report_clk_domain eco
 report_stage eco
