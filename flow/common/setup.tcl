@@ -1014,9 +1014,15 @@ proc legalize_changed_cells {before} {
         }
     }
     puts "eco: [llength $locked] unchanged cells held in place"
-    detailed_placement
+    set failed [catch {detailed_placement} message]
     foreach inst $locked {
         $inst setPlacementStatus PLACED
+    }
+    # On p16's second round one resized flop found no room among the held
+    # cells (DPL-0036), so the legalization is then made with all cells free.
+    if {$failed} {
+        puts "eco: legalization with held cells failed ($message), again with all cells free"
+        detailed_placement
     }
 }
 
@@ -1030,6 +1036,10 @@ proc legalize_changed_cells {before} {
 proc eco_stage {{repair {}} {clock {}} {from route}} {
     global build_dir min_routing_layer max_routing_layer router_iterations repair_setup_at_eco hold_delay_cells hold_margin
     read_stage_parasitics $from
+    # The port budgets count from the register nearest the mean clock
+    # arrival, which load_stage chose without wires.
+    read_constraints
+    set_propagated_clock [all_clocks]
     set_routing_layers -signal $min_routing_layer-$max_routing_layer
     if {[info exists ::clock_routing_layers]} {
         set_routing_layers -clock $::clock_routing_layers
@@ -1051,10 +1061,20 @@ proc eco_stage {{repair {}} {clock {}} {from route}} {
         }
     }
     if {$repair_setup_at_eco} {
-        set sequence [expr {[info exists ::eco_setup_sequence] ? $::eco_setup_sequence : "sizeup,swap,buffer"}]
-        set protected [protect_diode_nets]
-        repair_timing -setup -setup_margin 0.0 -max_passes 4 -sequence $sequence
-        foreach net $protected { $net setDoNotTouch 0 }
+        # Sizing first with every net free, then buffering with the diode
+        # nets held. Held nets also keep their drivers' sizes: on t12 a
+        # buf_1 that slew repair had put on 183 fF of a scan net stayed so
+        # and set sign-off's worst setup path (-0.798 ns).
+        set sequence [split [expr {[info exists ::eco_setup_sequence] ? $::eco_setup_sequence : "sizeup,swap,buffer"}] ,]
+        set sizing [lsearch -all -inline -not -exact $sequence buffer]
+        if {[llength $sizing]} {
+            repair_timing -setup -setup_margin 0.0 -max_passes 4 -sequence [join $sizing ,]
+        }
+        if {"buffer" in $sequence} {
+            set protected [protect_diode_nets]
+            repair_timing -setup -setup_margin 0.0 -max_passes 4 -sequence buffer
+            foreach net $protected { $net setDoNotTouch 0 }
+        }
     }
     unset_dont_use $hold_delay_cells
     repair_timing -hold -hold_margin $hold_margin

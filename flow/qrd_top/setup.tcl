@@ -251,7 +251,12 @@ set crossing_offset 60.0
 set clock_latency_limit 5.9
 set clock_skew_limit 0.8
 set tile_pin_skew_limit 0.3
-set hold_margin 0.03
+# The flow times both corners in one session, so the port budgets count
+# from one register nearest the mean at both, where sign-off takes one a
+# corner. On t12 the flow read +0.030 ns of hold at fast on the sig_data
+# inputs and sign-off -0.024 ns, and shift-mode hold missed by up to
+# 0.101 ns at fast, so hold is repaired with 0.09 ns of margin.
+set hold_margin 0.09
 set tile_input_delay_cell sg13g2_dlygate4sd3_1
 set repair_setup_at_cts [expr {[info exists ::env(REPAIR_SETUP_AT_CTS)] ? $::env(REPAIR_SETUP_AT_CTS) : 1}]
 
