@@ -105,3 +105,38 @@ t12 has a final database (301,382 instances with fill) and is the first top
 of the clock-gated RTL to get one, but it stands on p15's tree-stage views,
 not on a routed tile of the frozen RTL, so it is a trial. Its GDS, views
 and a whole sign-off run were not made.
+
+Sign-off on t12
+---------------
+
+``signoff run signoff/qrd_top.toml --only slack,electrical,clocks,parasitics
+-j 4`` on t12's final database, with build/qrd_tile pointing at p15's
+tree-stage views, from a checkout of 9c1dfe5::
+
+    FAIL  electrical   19 of 20 items passed, 102 s
+            fail pending/*: nothing fails under the pending row qrd_top:electrical: remove the row
+    PASS  parasitics   3 of 3 items passed, 103 s
+    OPEN  slack        30 of 36 items passed, 103 s
+            fail setup/func/slow_1p08V_125C: -0.79786 ns, g_tile[4].u_tile/scan_out[13] to g_tile[0].u_factor_i.data_q[22]$_DFF_P_/SCD; 47 of 19385 endpoints miss
+            fail hold/func/fast_1p32V_m40C: -0.023704 ns, sig_data[0] to u_front_end.g_port[0].data[0]$_DFF_P_/D; 33 of 18769 endpoints miss
+            fail output_hold/shift/fast_1p32V_m40C: -0.10128 ns, u_ring_node.output_data[3]$_DFF_P_/Q to ring_out_data[3]; 8 of 94 endpoints miss
+            fail hold/shift/fast_1p32V_m40C: -0.06166 ns, sig_data[0] to u_front_end.g_port[0].data[0]$_DFF_P_/D; 54 of 19377 endpoints miss
+    OPEN  clocks       10 of 13 items passed, 171 s
+            fail slew/func/typ_1p20V_25C: 169.77 ps (at most 150), u_feeder.read1_valid$_DFF_PN0_/CLK; 8 of 7886 pins over
+            fail port_skew/shift/slow_1p08V_125C/clk: 1.2735 ns (at most 1.2), u_ring_node.input_data[3]$_DFF_P_/CLK at 3.229, mean 4.503; 22 of 436 port registers over
+
+Sign-off times the scan paths in the functional mode too, so the flow's
+-0.798 ns was sign-off's as well. The path's buf_1 sat on a net with an
+antenna diode, and setup repair held such nets and with them their
+drivers' sizes. The ECO now sizes on every net first and holds the diode
+nets only for buffering (5480aff). Sign-off also read the functional setup
+of -0.307 ns as the flow did, and no pin over an electrical limit.
+
+Hold differs. The flow read +0.030 ns at fast on the ``sig_data`` inputs,
+sign-off -0.024 ns. The port budgets count from the register nearest the
+mean clock arrival, and the flow, with both corners in one session, takes
+one register for both, while sign-off takes one a corner. The top now
+repairs hold with 0.09 ns of margin, and the ECO reads the constraints
+again once the extracted wires are in, so that the register is chosen on
+them. The clock slew at typical (eight registers behind one leaf of the
+feeder) and the ring node's port skew in the shift mode were not worked on.
