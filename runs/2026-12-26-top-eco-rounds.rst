@@ -5,8 +5,11 @@ t9, the top of the frozen RTL on p15's tree-stage views, was routed and
 went through its ECO, but its finish stage stopped on the clk domain's
 spread of 0.818 ns against 0.8 on the extracted wires (gated pass record).
 Each trial below starts again from t9's routed database (``route.odb``,
-flow of each commit named, ``openroad -threads 4`` on four cores) and keeps
-the same tile views, so that only the ECO differs.
+``openroad -threads 4`` on four cores) and keeps the same tile views, so
+that only the ECO differs. The trials ran on working copies of the flow
+as it grew: t10 had the early-leaf step and the held legalization of
+58c4b80, t11 also its slew limit, and t12 all of 58c4b80, with its third
+and fourth rounds run by hand as 9c1dfe5 now runs them.
 
 Spread
 ------

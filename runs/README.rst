@@ -180,4 +180,8 @@ tile p16 global route      c1d30ce global route   -1.363    -1,643     -0.177 0 
 tile p15 ECO               2f6c6b8 ECO reroute    -0.734    -243.5     +0.030 --       --    6,363 touched nets;   2026-12-26-gated-pass.rst
                                    (stopped)      (repair              (fast)                GRT-0232, then
                                                   estimate)                                  DRT-0352
+tile p16 route             f442795 detailed route -1.103    -121.8     -0.131 0        --    0 router, 0 antenna   2026-12-26-tile-p16.rst
+top t10 ECO                58c4b80 ECO, 2 rounds  -0.447    -4.846     +0.030 --       --    clk spread 0.638 ns   2026-12-26-top-eco-rounds.rst
+top t11 ECO                58c4b80 ECO (stopped)  --        --         --     --       --    DRT-0352 in antenna   2026-12-26-top-eco-rounds.rst
+top t12 ECO and finish     9c1dfe5 final, signoff -0.798    -5.861     -0.101 --       --    electrical met        2026-12-26-top-eco-rounds.rst
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================
