@@ -77,8 +77,60 @@ tiles, as it did on p11, whose routed and extracted tile then came back to
 within 0.03 ns of its tree stage. Its worst paths at global route are the
 same vectoring loop.
 
+Route
+-----
+
+p16 was routed from its global route at f442795 (``openroad -threads 10``
+on ten cores, 1 h 15 min to the end of the router's 18 iterations, then
+three antenna rounds of 73, 7 and 1 nets with 128 diodes, 0 router and 0
+antenna violations). On its extracted wires it read -1.103 ns, TNS
+-121.831 ns at slow and -0.131 ns of hold at fast, against p15's -0.920 ns
+and -89.823 ns. The two worst paths run from the pick select registers
+into ``lane_w_im`` through an a221oi_1 that drives 185 fF of routed wire
+with 3.6 ns of slew, which the Liberty's 2.5 ns limit does not flag at
+the placement estimate::
+
+     2    0.185    3.605    2.339    9.466 ^ _267584_/Y (sg13g2_a221oi_1)
+
+The rest are the side registers' ``conv_value`` from ``running_prev``
+(-0.714 ns), the vectoring loop into ``g_loop_load[0].state_value``
+(-0.688 ns) and the norm unit into ``conv_value`` (-0.583 ns). The chain
+inputs into ``z_line_early``, p15's worst, no longer lead.
+
+ECO
+---
+
+The ECO repairs slew to 1.0 ns, which buffers the first kind, then puts
+useful skew on the leaves of failing captures where their launches have
+slack and the clock window has room (``delay_capture_leaves``: 75 leaves
+with 88 ``sg13g2_buf_8``, 29 of them in the side registers' gated trees,
+21 in the rotators' load gates and 8 behind the vectoring cell's value
+gate; the window's upper end at 2.67 ns allowed the worst captures only
+one or two buffers), then sizes and buffers for setup and repairs hold. Its first run
+stopped at a pin swap onto a held diode net (ODB-0373), so the tile's
+setup repair runs without pin swaps. The second run's first round found
+886 slew violations (751 buffers, 538 cells resized), took setup from
+-1.254 to -0.544 ns on its estimate, left hold at -0.038 ns (RSZ-0064),
+and rerouted 5,948 nets with the unchanged cells held. Its second round
+stopped in legalization, where a resized flop found no room among the held
+cells (DPL-0036), and was run again from the first round's database with
+the fallback to free cells (2,200 nets rerouted).
+
+That second round ended with 136 pins over their slew limit, the worst a
+scan enable fan-out buffer (``fanout87344``, a buf_1) whose eight loads lie
+within 300 um of it but whose rerouted net carries 517 fF of wire (3.49 ns
+of slew at its output). Its loads include the flop that the held
+legalization could not place, so the net was rerouted after the free
+fallback, through the congestion that the incremental global route had
+been allowed to leave. The third round then stopped in setup repair on
+``ODB-0372 Attempt to disconnect iterm _267536_/A2 of dont_touch net
+net95727``: that run began before 5480aff and still held the diode nets
+during sizing, and the resizer's pin swaps touch held nets although the
+sequence names no swaps. So p16 has no ECO database, no final database
+and no views. The first round's database was kept for the next attempt.
+
 Not run
 -------
 
-p16 was not routed in this session, its mutants and whole run were not
-run, and its views were not written.
+p16's ECO with 5480aff's sizing on every net, its finish, GDS, views,
+mutants and whole run were not run in this session.

@@ -26,8 +26,13 @@ The clock-gated RTL has been routed at both levels, but no whole sign-off
 run has been made of it yet. p16, the tile of c1d30ce, was routed with no
 violation (-1.103 ns, TNS -121.8 ns at slow on its extracted wires, the
 two worst paths through slews of 3.6 and 2.7 ns into `lane_w_im`, then the
-side registers and the vectoring cell's loop at -0.71 to -0.58 ns) and is
-in its ECO (tile ECO status below). The top's ECO was worked over on t9's
+side registers and the vectoring cell's loop at -0.71 to -0.58 ns). Its
+ECO did not finish: the slew repair, useful skew on failing captures and
+setup repair took its first round to -0.544 ns on the repair's estimate,
+but the second round's reroute left a scan enable net with 517 fF of
+detoured wire and 136 pins over the slew limit, and the third stopped on a
+held diode net (ODB-0372), so no tile of the clock-gated RTL has a final
+database yet (tile p16 record). The top's ECO was worked over on t9's
 routed database with p15's tree-stage views (top ECO rounds record): early
 clock leaves get buffers on the extracted wires, which took the clk spread
 from 0.818 to 0.638 ns; the legalization holds the cells that the repair
