@@ -47,6 +47,9 @@ setup -0.798 ns on a scan path and -0.307 ns on the front end's
 flow read +0.030 ns there), which 5480aff answers. The last whole sign-off
 runs are those of the former frozen RTL (46ff98d, frozen-pass record):
 SIGNOFF FAIL at both levels. `make signoff` has not been run end to end.
+The clean-clone CI run of 5480aff (`.ci/run`, empty HOME) passed all 20
+of its steps in 32 minutes on five cores that layout runs shared, the
+top's mutants among them (1,560 s).
 
 ### RTL freeze
 
