@@ -149,7 +149,7 @@ of the same RTL from the top route record.
 | tile clock latency and skew | 2.0 to 2.7 ns, 0.5 ns | 2.238 to 2.692 ns behind the clock pin, spread 0.454 ns at slow on the Metal4 estimate, after 18 early leaves were delayed (c1d30ce, p16; 0.509 ns before that step). 2.195 to 2.662 ns behind the clock pin, mean 2.427 ns, spread 0.467 ns at slow on the tree's Metal4 wire estimate, clock gates included (b935ed8, p15; 2.193 to 2.581 ns on p13; met at the estimate; the Metal4 estimate read the p11 tree within 0.05 ns of its extracted wires). Former frozen tile: 1.777 to 2.024 ns, spread 0.247 ns on the final tile's extracted wires at slow (flow's check; under the window at its lower edge, miss); sign-off reads latency 2.003 ns and skew 0.259 ns; the tree's estimate was 2.108 to 2.461 ns | p16 record; p11 final, frozen-pass record; whole tile run; tile mapping record; 892962f RTL, p13 tree, gated tile trials record |
 | tile global route | no overflow | 0 overflow, 156 antenna diodes, Metal2 63.9% used, setup -0.998 ns and hold -0.273 ns fast on global-route parasitics (p11, 063a013 flow); 0 overflow, 570 diodes, setup -1.974 ns (46ff98d); 0 overflow on the first full pass | tile mapping record; tile control registers record; tile route record |
 | tile detailed route | no violation | p16 (c1d30ce): 0 router and 0 antenna violations after 18 router iterations and three antenna rounds (73, 7 and 1 nets, 128 diodes). p15: 0 router and 0 antenna violations after 44 router iterations and three antenna rounds; its ECO's reroute stopped (GRT-0232, then DRT-0352). 0 router and 0 antenna violations after the ECO's two rounds, 69 + 56 diodes; DRC and LVS pass at sign-off (p11, 66f1701 ECO); 0 and 0 with 95 diodes on the first full pass | p16 route, tile p16 record; p15, gated pass record; frozen-pass record; tile mapping record; tile route record |
-| tile setup after route, slow | met | p16 (c1d30ce) on its routed and extracted wires: -1.103 ns, TNS -121.831 ns (miss; two paths through slews of 3.6 and 2.7 ns into `lane_w_im`, then the side registers' `conv_value` at -0.714 ns and the vectoring loop at -0.688 ns), hold -0.131 ns at fast before the ECO. p15 (b935ed8, clock-gated) on its routed and extracted wires: -0.920 ns, TNS -89.823 ns on the flow's timer at sign-off's scaling (chain inputs into `z_line_early`, which c1d30ce changes; its ECO stopped on congestion). -0.560 ns at sign-off, 175 of 29,729 endpoints, TNS -13.88 ns (miss; one rotator path, the rest -0.20 ns and less); the flow's timer read -0.474 ns before the ECO, -0.562 ns after its first round's reroute and -0.501 ns after the second; -8.493 ns at sign-off on the first full pass | p16 route (58c4b80 flow), tile p16 record; p15, gated pass record; 66f1701 ECO on p11 (46ff98d RTL), whole tile run, frozen-pass record; first-pass sign-off record |
+| tile setup after route, slow | met | p16 (c1d30ce) on its routed and extracted wires: -1.103 ns, TNS -121.831 ns (miss; two paths through slews of 3.6 and 2.7 ns into `lane_w_im`, then the side registers' `conv_value` at -0.714 ns and the vectoring loop at -0.688 ns), hold -0.131 ns at fast before the ECO. p15 (b935ed8, clock-gated) on its routed and extracted wires: -0.920 ns, TNS -89.823 ns on the flow's timer at sign-off's scaling (chain inputs into `z_line_early`, which c1d30ce changes; its ECO stopped on congestion). -0.560 ns at sign-off, 175 of 29,729 endpoints, TNS -13.88 ns (miss; one rotator path, the rest -0.20 ns and less); the flow's timer read -0.474 ns before the ECO, -0.562 ns after its first round's reroute and -0.501 ns after the second; -8.493 ns at sign-off on the first full pass | p16 route (f442795 flow), tile p16 record; p15, gated pass record; 66f1701 ECO on p11 (46ff98d RTL), whole tile run, frozen-pass record; first-pass sign-off record |
 | root to flop, domain skew | 5.9 ns, 0.8 ns | 4.300 ns, 0.597 ns, tile clock pins 2.361 to 2.462 ns (0.101 ns apart) on extracted wires; every tile's registers 1.591 to 1.838 ns behind its pin (under the 2.0 to 2.7 ns window, miss) | frozen pass (t6 top, p11 tile), `make check-clock-plan`, frozen-pass record |
 | flow timer against sign-off | the same figures on one database | p11 tile -0.560 ns, TNS -13.884 ns, 5 slew and 1 capacitance pins, as sign-off; t6 top -0.672 ns setup, -0.023 ns hold at fast, as sign-off (met; the flow read -0.501 and -0.332 ns before) | 4244fb4 flow, flow timing record |
 | top clock tree | spread 0.8 ns, root to flop 5.9 ns | t12 (t9's routed database, ECO with early leaves delayed): 0.739 ns on its final extracted wires, latest register 5.004 ns (met; the finish stage passes); t10 0.638 ns after two rounds. t9 (b935ed8 RTL on p15's tree-stage views): spread 0.615 ns after the tree and 0.658 ns at global route, latency 4.805 ns (met at the estimates); 0.818 ns on the ECO's extracted wires, which stops the finish stage (miss by 18 ps). t8 on the former views: 1.244 ns before the tree's new steps; t7 (892962f): 0.635 ns | t12 and t10, top ECO rounds record; afba759 flow, t9, top clock spread record and gated pass record; 1bd5672, t8; 892962f, t7 |
@@ -242,7 +242,9 @@ estimate only. The ECO reroutes every net its repairs touch. It now holds
 the cells that the repair left alone while legalizing (falling back to
 free cells where a resized cell finds no room) and takes the congestion
 marks off its guides before antenna reroutes, so that the detailed
-router's own violations decide, as they did on t12 and p16. The flow times
+router's own violations decide. On p16's second round that let the
+reroute detour a scan enable net through the congestion (517 fF of wire,
+136 pins over the slew limit). The flow times
 both corners in one session, so its port budgets count from one register
 nearest the mean clock arrival at both, while sign-off takes one a corner.
 The top's hold margin of 0.09 ns covers the difference measured on t12
