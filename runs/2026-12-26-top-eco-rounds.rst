@@ -143,3 +143,20 @@ repairs hold with 0.09 ns of margin, and the ECO reads the constraints
 again once the extracted wires are in, so that the register is chosen on
 them. The clock slew at typical (eight registers behind one leaf of the
 feeder) and the ring node's port skew in the shift mode were not worked on.
+
+t13: the answers on t9 again
+----------------------------
+
+t13 ran the ECO of 5480aff from t9's routed database, on the same views.
+Sizing on every net first, then buffering with the diode nets held, took
+the first round from -0.578 to 0.000 ns on the repair's estimate, where
+t12's first round had stopped at -0.052 ns, and with 0.09 ns of hold margin
+the first round added 907 and 89 hold buffers (t12: 265 and 47) and
+rerouted 5,227 nets. Its rounds left 17 and then 2 pins over their limits
+(two ``wire`` buffers' outputs 0.040 and 0.036 ns over a capacitance
+limit, which the third round's upsizing could not take further), and each
+round's start, on the previous round's extracted wires, read -0.401 and
+-0.363 ns at ``issue_slot``, with the scan path into tile 0's factor
+registers no longer among the worst. Its third round was stopped in its
+antenna reroute at the end of this session, so t13 has no final figures and was not timed
+by sign-off.

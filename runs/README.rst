@@ -185,4 +185,5 @@ top t10 ECO                58c4b80 ECO, 2 rounds  -0.447    -4.846     +0.030 --
 top t11 ECO                58c4b80 ECO (stopped)  --        --         --     --       --    DRT-0352 in antenna   2026-12-26-top-eco-rounds.rst
 top t12 ECO and finish     9c1dfe5 final, signoff -0.798    -5.861     -0.101 --       --    electrical met        2026-12-26-top-eco-rounds.rst
 tile p16 ECO               58c4b80 ECO (stopped)  -0.544    --         -0.038 --       --    estimate; 136 slew    2026-12-26-tile-p16.rst
+top t13 ECO                5480aff ECO (stopped)  -0.008    --         +0.090 --       --    estimate; 2 pins      2026-12-26-top-eco-rounds.rst
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================
