@@ -1004,26 +1004,64 @@ proc protect_diode_nets {} {
 # congested it.
 proc legalize_changed_cells {before} {
     set cells [lindex $before 0]
+    set block [ord::get_db_block]
     set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
+    set changed {}
+    foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED"} continue
         set name [$inst getName]
         if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getOrigin]]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
+        } else {
+            lappend changed $inst
         }
     }
     puts "eco: [llength $locked] unchanged cells held in place"
     set failed [catch {detailed_placement} message]
+    # On p16's second round one resized flop found no room among the held
+    # cells (DPL-0036). Legalizing with every cell free then moved cells
+    # across the tile, and the reroute of their nets detoured a scan enable
+    # net to 517 fF. So the held cells in the 20 um bins around each changed
+    # cell are freed first, and all cells only if that fails too.
+    if {$failed} {
+        set released [release_near_cells $locked $changed 20.0]
+        puts "eco: legalization with held cells failed ($message), again with $released held cells near the changed ones free"
+        set failed [catch {detailed_placement} message]
+    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    # On p16's second round one resized flop found no room among the held
-    # cells (DPL-0036), so the legalization is then made with all cells free.
     if {$failed} {
-        puts "eco: legalization with held cells failed ($message), again with all cells free"
+        puts "eco: legalization failed again ($message), with all cells free"
         detailed_placement
     }
+}
+
+# Frees the held cells that lie in a bin of size um, or a neighbouring one,
+# of a changed cell. Returns their number.
+proc release_near_cells {locked changed size} {
+    set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set bins {}
+    foreach inst $changed {
+        lassign [$inst getLocation] x y
+        set bx [expr {int($x / $units / $size)}]
+        set by [expr {int($y / $units / $size)}]
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                dict set bins [expr {$bx + $dx}],[expr {$by + $dy}] 1
+            }
+        }
+    }
+    set released 0
+    foreach inst $locked {
+        lassign [$inst getLocation] x y
+        if {[dict exists $bins [expr {int($x / $units / $size)}],[expr {int($y / $units / $size)}]]} {
+            $inst setPlacementStatus PLACED
+            incr released
+        }
+    }
+    return $released
 }
 
 # Post-route repair against the extracted parasitics, with a level's own

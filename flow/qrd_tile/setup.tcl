@@ -81,17 +81,16 @@ set router_iterations 64
 # 1 mm to its register, 335 fF against 300 with sign-off's 1.12 scaling),
 # since nothing repaired them after placement. Margins as at the top.
 set eco_design_margins {slew 20 cap 25}
-# The Liberty allows 2.5 ns of slew at slow. On the routed p15 tile 1,554
-# pins read over 1.0 ns and 293 over 1.5 ns, and five of its ten worst
-# paths carried slews of 1.1 to 1.36 ns. The ECO repairs slew to 1.0 ns, as
-# the top's does (flow/qrd_top/setup.tcl).
-set eco_max_transition 1.0
-# The ECO's setup repair may add buffers on nets without antenna diodes
-# (see protect_diode_nets). With sizing and pin swaps alone, the p11 tile's
-# worst path kept an o21ai_1, the kit's only size, on 78 fF of rerouted wire.
-# Pin swaps are left out: on p16, after the ECO's slew repair, a swap tried
-# to connect a pin to a held diode net and stopped the run (ODB-0373).
-set eco_setup_sequence "sizeup,buffer"
+# The ECO repairs slew to the Liberty's limit (2.5 ns at slow) with the
+# margin above, and setup by sizing alone. On p16 it repaired slew to
+# 1.0 ns and setup with buffers as well, and its first round put in 751
+# repair and 157 hold buffers. The 40 nets whose extracted capacitance
+# then most exceeded their length all lay on the crowded east side between
+# y = 1540 and 1990 um, where the side registers meet the east pins: the
+# incremental reroute had detoured two-pin nets of 110 to 250 um to 0.25
+# to 0.3 pF, and the round read -2.154 ns against the route's -1.103.
+# Fewer new cells keep the reroute local.
+set eco_setup_sequence "sizeup"
 set repair_setup_at_eco [expr {[info exists ::env(REPAIR_SETUP_AT_ECO)] ? $::env(REPAIR_SETUP_AT_ECO) : 1}]
 
 # Finish

@@ -19,6 +19,7 @@ set clock {
     lassign [delay_early_leaves clk $latest $eco_clock_spread $chain_buffer $chain_step clk_eco_leaf_delay] delayed
     puts "clock: $delayed early leaves delayed against [format %.3f $latest] ns"
     trim_tile_pins [tile_instances] clk_tile_trim
+    delay_ring_shift_clock
 }
 set repair {repair_shift_hold; delay_tile_inputs $hold_margin}
 eco_stage $repair $clock

@@ -320,6 +320,28 @@ proc delay_pin {pin count name x y} {
     move_pins [list $pin] $net
 }
 
+# In the shift mode the ring flops take clk through the test clock mux,
+# whose A1 input taps clk at the root of its tree, while the other port
+# registers sit behind the whole clk tree. On t12 sign-off read the ring
+# node's input_data[3] at 3.229 ns against the mean port register's
+# 4.503 ns (port skew 1.274 ns against 1.2), and ring_out_data[3] 0.101 ns
+# short of its output hold in that mode. Chain buffers in front of A1 delay
+# the ring flops in the shift mode alone: the functional mode takes
+# ring_clk through A0.
+set ring_shift_clock_buffers 2
+
+proc delay_ring_shift_clock {} {
+    global ring_shift_clock_buffers
+    set mux [[ord::get_db_block] findInst u_ring_clock_mux.u_cell]
+    if {$mux eq "NULL"} {
+        error "clock: no test clock mux u_ring_clock_mux.u_cell"
+    }
+    set pin [$mux findITerm A1]
+    lassign [pin_centre $pin] x y
+    delay_pin $pin $ring_shift_clock_buffers ring_shift_delay $x $y
+    puts "clock: $ring_shift_clock_buffers chain buffers in front of the test clock mux's A1"
+}
+
 # An early tile clk pin gets buffers in front of it, in the north strip one
 # row above the tile, which set it within half a buffer's delay of the
 # latest. Returns the number of pins changed.
