@@ -10,7 +10,7 @@ chain ports) is arrayed in one row under the top (`qrd_top`: window buffer
 and snapshot feeder, factor bank controller, signature and cancel front end,
 register ring, and the SRAMs: 8 window memories and two factor memories a tile, 18 at five tiles).
 
-![qrd_top final layout with its five tiles and 18 SRAMs, 46ff98d RTL, t6 on the p11 tile (7080 x 3542 um); the last layout to reach GDS](runs/qrd_top_final.png)
+![qrd_top final layout t14 with its five tiles (abstracts) and 18 SRAMs, c1d30ce RTL on the p17 tile (7080 x 3542 um)](runs/qrd_top_t14_final.png)
 
 **Status: not signed off. RTL freeze: declared at c1d30ce** (below).
 The specification, the bit-exact model, the full RTL of both levels and
@@ -22,34 +22,26 @@ flow now times as sign-off does: the same Liberty and sign-off's
 capacitance scaling at every stage, so that on the former frozen databases
 the flow read exactly sign-off's -0.560 ns (tile) and -0.672 ns (top).
 
-The clock-gated RTL has been routed at both levels, but no whole sign-off
-run has been made of it yet. p16, the tile of c1d30ce, was routed with no
-violation (-1.103 ns, TNS -121.8 ns at slow on its extracted wires, the
-two worst paths through slews of 3.6 and 2.7 ns into `lane_w_im`, then the
-side registers and the vectoring cell's loop at -0.71 to -0.58 ns). Its
-ECO did not finish: the slew repair, useful skew on failing captures and
-setup repair took its first round to -0.544 ns on the repair's estimate,
-but the second round's reroute left a scan enable net with 517 fF of
-detoured wire and 136 pins over the slew limit, and the third stopped on a
-held diode net (ODB-0372), so no tile of the clock-gated RTL has a final
-database yet (tile p16 record). The top's ECO was worked over on t9's
-routed database with p15's tree-stage views (top ECO rounds record): early
-clock leaves get buffers on the extracted wires, which took the clk spread
-from 0.818 to 0.638 ns; the legalization holds the cells that the repair
-left alone; slew is repaired to 1.0 ns, which the Liberty's 2.5 ns limit
-had left to sizing; congestion marks are taken off the ECO's guides
-before antenna reroutes, on which p15's and t11's ECOs had stopped
-(DRT-0352); and rounds go on until no pin is over its limit. t12, the
-first top of the clock-gated RTL with a final database, met every
-electrical limit at sign-off (`--only` on its final database), with func
-setup -0.798 ns on a scan path and -0.307 ns on the front end's
-`queue_first`, and hold -0.024 ns at fast on the `sig_data` inputs (the
-flow read +0.030 ns there), which 5480aff answers. The last whole sign-off
-runs are those of the former frozen RTL (46ff98d, frozen-pass record):
-SIGNOFF FAIL at both levels. `make signoff` has not been run end to end.
-The clean-clone CI run of 5480aff (`.ci/run`, empty HOME) passed all 20
-of its steps in 32 minutes on five cores that layout runs shared, the
-top's mutants among them (1,560 s).
+The clock-gated RTL now has final databases, GDS and views at both
+levels (tile p17 and top t14 record). p17 is the tile of c1d30ce: p16's
+routed database (no router or antenna violation, -1.103 ns) through the
+ECO of 64879de, which repairs slew to the Liberty's limit and setup by
+sizing alone: p16's own ECO had put in some 900 buffers, and its reroute
+detoured nets on the crowded east side of the tile (-2.154 ns after its
+first round). t14 is the top: t9's routed database through the same ECO on
+p16's routed tile views, with the ring flops' shift clock delayed before
+the test clock mux. At sign-off (`--only electrical,slack,clocks` on each
+final database, the top on p17's views) both levels meet every slew,
+capacitance and fanout limit, and the top's shift-mode port skew and
+functional hold now pass. Open: the tile's setup, -0.831 ns on 223
+endpoints, nearly all in the vectoring cell's loop (38 gates in one
+cycle, which only an RTL change can shorten), and its hold, -0.028 ns on
+two input paths at fast; the top's setup, -0.969 ns from its reset
+synchronizer into tile 0's `rst_n`, then the scan path across the row
+and `queue_first`; the top's shift-mode output hold at `ring_out_data[3]`
+(-0.012 ns); and its clock slew at typical (192 ps against 150 on 9
+feeder registers). WHOLE_RUNS `make signoff` has not been run end to end.
+CI_RUN
 
 ### RTL freeze
 
@@ -145,31 +137,30 @@ of the same RTL from the top route record.
 | tile utilization | 62% | 62.0% at the floorplan, 67.2% placed (194,146 instances); 62.0% and 67.0% on 892962f (p13); 61.9% and 67.2% on 46ff98d | b935ed8 RTL, p15, `make check-utilization`; p13; 33c7f09 flow on 46ff98d (p10) |
 | tile placed WNS, slow corner | within about 5% (-0.37 ns) | -0.485 ns, TNS -8.726 ns on c1d30ce (p16, held outline, 61.2% of its core; miss). -0.595 ns, TNS -2.473 ns at sign-off's scaling on the clock-gated tile (miss; chain inputs into `z_line_early`); -0.855 ns on 892962f (p13) before the rotator change. Former frozen RTL, nominal extraction: -0.301 ns, TNS -0.332 ns (met; 063a013 flow, rebuffer chains taken out); -0.356 ns, TNS -2.071 ns with register arrays mapped first (p10); -0.208 ns, TNS -0.737 ns before that change (p9); -0.897 ns, TNS -211.0 ns with the former sizing and repair | c1d30ce RTL, p16 record; 063a013 flow on 46ff98d RTL (p11), 33c7f09 flow (p10), d0f6b3c flow (p9), tile mapping record; 46ff98d (p8), tile control registers record; b935ed8 RTL, p15 placement; p13, gated tile trials record |
 | tile setup after the tree, slow | within about 5% (-0.37 ns) | -0.544 ns, TNS -23.457 ns on c1d30ce (p16; vectoring cell's loop, no chain input among the worst; miss). -0.916 ns, TNS -11.835 ns at sign-off's scaling on the clock-gated tile (miss; chain inputs into `z_line_early`; b935ed8, p15). Former frozen RTL, nominal extraction: -0.448 ns, TNS -1.591 ns (miss by 0.08 ns); -1.106 ns, TNS -207.4 ns with the former sizing and repair | c1d30ce RTL, p16 record; 063a013 flow on 46ff98d RTL (p11), tile mapping record; 46ff98d (p8), tile control registers record; p15 tree, gated tile trials record |
-| tile hold, fast corner | 50 ps uncertainty, met | met at every corner in both modes at sign-off, least +0.017 ns at fast; +0.039 ns on the flow's final database; -0.029 ns on the first full pass | 66f1701 ECO on p11, whole tile run, frozen-pass record; first-pass sign-off record |
+| tile hold, fast corner | 50 ps uncertainty, met | p17 at sign-off: -0.028 ns at fast on 2 endpoints, `eastward_in_entry[58]` into `in_entry_q[0][58]`, in both modes (miss; the ECO's hold repair left them, RSZ-0064); met at slow. met at every corner in both modes at sign-off, least +0.017 ns at fast; +0.039 ns on the flow's final database; -0.029 ns on the first full pass | p17, tile p17 and top t14 record; 66f1701 ECO on p11, whole tile run, frozen-pass record; first-pass sign-off record |
 | tile clock latency and skew | 2.0 to 2.7 ns, 0.5 ns | 2.238 to 2.692 ns behind the clock pin, spread 0.454 ns at slow on the Metal4 estimate, after 18 early leaves were delayed (c1d30ce, p16; 0.509 ns before that step). 2.195 to 2.662 ns behind the clock pin, mean 2.427 ns, spread 0.467 ns at slow on the tree's Metal4 wire estimate, clock gates included (b935ed8, p15; 2.193 to 2.581 ns on p13; met at the estimate; the Metal4 estimate read the p11 tree within 0.05 ns of its extracted wires). Former frozen tile: 1.777 to 2.024 ns, spread 0.247 ns on the final tile's extracted wires at slow (flow's check; under the window at its lower edge, miss); sign-off reads latency 2.003 ns and skew 0.259 ns; the tree's estimate was 2.108 to 2.461 ns | p16 record; p11 final, frozen-pass record; whole tile run; tile mapping record; 892962f RTL, p13 tree, gated tile trials record |
 | tile global route | no overflow | 0 overflow, 156 antenna diodes, Metal2 63.9% used, setup -0.998 ns and hold -0.273 ns fast on global-route parasitics (p11, 063a013 flow); 0 overflow, 570 diodes, setup -1.974 ns (46ff98d); 0 overflow on the first full pass | tile mapping record; tile control registers record; tile route record |
-| tile detailed route | no violation | p16 (c1d30ce): 0 router and 0 antenna violations after 18 router iterations and three antenna rounds (73, 7 and 1 nets, 128 diodes). p15: 0 router and 0 antenna violations after 44 router iterations and three antenna rounds; its ECO's reroute stopped (GRT-0232, then DRT-0352). 0 router and 0 antenna violations after the ECO's two rounds, 69 + 56 diodes; DRC and LVS pass at sign-off (p11, 66f1701 ECO); 0 and 0 with 95 diodes on the first full pass | p16 route, tile p16 record; p15, gated pass record; frozen-pass record; tile mapping record; tile route record |
-| tile setup after route, slow | met | p16 (c1d30ce) on its routed and extracted wires: -1.103 ns, TNS -121.831 ns (miss; two paths through slews of 3.6 and 2.7 ns into `lane_w_im`, then the side registers' `conv_value` at -0.714 ns and the vectoring loop at -0.688 ns), hold -0.131 ns at fast before the ECO. p15 (b935ed8, clock-gated) on its routed and extracted wires: -0.920 ns, TNS -89.823 ns on the flow's timer at sign-off's scaling (chain inputs into `z_line_early`, which c1d30ce changes; its ECO stopped on congestion). -0.560 ns at sign-off, 175 of 29,729 endpoints, TNS -13.88 ns (miss; one rotator path, the rest -0.20 ns and less); the flow's timer read -0.474 ns before the ECO, -0.562 ns after its first round's reroute and -0.501 ns after the second; -8.493 ns at sign-off on the first full pass | p16 route (f442795 flow), tile p16 record; p15, gated pass record; 66f1701 ECO on p11 (46ff98d RTL), whole tile run, frozen-pass record; first-pass sign-off record |
+| tile detailed route | no violation | p17: 0 router violations after each of its ECO's three reroutes (3,367, 1,104 and 561 nets), 0 antenna violations at the finish. p16 (c1d30ce): 0 router and 0 antenna violations after 18 router iterations and three antenna rounds (73, 7 and 1 nets, 128 diodes). p15: 0 router and 0 antenna violations after 44 router iterations and three antenna rounds; its ECO's reroute stopped (GRT-0232, then DRT-0352). 0 router and 0 antenna violations after the ECO's two rounds, 69 + 56 diodes; DRC and LVS pass at sign-off (p11, 66f1701 ECO); 0 and 0 with 95 diodes on the first full pass | p17 ECO (64879de flow), tile p17 and top t14 record; p16 route, tile p16 record; p15, gated pass record; frozen-pass record; tile mapping record; tile route record |
+| tile setup after route, slow | met | p17 (c1d30ce, p16's route with the 64879de ECO, three rounds) at sign-off: -0.831 ns, 223 of 29,898 endpoints, TNS -48.64 ns (miss; the vectoring cell's loop, 38 gates from `g_loop_load[4].y_select_value` to `g_loop_load[0].state_value`, then the side registers' `conv_value` at -0.677 ns); p16's own ECO read -2.154 ns after its first round's reroute. p16 (c1d30ce) on its routed and extracted wires: -1.103 ns, TNS -121.831 ns (miss; two paths through slews of 3.6 and 2.7 ns into `lane_w_im`, then the side registers' `conv_value` at -0.714 ns and the vectoring loop at -0.688 ns), hold -0.131 ns at fast before the ECO. p15 (b935ed8, clock-gated) on its routed and extracted wires: -0.920 ns, TNS -89.823 ns on the flow's timer at sign-off's scaling (chain inputs into `z_line_early`, which c1d30ce changes; its ECO stopped on congestion). -0.560 ns at sign-off, 175 of 29,729 endpoints, TNS -13.88 ns (miss; one rotator path, the rest -0.20 ns and less); the flow's timer read -0.474 ns before the ECO, -0.562 ns after its first round's reroute and -0.501 ns after the second; -8.493 ns at sign-off on the first full pass | p17, `signoff run signoff/qrd_tile.toml --only electrical,slack,clocks` (227413f checkout), tile p17 and top t14 record; p16 route (f442795 flow), tile p16 record; p15, gated pass record; 66f1701 ECO on p11 (46ff98d RTL), whole tile run, frozen-pass record; first-pass sign-off record |
 | root to flop, domain skew | 5.9 ns, 0.8 ns | 4.300 ns, 0.597 ns, tile clock pins 2.361 to 2.462 ns (0.101 ns apart) on extracted wires; every tile's registers 1.591 to 1.838 ns behind its pin (under the 2.0 to 2.7 ns window, miss) | frozen pass (t6 top, p11 tile), `make check-clock-plan`, frozen-pass record |
 | flow timer against sign-off | the same figures on one database | p11 tile -0.560 ns, TNS -13.884 ns, 5 slew and 1 capacitance pins, as sign-off; t6 top -0.672 ns setup, -0.023 ns hold at fast, as sign-off (met; the flow read -0.501 and -0.332 ns before) | 4244fb4 flow, flow timing record |
-| top clock tree | spread 0.8 ns, root to flop 5.9 ns | t12 (t9's routed database, ECO with early leaves delayed): 0.739 ns on its final extracted wires, latest register 5.004 ns (met; the finish stage passes); t10 0.638 ns after two rounds. t9 (b935ed8 RTL on p15's tree-stage views): spread 0.615 ns after the tree and 0.658 ns at global route, latency 4.805 ns (met at the estimates); 0.818 ns on the ECO's extracted wires, which stops the finish stage (miss by 18 ps). t8 on the former views: 1.244 ns before the tree's new steps; t7 (892962f): 0.635 ns | t12 and t10, top ECO rounds record; afba759 flow, t9, top clock spread record and gated pass record; 1bd5672, t8; 892962f, t7 |
+| top clock tree | spread 0.8 ns, root to flop 5.9 ns | t14 (t9's route, ECO of 64879de on p16's routed views, 254 early leaves delayed): spread 0.717 ns, latest register 5.057 ns at slow on its final extracted wires (met; the finish stage's check passes, no clock net over 8 pins). t12 (t9's routed database, ECO with early leaves delayed): 0.739 ns on its final extracted wires, latest register 5.004 ns (met; the finish stage passes); t10 0.638 ns after two rounds. t9 (b935ed8 RTL on p15's tree-stage views): spread 0.615 ns after the tree and 0.658 ns at global route, latency 4.805 ns (met at the estimates); 0.818 ns on the ECO's extracted wires, which stops the finish stage (miss by 18 ps). t8 on the former views: 1.244 ns before the tree's new steps; t7 (892962f): 0.635 ns | t14, tile p17 and top t14 record; t12 and t10, top ECO rounds record; afba759 flow, t9, top clock spread record and gated pass record; 1bd5672, t8; 892962f, t7 |
 | static IR drop | 1.5% tile, 1.5% top | tile 0.123% (1.479 mV, supplies ideal at its 57 Metal5 pin shapes); top 0.341% (4.092 mV, supplies ideal at its 48 TopMetal2 pin shapes, the tiles as their views give them: an estimate); sum 0.46% | p11 and t6 whole runs, frozen-pass record |
 | tile models against flat timing | within 0.22 ns | 149, 4 and 0 of 7,968 pin slacks off by more at slow, typical and fast, every one pessimistic, largest 0.410 ns (miss; models with setup and hold tables over the pin's slew and the tile's derates, on the views' SPEF of each corner); 2,872, 670 and 121, largest 0.621 ns, with the frozen pass's models | p11 and t6 views of the tile models record, `make check-tile-models` |
 | flat timing across the hierarchy | met, slow and fast, both modes | func setup -0.501 ns slow (the tile's rotator path), +3.942 ns fast; hold +0.020 ns slow, -0.004 ns fast; shift hold +0.020 and -0.004 ns (miss; -7.747 ns setup on the first pass) | frozen pass, `make check-flat-timing`, frozen-pass record |
 | whole sign-off, qrd_top | SIGNOFF PASS | SIGNOFF FAIL with 24 checks passed (LVS, equiv, rtl, gate-level simulation 24 of 24, IR 0.341%, power 1,169 mW typical, routing, macros, coverage among them). Failed: clocks (clock slew at 6 ring-clock pins) and drc, on its stale pending row only (its items passed). Open: slack, electrical, mutants, levels | frozen RTL 46ff98d, t6 on the p11 tile, `signoff run signoff/qrd_top.toml -j 4 --record`, 4,863 s, frozen-pass record |
 | whole sign-off, qrd_tile | SIGNOFF PASS | SIGNOFF FAIL with 22 checks passed, DRC, LVS, equiv, gate-level simulation, IR (0.123%, 1.479 mV), power (216.0 mW typical), routing, clocks and crossings among them. Open: size, slack (-0.560 ns), electrical (5 slew and 1 capacitance pins at slow) and mutants (all 25 of 30 against 85%; control passes). Failed: rtl and record, each only on a pending row with nothing under it any more (the rtl check itself passed; the rows are removed) | frozen RTL 46ff98d, p11 with the 66f1701 ECO, `signoff run signoff/qrd_tile.toml -j 4 --record`, 5,010 s, frozen-pass record |
 | top outline | about 2:1 | 7079.52 x 3541.86 um (2:1, with chain loop-back channels at both ends of the row) | t6, frozen-pass record |
-| top setup WNS, slow corner | met | t12 at sign-off (`--only slack`, p15's tree-stage views): -0.798 ns on a scan path from tile 4's `scan_out[13]` to the `SCD` of `g_tile[0].u_factor_i.data_q[22]`, -0.307 ns on `queue_first` into `issue_slot[1]`, the flow's figures exactly (miss). t9 after its ECO: -0.554 ns, TNS -6.176 ns on the flow's timer at sign-off's scaling (miss; window buffer `read0_bank_delay` to the feeder's `broadcast_elem0`, as in the frozen pass); -0.837 ns after detailed route, -0.806 ns at global route, -0.421 ns after the tree. Former frozen RTL at sign-off: -0.672 ns, TNS -13.95 ns, 87 endpoints (t6) | t12 (9c1dfe5 flow), top ECO rounds record; t9, gated pass record; t6 (ba92c98 flow, 46ff98d RTL), whole top run, frozen-pass record |
-| top hold | met | t12 at sign-off: func -0.024 ns at fast on 33 `sig_data` inputs (the flow read +0.030 ns), shift -0.062 ns at fast and output hold -0.101 ns at fast on `ring_out_data[3]` (miss). t9 after its ECO: +0.070 ns at slow, +0.029 ns at fast in func on the flow's timer (met there; the flow repairs shift-mode hold under case analysis, and the ring inputs carry their delay cells, but sign-off has not timed shift mode on t9). Frozen pass at sign-off: functional -0.023 ns at fast on 2 factor memory inputs; shift mode -0.223 ns at slow from `ring_in_data[1]` (miss) | t12, top ECO rounds record; t9, gated pass record; t6, whole top run, frozen-pass record |
-| top detailed route | no violation | t12: 0 router and 0 antenna violations after four ECO rounds (3,903, 1,014, 369 and 109 nets rerouted). t9: 0 router and 0 antenna violations after detailed route and the ECO's two reroutes. t6: 0 and 0, 114 + 18 diodes; routing check passes at sign-off | t12, top ECO rounds record; t9, gated pass record; t6, frozen-pass record |
-| top electrical limits | within the Liberty limits | t12 at sign-off (`--only electrical`, p15's tree-stage views): no pin over a slew, capacitance or fanout limit (met there); clock slew 169.8 ps against 150 at typical on 8 registers behind one feeder leaf, and the ring node's port skew 1.274 ns against 1.2 in the shift mode (`--only clocks`, miss). t9 after its ECO's second round: no pin over its slew or capacitance limit on the flow's check at sign-off's scaling (the first round left a window memory `A_MEN` 0.086 ns over). t6 at sign-off: 1 slew pin and 3 capacitance pins at slow; clock slew 277 ps against 150 on 6 ring-clock pins at typical (miss) | t12, top ECO rounds record; t9, gated pass record; t6, whole top run, frozen-pass record |
+| top setup WNS, slow corner | met | t14 at sign-off (`--only slack`, p17's final views): -0.969 ns, 69 of 19,385 endpoints, TNS -14.03 ns (miss; the reset synchronizer `u_clk_reset.stages[1]` into tile 0's `rst_n` through two buf_1 on 132 and 165 fF against the model's 1.25 ns setup there, then tile 4's `scan_out[13]` into tile 0's factor `SCD` and `queue_first` into `issue_slot`). t12 at sign-off (`--only slack`, p15's tree-stage views): -0.798 ns on a scan path from tile 4's `scan_out[13]` to the `SCD` of `g_tile[0].u_factor_i.data_q[22]`, -0.307 ns on `queue_first` into `issue_slot[1]`, the flow's figures exactly (miss). t9 after its ECO: -0.554 ns, TNS -6.176 ns on the flow's timer at sign-off's scaling (miss; window buffer `read0_bank_delay` to the feeder's `broadcast_elem0`, as in the frozen pass); -0.837 ns after detailed route, -0.806 ns at global route, -0.421 ns after the tree. Former frozen RTL at sign-off: -0.672 ns, TNS -13.95 ns, 87 endpoints (t6) | t14 (64879de flow), `signoff run signoff/qrd_top.toml --only electrical,clocks,slack` (8f7b6ca checkout), tile p17 and top t14 record; t12 (9c1dfe5 flow), top ECO rounds record; t9, gated pass record; t6 (ba92c98 flow, 46ff98d RTL), whole top run, frozen-pass record |
+| top hold | met | t14 at sign-off: func and shift hold met at every corner; output hold in the shift mode -0.012 ns at fast on `ring_out_data[3]` (miss, from -0.101 ns on t12). t12 at sign-off: func -0.024 ns at fast on 33 `sig_data` inputs (the flow read +0.030 ns), shift -0.062 ns at fast and output hold -0.101 ns at fast on `ring_out_data[3]` (miss). t9 after its ECO: +0.070 ns at slow, +0.029 ns at fast in func on the flow's timer (met there; the flow repairs shift-mode hold under case analysis, and the ring inputs carry their delay cells, but sign-off has not timed shift mode on t9). Frozen pass at sign-off: functional -0.023 ns at fast on 2 factor memory inputs; shift mode -0.223 ns at slow from `ring_in_data[1]` (miss) | t14, tile p17 and top t14 record; t12, top ECO rounds record; t9, gated pass record; t6, whole top run, frozen-pass record |
+| top detailed route | no violation | t14: 0 router violations after each of its ECO's three reroutes (5,575, 1,138 and 381 nets). t12: 0 router and 0 antenna violations after four ECO rounds (3,903, 1,014, 369 and 109 nets rerouted). t9: 0 router and 0 antenna violations after detailed route and the ECO's two reroutes. t6: 0 and 0, 114 + 18 diodes; routing check passes at sign-off | t14, tile p17 and top t14 record; t12, top ECO rounds record; t9, gated pass record; t6, frozen-pass record |
+| top electrical limits | within the Liberty limits | t14 at sign-off (`--only electrical,clocks`, p17's views): no pin over a slew, capacitance or fanout limit (met); the ring node's shift-mode port skew passes (two chain buffers before the test clock mux's A1); clock slew 192.2 ps against 150 at typical on 9 feeder registers (miss). t12 at sign-off (`--only electrical`, p15's tree-stage views): no pin over a slew, capacitance or fanout limit (met there); clock slew 169.8 ps against 150 at typical on 8 registers behind one feeder leaf, and the ring node's port skew 1.274 ns against 1.2 in the shift mode (`--only clocks`, miss). t9 after its ECO's second round: no pin over its slew or capacitance limit on the flow's check at sign-off's scaling (the first round left a window memory `A_MEN` 0.086 ns over). t6 at sign-off: 1 slew pin and 3 capacitance pins at slow; clock slew 277 ps against 150 on 6 ring-clock pins at typical (miss) | t14, tile p17 and top t14 record; t12, top ECO rounds record; t9, gated pass record; t6, whole top run, frozen-pass record |
 | top parasitics | every loaded net extracted | every loaded net, the chain nets between abutted tiles included (parasitics check passes at sign-off) | t6, whole top run, frozen-pass record; 8324eed flow, top second pass record |
 | control outputs after reset, gate level | readies and valids low in reset, never unknown | known from the first clk edge after assertion, both levels | 42ab1a5, `make check-reset` |
 | scan chains, tile | 16, every flop on one | 16 chains of 929 or 930 flops, all 14,873 flops, shift intact (final netlist; 892 or 893 of 14,287 on the first full pass) | p11 final netlist of the frozen pass, `python3 scripts/check_scan.py qrd_tile build/p11/qrd_tile/final.v` (as `make check-scan` runs it), 193 s; first full pass |
 | factor windows waiting a carrier | four beside the building one | four (five slots a carrier, packed bank); carrier 0 requested in each by bench boundary, carrier 1's highest slot only by the top unit testbench | a6df2b0, bench boundary, `bash tests/unit/top/run.sh` phase slots |
 | scan chains, top | 16 through the tile row and the top's flops | 16 chains of 4,976 to 4,982 flops, all 79,666 flops of the top and its five tiles, shift intact (routed netlists, Verilator) | 8a24c84, t6 top on the p11 tile, `make check-scan LEVEL=qrd_top`, 340 s on 3 cores, scan and clock gating record |
 | flops behind a clock gate | at least 90% at each level | tile 94.5% (14,019 of 14,839 flops, 237 gates, b935ed8 in p15; 14,155 of 14,975 on 892962f), top 95.0% (7,487 of 7,885 flops, 146 gates), CLOCK GATING PASS at both levels, with a listed reason for each of the tile's 68 ungated groups (820 flops) and the top's 83 (398 flops) (met); tile 0.0% and top 43.8% (37 gates) on the frozen RTL before its gating | 892962f RTL, p13 and t7 synthesis, `make check-clock-gating`; c644638, p11 and t6 synthesized netlists, scan and clock gating record |
-| factor windows waiting a carrier | four beside the building one | three (four slots a carrier at five tiles, a listed miss) | 4977c14, bench boundary |
 
 On the frozen RTL with the present bench, the top's mutants meet both bars
 in the clean-clone CI run (as they did on 892962f): all 27 of 30 and control 15 of
