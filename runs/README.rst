@@ -186,4 +186,8 @@ top t11 ECO                58c4b80 ECO (stopped)  --        --         --     --
 top t12 ECO and finish     9c1dfe5 final, signoff -0.798    -5.861     -0.101 --       --    electrical met        2026-12-26-top-eco-rounds.rst
 tile p16 ECO               58c4b80 ECO (stopped)  -0.544    --         -0.038 --       --    estimate; 136 slew    2026-12-26-tile-p16.rst
 top t13 ECO                5480aff ECO (stopped)  -0.008    --         +0.090 --       --    estimate; 2 pins      2026-12-26-top-eco-rounds.rst
+tile p17 ECO (p16 route)   64879de final, views   -0.831    -48.64     -0.028 --       --    electrical met at     2026-12-27-tile-p17-top-t14.rst
+                                                                                             sign-off
+top t14 ECO (t9 route)     64879de final, views   -0.969    -14.03     -0.012 --       --    electrical met; clock 2026-12-27-tile-p17-top-t14.rst
+                                                                                             slew 192 ps typ
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================
