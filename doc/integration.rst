@@ -16,6 +16,14 @@ tile, and each level had its whole sign-off run on 2026-12-26 (frozen-pass
 record). Where another run gave a figure, it is named. The block is not
 signed off, and what is still open is listed at the end.
 
+The frozen RTL of today (c1d30ce, clock-gated, with the packed factor
+bank) has its own final layouts, the tile p17 and the top t14 on p17's
+views, built on 2026-12-27 (tile p17 and top t14 record). The outlines,
+pin positions and port budgets below are those of both. The tile's whole
+run on p17 gave the tile rows named p17 below; the other figures still
+come from the frozen pass until the top's whole run on t14 replaces them,
+and the README's targets table gives the latest of each.
+
 Ports
 -----
 
@@ -218,6 +226,8 @@ VSS (0.46% adding the worse rail of each).
 level           VDD                      VSS                      fed at
 =============== ======================== ======================== ==========================
 tile (p11)      0.104% (1.24 mV)         0.123% (1.48 mV)         57 Metal5 pin shapes a net
+tile (p17)      0.092% (1.11 mV)         0.186% (2.24 mV)         56 (VDD) and 57 (VSS)
+                                                                  Metal5 pin shapes
 top (t6)        0.341% (4.09 mV)         0.306% (3.67 mV)         48 TopMetal2 pin shapes a
                                                                   net (estimate)
 sum             0.445%                   0.429%                   against 3% a rail

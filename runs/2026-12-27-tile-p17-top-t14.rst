@@ -156,3 +156,30 @@ setup path moved to tile 0's ``rst_n``: the top's reset tree reaches the
 tile through repair buffers of the smallest size on long wires, and the
 tile model asks 1.25 ns of setup at that pin. The views that the ECO
 repaired against were p16's routed ones; sign-off reads p17's.
+
+Whole sign-off runs
+-------------------
+
+``signoff run signoff/qrd_tile.toml -j 6 --record`` on p17 (checkout of
+227413f, six cores, 87 minutes)::
+
+    OPEN  slack        33 of 36 items passed   (setup -0.831 ns, hold -0.028 ns, as above)
+    OPEN  mutants      1 of 2 items passed
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    SIGNOFF OPEN qrd_tile (not signed off): 26 passed; open: mutants, slack;
+            not applicable: frozen, macros, rebuilt, levels, faults, record
+
+DRC (0 violations), LVS, equivalence, the RTL checks, gate-level
+simulation (24 of 24), crossings, electrical, clocks (latency 2.585 ns,
+skew 0.486 ns at slow, clock slew 121 ps at typical), IR drop (0.186%,
+2.24 mV), power (127.9 mW at typical, every pin annotated), routing and
+the rest passed. The control mutants met their bar (16 of 20); over all
+modules the draw caught 25 of 30, one short of 85%, with the survivors
+argued in the verification document's Known gaps. It wrote its figures to
+``runs/signoff.csv``.
+
+The first start of the top's whole run was ended by the out-of-memory
+killer 16 minutes in, while the tile's run (its DRC decks and gate-level
+simulations) and a clean-clone CI run shared the machine; the CI run's
+compiles were ended first. The top's run was started again once the
+tile's had finished.
