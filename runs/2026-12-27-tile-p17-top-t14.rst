@@ -183,3 +183,27 @@ killer 16 minutes in, while the tile's run (its DRC decks and gate-level
 simulations) and a clean-clone CI run shared the machine; the CI run's
 compiles were ended first. The top's run was started again once the
 tile's had finished.
+
+``signoff run signoff/qrd_top.toml -j 11 --record`` on t14 (checkout of
+f8b5a24, p17's final views and whole run in ``build/qrd_tile`` and
+``build/signoff/qrd_tile``, started 03:42 UTC) had these verdicts when
+this record was written, with its DRC still running::
+
+    PASS  lock, design, size, structure, parasitics, crossings, placement, electrical (19 of 19),
+          equiv, grid, corners, antenna, bench, constrained, exceptions, sdc, macros, coverage,
+          power (4 of 4), routing, gatesim (24 of 24), ir, lvs (12 of 12), mutants (2 of 2)
+    OPEN  slack        34 of 36 items passed   (as in the --only run above)
+    OPEN  clocks       11 of 13 items passed   (clock slew at typical, as above)
+    FAIL  rtl          5 of 6 items passed
+            fail registers: 1063 of 8766 registers' next states differ from the RTL: u_bank_controller.busy[0],
+                 u_bank_controller.busy[10], ... and 1058 more
+            note: 512 registers of the RTL have no partner: u_bank_controller.g_bank[4].buffer[41], ... and 507 more
+
+The ``rtl`` check had passed on the frozen pass (t6, 46ff98d), before the
+packed factor bank. Its failing registers all lie in the bank
+controller's two-dimensional ``busy`` and ``buffer`` arrays and what they
+feed, and sign-off's ``equiv`` check passed on the same netlist; why the
+names do not pair was not worked out in this session, and the item is
+listed in ``signoff/pending`` as ``qrd_top:rtl``. The top's mutants met
+both bars in this run. Its power and IR figures are in its
+``report.json``, which is written when the run ends.
