@@ -187,7 +187,8 @@ tile's had finished.
 ``signoff run signoff/qrd_top.toml -j 11 --record`` on t14 (checkout of
 f8b5a24, p17's final views and whole run in ``build/qrd_tile`` and
 ``build/signoff/qrd_tile``, started 03:42 UTC) had these verdicts when
-this record was written, with its DRC still running::
+this record was written; it was then stopped in its DRC, 68 minutes in,
+at the end of the session, so it has no verdict and wrote no figures::
 
     PASS  lock, design, size, structure, parasitics, crossings, placement, electrical (19 of 19),
           equiv, grid, corners, antenna, bench, constrained, exceptions, sdc, macros, coverage,
@@ -205,5 +206,5 @@ controller's two-dimensional ``busy`` and ``buffer`` arrays and what they
 feed, and sign-off's ``equiv`` check passed on the same netlist; why the
 names do not pair was not worked out in this session, and the item is
 listed in ``signoff/pending`` as ``qrd_top:rtl``. The top's mutants met
-both bars in this run. Its power and IR figures are in its
-``report.json``, which is written when the run ends.
+both bars in this run. Its power and IR figures went into no report,
+since the run was stopped before it wrote one.

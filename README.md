@@ -48,7 +48,7 @@ open. The whole top run on t14 (restarted after the out-of-memory killer
 ended its first start) passed 24 checks by the end of this session,
 among them LVS, equivalence, gate-level simulation (24 of 24),
 electrical, power, IR, routing and the top's mutants (met), with slack
-and clocks open as above and DRC still running; its `rtl` check failed:
+and clocks open as above; it was stopped in its DRC, 68 minutes in, at the end of this session, so it has no verdict; its `rtl` check failed:
 1,063 of 8,766 registers' next states differ from the RTL and 512 RTL
 registers have no partner, all in the bank controller's two-dimensional
 `busy` and `buffer` arrays, where the netlist's register names do not
@@ -166,7 +166,7 @@ of the same RTL from the top route record.
 | static IR drop | 1.5% tile, 1.5% top | tile p17: 0.186% (2.24 mV, VSS; VDD 0.092%), supplies ideal at its Metal5 pin shapes. tile 0.123% (1.479 mV, supplies ideal at its 57 Metal5 pin shapes); top 0.341% (4.092 mV, supplies ideal at its 48 TopMetal2 pin shapes, the tiles as their views give them: an estimate); sum 0.46% | p17 whole tile run; p11 and t6 whole runs, frozen-pass record |
 | tile models against flat timing | within 0.22 ns | 149, 4 and 0 of 7,968 pin slacks off by more at slow, typical and fast, every one pessimistic, largest 0.410 ns (miss; models with setup and hold tables over the pin's slew and the tile's derates, on the views' SPEF of each corner); 2,872, 670 and 121, largest 0.621 ns, with the frozen pass's models | p11 and t6 views of the tile models record, `make check-tile-models` |
 | flat timing across the hierarchy | met, slow and fast, both modes | func setup -0.501 ns slow (the tile's rotator path), +3.942 ns fast; hold +0.020 ns slow, -0.004 ns fast; shift hold +0.020 and -0.004 ns (miss; -7.747 ns setup on the first pass) | frozen pass, `make check-flat-timing`, frozen-pass record |
-| whole sign-off, qrd_top | SIGNOFF PASS | t14 on p17's views (restarted after an out-of-memory stop; DRC, levels and the verdict still running at the end of this session): 24 checks passed, LVS, equiv, gate-level simulation 24 of 24, electrical, power, IR, routing, macros, coverage and mutants (met) among them; open: slack (setup -0.969 ns, shift output hold -0.012 ns) and clocks (clock slew 192 ps at typical); failed: rtl (1,063 of 8,766 registers' next states differ, 512 RTL registers without a partner, all in the bank controller's `busy` and `buffer` arrays; cause not established). Before that: SIGNOFF FAIL with 24 checks passed (LVS, equiv, rtl, gate-level simulation 24 of 24, IR 0.341%, power 1,169 mW typical, routing, macros, coverage among them). Failed: clocks (clock slew at 6 ring-clock pins) and drc, on its stale pending row only (its items passed). Open: slack, electrical, mutants, levels | t14 (64879de flow), `signoff run signoff/qrd_top.toml -j 11 --record` (f8b5a24 checkout), tile p17 and top t14 record; frozen RTL 46ff98d, t6 on the p11 tile, `signoff run signoff/qrd_top.toml -j 4 --record`, 4,863 s, frozen-pass record |
+| whole sign-off, qrd_top | SIGNOFF PASS | t14 on p17's views (restarted after an out-of-memory stop; stopped in its DRC at the end of this session, so no verdict): 24 checks passed, LVS, equiv, gate-level simulation 24 of 24, electrical, power, IR, routing, macros, coverage and mutants (met) among them; open: slack (setup -0.969 ns, shift output hold -0.012 ns) and clocks (clock slew 192 ps at typical); failed: rtl (1,063 of 8,766 registers' next states differ, 512 RTL registers without a partner, all in the bank controller's `busy` and `buffer` arrays; cause not established). Before that: SIGNOFF FAIL with 24 checks passed (LVS, equiv, rtl, gate-level simulation 24 of 24, IR 0.341%, power 1,169 mW typical, routing, macros, coverage among them). Failed: clocks (clock slew at 6 ring-clock pins) and drc, on its stale pending row only (its items passed). Open: slack, electrical, mutants, levels | t14 (64879de flow), `signoff run signoff/qrd_top.toml -j 11 --record` (f8b5a24 checkout), tile p17 and top t14 record; frozen RTL 46ff98d, t6 on the p11 tile, `signoff run signoff/qrd_top.toml -j 4 --record`, 4,863 s, frozen-pass record |
 | whole sign-off, qrd_tile | SIGNOFF PASS | p17: SIGNOFF OPEN, 26 checks passed (DRC 0, LVS, equiv, rtl, gate-level simulation 24 of 24, crossings, electrical, clocks, IR 0.186%, power 127.9 mW typical, routing among them); open: slack (setup -0.831 ns, hold -0.028 ns) and mutants (25 of 30, 83.3% against 85; control 16 of 20 met). Before that: SIGNOFF FAIL with 22 checks passed, DRC, LVS, equiv, gate-level simulation, IR (0.123%, 1.479 mV), power (216.0 mW typical), routing, clocks and crossings among them. Open: size, slack (-0.560 ns), electrical (5 slew and 1 capacitance pins at slow) and mutants (all 25 of 30 against 85%; control passes). Failed: rtl and record, each only on a pending row with nothing under it any more (the rtl check itself passed; the rows are removed) | p17 (c1d30ce RTL, 64879de flow), `signoff run signoff/qrd_tile.toml -j 6 --record` (227413f checkout), 87 min, tile p17 and top t14 record; frozen RTL 46ff98d, p11 with the 66f1701 ECO, `signoff run signoff/qrd_tile.toml -j 4 --record`, 5,010 s, frozen-pass record |
 | top outline | about 2:1 | 7079.52 x 3541.86 um (2:1, with chain loop-back channels at both ends of the row) | t6, frozen-pass record |
 | top setup WNS, slow corner | met | t14 at sign-off (`--only slack`, p17's final views): -0.969 ns, 69 of 19,385 endpoints, TNS -14.03 ns (miss; the reset synchronizer `u_clk_reset.stages[1]` into tile 0's `rst_n` through two buf_1 on 132 and 165 fF against the model's 1.25 ns setup there, then tile 4's `scan_out[13]` into tile 0's factor `SCD` and `queue_first` into `issue_slot`). t12 at sign-off (`--only slack`, p15's tree-stage views): -0.798 ns on a scan path from tile 4's `scan_out[13]` to the `SCD` of `g_tile[0].u_factor_i.data_q[22]`, -0.307 ns on `queue_first` into `issue_slot[1]`, the flow's figures exactly (miss). t9 after its ECO: -0.554 ns, TNS -6.176 ns on the flow's timer at sign-off's scaling (miss; window buffer `read0_bank_delay` to the feeder's `broadcast_elem0`, as in the frozen pass); -0.837 ns after detailed route, -0.806 ns at global route, -0.421 ns after the tree. Former frozen RTL at sign-off: -0.672 ns, TNS -13.95 ns, 87 endpoints (t6) | t14 (64879de flow), `signoff run signoff/qrd_top.toml --only electrical,clocks,slack` (8f7b6ca checkout), tile p17 and top t14 record; t12 (9c1dfe5 flow), top ECO rounds record; t9, gated pass record; t6 (ba92c98 flow, 46ff98d RTL), whole top run, frozen-pass record |
