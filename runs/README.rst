@@ -193,5 +193,5 @@ top t14 ECO (t9 route)     64879de final, views   -0.969    -14.03     -0.012 --
 tile p17 whole sign-off    227413f signoff        -0.831    -48.64     -0.028 --       0     SIGNOFF OPEN, 26      2026-12-27-tile-p17-top-t14.rst
                                                                                              passed; 127.9 mW
 top t14 whole sign-off     f8b5a24 signoff (DRC   -0.969    -14.03     -0.012 --       --    24 passed; rtl        2026-12-27-tile-p17-top-t14.rst
-                                   stopped)                                                 fails (pairing)
+                                   stopped)                                                  fails (pairing)
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================
