@@ -55,8 +55,14 @@ memory_collect
 memory_map
 opt_clean
 set adder_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $top -flatten -run :fine -extra-map $adder_map
-synth -top $top -run fine: -extra-map $adder_map -noabc
+# -nofsm: Yosys's FSM pass recoded the top's two state machines
+# (u_bank_controller.request_state, u_front_end.result_state) one-hot, with
+# new state registers. Sign-off's rtl check pairs the netlist's registers
+# with the RTL's by name and encoding, and on t14 it failed 1,063 registers
+# whose next states read those states (top rtl register pairing record).
+# The tile has no FSM that the pass finds, so its netlist is unchanged.
+synth -top $top -flatten -nofsm -run :fine -extra-map $adder_map
+synth -top $top -nofsm -run fine: -extra-map $adder_map -noabc
 chformal -remove
 delete t:\$print
 yosys rename -wire
