@@ -1,7 +1,11 @@
 # qrd_top post-route repair against the extracted parasitics
 source flow/qrd_top/setup.tcl
 set ::clock_tree_built 1
-load_stage route
+# ECO_FIRST_ROUND above 1 takes up the rounds below on the saved ECO
+# database and its extraction, so that a further round starts from the
+# stage that changed.
+set first_round [expr {[info exists ::env(ECO_FIRST_ROUND)] ? $::env(ECO_FIRST_ROUND) : 1}]
+load_stage [expr {$first_round == 1 ? "route" : "eco"}]
 set_dont_use $dont_use
 
 # The tile clk pins, balanced on the placement estimate, came out 0.35 ns
@@ -20,26 +24,55 @@ set clock {
     puts "clock: $delayed early leaves delayed against [format %.3f $latest] ns"
     trim_tile_pins [tile_instances] clk_tile_trim
     delay_ring_shift_clock
+    uplevel #0 $clock_split
 }
 set repair {repair_shift_hold; delay_tile_inputs $hold_margin}
-eco_stage $repair $clock
+set clock_split {
+    puts "clock: [split_far_clock_leaves clk_leaf_split_$round] far clock leaves split"
+}
+set round 1
+if {$first_round == 1} {
+    eco_stage $repair $clock
+} else {
+    read_stage_parasitics eco
+    set_propagated_clock [all_clocks]
+}
 
 # Repair estimates the new wires of its buffers, and some came out a third
 # longer once routed, over their capacitance limit. Later rounds repair
 # those on the extracted wires. On t12 the second round left one SRAM data
 # pin at 0.668 ns against its 0.595 ns, behind a buf_1 that the first round
 # had put on 200 um of wire, and so did a third. Rounds go on until no pin
-# is over, three at most, and the third also takes the drivers of what is
-# left one size up.
-for {set round 2} {$round <= 4} {incr round} {
-    if {![catch {check_electrical eco} message]} break
-    if {$round == 4} { error $message }
-    puts "eco: round $round ($message)"
-    if {$round == 3} {
-        eco_stage "$repair; upsize_over_limit_drivers" {} eco
-    } else {
-        eco_stage $repair {} eco
+# is over, and from the third on they also take the drivers of what is left
+# one size up.
+# Rounds also go on while the extracted setup at slow is below
+# eco_setup_floor, or while a clock leaf reaches a register over its slew
+# (far_clock_leaves), five rounds at most. On t14 the later rounds' slew
+# repair put buf_1 cells on 132 and 165 fF of tile 0's reset net and on
+# 267 fF of a scan net across the row; that round's setup repair, on the
+# estimate of their wires, ended at -0.142 ns, and the extracted wires
+# read -0.981 ns. A further round sizes them on the extracted wires.
+set last_round 5
+for {set round [expr {max(2, $first_round)}]} {1} {incr round} {
+    set electrical [catch {check_electrical eco} message]
+    set reasons [expr {$electrical ? [list $message] : {}}]
+    set wns [eco_setup_wns]
+    if {$wns < $eco_setup_floor} {
+        lappend reasons [format "setup %.3f ns at slow, below %.2f" $wns $eco_setup_floor]
     }
+    if {[set far [llength [far_clock_leaves]]]} {
+        lappend reasons "$far clock leaves over [format %.2f $leaf_split_slew] ns at a register"
+    }
+    if {![llength $reasons]} break
+    if {$round > $last_round} {
+        if {$electrical} { error $message }
+        puts "eco: [join $reasons {; }] after round $last_round, left to sign-off"
+        break
+    }
+    puts "eco: round $round ([join $reasons {; }])"
+    set steps $repair
+    if {$round >= 3} { append steps "; upsize_over_limit_drivers" }
+    eco_stage $steps $clock_split eco
 }
 report_clk_domain eco
 report_stage eco

@@ -342,6 +342,66 @@ proc delay_ring_shift_clock {} {
     puts "clock: $ring_shift_clock_buffers chain buffers in front of the test clock mux's A1"
 }
 
+# Clock leaves that reach their registers over a long wire. A clock net
+# whose loads are all register clock pins, one of them over leaf_split_slew
+# at slow, gets a buffer at the centre of those pins, which then hang on
+# that buffer's short net. On t14 two feeder leaves of u_feeder.element_clk
+# had their buf_16 about 1 mm from their four registers each, on 0.24 pF of
+# wire: 0.238 ns at slow, 192 ps at typical against the clock slew limit of
+# 150 ps, on 9 registers. The slow figure runs about 1.24 times the typical
+# one there, so 0.17 ns keeps the typical slew near 137 ps.
+set leaf_split_slew 0.17
+set leaf_split_buffer sg13g2_buf_8
+
+# Each such net as {net pins x y}, the pins' centre in um
+proc far_clock_leaves {} {
+    global leaf_split_slew
+    sta::worst_slack_cmd max
+    set leaves {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+        set pins {}
+        set worst 0.0
+        set registers 1
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} continue
+            if {![regexp {^sg13g2_s?df} [[[$pin getInst] getMaster] getName]]} {
+                set registers 0
+                break
+            }
+            set path [string map {\\ {}} "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+            if {[set sta_pin [sta::find_pin $path]] in {"" NULL}} {
+                error "clock: no timing pin $path"
+            }
+            set worst [expr {max($worst, [get_property $sta_pin slew_max])}]
+            lappend pins $pin
+        }
+        if {!$registers || ![llength $pins] || $worst <= $leaf_split_slew} continue
+        set x 0.0
+        set y 0.0
+        foreach pin $pins {
+            lassign [pin_centre $pin] px py
+            set x [expr {$x + $px / [llength $pins]}]
+            set y [expr {$y + $py / [llength $pins]}]
+        }
+        lappend leaves [list $net $pins $x $y]
+        puts [format "clock: %s reaches %d registers at up to %.3f ns at slow" [$net getName] [llength $pins] $worst]
+    }
+    return $leaves
+}
+
+proc split_far_clock_leaves {name} {
+    global leaf_split_buffer
+    set count 0
+    foreach leaf [far_clock_leaves] {
+        lassign $leaf net pins x y
+        set split [add_buffer ${name}_$count $leaf_split_buffer $x $y $net ${name}_net_$count]
+        move_pins $pins $split
+        incr count
+    }
+    return $count
+}
+
 # An early tile clk pin gets buffers in front of it, in the north strip one
 # row above the tile, which set it within half a buffer's delay of the
 # latest. Returns the number of pins changed.
@@ -394,7 +454,14 @@ set eco_design_margins {slew 20 cap 25}
 # and 184 over 1.5 ns. The ECO therefore repairs slew to 1.0 ns, which
 # buffers such nets, diodes or not.
 set eco_max_transition 1.0
+# Extracted setup at slow below which the ECO takes a further round (eco.tcl)
+set eco_setup_floor -0.3
 set repair_setup_at_eco [expr {[info exists ::env(REPAIR_SETUP_AT_ECO)] ? $::env(REPAIR_SETUP_AT_ECO) : 1}]
+
+# Worst setup slack at slow on the parasitics loaded
+proc eco_setup_wns {} {
+    return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+}
 
 # Finish
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
