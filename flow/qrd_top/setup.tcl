@@ -619,6 +619,35 @@ proc delay_ring_inputs {} {
     puts "hold: $count ring inputs got a delay cell"
 }
 
+# The shift mode also times the ring outputs against clk's mean arrival,
+# while the ring flops that drive them take clk through the test clock mux,
+# earlier. The flow's session cannot see these checks either (the ports'
+# delays count from ring_clk), and t14 kept -0.012 ns of output hold at
+# fast on ring_out_data[3] in that mode. Each ring output therefore gets a
+# delay cell in front of its port buffer; the functional mode gives these
+# paths 20 ns of the ring clock's 50 ns. A port that has its delay cell
+# already is left alone, so that every ECO round may run this.
+proc delay_ring_outputs {} {
+    global ring_input_delay_cell
+    set count 0
+    foreach port [get_ports {ring_out_data[*] ring_out_valid}] {
+        set name [get_full_name $port]
+        set net [[[ord::get_db_block] findBTerm $name] getNet]
+        set buffer [[$net getFirstOutput] getInst]
+        if {![regexp {^sg13g2_buf} [[$buffer getMaster] getName]]} {
+            error "hold: $name has no port buffer of its own"
+        }
+        set feed [[$buffer findITerm A] getNet]
+        if {[regexp {^ring_output_delay_} [[[$feed getFirstOutput] getInst] getName]]} continue
+        set index [regsub -all {[^0-9]} $name {}]
+        insert_buffer -buffer_cell $ring_input_delay_cell -net [$feed getName] \
+            -buffer_name ring_output_delay_[expr {$index eq "" ? "valid" : $index}]_ \
+            -net_name ring_output_delay_net_[expr {$index eq "" ? "valid" : $index}]_
+        incr count
+    }
+    puts "hold: $count ring outputs got a delay cell"
+}
+
 # Hold repair leaves some tile input pins a little short (RSZ-0064), though
 # their paths have ns of setup slack. Each such pin gets a delay cell of its
 # own in front of it.
