@@ -1177,6 +1177,57 @@ proc upsize_over_limit_drivers {} {
 
 # No pin over its slew or capacitance limit at either corner. Fanout is left
 # to check_fanout, which does not count antenna diodes.
+# Output limits that the timer leaves out. The kit's SRAM views give
+# max_capacitance on each output bus (A_DOUT and B_DOUT, 0.064 pF at slow),
+# not on its pins, and OpenSTA applies none of it, while sign-off does: on
+# t15 an A_DOUT pin drove 64.65 fF, 212 um of wire to its read register,
+# which the flow's check passed. Returns {master {bus limit ...} ...} from
+# each macro's Liberty at the given corner.
+proc macro_bus_cap_limits {corner} {
+    global macro_names
+    set limits {}
+    foreach name $macro_names {
+        set views [macro_views $name]
+        if {![dict exists $views $corner]} continue
+        set channel [open [dict get $views $corner]]
+        set text [read $channel]
+        close $channel
+        foreach {-> bus body} [regexp -all -inline {bus\(\s*(\w+)\s*\)\s*\{([^\{\}]*)} $text] {
+            if {[regexp {direction\s*:\s*output} $body] && [regexp {max_capacitance\s*:\s*([0-9.eE+-]+)} $body -> limit]} {
+                dict set limits $name $bus $limit
+            }
+        }
+    }
+    return $limits
+}
+
+# Macro output pins whose net is over that limit at slow, as {pin cap limit}
+# with the capacitances in pF
+proc macro_output_overloads {} {
+    set over {}
+    set limits [macro_bus_cap_limits slow]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $limits $master]} continue
+        foreach pin [$inst getITerms] {
+            if {![$pin isOutputSignal] || [set net [$pin getNet]] eq "NULL"} continue
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+            regexp {^([^\[]+)} [[$pin getMTerm] getName] -> bus
+            if {![dict exists $limits $master $bus]} continue
+            set limit [dict get $limits $master $bus]
+            set name [string map {\\ {}} [$net getName]]
+            tee -quiet -variable text [list report_net -digits 5 -scene slow $name]
+            if {![regexp {Total capacitance: ([0-9.]+)-([0-9.]+)} $text -> low high]} {
+                error "electrical: no capacitance read for $name"
+            }
+            if {$high > $limit} {
+                lappend over [list $pin $high $limit]
+            }
+        }
+    }
+    return $over
+}
+
 proc check_electrical {stage} {
     global build_dir
     set report $build_dir/reports/${stage}_electrical.rpt
@@ -1193,6 +1244,10 @@ proc check_electrical {stage} {
                 error "electrical: unread line in $report: $line"
             }
         }
+    }
+    foreach item [macro_output_overloads] {
+        lassign $item pin cap limit
+        lappend over [format "%s/%s %.3f (slow, bus limit %.3f pF)" [[$pin getInst] getName] [[$pin getMTerm] getName] [expr {$limit - $cap}] $limit]
     }
     if {[llength $over]} {
         error "electrical: [llength $over] pins over their slew or capacitance limit, first [join [lrange $over 0 4] {, }]"

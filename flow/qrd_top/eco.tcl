@@ -26,7 +26,7 @@ set clock {
     delay_ring_shift_clock
     uplevel #0 $clock_split
 }
-set repair {repair_shift_hold; delay_tile_inputs $hold_margin; delay_ring_outputs}
+set repair {repair_shift_hold; delay_tile_inputs $hold_margin; delay_ring_outputs; buffer_macro_outputs $macro_output_buffer}
 set clock_split {
     puts "clock: [split_far_clock_leaves clk_leaf_split_$round] far clock leaves split"
 }

@@ -619,6 +619,38 @@ proc delay_ring_inputs {} {
     puts "hold: $count ring inputs got a delay cell"
 }
 
+set macro_output_buffer sg13g2_buf_4
+# Each macro output over its bus limit (macro_output_overloads) gets a
+# buffer at its pin, which then drives the net's old loads, so that the
+# macro sees one short wire.
+proc buffer_macro_outputs {buffer} {
+    set count 0
+    foreach item [macro_output_overloads] {
+        lassign $item pin
+        set net [$pin getNet]
+        lassign [pin_centre $pin] x y
+        set loads {}
+        foreach load [$net getITerms] {
+            if {![$load isOutputSignal]} { lappend loads $load }
+        }
+        set block [ord::get_db_block]
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] macro_output_buffer_$count]
+        set units [$block getDbUnitsPerMicron]
+        $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $net
+        set buffered [odb::dbNet_create $block macro_output_net_$count]
+        [$inst findITerm X] connect $buffered
+        foreach load $loads {
+            $load disconnect
+            $load connect $buffered
+        }
+        incr count
+    }
+    puts "electrical: $count macro outputs buffered at their pins"
+    return $count
+}
+
 # The shift mode also times the ring outputs against clk's mean arrival,
 # while the ring flops that drive them take clk through the test clock mux,
 # earlier. The flow's session cannot see these checks either (the ports'
