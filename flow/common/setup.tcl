@@ -1093,7 +1093,15 @@ proc eco_stage {{repair {}} {clock {}} {from route}} {
         if {[info exists ::eco_max_transition]} {
             set_max_transition $::eco_max_transition [current_design]
         }
+        # A level may also keep its weakest buffers out of this repair
+        # (eco_design_dont_use), whose new wires are only estimated here.
+        if {[info exists ::eco_design_dont_use]} {
+            set_dont_use $::eco_design_dont_use
+        }
         repair_design -slew_margin [dict get $::eco_design_margins slew] -cap_margin [dict get $::eco_design_margins cap]
+        if {[info exists ::eco_design_dont_use]} {
+            unset_dont_use $::eco_design_dont_use
+        }
         if {[info exists ::eco_max_transition]} {
             set_max_transition 100 [current_design]
         }

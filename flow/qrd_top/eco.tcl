@@ -47,12 +47,13 @@ if {$first_round == 1} {
 # one size up.
 # Rounds also go on while the extracted setup at slow is below
 # eco_setup_floor, or while a clock leaf reaches a register over its slew
-# (far_clock_leaves), five rounds at most. On t14 the later rounds' slew
+# (far_clock_leaves), or while a macro output is over its bus limit (in
+# check_electrical), six rounds at most. On t14 the later rounds' slew
 # repair put buf_1 cells on 132 and 165 fF of tile 0's reset net and on
 # 267 fF of a scan net across the row; that round's setup repair, on the
 # estimate of their wires, ended at -0.142 ns, and the extracted wires
 # read -0.981 ns. A further round sizes them on the extracted wires.
-set last_round 5
+set last_round 6
 for {set round [expr {max(2, $first_round)}]} {1} {incr round} {
     set electrical [catch {check_electrical eco} message]
     set reasons [expr {$electrical ? [list $message] : {}}]

@@ -342,18 +342,20 @@ proc delay_ring_shift_clock {} {
     puts "clock: $ring_shift_clock_buffers chain buffers in front of the test clock mux's A1"
 }
 
-# Clock leaves that reach their registers over a long wire. A clock net
-# whose loads are all register clock pins, one of them over leaf_split_slew
-# at slow, gets a buffer at the centre of those pins, which then hang on
-# that buffer's short net. On t14 two feeder leaves of u_feeder.element_clk
-# had their buf_16 about 1 mm from their four registers each, on 0.24 pF of
-# wire: 0.238 ns at slow, 192 ps at typical against the clock slew limit of
-# 150 ps, on 9 registers. The slow figure runs about 1.24 times the typical
-# one there, so 0.17 ns keeps the typical slew near 137 ps.
+# Clock leaves that reach their registers over a long wire. The register
+# clock pins of a clock net that are over leaf_split_slew at slow get a
+# buffer at their centre, on that net, and hang on the buffer's short net.
+# On t14 two feeder leaves of u_feeder.element_clk had their buf_16 about
+# 1 mm from their four registers each, on 0.24 pF of wire: 0.238 ns at
+# slow, 192 ps at typical against the clock slew limit of 150 ps, on 9
+# registers. On t15, where only nets that drive registers alone were split,
+# u_feeder.read1_valid, which hangs on a tree net beside its leaf buffers,
+# kept 176 ps. The slow figure runs about 1.24 times the typical one there,
+# so 0.17 ns keeps the typical slew near 137 ps.
 set leaf_split_slew 0.17
 set leaf_split_buffer sg13g2_buf_8
 
-# Each such net as {net pins x y}, the pins' centre in um
+# Each such net as {net pins x y}, the far pins' centre in um
 proc far_clock_leaves {} {
     global leaf_split_slew
     sta::worst_slack_cmd max
@@ -362,21 +364,19 @@ proc far_clock_leaves {} {
         if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
         set pins {}
         set worst 0.0
-        set registers 1
         foreach pin [$net getITerms] {
-            if {[$pin isOutputSignal]} continue
-            if {![regexp {^sg13g2_s?df} [[[$pin getInst] getMaster] getName]]} {
-                set registers 0
-                break
-            }
+            if {[$pin isOutputSignal] || ![regexp {^sg13g2_s?df} [[[$pin getInst] getMaster] getName]]} continue
             set path [string map {\\ {}} "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
             if {[set sta_pin [sta::find_pin $path]] in {"" NULL}} {
                 error "clock: no timing pin $path"
             }
-            set worst [expr {max($worst, [get_property $sta_pin slew_max])}]
-            lappend pins $pin
+            set slew [get_property $sta_pin slew_max]
+            if {$slew > $leaf_split_slew} {
+                lappend pins $pin
+                set worst [expr {max($worst, $slew)}]
+            }
         }
-        if {!$registers || ![llength $pins] || $worst <= $leaf_split_slew} continue
+        if {![llength $pins]} continue
         set x 0.0
         set y 0.0
         foreach pin $pins {
@@ -454,6 +454,13 @@ set eco_design_margins {slew 20 cap 25}
 # and 184 over 1.5 ns. The ECO therefore repairs slew to 1.0 ns, which
 # buffers such nets, diodes or not.
 set eco_max_transition 1.0
+# The slew repair's buf_1 cells on long nets set the top's worst setup
+# paths after each reroute: on t14 two on 132 and 165 fF of tile 0's reset
+# net (-0.981 ns), after t15's fourth round one more on 153 fF of the same
+# net (-0.630 ns) and after its fifth one on 149 fF of a scan link across
+# the row (-0.535 ns), while the repair's estimate of those wires had read
+# about -0.08 ns each time. The top's slew repair starts from buf_2.
+set eco_design_dont_use sg13g2_buf_1
 # Extracted setup at slow below which the ECO takes a further round (eco.tcl)
 set eco_setup_floor -0.3
 set repair_setup_at_eco [expr {[info exists ::env(REPAIR_SETUP_AT_ECO)] ? $::env(REPAIR_SETUP_AT_ECO) : 1}]
