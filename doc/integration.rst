@@ -281,7 +281,6 @@ pins                                          tied to      because
 ``*_BIST_ADDR``, ``*_BIST_DIN``,
 ``*_BIST_BM``
 ``A_DLY``, ``B_DLY``                          1            as the datasheet requires
-``B_BM`` bits 31:24 (factor memories)         0            the upper byte is never written
 factor memory port A: ``A_WEN``, ``A_REN``,   0, 1, 0, 0   read only
 ``A_BM``, ``A_DIN``
 factor memory port B: ``B_WEN``, ``B_REN``    1, 0         write only, and ``B_DOUT`` is left open
@@ -320,85 +319,104 @@ of the tile layout:
 * The tile's Metal5 straps are its supply pins, and the top joins them to
   its TopMetal1 straps.
 
-The DRC decks of the top's whole run report 1,448 NW.b1 markers, 362 along
-each boundary between abutted tiles, where the PWell strip between the
-NWells of neighbouring tiles is 1.44 um wide against 1.8 um. Sign-off leaves
-the tiles as black boxes there, and whether the markers are real, with VDD
-on both sides, has not been settled (README, Known weaknesses).
+The raw DRC reports of the frozen pass's top (t6) held 1,448 NW.b1
+markers along the boundaries between abutted tiles, where the PWell strip
+between the NWells of neighbouring tiles was 1.44 um wide against 1.8 um.
+The kit's deck finds none of them on the merged top, because both sides of
+each seam are one VDD net through the top's grid. The deck cannot tell the
+tiles' supplies apart, so the tile's rows now stop 1.44 um inside its side
+edges, which leaves 2.28 to 2.4 um of PWell at a seam whatever the nets,
+and ``make check-abutment`` holds two abutted tiles to NW.b1 with the
+neighbour's wells on another net (tile seam wells record). The top's DRC
+passes at sign-off on t15 with the tiles as black boxes (release runs
+record).
 
-The Liberty models are written by ``write_timing_model`` from the final
-tile database and its SPEF, one session a corner, with the functional
-constraints without their driving cells and with ``scan_en`` and
-``test_mode`` left free. The tile's clock tree is built, so the models carry
-its insertion in the clk arcs. Their input setup and hold constraints are
-scalar, with no dependence on the slew at the pin. ``make check-tile-models``
-compares the top timed with the models against the top timed flat, at
-every tile pin:
+``make check-tile-models`` compares the top timed with the tile's Liberty
+models against the top timed flat, with both levels' SPEF, at every tile
+pin. On the final databases (p17 and t15, own checks on p17 and t15
+record):
 
-========= ============================================ ===========
+========= ============================================ ==========================================
 corner    pin slacks more than 0.22 ns from flat       largest
-========= ============================================ ===========
-slow      2,872 of 7,968                               0.621 ns
-typical   670 of 7,968                                 0.434 ns
-fast      121 of 7,968                                 0.311 ns
-========= ============================================ ===========
+========= ============================================ ==========================================
+slow      484 of 7,946                                 0.805 ns, hold at ``factor_wr_data[8]``
+typical   87 of 7,946                                  0.517 ns, hold at ``factor_wr_data[37]``
+fast      35 of 7,946                                  0.362 ns, hold at ``factor_wr_data[8]``
+========= ============================================ ==========================================
 
-The largest difference is at ``g_tile[4]`` ``broadcast_elem1[28]`` (setup)
-at every corner. At slow the broadcast inputs read about 0.4 to 0.6 ns more
-setup slack and about 0.3 ns less hold slack with the models than flat, so
-chip timing on the models is optimistic for setup at those pins. Flat timing
-of the frozen pass (``make check-flat-timing``) reads -0.501 ns of setup at
-slow, the tile's own rotator path in every tile.
+At the chain ports the models read 0.22 to 0.27 ns less setup slack than
+flat timing at slow, which is safe for chip timing. At ``factor_wr_data``
+they read up to 0.8 ns more hold slack than flat timing; flat timing still
+has 0.33 ns or more there, but chip timing on the models is optimistic for
+hold at those pins by that much, and the cause has not been found. Flat
+timing of the top with its five tiles (``make check-flat-timing``) reads
+-1.057 ns of setup at slow, the tile's vectoring loop in every tile, and
+-0.015 ns of hold at fast inside the tiles, in both modes.
 
 Hand-off views
 --------------
 
-``make views`` builds only the tile's views, in ``build/qrd_tile/views/``.
-The top's views come from ``make qrd_top-views`` in
-``build/qrd_top/views/``, and the GDS of each level from ``make
-qrd_tile-gds`` and ``make qrd_top-gds``. The top takes the tile's views and
-GDS from ``TILE_BUILD`` (``build/qrd_tile`` unless set).
+``make views`` builds every view of both levels into ``build/``: the GDS of
+each level (``make qrd_tile-gds``, ``make qrd_top-gds``) and the views
+folders (``make qrd_tile-views``, ``make qrd_top-views``). The top takes
+the tile's views and GDS from ``TILE_BUILD`` (``build/qrd_tile`` unless
+set). Nothing built is committed.
 
-=============================== ======================================= ============================= ========= =========
-view                            file in ``build/``                      made by                       corner    mode
-=============================== ======================================= ============================= ========= =========
-GDS, tile                       ``qrd_tile/final.gds``                  ``make qrd_tile-gds``         all       all
-                                                                        (KLayout ``def2stream.py``)
-GDS, top with tiles and         ``qrd_top/final.gds``, copied to        ``make qrd_top-gds``,         all       all
-memories                        ``qrd_top/views/qrd_top.gds``           ``make qrd_top-views``
-LEF, tile                       ``qrd_tile/views/qrd_tile.lef``         ``make views``                all       all
-                                                                        (``flow/qrd_tile/views.tcl``)
-LEF, top                        ``qrd_top/views/qrd_top.lef``           ``make qrd_top-views``        all       all
-                                                                        (``flow/qrd_top/views.tcl``)
-netlist, tile                   ``qrd_tile/views/qrd_tile.v``           ``make views``                all       all
-netlist, tile, with supplies    ``qrd_tile/final_pg.v``                 ``make qrd_tile-finish``      all       all
-netlist, top                    ``qrd_top/views/qrd_top.v``             ``make qrd_top-views``        all       all
-netlist, top, with supplies     ``qrd_top/views/qrd_top_pg.v``          ``make qrd_top-views``        all       all
-SPEF, tile                      ``qrd_tile/views/qrd_tile.spef``        ``make views``                nominal   all
-SPEF, top                       ``qrd_top/views/qrd_top.spef``          ``make qrd_top-views``        nominal   all
-SDC, tile                       ``qrd_tile/views/qrd_tile.sdc``         ``make views``                all       func
-SDC, top                        ``qrd_top/views/qrd_top_func.sdc``,     ``make qrd_top-views``        all       func,
-                                ``qrd_top/views/qrd_top_shift.sdc``                                             shift
-Liberty, tile                   ``qrd_tile/views/qrd_tile_slow.lib``    ``make views``                slow      func,
-                                                                                                      1.08 V,   shift
-                                                                                                      125 C
-Liberty, tile                   ``qrd_tile/views/qrd_tile_typical.lib`` ``make views``                typical   func,
-                                                                                                      1.20 V,   shift
-                                                                                                      25 C
-Liberty, tile                   ``qrd_tile/views/qrd_tile_fast.lib``    ``make views``                fast      func,
-                                                                                                      1.32 V,   shift
-                                                                                                      -40 C
-=============================== ======================================= ============================= ========= =========
+=============================== ============================================ ================================ ========== =========
+view                            file in ``build/``                           made by                          corner     mode
+=============================== ============================================ ================================ ========== =========
+GDS, tile                       ``qrd_tile/final.gds``                       ``make qrd_tile-gds``            all        all
+                                                                             (KLayout ``def2stream.py``)
+GDS, top with tiles and         ``qrd_top/final.gds``, copied to             ``make qrd_top-gds``,            all        all
+memories                        ``qrd_top/views/qrd_top.gds``                ``make qrd_top-views``
+LEF, tile                       ``qrd_tile/views/qrd_tile.lef``              ``make qrd_tile-views``          all        all
+                                                                             (``flow/qrd_tile/views.tcl``)
+LEF, top, with the TopMetal1    ``qrd_top/views/qrd_top.lef``                ``make qrd_top-views``           all        all
+and TopMetal2 supply pins                                                    (``flow/qrd_top/views.tcl``)
+netlist without fill and        ``qrd_tile/views/qrd_tile.v``,               each level's ``-views``          all        all
+diodes                          ``qrd_top/views/qrd_top.v``
+netlist with every physical     ``qrd_tile/views/qrd_tile_pg.v``,            each level's ``-views``          all        all
+cell and the supplies           ``qrd_top/views/qrd_top_pg.v``
+SPEF, tile                      ``qrd_tile/views/qrd_tile_{corner}.spef``    ``make qrd_tile-views``          slow,      all
+                                                                                                              typical,
+                                                                                                              fast
+SPEF, top                       ``qrd_top/views/qrd_top_{corner}.spef``      ``make qrd_top-views``           slow,      all
+                                                                                                              typical,
+                                                                                                              fast
+SDC, tile, as the flow used it  ``qrd_tile/views/qrd_tile_func.sdc``,        ``make qrd_tile-views``          all        func,
+                                ``qrd_tile/views/qrd_tile_shift.sdc``                                                    shift
+SDC, tile, as the models and    ``qrd_tile/views/qrd_tile_models.sdc``       ``make qrd_tile-views``          all        func
+the top's timing take it        (the functional SDC without its
+                                driving cells)
+SDC, top, as the flow used it   ``qrd_top/views/qrd_top_func.sdc``,          ``make qrd_top-views``           all        func,
+                                ``qrd_top/views/qrd_top_shift.sdc``                                                      shift
+Liberty, tile                   ``qrd_tile/views/qrd_tile_slow.lib``         ``make qrd_tile-views``          slow       func,
+                                                                             (``flow/qrd_tile/model.tcl``,    1.08 V,    shift
+                                                                             ``scripts/tile_liberty.py``)     125 C
+Liberty, tile                   ``qrd_tile/views/qrd_tile_typical.lib``      ``make qrd_tile-views``          typical    func,
+                                                                                                              1.20 V,    shift
+                                                                                                              25 C
+Liberty, tile                   ``qrd_tile/views/qrd_tile_fast.lib``         ``make qrd_tile-views``          fast       func,
+                                                                                                              1.32 V,    shift
+                                                                                                              -40 C
+=============================== ============================================ ================================ ========== =========
 
-Both netlists of each level hold the fill cells, antenna diodes and tie
-cells of the final layout. The ``_pg`` netlist adds the supply connections.
-The tile's shift constraints stay in ``constraints/qrd_tile_shift.sdc`` and
-are not copied into the views. The Liberty models are written with
-``scan_en`` and ``test_mode`` free, so they hold the arcs of both modes.
+Each Liberty corner is written in an OpenROAD session of its own with only
+that corner loaded, since with several corners loaded every model takes
+the slow corner's clock-to-output. ``write_timing_model`` gives the clock
+arcs, with the built tree's insertion, and the output arcs as tables over
+the load. ``scripts/tile_liberty.py`` then adds each input's setup and
+hold as tables over the input slew (0.02 to 2.5 ns, seven points), timed
+in the same session with one slew at a time at every input, and each
+input's slew budget as its ``max_transition``. The models are written
+with ``scan_en`` and ``test_mode`` free, so they hold the arcs of both
+modes.
 
-The flow extracts each level once, with the kit's one extraction model, so
-the SPEF is nominal and every Liberty corner is written from it. Sign-off
-extracts afresh at its own RC corners and does not read these SPEF files.
+The flow extracts each level once, with the kit's one extraction model.
+The slow and fast SPEF scale its resistance and capacitance by 1.12 and
+0.88, as sign-off scales its own extraction, and each Liberty corner is
+timed on its own SPEF. Sign-off extracts afresh and does not read these
+files.
 
 The top's GDS merges the standard cells, the kit's SRAM layouts and the
 tile's GDS. When ``TILE_BUILD`` has no ``final.gds``, the tile stays an empty
