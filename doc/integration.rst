@@ -10,19 +10,15 @@ the register ring node. The ASIC carries four of these blocks, and each is
 placed whole. The ports, transfers and registers are specified in the
 interface specification, and the design itself in the specification.
 
-Every figure below comes from the frozen pass on RTL 46ff98d. The tile was
-routed as p11 with the ECO of 66f1701, the top as t6 (flow ba92c98) on that
-tile, and each level had its whole sign-off run on 2026-12-26 (frozen-pass
-record). Where another run gave a figure, it is named. The block is not
-signed off, and what is still open is listed at the end.
-
-The frozen RTL of today (c1d30ce, clock-gated, with the packed factor
-bank) has its own final layouts, the tile p17 and the top t14 on p17's
-views, built on 2026-12-27 (tile p17 and top t14 record). The outlines,
-pin positions and port budgets below are those of both. The tile's whole
-run on p17 gave the tile rows named p17 below; the other figures still
-come from the frozen pass until the top's whole run on t14 replaces them,
-and the README's targets table gives the latest of each.
+The figures below come from the final databases of the frozen RTL
+c1d30ce (clock-gated, with the packed factor bank): the tile p17 and the
+top t16 on p17's views (tile p17 and top t14 record, top t15 and t16
+record), with the release runs of both (release runs record) and the own
+checks on p17 with t16 (own checks record). Where a figure
+comes from another run, that run is named; the port budgets' figures at
+the pins are still the frozen pass's (RTL 46ff98d, tile p11, top t6,
+frozen-pass record). The block is not signed off, and what is still open
+is listed at the end.
 
 Ports
 -----
@@ -101,10 +97,12 @@ The chip's clock tree therefore sees the ``clk`` pin as one sink with about
 chip's registers that talk to the block should see the same edge as the
 block's mean register, so the ``clk`` pin is reached about 3.98 ns (slow)
 ahead of them. Any difference between the two edges comes out of the 3.0
-and 3.7 ns budgets. The port registers themselves lie within 0.272 ns of
-the mean at slow (sign-off allows 0.5 ns). Flat, the latest register,
-the tiles' included, is 4.300 ns behind the pin at slow, with 0.597 ns of
-skew across the domain (``make check-clock-plan`` on the frozen pass).
+and 3.7 ns budgets. The port registers themselves lay within 0.272 ns of
+the mean at slow on t6 (sign-off allows 0.5 ns). Flat, the latest
+register, the tiles' included, is 5.022 ns behind the pin at slow, with
+0.711 ns of skew across the domain (``make check-clock-plan`` on p17 with
+t16); the flow's finish stage puts the latest register, tiles' included,
+5.057 ns behind it on t16's final wires.
 
 Clocks and resets
 -----------------
@@ -169,23 +167,12 @@ passes through tiles 0 to 4 on bit ``k`` of their scan ports, then through
 the top's own flops, and leaves at ``scan_out[k]`` on the south edge. No
 chain is inverted.
 
-=================== =============== =================== ================
-chains              flops a chain   in each tile        of the top's own
-=================== =============== =================== ================
-0, 2, 4, 11, 13     4,976           929                 331
-6, 9                4,977           929                 332
-1, 5, 7, 8, 10, 14  4,981           930                 331
-3, 12, 15           4,982           930                 332
-=================== =============== =================== ================
-
-Every one of the 79,666 flops, 5,301 of the top and 14,873 in each tile,
-lies on exactly one chain. A full load takes 4,982 shift cycles, 199.3 us at
-25 MHz. The tile's part
-was measured by ``scripts/check_scan.py`` (the script of ``make
-check-scan``) on the final p11 netlist, where all 16 chains shift intact. The top's chains were counted by the
-netlist walk of ``scripts/check_scan.py`` on the final netlists of t6 and
-p11, without its shift simulation, which has not been run on the routed top
-(its 40 minute time-out stopped it on the first full pass).
+Every one of the 82,081 flops, 7,886 of the top and 14,839 in each tile,
+lies on exactly one chain, and the chains hold 5,127 to 5,133 flops. A full
+load takes 5,133 shift cycles, 205.3 us at 25 MHz. ``make check-scan
+LEVEL=qrd_top`` (``scripts/check_scan.py``, Verilator) shifted a pattern
+through every chain of the routed t16 with its five routed p17 tiles, and
+each came out intact (355 s on two cores; t15 the same in 414 s).
 
 Only the functional and shift modes are timed. A capture with
 ``test_mode`` high and ``scan_en`` low has not been timed, and the SRAMs are
@@ -216,44 +203,46 @@ tile    Metal4 straps                              1.8 um     48 um     Metal5, 
 tile    Metal1 rails                               0.44 um    one row   Metal4
 ======= ========================================== ========== ========= ======================
 
-The static drop of each level was measured by its whole run with ideal
+The static drop of each level was measured by its release run with ideal
 supplies at its own pins. The top's figure takes the tiles as their views
 give them, so it is an estimate. The specification allows 3% a rail, shared
-as 1.5% for each level. The two levels add up to 0.445% on VDD and 0.429% on
-VSS (0.46% adding the worse rail of each).
+as 1.5% for each level. The two levels add up to 0.288% on VDD and
+0.379% on VSS.
 
 =============== ======================== ======================== ==========================
 level           VDD                      VSS                      fed at
 =============== ======================== ======================== ==========================
-tile (p11)      0.104% (1.24 mV)         0.123% (1.48 mV)         57 Metal5 pin shapes a net
 tile (p17)      0.092% (1.11 mV)         0.186% (2.24 mV)         56 (VDD) and 57 (VSS)
                                                                   Metal5 pin shapes
-top (t6)        0.341% (4.09 mV)         0.306% (3.67 mV)         48 TopMetal2 pin shapes a
-                                                                  net (estimate)
-sum             0.445%                   0.429%                   against 3% a rail
+top (t16)       0.196% (2.35 mV)         0.193% (2.31 mV)         47 (VDD) and 48 (VSS)
+                                                                  TopMetal2 pin shapes
+                                                                  (estimate)
+sum             0.288%                   0.379%                   against 3% a rail
 =============== ======================== ======================== ==========================
 
 The chip's own grid up to the block's pins is not part of these figures.
 
 The power at typical (1.20 V, 25 C) comes from the workload run of the
-testbench on the final netlists (``+test=workload``, 272,687 ns), with the
-activity of every pin annotated at both levels. The power record before
-clock gating says how the figure is made. The split below is summed from the
-top run's instance list.
+testbench on the final netlists (``+test=workload``, 280,537 ns), with the
+activity of every pin annotated at both levels (100% of 177,596 pins at
+the top). The power records before and after clock gating say how the
+figure is made. The split below is summed from the top run's instance
+list (t16's release run).
 
 =============================== ============
 part                            mW
 =============================== ============
-top's own cells                 53.9
-10 factor memories              32.3
-8 window memories               3.1
-5 tiles at 216.0 mW each        1,080.0
-block                           1,169.3
+top's own cells                 48.5
+10 factor memories              26.7
+8 window memories               1.9
+5 tiles at 127.9 mW each        639.5
+block                           716.6
 =============================== ============
 
-That is about 0.97 A at 1.20 V. Sign-off counts every tile at the 216.0 mW
-of the tile's own run, although tiles 0 and 1 hold five rows each and tiles
-2 to 4 two each. A figure for each position has not been made.
+That is about 0.60 A at 1.20 V, against 1,169.3 mW before clock gating
+(frozen pass). Sign-off counts every tile at the 127.9 mW of the tile's
+own run, although tiles 0 and 1 hold five rows each and tiles 2 to 4 two
+each. A figure for each position has not been made.
 
 Memories
 --------
@@ -328,19 +317,18 @@ tiles' supplies apart, so the tile's rows now stop 1.44 um inside its side
 edges, which leaves 2.28 to 2.4 um of PWell at a seam whatever the nets,
 and ``make check-abutment`` holds two abutted tiles to NW.b1 with the
 neighbour's wells on another net (tile seam wells record). The top's DRC
-passes at sign-off on t15 with the tiles as black boxes (release runs
+passes at sign-off on t16 with the tiles as black boxes (release runs
 record).
 
 ``make check-tile-models`` compares the top timed with the tile's Liberty
 models against the top timed flat, with both levels' SPEF, at every tile
-pin. On the final databases (p17 and t15, own checks on p17 and t15
-record):
+pin. On the final databases (p17 with t16, own checks record):
 
 ========= ============================================ ==========================================
 corner    pin slacks more than 0.22 ns from flat       largest
 ========= ============================================ ==========================================
-slow      484 of 7,946                                 0.805 ns, hold at ``factor_wr_data[8]``
-typical   87 of 7,946                                  0.517 ns, hold at ``factor_wr_data[37]``
+slow      487 of 7,946                                 0.805 ns, hold at ``factor_wr_data[8]``
+typical   87 of 7,946                                  0.516 ns, hold at ``factor_wr_data[37]``
 fast      35 of 7,946                                  0.362 ns, hold at ``factor_wr_data[8]``
 ========= ============================================ ==========================================
 
@@ -426,29 +414,21 @@ corner cells empty, as the kit ships them.
 Open items
 ----------
 
-Each item stands in ``signoff/pending`` with its figure, and the README's
-table of targets gives the rest.
+Each item stands in ``signoff/pending`` with its figure and cause, and the
+README's table of targets gives the rest.
 
-* Top setup at slow: -0.672 ns on 87 endpoints, window buffer to feeder
+* Top setup at slow: -0.544 ns on 84 endpoints, the front end's
+  ``queue_first`` into the bank controller's ``issue_slot``
   (``qrd_top:slack``).
-* Top hold: -0.023 ns at fast on two factor memory inputs, and -0.223 ns at
-  slow in shift mode from ``ring_in_data[1]`` (``qrd_top:slack``).
-* Top electrical: 1 slew and 3 capacitance pins over at slow
-  (``qrd_top:electrical``).
-* Top clock slew: 277 ps against 150 on 6 ring-clock pins
-  (``qrd_top:clocks``).
-* Top control mutants: 12 of 20 caught against 14 (``qrd_top:mutants``).
-* Top levels: the tile's whole run did not pass (``qrd_top:levels``).
-* Tile setup at slow: -0.560 ns on one rotator path (``qrd_tile:slack``).
-* Tile electrical: 5 slew pins and 1 capacitance pin over at slow
-  (``qrd_tile:electrical``).
+* Top ``rtl`` check: Yosys's FSM pass recoded two state machines in the
+  routed top's synthesis (``qrd_top:rtl``); ``equiv`` and gate-level
+  simulation pass.
+* Top levels: the tile's own run does not pass (``qrd_top:levels``).
+* Tile setup at slow: -0.831 ns on the vectoring cell's loop, and hold
+  -0.028 ns at fast on two input paths (``qrd_tile:slack``).
 * Tile mutants: 25 of 30 caught against 85% (``qrd_tile:mutants``).
-* Tile size: 161,328 logic cells against the former ceiling
-  (``qrd_tile:size``). The ceiling has since been raised to 334,000 cells,
-  and no run has judged it again.
-* Flat timing: -0.501 ns of setup at slow and -0.004 ns of hold at fast
+* Flat timing: -1.057 ns of setup at slow and -0.015 ns of hold at fast
   (``check-flat-timing``).
-* Tile models against flat timing: see above (``check-tile-models``).
-* Tile insertion: 1.591 to 1.838 ns, under the window of 2.0 to 2.7 ns
-  (``check-clock-plan``).
-* Scan shift of the routed top: not simulated (``check-scan``).
+* Tile models against flat timing: see The tile (``check-tile-models``).
+* Tile insertion: 2.308 to 2.793 ns, over the window of 2.0 to 2.7 ns at
+  its top (``check-clock-plan``).

@@ -40,7 +40,7 @@ sign-off wants the record written in a run of its own. A recording run
 (``--only bench,size,placement,exceptions,slack,power,routing,constrained
 --record``) wrote t14's figures; the release run that followed was stopped
 after its first checks, since t15 was then under way and replaces t14.
-t15's own recording run is in the top t15 record.
+t15's own recording run is in the top t15 and t16 record.
 
 ``signoff run signoff/qrd_top.toml --release -j 11`` on t15 with p17's
 views and p17's release run as the tile's whole run (checkout of 437cc27),
@@ -67,8 +67,32 @@ views and p17's release run as the tile's whole run (checkout of 437cc27),
     SIGNOFF FAIL qrd_top (not signed off): 26 passed; failed: rtl, slack, clocks,
           electrical, levels; not applicable: frozen, rebuilt, faults
 
-The causes: ``rtl``, Yosys's FSM pass in the synthesis of t9's netlist
+The top, t16
+------------
+
+t16 replaced t15 once its sixth ECO round had cleared the electrical and
+clock slew items (top t15 and t16 record). ``signoff run
+signoff/qrd_top.toml --release -j 11`` on t16 (checkout of fb14985, with
+t16's recorded figures), 1,772 s::
+
+    FAIL  slack        35 of 36 items passed
+          fail setup/func/slow_1p08V_125C: -0.54374 ns (at least 0), u_front_end.queue_first$_DFF_PN0_/Q
+               to u_bank_controller.issue_slot[1]$_DFFE_PN0P_/D; 84 of 19385 endpoints miss, by 16.5 ns in all
+    FAIL  rtl          5 of 6 items passed
+          fail registers: 1063 of 8766 registers' next states differ from the RTL
+    FAIL  levels       0 of 1 items passed
+          fail qrd_tile: build/signoff/qrd_tile/report.json says FAIL
+    PASS  electrical, clocks, drc (1,772 s), lvs (1,396 s), mutants (1,668 s),
+          ir (VDD 0.19575 %, 2.35 mV; VSS 0.19283 %, 2.31 mV), power 716.6 mW
+          (100 % of 177,622 pins annotated), gatesim 24 of 24, routing, equiv,
+          crossings, structure, macros, grid, placement, antenna, coverage, bench,
+          sdc, exceptions, constrained, corners, parasitics, size, design, lock,
+          goals 3 of 3, record 18 of 18
+    SIGNOFF FAIL qrd_top (not signed off): 28 passed; failed: rtl, slack, levels;
+          not applicable: frozen, rebuilt, faults
+
+The causes (t15 and t16): ``rtl``, Yosys's FSM pass in the synthesis of t9's netlist
 (top rtl register pairing record); ``slack``, ``clocks`` and ``electrical``,
-the top t15 record; ``levels``, the tile's own run above. The top's DRC,
+the top t15 and t16 record; ``levels``, the tile's own run above. The top's DRC,
 never finished before (t14's whole run was stopped in it after 68 minutes
 while other runs shared the machine), passes.

@@ -196,12 +196,18 @@ top t14 whole sign-off     f8b5a24 signoff (DRC   -0.969    -14.03     -0.012 --
                                    stopped)                                                  fails (pairing)
 top rtl pairing trial      0b93a43 synthesis,     --        --         --     --       --    rtl check passes on   2026-12-27-top-rtl-register-pairing.rst
                                    floorplan                                                 a -nofsm top
-top t15 ECO (rounds 4, 5)  437cc27 final, views   -0.549    -10.96     +0.061 --       --    1 cap pin, clock slew 2026-12-27-top-t15.rst
+top t15 ECO (rounds 4, 5)  437cc27 final, views   -0.549    -10.96     +0.061 --       --    1 cap pin, clock slew 2026-12-27-top-t15-t16.rst
                                                                                              1 pin (176 ps)
 tile p17 release run       ebb2f33 signoff        -0.831    -48.64     -0.028 --       0     SIGNOFF FAIL, 27      2026-12-27-release-runs.rst
                                    --release                                                 passed; 4,448 s
 top t15 release run        437cc27 signoff        -0.549    -10.96     +0.061 --       0     SIGNOFF FAIL, 26      2026-12-27-release-runs.rst
                                    --release                                                 passed; 2,009 s
-own checks, p17 and t15    437cc27 flat, models,  -1.057    -2,022.6   -0.015 --       --    models 484/87/35 over 2026-12-27-own-checks-t15.rst
+own checks, p17 and t15    437cc27 flat, models,  -1.057    -2,022.6   -0.015 --       --    models 484/87/35 over 2026-12-27-own-checks.rst
+                                   clocks, scan   (flat)               (fast)                0.22 ns; scan passes
+top t16 ECO (round 6)      bde0434 final, views   -0.544    -16.5      +0.061 --       --    electrical and clock  2026-12-27-top-t15-t16.rst
+                                                                                             slew met
+top t16 release run        fb14985 signoff        -0.544    -16.5      +0.061 --       0     SIGNOFF FAIL, 28      2026-12-27-release-runs.rst
+                                   --release                                                 passed; 1,772 s
+own checks, p17 and t16    fb14985 flat, models,  -1.057    -2,034.1   -0.015 --       --    models 487/87/35 over 2026-12-27-own-checks.rst
                                    clocks, scan   (flat)               (fast)                0.22 ns; scan passes
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================

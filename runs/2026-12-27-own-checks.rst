@@ -1,9 +1,11 @@
-Own checks on p17 and t15
-=========================
+Own checks on p17 with t15 and t16
+==================================
 
 The project's own checks across the hierarchy and the scan shift through
-the routed top, on p17 (tile) and t15 (top), from a checkout of 437cc27
-with ``build/`` linked to both databases. The hierarchy checks read both
+the routed top, on p17 (tile) with t15 (top), from a checkout of 437cc27,
+and again with t16, the final top, from a checkout of fb14985, each with
+``build/`` linked to both databases. The tables give t15's figures; t16's
+follow at the end. The hierarchy checks read both
 levels' final netlists and each corner's SPEF (``final.{corner}.spef``),
 one flat session of the top with its five tiles at a time (single-threaded
 ``sta``, cores 8 to 11, then 11 to 14); they ran in the order of ``make
@@ -81,3 +83,24 @@ build/qrd_tile/final.v`` on cores 12 to 14::
 Every flop of the top and its five tiles sits on one of the 16 chains, and
 a pattern shifts through each intact. The frozen pass's top (t6 on p11)
 had 79,666 flops on chains of 4,976 to 4,982.
+
+With t16
+--------
+
+The same four checks on p17 with t16 (``make check-tile-models``,
+``check-flat-timing``, ``check-clock-plan`` on cores 11 and 12, ``make
+check-scan LEVEL=qrd_top`` on cores 13 and 14), beside t16's release run:
+
+- Tile models: 487 (slow), 87 (typical) and 35 (fast) of 7,946 pin slacks
+  more than 0.22 ns from flat timing, largest 0.805, 0.516 and 0.362 ns,
+  all hold at ``factor_wr_data`` (fail).
+- Flat timing: func setup -1.057 ns, TNS -2,034.051 ns at slow; hold
+  -0.015 ns at fast in both modes (TNS -0.812 and -0.814 ns); shift setup
+  and every hold at slow met (fail).
+- Clock plan: the same figures as with t15, root to register 5.022 ns,
+  domain skew 0.711 ns, tile pins 2.003 to 2.085 ns (met), each tile's
+  registers 2.308 to 2.793 ns behind its pin (fail).
+- Scan: ``SCAN PASS qrd_top in 355 s``, 16 chains of 5,127 to 5,133 flops,
+  82,081 of 82,081 flops.
+
+The sixth ECO round changed too little of the top to move these figures.

@@ -1,5 +1,5 @@
-Top t15: two more ECO rounds on t14
-===================================
+Top t15 and t16: three more ECO rounds on t14
+=============================================
 
 t15 is t14's final state (t9's routed top of b935ed8, whose top RTL equals
 c1d30ce's, through the three ECO rounds of 64879de on p16's routed tile
@@ -114,3 +114,66 @@ check now reads the bus limits from the macros' Liberty and fails on
 t15's final database with this pin (5fe3750), and the top's ECO buffers
 such a pin at the macro. That repair has been run once in a scratch
 session on t15 (one buffer put in), not through a reroute.
+
+t16: a sixth round
+------------------
+
+Three changes of the flow (bde0434) answer what t15 left, and t16 is t15's
+ECO database through one more round (``ECO_FIRST_ROUND=6``, 8 threads,
+about 15 minutes), then the finish, GDS and views as before:
+
+- The slew repair of the top's ECO starts from buf_2
+  (``eco_design_dont_use``): each round's worst extracted path had run
+  through a new buf_1 on about 150 fF of routed wire.
+- The clock leaf split takes the far register pins of any clock net, not
+  only of nets that drive registers alone.
+- The electrical check reads the macros' bus-level ``max_capacitance``
+  (5fe3750), and the ECO buffers a macro output that is over it.
+
+The round started on three reasons (``eco6.log``)::
+
+    eco: round 6 (electrical: 1 pins over their slew or capacitance limit, first
+         g_tile\[3\].u_factor_i.u_macro/A_DOUT[9] -0.001 (slow, bus limit 0.064 pF);
+         setup -0.535 ns at slow, below -0.30; 1 clock leaves over 0.17 ns at a register)
+
+It split ``clknet_4_6_0_clk_core_regs`` for ``u_feeder.read1_valid`` (0.213
+ns at slow), buffered ``A_DOUT[9]``, resized 9 cells and put 6 buffers on
+59 nets for slew and capacitance, sized 3 cells for setup, and rerouted 45
+nets with no router or antenna violation. On its extracted wires the flow
+read -0.544 ns, TNS -16.50 ns, hold +0.082 ns at fast, no pin over a limit,
+and the loop stopped at its last round with setup below the floor.
+
+``signoff run signoff/qrd_top.toml --only
+bench,size,placement,exceptions,slack,power,routing,constrained,electrical,clocks
+--record -j 8`` on t16 (checkout of 2646366)::
+
+    FAIL  electrical   19 of 20 items passed
+          fail pending/*: nothing fails under the pending row qrd_top:electrical: remove the row
+    OPEN  slack        35 of 36 items passed
+          fail setup/func/slow_1p08V_125C: -0.54374 ns, u_front_end.queue_first$_DFF_PN0_/Q to
+               u_bank_controller.issue_slot[1]$_DFFE_PN0P_/D; 84 of 19385 endpoints miss, by 16.5 ns in all
+    FAIL  clocks       13 of 14 items passed
+          fail pending/*: nothing fails under the pending row qrd_top:clocks: remove the row
+    PASS  size, placement, bench, constrained, exceptions, power (716.59 mW), routing
+
+Every electrical and clock item passes, so both rows left signoff/pending.
+
+================================= ==================== ==================== ====================
+figure at sign-off                t14                  t15                  t16
+================================= ==================== ==================== ====================
+func setup, slow                  -0.969 ns (69 ends)  -0.549 ns (68 ends)  -0.544 ns (84 ends)
+TNS                               -14.03 ns            -10.96 ns            -16.5 ns
+worst path                        reset synchronizer   scan link from tile  ``queue_first`` to
+                                  to tile 0 ``rst_n``  4 to tile 0          ``issue_slot[1]``
+hold, every mode and corner       -0.012 ns            +0.061 ns            +0.061 ns
+clock slew at typical             192.2 ps, 9 pins     176.3 ps, 1 pin      met
+electrical                        met                  1 pin, 64.65 fF      met
+power at typical                  716.58 mW            716.57 mW            716.59 mW
+================================= ==================== ==================== ====================
+
+What is left of setup is the front end's head search (``queue_first``)
+into the bank controller's ``issue_slot`` and ``issue_kind``. Its repair
+reached -0.08 ns on estimated wires in each of rounds 4 to 6 and read
+-0.45 to -0.54 ns once extracted; sizing alone has not closed it in six
+rounds. The RTL change of b935ed8 had shortened this loop from 3.636 to
+3.067 ns on the synthesized top without wires.
