@@ -58,7 +58,8 @@ the tile's registers sit 2.308 to 2.793 ns behind its pin against the
 window of 2.0 to 2.7 ns. `make signoff` has not been run end to end from
 a clean checkout: the stages alone take longer than a working session
 here. CI (`.ci/run` on a clean clone, empty HOME) passed all 20 steps on
-bde0434 in 24 minutes on 7 cores.
+23b85e7 in 23 minutes on 12 cores (later commits change this README
+only).
 
 ### RTL freeze
 
@@ -344,11 +345,11 @@ Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in
 
 The test command is `bash scripts/test.sh`, which `.ci/run` calls after
 installing what it needs. It runs the top's mutants on cores of their own
-beside the other steps. On a clean clone of bde0434 with an empty HOME,
-pinned to 7 of the machine's 15 cores beside an ECO round, it passed 20
-of 20 steps in 24 minutes, of which the mutant lane took 1,315 s (on
-437cc27, 8 cores: 20 of 20 in about 30 minutes; on 5a02175, 3 cores
-beside two whole sign-off runs: 48 minutes).
+beside the other steps. On a clean clone of 23b85e7 with an empty HOME,
+pinned to 12 of the machine's 15 cores, it passed 20 of 20 steps in 23
+minutes, of which the mutant lane took 1,403 s (on bde0434, 7 cores
+beside an ECO round: 24 minutes; on 5a02175, 3 cores beside two whole
+sign-off runs: 48 minutes).
 
 ## Documents
 
