@@ -601,7 +601,13 @@ proc delay_capture_leaves {clock latest_limit buffer step prefix {margin 0.05}} 
         set latest 0.0
         foreach entry $registers {
             lassign $entry register clock_pin
-            set arrival [dict get [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise] $clock slow]
+            # A leaf of another clock (the top's ring_clk) is left alone
+            set pin_arrivals [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise]
+            if {![dict exists $pin_arrivals $clock]} {
+                set capture 1e9
+                break
+            }
+            set arrival [dict get $pin_arrivals $clock slow]
             set latest [expr {max($latest, [sta::time_sta_ui [expr {$arrival - $offset}]])}]
             foreach term [$register getITerms] {
                 if {[[$term getMTerm] getSigType] in {POWER GROUND CLOCK} || [[$term getMTerm] getName] eq [get_property $clock_pin lib_pin_name]} continue

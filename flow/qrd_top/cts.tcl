@@ -380,6 +380,19 @@ for {set round 0} {$round < 3} {incr round} {
     }
     estimate_parasitics -placement
 }
+
+# Early leaves
+# With p17's views the tile's own registers span 0.485 ns behind its pin,
+# and t17's tree ended with the domain 0.814 ns wide, from top registers at
+# 4.062 ns to tile registers at 4.876 ns. Leaves whose earliest register
+# leads the domain's latest by more than cts_clock_spread get buffers in
+# front of them, as the ECO does again on the routed wires.
+set latest [dict get [dict get [clk_domain_figures] slow] latency]
+lassign [delay_early_leaves clk $latest $cts_clock_spread $chain_buffer $chain_step clk_cts_leaf_delay] delayed
+puts "clock: $delayed early leaves delayed against [format %.3f $latest] ns"
+if {$delayed} {
+    estimate_parasitics -placement
+}
 detailed_placement
 
 # Constraints against the tree

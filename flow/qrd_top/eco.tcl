@@ -27,8 +27,19 @@ set clock {
     uplevel #0 $clock_split
 }
 set repair {repair_shift_hold; delay_tile_inputs $hold_margin; delay_ring_outputs; buffer_macro_outputs $macro_output_buffer}
+# Useful skew in every round. On t16 the bank controller's issue decision
+# (the front end's head search into issue_slot, busy, timer and reserved)
+# held every failing setup path at sign-off, captured by leaves of the
+# issue and state clock gates about 0.6 ns earlier than the launching
+# queue_first, while those registers' own paths had 0.4 to 1.2 ns to give.
+# Their leaves get buffers up to the domain's latest register, so the
+# domain's spread does not grow (delay_capture_leaves). Twelve leaves
+# qualified there, and the worst setup read -0.433 ns on their estimated
+# wires against -0.544 ns.
 set clock_split {
     puts "clock: [split_far_clock_leaves clk_leaf_split_$round] far clock leaves split"
+    set latest [dict get [dict get [clk_domain_figures] slow] latency]
+    puts "clock: [delay_capture_leaves clk [expr {$latest - $useful_skew_margin}] $chain_buffer $chain_step clk_skew_$round] capture leaves delayed"
 }
 set round 1
 if {$first_round == 1} {

@@ -247,6 +247,8 @@ set early_gate_lead 0.3
 # How far the ECO lets a leaf's earliest register lead the domain's latest,
 # 0.15 ns inside the skew limit for the rerouted leaf nets (ns)
 set eco_clock_spread 0.65
+# The same for the tree stage, on the placement estimate (ns)
+set cts_clock_spread 0.7
 set crossing_offset 60.0
 set clock_latency_limit 5.9
 set clock_skew_limit 0.8
@@ -463,6 +465,8 @@ set eco_max_transition 1.0
 set eco_design_dont_use sg13g2_buf_1
 # Extracted setup at slow below which the ECO takes a further round (eco.tcl)
 set eco_setup_floor -0.3
+# Room left below the domain's latest register by a delayed capture leaf
+set useful_skew_margin 0.05
 set repair_setup_at_eco [expr {[info exists ::env(REPAIR_SETUP_AT_ECO)] ? $::env(REPAIR_SETUP_AT_ECO) : 1}]
 
 # Worst setup slack at slow on the parasitics loaded
