@@ -74,7 +74,6 @@ global_route_stage grt
 # Clock on routed wires
 estimate_parasitics -global_routing
 report_clk_domain grt_routed
-check_clk_domain
 
 # Repair on routed wires
 # Some nets into the SRAMs detour through the crowded bank channels, and one
@@ -82,6 +81,13 @@ check_clk_domain
 # placement's small driver. Slew and hold are repaired against the routes,
 # with the ECO's margins, since the detailed route and the diodes add load.
 global_route -start_incremental
+
+# The routed wires widened t17's domain from 0.752 ns after the tree to
+# 0.834 ns (an SRAM clock pin 0.11 ns later, the earliest register 0.09 ns
+# later), so the early leaves are delayed once more on them.
+set latest [dict get [dict get [clk_domain_figures] slow] latency]
+lassign [delay_early_leaves clk $latest $cts_clock_spread $chain_buffer $chain_step clk_grt_leaf_delay] delayed
+puts "clock: $delayed early leaves delayed against [format %.3f $latest] ns"
 repair_design -slew_margin [dict get $eco_design_margins slew] -cap_margin [dict get $eco_design_margins cap]
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
@@ -91,6 +97,8 @@ set_dont_use $hold_delay_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/grt_incremental_congestion.rpt
 estimate_parasitics -global_routing
+report_clk_domain grt_repaired
+check_clk_domain
 
 # Antennas
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 10
