@@ -187,6 +187,29 @@ class Scenario:
         for window, elems in chosen:
             self.request(qm.EVENT_SIGNATURE, carrier, window, elems)
 
+    def norm_tie_signatures(self, carrier, windows, exponents, tries):
+        """Signatures whose |v|^2 is an exact tie in the norm word, one for
+        each exponent, which must round down to even. A row whose projection
+        needs norm16's exponent 3 or more adds a multiple of 16 to the sum,
+        so element 0 is kept small and row 1's term sets the low bits."""
+        for exponent in exponents:
+            target = 1.5 * 2.0 ** (qa.NORM_MANTISSA_WIDTH + exponent - 1)
+            for attempt in range(tries):
+                window = windows[attempt % len(windows)]
+                rows = self.model.slots[self.model.slot_index(carrier, window)].rows
+                x = 0.999 * np.exp(2j * np.pi * self.rng.uniform(size=qm.ROWS))
+                _, norm = qm.weight_sums(rows, accuracy.quantize(x))
+                x *= min(1.0, np.sqrt(target / max(norm, 1)) * self.rng.uniform(0.8, 1.2))
+                x[0] = 2.0 ** -7 * self.rng.uniform(-1, 1) * np.exp(2j * np.pi * self.rng.uniform())
+                elems = accuracy.quantize(x)
+                _, norm = qm.weight_sums(rows, elems)
+                if qa.norm44(norm)[1] == exponent and norm & ((2 << exponent) - 1) == 1 << (exponent - 1):
+                    self.request(qm.EVENT_SIGNATURE, carrier, window, elems)
+                    break
+            else:
+                raise ScenarioError(f'{self.name}: no signature in {tries} tries gives a tie in the norm word '
+                                    f'at exponent {exponent}')
+
     def packet_signature(self, carrier, window, packet):
         theta = self.window_data(carrier, window)[1][packet][1]
         return self.signature(carrier, window, theta)
@@ -479,6 +502,9 @@ def single_carrier(s):
 
     s.rounding_signatures(1, [0, 1], {'guard at 9': guard_under_clear(9), 'tie at 7': tie(7)},
                           full_scale, 400)
+
+    # Ties in the norm word of |v|^2
+    s.norm_tie_signatures(1, [0, 1], (3, 4, 5), 400)
     s.drain()
     s.read_status()
     s.read_slots([s.spc, s.spc + 1])
