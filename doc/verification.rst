@@ -136,7 +136,8 @@ workload                  both carriers streaming three windows each,
                           the activity for power
 ``single_carrier``        one carrier alone, one update every ``2C``;
                           two signatures picked for the rounding of
-                          weights at exponents 7 and 9
+                          weights at exponents 7 and 9, and three for
+                          ties in the norm word at exponents 3, 4 and 5
 boundary                  a burst ending on a window boundary, requests for
                           that window, then resume; four windows waiting
                           while a fifth builds, with requests to each
@@ -534,6 +535,34 @@ of ``out_kind``)                             next tile's inputs, so no port of `
 part inverted in ``fits[16]``                reads ``fits[16]``, and its default is already 16.
                                              The one-hot select takes exponent 16 from
                                              ``fits[15]``.
+``qrd_tile.sv``: ``position_base`` of        Equivalent. ``ROW_BASE`` is 0 for the first row
+position 0 with the tile range test of       of every tile, and a tile index past the table
+``tile_row`` inverted                        also gives row 0, so position 0's base is 0
+                                             either way. The register feeds only
+                                             ``factor_rd_addr``, which the top leaves unread.
+``qrd_vectoring_cell.sv``: angle pair 5      Pass 0 writes the pair five cycles before pass 1
+without its stage's valid and pass test      writes the finished bits, and after the last
+(``source_valid`` stuck at 1)                read by the row's previous operation (7 cycles
+                                             after it at the closest, row 13). Pass 2 and a
+                                             step kept in the stage write the finished bits
+                                             again. After a clk reset every operation passes
+                                             stage 2 before its rotator reads the pair.
+``qrd_vectoring_cell.sv``: loop stage 4      Equivalent. Every reader takes stage 4 only with
+gate enable (``loop_load[4]``) stuck at 1    its valid set, and that valid is set only after
+                                             an edge at which the real enable (the valid of
+                                             stage 3) was high, so both copies load the same
+                                             value there.
+``qrd_norm16.sv``: ``valid_1`` without reset Besides the unread ``out_valid``, the register
+                                             opens the clock gate of the unit's second stage.
+                                             A projection in stage 1 at a clk reset can then
+                                             load stage 2 once more, at the first edge in the
+                                             reset or after it. Every norm event reads stage 2 two
+                                             cycles after the row-sum event of its own row
+                                             and operation loaded it, and no operation
+                                             survives a reset. An update's norm event also
+                                             adds the stale term to its running sum, but that
+                                             sum only goes onto the chain, where the next tile
+                                             keeps a running sum only for a projection pass.
 ============================================ ==================================================
 
 At 9070359 the lane enable (in every tile), the ``token_valid`` reset (tile
@@ -736,14 +765,63 @@ on the twelve runs of the earlier ``workload`` and again on the new one.
 
 On c1d30ce the draw changed with the RTL, and the tile's run (``signoff
 run signoff/qrd_tile.toml --only mutants -j 8``) caught 25 of 30 over all
-modules, one short of the bar, and 16 of 20 in control logic. Four of the
-five survivors over all modules are the ones argued above (the mask bit of
-``norm_round``, ``position_base``, angle pair 5 and the loop stage 4
-enable). The fifth takes the reset off ``valid_1`` in the norm unit. That
-register feeds only the unit's ``out_valid``, and the tile reads
-``norm_valid`` nowhere but in its unused-field reduction, so no port can
-see it. No test was added for it, and the tile's mutant bar is a listed
-miss on this draw.
+modules, one short of the bar, and 16 of 20 in control logic. Each of its
+five survivors over all modules was put into every tile of a scratch copy
+of that RTL and played on the twelve runs of the bench at 1d02983
+(``tests/cases/bench_damage.sh`` with the patch in a scratch folder):
+
+============================================ ==================================================
+change put into the copy                     result on the twelve runs
+============================================ ==================================================
+``norm_round``'s sticky test held true at    ``single_carrier`` with the norm word ties below
+exponent 4                                   fails at result 7, beat 17 (``|v|^2`` 16 too
+                                             large). Every other run passes
+``position_base`` of position 0 with the     every run passes
+tile range test of ``tile_row`` inverted
+angle pair 5 without its stage's valid       every run passes
+and pass test
+loop stage 4 gate enable stuck at 1          every run passes
+``valid_1`` of the norm unit without reset   every run passes, and ``reset_clk``,
+                                             ``reset_ring`` and ``reset_both`` (seed 1) pass
+                                             again from all-ones and random start states
+============================================ ==================================================
+
+The last four are in the table at the start of this section. The drawn
+copy of ``position_base`` is the one for position 0, whose table holds the
+first row of each tile. The reset of ``valid_1`` matters for more than
+``out_valid``, since the register also opens the clock gate of the norm
+unit's second stage, but the stage is always loaded again before a read.
+
+The ``norm_round`` survivor is not the mask bit argued above. That trial
+set bit 61 of the mask in the source, which is equivalent. Yosys folds the
+constant mask into the AND, so the bit that sign-off inverts is a constant
+0 at the input of the reduction, and inverting it makes the sticky test
+true at that copy's exponent. Here it is exponent 4 (the other inputs of
+the reduction are bits 2 to 0 of ``norm_total``). A sum at exponent 4
+whose low five bits are ``01000`` is an exact tie that must round down to
+even, and the mutant rounds it up, so the ``|v|^2`` beat comes out 16 too
+large. No run had such a sum. The same folding applies to the earlier
+draws that landed on this bit, so the equivalence given above holds only
+for a mask bit set in the source.
+
+``single_carrier`` now ends with three signatures whose ``|v|^2`` is an
+exact tie in the norm word, at exponents 3, 4 and 5. A row whose
+projection needs norm16's exponent 3 or more adds a multiple of 16 to the
+sum, so the low bits come from rows with small projections.
+``model/gen_vectors.py`` keeps element 0 below ``2^-7``, which puts row 1
+at exponent 0 on the windows of that run, scales the other elements toward
+the middle of the wanted exponent's range, and draws random phases until
+the sum holds the tie (14, 39 and 34 candidates).
+``tests/cases/bench_damage/norm_tie_exponent4.patch`` holds the damaged
+copy. The clean run takes 8.5 s in Verilator instead of 7.3 s.
+
+With these signatures the tile's run (``signoff run signoff/qrd_tile.toml
+--only mutants -j 3`` on the RTL of c1d30ce with the bench of 3540bac)
+catches 26 of 30 over all modules (86.7%, with 1 more proved equivalent),
+which meets the bar, and 16 of 20 in control logic (2 more proved
+equivalent). The draw is the same as before, and only the ``norm_round``
+mutant changed its verdict (caught by ``single_carrier``). The check took
+941 s on three cores.
 
 Test mode also bypasses the reset synchronizers. At the ports the bypass
 only makes the block ready two clk cycles sooner after a reset (at 3ea4d25,
