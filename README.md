@@ -130,8 +130,9 @@ and c1d30ce, coverage was 1,860 of 1,868 lines (99.57%) and 542 of 547
 branches on b935ed8, and both levels' mutants met their bars there
 (clean-clone CI run of 1bd5672 and the tile's own run, below). On
 c1d30ce the draw changed, and the tile's run caught 25 of 30 over all
-modules, one short of its bar (a listed miss), and 16 of 20 in control
-logic; the new survivor removes a reset whose register no port can see. Netlist-to-RTL equivalence is
+modules, one short of its bar, and 16 of 20 in control logic. With
+`single_carrier`'s norm word ties (3540bac) it catches 26 of 30, and the
+four survivors are argued in the verification document (Known gaps). Netlist-to-RTL equivalence is
 sign-off's `equiv` check, which runs in the whole runs.
 
 ## Targets and measured results
@@ -144,7 +145,7 @@ of the same RTL from the top route record.
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | bench, bit-exact against the model | every run passes | 12 of 12 runs pass at both levels' benches (the tile's plays all twelve), with the packed bank and clock gating | b935ed8 RTL, clean-clone CI run of 1bd5672 (`signoff run --only design,bench`) |
-| mutants | 26 of 30 and 14 of 20 caught | tile on c1d30ce: all 25 of 30 (83.3%, miss by one) with 1 more proved equivalent, control 16 of 20 (met); the fifth survivor over all modules removes the reset of the norm unit's `valid_1`, which feeds only an unread valid (verification document, Known gaps). top: all 27 of 30 (90%) and control 15 of 20 (75%), with 3 more proved equivalent in each (met); tile: all 26 of 30 (86.7%) with 1 more proved equivalent and control 16 of 20 (80%) with 2 more proved equivalent (met), with the bench playing all twelve runs (25 of 30 on 27cc508 before the `workload` cancel) | tile: c1d30ce RTL with the f2b34f0 bench, `signoff run signoff/qrd_tile.toml --only mutants -j 8`, 332 s, FAIL; top: b935ed8 RTL with the f2b34f0 bench, clean-clone CI run of 1bd5672 (`signoff run --only mutants -j 7`, 1,366 s; the same figures on 892962f); tile: b935ed8 RTL with the f2b34f0 bench (1bd5672), `signoff run signoff/qrd_tile.toml --only mutants -j 4`, 636 s, PASS; the same figures on the 27cc508 tile files (962 s) |
+| mutants | 26 of 30 and 14 of 20 caught | tile on c1d30ce with the 3540bac bench: all 26 of 30 (86.7%) with 1 more proved equivalent, control 16 of 20 (80%) with 2 more proved equivalent (met; the f2b34f0 bench caught 25 of 30, and `single_carrier`'s norm word ties catch the `norm_round` survivor). top: all 27 of 30 (90%) and control 15 of 20 (75%), with 3 more proved equivalent in each (met); tile: all 26 of 30 (86.7%) with 1 more proved equivalent and control 16 of 20 (80%) with 2 more proved equivalent (met), with the bench playing all twelve runs (25 of 30 on 27cc508 before the `workload` cancel) | tile: c1d30ce RTL with the 3540bac bench, `signoff run signoff/qrd_tile.toml --only mutants -j 3`, 941 s, passed (the f2b34f0 bench: `-j 8`, 332 s, FAIL); top: b935ed8 RTL with the f2b34f0 bench, clean-clone CI run of 1bd5672 (`signoff run --only mutants -j 7`, 1,366 s; the same figures on 892962f); tile: b935ed8 RTL with the f2b34f0 bench (1bd5672), `signoff run signoff/qrd_tile.toml --only mutants -j 4`, 636 s, PASS; the same figures on the 27cc508 tile files (962 s) |
 | line and branch coverage | 90% each, from freeze | 99.57% of lines (1,860 of 1,868), 99.09% of branches (542 of 547), in CI from the freeze | b935ed8 RTL, clean-clone CI run of 1bd5672 (`signoff run signoff/qrd_top.toml --only coverage`) |
 | tiles | 5 or 6, nearest 116,000 placed cells | 5 | c94b0b9, units and schedule record |
 | cycles per update, both carriers | 24 at six tiles, 29 at five | 29 | a88fdef, bench workload |
@@ -297,8 +298,9 @@ in the targets table), after at least three different attempts each:
 - The top's `rtl` check, failed by Yosys's FSM pass in t9's synthesis;
   the flow's `-nofsm` fixes the netlist that a new synthesis gives, shown
   at a floorplan, but the routed top still holds the old netlist.
-- The tile's mutants, 25 of 30 against 85%, with the five survivors
-  argued in the verification document (Known gaps).
+- The tile's mutants reach 26 of 30 with the bench of 3540bac in the
+  tile's own mutants run, but no whole or release run of the tile has
+  played that bench yet.
 - The own checks: flat timing (-1.057 ns setup, -0.015 ns hold), the tile
   models against flat timing, and the tile's clock window (2.793 ns
   against 2.7) fail on p17 with t15.
