@@ -210,4 +210,8 @@ top t16 release run        fb14985 signoff        -0.544    -16.5      +0.061 --
                                    --release                                                 passed; 1,772 s
 own checks, p17 and t16    fb14985 flat, models,  -1.057    -2,034.1   -0.015 --       --    models 487/87/35 over 2026-12-27-own-checks.rst
                                    clocks, scan   (flat)               (fast)                0.22 ns; scan passes
+tile mutants, new bench    3540bac RTL mutants    --        --         --     --       --    26 of 30 and 16 of    doc/verification.rst
+                                                                                             20 (met); 941 s
+model pin slack probe      fb14985 flat, models   --        --         --     --       --    properties off paths  2026-12-27-tile-model-pin-slack.rst
+                                   (slow, tile 0)                                            by up to 0.56 ns
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================
