@@ -1077,6 +1077,33 @@ proc release_near_cells {locked changed size} {
 # first one's database and parasitics (from eco). Nets on a new, resized or
 # moved cell lose their wires, since the old ones no longer meet its pins,
 # and nothing is rerouted when repair changed nothing.
+# Endpoints that hold repair leaves under margin at fast (RSZ-0064) get a
+# delay cell in front of their data pin, where the pin's setup slack at slow
+# has room for it. Returns the number of pins delayed.
+proc delay_hold_endpoints {margin cell setup_room prefix} {
+    set count 0
+    set pins {}
+    foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
+        set pin [$path_end pin]
+        if {[$pin is_top_level_port]} continue
+        set setup [get_property $pin slack_max]
+        if {$setup ne "INF" && $setup < $setup_room} {
+            puts [format "hold: %s left, setup slack %.3f ns" [get_full_name $pin] $setup]
+            continue
+        }
+        dict set pins [get_full_name $pin] 1
+    }
+    set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    foreach name [dict keys $pins] {
+        lassign [[[sta::sta_to_db_pin [sta::find_pin $name]] getInst] getLocation] x y
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+            -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+        incr count
+    }
+    puts "hold: $count endpoints got a delay cell"
+    return $count
+}
+
 proc eco_stage {{repair {}} {clock {}} {from route}} {
     global build_dir min_routing_layer max_routing_layer router_iterations repair_setup_at_eco hold_delay_cells hold_margin
     read_stage_parasitics $from
