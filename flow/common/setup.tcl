@@ -588,6 +588,13 @@ proc delay_capture_leaves {clock latest_limit buffer step prefix {margin 0.05}} 
         set registers {}
         foreach load [$net getITerms] {
             if {[$load isOutputSignal]} continue
+            # Leaves that reach a hard block are left alone: a tile's
+            # registers lie the tile's own insertion behind its clock pin,
+            # which latest would miss
+            if {[[[$load getInst] getMaster] isBlock]} {
+                set registers {}
+                break
+            }
             set pin [sta::find_pin "[string map {\\ {}} [[$load getInst] getName]]/[[$load getMTerm] getName]"]
             if {$pin eq "" || $pin eq "NULL" || ![get_property $pin is_register_clock]} {
                 set registers {}
