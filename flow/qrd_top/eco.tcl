@@ -64,7 +64,8 @@ if {$first_round == 1} {
 # 267 fF of a scan net across the row; that round's setup repair, on the
 # estimate of their wires, ended at -0.142 ns, and the extracted wires
 # read -0.981 ns. A further round sizes them on the extracted wires.
-set last_round 6
+# ECO_LAST_ROUND lowers the limit for a run that must end sooner.
+set last_round [expr {[info exists ::env(ECO_LAST_ROUND)] ? $::env(ECO_LAST_ROUND) : 6}]
 for {set round [expr {max(2, $first_round)}]} {1} {incr round} {
     set electrical [catch {check_electrical eco} message]
     set reasons [expr {$electrical ? [list $message] : {}}]

@@ -645,12 +645,17 @@ proc buffer_macro_outputs {buffer} {
             if {![$load isOutputSignal]} { lappend loads $load }
         }
         set block [ord::get_db_block]
-        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] macro_output_buffer_$count]
+        # Each round numbers on from the names that earlier rounds took
+        set index $count
+        while {[$block findInst macro_output_buffer_$index] ne "NULL" || [$block findNet macro_output_net_$index] ne "NULL"} {
+            incr index
+        }
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] macro_output_buffer_$index]
         set units [$block getDbUnitsPerMicron]
         $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
         $inst setPlacementStatus PLACED
         [$inst findITerm A] connect $net
-        set buffered [odb::dbNet_create $block macro_output_net_$count]
+        set buffered [odb::dbNet_create $block macro_output_net_$index]
         [$inst findITerm X] connect $buffered
         foreach load $loads {
             $load disconnect
@@ -706,13 +711,17 @@ proc delay_tile_inputs {margin} {
             if {[[[$pin getInst] getMaster] getName] eq "qrd_tile" && ![[$pin getNet] isDoNotTouch]} { dict set pins $pin 1 }
         }
     }
+    set index 0
     foreach pin [dict keys $pins] {
         set net [$pin getNet]
-        set delay [odb::dbInst_create $block $master tile_input_delay_$count]
+        while {[$block findInst tile_input_delay_$index] ne "NULL" || [$block findNet tile_input_delay_net_$index] ne "NULL"} {
+            incr index
+        }
+        set delay [odb::dbInst_create $block $master tile_input_delay_$index]
         $delay setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
         $delay setPlacementStatus PLACED
         [$delay findITerm A] connect $net
-        set delayed [odb::dbNet_create $block tile_input_delay_net_$count]
+        set delayed [odb::dbNet_create $block tile_input_delay_net_$index]
         [$delay findITerm X] connect $delayed
         $pin disconnect
         $pin connect $delayed
