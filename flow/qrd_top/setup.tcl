@@ -463,8 +463,9 @@ set eco_max_transition 1.0
 # the row (-0.535 ns), while the repair's estimate of those wires had read
 # about -0.08 ns each time. The top's slew repair starts from buf_2.
 set eco_design_dont_use sg13g2_buf_1
-# Extracted setup at slow below which the ECO takes a further round (eco.tcl)
-set eco_setup_floor -0.3
+# Extracted setup at slow below which the ECO takes a further round
+# (eco.tcl); ECO_SETUP_FLOOR sets it for a round taken up on a finished ECO
+set eco_setup_floor [expr {[info exists ::env(ECO_SETUP_FLOOR)] ? $::env(ECO_SETUP_FLOOR) : -0.3}]
 # Room left below the domain's latest register by a delayed capture leaf
 set useful_skew_margin 0.05
 set repair_setup_at_eco [expr {[info exists ::env(REPAIR_SETUP_AT_ECO)] ? $::env(REPAIR_SETUP_AT_ECO) : 1}]
