@@ -11,11 +11,12 @@ placed whole. The ports, transfers and registers are specified in the
 interface specification, and the design itself in the specification.
 
 The figures below come from the final databases of the frozen RTL
-c1d30ce (clock-gated, with the packed factor bank): the tile p17 and the
-top t16 on p17's views (tile p17 and top t14 record, top t15 and t16
-record), with the release runs of both (release runs record) and the own
-checks on p17 with t16 (own checks record). Where a figure
-comes from another run, that run is named; the port budgets' figures at
+c1d30ce (clock-gated, with the packed factor bank): the tile p18 and the
+top t17 on p18's views (tile p18 record, top t17 record), with t17's whole
+run and p18's sign-off run. The release runs (release runs record) and the
+own checks (own checks record) ran on the previous pair, p17 with t16,
+and figures from them say so. Where a figure comes from another run, that
+run is named; the port budgets' figures at
 the pins are still the frozen pass's (RTL 46ff98d, tile p11, top t6,
 frozen-pass record). The block is not signed off, and what is still open
 is listed at the end.
@@ -102,7 +103,7 @@ the mean at slow on t6 (sign-off allows 0.5 ns). Flat, the latest
 register, the tiles' included, is 5.022 ns behind the pin at slow, with
 0.711 ns of skew across the domain (``make check-clock-plan`` on p17 with
 t16); the flow's finish stage puts the latest register, tiles' included,
-5.057 ns behind it on t16's final wires.
+5.029 ns behind it on t17's final wires, 0.725 ns after the earliest.
 
 Clocks and resets
 -----------------
@@ -167,12 +168,12 @@ passes through tiles 0 to 4 on bit ``k`` of their scan ports, then through
 the top's own flops, and leaves at ``scan_out[k]`` on the south edge. No
 chain is inverted.
 
-Every one of the 82,081 flops, 7,886 of the top and 14,839 in each tile,
+Every one of the 82,078 flops, 7,883 of the top and 14,839 in each tile,
 lies on exactly one chain, and the chains hold 5,127 to 5,133 flops. A full
 load takes 5,133 shift cycles, 205.3 us at 25 MHz. ``make check-scan
 LEVEL=qrd_top`` (``scripts/check_scan.py``, Verilator) shifted a pattern
-through every chain of the routed t16 with its five routed p17 tiles, and
-each came out intact (355 s on two cores; t15 the same in 414 s).
+through every chain of the routed t17 with its five routed p18 tiles, and
+each came out intact (344 s on four cores; t16 with p17 the same in 355 s).
 
 Only the functional and shift modes are timed. A capture with
 ``test_mode`` high and ``scan_en`` low has not been timed, and the SRAMs are
@@ -203,21 +204,22 @@ tile    Metal4 straps                              1.8 um     48 um     Metal5, 
 tile    Metal1 rails                               0.44 um    one row   Metal4
 ======= ========================================== ========== ========= ======================
 
-The static drop of each level was measured by its release run with ideal
-supplies at its own pins. The top's figure takes the tiles as their views
+The static drop of each level was measured by sign-off with ideal
+supplies at its own pins, the tile's by p17's release run (p18 adds two
+cells) and the top's by t17's whole run. The top's figure takes the tiles as their views
 give them, so it is an estimate. The specification allows 3% a rail, shared
-as 1.5% for each level. The two levels add up to 0.288% on VDD and
-0.379% on VSS.
+as 1.5% for each level. The two levels add up to 0.244% on VDD and
+0.354% on VSS.
 
 =============== ======================== ======================== ==========================
 level           VDD                      VSS                      fed at
 =============== ======================== ======================== ==========================
 tile (p17)      0.092% (1.11 mV)         0.186% (2.24 mV)         56 (VDD) and 57 (VSS)
                                                                   Metal5 pin shapes
-top (t16)       0.196% (2.35 mV)         0.193% (2.31 mV)         47 (VDD) and 48 (VSS)
+top (t17)       0.152% (1.82 mV)         0.168% (2.01 mV)         47 (VDD) and 48 (VSS)
                                                                   TopMetal2 pin shapes
                                                                   (estimate)
-sum             0.288%                   0.379%                   against 3% a rail
+sum             0.244%                   0.354%                   against 3% a rail
 =============== ======================== ======================== ==========================
 
 The chip's own grid up to the block's pins is not part of these figures.
@@ -227,7 +229,7 @@ testbench on the final netlists (``+test=workload``, 280,537 ns), with the
 activity of every pin annotated at both levels (100% of 177,596 pins at
 the top). The power records before and after clock gating say how the
 figure is made. The split below is summed from the top run's instance
-list (t16's release run).
+list (t16's release run), before t17.
 
 =============================== ============
 part                            mW
@@ -334,9 +336,13 @@ fast      35 of 7,946                                  0.362 ns, hold at ``facto
 
 At the chain ports the models read 0.22 to 0.27 ns less setup slack than
 flat timing at slow, which is safe for chip timing. At ``factor_wr_data``
-they read up to 0.8 ns more hold slack than flat timing; flat timing still
-has 0.33 ns or more there, but chip timing on the models is optimistic for
-hold at those pins by that much, and the cause has not been found. Flat
+the check read up to 0.8 ns more hold slack in the models than flat, but
+its figures are OpenSTA's pin slack properties, which differ from the
+worst path through the same pin by up to 0.56 ns in both views. By paths,
+``factor_wr_data[8]`` reads 1.131 ns in the models and 0.889 ns flat, so
+the models are optimistic there by 0.242 ns, just over the 0.22 ns limit
+(tile model pin slack record). The check has not yet been rebuilt on
+paths. Flat
 timing of the top with its five tiles (``make check-flat-timing``) reads
 -1.057 ns of setup at slow, the tile's vectoring loop in every tile, and
 -0.015 ns of hold at fast inside the tiles, in both modes.
@@ -417,17 +423,12 @@ Open items
 Each item stands in ``signoff/pending`` with its figure and cause, and the
 README's table of targets gives the rest.
 
-* Top setup at slow: -0.544 ns on 84 endpoints, the front end's
-  ``queue_first`` into the bank controller's ``issue_slot``
+* Top setup at slow: -0.079 ns on 9 endpoints, the front end's
+  ``queue_first`` into the bank controller's ``reserved[6]``
   (``qrd_top:slack``).
-* Top ``rtl`` check: Yosys's FSM pass recoded two state machines in the
-  routed top's synthesis (``qrd_top:rtl``); ``equiv`` and gate-level
-  simulation pass.
-* Top levels: the tile's own run does not pass (``qrd_top:levels``). Its
-  mutants (25 of 30) reach 26 of 30 with the bench of 3540bac, which no
-  whole run has played yet.
-* Tile setup at slow: -0.831 ns on the vectoring cell's loop, and hold
-  -0.028 ns at fast on two input paths (``qrd_tile:slack``).
+* Top levels: the tile's own run does not pass (``qrd_top:levels``).
+* Tile setup at slow: -0.832 ns on the vectoring cell's loop
+  (``qrd_tile:slack``); hold is met.
 * Flat timing: -1.057 ns of setup at slow and -0.015 ns of hold at fast
   (``check-flat-timing``).
 * Tile models against flat timing: see The tile (``check-tile-models``).

@@ -214,4 +214,9 @@ tile mutants, new bench    3540bac RTL mutants    --        --         --     --
                                                                                              20 (met); 941 s
 model pin slack probe      fb14985 flat, models   --        --         --     --       --    properties off paths  2026-12-27-tile-model-pin-slack.rst
                                    (slow, tile 0)                                            by up to 0.56 ns
+tile p18 (hold round)      725ddfe final, views   -0.832    -48.17     +0.019 --       0     DRC, LVS, equiv,      2026-12-27-tile-p18.rst
+                                   signoff subset                                            electrical pass
+top t17 (-nofsm, skew)     8e6cd37 final, views   -0.079    -0.386     met    --       --    rtl passes; scan      2026-12-27-top-t17.rst
+                                   whole run                                                 82,078 flops pass
+top t17, fourth round      8e6cd37 ECO (copy)     -0.117    -0.777     +0.090 --       --    not kept              2026-12-27-top-t17.rst
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================
