@@ -90,7 +90,12 @@ The whole run (``signoff run signoff/qrd_top.toml -j 8 --record``, 8e6cd37
 checkout, cores 0 to 7) read setup -0.079 ns at slow on 9 of 19,379
 endpoints (TNS -0.386 ns), ``queue_first`` into the bank controller's
 ``reserved[6]``, the flow's figure to the picosecond, with hold met in
-both modes. Its ``rtl`` check passed every item and failed only on the
+both modes. Its mutants (the top's bench with ``single_carrier``'s new
+ties), LVS, equiv, gate-level simulation, electrical, clocks, IR (0.152%
+VDD, 0.168% VSS) and 17 more checks passed. Its DRC had not ended when
+the session's end stopped the run: one part of the kit's deck was still
+running after 72 minutes (t16's whole DRC took under 15), so t17 has no
+DRC verdict, and the run wrote no record. Its ``rtl`` check passed every item and failed only on the
 stale pending row, which then went; ``signoff run --only rtl`` on a24e1ef
 passed. The scan shift through t17 with five p18 tiles passes
 (``scripts/check_scan.py``, 82,078 of 82,078 flops on 16 chains, 344 s).

@@ -6,10 +6,10 @@ qrd_tile,core_area_um2,3.67763e+06
 qrd_tile,die_area_um2,3.69572e+06
 qrd_tile,excepted_endpoints,0
 qrd_tile,exceptions,3
-qrd_tile,hold_slack_ns,-0.028213
+qrd_tile,hold_slack_ns,0.01902
 qrd_tile,period_ns,7.44
 qrd_tile,power_mw,127.892
-qrd_tile,setup_slack_ns,-0.830518
+qrd_tile,setup_slack_ns,-0.832152
 qrd_tile,synth_cells,158279
 qrd_tile,timed_endpoints,61121
 qrd_tile,wire_length_um,8.15022e+06

@@ -10,7 +10,7 @@ chain ports) is arrayed in one row under the top (`qrd_top`: window buffer
 and snapshot feeder, factor bank controller, signature and cancel front end,
 register ring, and the SRAMs: 8 window memories and two factor memories a tile, 18 at five tiles).
 
-![qrd_top final layout t16 with its five tiles (abstracts) and 18 SRAMs, c1d30ce RTL on the p17 tile (7080 x 3542 um)](runs/qrd_top_t16_final.png)
+![qrd_top final layout t17 with its five tiles (abstracts) and 18 SRAMs, c1d30ce RTL on the p18 tile (7080 x 3542 um)](runs/qrd_top_t17_final.png)
 
 **Status: not signed off. RTL freeze: declared at c1d30ce** (below).
 The specification, the bit-exact model, the full RTL of both levels and
@@ -18,48 +18,52 @@ the self-checking testbench are done, and the testbench passes bit-exactly
 on all twelve runs with one update every 29 cycles at five tiles. Clock
 gating now covers both levels (94.5% of the tile's flops, 95.0% of the
 top's) and the packed factor bank holds the fourth waiting window. The
-flow now times as sign-off does: the same Liberty and sign-off's
-capacitance scaling at every stage, so that on the former frozen databases
-the flow read exactly sign-off's -0.560 ns (tile) and -0.672 ns (top).
+flow times as sign-off does: the same Liberty and sign-off's capacitance
+scaling at every stage, so that the flow's last figures on t17 (-0.079 ns)
+and p18 (-0.832 ns) are sign-off's.
 
 The clock-gated RTL has final databases, GDS and views at both levels:
-the tile p17 and the top t16 on p17's views (tile p17 and top t14 record,
-top t15 and t16 record). p17 is p16's routed tile through the ECO of
-64879de. t16 is t9's routed top through six rounds of the top's ECO: the
-three of t14 and three more (be76c77 to bde0434) that size the slew
-repair's weak buffers on extracted wires, split far clock leaves, delay
-the ring outputs for the shift mode's output hold, and buffer a factor
-memory output that was over its Liberty's bus-level capacitance limit,
-which the flow's timer did not apply. `signoff run --release` has run on
-both (release runs record), and neither level is signed off:
+the tile p18 and the top t17 (tile p18 record, top t17 record). p18 is
+p17 with two delay cells from the tile ECO's new hold round (725ddfe),
+which meets hold. t17 is a new top from the flow's `-nofsm` synthesis,
+so that sign-off's `rtl` check passes, built on the tile's views with the
+clock domain's early leaves delayed at the tree and at global route, and
+three ECO rounds that also delay the clock leaves of failing captures
+where their launches have slack (useful skew). Neither level is signed
+off:
 
-- qrd_tile (p17): SIGNOFF FAIL, 27 checks passed (DRC, LVS, equiv, rtl,
-  gate-level simulation, electrical, clocks, IR 0.186%, power 127.9 mW
-  among them); failed: slack (setup -0.831 ns, the vectoring cell's
-  38-gate loop, which only an RTL change can shorten; hold -0.028 ns on
-  two input paths at fast) and mutants (25 of 30 against 85%).
-- qrd_top (t16): SIGNOFF FAIL, 28 checks passed (DRC, LVS, equiv,
-  gate-level simulation, electrical, clocks, hold in both modes, IR
-  0.196%, power 716.6 mW, mutants among them); failed: slack, setup -0.544
-  ns at slow (84 endpoints) on the front end's `queue_first` into the bank
-  controller's `issue_slot`, which six ECO rounds of sizing did not
-  close. Its `rtl` check fails because
-  Yosys's FSM pass recoded two state machines one-hot in t9's synthesis;
-  the flow now synthesizes with `-nofsm`, and a top synthesized so passes
-  the check at its floorplan (top rtl register pairing record), but no
-  routed top has been built from it. `levels` fails with the tile.
+- qrd_tile (p18, `signoff run --only slack,electrical,clocks,equiv,drc,lvs
+  --record`): DRC, LVS, equiv, electrical and clocks pass, hold meets at
+  every corner (+0.019 ns at fast); setup -0.832 ns at slow stays open,
+  on the vectoring cell's 38-gate loop, which only an RTL change can
+  shorten. The mutants now meet their bar (26 of 30 and 16 of 20, with
+  `single_carrier`'s norm word ties, 3540bac), so slack is the tile's one
+  open item; the last whole tile run (p17's release run: SIGNOFF FAIL on
+  mutants and slack) predates both changes.
+- qrd_top (t17, whole run `signoff run -j 8 --record` on 8e6cd37): LVS,
+  equiv, gate-level simulation 24 of 24, mutants, electrical, clocks,
+  hold in both modes, IR 0.152% and routing among the 25 checks passed;
+  open: slack, setup -0.079 ns at slow on 9 endpoints (`queue_first` into
+  the bank controller's `reserved[6]`, from t16's -0.544 ns). Its `rtl`
+  check passed every item and failed only on its stale pending row, which
+  then went (`signoff run --only rtl` on a24e1ef: passed).
+  The run was stopped at the session's end with its DRC still in one of
+  the kit deck's parts after 72 minutes, so t17 has no DRC verdict (t16's
+  passed) and the run wrote no record.
 
-The own checks on p17 with t16 (own checks record): the
-scan shift through the routed top passes (16 chains, all 82,081 flops);
-flat timing reads -1.057 ns of setup at slow (the tile's loop) and
--0.015 ns of hold at fast inside the tiles; the tile models differ from
-flat timing by more than 0.22 ns at 487, 87 and 35 of 7,946 pin slacks;
-the tile's registers sit 2.308 to 2.793 ns behind its pin against the
-window of 2.0 to 2.7 ns. `make signoff` has not been run end to end from
-a clean checkout: the stages alone take longer than a working session
-here. CI (`.ci/run` on a clean clone, empty HOME) passed all 20 steps on
-23b85e7 in 23 minutes on 12 cores (later commits change this README
-only).
+The own checks on p17 with t16 (own checks record), not repeated on p18
+with t17: flat timing reads -1.057 ns of setup at slow (the tile's loop)
+and -0.015 ns of hold at fast inside the tiles; the tile models differ
+from flat timing by more than 0.22 ns at 487, 87 and 35 of 7,946 pin
+slacks, figures that rest on OpenSTA's pin slack properties, which differ
+from the worst path through a pin by up to 0.56 ns (tile model pin slack
+record); the tile's registers sit 2.308 to 2.793 ns behind its pin against
+the window of 2.0 to 2.7 ns. The scan shift through the routed t17 with its five p18 tiles passes (82,078 of 82,078 flops).
+`make signoff` has not been run end to end from a clean checkout: the
+stages alone take longer than a working session here. CI (`.ci/run` on a
+clean clone, empty HOME) passed all 20 steps on a24e1ef, the last commit
+that changes code, in 30 minutes on 7 cores (later commits change records,
+documents, this README and signoff/pending).
 
 ### RTL freeze
 
@@ -151,34 +155,34 @@ of the same RTL from the top route record.
 | cycles per update, both carriers | 24 at six tiles, 29 at five | 29 | a88fdef, bench workload |
 | one carrier alone | 2C | 58 = 2C | a88fdef, bench single_carrier |
 | tile cells | 334,000 ceiling, twice the frozen tile's 167,052 synthesized cells (the planned 17,000 did not hold for rotators that take one complex rotation a cycle) | 161,888 cells, 157,043 of logic, 14,839 flops, 237 clock gates (met; 164,140 cells on 892962f before the rotator change) | b935ed8 RTL, p15 synthesis; 892962f, p13 |
-| top cells of its own | 14,000 planned, 28,000 ceiling | 32,596 cells, 30,383 of logic, 7,885 flops, 146 clock gates (miss: the packed factor bank adds about 12,000 cells; 20,521 cells gated without it) | 892962f RTL, t7 synthesis (tiles and SRAMs as black boxes) |
+| top cells of its own | 14,000 planned, 28,000 ceiling | t17 (`-nofsm`): 32,609 cells, 30,393 of logic, 7,883 flops, 146 clock gates (miss, as before). 32,596 cells, 30,383 of logic, 7,885 flops, 146 clock gates (miss: the packed factor bank adds about 12,000 cells; 20,521 cells gated without it) | c1d30ce RTL, t17 synthesis (3e3399e flow); 892962f RTL, t7 synthesis (tiles and SRAMs as black boxes) |
 | tile outline | about 1:2; die area at most 3,800,000 um2 | 1357.92 x 2721.60 um, 3,695,683 um2 (met), rows 1.44 um inside the side edges so that abutted tiles keep 2.4 um between their wells; 1365.60 x 2736.72 um on 892962f (p13), 1367.52 x 2740.50 um on 46ff98d | b935ed8 RTL, p15 floorplan; p13; 33c7f09 flow on 46ff98d, tile mapping record |
 | tile utilization | 62% | 62.0% at the floorplan, 67.2% placed (194,146 instances); 62.0% and 67.0% on 892962f (p13); 61.9% and 67.2% on 46ff98d | b935ed8 RTL, p15, `make check-utilization`; p13; 33c7f09 flow on 46ff98d (p10) |
 | tile placed WNS, slow corner | within about 5% (-0.37 ns) | -0.485 ns, TNS -8.726 ns on c1d30ce (p16, held outline, 61.2% of its core; miss). -0.595 ns, TNS -2.473 ns at sign-off's scaling on the clock-gated tile (miss; chain inputs into `z_line_early`); -0.855 ns on 892962f (p13) before the rotator change. Former frozen RTL, nominal extraction: -0.301 ns, TNS -0.332 ns (met; 063a013 flow, rebuffer chains taken out); -0.356 ns, TNS -2.071 ns with register arrays mapped first (p10); -0.208 ns, TNS -0.737 ns before that change (p9); -0.897 ns, TNS -211.0 ns with the former sizing and repair | c1d30ce RTL, p16 record; 063a013 flow on 46ff98d RTL (p11), 33c7f09 flow (p10), d0f6b3c flow (p9), tile mapping record; 46ff98d (p8), tile control registers record; b935ed8 RTL, p15 placement; p13, gated tile trials record |
 | tile setup after the tree, slow | within about 5% (-0.37 ns) | -0.544 ns, TNS -23.457 ns on c1d30ce (p16; vectoring cell's loop, no chain input among the worst; miss). -0.916 ns, TNS -11.835 ns at sign-off's scaling on the clock-gated tile (miss; chain inputs into `z_line_early`; b935ed8, p15). Former frozen RTL, nominal extraction: -0.448 ns, TNS -1.591 ns (miss by 0.08 ns); -1.106 ns, TNS -207.4 ns with the former sizing and repair | c1d30ce RTL, p16 record; 063a013 flow on 46ff98d RTL (p11), tile mapping record; 46ff98d (p8), tile control registers record; p15 tree, gated tile trials record |
-| tile hold, fast corner | 50 ps uncertainty, met | p17 at sign-off: -0.028 ns at fast on 2 endpoints, `eastward_in_entry[58]` into `in_entry_q[0][58]`, in both modes (miss; the ECO's hold repair left them, RSZ-0064); met at slow. met at every corner in both modes at sign-off, least +0.017 ns at fast; +0.039 ns on the flow's final database; -0.029 ns on the first full pass | p17, tile p17 and top t14 record; 66f1701 ECO on p11, whole tile run, frozen-pass record; first-pass sign-off record |
+| tile hold, fast corner | 50 ps uncertainty, met | p18 at sign-off: met at every corner in both modes, +0.019 ns at fast (met; two delay cells from the ECO's hold round on the two endpoints that p17 missed by 0.028 ns). p17 at sign-off: -0.028 ns at fast on 2 endpoints, `eastward_in_entry[58]` into `in_entry_q[0][58]`, in both modes (miss; the ECO's hold repair left them, RSZ-0064); met at slow. met at every corner in both modes at sign-off, least +0.017 ns at fast; +0.039 ns on the flow's final database; -0.029 ns on the first full pass | p18 (725ddfe ECO round), `signoff run signoff/qrd_tile.toml --only slack,electrical,clocks,equiv,drc,lvs --record -j 7` (0f0c9eb checkout), tile p18 record; p17, tile p17 and top t14 record; 66f1701 ECO on p11, whole tile run, frozen-pass record; first-pass sign-off record |
 | tile clock latency and skew | 2.0 to 2.7 ns, 0.5 ns | p17 at sign-off: latency 2.585 ns, skew 0.486 ns at slow, clock slew 121 ps at typical, port registers within 0.273 ns of the mean (met; the clocks check passes). 2.238 to 2.692 ns behind the clock pin, spread 0.454 ns at slow on the Metal4 estimate, after 18 early leaves were delayed (c1d30ce, p16; 0.509 ns before that step). 2.195 to 2.662 ns behind the clock pin, mean 2.427 ns, spread 0.467 ns at slow on the tree's Metal4 wire estimate, clock gates included (b935ed8, p15; 2.193 to 2.581 ns on p13; met at the estimate; the Metal4 estimate read the p11 tree within 0.05 ns of its extracted wires). Former frozen tile: 1.777 to 2.024 ns, spread 0.247 ns on the final tile's extracted wires at slow (flow's check; under the window at its lower edge, miss); sign-off reads latency 2.003 ns and skew 0.259 ns; the tree's estimate was 2.108 to 2.461 ns | p17 whole tile run; p16 record; p11 final, frozen-pass record; whole tile run; tile mapping record; 892962f RTL, p13 tree, gated tile trials record |
 | tile global route | no overflow | 0 overflow, 156 antenna diodes, Metal2 63.9% used, setup -0.998 ns and hold -0.273 ns fast on global-route parasitics (p11, 063a013 flow); 0 overflow, 570 diodes, setup -1.974 ns (46ff98d); 0 overflow on the first full pass | tile mapping record; tile control registers record; tile route record |
 | tile detailed route | no violation | p17: 0 router violations after each of its ECO's three reroutes (3,367, 1,104 and 561 nets), 0 antenna violations at the finish. p16 (c1d30ce): 0 router and 0 antenna violations after 18 router iterations and three antenna rounds (73, 7 and 1 nets, 128 diodes). p15: 0 router and 0 antenna violations after 44 router iterations and three antenna rounds; its ECO's reroute stopped (GRT-0232, then DRT-0352). 0 router and 0 antenna violations after the ECO's two rounds, 69 + 56 diodes; DRC and LVS pass at sign-off (p11, 66f1701 ECO); 0 and 0 with 95 diodes on the first full pass | p17 ECO (64879de flow), tile p17 and top t14 record; p16 route, tile p16 record; p15, gated pass record; frozen-pass record; tile mapping record; tile route record |
-| tile setup after route, slow | met | p17 (c1d30ce, p16's route with the 64879de ECO, three rounds) at sign-off: -0.831 ns, 223 of 29,898 endpoints, TNS -48.64 ns (miss; the vectoring cell's loop, 38 gates from `g_loop_load[4].y_select_value` to `g_loop_load[0].state_value`, then the side registers' `conv_value` at -0.677 ns); p16's own ECO read -2.154 ns after its first round's reroute. p16 (c1d30ce) on its routed and extracted wires: -1.103 ns, TNS -121.831 ns (miss; two paths through slews of 3.6 and 2.7 ns into `lane_w_im`, then the side registers' `conv_value` at -0.714 ns and the vectoring loop at -0.688 ns), hold -0.131 ns at fast before the ECO. p15 (b935ed8, clock-gated) on its routed and extracted wires: -0.920 ns, TNS -89.823 ns on the flow's timer at sign-off's scaling (chain inputs into `z_line_early`, which c1d30ce changes; its ECO stopped on congestion). -0.560 ns at sign-off, 175 of 29,729 endpoints, TNS -13.88 ns (miss; one rotator path, the rest -0.20 ns and less); the flow's timer read -0.474 ns before the ECO, -0.562 ns after its first round's reroute and -0.501 ns after the second; -8.493 ns at sign-off on the first full pass | p17, `signoff run signoff/qrd_tile.toml --only electrical,slack,clocks` (227413f checkout), tile p17 and top t14 record; p16 route (f442795 flow), tile p16 record; p15, gated pass record; 66f1701 ECO on p11 (46ff98d RTL), whole tile run, frozen-pass record; first-pass sign-off record |
+| tile setup after route, slow | met | p18 at sign-off: -0.832 ns, 219 of 29,898 endpoints, TNS -48.17 ns (miss; the vectoring loop, unchanged by the hold round). p17 (c1d30ce, p16's route with the 64879de ECO, three rounds) at sign-off: -0.831 ns, 223 of 29,898 endpoints, TNS -48.64 ns (miss; the vectoring cell's loop, 38 gates from `g_loop_load[4].y_select_value` to `g_loop_load[0].state_value`, then the side registers' `conv_value` at -0.677 ns); p16's own ECO read -2.154 ns after its first round's reroute. p16 (c1d30ce) on its routed and extracted wires: -1.103 ns, TNS -121.831 ns (miss; two paths through slews of 3.6 and 2.7 ns into `lane_w_im`, then the side registers' `conv_value` at -0.714 ns and the vectoring loop at -0.688 ns), hold -0.131 ns at fast before the ECO. p15 (b935ed8, clock-gated) on its routed and extracted wires: -0.920 ns, TNS -89.823 ns on the flow's timer at sign-off's scaling (chain inputs into `z_line_early`, which c1d30ce changes; its ECO stopped on congestion). -0.560 ns at sign-off, 175 of 29,729 endpoints, TNS -13.88 ns (miss; one rotator path, the rest -0.20 ns and less); the flow's timer read -0.474 ns before the ECO, -0.562 ns after its first round's reroute and -0.501 ns after the second; -8.493 ns at sign-off on the first full pass | p18, the same run; p17, `signoff run signoff/qrd_tile.toml --only electrical,slack,clocks` (227413f checkout), tile p17 and top t14 record; p16 route (f442795 flow), tile p16 record; p15, gated pass record; 66f1701 ECO on p11 (46ff98d RTL), whole tile run, frozen-pass record; first-pass sign-off record |
 | root to flop, domain skew | 5.9 ns, 0.8 ns | p17 with t16 on extracted wires: 5.022 ns, 0.711 ns, tile clock pins 2.003 to 2.085 ns (met); every tile's registers 2.308 to 2.793 ns behind its pin (over the 2.0 to 2.7 ns window at its top by 0.093 ns, miss). 4.300 ns, 0.597 ns, tile clock pins 2.361 to 2.462 ns (0.101 ns apart) on extracted wires; every tile's registers 1.591 to 1.838 ns behind its pin (under the 2.0 to 2.7 ns window, miss) | p17 and t16, `make check-clock-plan`, own checks record; frozen pass (t6 top, p11 tile), `make check-clock-plan`, frozen-pass record |
 | flow timer against sign-off | the same figures on one database | p11 tile -0.560 ns, TNS -13.884 ns, 5 slew and 1 capacitance pins, as sign-off; t6 top -0.672 ns setup, -0.023 ns hold at fast, as sign-off (met; the flow read -0.501 and -0.332 ns before) | 4244fb4 flow, flow timing record |
-| top clock tree | spread 0.8 ns, root to flop 5.9 ns | t16 (six ECO rounds, four leaves split): spread 0.721 ns, latest register 5.057 ns at slow on its final extracted wires (met). t14 (t9's route, ECO of 64879de on p16's routed views, 254 early leaves delayed): spread 0.717 ns, latest register 5.057 ns at slow on its final extracted wires (met; the finish stage's check passes, no clock net over 8 pins). t12 (t9's routed database, ECO with early leaves delayed): 0.739 ns on its final extracted wires, latest register 5.004 ns (met; the finish stage passes); t10 0.638 ns after two rounds. t9 (b935ed8 RTL on p15's tree-stage views): spread 0.615 ns after the tree and 0.658 ns at global route, latency 4.805 ns (met at the estimates); 0.818 ns on the ECO's extracted wires, which stops the finish stage (miss by 18 ps). t8 on the former views: 1.244 ns before the tree's new steps; t7 (892962f): 0.635 ns | t16, finish stage's clock figures, top t15 and t16 record; t14, tile p17 and top t14 record; t12 and t10, top ECO rounds record; afba759 flow, t9, top clock spread record and gated pass record; 1bd5672, t8; 892962f, t7 |
-| static IR drop | 1.5% tile, 1.5% top | top t16: 0.196% (2.35 mV, VDD; VSS 0.193%), supplies ideal at its TopMetal2 pin shapes, the tiles as their views give them (an estimate); with tile p17 0.288% on VDD and 0.379% on VSS. tile p17: 0.186% (2.24 mV, VSS; VDD 0.092%), supplies ideal at its Metal5 pin shapes. tile 0.123% (1.479 mV, supplies ideal at its 57 Metal5 pin shapes); top 0.341% (4.092 mV, supplies ideal at its 48 TopMetal2 pin shapes, the tiles as their views give them: an estimate); sum 0.46% | t16 release run, release runs record; p17 whole tile run; p17 whole tile run; p11 and t6 whole runs, frozen-pass record |
+| top clock tree | spread 0.8 ns, root to flop 5.9 ns | t17 (early leaves delayed at the tree, at global route and in the ECO): spread 0.725 ns, latest register 5.029 ns at slow on its final extracted wires (met). t16 (six ECO rounds, four leaves split): spread 0.721 ns, latest register 5.057 ns at slow on its final extracted wires (met). t14 (t9's route, ECO of 64879de on p16's routed views, 254 early leaves delayed): spread 0.717 ns, latest register 5.057 ns at slow on its final extracted wires (met; the finish stage's check passes, no clock net over 8 pins). t12 (t9's routed database, ECO with early leaves delayed): 0.739 ns on its final extracted wires, latest register 5.004 ns (met; the finish stage passes); t10 0.638 ns after two rounds. t9 (b935ed8 RTL on p15's tree-stage views): spread 0.615 ns after the tree and 0.658 ns at global route, latency 4.805 ns (met at the estimates); 0.818 ns on the ECO's extracted wires, which stops the finish stage (miss by 18 ps). t8 on the former views: 1.244 ns before the tree's new steps; t7 (892962f): 0.635 ns | t17, top t17 record; t16, finish stage's clock figures, top t15 and t16 record; t14, tile p17 and top t14 record; t12 and t10, top ECO rounds record; afba759 flow, t9, top clock spread record and gated pass record; 1bd5672, t8; 892962f, t7 |
+| static IR drop | 1.5% tile, 1.5% top | top t17: 0.152% (1.82 mV, VDD; VSS 0.168%, 2.01 mV), tiles by their views (estimate; met). top t16: 0.196% (2.35 mV, VDD; VSS 0.193%), supplies ideal at its TopMetal2 pin shapes, the tiles as their views give them (an estimate); with tile p17 0.288% on VDD and 0.379% on VSS. tile p17: 0.186% (2.24 mV, VSS; VDD 0.092%), supplies ideal at its Metal5 pin shapes. tile 0.123% (1.479 mV, supplies ideal at its 57 Metal5 pin shapes); top 0.341% (4.092 mV, supplies ideal at its 48 TopMetal2 pin shapes, the tiles as their views give them: an estimate); sum 0.46% | t17 whole run; t16 release run, release runs record; p17 whole tile run; p17 whole tile run; p11 and t6 whole runs, frozen-pass record |
 | tile models against flat timing | within 0.22 ns | p17 views with t16: 487, 87 and 35 of 7,946 pin slacks off by more at slow, typical and fast, largest 0.805 ns, hold at `factor_wr_data` read up to 0.8 ns optimistic by the models, chain port setup up to 0.27 ns pessimistic (miss; cause of the hold difference not found). 149, 4 and 0 of 7,968 pin slacks off by more at slow, typical and fast, every one pessimistic, largest 0.410 ns (miss; models with setup and hold tables over the pin's slew and the tile's derates, on the views' SPEF of each corner); 2,872, 670 and 121, largest 0.621 ns, with the frozen pass's models | p17 and t16, `make check-tile-models`, own checks record; p11 and t6 views of the tile models record, `make check-tile-models` |
 | flat timing across the hierarchy | met, slow and fast, both modes | p17 with t16: func setup -1.057 ns, TNS -2,034.1 ns at slow (the tile's vectoring loop in every tile), +3.960 ns fast; hold +0.093 ns slow, -0.015 ns fast inside the tiles, in both modes (miss). func setup -0.501 ns slow (the tile's rotator path), +3.942 ns fast; hold +0.020 ns slow, -0.004 ns fast; shift hold +0.020 and -0.004 ns (miss; -7.747 ns setup on the first pass) | p17 and t16, `make check-flat-timing`, own checks record; frozen pass, `make check-flat-timing`, frozen-pass record |
-| whole sign-off, qrd_top | SIGNOFF PASS | t16 release run (`--release`, where an open item fails): SIGNOFF FAIL, 28 checks passed (DRC, LVS, equiv, gate-level simulation 24 of 24, electrical, clocks, IR 0.196%, power 716.6 mW, mutants, routing, crossings among them); failed: slack (setup -0.544 ns), rtl (Yosys's FSM recoding in t9's synthesis, top rtl register pairing record) and levels (the tile's run). t15's release run: SIGNOFF FAIL, 26 passed; failed also electrical and clocks. t14 on p17's views (restarted after an out-of-memory stop; stopped in its DRC at the end of its session, so no verdict): 24 checks passed, LVS, equiv, gate-level simulation 24 of 24, electrical, power, IR, routing, macros, coverage and mutants (met) among them; open: slack (setup -0.969 ns, shift output hold -0.012 ns) and clocks (clock slew 192 ps at typical); failed: rtl (1,063 of 8,766 registers' next states differ, 512 RTL registers without a partner, in the bank controller and front end; the cause, found since, is Yosys's FSM recoding). Before that: SIGNOFF FAIL with 24 checks passed (LVS, equiv, rtl, gate-level simulation 24 of 24, IR 0.341%, power 1,169 mW typical, routing, macros, coverage among them). Failed: clocks (clock slew at 6 ring-clock pins) and drc, on its stale pending row only (its items passed). Open: slack, electrical, mutants, levels | t16 (bde0434 flow), `signoff run signoff/qrd_top.toml --release -j 11` (fb14985 checkout), 1,772 s; t15, the same on 437cc27, 2,009 s; release runs record; t14 (64879de flow), `signoff run signoff/qrd_top.toml -j 11 --record` (f8b5a24 checkout), tile p17 and top t14 record; frozen RTL 46ff98d, t6 on the p11 tile, `signoff run signoff/qrd_top.toml -j 4 --record`, 4,863 s, frozen-pass record |
-| whole sign-off, qrd_tile | SIGNOFF PASS | p17 release run (`--release`, where an open item fails): SIGNOFF FAIL, 27 checks passed; failed: mutants (25 of 30) and slack (setup -0.831 ns, hold -0.028 ns), the figures of its whole run below. p17: SIGNOFF OPEN, 26 checks passed (DRC 0, LVS, equiv, rtl, gate-level simulation 24 of 24, crossings, electrical, clocks, IR 0.186%, power 127.9 mW typical, routing among them); open: slack (setup -0.831 ns, hold -0.028 ns) and mutants (25 of 30, 83.3% against 85; control 16 of 20 met). Before that: SIGNOFF FAIL with 22 checks passed, DRC, LVS, equiv, gate-level simulation, IR (0.123%, 1.479 mV), power (216.0 mW typical), routing, clocks and crossings among them. Open: size, slack (-0.560 ns), electrical (5 slew and 1 capacitance pins at slow) and mutants (all 25 of 30 against 85%; control passes). Failed: rtl and record, each only on a pending row with nothing under it any more (the rtl check itself passed; the rows are removed) | p17, `signoff run signoff/qrd_tile.toml --release -j 12` (ebb2f33 checkout), 4,448 s, release runs record; p17 (c1d30ce RTL, 64879de flow), `signoff run signoff/qrd_tile.toml -j 6 --record` (227413f checkout), 87 min, tile p17 and top t14 record; frozen RTL 46ff98d, p11 with the 66f1701 ECO, `signoff run signoff/qrd_tile.toml -j 4 --record`, 5,010 s, frozen-pass record |
+| whole sign-off, qrd_top | SIGNOFF PASS | t17 whole run: 25 checks passed by the end of LVS (LVS, equiv, gate-level simulation 24 of 24, mutants, electrical, clocks, IR 0.152%, power, routing, macros, coverage, crossings among them); open: slack (setup -0.079 ns); `rtl` passed every item and failed only on its stale pending row (removed; `--only rtl` on a24e1ef passed). Stopped at the session's end in its DRC (72 minutes in), so no DRC verdict and no record for t17. t16 release run (`--release`, where an open item fails): SIGNOFF FAIL, 28 checks passed (DRC, LVS, equiv, gate-level simulation 24 of 24, electrical, clocks, IR 0.196%, power 716.6 mW, mutants, routing, crossings among them); failed: slack (setup -0.544 ns), rtl (Yosys's FSM recoding in t9's synthesis, top rtl register pairing record) and levels (the tile's run). t15's release run: SIGNOFF FAIL, 26 passed; failed also electrical and clocks. t14 on p17's views (restarted after an out-of-memory stop; stopped in its DRC at the end of its session, so no verdict): 24 checks passed, LVS, equiv, gate-level simulation 24 of 24, electrical, power, IR, routing, macros, coverage and mutants (met) among them; open: slack (setup -0.969 ns, shift output hold -0.012 ns) and clocks (clock slew 192 ps at typical); failed: rtl (1,063 of 8,766 registers' next states differ, 512 RTL registers without a partner, in the bank controller and front end; the cause, found since, is Yosys's FSM recoding). Before that: SIGNOFF FAIL with 24 checks passed (LVS, equiv, rtl, gate-level simulation 24 of 24, IR 0.341%, power 1,169 mW typical, routing, macros, coverage among them). Failed: clocks (clock slew at 6 ring-clock pins) and drc, on its stale pending row only (its items passed). Open: slack, electrical, mutants, levels | t17 (8e6cd37 flow), `signoff run signoff/qrd_top.toml -j 8 --record` (8e6cd37 checkout), top t17 record; `--only rtl -j 7` (a24e1ef checkout); t16 (bde0434 flow), `signoff run signoff/qrd_top.toml --release -j 11` (fb14985 checkout), 1,772 s; t15, the same on 437cc27, 2,009 s; release runs record; t14 (64879de flow), `signoff run signoff/qrd_top.toml -j 11 --record` (f8b5a24 checkout), tile p17 and top t14 record; frozen RTL 46ff98d, t6 on the p11 tile, `signoff run signoff/qrd_top.toml -j 4 --record`, 4,863 s, frozen-pass record |
+| whole sign-off, qrd_tile | SIGNOFF PASS | p18 (no whole run): DRC, LVS, equiv, electrical and clocks pass; slack open on setup alone (-0.832 ns; hold met); mutants meet their bar with the 3540bac bench in a run of their own (26 of 30). p17 release run (`--release`, where an open item fails): SIGNOFF FAIL, 27 checks passed; failed: mutants (25 of 30) and slack (setup -0.831 ns, hold -0.028 ns), the figures of its whole run below. p17: SIGNOFF OPEN, 26 checks passed (DRC 0, LVS, equiv, rtl, gate-level simulation 24 of 24, crossings, electrical, clocks, IR 0.186%, power 127.9 mW typical, routing among them); open: slack (setup -0.831 ns, hold -0.028 ns) and mutants (25 of 30, 83.3% against 85; control 16 of 20 met). Before that: SIGNOFF FAIL with 22 checks passed, DRC, LVS, equiv, gate-level simulation, IR (0.123%, 1.479 mV), power (216.0 mW typical), routing, clocks and crossings among them. Open: size, slack (-0.560 ns), electrical (5 slew and 1 capacitance pins at slow) and mutants (all 25 of 30 against 85%; control passes). Failed: rtl and record, each only on a pending row with nothing under it any more (the rtl check itself passed; the rows are removed) | p18, `signoff run signoff/qrd_tile.toml --only slack,electrical,clocks,equiv,drc,lvs --record -j 7` (0f0c9eb checkout), tile p18 record; p17, `signoff run signoff/qrd_tile.toml --release -j 12` (ebb2f33 checkout), 4,448 s, release runs record; p17 (c1d30ce RTL, 64879de flow), `signoff run signoff/qrd_tile.toml -j 6 --record` (227413f checkout), 87 min, tile p17 and top t14 record; frozen RTL 46ff98d, p11 with the 66f1701 ECO, `signoff run signoff/qrd_tile.toml -j 4 --record`, 5,010 s, frozen-pass record |
 | top outline | about 2:1 | 7079.52 x 3541.86 um (2:1, with chain loop-back channels at both ends of the row) | t6, frozen-pass record |
-| top setup WNS, slow corner | met | t16 at sign-off (p17's final views): -0.544 ns, 84 of 19,385 endpoints, TNS -16.5 ns (miss; the front end's `queue_first` into the bank controller's `issue_slot[1]` and `issue_kind`, which each ECO round's sizing brought to -0.08 ns on estimated wires and which read -0.45 to -0.54 ns once extracted). t15: -0.549 ns, 68 endpoints, TNS -10.96 ns (the scan link from tile 4's `scan_out[13]` across the row into tile 0's factor `SCD`, behind a buf_1 on 149 fF; the reset path of t14 met). t14 at sign-off (`--only slack`, p17's final views): -0.969 ns, 69 of 19,385 endpoints, TNS -14.03 ns (miss; the reset synchronizer `u_clk_reset.stages[1]` into tile 0's `rst_n` through two buf_1 on 132 and 165 fF against the model's 1.25 ns setup there, then tile 4's `scan_out[13]` into tile 0's factor `SCD` and `queue_first` into `issue_slot`). t12 at sign-off (`--only slack`, p15's tree-stage views): -0.798 ns on a scan path from tile 4's `scan_out[13]` to the `SCD` of `g_tile[0].u_factor_i.data_q[22]`, -0.307 ns on `queue_first` into `issue_slot[1]`, the flow's figures exactly (miss). t9 after its ECO: -0.554 ns, TNS -6.176 ns on the flow's timer at sign-off's scaling (miss; window buffer `read0_bank_delay` to the feeder's `broadcast_elem0`, as in the frozen pass); -0.837 ns after detailed route, -0.806 ns at global route, -0.421 ns after the tree. Former frozen RTL at sign-off: -0.672 ns, TNS -13.95 ns, 87 endpoints (t6) | t16 (bde0434 flow), `signoff run signoff/qrd_top.toml --only bench,size,placement,exceptions,slack,power,routing,constrained,electrical,clocks --record -j 8` (2646366 checkout); t15 (437cc27 flow), the same run on 437cc27; top t15 and t16 record; t14 (64879de flow), `signoff run signoff/qrd_top.toml --only electrical,clocks,slack` (8f7b6ca checkout), tile p17 and top t14 record; t12 (9c1dfe5 flow), top ECO rounds record; t9, gated pass record; t6 (ba92c98 flow, 46ff98d RTL), whole top run, frozen-pass record |
-| top hold | met | t16 and t15 at sign-off: func and shift hold met at every corner, least +0.061 ns (met; each ring output now has a delay cell in front of its port buffer). t14 at sign-off: func and shift hold met at every corner; output hold in the shift mode -0.012 ns at fast on `ring_out_data[3]` (miss, from -0.101 ns on t12). t12 at sign-off: func -0.024 ns at fast on 33 `sig_data` inputs (the flow read +0.030 ns), shift -0.062 ns at fast and output hold -0.101 ns at fast on `ring_out_data[3]` (miss). t9 after its ECO: +0.070 ns at slow, +0.029 ns at fast in func on the flow's timer (met there; the flow repairs shift-mode hold under case analysis, and the ring inputs carry their delay cells, but sign-off has not timed shift mode on t9). Frozen pass at sign-off: functional -0.023 ns at fast on 2 factor memory inputs; shift mode -0.223 ns at slow from `ring_in_data[1]` (miss) | t16 and t15, top t15 and t16 record; t14, tile p17 and top t14 record; t12, top ECO rounds record; t9, gated pass record; t6, whole top run, frozen-pass record |
-| top detailed route | no violation | t16: 0 router and 0 antenna violations after each of the three further ECO rounds (133, 93 and 45 nets rerouted). t14: 0 router violations after each of its ECO's three reroutes (5,575, 1,138 and 381 nets). t12: 0 router and 0 antenna violations after four ECO rounds (3,903, 1,014, 369 and 109 nets rerouted). t9: 0 router and 0 antenna violations after detailed route and the ECO's two reroutes. t6: 0 and 0, 114 + 18 diodes; routing check passes at sign-off | t16, top t15 and t16 record; t14, tile p17 and top t14 record; t12, top ECO rounds record; t9, gated pass record; t6, frozen-pass record |
-| top electrical limits | within the Liberty limits | t16 at sign-off: no pin over a slew, capacitance or fanout limit, and clock slew at typical within 150 ps on every clock pin (met). t15: `A_DOUT[9]` of tile 3's factor memory at 64.65 fF against the SRAM view's 64 fF on its `A_DOUT` bus, which the flow's timer did not apply (miss; the flow's check now reads bus limits), and clock slew 176.3 ps at `u_feeder.read1_valid` (miss). t14 at sign-off (`--only electrical,clocks`, p17's views): no pin over a slew, capacitance or fanout limit (met); the ring node's shift-mode port skew passes (two chain buffers before the test clock mux's A1); clock slew 192.2 ps against 150 at typical on 9 feeder registers (miss). t12 at sign-off (`--only electrical`, p15's tree-stage views): no pin over a slew, capacitance or fanout limit (met there); clock slew 169.8 ps against 150 at typical on 8 registers behind one feeder leaf, and the ring node's port skew 1.274 ns against 1.2 in the shift mode (`--only clocks`, miss). t9 after its ECO's second round: no pin over its slew or capacitance limit on the flow's check at sign-off's scaling (the first round left a window memory `A_MEN` 0.086 ns over). t6 at sign-off: 1 slew pin and 3 capacitance pins at slow; clock slew 277 ps against 150 on 6 ring-clock pins at typical (miss) | t16, `signoff run signoff/qrd_top.toml --only bench,size,placement,exceptions,slack,power,routing,constrained,electrical,clocks --record -j 8` (2646366 checkout); t15, the same on 437cc27; top t15 and t16 record; t14, tile p17 and top t14 record; t12, top ECO rounds record; t9, gated pass record; t6, whole top run, frozen-pass record |
+| top setup WNS, slow corner | met | t17 in its whole run (p18's views): -0.079 ns, 9 of 19,379 endpoints, TNS -0.386 ns (miss; `queue_first` into the bank controller's `reserved[6]`, the same head search into the issue decision, after three ECO rounds with useful skew: 12, 14 and 0 capture leaves delayed). A fourth round of sizing read +0.017 ns on its estimated wires and -0.117 ns extracted (not kept). One useful-skew round on t16 took it from -0.544 to -0.363 ns on the flow's timer. t16 at sign-off (p17's final views): -0.544 ns, 84 of 19,385 endpoints, TNS -16.5 ns (miss; the front end's `queue_first` into the bank controller's `issue_slot[1]` and `issue_kind`, which each ECO round's sizing brought to -0.08 ns on estimated wires and which read -0.45 to -0.54 ns once extracted). t15: -0.549 ns, 68 endpoints, TNS -10.96 ns (the scan link from tile 4's `scan_out[13]` across the row into tile 0's factor `SCD`, behind a buf_1 on 149 fF; the reset path of t14 met). t14 at sign-off (`--only slack`, p17's final views): -0.969 ns, 69 of 19,385 endpoints, TNS -14.03 ns (miss; the reset synchronizer `u_clk_reset.stages[1]` into tile 0's `rst_n` through two buf_1 on 132 and 165 fF against the model's 1.25 ns setup there, then tile 4's `scan_out[13]` into tile 0's factor `SCD` and `queue_first` into `issue_slot`). t12 at sign-off (`--only slack`, p15's tree-stage views): -0.798 ns on a scan path from tile 4's `scan_out[13]` to the `SCD` of `g_tile[0].u_factor_i.data_q[22]`, -0.307 ns on `queue_first` into `issue_slot[1]`, the flow's figures exactly (miss). t9 after its ECO: -0.554 ns, TNS -6.176 ns on the flow's timer at sign-off's scaling (miss; window buffer `read0_bank_delay` to the feeder's `broadcast_elem0`, as in the frozen pass); -0.837 ns after detailed route, -0.806 ns at global route, -0.421 ns after the tree. Former frozen RTL at sign-off: -0.672 ns, TNS -13.95 ns, 87 endpoints (t6) | t17 (8e6cd37 flow), `signoff run signoff/qrd_top.toml -j 8 --record` (8e6cd37 checkout), top t17 record; t16 (bde0434 flow), `signoff run signoff/qrd_top.toml --only bench,size,placement,exceptions,slack,power,routing,constrained,electrical,clocks --record -j 8` (2646366 checkout); t15 (437cc27 flow), the same run on 437cc27; top t15 and t16 record; t14 (64879de flow), `signoff run signoff/qrd_top.toml --only electrical,clocks,slack` (8f7b6ca checkout), tile p17 and top t14 record; t12 (9c1dfe5 flow), top ECO rounds record; t9, gated pass record; t6 (ba92c98 flow, 46ff98d RTL), whole top run, frozen-pass record |
+| top hold | met | t17 in its whole run: func and shift hold met at every corner (met). t16 and t15 at sign-off: func and shift hold met at every corner, least +0.061 ns (met; each ring output now has a delay cell in front of its port buffer). t14 at sign-off: func and shift hold met at every corner; output hold in the shift mode -0.012 ns at fast on `ring_out_data[3]` (miss, from -0.101 ns on t12). t12 at sign-off: func -0.024 ns at fast on 33 `sig_data` inputs (the flow read +0.030 ns), shift -0.062 ns at fast and output hold -0.101 ns at fast on `ring_out_data[3]` (miss). t9 after its ECO: +0.070 ns at slow, +0.029 ns at fast in func on the flow's timer (met there; the flow repairs shift-mode hold under case analysis, and the ring inputs carry their delay cells, but sign-off has not timed shift mode on t9). Frozen pass at sign-off: functional -0.023 ns at fast on 2 factor memory inputs; shift mode -0.223 ns at slow from `ring_in_data[1]` (miss) | t17, the same run; t16 and t15, top t15 and t16 record; t14, tile p17 and top t14 record; t12, top ECO rounds record; t9, gated pass record; t6, whole top run, frozen-pass record |
+| top detailed route | no violation | t17: 0 router and 0 antenna violations after each of its three ECO rounds (4,432, 610 and 106 nets rerouted). t16: 0 router and 0 antenna violations after each of the three further ECO rounds (133, 93 and 45 nets rerouted). t14: 0 router violations after each of its ECO's three reroutes (5,575, 1,138 and 381 nets). t12: 0 router and 0 antenna violations after four ECO rounds (3,903, 1,014, 369 and 109 nets rerouted). t9: 0 router and 0 antenna violations after detailed route and the ECO's two reroutes. t6: 0 and 0, 114 + 18 diodes; routing check passes at sign-off | t17, top t17 record; t16, top t15 and t16 record; t14, tile p17 and top t14 record; t12, top ECO rounds record; t9, gated pass record; t6, frozen-pass record |
+| top electrical limits | within the Liberty limits | t17 in its whole run: electrical and clocks pass (met). t16 at sign-off: no pin over a slew, capacitance or fanout limit, and clock slew at typical within 150 ps on every clock pin (met). t15: `A_DOUT[9]` of tile 3's factor memory at 64.65 fF against the SRAM view's 64 fF on its `A_DOUT` bus, which the flow's timer did not apply (miss; the flow's check now reads bus limits), and clock slew 176.3 ps at `u_feeder.read1_valid` (miss). t14 at sign-off (`--only electrical,clocks`, p17's views): no pin over a slew, capacitance or fanout limit (met); the ring node's shift-mode port skew passes (two chain buffers before the test clock mux's A1); clock slew 192.2 ps against 150 at typical on 9 feeder registers (miss). t12 at sign-off (`--only electrical`, p15's tree-stage views): no pin over a slew, capacitance or fanout limit (met there); clock slew 169.8 ps against 150 at typical on 8 registers behind one feeder leaf, and the ring node's port skew 1.274 ns against 1.2 in the shift mode (`--only clocks`, miss). t9 after its ECO's second round: no pin over its slew or capacitance limit on the flow's check at sign-off's scaling (the first round left a window memory `A_MEN` 0.086 ns over). t6 at sign-off: 1 slew pin and 3 capacitance pins at slow; clock slew 277 ps against 150 on 6 ring-clock pins at typical (miss) | t17, the same run; t16, `signoff run signoff/qrd_top.toml --only bench,size,placement,exceptions,slack,power,routing,constrained,electrical,clocks --record -j 8` (2646366 checkout); t15, the same on 437cc27; top t15 and t16 record; t14, tile p17 and top t14 record; t12, top ECO rounds record; t9, gated pass record; t6, whole top run, frozen-pass record |
 | top parasitics | every loaded net extracted | every loaded net, the chain nets between abutted tiles included (parasitics check passes at sign-off) | t6, whole top run, frozen-pass record; 8324eed flow, top second pass record |
 | control outputs after reset, gate level | readies and valids low in reset, never unknown | known from the first clk edge after assertion, both levels | 42ab1a5, `make check-reset` |
 | scan chains, tile | 16, every flop on one | 16 chains of 929 or 930 flops, all 14,873 flops, shift intact (final netlist; 892 or 893 of 14,287 on the first full pass) | p11 final netlist of the frozen pass, `python3 scripts/check_scan.py qrd_tile build/p11/qrd_tile/final.v` (as `make check-scan` runs it), 193 s; first full pass |
 | factor windows waiting a carrier | four beside the building one | four (five slots a carrier, packed bank); carrier 0 requested in each by bench boundary, carrier 1's highest slot only by the top unit testbench | a6df2b0, bench boundary, `bash tests/unit/top/run.sh` phase slots |
-| scan chains, top | 16 through the tile row and the top's flops | t16 with its five p17 tiles: 16 chains of 5,127 to 5,133 flops, all 82,081 flops of the top and its tiles, shift intact (routed netlists, Verilator, 355 s). 16 chains of 4,976 to 4,982 flops, all 79,666 flops of the top and its five tiles, shift intact (routed netlists, Verilator) | fb14985, t16 and p17, `make check-scan LEVEL=qrd_top`, own checks record; 8a24c84, t6 top on the p11 tile, `make check-scan LEVEL=qrd_top`, 340 s on 3 cores, scan and clock gating record |
+| scan chains, top | 16 through the tile row and the top's flops | t17 with five p18 tiles: 16 chains of 5,127 to 5,133 flops, 82,078 of 82,078 flops shift intact (`SCAN PASS qrd_top in 344 s`). t16 with its five p17 tiles: 16 chains of 5,127 to 5,133 flops, all 82,081 flops of the top and its tiles, shift intact (routed netlists, Verilator, 355 s). 16 chains of 4,976 to 4,982 flops, all 79,666 flops of the top and its five tiles, shift intact (routed netlists, Verilator) | t17, `python3 scripts/check_scan.py qrd_top build/qrd_top/final.v build/qrd_tile/final.v` (a24e1ef checkout); fb14985, t16 and p17, `make check-scan LEVEL=qrd_top`, own checks record; 8a24c84, t6 top on the p11 tile, `make check-scan LEVEL=qrd_top`, 340 s on 3 cores, scan and clock gating record |
 | flops behind a clock gate | at least 90% at each level | tile 94.5% (14,019 of 14,839 flops, 237 gates, b935ed8 in p15; 14,155 of 14,975 on 892962f), top 95.0% (7,487 of 7,885 flops, 146 gates), CLOCK GATING PASS at both levels, with a listed reason for each of the tile's 68 ungated groups (820 flops) and the top's 83 (398 flops) (met); tile 0.0% and top 43.8% (37 gates) on the frozen RTL before its gating | 892962f RTL, p13 and t7 synthesis, `make check-clock-gating`; c644638, p11 and t6 synthesized netlists, scan and clock gating record |
 
 On the frozen RTL with the present bench, the top's mutants meet both bars
@@ -223,7 +227,13 @@ netlist alone, without reading the top's routing. With the machine loaded
 the bench's twelve runs took 46 s against the 40 s they are meant to fit. With the reset runs and rounding signatures of this pass they simulate 2,303 us (2,212 before) in 37.4 s of CPU time (`signoff run signoff/qrd_top.toml --only lock,design,bench`, sign-off's rtl_simulation_s).
 Each ECO round reroutes every net it
 touches, and on the tile the first round's reroute took back more than
-half of its gain (-0.322 ns before, -0.562 ns after). The top up to
+half of its gain (-0.322 ns before, -0.562 ns after); on t17 a fourth
+round read +0.017 ns on its estimated wires and -0.117 ns once extracted.
+The top's useful skew leaves out clock leaves that reach a tile or an
+SRAM, and it is judged on the flow's timer only, not by a check of its
+own. The tile model check reads OpenSTA's pin slack properties, which
+differ from the worst path through a pin by up to 0.56 ns (tile model
+pin slack record), so its counts are not a measure of the models alone. The top up to
 detailed route was built on run-time views of the routed tile before its
 ECO, and only the ECO and later stages on the final views. Antenna repair
 put 38 diodes on the top's clock nets. The raw DRC reports of the top's
@@ -279,37 +289,41 @@ on t16, and no other view has been tried.
 
 Release 1.0 has not been made, because the design is not signed off.
 `signoff run --release`, which fails on any open item, ran once on each
-level's final database (release runs record) and failed at both: the tile
-p17 on slack and mutants, the top t16 on setup, on `rtl` and on `levels` (the tile's run). What would be
-released is the state of the targets table: the frozen RTL (c1d30ce), the
-flow of bde0434 and the layouts p17 (tile) and t16 (top) with their views.
+level's previous final database (release runs record) and failed at both:
+the tile p17 on slack and mutants, the top t16 on setup, on `rtl` and on
+`levels` (the tile's run). Since then the tile's mutants meet their bar,
+p18 meets hold, and t17 passes `rtl` and misses setup by 0.079 ns; no
+release run has been made on p18 or t17. What would be released is the
+state of the targets table: the frozen RTL (c1d30ce), the flow of 8e6cd37
+and the layouts p18 (tile) and t17 (top) with their views.
 
 Open, each with its best figure and cause (signoff/pending and the misses
 in the targets table), after at least three different attempts each:
 
-- The tile's setup, -0.831 ns at slow on the vectoring cell's loop, 38
+- The tile's setup, -0.832 ns at slow on the vectoring cell's loop, 38
   gates in one cycle. Since the loop became the worst path (p16), useful
   skew at the tree, p16's own ECO (slew repair and setup buffering) and
   p17's (sizing alone) have not closed it, and an RTL change to the loop
-  would need a new tile and top. Its hold, -0.028 ns at fast on two
-  input paths, which the ECO's hold repair left (RSZ-0064).
-- The top's setup, -0.544 ns on `queue_first` into `issue_slot`, after an
-  RTL change (b935ed8) and six ECO rounds of sizing.
-- The top's `rtl` check, failed by Yosys's FSM pass in t9's synthesis;
-  the flow's `-nofsm` fixes the netlist that a new synthesis gives, shown
-  at a floorplan, but the routed top still holds the old netlist.
-- The tile's mutants reach 26 of 30 with the bench of 3540bac in the
-  tile's own mutants run, but no whole or release run of the tile has
-  played that bench yet.
+  would need a new tile and top.
+- The top's setup, -0.079 ns on 9 endpoints, `queue_first` into the bank
+  controller's issue decision, after an RTL change (b935ed8), six ECO
+  rounds of sizing on t16, and on t17 useful skew in every ECO round
+  (from -0.544 ns on t16); a fourth sizing round read -0.117 ns once
+  extracted.
+- The top's `levels` check, which counts the tile's own run.
 - The own checks: flat timing (-1.057 ns setup, -0.015 ns hold), the tile
-  models against flat timing, and the tile's clock window (2.793 ns
-  against 2.7) fail on p17 with t15.
+  models against flat timing (whose figures rest on OpenSTA's pin slack
+  properties, tile model pin slack record), and the tile's clock window
+  (2.793 ns against 2.7) fail on p17 with t16; they have not been run on
+  p18 with t17.
 - `make signoff` from a clean checkout has not been run end to end. Its
   stages ran here one at a time over several sessions: about two hours
   for the tile's route, 2.5 to 3 hours for each level's first ECO rounds
-  on 4 to 10 cores, 15 to 50 minutes for each later top round, and
-  34 minutes and 74 minutes for the top's and the tile's release runs on
-  11 and 12 cores.
+  on 4 to 10 cores, 15 to 45 minutes for each later top round, 68
+  minutes for the tile's hold round, and 34 minutes and 74 minutes for
+  the top's and the tile's release runs on 11 and 12 cores. t17 went from
+  synthesis to its routed database in under two hours on 8 cores, and its
+  three ECO rounds took 1.5 hours.
 
 A rebuild is `make signoff` from a clean checkout; its run time as one
 run is not measured.
