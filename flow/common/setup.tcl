@@ -630,8 +630,14 @@ proc delay_capture_leaves {clock latest_limit buffer step prefix {margin 0.05}} 
             }
         }
         if {$capture >= 0} continue
-        set delay [expr {min(-$capture + $margin, $launch - $margin, $latest_limit - $latest)}]
-        set count [expr {int(floor($delay / $step))}]
+        # Enough whole steps to lift the capture slack to the margin, as
+        # far as the leaf's own launch slack and the latest limit allow. A
+        # floor of the smallest of the three left t17's last nine endpoints
+        # (capture -0.079 ns, 0.129 ns wanted against a step of 0.13 ns)
+        # with no buffer at all.
+        set wanted [expr {int(ceil((-$capture + $margin) / $step - 1e-6))}]
+        set room [expr {int(floor(min($launch - $margin, $latest_limit - $latest) / $step))}]
+        set count [expr {min($wanted, $room)}]
         if {$count <= 0} continue
         dict set leaves $inst [list $count $capture $launch $latest]
     }
@@ -1125,7 +1131,14 @@ proc eco_stage {{repair {}} {clock {}} {from route}} {
     set before [routing_snapshot]
     global_route -start_incremental
     uplevel #0 $clock
-    if {[info exists ::eco_design_margins]} {
+    # ECO_SKEW_ONLY=1 takes a round that moves clock leaves and repairs hold
+    # alone: on t17 a fourth round's slew buffers and pin swaps read
+    # +0.017 ns on their estimated wires and -0.117 ns once routed.
+    set skew_only [expr {[info exists ::env(ECO_SKEW_ONLY)] && $::env(ECO_SKEW_ONLY)}]
+    if {$skew_only} {
+        puts "eco: clock leaves and hold only (ECO_SKEW_ONLY)"
+    }
+    if {[info exists ::eco_design_margins] && !$skew_only} {
         # A level may repair slew against a tighter limit of its own here
         # (eco_max_transition, ns), which is then handed back to the
         # Liberty's own limits: the design's limit counts only where it is
@@ -1146,7 +1159,7 @@ proc eco_stage {{repair {}} {clock {}} {from route}} {
             set_max_transition 100 [current_design]
         }
     }
-    if {$repair_setup_at_eco} {
+    if {$repair_setup_at_eco && !$skew_only} {
         # Sizing first with every net free, then buffering with the diode
         # nets held. Held nets also keep their drivers' sizes: on t12 a
         # buf_1 that slew repair had put on 183 fF of a scan net stayed so
