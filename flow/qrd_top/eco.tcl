@@ -38,6 +38,7 @@ set repair {repair_shift_hold; delay_tile_inputs $hold_margin; delay_ring_output
 # wires against -0.544 ns.
 set clock_split {
     puts "clock: [split_far_clock_leaves clk_leaf_split_$round] far clock leaves split"
+    puts "clock: [advance_launch_registers clk clk_advance_$round] launch registers advanced"
     set latest [dict get [dict get [clk_domain_figures] slow] latency]
     puts "clock: [delay_capture_leaves clk [expr {$latest - $useful_skew_margin}] $chain_buffer $chain_step clk_skew_$round] capture leaves delayed"
 }

@@ -404,6 +404,100 @@ proc split_far_clock_leaves {name} {
     return $count
 }
 
+# Useful skew at the launch end. A register that starts failing setup paths
+# at slow, and whose own inputs have room, takes its clock from a buffer
+# higher in the tree, through a buffer of its own beside that buffer. The
+# first ancestor that gives the advance wanted is taken, if its estimated
+# advance stays within the register's input slack less the margin and the
+# register stays within eco_clock_spread of the domain's latest. On t17
+# every failing endpoint (9) and twenty more within 0.06 ns started at the
+# front end's queue_first, clocked about 0.4 ns after the bank controller
+# registers that capture them, while its own inputs had 1.026 ns to spare.
+# Hold repair follows in the same round. Returns the number of registers.
+proc advance_launch_registers {clock prefix {margin 0.05} {buffer_delay 0.15}} {
+    global leaf_split_buffer eco_clock_spread
+    set block [ord::get_db_block]
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+    sta::worst_slack_cmd max
+    set port_load [lindex [[$block findNet $clock] getITerms] 0]
+    set port_pin [sta::find_pin "[string map {\\ {}} [[$port_load getInst] getName]]/[[$port_load getMTerm] getName]"]
+    set offset [dict get [::clock_arrival::at_vertex [lindex [$port_pin vertices] 0] rise] $clock slow]
+    set earliest_limit [expr {[dict get [dict get [clk_domain_figures] slow] latency] - $eco_clock_spread}]
+    # Worst failing slack that each start register launches
+    set starts {}
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0] {
+        set name [get_full_name [get_property $path_end startpoint]]
+        if {![regexp {^(.*)/[^/]+$} $name -> inst_name]} continue
+        set slack [get_property $path_end slack]
+        if {![dict exists $starts $inst_name] || $slack < [dict get $starts $inst_name]} {
+            dict set starts $inst_name $slack
+        }
+    }
+    set count 0
+    dict for {inst_name worst} $starts {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
+        set clock_term NULL
+        set input_slack 1e9
+        foreach term [$inst getITerms] {
+            if {[[$term getMTerm] getSigType] in {POWER GROUND} || [$term isOutputSignal]} continue
+            set pin [sta::find_pin "[string map {\\ {}} [$inst getName]]/[[$term getMTerm] getName]"]
+            if {$pin eq "" || $pin eq "NULL"} continue
+            if {[get_property $pin is_register_clock]} {
+                set clock_term $term
+                set clock_pin $pin
+                continue
+            }
+            set slack [get_property $pin slack_max]
+            if {$slack ne "" && $slack ne "INF"} {
+                set input_slack [expr {min($input_slack, $slack)}]
+            }
+        }
+        if {$clock_term eq "NULL"} continue
+        set arrivals [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise]
+        if {![dict exists $arrivals $clock]} continue
+        set arrival [dict get $arrivals $clock slow]
+        set wanted [expr {-$worst + $margin}]
+        set room [expr {min($input_slack - $margin, [sta::time_sta_ui [expr {$arrival - $offset}]] - $earliest_limit)}]
+        # Up the tree through buffers, to the first output early enough
+        set net [$clock_term getNet]
+        set chosen {}
+        while {1} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set driver_inst [$driver getInst]
+            if {![string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} break
+            set input_net [[$driver_inst findITerm A] getNet]
+            if {$input_net eq "NULL"} break
+            set source [$input_net getFirstOutput]
+            if {$source eq "NULL"} break
+            set source_pin [sta::find_pin "[string map {\\ {}} [[$source getInst] getName]]/[[$source getMTerm] getName]"]
+            if {$source_pin eq "" || $source_pin eq "NULL"} break
+            set source_arrivals [::clock_arrival::at_vertex [lindex [$source_pin vertices] 0] rise]
+            if {![dict exists $source_arrivals $clock]} break
+            set advance [expr {[sta::time_sta_ui [expr {$arrival - [dict get $source_arrivals $clock slow]}]] - $buffer_delay}]
+            if {$advance > $room} break
+            set net $input_net
+            if {$advance >= $wanted} {
+                set chosen [list $input_net [$source getInst] $advance]
+                break
+            }
+        }
+        if {![llength $chosen]} {
+            puts [format "clock: %s launches %.3f ns, input slack %.3f ns: no tree buffer within its room" $inst_name $worst $input_slack]
+            continue
+        }
+        lassign $chosen source_net source_inst advance
+        lassign [$source_inst getLocation] x y
+        set branch [add_buffer ${prefix}_$count $leaf_split_buffer [expr {$x / $units}] [expr {$y / $units}] $source_net ${prefix}_net_$count]
+        move_pins [list $clock_term] $branch
+        puts [format "clock: %s launches %.3f ns, input slack %.3f ns: clocked from %s's net, about %.3f ns earlier" \
+            $inst_name $worst $input_slack [$source_inst getName] $advance]
+        incr count
+    }
+    return $count
+}
+
 # An early tile clk pin gets buffers in front of it, in the north strip one
 # row above the tile, which set it within half a buffer's delay of the
 # latest. Returns the number of pins changed.
