@@ -475,7 +475,14 @@ proc advance_launch_registers {clock prefix {margin 0.05} {buffer_delay 0.15}} {
             if {$source_pin eq "" || $source_pin eq "NULL"} break
             set source_arrivals [::clock_arrival::at_vertex [lindex [$source_pin vertices] 0] rise]
             if {![dict exists $source_arrivals $clock]} break
-            set advance [expr {[sta::time_sta_ui [expr {$arrival - [dict get $source_arrivals $clock slow]}]] - $buffer_delay}]
+            # The new buffer hangs on the same net as the buffer it bypasses,
+            # so it takes that buffer's delay, at least buffer_delay: on t17
+            # a leaf split buffer on 465 fF took 0.304 ns.
+            set driver_pin [sta::find_pin "[string map {\\ {}} [$driver_inst getName]]/X"]
+            set driver_arrivals [::clock_arrival::at_vertex [lindex [$driver_pin vertices] 0] rise]
+            if {![dict exists $driver_arrivals $clock]} break
+            set bypassed [sta::time_sta_ui [expr {[dict get $driver_arrivals $clock slow] - [dict get $source_arrivals $clock slow]}]]
+            set advance [expr {[sta::time_sta_ui [expr {$arrival - [dict get $source_arrivals $clock slow]}]] - max($buffer_delay, $bypassed)}]
             if {$advance > $room} break
             set net $input_net
             if {$advance >= $wanted} {
