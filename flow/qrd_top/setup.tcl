@@ -483,6 +483,8 @@ proc advance_launch_registers {clock prefix {margin 0.05} {buffer_delay 0.15}} {
             if {![dict exists $driver_arrivals $clock]} break
             set bypassed [sta::time_sta_ui [expr {[dict get $driver_arrivals $clock slow] - [dict get $source_arrivals $clock slow]}]]
             set advance [expr {[sta::time_sta_ui [expr {$arrival - [dict get $source_arrivals $clock slow]}]] - max($buffer_delay, $bypassed)}]
+            puts [format "clock: %s: %s's net, %.3f ns earlier (bypassing %.3f ns), %.3f wanted, room %.3f" \
+                $inst_name [[$source getInst] getName] $advance $bypassed $wanted $room]
             if {$advance > $room} break
             set net $input_net
             if {$advance >= $wanted} {
