@@ -409,13 +409,14 @@ proc split_far_clock_leaves {name} {
 # higher in the tree, through a buffer of its own beside that buffer. The
 # first ancestor that gives the advance wanted is taken, if its estimated
 # advance stays within the register's input slack less the margin and the
-# register stays within eco_clock_spread of the domain's latest. On t17
+# register stays within eco_clock_spread of the domain's latest; chain
+# buffers take back whole steps of an advance past that room. On t17
 # every failing endpoint (9) and twenty more within 0.06 ns started at the
 # front end's queue_first, clocked about 0.4 ns after the bank controller
 # registers that capture them, while its own inputs had 1.026 ns to spare.
 # Hold repair follows in the same round. Returns the number of registers.
 proc advance_launch_registers {clock prefix {margin 0.05} {buffer_delay 0.15}} {
-    global leaf_split_buffer eco_clock_spread
+    global leaf_split_buffer eco_clock_spread chain_buffer chain_step
     set block [ord::get_db_block]
     set units [expr {double([$block getDbUnitsPerMicron])}]
     sta::worst_slack_cmd max
@@ -485,23 +486,31 @@ proc advance_launch_registers {clock prefix {margin 0.05} {buffer_delay 0.15}} {
             set advance [expr {[sta::time_sta_ui [expr {$arrival - [dict get $source_arrivals $clock slow]}]] - max($buffer_delay, $bypassed)}]
             puts [format "clock: %s: %s's net, %.3f ns earlier (bypassing %.3f ns), %.3f wanted, room %.3f" \
                 $inst_name [[$source getInst] getName] $advance $bypassed $wanted $room]
-            if {$advance > $room} break
-            set net $input_net
-            if {$advance >= $wanted} {
-                set chosen [list $input_net [$source getInst] $advance]
+            # Past the room, chain buffers take back whole steps
+            set extra [expr {$advance > $room ? int(ceil(($advance - $room) / $chain_step)) : 0}]
+            set advance [expr {$advance - $extra * $chain_step}]
+            if {$advance >= $wanted && $advance <= $room} {
+                set chosen [list $input_net [$source getInst] $advance $extra]
                 break
             }
+            if {$extra} break
+            set net $input_net
         }
         if {![llength $chosen]} {
             puts [format "clock: %s launches %.3f ns, input slack %.3f ns: no tree buffer within its room" $inst_name $worst $input_slack]
             continue
         }
-        lassign $chosen source_net source_inst advance
+        lassign $chosen source_net source_inst advance extra
         lassign [$source_inst getLocation] x y
-        set branch [add_buffer ${prefix}_$count $leaf_split_buffer [expr {$x / $units}] [expr {$y / $units}] $source_net ${prefix}_net_$count]
+        set x [expr {$x / $units}]
+        set y [expr {$y / $units}]
+        set branch [add_buffer ${prefix}_$count $leaf_split_buffer $x $y $source_net ${prefix}_net_$count]
+        for {set stage 0} {$stage < $extra} {incr stage} {
+            set branch [add_buffer ${prefix}_${count}_$stage $chain_buffer $x $y $branch ${prefix}_net_${count}_$stage]
+        }
         move_pins [list $clock_term] $branch
-        puts [format "clock: %s launches %.3f ns, input slack %.3f ns: clocked from %s's net, about %.3f ns earlier" \
-            $inst_name $worst $input_slack [$source_inst getName] $advance]
+        puts [format "clock: %s launches %.3f ns, input slack %.3f ns: clocked from %s's net through %d buffers, about %.3f ns earlier" \
+            $inst_name $worst $input_slack [$source_inst getName] [expr {$extra + 1}] $advance]
         incr count
     }
     return $count
