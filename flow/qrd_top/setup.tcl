@@ -427,8 +427,9 @@ proc advance_launch_registers {clock prefix {margin 0.05} {buffer_delay 0.15}} {
     # Worst failing slack that each start register launches
     set starts {}
     foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0] {
-        set name [get_full_name [get_property $path_end startpoint]]
-        if {![regexp {^(.*)/[^/]+$} $name -> inst_name]} continue
+        set start [sta::sta_to_db_pin [get_property $path_end startpoint]]
+        if {$start in {"" NULL}} continue
+        set inst_name [[$start getInst] getName]
         set slack [get_property $path_end slack]
         if {![dict exists $starts $inst_name] || $slack < [dict get $starts $inst_name]} {
             dict set starts $inst_name $slack
