@@ -409,7 +409,8 @@ proc split_far_clock_leaves {name} {
 # higher in the tree, through a buffer of its own beside that buffer. The
 # first ancestor that gives the advance wanted is taken, if its estimated
 # advance stays within the register's input slack less the margin and the
-# register stays within eco_clock_spread of the domain's latest; chain
+# register stays within eco_clock_spread of the domain's latest, or no
+# earlier than the domain's earliest where the spread is wider; chain
 # buffers take back whole steps of an advance past that room. On t17
 # every failing endpoint (9) and twenty more within 0.06 ns started at the
 # front end's queue_first, clocked about 0.4 ns after the bank controller
@@ -423,7 +424,11 @@ proc advance_launch_registers {clock prefix {margin 0.05} {buffer_delay 0.15}} {
     set port_load [lindex [[$block findNet $clock] getITerms] 0]
     set port_pin [sta::find_pin "[string map {\\ {}} [[$port_load getInst] getName]]/[[$port_load getMTerm] getName]"]
     set offset [dict get [::clock_arrival::at_vertex [lindex [$port_pin vertices] 0] rise] $clock slow]
-    set earliest_limit [expr {[dict get [dict get [clk_domain_figures] slow] latency] - $eco_clock_spread}]
+    # A register moved no earlier than the domain's earliest leaves its
+    # spread as it is
+    set domain [dict get [clk_domain_figures] slow]
+    set latest [dict get $domain latency]
+    set earliest_limit [expr {$latest - max($eco_clock_spread, [dict get $domain spread])}]
     # Worst failing slack that each start register launches
     set starts {}
     foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0] {
