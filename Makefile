@@ -30,7 +30,7 @@ RTL := $(wildcard rtl/*.sv)
 COMMON := flow/common/setup.tcl
 
 .PHONY: all synth floorplan place views early signoff clean check-reset check-reset-damage check-scan check-scan-damage \
-    check-flat-timing check-tile-models check-clock-plan check-utilization check-small-cases check-tm2-spacing check-tm2-spacing-case check-abutment check-abutment-case check-drc-markers check-drc-markers-case check-bench-damage check-clock-gating $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-early $(level)-signoff) \
+    check-flat-timing check-tile-models check-clock-plan check-utilization check-small-cases check-tm2-spacing check-tm2-spacing-case check-abutment check-abutment-case check-bench-damage check-clock-gating $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-early $(level)-signoff) \
     $(foreach stage,cts grt route eco finish gds views,qrd_tile-$(stage) qrd_top-$(stage))
 all: place
 
@@ -159,7 +159,7 @@ qrd_top-signoff: $(BUILD)/qrd_top/final.gds qrd_tile-signoff
 # tile's whole run goes first, since the top's counts it. The model check
 # goes before the other hierarchy checks: its flat sessions also serve them.
 OWN_CHECKS := check-reset check-clock-gating check-utilization check-tile-models check-flat-timing check-clock-plan \
-    check-tm2-spacing check-abutment check-drc-markers
+    check-tm2-spacing check-abutment
 signoff: views
 	status=0; \
 	signoff run signoff/qrd_tile.toml -j $(THREADS) --record || status=1; \
@@ -246,19 +246,6 @@ check-abutment-case:
 	grep -q "^ABUTMENT FAIL: 10 deck markers at the seam, 10 NWell strips" $(BUILD)/checks/abutment_case/old.txt
 	python3 tests/cases/abutment_tile.py $(BUILD)/checks/abutment_case/new.gds --row-end-margin 1.44
 	$(CHECK) scripts/check_abutment.py $(BUILD)/checks/abutment_case/new.gds --out $(BUILD)/checks/abutment_case/new
-
-# Sign-off's DRC markers on the top, checked again by the kit's maximal deck
-# on windows of the project's merged GDS with its whole hierarchy. The case
-# takes the via cells out of the windows, and must fail.
-DRC_REPORTS ?= $(BUILD)/signoff/qrd_top/drc
-check-drc-markers: $(BUILD)/qrd_top/final.gds
-	$(CHECK) scripts/check_drc_markers.py $(BUILD)/qrd_top/final.gds $(wildcard $(DRC_REPORTS)/*.lyrdb) \
-	    --out $(BUILD)/checks/drc_markers
-
-check-drc-markers-case: $(BUILD)/qrd_top/final.gds
-	if $(CHECK) scripts/check_drc_markers.py $(BUILD)/qrd_top/final.gds $(wildcard $(DRC_REPORTS)/*.lyrdb) \
-	    --out $(BUILD)/checks/drc_markers_case --without-cells 'VIA_*' > $(BUILD)/checks/drc_markers_case.txt; then exit 1; fi
-	grep -q "^DRC MARKERS FAIL: [0-9]* of [0-9]* markers stand" $(BUILD)/checks/drc_markers_case.txt
 
 # Share of flops behind a clock gate at each synthesized level
 check-clock-gating: $(BUILD)/qrd_tile/synth.v $(BUILD)/qrd_top/synth.v

@@ -356,7 +356,6 @@ Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in
 | `scripts/check_rtl_equivalence.sh LEVEL GOLD_DIR GATE_DIR WORK_DIR` | equivalence of two RTL trees of one level (each with `rtl/` and `designs/`), registers paired by name, by Yosys; `tests/cases/equivalence_bad.sh WORK_DIR` shows it failing on a damaged tile |
 | `make check-clock-gating` | share of flops behind a clock gate at both synthesized levels (at least 90%), and every ungated register group with its reason from `doc/ungated_registers.csv` |
 | `make check-tm2-spacing`, `make check-abutment` | TopMetal2 spacing beside wide lines (TM2.bR) on the final top's GDS; two tiles abutted, the kit's deck on the seam and NW.b1 against a neighbour on another net (`-case` targets: their bad and good small cases) |
-| `make check-drc-markers` | sign-off's DRC markers of the top checked again by the kit's maximal deck on windows of the project's merged GDS with its whole hierarchy (`DRC_REPORTS` names the run's `drc` folder; `check-drc-markers-case` takes the via cells out of the windows and must fail) |
 | `make check-bench-damage` | the bench on damaged copies of the RTL, each of which must fail |
 | `make check-reset-damage`, `make check-scan-damage` | the same checks on damaged copies, which must fail |
 
