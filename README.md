@@ -10,7 +10,7 @@ chain ports) is arrayed in one row under the top (`qrd_top`: window buffer
 and snapshot feeder, factor bank controller, signature and cancel front end,
 register ring, and the SRAMs: 8 window memories and two factor memories a tile, 18 at five tiles).
 
-![qrd_top final layout t17 with its five tiles (abstracts) and 18 SRAMs, c1d30ce RTL on the p18 tile (7080 x 3542 um)](runs/qrd_top_t17_final.png)
+![qrd_top final layout t20 with its five tiles (abstracts) and 18 SRAMs, c1d30ce RTL on the p18 tile (7080 x 3542 um)](runs/qrd_top_t20_final.png)
 
 **Status: not signed off. RTL freeze: declared at c1d30ce** (below).
 The specification, the bit-exact model, the full RTL of both levels and
@@ -167,22 +167,22 @@ of the same RTL from the top route record.
 | tile setup after route, slow | met | p18 at sign-off: -0.832 ns, 219 of 29,898 endpoints, TNS -48.17 ns (miss; the vectoring loop, unchanged by the hold round). p17 (c1d30ce, p16's route with the 64879de ECO, three rounds) at sign-off: -0.831 ns, 223 of 29,898 endpoints, TNS -48.64 ns (miss; the vectoring cell's loop, 38 gates from `g_loop_load[4].y_select_value` to `g_loop_load[0].state_value`, then the side registers' `conv_value` at -0.677 ns); p16's own ECO read -2.154 ns after its first round's reroute. p16 (c1d30ce) on its routed and extracted wires: -1.103 ns, TNS -121.831 ns (miss; two paths through slews of 3.6 and 2.7 ns into `lane_w_im`, then the side registers' `conv_value` at -0.714 ns and the vectoring loop at -0.688 ns), hold -0.131 ns at fast before the ECO. p15 (b935ed8, clock-gated) on its routed and extracted wires: -0.920 ns, TNS -89.823 ns on the flow's timer at sign-off's scaling (chain inputs into `z_line_early`, which c1d30ce changes; its ECO stopped on congestion). -0.560 ns at sign-off, 175 of 29,729 endpoints, TNS -13.88 ns (miss; one rotator path, the rest -0.20 ns and less); the flow's timer read -0.474 ns before the ECO, -0.562 ns after its first round's reroute and -0.501 ns after the second; -8.493 ns at sign-off on the first full pass | p18, the same run; p17, `signoff run signoff/qrd_tile.toml --only electrical,slack,clocks` (227413f checkout), tile p17 and top t14 record; p16 route (f442795 flow), tile p16 record; p15, gated pass record; 66f1701 ECO on p11 (46ff98d RTL), whole tile run, frozen-pass record; first-pass sign-off record |
 | root to flop, domain skew | 5.9 ns, 0.8 ns | p17 with t16 on extracted wires: 5.022 ns, 0.711 ns, tile clock pins 2.003 to 2.085 ns (met); every tile's registers 2.308 to 2.793 ns behind its pin (over the 2.0 to 2.7 ns window at its top by 0.093 ns, miss). 4.300 ns, 0.597 ns, tile clock pins 2.361 to 2.462 ns (0.101 ns apart) on extracted wires; every tile's registers 1.591 to 1.838 ns behind its pin (under the 2.0 to 2.7 ns window, miss) | p17 and t16, `make check-clock-plan`, own checks record; frozen pass (t6 top, p11 tile), `make check-clock-plan`, frozen-pass record |
 | flow timer against sign-off | the same figures on one database | p11 tile -0.560 ns, TNS -13.884 ns, 5 slew and 1 capacitance pins, as sign-off; t6 top -0.672 ns setup, -0.023 ns hold at fast, as sign-off (met; the flow read -0.501 and -0.332 ns before) | 4244fb4 flow, flow timing record |
-| top clock tree | spread 0.8 ns, root to flop 5.9 ns | t17 (early leaves delayed at the tree, at global route and in the ECO): spread 0.725 ns, latest register 5.029 ns at slow on its final extracted wires (met). t16 (six ECO rounds, four leaves split): spread 0.721 ns, latest register 5.057 ns at slow on its final extracted wires (met). t14 (t9's route, ECO of 64879de on p16's routed views, 254 early leaves delayed): spread 0.717 ns, latest register 5.057 ns at slow on its final extracted wires (met; the finish stage's check passes, no clock net over 8 pins). t12 (t9's routed database, ECO with early leaves delayed): 0.739 ns on its final extracted wires, latest register 5.004 ns (met; the finish stage passes); t10 0.638 ns after two rounds. t9 (b935ed8 RTL on p15's tree-stage views): spread 0.615 ns after the tree and 0.658 ns at global route, latency 4.805 ns (met at the estimates); 0.818 ns on the ECO's extracted wires, which stops the finish stage (miss by 18 ps). t8 on the former views: 1.244 ns before the tree's new steps; t7 (892962f): 0.635 ns | t17, top t17 record; t16, finish stage's clock figures, top t15 and t16 record; t14, tile p17 and top t14 record; t12 and t10, top ECO rounds record; afba759 flow, t9, top clock spread record and gated pass record; 1bd5672, t8; 892962f, t7 |
+| top clock tree | spread 0.8 ns, root to flop 5.9 ns | t20: spread 0.726 ns, latest register 5.029 ns at slow on its final extracted wires (met; the two launch registers moved no earlier than the domain's earliest). t17 (early leaves delayed at the tree, at global route and in the ECO): spread 0.725 ns, latest register 5.029 ns at slow on its final extracted wires (met). t16 (six ECO rounds, four leaves split): spread 0.721 ns, latest register 5.057 ns at slow on its final extracted wires (met). t14 (t9's route, ECO of 64879de on p16's routed views, 254 early leaves delayed): spread 0.717 ns, latest register 5.057 ns at slow on its final extracted wires (met; the finish stage's check passes, no clock net over 8 pins). t12 (t9's routed database, ECO with early leaves delayed): 0.739 ns on its final extracted wires, latest register 5.004 ns (met; the finish stage passes); t10 0.638 ns after two rounds. t9 (b935ed8 RTL on p15's tree-stage views): spread 0.615 ns after the tree and 0.658 ns at global route, latency 4.805 ns (met at the estimates); 0.818 ns on the ECO's extracted wires, which stops the finish stage (miss by 18 ps). t8 on the former views: 1.244 ns before the tree's new steps; t7 (892962f): 0.635 ns | t20, top t20 record; t17, top t17 record; t16, finish stage's clock figures, top t15 and t16 record; t14, tile p17 and top t14 record; t12 and t10, top ECO rounds record; afba759 flow, t9, top clock spread record and gated pass record; 1bd5672, t8; 892962f, t7 |
 | static IR drop | 1.5% tile, 1.5% top | top t17: 0.152% (1.82 mV, VDD; VSS 0.168%, 2.01 mV), tiles by their views (estimate; met). top t16: 0.196% (2.35 mV, VDD; VSS 0.193%), supplies ideal at its TopMetal2 pin shapes, the tiles as their views give them (an estimate); with tile p17 0.288% on VDD and 0.379% on VSS. tile p17: 0.186% (2.24 mV, VSS; VDD 0.092%), supplies ideal at its Metal5 pin shapes. tile 0.123% (1.479 mV, supplies ideal at its 57 Metal5 pin shapes); top 0.341% (4.092 mV, supplies ideal at its 48 TopMetal2 pin shapes, the tiles as their views give them: an estimate); sum 0.46% | t17 whole run; t16 release run, release runs record; p17 whole tile run; p17 whole tile run; p11 and t6 whole runs, frozen-pass record |
 | tile models against flat timing | within 0.22 ns | p17 views with t16: 487, 87 and 35 of 7,946 pin slacks off by more at slow, typical and fast, largest 0.805 ns, hold at `factor_wr_data` read up to 0.8 ns optimistic by the models, chain port setup up to 0.27 ns pessimistic (miss; cause of the hold difference not found). 149, 4 and 0 of 7,968 pin slacks off by more at slow, typical and fast, every one pessimistic, largest 0.410 ns (miss; models with setup and hold tables over the pin's slew and the tile's derates, on the views' SPEF of each corner); 2,872, 670 and 121, largest 0.621 ns, with the frozen pass's models | p17 and t16, `make check-tile-models`, own checks record; p11 and t6 views of the tile models record, `make check-tile-models` |
 | flat timing across the hierarchy | met, slow and fast, both modes | p17 with t16: func setup -1.057 ns, TNS -2,034.1 ns at slow (the tile's vectoring loop in every tile), +3.960 ns fast; hold +0.093 ns slow, -0.015 ns fast inside the tiles, in both modes (miss). func setup -0.501 ns slow (the tile's rotator path), +3.942 ns fast; hold +0.020 ns slow, -0.004 ns fast; shift hold +0.020 and -0.004 ns (miss; -7.747 ns setup on the first pass) | p17 and t16, `make check-flat-timing`, own checks record; frozen pass, `make check-flat-timing`, frozen-pass record |
 | whole sign-off, qrd_top | SIGNOFF PASS | t17 whole run: 25 checks passed by the end of LVS (LVS, equiv, gate-level simulation 24 of 24, mutants, electrical, clocks, IR 0.152%, power, routing, macros, coverage, crossings among them); open: slack (setup -0.079 ns); `rtl` passed every item and failed only on its stale pending row (removed; `--only rtl` on a24e1ef passed). Stopped at the session's end in its DRC (72 minutes in), so no DRC verdict and no record for t17. t16 release run (`--release`, where an open item fails): SIGNOFF FAIL, 28 checks passed (DRC, LVS, equiv, gate-level simulation 24 of 24, electrical, clocks, IR 0.196%, power 716.6 mW, mutants, routing, crossings among them); failed: slack (setup -0.544 ns), rtl (Yosys's FSM recoding in t9's synthesis, top rtl register pairing record) and levels (the tile's run). t15's release run: SIGNOFF FAIL, 26 passed; failed also electrical and clocks. t14 on p17's views (restarted after an out-of-memory stop; stopped in its DRC at the end of its session, so no verdict): 24 checks passed, LVS, equiv, gate-level simulation 24 of 24, electrical, power, IR, routing, macros, coverage and mutants (met) among them; open: slack (setup -0.969 ns, shift output hold -0.012 ns) and clocks (clock slew 192 ps at typical); failed: rtl (1,063 of 8,766 registers' next states differ, 512 RTL registers without a partner, in the bank controller and front end; the cause, found since, is Yosys's FSM recoding). Before that: SIGNOFF FAIL with 24 checks passed (LVS, equiv, rtl, gate-level simulation 24 of 24, IR 0.341%, power 1,169 mW typical, routing, macros, coverage among them). Failed: clocks (clock slew at 6 ring-clock pins) and drc, on its stale pending row only (its items passed). Open: slack, electrical, mutants, levels | t17 (8e6cd37 flow), `signoff run signoff/qrd_top.toml -j 8 --record` (8e6cd37 checkout), top t17 record; `--only rtl -j 7` (a24e1ef checkout); t16 (bde0434 flow), `signoff run signoff/qrd_top.toml --release -j 11` (fb14985 checkout), 1,772 s; t15, the same on 437cc27, 2,009 s; release runs record; t14 (64879de flow), `signoff run signoff/qrd_top.toml -j 11 --record` (f8b5a24 checkout), tile p17 and top t14 record; frozen RTL 46ff98d, t6 on the p11 tile, `signoff run signoff/qrd_top.toml -j 4 --record`, 4,863 s, frozen-pass record |
 | whole sign-off, qrd_tile | SIGNOFF PASS | p18 (no whole run): DRC, LVS, equiv, electrical and clocks pass; slack open on setup alone (-0.832 ns; hold met); mutants meet their bar with the 3540bac bench in a run of their own (26 of 30). p17 release run (`--release`, where an open item fails): SIGNOFF FAIL, 27 checks passed; failed: mutants (25 of 30) and slack (setup -0.831 ns, hold -0.028 ns), the figures of its whole run below. p17: SIGNOFF OPEN, 26 checks passed (DRC 0, LVS, equiv, rtl, gate-level simulation 24 of 24, crossings, electrical, clocks, IR 0.186%, power 127.9 mW typical, routing among them); open: slack (setup -0.831 ns, hold -0.028 ns) and mutants (25 of 30, 83.3% against 85; control 16 of 20 met). Before that: SIGNOFF FAIL with 22 checks passed, DRC, LVS, equiv, gate-level simulation, IR (0.123%, 1.479 mV), power (216.0 mW typical), routing, clocks and crossings among them. Open: size, slack (-0.560 ns), electrical (5 slew and 1 capacitance pins at slow) and mutants (all 25 of 30 against 85%; control passes). Failed: rtl and record, each only on a pending row with nothing under it any more (the rtl check itself passed; the rows are removed) | p18, `signoff run signoff/qrd_tile.toml --only slack,electrical,clocks,equiv,drc,lvs --record -j 7` (0f0c9eb checkout), tile p18 record; p17, `signoff run signoff/qrd_tile.toml --release -j 12` (ebb2f33 checkout), 4,448 s, release runs record; p17 (c1d30ce RTL, 64879de flow), `signoff run signoff/qrd_tile.toml -j 6 --record` (227413f checkout), 87 min, tile p17 and top t14 record; frozen RTL 46ff98d, p11 with the 66f1701 ECO, `signoff run signoff/qrd_tile.toml -j 4 --record`, 5,010 s, frozen-pass record |
 | top outline | about 2:1 | 7079.52 x 3541.86 um (2:1, with chain loop-back channels at both ends of the row) | t6, frozen-pass record |
-| top setup WNS, slow corner | met | t17 in its whole run (p18's views): -0.079 ns, 9 of 19,379 endpoints, TNS -0.386 ns (miss; `queue_first` into the bank controller's `reserved[6]`, the same head search into the issue decision, after three ECO rounds with useful skew: 12, 14 and 0 capture leaves delayed). A fourth round of sizing read +0.017 ns on its estimated wires and -0.117 ns extracted (not kept). One useful-skew round on t16 took it from -0.544 to -0.363 ns on the flow's timer. t16 at sign-off (p17's final views): -0.544 ns, 84 of 19,385 endpoints, TNS -16.5 ns (miss; the front end's `queue_first` into the bank controller's `issue_slot[1]` and `issue_kind`, which each ECO round's sizing brought to -0.08 ns on estimated wires and which read -0.45 to -0.54 ns once extracted). t15: -0.549 ns, 68 endpoints, TNS -10.96 ns (the scan link from tile 4's `scan_out[13]` across the row into tile 0's factor `SCD`, behind a buf_1 on 149 fF; the reset path of t14 met). t14 at sign-off (`--only slack`, p17's final views): -0.969 ns, 69 of 19,385 endpoints, TNS -14.03 ns (miss; the reset synchronizer `u_clk_reset.stages[1]` into tile 0's `rst_n` through two buf_1 on 132 and 165 fF against the model's 1.25 ns setup there, then tile 4's `scan_out[13]` into tile 0's factor `SCD` and `queue_first` into `issue_slot`). t12 at sign-off (`--only slack`, p15's tree-stage views): -0.798 ns on a scan path from tile 4's `scan_out[13]` to the `SCD` of `g_tile[0].u_factor_i.data_q[22]`, -0.307 ns on `queue_first` into `issue_slot[1]`, the flow's figures exactly (miss). t9 after its ECO: -0.554 ns, TNS -6.176 ns on the flow's timer at sign-off's scaling (miss; window buffer `read0_bank_delay` to the feeder's `broadcast_elem0`, as in the frozen pass); -0.837 ns after detailed route, -0.806 ns at global route, -0.421 ns after the tree. Former frozen RTL at sign-off: -0.672 ns, TNS -13.95 ns, 87 endpoints (t6) | t17 (8e6cd37 flow), `signoff run signoff/qrd_top.toml -j 8 --record` (8e6cd37 checkout), top t17 record; t16 (bde0434 flow), `signoff run signoff/qrd_top.toml --only bench,size,placement,exceptions,slack,power,routing,constrained,electrical,clocks --record -j 8` (2646366 checkout); t15 (437cc27 flow), the same run on 437cc27; top t15 and t16 record; t14 (64879de flow), `signoff run signoff/qrd_top.toml --only electrical,clocks,slack` (8f7b6ca checkout), tile p17 and top t14 record; t12 (9c1dfe5 flow), top ECO rounds record; t9, gated pass record; t6 (ba92c98 flow, 46ff98d RTL), whole top run, frozen-pass record |
-| top hold | met | t17 in its whole run: func and shift hold met at every corner (met). t16 and t15 at sign-off: func and shift hold met at every corner, least +0.061 ns (met; each ring output now has a delay cell in front of its port buffer). t14 at sign-off: func and shift hold met at every corner; output hold in the shift mode -0.012 ns at fast on `ring_out_data[3]` (miss, from -0.101 ns on t12). t12 at sign-off: func -0.024 ns at fast on 33 `sig_data` inputs (the flow read +0.030 ns), shift -0.062 ns at fast and output hold -0.101 ns at fast on `ring_out_data[3]` (miss). t9 after its ECO: +0.070 ns at slow, +0.029 ns at fast in func on the flow's timer (met there; the flow repairs shift-mode hold under case analysis, and the ring inputs carry their delay cells, but sign-off has not timed shift mode on t9). Frozen pass at sign-off: functional -0.023 ns at fast on 2 factor memory inputs; shift mode -0.223 ns at slow from `ring_in_data[1]` (miss) | t17, the same run; t16 and t15, top t15 and t16 record; t14, tile p17 and top t14 record; t12, top ECO rounds record; t9, gated pass record; t6, whole top run, frozen-pass record |
-| top detailed route | no violation | t17: 0 router and 0 antenna violations after each of its three ECO rounds (4,432, 610 and 106 nets rerouted). t16: 0 router and 0 antenna violations after each of the three further ECO rounds (133, 93 and 45 nets rerouted). t14: 0 router violations after each of its ECO's three reroutes (5,575, 1,138 and 381 nets). t12: 0 router and 0 antenna violations after four ECO rounds (3,903, 1,014, 369 and 109 nets rerouted). t9: 0 router and 0 antenna violations after detailed route and the ECO's two reroutes. t6: 0 and 0, 114 + 18 diodes; routing check passes at sign-off | t17, top t17 record; t16, top t15 and t16 record; t14, tile p17 and top t14 record; t12, top ECO rounds record; t9, gated pass record; t6, frozen-pass record |
-| top electrical limits | within the Liberty limits | t17 in its whole run: electrical and clocks pass (met). t16 at sign-off: no pin over a slew, capacitance or fanout limit, and clock slew at typical within 150 ps on every clock pin (met). t15: `A_DOUT[9]` of tile 3's factor memory at 64.65 fF against the SRAM view's 64 fF on its `A_DOUT` bus, which the flow's timer did not apply (miss; the flow's check now reads bus limits), and clock slew 176.3 ps at `u_feeder.read1_valid` (miss). t14 at sign-off (`--only electrical,clocks`, p17's views): no pin over a slew, capacitance or fanout limit (met); the ring node's shift-mode port skew passes (two chain buffers before the test clock mux's A1); clock slew 192.2 ps against 150 at typical on 9 feeder registers (miss). t12 at sign-off (`--only electrical`, p15's tree-stage views): no pin over a slew, capacitance or fanout limit (met there); clock slew 169.8 ps against 150 at typical on 8 registers behind one feeder leaf, and the ring node's port skew 1.274 ns against 1.2 in the shift mode (`--only clocks`, miss). t9 after its ECO's second round: no pin over its slew or capacitance limit on the flow's check at sign-off's scaling (the first round left a window memory `A_MEN` 0.086 ns over). t6 at sign-off: 1 slew pin and 3 capacitance pins at slow; clock slew 277 ps against 150 on 6 ring-clock pins at typical (miss) | t17, the same run; t16, `signoff run signoff/qrd_top.toml --only bench,size,placement,exceptions,slack,power,routing,constrained,electrical,clocks --record -j 8` (2646366 checkout); t15, the same on 437cc27; top t15 and t16 record; t14, tile p17 and top t14 record; t12, top ECO rounds record; t9, gated pass record; t6, whole top run, frozen-pass record |
+| top setup WNS, slow corner | met | t20 in its whole run (p18's views): +0.004 ns, no endpoint misses (met; two ECO rounds on t17's database that move clock leaves only: `queue_first` and the bank controller's `phase[1]` clocked 0.16 and 0.185 ns earlier from higher tree buffers, where their own inputs had 1.0 and 3.9 ns to spare, and two capture leaves one buffer later; t19 after the first of them read -0.068 ns at sign-off, `phase[1]` into the feeder's fetch clock gate). t17 in its whole run (p18's views): -0.079 ns, 9 of 19,379 endpoints, TNS -0.386 ns (miss; `queue_first` into the bank controller's `reserved[6]`, the same head search into the issue decision, after three ECO rounds with useful skew: 12, 14 and 0 capture leaves delayed). A fourth round of sizing read +0.017 ns on its estimated wires and -0.117 ns extracted (not kept). One useful-skew round on t16 took it from -0.544 to -0.363 ns on the flow's timer. t16 at sign-off (p17's final views): -0.544 ns, 84 of 19,385 endpoints, TNS -16.5 ns (miss; the front end's `queue_first` into the bank controller's `issue_slot[1]` and `issue_kind`, which each ECO round's sizing brought to -0.08 ns on estimated wires and which read -0.45 to -0.54 ns once extracted). t15: -0.549 ns, 68 endpoints, TNS -10.96 ns (the scan link from tile 4's `scan_out[13]` across the row into tile 0's factor `SCD`, behind a buf_1 on 149 fF; the reset path of t14 met). t14 at sign-off (`--only slack`, p17's final views): -0.969 ns, 69 of 19,385 endpoints, TNS -14.03 ns (miss; the reset synchronizer `u_clk_reset.stages[1]` into tile 0's `rst_n` through two buf_1 on 132 and 165 fF against the model's 1.25 ns setup there, then tile 4's `scan_out[13]` into tile 0's factor `SCD` and `queue_first` into `issue_slot`). t12 at sign-off (`--only slack`, p15's tree-stage views): -0.798 ns on a scan path from tile 4's `scan_out[13]` to the `SCD` of `g_tile[0].u_factor_i.data_q[22]`, -0.307 ns on `queue_first` into `issue_slot[1]`, the flow's figures exactly (miss). t9 after its ECO: -0.554 ns, TNS -6.176 ns on the flow's timer at sign-off's scaling (miss; window buffer `read0_bank_delay` to the feeder's `broadcast_elem0`, as in the frozen pass); -0.837 ns after detailed route, -0.806 ns at global route, -0.421 ns after the tree. Former frozen RTL at sign-off: -0.672 ns, TNS -13.95 ns, 87 endpoints (t6) | t20 (cf77c73 flow), `signoff run signoff/qrd_top.toml -j 7 --record` (41e9279 checkout), top t20 record; t19, `--only slack` (9d6843d to cf77c73 flow); t17 (8e6cd37 flow), `signoff run signoff/qrd_top.toml -j 8 --record` (8e6cd37 checkout), top t17 record; t16 (bde0434 flow), `signoff run signoff/qrd_top.toml --only bench,size,placement,exceptions,slack,power,routing,constrained,electrical,clocks --record -j 8` (2646366 checkout); t15 (437cc27 flow), the same run on 437cc27; top t15 and t16 record; t14 (64879de flow), `signoff run signoff/qrd_top.toml --only electrical,clocks,slack` (8f7b6ca checkout), tile p17 and top t14 record; t12 (9c1dfe5 flow), top ECO rounds record; t9, gated pass record; t6 (ba92c98 flow, 46ff98d RTL), whole top run, frozen-pass record |
+| top hold | met | t20 in its whole run: func and shift hold met at every corner, least +0.090 ns at fast (met). t17 in its whole run: func and shift hold met at every corner (met). t16 and t15 at sign-off: func and shift hold met at every corner, least +0.061 ns (met; each ring output now has a delay cell in front of its port buffer). t14 at sign-off: func and shift hold met at every corner; output hold in the shift mode -0.012 ns at fast on `ring_out_data[3]` (miss, from -0.101 ns on t12). t12 at sign-off: func -0.024 ns at fast on 33 `sig_data` inputs (the flow read +0.030 ns), shift -0.062 ns at fast and output hold -0.101 ns at fast on `ring_out_data[3]` (miss). t9 after its ECO: +0.070 ns at slow, +0.029 ns at fast in func on the flow's timer (met there; the flow repairs shift-mode hold under case analysis, and the ring inputs carry their delay cells, but sign-off has not timed shift mode on t9). Frozen pass at sign-off: functional -0.023 ns at fast on 2 factor memory inputs; shift mode -0.223 ns at slow from `ring_in_data[1]` (miss) | t20, the same run; t17, the same run; t16 and t15, top t15 and t16 record; t14, tile p17 and top t14 record; t12, top ECO rounds record; t9, gated pass record; t6, whole top run, frozen-pass record |
+| top detailed route | no violation | t20: 0 router and 0 antenna violations after each of its two further rounds (8 and 9 nets rerouted). t17: 0 router and 0 antenna violations after each of its three ECO rounds (4,432, 610 and 106 nets rerouted). t16: 0 router and 0 antenna violations after each of the three further ECO rounds (133, 93 and 45 nets rerouted). t14: 0 router violations after each of its ECO's three reroutes (5,575, 1,138 and 381 nets). t12: 0 router and 0 antenna violations after four ECO rounds (3,903, 1,014, 369 and 109 nets rerouted). t9: 0 router and 0 antenna violations after detailed route and the ECO's two reroutes. t6: 0 and 0, 114 + 18 diodes; routing check passes at sign-off | t20, top t20 record; t17, top t17 record; t16, top t15 and t16 record; t14, tile p17 and top t14 record; t12, top ECO rounds record; t9, gated pass record; t6, frozen-pass record |
+| top electrical limits | within the Liberty limits | t20 in its whole run: electrical and clocks pass (met). t17 in its whole run: electrical and clocks pass (met). t16 at sign-off: no pin over a slew, capacitance or fanout limit, and clock slew at typical within 150 ps on every clock pin (met). t15: `A_DOUT[9]` of tile 3's factor memory at 64.65 fF against the SRAM view's 64 fF on its `A_DOUT` bus, which the flow's timer did not apply (miss; the flow's check now reads bus limits), and clock slew 176.3 ps at `u_feeder.read1_valid` (miss). t14 at sign-off (`--only electrical,clocks`, p17's views): no pin over a slew, capacitance or fanout limit (met); the ring node's shift-mode port skew passes (two chain buffers before the test clock mux's A1); clock slew 192.2 ps against 150 at typical on 9 feeder registers (miss). t12 at sign-off (`--only electrical`, p15's tree-stage views): no pin over a slew, capacitance or fanout limit (met there); clock slew 169.8 ps against 150 at typical on 8 registers behind one feeder leaf, and the ring node's port skew 1.274 ns against 1.2 in the shift mode (`--only clocks`, miss). t9 after its ECO's second round: no pin over its slew or capacitance limit on the flow's check at sign-off's scaling (the first round left a window memory `A_MEN` 0.086 ns over). t6 at sign-off: 1 slew pin and 3 capacitance pins at slow; clock slew 277 ps against 150 on 6 ring-clock pins at typical (miss) | t20, the same run; t17, the same run; t16, `signoff run signoff/qrd_top.toml --only bench,size,placement,exceptions,slack,power,routing,constrained,electrical,clocks --record -j 8` (2646366 checkout); t15, the same on 437cc27; top t15 and t16 record; t14, tile p17 and top t14 record; t12, top ECO rounds record; t9, gated pass record; t6, whole top run, frozen-pass record |
 | top parasitics | every loaded net extracted | every loaded net, the chain nets between abutted tiles included (parasitics check passes at sign-off) | t6, whole top run, frozen-pass record; 8324eed flow, top second pass record |
 | control outputs after reset, gate level | readies and valids low in reset, never unknown | known from the first clk edge after assertion, both levels | 42ab1a5, `make check-reset` |
 | scan chains, tile | 16, every flop on one | 16 chains of 929 or 930 flops, all 14,873 flops, shift intact (final netlist; 892 or 893 of 14,287 on the first full pass) | p11 final netlist of the frozen pass, `python3 scripts/check_scan.py qrd_tile build/p11/qrd_tile/final.v` (as `make check-scan` runs it), 193 s; first full pass |
 | factor windows waiting a carrier | four beside the building one | four (five slots a carrier, packed bank); carrier 0 requested in each by bench boundary, carrier 1's highest slot only by the top unit testbench | a6df2b0, bench boundary, `bash tests/unit/top/run.sh` phase slots |
-| scan chains, top | 16 through the tile row and the top's flops | t17 with five p18 tiles: 16 chains of 5,127 to 5,133 flops, 82,078 of 82,078 flops shift intact (`SCAN PASS qrd_top in 344 s`). t16 with its five p17 tiles: 16 chains of 5,127 to 5,133 flops, all 82,081 flops of the top and its tiles, shift intact (routed netlists, Verilator, 355 s). 16 chains of 4,976 to 4,982 flops, all 79,666 flops of the top and its five tiles, shift intact (routed netlists, Verilator) | t17, `python3 scripts/check_scan.py qrd_top build/qrd_top/final.v build/qrd_tile/final.v` (a24e1ef checkout); fb14985, t16 and p17, `make check-scan LEVEL=qrd_top`, own checks record; 8a24c84, t6 top on the p11 tile, `make check-scan LEVEL=qrd_top`, 340 s on 3 cores, scan and clock gating record |
+| scan chains, top | 16 through the tile row and the top's flops | t20 with five p18 tiles: 16 chains of 5,127 to 5,133 flops, 82,078 of 82,078 flops shift intact (`SCAN PASS qrd_top in 370 s`, one core). t17 with five p18 tiles: 16 chains of 5,127 to 5,133 flops, 82,078 of 82,078 flops shift intact (`SCAN PASS qrd_top in 344 s`). t16 with its five p17 tiles: 16 chains of 5,127 to 5,133 flops, all 82,081 flops of the top and its tiles, shift intact (routed netlists, Verilator, 355 s). 16 chains of 4,976 to 4,982 flops, all 79,666 flops of the top and its five tiles, shift intact (routed netlists, Verilator) | t20, `python3 scripts/check_scan.py qrd_top build/qrd_top/final.v build/qrd_tile/final.v` (41e9279 checkout); t17, `python3 scripts/check_scan.py qrd_top build/qrd_top/final.v build/qrd_tile/final.v` (a24e1ef checkout); fb14985, t16 and p17, `make check-scan LEVEL=qrd_top`, own checks record; 8a24c84, t6 top on the p11 tile, `make check-scan LEVEL=qrd_top`, 340 s on 3 cores, scan and clock gating record |
 | flops behind a clock gate | at least 90% at each level | tile 94.5% (14,019 of 14,839 flops, 237 gates, b935ed8 in p15; 14,155 of 14,975 on 892962f), top 95.0% (7,487 of 7,885 flops, 146 gates), CLOCK GATING PASS at both levels, with a listed reason for each of the tile's 68 ungated groups (820 flops) and the top's 83 (398 flops) (met); tile 0.0% and top 43.8% (37 gates) on the frozen RTL before its gating | 892962f RTL, p13 and t7 synthesis, `make check-clock-gating`; c644638, p11 and t6 synthesized netlists, scan and clock gating record |
 
 On the frozen RTL with the present bench, the top's mutants meet both bars
