@@ -12,10 +12,10 @@ interface specification, and the design itself in the specification.
 
 The figures below come from the final databases of the frozen RTL
 c1d30ce (clock-gated, with the packed factor bank): the tile p18 and the
-top t17 on p18's views (tile p18 record, top t17 record), with t17's whole
-run and p18's sign-off run. The release runs (release runs record) and the
-own checks (own checks record) ran on the previous pair, p17 with t16,
-and figures from them say so. Where a figure comes from another run, that
+top t20 on p18's views (tile p18 record, top t20 record), with t20's whole
+run, p18's sign-off run and the own checks on the pair. The earlier release
+runs (release runs record) ran on p17 with t16, and figures from them say
+so. Where a figure comes from another run, that
 run is named; the port budgets' figures at
 the pins are still the frozen pass's (RTL 46ff98d, tile p11, top t6,
 frozen-pass record). The block is not signed off, and what is still open
@@ -99,11 +99,13 @@ chip's registers that talk to the block should see the same edge as the
 block's mean register, so the ``clk`` pin is reached about 3.98 ns (slow)
 ahead of them. Any difference between the two edges comes out of the 3.0
 and 3.7 ns budgets. The port registers themselves lay within 0.272 ns of
-the mean at slow on t6 (sign-off allows 0.5 ns). Flat, the latest
-register, the tiles' included, is 5.022 ns behind the pin at slow, with
-0.711 ns of skew across the domain (``make check-clock-plan`` on p17 with
-t16); the flow's finish stage puts the latest register, tiles' included,
-5.029 ns behind it on t17's final wires, 0.725 ns after the earliest.
+the mean at slow on t6 (sign-off allows 0.5 ns). The flow's finish stage
+puts the latest register, tiles' included, 5.029 ns behind the pin on
+t20's final wires, 0.726 ns after the earliest. Flat, with the tiles' own
+trees, the latest is 5.027 ns behind the pin and the tiles' earliest
+registers 4.182 ns, 0.845 ns apart, which misses the plan's 0.8 ns (``make
+check-clock-plan`` on p18 with t20; p17 with t16 read 5.022 and
+0.711 ns).
 
 Clocks and resets
 -----------------
@@ -172,8 +174,8 @@ Every one of the 82,078 flops, 7,883 of the top and 14,839 in each tile,
 lies on exactly one chain, and the chains hold 5,127 to 5,133 flops. A full
 load takes 5,133 shift cycles, 205.3 us at 25 MHz. ``make check-scan
 LEVEL=qrd_top`` (``scripts/check_scan.py``, Verilator) shifted a pattern
-through every chain of the routed t17 with its five routed p18 tiles, and
-each came out intact (344 s on four cores; t16 with p17 the same in 355 s).
+through every chain of the routed t20 with its five routed p18 tiles, and
+each came out intact (370 s on one core; t17 the same in 344 s).
 
 Only the functional and shift modes are timed. A capture with
 ``test_mode`` high and ``scan_en`` low has not been timed, and the SRAMs are
@@ -206,9 +208,9 @@ tile    Metal1 rails                               0.44 um    one row   Metal4
 
 The static drop of each level was measured by sign-off with ideal
 supplies at its own pins, the tile's by p17's release run (p18 adds two
-cells) and the top's by t17's whole run. The top's figure takes the tiles as their views
+cells) and the top's by t20's whole run. The top's figure takes the tiles as their views
 give them, so it is an estimate. The specification allows 3% a rail, shared
-as 1.5% for each level. The two levels add up to 0.244% on VDD and
+as 1.5% for each level. The two levels add up to 0.249% on VDD and
 0.354% on VSS.
 
 =============== ======================== ======================== ==========================
@@ -216,10 +218,10 @@ level           VDD                      VSS                      fed at
 =============== ======================== ======================== ==========================
 tile (p17)      0.092% (1.11 mV)         0.186% (2.24 mV)         56 (VDD) and 57 (VSS)
                                                                   Metal5 pin shapes
-top (t17)       0.152% (1.82 mV)         0.168% (2.01 mV)         47 (VDD) and 48 (VSS)
+top (t20)       0.157% (1.89 mV)         0.168% (2.01 mV)         47 (VDD) and 48 (VSS)
                                                                   TopMetal2 pin shapes
                                                                   (estimate)
-sum             0.244%                   0.354%                   against 3% a rail
+sum             0.249%                   0.354%                   against 3% a rail
 =============== ======================== ======================== ==========================
 
 The chip's own grid up to the block's pins is not part of these figures.
@@ -229,7 +231,9 @@ testbench on the final netlists (``+test=workload``, 280,537 ns), with the
 activity of every pin annotated at both levels (100% of 177,596 pins at
 the top). The power records before and after clock gating say how the
 figure is made. The split below is summed from the top run's instance
-list (t16's release run), before t17.
+list (t16's release run), before t17 and t20; t20's whole run reads
+78.48 mW for the top's own cells and SRAMs, with the tiles counted only
+as their views state.
 
 =============================== ============
 part                            mW
@@ -319,19 +323,19 @@ tiles' supplies apart, so the tile's rows now stop 1.44 um inside its side
 edges, which leaves 2.28 to 2.4 um of PWell at a seam whatever the nets,
 and ``make check-abutment`` holds two abutted tiles to NW.b1 with the
 neighbour's wells on another net (tile seam wells record). The top's DRC
-passes at sign-off on t16 with the tiles as black boxes (release runs
-record).
+passes at sign-off on t20 with the tiles as black boxes that their own run
+passed (top t20 record).
 
 ``make check-tile-models`` compares the top timed with the tile's Liberty
 models against the top timed flat, with both levels' SPEF, at every tile
-pin. On the final databases (p17 with t16, own checks record):
+pin. On the final databases (p18 with t20, top t20 record):
 
 ========= ============================================ ==========================================
 corner    pin slacks more than 0.22 ns from flat       largest
 ========= ============================================ ==========================================
-slow      487 of 7,946                                 0.805 ns, hold at ``factor_wr_data[8]``
-typical   87 of 7,946                                  0.516 ns, hold at ``factor_wr_data[37]``
-fast      35 of 7,946                                  0.362 ns, hold at ``factor_wr_data[8]``
+slow      485 of 7,952                                 0.815 ns, hold at ``factor_wr_data[8]``
+typical   94 of 7,952                                  0.530 ns, hold at ``factor_wr_data[21]``
+fast      31 of 7,952                                  0.364 ns, hold at ``factor_wr_data[1]``
 ========= ============================================ ==========================================
 
 At the chain ports the models read 0.22 to 0.27 ns less setup slack than
@@ -344,7 +348,7 @@ the models are optimistic there by 0.242 ns, just over the 0.22 ns limit
 (tile model pin slack record). The check has not yet been rebuilt on
 paths. Flat
 timing of the top with its five tiles (``make check-flat-timing``) reads
--1.057 ns of setup at slow, the tile's vectoring loop in every tile, and
+-1.056 ns of setup at slow, the tile's vectoring loop in every tile, and
 -0.015 ns of hold at fast inside the tiles, in both modes.
 
 Hand-off views
@@ -423,14 +427,12 @@ Open items
 Each item stands in ``signoff/pending`` with its figure and cause, and the
 README's table of targets gives the rest.
 
-* Top setup at slow: -0.079 ns on 9 endpoints, the front end's
-  ``queue_first`` into the bank controller's ``reserved[6]``
-  (``qrd_top:slack``).
 * Top levels: the tile's own run does not pass (``qrd_top:levels``).
 * Tile setup at slow: -0.832 ns on the vectoring cell's loop
   (``qrd_tile:slack``); hold is met.
-* Flat timing: -1.057 ns of setup at slow and -0.015 ns of hold at fast
+* Flat timing: -1.056 ns of setup at slow and -0.015 ns of hold at fast
   (``check-flat-timing``).
 * Tile models against flat timing: see The tile (``check-tile-models``).
-* Tile insertion: 2.308 to 2.793 ns, over the window of 2.0 to 2.7 ns at
-  its top (``check-clock-plan``).
+* Tile insertion: 2.307 to 2.795 ns, over the window of 2.0 to 2.7 ns at
+  its top, and the flat domain skew 0.845 ns against 0.8
+  (``check-clock-plan``).

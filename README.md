@@ -19,49 +19,50 @@ on all twelve runs with one update every 29 cycles at five tiles. Clock
 gating now covers both levels (94.5% of the tile's flops, 95.0% of the
 top's) and the packed factor bank holds the fourth waiting window. The
 flow times as sign-off does: the same Liberty and sign-off's capacitance
-scaling at every stage, so that the flow's last figures on t17 (-0.079 ns)
+scaling at every stage, so that the flow's last figures on t20 (+0.004 ns)
 and p18 (-0.832 ns) are sign-off's.
 
 The clock-gated RTL has final databases, GDS and views at both levels:
-the tile p18 and the top t17 (tile p18 record, top t17 record). p18 is
-p17 with two delay cells from the tile ECO's new hold round (725ddfe),
-which meets hold. t17 is a new top from the flow's `-nofsm` synthesis,
-so that sign-off's `rtl` check passes, built on the tile's views with the
-clock domain's early leaves delayed at the tree and at global route, and
-three ECO rounds that also delay the clock leaves of failing captures
-where their launches have slack (useful skew). Neither level is signed
-off:
+the tile p18 and the top t20 (tile p18 record, top t17 record, top t20
+record). p18 is p17 with two delay cells from the tile ECO's hold round
+(725ddfe), which meets hold. t17 is the top from the flow's `-nofsm`
+synthesis, so that sign-off's `rtl` check passes, built on the tile's
+views with the clock domain's early leaves delayed at the tree and at
+global route and three ECO rounds that delay the clock leaves of failing
+captures (useful skew). t20 is t17 through two more ECO rounds that move
+clock leaves only: the launch registers of the last failing paths take
+their clock from a higher tree buffer where their own inputs have room,
+and failing capture leaves get whole chain-buffer steps. The top meets
+timing; the tile does not, so neither level is signed off:
 
+- qrd_top (t20, `signoff run signoff/qrd_top.toml -j 7 --record` on
+  41e9279): SIGNOFF OPEN with 29 checks passed, DRC, LVS, equiv, `rtl`,
+  gate-level simulation 24 of 24, mutants, slack (setup +0.004 ns, hold
+  +0.090 ns), electrical, clocks, IR 0.157% and power 78.48 mW among
+  them. Open: `levels` only, which counts the tile's own run.
 - qrd_tile (p18, `signoff run --only slack,electrical,clocks,equiv,drc,lvs
   --record`): DRC, LVS, equiv, electrical and clocks pass, hold meets at
   every corner (+0.019 ns at fast); setup -0.832 ns at slow stays open,
-  on the vectoring cell's 38-gate loop, which only an RTL change can
-  shorten. The mutants now meet their bar (26 of 30 and 16 of 20, with
-  `single_carrier`'s norm word ties, 3540bac), so slack is the tile's one
-  open item; the last whole tile run (p17's release run: SIGNOFF FAIL on
-  mutants and slack) predates both changes.
-- qrd_top (t17, whole run `signoff run -j 8 --record` on 8e6cd37): LVS,
-  equiv, gate-level simulation 24 of 24, mutants, electrical, clocks,
-  hold in both modes, IR 0.152% and routing among the 25 checks passed;
-  open: slack, setup -0.079 ns at slow on 9 endpoints (`queue_first` into
-  the bank controller's `reserved[6]`, from t16's -0.544 ns). Its `rtl`
-  check passed every item and failed only on its stale pending row, which
-  then went (`signoff run --only rtl` on a24e1ef: passed).
-  The run was stopped at the session's end with its DRC still in one of
-  the kit deck's parts after 72 minutes, so t17 has no DRC verdict (t16's
-  passed) and the run wrote no record.
+  on the vectoring cell's loop. The mutants meet their bar (26 of 30 and
+  16 of 20, with `single_carrier`'s norm word ties, 3540bac). A
+  sign-speculative second slot for the loop, judged on the cell alone at
+  synthesis, gained 0.2 to 0.3 ns for 19% more area there, while the
+  routed loop path is about 2 ns longer than the cell's own without wires,
+  so the next attempt is the loop's placement (vectoring speculative slot
+  record; branch `h17`, not merged).
 
-The own checks on p17 with t16 (own checks record), not repeated on p18
-with t17: flat timing reads -1.057 ns of setup at slow (the tile's loop)
-and -0.015 ns of hold at fast inside the tiles; the tile models differ
-from flat timing by more than 0.22 ns at 487, 87 and 35 of 7,946 pin
-slacks, figures that rest on OpenSTA's pin slack properties, which differ
-from the worst path through a pin by up to 0.56 ns (tile model pin slack
-record); the tile's registers sit 2.308 to 2.793 ns behind its pin against
-the window of 2.0 to 2.7 ns. The scan shift through the routed t17 with its five p18 tiles passes (82,078 of 82,078 flops).
+The own checks on p18 with t20 (top t20 record): flat timing reads
+-1.056 ns of setup at slow (the tile's loop) and -0.015 ns of hold at fast
+inside the tiles; the tile models differ from flat timing by more than
+0.22 ns at 485, 94 and 31 of 7,952 pin slacks, figures that rest on
+OpenSTA's pin slack properties, which differ from the worst path through a
+pin by up to 0.56 ns (tile model pin slack record); the tile's registers
+sit 2.307 to 2.795 ns behind its pin against the window of 2.0 to 2.7 ns,
+and the flat clk domain spans 0.845 ns against 0.8. The scan shift through
+the routed t20 with its five p18 tiles passes (82,078 of 82,078 flops).
 `make signoff` has not been run end to end from a clean checkout: the
 stages alone take longer than a working session here. CI (`.ci/run` on a
-clean clone, empty HOME) passed all 20 steps on a24e1ef, the last commit
+clean clone, empty HOME) passed all 20 steps on 41e9279, the last commit
 that changes code, in 30 minutes on 7 cores (later commits change records,
 documents, this README and signoff/pending).
 
@@ -149,7 +150,7 @@ of the same RTL from the top route record.
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | bench, bit-exact against the model | every run passes | 12 of 12 runs pass at both levels' benches (the tile's plays all twelve), with the packed bank and clock gating | b935ed8 RTL, clean-clone CI run of 1bd5672 (`signoff run --only design,bench`) |
-| mutants | 26 of 30 and 14 of 20 caught | tile on c1d30ce with the 3540bac bench: all 26 of 30 (86.7%) with 1 more proved equivalent, control 16 of 20 (80%) with 2 more proved equivalent (met; the f2b34f0 bench caught 25 of 30, and `single_carrier`'s norm word ties catch the `norm_round` survivor). top: all 27 of 30 (90%) and control 15 of 20 (75%), with 3 more proved equivalent in each (met); tile: all 26 of 30 (86.7%) with 1 more proved equivalent and control 16 of 20 (80%) with 2 more proved equivalent (met), with the bench playing all twelve runs (25 of 30 on 27cc508 before the `workload` cancel) | tile: c1d30ce RTL with the 3540bac bench, `signoff run signoff/qrd_tile.toml --only mutants -j 3`, 941 s, passed (the f2b34f0 bench: `-j 8`, 332 s, FAIL); top: b935ed8 RTL with the f2b34f0 bench, clean-clone CI run of 1bd5672 (`signoff run --only mutants -j 7`, 1,366 s; the same figures on 892962f); tile: b935ed8 RTL with the f2b34f0 bench (1bd5672), `signoff run signoff/qrd_tile.toml --only mutants -j 4`, 636 s, PASS; the same figures on the 27cc508 tile files (962 s) |
+| mutants | 26 of 30 and 14 of 20 caught | top t20 in its whole run: all 27 of 30 (90%) and control 15 of 20 (75%), with 3 more proved equivalent in each (met). tile on c1d30ce with the 3540bac bench: all 26 of 30 (86.7%) with 1 more proved equivalent, control 16 of 20 (80%) with 2 more proved equivalent (met; the f2b34f0 bench caught 25 of 30, and `single_carrier`'s norm word ties catch the `norm_round` survivor). top: all 27 of 30 (90%) and control 15 of 20 (75%), with 3 more proved equivalent in each (met); tile: all 26 of 30 (86.7%) with 1 more proved equivalent and control 16 of 20 (80%) with 2 more proved equivalent (met), with the bench playing all twelve runs (25 of 30 on 27cc508 before the `workload` cancel) | top: t20's whole run (41e9279 checkout, `-j 7`), top t20 record; tile: c1d30ce RTL with the 3540bac bench, `signoff run signoff/qrd_tile.toml --only mutants -j 3`, 941 s, passed (the f2b34f0 bench: `-j 8`, 332 s, FAIL); top: b935ed8 RTL with the f2b34f0 bench, clean-clone CI run of 1bd5672 (`signoff run --only mutants -j 7`, 1,366 s; the same figures on 892962f); tile: b935ed8 RTL with the f2b34f0 bench (1bd5672), `signoff run signoff/qrd_tile.toml --only mutants -j 4`, 636 s, PASS; the same figures on the 27cc508 tile files (962 s) |
 | line and branch coverage | 90% each, from freeze | 99.57% of lines (1,860 of 1,868), 99.09% of branches (542 of 547), in CI from the freeze | b935ed8 RTL, clean-clone CI run of 1bd5672 (`signoff run signoff/qrd_top.toml --only coverage`) |
 | tiles | 5 or 6, nearest 116,000 placed cells | 5 | c94b0b9, units and schedule record |
 | cycles per update, both carriers | 24 at six tiles, 29 at five | 29 | a88fdef, bench workload |
@@ -165,12 +166,12 @@ of the same RTL from the top route record.
 | tile global route | no overflow | 0 overflow, 156 antenna diodes, Metal2 63.9% used, setup -0.998 ns and hold -0.273 ns fast on global-route parasitics (p11, 063a013 flow); 0 overflow, 570 diodes, setup -1.974 ns (46ff98d); 0 overflow on the first full pass | tile mapping record; tile control registers record; tile route record |
 | tile detailed route | no violation | p17: 0 router violations after each of its ECO's three reroutes (3,367, 1,104 and 561 nets), 0 antenna violations at the finish. p16 (c1d30ce): 0 router and 0 antenna violations after 18 router iterations and three antenna rounds (73, 7 and 1 nets, 128 diodes). p15: 0 router and 0 antenna violations after 44 router iterations and three antenna rounds; its ECO's reroute stopped (GRT-0232, then DRT-0352). 0 router and 0 antenna violations after the ECO's two rounds, 69 + 56 diodes; DRC and LVS pass at sign-off (p11, 66f1701 ECO); 0 and 0 with 95 diodes on the first full pass | p17 ECO (64879de flow), tile p17 and top t14 record; p16 route, tile p16 record; p15, gated pass record; frozen-pass record; tile mapping record; tile route record |
 | tile setup after route, slow | met | p18 at sign-off: -0.832 ns, 219 of 29,898 endpoints, TNS -48.17 ns (miss; the vectoring loop, unchanged by the hold round). p17 (c1d30ce, p16's route with the 64879de ECO, three rounds) at sign-off: -0.831 ns, 223 of 29,898 endpoints, TNS -48.64 ns (miss; the vectoring cell's loop, 38 gates from `g_loop_load[4].y_select_value` to `g_loop_load[0].state_value`, then the side registers' `conv_value` at -0.677 ns); p16's own ECO read -2.154 ns after its first round's reroute. p16 (c1d30ce) on its routed and extracted wires: -1.103 ns, TNS -121.831 ns (miss; two paths through slews of 3.6 and 2.7 ns into `lane_w_im`, then the side registers' `conv_value` at -0.714 ns and the vectoring loop at -0.688 ns), hold -0.131 ns at fast before the ECO. p15 (b935ed8, clock-gated) on its routed and extracted wires: -0.920 ns, TNS -89.823 ns on the flow's timer at sign-off's scaling (chain inputs into `z_line_early`, which c1d30ce changes; its ECO stopped on congestion). -0.560 ns at sign-off, 175 of 29,729 endpoints, TNS -13.88 ns (miss; one rotator path, the rest -0.20 ns and less); the flow's timer read -0.474 ns before the ECO, -0.562 ns after its first round's reroute and -0.501 ns after the second; -8.493 ns at sign-off on the first full pass | p18, the same run; p17, `signoff run signoff/qrd_tile.toml --only electrical,slack,clocks` (227413f checkout), tile p17 and top t14 record; p16 route (f442795 flow), tile p16 record; p15, gated pass record; 66f1701 ECO on p11 (46ff98d RTL), whole tile run, frozen-pass record; first-pass sign-off record |
-| root to flop, domain skew | 5.9 ns, 0.8 ns | p17 with t16 on extracted wires: 5.022 ns, 0.711 ns, tile clock pins 2.003 to 2.085 ns (met); every tile's registers 2.308 to 2.793 ns behind its pin (over the 2.0 to 2.7 ns window at its top by 0.093 ns, miss). 4.300 ns, 0.597 ns, tile clock pins 2.361 to 2.462 ns (0.101 ns apart) on extracted wires; every tile's registers 1.591 to 1.838 ns behind its pin (under the 2.0 to 2.7 ns window, miss) | p17 and t16, `make check-clock-plan`, own checks record; frozen pass (t6 top, p11 tile), `make check-clock-plan`, frozen-pass record |
+| root to flop, domain skew | 5.9 ns, 0.8 ns | p18 with t20 on extracted wires: 5.027 ns (met), domain skew 0.845 ns from tile 3's registers at 4.182 ns to the feeder's at 5.027 ns (miss: t20's tile clock pins sit at 1.875 to 1.992 ns, about 0.1 ns earlier than t16's), tile clock pins within 0.117 ns (met); every tile's registers 2.307 to 2.795 ns behind its pin (over the window's top by 0.095 ns, miss). p17 with t16 on extracted wires: 5.022 ns, 0.711 ns, tile clock pins 2.003 to 2.085 ns (met); every tile's registers 2.308 to 2.793 ns behind its pin (over the 2.0 to 2.7 ns window at its top by 0.093 ns, miss). 4.300 ns, 0.597 ns, tile clock pins 2.361 to 2.462 ns (0.101 ns apart) on extracted wires; every tile's registers 1.591 to 1.838 ns behind its pin (under the 2.0 to 2.7 ns window, miss) | p18 and t20, `make check-clock-plan` (41e9279 checkout), top t20 record; p17 and t16, `make check-clock-plan`, own checks record; frozen pass (t6 top, p11 tile), `make check-clock-plan`, frozen-pass record |
 | flow timer against sign-off | the same figures on one database | p11 tile -0.560 ns, TNS -13.884 ns, 5 slew and 1 capacitance pins, as sign-off; t6 top -0.672 ns setup, -0.023 ns hold at fast, as sign-off (met; the flow read -0.501 and -0.332 ns before) | 4244fb4 flow, flow timing record |
 | top clock tree | spread 0.8 ns, root to flop 5.9 ns | t20: spread 0.726 ns, latest register 5.029 ns at slow on its final extracted wires (met; the two launch registers moved no earlier than the domain's earliest). t17 (early leaves delayed at the tree, at global route and in the ECO): spread 0.725 ns, latest register 5.029 ns at slow on its final extracted wires (met). t16 (six ECO rounds, four leaves split): spread 0.721 ns, latest register 5.057 ns at slow on its final extracted wires (met). t14 (t9's route, ECO of 64879de on p16's routed views, 254 early leaves delayed): spread 0.717 ns, latest register 5.057 ns at slow on its final extracted wires (met; the finish stage's check passes, no clock net over 8 pins). t12 (t9's routed database, ECO with early leaves delayed): 0.739 ns on its final extracted wires, latest register 5.004 ns (met; the finish stage passes); t10 0.638 ns after two rounds. t9 (b935ed8 RTL on p15's tree-stage views): spread 0.615 ns after the tree and 0.658 ns at global route, latency 4.805 ns (met at the estimates); 0.818 ns on the ECO's extracted wires, which stops the finish stage (miss by 18 ps). t8 on the former views: 1.244 ns before the tree's new steps; t7 (892962f): 0.635 ns | t20, top t20 record; t17, top t17 record; t16, finish stage's clock figures, top t15 and t16 record; t14, tile p17 and top t14 record; t12 and t10, top ECO rounds record; afba759 flow, t9, top clock spread record and gated pass record; 1bd5672, t8; 892962f, t7 |
-| static IR drop | 1.5% tile, 1.5% top | top t17: 0.152% (1.82 mV, VDD; VSS 0.168%, 2.01 mV), tiles by their views (estimate; met). top t16: 0.196% (2.35 mV, VDD; VSS 0.193%), supplies ideal at its TopMetal2 pin shapes, the tiles as their views give them (an estimate); with tile p17 0.288% on VDD and 0.379% on VSS. tile p17: 0.186% (2.24 mV, VSS; VDD 0.092%), supplies ideal at its Metal5 pin shapes. tile 0.123% (1.479 mV, supplies ideal at its 57 Metal5 pin shapes); top 0.341% (4.092 mV, supplies ideal at its 48 TopMetal2 pin shapes, the tiles as their views give them: an estimate); sum 0.46% | t17 whole run; t16 release run, release runs record; p17 whole tile run; p17 whole tile run; p11 and t6 whole runs, frozen-pass record |
-| tile models against flat timing | within 0.22 ns | p17 views with t16: 487, 87 and 35 of 7,946 pin slacks off by more at slow, typical and fast, largest 0.805 ns, hold at `factor_wr_data` read up to 0.8 ns optimistic by the models, chain port setup up to 0.27 ns pessimistic (miss; cause of the hold difference not found). 149, 4 and 0 of 7,968 pin slacks off by more at slow, typical and fast, every one pessimistic, largest 0.410 ns (miss; models with setup and hold tables over the pin's slew and the tile's derates, on the views' SPEF of each corner); 2,872, 670 and 121, largest 0.621 ns, with the frozen pass's models | p17 and t16, `make check-tile-models`, own checks record; p11 and t6 views of the tile models record, `make check-tile-models` |
-| flat timing across the hierarchy | met, slow and fast, both modes | p17 with t16: func setup -1.057 ns, TNS -2,034.1 ns at slow (the tile's vectoring loop in every tile), +3.960 ns fast; hold +0.093 ns slow, -0.015 ns fast inside the tiles, in both modes (miss). func setup -0.501 ns slow (the tile's rotator path), +3.942 ns fast; hold +0.020 ns slow, -0.004 ns fast; shift hold +0.020 and -0.004 ns (miss; -7.747 ns setup on the first pass) | p17 and t16, `make check-flat-timing`, own checks record; frozen pass, `make check-flat-timing`, frozen-pass record |
+| static IR drop | 1.5% tile, 1.5% top | top t20: 0.157% (1.89 mV, VDD; VSS 0.168%, 2.01 mV), tiles by their views (estimate; met); with tile p17's 0.092% and 0.186%, 0.249% on VDD and 0.354% on VSS. top t17: 0.152% (1.82 mV, VDD; VSS 0.168%, 2.01 mV), tiles by their views (estimate; met). top t16: 0.196% (2.35 mV, VDD; VSS 0.193%), supplies ideal at its TopMetal2 pin shapes, the tiles as their views give them (an estimate); with tile p17 0.288% on VDD and 0.379% on VSS. tile p17: 0.186% (2.24 mV, VSS; VDD 0.092%), supplies ideal at its Metal5 pin shapes. tile 0.123% (1.479 mV, supplies ideal at its 57 Metal5 pin shapes); top 0.341% (4.092 mV, supplies ideal at its 48 TopMetal2 pin shapes, the tiles as their views give them: an estimate); sum 0.46% | t20 whole run (`--record`, 41e9279 checkout); t17 whole run; t16 release run, release runs record; p17 whole tile run; p17 whole tile run; p11 and t6 whole runs, frozen-pass record |
+| tile models against flat timing | within 0.22 ns | p18 views with t20: 485, 94 and 31 of 7,952 pin slacks off by more than 0.22 ns at slow, typical and fast, largest 0.815 ns (hold at tile 1's `factor_wr_data[8]` by the check's pin slack figures; miss). p17 views with t16: 487, 87 and 35 of 7,946 pin slacks off by more at slow, typical and fast, largest 0.805 ns, hold at `factor_wr_data` read up to 0.8 ns optimistic by the models, chain port setup up to 0.27 ns pessimistic (miss; cause of the hold difference not found). 149, 4 and 0 of 7,968 pin slacks off by more at slow, typical and fast, every one pessimistic, largest 0.410 ns (miss; models with setup and hold tables over the pin's slew and the tile's derates, on the views' SPEF of each corner); 2,872, 670 and 121, largest 0.621 ns, with the frozen pass's models | p18 and t20, `make check-tile-models` (41e9279 checkout), top t20 record; p17 and t16, `make check-tile-models`, own checks record; p11 and t6 views of the tile models record, `make check-tile-models` |
+| flat timing across the hierarchy | met, slow and fast, both modes | p18 with t20: func setup -1.056 ns, TNS -1,969.0 ns at slow (the tile's vectoring loop), +3.959 ns fast; hold +0.067 ns slow, -0.015 ns fast inside the tiles, in both modes (miss). p17 with t16: func setup -1.057 ns, TNS -2,034.1 ns at slow (the tile's vectoring loop in every tile), +3.960 ns fast; hold +0.093 ns slow, -0.015 ns fast inside the tiles, in both modes (miss). func setup -0.501 ns slow (the tile's rotator path), +3.942 ns fast; hold +0.020 ns slow, -0.004 ns fast; shift hold +0.020 and -0.004 ns (miss; -7.747 ns setup on the first pass) | p18 and t20, `make check-flat-timing` (41e9279 checkout), top t20 record; p17 and t16, `make check-flat-timing`, own checks record; frozen pass, `make check-flat-timing`, frozen-pass record |
 | whole sign-off, qrd_top | SIGNOFF PASS | t17 whole run: 25 checks passed by the end of LVS (LVS, equiv, gate-level simulation 24 of 24, mutants, electrical, clocks, IR 0.152%, power, routing, macros, coverage, crossings among them); open: slack (setup -0.079 ns); `rtl` passed every item and failed only on its stale pending row (removed; `--only rtl` on a24e1ef passed). Stopped at the session's end in its DRC (72 minutes in), so no DRC verdict and no record for t17. t16 release run (`--release`, where an open item fails): SIGNOFF FAIL, 28 checks passed (DRC, LVS, equiv, gate-level simulation 24 of 24, electrical, clocks, IR 0.196%, power 716.6 mW, mutants, routing, crossings among them); failed: slack (setup -0.544 ns), rtl (Yosys's FSM recoding in t9's synthesis, top rtl register pairing record) and levels (the tile's run). t15's release run: SIGNOFF FAIL, 26 passed; failed also electrical and clocks. t14 on p17's views (restarted after an out-of-memory stop; stopped in its DRC at the end of its session, so no verdict): 24 checks passed, LVS, equiv, gate-level simulation 24 of 24, electrical, power, IR, routing, macros, coverage and mutants (met) among them; open: slack (setup -0.969 ns, shift output hold -0.012 ns) and clocks (clock slew 192 ps at typical); failed: rtl (1,063 of 8,766 registers' next states differ, 512 RTL registers without a partner, in the bank controller and front end; the cause, found since, is Yosys's FSM recoding). Before that: SIGNOFF FAIL with 24 checks passed (LVS, equiv, rtl, gate-level simulation 24 of 24, IR 0.341%, power 1,169 mW typical, routing, macros, coverage among them). Failed: clocks (clock slew at 6 ring-clock pins) and drc, on its stale pending row only (its items passed). Open: slack, electrical, mutants, levels | t17 (8e6cd37 flow), `signoff run signoff/qrd_top.toml -j 8 --record` (8e6cd37 checkout), top t17 record; `--only rtl -j 7` (a24e1ef checkout); t16 (bde0434 flow), `signoff run signoff/qrd_top.toml --release -j 11` (fb14985 checkout), 1,772 s; t15, the same on 437cc27, 2,009 s; release runs record; t14 (64879de flow), `signoff run signoff/qrd_top.toml -j 11 --record` (f8b5a24 checkout), tile p17 and top t14 record; frozen RTL 46ff98d, t6 on the p11 tile, `signoff run signoff/qrd_top.toml -j 4 --record`, 4,863 s, frozen-pass record |
 | whole sign-off, qrd_tile | SIGNOFF PASS | p18 (no whole run): DRC, LVS, equiv, electrical and clocks pass; slack open on setup alone (-0.832 ns; hold met); mutants meet their bar with the 3540bac bench in a run of their own (26 of 30). p17 release run (`--release`, where an open item fails): SIGNOFF FAIL, 27 checks passed; failed: mutants (25 of 30) and slack (setup -0.831 ns, hold -0.028 ns), the figures of its whole run below. p17: SIGNOFF OPEN, 26 checks passed (DRC 0, LVS, equiv, rtl, gate-level simulation 24 of 24, crossings, electrical, clocks, IR 0.186%, power 127.9 mW typical, routing among them); open: slack (setup -0.831 ns, hold -0.028 ns) and mutants (25 of 30, 83.3% against 85; control 16 of 20 met). Before that: SIGNOFF FAIL with 22 checks passed, DRC, LVS, equiv, gate-level simulation, IR (0.123%, 1.479 mV), power (216.0 mW typical), routing, clocks and crossings among them. Open: size, slack (-0.560 ns), electrical (5 slew and 1 capacitance pins at slow) and mutants (all 25 of 30 against 85%; control passes). Failed: rtl and record, each only on a pending row with nothing under it any more (the rtl check itself passed; the rows are removed) | p18, `signoff run signoff/qrd_tile.toml --only slack,electrical,clocks,equiv,drc,lvs --record -j 7` (0f0c9eb checkout), tile p18 record; p17, `signoff run signoff/qrd_tile.toml --release -j 12` (ebb2f33 checkout), 4,448 s, release runs record; p17 (c1d30ce RTL, 64879de flow), `signoff run signoff/qrd_tile.toml -j 6 --record` (227413f checkout), 87 min, tile p17 and top t14 record; frozen RTL 46ff98d, p11 with the 66f1701 ECO, `signoff run signoff/qrd_tile.toml -j 4 --record`, 5,010 s, frozen-pass record |
 | top outline | about 2:1 | 7079.52 x 3541.86 um (2:1, with chain loop-back channels at both ends of the row) | t6, frozen-pass record |
@@ -231,7 +232,11 @@ half of its gain (-0.322 ns before, -0.562 ns after); on t17 a fourth
 round read +0.017 ns on its estimated wires and -0.117 ns once extracted.
 The top's useful skew leaves out clock leaves that reach a tile or an
 SRAM, and it is judged on the flow's timer only, not by a check of its
-own. The tile model check reads OpenSTA's pin slack properties, which
+own. Its launch end (t19, t20) estimates a new buffer's delay
+from the buffer it bypasses, and t20's last two rounds were taken up
+outside make with `ECO_SKEW_ONLY=1` on copies of the saved database; a
+fresh `make qrd_top-eco` runs sizing rounds to its -0.3 ns floor and has
+not been run with this flow (top t20 record). The tile model check reads OpenSTA's pin slack properties, which
 differ from the worst path through a pin by up to 0.56 ns (tile model
 pin slack record), so its counts are not a measure of the models alone. The top up to
 detailed route was built on run-time views of the routed tile before its
