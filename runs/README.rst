@@ -219,4 +219,15 @@ tile p18 (hold round)      725ddfe final, views   -0.832    -48.17     +0.019 --
 top t17 (-nofsm, skew)     8e6cd37 final, views   -0.079    -0.386     met    --       --    rtl passes; scan      2026-12-27-top-t17.rst
                                    whole run                                                 82,078 flops pass
 top t17, fourth round      8e6cd37 ECO (copy)     -0.117    -0.777     +0.090 --       --    not kept              2026-12-27-top-t17.rst
+vectoring speculative slot fa73ca5 synthesis      +1.592    --         --     --       --    28,793 cells (+25%)   2026-12-27-vectoring-speculative-slot.rst
+                           (h17)   (cell alone)   (no wire)                                  in the cell; not
+                                                                                             merged
+top t17 record run         f92c2b3 final,         -0.079    -0.386     +0.090 --       0     DRC passes, tiles as  2026-12-27-top-t20.rst
+                                   whole run                                                 black boxes
+top t19 (launch skew)      cf77c73 ECO round 4,   -0.068    -0.091     +0.090 --       --    queue_first 0.16 ns   2026-12-27-top-t20.rst
+                                   slack only                                                earlier; 8 nets
+top t20                    cf77c73 final,         +0.004    0          +0.090 --       0     29 passed, levels     2026-12-27-top-t20.rst
+                                   whole run                                                 open; scan passes
+own checks, p18 with t20   41e9279 final, flat    -1.056    -1,969.0   -0.015 --       --    models 485/94/31 off; 2026-12-27-top-t20.rst
+                                                                                             domain skew 0.845 ns
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================
