@@ -62,3 +62,9 @@ next attempt is in the tile's floorplan (the loop's five stages kept
 together, for example in a region of their own), measured at placement
 against this 7.53 ns, with the speculative slot as a second step if the
 placement gain is short.
+
+On p18 the loop's 1,170 stage registers are spread over 570 by 770 um of
+the tile (x 97 to 667 um, y 98 to 869 um), and the worst path runs from
+``g_loop_load[4].y_select_value[1]`` at (288, 779) to
+``g_loop_load[0].state_value[53]`` at (600, 416), as read from p18's final
+database with OpenROAD.
