@@ -231,9 +231,10 @@ testbench on the final netlists (``+test=workload``, 280,537 ns), with the
 activity of every pin annotated at both levels (100% of 177,596 pins at
 the top). The power records before and after clock gating say how the
 figure is made. The split below is summed from the top run's instance
-list (t16's release run), before t17 and t20; t20's whole run reads
-78.48 mW for the top's own cells and SRAMs, with the tiles counted only
-as their views state.
+list (t16's release run), before t17 and t20. t20's runs read 78.48 mW
+for the top's own cells and SRAMs (t16: 77.1 mW), because the tile's run
+they found has no power figure; with p18's 127.9 mW for each tile (p18's
+release run) the block draws about 718 mW, a sum made by hand.
 
 =============================== ============
 part                            mW

@@ -96,3 +96,36 @@ The causes (t15 and t16): ``rtl``, Yosys's FSM pass in the synthesis of t9's net
 the top t15 and t16 record; ``levels``, the tile's own run above. The top's DRC,
 never finished before (t14's whole run was stopped in it after 68 minutes
 while other runs shared the machine), passes.
+
+p18 and t20
+-----------
+
+Both levels' final databases of this pass were run again with
+``--release``, the tile first, each on seven cores beside the other.
+
+``signoff run signoff/qrd_tile.toml --release -j 6`` on p18 (c40ea5d
+checkout, cores 0 to 6), 2,804 s::
+
+    FAIL  slack        setup/func/slow_1p08V_125C: -0.83215 ns, u_vectoring.g_loop_load[4].y_select_value[1]
+          to u_vectoring.g_loop_load[0].state_value[53]; 219 of 29898 endpoints
+    PASS  mutants      26 of 30 caught, control 16 of 20; drc (590 rules, the extra ones left out
+          at a release of over 10,000 cells), lvs, gatesim 24 of 24, power 127.9 mW, ir (VDD 0.092 %,
+          VSS 0.186 %), electrical, clocks, equiv, rtl and 19 more, record 16 of 16
+    SIGNOFF FAIL qrd_tile (not signed off): 28 passed; failed: slack
+
+``signoff run signoff/qrd_top.toml --release -j 7`` on t20 (0d8e080
+checkout, with t20's recorded figures, cores 8 to 14), about 33 minutes::
+
+    FAIL  levels       qrd_tile: so_p18_record/report.json says PARTIAL
+    PASS  slack        setup +0.004 ns, hold +0.090 ns; drc (the extra rules left out), lvs,
+          mutants 27 of 30 and 15 of 20, gatesim 24 of 24, rtl, equiv, electrical, clocks,
+          ir (VDD 0.157 %, VSS 0.168 %), power 78.48 mW and 20 more, record 18 of 18
+    SIGNOFF FAIL qrd_top (not signed off): 30 passed; failed: levels
+
+The top's one failure is the tile's: ``levels`` reads the tile's run that
+matches the GDS, here p18's recording run, which left checks out, and p18
+misses setup in every run. The top's power counts the tiles only as their
+run states it; that run has no power figure, so 78.48 mW is the top's own
+cells and SRAMs. With p18's 127.9 mW for each of the five tiles the block
+draws about 718 mW at typical (a sum made here, not by sign-off; t16's
+release run, which found p17's whole run, read 716.6 mW).

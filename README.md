@@ -38,13 +38,14 @@ timing; the tile does not, so neither level is signed off:
 - qrd_top (t20, `signoff run signoff/qrd_top.toml -j 7 --record` on
   41e9279): SIGNOFF OPEN with 29 checks passed, DRC, LVS, equiv, `rtl`,
   gate-level simulation 24 of 24, mutants, slack (setup +0.004 ns, hold
-  +0.090 ns), electrical, clocks, IR 0.157% and power 78.48 mW among
-  them. Open: `levels` only, which counts the tile's own run.
-- qrd_tile (p18, `signoff run --only slack,electrical,clocks,equiv,drc,lvs
-  --record`): DRC, LVS, equiv, electrical and clocks pass, hold meets at
-  every corner (+0.019 ns at fast); setup -0.832 ns at slow stays open,
-  on the vectoring cell's loop. The mutants meet their bar (26 of 30 and
-  16 of 20, with `single_carrier`'s norm word ties, 3540bac). A
+  +0.090 ns), electrical, clocks and IR 0.157% among them. Open: `levels`
+  only, which counts the tile's own run. Its release run (`--release`)
+  fails on `levels` alone, with 30 checks passed.
+- qrd_tile (p18, `signoff run --release`): SIGNOFF FAIL with 28 checks
+  passed, DRC, LVS, equiv, mutants (26 of 30 and 16 of 20, with
+  `single_carrier`'s norm word ties, 3540bac), gate-level simulation,
+  electrical, clocks and hold (+0.019 ns at fast) among them; setup
+  -0.832 ns at slow on the vectoring cell's loop is its one failure. A
   sign-speculative second slot for the loop, judged on the cell alone at
   synthesis, gained 0.2 to 0.3 ns for 19% more area there, while the
   routed loop path is about 2 ns longer than the cell's own without wires,
@@ -150,7 +151,7 @@ of the same RTL from the top route record.
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | bench, bit-exact against the model | every run passes | 12 of 12 runs pass at both levels' benches (the tile's plays all twelve), with the packed bank and clock gating | b935ed8 RTL, clean-clone CI run of 1bd5672 (`signoff run --only design,bench`) |
-| mutants | 26 of 30 and 14 of 20 caught | top t20 in its whole run: all 27 of 30 (90%) and control 15 of 20 (75%), with 3 more proved equivalent in each (met). tile on c1d30ce with the 3540bac bench: all 26 of 30 (86.7%) with 1 more proved equivalent, control 16 of 20 (80%) with 2 more proved equivalent (met; the f2b34f0 bench caught 25 of 30, and `single_carrier`'s norm word ties catch the `norm_round` survivor). top: all 27 of 30 (90%) and control 15 of 20 (75%), with 3 more proved equivalent in each (met); tile: all 26 of 30 (86.7%) with 1 more proved equivalent and control 16 of 20 (80%) with 2 more proved equivalent (met), with the bench playing all twelve runs (25 of 30 on 27cc508 before the `workload` cancel) | top: t20's whole run (41e9279 checkout, `-j 7`), top t20 record; tile: c1d30ce RTL with the 3540bac bench, `signoff run signoff/qrd_tile.toml --only mutants -j 3`, 941 s, passed (the f2b34f0 bench: `-j 8`, 332 s, FAIL); top: b935ed8 RTL with the f2b34f0 bench, clean-clone CI run of 1bd5672 (`signoff run --only mutants -j 7`, 1,366 s; the same figures on 892962f); tile: b935ed8 RTL with the f2b34f0 bench (1bd5672), `signoff run signoff/qrd_tile.toml --only mutants -j 4`, 636 s, PASS; the same figures on the 27cc508 tile files (962 s) |
+| mutants | 26 of 30 and 14 of 20 caught | tile p18 in its release run: all 26 of 30 (86.7%), control 16 of 20 (80%) (met). top t20 in its whole run: all 27 of 30 (90%) and control 15 of 20 (75%), with 3 more proved equivalent in each (met). tile on c1d30ce with the 3540bac bench: all 26 of 30 (86.7%) with 1 more proved equivalent, control 16 of 20 (80%) with 2 more proved equivalent (met; the f2b34f0 bench caught 25 of 30, and `single_carrier`'s norm word ties catch the `norm_round` survivor). top: all 27 of 30 (90%) and control 15 of 20 (75%), with 3 more proved equivalent in each (met); tile: all 26 of 30 (86.7%) with 1 more proved equivalent and control 16 of 20 (80%) with 2 more proved equivalent (met), with the bench playing all twelve runs (25 of 30 on 27cc508 before the `workload` cancel) | tile: p18 release run (c40ea5d checkout), release runs record; top: t20's whole run (41e9279 checkout, `-j 7`), top t20 record; tile: c1d30ce RTL with the 3540bac bench, `signoff run signoff/qrd_tile.toml --only mutants -j 3`, 941 s, passed (the f2b34f0 bench: `-j 8`, 332 s, FAIL); top: b935ed8 RTL with the f2b34f0 bench, clean-clone CI run of 1bd5672 (`signoff run --only mutants -j 7`, 1,366 s; the same figures on 892962f); tile: b935ed8 RTL with the f2b34f0 bench (1bd5672), `signoff run signoff/qrd_tile.toml --only mutants -j 4`, 636 s, PASS; the same figures on the 27cc508 tile files (962 s) |
 | line and branch coverage | 90% each, from freeze | 99.57% of lines (1,860 of 1,868), 99.09% of branches (542 of 547), in CI from the freeze | b935ed8 RTL, clean-clone CI run of 1bd5672 (`signoff run signoff/qrd_top.toml --only coverage`) |
 | tiles | 5 or 6, nearest 116,000 placed cells | 5 | c94b0b9, units and schedule record |
 | cycles per update, both carriers | 24 at six tiles, 29 at five | 29 | a88fdef, bench workload |
@@ -172,8 +173,8 @@ of the same RTL from the top route record.
 | static IR drop | 1.5% tile, 1.5% top | top t20: 0.157% (1.89 mV, VDD; VSS 0.168%, 2.01 mV), tiles by their views (estimate; met); with tile p17's 0.092% and 0.186%, 0.249% on VDD and 0.354% on VSS. top t17: 0.152% (1.82 mV, VDD; VSS 0.168%, 2.01 mV), tiles by their views (estimate; met). top t16: 0.196% (2.35 mV, VDD; VSS 0.193%), supplies ideal at its TopMetal2 pin shapes, the tiles as their views give them (an estimate); with tile p17 0.288% on VDD and 0.379% on VSS. tile p17: 0.186% (2.24 mV, VSS; VDD 0.092%), supplies ideal at its Metal5 pin shapes. tile 0.123% (1.479 mV, supplies ideal at its 57 Metal5 pin shapes); top 0.341% (4.092 mV, supplies ideal at its 48 TopMetal2 pin shapes, the tiles as their views give them: an estimate); sum 0.46% | t20 whole run (`--record`, 41e9279 checkout); t17 whole run; t16 release run, release runs record; p17 whole tile run; p17 whole tile run; p11 and t6 whole runs, frozen-pass record |
 | tile models against flat timing | within 0.22 ns | p18 views with t20: 485, 94 and 31 of 7,952 pin slacks off by more than 0.22 ns at slow, typical and fast, largest 0.815 ns (hold at tile 1's `factor_wr_data[8]` by the check's pin slack figures; miss). p17 views with t16: 487, 87 and 35 of 7,946 pin slacks off by more at slow, typical and fast, largest 0.805 ns, hold at `factor_wr_data` read up to 0.8 ns optimistic by the models, chain port setup up to 0.27 ns pessimistic (miss; cause of the hold difference not found). 149, 4 and 0 of 7,968 pin slacks off by more at slow, typical and fast, every one pessimistic, largest 0.410 ns (miss; models with setup and hold tables over the pin's slew and the tile's derates, on the views' SPEF of each corner); 2,872, 670 and 121, largest 0.621 ns, with the frozen pass's models | p18 and t20, `make check-tile-models` (41e9279 checkout), top t20 record; p17 and t16, `make check-tile-models`, own checks record; p11 and t6 views of the tile models record, `make check-tile-models` |
 | flat timing across the hierarchy | met, slow and fast, both modes | p18 with t20: func setup -1.056 ns, TNS -1,969.0 ns at slow (the tile's vectoring loop), +3.959 ns fast; hold +0.067 ns slow, -0.015 ns fast inside the tiles, in both modes (miss). p17 with t16: func setup -1.057 ns, TNS -2,034.1 ns at slow (the tile's vectoring loop in every tile), +3.960 ns fast; hold +0.093 ns slow, -0.015 ns fast inside the tiles, in both modes (miss). func setup -0.501 ns slow (the tile's rotator path), +3.942 ns fast; hold +0.020 ns slow, -0.004 ns fast; shift hold +0.020 and -0.004 ns (miss; -7.747 ns setup on the first pass) | p18 and t20, `make check-flat-timing` (41e9279 checkout), top t20 record; p17 and t16, `make check-flat-timing`, own checks record; frozen pass, `make check-flat-timing`, frozen-pass record |
-| whole sign-off, qrd_top | SIGNOFF PASS | t17 whole run: 25 checks passed by the end of LVS (LVS, equiv, gate-level simulation 24 of 24, mutants, electrical, clocks, IR 0.152%, power, routing, macros, coverage, crossings among them); open: slack (setup -0.079 ns); `rtl` passed every item and failed only on its stale pending row (removed; `--only rtl` on a24e1ef passed). Stopped at the session's end in its DRC (72 minutes in), so no DRC verdict and no record for t17. t16 release run (`--release`, where an open item fails): SIGNOFF FAIL, 28 checks passed (DRC, LVS, equiv, gate-level simulation 24 of 24, electrical, clocks, IR 0.196%, power 716.6 mW, mutants, routing, crossings among them); failed: slack (setup -0.544 ns), rtl (Yosys's FSM recoding in t9's synthesis, top rtl register pairing record) and levels (the tile's run). t15's release run: SIGNOFF FAIL, 26 passed; failed also electrical and clocks. t14 on p17's views (restarted after an out-of-memory stop; stopped in its DRC at the end of its session, so no verdict): 24 checks passed, LVS, equiv, gate-level simulation 24 of 24, electrical, power, IR, routing, macros, coverage and mutants (met) among them; open: slack (setup -0.969 ns, shift output hold -0.012 ns) and clocks (clock slew 192 ps at typical); failed: rtl (1,063 of 8,766 registers' next states differ, 512 RTL registers without a partner, in the bank controller and front end; the cause, found since, is Yosys's FSM recoding). Before that: SIGNOFF FAIL with 24 checks passed (LVS, equiv, rtl, gate-level simulation 24 of 24, IR 0.341%, power 1,169 mW typical, routing, macros, coverage among them). Failed: clocks (clock slew at 6 ring-clock pins) and drc, on its stale pending row only (its items passed). Open: slack, electrical, mutants, levels | t17 (8e6cd37 flow), `signoff run signoff/qrd_top.toml -j 8 --record` (8e6cd37 checkout), top t17 record; `--only rtl -j 7` (a24e1ef checkout); t16 (bde0434 flow), `signoff run signoff/qrd_top.toml --release -j 11` (fb14985 checkout), 1,772 s; t15, the same on 437cc27, 2,009 s; release runs record; t14 (64879de flow), `signoff run signoff/qrd_top.toml -j 11 --record` (f8b5a24 checkout), tile p17 and top t14 record; frozen RTL 46ff98d, t6 on the p11 tile, `signoff run signoff/qrd_top.toml -j 4 --record`, 4,863 s, frozen-pass record |
-| whole sign-off, qrd_tile | SIGNOFF PASS | p18 (no whole run): DRC, LVS, equiv, electrical and clocks pass; slack open on setup alone (-0.832 ns; hold met); mutants meet their bar with the 3540bac bench in a run of their own (26 of 30). p17 release run (`--release`, where an open item fails): SIGNOFF FAIL, 27 checks passed; failed: mutants (25 of 30) and slack (setup -0.831 ns, hold -0.028 ns), the figures of its whole run below. p17: SIGNOFF OPEN, 26 checks passed (DRC 0, LVS, equiv, rtl, gate-level simulation 24 of 24, crossings, electrical, clocks, IR 0.186%, power 127.9 mW typical, routing among them); open: slack (setup -0.831 ns, hold -0.028 ns) and mutants (25 of 30, 83.3% against 85; control 16 of 20 met). Before that: SIGNOFF FAIL with 22 checks passed, DRC, LVS, equiv, gate-level simulation, IR (0.123%, 1.479 mV), power (216.0 mW typical), routing, clocks and crossings among them. Open: size, slack (-0.560 ns), electrical (5 slew and 1 capacitance pins at slow) and mutants (all 25 of 30 against 85%; control passes). Failed: rtl and record, each only on a pending row with nothing under it any more (the rtl check itself passed; the rows are removed) | p18, `signoff run signoff/qrd_tile.toml --only slack,electrical,clocks,equiv,drc,lvs --record -j 7` (0f0c9eb checkout), tile p18 record; p17, `signoff run signoff/qrd_tile.toml --release -j 12` (ebb2f33 checkout), 4,448 s, release runs record; p17 (c1d30ce RTL, 64879de flow), `signoff run signoff/qrd_tile.toml -j 6 --record` (227413f checkout), 87 min, tile p17 and top t14 record; frozen RTL 46ff98d, p11 with the 66f1701 ECO, `signoff run signoff/qrd_tile.toml -j 4 --record`, 5,010 s, frozen-pass record |
+| whole sign-off, qrd_top | SIGNOFF PASS | t20 release run (`--release`): SIGNOFF FAIL, 30 checks passed (slack, DRC, LVS, equiv, `rtl`, gate-level simulation 24 of 24, mutants, electrical, clocks, IR 0.157%, record 18 of 18 among them); failed: `levels` only (the tile's run). t20 whole run (`--record`): SIGNOFF OPEN, 29 passed, `levels` open. t17 whole run: 25 checks passed by the end of LVS (LVS, equiv, gate-level simulation 24 of 24, mutants, electrical, clocks, IR 0.152%, power, routing, macros, coverage, crossings among them); open: slack (setup -0.079 ns); `rtl` passed every item and failed only on its stale pending row (removed; `--only rtl` on a24e1ef passed). Stopped at the session's end in its DRC (72 minutes in), so no DRC verdict and no record for t17. t16 release run (`--release`, where an open item fails): SIGNOFF FAIL, 28 checks passed (DRC, LVS, equiv, gate-level simulation 24 of 24, electrical, clocks, IR 0.196%, power 716.6 mW, mutants, routing, crossings among them); failed: slack (setup -0.544 ns), rtl (Yosys's FSM recoding in t9's synthesis, top rtl register pairing record) and levels (the tile's run). t15's release run: SIGNOFF FAIL, 26 passed; failed also electrical and clocks. t14 on p17's views (restarted after an out-of-memory stop; stopped in its DRC at the end of its session, so no verdict): 24 checks passed, LVS, equiv, gate-level simulation 24 of 24, electrical, power, IR, routing, macros, coverage and mutants (met) among them; open: slack (setup -0.969 ns, shift output hold -0.012 ns) and clocks (clock slew 192 ps at typical); failed: rtl (1,063 of 8,766 registers' next states differ, 512 RTL registers without a partner, in the bank controller and front end; the cause, found since, is Yosys's FSM recoding). Before that: SIGNOFF FAIL with 24 checks passed (LVS, equiv, rtl, gate-level simulation 24 of 24, IR 0.341%, power 1,169 mW typical, routing, macros, coverage among them). Failed: clocks (clock slew at 6 ring-clock pins) and drc, on its stale pending row only (its items passed). Open: slack, electrical, mutants, levels | t20 (cf77c73 flow), `signoff run signoff/qrd_top.toml --release -j 7` (0d8e080 checkout), about 33 minutes, and `-j 7 --record` (41e9279 checkout), release runs record, top t20 record; t17 (8e6cd37 flow), `signoff run signoff/qrd_top.toml -j 8 --record` (8e6cd37 checkout), top t17 record; `--only rtl -j 7` (a24e1ef checkout); t16 (bde0434 flow), `signoff run signoff/qrd_top.toml --release -j 11` (fb14985 checkout), 1,772 s; t15, the same on 437cc27, 2,009 s; release runs record; t14 (64879de flow), `signoff run signoff/qrd_top.toml -j 11 --record` (f8b5a24 checkout), tile p17 and top t14 record; frozen RTL 46ff98d, t6 on the p11 tile, `signoff run signoff/qrd_top.toml -j 4 --record`, 4,863 s, frozen-pass record |
+| whole sign-off, qrd_tile | SIGNOFF PASS | p18 release run (`--release`): SIGNOFF FAIL, 28 checks passed (mutants 26 of 30 and 16 of 20, DRC, LVS, equiv, `rtl`, gate-level simulation 24 of 24, power 127.9 mW, IR 0.186%, electrical, clocks, hold +0.019 ns, record 16 of 16 among them); failed: slack only (setup -0.832 ns). p18 (no whole run): DRC, LVS, equiv, electrical and clocks pass; slack open on setup alone (-0.832 ns; hold met); mutants meet their bar with the 3540bac bench in a run of their own (26 of 30). p17 release run (`--release`, where an open item fails): SIGNOFF FAIL, 27 checks passed; failed: mutants (25 of 30) and slack (setup -0.831 ns, hold -0.028 ns), the figures of its whole run below. p17: SIGNOFF OPEN, 26 checks passed (DRC 0, LVS, equiv, rtl, gate-level simulation 24 of 24, crossings, electrical, clocks, IR 0.186%, power 127.9 mW typical, routing among them); open: slack (setup -0.831 ns, hold -0.028 ns) and mutants (25 of 30, 83.3% against 85; control 16 of 20 met). Before that: SIGNOFF FAIL with 22 checks passed, DRC, LVS, equiv, gate-level simulation, IR (0.123%, 1.479 mV), power (216.0 mW typical), routing, clocks and crossings among them. Open: size, slack (-0.560 ns), electrical (5 slew and 1 capacitance pins at slow) and mutants (all 25 of 30 against 85%; control passes). Failed: rtl and record, each only on a pending row with nothing under it any more (the rtl check itself passed; the rows are removed) | p18 (725ddfe flow), `signoff run signoff/qrd_tile.toml --release -j 6` (c40ea5d checkout), 2,804 s, release runs record; p18, `signoff run signoff/qrd_tile.toml --only slack,electrical,clocks,equiv,drc,lvs --record -j 7` (0f0c9eb checkout), tile p18 record; p17, `signoff run signoff/qrd_tile.toml --release -j 12` (ebb2f33 checkout), 4,448 s, release runs record; p17 (c1d30ce RTL, 64879de flow), `signoff run signoff/qrd_tile.toml -j 6 --record` (227413f checkout), 87 min, tile p17 and top t14 record; frozen RTL 46ff98d, p11 with the 66f1701 ECO, `signoff run signoff/qrd_tile.toml -j 4 --record`, 5,010 s, frozen-pass record |
 | top outline | about 2:1 | 7079.52 x 3541.86 um (2:1, with chain loop-back channels at both ends of the row) | t6, frozen-pass record |
 | top setup WNS, slow corner | met | t20 in its whole run (p18's views): +0.004 ns, no endpoint misses (met; two ECO rounds on t17's database that move clock leaves only: `queue_first` and the bank controller's `phase[1]` clocked 0.16 and 0.185 ns earlier from higher tree buffers, where their own inputs had 1.0 and 3.9 ns to spare, and two capture leaves one buffer later; t19 after the first of them read -0.068 ns at sign-off, `phase[1]` into the feeder's fetch clock gate). t17 in its whole run (p18's views): -0.079 ns, 9 of 19,379 endpoints, TNS -0.386 ns (miss; `queue_first` into the bank controller's `reserved[6]`, the same head search into the issue decision, after three ECO rounds with useful skew: 12, 14 and 0 capture leaves delayed). A fourth round of sizing read +0.017 ns on its estimated wires and -0.117 ns extracted (not kept). One useful-skew round on t16 took it from -0.544 to -0.363 ns on the flow's timer. t16 at sign-off (p17's final views): -0.544 ns, 84 of 19,385 endpoints, TNS -16.5 ns (miss; the front end's `queue_first` into the bank controller's `issue_slot[1]` and `issue_kind`, which each ECO round's sizing brought to -0.08 ns on estimated wires and which read -0.45 to -0.54 ns once extracted). t15: -0.549 ns, 68 endpoints, TNS -10.96 ns (the scan link from tile 4's `scan_out[13]` across the row into tile 0's factor `SCD`, behind a buf_1 on 149 fF; the reset path of t14 met). t14 at sign-off (`--only slack`, p17's final views): -0.969 ns, 69 of 19,385 endpoints, TNS -14.03 ns (miss; the reset synchronizer `u_clk_reset.stages[1]` into tile 0's `rst_n` through two buf_1 on 132 and 165 fF against the model's 1.25 ns setup there, then tile 4's `scan_out[13]` into tile 0's factor `SCD` and `queue_first` into `issue_slot`). t12 at sign-off (`--only slack`, p15's tree-stage views): -0.798 ns on a scan path from tile 4's `scan_out[13]` to the `SCD` of `g_tile[0].u_factor_i.data_q[22]`, -0.307 ns on `queue_first` into `issue_slot[1]`, the flow's figures exactly (miss). t9 after its ECO: -0.554 ns, TNS -6.176 ns on the flow's timer at sign-off's scaling (miss; window buffer `read0_bank_delay` to the feeder's `broadcast_elem0`, as in the frozen pass); -0.837 ns after detailed route, -0.806 ns at global route, -0.421 ns after the tree. Former frozen RTL at sign-off: -0.672 ns, TNS -13.95 ns, 87 endpoints (t6) | t20 (cf77c73 flow), `signoff run signoff/qrd_top.toml -j 7 --record` (41e9279 checkout), top t20 record; t19, `--only slack` (9d6843d to cf77c73 flow); t17 (8e6cd37 flow), `signoff run signoff/qrd_top.toml -j 8 --record` (8e6cd37 checkout), top t17 record; t16 (bde0434 flow), `signoff run signoff/qrd_top.toml --only bench,size,placement,exceptions,slack,power,routing,constrained,electrical,clocks --record -j 8` (2646366 checkout); t15 (437cc27 flow), the same run on 437cc27; top t15 and t16 record; t14 (64879de flow), `signoff run signoff/qrd_top.toml --only electrical,clocks,slack` (8f7b6ca checkout), tile p17 and top t14 record; t12 (9c1dfe5 flow), top ECO rounds record; t9, gated pass record; t6 (ba92c98 flow, 46ff98d RTL), whole top run, frozen-pass record |
 | top hold | met | t20 in its whole run: func and shift hold met at every corner, least +0.090 ns at fast (met). t17 in its whole run: func and shift hold met at every corner (met). t16 and t15 at sign-off: func and shift hold met at every corner, least +0.061 ns (met; each ring output now has a delay cell in front of its port buffer). t14 at sign-off: func and shift hold met at every corner; output hold in the shift mode -0.012 ns at fast on `ring_out_data[3]` (miss, from -0.101 ns on t12). t12 at sign-off: func -0.024 ns at fast on 33 `sig_data` inputs (the flow read +0.030 ns), shift -0.062 ns at fast and output hold -0.101 ns at fast on `ring_out_data[3]` (miss). t9 after its ECO: +0.070 ns at slow, +0.029 ns at fast in func on the flow's timer (met there; the flow repairs shift-mode hold under case analysis, and the ring inputs carry their delay cells, but sign-off has not timed shift mode on t9). Frozen pass at sign-off: functional -0.023 ns at fast on 2 factor memory inputs; shift mode -0.223 ns at slow from `ring_in_data[1]` (miss) | t20, the same run; t17, the same run; t16 and t15, top t15 and t16 record; t14, tile p17 and top t14 record; t12, top ECO rounds record; t9, gated pass record; t6, whole top run, frozen-pass record |
@@ -293,42 +294,41 @@ on t16, and no other view has been tried.
 ## Release
 
 Release 1.0 has not been made, because the design is not signed off.
-`signoff run --release`, which fails on any open item, ran once on each
-level's previous final database (release runs record) and failed at both:
-the tile p17 on slack and mutants, the top t16 on setup, on `rtl` and on
-`levels` (the tile's run). Since then the tile's mutants meet their bar,
-p18 meets hold, and t17 passes `rtl` and misses setup by 0.079 ns; no
-release run has been made on p18 or t17. What would be released is the
-state of the targets table: the frozen RTL (c1d30ce), the flow of 8e6cd37
-and the layouts p18 (tile) and t17 (top) with their views.
+`signoff run --release`, which fails on any open item, ran on both final
+databases (release runs record). The tile p18 fails on setup alone
+(-0.832 ns at slow, the vectoring cell's loop) with 28 checks passed; the
+top t20 fails on `levels` alone, which counts the tile's run, with 30
+checks passed, setup, hold, DRC, LVS, `rtl` and mutants among them. What
+would be released is the state of the targets table: the frozen RTL
+(c1d30ce), the flow of cf77c73 (41e9279 is the last commit that changes
+code) and the layouts p18 (tile) and t20 (top) with their views.
 
 Open, each with its best figure and cause (signoff/pending and the misses
 in the targets table), after at least three different attempts each:
 
-- The tile's setup, -0.832 ns at slow on the vectoring cell's loop, 38
-  gates in one cycle. Since the loop became the worst path (p16), useful
-  skew at the tree, p16's own ECO (slew repair and setup buffering) and
-  p17's (sizing alone) have not closed it, and an RTL change to the loop
-  would need a new tile and top.
-- The top's setup, -0.079 ns on 9 endpoints, `queue_first` into the bank
-  controller's issue decision, after an RTL change (b935ed8), six ECO
-  rounds of sizing on t16, and on t17 useful skew in every ECO round
-  (from -0.544 ns on t16); a fourth sizing round read -0.117 ns once
-  extracted.
+- The tile's setup, -0.832 ns at slow on the vectoring cell's loop.
+  Useful skew at the tree, p16's own ECO (slew repair and setup
+  buffering), p17's (sizing alone) and a sign-speculative second slot
+  judged at synthesis (0.2 to 0.3 ns on the cell alone, not merged) have
+  not closed it. The routed loop path is about 2 ns longer than the cell's
+  own without wires, and its stage registers spread over 570 by 770 um of
+  the tile, so the next attempt is the loop's placement (vectoring
+  speculative slot record).
 - The top's `levels` check, which counts the tile's own run.
-- The own checks: flat timing (-1.057 ns setup, -0.015 ns hold), the tile
-  models against flat timing (whose figures rest on OpenSTA's pin slack
-  properties, tile model pin slack record), and the tile's clock window
-  (2.793 ns against 2.7) fail on p17 with t16; they have not been run on
-  p18 with t17.
+- The own checks on p18 with t20: flat timing (-1.056 ns setup, -0.015 ns
+  hold), the tile models against flat timing (485, 94 and 31 pins, whose
+  figures rest on OpenSTA's pin slack properties, tile model pin slack
+  record), the tile's clock window (2.795 ns against 2.7) and the flat clk
+  domain skew (0.845 ns against 0.8).
 - `make signoff` from a clean checkout has not been run end to end. Its
   stages ran here one at a time over several sessions: about two hours
   for the tile's route, 2.5 to 3 hours for each level's first ECO rounds
   on 4 to 10 cores, 15 to 45 minutes for each later top round, 68
-  minutes for the tile's hold round, and 34 minutes and 74 minutes for
-  the top's and the tile's release runs on 11 and 12 cores. t17 went from
+  minutes for the tile's hold round, and about 33 and 47 minutes for the
+  top's and the tile's release runs on 7 and 6 cores. t17 went from
   synthesis to its routed database in under two hours on 8 cores, and its
-  three ECO rounds took 1.5 hours.
+  three ECO rounds took 1.5 hours; t20's two further rounds took about 25
+  minutes each.
 
 A rebuild is `make signoff` from a clean checkout; its run time as one
 run is not measured.
