@@ -232,6 +232,6 @@ own checks, p18 with t20   41e9279 final, flat    -1.056    -1,969.0   -0.015 --
                                                                                              domain skew 0.845 ns
 tile p18 release run       c40ea5d signoff        -0.832    -48.17     +0.019 --       0     SIGNOFF FAIL (slack), 2026-12-27-release-runs.rst
                                    --release                                                 28 passed; 2,804 s
-top t20 release run        0d8e080 signoff        +0.004    0          +0.090 --       0     SIGNOFF FAIL (levels),2026-12-27-release-runs.rst
+top t20 release run        0d8e080 signoff        +0.004    0          +0.090 --       0     FAIL (levels alone),  2026-12-27-release-runs.rst
                                    --release                                                 30 passed; 33 min
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================
