@@ -3,6 +3,29 @@ source flow/qrd_tile/setup.tcl
 load_stage pdn
 set_dont_use $dont_use
 
+# Trial: the vectoring loop's stage registers held in a region of their own
+# (TILE_LOOP_REGION="x0 y0 x1 y1" in um). On p18 they spread over 570 by
+# 770 um, and the loop's routed path is about 2 ns longer than the cell's
+# own without wires.
+if {[info exists ::env(TILE_LOOP_REGION)]} {
+    lassign $::env(TILE_LOOP_REGION) x0 y0 x1 y1
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block vectoring_loop]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($x0 * $units)}] [expr {round($y0 * $units)}] \
+        [expr {round($x1 * $units)}] [expr {round($y1 * $units)}]
+    set group [odb::dbGroup_create $region vectoring_loop]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string match {u_vectoring.g_loop_load*} [$inst getName]]} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    puts "place: $count vectoring loop registers held in $x0 $y0 $x1 $y1 um"
+}
+
 if {$timing_driven_place} {
     global_placement -density $place_density -timing_driven
 } else {
