@@ -25,7 +25,8 @@ The ECO rounds were taken up on copies of t17's ECO database with
 ``ECO_SKEW_ONLY=1`` (a new switch: clock leaves and hold repair only),
 since t17's fourth round of slew buffers and pin swaps had read
 +0.017 ns estimated and -0.117 ns routed. The flow's figures are on each
-round's own extracted wires.
+round's own extracted wires. t19's round ran the flow of 8acd102, t20's
+that of cf77c73.
 
 ====== ======================================================= ====== ===========
 round  clock changes                                           nets   setup, slow

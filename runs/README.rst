@@ -224,7 +224,7 @@ vectoring speculative slot fa73ca5 synthesis      +1.592    --         --     --
                                                                                              merged
 top t17 record run         f92c2b3 final,         -0.079    -0.386     +0.090 --       0     DRC passes, tiles as  2026-12-27-top-t20.rst
                                    whole run                                                 black boxes
-top t19 (launch skew)      cf77c73 ECO round 4,   -0.068    -0.091     +0.090 --       --    queue_first 0.16 ns   2026-12-27-top-t20.rst
+top t19 (launch skew)      8acd102 ECO round 4,   -0.068    -0.091     +0.090 --       --    queue_first 0.16 ns   2026-12-27-top-t20.rst
                                    slack only                                                earlier; 8 nets
 top t20                    cf77c73 final,         +0.004    0          +0.090 --       0     29 passed, levels     2026-12-27-top-t20.rst
                                    whole run                                                 open; scan passes

@@ -176,7 +176,7 @@ of the same RTL from the top route record.
 | whole sign-off, qrd_top | SIGNOFF PASS | t20 release run (`--release`): SIGNOFF FAIL, 30 checks passed (slack, DRC, LVS, equiv, `rtl`, gate-level simulation 24 of 24, mutants, electrical, clocks, IR 0.157%, record 18 of 18 among them); failed: `levels` only (the tile's run). t20 whole run (`--record`): SIGNOFF OPEN, 29 passed, `levels` open. t17 whole run: 25 checks passed by the end of LVS (LVS, equiv, gate-level simulation 24 of 24, mutants, electrical, clocks, IR 0.152%, power, routing, macros, coverage, crossings among them); open: slack (setup -0.079 ns); `rtl` passed every item and failed only on its stale pending row (removed; `--only rtl` on a24e1ef passed). Stopped at the session's end in its DRC (72 minutes in), so no DRC verdict and no record for t17. t16 release run (`--release`, where an open item fails): SIGNOFF FAIL, 28 checks passed (DRC, LVS, equiv, gate-level simulation 24 of 24, electrical, clocks, IR 0.196%, power 716.6 mW, mutants, routing, crossings among them); failed: slack (setup -0.544 ns), rtl (Yosys's FSM recoding in t9's synthesis, top rtl register pairing record) and levels (the tile's run). t15's release run: SIGNOFF FAIL, 26 passed; failed also electrical and clocks. t14 on p17's views (restarted after an out-of-memory stop; stopped in its DRC at the end of its session, so no verdict): 24 checks passed, LVS, equiv, gate-level simulation 24 of 24, electrical, power, IR, routing, macros, coverage and mutants (met) among them; open: slack (setup -0.969 ns, shift output hold -0.012 ns) and clocks (clock slew 192 ps at typical); failed: rtl (1,063 of 8,766 registers' next states differ, 512 RTL registers without a partner, in the bank controller and front end; the cause, found since, is Yosys's FSM recoding). Before that: SIGNOFF FAIL with 24 checks passed (LVS, equiv, rtl, gate-level simulation 24 of 24, IR 0.341%, power 1,169 mW typical, routing, macros, coverage among them). Failed: clocks (clock slew at 6 ring-clock pins) and drc, on its stale pending row only (its items passed). Open: slack, electrical, mutants, levels | t20 (cf77c73 flow), `signoff run signoff/qrd_top.toml --release -j 7` (0d8e080 checkout), about 33 minutes, and `-j 7 --record` (41e9279 checkout), release runs record, top t20 record; t17 (8e6cd37 flow), `signoff run signoff/qrd_top.toml -j 8 --record` (8e6cd37 checkout), top t17 record; `--only rtl -j 7` (a24e1ef checkout); t16 (bde0434 flow), `signoff run signoff/qrd_top.toml --release -j 11` (fb14985 checkout), 1,772 s; t15, the same on 437cc27, 2,009 s; release runs record; t14 (64879de flow), `signoff run signoff/qrd_top.toml -j 11 --record` (f8b5a24 checkout), tile p17 and top t14 record; frozen RTL 46ff98d, t6 on the p11 tile, `signoff run signoff/qrd_top.toml -j 4 --record`, 4,863 s, frozen-pass record |
 | whole sign-off, qrd_tile | SIGNOFF PASS | p18 release run (`--release`): SIGNOFF FAIL, 28 checks passed (mutants 26 of 30 and 16 of 20, DRC, LVS, equiv, `rtl`, gate-level simulation 24 of 24, power 127.9 mW, IR 0.186%, electrical, clocks, hold +0.019 ns, record 16 of 16 among them); failed: slack only (setup -0.832 ns). p18 (no whole run): DRC, LVS, equiv, electrical and clocks pass; slack open on setup alone (-0.832 ns; hold met); mutants meet their bar with the 3540bac bench in a run of their own (26 of 30). p17 release run (`--release`, where an open item fails): SIGNOFF FAIL, 27 checks passed; failed: mutants (25 of 30) and slack (setup -0.831 ns, hold -0.028 ns), the figures of its whole run below. p17: SIGNOFF OPEN, 26 checks passed (DRC 0, LVS, equiv, rtl, gate-level simulation 24 of 24, crossings, electrical, clocks, IR 0.186%, power 127.9 mW typical, routing among them); open: slack (setup -0.831 ns, hold -0.028 ns) and mutants (25 of 30, 83.3% against 85; control 16 of 20 met). Before that: SIGNOFF FAIL with 22 checks passed, DRC, LVS, equiv, gate-level simulation, IR (0.123%, 1.479 mV), power (216.0 mW typical), routing, clocks and crossings among them. Open: size, slack (-0.560 ns), electrical (5 slew and 1 capacitance pins at slow) and mutants (all 25 of 30 against 85%; control passes). Failed: rtl and record, each only on a pending row with nothing under it any more (the rtl check itself passed; the rows are removed) | p18 (725ddfe flow), `signoff run signoff/qrd_tile.toml --release -j 6` (c40ea5d checkout), 2,804 s, release runs record; p18, `signoff run signoff/qrd_tile.toml --only slack,electrical,clocks,equiv,drc,lvs --record -j 7` (0f0c9eb checkout), tile p18 record; p17, `signoff run signoff/qrd_tile.toml --release -j 12` (ebb2f33 checkout), 4,448 s, release runs record; p17 (c1d30ce RTL, 64879de flow), `signoff run signoff/qrd_tile.toml -j 6 --record` (227413f checkout), 87 min, tile p17 and top t14 record; frozen RTL 46ff98d, p11 with the 66f1701 ECO, `signoff run signoff/qrd_tile.toml -j 4 --record`, 5,010 s, frozen-pass record |
 | top outline | about 2:1 | 7079.52 x 3541.86 um (2:1, with chain loop-back channels at both ends of the row) | t6, frozen-pass record |
-| top setup WNS, slow corner | met | t20 in its whole run (p18's views): +0.004 ns, no endpoint misses (met; two ECO rounds on t17's database that move clock leaves only: `queue_first` and the bank controller's `phase[1]` clocked 0.16 and 0.185 ns earlier from higher tree buffers, where their own inputs had 1.0 and 3.9 ns to spare, and two capture leaves one buffer later; t19 after the first of them read -0.068 ns at sign-off, `phase[1]` into the feeder's fetch clock gate). t17 in its whole run (p18's views): -0.079 ns, 9 of 19,379 endpoints, TNS -0.386 ns (miss; `queue_first` into the bank controller's `reserved[6]`, the same head search into the issue decision, after three ECO rounds with useful skew: 12, 14 and 0 capture leaves delayed). A fourth round of sizing read +0.017 ns on its estimated wires and -0.117 ns extracted (not kept). One useful-skew round on t16 took it from -0.544 to -0.363 ns on the flow's timer. t16 at sign-off (p17's final views): -0.544 ns, 84 of 19,385 endpoints, TNS -16.5 ns (miss; the front end's `queue_first` into the bank controller's `issue_slot[1]` and `issue_kind`, which each ECO round's sizing brought to -0.08 ns on estimated wires and which read -0.45 to -0.54 ns once extracted). t15: -0.549 ns, 68 endpoints, TNS -10.96 ns (the scan link from tile 4's `scan_out[13]` across the row into tile 0's factor `SCD`, behind a buf_1 on 149 fF; the reset path of t14 met). t14 at sign-off (`--only slack`, p17's final views): -0.969 ns, 69 of 19,385 endpoints, TNS -14.03 ns (miss; the reset synchronizer `u_clk_reset.stages[1]` into tile 0's `rst_n` through two buf_1 on 132 and 165 fF against the model's 1.25 ns setup there, then tile 4's `scan_out[13]` into tile 0's factor `SCD` and `queue_first` into `issue_slot`). t12 at sign-off (`--only slack`, p15's tree-stage views): -0.798 ns on a scan path from tile 4's `scan_out[13]` to the `SCD` of `g_tile[0].u_factor_i.data_q[22]`, -0.307 ns on `queue_first` into `issue_slot[1]`, the flow's figures exactly (miss). t9 after its ECO: -0.554 ns, TNS -6.176 ns on the flow's timer at sign-off's scaling (miss; window buffer `read0_bank_delay` to the feeder's `broadcast_elem0`, as in the frozen pass); -0.837 ns after detailed route, -0.806 ns at global route, -0.421 ns after the tree. Former frozen RTL at sign-off: -0.672 ns, TNS -13.95 ns, 87 endpoints (t6) | t20 (cf77c73 flow), `signoff run signoff/qrd_top.toml -j 7 --record` (41e9279 checkout), top t20 record; t19, `--only slack` (9d6843d to cf77c73 flow); t17 (8e6cd37 flow), `signoff run signoff/qrd_top.toml -j 8 --record` (8e6cd37 checkout), top t17 record; t16 (bde0434 flow), `signoff run signoff/qrd_top.toml --only bench,size,placement,exceptions,slack,power,routing,constrained,electrical,clocks --record -j 8` (2646366 checkout); t15 (437cc27 flow), the same run on 437cc27; top t15 and t16 record; t14 (64879de flow), `signoff run signoff/qrd_top.toml --only electrical,clocks,slack` (8f7b6ca checkout), tile p17 and top t14 record; t12 (9c1dfe5 flow), top ECO rounds record; t9, gated pass record; t6 (ba92c98 flow, 46ff98d RTL), whole top run, frozen-pass record |
+| top setup WNS, slow corner | met | t20 in its whole run (p18's views): +0.004 ns, no endpoint misses (met; two ECO rounds on t17's database that move clock leaves only: `queue_first` and the bank controller's `phase[1]` clocked 0.16 and 0.185 ns earlier from higher tree buffers, where their own inputs had 1.0 and 3.9 ns to spare, and two capture leaves one buffer later; t19 after the first of them read -0.068 ns at sign-off, `phase[1]` into the feeder's fetch clock gate). t17 in its whole run (p18's views): -0.079 ns, 9 of 19,379 endpoints, TNS -0.386 ns (miss; `queue_first` into the bank controller's `reserved[6]`, the same head search into the issue decision, after three ECO rounds with useful skew: 12, 14 and 0 capture leaves delayed). A fourth round of sizing read +0.017 ns on its estimated wires and -0.117 ns extracted (not kept). One useful-skew round on t16 took it from -0.544 to -0.363 ns on the flow's timer. t16 at sign-off (p17's final views): -0.544 ns, 84 of 19,385 endpoints, TNS -16.5 ns (miss; the front end's `queue_first` into the bank controller's `issue_slot[1]` and `issue_kind`, which each ECO round's sizing brought to -0.08 ns on estimated wires and which read -0.45 to -0.54 ns once extracted). t15: -0.549 ns, 68 endpoints, TNS -10.96 ns (the scan link from tile 4's `scan_out[13]` across the row into tile 0's factor `SCD`, behind a buf_1 on 149 fF; the reset path of t14 met). t14 at sign-off (`--only slack`, p17's final views): -0.969 ns, 69 of 19,385 endpoints, TNS -14.03 ns (miss; the reset synchronizer `u_clk_reset.stages[1]` into tile 0's `rst_n` through two buf_1 on 132 and 165 fF against the model's 1.25 ns setup there, then tile 4's `scan_out[13]` into tile 0's factor `SCD` and `queue_first` into `issue_slot`). t12 at sign-off (`--only slack`, p15's tree-stage views): -0.798 ns on a scan path from tile 4's `scan_out[13]` to the `SCD` of `g_tile[0].u_factor_i.data_q[22]`, -0.307 ns on `queue_first` into `issue_slot[1]`, the flow's figures exactly (miss). t9 after its ECO: -0.554 ns, TNS -6.176 ns on the flow's timer at sign-off's scaling (miss; window buffer `read0_bank_delay` to the feeder's `broadcast_elem0`, as in the frozen pass); -0.837 ns after detailed route, -0.806 ns at global route, -0.421 ns after the tree. Former frozen RTL at sign-off: -0.672 ns, TNS -13.95 ns, 87 endpoints (t6) | t20 (cf77c73 flow), `signoff run signoff/qrd_top.toml -j 7 --record` (41e9279 checkout), top t20 record; t19 (8acd102 flow), `--only slack` (8acd102 checkout); t17 (8e6cd37 flow), `signoff run signoff/qrd_top.toml -j 8 --record` (8e6cd37 checkout), top t17 record; t16 (bde0434 flow), `signoff run signoff/qrd_top.toml --only bench,size,placement,exceptions,slack,power,routing,constrained,electrical,clocks --record -j 8` (2646366 checkout); t15 (437cc27 flow), the same run on 437cc27; top t15 and t16 record; t14 (64879de flow), `signoff run signoff/qrd_top.toml --only electrical,clocks,slack` (8f7b6ca checkout), tile p17 and top t14 record; t12 (9c1dfe5 flow), top ECO rounds record; t9, gated pass record; t6 (ba92c98 flow, 46ff98d RTL), whole top run, frozen-pass record |
 | top hold | met | t20 in its whole run: func and shift hold met at every corner, least +0.090 ns at fast (met). t17 in its whole run: func and shift hold met at every corner (met). t16 and t15 at sign-off: func and shift hold met at every corner, least +0.061 ns (met; each ring output now has a delay cell in front of its port buffer). t14 at sign-off: func and shift hold met at every corner; output hold in the shift mode -0.012 ns at fast on `ring_out_data[3]` (miss, from -0.101 ns on t12). t12 at sign-off: func -0.024 ns at fast on 33 `sig_data` inputs (the flow read +0.030 ns), shift -0.062 ns at fast and output hold -0.101 ns at fast on `ring_out_data[3]` (miss). t9 after its ECO: +0.070 ns at slow, +0.029 ns at fast in func on the flow's timer (met there; the flow repairs shift-mode hold under case analysis, and the ring inputs carry their delay cells, but sign-off has not timed shift mode on t9). Frozen pass at sign-off: functional -0.023 ns at fast on 2 factor memory inputs; shift mode -0.223 ns at slow from `ring_in_data[1]` (miss) | t20, the same run; t17, the same run; t16 and t15, top t15 and t16 record; t14, tile p17 and top t14 record; t12, top ECO rounds record; t9, gated pass record; t6, whole top run, frozen-pass record |
 | top detailed route | no violation | t20: 0 router and 0 antenna violations after each of its two further rounds (8 and 9 nets rerouted). t17: 0 router and 0 antenna violations after each of its three ECO rounds (4,432, 610 and 106 nets rerouted). t16: 0 router and 0 antenna violations after each of the three further ECO rounds (133, 93 and 45 nets rerouted). t14: 0 router violations after each of its ECO's three reroutes (5,575, 1,138 and 381 nets). t12: 0 router and 0 antenna violations after four ECO rounds (3,903, 1,014, 369 and 109 nets rerouted). t9: 0 router and 0 antenna violations after detailed route and the ECO's two reroutes. t6: 0 and 0, 114 + 18 diodes; routing check passes at sign-off | t20, top t20 record; t17, top t17 record; t16, top t15 and t16 record; t14, tile p17 and top t14 record; t12, top ECO rounds record; t9, gated pass record; t6, frozen-pass record |
 | top electrical limits | within the Liberty limits | t20 in its whole run: electrical and clocks pass (met). t17 in its whole run: electrical and clocks pass (met). t16 at sign-off: no pin over a slew, capacitance or fanout limit, and clock slew at typical within 150 ps on every clock pin (met). t15: `A_DOUT[9]` of tile 3's factor memory at 64.65 fF against the SRAM view's 64 fF on its `A_DOUT` bus, which the flow's timer did not apply (miss; the flow's check now reads bus limits), and clock slew 176.3 ps at `u_feeder.read1_valid` (miss). t14 at sign-off (`--only electrical,clocks`, p17's views): no pin over a slew, capacitance or fanout limit (met); the ring node's shift-mode port skew passes (two chain buffers before the test clock mux's A1); clock slew 192.2 ps against 150 at typical on 9 feeder registers (miss). t12 at sign-off (`--only electrical`, p15's tree-stage views): no pin over a slew, capacitance or fanout limit (met there); clock slew 169.8 ps against 150 at typical on 8 registers behind one feeder leaf, and the ring node's port skew 1.274 ns against 1.2 in the shift mode (`--only clocks`, miss). t9 after its ECO's second round: no pin over its slew or capacitance limit on the flow's check at sign-off's scaling (the first round left a window memory `A_MEN` 0.086 ns over). t6 at sign-off: 1 slew pin and 3 capacitance pins at slow; clock slew 277 ps against 150 on 6 ring-clock pins at typical (miss) | t20, the same run; t17, the same run; t16, `signoff run signoff/qrd_top.toml --only bench,size,placement,exceptions,slack,power,routing,constrained,electrical,clocks --record -j 8` (2646366 checkout); t15, the same on 437cc27; top t15 and t16 record; t14, tile p17 and top t14 record; t12, top ECO rounds record; t9, gated pass record; t6, whole top run, frozen-pass record |
