@@ -68,3 +68,6 @@ the tile (x 97 to 667 um, y 98 to 869 um), and the worst path runs from
 ``g_loop_load[4].y_select_value[1]`` at (288, 779) to
 ``g_loop_load[0].state_value[53]`` at (600, 416), as read from p18's final
 database with OpenROAD.
+
+A first trial of that kind, the loop's registers alone held in a region,
+made placement worse (tile loop region record).

@@ -234,4 +234,7 @@ tile p18 release run       c40ea5d signoff        -0.832    -48.17     +0.019 --
                                    --release                                                 28 passed; 2,804 s
 top t20 release run        0d8e080 signoff        +0.004    0          +0.090 --       0     FAIL (levels alone),  2026-12-27-release-runs.rst
                                    --release                                                 30 passed; 33 min
+tile loop region trial     a356f37 placement,     -1.083    -428.8     --     --       --    worse than p16's      2026-12-27-tile-loop-region.rst
+                                   two repair                                                -0.306 ns; stopped
+                                   rounds
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================

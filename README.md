@@ -48,9 +48,11 @@ timing; the tile does not, so neither level is signed off:
   -0.832 ns at slow on the vectoring cell's loop is its one failure. A
   sign-speculative second slot for the loop, judged on the cell alone at
   synthesis, gained 0.2 to 0.3 ns for 19% more area there, while the
-  routed loop path is about 2 ns longer than the cell's own without wires,
-  so the next attempt is the loop's placement (vectoring speculative slot
-  record; branch `h17`, not merged).
+  routed loop path is about 2 ns longer than the cell's own without wires
+  (vectoring speculative slot record; branch `h17`, not merged). Holding
+  the loop's registers in a 400 by 400 um region made placement worse
+  (-1.083 ns after two repair rounds against p16's -0.306 ns, tile loop
+  region record).
 
 The own checks on p18 with t20 (top t20 record): flat timing reads
 -1.056 ns of setup at slow (the tile's loop) and -0.015 ns of hold at fast
@@ -312,8 +314,10 @@ in the targets table), after at least three different attempts each:
   judged at synthesis (0.2 to 0.3 ns on the cell alone, not merged) have
   not closed it. The routed loop path is about 2 ns longer than the cell's
   own without wires, and its stage registers spread over 570 by 770 um of
-  the tile, so the next attempt is the loop's placement (vectoring
-  speculative slot record).
+  the tile (vectoring speculative slot record), but a region for those
+  registers alone made placement worse, -1.083 against -0.306 ns (tile
+  loop region record). The loop's logic would need to be placed with
+  them, for which the synthesis must keep its names.
 - The top's `levels` check, which counts the tile's own run.
 - The own checks on p18 with t20: flat timing (-1.056 ns setup, -0.015 ns
   hold), the tile models against flat timing (485, 94 and 31 pins, whose
