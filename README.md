@@ -65,8 +65,8 @@ and the flat clk domain spans 0.845 ns against 0.8. The scan shift through
 the routed t20 with its five p18 tiles passes (82,078 of 82,078 flops).
 `make signoff` has not been run end to end from a clean checkout: the
 stages alone take longer than a working session here. CI (`.ci/run` on a
-clean clone, empty HOME) passed all 20 steps on 41e9279, the last commit
-that changes code, in 30 minutes on 7 cores (later commits change records,
+clean clone, empty HOME) passed all 20 steps on a356f37, the last commit
+that changes code, in 28 minutes on 7 cores (and on 41e9279 in 30) (later commits change records,
 documents, this README and signoff/pending).
 
 ### RTL freeze
@@ -172,10 +172,10 @@ of the same RTL from the top route record.
 | root to flop, domain skew | 5.9 ns, 0.8 ns | p18 with t20 on extracted wires: 5.027 ns (met), domain skew 0.845 ns from tile 3's registers at 4.182 ns to the feeder's at 5.027 ns (miss: t20's tile clock pins sit at 1.875 to 1.992 ns, about 0.1 ns earlier than t16's), tile clock pins within 0.117 ns (met); every tile's registers 2.307 to 2.795 ns behind its pin (over the window's top by 0.095 ns, miss). p17 with t16 on extracted wires: 5.022 ns, 0.711 ns, tile clock pins 2.003 to 2.085 ns (met); every tile's registers 2.308 to 2.793 ns behind its pin (over the 2.0 to 2.7 ns window at its top by 0.093 ns, miss). 4.300 ns, 0.597 ns, tile clock pins 2.361 to 2.462 ns (0.101 ns apart) on extracted wires; every tile's registers 1.591 to 1.838 ns behind its pin (under the 2.0 to 2.7 ns window, miss) | p18 and t20, `make check-clock-plan` (41e9279 checkout), top t20 record; p17 and t16, `make check-clock-plan`, own checks record; frozen pass (t6 top, p11 tile), `make check-clock-plan`, frozen-pass record |
 | flow timer against sign-off | the same figures on one database | p11 tile -0.560 ns, TNS -13.884 ns, 5 slew and 1 capacitance pins, as sign-off; t6 top -0.672 ns setup, -0.023 ns hold at fast, as sign-off (met; the flow read -0.501 and -0.332 ns before) | 4244fb4 flow, flow timing record |
 | top clock tree | spread 0.8 ns, root to flop 5.9 ns | t20: spread 0.726 ns, latest register 5.029 ns at slow on its final extracted wires (met; the two launch registers moved no earlier than the domain's earliest). t17 (early leaves delayed at the tree, at global route and in the ECO): spread 0.725 ns, latest register 5.029 ns at slow on its final extracted wires (met). t16 (six ECO rounds, four leaves split): spread 0.721 ns, latest register 5.057 ns at slow on its final extracted wires (met). t14 (t9's route, ECO of 64879de on p16's routed views, 254 early leaves delayed): spread 0.717 ns, latest register 5.057 ns at slow on its final extracted wires (met; the finish stage's check passes, no clock net over 8 pins). t12 (t9's routed database, ECO with early leaves delayed): 0.739 ns on its final extracted wires, latest register 5.004 ns (met; the finish stage passes); t10 0.638 ns after two rounds. t9 (b935ed8 RTL on p15's tree-stage views): spread 0.615 ns after the tree and 0.658 ns at global route, latency 4.805 ns (met at the estimates); 0.818 ns on the ECO's extracted wires, which stops the finish stage (miss by 18 ps). t8 on the former views: 1.244 ns before the tree's new steps; t7 (892962f): 0.635 ns | t20, top t20 record; t17, top t17 record; t16, finish stage's clock figures, top t15 and t16 record; t14, tile p17 and top t14 record; t12 and t10, top ECO rounds record; afba759 flow, t9, top clock spread record and gated pass record; 1bd5672, t8; 892962f, t7 |
-| static IR drop | 1.5% tile, 1.5% top | top t20: 0.157% (1.89 mV, VDD; VSS 0.168%, 2.01 mV), tiles by their views (estimate; met); with tile p17's 0.092% and 0.186%, 0.249% on VDD and 0.354% on VSS. top t17: 0.152% (1.82 mV, VDD; VSS 0.168%, 2.01 mV), tiles by their views (estimate; met). top t16: 0.196% (2.35 mV, VDD; VSS 0.193%), supplies ideal at its TopMetal2 pin shapes, the tiles as their views give them (an estimate); with tile p17 0.288% on VDD and 0.379% on VSS. tile p17: 0.186% (2.24 mV, VSS; VDD 0.092%), supplies ideal at its Metal5 pin shapes. tile 0.123% (1.479 mV, supplies ideal at its 57 Metal5 pin shapes); top 0.341% (4.092 mV, supplies ideal at its 48 TopMetal2 pin shapes, the tiles as their views give them: an estimate); sum 0.46% | t20 whole run (`--record`, 41e9279 checkout); t17 whole run; t16 release run, release runs record; p17 whole tile run; p17 whole tile run; p11 and t6 whole runs, frozen-pass record |
+| static IR drop | 1.5% tile, 1.5% top | top t20: 0.157% (1.89 mV, VDD; VSS 0.168%, 2.01 mV), tiles by their views (estimate; met); with tile p18's 0.092% and 0.186% (its release run), 0.249% on VDD and 0.354% on VSS. top t17: 0.152% (1.82 mV, VDD; VSS 0.168%, 2.01 mV), tiles by their views (estimate; met). top t16: 0.196% (2.35 mV, VDD; VSS 0.193%), supplies ideal at its TopMetal2 pin shapes, the tiles as their views give them (an estimate); with tile p17 0.288% on VDD and 0.379% on VSS. tile p17: 0.186% (2.24 mV, VSS; VDD 0.092%), supplies ideal at its Metal5 pin shapes. tile 0.123% (1.479 mV, supplies ideal at its 57 Metal5 pin shapes); top 0.341% (4.092 mV, supplies ideal at its 48 TopMetal2 pin shapes, the tiles as their views give them: an estimate); sum 0.46% | t20 whole run (`--record`, 41e9279 checkout), p18 release run (c40ea5d checkout); t17 whole run; t16 release run, release runs record; p17 whole tile run; p17 whole tile run; p11 and t6 whole runs, frozen-pass record |
 | tile models against flat timing | within 0.22 ns | p18 views with t20: 485, 94 and 31 of 7,952 pin slacks off by more than 0.22 ns at slow, typical and fast, largest 0.815 ns (hold at tile 1's `factor_wr_data[8]` by the check's pin slack figures; miss). p17 views with t16: 487, 87 and 35 of 7,946 pin slacks off by more at slow, typical and fast, largest 0.805 ns, hold at `factor_wr_data` read up to 0.8 ns optimistic by the models, chain port setup up to 0.27 ns pessimistic (miss; cause of the hold difference not found). 149, 4 and 0 of 7,968 pin slacks off by more at slow, typical and fast, every one pessimistic, largest 0.410 ns (miss; models with setup and hold tables over the pin's slew and the tile's derates, on the views' SPEF of each corner); 2,872, 670 and 121, largest 0.621 ns, with the frozen pass's models | p18 and t20, `make check-tile-models` (41e9279 checkout), top t20 record; p17 and t16, `make check-tile-models`, own checks record; p11 and t6 views of the tile models record, `make check-tile-models` |
 | flat timing across the hierarchy | met, slow and fast, both modes | p18 with t20: func setup -1.056 ns, TNS -1,969.0 ns at slow (the tile's vectoring loop), +3.959 ns fast; hold +0.067 ns slow, -0.015 ns fast inside the tiles, in both modes (miss). p17 with t16: func setup -1.057 ns, TNS -2,034.1 ns at slow (the tile's vectoring loop in every tile), +3.960 ns fast; hold +0.093 ns slow, -0.015 ns fast inside the tiles, in both modes (miss). func setup -0.501 ns slow (the tile's rotator path), +3.942 ns fast; hold +0.020 ns slow, -0.004 ns fast; shift hold +0.020 and -0.004 ns (miss; -7.747 ns setup on the first pass) | p18 and t20, `make check-flat-timing` (41e9279 checkout), top t20 record; p17 and t16, `make check-flat-timing`, own checks record; frozen pass, `make check-flat-timing`, frozen-pass record |
-| whole sign-off, qrd_top | SIGNOFF PASS | t20 release run (`--release`): SIGNOFF FAIL, 30 checks passed (slack, DRC, LVS, equiv, `rtl`, gate-level simulation 24 of 24, mutants, electrical, clocks, IR 0.157%, record 18 of 18 among them); failed: `levels` only (the tile's run). t20 whole run (`--record`): SIGNOFF OPEN, 29 passed, `levels` open. t17 whole run: 25 checks passed by the end of LVS (LVS, equiv, gate-level simulation 24 of 24, mutants, electrical, clocks, IR 0.152%, power, routing, macros, coverage, crossings among them); open: slack (setup -0.079 ns); `rtl` passed every item and failed only on its stale pending row (removed; `--only rtl` on a24e1ef passed). Stopped at the session's end in its DRC (72 minutes in), so no DRC verdict and no record for t17. t16 release run (`--release`, where an open item fails): SIGNOFF FAIL, 28 checks passed (DRC, LVS, equiv, gate-level simulation 24 of 24, electrical, clocks, IR 0.196%, power 716.6 mW, mutants, routing, crossings among them); failed: slack (setup -0.544 ns), rtl (Yosys's FSM recoding in t9's synthesis, top rtl register pairing record) and levels (the tile's run). t15's release run: SIGNOFF FAIL, 26 passed; failed also electrical and clocks. t14 on p17's views (restarted after an out-of-memory stop; stopped in its DRC at the end of its session, so no verdict): 24 checks passed, LVS, equiv, gate-level simulation 24 of 24, electrical, power, IR, routing, macros, coverage and mutants (met) among them; open: slack (setup -0.969 ns, shift output hold -0.012 ns) and clocks (clock slew 192 ps at typical); failed: rtl (1,063 of 8,766 registers' next states differ, 512 RTL registers without a partner, in the bank controller and front end; the cause, found since, is Yosys's FSM recoding). Before that: SIGNOFF FAIL with 24 checks passed (LVS, equiv, rtl, gate-level simulation 24 of 24, IR 0.341%, power 1,169 mW typical, routing, macros, coverage among them). Failed: clocks (clock slew at 6 ring-clock pins) and drc, on its stale pending row only (its items passed). Open: slack, electrical, mutants, levels | t20 (cf77c73 flow), `signoff run signoff/qrd_top.toml --release -j 7` (0d8e080 checkout), about 33 minutes, and `-j 7 --record` (41e9279 checkout), release runs record, top t20 record; t17 (8e6cd37 flow), `signoff run signoff/qrd_top.toml -j 8 --record` (8e6cd37 checkout), top t17 record; `--only rtl -j 7` (a24e1ef checkout); t16 (bde0434 flow), `signoff run signoff/qrd_top.toml --release -j 11` (fb14985 checkout), 1,772 s; t15, the same on 437cc27, 2,009 s; release runs record; t14 (64879de flow), `signoff run signoff/qrd_top.toml -j 11 --record` (f8b5a24 checkout), tile p17 and top t14 record; frozen RTL 46ff98d, t6 on the p11 tile, `signoff run signoff/qrd_top.toml -j 4 --record`, 4,863 s, frozen-pass record |
+| whole sign-off, qrd_top | SIGNOFF PASS | t20 release run (`--release`): SIGNOFF FAIL, 30 checks passed (slack, DRC, LVS, equiv, `rtl`, gate-level simulation 24 of 24, mutants, electrical, clocks, IR 0.157%, record 18 of 18 among them); failed: `levels` only (the tile's run). t20 whole run (`--record`): SIGNOFF OPEN, 29 passed, `levels` open. t17 whole run: 25 checks passed by the end of LVS (LVS, equiv, gate-level simulation 24 of 24, mutants, electrical, clocks, IR 0.152%, power, routing, macros, coverage, crossings among them); open: slack (setup -0.079 ns); `rtl` passed every item and failed only on its stale pending row (removed; `--only rtl` on a24e1ef passed). Its first run was stopped in its DRC; its record run (f92c2b3 checkout) then read SIGNOFF OPEN with 28 passed, DRC among them, and slack and levels open. t16 release run (`--release`, where an open item fails): SIGNOFF FAIL, 28 checks passed (DRC, LVS, equiv, gate-level simulation 24 of 24, electrical, clocks, IR 0.196%, power 716.6 mW, mutants, routing, crossings among them); failed: slack (setup -0.544 ns), rtl (Yosys's FSM recoding in t9's synthesis, top rtl register pairing record) and levels (the tile's run). t15's release run: SIGNOFF FAIL, 26 passed; failed also electrical and clocks. t14 on p17's views (restarted after an out-of-memory stop; stopped in its DRC at the end of its session, so no verdict): 24 checks passed, LVS, equiv, gate-level simulation 24 of 24, electrical, power, IR, routing, macros, coverage and mutants (met) among them; open: slack (setup -0.969 ns, shift output hold -0.012 ns) and clocks (clock slew 192 ps at typical); failed: rtl (1,063 of 8,766 registers' next states differ, 512 RTL registers without a partner, in the bank controller and front end; the cause, found since, is Yosys's FSM recoding). Before that: SIGNOFF FAIL with 24 checks passed (LVS, equiv, rtl, gate-level simulation 24 of 24, IR 0.341%, power 1,169 mW typical, routing, macros, coverage among them). Failed: clocks (clock slew at 6 ring-clock pins) and drc, on its stale pending row only (its items passed). Open: slack, electrical, mutants, levels | t20 (cf77c73 flow), `signoff run signoff/qrd_top.toml --release -j 7` (0d8e080 checkout), about 33 minutes, and `-j 7 --record` (41e9279 checkout), release runs record, top t20 record; t17 (8e6cd37 flow), `signoff run signoff/qrd_top.toml -j 8 --record` (8e6cd37 checkout), top t17 record; `--only rtl -j 7` (a24e1ef checkout); t16 (bde0434 flow), `signoff run signoff/qrd_top.toml --release -j 11` (fb14985 checkout), 1,772 s; t15, the same on 437cc27, 2,009 s; release runs record; t14 (64879de flow), `signoff run signoff/qrd_top.toml -j 11 --record` (f8b5a24 checkout), tile p17 and top t14 record; frozen RTL 46ff98d, t6 on the p11 tile, `signoff run signoff/qrd_top.toml -j 4 --record`, 4,863 s, frozen-pass record |
 | whole sign-off, qrd_tile | SIGNOFF PASS | p18 release run (`--release`): SIGNOFF FAIL, 28 checks passed (mutants 26 of 30 and 16 of 20, DRC, LVS, equiv, `rtl`, gate-level simulation 24 of 24, power 127.9 mW, IR 0.186%, electrical, clocks, hold +0.019 ns, record 16 of 16 among them); failed: slack only (setup -0.832 ns). p18 (no whole run): DRC, LVS, equiv, electrical and clocks pass; slack open on setup alone (-0.832 ns; hold met); mutants meet their bar with the 3540bac bench in a run of their own (26 of 30). p17 release run (`--release`, where an open item fails): SIGNOFF FAIL, 27 checks passed; failed: mutants (25 of 30) and slack (setup -0.831 ns, hold -0.028 ns), the figures of its whole run below. p17: SIGNOFF OPEN, 26 checks passed (DRC 0, LVS, equiv, rtl, gate-level simulation 24 of 24, crossings, electrical, clocks, IR 0.186%, power 127.9 mW typical, routing among them); open: slack (setup -0.831 ns, hold -0.028 ns) and mutants (25 of 30, 83.3% against 85; control 16 of 20 met). Before that: SIGNOFF FAIL with 22 checks passed, DRC, LVS, equiv, gate-level simulation, IR (0.123%, 1.479 mV), power (216.0 mW typical), routing, clocks and crossings among them. Open: size, slack (-0.560 ns), electrical (5 slew and 1 capacitance pins at slow) and mutants (all 25 of 30 against 85%; control passes). Failed: rtl and record, each only on a pending row with nothing under it any more (the rtl check itself passed; the rows are removed) | p18 (725ddfe flow), `signoff run signoff/qrd_tile.toml --release -j 6` (c40ea5d checkout), 2,804 s, release runs record; p18, `signoff run signoff/qrd_tile.toml --only slack,electrical,clocks,equiv,drc,lvs --record -j 7` (0f0c9eb checkout), tile p18 record; p17, `signoff run signoff/qrd_tile.toml --release -j 12` (ebb2f33 checkout), 4,448 s, release runs record; p17 (c1d30ce RTL, 64879de flow), `signoff run signoff/qrd_tile.toml -j 6 --record` (227413f checkout), 87 min, tile p17 and top t14 record; frozen RTL 46ff98d, p11 with the 66f1701 ECO, `signoff run signoff/qrd_tile.toml -j 4 --record`, 5,010 s, frozen-pass record |
 | top outline | about 2:1 | 7079.52 x 3541.86 um (2:1, with chain loop-back channels at both ends of the row) | t6, frozen-pass record |
 | top setup WNS, slow corner | met | t20 in its whole run (p18's views): +0.004 ns, no endpoint misses (met; two ECO rounds on t17's database that move clock leaves only: `queue_first` and the bank controller's `phase[1]` clocked 0.16 and 0.185 ns earlier from higher tree buffers, where their own inputs had 1.0 and 3.9 ns to spare, and two capture leaves one buffer later; t19 after the first of them read -0.068 ns at sign-off, `phase[1]` into the feeder's fetch clock gate). t17 in its whole run (p18's views): -0.079 ns, 9 of 19,379 endpoints, TNS -0.386 ns (miss; `queue_first` into the bank controller's `reserved[6]`, the same head search into the issue decision, after three ECO rounds with useful skew: 12, 14 and 0 capture leaves delayed). A fourth round of sizing read +0.017 ns on its estimated wires and -0.117 ns extracted (not kept). One useful-skew round on t16 took it from -0.544 to -0.363 ns on the flow's timer. t16 at sign-off (p17's final views): -0.544 ns, 84 of 19,385 endpoints, TNS -16.5 ns (miss; the front end's `queue_first` into the bank controller's `issue_slot[1]` and `issue_kind`, which each ECO round's sizing brought to -0.08 ns on estimated wires and which read -0.45 to -0.54 ns once extracted). t15: -0.549 ns, 68 endpoints, TNS -10.96 ns (the scan link from tile 4's `scan_out[13]` across the row into tile 0's factor `SCD`, behind a buf_1 on 149 fF; the reset path of t14 met). t14 at sign-off (`--only slack`, p17's final views): -0.969 ns, 69 of 19,385 endpoints, TNS -14.03 ns (miss; the reset synchronizer `u_clk_reset.stages[1]` into tile 0's `rst_n` through two buf_1 on 132 and 165 fF against the model's 1.25 ns setup there, then tile 4's `scan_out[13]` into tile 0's factor `SCD` and `queue_first` into `issue_slot`). t12 at sign-off (`--only slack`, p15's tree-stage views): -0.798 ns on a scan path from tile 4's `scan_out[13]` to the `SCD` of `g_tile[0].u_factor_i.data_q[22]`, -0.307 ns on `queue_first` into `issue_slot[1]`, the flow's figures exactly (miss). t9 after its ECO: -0.554 ns, TNS -6.176 ns on the flow's timer at sign-off's scaling (miss; window buffer `read0_bank_delay` to the feeder's `broadcast_elem0`, as in the frozen pass); -0.837 ns after detailed route, -0.806 ns at global route, -0.421 ns after the tree. Former frozen RTL at sign-off: -0.672 ns, TNS -13.95 ns, 87 endpoints (t6) | t20 (cf77c73 flow), `signoff run signoff/qrd_top.toml -j 7 --record` (41e9279 checkout), top t20 record; t19 (8acd102 flow), `--only slack` (8acd102 checkout); t17 (8e6cd37 flow), `signoff run signoff/qrd_top.toml -j 8 --record` (8e6cd37 checkout), top t17 record; t16 (bde0434 flow), `signoff run signoff/qrd_top.toml --only bench,size,placement,exceptions,slack,power,routing,constrained,electrical,clocks --record -j 8` (2646366 checkout); t15 (437cc27 flow), the same run on 437cc27; top t15 and t16 record; t14 (64879de flow), `signoff run signoff/qrd_top.toml --only electrical,clocks,slack` (8f7b6ca checkout), tile p17 and top t14 record; t12 (9c1dfe5 flow), top ECO rounds record; t9, gated pass record; t6 (ba92c98 flow, 46ff98d RTL), whole top run, frozen-pass record |
@@ -302,8 +302,8 @@ databases (release runs record). The tile p18 fails on setup alone
 top t20 fails on `levels` alone, which counts the tile's run, with 30
 checks passed, setup, hold, DRC, LVS, `rtl` and mutants among them. What
 would be released is the state of the targets table: the frozen RTL
-(c1d30ce), the flow of cf77c73 (41e9279 is the last commit that changes
-code) and the layouts p18 (tile) and t20 (top) with their views.
+(c1d30ce), the flow of cf77c73 (a356f37, which adds an unset placement
+trial option, is the last commit that changes code) and the layouts p18 (tile) and t20 (top) with their views.
 
 Open, each with its best figure and cause (signoff/pending and the misses
 in the targets table), after at least three different attempts each:
