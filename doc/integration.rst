@@ -13,9 +13,9 @@ interface specification, and the design itself in the specification.
 The figures below come from the final databases of the frozen RTL
 c1d30ce (clock-gated, with the packed factor bank): the tile p18 and the
 top t20 on p18's views (tile p18 record, top t20 record), with t20's whole
-run, p18's sign-off run and the own checks on the pair. The earlier release
-runs (release runs record) ran on p17 with t16, and figures from them say
-so. Where a figure comes from another run, that
+run, the release runs of both (release runs record) and the own checks on
+the pair. The power split below comes from t16's release run, on p17, and
+says so. Where a figure comes from another run, that
 run is named; the port budgets' figures at
 the pins are still the frozen pass's (RTL 46ff98d, tile p11, top t6,
 frozen-pass record). The block is not signed off, and what is still open
@@ -207,8 +207,8 @@ tile    Metal1 rails                               0.44 um    one row   Metal4
 ======= ========================================== ========== ========= ======================
 
 The static drop of each level was measured by sign-off with ideal
-supplies at its own pins, the tile's by p17's release run (p18 adds two
-cells) and the top's by t20's whole run. The top's figure takes the tiles as their views
+supplies at its own pins, the tile's by p18's release run and the top's
+by t20's whole run. The top's figure takes the tiles as their views
 give them, so it is an estimate. The specification allows 3% a rail, shared
 as 1.5% for each level. The two levels add up to 0.249% on VDD and
 0.354% on VSS.
@@ -216,7 +216,7 @@ as 1.5% for each level. The two levels add up to 0.249% on VDD and
 =============== ======================== ======================== ==========================
 level           VDD                      VSS                      fed at
 =============== ======================== ======================== ==========================
-tile (p17)      0.092% (1.11 mV)         0.186% (2.24 mV)         56 (VDD) and 57 (VSS)
+tile (p18)      0.092% (1.11 mV)         0.186% (2.24 mV)         56 (VDD) and 57 (VSS)
                                                                   Metal5 pin shapes
 top (t20)       0.157% (1.89 mV)         0.168% (2.01 mV)         47 (VDD) and 48 (VSS)
                                                                   TopMetal2 pin shapes
