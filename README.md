@@ -66,7 +66,8 @@ the routed t20 with its five p18 tiles passes (82,078 of 82,078 flops).
 `make signoff` has not been run end to end from a clean checkout: the
 stages alone take longer than a working session here. CI (`.ci/run` on a
 clean clone, empty HOME) passed all 20 steps on a356f37, the last commit
-that changes code, in 28 minutes on 7 cores (and on 41e9279 in 30) (later commits change records,
+that changes code, in 28 minutes on 7 cores, and on 31b7499 (documents
+since) in 23 minutes on 12 cores (later commits change records,
 documents, this README and signoff/pending).
 
 ### RTL freeze
