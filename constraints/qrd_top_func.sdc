@@ -59,7 +59,7 @@ set_output_delay {*}$outside -max 3.7 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # Resets
-# rst_n and ring_rst_n are asynchronous and reach only reset synchronizers and the reset copies. Their wires are bounded by one clk period, with no hold check.
+# rst_n and ring_rst_n are asynchronous. With test_mode at 0 they reach only reset synchronizers and the reset copies; in test mode the synchronizers pass them on, to every reset and, for ring_rst_n, to the ring node's input-drop register. Their wires are bounded by one clk period, with no hold check.
 set_max_delay 7.44 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # See above: no hold check on the asynchronous resets.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -46,17 +46,25 @@ module qrd_ring_node
   localparam logic [7:0] ADDRESS_SLOT0 = 8'h20;
 
   // Byte pipeline. These registers have no reset: a byte that arrives in the
-  // last cycles of a ring reset must still be framed once the reset ends.
+  // last cycles of a ring reset must still be framed once the reset ends, so
+  // that the rest of its frame is dropped with it.
   logic       input_valid;
   logic [7:0] input_data;
   logic [2:0] input_position;
+  logic       input_dropped;
   logic       output_valid;
   logic [7:0] output_data;
   logic       frame_broken;
 
+  // In test mode the ring reset comes straight from the pin, so the node
+  // leaves reset at the edge after the release and the output-side terms
+  // below cannot see a byte taken at the last edge of the reset. There a byte
+  // taken while the reset is low marks its frame as dropped at the input, and
+  // the frame's later bytes keep the mark.
   always_ff @(posedge ring_clk) begin
     input_valid <= ring_in_valid;
     input_data <= ring_in_data;
+    input_dropped <= ring_in_valid && ((test_mode && !ring_rst_n) || (input_valid && input_dropped));
     if (!ring_in_valid || !input_valid) begin
       input_position <= '0;
     end else if (input_position != 3'd7) begin
@@ -168,7 +176,7 @@ module qrd_ring_node
   end
 
   always_ff @(posedge ring_clk) begin
-    output_valid <= input_valid;
+    output_valid <= input_valid && !input_dropped;
     output_data <= output_data_next;
   end
 
@@ -208,7 +216,7 @@ module qrd_ring_node
 
   assign write_data = {input_data, write_hold};
   assign write_now = input_valid && input_position == 3'd5 && for_node && header_write &&
-                     ring_rst_n && !frame_broken && !byte_dropped;
+                     !input_dropped && ring_rst_n && !frame_broken && !byte_dropped;
 
   assign release_write = write_now && header_address == ADDRESS_RELEASE && !release_pending;
 
