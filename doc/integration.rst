@@ -412,10 +412,11 @@ with ``scan_en`` and ``test_mode`` free, so they hold the arcs of both
 modes.
 
 The flow extracts each level once, with the kit's one extraction model.
-The slow and fast SPEF scale its resistance and capacitance by 1.12 and
-0.88, as sign-off scales its own extraction, and each Liberty corner is
-timed on its own SPEF. Sign-off extracts afresh and does not read these
-files.
+The slow and fast SPEF scale its capacitance by 1.12 and 0.88 in the unit
+of the header and keep its resistance, as sign-off scales its own
+extraction, and each Liberty corner is timed on its own SPEF with the cell
+Liberty that sign-off reads. Sign-off extracts afresh and does not read
+these files.
 
 The top's GDS merges the standard cells, the kit's SRAM layouts and the
 tile's GDS. When ``TILE_BUILD`` has no ``final.gds``, the tile stays an empty

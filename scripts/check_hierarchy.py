@@ -77,7 +77,7 @@ puts "estimate done"
 def estimated_spef(arguments, level, odb, libs):
     folder = Path(arguments.work) / "estimated" / level
     spef = folder / f"{level}.spef"
-    stdcell = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+    stdcell = Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
     script = folder / "estimate.tcl"
     folder.mkdir(parents=True, exist_ok=True)
     script.write_text(ESTIMATE_SCRIPT.format(stdcell=stdcell, libs=" ".join(str(lib) for lib in libs),

@@ -25,7 +25,8 @@ set suffixes {
 if {![dict exists $suffixes $corner]} {
     error "session: no corner $corner"
 }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $suffixes $corner stdcell].lib
+# Cells from the flow's copy of the kit's Liberty, which sign-off reads
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get $suffixes $corner stdcell].lib
 foreach memory $memories {
     read_liberty $kit/sg13g2_sram/lib/${memory}_[dict get $suffixes $corner sram].lib
 }

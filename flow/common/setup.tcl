@@ -915,8 +915,16 @@ proc extract_stage {stage} {
     read_stage_parasitics $stage
 }
 
-# A stage's SPEF at each corner, scaled as sign-off scales it, by the unit
-# of capacitance in the header. stage.typical.spef is the nominal file.
+# A nominal SPEF scaled as sign-off scales its own, by the unit of
+# capacitance in the header, with resistance as extracted
+proc write_scaled_spef {nominal scale scaled} {
+    exec sed -e "1,20s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $nominal > $scaled
+    if {[exec head -20 $scaled | grep -c "^\\*C_UNIT $scale PF\$"] != 1} {
+        error "parasitics: no unit of capacitance to scale in $nominal"
+    }
+}
+
+# A stage's SPEF at each corner. stage.typical.spef is the nominal file.
 proc read_stage_parasitics {stage} {
     global build_dir capacitance_scale
     set nominal $build_dir/$stage.spef
@@ -924,10 +932,7 @@ proc read_stage_parasitics {stage} {
     file link -symbolic $build_dir/$stage.typical.spef [file tail $nominal]
     dict for {corner scale} $capacitance_scale {
         set scaled $build_dir/$stage.$corner.spef
-        exec sed -e "1,20s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $nominal > $scaled
-        if {[exec head -20 $scaled | grep -c "^\\*C_UNIT $scale PF\$"] != 1} {
-            error "parasitics: no unit of capacitance to scale in $nominal"
-        }
+        write_scaled_spef $nominal $scale $scaled
         read_spef -corner $corner $scaled
     }
 }

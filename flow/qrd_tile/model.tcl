@@ -13,7 +13,7 @@ set model_libs {
 # One named corner, so that the placement estimate takes this corner's
 # capacitance scale (sign-off's 1.12 slow, 1.0 typical, 0.88 fast).
 define_corners $corner
-read_liberty -corner $corner $kit/sg13g2_stdcell/lib/[dict get $model_libs $corner]
+read_liberty -corner $corner $stdcell_lib_dir/[dict get $model_libs $corner]
 set capacitance_scale [dict create $corner [dict get {slow 1.12 typical 1.0 fast 0.88} $corner]]
 read_db $build_dir/$stage.odb
 set_parasitics_model

@@ -27,22 +27,19 @@ write_verilog -include_pwr_gnd $views/qrd_tile_pg.v
 
 # Parasitics at each extraction corner
 # The kit's extraction rules hold one nominal model. The slow and fast SPEF
-# scale its resistance and capacitance by 12%, about the spread of
-# sign-off's extraction corners.
-set extraction_factors {typical 1.0 slow 1.12 fast 0.88}
+# scale its capacitance by 1.12 and 0.88 as sign-off scales its own.
 if {$stage ni {floorplan pdn place cts grt}} {
     define_process_corner -ext_model_index 0 $rcx_rules
     extract_parasitics -ext_model_file $rcx_rules
-    # adjust_rc scales the extracted values, not the last adjusted ones.
-    dict for {corner factor} $extraction_factors {
-        adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
-        write_spef $views/qrd_tile_$corner.spef
+    write_spef $views/qrd_tile_typical.spef
+    dict for {corner scale} $capacitance_scale {
+        write_scaled_spef $views/qrd_tile_typical.spef $scale $views/qrd_tile_$corner.spef
     }
 }
 
 # Liberty, one corner a session
 # With several corners loaded, every model takes the slow clock-to-output.
-foreach corner [dict keys $extraction_factors] {
+foreach corner {typical slow fast} {
     exec env MODEL_CORNER=$corner VIEW_STAGE=$stage BUILD_DIR=$build_dir \
         openroad -no_init -exit -threads 4 flow/qrd_tile/model.tcl >& $views/model_$corner.log
     exec python3 scripts/tile_liberty.py $views/qrd_tile_${corner}_arcs.lib $views/qrd_tile_${corner}_margins.tsv \

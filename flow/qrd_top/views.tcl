@@ -17,10 +17,9 @@ write_verilog -remove_cells [concat $filler_cells $antenna_diode] $views/qrd_top
 write_verilog -include_pwr_gnd $views/qrd_top_pg.v
 
 # Parasitics at each extraction corner, scaled as the tile's
-set extraction_factors {typical 1.0 slow 1.12 fast 0.88}
 define_process_corner -ext_model_index 0 $rcx_rules
 extract_parasitics -ext_model_file $rcx_rules
-dict for {corner factor} $extraction_factors {
-    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
-    write_spef $views/qrd_top_$corner.spef
+write_spef $views/qrd_top_typical.spef
+dict for {corner scale} $capacitance_scale {
+    write_scaled_spef $views/qrd_top_typical.spef $scale $views/qrd_top_$corner.spef
 }
