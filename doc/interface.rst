@@ -132,8 +132,9 @@ A frame with ``done`` low and a hop count of zero is for this node. A write
 sets the register. A read replaces the data bytes with its value. Either sets
 ``done``. A frame with ``done`` low and a nonzero count leaves with the count
 less one. A frame with ``done`` high passes unchanged. A frame cut short by
-``ring_in_valid`` falling passes unchanged and is not acted on. Bytes that
-arrive while the ring domain is in reset are dropped.
+``ring_in_valid`` falling writes no register, but the bytes it has passed on
+are changed as in a whole frame. Bytes that arrive while the ring domain is in
+reset are dropped.
 
 ======= ========== ====== =============================================================
 address name       access contents
@@ -159,8 +160,9 @@ window has reclaimed.
 
 Control registers reach the clk domain through a toggle handshake with held
 data. Status registers are copied from the clk domain continuously the same
-way and are at most 2 us old when read. While the clk domain is in reset the
-status registers read as zero.
+way and are at most 2 us old when read. A status read whose address byte
+arrives after ``rst_n`` falls returns zero until the clk domain is out of
+reset.
 
 Resets
 ------
