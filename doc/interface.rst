@@ -87,8 +87,8 @@ entered the queue before its signature and none after it.
 A request is accepted when it reaches the head of the queue only if its
 window is waiting for decode in its slot. A request for a building, released
 or overwritten window, or for a window not yet reached, is rejected. A
-signature's rejection returns a header beat with status 1. A cancel's
-rejection is counted (``REJECTS``). An accepted cancel whose downdate fails
+signature's rejection returns a header beat with status 1. Every rejection
+is counted (``REJECTS``). An accepted cancel whose downdate fails
 the floor check is counted separately and leaves the factor unchanged.
 
 Weight results
@@ -101,7 +101,7 @@ order. An accepted request returns 19 beats, a rejected one only its header:
 beat   contents
 ====== ===================================================================
 0      header: tag in 15:0, window in 30:16, carrier in 31, status in 39:32
-       (0 accepted, 1 rejected), zero above
+       (0 accepted, 1 rejected), zero above, with ``weight_tlast`` if rejected
 1-16   ``w_k`` for k = 1..16: I in 31:0, Q in 63:32, format W
 17     ``|v|^2``, format N
 18     ``|w|^2``, format Q, with ``weight_tlast``
@@ -140,16 +140,20 @@ reset are dropped.
 address name       access contents
 ======= ========== ====== =============================================================
 0x00    ID         RO     ``0x51520000 + NUM_TILES * 256 + 1``
-0x04    CONTROL    RW     bit 0 accept snapshots, bit 1 accept requests; reset 0x3
+0x04    CONTROL    RW     bit 0 accept snapshots, bit 1 accept requests, bits 31:2 read
+                          as zero; reset 0x3
 0x08    RELEASE    RW     write: bit 31 set requests a release of ``{carrier (bit 16),
                           window (14:0)}``; read: the last value written, with bit 31
                           high while the release is pending
 0x10    UPDATES0   RO     updates done on carrier 0 (wraps)
 0x14    UPDATES1   RO     updates done on carrier 1 (wraps)
-0x18    REJECTS    RO     15:0 rejected requests, 31:16 downdates rejected by the floor
-0x1C    ERRORS     RO     15:0 overruns, 31:16 snapshot framing errors
+0x18    REJECTS    RO     15:0 rejected requests (signatures and cancels alike), 31:16
+                          downdates rejected by the floor; each 16-bit field wraps
+0x1C    ERRORS     RO     15:0 overruns, 31:16 snapshot framing errors; each 16-bit
+                          field wraps
 0x20+4i SLOT i     RO     slot i (0 to 9): bits 17:16 state (0 free, 1 building,
-                          2 waiting), 14:0 window
+                          2 waiting), 14:0 window. A released slot reads state 0 with
+                          its last window, and every slot reads zero after ``rst_n``
 ======= ========== ====== =============================================================
 
 Other addresses read as zero and ignore writes. A write to ``RELEASE`` while

@@ -67,15 +67,12 @@ code   aux       data
 
 Weight beats are compared in order. Ring frames that leave are compared in
 order against the 0x02 lines, and frames addressed past this node (hop
-count above zero) are expected with the count less one. A rejected
-signature's header beat carries ``weight_tlast``.
+count above zero) are expected with the count less one.
 
-The model reads these register details, which the interface specification
-leaves open, as follows. ``REJECTS`` bits 15:0 count rejected signatures and
-rejected cancels alike. A released slot keeps its window number, so its
-``SLOT`` register reads state 0 with the last window, and after ``rst_n``
-every slot reads zero. Scenarios write only bits 1:0 of ``CONTROL`` and only
-bits 31, 16 and 14:0 of ``RELEASE``, and read them back as written (bit 31 of
+The model follows the interface specification for the counters, the slot
+registers and the single beat of a rejected signature (Register ring, Weight
+results). Scenarios write only bits 1:0 of ``CONTROL`` and only bits 31, 16
+and 14:0 of ``RELEASE``, and read them back as written (bit 31 of
 ``RELEASE`` as the pending flag).
 
 Determinism rules
