@@ -126,32 +126,12 @@ phase relation between clk and ring_clk is needed.
 ``rst_n`` resets the clk domain and ``ring_rst_n`` the ring domain. Both are
 active low and asserted asynchronously, and each is released through a
 two-stage synchronizer inside the block, so the chip may release them at any
-time. Each must be held low for at least 200 ns, four ring_clk periods, so
-that its copy reaches the other domain. Inside the block their paths are
-bounded by one clk period from the pin, with no hold check.
-
-=============== ===================================================================
-reset alone     what the block does
-=============== ===================================================================
-``rst_n``       Every clk-domain register returns to its reset state. Slots become
-                free, window and snapshot numbering restart at zero, the request
-                queue and result buffer empty and every array operation in flight
-                is dropped. ``snap_tready``, ``sig_ready``, ``cancel_ready`` and
-                ``weight_tvalid`` are low from the assertion until some cycles
-                after the release. The ring registers keep their values, and
-                after the release the ring sends ``CONTROL`` and any pending
-                ``RELEASE`` again.
-``ring_rst_n``  The ring registers return to their reset values (``CONTROL``
-                0x3, ``RELEASE`` 0) and any frame in flight is dropped. The clk
-                domain keeps running and takes no transfer from the ring while
-                the reset lasts, and afterwards the ring sends ``CONTROL`` once.
-=============== ===================================================================
-
-Neither reset alone creates or repeats a transfer between the domains, and
-the first access after either reset is served normally. The interface
-specification gives the details. In shift mode the chip must hold both
-resets high. Test mode bypasses the synchronizers, so a reset asserted in
-test mode acts straight from its pin.
+time. Inside the block their paths are bounded by one clk period from the
+pin, with no hold check. The minimum length of each reset, what each does
+alone and when the block takes traffic again are given in the interface
+specification (Resets). In shift mode the chip must hold both resets high.
+Test mode bypasses the synchronizers, so a reset asserted in test mode acts
+straight from its pin.
 
 Scan and test
 -------------

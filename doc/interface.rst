@@ -57,9 +57,12 @@ protocol error count rises, and the next beat starts a new snapshot.
 Each carrier's snapshots are numbered from zero after reset. Snapshot ``n``
 belongs to window ``n div 64`` (15 bits, wrapping) at position ``n mod 64``.
 The window buffer holds one window of each carrier, so ``snap_tready`` is
-low while the beat's position still holds a snapshot that the array has not
-finished reading, while the carrier's updates are disabled (``CONTROL``),
-while the clk domain is in reset, and for some cycles after. At full load
+low while a beat's position still holds a snapshot that the array has not
+finished reading. It is also low between snapshots while ``CONTROL`` bit 0 is
+clear, and during and after a clk reset (Resets). After a framing error at an
+odd beat it can fall for a few cycles more, because the dropped snapshot's
+last kept beat and the next beat 0 then use the same pair of buffer banks, and
+a read of that pair holds both. In every other cycle it is high. At full load
 with both carriers streaming the block takes one snapshot every ``C`` cycles,
 where ``C`` is ``SLOT_CYCLES`` of the schedule (29 at five tiles). One
 carrier alone gets one every ``2C``.
@@ -176,11 +179,15 @@ Each reset must be held for at least 200 ns (four ring_clk periods).
 ``rst_n`` alone returns every clk-domain register to its reset state. All
 slots become free, window and snapshot numbering restarts at zero, the
 request queue and result buffer empty, and every array operation in flight
-is dropped. ``snap_tready``, ``sig_ready`` and ``cancel_ready`` are low and
-``weight_tvalid`` is low from the assertion until some cycles after the
-release. The ring registers keep their values. After the release, the ring
-domain sends the current ``CONTROL`` and any pending ``RELEASE`` again, so the
-clk domain works with the values that the ring reads back.
+is dropped. ``snap_tready``, ``sig_ready``, ``cancel_ready`` and
+``weight_tvalid`` are low from the assertion. The ring registers keep their
+values. After the release, the ring domain sends the current ``CONTROL`` and
+any pending ``RELEASE`` again, so the clk domain works with the values that
+the ring reads back. ``snap_tready``, ``sig_ready`` and ``cancel_ready`` stay
+low after the release until the ``CONTROL`` that the ring sends again has
+reached the clk domain, at most 7 ``ring_clk`` and 15 clk cycles (under
+0.5 us at the rated clocks), so no snapshot or request is taken under an older
+``CONTROL``.
 
 ``ring_rst_n`` alone returns the ring registers to their reset values
 (``CONTROL`` 0x3, ``RELEASE`` 0) and drops any frame in flight. The clk domain
@@ -211,7 +218,9 @@ request for a released window                rejected
 request for an overwritten window            rejected (also counted as an overrun when the
                                              window was lost)
 ring write to CONTROL during traffic         takes effect in the clk domain within 2 us;
-                                             snapshots and requests already taken complete
+                                             snapshots and requests already taken complete,
+                                             and a snapshot or request whose first beat or
+                                             word has been taken is taken whole
 release of a window that was reclaimed       discarded, bit 31 clears
 two releases                                 the second write is ignored while the first is
                                              pending

@@ -823,8 +823,8 @@ mutant changed its verdict (caught by ``single_carrier``). The check took
 Test mode also bypasses the reset synchronizers. At the ports the bypass
 only makes the block ready two clk cycles sooner after a reset (at 3ea4d25,
 12 cycles from the release of ``rst_n`` to ``snap_tready`` in test mode, and
-14 with the bypass taken out of a scratch copy of the RTL), and the
-interface gives no figure for that delay, so no run checks it.
+14 with the bypass taken out of a scratch copy of the RTL), and no run
+checks that delay against the interface specification's bound (Resets).
 
 The ring port does show the bypass. The node's input register has no reset,
 so in test mode, where the node leaves reset as soon as ``ring_rst_n``
