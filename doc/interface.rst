@@ -115,6 +115,11 @@ The stream follows AXI4-Stream: a beat moves when ``weight_tvalid`` and
 The block holds one result; the next request's second pass waits for it to
 leave.
 
+On an idle block an accepted signature's header leaves within 1,300 clk
+cycles of its last word, and a rejected one's within 40. Most of that time is
+spent in the array. Pass 2 follows pass 1 by ``OP_SPAN_SLOTS`` (16) slots, and
+the front end then sums ``|w|^2`` for 288 cycles after the norm word.
+
 Register ring
 -------------
 
@@ -215,6 +220,11 @@ request and the overwrite of its slot        if the reclaiming first update is i
                                              is done
 request for a building window                rejected
 request for a released window                rejected
+release and a request for the same window    if the release reaches the clk domain before the
+                                             request's first pass is issued, the slot is
+                                             freed and the request is rejected; a request
+                                             whose first pass was issued is served in full,
+                                             and the release still frees the slot
 request for an overwritten window            rejected (also counted as an overrun when the
                                              window was lost)
 ring write to CONTROL during traffic         takes effect in the clk domain within 2 us;
