@@ -468,8 +468,10 @@ Factor slots and ordering
 -------------------------
 
 Each tile's two factor memories hold its band of entries for ten factor
-slots, five a carrier. Window ``w`` of carrier ``c`` uses slot ``c *
-SLOTS_PER_CARRIER + (w mod SLOTS_PER_CARRIER)``, so each carrier keeps four
+slots, five a carrier. Each carrier takes its slots in turn, from slot
+``c * SLOTS_PER_CARRIER`` after reset, so window ``w`` uses slot
+``c * SLOTS_PER_CARRIER + (w mod SLOTS_PER_CARRIER)`` until the window number
+wraps, and the turn goes on across the wrap. Each carrier therefore keeps four
 waiting windows beside the building one. The I memory holds the I parts of
 the entries and the Q memory the Q parts, in the same places.
 
@@ -558,10 +560,11 @@ issue). A downdate or weight request also reserves its slot from its first
 pass until its second pass is done, or until the downdate is rejected.
 
 Requests from both ports are served one at a time in arrival order. A
-request is checked when it reaches the head of the queue and its slot is
-free of earlier operations. It is accepted only if its slot is waiting with
-the window number of its header. Otherwise it is rejected and counted. A
-rejected weight request still returns a header beat.
+request is checked at every slot end while it is at the head of the queue and
+no other request is in the array. If no slot of its carrier is waiting with
+its window, it is rejected and counted at once (a signature once the result
+buffer is free). Otherwise its first pass is issued at the first such slot
+end that carries no update and finds the slot free of earlier operations.
 
 The reject count rises one clk cycle after the check. The check searches
 every slot for the head's window late in the cycle, so the reject is
