@@ -41,8 +41,10 @@ covariance of the window with that share subtracted, which is always positive
 definite. The second packet's vector is formed from the window after the
 first packet's share has been subtracted. A vector built from a long-term
 channel estimate instead of the window's own data can remove more than the
-window holds and will then fail the floor, even for a packet that is
-present.
+window holds. If it removes more than the regularized covariance holds, it
+fails the floor, even for a packet that is present. One that removes less can
+pass and still push the factor out of format L (specification, Downdate
+acceptance).
 
 The third cancel repeats the 30 dB packet's vector after it has been
 accepted. This is the downdate past the floor, because the window no longer
@@ -119,9 +121,9 @@ compensation.
 Floor. With the packet's share in the window, ``g = 1 / (1 + beta)`` where
 ``beta`` is taken against the covariance without that share. The diagonal
 loading bounds it by ``beta <= 64 |x|^2``, so every such cancel with
-``|x|^2`` below 16 passes ``g >= 2^-10``. The 30 dB packets reach
-``|x|^2 = 8.5`` and pass with ``g`` at least four times the floor. Every repeated cancel
-is rejected and leaves the factor unchanged.
+``|x|^2`` at most 1023/64 (about 15.98) passes ``g >= 2^-10``. The 30 dB
+packets reach ``|x|^2 = 8.5`` and pass with ``g`` at least four times the
+floor. Every repeated cancel is rejected and leaves the factor unchanged.
 
 Input level. The binding limit is format E for the cancel vector, not the
 floor. A packet's vector elements are about eight times its amplitude per
@@ -133,7 +135,8 @@ the window, and 15 of 16 of these downdates fail the floor (1 of 16 accepted,
 -54 dBFS or lower when it wants to cancel 30 dB packets.
 
 Widths. Every value stays well inside its range. The factor uses the most,
-45 percent of format L, because ``P <= 64 I`` keeps ``|L_rk| <= 8``. The gain
+45 percent of format L, because ``P <= 64 I`` keeps ``|L_rk| <= 8``. That
+bound holds only while every cancel vector is a share of the window. The gain
 vector stays below 8 in downdates, far under the ``8 / gamma`` bound that
 sized format Z. In updates the vectoring cell can reach at most 74.6
 (``gamma`` and ``|a|`` are at most 45.3 for any input in format E), so its

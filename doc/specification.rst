@@ -221,7 +221,11 @@ floor keeps the hyperbolic angle within the reach of the negative-index
 steps and keeps the gain vector within format Z (``|z| <= 8 / gamma``). A
 rejected downdate leaves the factor unchanged and is counted. After row 16
 ``g`` is ``1 - x^H P x``, so a cancel vector that is a share of the window's
-own data always passes while ``|x|^2`` stays below 16.
+own data always passes while ``|x|^2`` is at most 1023/64 (about 15.98). The
+floor does not bound the factor. A vector that is not such a share can pass
+and still take ``P`` past ``64 I``, and the factor entries can then saturate
+in format L with no flag. The window's later results are then exact to the
+model but not accurate.
 
 Result transfer
 ~~~~~~~~~~~~~~~
