@@ -125,6 +125,25 @@ loading bounds it by ``beta <= 64 |x|^2``, so every such cancel with
 packets reach ``|x|^2 = 8.5`` and pass with ``g`` at least four times the
 floor. Every repeated cancel is rejected and leaves the factor unchanged.
 
+Near the floor. The tables in Results cover cancels whose ``g`` stays at least
+four times the floor. Closer to it the scale error of ``w`` grows as about
+``5e-5 / g``, and a second accepted downdate near the floor adds to it and to
+the shape error. In the table below the 30 dB packet, or both packets, of each
+window was raised until its share reached the given ``g`` with no element of
+``x`` clipped, and the errors are the largest after those downdates over both
+signatures. No value saturated (factor entries at most 7.2). The error of the
+check means that a share within about 5 percent of the floor can fall on
+either side of it.
+
+================ ================= ========== ======= ======= ======= =======
+near-floor       g / floor         windows    w       w shape \|v\|^2 g error
+downdates
+================ ================= ========== ======= ======= ======= =======
+one              2                 8 of 16    2.6e-02 6.0e-03 2.6e-02 3.2e-02
+one              1.5               8 of 32    3.2e-02 6.6e-03 3.2e-02 3.5e-02
+two              2, then 2.3 to 4  6 of 160   4.3e-02 2.3e-02 3.7e-02 5.0e-02
+================ ================= ========== ======= ======= ======= =======
+
 Input level. The binding limit is format E for the cancel vector, not the
 floor. A packet's vector elements are about eight times its amplitude per
 element, plus the leakage of the interferers into the least-squares estimate,
