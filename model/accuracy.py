@@ -61,7 +61,7 @@ def factor_matrix(rows):
     return factor
 
 
-def make_window(rng, noise_dbfs=NOISE_DBFS):
+def make_window(rng, noise_dbfs=NOISE_DBFS, packet_snr_db=PACKET_SNR_DB):
     """Snapshots of one window with its interferers and packets."""
     sigma = 10 ** (noise_dbfs / 20)
     noise = rng.standard_normal((SNAPSHOTS, ELEMENTS)) + 1j * rng.standard_normal((SNAPSHOTS, ELEMENTS))
@@ -71,7 +71,7 @@ def make_window(rng, noise_dbfs=NOISE_DBFS):
         symbols = np.exp(2j * np.pi * rng.random(SNAPSHOTS))
         snapshots += sigma * 10 ** (inr / 20) * np.outer(symbols, steering(theta))
     packets = []
-    for snr in PACKET_SNR_DB:
+    for snr in packet_snr_db:
         theta = rng.uniform(-np.pi / 3, np.pi / 3)
         symbols = np.exp(2j * np.pi * rng.random(SNAPSHOTS))
         channel = sigma * 10 ** (snr / 20) * steering(theta) * np.exp(2j * np.pi * rng.random())
@@ -130,9 +130,9 @@ def weight_errors(rows, covariance, signature_q, peaks):
     }
 
 
-def run_window(seed, noise_dbfs=NOISE_DBFS):
+def run_window(seed, noise_dbfs=NOISE_DBFS, packet_snr_db=PACKET_SNR_DB):
     rng = np.random.default_rng(seed)
-    snapshots, packets = make_window(rng, noise_dbfs)
+    snapshots, packets = make_window(rng, noise_dbfs, packet_snr_db)
     u_q = [quantize(u) for u in snapshots]
     u_f = np.array([to_complex(u, qa.E_FRAC) for u in u_q])
     covariance = DELTA * np.eye(ELEMENTS) + u_f.T @ u_f.conj()
