@@ -139,10 +139,23 @@ either side of it.
 near-floor       g / floor         windows    w       w shape \|v\|^2 g error
 downdates
 ================ ================= ========== ======= ======= ======= =======
-one              2                 8 of 16    2.6e-02 6.0e-03 2.6e-02 3.2e-02
-one              1.5               8 of 32    3.2e-02 6.6e-03 3.2e-02 3.5e-02
+one              2                 8 of 16    2.4e-02 5.0e-03 2.4e-02 3.2e-02
+one              1.5               8 of 32    3.1e-02 6.7e-03 3.1e-02 3.5e-02
 two              2, then 2.3 to 4  6 of 160   4.3e-02 2.3e-02 3.7e-02 5.0e-02
 ================ ================= ========== ======= ======= ======= =======
+
+Each row is printed by ``model/accuracy_near_floor.py``, which takes under a
+minute for a row of one downdate and a few minutes for the row of two::
+
+    python3 model/accuracy_near_floor.py --floors 2 --windows 16
+    python3 model/accuracy_near_floor.py --floors 1.5 --windows 32
+    python3 model/accuracy_near_floor.py --floors 2 --two --windows 160
+
+These errors are sensitive to the last bit of the data. In one window, a
+level step that changes a single snapshot word and a single word of ``x`` by
+one LSB takes ``g`` from 2.002 to 1.998 floors and moves the error of ``w``
+from 2.2e-2 to 2.7e-2 and its shape error from 5.0e-3 to 6.0e-3. The table
+therefore gives the size of the errors near the floor, not a bound.
 
 Input level. The binding limit is format E for the cancel vector, not the
 floor. A packet's vector elements are about eight times its amplitude per
