@@ -41,8 +41,10 @@ covariance of the window with that share subtracted, which is always positive
 definite. The second packet's vector is formed from the window after the
 first packet's share has been subtracted. A vector built from a long-term
 channel estimate instead of the window's own data can remove more than the
-window holds and will then fail the floor, even for a packet that is
-present.
+window holds. If it removes more than the regularized covariance holds, it
+fails the floor, even for a packet that is present. One that removes less can
+pass and still push the factor out of format L (specification, Downdate
+acceptance).
 
 The third cancel repeats the 30 dB packet's vector after it has been
 accepted. This is the downdate past the floor, because the window no longer
@@ -119,9 +121,41 @@ compensation.
 Floor. With the packet's share in the window, ``g = 1 / (1 + beta)`` where
 ``beta`` is taken against the covariance without that share. The diagonal
 loading bounds it by ``beta <= 64 |x|^2``, so every such cancel with
-``|x|^2`` below 16 passes ``g >= 2^-10``. The 30 dB packets reach
-``|x|^2 = 8.5`` and pass with ``g`` at least four times the floor. Every repeated cancel
-is rejected and leaves the factor unchanged.
+``|x|^2`` at most 1023/64 (about 15.98) passes ``g >= 2^-10``. The 30 dB
+packets reach ``|x|^2 = 8.5`` and pass with ``g`` at least four times the
+floor. Every repeated cancel is rejected and leaves the factor unchanged.
+
+Near the floor. The tables in Results cover cancels whose ``g`` stays at least
+four times the floor. Closer to it the scale error of ``w`` grows as about
+``5e-5 / g``, and a second accepted downdate near the floor adds to it and to
+the shape error. In the table below the 30 dB packet, or both packets, of each
+window was raised until its share reached the given ``g`` with no element of
+``x`` clipped, and the errors are the largest after those downdates over both
+signatures. No value saturated (factor entries at most 7.2). The error of the
+check means that a share within about 5 percent of the floor can fall on
+either side of it.
+
+================ ================= ========== ======= ======= ======= =======
+near-floor       g / floor         windows    w       w shape \|v\|^2 g error
+downdates
+================ ================= ========== ======= ======= ======= =======
+one              2                 8 of 16    2.4e-02 5.0e-03 2.4e-02 3.2e-02
+one              1.5               8 of 32    3.1e-02 6.7e-03 3.1e-02 3.5e-02
+two              2, then 2.3 to 4  6 of 160   4.3e-02 2.3e-02 3.7e-02 5.0e-02
+================ ================= ========== ======= ======= ======= =======
+
+Each row is printed by ``model/accuracy_near_floor.py``, which takes under a
+minute for a row of one downdate and a few minutes for the row of two::
+
+    python3 model/accuracy_near_floor.py --floors 2 --windows 16
+    python3 model/accuracy_near_floor.py --floors 1.5 --windows 32
+    python3 model/accuracy_near_floor.py --floors 2 --two --windows 160
+
+These errors are sensitive to the last bit of the data. In one window, a
+level step that changes a single snapshot word and a single word of ``x`` by
+one LSB takes ``g`` from 2.002 to 1.998 floors and moves the error of ``w``
+from 2.2e-2 to 2.7e-2 and its shape error from 5.0e-3 to 6.0e-3. The table
+therefore gives the size of the errors near the floor, not a bound.
 
 Input level. The binding limit is format E for the cancel vector, not the
 floor. A packet's vector elements are about eight times its amplitude per
@@ -133,7 +167,8 @@ the window, and 15 of 16 of these downdates fail the floor (1 of 16 accepted,
 -54 dBFS or lower when it wants to cancel 30 dB packets.
 
 Widths. Every value stays well inside its range. The factor uses the most,
-45 percent of format L, because ``P <= 64 I`` keeps ``|L_rk| <= 8``. The gain
+45 percent of format L, because ``P <= 64 I`` keeps ``|L_rk| <= 8``. That
+bound holds only while every cancel vector is a share of the window. The gain
 vector stays below 8 in downdates, far under the ``8 / gamma`` bound that
 sized format Z. In updates the vectoring cell can reach at most 74.6
 (``gamma`` and ``|a|`` are at most 45.3 for any input in format E), so its

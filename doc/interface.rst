@@ -57,9 +57,12 @@ protocol error count rises, and the next beat starts a new snapshot.
 Each carrier's snapshots are numbered from zero after reset. Snapshot ``n``
 belongs to window ``n div 64`` (15 bits, wrapping) at position ``n mod 64``.
 The window buffer holds one window of each carrier, so ``snap_tready`` is
-low while the beat's position still holds a snapshot that the array has not
-finished reading, while the carrier's updates are disabled (``CONTROL``),
-while the clk domain is in reset, and for some cycles after. At full load
+low while a beat's position still holds a snapshot that the array has not
+finished reading. It is also low between snapshots while ``CONTROL`` bit 0 is
+clear, and during and after a clk reset (Resets). After a framing error at an
+odd beat it can fall for a few cycles more, because the dropped snapshot's
+last kept beat and the next beat 0 then use the same pair of buffer banks, and
+a read of that pair holds both. In every other cycle it is high. At full load
 with both carriers streaming the block takes one snapshot every ``C`` cycles,
 where ``C`` is ``SLOT_CYCLES`` of the schedule (29 at five tiles). One
 carrier alone gets one every ``2C``.
@@ -87,8 +90,8 @@ entered the queue before its signature and none after it.
 A request is accepted when it reaches the head of the queue only if its
 window is waiting for decode in its slot. A request for a building, released
 or overwritten window, or for a window not yet reached, is rejected. A
-signature's rejection returns a header beat with status 1. A cancel's
-rejection is counted (``REJECTS``). An accepted cancel whose downdate fails
+signature's rejection returns a header beat with status 1. Every rejection
+is counted (``REJECTS``). An accepted cancel whose downdate fails
 the floor check is counted separately and leaves the factor unchanged.
 
 Weight results
@@ -101,7 +104,7 @@ order. An accepted request returns 19 beats, a rejected one only its header:
 beat   contents
 ====== ===================================================================
 0      header: tag in 15:0, window in 30:16, carrier in 31, status in 39:32
-       (0 accepted, 1 rejected), zero above
+       (0 accepted, 1 rejected), zero above, with ``weight_tlast`` if rejected
 1-16   ``w_k`` for k = 1..16: I in 31:0, Q in 63:32, format W
 17     ``|v|^2``, format N
 18     ``|w|^2``, format Q, with ``weight_tlast``
@@ -111,6 +114,11 @@ The stream follows AXI4-Stream: a beat moves when ``weight_tvalid`` and
 ``weight_tready`` are both high, and ``weight_tdata`` is held while it waits.
 The block holds one result; the next request's second pass waits for it to
 leave.
+
+On an idle block an accepted signature's header leaves within 1,300 clk
+cycles of its last word, and a rejected one's within 40. Most of that time is
+spent in the array. Pass 2 follows pass 1 by ``OP_SPAN_SLOTS`` (16) slots, and
+the front end then sums ``|w|^2`` for 288 cycles after the norm word.
 
 Register ring
 -------------
@@ -132,23 +140,28 @@ A frame with ``done`` low and a hop count of zero is for this node. A write
 sets the register. A read replaces the data bytes with its value. Either sets
 ``done``. A frame with ``done`` low and a nonzero count leaves with the count
 less one. A frame with ``done`` high passes unchanged. A frame cut short by
-``ring_in_valid`` falling passes unchanged and is not acted on. Bytes that
-arrive while the ring domain is in reset are dropped.
+``ring_in_valid`` falling writes no register, but the bytes it has passed on
+are changed as in a whole frame. Bytes that arrive while the ring domain is in
+reset are dropped.
 
 ======= ========== ====== =============================================================
 address name       access contents
 ======= ========== ====== =============================================================
 0x00    ID         RO     ``0x51520000 + NUM_TILES * 256 + 1``
-0x04    CONTROL    RW     bit 0 accept snapshots, bit 1 accept requests; reset 0x3
+0x04    CONTROL    RW     bit 0 accept snapshots, bit 1 accept requests, bits 31:2 read
+                          as zero; reset 0x3
 0x08    RELEASE    RW     write: bit 31 set requests a release of ``{carrier (bit 16),
                           window (14:0)}``; read: the last value written, with bit 31
                           high while the release is pending
 0x10    UPDATES0   RO     updates done on carrier 0 (wraps)
 0x14    UPDATES1   RO     updates done on carrier 1 (wraps)
-0x18    REJECTS    RO     15:0 rejected requests, 31:16 downdates rejected by the floor
-0x1C    ERRORS     RO     15:0 overruns, 31:16 snapshot framing errors
+0x18    REJECTS    RO     15:0 rejected requests (signatures and cancels alike), 31:16
+                          downdates rejected by the floor; each 16-bit field wraps
+0x1C    ERRORS     RO     15:0 overruns, 31:16 snapshot framing errors; each 16-bit
+                          field wraps
 0x20+4i SLOT i     RO     slot i (0 to 9): bits 17:16 state (0 free, 1 building,
-                          2 waiting), 14:0 window
+                          2 waiting), 14:0 window. A released slot reads state 0 with
+                          its last window, and every slot reads zero after ``rst_n``
 ======= ========== ====== =============================================================
 
 Other addresses read as zero and ignore writes. A write to ``RELEASE`` while
@@ -159,8 +172,9 @@ window has reclaimed.
 
 Control registers reach the clk domain through a toggle handshake with held
 data. Status registers are copied from the clk domain continuously the same
-way and are at most 2 us old when read. While the clk domain is in reset the
-status registers read as zero.
+way and are at most 2 us old when read. A status read whose address byte
+arrives after ``rst_n`` falls returns zero until the clk domain is out of
+reset.
 
 Resets
 ------
@@ -170,11 +184,15 @@ Each reset must be held for at least 200 ns (four ring_clk periods).
 ``rst_n`` alone returns every clk-domain register to its reset state. All
 slots become free, window and snapshot numbering restarts at zero, the
 request queue and result buffer empty, and every array operation in flight
-is dropped. ``snap_tready``, ``sig_ready`` and ``cancel_ready`` are low and
-``weight_tvalid`` is low from the assertion until some cycles after the
-release. The ring registers keep their values. After the release, the ring
-domain sends the current ``CONTROL`` and any pending ``RELEASE`` again, so the
-clk domain works with the values that the ring reads back.
+is dropped. ``snap_tready``, ``sig_ready``, ``cancel_ready`` and
+``weight_tvalid`` are low from the assertion. The ring registers keep their
+values. After the release, the ring domain sends the current ``CONTROL`` and
+any pending ``RELEASE`` again, so the clk domain works with the values that
+the ring reads back. ``snap_tready``, ``sig_ready`` and ``cancel_ready`` stay
+low after the release until the ``CONTROL`` that the ring sends again has
+reached the clk domain, at most 7 ``ring_clk`` and 15 clk cycles (under
+0.5 us at the rated clocks), so no snapshot or request is taken under an older
+``CONTROL``.
 
 ``ring_rst_n`` alone returns the ring registers to their reset values
 (``CONTROL`` 0x3, ``RELEASE`` 0) and drops any frame in flight. The clk domain
@@ -202,10 +220,17 @@ request and the overwrite of its slot        if the reclaiming first update is i
                                              is done
 request for a building window                rejected
 request for a released window                rejected
+release and a request for the same window    if the release reaches the clk domain before the
+                                             request's first pass is issued, the slot is
+                                             freed and the request is rejected; a request
+                                             whose first pass was issued is served in full,
+                                             and the release still frees the slot
 request for an overwritten window            rejected (also counted as an overrun when the
                                              window was lost)
 ring write to CONTROL during traffic         takes effect in the clk domain within 2 us;
-                                             snapshots and requests already taken complete
+                                             snapshots and requests already taken complete,
+                                             and a snapshot or request whose first beat or
+                                             word has been taken is taken whole
 release of a window that was reclaimed       discarded, bit 31 clears
 two releases                                 the second write is ignored while the first is
                                              pending

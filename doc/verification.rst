@@ -67,15 +67,12 @@ code   aux       data
 
 Weight beats are compared in order. Ring frames that leave are compared in
 order against the 0x02 lines, and frames addressed past this node (hop
-count above zero) are expected with the count less one. A rejected
-signature's header beat carries ``weight_tlast``.
+count above zero) are expected with the count less one.
 
-The model reads these register details, which the interface specification
-leaves open, as follows. ``REJECTS`` bits 15:0 count rejected signatures and
-rejected cancels alike. A released slot keeps its window number, so its
-``SLOT`` register reads state 0 with the last window, and after ``rst_n``
-every slot reads zero. Scenarios write only bits 1:0 of ``CONTROL`` and only
-bits 31, 16 and 14:0 of ``RELEASE``, and read them back as written (bit 31 of
+The model follows the interface specification for the counters, the slot
+registers and the single beat of a rejected signature (Register ring, Weight
+results). Scenarios write only bits 1:0 of ``CONTROL`` and only bits 31, 16
+and 14:0 of ``RELEASE``, and read them back as written (bit 31 of
 ``RELEASE`` as the pending flag).
 
 Determinism rules
@@ -826,8 +823,8 @@ mutant changed its verdict (caught by ``single_carrier``). The check took
 Test mode also bypasses the reset synchronizers. At the ports the bypass
 only makes the block ready two clk cycles sooner after a reset (at 3ea4d25,
 12 cycles from the release of ``rst_n`` to ``snap_tready`` in test mode, and
-14 with the bypass taken out of a scratch copy of the RTL), and the
-interface gives no figure for that delay, so no run checks it.
+14 with the bypass taken out of a scratch copy of the RTL), and no run
+checks that delay against the interface specification's bound (Resets).
 
 The ring port does show the bypass. The node's input register has no reset,
 so in test mode, where the node leaves reset as soon as ``ring_rst_n``
