@@ -695,7 +695,20 @@ def reset_ring(s):
     s.drain()
     s.read_status()
     s.read(qm.REG_CONTROL)
+    ring_resets(s, 9)
     test_mode(s)
+
+
+def ring_resets(s, count):
+    """Ring resets alone, each followed by a CONTROL read, a write and a read
+    back. The testbench varies their release point and last edges, and
+    needs twelve in a mode for every pair."""
+    for i in range(count):
+        s.reset(qm.EVENT_RESET_RING)
+        s.read(qm.REG_CONTROL)
+        s.write(qm.REG_CONTROL, (0x1, 0x2, 0x0)[i % 3])
+        s.read(qm.REG_CONTROL)
+    s.wait(TRANSFER_CYCLES)
 
 
 def test_mode(s):
@@ -708,6 +721,7 @@ def test_mode(s):
         s.read(qm.REG_CONTROL)
         s.reset(code)
         s.read(qm.REG_CONTROL)
+    ring_resets(s, 11)
     s.write(0x40, 0x12345678, hops=2)
     s.test_mode(False)
     s.reset(qm.EVENT_RESET_BOTH)

@@ -326,55 +326,93 @@ module qrd_tb;
 
   int ring_queue [$];
   int ring_byte;
+  int ring_length;
+  bit ring_dropped;
   int ring_gap;
   int ring_junk;
+  int ring_boundary;
   real ring_release_at;
+  real ring_edge_at;
+  logic [8:0] ring_arrival;
   logic [47:0] ring_frame;
   int ring_frames_sent;
   longint ring_frame_end;
   event ring_frame_done;
 
+  // Last edges of a ring reset alone
+  localparam int BOUNDARY_RANDOM = 0;
+  localparam int BOUNDARY_HEADER = 1;
+  localparam int BOUNDARY_WRITE = 2;
+  localparam int BOUNDARY_FIRST = 3;
+  localparam logic [47:0] BOUNDARY_FRAME = 48'h0000_0000_0480;
+
+  task automatic start_ring_frame();
+    ring_frame = events[ring_queue.pop_front()][47:0];
+    ring_length = 6;
+    ring_dropped = 1'b0;
+    ring_in_data <= ring_frame[7:0];
+    ring_in_valid <= 1'b1;
+    ring_byte = 1;
+  endtask
+
   always @(posedge ring_side_clk) begin
-    int index;
+    real period;
+    int lead;
+    period = ring_side_period();
+    ring_edge_at = $realtime;
+    ring_arrival = {ring_in_valid, ring_in_data};
     ring_in_data <= 8'(next_random(ring_random));
-    if (!ring_rst_n) begin
+    if (ring_byte == ring_length) begin
+      ring_in_valid <= 1'b0;
       ring_byte = -1;
+      if (ring_dropped) begin
+        ring_gap = 0;
+      end else begin
+        ring_frames_sent++;
+        ring_frame_end = clk_falls;
+        ring_gap = int'(next_random(ring_random) % 4);
+        -> ring_frame_done;
+      end
+      last_progress = cycle;
+    end else if (ring_byte >= 0) begin
+      ring_in_data <= ring_frame[8 * ring_byte +: 8];
+      ring_byte++;
+    end else if (!ring_rst_n) begin
       ring_gap = 0;
       ring_in_valid <= 1'b0;
 
-      // Bytes offered during the reset must be dropped. They stop over a
-      // cycle before the release, so that the first frame after it stands
-      // apart. In test mode the node leaves reset at once and its input
-      // register, which has no reset, still holds the byte taken in the last
-      // cycle, so there they stop a cycle earlier (verification document,
-      // Known gaps).
-      if (ring_started && ring_junk < 6
-          && $realtime + (test_mode ? 2.5 : 1.5) * ring_side_period() < ring_release_at
-          && next_random(ring_random) % 4 != 0) begin
+      // Bytes offered during the reset must be dropped, up to one that
+      // arrives at the last edge before the release. None arrives at the
+      // instant of the release, where the order of the two is a race. The
+      // port idles three cycles before a header or write at the last edge,
+      // and one before a frame at the first edge after it.
+      case (ring_boundary)
+        BOUNDARY_HEADER, BOUNDARY_WRITE: lead = 5;
+        BOUNDARY_FIRST: lead = 2;
+        default: lead = 1;
+      endcase
+      if ((ring_boundary == BOUNDARY_HEADER || ring_boundary == BOUNDARY_WRITE)
+          && $realtime + period < ring_release_at && $realtime + 2.0 * period > ring_release_at) begin
+        ring_frame = BOUNDARY_FRAME;
+        ring_length = (ring_boundary == BOUNDARY_HEADER) ? 1 : 6;
+        ring_dropped = 1'b1;
+        ring_in_data <= ring_frame[7:0];
+        ring_in_valid <= 1'b1;
+        ring_byte = 1;
+      end else if (ring_boundary == BOUNDARY_FIRST && $realtime + period > ring_release_at
+                   && ring_queue.size() != 0) begin
+        start_ring_frame();
+      end else if (ring_started && ring_junk < 6 && $realtime + lead * period + 0.001 < ring_release_at
+                   && next_random(ring_random) % 4 != 0) begin
         ring_in_valid <= 1'b1;
         ring_junk++;
       end else begin
         ring_junk = 0;
       end
-    end else if (ring_byte == 6) begin
-      ring_in_valid <= 1'b0;
-      ring_byte = -1;
-      ring_frames_sent++;
-      ring_frame_end = clk_falls;
-      ring_gap = int'(next_random(ring_random) % 4);
-      last_progress = cycle;
-      -> ring_frame_done;
-    end else if (ring_byte >= 0) begin
-      ring_in_data <= ring_frame[8 * ring_byte +: 8];
-      ring_byte++;
     end else if (ring_gap > 0) begin
       ring_gap--;
     end else if (ring_queue.size() != 0) begin
-      index = ring_queue.pop_front();
-      ring_frame = events[index][47:0];
-      ring_in_data <= ring_frame[7:0];
-      ring_in_valid <= 1'b1;
-      ring_byte = 1;
+      start_ring_frame();
     end
   end
 
@@ -731,11 +769,33 @@ module qrd_tb;
   int clk_resets;
   int held_resets;
   bit clk_held;
+  int ring_alone_resets [2];
+  int boundary_count [2][4];
 
-  task automatic apply_reset(input logic [7:0] code, input int number);
+  // Early, middle and late in a ring-side cycle, clear of both clock edges
+  function automatic real release_fraction(input int index);
+    case (index % 3)
+      0: return 0.15;
+      1: return 0.45;
+      default: return 0.85;
+    endcase
+  endfunction
+
+  // Hold of at least hold that ends the given fraction of a cycle after a
+  // ring-side rising edge
+  function automatic real aligned_hold(input real hold, input real fraction);
+    real release_at;
+    release_at = ring_edge_at + fraction * ring_side_period();
+    while (release_at < $realtime + hold)
+      release_at += ring_side_period();
+    return release_at - $realtime;
+  endfunction
+
+  task automatic apply_reset(input logic [7:0] code, input int number, output bit next_offered);
     bit clk_part;
     bit ring_part;
     real hold;
+    int mode;
     int kind;
     int phase;
     longint offset;
@@ -745,6 +805,8 @@ module qrd_tb;
     clk_part = code == EVENT_RESET_CLK || code == EVENT_RESET_BOTH;
     ring_part = code == EVENT_RESET_RING || code == EVENT_RESET_BOTH;
     hold = reset_hold_ns;
+    next_offered = 1'b0;
+    ring_boundary = BOUNDARY_RANDOM;
     wait_offered();
     while (snap_busy || sig_busy || cancel_busy)
       @(posedge clk);
@@ -801,6 +863,19 @@ module qrd_tb;
       clk_resets++;
     end
 
+    // An unswept ring reset alone ends early, middle or late in a ring-side
+    // cycle. Its last edge carries random bytes, a write header alone or the
+    // start of a write of 0 to CONTROL, or else the next frame arrives at the
+    // first edge after the release. Twelve such resets in a mode take each
+    // pair of case and point once.
+    if (code == EVENT_RESET_RING && !sweep_resets) begin
+      mode = int'(test_mode);
+      ring_boundary = ring_alone_resets[mode] % 4;
+      hold = aligned_hold(hold, release_fraction(ring_alone_resets[mode]));
+      boundary_count[mode][ring_boundary]++;
+      ring_alone_resets[mode]++;
+    end
+
     assert_resets(clk_part, ring_part, hold);
     if (clk_part) begin
       snap_queue.delete();
@@ -820,11 +895,26 @@ module qrd_tb;
       ring_frames_seen = ring_frames_sent;
       ring_out_count = 0;
     end
+    if (ring_boundary == BOUNDARY_FIRST && events[event_index + 1][79:72] == EVENT_RING) begin
+      ring_queue.push_back(event_index + 1);
+      next_offered = 1'b1;
+    end
     weight_limit = (number + 1 < reset_events) ? weight_marker[number + 1] : weight_expected.size();
     ring_limit = (number + 1 < reset_events) ? ring_marker[number + 1] : ring_expected.size();
 
     #(hold - 1.0);
     release_resets(clk_part, ring_part);
+
+    // The case must have reached the port
+    if ((ring_boundary == BOUNDARY_HEADER || ring_boundary == BOUNDARY_WRITE) && ring_arrival != 9'h180)
+      fail($sformatf("bench: ring_in carried %h at the last edge of the ring reset, not the header", ring_arrival));
+    if (ring_boundary == BOUNDARY_FIRST && ring_arrival[8])
+      fail("bench: ring_in_valid high at the last edge of the ring reset before the next frame");
+    if (next_offered) begin
+      @(posedge ring_side_clk);
+      if ({ring_in_valid, ring_in_data} != {1'b1, ring_frame[7:0]})
+        fail("bench: the next frame did not arrive at the first edge after the ring reset");
+    end
     if (clk_held) begin
       #(period_ns);
       clk_held = 1'b0;
@@ -852,6 +942,7 @@ module qrd_tb;
   task automatic play();
     logic [79:0] line;
     int resets;
+    bit next_offered;
     resets = 0;
     for (event_index = 0; ; event_index++) begin
       line = events[event_index];
@@ -869,8 +960,10 @@ module qrd_tb;
         end
         EVENT_DRAIN: drain(longint'(line[63:0]));
         EVENT_RESET_CLK, EVENT_RESET_RING, EVENT_RESET_BOTH: begin
-          apply_reset(line[79:72], resets);
+          apply_reset(line[79:72], resets, next_offered);
           resets++;
+          if (next_offered)
+            event_index++;
         end
         EVENT_TEST_MODE: set_test_mode(line[0]);
         default: break;
@@ -880,6 +973,8 @@ module qrd_tb;
 
   task automatic finish_scenario();
     real mean;
+    string mode_names [2];
+    mode_names = '{"functional mode", "test mode"};
     drain(0);
     for (int i = 0; i < 5000 && (weight_ptr < weight_expected.size() || ring_ptr < ring_expected.size()); i++)
       @(posedge clk);
@@ -898,6 +993,12 @@ module qrd_tb;
       $display("qrd_tb %s: %0d snapshot framing errors offered", test_name, framing_errors);
     if (held_resets != 0)
       $display("qrd_tb %s: clk held low through %0d of %0d clk resets", test_name, held_resets, clk_resets);
+    foreach (ring_alone_resets[mode])
+      if (ring_alone_resets[mode] != 0)
+        $display("qrd_tb %s: %0d ring resets alone in %s, ending on random bytes %0d, %s %0d, %s %0d, %s %0d",
+                 test_name, ring_alone_resets[mode], mode_names[mode], boundary_count[mode][0],
+                 "a header", boundary_count[mode][1], "a write", boundary_count[mode][2],
+                 "the next frame", boundary_count[mode][3]);
     if (sweep_resets)
       $display("qrd_tb %s: %0d resets swept, %0d came later than their offset", test_name,
                sweep_index[0] + sweep_index[1] + sweep_index[2], late_resets);
@@ -957,8 +1058,13 @@ module qrd_tb;
     cancel_busy = 1'b0;
     cancel_gap = 0;
     ring_byte = -1;
+    ring_length = 6;
+    ring_dropped = 1'b0;
     ring_gap = 0;
     ring_junk = 0;
+    ring_boundary = BOUNDARY_RANDOM;
+    ring_edge_at = 0.0;
+    ring_arrival = '0;
     ring_frame = '0;
     ring_frames_sent = 0;
     ring_frame_end = 0;
@@ -989,6 +1095,10 @@ module qrd_tb;
     clk_resets = 0;
     held_resets = 0;
     clk_held = 1'b0;
+    foreach (boundary_count[mode, kind])
+      boundary_count[mode][kind] = 0;
+    ring_alone_resets[0] = 0;
+    ring_alone_resets[1] = 0;
     ring_clk_idle = 1'b0;
 
     // Inputs
