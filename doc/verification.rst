@@ -160,8 +160,11 @@ backpressure              random ``weight_tready``
                           after it ends
 ``reset_ring``            ``ring_rst_n`` alone in mid-traffic and during
                           ring transfers, and a frame right after it ends;
-                          then test mode, with ring frames on clk and a
-                          reset of each kind
+                          twelve ring resets that end on random bytes, a
+                          header or a write at their last edge, or with a
+                          frame at the first edge after them; then test
+                          mode, with ring frames on clk, a reset of each
+                          kind and the same twelve ring resets
 ``reset_both``            both resets at minimum length, alone and together,
                           at each cycle of a transfer between the clocks,
                           and a power-on reset at minimum length from the
@@ -196,12 +199,48 @@ state. The ring driver and monitor then run on clk. The run reads ``ID``,
 passes a frame on to the next node, and writes and reads back ``CONTROL``
 before each of three resets in test mode: the ring domain, both domains,
 then the clk domain. ``CONTROL`` must then read as its reset value (0x3)
-after the first two and as written after the third. As in functional mode, the two bytes offered during a ring reset
-must not come out, and the readies must be low during a clk reset.
+after the first two and as written after the third. Eleven more ring
+resets follow (see below). As in functional mode, no byte offered during a
+ring reset may come out, and the readies must be low during a clk reset.
 ``test_mode`` then falls at a falling clk edge, ``ring_clk`` starts again
 from low, and a reset of both domains and two reads end the run. A ring
 domain that did not take clk in test mode would return no frame, and the
 run would stop at the watchdog.
+
+A ring reset alone outside ``reset_both`` is released 0.15, 0.45 or 0.85 of
+a period after a rising edge of the ring domain's clock (``clk`` in test
+mode), so early, middle or late in the cycle, and the testbench gives the
+edges around the release one of four cases:
+
+=========== ================================================ ==============================
+case        ``ring_in`` around the release                   check
+=========== ================================================ ==============================
+random      random bytes up to the last edge before the      no byte comes out
+            release
+header      idle for three cycles, then 0x80 (a write with   the byte never comes out
+            hop count 0) alone at the last edge
+write       0x80 at the last edge and 0x04, 0x00, 0x00,      no byte of the frame comes
+            0x00, 0x00 at the next five, a write of 0 to     out, and ``CONTROL`` then
+            ``CONTROL`` that starts in the reset             reads 0x3
+next frame  idle at the last edge, then the next frame of    the frame is acted on
+            the scenario from the first edge after the
+            release
+=========== ================================================ ==============================
+
+The ``n``-th such reset of a mode (from 0) takes case ``n mod 4`` in the
+order of the table and point ``n mod 3`` in the order above, so twelve
+resets in a mode take every pair once.
+``reset_ring`` has twelve in each mode, nine of them at the end of the
+functional part and eleven after the three resets in test mode. Each of
+these twenty is followed by a read of ``CONTROL``, a write and a read back.
+The testbench fails the run if a case does not reach the port as planned.
+In test mode the reset synchronizer passes ``ring_rst_n`` straight through,
+so the node leaves reset at the first edge after the release. The header
+and write cases there check that a byte taken at the last edge of the
+reset is still dropped with its frame, and the next-frame case that a byte
+taken one edge later is not. In functional mode the node is held in reset
+for two more edges, and the next-frame case checks that a frame arriving
+in that time is acted on.
 
 The three cancels at the end of ``workload`` test the downdate flag on
 the chain. The flag travels with each row's running sum, and a row that
@@ -313,12 +352,15 @@ seed 3 the other way round. Each domain is judged from its own first reset.
 The other runs hold both power-on resets together for 50 ns more.
 
 The first event after a reset is offered in the first cycle after the
-release. While a domain is in reset the testbench offers random transfers
-on its input ports: while clk runs, each clk-side valid is high in a
-random half of the cycles, and ``ring_in_valid`` carries random bytes in runs of at most six.
-The ring bytes stop more than one ``ring_clk`` cycle before the release
-(two in test mode, see Known gaps), so that the first frame after the
-release stands apart.
+release, except in the next-frame case of a ring reset (Runs), where its
+first byte is offered in the last cycle of the reset. While a domain is in
+reset the testbench offers random transfers on its input ports: while clk
+runs, each clk-side valid is high in a random half of the cycles, and
+``ring_in_valid`` carries random bytes in runs of at most six. A ring byte
+may arrive at any ring clock edge before the release, the last one
+included, but never at the instant of the release, where the order of the
+two would be a race. The first frame after the release stands apart by at
+least one idle cycle.
 
 Because ``rst_n`` is asserted asynchronously, the block must reach its reset
 state without a clock edge. Outside ``reset_both`` and test mode, every other
@@ -828,20 +870,6 @@ only makes the block ready two clk cycles sooner after a reset (at 3ea4d25,
 12 cycles from the release of ``rst_n`` to ``snap_tready`` in test mode, and
 14 with the bypass taken out of a scratch copy of the RTL), and the
 interface gives no figure for that delay, so no run checks it.
-
-The ring port does show the bypass. The node's input register has no reset,
-so in test mode, where the node leaves reset as soon as ``ring_rst_n``
-rises, a byte that the register took in the last cycle before the release
-is passed on as a byte of its own. The interface says that bytes arriving
-during a ring reset are dropped, so this is a departure from it, in test
-mode only. ``reset_ring`` found it on the RTL of 9e7f935
-once the testbench offered bytes until 1.5 cycles before the
-release: frame 18 came out one byte long after the first test-mode ring
-reset. In functional mode the synchronizer holds the node in reset for two
-more cycles, by which time the register holds a cycle with
-``ring_in_valid`` low. The testbench therefore stops its bytes 2.5 cycles
-before the release in test mode, and the departure stays open until the
-interface or the node changes.
 
 A check sum exactly at the floor has not been built. The downdate run
 brackets the floor at about 0.96 and 1.05 times its value, so a floor

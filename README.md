@@ -206,11 +206,8 @@ own run on 27cc508 caught 25 of 30, one short of its bar. With the
 the verification document's Known gaps, where each was put by hand into a
 scratch copy of the RTL and passed all twelve runs.
 
-Known weaknesses: in test mode a ring byte taken in the last cycle of a
-ring reset comes out after the release, against the interface (verification
-document, Known gaps), and the bench stops its bytes a cycle earlier there.
-The bench cannot pick a factor slot, so carrier 1's highest slot is
-exercised only by the top's unit testbench (phase `slots`), whose stand-in
+Known weaknesses: the bench cannot pick a factor slot, so carrier 1's
+highest slot is exercised only by the top's unit testbench (phase `slots`), whose stand-in
 tiles do not compute. With clock gating, the enable cones are open in
 scan capture (the gates' test enable is `scan_en` or `test_mode`), so scan
 cannot test them, and registers that lost their hold mux load every cycle
