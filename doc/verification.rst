@@ -44,8 +44,9 @@ time only between two drain, wait or reset events.
 
 A wait, drain or reset event starts once every earlier snapshot beat,
 request word and ring frame has been taken, and no later event is offered
-before it is over. The testbench may apply a reset at any cycle after that
-point. A drain waits for the weight result of every earlier signature and
+before it is over, except that the next-frame case of a ring reset (Runs)
+offers its frame's first byte in the reset's last cycle. The testbench may
+apply a reset at any cycle after that point. A drain waits for the weight result of every earlier signature and
 the returning frame of every earlier ring frame, except those of events
 ahead of a reset.
 
@@ -437,6 +438,8 @@ between the clocks                            the 40 clk cycles from the frame's
 no port takes a transfer while the logic      every run: the port checks of the testbench, with
 behind it is in reset                         random transfers offered on the input ports
                                               during every reset
+a ring byte or frame at the last edge of a    ``reset_ring``: a header and a write there are
+ring reset                                    dropped in both modes, at three release points
 ============================================= ==================================================
 
 The bench's own port checks are seen to fail on damaged copies of the RTL.
