@@ -13,6 +13,24 @@ register ring, and the SRAMs: 8 window memories and two factor memories a tile, 
 ![qrd_top final layout t20 with its five tiles (abstracts) and 18 SRAMs, c1d30ce RTL on the p18 tile (7080 x 3542 um)](runs/qrd_top_t20_final.png)
 
 **Status: not signed off. RTL freeze: declared at c1d30ce** (below).
+
+Two changes since the last layouts are in no layout yet. In test mode the
+ring node now drops a byte taken at the last edge of a ring reset, with
+the rest of its frame, as the interface asks (bdc3b23); the bench's
+`reset_ring` checks a header, a write and the next frame at that edge in
+both modes and fails on the node before the change. The tile's Liberty
+models, both levels' slow and fast SPEF and the hierarchy checks now read
+the cell Liberty that sign-off reads and scale capacitance alone, as
+sign-off does (3524838); before, they read the kit's newer Liberty and
+scaled resistance too. The build folder that held p18 and t20 is not on
+this machine, so both levels are being built again from these commits
+(run b21, ring node and rebuild record). The tile's synthesis and
+placement gave p16's figures exactly (-0.485 ns, TNS -8.726 ns placed),
+and the top's placement on the placed tile's views meets setup
+(+0.005 ns). Until b21 has been through sign-off, every layout figure
+below is that of p18 and t20, on the RTL before the ring node's change
+and, for the hierarchy checks, on the former library and scaling.
+
 The specification, the bit-exact model, the full RTL of both levels and
 the self-checking testbench are done, and the testbench passes bit-exactly
 on all twelve runs with one update every 29 cycles at five tiles. Clock
@@ -132,7 +150,9 @@ the fifth, which is proved equivalent to it:
   after its first placement repair round, on the vectoring cell, against
   p15's -0.720 ns on the chain inputs.
 
-Since the freeze, CI runs line and branch coverage on every RTL file of
+Since the freeze the RTL has changed once, in the ring node (bdc3b23),
+for the failing test-mode cases of `reset_ring` above; the tile's RTL is
+unchanged. Since the freeze, CI runs line and branch coverage on every RTL file of
 both levels, and an RTL change needs its reason from a report, a review or
 a failing test. The bench (12 runs, bit-exact) and the unit testbenches pass on b935ed8
 and c1d30ce, coverage was 1,860 of 1,868 lines (99.57%) and 542 of 547
@@ -153,29 +173,29 @@ of the same RTL from the top route record.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| bench, bit-exact against the model | every run passes | 12 of 12 runs pass at both levels' benches (the tile's plays all twelve), with the packed bank and clock gating | b935ed8 RTL, clean-clone CI run of 1bd5672 (`signoff run --only design,bench`) |
-| mutants | 26 of 30 and 14 of 20 caught | tile p18 in its release run: all 26 of 30 (86.7%), control 16 of 20 (80%) (met). top t20 in its whole run: all 27 of 30 (90%) and control 15 of 20 (75%), with 3 more proved equivalent in each (met). tile on c1d30ce with the 3540bac bench: all 26 of 30 (86.7%) with 1 more proved equivalent, control 16 of 20 (80%) with 2 more proved equivalent (met; the f2b34f0 bench caught 25 of 30, and `single_carrier`'s norm word ties catch the `norm_round` survivor). top: all 27 of 30 (90%) and control 15 of 20 (75%), with 3 more proved equivalent in each (met); tile: all 26 of 30 (86.7%) with 1 more proved equivalent and control 16 of 20 (80%) with 2 more proved equivalent (met), with the bench playing all twelve runs (25 of 30 on 27cc508 before the `workload` cancel) | tile: p18 release run (c40ea5d checkout), release runs record; top: t20's whole run (41e9279 checkout, `-j 7`), top t20 record; tile: c1d30ce RTL with the 3540bac bench, `signoff run signoff/qrd_tile.toml --only mutants -j 3`, 941 s, passed (the f2b34f0 bench: `-j 8`, 332 s, FAIL); top: b935ed8 RTL with the f2b34f0 bench, clean-clone CI run of 1bd5672 (`signoff run --only mutants -j 7`, 1,366 s; the same figures on 892962f); tile: b935ed8 RTL with the f2b34f0 bench (1bd5672), `signoff run signoff/qrd_tile.toml --only mutants -j 4`, 636 s, PASS; the same figures on the 27cc508 tile files (962 s) |
+| bench, bit-exact against the model | every run passes | 12 of 12 runs pass with the ring node's change and `reset_ring`'s last-edge cases (sign-off's bench item, 16 of 16 items, 195 s; the twelve runs took 65.2 s beside three layout runs, against the 40 s they are meant to fit). 12 of 12 runs pass at both levels' benches (the tile's plays all twelve), with the packed bank and clock gating | dc4cf14, `signoff run signoff/qrd_top.toml --only bench`; b935ed8 RTL, clean-clone CI run of 1bd5672 (`signoff run --only design,bench`) |
+| mutants | 26 of 30 and 14 of 20 caught | top on f3982ea (the ring node's change, the bench before the last-edge cases): all 27 of 30 (90%) and control 15 of 20 (75%), the same survivors (met). tile p18 in its release run: all 26 of 30 (86.7%), control 16 of 20 (80%) (met). top t20 in its whole run: all 27 of 30 (90%) and control 15 of 20 (75%), with 3 more proved equivalent in each (met). tile on c1d30ce with the 3540bac bench: all 26 of 30 (86.7%) with 1 more proved equivalent, control 16 of 20 (80%) with 2 more proved equivalent (met; the f2b34f0 bench caught 25 of 30, and `single_carrier`'s norm word ties catch the `norm_round` survivor). top: all 27 of 30 (90%) and control 15 of 20 (75%), with 3 more proved equivalent in each (met); tile: all 26 of 30 (86.7%) with 1 more proved equivalent and control 16 of 20 (80%) with 2 more proved equivalent (met), with the bench playing all twelve runs (25 of 30 on 27cc508 before the `workload` cancel) | top: f3982ea, `signoff run signoff/qrd_top.toml --only mutants -j 5`, 1,487 s, PASS; tile: p18 release run (c40ea5d checkout), release runs record; top: t20's whole run (41e9279 checkout, `-j 7`), top t20 record; tile: c1d30ce RTL with the 3540bac bench, `signoff run signoff/qrd_tile.toml --only mutants -j 3`, 941 s, passed (the f2b34f0 bench: `-j 8`, 332 s, FAIL); top: b935ed8 RTL with the f2b34f0 bench, clean-clone CI run of 1bd5672 (`signoff run --only mutants -j 7`, 1,366 s; the same figures on 892962f); tile: b935ed8 RTL with the f2b34f0 bench (1bd5672), `signoff run signoff/qrd_tile.toml --only mutants -j 4`, 636 s, PASS; the same figures on the 27cc508 tile files (962 s) |
 | line and branch coverage | 90% each, from freeze | 99.57% of lines (1,860 of 1,868), 99.09% of branches (542 of 547), in CI from the freeze | b935ed8 RTL, clean-clone CI run of 1bd5672 (`signoff run signoff/qrd_top.toml --only coverage`) |
 | tiles | 5 or 6, nearest 116,000 placed cells | 5 | c94b0b9, units and schedule record |
 | cycles per update, both carriers | 24 at six tiles, 29 at five | 29 | a88fdef, bench workload |
 | one carrier alone | 2C | 58 = 2C | a88fdef, bench single_carrier |
 | tile cells | 334,000 ceiling, twice the frozen tile's 167,052 synthesized cells (the planned 17,000 did not hold for rotators that take one complex rotation a cycle) | 161,888 cells, 157,043 of logic, 14,839 flops, 237 clock gates (met; 164,140 cells on 892962f before the rotator change) | b935ed8 RTL, p15 synthesis; 892962f, p13 |
-| top cells of its own | 14,000 planned, 28,000 ceiling | t17 (`-nofsm`): 32,609 cells, 30,393 of logic, 7,883 flops, 146 clock gates (miss, as before). 32,596 cells, 30,383 of logic, 7,885 flops, 146 clock gates (miss: the packed factor bank adds about 12,000 cells; 20,521 cells gated without it) | c1d30ce RTL, t17 synthesis (3e3399e flow); 892962f RTL, t7 synthesis (tiles and SRAMs as black boxes) |
+| top cells of its own | 14,000 planned, 28,000 ceiling | b21 (the ring node's change): 32,707 cells, 30,481 of logic, 7,884 flops, 146 clock gates (miss). t17 (`-nofsm`): 32,609 cells, 30,393 of logic, 7,883 flops, 146 clock gates (miss, as before). 32,596 cells, 30,383 of logic, 7,885 flops, 146 clock gates (miss: the packed factor bank adds about 12,000 cells; 20,521 cells gated without it) | 3524838, b21 synthesis; c1d30ce RTL, t17 synthesis (3e3399e flow); 892962f RTL, t7 synthesis (tiles and SRAMs as black boxes) |
 | tile outline | about 1:2; die area at most 3,800,000 um2 | 1357.92 x 2721.60 um, 3,695,683 um2 (met), rows 1.44 um inside the side edges so that abutted tiles keep 2.4 um between their wells; 1365.60 x 2736.72 um on 892962f (p13), 1367.52 x 2740.50 um on 46ff98d | b935ed8 RTL, p15 floorplan; p13; 33c7f09 flow on 46ff98d, tile mapping record |
 | tile utilization | 62% | 62.0% at the floorplan, 67.2% placed (194,146 instances); 62.0% and 67.0% on 892962f (p13); 61.9% and 67.2% on 46ff98d | b935ed8 RTL, p15, `make check-utilization`; p13; 33c7f09 flow on 46ff98d (p10) |
-| tile placed WNS, slow corner | within about 5% (-0.37 ns) | -0.485 ns, TNS -8.726 ns on c1d30ce (p16, held outline, 61.2% of its core; miss). -0.595 ns, TNS -2.473 ns at sign-off's scaling on the clock-gated tile (miss; chain inputs into `z_line_early`); -0.855 ns on 892962f (p13) before the rotator change. Former frozen RTL, nominal extraction: -0.301 ns, TNS -0.332 ns (met; 063a013 flow, rebuffer chains taken out); -0.356 ns, TNS -2.071 ns with register arrays mapped first (p10); -0.208 ns, TNS -0.737 ns before that change (p9); -0.897 ns, TNS -211.0 ns with the former sizing and repair | c1d30ce RTL, p16 record; 063a013 flow on 46ff98d RTL (p11), 33c7f09 flow (p10), d0f6b3c flow (p9), tile mapping record; 46ff98d (p8), tile control registers record; b935ed8 RTL, p15 placement; p13, gated tile trials record |
+| tile placed WNS, slow corner | within about 5% (-0.37 ns) | b21: -0.485 ns, TNS -8.726 ns, p16's figures exactly (the tile's RTL and placement flow are p16's; miss). -0.485 ns, TNS -8.726 ns on c1d30ce (p16, held outline, 61.2% of its core; miss). -0.595 ns, TNS -2.473 ns at sign-off's scaling on the clock-gated tile (miss; chain inputs into `z_line_early`); -0.855 ns on 892962f (p13) before the rotator change. Former frozen RTL, nominal extraction: -0.301 ns, TNS -0.332 ns (met; 063a013 flow, rebuffer chains taken out); -0.356 ns, TNS -2.071 ns with register arrays mapped first (p10); -0.208 ns, TNS -0.737 ns before that change (p9); -0.897 ns, TNS -211.0 ns with the former sizing and repair | 3524838 flow on c1d30ce's tile RTL, b21 placement (8 threads), ring node and rebuild record; c1d30ce RTL, p16 record; 063a013 flow on 46ff98d RTL (p11), 33c7f09 flow (p10), d0f6b3c flow (p9), tile mapping record; 46ff98d (p8), tile control registers record; b935ed8 RTL, p15 placement; p13, gated tile trials record |
 | tile setup after the tree, slow | within about 5% (-0.37 ns) | -0.544 ns, TNS -23.457 ns on c1d30ce (p16; vectoring cell's loop, no chain input among the worst; miss). -0.916 ns, TNS -11.835 ns at sign-off's scaling on the clock-gated tile (miss; chain inputs into `z_line_early`; b935ed8, p15). Former frozen RTL, nominal extraction: -0.448 ns, TNS -1.591 ns (miss by 0.08 ns); -1.106 ns, TNS -207.4 ns with the former sizing and repair | c1d30ce RTL, p16 record; 063a013 flow on 46ff98d RTL (p11), tile mapping record; 46ff98d (p8), tile control registers record; p15 tree, gated tile trials record |
 | tile hold, fast corner | 50 ps uncertainty, met | p18 at sign-off: met at every corner in both modes, +0.019 ns at fast (met; two delay cells from the ECO's hold round on the two endpoints that p17 missed by 0.028 ns). p17 at sign-off: -0.028 ns at fast on 2 endpoints, `eastward_in_entry[58]` into `in_entry_q[0][58]`, in both modes (miss; the ECO's hold repair left them, RSZ-0064); met at slow. met at every corner in both modes at sign-off, least +0.017 ns at fast; +0.039 ns on the flow's final database; -0.029 ns on the first full pass | p18 (725ddfe ECO round), `signoff run signoff/qrd_tile.toml --only slack,electrical,clocks,equiv,drc,lvs --record -j 7` (0f0c9eb checkout), tile p18 record; p17, tile p17 and top t14 record; 66f1701 ECO on p11, whole tile run, frozen-pass record; first-pass sign-off record |
 | tile clock latency and skew | 2.0 to 2.7 ns, 0.5 ns | p17 at sign-off: latency 2.585 ns, skew 0.486 ns at slow, clock slew 121 ps at typical, port registers within 0.273 ns of the mean (met; the clocks check passes). 2.238 to 2.692 ns behind the clock pin, spread 0.454 ns at slow on the Metal4 estimate, after 18 early leaves were delayed (c1d30ce, p16; 0.509 ns before that step). 2.195 to 2.662 ns behind the clock pin, mean 2.427 ns, spread 0.467 ns at slow on the tree's Metal4 wire estimate, clock gates included (b935ed8, p15; 2.193 to 2.581 ns on p13; met at the estimate; the Metal4 estimate read the p11 tree within 0.05 ns of its extracted wires). Former frozen tile: 1.777 to 2.024 ns, spread 0.247 ns on the final tile's extracted wires at slow (flow's check; under the window at its lower edge, miss); sign-off reads latency 2.003 ns and skew 0.259 ns; the tree's estimate was 2.108 to 2.461 ns | p17 whole tile run; p16 record; p11 final, frozen-pass record; whole tile run; tile mapping record; 892962f RTL, p13 tree, gated tile trials record |
 | tile global route | no overflow | 0 overflow, 156 antenna diodes, Metal2 63.9% used, setup -0.998 ns and hold -0.273 ns fast on global-route parasitics (p11, 063a013 flow); 0 overflow, 570 diodes, setup -1.974 ns (46ff98d); 0 overflow on the first full pass | tile mapping record; tile control registers record; tile route record |
 | tile detailed route | no violation | p17: 0 router violations after each of its ECO's three reroutes (3,367, 1,104 and 561 nets), 0 antenna violations at the finish. p16 (c1d30ce): 0 router and 0 antenna violations after 18 router iterations and three antenna rounds (73, 7 and 1 nets, 128 diodes). p15: 0 router and 0 antenna violations after 44 router iterations and three antenna rounds; its ECO's reroute stopped (GRT-0232, then DRT-0352). 0 router and 0 antenna violations after the ECO's two rounds, 69 + 56 diodes; DRC and LVS pass at sign-off (p11, 66f1701 ECO); 0 and 0 with 95 diodes on the first full pass | p17 ECO (64879de flow), tile p17 and top t14 record; p16 route, tile p16 record; p15, gated pass record; frozen-pass record; tile mapping record; tile route record |
 | tile setup after route, slow | met | p18 at sign-off: -0.832 ns, 219 of 29,898 endpoints, TNS -48.17 ns (miss; the vectoring loop, unchanged by the hold round). p17 (c1d30ce, p16's route with the 64879de ECO, three rounds) at sign-off: -0.831 ns, 223 of 29,898 endpoints, TNS -48.64 ns (miss; the vectoring cell's loop, 38 gates from `g_loop_load[4].y_select_value` to `g_loop_load[0].state_value`, then the side registers' `conv_value` at -0.677 ns); p16's own ECO read -2.154 ns after its first round's reroute. p16 (c1d30ce) on its routed and extracted wires: -1.103 ns, TNS -121.831 ns (miss; two paths through slews of 3.6 and 2.7 ns into `lane_w_im`, then the side registers' `conv_value` at -0.714 ns and the vectoring loop at -0.688 ns), hold -0.131 ns at fast before the ECO. p15 (b935ed8, clock-gated) on its routed and extracted wires: -0.920 ns, TNS -89.823 ns on the flow's timer at sign-off's scaling (chain inputs into `z_line_early`, which c1d30ce changes; its ECO stopped on congestion). -0.560 ns at sign-off, 175 of 29,729 endpoints, TNS -13.88 ns (miss; one rotator path, the rest -0.20 ns and less); the flow's timer read -0.474 ns before the ECO, -0.562 ns after its first round's reroute and -0.501 ns after the second; -8.493 ns at sign-off on the first full pass | p18, the same run; p17, `signoff run signoff/qrd_tile.toml --only electrical,slack,clocks` (227413f checkout), tile p17 and top t14 record; p16 route (f442795 flow), tile p16 record; p15, gated pass record; 66f1701 ECO on p11 (46ff98d RTL), whole tile run, frozen-pass record; first-pass sign-off record |
-| root to flop, domain skew | 5.9 ns, 0.8 ns | p18 with t20 on extracted wires: 5.027 ns (met), domain skew 0.845 ns from tile 3's registers at 4.182 ns to the feeder's at 5.027 ns (miss: t20's tile clock pins sit at 1.875 to 1.992 ns, about 0.1 ns earlier than t16's), tile clock pins within 0.117 ns (met); every tile's registers 2.307 to 2.795 ns behind its pin (over the window's top by 0.095 ns, miss). p17 with t16 on extracted wires: 5.022 ns, 0.711 ns, tile clock pins 2.003 to 2.085 ns (met); every tile's registers 2.308 to 2.793 ns behind its pin (over the 2.0 to 2.7 ns window at its top by 0.093 ns, miss). 4.300 ns, 0.597 ns, tile clock pins 2.361 to 2.462 ns (0.101 ns apart) on extracted wires; every tile's registers 1.591 to 1.838 ns behind its pin (under the 2.0 to 2.7 ns window, miss) | p18 and t20, `make check-clock-plan` (41e9279 checkout), top t20 record; p17 and t16, `make check-clock-plan`, own checks record; frozen pass (t6 top, p11 tile), `make check-clock-plan`, frozen-pass record |
+| root to flop, domain skew | 5.9 ns, 0.8 ns | Not yet run on sign-off's cell Liberty and capacitance scaling (3524838), which no layout here has reached; the figures that follow are on the kit's newer Liberty with resistance scaled too. p18 with t20 on extracted wires: 5.027 ns (met), domain skew 0.845 ns from tile 3's registers at 4.182 ns to the feeder's at 5.027 ns (miss: t20's tile clock pins sit at 1.875 to 1.992 ns, about 0.1 ns earlier than t16's), tile clock pins within 0.117 ns (met); every tile's registers 2.307 to 2.795 ns behind its pin (over the window's top by 0.095 ns, miss). p17 with t16 on extracted wires: 5.022 ns, 0.711 ns, tile clock pins 2.003 to 2.085 ns (met); every tile's registers 2.308 to 2.793 ns behind its pin (over the 2.0 to 2.7 ns window at its top by 0.093 ns, miss). 4.300 ns, 0.597 ns, tile clock pins 2.361 to 2.462 ns (0.101 ns apart) on extracted wires; every tile's registers 1.591 to 1.838 ns behind its pin (under the 2.0 to 2.7 ns window, miss) | not run on 3524838; p18 and t20, `make check-clock-plan` (41e9279 checkout), top t20 record; p17 and t16, `make check-clock-plan`, own checks record; frozen pass (t6 top, p11 tile), `make check-clock-plan`, frozen-pass record |
 | flow timer against sign-off | the same figures on one database | p11 tile -0.560 ns, TNS -13.884 ns, 5 slew and 1 capacitance pins, as sign-off; t6 top -0.672 ns setup, -0.023 ns hold at fast, as sign-off (met; the flow read -0.501 and -0.332 ns before) | 4244fb4 flow, flow timing record |
 | top clock tree | spread 0.8 ns, root to flop 5.9 ns | t20: spread 0.726 ns, latest register 5.029 ns at slow on its final extracted wires (met; the two launch registers moved no earlier than the domain's earliest). t17 (early leaves delayed at the tree, at global route and in the ECO): spread 0.725 ns, latest register 5.029 ns at slow on its final extracted wires (met). t16 (six ECO rounds, four leaves split): spread 0.721 ns, latest register 5.057 ns at slow on its final extracted wires (met). t14 (t9's route, ECO of 64879de on p16's routed views, 254 early leaves delayed): spread 0.717 ns, latest register 5.057 ns at slow on its final extracted wires (met; the finish stage's check passes, no clock net over 8 pins). t12 (t9's routed database, ECO with early leaves delayed): 0.739 ns on its final extracted wires, latest register 5.004 ns (met; the finish stage passes); t10 0.638 ns after two rounds. t9 (b935ed8 RTL on p15's tree-stage views): spread 0.615 ns after the tree and 0.658 ns at global route, latency 4.805 ns (met at the estimates); 0.818 ns on the ECO's extracted wires, which stops the finish stage (miss by 18 ps). t8 on the former views: 1.244 ns before the tree's new steps; t7 (892962f): 0.635 ns | t20, top t20 record; t17, top t17 record; t16, finish stage's clock figures, top t15 and t16 record; t14, tile p17 and top t14 record; t12 and t10, top ECO rounds record; afba759 flow, t9, top clock spread record and gated pass record; 1bd5672, t8; 892962f, t7 |
 | static IR drop | 1.5% tile, 1.5% top | top t20: 0.157% (1.89 mV, VDD; VSS 0.168%, 2.01 mV), tiles by their views (estimate; met); with tile p18's 0.092% and 0.186% (its release run), 0.249% on VDD and 0.354% on VSS. top t17: 0.152% (1.82 mV, VDD; VSS 0.168%, 2.01 mV), tiles by their views (estimate; met). top t16: 0.196% (2.35 mV, VDD; VSS 0.193%), supplies ideal at its TopMetal2 pin shapes, the tiles as their views give them (an estimate); with tile p17 0.288% on VDD and 0.379% on VSS. tile p17: 0.186% (2.24 mV, VSS; VDD 0.092%), supplies ideal at its Metal5 pin shapes. tile 0.123% (1.479 mV, supplies ideal at its 57 Metal5 pin shapes); top 0.341% (4.092 mV, supplies ideal at its 48 TopMetal2 pin shapes, the tiles as their views give them: an estimate); sum 0.46% | t20 whole run (`--record`, 41e9279 checkout), p18 release run (c40ea5d checkout); t17 whole run; t16 release run, release runs record; p17 whole tile run; p17 whole tile run; p11 and t6 whole runs, frozen-pass record |
-| tile models against flat timing | within 0.22 ns | p18 views with t20: 485, 94 and 31 of 7,952 pin slacks off by more than 0.22 ns at slow, typical and fast, largest 0.815 ns (hold at tile 1's `factor_wr_data[8]` by the check's pin slack figures; miss). p17 views with t16: 487, 87 and 35 of 7,946 pin slacks off by more at slow, typical and fast, largest 0.805 ns, hold at `factor_wr_data` read up to 0.8 ns optimistic by the models, chain port setup up to 0.27 ns pessimistic (miss; cause of the hold difference not found). 149, 4 and 0 of 7,968 pin slacks off by more at slow, typical and fast, every one pessimistic, largest 0.410 ns (miss; models with setup and hold tables over the pin's slew and the tile's derates, on the views' SPEF of each corner); 2,872, 670 and 121, largest 0.621 ns, with the frozen pass's models | p18 and t20, `make check-tile-models` (41e9279 checkout), top t20 record; p17 and t16, `make check-tile-models`, own checks record; p11 and t6 views of the tile models record, `make check-tile-models` |
-| flat timing across the hierarchy | met, slow and fast, both modes | p18 with t20: func setup -1.056 ns, TNS -1,969.0 ns at slow (the tile's vectoring loop), +3.959 ns fast; hold +0.067 ns slow, -0.015 ns fast inside the tiles, in both modes (miss). p17 with t16: func setup -1.057 ns, TNS -2,034.1 ns at slow (the tile's vectoring loop in every tile), +3.960 ns fast; hold +0.093 ns slow, -0.015 ns fast inside the tiles, in both modes (miss). func setup -0.501 ns slow (the tile's rotator path), +3.942 ns fast; hold +0.020 ns slow, -0.004 ns fast; shift hold +0.020 and -0.004 ns (miss; -7.747 ns setup on the first pass) | p18 and t20, `make check-flat-timing` (41e9279 checkout), top t20 record; p17 and t16, `make check-flat-timing`, own checks record; frozen pass, `make check-flat-timing`, frozen-pass record |
+| tile models against flat timing | within 0.22 ns | Not yet run on sign-off's cell Liberty and capacitance scaling (3524838), which no layout here has reached; the figures that follow are on the kit's newer Liberty with resistance scaled too. p18 views with t20: 485, 94 and 31 of 7,952 pin slacks off by more than 0.22 ns at slow, typical and fast, largest 0.815 ns (hold at tile 1's `factor_wr_data[8]` by the check's pin slack figures; miss). p17 views with t16: 487, 87 and 35 of 7,946 pin slacks off by more at slow, typical and fast, largest 0.805 ns, hold at `factor_wr_data` read up to 0.8 ns optimistic by the models, chain port setup up to 0.27 ns pessimistic (miss; cause of the hold difference not found). 149, 4 and 0 of 7,968 pin slacks off by more at slow, typical and fast, every one pessimistic, largest 0.410 ns (miss; models with setup and hold tables over the pin's slew and the tile's derates, on the views' SPEF of each corner); 2,872, 670 and 121, largest 0.621 ns, with the frozen pass's models | not run on 3524838; p18 and t20, `make check-tile-models` (41e9279 checkout), top t20 record; p17 and t16, `make check-tile-models`, own checks record; p11 and t6 views of the tile models record, `make check-tile-models` |
+| flat timing across the hierarchy | met, slow and fast, both modes | Not yet run on sign-off's cell Liberty and capacitance scaling (3524838), which no layout here has reached; the figures that follow are on the kit's newer Liberty with resistance scaled too. p18 with t20: func setup -1.056 ns, TNS -1,969.0 ns at slow (the tile's vectoring loop), +3.959 ns fast; hold +0.067 ns slow, -0.015 ns fast inside the tiles, in both modes (miss). p17 with t16: func setup -1.057 ns, TNS -2,034.1 ns at slow (the tile's vectoring loop in every tile), +3.960 ns fast; hold +0.093 ns slow, -0.015 ns fast inside the tiles, in both modes (miss). func setup -0.501 ns slow (the tile's rotator path), +3.942 ns fast; hold +0.020 ns slow, -0.004 ns fast; shift hold +0.020 and -0.004 ns (miss; -7.747 ns setup on the first pass) | not run on 3524838; p18 and t20, `make check-flat-timing` (41e9279 checkout), top t20 record; p17 and t16, `make check-flat-timing`, own checks record; frozen pass, `make check-flat-timing`, frozen-pass record |
 | whole sign-off, qrd_top | SIGNOFF PASS | t20 release run (`--release`): SIGNOFF FAIL, 30 checks passed (slack, DRC, LVS, equiv, `rtl`, gate-level simulation 24 of 24, mutants, electrical, clocks, IR 0.157%, record 18 of 18 among them); failed: `levels` only (the tile's run). t20 whole run (`--record`): SIGNOFF OPEN, 29 passed, `levels` open. t17 whole run: 25 checks passed by the end of LVS (LVS, equiv, gate-level simulation 24 of 24, mutants, electrical, clocks, IR 0.152%, power, routing, macros, coverage, crossings among them); open: slack (setup -0.079 ns); `rtl` passed every item and failed only on its stale pending row (removed; `--only rtl` on a24e1ef passed). Its first run was stopped in its DRC; its record run (f92c2b3 checkout) then read SIGNOFF OPEN with 28 passed, DRC among them, and slack and levels open. t16 release run (`--release`, where an open item fails): SIGNOFF FAIL, 28 checks passed (DRC, LVS, equiv, gate-level simulation 24 of 24, electrical, clocks, IR 0.196%, power 716.6 mW, mutants, routing, crossings among them); failed: slack (setup -0.544 ns), rtl (Yosys's FSM recoding in t9's synthesis, top rtl register pairing record) and levels (the tile's run). t15's release run: SIGNOFF FAIL, 26 passed; failed also electrical and clocks. t14 on p17's views (restarted after an out-of-memory stop; stopped in its DRC at the end of its session, so no verdict): 24 checks passed, LVS, equiv, gate-level simulation 24 of 24, electrical, power, IR, routing, macros, coverage and mutants (met) among them; open: slack (setup -0.969 ns, shift output hold -0.012 ns) and clocks (clock slew 192 ps at typical); failed: rtl (1,063 of 8,766 registers' next states differ, 512 RTL registers without a partner, in the bank controller and front end; the cause, found since, is Yosys's FSM recoding). Before that: SIGNOFF FAIL with 24 checks passed (LVS, equiv, rtl, gate-level simulation 24 of 24, IR 0.341%, power 1,169 mW typical, routing, macros, coverage among them). Failed: clocks (clock slew at 6 ring-clock pins) and drc, on its stale pending row only (its items passed). Open: slack, electrical, mutants, levels | t20 (cf77c73 flow), `signoff run signoff/qrd_top.toml --release -j 7` (0d8e080 checkout), about 33 minutes, and `-j 7 --record` (41e9279 checkout), release runs record, top t20 record; t17 (8e6cd37 flow), `signoff run signoff/qrd_top.toml -j 8 --record` (8e6cd37 checkout), top t17 record; `--only rtl -j 7` (a24e1ef checkout); t16 (bde0434 flow), `signoff run signoff/qrd_top.toml --release -j 11` (fb14985 checkout), 1,772 s; t15, the same on 437cc27, 2,009 s; release runs record; t14 (64879de flow), `signoff run signoff/qrd_top.toml -j 11 --record` (f8b5a24 checkout), tile p17 and top t14 record; frozen RTL 46ff98d, t6 on the p11 tile, `signoff run signoff/qrd_top.toml -j 4 --record`, 4,863 s, frozen-pass record |
 | whole sign-off, qrd_tile | SIGNOFF PASS | p18 release run (`--release`): SIGNOFF FAIL, 28 checks passed (mutants 26 of 30 and 16 of 20, DRC, LVS, equiv, `rtl`, gate-level simulation 24 of 24, power 127.9 mW, IR 0.186%, electrical, clocks, hold +0.019 ns, record 16 of 16 among them); failed: slack only (setup -0.832 ns). p18 (no whole run): DRC, LVS, equiv, electrical and clocks pass; slack open on setup alone (-0.832 ns; hold met); mutants meet their bar with the 3540bac bench in a run of their own (26 of 30). p17 release run (`--release`, where an open item fails): SIGNOFF FAIL, 27 checks passed; failed: mutants (25 of 30) and slack (setup -0.831 ns, hold -0.028 ns), the figures of its whole run below. p17: SIGNOFF OPEN, 26 checks passed (DRC 0, LVS, equiv, rtl, gate-level simulation 24 of 24, crossings, electrical, clocks, IR 0.186%, power 127.9 mW typical, routing among them); open: slack (setup -0.831 ns, hold -0.028 ns) and mutants (25 of 30, 83.3% against 85; control 16 of 20 met). Before that: SIGNOFF FAIL with 22 checks passed, DRC, LVS, equiv, gate-level simulation, IR (0.123%, 1.479 mV), power (216.0 mW typical), routing, clocks and crossings among them. Open: size, slack (-0.560 ns), electrical (5 slew and 1 capacitance pins at slow) and mutants (all 25 of 30 against 85%; control passes). Failed: rtl and record, each only on a pending row with nothing under it any more (the rtl check itself passed; the rows are removed) | p18 (725ddfe flow), `signoff run signoff/qrd_tile.toml --release -j 6` (c40ea5d checkout), 2,804 s, release runs record; p18, `signoff run signoff/qrd_tile.toml --only slack,electrical,clocks,equiv,drc,lvs --record -j 7` (0f0c9eb checkout), tile p18 record; p17, `signoff run signoff/qrd_tile.toml --release -j 12` (ebb2f33 checkout), 4,448 s, release runs record; p17 (c1d30ce RTL, 64879de flow), `signoff run signoff/qrd_tile.toml -j 6 --record` (227413f checkout), 87 min, tile p17 and top t14 record; frozen RTL 46ff98d, p11 with the 66f1701 ECO, `signoff run signoff/qrd_tile.toml -j 4 --record`, 5,010 s, frozen-pass record |
 | top outline | about 2:1 | 7079.52 x 3541.86 um (2:1, with chain loop-back channels at both ends of the row) | t6, frozen-pass record |
@@ -184,11 +204,11 @@ of the same RTL from the top route record.
 | top detailed route | no violation | t20: 0 router and 0 antenna violations after each of its two further rounds (8 and 9 nets rerouted). t17: 0 router and 0 antenna violations after each of its three ECO rounds (4,432, 610 and 106 nets rerouted). t16: 0 router and 0 antenna violations after each of the three further ECO rounds (133, 93 and 45 nets rerouted). t14: 0 router violations after each of its ECO's three reroutes (5,575, 1,138 and 381 nets). t12: 0 router and 0 antenna violations after four ECO rounds (3,903, 1,014, 369 and 109 nets rerouted). t9: 0 router and 0 antenna violations after detailed route and the ECO's two reroutes. t6: 0 and 0, 114 + 18 diodes; routing check passes at sign-off | t20, top t20 record; t17, top t17 record; t16, top t15 and t16 record; t14, tile p17 and top t14 record; t12, top ECO rounds record; t9, gated pass record; t6, frozen-pass record |
 | top electrical limits | within the Liberty limits | t20 in its whole run: electrical and clocks pass (met). t17 in its whole run: electrical and clocks pass (met). t16 at sign-off: no pin over a slew, capacitance or fanout limit, and clock slew at typical within 150 ps on every clock pin (met). t15: `A_DOUT[9]` of tile 3's factor memory at 64.65 fF against the SRAM view's 64 fF on its `A_DOUT` bus, which the flow's timer did not apply (miss; the flow's check now reads bus limits), and clock slew 176.3 ps at `u_feeder.read1_valid` (miss). t14 at sign-off (`--only electrical,clocks`, p17's views): no pin over a slew, capacitance or fanout limit (met); the ring node's shift-mode port skew passes (two chain buffers before the test clock mux's A1); clock slew 192.2 ps against 150 at typical on 9 feeder registers (miss). t12 at sign-off (`--only electrical`, p15's tree-stage views): no pin over a slew, capacitance or fanout limit (met there); clock slew 169.8 ps against 150 at typical on 8 registers behind one feeder leaf, and the ring node's port skew 1.274 ns against 1.2 in the shift mode (`--only clocks`, miss). t9 after its ECO's second round: no pin over its slew or capacitance limit on the flow's check at sign-off's scaling (the first round left a window memory `A_MEN` 0.086 ns over). t6 at sign-off: 1 slew pin and 3 capacitance pins at slow; clock slew 277 ps against 150 on 6 ring-clock pins at typical (miss) | t20, the same run; t17, the same run; t16, `signoff run signoff/qrd_top.toml --only bench,size,placement,exceptions,slack,power,routing,constrained,electrical,clocks --record -j 8` (2646366 checkout); t15, the same on 437cc27; top t15 and t16 record; t14, tile p17 and top t14 record; t12, top ECO rounds record; t9, gated pass record; t6, whole top run, frozen-pass record |
 | top parasitics | every loaded net extracted | every loaded net, the chain nets between abutted tiles included (parasitics check passes at sign-off) | t6, whole top run, frozen-pass record; 8324eed flow, top second pass record |
-| control outputs after reset, gate level | readies and valids low in reset, never unknown | known from the first clk edge after assertion, both levels | 42ab1a5, `make check-reset` |
+| control outputs after reset, gate level | readies and valids low in reset, never unknown | top of b21 with the ring node's change: RESET PASS, control outputs known from cycle 0 for 3,000 cycles after the release (675 s). known from the first clk edge after assertion, both levels | 3524838, b21 synthesis, `python3 scripts/check_reset.py qrd_top` (as `make check-reset` runs it); 42ab1a5, `make check-reset` |
 | scan chains, tile | 16, every flop on one | 16 chains of 929 or 930 flops, all 14,873 flops, shift intact (final netlist; 892 or 893 of 14,287 on the first full pass) | p11 final netlist of the frozen pass, `python3 scripts/check_scan.py qrd_tile build/p11/qrd_tile/final.v` (as `make check-scan` runs it), 193 s; first full pass |
 | factor windows waiting a carrier | four beside the building one | four (five slots a carrier, packed bank); carrier 0 requested in each by bench boundary, carrier 1's highest slot only by the top unit testbench | a6df2b0, bench boundary, `bash tests/unit/top/run.sh` phase slots |
 | scan chains, top | 16 through the tile row and the top's flops | t20 with five p18 tiles: 16 chains of 5,127 to 5,133 flops, 82,078 of 82,078 flops shift intact (`SCAN PASS qrd_top in 370 s`, one core). t17 with five p18 tiles: 16 chains of 5,127 to 5,133 flops, 82,078 of 82,078 flops shift intact (`SCAN PASS qrd_top in 344 s`). t16 with its five p17 tiles: 16 chains of 5,127 to 5,133 flops, all 82,081 flops of the top and its tiles, shift intact (routed netlists, Verilator, 355 s). 16 chains of 4,976 to 4,982 flops, all 79,666 flops of the top and its five tiles, shift intact (routed netlists, Verilator) | t20, `python3 scripts/check_scan.py qrd_top build/qrd_top/final.v build/qrd_tile/final.v` (41e9279 checkout); t17, `python3 scripts/check_scan.py qrd_top build/qrd_top/final.v build/qrd_tile/final.v` (a24e1ef checkout); fb14985, t16 and p17, `make check-scan LEVEL=qrd_top`, own checks record; 8a24c84, t6 top on the p11 tile, `make check-scan LEVEL=qrd_top`, 340 s on 3 cores, scan and clock gating record |
-| flops behind a clock gate | at least 90% at each level | tile 94.5% (14,019 of 14,839 flops, 237 gates, b935ed8 in p15; 14,155 of 14,975 on 892962f), top 95.0% (7,487 of 7,885 flops, 146 gates), CLOCK GATING PASS at both levels, with a listed reason for each of the tile's 68 ungated groups (820 flops) and the top's 83 (398 flops) (met); tile 0.0% and top 43.8% (37 gates) on the frozen RTL before its gating | 892962f RTL, p13 and t7 synthesis, `make check-clock-gating`; c644638, p11 and t6 synthesized netlists, scan and clock gating record |
+| flops behind a clock gate | at least 90% at each level | top of b21: CLOCK GATING PASS, with the ring node's `input_dropped` listed as a byte pipeline register. tile 94.5% (14,019 of 14,839 flops, 237 gates, b935ed8 in p15; 14,155 of 14,975 on 892962f), top 95.0% (7,487 of 7,885 flops, 146 gates), CLOCK GATING PASS at both levels, with a listed reason for each of the tile's 68 ungated groups (820 flops) and the top's 83 (398 flops) (met); tile 0.0% and top 43.8% (37 gates) on the frozen RTL before its gating | f3982ea, b21 synthesis, `python3 scripts/check_clock_gating.py qrd_top`; 892962f RTL, p13 and t7 synthesis, `make check-clock-gating`; c644638, p11 and t6 synthesized netlists, scan and clock gating record |
 
 On the frozen RTL with the present bench, the top's mutants meet both bars
 in the clean-clone CI run (as they did on 892962f): all 27 of 30 and control 15 of
@@ -259,7 +279,8 @@ on p11 chain inputs whose port buffer sits far from the pin), and it cannot
 see the clock tree behind its clock pin on a path that leaves and re-enters
 one tile, so chain pins read up to 0.37 ns pessimistic at slow. t6 delivers
 more than 1.0 ns to 184 of the tile's 630 budgeted inputs at slow. The
-views' slow and fast SPEF scale one nominal extraction by 12%.
+views' slow and fast SPEF scale one nominal extraction's capacitance by 12%
+and keep its resistance, as sign-off scales its own.
 The top's new tree steps use distances and tolerances (400 um, 0.1 ns,
 0.3 ns) set on t9 alone, its tile pin trimming did not settle in its
 three rounds there, and the tile's registers alone take 0.51 ns of the
@@ -293,7 +314,8 @@ on t16, and no other view has been tried.
 
 ## Release
 
-Release 1.0 has not been made, because the design is not signed off.
+Release 1.0 has not been made, because the design is not signed off, and
+the present RTL (bdc3b23 on) has no layout that has been through sign-off.
 `signoff run --release`, which fails on any open item, ran on both final
 databases (release runs record). The tile p18 fails on setup alone
 (-0.832 ns at slow, the vectoring cell's loop) with 28 checks passed; the
