@@ -237,4 +237,12 @@ top t20 release run        0d8e080 signoff        +0.004    0          +0.090 --
 tile loop region trial     a356f37 placement,     -1.083    -428.8     --     --       --    worse than p16's      2026-12-27-tile-loop-region.rst
                                    two repair                                                -0.306 ns; stopped
                                    rounds
+top mutants, ring node     f3982ea RTL mutants    --        --         --     --       --    27 of 30, 15 of 20    2026-12-28-ring-node-and-rebuild.rst
+                                                                                             (met); 1,487 s
+bench, last-edge cases     dc4cf14 RTL bench      --        --         --     --       --    16 of 16 items;       2026-12-28-ring-node-and-rebuild.rst
+                                                                                             test mode fails
+                                                                                             before bdc3b23
+tile b21 place             3524838 placement      -0.485    -8.726     --     --       --    p16 exactly           2026-12-28-ring-node-and-rebuild.rst
+top b21 place (early       3524838 placement      +0.005    0          --     --       --    47,951 instances      2026-12-28-ring-node-and-rebuild.rst
+tile views)
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================
