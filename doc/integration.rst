@@ -18,7 +18,12 @@ the pair. The power split below comes from t16's release run, on p17, and
 says so. Where a figure comes from another run, that
 run is named; the port budgets' figures at
 the pins are still the frozen pass's (RTL 46ff98d, tile p11, top t6,
-frozen-pass record). The block is not signed off, and what is still open
+frozen-pass record). The ring node's test-mode change (bdc3b23) and the
+tile models on sign-off's cell Liberty and capacitance scaling (3524838)
+came after these layouts: t20 does not hold the change, and p18's views
+and the hierarchy figures below were written on the former library and
+scaling. Neither has been rebuilt through sign-off yet (ring node and
+rebuild record). The block is not signed off, and what is still open
 is listed at the end.
 
 Ports
@@ -418,3 +423,6 @@ README's table of targets gives the rest.
 * Tile insertion: 2.307 to 2.795 ns, over the window of 2.0 to 2.7 ns at
   its top, and the flat domain skew 0.845 ns against 0.8
   (``check-clock-plan``).
+* No layout of the present RTL (bdc3b23 on) and of the present models
+  (3524838 on) has been through sign-off, and the three hierarchy checks
+  above have not run on sign-off's library and scaling.
