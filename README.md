@@ -255,7 +255,9 @@ The top's useful skew leaves out clock leaves that reach a tile or an
 SRAM, and it is judged on the flow's timer only, not by a check of its
 own. Its launch end (t19, t20) estimates a new buffer's delay
 from the buffer it bypasses, and t20's last two rounds were taken up
-outside make with `ECO_SKEW_ONLY=1` on copies of the saved database; a
+outside make with `ECO_SKEW_ONLY=1` on copies of the saved database
+(`flow/qrd_top/eco.tcl` at 8acd102 for t19 and cf77c73 for t20; the
+switches stay in the script, off by default); a
 fresh `make qrd_top-eco` runs sizing rounds to its -0.3 ns floor and has
 not been run with this flow (top t20 record). The tile model check reads OpenSTA's pin slack properties, which
 differ from the worst path through a pin by up to 0.56 ns (tile model
