@@ -174,8 +174,8 @@ of the same RTL from the top route record.
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | bench, bit-exact against the model | every run passes | 12 of 12 runs pass with the ring node's change and `reset_ring`'s last-edge cases (sign-off's bench item, 16 of 16 items, 195 s; the twelve runs took 65.2 s beside three layout runs, against the 40 s they are meant to fit). 12 of 12 runs pass at both levels' benches (the tile's plays all twelve), with the packed bank and clock gating | dc4cf14, `signoff run signoff/qrd_top.toml --only bench`; b935ed8 RTL, clean-clone CI run of 1bd5672 (`signoff run --only design,bench`) |
-| mutants | 26 of 30 and 14 of 20 caught | top on f3982ea (the ring node's change, the bench before the last-edge cases): all 27 of 30 (90%) and control 15 of 20 (75%), the same survivors (met). tile p18 in its release run: all 26 of 30 (86.7%), control 16 of 20 (80%) (met). top t20 in its whole run: all 27 of 30 (90%) and control 15 of 20 (75%), with 3 more proved equivalent in each (met). tile on c1d30ce with the 3540bac bench: all 26 of 30 (86.7%) with 1 more proved equivalent, control 16 of 20 (80%) with 2 more proved equivalent (met; the f2b34f0 bench caught 25 of 30, and `single_carrier`'s norm word ties catch the `norm_round` survivor). top: all 27 of 30 (90%) and control 15 of 20 (75%), with 3 more proved equivalent in each (met); tile: all 26 of 30 (86.7%) with 1 more proved equivalent and control 16 of 20 (80%) with 2 more proved equivalent (met), with the bench playing all twelve runs (25 of 30 on 27cc508 before the `workload` cancel) | top: f3982ea, `signoff run signoff/qrd_top.toml --only mutants -j 5`, 1,487 s, PASS; tile: p18 release run (c40ea5d checkout), release runs record; top: t20's whole run (41e9279 checkout, `-j 7`), top t20 record; tile: c1d30ce RTL with the 3540bac bench, `signoff run signoff/qrd_tile.toml --only mutants -j 3`, 941 s, passed (the f2b34f0 bench: `-j 8`, 332 s, FAIL); top: b935ed8 RTL with the f2b34f0 bench, clean-clone CI run of 1bd5672 (`signoff run --only mutants -j 7`, 1,366 s; the same figures on 892962f); tile: b935ed8 RTL with the f2b34f0 bench (1bd5672), `signoff run signoff/qrd_tile.toml --only mutants -j 4`, 636 s, PASS; the same figures on the 27cc508 tile files (962 s) |
-| line and branch coverage | 90% each, from freeze | 99.57% of lines (1,860 of 1,868), 99.09% of branches (542 of 547), in CI from the freeze | b935ed8 RTL, clean-clone CI run of 1bd5672 (`signoff run signoff/qrd_top.toml --only coverage`) |
+| mutants | 26 of 30 and 14 of 20 caught | top with the last-edge bench: all 27 of 30 and control 15 of 20, the same survivors (met). top on f3982ea (the ring node's change, the bench before the last-edge cases): all 27 of 30 (90%) and control 15 of 20 (75%), the same survivors (met). tile p18 in its release run: all 26 of 30 (86.7%), control 16 of 20 (80%) (met). top t20 in its whole run: all 27 of 30 (90%) and control 15 of 20 (75%), with 3 more proved equivalent in each (met). tile on c1d30ce with the 3540bac bench: all 26 of 30 (86.7%) with 1 more proved equivalent, control 16 of 20 (80%) with 2 more proved equivalent (met; the f2b34f0 bench caught 25 of 30, and `single_carrier`'s norm word ties catch the `norm_round` survivor). top: all 27 of 30 (90%) and control 15 of 20 (75%), with 3 more proved equivalent in each (met); tile: all 26 of 30 (86.7%) with 1 more proved equivalent and control 16 of 20 (80%) with 2 more proved equivalent (met), with the bench playing all twelve runs (25 of 30 on 27cc508 before the `workload` cancel) | top: b027e11, clean-clone CI run, 1,367 s; top: f3982ea, `signoff run signoff/qrd_top.toml --only mutants -j 5`, 1,487 s, PASS; tile: p18 release run (c40ea5d checkout), release runs record; top: t20's whole run (41e9279 checkout, `-j 7`), top t20 record; tile: c1d30ce RTL with the 3540bac bench, `signoff run signoff/qrd_tile.toml --only mutants -j 3`, 941 s, passed (the f2b34f0 bench: `-j 8`, 332 s, FAIL); top: b935ed8 RTL with the f2b34f0 bench, clean-clone CI run of 1bd5672 (`signoff run --only mutants -j 7`, 1,366 s; the same figures on 892962f); tile: b935ed8 RTL with the f2b34f0 bench (1bd5672), `signoff run signoff/qrd_tile.toml --only mutants -j 4`, 636 s, PASS; the same figures on the 27cc508 tile files (962 s) |
+| line and branch coverage | 90% each, from freeze | 99.57% of lines, 98.90% of branches (541 of 547) with the ring node's change and the last-edge bench: the node's saturated byte position (`input_position` at 7) is no longer reached, since the bench's ring byte runs are at most six long (met). 99.57% of lines (1,860 of 1,868), 99.09% of branches (542 of 547), in CI from the freeze | b027e11, clean-clone CI run (`signoff run signoff/qrd_top.toml --only lock,design,bench,coverage`); b935ed8 RTL, clean-clone CI run of 1bd5672 (`signoff run signoff/qrd_top.toml --only coverage`) |
 | tiles | 5 or 6, nearest 116,000 placed cells | 5 | c94b0b9, units and schedule record |
 | cycles per update, both carriers | 24 at six tiles, 29 at five | 29 | a88fdef, bench workload |
 | one carrier alone | 2C | 58 = 2C | a88fdef, bench single_carrier |
@@ -392,7 +392,9 @@ Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 kit in
 
 The test command is `bash scripts/test.sh`, which `.ci/run` calls after
 installing what it needs. It runs the top's mutants on cores of their own
-beside the other steps. On a clean clone of 23b85e7 with an empty HOME,
+beside the other steps. On a clean clone of b027e11 with an empty HOME,
+pinned to 7 cores beside the b21 tile run, it passed 20 of 20 steps in 31
+minutes. On a clean clone of 23b85e7 with an empty HOME,
 pinned to 12 of the machine's 15 cores, it passed 20 of 20 steps in 23
 minutes, of which the mutant lane took 1,403 s (on bde0434, 7 cores
 beside an ECO round: 24 minutes; on 5a02175, 3 cores beside two whole
