@@ -58,7 +58,11 @@ they are meant to fit, with three layout runs on the machine. Not done: no
 case aims at a lone byte taken one edge before the last edge, which the
 old node also let out in test mode (random bytes hit it). Only
 ``reset_ring`` runs the last-edge cases. The new runs have not been
-simulated on a netlist.
+simulated on a netlist. In the clean-clone CI run of b027e11 (20 of 20
+steps, 31 minutes on 7 cores) the top's mutants read the same 27 of 30
+and 15 of 20 with the new bench, and branch coverage fell from 542 to 541
+of 547: the node's saturated byte position (``input_position`` at 7) is no
+longer reached, since the bench's ring byte runs are at most six long.
 
 Library and scaling of the tile models and hierarchy checks
 -----------------------------------------------------------

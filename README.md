@@ -83,10 +83,10 @@ and the flat clk domain spans 0.845 ns against 0.8. The scan shift through
 the routed t20 with its five p18 tiles passes (82,078 of 82,078 flops).
 `make signoff` has not been run end to end from a clean checkout: the
 stages alone take longer than a working session here. CI (`.ci/run` on a
-clean clone, empty HOME) passed all 20 steps on a356f37, the last commit
-that changes code, in 28 minutes on 7 cores, and on 31b7499 (documents
-since) in 23 minutes on 12 cores (later commits change records,
-documents, this README and signoff/pending).
+clean clone, empty HOME) passed all 20 steps on b027e11, with the ring
+node's change, the last-edge bench and the library fix, in 31 minutes on
+7 cores (later commits change records, documents, this README and
+signoff/pending).
 
 ### RTL freeze
 
