@@ -115,6 +115,8 @@ tile placement      -0.485 ns, TNS -8.726 ns         p16: -0.485 ns, TNS -8.726 
 tile clock tree     -0.544 ns, TNS -23.457 ns;       p16: -0.544 ns, TNS -23.457 ns
                     registers 2.238 to 2.692 ns
                     behind the pin at slow
+tile global route   no overflow; -1.363 ns, TNS      p16: -1.363 ns, TNS -1,643 ns,
+                    -1,643 ns, hold -0.177 ns fast   hold -0.177 ns fast
 top synthesis       32,707 cells, 7,884 flops,       t17: 32,609 cells, 7,883 flops
                     146 gates
 top placement       +0.005 ns at slow                --
@@ -124,7 +126,8 @@ top placement       +0.005 ns at slow                --
 The tile's placement and tree repeat p16's exactly, so the tile's RTL,
 flow and thread count give the same database. From global route on, the
 tile's make runs on 14 threads (cores 0 to 13), where p16's route ran on
-ten, so its later figures need not repeat p16's and p17's. Its later stages are those of the
+ten; global route still gave p16's figures, and the detailed route's need
+not. Its later stages are those of the
 flow of 3524838, whose ECO ends with the hold round that made p18 from
 p17. The top's gate-level reset check (``RESET PASS qrd_top``, 675 s) and
 its clock gating check pass on b21's synthesis; the tile's were not run

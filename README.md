@@ -24,8 +24,9 @@ the cell Liberty that sign-off reads and scale capacitance alone, as
 sign-off does (3524838); before, they read the kit's newer Liberty and
 scaled resistance too. The build folder that held p18 and t20 is not on
 this machine, so both levels are being built again from these commits
-(run b21, ring node and rebuild record). The tile's synthesis and
-placement gave p16's figures exactly (-0.485 ns, TNS -8.726 ns placed),
+(run b21, ring node and rebuild record). The tile's synthesis,
+placement, tree and global route gave p16's figures exactly (-0.485 ns
+placed, -0.544 ns after the tree, -1.363 ns at global route),
 and the top's placement on the placed tile's views meets setup
 (+0.005 ns). Until b21 has been through sign-off, every layout figure
 below is that of p18 and t20, on the RTL before the ring node's change
