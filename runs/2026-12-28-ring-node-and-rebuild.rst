@@ -117,6 +117,11 @@ tile clock tree     -0.544 ns, TNS -23.457 ns;       p16: -0.544 ns, TNS -23.457
                     behind the pin at slow
 tile global route   no overflow; -1.363 ns, TNS      p16: -1.363 ns, TNS -1,643 ns,
                     -1,643 ns, hold -0.177 ns fast   hold -0.177 ns fast
+tile detailed route 0 violations, antenna rounds    p16: the same
+                    of 73, 7 and 1 nets; -1.103 ns,
+                    TNS -121.831 ns, hold -0.131 ns
+                    fast (1 h 25 min on 14 threads
+                    with its antenna rounds)
 top synthesis       32,707 cells, 7,884 flops,       t17: 32,609 cells, 7,883 flops
                     146 gates
 top placement       +0.005 ns at slow                --
@@ -126,8 +131,18 @@ top placement       +0.005 ns at slow                --
 The tile's placement and tree repeat p16's exactly, so the tile's RTL,
 flow and thread count give the same database. From global route on, the
 tile's make runs on 14 threads (cores 0 to 13), where p16's route ran on
-ten; global route still gave p16's figures, and the detailed route's need
-not. Its later stages are those of the
+ten, and global and detailed route still gave p16's figures.
+
+The tile's ECO (about 3.5 hours on p17 and p18) could not end within this
+working session, so it was stopped once the route was saved, and the
+routed tile's views were written in b21r for the top's floorplan,
+placement, tree and route, as for t9 to t17. The top's earlier placement
+on the placed tile's views is replaced by that run. Neither had ended when
+this record was written. The tile's ECO, finish and views, the top's ECO
+on the final views, both sign-off runs and the hierarchy checks are still
+to run. Because make rebuilds by date, the top's stages must be run with
+``-o`` for the tile's final views once they exist, or make starts the top
+again from its floorplan. Its later stages are those of the
 flow of 3524838, whose ECO ends with the hold round that made p18 from
 p17. The top's gate-level reset check (``RESET PASS qrd_top``, 675 s) and
 its clock gating check pass on b21's synthesis; the tile's were not run

@@ -245,6 +245,8 @@ bench, last-edge cases     dc4cf14 RTL bench      --        --         --     --
 tile b21 place             3524838 placement      -0.485    -8.726     --     --       --    p16 exactly           2026-12-28-ring-node-and-rebuild.rst
 tile b21 tree              3524838 clock tree     -0.544    -23.46     +0.018 --       --    p16 exactly           2026-12-28-ring-node-and-rebuild.rst
 tile b21 global route      3524838 global route   -1.363    -1,643     -0.177 0        --    p16 exactly           2026-12-28-ring-node-and-rebuild.rst
+tile b21 route             3524838 detailed route -1.103    -121.8     -0.131 0        --    0 router, 0 antenna;  2026-12-28-ring-node-and-rebuild.rst
+                                                                                             p16 exactly
 top b21 place (early       3524838 placement      +0.005    0          --     --       --    47,951 instances      2026-12-28-ring-node-and-rebuild.rst
 tile views)
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================

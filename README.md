@@ -25,8 +25,11 @@ sign-off does (3524838); before, they read the kit's newer Liberty and
 scaled resistance too. The build folder that held p18 and t20 is not on
 this machine, so both levels are being built again from these commits
 (run b21, ring node and rebuild record). The tile's synthesis,
-placement, tree and global route gave p16's figures exactly (-0.485 ns
-placed, -0.544 ns after the tree, -1.363 ns at global route),
+placement, tree, global route and detailed route gave p16's figures
+exactly (-0.485 ns placed, -0.544 ns after the tree, -1.363 ns at global
+route, -1.103 ns routed with 0 router and 0 antenna violations); its ECO,
+finish and views, and the top from its floorplan on the routed tile's
+views, had not run when this was written,
 and the top's placement on the placed tile's views meets setup
 (+0.005 ns). Until b21 has been through sign-off, every layout figure
 below is that of p18 and t20, on the RTL before the ring node's change
