@@ -117,7 +117,7 @@ tile clock tree     -0.544 ns, TNS -23.457 ns;       p16: -0.544 ns, TNS -23.457
                     behind the pin at slow
 tile global route   no overflow; -1.363 ns, TNS      p16: the same
                     -1,643 ns, hold -0.177 ns fast
-tile detailed route 0 violations, antenna rounds    p16: the same
+tile detailed route 0 violations, antenna rounds     p16: the same
                     of 73, 7 and 1 nets; -1.103 ns,
                     TNS -121.831 ns, hold -0.131 ns
                     fast (1 h 25 min on 14 threads
