@@ -564,6 +564,13 @@ proc delay_early_leaves {clock latest spread buffer step prefix} {
     return [list $delayed $latest]
 }
 
+# Slow arrival of a clock at the one pin that its port drives
+proc clock_port_offset {clock} {
+    set port_load [lindex [[[ord::get_db_block] findNet $clock] getITerms] 0]
+    set port_pin [sta::find_pin "[string map {\\ {}} [[$port_load getInst] getName]]/[[$port_load getMTerm] getName]"]
+    return [dict get [::clock_arrival::at_vertex [lindex [$port_pin vertices] 0] rise] $clock slow]
+}
+
 # Useful skew at a routed stage: a clock leaf whose registers capture a
 # failing setup path gets buffers in front of it, when the paths that those
 # registers launch have the slack to give. The delay covers the worst
@@ -575,9 +582,7 @@ proc delay_capture_leaves {clock latest_limit buffer step prefix {margin 0.05}} 
     set block [ord::get_db_block]
     set units [expr {double([$block getDbUnitsPerMicron])}]
     sta::worst_slack_cmd max
-    set port_load [lindex [[$block findNet $clock] getITerms] 0]
-    set port_pin [sta::find_pin "[string map {\\ {}} [[$port_load getInst] getName]]/[[$port_load getMTerm] getName]"]
-    set offset [dict get [::clock_arrival::at_vertex [lindex [$port_pin vertices] 0] rise] $clock slow]
+    set offset [clock_port_offset $clock]
     set leaves {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
@@ -649,6 +654,67 @@ proc delay_capture_leaves {clock latest_limit buffer step prefix {margin 0.05}} 
         lassign [$leaf getLocation] x y
         for {set stage 0} {$stage < $count} {incr stage} {
             insert_buffer -buffer_cell $buffer -load_pins [get_pins "[string map {\\ {}} [$leaf getName]]/A"] \
+                -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+                -buffer_name ${prefix}_${delayed}_$stage -net_name ${prefix}_${delayed}_$stage
+        }
+        incr delayed
+    }
+    return $delayed
+}
+
+# Useful skew for single registers, where their leaf cannot move as a whole
+# because its other registers launch paths without room. A register that
+# captures a failing setup path at slow gets chain buffers in front of its
+# own clock pin, as many as its launch slack and latest_limit allow.
+# Returns the number of registers delayed.
+proc delay_capture_registers {clock latest_limit buffer step prefix {margin 0.05}} {
+    set block [ord::get_db_block]
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+    sta::worst_slack_cmd max
+    set offset [clock_port_offset $clock]
+    set registers {}
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.0] {
+        set end [sta::sta_to_db_pin [$path_end pin]]
+        if {$end in {"" NULL}} continue
+        set inst [$end getInst]
+        if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
+        dict set registers $inst 1
+    }
+    set delayed 0
+    foreach register [dict keys $registers] {
+        set name [string map {\\ {}} [$register getName]]
+        set capture 1e9
+        set launch 1e9
+        set clock_pin ""
+        foreach term [$register getITerms] {
+            if {[[$term getMTerm] getSigType] in {POWER GROUND}} continue
+            set pin [sta::find_pin "$name/[[$term getMTerm] getName]"]
+            if {$pin eq "" || $pin eq "NULL"} continue
+            if {[get_property $pin is_register_clock]} {
+                set clock_pin $pin
+                continue
+            }
+            set slack [get_property $pin slack_max]
+            if {$slack eq "" || $slack eq "INF"} continue
+            if {[$term isOutputSignal]} {
+                set launch [expr {min($launch, $slack)}]
+            } else {
+                set capture [expr {min($capture, $slack)}]
+            }
+        }
+        if {$clock_pin eq "" || $capture >= 0} continue
+        set arrivals [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise]
+        if {![dict exists $arrivals $clock]} continue
+        set latest [sta::time_sta_ui [expr {[dict get $arrivals $clock slow] - $offset}]]
+        set wanted [expr {int(ceil((-$capture + $margin) / $step - 1e-6))}]
+        set room [expr {int(floor(min($launch - $margin, $latest_limit - $latest) / $step))}]
+        set count [expr {min($wanted, $room)}]
+        puts [format "clock: %s: capture %.3f, launch %.3f, %.3f ns behind the pin, %d of %d buffers" \
+            $name $capture $launch $latest [expr {max($count, 0)}] $wanted]
+        if {$count <= 0} continue
+        lassign [$register getLocation] x y
+        for {set stage 0} {$stage < $count} {incr stage} {
+            insert_buffer -buffer_cell $buffer -load_pins $clock_pin \
                 -location [list [expr {$x / $units}] [expr {$y / $units}]] \
                 -buffer_name ${prefix}_${delayed}_$stage -net_name ${prefix}_${delayed}_$stage
         }

@@ -41,6 +41,9 @@ set clock_split {
     puts "clock: [advance_launch_registers clk clk_advance_$round] launch registers advanced"
     set latest [dict get [dict get [clk_domain_figures] slow] latency]
     puts "clock: [delay_capture_leaves clk [expr {$latest - $useful_skew_margin}] $chain_buffer $chain_step clk_skew_$round] capture leaves delayed"
+    puts "clock: [advance_late_subtrees [expr {$clock_skew_limit - $late_subtree_margin}]] late subtrees advanced"
+    set latest [dict get [dict get [clk_domain_figures] slow] latency]
+    puts "clock: [delay_capture_registers clk [expr {$latest - $useful_skew_margin}] $chain_buffer $chain_step clk_register_skew_$round] capture registers delayed"
 }
 set round 1
 if {$first_round == 1} {
@@ -73,6 +76,10 @@ for {set round [expr {max(2, $first_round)}]} {1} {incr round} {
     set wns [eco_setup_wns]
     if {$wns < $eco_setup_floor} {
         lappend reasons [format "setup %.3f ns at slow, below %.2f" $wns $eco_setup_floor]
+    }
+    set spread [dict get [dict get [clk_domain_figures] slow] spread]
+    if {$spread > $clock_skew_limit} {
+        lappend reasons [format "clk domain spread %.3f ns at slow, over %.1f" $spread $clock_skew_limit]
     }
     if {[set far [llength [far_clock_leaves]]]} {
         lappend reasons "$far clock leaves over [format %.2f $leaf_split_slew] ns at a register"

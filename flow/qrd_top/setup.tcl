@@ -421,9 +421,7 @@ proc advance_launch_registers {clock prefix {margin 0.05} {buffer_delay 0.15}} {
     set block [ord::get_db_block]
     set units [expr {double([$block getDbUnitsPerMicron])}]
     sta::worst_slack_cmd max
-    set port_load [lindex [[$block findNet $clock] getITerms] 0]
-    set port_pin [sta::find_pin "[string map {\\ {}} [[$port_load getInst] getName]]/[[$port_load getMTerm] getName]"]
-    set offset [dict get [::clock_arrival::at_vertex [lindex [$port_pin vertices] 0] rise] $clock slow]
+    set offset [clock_port_offset $clock]
     # A register moved no earlier than the domain's earliest leaves its
     # spread as it is
     set domain [dict get [clk_domain_figures] slow]
@@ -522,6 +520,154 @@ proc advance_launch_registers {clock prefix {margin 0.05} {buffer_delay 0.15}} {
     return $count
 }
 
+# Slow arrival of a clock at a timing pin, in ns, or "" where it has none
+proc clock_pin_arrival {pin clock} {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrivals $clock]} { return "" }
+    return [sta::time_sta_ui [dict get $arrivals $clock slow]]
+}
+
+proc timing_pin {term} {
+    return [sta::find_pin "[string map {\\ {}} [[$term getInst] getName]]/[[$term getMTerm] getName]"]
+}
+
+# Clock pins of the registers and SRAMs below a clock net, through buffers
+# and clock gates. Any other load (a tile, a data pin, another clock's mux)
+# raises an error, or is passed over where strict is 0. The tree builder's dummy loads drive nothing and are
+# skipped.
+proc clock_subtree {net {strict 1}} {
+    global factor_memory window_memory
+    set sinks {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        set inst [$term getInst]
+        set master [[$inst getMaster] getName]
+        set pin_name [[$term getMTerm] getName]
+        if {[string match clkload* [$inst getName]]} continue
+        if {[regexp {^sg13g2_s?df} $master] && $pin_name eq "CLK" ||
+            $master in [list $factor_memory $window_memory] && $pin_name in {A_CLK B_CLK}} {
+            lappend sinks $term
+        } elseif {[string match sg13g2_buf_* $master] && $pin_name eq "A"} {
+            lappend sinks {*}[clock_subtree [[$inst findITerm X] getNet] $strict]
+        } elseif {[string match sg13g2_slgcp_* $master] && $pin_name eq "CLK"} {
+            lappend sinks {*}[clock_subtree [[$inst findITerm GCLK] getNet] $strict]
+        } elseif {$strict} {
+            error "[$inst getName]/$pin_name is no clock sink"
+        }
+    }
+    return $sinks
+}
+
+# Least setup slack at slow of the data and control inputs of these sinks
+proc min_input_slack {sinks} {
+    set least 1e9
+    foreach sink $sinks {
+        foreach term [[$sink getInst] getITerms] {
+            if {$term eq $sink || [$term isOutputSignal] || [[$term getMTerm] getSigType] in {POWER GROUND}} continue
+            if {[[$term getMTerm] getName] in {A_CLK B_CLK}} continue
+            set pin [timing_pin $term]
+            if {$pin in {"" NULL}} continue
+            set slack [get_property $pin slack_max]
+            if {[string is double -strict $slack]} { set least [expr {min($least, $slack)}] }
+        }
+    }
+    return $least
+}
+
+# Late subtrees of the clk domain. Where the domain's registers spread over
+# more than limit at slow, the top's latest registers and SRAMs are clocked
+# earlier: the lowest buffer or clock gate above them whose subtree can move
+# takes its clock from a net up to a few buffers higher, bypassing them.
+# The advance (the clock arrival at its input less that at the bypassed
+# buffer's input) must keep margin on the setup slack into the subtree's
+# sinks and leave them no earlier than the domain's earliest. The new
+# connection is within advance_distance of the bypassed buffer and keeps
+# the net within the fanout limit. On b21's top the finish stopped on a
+# spread of 0.925 ns, led by the bank controller's state gate, 0.2 ns
+# behind the rest of the top behind a delay buffer of the tree stage.
+# Hold repair follows in the same round. Returns the number of subtrees.
+set advance_distance 150.0
+proc advance_late_subtrees {limit {margin 0.05}} {
+    global advance_distance
+    set block [ord::get_db_block]
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+    sta::worst_slack_cmd max
+    set domain [dict get [clk_domain_figures] slow]
+    set latest [dict get $domain latency]
+    set earliest [expr {$latest - [dict get $domain spread]}]
+    set target [expr {$earliest + $limit}]
+    puts [format "clock: domain %.3f to %.3f ns at slow, subtrees above %.3f ns to advance" $earliest $latest $target]
+    set late {}
+    foreach term [clock_subtree [$block findNet clk] 0] {
+        set time [clock_pin_arrival [timing_pin $term] clk]
+        if {$time ne "" && $time > $target} { lappend late [list $term $time] }
+    }
+    set moved 0
+    set handled {}
+    foreach entry [lsort -real -decreasing -index 1 $late] {
+        lassign $entry sink
+        if {[dict exists $handled $sink]} continue
+        set net [$sink getNet]
+        set best {}
+        while {1} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set root [$driver getInst]
+            set master [[$root getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                set input [$root findITerm A]
+            } elseif {[string match sg13g2_slgcp_* $master]} {
+                set input [$root findITerm CLK]
+            } else {
+                break
+            }
+            if {[catch {clock_subtree $net} sinks]} break
+            set times [lmap term $sinks { clock_pin_arrival [timing_pin $term] clk }]
+            if {"" in $times} break
+            set sub_latest [tcl::mathfunc::max {*}$times]
+            set sub_earliest [tcl::mathfunc::min {*}$times]
+            set room [expr {min([min_input_slack $sinks] - $margin, $sub_earliest - $earliest)}]
+            set wanted [expr {$sub_latest - $target}]
+            set arrival [clock_pin_arrival [timing_pin $input] clk]
+            # Up through buffers from the root's input net
+            set above [$input getNet]
+            set full 0
+            while {[set upper [$above getFirstOutput]] ne "NULL" && [string match sg13g2_buf_* [[[$upper getInst] getMaster] getName]]} {
+                set upper_input [[$upper getInst] findITerm A]
+                set above [$upper_input getNet]
+                if {$above eq "NULL" || [llength [$above getBTerms]]} break
+                set advance [expr {$arrival - [clock_pin_arrival [timing_pin $upper_input] clk]}]
+                if {$advance > $room} break
+                lassign [[$upper getInst] getLocation] ux uy
+                lassign [$root getLocation] rx ry
+                set distance [expr {(abs($ux - $rx) + abs($uy - $ry)) / $units}]
+                set fanout [llength [lsearch -all -inline -not [lmap term [$above getITerms] { $term isOutputSignal }] 1]]
+                if {$distance > $advance_distance || $fanout >= 8} continue
+                if {![llength $best] || $advance > [lindex $best 3]} {
+                    set best [list $root $input $above $advance $sinks [[$upper getInst] getName]]
+                }
+                if {$advance >= $wanted} {
+                    set full 1
+                    break
+                }
+            }
+            if {$full} break
+            set net [$input getNet]
+        }
+        if {![llength $best] || [lindex $best 3] < $margin} {
+            puts [format "clock: %s at %.3f ns: no subtree can move" [[$sink getInst] getName] [lindex $entry 1]]
+            continue
+        }
+        lassign $best root input above advance sinks bypassed
+        $input disconnect
+        $input connect $above
+        foreach term $sinks { dict set handled $term 1 }
+        puts [format "clock: %s (%d sinks) moved above %s, about %.3f ns earlier" [$root getName] [llength $sinks] $bypassed $advance]
+        incr moved
+    }
+    return $moved
+}
+
 # An early tile clk pin gets buffers in front of it, in the north strip one
 # row above the tile, which set it within half a buffer's delay of the
 # latest. Returns the number of pins changed.
@@ -586,6 +732,9 @@ set eco_design_dont_use sg13g2_buf_1
 set eco_setup_floor [expr {[info exists ::env(ECO_SETUP_FLOOR)] ? $::env(ECO_SETUP_FLOOR) : -0.3}]
 # Room left below the domain's latest register by a delayed capture leaf
 set useful_skew_margin 0.05
+# Room left below the skew limit by the advanced late subtrees, for the
+# rerouted nets (ns)
+set late_subtree_margin 0.05
 set repair_setup_at_eco [expr {[info exists ::env(REPAIR_SETUP_AT_ECO)] ? $::env(REPAIR_SETUP_AT_ECO) : 1}]
 
 # Worst setup slack at slow on the parasitics loaded
