@@ -152,7 +152,10 @@ def session(arguments, view, mode, corner, ports=False):
             summary[fields[0]] = fields[1]
         elif fields != ["end"]:
             raise CannotRun(f"{summary_file}: unparsed line '{line}'")
-    for key in ("setup_wns_ns", "setup_tns_ns", "hold_wns_ns", "hold_tns_ns", "unannotated_drivers", "partial_drivers"):
+    keys = ["setup_wns_ns", "setup_tns_ns", "hold_wns_ns", "hold_tns_ns", "unannotated_drivers", "partial_drivers"]
+    if view == "flat":
+        keys.append("abutted_nets_lumped")
+    for key in keys:
         if key not in summary:
             raise CannotRun(f"{summary_file}: no {key}")
     pins = read_table(ports_file, 5) if ports else []
@@ -196,12 +199,13 @@ class Verdicts:
         return 1 if self.failed else 0
 
 
-def check_parasitics(verdict, summary, label):
+def check_parasitics(verdict, summary, label, flat=True):
     missing = int(summary["unannotated_drivers"]) + int(summary["partial_drivers"])
+    lumped = f", {summary['abutted_nets_lumped']} abutted nets timed with their port nets as a lumped load" if flat else ""
     verdict(f"parasitics {label}", missing == 0,
             f"{summary['unannotated_drivers']} loaded drivers without parasitics, {summary['partial_drivers']} partly annotated"
             f" ({summary.get('unannotated_open_drivers', '?')} open outputs and"
-            f" {summary.get('abutted_drivers', '?')} chain pins abutted between tiles aside)")
+            f" {summary.get('abutted_drivers', '?')} chain pins abutted between tiles aside{lumped})")
 
 
 def flat_timing(arguments, verdict):
@@ -227,7 +231,7 @@ def tile_models(arguments, verdict):
         model_summary, model_pins, _ = session(arguments, "model", mode, corner, ports=True)
         label = f"{mode[0]}/{corner}"
         check_parasitics(verdict, flat_summary, f"flat {label}")
-        check_parasitics(verdict, model_summary, f"model {label}")
+        check_parasitics(verdict, model_summary, f"model {label}", flat=False)
         flat = {row[0]: row for row in flat_pins}
         model = {row[0]: row for row in model_pins}
         differences = []

@@ -133,7 +133,7 @@ proc tile_of {name} {
     return ""
 }
 proc close_driver {} {
-    global kind driver_name driver_loads counts
+    global kind driver_name driver_loads counts abutted
     if {$driver_name eq ""} return
     set driver [sta::find_pin $driver_name]
     if {$driver eq "NULL" || $driver eq ""} { error "session: no pin $driver_name from the annotation report" }
@@ -147,7 +147,10 @@ proc close_driver {} {
             set there [tile_of $load]
             if {$there eq "" || $there eq $home} { set across 0 }
         }
-        if {$across} { set class abutted }
+        if {$across} {
+            set class abutted
+            lappend abutted $driver
+        }
     }
     if {$class ne "abutted" && ![loaded $driver]} { set class ${kind}_open }
     incr counts($class)
@@ -158,6 +161,7 @@ set kind ""
 set driver_name ""
 set driver_loads {}
 set counts(abutted) 0
+set abutted {}
 foreach line [split $annotation "\n"] {
     if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count heading]} {
         close_driver
@@ -193,6 +197,118 @@ foreach kind {unannotated partial} {
     record "${kind}_open_drivers $counts(${kind}_open)"
 }
 record "abutted_drivers $counts(abutted)"
+
+# Capacitance in pF of the net on each port of a SPEF file, by port name.
+# A port that no net lists as *P is left out. The name map of a tile holds
+# every net and instance, so only the entries that a port or a port net
+# needs are kept, read in a second pass over the map.
+proc spef_port_caps {path} {
+    # Bytes, not text, as the file is plain ASCII and this reads a third faster
+    set channel [open $path]
+    fconfigure $channel -translation binary
+    set section ""
+    set scale ""
+    set found {}
+    while {[gets $channel line] >= 0} {
+        if {[string match {\*D_NET *} $line]} {
+            set section D_NET
+            set net [split $line]
+        } elseif {$section eq "D_NET"} {
+            if {[string match {\*P *} $line]} { lappend found [lindex [split $line] 1] $net }
+        } elseif {[regexp {^\*([A-Z_]+)} $line -> section]} {
+            if {$section eq "NAME_MAP"} {
+                set map [tell $channel]
+            } elseif {$section eq "PORTS"} {
+                set ports {}
+            } elseif {$section eq "C_UNIT"} {
+                if {![regexp {^\*C_UNIT +(\S+) +(PF|FF) *$} $line -> value unit] || ![string is double -strict $value]} {
+                    error "session: $path: unparsed line '$line'"
+                }
+                set scale [expr {$unit eq "PF" ? $value : $value * 1e-3}]
+            }
+        } elseif {[string trim $line] eq "" || [string match //* $line]} {
+            continue
+        } elseif {$section eq "NAME_MAP"} {
+            if {![regexp {^\*\d+ +\S+} $line]} { error "session: $path: unparsed line '$line'" }
+        } elseif {$section eq "PORTS"} {
+            if {![regexp {^(\S+) +[IOB]( |$)} $line -> port]} { error "session: $path: unparsed line '$line'" }
+            lappend ports $port
+        }
+    }
+    if {$scale eq ""} { error "session: $path has no *C_UNIT line" }
+    if {![info exists ports]} { error "session: $path has no *PORTS section" }
+
+    foreach token [concat $ports {*}[lmap {port net} $found {list $port [lindex $net 1]}]] {
+        if {[string match {\*[0-9]*} $token]} { set names($token) "" }
+    }
+    if {[array size names] && [info exists map]} {
+        seek $channel $map
+        while {[gets $channel line] >= 0 && ![regexp {^\*[A-Z]} $line]} {
+            if {[regexp {^(\*\d+) +(\S+)} $line -> index name] && [info exists names($index)]} { set names($index) $name }
+        }
+    }
+    close $channel
+    foreach {index name} [array get names] {
+        if {$name eq ""} { error "session: $path: $index is not in the name map" }
+    }
+
+    set listed {}
+    foreach port $ports {
+        if {[info exists names($port)]} { set port $names($port) }
+        dict set listed [regsub -all {\\(.)} $port {\1}] 1
+    }
+    set caps {}
+    foreach {port net} $found {
+        if {[info exists names($port)]} { set port $names($port) }
+        set port [regsub -all {\\(.)} $port {\1}]
+        lassign $net - name cap
+        if {[info exists names($name)]} { set name $names($name) }
+        if {![dict exists $listed $port]} { error "session: $path: port $port of net $name is not in *PORTS" }
+        if {![string is double -strict $cap]} { error "session: $path: net $name has capacitance '$cap'" }
+        if {[dict exists $caps $port]} { error "session: $path: port $port is on two nets" }
+        dict set caps $port [expr {$cap * $scale}]
+    }
+    return $caps
+}
+
+proc inside_pins {pin} {
+    set net [sta::find_net [get_full_name $pin]]
+    if {$net eq "NULL" || $net eq ""} { return {} }
+    set pins {}
+    set iterator [$net pin_iterator]
+    while {[$iterator has_next]} {
+        set other [$iterator next]
+        if {![$other is_hierarchical]} { lappend pins $other }
+    }
+    $iterator finish
+    return $pins
+}
+
+# An abutted net has no top wire, and the timer leaves the far tile's port
+# net out of the driver's load. Such a net gets the wire of the port nets of
+# all its tile pins as one lumped load instead, since set_load on a net
+# takes precedence over its parasitics.
+if {$view eq "flat"} {
+    if {[llength $abutted]} { set port_caps [spef_port_caps [setting TILE_SPEF]] }
+    foreach driver $abutted {
+        set load 0.0
+        set iterator [[$driver net] connected_pin_iterator]
+        while {[$iterator has_next]} {
+            set pin [$iterator next]
+            if {![$pin is_hierarchical] || [get_property [$pin instance] ref_name] ne $tile} continue
+            set port [$pin port_name]
+            if {[dict exists $port_caps $port]} {
+                set load [expr {$load + [dict get $port_caps $port]}]
+            } elseif {[llength [inside_pins $pin]]} {
+                error "session: abutted pin [get_full_name $pin] of [get_full_name [$pin net]] has no port net"
+            }
+        }
+        $iterator finish
+        set_load [sta::capacitance_sta_ui [expr {$load * 1e-12}]] [$driver net]
+    }
+    record "abutted_nets_lumped [llength $abutted]"
+    progress "abutted nets lumped"
+}
 
 # Worst and total negative slack
 foreach {side name} {max setup min hold} {

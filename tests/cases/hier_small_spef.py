@@ -54,7 +54,7 @@ TOP_PORTS = {"clk": "I", "rst_n": "I", "data_in": "I", "data_out": "O"}
 # Each net is a star of 20 ohm branches around one capacitance. The heavy
 # case puts 2 pF on the block's clock tree net. The open output of the
 # block's dummy clock load has no net here, as in an extraction.
-def write(path, design, nets, ports, heavy=(), dropped=()):
+def write(path, design, nets, ports, heavy=(), dropped=(), unlisted=()):
     text = [HEADER.format(design=design), "*PORTS\n"]
     text += [f"{name} {direction}\n" for name, direction in ports.items()]
     text.append("\n")
@@ -65,6 +65,8 @@ def write(path, design, nets, ports, heavy=(), dropped=()):
         pins = [driver] + loads
         text.append(f"*D_NET {name} {capacitance + 0.001 * len(pins):.4f}\n*CONN\n")
         for index, pin in enumerate(pins):
+            if pin in unlisted:
+                continue
             kind = "*P" if ":" not in pin else "*I"
             direction = ("I" if index == 0 else "O") if kind == "*P" else ("O" if index == 0 else "I")
             text.append(f"{kind} {pin} {direction}\n")
@@ -86,7 +88,9 @@ parser.add_argument("--drop", action="store_true", help="leave the block's net '
 parser.add_argument("--drop-top", action="append", default=[], metavar="NET",
                     help="leave a net of the top out: 'link' joins the two blocks' pins as abutted pins do,"
                          " 'launch' leaves a top register's load in a block partly annotated")
+parser.add_argument("--unlist-port", action="append", default=[], metavar="PORT",
+                    help="leave a port of the block out of its net's *CONN section")
 arguments = parser.parse_args()
 write(arguments.tile_spef, "hier_small_tile", TILE, TILE_PORTS, ("clk_tree",) if arguments.heavy else (),
-      ("first",) if arguments.drop else ())
+      ("first",) if arguments.drop else (), arguments.unlist_port)
 write(arguments.top_spef, "hier_small", TOP, TOP_PORTS, dropped=tuple(arguments.drop_top))

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Hierarchy and utilization checks on small cases: each must pass on the good
-# case and fail (exit 1, not 2) on the damaged one.
+# case and fail on the damaged one, with exit 1, or 2 where the damage leaves
+# the check unable to run.
 # bash tests/cases/hierarchy_small.sh WORK
 set -u -o pipefail
 cd "$(dirname "$0")/../.."
@@ -26,6 +27,7 @@ python3 $cases/hier_small_spef.py "$work/tile_heavy.spef" "$work/top_heavy.spef"
 python3 $cases/hier_small_spef.py "$work/tile_dropped.spef" "$work/top_dropped.spef" --drop || exit 1
 python3 $cases/hier_small_spef.py "$work/tile_abutted.spef" "$work/top_abutted.spef" --drop-top link || exit 1
 python3 $cases/hier_small_spef.py "$work/tile_partial.spef" "$work/top_partial.spef" --drop-top launch || exit 1
+python3 $cases/hier_small_spef.py "$work/tile_unlisted.spef" "$work/top_unlisted.spef" --unlist-port data_in || exit 1
 for corner in slow typical fast; do
     CORNER=$corner SPEF=$work/tile.spef LIB=$work/hier_small_tile_$corner.lib \
         sta -no_init -exit $cases/hier_small_models.tcl > "$work/model_$corner.log" 2>&1 || { echo "model $corner failed"; exit 1; }
@@ -51,6 +53,10 @@ expect 0 "models-abutted" python3 scripts/check_hierarchy.py models "${common[@]
     --tile-spef "$work/tile.spef" --work "$work/abutted_models" || failed=1
 expect 1 "timing-partial" python3 scripts/check_hierarchy.py timing "${common[@]/$work\/top.spef/$work/top_partial.spef}" \
     --tile-spef "$work/tile.spef" --work "$work/partial" || failed=1
+# An abutted pin whose port net is missing from the block's SPEF leaves its
+# lumped load unknown.
+expect 2 "timing-abutted-unlisted" python3 scripts/check_hierarchy.py timing "${common[@]/$work\/top.spef/$work/top_abutted.spef}" \
+    --tile-spef "$work/tile_unlisted.spef" --work "$work/unlisted" || failed=1
 expect 2 "timing-no-spef" python3 scripts/check_hierarchy.py timing "${common[@]}" --work "$work/none" || failed=1
 
 # Setup and hold tables joined into a model; a margin missing at one slew stops the join
