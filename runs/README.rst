@@ -266,4 +266,7 @@ tile b21 sign-off, slack   278e3be sign-off       -0.794    -46.16     +0.017 --
 b21 hierarchy checks       278e3be own checks     -0.794    -240.7     -0.174 --       --    flat, top at route;   2026-12-28-ring-node-and-rebuild.rst
                                                                                              models off at 1,254
                                                                                              pins (slow)
+tile b22 tree              7892883 clock tree     -0.544    -23.46     +0.018 --       --    b21 exactly           2026-12-29-rebuild-b22.rst
+tile b22 route             7892883 detailed route -1.103    -121.6     -0.131 0        --    0 router, 0 antenna;  2026-12-29-rebuild-b22.rst
+                                                                                             2 placed diodes
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================

@@ -14,30 +14,33 @@ register ring, and the SRAMs: 8 window memories and two factor memories a tile, 
 
 **Status: not signed off. RTL freeze: declared at c1d30ce** (below).
 
-Two changes since p18 and t20 are in the rebuild b21, which has not been
-through sign-off. In test mode the ring node now drops a byte taken at the
-last edge of a ring reset, with the rest of its frame, as the interface
-asks (bdc3b23); the bench's `reset_ring` checks a header, a write and the
-next frame at that edge in both modes and fails on the node before the
-change. The tile's Liberty models, both levels' slow and fast SPEF and the
-hierarchy checks now read the cell Liberty that sign-off reads and scale
-capacitance alone, as sign-off does (3524838); before, they read the
-kit's newer Liberty and scaled resistance too. Both levels were built
-again from these commits (run b21, ring node and rebuild record). The
-tile repeats p16 to its detailed route (-1.103 ns) and its ECO ends at
--0.794 ns, TNS -46.16 ns at slow with hold +0.015 ns at fast (p18:
--0.832 ns, +0.019 ns), with 0 router and 0 antenna violations. The top,
-on the routed tile's views whose abstract equals the final one, is routed
-with 0 violations once the flow's antenna rounds placed their own diodes
-beside pins that the repair's diodes had not covered (278e3be), and two
-ECO rounds bring it to -0.182 ns at slow, hold +0.044 ns at fast. The
-top's clock-leaf rounds (as t19 and t20 took) on the final tile views,
-its finish and GDS, and both levels' full sign-off runs are still to run.
-On sign-off, b21's tile passes electrical and clocks and misses setup
-alone, as p18 did (below), and the hierarchy
-checks ran on the tile's final views with the top at detailed route
-(below). Every layout figure below not named b21 is that of p18 and t20,
-on the RTL before the ring node's change.
+Two changes since p18 and t20 are in no finished layout. In test mode
+the ring node now drops a byte taken at the last edge of a ring reset,
+with the rest of its frame, as the interface asks (bdc3b23); the bench's
+`reset_ring` checks a header, a write and the next frame at that edge in
+both modes and fails on the node before the change. The tile's Liberty
+models, both levels' slow and fast SPEF and the hierarchy checks read the
+cell Liberty that sign-off reads and scale capacitance alone, as sign-off
+does (3524838). The layouts that last finished are the tile p18 (c1d30ce
+RTL, 725ddfe flow) and the top t20 (c1d30ce RTL, cf77c73 flow), and every
+layout figure below not named b21 or b22 is theirs.
+
+Both levels were built from these commits as b21 (ring node and rebuild
+record). Its tile went through its ECO, finish and views: -0.794 ns, TNS
+-46.16 ns at slow, hold +0.015 ns at fast, 0 router and 0 antenna
+violations (p18: -0.832 ns, +0.019 ns). Its top, on the routed tile's
+views, was routed with 0 violations and taken by two ECO rounds to
+-0.182 ns at slow and hold +0.044 ns at fast, with the clk domain spread
+over 0.854 ns against the finish stage's limit of 0.8 ns. b21's build is
+no longer on the machine, and its top's finish, GDS, views and sign-off
+never ran. The rebuild b22 builds both levels again from the present
+head, whose top ECO also works the domain's spread down (7892883) and
+whose flat hierarchy check counts the far tile's port net where two tiles
+meet pin to pin (f27eef9); b22 repeats b21's tile figure for figure so
+far and is in the tile's ECO and the top's detailed route, on the
+routed tile's views, whose tree (-0.261 ns) and global route (-0.823 ns)
+equal b21's (rebuild b22 record). No layout of the present RTL has
+been through a whole sign-off run at either level.
 
 The specification, the bit-exact model, the full RTL of both levels and
 the self-checking testbench are done, and the testbench passes bit-exactly
@@ -92,7 +95,12 @@ On b21, with the final tile and the top at detailed route before its ECO,
 the hierarchy checks read flat setup -0.794 ns at slow, the tile's own
 figure, tile models off by more than 0.22 ns at 1,254, 848 and 359 of
 7,814 pin slacks, and each tile's registers 2.305 to 2.793 ns behind its
-pin (ring node and rebuild record); all three checks fail.
+pin (ring node and rebuild record); all three checks fail. The models'
+difference at the chain outputs came from the flat session, which left
+the far tile's port net out of the driver's load where two tiles meet pin
+to pin. From f27eef9 the flat view gives those nets both tiles' port nets
+as one lumped load, and the checks have not run on a layout since (rebuild
+b22 record).
 The own checks on p18 with t20 (top t20 record): flat timing reads
 -1.056 ns of setup at slow (the tile's loop) and -0.015 ns of hold at fast
 inside the tiles; the tile models differ from flat timing by more than
@@ -217,7 +225,7 @@ of the same RTL from the top route record.
 | flow timer against sign-off | the same figures on one database | p11 tile -0.560 ns, TNS -13.884 ns, 5 slew and 1 capacitance pins, as sign-off; t6 top -0.672 ns setup, -0.023 ns hold at fast, as sign-off (met; the flow read -0.501 and -0.332 ns before) | 4244fb4 flow, flow timing record |
 | top clock tree | spread 0.8 ns, root to flop 5.9 ns | t20: spread 0.726 ns, latest register 5.029 ns at slow on its final extracted wires (met; the two launch registers moved no earlier than the domain's earliest). t17 (early leaves delayed at the tree, at global route and in the ECO): spread 0.725 ns, latest register 5.029 ns at slow on its final extracted wires (met). t16 (six ECO rounds, four leaves split): spread 0.721 ns, latest register 5.057 ns at slow on its final extracted wires (met). t14 (t9's route, ECO of 64879de on p16's routed views, 254 early leaves delayed): spread 0.717 ns, latest register 5.057 ns at slow on its final extracted wires (met; the finish stage's check passes, no clock net over 8 pins). t12 (t9's routed database, ECO with early leaves delayed): 0.739 ns on its final extracted wires, latest register 5.004 ns (met; the finish stage passes); t10 0.638 ns after two rounds. t9 (b935ed8 RTL on p15's tree-stage views): spread 0.615 ns after the tree and 0.658 ns at global route, latency 4.805 ns (met at the estimates); 0.818 ns on the ECO's extracted wires, which stops the finish stage (miss by 18 ps). t8 on the former views: 1.244 ns before the tree's new steps; t7 (892962f): 0.635 ns | t20, top t20 record; t17, top t17 record; t16, finish stage's clock figures, top t15 and t16 record; t14, tile p17 and top t14 record; t12 and t10, top ECO rounds record; afba759 flow, t9, top clock spread record and gated pass record; 1bd5672, t8; 892962f, t7 |
 | static IR drop | 1.5% tile, 1.5% top | top t20: 0.157% (1.89 mV, VDD; VSS 0.168%, 2.01 mV), tiles by their views (estimate; met); with tile p18's 0.092% and 0.186% (its release run), 0.249% on VDD and 0.354% on VSS. top t17: 0.152% (1.82 mV, VDD; VSS 0.168%, 2.01 mV), tiles by their views (estimate; met). top t16: 0.196% (2.35 mV, VDD; VSS 0.193%), supplies ideal at its TopMetal2 pin shapes, the tiles as their views give them (an estimate); with tile p17 0.288% on VDD and 0.379% on VSS. tile p17: 0.186% (2.24 mV, VSS; VDD 0.092%), supplies ideal at its Metal5 pin shapes. tile 0.123% (1.479 mV, supplies ideal at its 57 Metal5 pin shapes); top 0.341% (4.092 mV, supplies ideal at its 48 TopMetal2 pin shapes, the tiles as their views give them: an estimate); sum 0.46% | t20 whole run (`--record`, 41e9279 checkout), p18 release run (c40ea5d checkout); t17 whole run; t16 release run, release runs record; p17 whole tile run; p17 whole tile run; p11 and t6 whole runs, frozen-pass record |
-| tile models against flat timing | within 0.22 ns | On sign-off's cell Liberty and capacitance scaling (3524838), b21's final tile views with b21's top at detailed route: 1,254, 848 and 359 of 7,814 pin slacks off by more than 0.22 ns at slow, typical and fast, largest 1.676 ns at slow (setup at tile 2's `eastward_out_entry[50]`, flat 3.492, model 1.816 ns); the models read the chain outputs later than flat timing (setup pessimistic, hold optimistic by 0.2 to 0.4 ns); more than on p18 with t20, cause not yet looked into (miss). The figures that follow are on the kit's newer Liberty with resistance scaled too. p18 views with t20: 485, 94 and 31 of 7,952 pin slacks off by more than 0.22 ns at slow, typical and fast, largest 0.815 ns (hold at tile 1's `factor_wr_data[8]` by the check's pin slack figures; miss). p17 views with t16: 487, 87 and 35 of 7,946 pin slacks off by more at slow, typical and fast, largest 0.805 ns, hold at `factor_wr_data` read up to 0.8 ns optimistic by the models, chain port setup up to 0.27 ns pessimistic (miss; cause of the hold difference not found). 149, 4 and 0 of 7,968 pin slacks off by more at slow, typical and fast, every one pessimistic, largest 0.410 ns (miss; models with setup and hold tables over the pin's slew and the tile's derates, on the views' SPEF of each corner); 2,872, 670 and 121, largest 0.621 ns, with the frozen pass's models | b21 tile final and top route, `make check-tile-models` with the top's route netlist and SPEF (278e3be checkout), ring node and rebuild record; p18 and t20, `make check-tile-models` (41e9279 checkout), top t20 record; p17 and t16, `make check-tile-models`, own checks record; p11 and t6 views of the tile models record, `make check-tile-models` |
+| tile models against flat timing | within 0.22 ns | On sign-off's cell Liberty and capacitance scaling (3524838), b21's final tile views with b21's top at detailed route: 1,254, 848 and 359 of 7,814 pin slacks off by more than 0.22 ns at slow, typical and fast, largest 1.676 ns at slow (setup at tile 2's `eastward_out_entry[50]`, flat 3.492, model 1.816 ns); the models read the chain outputs later than flat timing (setup pessimistic, hold optimistic by 0.2 to 0.4 ns); more than on p18 with t20 (miss); the cause lay in the flat session, which left the far tile's port net out of the load on nets between abutted tiles, mended in the check at f27eef9 and not yet run on a layout (rebuild b22 record). The figures that follow are on the kit's newer Liberty with resistance scaled too. p18 views with t20: 485, 94 and 31 of 7,952 pin slacks off by more than 0.22 ns at slow, typical and fast, largest 0.815 ns (hold at tile 1's `factor_wr_data[8]` by the check's pin slack figures; miss). p17 views with t16: 487, 87 and 35 of 7,946 pin slacks off by more at slow, typical and fast, largest 0.805 ns, hold at `factor_wr_data` read up to 0.8 ns optimistic by the models, chain port setup up to 0.27 ns pessimistic (miss; cause of the hold difference not found). 149, 4 and 0 of 7,968 pin slacks off by more at slow, typical and fast, every one pessimistic, largest 0.410 ns (miss; models with setup and hold tables over the pin's slew and the tile's derates, on the views' SPEF of each corner); 2,872, 670 and 121, largest 0.621 ns, with the frozen pass's models | b21 tile final and top route, `make check-tile-models` with the top's route netlist and SPEF (278e3be checkout), ring node and rebuild record; p18 and t20, `make check-tile-models` (41e9279 checkout), top t20 record; p17 and t16, `make check-tile-models`, own checks record; p11 and t6 views of the tile models record, `make check-tile-models` |
 | flat timing across the hierarchy | met, slow and fast, both modes | On sign-off's cell Liberty and capacitance scaling (3524838), b21's final tile with b21's top at detailed route, before the top's ECO: func setup -0.794 ns, TNS -240.671 ns at slow, equal to the tile's own flow figure (p18 with t20 read 0.22 ns worse than the tile's own), +4.103 ns fast; hold +0.139 ns slow, -0.073 ns fast (func) and -0.174 ns fast (shift), equal in func to the top route's own worst hold, which its ECO repairs (miss). The figures that follow are on the kit's newer Liberty with resistance scaled too. p18 with t20: func setup -1.056 ns, TNS -1,969.0 ns at slow (the tile's vectoring loop), +3.959 ns fast; hold +0.067 ns slow, -0.015 ns fast inside the tiles, in both modes (miss). p17 with t16: func setup -1.057 ns, TNS -2,034.1 ns at slow (the tile's vectoring loop in every tile), +3.960 ns fast; hold +0.093 ns slow, -0.015 ns fast inside the tiles, in both modes (miss). func setup -0.501 ns slow (the tile's rotator path), +3.942 ns fast; hold +0.020 ns slow, -0.004 ns fast; shift hold +0.020 and -0.004 ns (miss; -7.747 ns setup on the first pass) | b21 tile final and top route, `make check-flat-timing` with the top's route netlist and SPEF (278e3be checkout), ring node and rebuild record; p18 and t20, `make check-flat-timing` (41e9279 checkout), top t20 record; p17 and t16, `make check-flat-timing`, own checks record; frozen pass, `make check-flat-timing`, frozen-pass record |
 | whole sign-off, qrd_top | SIGNOFF PASS | b21: not run (its clock-leaf ECO rounds, finish and GDS are still to run). t20 release run (`--release`): SIGNOFF FAIL, 30 checks passed (slack, DRC, LVS, equiv, `rtl`, gate-level simulation 24 of 24, mutants, electrical, clocks, IR 0.157%, record 18 of 18 among them); failed: `levels` only (the tile's run). t20 whole run (`--record`): SIGNOFF OPEN, 29 passed, `levels` open. t17 whole run: 25 checks passed by the end of LVS (LVS, equiv, gate-level simulation 24 of 24, mutants, electrical, clocks, IR 0.152%, power, routing, macros, coverage, crossings among them); open: slack (setup -0.079 ns); `rtl` passed every item and failed only on its stale pending row (removed; `--only rtl` on a24e1ef passed). Its first run was stopped in its DRC; its record run (f92c2b3 checkout) then read SIGNOFF OPEN with 28 passed, DRC among them, and slack and levels open. t16 release run (`--release`, where an open item fails): SIGNOFF FAIL, 28 checks passed (DRC, LVS, equiv, gate-level simulation 24 of 24, electrical, clocks, IR 0.196%, power 716.6 mW, mutants, routing, crossings among them); failed: slack (setup -0.544 ns), rtl (Yosys's FSM recoding in t9's synthesis, top rtl register pairing record) and levels (the tile's run). t15's release run: SIGNOFF FAIL, 26 passed; failed also electrical and clocks. t14 on p17's views (restarted after an out-of-memory stop; stopped in its DRC at the end of its session, so no verdict): 24 checks passed, LVS, equiv, gate-level simulation 24 of 24, electrical, power, IR, routing, macros, coverage and mutants (met) among them; open: slack (setup -0.969 ns, shift output hold -0.012 ns) and clocks (clock slew 192 ps at typical); failed: rtl (1,063 of 8,766 registers' next states differ, 512 RTL registers without a partner, in the bank controller and front end; the cause, found since, is Yosys's FSM recoding). Before that: SIGNOFF FAIL with 24 checks passed (LVS, equiv, rtl, gate-level simulation 24 of 24, IR 0.341%, power 1,169 mW typical, routing, macros, coverage among them). Failed: clocks (clock slew at 6 ring-clock pins) and drc, on its stale pending row only (its items passed). Open: slack, electrical, mutants, levels | b21, ring node and rebuild record; t20 (cf77c73 flow), `signoff run signoff/qrd_top.toml --release -j 7` (0d8e080 checkout), about 33 minutes, and `-j 7 --record` (41e9279 checkout), release runs record, top t20 record; t17 (8e6cd37 flow), `signoff run signoff/qrd_top.toml -j 8 --record` (8e6cd37 checkout), top t17 record; `--only rtl -j 7` (a24e1ef checkout); t16 (bde0434 flow), `signoff run signoff/qrd_top.toml --release -j 11` (fb14985 checkout), 1,772 s; t15, the same on 437cc27, 2,009 s; release runs record; t14 (64879de flow), `signoff run signoff/qrd_top.toml -j 11 --record` (f8b5a24 checkout), tile p17 and top t14 record; frozen RTL 46ff98d, t6 on the p11 tile, `signoff run signoff/qrd_top.toml -j 4 --record`, 4,863 s, frozen-pass record |
 | whole sign-off, qrd_tile | SIGNOFF PASS | b21: not run whole (stopped by the out-of-memory killer after ten passed checks); slack, electrical and clocks alone: SIGNOFF PARTIAL, setup -0.794 ns open, electrical and clocks pass. p18 release run (`--release`): SIGNOFF FAIL, 28 checks passed (mutants 26 of 30 and 16 of 20, DRC, LVS, equiv, `rtl`, gate-level simulation 24 of 24, power 127.9 mW, IR 0.186%, electrical, clocks, hold +0.019 ns, record 16 of 16 among them); failed: slack only (setup -0.832 ns). p18 (no whole run): DRC, LVS, equiv, electrical and clocks pass; slack open on setup alone (-0.832 ns; hold met); mutants meet their bar with the 3540bac bench in a run of their own (26 of 30). p17 release run (`--release`, where an open item fails): SIGNOFF FAIL, 27 checks passed; failed: mutants (25 of 30) and slack (setup -0.831 ns, hold -0.028 ns), the figures of its whole run below. p17: SIGNOFF OPEN, 26 checks passed (DRC 0, LVS, equiv, rtl, gate-level simulation 24 of 24, crossings, electrical, clocks, IR 0.186%, power 127.9 mW typical, routing among them); open: slack (setup -0.831 ns, hold -0.028 ns) and mutants (25 of 30, 83.3% against 85; control 16 of 20 met). Before that: SIGNOFF FAIL with 22 checks passed, DRC, LVS, equiv, gate-level simulation, IR (0.123%, 1.479 mV), power (216.0 mW typical), routing, clocks and crossings among them. Open: size, slack (-0.560 ns), electrical (5 slew and 1 capacitance pins at slow) and mutants (all 25 of 30 against 85%; control passes). Failed: rtl and record, each only on a pending row with nothing under it any more (the rtl check itself passed; the rows are removed) | b21, 278e3be checkout, ring node and rebuild record; p18 (725ddfe flow), `signoff run signoff/qrd_tile.toml --release -j 6` (c40ea5d checkout), 2,804 s, release runs record; p18, `signoff run signoff/qrd_tile.toml --only slack,electrical,clocks,equiv,drc,lvs --record -j 7` (0f0c9eb checkout), tile p18 record; p17, `signoff run signoff/qrd_tile.toml --release -j 12` (ebb2f33 checkout), 4,448 s, release runs record; p17 (c1d30ce RTL, 64879de flow), `signoff run signoff/qrd_tile.toml -j 6 --record` (227413f checkout), 87 min, tile p17 and top t14 record; frozen RTL 46ff98d, p11 with the 66f1701 ECO, `signoff run signoff/qrd_tile.toml -j 4 --record`, 5,010 s, frozen-pass record |
@@ -268,7 +276,9 @@ p10 of the tile mapping record: -0.208 and -0.356 ns). The tile's own
 sign-off plays the top's twelve runs, but no test checks the chain beat
 description (valid, kind, slot, row), which no logic reads. The
 hierarchy checks count a chain net between two tiles as abutted from the
-netlist alone, without reading the top's routing. With the machine loaded
+netlist alone, without reading the top's routing, and time it flat with
+both tiles' port nets as one lumped capacitance, without the driving
+tile's port-net resistance. With the machine loaded
 the bench's twelve runs took 46 s against the 40 s they are meant to fit. With the reset runs and rounding signatures of this pass they simulate 2,303 us (2,212 before) in 37.4 s of CPU time (`signoff run signoff/qrd_top.toml --only lock,design,bench`, sign-off's rtl_simulation_s).
 Each ECO round reroutes every net it
 touches, and on the tile the first round's reroute took back more than
