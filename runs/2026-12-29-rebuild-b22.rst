@@ -108,9 +108,12 @@ repair had left (278e3be), and b22's third round put two there, for the
 gate of a rotation cell's clock gate and for a buffer input.
 
 The new clock steps ran once outside the flow on a copy of the top's tree
-database, with a limit of 0.3 ns so that they had work to do: the subtree
-moves and the register delays ran without error and 26 subtrees were
-moved. That session's placement estimate was not the tree stage's
+database, with a limit of 0.3 ns so that they had work to do. The
+subtree moves ran without error, about one move in 20 s, nearly all of it
+the timer's update after each move (59 subtrees moved in the first 20
+minutes), and the register delays had not been reached when this was
+written. Each sink's leaf is now tried once in a call, and a subtree's
+figures are kept until the next move. That session's placement estimate was not the tree stage's
 (registers at 6.0 to 7.0 ns against 3.9 to 4.7 ns there), so its figures
 say nothing of the layout, and the steps are judged on the ECO's rounds.
 

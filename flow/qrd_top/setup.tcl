@@ -604,10 +604,16 @@ proc advance_late_subtrees {limit {margin 0.05}} {
     }
     set moved 0
     set handled {}
+    # Sinks on a leaf already tried share its answer, and a subtree's
+    # figures hold until the next move
+    set tried {}
+    set figures {}
     foreach entry [lsort -real -decreasing -index 1 $late] {
         lassign $entry sink
         if {[dict exists $handled $sink]} continue
         set net [$sink getNet]
+        if {[dict exists $tried [$net getName]]} continue
+        dict set tried [$net getName] 1
         set best {}
         while {1} {
             set driver [$net getFirstOutput]
@@ -621,12 +627,15 @@ proc advance_late_subtrees {limit {margin 0.05}} {
             } else {
                 break
             }
-            if {[catch {clock_subtree $net} sinks]} break
-            set times [lmap term $sinks { clock_pin_arrival [timing_pin $term] clk }]
-            if {"" in $times} break
-            set sub_latest [tcl::mathfunc::max {*}$times]
-            set sub_earliest [tcl::mathfunc::min {*}$times]
-            set room [expr {min([min_input_slack $sinks] - $margin, $sub_earliest - $earliest)}]
+            if {![dict exists $figures [$root getName]]} {
+                if {[catch {clock_subtree $net} sinks]} break
+                set times [lmap term $sinks { clock_pin_arrival [timing_pin $term] clk }]
+                if {"" in $times} break
+                dict set figures [$root getName] [list $sinks [tcl::mathfunc::max {*}$times] [tcl::mathfunc::min {*}$times] \
+                    [min_input_slack $sinks]]
+            }
+            lassign [dict get $figures [$root getName]] sinks sub_latest sub_earliest slack
+            set room [expr {min($slack - $margin, $sub_earliest - $earliest)}]
             set wanted [expr {$sub_latest - $target}]
             set arrival [clock_pin_arrival [timing_pin $input] clk]
             # Up through buffers from the root's input net
@@ -662,6 +671,7 @@ proc advance_late_subtrees {limit {margin 0.05}} {
         $input disconnect
         $input connect $above
         foreach term $sinks { dict set handled $term 1 }
+        set figures {}
         puts [format "clock: %s (%d sinks) moved above %s, about %.3f ns earlier" [$root getName] [llength $sinks] $bypassed $advance]
         incr moved
     }
