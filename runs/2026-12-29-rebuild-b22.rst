@@ -111,8 +111,9 @@ The new clock steps ran once outside the flow on a copy of the top's tree
 database, with a limit of 0.3 ns so that they had work to do. The
 subtree moves ran without error, about one move in 20 s, nearly all of it
 the timer's update after each move (59 subtrees moved in the first 20
-minutes), and the register delays had not been reached when this was
-written. Each sink's leaf is now tried once in a call, and a subtree's
+minutes). Run alone on the same database, the register delays gave 98
+registers one chain buffer each (for example ``u_window_buffer.accepted[4]``,
+capture -0.009 ns with 5.029 ns of launch slack). Each sink's leaf is now tried once in a call, and a subtree's
 figures are kept until the next move. That session's placement estimate was not the tree stage's
 (registers at 6.0 to 7.0 ns against 3.9 to 4.7 ns there), so its figures
 say nothing of the layout, and the steps are judged on the ECO's rounds.
