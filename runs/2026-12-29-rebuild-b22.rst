@@ -100,6 +100,12 @@ top clock tree      -0.261 ns, TNS -1.141 ns;        the same
                     hold +0.083 ns fast
 top global route    -0.823 ns, TNS -22.03 ns; hold   the same
                     -0.006 ns fast; no overflow
+top detailed route  0 violations, antenna rounds     the same (on 5 threads)
+                    of 85, 9 and 3 nets; -0.596 ns,
+                    TNS -9.771 ns, hold -0.073 ns
+                    fast; clk domain spread
+                    1.036 ns at slow (89 min on 7
+                    threads)
 =================== ================================ ================================
 
 The tile's route differs from b21's from its third antenna round on: b21's
@@ -118,7 +124,7 @@ figures are kept until the next move. That session's placement estimate was not 
 (registers at 6.0 to 7.0 ns against 3.9 to 4.7 ns there), so its figures
 say nothing of the layout, and the steps are judged on the ECO's rounds.
 
-At the time of writing the tile is in its ECO's first round and the top in
-its detailed route. The tile's ECO, finish and views, the top's ECO,
+At the time of writing the tile is in its ECO's first round and the top's
+ECO has started from its route. The tile's ECO, finish and views, the top's ECO,
 finish, GDS and views, both levels' sign-off runs, the scan shift through
 the routed top and the three hierarchy checks have not run on b22.

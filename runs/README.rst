@@ -269,4 +269,6 @@ b21 hierarchy checks       278e3be own checks     -0.794    -240.7     -0.174 --
 tile b22 tree              7892883 clock tree     -0.544    -23.46     +0.018 --       --    b21 exactly           2026-12-29-rebuild-b22.rst
 tile b22 route             7892883 detailed route -1.103    -121.6     -0.131 0        --    0 router, 0 antenna;  2026-12-29-rebuild-b22.rst
                                                                                              2 placed diodes
+top b22 route              7892883 detailed route -0.596    -9.771     -0.073 0        --    0 router, 0 antenna;  2026-12-29-rebuild-b22.rst
+                                                                                             b21 exactly
 ========================== ======= ============== ========= ========== ====== ======== ===== ===================== ==========================================

@@ -37,9 +37,10 @@ never ran. The rebuild b22 builds both levels again from the present
 head, whose top ECO also works the domain's spread down (7892883) and
 whose flat hierarchy check counts the far tile's port net where two tiles
 meet pin to pin (f27eef9); b22 repeats b21's tile figure for figure so
-far and is in the tile's ECO and the top's detailed route, on the
-routed tile's views, whose tree (-0.261 ns) and global route (-0.823 ns)
-equal b21's (rebuild b22 record). No layout of the present RTL has
+far and is in the tile's ECO and the top's ECO, whose route on the
+routed tile's views (-0.596 ns, TNS -9.771 ns at slow, hold -0.073 ns at
+fast, clk domain spread 1.036 ns, 0 router and 0 antenna violations)
+equals b21's (rebuild b22 record). No layout of the present RTL has
 been through a whole sign-off run at either level.
 
 The specification, the bit-exact model, the full RTL of both levels and
@@ -112,12 +113,12 @@ and the flat clk domain spans 0.845 ns against 0.8. The scan shift through
 the routed t20 with its five p18 tiles passes (82,078 of 82,078 flops).
 `make signoff` has not been run end to end from a clean checkout: the
 stages alone take longer than a working session here. CI (`.ci/run` on a
-clean clone, empty HOME) passed all 20 steps on 5aef9c3, with the ring
-node's change, the last-edge bench, the library fix and the antenna
-rounds' placed diodes (278e3be), in 24 minutes on 10 cores (later commits
-change records, this README and signoff/pending). An earlier CI run of
-the same code beside the tile's sign-off and the hierarchy checks lost its
-top mutant step to the machine's out-of-memory killer.
+clean clone, empty HOME) passed all 20 steps on f27eef9, with the lumped
+load on abutted nets and the top ECO's new clock steps (7892883), at the
+lowest priority beside b22's layout runs (its top mutant step took
+5,025 s there). Later commits change the top ECO's late-subtree search
+(13cffe3), which no CI step runs, records, this README and
+signoff/pending.
 
 ### RTL freeze
 
