@@ -124,7 +124,28 @@ figures are kept until the next move. That session's placement estimate was not 
 (registers at 6.0 to 7.0 ns against 3.9 to 4.7 ns there), so its figures
 say nothing of the layout, and the steps are judged on the ECO's rounds.
 
-At the time of writing the tile is in its ECO's first round and the top's
-ECO has started from its route. The tile's ECO, finish and views, the top's ECO,
+The top's ECO round 1 ran the new steps on the route's extraction, with
+the domain at 4.441 to 5.255 ns (spread 0.814 ns) and the subtree limit at
+5.191 ns. It moved 15 subtrees and delayed 20 capture registers. Thirteen
+of the moves were the bank 3 buffer's leaf buffers (4 sinks each), each
+put above one or two buffers of its own gated tree and advanced by 0.16
+to 0.51 ns. One was a 194-sink subtree (``clkbuf_leaf_11_clk_core``),
+moved above ``delaybuf_31_clk`` and advanced by 0.348 ns. The first
+bypass that reached the wanted advance was taken, and every bypass here
+gave far more than the 0.064 ns wanted. After its reroute (4,584 nets,
+antenna rounds of 109, 3 and 1 nets, 0 violations), the round read::
+
+    eco: round 2 (electrical: 15 pins over their slew or capacitance limit, ...;
+    setup -3.613 ns at slow, below -0.30; clk domain spread 1.240 ns at slow,
+    over 0.8; 1 clock leaves over 0.17 ns at a register)
+
+b21's first round, without these steps, had needed a second round only for
+one SRAM output 0.003 ns over its limit, and ended at -0.182 ns. The new
+steps made the first round much worse, and the cause is not yet found.
+The advances were estimated on the old wires, with zero wire to the new
+connection. The moved inputs add load to the upper nets, and the
+whole-subtree advances exceed what was wanted, which is a likely part of
+it. The second round had started when this was written, and the tile was
+in its ECO's first round. The tile's ECO, finish and views, the top's ECO,
 finish, GDS and views, both levels' sign-off runs, the scan shift through
 the routed top and the three hierarchy checks have not run on b22.

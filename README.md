@@ -40,7 +40,10 @@ meet pin to pin (f27eef9); b22 repeats b21's tile figure for figure so
 far and is in the tile's ECO and the top's ECO, whose route on the
 routed tile's views (-0.596 ns, TNS -9.771 ns at slow, hold -0.073 ns at
 fast, clk domain spread 1.036 ns, 0 router and 0 antenna violations)
-equals b21's (rebuild b22 record). No layout of the present RTL has
+equals b21's. The top ECO's first round with the new clock steps ended at
+-3.613 ns of setup at slow with the spread at 1.240 ns, far worse than
+b21's first round without them, so those steps are a miss whose cause is
+not yet found (rebuild b22 record). No layout of the present RTL has
 been through a whole sign-off run at either level.
 
 The specification, the bit-exact model, the full RTL of both levels and
